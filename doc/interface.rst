@@ -1,0 +1,186 @@
+===================================
+Ledbury-DDM: ports and registers
+===================================
+
+What the block ``ddm`` shows at its ports and registers, fully enough to verify
+from. Figures for ``LAGS`` = 64 unless stated; the stream scales with ``LAGS``.
+
+.. contents::
+   :local:
+
+1. Ports
+========
+
+=====================  =====  =====  ===============================================
+port                   dir    edge   function
+=====================  =====  =====  ===============================================
+``clk``                in     W (S)  sample clock, 118.668 MHz; 122.76 MHz after the ECO
+``rst_n``              in     W      active-low reset of the ``clk`` domain, asynchronous assertion
+``fe_i[1:0]``          in     W      nadir in-phase sample, sign-magnitude
+``fe_q[1:0]``          in     W      nadir quadrature sample, sign-magnitude
+``cr_code[1:0]``       in     W      clean code replica, sign-magnitude
+``m_axis_tdata[63:0]`` out    E      stream data
+``m_axis_tvalid``      out    E      stream valid
+``m_axis_tready``      in     E      stream ready
+``m_axis_tlast``       out    E      last beat of a map (the status beat)
+``m_axis_tuser``       out    E      first beat of a map
+``pclk``               in     N      APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``            in     N      active-low reset of the ``pclk`` domain
+``psel``               in     N      APB select
+``penable``            in     N      APB enable
+``pwrite``             in     N      APB write
+``paddr[11:0]``        in     N      APB byte address (bits 1:0 ignored)
+``pwdata[31:0]``       in     N      APB write data
+``prdata[31:0]``       out    N      APB read data
+``pready``             out    N      APB ready (always 1: no wait states)
+``pslverr``            out    N      APB error (section 4)
+``irq``                out    N      interrupt, level, ``pclk`` domain
+``scan_en``            in     W      scan shift enable (0 in functional mode)
+``test_mode``          in     W      test mode: bypasses the reset synchronizers (0 in functional mode)
+``scan_in[8:0]``       in     W      scan chain inputs: 0 to 7 on ``clk``, 8 on ``pclk``
+``scan_out[8:0]``      out    W      scan chain outputs
+=====================  =====  =====  ===============================================
+
+Sign-magnitude, for ``fe_i``, ``fe_q`` and ``cr_code``: bit 1 is the sign (1 negative),
+bit 0 the magnitude (0 means 1, 1 means 3). So 2'b00 = +1, 2'b01 = +3, 2'b10 = -1,
+2'b11 = -3.
+
+Sample timing. A new sample is taken on every rising edge of ``clk``. Sample 0 is the
+value at the second rising edge after ``rst_n`` rises; sample n is taken n edges later.
+
+2. Function
+===========
+
+Runs. A start command (CTRL.START) begins a run at the next epoch: the first sample
+whose index is a multiple of 4,096 and that is taken at least 2 cycles after the
+command has reached the ``clk`` domain (the crossing takes at most 3 ``pclk`` and 6
+``clk`` cycles). A run is a sequence of periods; each period makes one map from NINT
+integrations; each integration is 32 sub-blocks of SUBLEN samples; there are no gaps.
+
+Correlation. For lag k (0..LAGS-1) and sub-block s of an integration, the correlator
+forms ``x_k(s) = sum over the sub-block's samples n of w(n) * c(n-k)``, where c is the
+code replica, ``w(n) = (I + jQ) * (cos - j sin)`` is the sample with the carrier wiped off
+by the NCO (doc/units.rst 3.2 gives the 16-entry table and the phase rule), the I and Q
+sums each clamped to 16 bits at every addition. The NCO phase is NCO_PHASE at the first
+sample of every period and advances by NCO_FREQ per sample (units of 2^-32 cycles).
+
+Doppler. Each lag's 32 sub-block values give ``X_k(b) = (1/32) sum_s x_k(s) e^(-j 2 pi b s / 32)``
+for bin b = 0..31, computed with rounding as doc/plan.rst defines. Bin b holds a residual
+carrier of ``b / (32 * SUBLEN)`` cycles per sample for b < 16 and ``(b - 32) / (32 * SUBLEN)``
+for b >= 16: positive bins are signals whose carrier lies above the NCO frequency.
+
+Power and accumulation. ``P_k(b) = (Re^2 + Im^2) >> PSHIFT``; the map is the sum of P over
+the period's NINT integrations, each bin clamped to 2^32-1.
+
+3. Stream (AXI4-Stream master)
+==============================
+
+* ``m_axis_tvalid`` does not depend on ``m_axis_tready``; once raised it stays up, with
+  ``m_axis_tdata``, ``tlast`` and ``tuser`` unchanged, until the beat is accepted.
+* A map is sent while the next period's first integration is processed. One frame per
+  map: LAGS x 16 bin beats, then one status beat. Bin beats: lag 0 first; within a lag,
+  beat m = 0..15 carries bin 2m in ``tdata[31:0]`` and bin 2m+1 in ``tdata[63:32]``,
+  each an unsigned 32-bit power sum. ``tuser`` is 1 on the first bin beat only;
+  ``tlast`` is 1 on the status beat only.
+* Status beat: bits 15:0 map number (0 for the first map of a run, +1 per period);
+  31:16 configuration sequence number (CFG_SEQ of the bundle the map was made with);
+  32 overrun (the map lacks one or more integrations in some lags); 33 an accumulator
+  clamped; 34 the FFT clamped; 35 a bin clamped (each in any of the map's integrations);
+  47:40 LAGS; other bits 0.
+* The first map of a run is sent during the first integration of the second period; the
+  last map of a run is sent after the run's last period, before the block reports idle.
+  No beat is sent before the first map of a run exists.
+* Backpressure: the receiver may hold ``m_axis_tready`` low at any time. The block keeps
+  sampling; a map being sent waits. If a map's sending is not finished when its
+  integration's corner-turn bank must be written again (about 2,000 cycles of slack at
+  SUBLEN = 128, far more at longer sub-blocks), an overrun occurs: STATUS.OVERRUN is set,
+  the frame being sent is still completed with all its beats and ``tlast``, and the map
+  that lost data carries bit 32 in its own status beat. Its lags that missed the
+  integration lack exactly that integration.
+
+4. Registers
+============
+
+APB3 slave on ``pclk``: no wait states (``pready`` = 1), byte addresses, 32-bit
+registers at word offsets. Writes take effect at the end of the access phase.
+
+======  =============  ======  =========  =========================================
+offset  name           access  reset      fields
+======  =============  ======  =========  =========================================
+0x000   ID             RO      see text   31:16 0xDD4D; 15:8 LAGS; 7:0 version 0x01
+0x004   CTRL           RW/W1   0          0 START (write 1; reads 0); 1 STOP (write 1;
+                                          reads 0); 2 APPLY (write 1; reads 0);
+                                          8 IE_MAP, 9 IE_OVERRUN, 10 IE_SAT, 11 IE_IDLE
+                                          (interrupt enables, RW)
+0x008   STATUS         RO/W1C  0          0 RUNNING (RO); 1 APPLY_PENDING (RO); 2 CMD_PENDING
+                                          (RO); 8 MAP_DONE, 9 OVERRUN, 10 ACC_SAT, 11 FFT_SAT,
+                                          12 BIN_SAT, 13 IDLE_DONE (sticky, write 1 to clear)
+0x00C   CFG_SEQ        RW      0          15:0 configuration sequence number (shadow)
+0x010   NCO_FREQ       RW      0          31:0 NCO frequency word (shadow)
+0x014   NCO_PHASE      RW      0          31:0 NCO initial phase (shadow)
+0x018   SUBLEN         RW      4096       12:0 sub-block length, 128 to 4,096 (shadow)
+0x01C   NINT           RW      1          15:0 integrations per map, 1 to 65,535 (shadow)
+0x020   PSHIFT         RW      0          4:0 power right shift (shadow)
+0x024   APPLIED_SEQ    RO      0          15:0 CFG_SEQ of the last applied bundle
+======  =============  ======  =========  =========================================
+
+Unused bits read 0 and are ignored on writes.
+
+Sticky events (STATUS bits 8 to 13) are set from the ``clk`` domain: MAP_DONE when a
+map's status beat enters the stream, OVERRUN at an overrun, ACC_SAT, FFT_SAT and BIN_SAT
+at a clamp, IDLE_DONE when a stop has completed (last map sent, block idle).
+``irq`` = OR of (MAP_DONE and IE_MAP), (OVERRUN and IE_OVERRUN), ((ACC_SAT or FFT_SAT or
+BIN_SAT) and IE_SAT), (IDLE_DONE and IE_IDLE).
+
+PSLVERR (the access completes, with ``pslverr`` = 1 in its access phase, and a write has
+no effect at all):
+
+* any access to an offset not in the table (0x028 to 0xFFC);
+* a write to ID or APPLIED_SEQ;
+* a write to SUBLEN outside 128 to 4,096; a write of 0 to NINT;
+* a write to CTRL with START or STOP set while CMD_PENDING is 1, or with APPLY set while
+  APPLY_PENDING is 1, or with START and STOP both set.
+
+Configuration bundle. CFG_SEQ, NCO_FREQ, NCO_PHASE, SUBLEN, NINT and PSHIFT are shadows:
+writing them changes nothing in the running block. CTRL.APPLY copies the six shadows
+into the applied set (APPLIED_SEQ reads its CFG_SEQ) and sends that set to the ``clk``
+domain as one bundle; APPLY_PENDING is 1 from the write until the ``clk`` domain has
+taken the bundle into use. The ``clk`` domain takes it at once when idle, and otherwise
+at the next period start; the whole period then uses it. A map's status beat carries
+its CFG_SEQ.
+
+Commands. START and STOP cross to the ``clk`` domain one at a time; CMD_PENDING is 1
+until the command has been received. START while running and STOP while idle have no
+effect. STOP while waiting for the epoch returns to idle at once; STOP while running
+ends the run at the end of the current period, after which the last map is sent and
+IDLE_DONE is set.
+
+5. Requests that meet
+=====================
+
+* Event and clear in the same cycle: a sticky STATUS bit that software clears (write 1)
+  in the ``pclk`` cycle in which the ``clk`` domain's event sets it stays 1.
+* APPLY while a bundle is pending: refused with PSLVERR (section 4); the pending bundle
+  goes on unchanged. Writing shadows while a bundle is pending is allowed; they are sent
+  only by the next APPLY.
+* APPLY at a period boundary: the bundle is used from the first period that starts after
+  the ``clk`` domain has checked it; a bundle is never split between periods.
+* Start and stop while another command is in flight: refused with PSLVERR.
+* Dump write against drain read on one corner-turn macro: the write wins; the drain
+  abandons its bank (overrun, section 3).
+* Stream backpressure against the next map: the map being sent is completed first, in
+  full, before any beat of the next.
+
+6. Resets
+=========
+
+* ``rst_n`` alone (``presetn`` high): the ``clk`` domain returns to idle at once; the run,
+  the held map and any frame in progress are lost (a partial frame is not completed);
+  ``m_axis_tvalid`` falls. RUNNING reads 0 within 4 ``pclk`` cycles. On leaving reset the
+  ``clk`` domain asks for the applied set again and takes it: the next run uses the last
+  applied set, never the shadows. No command and no event is created by the reset.
+* ``presetn`` alone (``rst_n`` high): the registers return to their reset values, a bundle
+  or command in flight is dropped, and the ``clk`` domain goes on with the run and the
+  configuration it has; it takes no command or bundle from the reset. RUNNING reads the
+  true state once the reset is released.
+* Both: everything returns to reset values.

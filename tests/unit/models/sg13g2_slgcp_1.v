@@ -1,0 +1,21 @@
+// Behavioural simulation model of the kit's clock gate cell sg13g2_slgcp_1, for the
+// project's unit tests only: a latch transparent while CLK is low, on GATE or SCE,
+// and GCLK = CLK and the latch.
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire GATE,
+  input  wire CLK,
+  input  wire SCE
+);
+
+  reg enable_latch;
+
+  always @(*) begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
