@@ -1,0 +1,365 @@
+// APB3 register file of the block (pclk domain): registers, PSLVERR and interrupt.
+// No wait states. The setup phase (psel and not penable) registers what the access
+// needs: the word index, whether the access is in the map, the checks that depend on
+// the address and the write data, and for a read the read data. So prdata and
+// pslverr come from registers in the access phase. A write takes effect at the edge
+// that ends the access phase, unless pslverr is 1, in which case it has no effect.
+// The configuration shadows and the applied copy are loaded through clock gates that
+// open only for their write or for APPLY.
+module ddm_apb #(
+  parameter LAGS = 64
+) (
+  input  wire        pclk,
+  input  wire        rst_pclk_n,
+  input  wire        scan_en,
+  // APB slave
+  input  wire        psel,
+  input  wire        penable,
+  input  wire        pwrite,
+  input  wire [11:0] paddr,
+  input  wire [31:0] pwdata,
+  output wire [31:0] prdata,
+  output wire        pready,
+  output wire        pslverr,
+  output wire        irq,
+  // to ddm_cdc
+  output wire        cmd_start_wr,
+  output wire        cmd_stop_wr,
+  output wire        apply_wr,
+  output wire [15:0] app_seq,
+  output wire [31:0] app_freq,
+  output wire [31:0] app_phase,
+  output wire [12:0] app_sublen,
+  output wire [15:0] app_nint,
+  output wire [4:0]  app_pshift,
+  // from ddm_cdc
+  input  wire        cmd_pending,
+  input  wire        apply_pending,
+  input  wire [5:0]  ev_set,
+  input  wire        running_s
+);
+
+  // Word indices (byte offset / 4).
+  localparam [3:0] R_ID = 4'd0;
+  localparam [3:0] R_CTRL = 4'd1;
+  localparam [3:0] R_STATUS = 4'd2;
+  localparam [3:0] R_CFG_SEQ = 4'd3;
+  localparam [3:0] R_NCO_FREQ = 4'd4;
+  localparam [3:0] R_NCO_PHASE = 4'd5;
+  localparam [3:0] R_SUBLEN = 4'd6;
+  localparam [3:0] R_NINT = 4'd7;
+  localparam [3:0] R_PSHIFT = 4'd8;
+  localparam [3:0] R_APPLIED_SEQ = 4'd9;
+
+  localparam [7:0] LAGS_BYTE = LAGS;
+  localparam [31:0] ID_VALUE = {16'hDD4D, LAGS_BYTE, 8'h01};
+
+  // ---------------------------------------------------------------------------
+  // Setup phase: decode and checks that depend on the address and data.
+  wire        setup;
+  wire [3:0]  idx;
+  wire        in_map;
+  wire        sublen_ok;
+  wire        bad_write;
+  wire        err_static;
+  wire        want_cmd;
+  wire        want_apply;
+
+  assign setup = psel & ~penable;
+  assign idx = paddr[5:2];
+  assign in_map = (paddr[11:6] == 6'd0) & (idx <= R_APPLIED_SEQ);
+  assign sublen_ok = (pwdata[12:0] >= 13'd128) & (pwdata[12:0] <= 13'd4096);
+  assign bad_write = (idx == R_ID)
+                   | (idx == R_APPLIED_SEQ)
+                   | ((idx == R_SUBLEN) & ~sublen_ok)
+                   | ((idx == R_NINT) & (pwdata[15:0] == 16'd0))
+                   | ((idx == R_CTRL) & pwdata[0] & pwdata[1]);
+  assign err_static = ~in_map | (pwrite & bad_write);
+  assign want_cmd = pwrite & in_map & (idx == R_CTRL) & (pwdata[0] | pwdata[1]);
+  assign want_apply = pwrite & in_map & (idx == R_CTRL) & pwdata[2];
+
+  reg        acc_q;
+  reg        wr_q;
+  reg [3:0]  idx_q;
+  reg        err_q;
+  reg        want_cmd_q;
+  reg        want_apply_q;
+
+  always @(posedge pclk or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      acc_q <= 1'b0;
+      wr_q <= 1'b0;
+      idx_q <= 4'd0;
+      err_q <= 1'b0;
+      want_cmd_q <= 1'b0;
+      want_apply_q <= 1'b0;
+    end else begin
+      acc_q <= setup;
+      if (setup) begin
+        wr_q <= pwrite;
+        idx_q <= idx;
+        err_q <= err_static;
+        want_cmd_q <= want_cmd;
+        want_apply_q <= want_apply;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Access phase: the checks against the crossing state, and the write strobes.
+  wire err;
+  wire wr_ok;
+  wire wr_ctrl;
+  wire wr_status;
+  wire wr_seq;
+  wire wr_freq;
+  wire wr_phase;
+  wire wr_sublen;
+  wire wr_nint;
+  wire wr_pshift;
+
+  assign err = err_q | (want_cmd_q & cmd_pending) | (want_apply_q & apply_pending);
+  assign pslverr = acc_q & err;
+  assign pready = 1'b1;
+  assign wr_ok = acc_q & wr_q & psel & penable & ~err;
+  assign wr_ctrl = wr_ok & (idx_q == R_CTRL);
+  assign wr_status = wr_ok & (idx_q == R_STATUS);
+  assign wr_seq = wr_ok & (idx_q == R_CFG_SEQ);
+  assign wr_freq = wr_ok & (idx_q == R_NCO_FREQ);
+  assign wr_phase = wr_ok & (idx_q == R_NCO_PHASE);
+  assign wr_sublen = wr_ok & (idx_q == R_SUBLEN);
+  assign wr_nint = wr_ok & (idx_q == R_NINT);
+  assign wr_pshift = wr_ok & (idx_q == R_PSHIFT);
+
+  assign cmd_start_wr = wr_ctrl & pwdata[0];
+  assign cmd_stop_wr = wr_ctrl & pwdata[1];
+  assign apply_wr = wr_ctrl & pwdata[2];
+
+  // ---------------------------------------------------------------------------
+  // CTRL interrupt enables: 0 IE_MAP, 1 IE_OVERRUN, 2 IE_SAT, 3 IE_IDLE.
+  reg [3:0] ie;
+
+  always @(posedge pclk or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      ie <= 4'd0;
+    end else if (wr_ctrl) begin
+      ie <= pwdata[11:8];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // STATUS sticky events, STATUS[13:8]: 0 MAP_DONE, 1 OVERRUN, 2 ACC_SAT, 3 FFT_SAT,
+  // 4 BIN_SAT, 5 IDLE_DONE. An event in the cycle of a write-1-to-clear wins.
+  reg  [5:0] sticky;
+  wire [5:0] clear;
+
+  assign clear = wr_status ? pwdata[13:8] : 6'd0;
+
+  always @(posedge pclk or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      sticky <= 6'd0;
+    end else begin
+      sticky <= (sticky & ~clear) | ev_set;
+    end
+  end
+
+  // Interrupt: registered, so that it changes only at a pclk edge.
+  reg  irq_q;
+  wire irq_next;
+
+  assign irq_next = (sticky[0] & ie[0])
+                  | (sticky[1] & ie[1])
+                  | ((sticky[2] | sticky[3] | sticky[4]) & ie[2])
+                  | (sticky[5] & ie[3]);
+
+  always @(posedge pclk or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      irq_q <= 1'b0;
+    end else begin
+      irq_q <= irq_next;
+    end
+  end
+
+  assign irq = irq_q;
+
+  // ---------------------------------------------------------------------------
+  // Configuration shadows, each behind its own clock gate.
+  wire        gclk_seq;
+  wire        gclk_freq;
+  wire        gclk_phase;
+  wire        gclk_sublen;
+  wire        gclk_nint;
+  wire        gclk_pshift;
+  reg  [15:0] sh_seq;
+  reg  [31:0] sh_freq;
+  reg  [31:0] sh_phase;
+  reg  [12:0] sh_sublen;
+  reg  [15:0] sh_nint;
+  reg  [4:0]  sh_pshift;
+
+  ddm_clock_gate u_cg_seq (
+    .clk     (pclk),
+    .en      (wr_seq),
+    .test_en (scan_en),
+    .gclk    (gclk_seq)
+  );
+
+  ddm_clock_gate u_cg_freq (
+    .clk     (pclk),
+    .en      (wr_freq),
+    .test_en (scan_en),
+    .gclk    (gclk_freq)
+  );
+
+  ddm_clock_gate u_cg_phase (
+    .clk     (pclk),
+    .en      (wr_phase),
+    .test_en (scan_en),
+    .gclk    (gclk_phase)
+  );
+
+  ddm_clock_gate u_cg_sublen (
+    .clk     (pclk),
+    .en      (wr_sublen),
+    .test_en (scan_en),
+    .gclk    (gclk_sublen)
+  );
+
+  ddm_clock_gate u_cg_nint (
+    .clk     (pclk),
+    .en      (wr_nint),
+    .test_en (scan_en),
+    .gclk    (gclk_nint)
+  );
+
+  ddm_clock_gate u_cg_pshift (
+    .clk     (pclk),
+    .en      (wr_pshift),
+    .test_en (scan_en),
+    .gclk    (gclk_pshift)
+  );
+
+  always @(posedge gclk_seq or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      sh_seq <= 16'd0;
+    end else begin
+      sh_seq <= pwdata[15:0];
+    end
+  end
+
+  always @(posedge gclk_freq or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      sh_freq <= 32'd0;
+    end else begin
+      sh_freq <= pwdata;
+    end
+  end
+
+  always @(posedge gclk_phase or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      sh_phase <= 32'd0;
+    end else begin
+      sh_phase <= pwdata;
+    end
+  end
+
+  always @(posedge gclk_sublen or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      sh_sublen <= 13'd4096;
+    end else begin
+      sh_sublen <= pwdata[12:0];
+    end
+  end
+
+  always @(posedge gclk_nint or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      sh_nint <= 16'd1;
+    end else begin
+      sh_nint <= pwdata[15:0];
+    end
+  end
+
+  always @(posedge gclk_pshift or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      sh_pshift <= 5'd0;
+    end else begin
+      sh_pshift <= pwdata[4:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Applied copy: loaded from the shadows only by an accepted APPLY, which is refused
+  // while a bundle is in flight, so it is stable during every transfer. Every bundle,
+  // the reload after a reset of the clk domain included, is sent from it.
+  wire        gclk_applied;
+  reg  [15:0] ap_seq;
+  reg  [31:0] ap_freq;
+  reg  [31:0] ap_phase;
+  reg  [12:0] ap_sublen;
+  reg  [15:0] ap_nint;
+  reg  [4:0]  ap_pshift;
+
+  ddm_clock_gate u_cg_applied (
+    .clk     (pclk),
+    .en      (apply_wr),
+    .test_en (scan_en),
+    .gclk    (gclk_applied)
+  );
+
+  always @(posedge gclk_applied or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      ap_seq <= 16'd0;
+      ap_freq <= 32'd0;
+      ap_phase <= 32'd0;
+      ap_sublen <= 13'd4096;
+      ap_nint <= 16'd1;
+      ap_pshift <= 5'd0;
+    end else begin
+      ap_seq <= sh_seq;
+      ap_freq <= sh_freq;
+      ap_phase <= sh_phase;
+      ap_sublen <= sh_sublen;
+      ap_nint <= sh_nint;
+      ap_pshift <= sh_pshift;
+    end
+  end
+
+  assign app_seq = ap_seq;
+  assign app_freq = ap_freq;
+  assign app_phase = ap_phase;
+  assign app_sublen = ap_sublen;
+  assign app_nint = ap_nint;
+  assign app_pshift = ap_pshift;
+
+  // ---------------------------------------------------------------------------
+  // Read data, registered in the setup phase of a read.
+  reg  [31:0] rd_value;
+  reg  [31:0] prdata_q;
+
+  always @(*) begin
+    case (idx)
+      R_ID: rd_value = ID_VALUE;
+      R_CTRL: rd_value = {20'd0, ie, 8'd0};
+      R_STATUS: rd_value = {18'd0, sticky, 5'd0, cmd_pending, apply_pending, running_s};
+      R_CFG_SEQ: rd_value = {16'd0, sh_seq};
+      R_NCO_FREQ: rd_value = sh_freq;
+      R_NCO_PHASE: rd_value = sh_phase;
+      R_SUBLEN: rd_value = {19'd0, sh_sublen};
+      R_NINT: rd_value = {16'd0, sh_nint};
+      R_PSHIFT: rd_value = {27'd0, sh_pshift};
+      R_APPLIED_SEQ: rd_value = {16'd0, ap_seq};
+      default: rd_value = 32'd0;
+    endcase
+  end
+
+  always @(posedge pclk or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      prdata_q <= 32'd0;
+    end else if (setup & ~pwrite) begin
+      prdata_q <= in_map ? rd_value : 32'd0;
+    end
+  end
+
+  assign prdata = prdata_q;
+
+endmodule

@@ -1,0 +1,61 @@
+// Source half of the status event crossing, W event bits.
+// Event pulses may come in bursts and in consecutive cycles. They are collected in
+// 'pend' (sticky) and sent as a vector by a four-phase handshake: at the start of a
+// transfer 'hold' takes the pending events and those of the same cycle, and 'pend'
+// restarts with nothing, so no event is lost; an event already sent may be sent
+// again only if it occurs again. Cleared synchronously while 'peer_up' (a synchronized
+// copy of the other domain's reset) is 0: events during that reset are dropped.
+module ddm_cdc_ev_tx #(
+  parameter W = 1
+) (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         peer_up,
+  input  wire [W-1:0] ev,
+  input  wire         ack,
+  output wire         req,
+  output wire [W-1:0] data
+);
+
+  reg  [W-1:0] pend;
+  reg  [W-1:0] hold;
+  wire [W-1:0] pend_all;
+  wire         send;
+  wire         start;
+
+  assign pend_all = pend | ev;
+  assign send = |pend_all;
+  assign data = hold;
+
+  ddm_cdc_tx u_tx (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .peer_up (peer_up),
+    .send    (send),
+    .ack     (ack),
+    .req     (req),
+    .start   (start),
+    .done    (),
+    .busy    ()
+  );
+
+  // Held data: read by the other domain only while 'req' is 1, so no reset is needed.
+  always @(posedge clk) begin
+    if (start) begin
+      hold <= pend_all;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend <= {W{1'b0}};
+    end else if (!peer_up) begin
+      pend <= {W{1'b0}};
+    end else if (start) begin
+      pend <= {W{1'b0}};
+    end else begin
+      pend <= pend_all;
+    end
+  end
+
+endmodule

@@ -1,0 +1,56 @@
+// Stand-in for ddm_fft in the unit test of ddm_ctrl, ddm_ctm, ddm_nci and ddm_axis only:
+// same ports as ddm_fft, a plain delay of LATENCY enabled cycles (no transform), so that
+// bin b of a frame is the frame's input sample b. The tag travels with each sample and is
+// read with out_start. sat pulses for an input sample whose real part is 32767. The
+// registers are clocked through a clock gate driven by en, as in ddm_fft.
+module tb_fft_standin #(
+  parameter LATENCY = 64,
+  parameter TW = 8
+) (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          scan_en,
+  input  wire          en,
+  input  wire          in_start,
+  input  wire [15:0]   in_re,
+  input  wire [15:0]   in_im,
+  input  wire [TW-1:0] in_tag,
+  output wire          out_start,
+  output wire [15:0]   out_re,
+  output wire [15:0]   out_im,
+  output wire [TW-1:0] out_tag,
+  output reg           sat
+);
+
+  wire gclk;
+  reg  [TW+32:0] stage [0:LATENCY-1];
+  integer i;
+
+  ddm_clock_gate u_cg (
+    .clk     (clk),
+    .en      (en),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  always @(posedge gclk) begin
+    stage[0] <= {in_start, in_tag, in_im, in_re};
+    for (i = 1; i < LATENCY; i = i + 1) begin
+      stage[i] <= stage[i-1];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sat <= 1'b0;
+    end else begin
+      sat <= en & (in_re == 16'h7FFF);
+    end
+  end
+
+  assign out_start = stage[LATENCY-1][TW+32];
+  assign out_tag = stage[LATENCY-1][TW+31:32];
+  assign out_im = stage[LATENCY-1][31:16];
+  assign out_re = stage[LATENCY-1][15:0];
+
+endmodule
