@@ -1,0 +1,326 @@
+==================================
+Ledbury-DDM: verification plan
+==================================
+
+How the block ``ddm`` is verified against doc/interface.rst and doc/units.rst: the
+bit-exact reference model, the stimulus generator that the model and the bench share,
+the bench runs and what each shows, the checks, and the figures.
+
+.. contents::
+   :local:
+
+1. Parts
+========
+
+================================  ===========================================================
+part                              content
+================================  ===========================================================
+``model/ddm_model/``              bit-exact model (Python 3.11, numpy): ``stimulus`` (the
+                                  generator, section 2), ``datapath`` (NCO, wipe-off,
+                                  correlator, FFT and power, accumulation), ``fft`` (FFT and
+                                  power arithmetic, bit-exact with ``ddm_fft`` and
+                                  ``ddm_power``), ``config`` (register map), ``model``
+                                  (scenario to expected frames, events and register answers),
+                                  ``timing`` and ``signal`` (time windows), ``casefile``
+                                  (the bench's files)
+``model/gen_cases.py``            defines the bench runs and writes ``tests/cases/<run>/``
+``tests/test_model_*.py``         pytest of the model itself (section 7)
+``tests/cases/<run>/``            ``scenario.hex``, ``beats.hex`` and, for an overrun,
+                                  ``alt.hex`` (section 4); generated, never edited
+``tb/ddm_tb.sv``                  the bench (SystemVerilog, Verilator ``--binary --timing``)
+``design.json``                   sources, bench, runs and clocks for the sign-off's
+                                  function checks
+================================  ===========================================================
+
+Regenerate the cases after a change of the model or of a run::
+
+    python3 model/gen_cases.py            # all runs, LAGS = 64
+    python3 -m pytest tests               # the model's own tests
+
+2. Stimulus generator
+=====================
+
+The pins are a function of the clk cycle index ``g`` alone: ``g`` = 1 at the first
+rising edge of ``clk`` of a bench run, +1 at every rising edge, whatever the resets do.
+The pins hold ``gen(g)`` at rising edge ``g``. All arithmetic is on unsigned 32-bit
+words (wrapping) unless marked signed; ``/`` is integer division, ``>>>`` an arithmetic
+(floor) shift of a signed integer.
+
+Parameters (eleven 32-bit words, in this order): ``code_seed``, ``chip_len`` (0 is
+taken as 1), ``code_kind`` (0 random chip signs, 1 all chips positive), ``code_mag``
+(0 replica magnitude 1, 1 magnitude 3, 2 random), ``delay``, ``amp`` (signed),
+``car_freq``, ``car_phase``, ``noise_seed``, ``noise_amp`` (0 to 255), ``thresh``.
+
+Hash (a 32-bit integer mixer)::
+
+    hash(x): x ^= x >> 16; x *= 0x7FEB352D; x ^= x >> 15; x *= 0x846CA68B; x ^= x >> 16
+
+Replica ``cr_code`` at cycle g::
+
+    hc   = hash((g / chip_len) ^ code_seed)
+    sign = code_kind == 0 ? hc[0] : 0
+    mag  = code_mag == 0 ? 0 : code_mag == 1 ? 1 : hc[1]
+    cr_code = {sign, mag}
+
+Nadir samples ``fe_i``, ``fe_q`` at cycle g: the code's sign ``delay`` cycles earlier,
+times a carrier from the NCO's 16-step table (doc/units.rst 3.2), plus noise, quantized::
+
+    hd = hash(((g - delay) / chip_len) ^ code_seed)
+    s  = (code_kind == 0 and hd[0] == 1) ? -1 : +1                  (signed)
+    k  = (car_phase + g * car_freq)[31:28]
+    hn = hash(g ^ noise_seed)
+    ni = ((hn[7:0]  - 128) * noise_amp) >>> 7                      (signed, -noise_amp .. noise_amp - 1)
+    nq = ((hn[15:8] - 128) * noise_amp) >>> 7
+    vi = amp * s * COS[k] + ni ;  vq = amp * s * SIN[k] + nq
+    fe_i = {vi < 0, |vi| >= thresh} ;  fe_q = {vq < 0, |vq| >= thresh}
+
+with ``COS`` and ``SIN`` the table of doc/units.rst 3.2. So lag ``delay`` holds the
+correlation peak, and the carrier sits ``car_freq - NCO_FREQ`` above the NCO (in units
+of 2^-32 cycles a sample). Three uses:
+
+* GNSS-like reflection: random code and magnitudes, ``chip_len`` 2 or 3, small ``amp``,
+  noise well above it (``model/gen_cases.py``, function ``gnss``).
+* Single tone (DR-5): ``code_kind`` 1, ``code_mag`` 0, ``amp`` 1, no noise,
+  ``thresh`` 2: every lag sees the same tone.
+* Full scale: ``code_kind`` 1, ``code_mag`` 1, ``amp`` 20, ``car_freq`` 0,
+  ``thresh`` 1: every sample is 3 + 3j and every replica chip +3.
+
+``model/ddm_model/stimulus.py`` and the function ``stimulus`` in ``tb/ddm_tb.sv`` are
+the two implementations; tests/test_model_stimulus.py pins values that both give (the
+two were compared over 20,000 cycles for five parameter sets, including extreme ones).
+
+3. Timing conventions
+=====================
+
+* ``cyc`` counts rising edges of ``clk``. The bench changes its inputs on falling edges.
+* Reset: ``rst_n`` and ``presetn`` are high for the first 40 ns, so that the reset
+  synchronizers' outputs rise, and fall together at 40 ns: every asynchronous reset
+  then sees a falling edge, also on registers whose gated clock does not run (a
+  simulator that starts all variables at 0 would otherwise never reset them). The bench
+  judges the outputs from 40 ns on. ``rst_n`` rises on the falling edge after rising
+  edge ``c`` (the scenario's ``rst_release``, 16, so ``rst_n`` is low for about 100 ns);
+  sample 0 is then taken at rising edge ``c + 2`` (doc/interface.rst section 1), so
+  sample ``n`` is ``gen(c + 2 + n)``. A later ``rst_n`` pulse at cycle ``t`` of ``k``
+  cycles makes ``c = t + k`` for the samples that follow. ``presetn`` rises on the first
+  falling edge of ``pclk`` after cycle ``preset_release``.
+* A step due at cycle ``t`` starts on the first falling edge of ``clk`` with
+  ``cyc >= t``. An APB transfer then waits for a falling edge of ``pclk`` and takes one
+  setup and one access cycle; transfers due at the same cycle run back to back.
+* Epoch alignment and the 5-cycle latency: the model places sub-block ``j`` of a run at
+  samples ``E + j*L`` onward, ``E`` the first multiple of 4,096 after the start command,
+  counted from the reset release. The comparison of every bin with the model on random
+  data pins down both which samples the block takes into each sub-block and the
+  latency from the pins to the accumulators: a sample taken one cycle early or late
+  changes every sub-block sum (tests/test_model_epoch.py shows that a shift by one
+  sample changes the dump values), so a bench run that passes shows the epoch rule and
+  the 5-cycle latency of doc/units.rst section 2 as seen at the ports.
+
+The model gives every effect that crosses the clocks a window of cycles from the
+specification's bounds (``model/ddm_model/timing.py``): a command or bundle takes effect
+within 48 cycles of its APB transfer, a STATUS change shows within 24 cycles, a drain
+with its frame ends within 3,064 cycles of its integration's end when the receiver keeps
+up, a pass within 3,000 more. A scenario whose checked outcome depends on where an
+effect falls in its window is refused by the model (``AmbiguousTiming``), so every
+expectation in the case files is one the specification fixes. The model takes the
+configuration for a period, the epoch of a run and the last period of a stopped run
+from these rules, not from the scenario.
+
+4. Case files
+=============
+
+All three are read with ``$readmemh``; the first line says that the file is generated
+by ``model/gen_cases.py``.
+
+``scenario.hex``, one 32-bit word a line (with a comment on each): format word
+``DD4D5C01``; ``LAGS``; ``rst_release``; ``preset_release``; the count 11 and the
+generator's words; the receiver's start mode, probability (out of 256) and seed; the
+frame count ``F`` and for each frame the cycle before which none of its beats may be
+offered (the end of the integration whose drain sends it) and a word of flags (bit 0:
+an overrun alternative exists; bits 15:8 the bin in which each lag must peak, 255 for
+none); the beat count; the step count and six words per step (cycle, operation, four
+arguments); the end mark ``E0F0E0F0``.
+
+Steps:
+
+==  ==============  ==========================================================================
+op  name            arguments and check
+==  ==============  ==========================================================================
+1   write           address, data, expected PSLVERR
+2   read            address, expected data, mask, expected PSLVERR
+3   rst_n pulse     low for N clk cycles from exactly the step's cycle; the steps go on
+4   presetn pulse   low for N pclk cycles
+5   receiver        mode (0 always ready, 1 random with the probability, 2 ready only in
+                    the cycle after it saw TVALID and not right after a transfer, 3 held
+                    low), probability, seed
+6   irq             irq level
+7   irq after       irq is 1 and rose after the last beat of frame N was taken
+8   frames          exactly N whole frames received and no beat of the next one offered
+9   tvalid          TVALID level
+10  stalled         TVALID was seen high with TREADY low since the receiver's last change
+15  end             every expected beat was received
+==  ==============  ==========================================================================
+
+``beats.hex``: one beat a line, 17 hex digits: ``{tuser, tlast}`` then the 64 data
+bits. ``alt.hex``: the same frames with the map that lost an integration to an overrun
+replaced by the map without that integration.
+
+5. Bench runs
+=============
+
+Eleven runs, each ``+test=NAME``; all at ``LAGS`` = 64 and sub-block 128 unless named.
+"Maps" counts the frames the run compares bit for bit.
+
+=================  ======  =====================================================================
+run                maps    what it shows
+=================  ======  =====================================================================
+``workload``       5       ordinary operation: GNSS-like reflection, NINT 1 for three periods
+                           then NINT 3 (a set applied in mid-run); ``FIGURE drain_cycles`` from
+                           the first map; MAP_DONE and irq, IDLE_DONE
+``dr1_config``     4       DR-1: power shift 4, 6, 0, 5 and integration count 2, 3, 1, 2 changed
+                           between periods, each period with its own CFG_SEQ; each map is
+                           sent while the next period uses another set and carries its own map
+                           number and CFG_SEQ; APPLY_PENDING and APPLIED_SEQ while a set waits
+``dr2_startstop``  5       DR-2: first map from reset (no beat before it: the frame table's
+                           bound and a frame count before it); stop: the last map arrives once
+                           and IDLE_DONE (irq) rises only after its last beat; a stop while
+                           idle does nothing; a start then a stop before the epoch returns to
+                           idle with no beat; a restart with a new CFG_SEQ sends nothing before
+                           its first map, and the old run's last map never after it
+``dr3_tready``     8       DR-3: a receiver that raises TREADY only after it saw TVALID (and
+                           drops it after each beat) for five maps, then random TREADY, then
+                           TREADY held low for 800 cycles in mid-frame (TVALID rises and holds)
+``dr4_apply``      5       DR-4: SUBLEN written without APPLY changes nothing for two periods;
+                           PSHIFT and CFG_SEQ written after the period boundary and applied
+                           later: APPLY_PENDING stays 1 until the next period start, a second
+                           APPLY is refused, the whole next period uses the new set (sub-block
+                           256 with shift 8 becomes 128 with shift 0); NINT written without
+                           APPLY changes nothing
+``dr5_tone``       4       DR-5: a single tone 5 bins above the NCO, then 6 bins below after a
+                           new NCO_FREQ: every lag of every map peaks in the bin doc/interface.rst
+                           predicts (computed from the formula, not the model), and the stream
+                           order is checked beat by beat
+``dr6_resets``     4       DR-6: ``rst_n`` alone in a run's third integration: TVALID low,
+                           RUNNING 0 within 4 pclk cycles, no event, the run and its held map
+                           lost; the next run uses the applied set (CFG_SEQ 0x61, shift 2), not
+                           the shadows written without APPLY (0x62, 7); ``presetn`` alone
+                           during that run: registers back to reset values, RUNNING still 1, no
+                           event, the run and its maps go on unchanged
+``dr7_overrun``    5       DR-7: TREADY held low for about 3,000 cycles at sub-block 128 while
+                           map 0 is sent: the drain of period 1's first integration is
+                           overrun; map 0 still arrives whole; map 1 is checked lag by lag as
+                           with or without that integration, with one split lag (printed as
+                           ``SPLIT_LAG``), and carries the overrun bit; map 2 equals the model;
+                           OVERRUN and irq. Then TREADY held low for about 7,000 cycles in
+                           period 3: its first integration is lost from a split lag on and its
+                           second, never drained, in every lag; map 2 still arrives whole,
+                           map 3 is marked, map 4 equals the model
+``registers``      3       full-scale input (the accumulators clamp all the time while idle,
+                           no addition of a sub-block of 128 can clamp: ACC_SAT and the maps'
+                           accumulator bit stay 0); ID and reset values; every field's width;
+                           every PSLVERR case of
+                           doc/interface.rst section 4 (offsets not in the map, writes to ID and
+                           APPLIED_SEQ, SUBLEN below 128 and above 4,096, NINT 0, START with
+                           STOP, START or STOP while a command is in flight, APPLY while a
+                           bundle is pending) and that a refused write changes nothing;
+                           write-one-to-clear; STATUS's read-only bits; CMD_PENDING right after
+                           START; START while running and STOP while idle do nothing; irq from
+                           MAP_DONE and its clear
+``fullscale``      1       full scale: samples 3 + 3j and replica +3, the NCO turning them at
+                           4 bins, sub-block 1,000, NINT 4, shift 0: the accumulators, the FFT
+                           and the bins clamp (status beat bits 33 to 35, STATUS bits 10 to 12,
+                           irq with IE_SAT)
+``sublen4096``     1       sub-block 4,096 with the reset configuration (no APPLY at all): one
+                           integration of 131,072 samples, sent by the stop pass
+=================  ======  =====================================================================
+
+6. Checks in every run
+======================
+
+* Every beat equals the model's, bit for bit (data, TUSER, TLAST), in order; no beat
+  more, none fewer.
+* Stream rules: once TVALID is 1 it stays 1 with TDATA, TLAST and TUSER unchanged until
+  the beat is taken; TVALID does not wait for TREADY (the ready-after-valid receiver
+  would hang otherwise, and the held-low windows check that TVALID rises).
+* Frame structure: TUSER on the first beat only, TLAST on the status beat only,
+  ``LAGS`` x 16 + 1 beats a frame (checked on their own, besides the comparison).
+* No beat of a frame before the end of the integration whose drain sends it (the frame
+  table's bound): in particular no beat before the first map of a run.
+* TVALID is 0 while ``rst_n`` is low.
+* APB: ``pready`` is 1 in every access phase; PSLVERR and read data as the model says
+  (bits the specification leaves open, or that fall inside a timing window, are masked).
+* The single-port rule of every macro: ``rtl/ddm_sram.v`` asserts that no access both
+  writes and reads; a failed assertion fails the run.
+* A watchdog ends the run with BENCH FAIL 1,000 cycles after its last step's cycle.
+
+``FIGURE drain_cycles`` (workload run): the drain of an integration runs from its first
+corner-turn read to its last bin write. At the ports it is seen from the first beat of
+the frame it sends to that frame's last bin beat; the bench adds the pipeline constants
+``DRAIN_FRONT`` (first corner-turn read to the first beat offered) and ``DRAIN_BACK``
+(last bin beat offered back to its bin write) that the RTL documents.
+
+7. Model tests
+==============
+
+``python3 -m pytest tests`` (files ``tests/test_model_*.py``):
+
+* correlator against a direct per-sample loop, with and without clamping at every
+  addition, and a 4,096-sample sub-block x 32 x 64 lags integration in seconds;
+* a single tone in its predicted bin for bins 0, 1, 5, 15, 16, 17, 26 and 31, at
+  sub-blocks 128 and 4,096, and the sign of the Doppler axis;
+* epoch alignment: the first period starts at the next multiple of 4,096 after the start
+  command, counted from the reset release; the first sub-block uses exactly the samples
+  from the epoch on; a start too near an epoch is refused as ambiguous;
+* framing: frame counts and order, ``LAGS`` x 16 + 1 beats with TUSER and TLAST, the
+  status beat's fields, the two-bins-a-word layout, frame bounds, an overrun's
+  alternative map, and a reset that drops a run;
+* the generator's pinned values.
+
+8. Open points of the specification
+===================================
+
+Where the specification leaves a value open, the model masks it and the bench does not
+check it:
+
+* RUNNING while a run waits for its epoch (1 from the epoch on).
+* IDLE_DONE after a stop that arrives before the epoch.
+* SUBLEN and NINT writes with bits set above their fields (12:0, 15:0): whether the
+  range check uses the field or the whole word. No run writes such values.
+* ACC_SAT outside a run: the accumulators keep adding while idle; the bench expects
+  ACC_SAT only for a clamp within a run's integrations, as the status beat defines it.
+
+9. Figures
+==========
+
+Measured with Verilator 5.046 on the RTL of this revision, with ``tb/run.sh`` and with
+``signoff run signoff/ddm.toml --only design,bench``:
+
+=================================  =======================================================
+figure                             value
+=================================  =======================================================
+``FIGURE drain_cycles``            2,097 (limit 2,150); the same span measured inside the
+                                   RTL, from the first corner-turn read to the last bin
+                                   write, is 2,097 cycles for every drain of the workload
+                                   run
+``SPLIT_LAG`` of ``dr7_overrun``   42 in both overrun maps
+simulated cycles                   workload 47,378; dr1 43,182; dr2 43,182; dr3 43,182;
+                                   dr4 43,182; dr5 26,798; dr6 73,304; dr7 71,854;
+                                   registers 35,190; fullscale 138,414; sublen4096 141,486
+run time                           0.2 to 0.8 s a run, about 4.5 s for the eleven runs (one
+                                   core); the model writes every case in about 3 s
+model tests                        ``python3 -m pytest tests``: all pass
+=================================  =======================================================
+
+Each check of the bench was seen to fail on a spoiled input: a data bit of a bin beat, a
+TLAST bit, a status beat, a frame bound moved later, an expected PSLVERR, read value,
+STATUS bit, irq level, frame count, TVALID level and irq order, a stall check without a
+stall, an overrun map that matches neither alternative and one whose lags lack the
+integration before they have it, a predicted peak bin, a missing beat file and an
+unreachable end (watchdog). On RTL changed on purpose, the bench failed for TVALID that
+waits for TREADY, for a beat not held until taken, and (through ``ddm_sram``'s
+assertion) for a bin macro read during its write.
+
+State of the runs on this revision: ``dr5_tone`` passes; every run that stops a run fails
+at its end, since the block does not report idle after the stop pass (RUNNING stays 1,
+IDLE_DONE is not set); ``registers`` also fails because ACC_SAT is set at the start of a
+run when the accumulators clamp while idle. With both changed in a local copy of the RTL,
+all eleven runs pass.

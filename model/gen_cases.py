@@ -1,0 +1,557 @@
+#!/usr/bin/env python3
+"""Generates the bench runs' files in tests/cases/<run>/ from the model.
+
+Each run is a scenario (stimulus parameters, reset pulses, APB steps and receiver
+behaviour); the model turns it into the expected beats, the alternatives of a map
+that lost an integration to an overrun, and the expected PSLVERR answers, register
+values, irq levels and frame counts. doc/verification.rst describes every run.
+
+    python3 model/gen_cases.py [--lags 64] [--out tests/cases] [--only RUN ...]
+"""
+
+import argparse
+import os
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from ddm_model import casefile  # noqa: E402
+from ddm_model import stimulus as S  # noqa: E402
+from ddm_model.config import (  # noqa: E402
+    ADDR_APPLIED_SEQ, ADDR_CFG_SEQ, ADDR_CTRL, ADDR_ID, ADDR_NCO_FREQ, ADDR_NCO_PHASE,
+    ADDR_NINT, ADDR_PSHIFT, ADDR_STATUS, ADDR_SUBLEN, CTRL_APPLY, CTRL_IE_IDLE,
+    CTRL_IE_MAP, CTRL_IE_OVERRUN, CTRL_IE_SAT, CTRL_START, CTRL_STOP,
+    ST_APPLY_PENDING, ST_CMD_PENDING, ST_MAP_DONE, ST_OVERRUN, ST_RUNNING, ST_STICKY, Config,
+)
+from ddm_model.model import Action, Scenario, simulate  # noqa: E402
+
+RST_RELEASE = 16
+BASE = RST_RELEASE + 2          # clk cycle of sample 0 after the first reset
+ALL_STATUS = ST_RUNNING | ST_APPLY_PENDING | ST_CMD_PENDING | ST_STICKY
+
+# Receiver modes (doc/verification.rst, section 4).
+RX_READY = 0
+RX_RANDOM = 1
+RX_AFTER_VALID = 2
+RX_LOW = 3
+
+
+def epoch_cycle(k, base=BASE):
+    """clk cycle of sample 4096 * k."""
+    return base + 4096 * k
+
+
+def peak_bin(residual_word, sublen):
+    """Bin of a residual carrier (signal above the NCO by residual_word / 2^32 cycles
+    a sample): doc/interface.rst section 2, b / (32 * SUBLEN) cycles a sample."""
+    r = residual_word & 0xFFFFFFFF
+    if r >= 1 << 31:
+        r -= 1 << 32
+    return int(round(r * 32 * sublen / 2.0 ** 32)) % 32
+
+
+class Builder:
+    """Collects the steps of one bench run."""
+
+    def __init__(self, name, gen, lags, tready=(RX_READY, 0, 0)):
+        self.name = name
+        self.gen = gen
+        self.lags = lags
+        self.tready0 = tready
+        self.acts = []
+        self.overruns = []
+        self.peaks = None
+
+    def add(self, cycle, op, **kw):
+        self.acts.append(Action(cycle=cycle, op=op, **kw))
+
+    def wr(self, cycle, addr, data):
+        self.add(cycle, "wr", addr=addr, data=data)
+
+    def rd(self, cycle, addr, need=0):
+        self.add(cycle, "rd", addr=addr, need=need)
+
+    def status(self, cycle, need=ALL_STATUS):
+        self.rd(cycle, ADDR_STATUS, need)
+
+    def configure(self, cycle, cfg, ie=0):
+        """Write the six shadows and APPLY, back to back."""
+        self.wr(cycle, ADDR_CFG_SEQ, cfg.seq)
+        self.wr(cycle, ADDR_NCO_FREQ, cfg.freq)
+        self.wr(cycle, ADDR_NCO_PHASE, cfg.phase)
+        self.wr(cycle, ADDR_SUBLEN, cfg.sublen)
+        self.wr(cycle, ADDR_NINT, cfg.nint)
+        self.wr(cycle, ADDR_PSHIFT, cfg.pshift)
+        self.wr(cycle, ADDR_CTRL, CTRL_APPLY | ie)
+
+    def start(self, cycle, ie=0):
+        self.wr(cycle, ADDR_CTRL, CTRL_START | ie)
+
+    def stop(self, cycle, ie=0):
+        self.wr(cycle, ADDR_CTRL, CTRL_STOP | ie)
+
+    def tready(self, cycle, mode, prob=0, seed=0):
+        self.add(cycle, "tready", mode=mode, prob=prob, seed=seed)
+
+    def irq(self, cycle):
+        self.add(cycle, "irq")
+
+    def irq_after(self, cycle, frame):
+        self.add(cycle, "irq_after", count=frame)
+
+    def frames(self, cycle):
+        self.add(cycle, "frames")
+
+    def tvalid(self, cycle, level):
+        self.add(cycle, "tvalid", data=level)
+
+    def stalled(self, cycle):
+        self.add(cycle, "stalled")
+
+    def rst_n(self, cycle, low_cycles):
+        self.add(cycle, "rst_n", count=low_cycles)
+
+    def presetn(self, cycle, low_pclk):
+        self.add(cycle, "presetn", count=low_pclk)
+
+    def end(self, cycle):
+        self.add(cycle, "end")
+
+    def scenario(self):
+        return Scenario(self.gen, self.acts, lags=self.lags, rst_release=RST_RELEASE,
+                        preset_release=RST_RELEASE, overruns=self.overruns, name=self.name)
+
+
+def gnss(seed, delay, residual, nco, amp=5, noise=48, thresh=16, chip_len=3):
+    """A GNSS-like reflection: random code, carrier at nco + residual, noise."""
+    return S.GenParams(code_seed=seed, chip_len=chip_len, code_kind=S.CODE_RANDOM,
+                       code_mag=S.MAG_RANDOM, delay=delay, amp=amp,
+                       car_freq=(nco + residual) & 0xFFFFFFFF, car_phase=seed * 0x01234567 & 0xFFFFFFFF,
+                       noise_seed=seed * 7 + 1, noise_amp=noise, thresh=thresh)
+
+
+BIN_WORD_128 = 1 << 20          # one bin at SUBLEN 128: 2^32 / (32 * 128)
+NCO_A = 0x1999999A              # about 0.1 cycle a sample
+
+
+# --------------------------------------------------------------------- the runs
+def run_workload(lags):
+    """Ordinary operation, sub-block 128, integration counts 1 then 3; drain figure."""
+    b = Builder("workload", gnss(0x1234, 21, 3 * BIN_WORD_128, NCO_A), lags)
+    a = Config(seq=0x0101, freq=NCO_A, phase=0x10000000, sublen=128, nint=1, pshift=2)
+    c = a.with_(seq=0x0102, nint=3, pshift=3)
+    p = [epoch_cycle(1) + 4096 * i for i in range(4)]        # P0..P3 start (NINT 1)
+    b.configure(100, a, CTRL_IE_MAP)
+    b.start(400, CTRL_IE_MAP)
+    b.status(epoch_cycle(1) + 500, ST_RUNNING)
+    b.configure(p[2] + 2000, c, CTRL_IE_MAP)                # P3 onwards uses c
+    p4 = p[3] + 12288
+    b.stop(p4 + 6000, CTRL_IE_MAP)                           # P4 is the last period
+    done = p4 + 12288 + 6200
+    b.irq(done)
+    b.status(done)
+    b.frames(done)
+    b.end(done + 200)
+    return b
+
+
+def run_dr1(lags):
+    """DR-1: power shift and integration count change between periods, with a new
+    CFG_SEQ for each; every map is compared bin for bin."""
+    b = Builder("dr1_config", gnss(0x2468, 40, (-4 * BIN_WORD_128) & 0xFFFFFFFF, 0x0A3D70A4, amp=6), lags)
+    base = Config(freq=0x0A3D70A4, phase=0x80000000, sublen=128)
+    c0 = base.with_(seq=0x11, nint=2, pshift=4)
+    c1 = base.with_(seq=0x12, nint=3, pshift=6)
+    c2 = base.with_(seq=0x13, nint=1, pshift=0)
+    c3 = base.with_(seq=0x14, nint=2, pshift=5)
+    p0 = epoch_cycle(1)
+    p1 = p0 + 8192
+    p2 = p1 + 12288
+    p3 = p2 + 4096
+    b.configure(100, c0)
+    b.start(400)
+    b.configure(p0 + 3000, c1)
+    b.status(p0 + 3300, ST_APPLY_PENDING)
+    b.rd(p0 + 3300, ADDR_APPLIED_SEQ)
+    b.configure(p1 + 5000, c2)
+    b.configure(p2 + 2000, c3)
+    b.stop(p3 + 2000)
+    end = p3 + 8192 + 6200
+    b.status(end)
+    b.frames(end)
+    b.end(end + 100)
+    return b
+
+
+def run_dr2(lags):
+    """DR-2: first map from reset, stop (last map once, before idle), a stop before the
+    epoch, a stop while idle, and a restart (no beat before its first map)."""
+    b = Builder("dr2_startstop", gnss(0x3579, 63, 7 * BIN_WORD_128, 0x7FFF0000, amp=5), lags)
+    c = Config(seq=0x21, freq=0x7FFF0000, phase=0, sublen=128, nint=1, pshift=1)
+    b.status(60)
+    b.frames(80)
+    b.configure(100, c, CTRL_IE_IDLE)
+    b.start(400, CTRL_IE_IDLE)
+    p = [epoch_cycle(1) + 4096 * i for i in range(4)]
+    b.irq(p[2] + 500)                                        # no IDLE_DONE while running
+    b.stop(p[2] + 1000, CTRL_IE_IDLE)                         # P2 is the last period
+    t = p[3] + 6200
+    b.irq_after(t, 2)                                        # idle only after the last map
+    b.status(t)
+    b.frames(t)
+    b.wr(t + 100, ADDR_STATUS, ST_STICKY)
+    b.stop(t + 300, CTRL_IE_IDLE)                            # stop while idle: no effect
+    b.status(t + 600)
+    b.irq(t + 600)
+    # Start, then stop before the epoch: back to idle, no beat.
+    ts = t + 1000
+    b.start(ts, CTRL_IE_IDLE)
+    b.stop(ts + 200, CTRL_IE_IDLE)
+    b.status(ts + 500, ST_RUNNING | ST_CMD_PENDING)
+    b.frames(ts + 600)
+    b.wr(ts + 700, ADDR_STATUS, ST_STICKY)
+    b.irq(ts + 800)
+    # Restart with a new CFG_SEQ, applied while idle.
+    b.configure(ts + 2000, c.with_(seq=0x22, pshift=2), CTRL_IE_IDLE)
+    tr = ts + 2500
+    b.start(tr, CTRL_IE_IDLE)
+    e = -(-(tr + 60 - BASE) // 4096)
+    q0 = epoch_cycle(e)
+    b.frames(q0 + 4096 + 2000)                               # no map of the new run yet
+    b.stop(q0 + 4096 + 1000, CTRL_IE_IDLE)                    # Q1 is the last period
+    t2 = q0 + 8192 + 6200
+    b.irq_after(t2, 4)
+    b.status(t2)
+    b.frames(t2)
+    b.end(t2 + 100)
+    return b
+
+
+def run_dr3(lags):
+    """DR-3: a receiver that raises tready only after tvalid, random tready, and tready
+    held low for a while in mid-frame (tvalid rises and holds)."""
+    b = Builder("dr3_tready", gnss(0x4680, 5, 9 * BIN_WORD_128, 0xF0000000, amp=6),
+                lags, tready=(RX_AFTER_VALID, 0, 0))
+    c = Config(seq=0x31, freq=0xF0000000, phase=0x40000000, sublen=128, nint=1, pshift=2)
+    b.configure(100, c)
+    b.start(400)
+    p = [epoch_cycle(1) + 4096 * i for i in range(10)]
+    b.tready(p[4] + 100, RX_RANDOM, prob=150, seed=0x5EED)
+    b.tready(p[6] + 300, RX_LOW)                             # inside the frame of map 4
+    b.stalled(p[6] + 1050)
+    b.tready(p[6] + 1100, RX_RANDOM, prob=150, seed=0x5EED)
+    b.tready(p[7] + 100, RX_READY)
+    b.stop(p[7] + 1000)                                      # P7 is the last period
+    t = p[8] + 6200
+    b.status(t)
+    b.frames(t)
+    b.end(t + 100)
+    return b
+
+
+def run_dr4(lags):
+    """DR-4: shadows written without APPLY change nothing; a set whose writes straddle a
+    period boundary and whose APPLY comes later is used for the whole next period."""
+    b = Builder("dr4_apply", gnss(0x5791, 12, 2 * (1 << 19), 0x33333333, amp=4), lags)
+    a = Config(seq=0x41, freq=0x33333333, phase=0x0F000000, sublen=256, nint=1, pshift=8)
+    b.configure(100, a, CTRL_IE_MAP)
+    b.start(400, CTRL_IE_MAP)
+    p0 = epoch_cycle(1)
+    p1 = p0 + 8192
+    p2 = p1 + 8192
+    p3 = p2 + 8192
+    p4 = p3 + 4096
+    b.wr(p1 + 2700, ADDR_SUBLEN, 128)                        # shadow only, before the boundary
+    b.rd(p1 + 2800, ADDR_SUBLEN)
+    b.rd(p1 + 2800, ADDR_APPLIED_SEQ)
+    b.wr(p2 + 1500, ADDR_PSHIFT, 0)                          # after the boundary
+    b.wr(p2 + 1500, ADDR_CFG_SEQ, 0x42)
+    b.wr(p2 + 1500, ADDR_CTRL, CTRL_APPLY | CTRL_IE_MAP)
+    b.status(p2 + 1500, ST_APPLY_PENDING)                    # right after APPLY
+    b.status(p2 + 3000, ST_APPLY_PENDING | ST_RUNNING)       # waits for the period start
+    b.rd(p2 + 3000, ADDR_APPLIED_SEQ)
+    b.wr(p2 + 3200, ADDR_CTRL, CTRL_APPLY | CTRL_IE_MAP)      # refused: a bundle is pending
+    b.rd(p2 + 3300, ADDR_APPLIED_SEQ)
+    b.status(p3 + 1000, ST_APPLY_PENDING | ST_RUNNING)       # taken at the period start
+    b.wr(p3 + 1200, ADDR_NINT, 2)                            # shadow only
+    b.stop(p4 + 1000, CTRL_IE_MAP)                            # P4 is the last period
+    t = p4 + 4096 + 6200
+    b.status(t)
+    b.irq(t)
+    b.frames(t)
+    b.end(t + 100)
+    return b
+
+
+def run_dr5(lags):
+    """DR-5: a single tone lands in the bin that doc/interface.rst predicts: +5 for two
+    periods, then -6 (bin 26) after a new NCO frequency; order checked beat by beat."""
+    car = 0x23456789
+    gen = S.GenParams(code_seed=0, chip_len=1, code_kind=S.CODE_CONSTANT, code_mag=S.MAG_ONE,
+                      delay=0, amp=1, car_freq=car, car_phase=0x08000000, noise_seed=0,
+                      noise_amp=0, thresh=2)
+    b = Builder("dr5_tone", gen, lags)
+    f1 = (car - 5 * BIN_WORD_128) & 0xFFFFFFFF
+    f2 = (car + 6 * BIN_WORD_128) & 0xFFFFFFFF
+    c1 = Config(seq=0x51, freq=f1, phase=0x30000000, sublen=128, nint=1, pshift=4)
+    c2 = c1.with_(seq=0x52, freq=f2)
+    b.configure(100, c1)
+    b.start(400)
+    p = [epoch_cycle(1) + 4096 * i for i in range(5)]
+    b.configure(p[1] + 1000, c2)                              # P2 and P3 use c2
+    b.stop(p[3] + 1000)
+    t = p[4] + 6200
+    b.frames(t)
+    b.end(t + 100)
+    b.peaks = [peak_bin(car - f1, 128), peak_bin(car - f1, 128), peak_bin(car - f2, 128), peak_bin(car - f2, 128)]
+    return b
+
+
+def run_dr6(lags):
+    """DR-6: rst_n alone during a run (the run and its maps lost, no false event, the
+    applied set reloaded rather than the shadows), then presetn alone during the next
+    run (registers reset, the run goes on with its configuration)."""
+    b = Builder("dr6_resets", gnss(0x6802, 33, (-2 * BIN_WORD_128) & 0xFFFFFFFF, 0x55555555, amp=5), lags)
+    a = Config(seq=0x61, freq=0x55555555, phase=0x20000000, sublen=128, nint=3, pshift=2)
+    b.configure(100, a, CTRL_IE_MAP)
+    b.start(400, CTRL_IE_MAP)
+    p0 = epoch_cycle(1)
+    p1 = p0 + 12288
+    # Map 0 streams from p1 + 4096 to about p1 + 7200.
+    b.wr(p1 + 7600, ADDR_PSHIFT, 7)                          # shadows that are never applied
+    b.wr(p1 + 7600, ADDR_CFG_SEQ, 0x62)
+    b.wr(p1 + 7800, ADDR_STATUS, ST_STICKY)
+    b.irq(p1 + 8000)
+    tr = p1 + 9600                                           # integration 2 of P1: no frame
+    b.rst_n(tr, 40)
+    b.tvalid(tr + 2, 0)
+    b.status(tr + 12, ST_RUNNING)                            # RUNNING 0 within 4 pclk
+    b.status(tr + 300)
+    b.irq(tr + 300)
+    b.rd(tr + 300, ADDR_APPLIED_SEQ)
+    b.rd(tr + 300, ADDR_CFG_SEQ)
+    b.rd(tr + 300, ADDR_PSHIFT)
+    b.frames(tr + 400)
+    base2 = tr + 40 + 2
+    b.start(tr + 1000, CTRL_IE_MAP)
+    e = -(-(tr + 1000 + 60 - base2) // 4096)
+    q0 = base2 + 4096 * e
+    q1 = q0 + 12288
+    q2 = q1 + 12288
+    b.status(q0 + 1000, ST_RUNNING | ST_APPLY_PENDING | ST_CMD_PENDING)
+    tp = q1 + 9000                                           # integration 2 of Q1: no frame
+    b.presetn(tp, 3)
+    t = tp + 60
+    b.status(t)
+    b.irq(t)
+    b.rd(t, ADDR_CTRL)
+    b.rd(t, ADDR_CFG_SEQ)
+    b.rd(t, ADDR_NCO_FREQ)
+    b.rd(t, ADDR_NCO_PHASE)
+    b.rd(t, ADDR_SUBLEN)
+    b.rd(t, ADDR_NINT)
+    b.rd(t, ADDR_PSHIFT)
+    b.rd(t, ADDR_APPLIED_SEQ)
+    b.wr(t + 200, ADDR_CTRL, CTRL_IE_MAP | CTRL_IE_IDLE)
+    b.stop(q2 + 1000, CTRL_IE_MAP | CTRL_IE_IDLE)             # Q2 is the last period
+    t2 = q2 + 12288 + 6200
+    b.irq(t2)
+    b.status(t2)
+    b.frames(t2)
+    b.end(t2 + 100)
+    return b
+
+
+def run_dr7(lags):
+    """DR-7: tready held low for about 3,000 cycles at sub-block 128: the drain of the
+    first integration of period 1 is overrun; map 0 still arrives whole, map 1 lacks that
+    integration in the lags from the split on and is marked, map 2 is exact. Then tready
+    held low for about 7,000 cycles in period 3: its first integration is lost from a
+    split lag on and its second, never drained, in every lag; map 2 still arrives whole,
+    map 3 is marked, map 4 is exact."""
+    b = Builder("dr7_overrun", gnss(0x7913, 50, 5 * BIN_WORD_128, 0x0CCCCCCD, amp=5), lags)
+    c = Config(seq=0x71, freq=0x0CCCCCCD, phase=0, sublen=128, nint=3, pshift=3)
+    b.configure(100, c, CTRL_IE_OVERRUN)
+    b.start(400, CTRL_IE_OVERRUN)
+    p = [epoch_cycle(1) + 12288 * i for i in range(6)]
+    b.tready(p[1] + 4096 + 1400, RX_LOW)
+    b.stalled(p[1] + 8192 + 200)
+    b.tready(p[1] + 8192 + 300, RX_READY)
+    b.overruns.append((0, 1, 0))
+    b.irq(p[1] + 8192 + 1500)
+    b.status(p[1] + 8192 + 1500, ST_OVERRUN | ST_RUNNING)
+    b.wr(p[2] + 1000, ADDR_STATUS, ST_OVERRUN)
+    b.irq(p[2] + 1200)
+    b.tready(p[3] + 4096 + 1400, RX_LOW)
+    b.stalled(p[4] + 200)
+    b.tready(p[4] + 300, RX_READY)
+    b.overruns.append((0, 3, 0, (1,)))
+    b.irq(p[4] + 3000)
+    b.stop(p[4] + 5000, CTRL_IE_OVERRUN)                       # P4 is the last period
+    t = p[5] + 6200
+    b.status(t)
+    b.frames(t)
+    b.end(t + 100)
+    return b
+
+
+def run_registers(lags):
+    """Registers: reset values, every field, every PSLVERR case of doc/interface.rst
+    section 4, write-one-to-clear, interrupt enable and clear, commands with no effect.
+    The input is full scale (3 + 3j, replica +3): the accumulators clamp all the time
+    while idle, but no addition of the run's sub-blocks of 128 can clamp, so ACC_SAT and
+    the maps' accumulator bit must stay 0 (events come from the run's integrations only)."""
+    gen = S.GenParams(code_seed=0, chip_len=1, code_kind=S.CODE_CONSTANT, code_mag=S.MAG_THREE,
+                      delay=0, amp=20, car_freq=0, car_phase=0, noise_seed=0, noise_amp=0, thresh=1)
+    b = Builder("registers", gen, lags)
+    t = 100
+    # Reset values.
+    for addr in (ADDR_ID, ADDR_CTRL, ADDR_CFG_SEQ, ADDR_NCO_FREQ, ADDR_NCO_PHASE, ADDR_SUBLEN,
+                 ADDR_NINT, ADDR_PSHIFT, ADDR_APPLIED_SEQ):
+        b.rd(t, addr)
+    b.status(t)
+    # Offsets not in the table.
+    for addr in (0x028, 0x02C, 0x100, 0x800, 0xFFC):
+        b.rd(t + 300, addr)
+    for addr in (0x028, 0x3FC, 0xFFC):
+        b.wr(t + 400, addr, 0xFFFFFFFF)
+    # Read-only registers.
+    b.wr(t + 500, ADDR_ID, 0)
+    b.wr(t + 500, ADDR_APPLIED_SEQ, 0x1234)
+    b.rd(t + 500, ADDR_ID)
+    b.rd(t + 500, ADDR_APPLIED_SEQ)
+    # Fields and their widths.
+    b.wr(t + 700, ADDR_CFG_SEQ, 0xFFFFFFFF)
+    b.wr(t + 700, ADDR_NCO_FREQ, 0xA5A5F00F)
+    b.wr(t + 700, ADDR_NCO_PHASE, 0x5A5A0FF0)
+    b.wr(t + 700, ADDR_PSHIFT, 0xFFFFFFFF)
+    for addr in (ADDR_CFG_SEQ, ADDR_NCO_FREQ, ADDR_NCO_PHASE, ADDR_PSHIFT):
+        b.rd(t + 700, addr)
+    # SUBLEN range: 128 to 4,096.
+    for v in (127, 0, 4097, 0x1FFF, 128, 4096, 1000):
+        b.wr(t + 1000, ADDR_SUBLEN, v)
+        b.rd(t + 1000, ADDR_SUBLEN)
+    # NINT: 0 refused.
+    for v in (0, 65535, 0, 1):
+        b.wr(t + 1300, ADDR_NINT, v)
+        b.rd(t + 1300, ADDR_NINT)
+    # CTRL: interrupt enables read back, command bits read 0.
+    b.wr(t + 1600, ADDR_CTRL, 0xFFFFFFF8)
+    b.rd(t + 1600, ADDR_CTRL)
+    b.wr(t + 1600, ADDR_CTRL, CTRL_START | CTRL_STOP | CTRL_IE_SAT)     # both: refused
+    b.rd(t + 1600, ADDR_CTRL)
+    b.wr(t + 1600, ADDR_CTRL, 0)
+    b.rd(t + 1600, ADDR_CTRL)
+    # STATUS: the read-only bits ignore writes.
+    b.wr(t + 1800, ADDR_STATUS, 0xFFFFFFFF)
+    b.status(t + 1800)
+    # A valid set; APPLY, then APPLY again while it is pending (refused).
+    cfg = Config(seq=0x0A5A, freq=0, phase=0x77777777, sublen=128, nint=2, pshift=2)
+    b.configure(t + 2000, cfg, CTRL_IE_MAP)
+    b.wr(t + 2000, ADDR_CTRL, CTRL_APPLY | CTRL_IE_SAT)
+    b.rd(t + 2000, ADDR_CTRL)
+    b.configure(t + 2300, cfg.with_(seq=0x0A5B), CTRL_IE_MAP)
+    b.status(t + 2300, ST_APPLY_PENDING)
+    b.rd(t + 2500, ADDR_APPLIED_SEQ)
+    b.status(t + 2500)
+    # START; START and STOP again while it is in flight (refused, no effect on CTRL).
+    ts = t + 3000
+    b.stop(ts - 400, CTRL_IE_MAP)                              # STOP while idle: no effect
+    b.wr(ts - 400, ADDR_CTRL, CTRL_STOP | CTRL_IE_OVERRUN)     # refused: a command in flight
+    b.rd(ts - 400, ADDR_CTRL)
+    b.status(ts - 200)
+    b.start(ts, CTRL_IE_MAP)
+    b.wr(ts, ADDR_CTRL, CTRL_START | CTRL_IE_OVERRUN)          # refused: a command in flight
+    b.rd(ts, ADDR_CTRL)
+    b.start(ts + 100, CTRL_IE_MAP)                             # while waiting for the epoch: no effect
+    b.status(ts + 100, ST_CMD_PENDING)
+    b.status(ts + 400, ST_CMD_PENDING)
+    b.status(epoch_cycle(1) + 300, ST_RUNNING | ST_CMD_PENDING)
+    p0 = epoch_cycle(1)
+    p1 = p0 + 8192
+    p2 = p1 + 8192
+    b.start(p0 + 1000, CTRL_IE_MAP)                            # while running: no effect
+    b.status(p0 + 1300, ST_RUNNING | ST_CMD_PENDING)
+    # Map 0 streams from p1 + 4096; MAP_DONE raises irq; clearing it drops irq.
+    b.irq(p1 + 7500)
+    b.status(p1 + 7500)
+    b.wr(p1 + 7600, ADDR_STATUS, ST_MAP_DONE)
+    b.irq(p1 + 7700)
+    b.status(p1 + 7700)
+    b.stop(p2 + 1000, CTRL_IE_MAP)                             # P2 is the last period
+    t2 = p2 + 8192 + 6200
+    b.status(t2)
+    b.irq(t2)
+    b.wr(t2 + 100, ADDR_STATUS, ST_STICKY)
+    b.status(t2 + 200)
+    b.frames(t2 + 200)
+    b.end(t2 + 300)
+    return b
+
+
+def run_fullscale(lags):
+    """Full scale: samples 3 + 3j and replica +3 with the carrier wiped off into a slow
+    rotation, sub-block 1,000: the accumulators, the FFT and the bins all clamp."""
+    gen = S.GenParams(code_seed=0, chip_len=1, code_kind=S.CODE_CONSTANT, code_mag=S.MAG_THREE,
+                      delay=0, amp=20, car_freq=0, car_phase=0, noise_seed=0, noise_amp=0, thresh=1)
+    b = Builder("fullscale", gen, lags)
+    # Residual of 4 bins at SUBLEN 1,000: the NCO turns the constant sample.
+    f = (-int(round(4 * 2.0 ** 32 / (32 * 1000)))) & 0xFFFFFFFF
+    c = Config(seq=0xF5, freq=f, phase=0x60000000, sublen=1000, nint=4, pshift=0)
+    b.configure(100, c, CTRL_IE_SAT)
+    b.start(400, CTRL_IE_SAT)
+    p0 = epoch_cycle(1)
+    b.status(p0 + 5000, ST_RUNNING)
+    b.stop(p0 + 10000, CTRL_IE_SAT)
+    t = p0 + 128000 + 6200
+    b.irq(t)
+    b.status(t)
+    b.frames(t)
+    b.end(t + 100)
+    return b
+
+
+def run_long(lags):
+    """Sub-block 4,096 with the reset configuration (no APPLY): one period of one
+    integration, streamed by the stop pass."""
+    b = Builder("sublen4096", gnss(0x9135, 44, 3 * 32768, 0, amp=2, noise=64, thresh=24, chip_len=2), lags)
+    b.rd(100, ADDR_SUBLEN)
+    b.start(400)
+    p0 = epoch_cycle(1)
+    b.stop(p0 + 20000)
+    t = p0 + 131072 + 6200
+    b.status(t)
+    b.frames(t)
+    b.end(t + 100)
+    return b
+
+
+RUNS = [run_workload, run_dr1, run_dr2, run_dr3, run_dr4, run_dr5, run_dr6, run_dr7,
+        run_registers, run_fullscale, run_long]
+
+
+def main():
+    ap = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    ap.add_argument("--lags", type=int, default=64)
+    ap.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    ap.add_argument("--only", nargs="*")
+    args = ap.parse_args()
+    for fn in RUNS:
+        b = fn(args.lags)
+        if args.only and b.name not in args.only:
+            continue
+        t0 = time.time()
+        res = simulate(b.scenario())
+        n = casefile.write_case(os.path.join(args.out, b.name), b.name, b.scenario(), res, b.tready0, b.peaks)
+        flags = ["map %d/%d seq 0x%X%s%s%s%s" % (f.run, f.map_number, f.seq,
+                                               " overrun" if f.overrun else "", " acc" if f.acc_sat else "",
+                                               " fft" if f.fft_sat else "", " bin" if f.bin_sat else "")
+                 for f in res.frames]
+        end = res.actions[-1].cycle
+        print("%-14s %2d frames %6d beats %7d cycles %5.1f s: %s" % (b.name, len(res.frames), n, end,
+                                                                   time.time() - t0, ", ".join(flags)))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,6 @@
+"""pytest set-up: the model package lives in model/."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
