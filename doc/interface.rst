@@ -174,6 +174,8 @@ IDLE_DONE is set.
 6. Resets
 =========
 
+* ``rst_n`` is held low for at least 80 ns (four ``pclk`` periods) so that the ``pclk`` side
+  sees it; ``presetn`` has no such minimum.
 * ``rst_n`` alone (``presetn`` high): the ``clk`` domain returns to idle at once; the run,
   the held map and any frame in progress are lost (a partial frame is not completed);
   ``m_axis_tvalid`` falls. RUNNING reads 0 within 4 ``pclk`` cycles. On leaving reset the

@@ -225,9 +225,9 @@ and the bank's descriptor.
 with one general twiddle multiplier, one complex sample per enabled cycle, input in
 bit-reversed order, output in natural order, 16-bit I and Q in and out, scaled by 1/2
 with rounding at each of the five stages. The exact arithmetic (rounding, where the
-twiddles are applied, twiddle values and saturation) is defined in doc/plan.rst, section
+twiddles are applied, twiddle values and saturation) is defined in doc/fft.rst, section
 "FFT arithmetic", and in model/ddm_model/fft.py, which is bit-exact with the RTL.
-Ports: ``clk``, ``rst_n``, ``en``, ``in_start`` (with the first sample of a frame),
+Ports: ``clk``, ``rst_n``, ``en``, ``scan_en`` (test enable of its clock gate), ``in_start`` (with the first sample of a frame),
 ``in_re[15:0]``, ``in_im[15:0]``, ``in_tag[TW-1:0]`` (sampled with ``in_start``) ->
 ``out_start`` (with bin 0), ``out_re``, ``out_im``, ``out_tag``, ``sat`` (a pulse for
 each clamp). Frames follow each other without gaps while data flow; the latency is a

@@ -1,0 +1,319 @@
+===================================
+Ledbury-DDM: clock-domain crossings
+===================================
+
+Every signal that passes between the APB clock ``pclk`` and the sample clock ``clk``
+passes through ``ddm_cdc`` (rtl/ddm_cdc.v and its parts rtl/ddm_cdc_tx.v,
+rtl/ddm_cdc_rx.v, rtl/ddm_cdc_ev_tx.v). The register file ``ddm_apb`` (rtl/ddm_apb.v)
+is entirely on ``pclk``. This document gives each crossing, its protocol, the reset
+behaviour of each half, the entries that the sign-off ``crossings`` check needs, and the
+timing exceptions that the SDC needs. Instance names are those of the top: ``u_apb``
+(``ddm_apb``), ``u_cdc`` (``ddm_cdc``), ``u_rst_clk`` and ``u_rst_pclk``
+(``ddm_reset_sync``), ``u_ctrl`` (``ddm_ctrl``).
+
+.. contents::
+   :local:
+
+1. Building blocks
+==================
+
+``ddm_sync``
+   Two flip-flops, ``stage1`` and ``stage2``, reset to 0 by the destination domain's
+   reset. It is the only synchronizer of the design; every signal that a domain reads
+   from the other goes through one, or is data qualified by one.
+
+``ddm_cdc_tx`` (source half of a four-phase handshake)
+   Flip-flop ``req_q`` and a ``ddm_sync`` ``u_ack_sync`` of the acknowledge. A transfer
+   starts (``req_q`` rises) only while the channel is free (``req_q`` and the
+   synchronized acknowledge both 0) and the other domain is out of reset; ``req_q``
+   falls when the acknowledge is seen. The data that the request qualifies are loaded
+   at the edge at which ``req_q`` rises, or earlier, and do not change while the
+   request is 1.
+
+``ddm_cdc_rx`` (destination half)
+   A ``ddm_sync`` ``u_req_sync`` of the request, a data register ``hold`` and a state
+   machine (``state``, ``count``, ``ack_q``) with four states:
+
+   ======  ==================================================================
+   IDLE    waits for the synchronized request; at the edge that sees it (and the
+           other domain out of reset), ``hold`` captures the data
+   CHECK   the capture is acted on only if the other domain's synchronized reset
+           stays inactive at each of the 3 edges after the capture; otherwise it
+           is dropped and the state returns to IDLE
+   VALID   ``valid`` is 1 and ``hold`` is stable until the consumer takes it
+   ACK     ``ack_q`` is 1 until the request is seen back at 0; then IDLE
+   ======  ==================================================================
+
+   Only a rising request starts a transfer, and only from IDLE; the request's return
+   to 0 completes the handshake and is never an event.
+
+Synchronized reset copies
+   ``u_cdc.u_pclk_up`` is a ``ddm_sync`` on ``clk`` whose input is ``rst_pclk_n``
+   (``u_rst_pclk.stage2``); its output ``pclk_up`` is 1 while the ``pclk`` domain is
+   out of reset. ``u_cdc.u_clk_up`` is a ``ddm_sync`` on ``pclk`` whose input is
+   ``rst_clk_n`` (``u_rst_clk.stage2``); its output is ``clk_up``.
+
+2. The crossings
+================
+
+====================  ==========  ==================================  ============
+crossing              direction   start point (register)              scheme
+====================  ==========  ==================================  ============
+``pclk`` reset        pclk->clk   ``u_rst_pclk.stage2``               synchroniser
+command request       pclk->clk   ``u_cdc.u_cmd_tx.req_q``            synchroniser
+command code          pclk->clk   ``u_cdc.cmd_code``                  qualified
+bundle request        pclk->clk   ``u_cdc.u_cfg_tx.req_q``            synchroniser
+bundle data           pclk->clk   ``u_apb.ap_*`` (six registers)      qualified
+event acknowledge     pclk->clk   ``u_cdc.u_ev_rx.ack_q``             synchroniser
+``clk`` reset         clk->pclk   ``u_rst_clk.stage2``                synchroniser
+command acknowledge   clk->pclk   ``u_cdc.u_cmd_rx.ack_q``            synchroniser
+bundle acknowledge    clk->pclk   ``u_cdc.u_cfg_rx.ack_q``            synchroniser
+event request         clk->pclk   ``u_cdc.u_ev_tx.u_tx.req_q``        synchroniser
+event vector          clk->pclk   ``u_cdc.u_ev_tx.hold``              qualified
+reload request        clk->pclk   ``u_cdc.reload``                    synchroniser
+running               clk->pclk   running register of ``u_ctrl``      synchroniser
+====================  ==========  ==================================  ============
+
+The six applied-copy registers are ``u_apb.ap_seq``, ``ap_freq``, ``ap_phase``,
+``ap_sublen``, ``ap_nint`` and ``ap_pshift``.
+
+First stages: ``u_cdc.u_pclk_up.stage1``, ``u_cdc.u_cmd_rx.u_req_sync.stage1``,
+``u_cdc.u_cfg_rx.u_req_sync.stage1``, ``u_cdc.u_ev_tx.u_tx.u_ack_sync.stage1`` (on
+``clk``); ``u_cdc.u_clk_up.stage1``, ``u_cdc.u_cmd_tx.u_ack_sync.stage1``,
+``u_cdc.u_cfg_tx.u_ack_sync.stage1``, ``u_cdc.u_ev_rx.u_req_sync.stage1``,
+``u_cdc.u_reload_sync.stage1``, ``u_cdc.u_running_sync.stage1`` (on ``pclk``).
+Qualified data are captured into ``u_cdc.u_cmd_rx.hold``, ``u_cdc.u_cfg_rx.hold``
+(on ``clk``) and ``u_cdc.u_ev_rx.hold`` (on ``pclk``); each capture is enabled by the
+output of the request synchronizer of the same ``ddm_cdc_rx``.
+
+The raw resets ``rst_n`` and ``presetn`` reach only the top's reset synchronizers
+``u_rst_clk`` and ``u_rst_pclk`` (and, in test mode, the reset nets through their
+bypass).
+
+3. Protocols
+============
+
+Commands (``pclk`` to ``clk``)
+------------------------------
+An accepted CTRL write with START or STOP loads ``u_cdc.cmd_code`` = {STOP, START} and
+raises ``u_cdc.u_cmd_tx.req_q`` at the edge that ends its access phase. The ``clk``
+side captures the code, checks it for 3 cycles and then gives a one-cycle pulse on
+``cmd_start`` or ``cmd_stop`` (``valid`` of ``u_cmd_rx`` for one cycle, which is also
+its own take), raises the acknowledge and waits for the request to fall.
+STATUS.CMD_PENDING is ``req_q`` OR the synchronized acknowledge: 1 from the write until
+the four-phase handshake has completed (request and acknowledge back at 0), 160 to
+180 ns measured, up to about 220 ns with metastable first stages. A CTRL write with
+START or STOP while it is 1 is refused with PSLVERR (doc/interface.rst, section 4), so
+``cmd_code`` is stable during every transfer.
+A command written while the ``clk`` domain is in reset is accepted by the APB side
+and dropped, like a command in flight at a ``clk`` reset.
+
+Configuration bundle (``pclk`` to ``clk``)
+------------------------------------------
+The shadows (``u_apb.sh_*``) are written by software. An accepted APPLY copies them
+into the applied copy (``u_apb.ap_*``, behind the clock gate ``u_apb.u_cg_applied``),
+sets ``u_cdc.apply_flag`` and, if the channel is free, raises
+``u_cdc.u_cfg_tx.req_q`` at the same edge. The ``clk`` side captures all 114 bits
+(``{seq, freq, phase, sublen, nint, pshift}``) into ``u_cdc.u_cfg_rx.hold``, checks
+for 3 cycles, and then holds ``cfg_valid`` with the bundle on ``cfg_*`` until
+``ddm_ctrl`` pulses ``cfg_take``; only then is the acknowledge raised. ``ddm_ctrl``
+copies the bundle at the edge at which it sees ``cfg_valid`` and pulses ``cfg_take``
+in the next cycle; ``cfg_valid`` falls at the edge that ends that cycle.
+
+* A transfer starts when the channel is free, the ``clk`` domain is out of reset, and
+  an APPLY is being written, ``apply_flag`` is 1, or the synchronized reload request
+  is 1.
+* ``apply_flag`` falls when the acknowledge of a transfer is seen. A transfer that a
+  ``clk`` reset drops is replaced by the reload that follows the reset, so an APPLY
+  is never lost and APPLY_PENDING stays 1 until a bundle sent after it has been taken.
+* STATUS.APPLY_PENDING = ``apply_flag`` OR ``req_q`` OR the synchronized acknowledge.
+  An APPLY while it is 1 is refused with PSLVERR, so the applied copy cannot change
+  from the start of a transfer until the ``clk`` side has returned to IDLE. A reload
+  transfer therefore also reads as APPLY_PENDING.
+* Reload: ``u_cdc.reload`` (on ``clk``) is set by the ``clk`` reset and cleared when
+  ``ddm_ctrl`` takes a bundle. While it is 1 the ``pclk`` side sends the applied copy.
+  So after a reset of the ``clk`` domain alone the ``clk`` side receives the set that
+  was last applied, never the shadows (doc/design_review.rst, item 3).
+
+Status events (``clk`` to ``pclk``)
+-----------------------------------
+``ev_map``, ``ev_overrun``, ``ev_acc_sat``, ``ev_fft_sat``, ``ev_bin_sat`` and
+``ev_idle`` (bits 0 to 5) are ORed into ``u_cdc.u_ev_tx.pend`` every cycle. When the
+channel is free and any bit is pending, ``u_cdc.u_ev_tx.hold`` takes the pending bits
+together with those of the same cycle, ``pend`` restarts empty, and the request rises.
+Events that come during a transfer stay in ``pend`` for the next one, so none is lost.
+The ``pclk`` side captures the vector, checks it for 3 cycles, and ORs it into the
+sticky STATUS bits 8 to 13 for one cycle (``ev_set``); a write 1 to clear in that
+cycle does not clear a bit that is set in it.
+
+Levels (``clk`` to ``pclk``)
+----------------------------
+``running`` (from ``ddm_ctrl``) goes through ``u_cdc.u_running_sync`` to
+STATUS.RUNNING; ``reload`` through ``u_cdc.u_reload_sync``.
+
+4. Resets
+=========
+
+Each half of a crossing is reset asynchronously by its own domain's synchronized
+reset and cleared synchronously while the synchronized copy of the other domain's
+reset is active: on the ``clk`` side ``u_cmd_rx``, ``u_cfg_rx`` and ``u_ev_tx`` while
+``pclk_up`` is 0; on the ``pclk`` side ``u_cmd_tx``, ``u_cfg_tx`` and ``u_ev_rx`` while
+``clk_up`` is 0. Data registers (``cmd_code``, the ``hold`` registers) have no reset:
+they are read only while their request or ``valid`` is 1, and a reset never changes
+them.
+
+The 3-cycle check. A reset of the ``pclk`` domain returns the applied copy to its reset
+values asynchronously, so a capture taken as it changes can mix old and new bits (the
+other held data, ``cmd_code`` and ``u_ev_tx.hold``, have no reset and cannot be torn).
+The reset reaches ``u_pclk_up.stage1`` through a path bounded to 4.0 ns (section 7),
+while a torn capture needs the reset's effect to arrive at ``hold`` at the capture
+edge; so the first stage samples the reset cleanly at the latest at the first edge
+after a torn capture, ``pclk_up`` is 0 after the second, and the check at the third
+edge drops the capture. The condition is that the reset copy's path is shorter than
+the shortest path from the reset through ``u_apb.ap_*`` to ``u_cfg_rx.hold`` plus one
+``clk`` period less setup and hold. The same check stands on the ``pclk`` side for the
+event vectors. It costs 3 destination cycles of latency.
+
+``rst_n`` alone (``presetn`` high):
+  the ``clk`` half returns to reset: no command, bundle or event vector of the
+  ``clk`` side survives, ``reload`` is 1. The ``pclk`` side sees ``clk_up`` fall within
+  3 ``pclk`` cycles and clears its half: a request in flight is withdrawn, so a
+  command that had already been delivered is not delivered again; RUNNING reads 0
+  within 3 ``pclk`` cycles. When the ``clk`` side is out of reset again the reload
+  request brings the applied copy. Events that were in flight are lost or arrive
+  whole; a reset only clears bits, so it never creates an event.
+  Condition: ``rst_n`` is held low for at least 80 ns (4 ``pclk`` periods), so that
+  ``clk_up`` sees it and the ``pclk`` half has withdrawn its requests before the
+  ``clk`` half samples them again.
+
+``presetn`` alone (``rst_n`` high):
+  the ``pclk`` half and the registers return to reset values; ``apply_flag`` is 0.
+  The ``clk`` side sees ``pclk_up`` fall within 3 ``clk`` cycles: a command or bundle
+  being captured or checked is dropped, a bundle waiting in VALID is dropped,
+  pending and held events are dropped. Nothing is sent from the reset: the ``clk``
+  side keeps its run and its configuration and asks for no reload. Any ``presetn``
+  pulse is long enough: ``rst_pclk_n`` stays low for at least one ``pclk`` period,
+  more than two ``clk`` periods.
+
+Both: every register returns to its reset value; after the reset the ``clk`` side's
+reload request brings the applied copy's reset values, which equal ``ddm_ctrl``'s
+reset bundle.
+
+5. Latency
+==========
+
+Counted from the ``pclk`` edge that ends the APB write's access phase to the ``clk``
+edge at which ``ddm_ctrl`` samples ``cmd_start``, ``cmd_stop`` or ``cfg_valid``: the
+request is registered at that edge, two synchronizer stages, the capture, three check
+edges, and the edge that samples the output. That is at most 7 ``clk`` cycles, 8 with
+a metastable first stage (67.4 ns at 8.4268 ns), within the 3 ``pclk`` + 6 ``clk``
+cycles (110.6 ns) that doc/interface.rst allows. Measured in tests/unit/apb over 8
+relative phases: commands 50.6 to 59.0 ns, bundles 50.6 to 59.0 ns.
+
+Events: from the ``clk`` edge that samples the event pulse to the ``pclk`` edge at which
+the STATUS bit is set, at most 8 ``pclk`` cycles with a metastable first stage;
+measured 122 to 131 ns for an event on a free channel. An event that arrives during a
+transfer waits for that transfer's handshake to complete: the channel's cycle from one
+transfer's start to the next is 244 ns measured under a continuous stream of events.
+
+6. Sign-off crossing entries
+============================
+
+For signoff/ddm.toml (functional mode; the names are flat register names)::
+
+   [[crossing]]
+   scheme = "synchroniser"
+   from = ["u_rst_pclk.stage2", "u_cdc.u_cmd_tx.req_q", "u_cdc.u_cfg_tx.req_q",
+           "u_cdc.u_ev_rx.ack_q"]
+   reason = "pclk to clk: pclk reset copy, command and bundle requests, event acknowledge; ddm_sync in u_cdc"
+
+   [[crossing]]
+   scheme = "synchroniser"
+   from = ["u_rst_clk.stage2", "u_cdc.u_cmd_rx.ack_q", "u_cdc.u_cfg_rx.ack_q",
+           "u_cdc.u_ev_tx.u_tx.req_q", "u_cdc.reload", "u_ctrl.running"]
+   reason = "clk to pclk: clk reset copy, command and bundle acknowledges, event request, reload request, running; ddm_sync in u_cdc"
+
+   [[crossing]]
+   scheme = "qualified"
+   from = ["u_cdc.cmd_code", "u_apb.ap_seq", "u_apb.ap_freq", "u_apb.ap_phase",
+           "u_apb.ap_sublen", "u_apb.ap_nint", "u_apb.ap_pshift"]
+   to = ["u_cdc.u_cmd_rx.hold", "u_cdc.u_cfg_rx.hold"]
+   reason = "held while the four-phase request is 1; captured when u_cmd_rx.u_req_sync or u_cfg_rx.u_req_sync shows the request"
+
+   [[crossing]]
+   scheme = "qualified"
+   from = ["u_cdc.u_ev_tx.hold"]
+   to = ["u_cdc.u_ev_rx.hold"]
+   reason = "held while the four-phase request is 1; captured when u_ev_rx.u_req_sync shows the request"
+
+   [[crossing]]
+   scheme = "reset"
+   from = ["rst_n", "presetn"]
+   reason = "raw resets reach only the reset synchronizers u_rst_clk and u_rst_pclk"
+
+``u_ctrl.running`` stands for the register of ``ddm_ctrl`` that drives ``running``; the
+entry takes that register's flat name.
+
+7. SDC exceptions
+=================
+
+The two clocks are asynchronous, but the crossings are bounded rather than cut: no
+``set_clock_groups`` between ``clk`` and ``pclk`` (it would override the bounds below).
+One line per start point; ``-to`` the other clock covers every destination. Any other
+path between the two clocks is a design error.
+
+Bounds: the qualified data must settle before the capture, which comes at least two
+destination edges after the request reaches the first stage, so a bound of one ``clk``
+period or less suffices in both directions; 8.0 ns is used. The ``pclk`` reset copy
+into ``u_pclk_up`` is held to 4.0 ns, which the 3-cycle check needs (section 4). Each
+start point also has its hold check removed::
+
+   # pclk to clk
+   set_max_delay 4.0 -ignore_clock_latency -from [get_cells u_rst_pclk.stage2] -to [get_cells u_cdc.u_pclk_up.stage1]
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_rst_pclk.stage2] -to [get_clocks clk]
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_cdc.u_cmd_tx.req_q] -to [get_clocks clk]
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_cdc.cmd_code*] -to [get_clocks clk]
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_cdc.u_cfg_tx.req_q] -to [get_clocks clk]
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_apb.ap_*] -to [get_clocks clk]
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_cdc.u_ev_rx.ack_q] -to [get_clocks clk]
+   set_false_path -hold -from [get_cells u_rst_pclk.stage2] -to [get_clocks clk]
+   set_false_path -hold -from [get_cells u_cdc.u_cmd_tx.req_q] -to [get_clocks clk]
+   set_false_path -hold -from [get_cells u_cdc.cmd_code*] -to [get_clocks clk]
+   set_false_path -hold -from [get_cells u_cdc.u_cfg_tx.req_q] -to [get_clocks clk]
+   set_false_path -hold -from [get_cells u_apb.ap_*] -to [get_clocks clk]
+   set_false_path -hold -from [get_cells u_cdc.u_ev_rx.ack_q] -to [get_clocks clk]
+   # clk to pclk
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_rst_clk.stage2] -to [get_clocks pclk]
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_cdc.u_cmd_rx.ack_q] -to [get_clocks pclk]
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_cdc.u_cfg_rx.ack_q] -to [get_clocks pclk]
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_cdc.u_ev_tx.u_tx.req_q] -to [get_clocks pclk]
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_cdc.u_ev_tx.hold*] -to [get_clocks pclk]
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_cdc.reload] -to [get_clocks pclk]
+   set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_ctrl.running] -to [get_clocks pclk]
+   set_false_path -hold -from [get_cells u_rst_clk.stage2] -to [get_clocks pclk]
+   set_false_path -hold -from [get_cells u_cdc.u_cmd_rx.ack_q] -to [get_clocks pclk]
+   set_false_path -hold -from [get_cells u_cdc.u_cfg_rx.ack_q] -to [get_clocks pclk]
+   set_false_path -hold -from [get_cells u_cdc.u_ev_tx.u_tx.req_q] -to [get_clocks pclk]
+   set_false_path -hold -from [get_cells u_cdc.u_ev_tx.hold*] -to [get_clocks pclk]
+   set_false_path -hold -from [get_cells u_cdc.reload] -to [get_clocks pclk]
+   set_false_path -hold -from [get_cells u_ctrl.running] -to [get_clocks pclk]
+
+The ``u_rst_pclk.stage2`` line to ``clk`` covers the path through the asynchronous reset
+of ``u_apb.ap_*`` into ``u_cdc.u_cfg_rx.hold``; the ``u_rst_clk.stage2`` line covers the
+reset-to-output paths of the ``clk`` registers above into the ``pclk`` synchronizers.
+Cell names follow the flat netlist's hierarchy separator and bus naming; bus registers
+(``ap_*``, ``cmd_code``, ``hold``) are one cell per bit.
+
+8. Test
+=======
+
+tests/unit/apb/run.sh builds ``ddm_apb``, ``ddm_cdc`` and the two reset synchronizers
+with a model of the ``clk``-side behaviour of ``ddm_ctrl`` (Verilator, ``pclk`` 20 ns,
+``clk`` 8.4268 ns) and runs the bench at 8 offsets of ``pclk`` against ``clk``, each
+with its own seed. It covers the reset value and access of every register, every
+PSLVERR case, write 1 to clear against an event in the same cycle, commands and
+bundles across with their latency, APPLY while a bundle is pending, ``rst_n`` alone
+(the applied set reloaded, not the shadows; no command after the reset; no false
+event), ``presetn`` alone (no command, bundle or event from the reset; a bundle taken
+whole or not at all; the ``clk`` side keeps its run and its set) swept over the timing
+of the reset against the transfer, and event vectors in bursts.

@@ -1,0 +1,239 @@
+=====================================
+Ledbury-DDM: specification and plan
+=====================================
+
+Ledbury-DDM is the delay-Doppler map correlator of a spaceborne GNSS reflectometry
+receiver, one block of the receiver SoC between the digital front end and the
+data-handling fabric, implemented in IHP SG13G2. It forms a map of ``LAGS`` code
+delays by 32 Doppler bins of one reflection, accumulated noncoherently over a
+programmable number of integrations, and streams it on an AXI4-Stream master.
+
+This document is the specification: units, pipeline, memories, clocking, reset,
+test, floorplan, power grid and budgets. The ports, registers and the stream are
+specified in :doc:`interface`; the unit ports and cycle behaviour in :doc:`units`;
+the FFT arithmetic in :doc:`fft`; the crossings in :doc:`crossings`; the test plan
+in :doc:`verification`.
+
+.. contents::
+   :local:
+
+1. Targets
+==========
+
+Every figure below comes from the block's requirements unless another source is named.
+
+======================================  ==============================================
+item                                    target
+======================================  ==============================================
+sample clock ``clk`` (base)             118.668 MHz = 116 x 1.023 MHz, period 8.4268 ns
+sample clock after the ECO (eco)        122.76 MHz = 120 x 1.023 MHz, period 8.1459 ns
+APB clock ``pclk``                      50 MHz, asynchronous to ``clk``
+scan shift                              25 MHz on both clocks (40 ns)
+sign-off corner                         slow, 1.08 V, 125 C, with OCV (5 % early and late
+                                        derates, locked limits); hold also at fast,
+                                        1.32 V, -40 C
+uncertainty                             setup 0.25 ns, hold 0.05 ns
+input delay, sample and replica buses   4.1 ns from the ``clk`` pin
+AXI4-Stream input and output delay      3.3 ns from the ``clk`` pin
+APB input and output delay              8 ns from the ``pclk`` pin
+clock insertion delay / skew            at most 2.7 ns / at most 0.6 ns (flow aims at
+                                        2.4 ns / 0.4 ns)
+starting utilization                    54 % of the core, macros included, 1.4:1
+static IR drop                          at most 3 % per rail
+size                                    about 32,000 placed cells (an estimate), six
+                                        512 x 64 SRAMs
+throughput                              one sample a cycle, no gaps; an integration's
+                                        2,048 values drained in about 2,100 cycles
+                                        (limit 2,150, locked goal)
+ECO                                     at most 4 % of instances added, resized or moved;
+                                        no new flip-flop; logic, pins, macros and clock
+                                        tree frozen
+======================================  ==============================================
+
+2. Units and pipeline
+=====================
+
+All logic is on ``clk`` except ``ddm_apb`` and the ``pclk`` half of ``ddm_cdc``.
+Each unit is one module in one file under ``rtl/``.
+
+=================== =========================================================================
+unit                function
+=================== =========================================================================
+``ddm``             top: instances, the six SRAM wrappers, the reset synchronizers
+``ddm_input``       S1: registers ``fe_i``, ``fe_q``, ``cr_code`` next to the pins
+``ddm_nco``         32-bit phase accumulator, 16-entry cosine and sine table of 3-bit values
+``ddm_wipe``        S2: complex product of the sample with the conjugate carrier, 2 x 5 bits
+``ddm_corr_array``  replica delay line, S3 broadcast copies per group of 8 lags, saturation OR
+``ddm_lag``         S4 code product, S5 16-bit saturating accumulate-and-dump, dump register
+``ddm_ctrl``        runs, periods, integrations and sub-blocks; configuration take; descriptors
+``ddm_ctm``         corner-turn writes from the dump chains and reads for the FFT; overrun
+``ddm_fft``         streaming 32-point FFT, radix 2 squared, single-path delay feedback
+``ddm_power``       power I^2 + Q^2 and programmable right shift
+``ddm_nci``         noncoherent accumulation in the bin macros, map streaming, passes
+``ddm_axis``        AXI4-Stream master: FIFO, registered almost-full flag
+``ddm_apb``         ``pclk`` register file, PSLVERR, interrupt
+``ddm_cdc``         commands, configuration bundle and status events across the clocks
+``ddm_sram``        wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist (six instances)
+``ddm_clock_gate``  wrapper of sg13g2_slgcp_1
+``ddm_sync``        two-flip-flop synchronizer
+``ddm_reset_sync``  reset synchronizer with test-mode bypass
+=================== =========================================================================
+
+Sample path: S1 input register, S2 wiped sample, S3 broadcast copies, S4 code
+product, S5 accumulator: five stages from the pins to every lag accumulator, the
+front end's latency model's limit. No stage can be added, so the S2 to S3 and S3 to
+S4 paths are single-cycle paths across the array; the S3 copies (one per group of 8
+lags, holding w and 3w for I and Q) are kept apart in synthesis so that each drives
+only its group, and no lag has a multiplier of its own. The accumulate loop (16-bit
+add, clamp, restart multiplexer) is one cycle.
+
+Dump: at the first sample of each sub-block, every lag's accumulator moves into its
+dump register and restarts from the new product, without losing a sample. The dump
+registers form two shift chains (lags 0 to 31, lags 32 to ``LAGS``-1) that each shift
+one lag a cycle into their corner-turn macro: a dump takes 32 cycles, inside the
+shortest sub-block of 128. No 64-way multiplexer exists.
+
+Drain: the FFT, power and bin update work one integration behind the correlator on a
+bank of the corner-turn memory, from its descriptor alone (DR-1).
+
+3. Memories and address maps
+============================
+
+Six single-port 512 x 64 SRAMs (RM_IHPSG13_1P_512x64_c2_bm_bist; 784.48 x 191.34 um,
+pins on one long edge, Metal1 to Metal4 blocked; read data 6.4 ns to 6.5 ns after the
+clock edge at the slow corner, from the kit's Liberty).
+
+================  =========================  =============================================
+macro             content                    word address and layout
+================  =========================  =============================================
+CT0, CT1          bank 0: lags 0-31, 32-63   ``{lag[4:0], sub[3:0]}``; bits 31:0 sub-block
+CT2, CT3          bank 1: lags 0-31, 32-63   ``sub``, bits 63:32 sub-block ``sub + 16``;
+                                             each half ``{Q[15:0], I[15:0]}``
+BIN0, BIN1        bins of lags 0-31, 32-63   ``{lag[4:0], m[3:0]}``; bits 31:0 bin 2m,
+                                             bits 63:32 bin 2m+1, unsigned 32 bits
+================  =========================  =============================================
+
+A corner-turn bank holds one integration (32 sub-blocks x 64 lags x 32 bits). The
+dump chains write one word half a cycle per chain (bit mask). The drain reads a
+lag's 16 words in bit-reversed address order, one word every two cycles, two samples
+a word (low half first): that is the 5-bit bit-reversed sub-block order, so that the
+FFT's output is in natural order and the stream needs no reordering (DR-5). A bin
+read-modify-write takes one read and one write cycle per two bins, so one bin macro
+sustains one bin a cycle. A macro is never written and read in one cycle; dump writes
+have priority (DR-7), and ``ddm_sram`` asserts the rule in simulation.
+
+Bank descriptors (DR-1): when an integration is closed into a bank, ``ddm_ctrl``
+stores with the bank its power shift, first-of-period and last-of-period flags, map
+number, configuration sequence number and accumulator-clamp flag. The drain uses only
+the descriptor.
+
+Maps (DR-2): a map-held flag, cleared by reset and start, is set when a period's last
+integration has been accumulated. A period's first integration streams the held map
+(reading each bin word before replacing it) only if the flag is set. A held-map
+record (map number, configuration sequence number, status) is copied from the last
+descriptor when the map is complete, and every frame is labelled from it. A stop ends
+the run at the end of the current period, then a pass streams the held map, and the
+block reports idle.
+
+Backpressure and overrun (DR-3, DR-7): see :doc:`interface` section 3 and :doc:`units`
+sections 5 and 7. The slack between drain and rewrite is the integration time less
+the drain time, about 1,900 cycles at a sub-block of 128.
+
+4. Clocking, reset and test
+===========================
+
+``clk`` enters at the south-west corner. Its tree reaches every register and all six
+SRAM clock pins within 2.7 ns insertion and 0.6 ns skew at the slow corner; the flow
+builds a buffered trunk from the pin towards the middle of the die and a tree below
+it, aiming at 2.4 ns and 0.4 ns. Registers on port paths lie within 500 ps of the
+mean arrival. SRAM read-data capture registers are clocked no earlier than their
+macro. ``pclk`` has its own small tree in the north-west.
+
+Clock gates (``ddm_clock_gate``, test enable from ``scan_en``): the dump chains (idle
+but for 32 cycles a dump), the FFT, power and bin pipeline (idle about half the time;
+stopped by the stream's almost-full flag), the stream FIFO and the APB registers. The
+accumulators run every cycle and are not gated.
+
+Resets: ``rst_n`` and ``presetn``, active low, asserted asynchronously and released
+through ``ddm_reset_sync`` in their domains. Every half of a crossing is also cleared
+synchronously from a synchronized copy of the other domain's reset (:doc:`crossings`).
+
+Test: full scan, every flip-flop a scan flip-flop; nine chains, 0 to 7 on ``clk`` and
+8 on ``pclk``, stitched by location after global placement; no chain crosses a clock
+or ends on a synchronizer's first stage. ``test_mode`` bypasses the reset
+synchronizers; ``scan_en`` opens every clock gate. Mode ``func``: both 0. Mode
+``shift``: both 1, both clocks at 40 ns.
+
+The block is one flat sign-off level: flat timing of the whole block is its sign-off
+timing.
+
+5. Floorplan
+============
+
+Die from the frozen netlist at 54 % utilization of the core, macros included, at
+1.4:1 (about 2,050 x 1,465 um in the plan of record; the measured outline is recorded
+in runs/). Data flow west to east:
+
+* West band: input stage and NCO in the south-west corner beside the pins; the
+  correlator array above and east of it, lags 0 to 31 in the southern half, 32 to 63
+  in the northern half, each S3 copy at the centre of its group of 8 lags. The dump
+  chains end at the corner-turn macros' pin edges.
+* South edge, east of the array: CT0 (west) and CT1 (east), flush with the edge,
+  mirrored so that their pins face north. North edge: CT2 and CT3, flush, pins south.
+  The west macros hold lags 0 to 31, the east ones 32 to 63.
+* Middle band: corner-turn read capture registers along both pin edges, FFT and power
+  in the centre.
+* East end of the middle band: BIN0 (mirrored, pins up) below BIN1 (pins down), pin
+  edges facing each other across a horizontal channel that holds the bin update; the
+  channel opens on the east edge, where the stream FIFO, output registers and the
+  AXI4-Stream pins sit.
+* North edge west of CT2: APB and ``irq`` pins, the APB register file below them.
+  West edge north of the sample bus: test ports.
+* No macro is rotated (DR-9): all keep their Metal2 pins on a horizontal edge and
+  their Metal4 supply pins upright so that Metal5 straps cross them.
+
+6. Power grid
+=============
+
+Metal1 rails; Metal5 horizontal straps over the core and across each SRAM, joining its
+upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!), with at least one strap of each net
+over the macro's narrow VDD! band by its pin edge; TopMetal1 vertical straps as the
+block's supply pins. Signals use Metal1 to Metal5; TopMetal2 belongs to the chip. The
+drop analysis feeds the grid where the chip's TopMetal2 straps cross the block's
+TopMetal1 straps, at the pitch given in :doc:`integration`. Static drop at most 3 %.
+
+7. Budgets at the slow corner
+=============================
+
+=====================================  ===========================================================
+path                                   budget and source
+=====================================  ===========================================================
+SRAM output to capture register        6.5 ns clock to output (kit Liberty), +5 % derate, ~0.33 ns
+                                       scan flip-flop setup, 0.25 ns uncertainty: about 0.65 ns
+                                       left at 8.146 ns; capture registers beside the pins, no logic
+SRAM input hold                        0.85 ns (address) to 1.05 ns (data, mask) at the slow corner
+                                       (kit Liberty): delay cells on the macro inputs
+S2 to S3, S3 to S4 broadcast           one cycle across the array, buffered
+accumulate loop                        16-bit add, clamp and restart multiplexer in one cycle
+sample and replica inputs              input delay 4.1 ns; hold from 0 ns
+AXI4-Stream                            input and output delay 3.3 ns
+APB                                    8 ns on the 20 ns ``pclk``
+interface budgets                      from the clock pin's edge (DR-11)
+test ports                             25 % of the shift period
+=====================================  ===========================================================
+
+ECO protection (DR-8): the ECO to 122.76 MHz may not add flip-flops, move macros or
+change the clock tree, and may change at most 4 % of instances. The netlist is
+synthesized, and placed timing repaired, with a setup margin that reaches 8.146 ns;
+the signed-off SDC is the base's alone. Every base layout reports its ECO exposure:
+the endpoints under 0.281 ns of slack and the cells in their failing cones.
+
+8. Flow
+=======
+
+The team's own Tcl, one script per stage with a database after each, driven by make
+(``flow/``, ``Makefile``): synthesis (gatesyn), floorplan with macro and pin placement
+by query, scan flip-flop swap, power grid, placement and its repair with scan chains
+stitched after a first global placement, clock tree, routing, ECO rounds, and views
+(GDS, LEF, Liberty per corner, netlist, SPEF, SDC). Constraints by mode in
+``constraints/``.
