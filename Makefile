@@ -1,0 +1,154 @@
+# Ledbury-DDM: build of the delay-Doppler map correlator (top module ddm).
+#
+#   make            every flow result from the committed files (same as make flow)
+#   make synth | floorplan | scan_swap | pdn | scan_stitch | place | cts
+#                   the flow up to and including that stage
+#   make reports    the placement, clock and trial-route reports and the placement picture in runs/
+#   make redo-STAGE the stage again, and all that follows, whatever the stamps say
+#   make clean-flow remove the flow's build folder
+#
+# Each stage is one Tcl script in flow/ that saves a checkpoint in build/ddm. A stage
+# runs again only when the content of one of its inputs changes: it depends on a stamp
+# (build/ddm/stamps/STAGE) that flow/stamp.tcl rewrites only when the SHA-256 of its
+# input files, or one of its settings, has changed.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := flow
+
+# ---------------------------------------------------------------------------------
+# Flow
+# ---------------------------------------------------------------------------------
+B := build/ddm
+RUNS := runs
+STAMPS := $(B)/stamps
+LOGS := $(B)/logs
+THREADS := 8
+
+export DDM_BUILD := $(CURDIR)/$(B)
+export DDM_REPORTS := $(CURDIR)/$(RUNS)
+export QT_QPA_PLATFORM := offscreen
+
+GATESYN := gatesyn
+LAYPNR := laypnr
+OPENROAD := openroad
+STAMP := tclsh flow/stamp.tcl
+
+DESIGN_JSON := design.json
+RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell tclsh flow/design_files.tcl $(DESIGN_JSON) files))
+TOOLS := "gatesyn $(shell $(GATESYN) --version 2>/dev/null | head -1)" "laypnr $(shell $(LAYPNR) -version 2>/dev/null | head -1)" "threads $(THREADS)"
+# The kit's views that flow/config.tcl names: a stage is redone if one of them changes.
+VIEWS := $(shell echo 'source flow/config.tcl; puts [concat $$ddm_tech_lef $$ddm_cell_lef $$ddm_sram_lef $$ddm_lib_slow $$ddm_lib_fast $$ddm_set_rc]' | tclsh)
+COMMON := flow/config.tcl flow/stamp.tcl $(VIEWS)
+PNR_COMMON := $(COMMON) flow/common.tcl constraints/ddm_func.sdc /opt/signoff/sdc.tcl
+
+STAGES := synth floorplan scan_swap pdn scan_stitch place cts
+
+# Inputs of each stage: its script, the common files and the previous checkpoint.
+IN_synth := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/unit_counts.tcl flow/design_files.tcl $(COMMON) constraints/ddm_func.sdc /opt/signoff/sdc.tcl
+IN_floorplan := $(B)/1_synth.v flow/floorplan.tcl $(PNR_COMMON)
+IN_scan_swap := $(B)/2_floorplan.odb flow/scan_swap.tcl $(PNR_COMMON)
+IN_pdn := $(B)/3_scan_swap.odb flow/pdn.tcl $(PNR_COMMON)
+IN_scan_stitch := $(B)/4_pdn.odb flow/scan_stitch.tcl $(PNR_COMMON)
+IN_place := $(B)/5_scan_stitch.odb flow/place.tcl flow/trees.tcl $(PNR_COMMON)
+IN_cts := $(B)/6_place.odb flow/cts.tcl $(PNR_COMMON)
+IN_report_place := $(B)/6_place.odb flow/report_place.tcl $(PNR_COMMON)
+IN_report_clocks := $(B)/7_cts.odb flow/clock_report.tcl $(PNR_COMMON)
+IN_report_route := $(B)/7_cts.odb flow/report_route.tcl $(PNR_COMMON)
+IN_picture := $(B)/6_place.def flow/picture.tcl $(COMMON)
+
+.PHONY: flow reports $(STAGES) clean-flow FORCE $(addprefix redo-,$(STAGES))
+
+flow: $(B)/7_cts.odb reports
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+scan_swap: $(B)/3_scan_swap.odb
+pdn: $(B)/4_pdn.odb
+scan_stitch: $(B)/5_scan_stitch.odb
+place: $(B)/6_place.odb
+cts: $(B)/7_cts.odb
+reports: $(RUNS)/6_place_timing.txt $(RUNS)/7_cts_clocks.txt $(RUNS)/7_cts_route_trial.txt $(RUNS)/placement.png $(RUNS)/flow_times.txt
+
+# The stamp of a stage: always looked at, rewritten only when its inputs' content changes.
+$(STAMPS)/%: FORCE
+	@$(STAMP) $@ $(IN_$*) -- $(TOOLS)
+
+# A stage: run its command with the log in build/ddm/logs, and note its run time.
+# $(1) stage, $(2) command
+define run_stage
+	@mkdir -p $(LOGS) $(RUNS) $(B)/times
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(LOGS)/$(1).log 2>&1; then tail -30 $(LOGS)/$(1).log; echo "$(1) failed: see $(LOGS)/$(1).log"; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start ))" > $(B)/times/$(1)
+endef
+
+$(B)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(B)
+	tclsh flow/design_files.tcl $(DESIGN_JSON) files > $(B)/rtl_files.txt
+	$(call run_stage,synth,$(GATESYN) flow/synth.tcl $(B)/rtl_files.txt $@)
+
+$(B)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call run_stage,floorplan,DDM_NETLIST=$(B)/1_synth.v $(LAYPNR) -exit flow/floorplan.tcl)
+
+$(B)/3_scan_swap.odb: $(STAMPS)/scan_swap
+	$(call run_stage,scan_swap,$(LAYPNR) -exit flow/scan_swap.tcl)
+
+$(B)/4_pdn.odb: $(STAMPS)/pdn
+	$(call run_stage,pdn,$(LAYPNR) -exit flow/pdn.tcl)
+
+$(B)/5_scan_stitch.odb: $(STAMPS)/scan_stitch
+	$(call run_stage,scan_stitch,$(LAYPNR) -exit flow/scan_stitch.tcl)
+
+$(B)/6_place.odb $(B)/6_place.def &: $(STAMPS)/place
+	$(call run_stage,place,$(LAYPNR) -exit flow/place.tcl)
+
+$(B)/7_cts.odb: $(STAMPS)/cts
+	$(call run_stage,cts,$(LAYPNR) -exit flow/cts.tcl)
+
+# Stamps that need the previous checkpoint first.
+$(STAMPS)/floorplan: $(B)/1_synth.v
+$(STAMPS)/scan_swap: $(B)/2_floorplan.odb
+$(STAMPS)/pdn: $(B)/3_scan_swap.odb
+$(STAMPS)/scan_stitch: $(B)/4_pdn.odb
+$(STAMPS)/place: $(B)/5_scan_stitch.odb
+$(STAMPS)/cts: $(B)/6_place.odb
+$(STAMPS)/report_place: $(B)/6_place.odb
+$(STAMPS)/report_clocks: $(B)/7_cts.odb
+$(STAMPS)/report_route: $(B)/7_cts.odb
+$(STAMPS)/picture: $(B)/6_place.def
+
+$(RUNS)/6_place_timing.txt: $(STAMPS)/report_place
+	$(call run_stage,report_place,DDM_CHECKPOINT=6_place $(LAYPNR) -exit flow/report_place.tcl)
+
+$(RUNS)/7_cts_clocks.txt: $(STAMPS)/report_clocks
+	$(call run_stage,report_clocks,DDM_CHECKPOINT=7_cts $(LAYPNR) -exit flow/clock_report.tcl)
+
+$(RUNS)/7_cts_route_trial.txt: $(STAMPS)/report_route
+	$(call run_stage,report_route,DDM_CHECKPOINT=7_cts $(LAYPNR) -exit flow/report_route.tcl)
+
+$(RUNS)/placement.png: $(STAMPS)/picture
+	$(call run_stage,picture,DDM_DEF=$(B)/6_place.def DDM_PICTURE=$@ $(OPENROAD) -exit flow/picture.tcl)
+
+# Run times of the stages, from their last runs.
+$(RUNS)/flow_times.txt: $(B)/7_cts.odb $(RUNS)/6_place_timing.txt $(RUNS)/7_cts_clocks.txt $(RUNS)/7_cts_route_trial.txt $(RUNS)/placement.png
+	@{ echo "stage          seconds (last run, $(THREADS) threads)"; \
+	  for stage in $(STAGES) report_place report_clocks report_route picture; do \
+	    if [ -f $(B)/times/$$stage ]; then printf "%-14s %s\n" $$(cat $(B)/times/$$stage); fi; \
+	  done; } > $@
+
+# make redo-STAGE: the stamps of that stage and of all after it go, so all of them run.
+define redo_rule
+redo-$(1):
+	@found=0; for stage in $(STAGES); do \
+	  if [ "$$$$stage" = "$(1)" ]; then found=1; fi; \
+	  if [ $$$$found = 1 ]; then rm -f $(STAMPS)/$$$$stage; fi; \
+	done; rm -f $(STAMPS)/report_place $(STAMPS)/report_clocks $(STAMPS)/report_route $(STAMPS)/picture
+	$$(MAKE) flow
+endef
+$(foreach stage,$(STAGES),$(eval $(call redo_rule,$(stage))))
+
+clean-flow:
+	rm -rf $(B)
+
+FORCE:
