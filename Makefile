@@ -103,7 +103,7 @@ $(B)/5_scan_stitch.odb: $(STAMPS)/scan_stitch
 $(B)/6_place.odb $(B)/6_place.def &: $(STAMPS)/place
 	$(call run_stage,place,$(LAYPNR) -exit flow/place.tcl)
 
-$(B)/7_cts.odb: $(STAMPS)/cts
+$(B)/7_cts.odb $(B)/7_cts.def &: $(STAMPS)/cts
 	$(call run_stage,cts,$(LAYPNR) -exit flow/cts.tcl)
 
 # Stamps that need the previous checkpoint first.
@@ -152,3 +152,35 @@ clean-flow:
 	rm -rf $(B)
 
 FORCE:
+
+# ---------------------------------------------------------------------------------
+# Tests (the README's test command is `make test`)
+# ---------------------------------------------------------------------------------
+#   make test-model     the model's own tests (pytest)
+#   make test-units     each unit's test against its reference
+#   make test-bench     the block bench, every run, outside the sign-off
+#   make test-early     sign-off's early checks of both SDCs on the trial tree (base and eco)
+#   make test-function  sign-off's design, bench, coverage and mutants checks
+#   make test           all of the above
+.PHONY: test test-model test-units test-bench test-early test-function
+
+test: test-model test-units test-bench test-early test-function
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests
+
+test-units:
+	bash tests/unit/front/run.sh
+	bash tests/unit/fft/run.sh
+	bash tests/unit/back/run.sh
+	bash tests/unit/apb/run.sh
+
+test-bench:
+	bash tb/run.sh
+
+test-early: $(B)/7_cts.def
+	signoff run signoff/ddm.toml --early $(B)/7_cts.def --out build/early_base
+	signoff run signoff/ddm.toml -D variant=eco -D clk_period=8.1459 --early $(B)/7_cts.def --out build/early_eco
+
+test-function:
+	signoff run signoff/ddm.toml --only design,bench,coverage,mutants --out build/function
