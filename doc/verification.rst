@@ -34,7 +34,7 @@ part                              content
 
 Regenerate the cases after a change of the model or of a run::
 
-    python3 model/gen_cases.py            # all runs, LAGS = 64
+    python3 model/gen_cases.py            # all runs, LAGS = 48 (--lags N for another)
     python3 -m pytest tests               # the model's own tests
 
 2. Stimulus generator
@@ -125,6 +125,28 @@ expectation in the case files is one the specification fixes. The model takes th
 configuration for a period, the epoch of a run and the last period of a stopped run
 from these rules, not from the scenario.
 
+Resets of one domain in the model (doc/interface.rst section 6, doc/crossings.rst
+sections 3 and 4):
+
+* ``rst_n`` alone ends the run at the pulse. A status event whose window reaches past
+  the pulse may be lost or delivered: its STATUS bit is uncertain (masked) until software
+  clears it. An integration cut by the pulse may have set ACC_SAT if the whole
+  integration would clamp; its FFT and bin events cannot occur. An APPLY written while
+  ``rst_n`` is low stays pending (APPLY_PENDING 1) until the ``clk`` domain, out of
+  reset, has taken the set (at most 96 cycles after the release), and the next run uses
+  it. A START or STOP written while ``rst_n`` is low is refused by the model as not
+  fixed by the specification (no run writes one).
+* ``presetn`` alone: a bundle that has reached the ``clk`` domain and waits for a
+  period start is dropped, and the ``clk`` domain keeps the set in use. A write of
+  START, STOP or APPLY followed at the same cycle by a ``presetn`` step is dropped: the
+  bench lowers ``presetn`` on the falling edge of ``pclk`` half a period after the
+  write's access phase, and the ``clk`` side's copy of the reset falls within 3 ``clk``
+  cycles after that (at most 35 ns from the write), before any command or bundle can
+  be acted on (at least 50.6 ns, doc/crossings.rst section 5). Any other ``presetn``
+  while a command or bundle may be in flight is refused as ambiguous. A status event
+  whose whole window lies inside the pulse is dropped; one whose window meets the
+  pulse's edges is uncertain, and a pulse that meets an event already placed is refused.
+
 4. Case files
 =============
 
@@ -148,7 +170,8 @@ op  name            arguments and check
 1   write           address, data, expected PSLVERR
 2   read            address, expected data, mask, expected PSLVERR
 3   rst_n pulse     low for N clk cycles from exactly the step's cycle; the steps go on
-4   presetn pulse   low for N pclk cycles
+4   presetn pulse   low for N pclk cycles from the next falling edge of ``pclk`` (half a
+                    period after the access phase of a transfer due at the same cycle)
 5   receiver        mode (0 always ready, 1 random with the probability, 2 ready only in
                     the cycle after it saw TVALID and not right after a transfer, 3 held
                     low), probability, seed
@@ -167,8 +190,9 @@ replaced by the map without that integration.
 5. Bench runs
 =============
 
-Eleven runs, each ``+test=NAME``; all at ``LAGS`` = 64 and sub-block 128 unless named.
-"Maps" counts the frames the run compares bit for bit.
+Eleven runs, each ``+test=NAME``; all at ``LAGS`` = 48 (the default of ``rtl/ddm.v``)
+and sub-block 128 unless named. "Maps" counts the frames the run compares bit for bit.
+Section 6 names the run and the check of each directed case.
 
 =================  ======  =====================================================================
 run                maps    what it shows
@@ -201,10 +225,18 @@ run                maps    what it shows
                            order is checked beat by beat
 ``dr6_resets``     4       DR-6: ``rst_n`` alone in a run's third integration: TVALID low,
                            RUNNING 0 within 4 pclk cycles, no event, the run and its held map
-                           lost; the next run uses the applied set (CFG_SEQ 0x61, shift 2), not
-                           the shadows written without APPLY (0x62, 7); ``presetn`` alone
-                           during that run: registers back to reset values, RUNNING still 1, no
-                           event, the run and its maps go on unchanged
+                           lost; the next run uses the applied set (CFG_SEQ 0x61, NCO_FREQ
+                           0x55555555, shift 2), not the shadows written without APPLY (0x62,
+                           0x5A5A5A5A, 7), which read back unchanged (case C). ``presetn`` alone
+                           four times during that run: with a bundle waiting for the next
+                           period start, half a pclk period after a STOP, half a pclk period
+                           after an APPLY, and with nothing in flight; each time the command or
+                           bundle is dropped (CMD_PENDING and APPLY_PENDING 0, APPLIED_SEQ 0),
+                           the registers are back to reset values, RUNNING stays 1, no event,
+                           and the run goes on with its set to the real stop, every map
+                           compared (case D); last, ``presetn`` half a pclk period after a
+                           START while idle: no run starts (RUNNING 0 and no beat past the
+                           epoch the START would have used)
 ``dr7_overrun``    5       DR-7: TREADY held low for about 3,000 cycles at sub-block 128 while
                            map 0 is sent: the drain of period 1's first integration is
                            overrun; map 0 still arrives whole; map 1 is checked lag by lag as
@@ -228,12 +260,91 @@ run                maps    what it shows
 ``fullscale``      1       full scale: samples 3 + 3j and replica +3, the NCO turning them at
                            4 bins, sub-block 1,000, NINT 4, shift 0: the accumulators, the FFT
                            and the bins clamp (status beat bits 33 to 35, STATUS bits 10 to 12,
-                           irq with IE_SAT)
+                           irq with IE_SAT). Before that run, a run of NINT 1 (CFG_SEQ 0xF4) is
+                           cut by a 300-cycle ``rst_n`` pulse in the drain of its first
+                           integration, in a cycle in which the FFT clamps: STATUS cleared
+                           while ``rst_n`` is low stays 0 and irq 0 after the release (the reset
+                           creates no event); an APPLY of the main set written while ``rst_n``
+                           is low reads APPLY_PENDING 1 until the ``clk`` domain, out of reset,
+                           has taken it, and the main run uses that set
 ``sublen4096``     1       sub-block 4,096 with the reset configuration (no APPLY at all): one
-                           integration of 131,072 samples, sent by the stop pass
+                           integration of 131,072 samples, sent by the stop pass. The reflection
+                           is strong and one chip long (delay 22, residual carrier 3 bins), so
+                           lag 22 alone clamps its accumulators (by the model, the largest sum
+                           of any other lag stays below 4,700): ACC_SAT and status beat bit 33
+                           come from a single lag
 =================  ======  =====================================================================
 
-6. Checks in every run
+6. Directed cases
+=================
+
+Four cases that doc/interface.rst fixes at the ports, each shown by a run of section 5.
+Every check named here fails the run when its outcome differs from the model's.
+
+A. Overrun in a period's first integration, NINT > 1: ``dr7_overrun`` (NINT 3, sub-block
+   128). TREADY is held low for about 3,000 cycles while map 0 is sent, so the drain of
+   period 1's first integration is abandoned (at lag 42, printed as ``SPLIT_LAG``).
+   Checks: map 0, the map being sent, arrives whole, bit for bit with its own status beat
+   (map 0, CFG_SEQ 0x71, bit 32 clear); map 1 is compared lag by lag with the map with
+   that integration (``beats.hex``) and without it (``alt.hex``), which the model forms
+   from zero bins plus integrations 1 and 2: every lag must match one of the two, no lag
+   may have the integration after a lag that lacks it, and some lag must lack it. A lag
+   from the split on that kept the held map's old bins instead of the zeros that the pass
+   writes matches neither and fails. Map 1's status beat must equal the model's, with bit
+   32 set; OVERRUN and irq. The second stall (period 3) repeats the case with the next
+   integration also lost in every lag. The run covered the case with NINT 3 before this
+   revision; nothing was added to it.
+B. Labels of a streamed map: ``dr1_config``. Each period has its own CFG_SEQ (0x11 to
+   0x14) and NINT (2, 3, 1, 2); map n is sent while period n + 1 runs with the next set,
+   and the last map, map 3, is sent by the stop pass. Check: every status beat bit for
+   bit, so map numbers 0 to 3 with CFG_SEQ 0x11 to 0x14, the last one included.
+C. ``rst_n`` alone while a shadow differs from the applied set: ``dr6_resets``. The
+   shadows NCO_FREQ (0x5A5A5A5A against the applied 0x55555555), CFG_SEQ (0x62 against
+   0x61) and PSHIFT (7 against 2) are written without APPLY; ``rst_n`` is pulsed in the
+   run's third integration. Checks: the shadows read back unchanged and APPLIED_SEQ 0x61
+   after the pulse; every bin of the next run's three maps equals the model's maps made
+   with the applied set (a run with NCO_FREQ 0x5A5A5A5A has other bins in every lag).
+D. ``presetn`` alone while the block runs: ``dr6_resets``, during the second run (NINT 3,
+   sub-block 128), each pulse outside the windows of the map events:
+
+   1. a bundle waiting for the next period start (APPLY of CFG_SEQ 0x63, NINT 1, shift
+      5, APPLY_PENDING read 1): dropped; STATUS reads RUNNING 1, APPLY_PENDING 0 and no
+      event, APPLIED_SEQ 0; the next period keeps CFG_SEQ 0x61, NINT 3 and shift 2;
+   2. a STOP, with ``presetn`` half a pclk period after its access phase: dropped; RUNNING
+      1 and CMD_PENDING 0, and the run goes on to the real stop two periods later;
+   3. an APPLY (CFG_SEQ 0x64, NINT 2, shift 6) with ``presetn`` half a pclk period after
+      it: dropped; APPLY_PENDING 0, APPLIED_SEQ 0, the last period keeps 0x61;
+   4. nothing in flight: every register back to its reset value, RUNNING 1, irq 0;
+   5. after the run, a START while idle with ``presetn`` half a pclk period after it: no
+      run starts (RUNNING and CMD_PENDING 0 at once, RUNNING 0, TVALID 0 and no new beat
+      1,000 cycles past the epoch that the START would have used).
+
+   Checks: the STATUS and register reads above, and every map of the run bit for bit
+   with its frame bound and the frame counts: no false start or stop, no map lost, the
+   ``clk`` side keeps its configuration.
+
+Evidence that the checks see a wrong outcome (runs on this revision with spoiled
+expectations, made by a changed copy of the model or of a case file, and runs of the
+mutants of section 11):
+
+==================================================  =============================================
+spoiled expectation or changed RTL                  first failure
+==================================================  =============================================
+A: map 1's status beat without bit 32               ``dr7_overrun``: frame 1 status beat
+A: map 0's status beat with bit 32                  ``dr7_overrun``: frame 0 status beat
+B: map 3 labelled map 2                             ``dr1_config``: frame 3 status beat
+B: map 0 labelled with the next period's CFG_SEQ    ``dr1_config``: frame 0 status beat
+C: next run made with the shadow NCO_FREQ           ``dr6_resets``: frame 1, lag 0 word 0
+C: next run made with all shadows                   ``dr6_resets``: frame 1, lag 0 word 0
+D: the STOP before ``presetn`` taken                ``dr6_resets``: STATUS read (RUNNING)
+D: the waiting bundle taken at the period start     ``dr6_resets``: frame 2, lag 0 word 0
+D: ``u_cdc.u_pclk_up`` stuck at 1 (the ``clk``      ``dr6_resets`` fails; with each case alone:
+half never cleared), mutant 22                      STOP: frame 1 starts before its map exists;
+                                                    APPLY in flight: irq level; START while idle:
+                                                    STATUS read (RUNNING 1)
+==================================================  =============================================
+
+7. Checks in every run
 ======================
 
 * Every beat equals the model's, bit for bit (data, TUSER, TLAST), in order; no beat
@@ -258,7 +369,7 @@ the frame it sends to that frame's last bin beat; the bench adds the pipeline co
 ``DRAIN_FRONT`` (first corner-turn read to the first beat offered) and ``DRAIN_BACK``
 (last bin beat offered back to its bin write) that the RTL documents.
 
-7. Model tests
+8. Model tests
 ==============
 
 ``python3 -m pytest tests`` (files ``tests/test_model_*.py``):
@@ -273,9 +384,14 @@ the frame it sends to that frame's last bin beat; the bench adds the pipeline co
 * framing: frame counts and order, ``LAGS`` x 16 + 1 beats with TUSER and TLAST, the
   status beat's fields, the two-bins-a-word layout, frame bounds, an overrun's
   alternative map, and a reset that drops a run;
+* resets of one domain (``tests/test_model_resets.py``): an APPLY while ``rst_n`` is low
+  stays pending and is used by the next run; STOP, START and a waiting bundle dropped by
+  ``presetn``; ``presetn`` while a bundle may be in flight refused as ambiguous; STATUS
+  bits of a drain cut by ``rst_n`` uncertain until cleared; events during ``presetn``
+  dropped. Each test was seen to fail with the model rule it covers removed;
 * the generator's pinned values.
 
-8. Open points of the specification
+9. Open points of the specification
 ===================================
 
 Where the specification leaves a value open, the model masks it and the bench does not
@@ -287,9 +403,14 @@ check it:
   range check uses the field or the whole word. No run writes such values.
 * ACC_SAT outside a run: the accumulators keep adding while idle; the bench expects
   ACC_SAT only for a clamp within a run's integrations, as the status beat defines it.
+* A stall of the stream longer than about two integrations after an overrun: whether a
+  map whose last integration is lost before its drain starts is sent at all.
+  doc/interface.rst section 3 describes a map that lacks an integration, not a map
+  that is never held; the RTL (``ddm_ctrl``) then sends no frame for that map and marks
+  the next one. No run stalls that long.
 
-9. Figures
-==========
+10. Figures
+===========
 
 Measured with Verilator 5.046 on the RTL of this revision, with ``tb/run.sh`` and with
 ``signoff run signoff/ddm.toml --only design,bench``:

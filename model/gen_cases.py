@@ -6,7 +6,7 @@ behaviour); the model turns it into the expected beats, the alternatives of a ma
 that lost an integration to an overrun, and the expected PSLVERR answers, register
 values, irq levels and frame counts. doc/verification.rst describes every run.
 
-    python3 model/gen_cases.py [--lags 64] [--out tests/cases] [--only RUN ...]
+    python3 model/gen_cases.py [--lags 48] [--out tests/cases] [--only RUN ...]
 """
 
 import argparse
@@ -310,8 +310,11 @@ def run_dr5(lags):
 
 def run_dr6(lags):
     """DR-6: rst_n alone during a run (the run and its maps lost, no false event, the
-    applied set reloaded rather than the shadows), then presetn alone during the next
-    run (registers reset, the run goes on with its configuration)."""
+    applied set reloaded rather than the shadows, NCO_FREQ among them), then presetn
+    alone during the next run: with a bundle waiting in the clk domain, with a STOP and
+    with an APPLY in flight, and with nothing in flight (registers reset, the run goes on
+    with its configuration, no false stop, no map lost); last, presetn with a START in
+    flight while idle (no false start)."""
     b = Builder("dr6_resets", gnss(0x6802, 33, (-2 * BIN_WORD_128) & 0xFFFFFFFF, 0x55555555, amp=5), lags)
     a = Config(seq=0x61, freq=0x55555555, phase=0x20000000, sublen=128, nint=3, pshift=2)
     b.configure(100, a, CTRL_IE_MAP)
@@ -321,6 +324,7 @@ def run_dr6(lags):
     # Map 0 streams from p1 + 4096 to about p1 + 7200.
     b.wr(p1 + 7600, ADDR_PSHIFT, 7)                          # shadows that are never applied
     b.wr(p1 + 7600, ADDR_CFG_SEQ, 0x62)
+    b.wr(p1 + 7600, ADDR_NCO_FREQ, 0x5A5A5A5A)
     b.wr(p1 + 7800, ADDR_STATUS, ST_STICKY)
     b.irq(p1 + 8000)
     tr = p1 + 9600                                           # integration 2 of P1: no frame
@@ -332,6 +336,7 @@ def run_dr6(lags):
     b.rd(tr + 300, ADDR_APPLIED_SEQ)
     b.rd(tr + 300, ADDR_CFG_SEQ)
     b.rd(tr + 300, ADDR_PSHIFT)
+    b.rd(tr + 300, ADDR_NCO_FREQ)
     b.frames(tr + 400)
     base2 = tr + 40 + 2
     b.start(tr + 1000, CTRL_IE_MAP)
@@ -340,6 +345,23 @@ def run_dr6(lags):
     q1 = q0 + 12288
     q2 = q1 + 12288
     b.status(q0 + 1000, ST_RUNNING | ST_APPLY_PENDING | ST_CMD_PENDING)
+    # presetn with a bundle waiting in the clk domain for the next period start: the
+    # bundle is dropped, Q1 uses the set in use (CFG_SEQ 0x61, NINT 3, shift 2).
+    b.configure(q0 + 3000, a.with_(seq=0x63, freq=0x56565656, nint=1, pshift=5), CTRL_IE_MAP)
+    b.status(q0 + 3300, ST_APPLY_PENDING | ST_RUNNING)
+    b.presetn(q0 + 5000, 3)
+    b.status(q0 + 5100)
+    b.rd(q0 + 5100, ADDR_APPLIED_SEQ)
+    # presetn half a pclk period after a STOP: the command is dropped, the run goes on.
+    b.stop(q0 + 8000)
+    b.presetn(q0 + 8000, 2)
+    b.status(q0 + 8100)
+    # presetn half a pclk period after an APPLY: the bundle is dropped, Q2 uses 0x61.
+    b.configure(q1 + 1000, a.with_(seq=0x64, nint=2, pshift=6))
+    b.presetn(q1 + 1000, 2)
+    b.status(q1 + 1100)
+    b.rd(q1 + 1100, ADDR_APPLIED_SEQ)
+    # presetn with nothing in flight: every register back to its reset value.
     tp = q1 + 9000                                           # integration 2 of Q1: no frame
     b.presetn(tp, 3)
     t = tp + 60
@@ -359,7 +381,15 @@ def run_dr6(lags):
     b.irq(t2)
     b.status(t2)
     b.frames(t2)
-    b.end(t2 + 100)
+    # presetn half a pclk period after a START while idle: no run starts.
+    b.start(t2 + 200)
+    b.presetn(t2 + 200, 2)
+    b.status(t2 + 300)
+    t3 = t2 + 200 + 4096 + 1000                              # past the epoch the START would use
+    b.status(t3)
+    b.tvalid(t3, 0)
+    b.frames(t3)
+    b.end(t3 + 100)
     return b
 
 
@@ -492,16 +522,39 @@ def run_registers(lags):
 
 def run_fullscale(lags):
     """Full scale: samples 3 + 3j and replica +3 with the carrier wiped off into a slow
-    rotation, sub-block 1,000: the accumulators, the FFT and the bins all clamp."""
+    rotation, sub-block 1,000: the accumulators, the FFT and the bins all clamp.
+
+    First a run of one integration a period is cut by rst_n while that integration is
+    drained (the FFT clamping in every lag): the reset creates no event (STATUS cleared
+    while rst_n is low stays clear), and an APPLY written while rst_n is low stays
+    pending until the clk domain, out of reset, takes the set; the main run uses it."""
     gen = S.GenParams(code_seed=0, chip_len=1, code_kind=S.CODE_CONSTANT, code_mag=S.MAG_THREE,
                       delay=0, amp=20, car_freq=0, car_phase=0, noise_seed=0, noise_amp=0, thresh=1)
     b = Builder("fullscale", gen, lags)
     # Residual of 4 bins at SUBLEN 1,000: the NCO turns the constant sample.
     f = (-int(round(4 * 2.0 ** 32 / (32 * 1000)))) & 0xFFFFFFFF
     c = Config(seq=0xF5, freq=f, phase=0x60000000, sublen=1000, nint=4, pshift=0)
-    b.configure(100, c, CTRL_IE_SAT)
-    b.start(400, CTRL_IE_SAT)
-    p0 = epoch_cycle(1)
+    c0 = c.with_(seq=0xF4, nint=1)
+    b.configure(100, c0)
+    b.start(400)
+    e1 = epoch_cycle(1)
+    # In the drain of P0's integration, in a cycle in which the FFT's registered clamp
+    # flag is 1 (it is 1 in one cycle of eight while the FFT takes these frames).
+    tr = e1 + 32000 + 799
+    b.rst_n(tr, 300)
+    b.status(tr + 40, ST_RUNNING)
+    b.wr(tr + 60, ADDR_STATUS, ST_STICKY)                   # while rst_n is low
+    b.configure(tr + 100, c, CTRL_IE_SAT)
+    b.status(tr + 200, ST_APPLY_PENDING | ST_STICKY)
+    b.irq(tr + 200)
+    b.status(tr + 700)                                       # no event from the reset
+    b.irq(tr + 700)
+    b.rd(tr + 700, ADDR_APPLIED_SEQ)
+    b.frames(tr + 700)
+    base2 = tr + 300 + 2
+    b.start(tr + 1000, CTRL_IE_SAT)
+    e = -(-(tr + 1000 + 60 - base2) // 4096)
+    p0 = base2 + 4096 * e
     b.status(p0 + 5000, ST_RUNNING)
     b.stop(p0 + 10000, CTRL_IE_SAT)
     t = p0 + 128000 + 6200
@@ -514,8 +567,10 @@ def run_fullscale(lags):
 
 def run_long(lags):
     """Sub-block 4,096 with the reset configuration (no APPLY): one period of one
-    integration, streamed by the stop pass."""
-    b = Builder("sublen4096", gnss(0x9135, 44, 3 * 32768, 0, amp=2, noise=64, thresh=24, chip_len=2), lags)
+    integration, streamed by the stop pass. The reflection is strong and one chip long,
+    so that lag 22 alone clamps its accumulators (ACC_SAT and bit 33 of the map's status
+    from a single lag)."""
+    b = Builder("sublen4096", gnss(0x9135, 22, 3 * 32768, 0, amp=6, noise=32, thresh=8, chip_len=1), lags)
     b.rd(100, ADDR_SUBLEN)
     b.start(400)
     p0 = epoch_cycle(1)
@@ -533,7 +588,7 @@ RUNS = [run_workload, run_dr1, run_dr2, run_dr3, run_dr4, run_dr5, run_dr6, run_
 
 def main():
     ap = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    ap.add_argument("--lags", type=int, default=64)
+    ap.add_argument("--lags", type=int, default=48)
     ap.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     ap.add_argument("--only", nargs="*")
     args = ap.parse_args()

@@ -5,7 +5,7 @@
 // (BIN0, BIN1) and the AXI4-Stream master; the APB register file and the crossings
 // sit on the north edge.
 module ddm #(
-  parameter LAGS = 64
+  parameter LAGS = 48
 ) (
   input  wire        clk,
   input  wire        rst_n,

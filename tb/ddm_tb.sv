@@ -31,7 +31,7 @@ module ddm_tb;
   // Drain figure: the drain runs from the first corner-turn read of an integration to
   // its last bin write. At the port it shows as the first beat and the last bin beat of
   // the frame that the drain sends; the constants add the pipeline in front of the first
-  // beat and behind the last bin beat (doc/verification.rst section 6):
+  // beat and behind the last bin beat (doc/verification.rst section 7):
   //   DRAIN_FRONT: cycle of the first corner-turn read to the cycle in which the first
   //     beat is offered (read 2 cycles ahead of the FFT input, ddm_ctm; FFT 38, ddm_fft;
   //     power 2, ddm_power; bin pair, read, capture and push, ddm_nci; FIFO and output
@@ -310,6 +310,10 @@ module ddm_tb;
     end
     is_alt = frame_flags[frame_idx][0];
     if (!is_alt || frame_pos == frame_beats - 1) begin
+      if (beat != e[65:0] && frame_pos == frame_beats - 1) begin
+        fail($sformatf("frame %0d status beat: got %h tuser %b tlast %b, expected %h tuser %b tlast %b",
+                       frame_idx, beat[63:0], beat[65], beat[64], e[63:0], e[65], e[64]));
+      end
       if (beat != e[65:0]) begin
         fail($sformatf("frame %0d beat %0d (lag %0d word %0d): got %h tuser %b tlast %b, expected %h tuser %b tlast %b",
                        frame_idx, frame_pos, frame_pos / 16, frame_pos % 16, beat[63:0], beat[65], beat[64],

@@ -178,6 +178,12 @@ class Model:
         self.run_ = None
         self.runs = []
         self.events = []
+        # Resets seen so far: rst_n low intervals [fall, rise) in clk cycles, and presetn
+        # pulses (lo, hi, count) with the window of their step.
+        self.rst_low = []
+        self.preset_pulses = []
+        # Window in which the last command reaches the clk domain (for presetn).
+        self.cmd_window = None
         # bench
         self.stalls = self._stall_windows()
         self.prev_lo = 0
@@ -216,10 +222,35 @@ class Model:
     def cycle(self, sample):
         return self.base + sample
 
-    def _event(self, kind, lo, hi, detail=""):
+    def _event(self, kind, lo, hi, detail="", cut=None):
+        """A status event of the clk domain in cycles [lo, hi].
+
+        cut: cycle of a clk reset that ends the event's run. An event that may fall
+        after the cut may also be lost: its STATUS bit is uncertain until software
+        clears it. An event during a presetn pulse is dropped by the crossing
+        (doc/crossings.rst section 4); one whose window meets the pulse's edges is
+        uncertain.
+        """
+        value = 1
+        if cut is not None and hi >= cut:
+            if lo > cut:
+                return
+            hi = cut
+            value = None
+        for (plo, phi, count) in self.preset_pulses:
+            # The clk side's half is cleared from at most 8 cycles after the step's
+            # window starts until the pulse ends (count pclk periods at least).
+            drop_lo = plo + 8
+            drop_hi = plo + int(count * T.PCLK_NS / T.CLK_NS)
+            if lo >= drop_lo and hi < drop_hi:
+                return
+            if lo <= phi + T.W_STATUS and hi + T.W_STATUS >= plo:
+                lo = min(lo, plo)
+                hi = max(hi, phi)
+                value = None
         self.events.append(Event(kind, lo, hi, detail))
         if kind in EVENT_BITS:
-            self.sticky[EVENT_BITS[kind]].change(lo, hi + T.W_STATUS, 1)
+            self.sticky[EVENT_BITS[kind]].change(lo, hi + T.W_STATUS, value)
 
     # ------------------------------------------------------------ clk domain
     def _next_natural(self):
@@ -330,8 +361,28 @@ class Model:
             if r.stop_after is None:
                 r.stop_after = r.periods[-1].index
 
+    def _in_reset(self, lo, hi):
+        """'in' if rst_n is low throughout [lo, hi], 'edge' if an edge of an rst_n pulse
+        falls inside, None if the clk domain is out of reset."""
+        for (a, b) in self.rst_low:
+            if a <= lo and hi < b:
+                return "in"
+            if lo <= b and hi >= a:
+                return "edge"
+        return None
+
     def _bundle(self, cfg, lo, hi):
         self._advance(lo - 1)
+        where = self._in_reset(lo, hi - T.W_CROSS)
+        if where == "edge":
+            raise AmbiguousTiming("APPLY in cycles %d..%d meets an edge of rst_n" % (lo, hi))
+        if where == "in":
+            # doc/crossings.rst section 3: the APPLY stays pending while the clk domain
+            # is in reset; the reload after the release brings the applied set.
+            release = [b for (a, b) in self.rst_low if a <= lo < b][0]
+            self.active = cfg
+            self.apply_pending.change(release, release + 2 * T.W_CROSS, 0)
+            return
         if self.state == "idle":
             self._quiet(lo, hi, "APPLY while idle")
             self.active = cfg
@@ -348,6 +399,7 @@ class Model:
         self.run_ = None
         self.state = "idle"
         self.bundle = None
+        self.rst_low.append((t, t + k))
         # doc/interface.rst section 6: RUNNING reads 0 within 4 pclk cycles.
         self.running.change(t, t + T.pclk_to_clk(4), 0)
         self.base = t + k + 2
@@ -395,7 +447,11 @@ class Model:
             return 1
         return sig.require(lo, hi, "PSLVERR of a CTRL write")
 
-    def _write(self, a):
+    def _write(self, a, dropped=False):
+        """dropped: a presetn pulse follows the write at once (the bench lowers presetn
+        half a pclk period after the access phase), before any synchronizer can have
+        passed its command or bundle to the clk domain: the crossing drops it
+        (doc/interface.rst section 6)."""
         lo, hi = a.lo, a.hi
         addr = a.addr & 0xFFC
         val = a.data & MASK32
@@ -421,14 +477,19 @@ class Model:
             if apply:
                 self.applied = self.shadow
                 self.apply_pending.change(lo, hi, 1, a.index)
-                self._bundle(self.shadow, lo, hi + T.W_CROSS)
+                if not dropped:
+                    self._bundle(self.shadow, lo, hi + T.W_CROSS)
             if start or stop:
+                if self._in_reset(lo, hi + T.W_CROSS) is not None:
+                    raise AmbiguousTiming("START or STOP in cycles %d..%d while rst_n is low" % (lo, hi))
                 self.cmd_pending.change(lo, hi, 1, a.index)
-                self.cmd_pending.change(lo + T.B2B_MIN, hi + T.W_CROSS + T.W_STATUS, 0)
-                if start:
-                    self._cmd_start(lo, hi + T.W_CROSS)
-                else:
-                    self._cmd_stop(lo, hi + T.W_CROSS)
+                if not dropped:
+                    self.cmd_pending.change(lo + T.B2B_MIN, hi + T.W_CROSS + T.W_STATUS, 0)
+                    self.cmd_window = (lo, hi + T.W_CROSS)
+                    if start:
+                        self._cmd_start(lo, hi + T.W_CROSS)
+                    else:
+                        self._cmd_stop(lo, hi + T.W_CROSS)
             return 0
         if addr == ADDR_STATUS:
             for bit, sig in self.sticky.items():
@@ -467,10 +528,22 @@ class Model:
             return self.applied.seq, MASK32, 0
         return 0, 0, 1
 
-    def _presetn(self, lo, hi, order):
+    def _presetn(self, lo, hi, order, count):
+        """presetn alone (doc/interface.rst section 6): the registers return to their
+        reset values; a bundle waiting in the clk domain is dropped and the clk domain
+        keeps the configuration in use; status events during the pulse are dropped."""
         self._advance(hi)
         if self.bundle is not None:
-            raise AmbiguousTiming("presetn while a bundle waits in the clk domain")
+            cfg, blo, bhi = self.bundle
+            if bhi >= lo:
+                raise AmbiguousTiming("presetn at %d..%d while a bundle may be in flight (%d..%d)" % (lo, hi, blo, bhi))
+            self.bundle = None
+        if self.cmd_window is not None and self.cmd_window[1] + T.W_STATUS >= lo:
+            raise AmbiguousTiming("presetn at %d..%d while a command may be in flight" % (lo, hi))
+        for e in self.events:
+            if e.kind in EVENT_BITS and e.lo <= hi + T.W_STATUS and e.hi + T.W_STATUS >= lo:
+                raise AmbiguousTiming("presetn at %d..%d meets the %s event at %d..%d" % (lo, hi, e.kind, e.lo, e.hi))
+        self.preset_pulses.append((lo, hi, count))
         self.shadow = RESET_CONFIG
         self.applied = RESET_CONFIG
         self.ie_value = 0
@@ -479,8 +552,7 @@ class Model:
         for sig in self.sticky.values():
             sig.change(lo, hi, 0, order)
         for sig in (self.apply_pending, self.cmd_pending):
-            if sig.value(lo, hi) != 0:
-                raise AmbiguousTiming("presetn while a command or bundle is in flight")
+            sig.change(lo, hi, 0, order)
 
     # ---------------------------------------------------------------- the run
     def run(self):
@@ -506,7 +578,8 @@ class Model:
                 a.hi = max(a.cycle, self.prev_hi)
             self._advance(a.lo - 1)
             if a.op == "wr":
-                a.err = self._write(a)
+                nxt = self.sc.actions[idx + 1] if idx + 1 < len(self.sc.actions) else None
+                a.err = self._write(a, dropped=(nxt is not None and nxt.op == "presetn" and nxt.cycle == a.cycle))
             elif a.op == "rd":
                 if (a.addr & 0xFFC) != ADDR_STATUS:
                     a.data, a.mask, a.err = self._read(a)
@@ -520,7 +593,7 @@ class Model:
             elif a.op == "rst_n":
                 self._rst_clk(a.cycle, a.count)
             elif a.op == "presetn":
-                self._presetn(a.lo, a.hi, a.index)
+                self._presetn(a.lo, a.hi, a.index, a.count)
             self.prev_lo, self.prev_hi = a.lo, a.hi
             self.prev_action = a
             acts.append(a)
@@ -639,28 +712,38 @@ class Model:
                 frames.append(f)
                 self._event("map_done", lo, hi, "run %d map %d" % (run.index, p.index))
             # Saturation events of every integration that ran to its end before the cut.
+            # A clk reset (cut_ev) may drop an event whose window reaches past it.
+            cut_ev = cut if run.end_kind == "reset" else None
             for p in periods:
                 for j in range(p.cfg.nint):
                     s0 = run.cycle(p.start + j * p.cfg.integration_samples)
                     s1 = s0 + p.cfg.integration_samples
-                    if s1 + T.DUMP_SPAN > cut:
-                        continue
                     if run.end_kind == "stop" and p.index > run.stop_after:
+                        continue
+                    if s1 + T.DUMP_SPAN > cut:
+                        # An integration cut by a clk reset: its accumulators may have
+                        # clamped before the reset if the whole integration would.
+                        if cut_ev is not None and s0 < cut:
+                            _, a, _ = self._integration(run, p, j)
+                            if a:
+                                self._event("acc_sat", s0, cut, "run %d period %d integration %d (cut)"
+                                            % (run.index, p.index, j), cut=cut_ev)
                         continue
                     cache = self._cache.setdefault((run.index, p.index), {})
                     if j not in cache:
                         cache[j] = self._integration(run, p, j)
                     pw, a, fsat = cache[j]
                     if a:
-                        self._event("acc_sat", s0, s1 + T.DUMP_SPAN, "run %d period %d integration %d" % (run.index, p.index, j))
+                        self._event("acc_sat", s0, s1 + T.DUMP_SPAN, "run %d period %d integration %d" % (run.index, p.index, j),
+                                    cut=cut_ev)
                     if fsat:
                         self._event("fft_sat", s1, self._extend(s1, T.DUMP_SPAN + T.DRAIN_SPAN),
-                                    "run %d period %d integration %d" % (run.index, p.index, j))
+                                    "run %d period %d integration %d" % (run.index, p.index, j), cut=cut_ev)
             for f in frames:
                 if f.run == run.index and f.bin_sat:
                     p = periods[f.map_number]
                     self._event("bin_sat", run.cycle(p.start), self._extend(run.cycle(p.end), T.DUMP_SPAN + T.DRAIN_SPAN),
-                                "run %d map %d" % (run.index, f.map_number))
+                                "run %d map %d" % (run.index, f.map_number), cut=cut_ev)
             for ov in self.sc.overruns:
                 if ov[0] == run.index:
                     p = periods[ov[1]]
@@ -670,7 +753,7 @@ class Model:
                     for j in (ov[2],) + (tuple(ov[3]) if len(ov) > 3 else ()):
                         c = run.cycle(p.start + (j + 2) * p.cfg.integration_samples + p.cfg.sublen)
                         self._event("overrun", c, c + p.cfg.sublen + T.DUMP_SPAN,
-                                    "run %d period %d integration %d" % (ov[0], ov[1], j))
+                                    "run %d period %d integration %d" % (ov[0], ov[1], j), cut=cut_ev)
         return frames
 
 
