@@ -327,22 +327,19 @@ Evidence that the checks see a wrong outcome (runs on this revision with spoiled
 expectations, made by a changed copy of the model or of a case file, and runs of the
 mutants of section 11):
 
-==================================================  =============================================
-spoiled expectation or changed RTL                  first failure
-==================================================  =============================================
-A: map 1's status beat without bit 32               ``dr7_overrun``: frame 1 status beat
-A: map 0's status beat with bit 32                  ``dr7_overrun``: frame 0 status beat
-B: map 3 labelled map 2                             ``dr1_config``: frame 3 status beat
-B: map 0 labelled with the next period's CFG_SEQ    ``dr1_config``: frame 0 status beat
-C: next run made with the shadow NCO_FREQ           ``dr6_resets``: frame 1, lag 0 word 0
-C: next run made with all shadows                   ``dr6_resets``: frame 1, lag 0 word 0
-D: the STOP before ``presetn`` taken                ``dr6_resets``: STATUS read (RUNNING)
-D: the waiting bundle taken at the period start     ``dr6_resets``: frame 2, lag 0 word 0
-D: ``u_cdc.u_pclk_up`` stuck at 1 (the ``clk``      ``dr6_resets`` fails; with each case alone:
-half never cleared), mutant 22                      STOP: frame 1 starts before its map exists;
-                                                    APPLY in flight: irq level; START while idle:
-                                                    STATUS read (RUNNING 1)
-==================================================  =============================================
+* A, map 1's status beat without bit 32: ``dr7_overrun`` fails at frame 1's status beat;
+  map 0's status beat with bit 32: at frame 0's status beat.
+* B, map 3 labelled map 2: ``dr1_config`` fails at frame 3's status beat; map 0 labelled
+  with the next period's CFG_SEQ: at frame 0's status beat.
+* C, the next run made with the shadow NCO_FREQ (the applied CFG_SEQ and shift), or with
+  all three shadows: ``dr6_resets`` fails at the first bin beat of frame 1.
+* D, the STOP before ``presetn`` taken: ``dr6_resets`` fails at a STATUS read (RUNNING);
+  the waiting bundle taken at the period start: at the first bin beat of frame 2.
+* D, on RTL whose ``clk`` half is never cleared by ``presetn`` (mutant 22,
+  ``u_cdc.u_pclk_up`` stuck at 1): ``dr6_resets`` fails; with one case alone in the run,
+  the STOP fails it at frame 1 (sent before its map exists, the run having stopped), the
+  APPLY in flight at an irq level (the last period longer), the START while idle at a
+  STATUS read (RUNNING 1). Each of these shortened runs passes on the unchanged RTL.
 
 7. Checks in every run
 ======================
@@ -412,23 +409,28 @@ check it:
 10. Figures
 ===========
 
-Measured with Verilator 5.046 on the RTL of this revision, with ``tb/run.sh`` and with
-``signoff run signoff/ddm.toml --only design,bench``:
+Measured with Verilator 5.046 on the RTL of this revision (``LAGS`` = 48), with
+``tb/run.sh`` and with ``signoff run signoff/ddm.toml --only design,bench,coverage,mutants``:
 
 =================================  =======================================================
 figure                             value
 =================================  =======================================================
-``FIGURE drain_cycles``            2,097 (limit 2,150); the same span measured inside the
-                                   RTL, from the first corner-turn read to the last bin
-                                   write, is 2,097 cycles for every drain of the workload
-                                   run
-``SPLIT_LAG`` of ``dr7_overrun``   42 in both overrun maps
+``FIGURE drain_cycles``            1,585 (limit 2,150); at ``LAGS`` = 64 it was 2,097, the
+                                   same as the span measured inside the RTL from the first
+                                   corner-turn read to the last bin write (that inside
+                                   measurement was not repeated at 48)
+``SPLIT_LAG`` of ``dr7_overrun``   42 in both overrun maps (lags 42 to 47 lack the lost
+                                   integration)
 simulated cycles                   workload 47,378; dr1 43,182; dr2 43,182; dr3 43,182;
-                                   dr4 43,182; dr5 26,798; dr6 73,304; dr7 71,854;
-                                   registers 35,190; fullscale 138,414; sublen4096 141,486
-run time                           0.2 to 0.8 s a run, about 4.5 s for the eleven runs (one
-                                   core); the model writes every case in about 3 s
-model tests                        ``python3 -m pytest tests``: all pass
+                                   dr4 43,182; dr5 26,798; dr6 78,600; dr7 71,854;
+                                   registers 35,190; fullscale 175,611; sublen4096 141,486
+run time                           0.1 to 0.7 s a run with ``tb/run.sh``; 4.8 s of
+                                   simulation for the eleven runs in the sign-off's bench
+                                   check (26 s with the build); the model writes every case
+                                   in about 2 s
+model tests                        ``python3 -m pytest -q tests``: 82 pass
+mutants                            27 of 30 caught over all modules (bar 26), 17 of 20 in
+                                   control logic (bar 14); section 11
 =================================  =======================================================
 
 Each check of the bench was seen to fail on a spoiled input: a data bit of a bin beat, a
@@ -436,12 +438,100 @@ TLAST bit, a status beat, a frame bound moved later, an expected PSLVERR, read v
 STATUS bit, irq level, frame count, TVALID level and irq order, a stall check without a
 stall, an overrun map that matches neither alternative and one whose lags lack the
 integration before they have it, a predicted peak bin, a missing beat file and an
-unreachable end (watchdog). On RTL changed on purpose, the bench failed for TVALID that
-waits for TREADY, for a beat not held until taken, and (through ``ddm_sram``'s
-assertion) for a bin macro read during its write.
+unreachable end (watchdog); the checks of the directed cases as section 6 lists. On RTL
+changed on purpose, the bench failed for TVALID that waits for TREADY, for a beat not
+held until taken, and (through ``ddm_sram``'s assertion) for a bin macro read during
+its write; and for the mutants that section 11 lists as caught.
 
-State of the runs on this revision: ``dr5_tone`` passes; every run that stops a run fails
-at its end, since the block does not report idle after the stop pass (RUNNING stays 1,
-IDLE_DONE is not set); ``registers`` also fails because ACC_SAT is set at the start of a
-run when the accumulators clamp while idle. With both changed in a local copy of the RTL,
-all eleven runs pass.
+State of the runs on this revision: all eleven pass, with ``tb/run.sh`` and in the
+sign-off's bench and mutation checks (which run them with no mutant first).
+
+11. Mutation check
+==================
+
+``signoff run signoff/ddm.toml -j 4 --only design,bench,coverage,mutants`` draws 30
+mutants over all modules and 20 in control logic (``signoff help function``, section
+mutants). Before this revision the runs caught 23 of 30 and 17 of 20; now 27 of 30 and 17
+of 20. Each survivor of the earlier check, with the scenario that catches it or the
+reason why no run of the bench can:
+
+====  =============================================  ===========================================
+no.   mutant                                         outcome
+====  =============================================  ===========================================
+3     ``ddm_cdc.v``: ``apply_flag`` cleared one      caught by ``fullscale``: an APPLY written
+      pclk cycle after any APPLY                     while ``rst_n`` is low reads APPLY_PENDING 0
+                                                     (expected 1 until the set is taken)
+4     ``ddm_cdc_tx.v``: the bundle channel may       no port effect. It differs only when a
+      start with the acknowledge still seen          transfer could start with ``req_q`` 0 and
+                                                     the synchronized acknowledge 1. An APPLY is
+                                                     refused then (APPLY_PENDING includes that
+                                                     acknowledge); ``apply_flag`` is cleared by
+                                                     its transfer's acknowledge and outlives it
+                                                     only while ``clk_up`` is 0, which falls
+                                                     with the acknowledge; the reload request
+                                                     is 1 only from a ``clk`` reset until a take,
+                                                     and the take raises the acknowledge at the
+                                                     edge at which it lowers the reload, through
+                                                     synchronizers of the same depth (one cycle
+                                                     of skew between them changes nothing)
+9     ``ddm_fft.v``: ``sat`` without reset           caught by ``fullscale``: ``rst_n`` in a
+                                                     drain cycle in which ``sat`` is 1; the flag
+                                                     survives the reset and sets FFT_SAT after
+                                                     the release (STATUS 0x800, expected 0)
+12    ``ddm_corr_array.v``: lag 22's clamp left      caught by ``sublen4096``: lag 22 alone
+      out of its group's OR                          clamps, status beat bit 33 missing
+21    ``ddm_cdc_ev_tx.v``: a BIN_SAT event is not    not caught. A free channel starts a
+      kept while the event channel is busy           transfer in the cycle of the event and
+                                                     carries it; the event is lost only if every
+                                                     bin clamp of a run falls inside another
+                                                     event's transfer. ``fullscale`` clamps bins
+                                                     in every lag across a drain, so one meets a
+                                                     free channel; a run with one bin clamp
+                                                     placed inside another transfer depends on
+                                                     the crossing's cycle timing, which the
+                                                     specification leaves open; not attempted
+22    ``ddm_sync.v``: ``u_cdc.u_pclk_up`` stuck at   caught by ``dr6_resets`` (case D): the
+      1 (the ``clk`` half never cleared by           waiting bundle, the STOP, the APPLY and the
+      ``presetn``)                                   START that ``presetn`` must drop are taken
+32    ``ddm_ctrl.v``: a lost-job record may start    not caught. It differs only if the drain
+      in the cycle of an integration's first dump    becomes idle in the very cycle of a first
+      write                                          dump write while a lost-job record waits
+                                                     and another integration is lost in that
+                                                     cycle (a stall of more than two
+                                                     integrations ending in that cycle);
+                                                     otherwise the record starts one cycle later
+                                                     with the same content. The specification
+                                                     fixes neither that cycle nor the outcome
+                                                     (section 9)
+91    ``ddm_nci.v``: the map-held flag set during    not caught (control). The flag is read only
+      a pass                                         at the start of a first or stop job; the
+                                                     period's last job sets it with the right
+                                                     record before that, or a start clears it.
+                                                     It differs only when a period's last
+                                                     integration is lost into the next period's
+                                                     first job, the open point of section 9
+96    ``ddm_ctrl.v``: ``first_wr`` for dump lags 1   not caught (control). The descriptors are
+      to 31 instead of lag 0                         written 31 times with the same values; the
+                                                     lost rule acts one cycle later, and a drain
+                                                     started in the lag-0 cycle is abandoned at
+                                                     lag 0 by ``ddm_ctm`` with the same map and
+                                                     overrun outcome; a drain start waits at most
+                                                     30 cycles more, inside the windows that the
+                                                     specification leaves open
+108   ``ddm_fft.v``: the FFT's input tag register    not caught (control), no port effect: the
+      loaded in every enabled cycle                  tag changes only at the edge that raises
+                                                     ``fft_in_start``, with ``pipe_en`` set at
+                                                     that edge, so the first enabled cycle after
+                                                     any change (also after a reset) carries the
+                                                     start, and the register holds the same value
+====  =============================================  ===========================================
+
+The runs of the caught mutants, repeated with the ``.log.cmd`` files of
+``mutants/runs/`` of the check:
+
+* 3, ``+test=fullscale``: ``APB read 0x008: 0x00000000, expected 0x00000002``;
+* 9, ``+test=fullscale``: ``APB read 0x008: 0x00000800, expected 0x00000000``;
+* 12, ``+test=sublen4096``: ``frame 0 status beat: got 0000300400000000, expected
+  0000300600000000``;
+* 22, ``+test=dr6_resets``: ``frame 1 starts at cycle 44120, before its map exists
+  (cycle 46524)``.

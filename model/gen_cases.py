@@ -158,7 +158,9 @@ def run_workload(lags):
 
 def run_dr1(lags):
     """DR-1: power shift and integration count change between periods, with a new
-    CFG_SEQ for each; every map is compared bin for bin."""
+    CFG_SEQ for each; every map is compared bin for bin. Directed case B of
+    doc/verification.rst section 6: each map, the last one sent by the stop pass
+    included, carries its own map number and CFG_SEQ."""
     b = Builder("dr1_config", gnss(0x2468, 40, (-4 * BIN_WORD_128) & 0xFFFFFFFF, 0x0A3D70A4, amp=6), lags)
     base = Config(freq=0x0A3D70A4, phase=0x80000000, sublen=128)
     c0 = base.with_(seq=0x11, nint=2, pshift=4)
@@ -314,7 +316,8 @@ def run_dr6(lags):
     alone during the next run: with a bundle waiting in the clk domain, with a STOP and
     with an APPLY in flight, and with nothing in flight (registers reset, the run goes on
     with its configuration, no false stop, no map lost); last, presetn with a START in
-    flight while idle (no false start)."""
+    flight while idle (no false start). Directed cases C and D of doc/verification.rst
+    section 6."""
     b = Builder("dr6_resets", gnss(0x6802, 33, (-2 * BIN_WORD_128) & 0xFFFFFFFF, 0x55555555, amp=5), lags)
     a = Config(seq=0x61, freq=0x55555555, phase=0x20000000, sublen=128, nint=3, pshift=2)
     b.configure(100, a, CTRL_IE_MAP)
@@ -399,7 +402,7 @@ def run_dr7(lags):
     integration in the lags from the split on and is marked, map 2 is exact. Then tready
     held low for about 7,000 cycles in period 3: its first integration is lost from a
     split lag on and its second, never drained, in every lag; map 2 still arrives whole,
-    map 3 is marked, map 4 is exact."""
+    map 3 is marked, map 4 is exact. Directed case A of doc/verification.rst section 6."""
     b = Builder("dr7_overrun", gnss(0x7913, 50, 5 * BIN_WORD_128, 0x0CCCCCCD, amp=5), lags)
     c = Config(seq=0x71, freq=0x0CCCCCCD, phase=0, sublen=128, nint=3, pshift=3)
     b.configure(100, c, CTRL_IE_OVERRUN)

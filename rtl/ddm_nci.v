@@ -253,7 +253,11 @@ module ddm_nci #(
   wire ops_empty = ~pend & ~s1_v & ~s2_v & ~s3_v;
   wire end_done = (state == ST_END) & (stat_done | ~stream) & ops_empty;
   wire ov_now = tail_in & ab_valid & ~job_stop;
-  wire [3:0] map_st_ev = {clamp, fft_sat & (state != ST_IDLE), 1'b0, ov_now};
+  // The FFT's clamp flag is a register of the gated drain pipeline: it stands for one
+  // enabled cycle, and holds through the cycles in which pipe_en stops the pipeline.
+  // Counted only with pipe_en, each clamp is counted once, also across a stall.
+  wire fft_sat_now = fft_sat & pipe_en;
+  wire [3:0] map_st_ev = {clamp, fft_sat_now & (state != ST_IDLE), 1'b0, ov_now};
 
   // Job sequence, map status and held-map record.
   always @(posedge clk or negedge rst_n) begin
@@ -278,7 +282,7 @@ module ddm_nci #(
       job_done <= end_done;
       ev_map <= push & s3_stat;
       ev_bin_sat <= clamp;
-      ev_fft_sat <= fft_sat;
+      ev_fft_sat <= fft_sat_now;
       if (job_start) begin
         slot <= 1'b0;
       end else begin
