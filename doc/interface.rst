@@ -97,6 +97,11 @@ the period's NINT integrations, each bin clamped to 2^32-1.
   the frame being sent is still completed with all its beats and ``tlast``, and the map
   that lost data carries bit 32 in its own status beat. Its lags that missed the
   integration lack exactly that integration.
+* A stall that lasts beyond the next rewrite as well loses whole integrations: an
+  integration whose bank is rewritten before its drain has started contributes to no
+  lag. Lost integrations of one map are carried as one record; if every integration of
+  a map is lost, that map is not sent (its map number is missing from the stream) and
+  the next map sent carries bit 32.
 
 4. Registers
 ============
