@@ -1,9 +1,13 @@
 # Ledbury-DDM: build of the delay-Doppler map correlator (top module ddm).
 #
 #   make            every flow result from the committed files (same as make flow)
-#   make synth | floorplan | scan_swap | pdn | scan_stitch | place | cts
+#   make synth | floorplan | scan_swap | pdn | scan_stitch | place | cts | repair |
+#        groute | route | stream
 #                   the flow up to and including that stage
-#   make reports    the placement, clock and trial-route reports and the placement picture in runs/
+#   make reports    the reports and pictures in runs/
+#   make power-sources
+#                   the supply feed points of the routed base into signoff/ddm.toml
+#   make signoff    the whole sign-off of the base revision (build/signoff_base)
 #   make redo-STAGE the stage again, and all that follows, whatever the stamps say
 #   make clean-flow remove the flow's build folder
 #
@@ -23,9 +27,12 @@ RUNS := runs
 STAMPS := $(B)/stamps
 LOGS := $(B)/logs
 THREADS := 8
+VARIANT := base
+FINAL := $(B)/$(VARIANT)
 
 export DDM_BUILD := $(CURDIR)/$(B)
 export DDM_REPORTS := $(CURDIR)/$(RUNS)
+export DDM_VARIANT := $(VARIANT)
 export QT_QPA_PLATFORM := offscreen
 
 GATESYN := gatesyn
@@ -38,10 +45,13 @@ RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell tclsh flow/design_files.tcl
 TOOLS := "gatesyn $(shell $(GATESYN) --version 2>/dev/null | head -1)" "laypnr $(shell $(LAYPNR) -version 2>/dev/null | head -1)" "threads $(THREADS)"
 # The kit's views that flow/config.tcl names: a stage is redone if one of them changes.
 VIEWS := $(shell echo 'source flow/config.tcl; puts [concat $$ddm_tech_lef $$ddm_cell_lef $$ddm_sram_lef $$ddm_lib_slow $$ddm_lib_fast $$ddm_set_rc]' | tclsh)
+# The views that routing, streaming and the routed reports read besides: typical
+# Liberty, extraction rules, the cells' layouts and the layer map.
+ROUTE_VIEWS := $(shell echo 'source flow/config.tcl; puts [concat $$ddm_lib_typ $$ddm_rcx_rules $$ddm_gds $$ddm_lyt]' | tclsh)
 COMMON := flow/config.tcl flow/stamp.tcl $(VIEWS)
 PNR_COMMON := $(COMMON) flow/common.tcl constraints/ddm_func.sdc /opt/signoff/sdc.tcl
 
-STAGES := synth floorplan scan_swap pdn scan_stitch place cts
+STAGES := synth floorplan scan_swap pdn scan_stitch place cts repair groute route stream
 
 # Inputs of each stage: its script, the common files and the previous checkpoint.
 IN_synth := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/unit_counts.tcl flow/design_files.tcl $(COMMON) constraints/ddm_func.sdc /opt/signoff/sdc.tcl
@@ -51,14 +61,28 @@ IN_pdn := $(B)/3_scan_swap.odb flow/pdn.tcl $(PNR_COMMON)
 IN_scan_stitch := $(B)/4_pdn.odb flow/scan_stitch.tcl $(PNR_COMMON)
 IN_place := $(B)/5_scan_stitch.odb flow/place.tcl flow/trees.tcl $(PNR_COMMON)
 IN_cts := $(B)/6_place.odb flow/cts.tcl $(PNR_COMMON)
+IN_repair := $(B)/7_cts.odb flow/repair.tcl $(PNR_COMMON)
+IN_groute := $(B)/8_repair.odb flow/global_route.tcl $(PNR_COMMON) $(ROUTE_VIEWS)
+IN_route := $(B)/9_groute.odb $(B)/9_groute.guide flow/route.tcl $(PNR_COMMON) $(ROUTE_VIEWS)
+IN_stream := $(FINAL)/final.odb flow/stream.tcl $(COMMON) flow/common.tcl $(ROUTE_VIEWS)
 IN_report_place := $(B)/6_place.odb flow/report_place.tcl $(PNR_COMMON)
 IN_report_clocks := $(B)/7_cts.odb flow/clock_report.tcl $(PNR_COMMON)
 IN_report_route := $(B)/7_cts.odb flow/report_route.tcl $(PNR_COMMON)
 IN_picture := $(B)/6_place.def flow/picture.tcl $(COMMON)
+IN_report_final := $(FINAL)/final.odb flow/report_place.tcl $(PNR_COMMON) $(ROUTE_VIEWS)
+IN_report_layout := $(B)/2_floorplan.odb $(FINAL)/final.odb flow/report_layout.tcl $(PNR_COMMON)
+IN_clocks_slow := $(FINAL)/final.odb flow/clock_report.tcl $(PNR_COMMON) $(ROUTE_VIEWS)
+IN_clocks_typ := $(IN_clocks_slow)
+IN_clocks_fast := $(IN_clocks_slow)
+IN_layout_picture := $(FINAL)/final.def flow/picture.tcl $(COMMON)
+IN_power_sources := $(FINAL)/final.odb flow/power_sources.tcl $(COMMON) flow/common.tcl
 
-.PHONY: flow reports $(STAGES) clean-flow FORCE $(addprefix redo-,$(STAGES))
+CLOCK_REPORTS := $(foreach corner,slow typ fast,$(B)/reports/final_clocks_$(corner).txt)
+ROUTED_REPORTS := $(RUNS)/10_route_timing.txt $(RUNS)/10_route_clocks.txt $(RUNS)/layout.txt $(RUNS)/layout.png
 
-flow: $(B)/7_cts.odb reports
+.PHONY: flow reports $(STAGES) clean-flow FORCE $(addprefix redo-,$(STAGES)) power-sources signoff
+
+flow: $(FINAL)/final.gds reports
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -67,7 +91,11 @@ pdn: $(B)/4_pdn.odb
 scan_stitch: $(B)/5_scan_stitch.odb
 place: $(B)/6_place.odb
 cts: $(B)/7_cts.odb
-reports: $(RUNS)/6_place_timing.txt $(RUNS)/7_cts_clocks.txt $(RUNS)/7_cts_route_trial.txt $(RUNS)/placement.png $(RUNS)/flow_times.txt
+repair: $(B)/8_repair.odb
+groute: $(B)/9_groute.odb
+route: $(FINAL)/final.odb
+stream: $(FINAL)/final.gds
+reports: $(RUNS)/6_place_timing.txt $(RUNS)/7_cts_clocks.txt $(RUNS)/7_cts_route_trial.txt $(RUNS)/placement.png $(ROUTED_REPORTS) $(RUNS)/flow_times.txt
 
 # The stamp of a stage: always looked at, rewritten only when its inputs' content changes.
 $(STAMPS)/%: FORCE
@@ -106,6 +134,18 @@ $(B)/6_place.odb $(B)/6_place.def &: $(STAMPS)/place
 $(B)/7_cts.odb $(B)/7_cts.def &: $(STAMPS)/cts
 	$(call run_stage,cts,$(LAYPNR) -exit flow/cts.tcl)
 
+$(B)/8_repair.odb $(B)/8_repair.def &: $(STAMPS)/repair
+	$(call run_stage,repair,$(LAYPNR) -exit flow/repair.tcl)
+
+$(B)/9_groute.odb $(B)/9_groute.def $(B)/9_groute.guide &: $(STAMPS)/groute
+	$(call run_stage,groute,$(LAYPNR) -exit flow/global_route.tcl)
+
+$(FINAL)/final.odb $(FINAL)/final.def &: $(STAMPS)/route
+	$(call run_stage,route,$(LAYPNR) -exit flow/route.tcl)
+
+$(FINAL)/final.gds: $(STAMPS)/stream
+	$(call run_stage,stream,$(LAYPNR) -exit flow/stream.tcl)
+
 # Stamps that need the previous checkpoint first.
 $(STAMPS)/floorplan: $(B)/1_synth.v
 $(STAMPS)/scan_swap: $(B)/2_floorplan.odb
@@ -113,10 +153,19 @@ $(STAMPS)/pdn: $(B)/3_scan_swap.odb
 $(STAMPS)/scan_stitch: $(B)/4_pdn.odb
 $(STAMPS)/place: $(B)/5_scan_stitch.odb
 $(STAMPS)/cts: $(B)/6_place.odb
+$(STAMPS)/repair: $(B)/7_cts.odb
+$(STAMPS)/groute: $(B)/8_repair.odb
+$(STAMPS)/route: $(B)/9_groute.odb
+$(STAMPS)/stream: $(FINAL)/final.odb
 $(STAMPS)/report_place: $(B)/6_place.odb
 $(STAMPS)/report_clocks: $(B)/7_cts.odb
 $(STAMPS)/report_route: $(B)/7_cts.odb
 $(STAMPS)/picture: $(B)/6_place.def
+$(STAMPS)/report_final: $(FINAL)/final.odb
+$(STAMPS)/report_layout: $(B)/2_floorplan.odb $(FINAL)/final.odb
+$(STAMPS)/clocks_slow $(STAMPS)/clocks_typ $(STAMPS)/clocks_fast: $(FINAL)/final.odb
+$(STAMPS)/layout_picture: $(FINAL)/final.def
+$(STAMPS)/power_sources: $(FINAL)/final.odb
 
 $(RUNS)/6_place_timing.txt: $(STAMPS)/report_place
 	$(call run_stage,report_place,DDM_CHECKPOINT=6_place $(LAYPNR) -exit flow/report_place.tcl)
@@ -130,20 +179,49 @@ $(RUNS)/7_cts_route_trial.txt: $(STAMPS)/report_route
 $(RUNS)/placement.png: $(STAMPS)/picture
 	$(call run_stage,picture,DDM_DEF=$(B)/6_place.def DDM_PICTURE=$@ $(OPENROAD) -exit flow/picture.tcl)
 
+# Reports of the routed base: timing and ECO exposure on extracted wires, the clock
+# trees at each corner, utilization and cell counts, and the layout's picture.
+$(RUNS)/10_route_timing.txt: $(STAMPS)/report_final
+	$(call run_stage,report_final,DDM_CHECKPOINT=$(VARIANT)/final DDM_REPORT=$@ $(LAYPNR) -exit flow/report_place.tcl)
+
+$(B)/reports/final_clocks_%.txt: $(STAMPS)/clocks_%
+	$(call run_stage,clocks_$*,DDM_CHECKPOINT=$(VARIANT)/final DDM_CORNER=$* DDM_REPORT=$@ $(LAYPNR) -exit flow/clock_report.tcl)
+
+$(RUNS)/10_route_clocks.txt: $(CLOCK_REPORTS)
+	cat $(CLOCK_REPORTS) > $@
+
+$(RUNS)/layout.txt: $(STAMPS)/report_layout
+	$(call run_stage,report_layout_floorplan,DDM_CHECKPOINT=2_floorplan DDM_REPORT=$(B)/reports/layout_floorplan.txt $(LAYPNR) -exit flow/report_layout.tcl)
+	$(call run_stage,report_layout_final,DDM_CHECKPOINT=$(VARIANT)/final DDM_REPORT=$(B)/reports/layout_final.txt $(LAYPNR) -exit flow/report_layout.tcl)
+	cat $(B)/reports/layout_floorplan.txt $(B)/reports/layout_final.txt > $@
+
+$(RUNS)/layout.png: $(STAMPS)/layout_picture
+	$(call run_stage,layout_picture,DDM_DEF=$(FINAL)/final.def DDM_PICTURE=$@ DDM_ROUTED=1 $(OPENROAD) -exit flow/picture.tcl)
+
+# The feed points of the supply, where the chip's TopMetal2 straps cross the block's
+# TopMetal1 straps (doc/integration.rst), written into signoff/ddm.toml.
+power-sources: $(STAMPS)/power_sources
+	$(call run_stage,power_sources,DDM_CHECKPOINT=$(VARIANT)/final DDM_TOML=signoff/ddm.toml $(LAYPNR) -exit flow/power_sources.tcl)
+
+# The whole sign-off of the base revision, from the routed layout and its GDS.
+signoff: $(FINAL)/final.gds
+	signoff run signoff/ddm.toml --out build/signoff_base
+
 # Run times of the stages, from their last runs.
-$(RUNS)/flow_times.txt: $(B)/7_cts.odb $(RUNS)/6_place_timing.txt $(RUNS)/7_cts_clocks.txt $(RUNS)/7_cts_route_trial.txt $(RUNS)/placement.png
+$(RUNS)/flow_times.txt: $(FINAL)/final.gds $(RUNS)/6_place_timing.txt $(RUNS)/7_cts_clocks.txt $(RUNS)/7_cts_route_trial.txt $(RUNS)/placement.png $(ROUTED_REPORTS)
 	@{ echo "stage          seconds (last run, $(THREADS) threads)"; \
-	  for stage in $(STAGES) report_place report_clocks report_route picture; do \
-	    if [ -f $(B)/times/$$stage ]; then printf "%-14s %s\n" $$(cat $(B)/times/$$stage); fi; \
+	  for stage in $(STAGES) report_place report_clocks report_route picture report_final clocks_slow clocks_typ clocks_fast report_layout_floorplan report_layout_final layout_picture; do \
+	    if [ -f $(B)/times/$$stage ]; then printf "%-24s %s\n" $$(cat $(B)/times/$$stage); fi; \
 	  done; } > $@
 
 # make redo-STAGE: the stamps of that stage and of all after it go, so all of them run.
+REPORT_STAMPS := report_place report_clocks report_route picture report_final report_layout clocks_slow clocks_typ clocks_fast layout_picture
 define redo_rule
 redo-$(1):
 	@found=0; for stage in $(STAGES); do \
 	  if [ "$$$$stage" = "$(1)" ]; then found=1; fi; \
 	  if [ $$$$found = 1 ]; then rm -f $(STAMPS)/$$$$stage; fi; \
-	done; rm -f $(STAMPS)/report_place $(STAMPS)/report_clocks $(STAMPS)/report_route $(STAMPS)/picture
+	done; for stage in $(REPORT_STAMPS); do rm -f $(STAMPS)/$$$$stage; done
 	$$(MAKE) flow
 endef
 $(foreach stage,$(STAGES),$(eval $(call redo_rule,$(stage))))
@@ -184,3 +262,6 @@ test-early: $(B)/7_cts.def
 
 test-function:
 	signoff run signoff/ddm.toml --only design,bench,coverage,mutants --out build/function
+
+# Equivalence stage and scan flush test on a layout (make equiv, make test-scan).
+include mk/checks.mk

@@ -53,6 +53,10 @@ mkdir -p "$OUT"
 
 # The kit's views, as flow/config.tcl names them.
 mapfile -t LIBERTY < <(echo 'source flow/config.tcl; puts [join $ddm_lib_slow \n]' | tclsh)
+if [ "${#LIBERTY[@]}" -eq 0 ]; then
+  echo "scan: flow/config.tcl names no Liberty file" >&2
+  exit 1
+fi
 SRAM_MODELS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CLOCK_GATE_MODEL=$ROOT/tests/unit/models/sg13g2_slgcp_1.v
 
@@ -64,7 +68,7 @@ now() {
   date +%s.%N
 }
 since() {
-  echo "$(now) - $1" | bc
+  awk -v end="$(now)" -v start="$1" 'BEGIN { printf "%.1f", end - start }'
 }
 
 fail=0

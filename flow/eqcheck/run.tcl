@@ -1,0 +1,324 @@
+# Equivalence stage: proves the netlist of a layout checkpoint equal to the synthesized
+# netlist and to the RTL, in functional mode, with eqcheck.
+#   tclsh flow/eqcheck/run.tcl CHECKPOINT [--golden NETLIST] [--name NAME]
+#                                          [--threads N] [--budget SECONDS]
+# CHECKPOINT is a laypnr database (.odb), a DEF (.def) or a netlist (.v): the clock tree
+# stage's build/ddm/7_cts.odb, the routed build/ddm/base/final.odb, or the database of an
+# ECO round. NETLIST is the golden netlist of the first check (default: build/ddm/1_synth.v,
+# the frozen netlist). The run folder is build/equiv/NAME (default: the checkpoint's path
+# below build/ddm, with '/' as '_' and without its extension), made anew on each run:
+#   layout.v             the checkpoint's netlist (flow/eqcheck/write_netlist.tcl)
+#   netlist/             check 1: layout netlist against NETLIST (job from netlist.yaml)
+#   rtl/                 check 2: layout netlist against the RTL (job from rtl.yaml)
+#   result.txt           verdicts, what each check compared, and the run times
+# Each check runs in its own folder with its inputs one folder below (in/), since eqcheck
+# refuses inputs in its working folder and paths through a symbolic link.
+# Exit 0 only if both checks end in eqcheck's exit 0 (equivalent); any other exit of
+# eqcheck (1 not equivalent, 2 no answer, 3 to 5 refused or could not run) fails the stage.
+package require json
+
+set eq_dir [file normalize [file dirname [info script]]]
+set root [file normalize [file join $eq_dir .. ..]]
+source [file join $root flow config.tcl]
+
+# The scan outputs: synthesis ties them low, the layout drives them from the chains.
+# Functional mode holds the scan enable and the test mode at 0.
+set scan_outputs {scan_out}
+set constants {scan_en 0 test_mode 0}
+
+proc usage {} {
+  puts stderr "usage: tclsh flow/eqcheck/run.tcl CHECKPOINT \[--golden NETLIST\] \[--name NAME\] \[--threads N\] \[--budget SECONDS\]"
+  exit 4
+}
+
+# ---------------------------------------------------------------------------------
+# Arguments
+# ---------------------------------------------------------------------------------
+set checkpoint ""
+set golden [file join $ddm_build 1_synth.v]
+set name ""
+set threads 4
+set budget 1800
+for {set i 0} {$i < [llength $argv]} {incr i} {
+  set word [lindex $argv $i]
+  switch -- $word {
+    --golden {
+      set golden [lindex $argv [incr i]]
+    }
+    --name {
+      set name [lindex $argv [incr i]]
+    }
+    --threads {
+      set threads [lindex $argv [incr i]]
+    }
+    --budget {
+      set budget [lindex $argv [incr i]]
+    }
+    default {
+      if {[string match -* $word] || $checkpoint ne ""} {
+        usage
+      }
+      set checkpoint $word
+    }
+  }
+}
+if {$checkpoint eq ""} {
+  usage
+}
+foreach file [list $checkpoint $golden] {
+  if {![file isfile $file]} {
+    puts stderr "equiv: no file $file"
+    exit 4
+  }
+}
+set checkpoint [file normalize $checkpoint]
+set golden [file normalize $golden]
+if {[file extension $checkpoint] ni {.odb .def .v}} {
+  puts stderr "equiv: $checkpoint is neither .odb, .def nor .v"
+  exit 4
+}
+if {$name eq ""} {
+  set build_ddm [file normalize $ddm_build]
+  if {[string first "$build_ddm/" $checkpoint] == 0} {
+    set relative [string range $checkpoint [expr {[string length $build_ddm] + 1}] end]
+  } else {
+    set relative [file tail $checkpoint]
+  }
+  set name [string map {/ _} [file rootname $relative]]
+}
+
+# ---------------------------------------------------------------------------------
+# Design description: top, RTL files and clocks from design.json.
+# ---------------------------------------------------------------------------------
+set channel [open [file join $root design.json] r]
+set design [json::json2dict [read $channel]]
+close $channel
+set top [dict get $design top]
+set rtl_files {}
+foreach file [dict get $design files] {
+  lappend rtl_files [file join $root $file]
+}
+set clocks {}
+foreach clock [dict get $design clocks] {
+  lappend clocks [dict get $clock port]
+}
+
+# ---------------------------------------------------------------------------------
+# Procedures
+# ---------------------------------------------------------------------------------
+proc read_file {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_file {path text} {
+  file mkdir [file dirname $path]
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+proc now {} {
+  return [clock milliseconds]
+}
+
+proc seconds_since {start} {
+  return [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# Runs a command in a folder with its output in a log; returns the exit code.
+proc run_logged {folder log args} {
+  set here [pwd]
+  cd $folder
+  set code [catch {exec {*}$args >& $log} message options]
+  cd $here
+  if {$code == 0} {
+    return 0
+  }
+  set error_code [dict get $options -errorcode]
+  if {[lindex $error_code 0] eq "CHILDSTATUS"} {
+    return [lindex $error_code 2]
+  }
+  # The command could not start (missing program) or was killed.
+  write_file [file join $folder $log.error] "$message\n$error_code\n"
+  return 5
+}
+
+# A copy of a netlist whose module TOP lacks the outputs PORTS: each port leaves the
+# header, and its declaration becomes a wire, so that its driver stays and drives
+# nothing outside.
+proc strip_outputs {source target top ports} {
+  set text [read_file $source]
+  foreach port $ports {
+    set text [strip_output $text $source $top $port]
+  }
+  write_file $target $text
+}
+
+proc strip_output {text source top port} {
+  set header_re "module\\s+[string map {\\ \\\\} $top]\\s*\\((\[^;\]*)\\);"
+  if {![regexp -indices $header_re $text whole list_range]} {
+    error "equiv: no header of module $top in $source"
+  }
+  set ports {}
+  foreach entry [split [string range $text {*}$list_range] ,] {
+    set entry [string trim $entry]
+    if {$entry ne $port} {
+      lappend ports $entry
+    }
+  }
+  set header "module $top ([join $ports {, }]);"
+  set text [string replace $text {*}$whole $header]
+  set declaration_re "output(\\s+\\\[\[^\]\]*\\\])?\\s+$port\\s*;"
+  set count [regsub -all $declaration_re $text "wire\\1 $port;" text]
+  if {$count != 1} {
+    error "equiv: $source declares output $port $count times, not once"
+  }
+  return $text
+}
+
+# Fills a job template: each @KEY@ takes its value.
+proc fill_template {template target values} {
+  set text [read_file $template]
+  set mapping {}
+  dict for {key value} $values {
+    lappend mapping "@$key@" $value
+  }
+  set text [string map $mapping $text]
+  if {[regexp {@[A-Z]+@} $text left]} {
+    error "equiv: $template leaves $left unfilled"
+  }
+  write_file $target $text
+}
+
+# What the report of a check says: verdict, claim and what was compared.
+proc report_summary {path} {
+  if {![file exists $path]} {
+    return [dict create verdict "no report" claim "" why "" points "" stores ""]
+  }
+  set report [json::json2dict [read_file $path]]
+  set points {}
+  foreach entry [dict get $report designs] {
+    lappend points [dict get $entry compare_points common]
+  }
+  set stores ""
+  if {[dict exists $report counted stores]} {
+    set stores [dict get $report counted stores]
+  }
+  return [dict create verdict [dict get $report verdict] claim [dict get $report claim] \
+    why [dict get $report why] points $points stores $stores]
+}
+
+# ---------------------------------------------------------------------------------
+# Run folder
+# ---------------------------------------------------------------------------------
+# build/ is a link to the build cache: the run folder is named by its real path.
+set work [file join [exec realpath [file join $root build]] equiv $name]
+file delete -force $work
+file mkdir $work
+set times {}
+set started [now]
+puts "equiv: $checkpoint against [file tail $golden] and the RTL, in $work"
+
+# 1. The layout's netlist.
+set start [now]
+set layout [file join $work layout.v]
+if {[file extension $checkpoint] eq ".v"} {
+  file copy $checkpoint $layout
+} else {
+  set env(DDM_CHECKPOINT) $checkpoint
+  set env(DDM_NETLIST) $layout
+  if {[run_logged $work write_netlist.log laypnr -exit [file join $eq_dir write_netlist.tcl]] != 0 || ![file exists $layout]} {
+    puts stderr "equiv: the netlist of $checkpoint could not be written: see $work/write_netlist.log"
+    exit 5
+  }
+}
+dict set times "write the layout netlist" [seconds_since $start]
+
+# 2. Inputs of both checks: copies without the scan outputs, and the RTL reference.
+set start [now]
+strip_outputs $golden [file join $work netlist in golden.v] $top $scan_outputs
+strip_outputs $layout [file join $work netlist in candidate.v] $top $scan_outputs
+file mkdir [file join $work rtl in]
+file copy [file join $work netlist in candidate.v] [file join $work rtl in candidate.v]
+set ref_command [list gatesyn ref --top $top]
+foreach lib $ddm_lib_slow {
+  lappend ref_command --lib $lib
+}
+foreach port $scan_outputs {
+  lappend ref_command --remove-port $port
+}
+lappend ref_command --threads $threads --findings [file join $work rtl ref_findings.txt] \
+  -o [file join $work rtl in ref.v] {*}$rtl_files
+if {[run_logged $work ref.log {*}$ref_command] != 0} {
+  puts stderr "equiv: gatesyn ref failed: see $work/ref.log"
+  exit 5
+}
+dict set times "prepare the inputs and the RTL reference" [seconds_since $start]
+
+set constant_text {}
+dict for {port value} $constants {
+  lappend constant_text "$port: $value"
+}
+set values [dict create \
+  TOP $top \
+  LIBERTY [join $ddm_lib_slow {, }] \
+  CLOCKS [join $clocks {, }] \
+  CONSTANTS [join $constant_text {, }] \
+  THREADS $threads \
+  BUDGET $budget]
+
+# 3. The two checks.
+set checks [list \
+  netlist "layout netlist = [file tail $golden]" \
+  rtl "layout netlist = RTL"]
+set failed 0
+set lines {}
+foreach {check title} $checks {
+  set folder [file join $work $check]
+  fill_template [file join $eq_dir $check.yaml] [file join $folder job.yaml] $values
+  set start [now]
+  set code [run_logged $folder eqcheck.out eqcheck --config job.yaml]
+  set wall [seconds_since $start]
+  dict set times "check $check" $wall
+  set summary [report_summary [file join $folder report.json]]
+  if {$code != 0} {
+    incr failed
+  }
+  set outcome [expr {$code == 0 ? "PASS" : "FAIL"}]
+  lappend lines [format "%-5s %-8s exit %d  %6s s  %s" $outcome $check $code $wall $title]
+  lappend lines "      verdict: [dict get $summary verdict]"
+  lappend lines "      compare points (golden, netlist): [dict get $summary points]; registers: [dict get $summary stores]"
+  if {$code == 0} {
+    lappend lines "      claim: [dict get $summary claim]"
+  } else {
+    lappend lines "      why: [dict get $summary why]"
+  }
+}
+dict set times total [seconds_since $started]
+
+# A hint for a failed RTL check: RTL files changed after the golden netlist was written
+# (the layout then holds older logic). File times only; the verdicts above decide.
+set newer {}
+foreach file $rtl_files {
+  if {[file mtime $file] > [file mtime $golden]} {
+    lappend newer [file tail $file]
+  }
+}
+
+set text "Equivalence of $checkpoint\n"
+append text "golden netlist: $golden\n"
+if {[llength $newer]} {
+  append text "note: RTL files newer than the golden netlist: [join $newer {, }]\n"
+}
+append text "run: [clock format [clock seconds] -format {%Y-%m-%d %H:%M:%S}], $threads threads, budget $budget s per check\n\n"
+append text "[join $lines \n]\n\nrun times (s)\n"
+dict for {step seconds} $times {
+  append text [format "  %-42s %8s\n" $step $seconds]
+}
+append text "\n[expr {$failed ? "FAIL: $failed of 2 checks did not end in exit 0" : "PASS: both checks equivalent"}]\n"
+write_file [file join $work result.txt] $text
+puts $text
+exit [expr {$failed ? 1 : 0}]
