@@ -265,3 +265,6 @@ test-function:
 
 # Equivalence stage and scan flush test on a layout (make equiv, make test-scan).
 include mk/checks.mk
+
+# Hand-off views of each revision (make views, views-base, views-eco).
+include mk/views.mk
