@@ -1,71 +1,107 @@
-# Clock insertion delay and skew at the slow corner, from a checkpoint with a clock tree.
-#   laypnr -exit flow/clock_report.tcl   (DDM_CHECKPOINT, DDM_REPORTS from the environment)
-# For each clock, every sink is measured: each register's clock pin and, for clk, the
-# six SRAM clock pins. The latency of a sink is the late arrival of the rising clock
-# edge at its pin (slow corner, late derate included), counted from the edge at the
-# clock's port. Sinks are grouped by the clock gate they sit behind ("free" for none)
-# and the SRAM clock pins form a group of their own. Insertion delay is the largest
-# latency of a clock, skew the largest less the smallest.
-# Limits: 2.7 ns insertion and 0.6 ns skew (the plan's targets are 2.4 and 0.4 ns).
-# The run fails (exit 1) where a limit is missed, where a clock has no tree (ideal
-# clocks) or where a clock reaches no sink.
+# Clock insertion delay and skew of a checkpoint with a clock tree, at one corner.
+#   laypnr -exit flow/clock_report.tcl
+#   (DDM_CHECKPOINT; DDM_CORNER slow, typ or fast, default slow; DDM_REPORT, default
+#    runs/CHECKPOINT_clocks.txt)
+# Only the named corner's Liberty is loaded. Wires are extracted where the checkpoint is
+# routed and estimated from the places where it is not. For each clock, every sink is
+# measured: each register's clock pin and, for clk, the six SRAM clock pins. The latency
+# of a sink is the late arrival of the rising clock edge at its pin, derates included,
+# counted from the edge at the clock's port. Insertion delay is the largest latency of a
+# clock, skew the largest less the smallest.
+# The sinks are grouped by the data flow:
+#   input stage        u_input, u_nco, u_wipe (S1, S2 and the carrier)
+#   array              u_array (S3 broadcast, lags, dump chains)
+#   corner-turn pins   the clock pins of CT0 to CT3 and the registers that capture their read data
+#   FFT                u_fft and u_power
+#   bin pins           the clock pins of BIN0 and BIN1 and the registers that capture their read data
+#   stream             u_axis (FIFO and output registers)
+#   control            the other clk registers (u_ctrl, u_ctm, u_nci, u_cdc, reset synchronizer)
+#   APB                every pclk sink
+# For each SRAM the report gives how much later than the macro its earliest capture
+# register is clocked; the plan asks for no capture register earlier than its macro.
+# At the slow corner the run fails (exit 1) where a clock's insertion delay is over
+# 2.7 ns or its skew over 0.6 ns, or a capture register is clocked before its macro; at
+# every corner it fails where a clock has no tree (ideal clock) or reaches no sink.
+# The typical and fast corners are reported for the chip's integration.
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
 set report_dir $::env(DDM_REPORTS)
 set checkpoint $::env(DDM_CHECKPOINT)
+set corner [expr {[info exists ::env(DDM_CORNER)] ? $::env(DDM_CORNER) : "slow"}]
+set report [expr {[info exists ::env(DDM_REPORT)] ? $::env(DDM_REPORT) : [file join $report_dir ${checkpoint}_clocks.txt]}]
 set limit_latency $ddm_limit_latency
 set limit_skew $ddm_limit_skew
-
-ddm_load [file join $ddm_build $checkpoint.odb] 1
-estimate_parasitics -placement
-
-# The clock gate behind which a clock pin sits: traced back through buffers and
-# inverters of the tree; "free" where the trace reaches the port first.
-proc ddm_gate_of {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return free
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_*lgcp_* $master]} {
-      return [$inst getName]
-    }
-    if {![regexp {^sg13g2_(buf|inv)} $master]} {
-      return "after $master"
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return free
+set corner_names [dict create slow "slow (1.08 V, 125 C)" typ "typical (1.2 V, 25 C)" fast "fast (1.32 V, -40 C)"]
+if {![dict exists $corner_names $corner]} {
+  error "clock_report: no corner $corner (slow, typ or fast)"
 }
 
-# Each sink: {clock group name latency}.
+ddm_load [file join $ddm_build $checkpoint.odb] 1 [list $corner]
+set wires [ddm_parasitics]
+set block [ddm_block]
+
+# The registers that capture each SRAM's read data: {flop wrapper}.
+set capture [dict create]
+dict for {wrapper macro} [ddm_sram_macros] {
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        dict set capture [[$load getInst] getName] $wrapper
+      }
+    }
+  }
+}
+
+proc ddm_group {clock_name name is_macro} {
+  global capture
+  if {$clock_name eq "pclk"} {
+    return APB
+  }
+  set wrapper ""
+  if {$is_macro} {
+    regexp {^(CT[0-3]|BIN[01])} $name -> wrapper
+  } elseif {[dict exists $capture $name]} {
+    set wrapper [dict get $capture $name]
+  }
+  if {[string match CT* $wrapper]} {
+    return "corner-turn pins"
+  }
+  if {[string match BIN* $wrapper]} {
+    return "bin pins"
+  }
+  foreach {pattern group} {
+    {^u_(input|nco|wipe)[./]} "input stage"
+    {^u_array[./]} "array"
+    {^u_(fft|power)[./]} "FFT"
+    {^u_axis[./]} "stream"
+  } {
+    if {[regexp $pattern $name]} {
+      return $group
+    }
+  }
+  return "control"
+}
+
+# Each sink: {clock group instance latency}.
 set sinks {}
 set failures {}
 foreach clock_name {clk pclk} {
   set clock [get_clocks $clock_name]
-  if {![get_property $clock is_propagated]} {
-    lappend failures "$clock_name has no clock tree (ideal clock)"
+  if {![ddm_has_tree $clock_name] || ![get_property $clock is_propagated]} {
+    lappend failures "$clock_name has no clock tree: its port drives the sinks straight"
     continue
   }
-  set pins [all_registers -clock $clock_name -rise_clock $clock_name -edge_triggered -clock_pins]
-  foreach pin $pins {
-    set inst [$pin instance]
-    set name [get_full_name $inst]
-    set db_inst [[ddm_block] findInst $name]
+  foreach pin [all_registers -clock $clock_name -rise_clock $clock_name -edge_triggered -clock_pins] {
+    set name [get_full_name [$pin instance]]
+    set db_inst [$block findInst $name]
     if {$db_inst eq "NULL"} {
       error "clock_report: no instance $name"
     }
-    set master [[$db_inst getMaster] getName]
-    if {[string match sg13g2_*lgcp_* $master]} {
+    if {[string match sg13g2_*lgcp_* [[$db_inst getMaster] getName]]} {
       # A clock gate is no sink: its latches are timed by the gating check.
       continue
     }
@@ -74,19 +110,21 @@ foreach clock_name {clk pclk} {
       lappend failures "$clock_name does not reach [get_full_name $pin]"
       continue
     }
-    set iterm [$db_inst findITerm [get_property $pin lib_pin_name]]
-    if {[[$db_inst getMaster] isBlock]} {
-      set group "SRAM clock pins"
-    } else {
-      set group [ddm_gate_of $iterm]
-    }
-    lappend sinks [list $clock_name $group [get_full_name $pin] $arrival]
+    # The database's name, without the timer's escapes.
+    set name [$db_inst getName]
+    set group [ddm_group $clock_name $name [[$db_inst getMaster] isBlock]]
+    lappend sinks [list $clock_name $group $name $arrival]
   }
 }
 
-set text "Clock tree of $checkpoint at the slow corner (1.08 V, 125 C), late arrival of the rising edge, derates included.\n"
-append text [format "limits: insertion %.2f ns, skew %.2f ns (targets %.2f and %.2f ns)\n\n" \
-  $limit_latency $limit_skew $ddm_cts_target_latency $ddm_cts_target_skew]
+set text "Clock trees of $checkpoint at the [dict get $corner_names $corner] corner, $wires;\n"
+append text "late arrival of the rising edge at each sink, 5 % derates included, from the clock's port.\n"
+if {$corner eq "slow"} {
+  append text [format "limits at this corner: insertion %.2f ns, skew %.2f ns (targets %.2f and %.2f ns)\n\n" \
+    $limit_latency $limit_skew $ddm_cts_target_latency $ddm_cts_target_skew]
+} else {
+  append text "the limits bind at the slow corner; this corner is reported for the chip's integration\n\n"
+}
 foreach clock_name {clk pclk} {
   set own [lsearch -all -inline -index 0 $sinks $clock_name]
   if {![llength $own]} {
@@ -103,30 +141,68 @@ foreach clock_name {clk pclk} {
   set skew [expr {$high - $low}]
   append text [format "%s: %d sinks, insertion %.3f ns, skew %.3f ns (earliest %.3f ns)\n" \
     $clock_name [llength $own] $high $skew $low]
-  append text [format "  %-44s %6s %8s %8s %8s\n" group sinks min mean max]
-  foreach group [lsort [dict keys $groups]] {
+  append text [format "  %-20s %6s %8s %8s %8s\n" group sinks min mean max]
+  foreach group {"input stage" "array" "corner-turn pins" "FFT" "bin pins" "stream" "control" "APB"} {
+    if {![dict exists $groups $group]} {
+      continue
+    }
     set values [dict get $groups $group]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    append text [format "  %-44s %6d %8.3f %8.3f %8.3f\n" $group [llength $values] \
+    append text [format "  %-20s %6d %8.3f %8.3f %8.3f\n" $group [llength $values] \
       [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
   }
   append text "\n"
-  if {$high > $limit_latency} {
+  if {$corner eq "slow" && $high > $limit_latency} {
     lappend failures [format "%s insertion delay %.3f ns is over %.2f ns" $clock_name $high $limit_latency]
   }
-  if {$skew > $limit_skew} {
+  if {$corner eq "slow" && $skew > $limit_skew} {
     lappend failures [format "%s skew %.3f ns is over %.2f ns" $clock_name $skew $limit_skew]
   }
+}
+
+# Each SRAM against its capture registers.
+if {[llength $sinks]} {
+  append text "SRAM clock pins and their read-data capture registers:\n"
+  append text [format "  %-5s %8s %14s %18s\n" macro "macro" "earliest reg" "reg less macro"]
+  dict for {wrapper macro} [ddm_sram_macros] {
+    set macro_latency ""
+    set earliest ""
+    foreach sink $sinks {
+      lassign $sink clock_name group name latency
+      if {$name eq [$macro getName]} {
+        set macro_latency $latency
+      } elseif {[dict exists $capture $name] && [dict get $capture $name] eq $wrapper} {
+        if {$earliest eq "" || $latency < $earliest} {
+          set earliest $latency
+        }
+      }
+    }
+    if {$macro_latency eq "" || $earliest eq ""} {
+      lappend failures "$wrapper: no latency for the macro or its capture registers"
+      continue
+    }
+    set later [expr {$earliest - $macro_latency}]
+    append text [format "  %-5s %8.3f %14.3f %18.3f\n" $wrapper $macro_latency $earliest $later]
+    if {$corner eq "slow" && $later < 0} {
+      lappend failures [format "%s: a capture register is clocked %.3f ns before the macro" $wrapper [expr {-$later}]]
+    }
+  }
+  append text "\n"
 }
 
 foreach failure $failures {
   append text "FAIL $failure\n"
 }
 if {![llength $failures]} {
-  append text "PASS every clock within its insertion and skew limits\n"
+  if {$corner eq "slow"} {
+    append text "PASS every clock within its insertion and skew limits, no capture register before its macro\n"
+  } else {
+    append text "PASS every clock has a tree that reaches its sinks\n"
+  }
 }
+append text "\n"
 puts $text
-ddm_write_file [file join $report_dir ${checkpoint}_clocks.txt] $text
+ddm_write_file $report $text
 if {[llength $failures]} {
   exit 1
 }

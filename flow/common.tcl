@@ -1,18 +1,18 @@
 # Procedures shared by the laypnr stages of the ddm flow. Sourced after config.tcl.
 
-# Technology, cells and the SRAM; the slow corner for setup, the fast one for hold.
-proc ddm_read_views {} {
-  global ddm_tech_lef ddm_cell_lef ddm_sram_lef ddm_lib_slow ddm_lib_fast ddm_threads
+# Technology, cells and the SRAM; by default the slow corner for setup and the fast one
+# for hold. A report may load other corners, or one alone (slow, typ, fast).
+proc ddm_read_views {{corners {slow fast}}} {
+  global ddm_tech_lef ddm_cell_lef ddm_sram_lef ddm_threads
   set_thread_count $ddm_threads
   read_lef $ddm_tech_lef
   read_lef $ddm_cell_lef
   read_lef $ddm_sram_lef
-  define_corners slow fast
-  foreach lib $ddm_lib_slow {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $ddm_lib_fast {
-    read_liberty -corner fast $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::ddm_lib_$corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -31,10 +31,44 @@ proc ddm_read_constraints {{tree_built 0}} {
 }
 
 # Loads the checkpoint of an earlier stage.
-proc ddm_load {odb {tree_built 0}} {
-  ddm_read_views
+proc ddm_load {odb {tree_built 0} {corners {slow fast}}} {
+  ddm_read_views $corners
   read_db $odb
   ddm_read_constraints $tree_built
+}
+
+# Whether the block has routed signal wires.
+proc ddm_is_routed {} {
+  foreach net [[ddm_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Whether a clock port drives a tree: its net has no more loads than the kit's fanout
+# limit (without a tree it reaches the registers, gates and macros straight).
+proc ddm_has_tree {port} {
+  global ddm_fanout_limit
+  set net [[[ddm_block] findBTerm $port] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] <= $ddm_fanout_limit}]
+}
+
+# Wires for timing: extracted with the kit's rules where the block is routed, else
+# estimated from the places. Returns the words for a report's heading.
+proc ddm_parasitics {} {
+  global ddm_rcx_rules
+  if {[ddm_is_routed]} {
+    set_extraction_rules_file $ddm_rcx_rules
+    extract_parasitics -ext_model_file $ddm_rcx_rules -for_timing
+    return "wires extracted from the routed layout"
+  }
+  estimate_parasitics -placement
+  return "wires estimated from the placement"
 }
 
 # Saves this stage's checkpoint: the database, and the same layout as DEF for

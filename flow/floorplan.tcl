@@ -101,9 +101,9 @@ set x_east [expr {$die_w - $mac_w}]
 set x_west [expr {$x_east - $column_gap - $mac_w}]
 # The bin channel: in the middle of the middle band. It holds the capture and update
 # registers within 50 um of both pin edges and the stream's FIFO, and carries the
-# stream's 68 wires to the east edge; at 100 um the trial global route overflowed at
-# its west mouth, so it is 120 um.
-set bin_channel 120.0
+# stream's 68 wires to the east edge; at 100 um and at 120 um the trial global route
+# overflowed at its west mouth, so it is 150 um.
+set bin_channel 150.0
 set band_mid [expr {$die_h / 2.0}]
 set y_bin0 [expr {$band_mid - $bin_channel / 2.0 - $mac_h}]
 set y_bin1 [expr {$band_mid + $bin_channel / 2.0}]
@@ -142,6 +142,22 @@ puts $macro_report
 
 # Rows stop a halo short of every macro, so that no cell crowds the pin edges.
 cut_rows -halo_width_x $ddm_halo -halo_width_y $ddm_halo
+
+# The west side of the bin macros. East of the corner-turn columns' gap the two bin
+# macros block Metal1 to Metal4 over a third of the middle band's height, so every
+# upright wire between the bin channel, the north band and the south band (the CT3 and
+# CT1 read data on their way to the FFT, the stream logic, the trees of clk and scan_en)
+# turns round their west corners. With cells placed to the full density up to the
+# macros' halo, the gcells along that side ran over capacity in the trial global route.
+# A partial blockage keeps a strip beside the macros, from below BIN0 to above BIN1, at
+# a low cell density, so that its upright tracks stay free for those wires.
+set strip_x0 [expr {$x_east - $ddm_bin_strip_width}]
+set strip_x1 [expr {$x_east + $ddm_bin_strip_east}]
+set strip_y0 [expr {$y_bin0 - $ddm_bin_strip_reach}]
+set strip_y1 [expr {$y_bin1 + $mac_h + $ddm_bin_strip_reach}]
+create_blockage -region [list $strip_x0 $strip_y0 $strip_x1 $strip_y1] -max_density $ddm_bin_strip_density
+ddm_step [format "floorplan: partial blockage of %d %% west of the bin macros, x %.1f .. %.1f, y %.1f .. %.1f" \
+  $ddm_bin_strip_density $strip_x0 $strip_x1 $strip_y0 $strip_y1]
 
 # ---------------------------------------------------------------------------------
 # Pins. Horizontal layer Metal3 on the west and east edges, upright Metal2 on the

@@ -13,7 +13,10 @@ set report_dir $::env(DDM_REPORTS)
 ddm_load [file join $ddm_build 5_scan_stitch.odb]
 
 # A buffer on every port that switches: the neighbouring blocks see one known gate.
+# Later repairs keep them: without this setting, setup repair took the buffer of
+# pwdata[2] out and drove the register file's logic from the port straight.
 ddm_step "place: port buffers"
+set_opt_config -keep_port_buffers 1
 # Outputs drive the neighbour's 20 fF through a buffer of drive 4, as the constraints'
 # driving cell does; inputs take the smallest buffer.
 buffer_ports -inputs

@@ -1,23 +1,22 @@
 # A trial global route of a checkpoint, for its congestion; nothing is saved.
 #   laypnr -exit flow/report_route.tcl   (DDM_CHECKPOINT, DDM_REPORTS from the environment)
-# The layer adjustments leave room for the detailed router where pins crowd the lower
-# layers: 0.65 of Metal2, 0.5 of Metal3 and 0.15 of Metal4 and Metal5 are held back.
+# The layer adjustments (flow/config.tcl) leave room for the detailed router where pins
+# crowd the lower layers.
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
 set report_dir $::env(DDM_REPORTS)
 set checkpoint $::env(DDM_CHECKPOINT)
 ddm_load [file join $ddm_build $checkpoint.odb] 1
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+foreach {layer share} $ddm_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
 file mkdir [file join $ddm_build reports]
 set congestion [file join $ddm_build reports ${checkpoint}_congestion.rpt]
 global_route -congestion_report_file $congestion -allow_congestion
 estimate_parasitics -global_routing
 
-set text "Trial global route of $checkpoint (nothing saved); layer adjustments Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15.\n"
+set text "Trial global route of $checkpoint (nothing saved); layer adjustments [join $ddm_layer_adjustments { }].\n"
 set overflow 0
 set places 0
 if {[file exists $congestion]} {

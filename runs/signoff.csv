@@ -1,0 +1,15 @@
+name,figure,value
+ddm-base,bench_drain_cycles,1585
+ddm-base,cell_area_um2,860060
+ddm-base,core_area_um2,2.9138e+06
+ddm-base,die_area_um2,2.96672e+06
+ddm-base,excepted_endpoints,2759
+ddm-base,exceptions,61
+ddm-base,hold_slack_ns,0.044734
+ddm-base,max_delays_ns,22
+ddm-base,period_ns,8.4268
+ddm-base,power_mw,48.1446
+ddm-base,setup_slack_ns,0.495893
+ddm-base,synth_cells,36530
+ddm-base,timed_endpoints,36280
+ddm-base,wire_length_um,2.33514e+06
