@@ -237,3 +237,25 @@ by query, scan flip-flop swap, power grid, placement and its repair with scan ch
 stitched after a first global placement, clock tree, routing, ECO rounds, and views
 (GDS, LEF, Liberty per corner, netlist, SPEF, SDC). Constraints by mode in
 ``constraints/``.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit 096c4c1 (the last commit that changed ``rtl/``), after the
+first full pass of the base layout through routing and the whole sign-off in both
+modes. Its netlist (gatesyn, ``flow/synth.tcl``, ``LAGS`` = 48; runs/synth_summary.txt,
+runs/floorplan.txt):
+
+======================================  ==============================================
+figure                                  value
+======================================  ==============================================
+synthesized cells                       36,536 (8,093 registers)
+standard-cell area                      669,521 um2 (before scan)
+macro area                              900,614 um2 (6 x 784.48 x 191.34 um)
+core at 54 % utilization, 1.4:1         2017.92 x 1443.96 um (53.9 %, aspect 1.397)
+die outline                             2033.28 x 1459.08 um, 2,966,718 um2
+======================================  ==============================================
+
+The die area is a sign-off goal (``die_area_um2`` at most 2,970,000 um2 in
+signoff/ddm.toml). From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, recorded with the change in its commit message and here.
