@@ -10,38 +10,47 @@ into 32-bit bins, and streams each map on a 64-bit AXI4-Stream master. An APB
 register file on its own clock sets the NCO, the sub-block length and the integration
 count. Six 512 x 64 SRAMs hold the corner turn (four) and the bins (two).
 
-![placement](runs/placement.png)
+![layout](runs/layout.png)
 
-The picture is the placement of the trial netlist (run `make flow`, commit named below).
+The picture is the routed base layout (`make`, runs/layout.png): the correlator array
+in the west band, the corner-turn macros CT0 to CT3 on the south and north edges, the
+bin macros BIN0 and BIN1 facing each other across the stream channel on the east edge.
 
 ## Targets and measured results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| sample clock (base) | 118.668 MHz (8.4268 ns) | placed worst setup slack +0.924 ns (estimated wires, ideal clocks) | `make flow`, runs/6_place_timing.txt |
-| sample clock (eco) | 122.76 MHz (8.1459 ns) | designed paths positive at 8.1459 ns after placement (SRAM read +0.775 ns) | runs/6_place_timing.txt |
-| ECO exposure (DR-8) | at most 4 % of instances | 0 endpoints under 0.281 ns after placement | runs/6_place_timing.txt |
-| clock insertion / skew | 2.7 ns / 0.6 ns | trial tree 2.100 ns / 0.319 ns (slow corner) | runs/7_cts_clocks.txt |
-| utilization at the floorplan | 54 % at 1.4:1 | 53.9 %, die 2035.20 x 1459.08 um (1.395:1) | runs/floorplan.txt |
-| size | about 32,000 placed cells | 36,990 synthesized, 42,251 placed instances at LAGS = 48 | runs/synth_summary.txt, runs/6_place_timing.txt |
-| drain of an integration | 2,150 cycles at most | 1,585 cycles (LAGS = 48) | `make test-bench`, run workload |
-| static IR drop | 3 % per rail | not yet measured | open |
+Base revision, whole sign-off `signoff run signoff/ddm.toml --record --out
+build/signoff_base` (SIGNOFF PASS ddm-base, runs/signoff_base.txt, runs/signoff.csv),
+and the project's own reports in runs/; figures from commit bd2d2d6.
 
-Figures are from commit 8f57eec.
+| target | limit | measured (base) | source |
+|---|---|---|---|
+| sample clock, base | 118.668 MHz (8.4268 ns), slow corner with OCV | setup slack +0.496 ns | sign-off slack |
+| hold, slow and fast corners | 0.05 ns uncertainty | hold slack +0.045 ns (fast corner) | sign-off slack |
+| APB clock | 50 MHz, asynchronous | met (all modes and corners) | sign-off slack, constrained |
+| scan shift | 25 MHz, both clocks | met | sign-off slack (mode shift) |
+| port budgets | 4.1 / 3.3 / 8 ns from the clock pin | held as locked | sign-off sdc |
+| clock insertion / skew | 2.7 ns / 0.6 ns | 2.106 ns / 0.440 ns (slow corner, all sinks incl. SRAM pins) | runs/10_route_clocks.txt |
+| starting utilization | 54 % at about 1.4:1 | 53.9 %, die 2033.28 x 1459.08 um (1.394:1); 60.4 % after routing | runs/layout.txt |
+| static IR drop | 3 % per rail | 0.066 % (0.79 mV) | sign-off ir |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held | sign-off routing |
+| size | about 32,000 placed cells | 44,285 placed cells at LAGS = 48 (the smallest allowed) | runs/layout.txt, runs/lags_choice.txt |
+| drain of an integration | 2,150 cycles at most | 1,585 cycles | sign-off goals (bench_drain_cycles) |
+| ECO exposure (DR-8) | at most 4 % of instances | 0 endpoints under 0.281 ns | runs/10_route_timing.txt |
+| sample clock, eco | 122.76 MHz (8.1459 ns) | open: ECO rounds not yet signed off | - |
+
+Power at the workload: 48.1 mW (sign-off power).
 
 ## What is closed and what is open
 
 Closed:
-- The RTL of every unit at full size, with unit tests; the block bench (11 runs)
-  passes bit for bit against the model (`make test-bench`), and sign-off's design,
-  bench and coverage checks pass.
-- Constraints by mode; sign-off's early checks (lock, sdc, constrained, exceptions)
-  pass in both modes for base and eco on the trial tree.
-- The flow through placement and a trial clock tree.
+- The RTL of every unit at full size, frozen at commit 096c4c1 (doc/plan.rst, section 9),
+  with unit tests; the block bench (11 runs) passes bit for bit against the model.
+- The base revision at 118.668 MHz: routed to GDS, and the whole sign-off passes in
+  both modes (func, shift) at every corner, with the equivalence stage, the scan flush
+  test and the hand-off views built by make.
 
-Open (signoff/pending lists each item with its reason):
-- Routing, GDS and the whole sign-off; the ECO revision.
-- Mutants: 23 of 30 caught in the last run (the bar is 26).
+Open:
+- The ECO revision at 122.76 MHz (build/ddm/eco), its sign-off and its views.
 
 ## Layout of the repository
 
