@@ -73,8 +73,14 @@ gatesyn, laypnr, openroad, eqcheck, Verilator, Python 3 with numpy and pytest, a
 IHP SG13G2 kit under `$PDK_ROOT` (/opt/pdk). `build/` must be a link to a folder under
 /var/cache.
 
-- Test command: `make test` (model tests, unit tests, bench, early sign-off checks,
-  sign-off's function checks). CI runs `.ci/run`, which installs what it uses and
-  calls it.
-- `make` builds every flow result from the committed files; `make STAGE` stops at a
-  stage.
+- Test command: `make test` (model tests, unit tests, bench, sign-off's early checks of
+  both SDCs for base and eco, sign-off's design, bench, coverage and mutants checks;
+  about 7 minutes). CI runs `.ci/run`, which installs what it uses and calls it.
+- `make` builds every flow result of the base from the committed files (synthesis to
+  GDS, about a minute at 8 threads); `make STAGE` stops at a stage (synth, floorplan,
+  scan_swap, pdn, scan_stitch, place, cts, repair, groute, route, stream).
+- `make signoff`: the whole sign-off of the base (about 25 minutes, most of it DRC).
+- `make equiv`: the equivalence stage (eqcheck) of the routed netlist against the
+  synthesized netlist and the RTL; `make test-scan`: the scan flush test.
+- `make views`: the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC)
+  in build/views/VARIANT.
