@@ -2,7 +2,7 @@
 #   tclsh flow/views_check.tcl VARIANT VIEWS REPORT [LAYOUT]
 # VIEWS is the folder of the views (build/views/VARIANT), LAYOUT the folder of the routed
 # layout they come from (default build/ddm/VARIANT). REPORT gets one line for each check,
-# PASS or FAIL with what was found, then the figures that doc/views.rst quotes, and last
+# PASS or FAIL with what was found, then the figures that doc/integration.rst (section 7) quotes, and last
 # "VIEWS PASS" or "VIEWS FAIL". The script exits with 1 unless every check passes. A check
 # that cannot run (a missing file, a tool that stops or a section that is not found)
 # fails. The tools run here: yosys for the RTL's ports, OpenSTA (sta) and laypnr for

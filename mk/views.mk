@@ -1,4 +1,4 @@
-# Hand-off views of both revisions, included by the Makefile (doc/views.rst):
+# Hand-off views of both revisions, included by the Makefile (doc/integration.rst, section 7):
 #   make views           the views of both revisions
 #   make views-base      build/views/base/ from build/ddm/base/final.odb and final.gds
 #   make views-eco       build/views/eco/ from build/ddm/eco/final.odb and final.gds
