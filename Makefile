@@ -270,3 +270,6 @@ include mk/checks.mk
 
 # Hand-off views of each revision (make views, views-base, views-eco).
 include mk/views.mk
+
+# Timing ECO rounds of the eco revision (make eco, make signoff-eco).
+include mk/eco.mk

@@ -26,8 +26,9 @@ file                           what it holds
 ``flow/eco/round1.tcl``        round 1: the base database at the ECO period
 ``mk/eco.mk``                  make targets ``eco-probe``, ``eco-round1``, ``eco``,
                                ``signoff-eco`` (included by the Makefile)
-``signoff/eco.toml``           sign-off settings of the eco variant: ``[frozen]`` and
-                               the goal on the changed share
+``signoff/eco.toml``           sign-off settings of the eco variant: ``[frozen]``, the
+                               goal on the changed share and the power workload at the
+                               ECO period
 ``signoff/base.toml``          the base variant's own settings (none; the file exists so
                                that ``signoff/ddm.toml`` can include
                                ``signoff/$variant.toml`` for either variant)
@@ -205,10 +206,14 @@ The goal bounds the changed share, in percent of the base's instances::
 ``placed_cells`` is the revision's count; less the added and plus the removed cells it is
 the base's.
 
+``[power]`` ``workload = "test=workload +period_ns=8.1459"`` runs the bench's workload with
+``clk`` at the ECO period (the bench's default is the base's 8.4268 ns). Sign-off's power
+check asks for the SDC's period within 1 %, and the static drop is judged at that power.
+
 5. Results
 ==========
 
-Runs of 2026-12-23 on the base database of 23:28 (the flow's run on the RTL with the FFT
+Runs of 2026-12-23 and 24 on the base database of 2026-12-23 23:28 (the flow's run on the RTL with the FFT
 clamp counted once across a stream stall). Times are wall-clock.
 
 5.1 Probe of the base at 8.1459 ns
@@ -244,12 +249,13 @@ depend on the period.
   allowance (1,771 instances);
 * no placement, routing or fill was run; the layout checks pass (no routing marker, no
   wiring fault, no antenna violation);
-* equivalence (``build/equiv/eco_round1/result.txt``): netlist check against
-  ``1_synth.v`` equivalent (exit 0, 1.2 s, 8,119 registers paired), RTL check equivalent
-  (exit 0, 6.6 s); the stage passed;
+* equivalence (``build/equiv/eco_round1/result.txt``, 8 threads): netlist check against
+  ``1_synth.v`` equivalent (exit 0, 1.0 s, 8,119 registers paired, 26,163 compare points
+  on the golden side), RTL check equivalent (exit 0, 4.4 s); the stage passed;
 * sign-off of the round (``build/signoff_eco_round1``): slack 39 of 39, electrical
   19 of 19, frozen 5 of 5 (logic, pins, outline, clock tree and placement: 0 changes;
-  cells_added, cells_resized, cells_moved, cells_removed all 0).
+  cells_added, cells_resized, cells_moved, cells_removed and nets_rerouted all 0);
+* run time of ``make eco`` from the probe to the GDS: 2 min 19 s (8 threads).
 
 **Round 1 changed nothing. The eco database is the base's database, signed off at the
 new period of 8.1459 ns.** Its DEF differs from the base's only in its first line, the
@@ -262,7 +268,32 @@ No second round was needed.
 5.3 Whole sign-off of the revision
 ----------------------------------
 
-See section 7.
+``signoff run signoff/ddm.toml -D variant=eco -D clk_period=8.1459 -j 8 --out
+build/signoff_eco``, with ``signoff/ddm.toml`` including ``signoff/$variant.toml``
+(2026-12-24, 26 min, most of it in drc): 30 checks passed, ``rebuilt``, ``levels`` and
+``faults`` not applicable, and one failed:
+
+* ``record``: ``runs/signoff.csv`` has no row for ``ddm-eco`` yet. It is written by the
+  first whole run with ``--record`` (``make signoff-eco`` with ``--record`` added once),
+  and committed.
+
+=========================  ===================  ==========================================
+figure                     eco (8.1459 ns)      limit or base (8.4268 ns)
+=========================  ===================  ==========================================
+worst setup slack          0.215 ns             at least 0; base 0.496 ns
+worst hold slack           0.0447 ns            at least 0; base 0.0447 ns
+clock insertion, skew      1.975 ns, 0.263 ns   at most 2.7 ns and 0.6 ns
+clock slew                 62.4 ps              at most 150 ps (typical corner)
+power (workload)           49.79 mW             base 48.14 mW at its own period
+static drop                0.068 %              at most 3 %
+DRC, routing markers       0, 0
+changed share              0 %                  at most 4 %
+=========================  ===================  ==========================================
+
+An earlier whole run without the ``[power]`` workload setting failed ``power`` and
+``ir``: sign-off ran the bench's workload at its default clock of 8.426 ns against the
+8.1459 ns of the SDC. ``signoff/eco.toml`` now passes the bench the ECO period; power
+and ir then passed (``--only power,ir``) and again in the whole run above.
 
 6. Trials: each check seen to fail
 ==================================
@@ -270,30 +301,28 @@ See section 7.
 Each check that the ECO procedure adds was run once on an input that must fail it. The
 inputs were made in a scratch build folder and are not kept.
 
-===================================  =========================================  ======================================
-check                                bad input                                  result
-===================================  =========================================  ======================================
-the round's allowance (eco.tcl)      round 1 at a trial period of 7.3 ns with   stopped after the edits: "0.0113 % of
-                                     a trial allowance of 0.005 %               the instances changed, over the
-                                                                                allowance of 0.005 %"; no database
-                                                                                written (exit 1)
-the parasitics' age (eco.tcl)        the probe's SPEF files with a time before  stopped at loading: "the parasitics
-                                     the base database                          ... are older than the database"
-                                                                                (exit 1)
-port buffers (eco.tcl)               a copy of the base with the port buffer    the round put ``eco_port_buffer`` in
-                                     of ``pwdata[3]`` taken out and its loads   front of ``u_apb._0600_/C``: 1 added,
-                                     on the port's net                          2 nets routed again, layout clean
-``[frozen]`` placement               round 1 at a trial period of 7.3 ns        frozen fails placement: 2 resized
-                                     (1 cell added, 3 resized by the repair)    delay cells moved (``hold12145``,
-                                                                                ``hold12148``); logic, pins, outline,
-                                                                                clock tree pass
-goal ``eco_changed_pct``             a copy of the base layout with 1,800       goals fails: 4.0646 (at most 4);
-                                     ``sg13g2_nand2_1`` cells mirrored in place frozen fails placement (1,800 changes)
-the include guard (mk/eco.mk)        ``signoff/ddm.toml`` without the include   "signoff/ddm.toml does not include
-                                     of ``signoff/$variant.toml``               signoff/$variant.toml": make stops
-the probe (mk/eco.mk)                a configuration that sign-off cannot read  "the probe could not run (exit 2)":
-                                     (``signoff/eco.toml`` alone)               make stops
-===================================  =========================================  ======================================
+* **the round's allowance** (``flow/eco/eco.tcl``). Bad input: round 1 at a trial period
+  of 7.3 ns with a trial allowance of 0.005 %. Result: stopped after the edits, "0.0113 %
+  of the instances changed, over the allowance of 0.005 %"; no database written (exit 1).
+* **the parasitics' age** (``flow/eco/eco.tcl``). Bad input: the probe's SPEF files with a
+  time before the base database. Result: stopped at loading, "the parasitics ... are
+  older than the database" (exit 1).
+* **port buffers** (``flow/eco/eco.tcl``). Bad input: a copy of the base with the port
+  buffer of ``pwdata[3]`` taken out and its loads on the port's net. Result: the round
+  put ``eco_port_buffer`` in front of ``u_apb._0600_/C``: 1 added, 2 nets routed again,
+  layout clean.
+* **[frozen] placement** (``signoff/eco.toml``). Bad input: round 1 at a trial period of
+  7.3 ns (1 cell added, 3 resized by the repair). Result: frozen fails placement, 2
+  resized delay cells moved (``hold12145``, ``hold12148``); logic, pins, outline and
+  clock tree pass.
+* **goal eco_changed_pct** (``signoff/eco.toml``). Bad input: a copy of the base layout
+  with 1,800 ``sg13g2_nand2_1`` cells mirrored in place. Result: goals fails, 4.0646 (at
+  most 4); frozen fails placement (1,800 changes).
+* **the include guard** (``mk/eco.mk``). Bad input: ``signoff/ddm.toml`` without the
+  include of ``signoff/$variant.toml`` (as it stands now). Result: "signoff/ddm.toml
+  does not include signoff/$variant.toml", make stops.
+* **the probe** (``mk/eco.mk``). Bad input: a configuration that sign-off cannot read
+  (``signoff/eco.toml`` alone). Result: "the probe could not run (exit 2)", make stops.
 
 The 7.3 ns trial also shows the repair path at work: with sign-off's parasitics of the
 base, 4 ends failed setup (worst -0.631 ns); the repair added one buffer and resized
@@ -305,5 +334,17 @@ lists the moved resized cells under ``[frozen]`` ``except``.
 7. Open points
 ==============
 
-See the whole sign-off's result below once it has run; it is recorded here with its
-date.
+* ``signoff/ddm.toml`` must include ``signoff/$variant.toml`` (the line in section 4) for
+  the eco variant to read ``[frozen]``, the goal and the power workload; the make's
+  round sign-off stops until it does. The runs above read a copy of ``signoff/ddm.toml``
+  with that line and no other change.
+* The Makefile must include ``mk/eco.mk``.
+* ``record``: the first passing whole run of the eco variant is to be run with
+  ``--record`` and ``runs/signoff.csv`` committed.
+* The ECO changed nothing, because the base meets 8.1459 ns with 0.215 ns of setup
+  slack. If the base is laid out again, ``make eco`` probes it again and round 1 repairs
+  what it then finds; a repair that moves resized cells needs their names under
+  ``[frozen]`` ``except`` (section 4).
+* A round's own timing after an edit is an estimate from laypnr's extraction with the
+  kit's nominal rules (0.386 ns setup on the unchanged base, against sign-off's
+  0.215 ns with maximum RC at the slow corner); only sign-off's figures count.

@@ -1,0 +1,99 @@
+# Timing ECO rounds of ddm: the revision eco at 122.76 MHz (clk 8.1459 ns) from the
+# routed base database, included by the Makefile (doc/eco.rst):
+#   make eco-probe     sign-off's timing of the base layout at the ECO period
+#                      (slack and electrical, build/eco_probe): the failing paths, and
+#                      the parasitics that round 1 reads
+#   make eco-round1    round 1 (flow/eco/round1.tcl): build/ddm/eco/round1.odb and .def,
+#                      then the equivalence stage against build/ddm/1_synth.v and the RTL
+#                      (build/equiv/eco_round1), then sign-off's slack, electrical and
+#                      frozen checks of the round (build/signoff_eco_round1)
+#   make eco           every round, and the GDS of the last: build/ddm/eco/final.odb,
+#                      final.def and final.gds
+#   make signoff-eco   the whole sign-off of the eco revision (build/signoff_eco)
+# Each round writes build/ddm/eco/roundN.odb and .def, and the same as final.odb and
+# final.def, the newest ECO database, which sign-off's eco variant reads; its report is
+# build/ddm/eco/roundN.txt and its log build/ddm/eco/logs/roundN.log. Round N > 1 starts
+# from round N-1's database with the parasitics of round N-1's sign-off. A round that
+# fails its equivalence stage or its sign-off checks stops the make; the markers
+# roundN.equiv and roundN.signoff hold the results that passed.
+# Every command here runs at most 8 threads (sign-off -j 8; laypnr by flow/config.tcl).
+# The whole sign-off reads every check: run one at a time on the machine.
+
+ECO := $(B)/eco
+ECO_ROUNDS := 1
+ECO_LAST := $(lastword $(ECO_ROUNDS))
+ECO_PERIOD := 8.1459
+ECO_JOBS := 8
+ECO_PROBE := build/eco_probe
+ECO_CONFIG := signoff/ddm.toml
+ECO_SIGNOFF := signoff run $(ECO_CONFIG) -D variant=eco -D clk_period=$(ECO_PERIOD) -j $(ECO_JOBS)
+ECO_SCRIPTS := flow/eco/eco.tcl flow/config.tcl flow/common.tcl constraints/ddm_func.sdc /opt/signoff/sdc.tcl $(VIEWS)
+ECO_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: eco-probe eco signoff-eco $(addprefix eco-round,$(ECO_ROUNDS))
+
+# The base layout timed by sign-off at the ECO period. The variant base reads the base
+# layout; clk_period sets the ECO period. Failing paths are what the probe is for, so
+# sign-off's verdict does not stop the make, but a run that leaves no report or no
+# parasitics of a corner (a configuration error, a crash) does.
+eco-probe: $(ECO_PROBE)/report.json
+
+$(ECO_PROBE)/report.json: $(B)/base/final.def $(B)/base/final.odb $(ECO_CONFIG) signoff/ddm.limits.toml constraints/ddm_func.sdc constraints/ddm_shift.sdc
+	@mkdir -p $(ECO)/logs
+	@echo "== eco: probe of the base layout at $(ECO_PERIOD) ns"
+	@rm -f $@
+	signoff run $(ECO_CONFIG) -D variant=base -D clk_period=$(ECO_PERIOD) -j $(ECO_JOBS) --only slack,electrical --out $(ECO_PROBE) > $(ECO)/logs/probe.log 2>&1; \
+	status=$$?; tail -6 $(ECO)/logs/probe.log; \
+	if [ $$status -gt 1 ]; then echo "eco: the probe could not run (exit $$status): see $(ECO)/logs/probe.log"; exit 1; fi
+	@for corner in $(ECO_CORNERS); do \
+	  if [ ! -s $(ECO_PROBE)/parasitics/$$corner.spef ]; then echo "eco: the probe left no parasitics $(ECO_PROBE)/parasitics/$$corner.spef"; exit 1; fi; \
+	done
+	@test -s $@ || { echo "eco: the probe left no report $@"; exit 1; }
+
+# The rules of one round. $(1) round, $(2) start database, $(3) folder of the start's
+# parasitics, $(4) the file that stands for those parasitics
+define eco_round_rules
+eco-round$(1): $(ECO)/round$(1).signoff
+
+$(ECO)/round$(1).odb $(ECO)/round$(1).def &: $(2) $(4) flow/eco/round$(1).tcl $(ECO_SCRIPTS)
+	@mkdir -p $(ECO)/logs
+	@echo "== eco: round $(1)"
+	@rm -f $(ECO)/round$(1).equiv $(ECO)/round$(1).signoff
+	@if ! DDM_ECO_START=$(CURDIR)/$(2) DDM_ECO_PARASITICS=$(CURDIR)/$(3) $(LAYPNR) -exit flow/eco/round$(1).tcl > $(ECO)/logs/round$(1).log 2>&1; then \
+	  tail -30 $(ECO)/logs/round$(1).log; echo "eco: round $(1) failed: see $(ECO)/logs/round$(1).log"; exit 1; fi
+	@grep -E '^  (setup|added)' $(ECO)/round$(1).txt
+
+$(ECO)/round$(1).equiv: $(ECO)/round$(1).odb $(B)/1_synth.v
+	@echo "== eco: equivalence of round $(1)"
+	@if ! tclsh flow/eqcheck/run.tcl $(ECO)/round$(1).odb --golden $(B)/1_synth.v --name eco_round$(1) --threads $(ECO_JOBS) > $(ECO)/logs/round$(1)_equiv.log 2>&1; then \
+	  tail -25 $(ECO)/logs/round$(1)_equiv.log; echo "eco: round $(1) is not proved equivalent: see build/equiv/eco_round$(1)/result.txt"; exit 1; fi
+	cp build/equiv/eco_round$(1)/result.txt $$@
+
+$(ECO)/round$(1).signoff: $(ECO)/round$(1).equiv $(ECO_CONFIG) signoff/eco.toml signoff/ddm.limits.toml
+	@echo "== eco: sign-off of round $(1): slack, electrical, frozen"
+	@grep -q '^include.*signoff/$$$$variant.toml' $(ECO_CONFIG) || { echo "eco: $(ECO_CONFIG) does not include signoff/\$$$$variant.toml, so [frozen] of signoff/eco.toml is not read"; exit 1; }
+	@if ! $(ECO_SIGNOFF) --only slack,electrical,frozen --out build/signoff_eco_round$(1) > $(ECO)/logs/round$(1)_signoff.log 2>&1; then \
+	  tail -25 $(ECO)/logs/round$(1)_signoff.log; echo "eco: round $(1) fails sign-off: see $(ECO)/logs/round$(1)_signoff.log"; exit 1; fi
+	tail -8 $(ECO)/logs/round$(1)_signoff.log > $$@
+	@cat $$@
+endef
+
+# Round 1 starts from the base; round N from round N-1, timed by round N-1's sign-off.
+$(eval $(call eco_round_rules,1,$(B)/base/final.odb,$(ECO_PROBE)/parasitics,$(ECO_PROBE)/report.json))
+$(foreach round,$(wordlist 2,$(words $(ECO_ROUNDS)),$(ECO_ROUNDS)),$(eval $(call eco_round_rules,$(round),$(ECO)/round$(word $(round),0 $(ECO_ROUNDS)).odb,build/signoff_eco_round$(word $(round),0 $(ECO_ROUNDS))/parasitics,$(ECO)/round$(word $(round),0 $(ECO_ROUNDS)).signoff)))
+
+# The revision: the last round's database (final.odb and final.def, written by the round)
+# streamed as the base flow streams its own (flow/stream.tcl).
+eco: $(ECO)/final.gds
+
+$(ECO)/final.odb $(ECO)/final.def: $(ECO)/round$(ECO_LAST).signoff
+
+$(ECO)/final.gds: $(ECO)/round$(ECO_LAST).signoff flow/stream.tcl $(COMMON) flow/common.tcl $(ROUTE_VIEWS)
+	@echo "== eco: stream"
+	@if ! DDM_VARIANT=eco $(LAYPNR) -exit flow/stream.tcl > $(ECO)/logs/stream.log 2>&1; then \
+	  tail -20 $(ECO)/logs/stream.log; echo "eco: stream failed: see $(ECO)/logs/stream.log"; exit 1; fi
+	@test $(ECO)/final.gds -nt $(ECO)/final.odb || { echo "eco: $(ECO)/final.gds is older than final.odb"; exit 1; }
+
+# The whole sign-off of the revision.
+signoff-eco: $(ECO)/final.gds
+	$(ECO_SIGNOFF) --out build/signoff_eco

@@ -1,0 +1,24 @@
+# Sign-off settings of the eco revision of ddm (122.76 MHz, clk 8.1459 ns) alone,
+# included by signoff/ddm.toml as signoff/$variant.toml:
+#   signoff run signoff/ddm.toml -D variant=eco -D clk_period=8.1459
+# The revision is made from the routed base by timing ECO rounds (flow/eco/, doc/eco.rst):
+# sizing and buffering only, with the logic, the pins, the outline, the clock tree and
+# the places of the base's cells kept, and at most 4 % of the base's instances changed.
+
+# What the rounds keep, against the base revision's layout.
+[frozen]
+start = "build/ddm/base/final.def"
+keep = ["logic", "pins", "outline", "clock_tree", "placement"]
+
+# The share of the base's instances that the rounds added, resized or moved, in percent
+# (requirements, item 7). placed_cells is the revision's count: less the added and plus
+# the removed cells, it is the base's.
+[[goal]]
+figure = "eco_changed_pct"
+value = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 4.0
+
+# The workload whose activity gives the power and the static drop: the bench's workload
+# run with clk at the ECO period (the bench's default is the base's 8.4268 ns).
+[power]
+workload = "test=workload +period_ns=8.1459"
