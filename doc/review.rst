@@ -65,7 +65,7 @@ run that showed it; "open" says what is missing.
      - Synthesis and placement repair with a setup margin that reaches 8.146 ns; the
        exposure report on every base layout.
      - runs/ exposure report of the placement.
-     - closed for the base: 0 endpoints under 0.281 ns after placement and after routing (runs/6_place_timing.txt, runs/10_route_timing.txt); the ECO revision is open
+     - closed for the base: 0 endpoints under 0.281 ns after placement and after routing (runs/6_place_timing.txt, runs/10_route_timing.txt); the ECO revision needed no change (doc/eco.rst)
    * - DR-9
      - Upright BIN macros could not be powered or reached.
      - No macro rotated; BIN0 and BIN1 a mirrored pair facing a horizontal channel;

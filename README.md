@@ -18,9 +18,10 @@ bin macros BIN0 and BIN1 facing each other across the stream channel on the east
 
 ## Targets and measured results
 
-Base revision, whole sign-off `signoff run signoff/ddm.toml --record --out
-build/signoff_base` (SIGNOFF PASS ddm-base, runs/signoff_base.txt, runs/signoff.csv),
-and the project's own reports in runs/; figures from commit bd2d2d6.
+Base revision: whole sign-off `make signoff` (SIGNOFF PASS ddm-base, runs/signoff_base.txt);
+eco revision: whole sign-off `make signoff-eco` (runs/signoff_eco.txt); both recorded in
+runs/signoff.csv; the project's own reports in runs/. Figures from commit bd2d2d6 (base)
+and the ECO commit that follows it (eco, the same layout).
 
 | target | limit | measured (base) | source |
 |---|---|---|---|
@@ -36,7 +37,8 @@ and the project's own reports in runs/; figures from commit bd2d2d6.
 | size | about 32,000 placed cells | 44,285 placed cells at LAGS = 48 (the smallest allowed) | runs/layout.txt, runs/lags_choice.txt |
 | drain of an integration | 2,150 cycles at most | 1,585 cycles | sign-off goals (bench_drain_cycles) |
 | ECO exposure (DR-8) | at most 4 % of instances | 0 endpoints under 0.281 ns | runs/10_route_timing.txt |
-| sample clock, eco | 122.76 MHz (8.1459 ns) | open: ECO rounds not yet signed off | - |
+| sample clock, eco | 122.76 MHz (8.1459 ns), all other targets unchanged | setup slack +0.215 ns, hold +0.045 ns; whole sign-off of the eco variant | runs/signoff_eco.txt |
+| ECO changes | at most 4 % of instances, no new flip-flop, frozen logic, pins, macros, tree | 0 instances added, resized or moved (round 1); equivalent to the frozen netlist and the RTL | doc/eco.rst, sign-off frozen and goals |
 
 Power at the workload: 48.1 mW (sign-off power).
 
@@ -44,13 +46,29 @@ Power at the workload: 48.1 mW (sign-off power).
 
 Closed:
 - The RTL of every unit at full size, frozen at commit 096c4c1 (doc/plan.rst, section 9),
-  with unit tests; the block bench (11 runs) passes bit for bit against the model.
-- The base revision at 118.668 MHz: routed to GDS, and the whole sign-off passes in
-  both modes (func, shift) at every corner, with the equivalence stage, the scan flush
-  test and the hand-off views built by make.
+  with unit tests; the block bench (11 runs) passes bit for bit against the model;
+  coverage and mutants meet their bars.
+- The base revision at 118.668 MHz: routed to GDS; the whole sign-off passes in both
+  modes (func, shift) at every corner.
+- The eco revision at 122.76 MHz: one scripted ECO round on the routed base
+  (flow/eco/round1.tcl) found no failing path, because the base was built with a margin
+  to 8.146 ns (DR-8); it changed no instance, is proved equivalent, and the whole
+  sign-off of the eco variant passes. Its GDS is the base's layout.
+- Equivalence stage, scan flush test and the hand-off views of both revisions
+  (`make equiv`, `make test-scan`, `make views`).
 
-Open:
-- The ECO revision at 122.76 MHz (build/ddm/eco), its sign-off and its views.
+Open, and weak points:
+- Size: 44,285 placed cells against the estimate of about 32,000, at the smallest
+  allowed LAGS (48); runs/lags_choice.txt.
+- Thin margins: hold +0.045 ns at the fast corner; clock skew 0.440 ns by the project's
+  report (limit 0.6 ns, flow aim 0.4 ns).
+- CI runs `make test` (model, units, bench, early and function checks); the whole
+  sign-offs (about 25 minutes each, mostly DRC) are run with `make signoff` and
+  `make signoff-eco` and recorded in runs/signoff.csv, not in CI.
+- The LEF abstract leaves TopMetal1 open between the supply straps; the chip must not
+  route on TopMetal1 over the block (doc/integration.rst).
+- Mutants that survive (listed with their reasons in doc/verification.rst), and no
+  bench run shows that FFT_SAT stays clear when software clears it during a stall.
 
 ## Layout of the repository
 
@@ -80,6 +98,8 @@ IHP SG13G2 kit under `$PDK_ROOT` (/opt/pdk). `build/` must be a link to a folder
   GDS, about a minute at 8 threads); `make STAGE` stops at a stage (synth, floorplan,
   scan_swap, pdn, scan_stitch, place, cts, repair, groute, route, stream).
 - `make signoff`: the whole sign-off of the base (about 25 minutes, most of it DRC).
+- `make eco`: the ECO rounds on the routed base (build/ddm/eco); `make signoff-eco`: the
+  whole sign-off of the eco revision.
 - `make equiv`: the equivalence stage (eqcheck) of the routed netlist against the
   synthesized netlist and the RTL; `make test-scan`: the scan flush test.
 - `make views`: the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC)
