@@ -21,7 +21,7 @@ bin macros BIN0 and BIN1 facing each other across the stream channel on the east
 Base revision: whole sign-off `make signoff` (SIGNOFF PASS ddm-base, runs/signoff_base.txt);
 eco revision: whole sign-off `make signoff-eco` (runs/signoff_eco.txt); both recorded in
 runs/signoff.csv; the project's own reports in runs/. Figures from commit bd2d2d6 (base)
-and the ECO commit that follows it (eco, the same layout).
+and eb01fff (eco, the same layout).
 
 | target | limit | measured (base) | source |
 |---|---|---|---|
