@@ -59,7 +59,7 @@ $(ECO)/round$(1).odb $(ECO)/round$(1).def &: $(2) $(4) flow/eco/round$(1).tcl $(
 	@mkdir -p $(ECO)/logs
 	@echo "== eco: round $(1)"
 	@rm -f $(ECO)/round$(1).equiv $(ECO)/round$(1).signoff
-	@if ! DDM_ECO_START=$(CURDIR)/$(2) DDM_ECO_PARASITICS=$(CURDIR)/$(3) $(LAYPNR) -exit flow/eco/round$(1).tcl > $(ECO)/logs/round$(1).log 2>&1; then \
+	@if ! DDM_ECO_START=$(CURDIR)/$(2) DDM_ECO_PARASITICS=$(CURDIR)/$(3) $(PNR) flow/eco/round$(1).tcl > $(ECO)/logs/round$(1).log 2>&1; then \
 	  tail -30 $(ECO)/logs/round$(1).log; echo "eco: round $(1) failed: see $(ECO)/logs/round$(1).log"; exit 1; fi
 	@grep -E '^  (setup|added)' $(ECO)/round$(1).txt
 
@@ -90,7 +90,7 @@ $(ECO)/final.odb $(ECO)/final.def: $(ECO)/round$(ECO_LAST).signoff
 
 $(ECO)/final.gds: $(ECO)/round$(ECO_LAST).signoff flow/stream.tcl $(COMMON) flow/common.tcl $(ROUTE_VIEWS)
 	@echo "== eco: stream"
-	@if ! DDM_VARIANT=eco $(LAYPNR) -exit flow/stream.tcl > $(ECO)/logs/stream.log 2>&1; then \
+	@if ! DDM_VARIANT=eco $(PNR) flow/stream.tcl > $(ECO)/logs/stream.log 2>&1; then \
 	  tail -20 $(ECO)/logs/stream.log; echo "eco: stream failed: see $(ECO)/logs/stream.log"; exit 1; fi
 	@test $(ECO)/final.gds -nt $(ECO)/final.odb || { echo "eco: $(ECO)/final.gds is older than final.odb"; exit 1; }
 

@@ -37,7 +37,7 @@ define views_step
 endef
 
 # The laypnr session of a step. $(1) revision, $(2) part
-views_laypnr = DDM_BUILD=$(CURDIR)/build/ddm DDM_VARIANT=$(1) DDM_VIEWS=$(CURDIR)/build/views/$(1) DDM_VIEWS_THREADS=$(VIEWS_THREADS) DDM_VIEWS_PART="$(2)" laypnr -exit flow/views.tcl
+views_laypnr = DDM_BUILD=$(CURDIR)/build/ddm DDM_VARIANT=$(1) DDM_VIEWS=$(CURDIR)/build/views/$(1) DDM_VIEWS_THREADS=$(VIEWS_THREADS) DDM_VIEWS_PART="$(2)" $(PNR) flow/views.tcl
 
 # The rules of one revision. $(1) revision
 define views_rules
