@@ -24,30 +24,22 @@ include mk/flow.mk
 .PHONY: test test-model test-units test-bench test-early test-function
 
 test: test-model test-units test-bench test-early test-function
-	@echo "make test: test-model test-units test-bench test-early test-function"
-	@echo "5 passed, 0 failed"
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests
 
-test-units:
-	bash tests/unit/front/run.sh
-	bash tests/unit/fft/run.sh
-	bash tests/unit/back/run.sh
-	bash tests/unit/apb/run.sh
-
-test-bench:
-	bash tb/run.sh
-
 test-early: $(B)/7_cts.def
 	signoff run signoff/ddm.toml --early $(B)/7_cts.def --out build/early_base
-	signoff run signoff/ddm.toml -D variant=eco -D clk_period=8.1459 --early $(B)/7_cts.def --out build/early_eco
+	signoff run signoff/ddm_eco.toml --early $(B)/7_cts.def --out build/early_eco
 
 test-function:
 	signoff run signoff/ddm.toml --only design,bench,coverage,mutants --out build/function
 
-# Equivalence stage and scan flush test on a layout (make equiv, make test-scan).
+# Equivalence and the own layout checks (mk/checks.mk).
 include mk/checks.mk
+
+# Simulations: unit tests, the bench, the scan flush test (mk/sim.mk).
+include mk/sim.mk
 
 # Hand-off views of each revision (make views, views-base, views-eco).
 include mk/views.mk

@@ -21,10 +21,8 @@ CHECK_LAYOUT_FILE := $(abspath $(CHECK_LAYOUT))
 CHECK_GOLDEN_FILE := $(abspath $(CHECK_GOLDEN))
 CHECK_SCAN_RECORD := $(CURDIR)/runs/scan_chains.txt
 
-.PHONY: equiv test-scan
+.PHONY: equiv
 
 equiv: $(CHECK_LAYOUT_FILE) $(CHECK_GOLDEN_FILE)
 	tclsh flow/eqcheck/run.tcl $(CHECK_LAYOUT_FILE) --golden $(CHECK_GOLDEN_FILE)
 
-test-scan: $(CHECK_LAYOUT_FILE) $(CHECK_SCAN_RECORD)
-	bash tests/scan/run.sh $(CHECK_LAYOUT_FILE)

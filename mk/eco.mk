@@ -22,11 +22,10 @@
 ECO := $(B)/eco
 ECO_ROUNDS := 1
 ECO_LAST := $(lastword $(ECO_ROUNDS))
-ECO_PERIOD := 8.1459
 ECO_JOBS := 8
 ECO_PROBE := build/eco_probe
-ECO_CONFIG := signoff/ddm.toml
-ECO_SIGNOFF := signoff run $(ECO_CONFIG) -D variant=eco -D clk_period=$(ECO_PERIOD) -j $(ECO_JOBS)
+ECO_CONFIG := signoff/ddm_eco.toml
+ECO_SIGNOFF := signoff run $(ECO_CONFIG) -j $(ECO_JOBS)
 ECO_SCRIPTS := flow/eco/eco.tcl flow/config.tcl flow/common.tcl constraints/ddm_func.sdc /opt/signoff/sdc.tcl $(VIEWS)
 ECO_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
@@ -38,11 +37,11 @@ ECO_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 # parasitics of a corner (a configuration error, a crash) does.
 eco-probe: $(ECO_PROBE)/report.json
 
-$(ECO_PROBE)/report.json: $(B)/base/final.def $(B)/base/final.odb $(ECO_CONFIG) signoff/ddm.limits.toml constraints/ddm_func.sdc constraints/ddm_shift.sdc
+$(ECO_PROBE)/report.json: $(B)/base/final.def $(B)/base/final.odb $(ECO_CONFIG) signoff/common.toml signoff/ddm.limits.toml constraints/ddm_func.sdc constraints/ddm_shift.sdc
 	@mkdir -p $(ECO)/logs
-	@echo "== eco: probe of the base layout at $(ECO_PERIOD) ns"
+	@echo "== eco: probe of the base layout at the eco period"
 	@rm -f $@
-	signoff run $(ECO_CONFIG) -D variant=base -D clk_period=$(ECO_PERIOD) -j $(ECO_JOBS) --only slack,electrical --out $(ECO_PROBE) > $(ECO)/logs/probe.log 2>&1; \
+	signoff run $(ECO_CONFIG) -D variant=base -j $(ECO_JOBS) --only slack,electrical --out $(ECO_PROBE) > $(ECO)/logs/probe.log 2>&1; \
 	status=$$?; tail -6 $(ECO)/logs/probe.log; \
 	if [ $$status -gt 1 ]; then echo "eco: the probe could not run (exit $$status): see $(ECO)/logs/probe.log"; exit 1; fi
 	@for corner in $(ECO_CORNERS); do \
@@ -69,9 +68,8 @@ $(ECO)/round$(1).equiv: $(ECO)/round$(1).odb $(B)/1_synth.v
 	  tail -25 $(ECO)/logs/round$(1)_equiv.log; echo "eco: round $(1) is not proved equivalent: see build/equiv/eco_round$(1)/result.txt"; exit 1; fi
 	cp build/equiv/eco_round$(1)/result.txt $$@
 
-$(ECO)/round$(1).signoff: $(ECO)/round$(1).equiv $(ECO_CONFIG) signoff/eco.toml signoff/ddm.limits.toml
+$(ECO)/round$(1).signoff: $(ECO)/round$(1).equiv $(ECO_CONFIG) signoff/common.toml signoff/ddm.limits.toml
 	@echo "== eco: sign-off of round $(1): slack, electrical, frozen"
-	@grep -q '^include.*signoff/$$$$variant.toml' $(ECO_CONFIG) || { echo "eco: $(ECO_CONFIG) does not include signoff/\$$$$variant.toml, so [frozen] of signoff/eco.toml is not read"; exit 1; }
 	@if ! $(ECO_SIGNOFF) --only slack,electrical,frozen --out build/signoff_eco_round$(1) > $(ECO)/logs/round$(1)_signoff.log 2>&1; then \
 	  tail -25 $(ECO)/logs/round$(1)_signoff.log; echo "eco: round $(1) fails sign-off: see $(ECO)/logs/round$(1)_signoff.log"; exit 1; fi
 	tail -8 $(ECO)/logs/round$(1)_signoff.log > $$@

@@ -175,9 +175,9 @@ $(RUNS)/layout.png: $(STAMPS)/layout_picture
 	$(call run_stage,layout_picture,DDM_DEF=$(FINAL)/final.def DDM_PICTURE=$@ DDM_ROUTED=1 $(OPENROAD) flow/picture.tcl)
 
 # The feed points of the supply, where the chip's TopMetal2 straps cross the block's
-# TopMetal1 straps (doc/integration.rst), written into signoff/ddm.toml.
+# TopMetal1 straps (doc/integration.rst), written into signoff/common.toml.
 power-sources: $(STAMPS)/power_sources
-	$(call run_stage,power_sources,DDM_CHECKPOINT=$(VARIANT)/final DDM_TOML=signoff/ddm.toml $(PNR) flow/power_sources.tcl)
+	$(call run_stage,power_sources,DDM_CHECKPOINT=$(VARIANT)/final DDM_TOML=signoff/common.toml $(PNR) flow/power_sources.tcl)
 
 # Run times of the stages, from their last runs.
 $(RUNS)/flow_times.txt: $(FINAL)/final.gds $(RUNS)/6_place_timing.txt $(RUNS)/7_cts_clocks.txt $(RUNS)/7_cts_route_trial.txt $(RUNS)/placement.png $(ROUTED_REPORTS)

@@ -78,3 +78,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_drain_cycles"
 max = 2150
+
+# Outline, fixed at RTL freeze: 54 % starting utilization in a rectangle of about
+# 1.4:1 gives 2033.28 x 1459.08 um (2,966,718 um2) at LAGS = 48. No later change grows it.
+[[goal]]
+figure = "die_area_um2"
+max = 2970000

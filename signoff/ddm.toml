@@ -1,897 +1,11 @@
-# Sign-off configuration of ddm, the delay-Doppler map correlator.
-# The specification's part (kind, kit, clocks, port budgets, goals) is the locked
-# signoff/ddm.limits.toml; this file follows the implementation.
-#
-# Two revisions of one configuration:
-#   base  signoff run signoff/ddm.toml                                        (clk 8.4268 ns)
-#   eco   signoff run signoff/ddm.toml -D variant=eco -D clk_period=8.1459   (clk 8.1459 ns)
+# ---------------------------------------------------------------------------------
+# signoff/ddm.toml: sign-off of the base revision, 118.668 MHz
+# ---------------------------------------------------------------------------------
+# signoff run signoff/ddm.toml
 
-include = ["signoff/ddm.limits.toml", "signoff/$variant.toml"]
-name = "ddm-$variant"
-design = "design.json"
+include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
+name = "ddm-base"
 
 [vars]
 variant = "base"
 clk_period = "8.4268"
-
-# Modes: functional, and scan shift at 25 MHz. The functional SDC takes the period of
-# clk from DDM_CLK_PERIOD.
-[[mode]]
-name = "func"
-sdc = ["constraints/ddm_func.sdc"]
-vars = { DDM_CLK_PERIOD = "$clk_period" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ddm_shift.sdc"]
-
-# The kit's single-port SRAM, six instances (CT0 to CT3, BIN0, BIN1). Its Liberty is
-# the kit's own (libs.ref), as in the flow: the ORFS platform's copy gives A_DOUT a
-# load limit of 6.4e-14 pF, where the kit's gives 0.064 pF.
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-# The synthesized netlist, and the layout and GDS of the revision.
-[files]
-synth = "build/ddm/1_synth.v"
-def = "build/ddm/$variant/final.def"
-gds = "build/ddm/$variant/final.gds"
-
-# Scan: the RTL declares the scan ports (outputs tied low); the flow swaps every
-# flip-flop for its scan twin after the floorplan and stitches nine chains after the
-# first global placement. In functional mode scan_en and test_mode are 0.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops and chains are added by the flow after synthesis (flow/scan_swap.tcl, flow/scan_stitch.tcl)"
-
-# Ports that the interface fixes (doc/interface.rst, sections 1 and 4).
-[[allow]]
-what = "constant_output"
-names = ["pready"]
-reason = "the APB slave has no wait states: pready is always 1 (doc/interface.rst, section 4)"
-
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]"]
-reason = "registers are 32-bit words at word offsets: byte address bits 1:0 are ignored (doc/interface.rst, section 1)"
-
-# Crossings between pclk and clk (doc/crossings.rst, section 6).
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rst_pclk.stage2", "u_cdc.u_cmd_tx.req_q", "u_cdc.u_cfg_tx.req_q", "u_cdc.u_ev_rx.ack_q"]
-reason = "pclk to clk: pclk reset copy, command and bundle requests, event acknowledge; each into a ddm_sync of u_cdc"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rst_clk.stage2", "u_cdc.u_cmd_rx.ack_q", "u_cdc.u_cfg_rx.ack_q", "u_cdc.u_ev_tx.u_tx.req_q", "u_cdc.reload", "u_ctrl.running"]
-reason = "clk to pclk: clk reset copy, command and bundle acknowledges, event request, reload request, running; each into a ddm_sync of u_cdc"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.cmd_code", "u_apb.ap_seq", "u_apb.ap_freq", "u_apb.ap_phase", "u_apb.ap_sublen", "u_apb.ap_nint", "u_apb.ap_pshift"]
-to = ["u_cdc.u_cmd_rx.hold", "u_cdc.u_cfg_rx.hold"]
-reason = "held while the four-phase request is 1; captured when u_cmd_rx.u_req_sync or u_cfg_rx.u_req_sync shows the request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.u_ev_tx.hold"]
-to = ["u_cdc.u_ev_rx.hold"]
-reason = "held while the four-phase request is 1; captured when u_ev_rx.u_req_sync shows the request"
-
-# Resets: in functional mode the raw resets reach only the reset synchronizers.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "the raw resets reach only the reset synchronizers u_rst_clk and u_rst_pclk"
-
-# In scan shift, test_mode bypasses the reset synchronizers: the tester drives every
-# reset pin from rst_n and presetn, and changes them only while the clocks stand.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in scan shift; the tester holds the resets while the clocks run"
-
-# The die that the floorplan sets from the synthesized netlist at 54 % utilization
-# (runs/floorplan.txt: 2033.28 x 1459.08 um at LAGS = 48, 2966718 um2). A layout may not grow it.
-[[goal]]
-figure = "die_area_um2"
-max = 2970000
-
-# Begin of the feed points generated by flow/power_sources.tcl from build/ddm/base/final.odb;
-# do not edit by hand: 'make power-sources' writes them again. The chip's TopMetal2
-# straps of each net lie 100.00 um apart (VDD from y = 25.00 um, VSS half a pitch above)
-# and cross the block's TopMetal1 straps; each crossing of one net feeds it.
-[power]
-sources.VDD = [
-  ["TopMetal1", 59.080, 25.000],
-  ["TopMetal1", 134.680, 25.000],
-  ["TopMetal1", 210.280, 25.000],
-  ["TopMetal1", 285.880, 25.000],
-  ["TopMetal1", 361.480, 25.000],
-  ["TopMetal1", 437.080, 25.000],
-  ["TopMetal1", 512.680, 25.000],
-  ["TopMetal1", 588.280, 25.000],
-  ["TopMetal1", 663.880, 25.000],
-  ["TopMetal1", 739.480, 25.000],
-  ["TopMetal1", 815.080, 25.000],
-  ["TopMetal1", 890.680, 25.000],
-  ["TopMetal1", 966.280, 25.000],
-  ["TopMetal1", 1041.880, 25.000],
-  ["TopMetal1", 1117.480, 25.000],
-  ["TopMetal1", 1193.080, 25.000],
-  ["TopMetal1", 1268.680, 25.000],
-  ["TopMetal1", 1344.280, 25.000],
-  ["TopMetal1", 1419.880, 25.000],
-  ["TopMetal1", 1495.480, 25.000],
-  ["TopMetal1", 1571.080, 25.000],
-  ["TopMetal1", 1646.680, 25.000],
-  ["TopMetal1", 1722.280, 25.000],
-  ["TopMetal1", 1797.880, 25.000],
-  ["TopMetal1", 1873.480, 25.000],
-  ["TopMetal1", 1949.080, 25.000],
-  ["TopMetal1", 2024.680, 25.000],
-  ["TopMetal1", 59.080, 125.000],
-  ["TopMetal1", 134.680, 125.000],
-  ["TopMetal1", 210.280, 125.000],
-  ["TopMetal1", 285.880, 125.000],
-  ["TopMetal1", 361.480, 125.000],
-  ["TopMetal1", 437.080, 125.000],
-  ["TopMetal1", 512.680, 125.000],
-  ["TopMetal1", 588.280, 125.000],
-  ["TopMetal1", 663.880, 125.000],
-  ["TopMetal1", 739.480, 125.000],
-  ["TopMetal1", 815.080, 125.000],
-  ["TopMetal1", 890.680, 125.000],
-  ["TopMetal1", 966.280, 125.000],
-  ["TopMetal1", 1041.880, 125.000],
-  ["TopMetal1", 1117.480, 125.000],
-  ["TopMetal1", 1193.080, 125.000],
-  ["TopMetal1", 1268.680, 125.000],
-  ["TopMetal1", 1344.280, 125.000],
-  ["TopMetal1", 1419.880, 125.000],
-  ["TopMetal1", 1495.480, 125.000],
-  ["TopMetal1", 1571.080, 125.000],
-  ["TopMetal1", 1646.680, 125.000],
-  ["TopMetal1", 1722.280, 125.000],
-  ["TopMetal1", 1797.880, 125.000],
-  ["TopMetal1", 1873.480, 125.000],
-  ["TopMetal1", 1949.080, 125.000],
-  ["TopMetal1", 2024.680, 125.000],
-  ["TopMetal1", 59.080, 225.000],
-  ["TopMetal1", 134.680, 225.000],
-  ["TopMetal1", 210.280, 225.000],
-  ["TopMetal1", 285.880, 225.000],
-  ["TopMetal1", 361.480, 225.000],
-  ["TopMetal1", 437.080, 225.000],
-  ["TopMetal1", 512.680, 225.000],
-  ["TopMetal1", 588.280, 225.000],
-  ["TopMetal1", 663.880, 225.000],
-  ["TopMetal1", 739.480, 225.000],
-  ["TopMetal1", 815.080, 225.000],
-  ["TopMetal1", 890.680, 225.000],
-  ["TopMetal1", 966.280, 225.000],
-  ["TopMetal1", 1041.880, 225.000],
-  ["TopMetal1", 1117.480, 225.000],
-  ["TopMetal1", 1193.080, 225.000],
-  ["TopMetal1", 1268.680, 225.000],
-  ["TopMetal1", 1344.280, 225.000],
-  ["TopMetal1", 1419.880, 225.000],
-  ["TopMetal1", 1495.480, 225.000],
-  ["TopMetal1", 1571.080, 225.000],
-  ["TopMetal1", 1646.680, 225.000],
-  ["TopMetal1", 1722.280, 225.000],
-  ["TopMetal1", 1797.880, 225.000],
-  ["TopMetal1", 1873.480, 225.000],
-  ["TopMetal1", 1949.080, 225.000],
-  ["TopMetal1", 2024.680, 225.000],
-  ["TopMetal1", 59.080, 325.000],
-  ["TopMetal1", 134.680, 325.000],
-  ["TopMetal1", 210.280, 325.000],
-  ["TopMetal1", 285.880, 325.000],
-  ["TopMetal1", 361.480, 325.000],
-  ["TopMetal1", 437.080, 325.000],
-  ["TopMetal1", 512.680, 325.000],
-  ["TopMetal1", 588.280, 325.000],
-  ["TopMetal1", 663.880, 325.000],
-  ["TopMetal1", 739.480, 325.000],
-  ["TopMetal1", 815.080, 325.000],
-  ["TopMetal1", 890.680, 325.000],
-  ["TopMetal1", 966.280, 325.000],
-  ["TopMetal1", 1041.880, 325.000],
-  ["TopMetal1", 1117.480, 325.000],
-  ["TopMetal1", 1193.080, 325.000],
-  ["TopMetal1", 1268.680, 325.000],
-  ["TopMetal1", 1344.280, 325.000],
-  ["TopMetal1", 1419.880, 325.000],
-  ["TopMetal1", 1495.480, 325.000],
-  ["TopMetal1", 1571.080, 325.000],
-  ["TopMetal1", 1646.680, 325.000],
-  ["TopMetal1", 1722.280, 325.000],
-  ["TopMetal1", 1797.880, 325.000],
-  ["TopMetal1", 1873.480, 325.000],
-  ["TopMetal1", 1949.080, 325.000],
-  ["TopMetal1", 2024.680, 325.000],
-  ["TopMetal1", 59.080, 425.000],
-  ["TopMetal1", 134.680, 425.000],
-  ["TopMetal1", 210.280, 425.000],
-  ["TopMetal1", 285.880, 425.000],
-  ["TopMetal1", 361.480, 425.000],
-  ["TopMetal1", 437.080, 425.000],
-  ["TopMetal1", 512.680, 425.000],
-  ["TopMetal1", 588.280, 425.000],
-  ["TopMetal1", 663.880, 425.000],
-  ["TopMetal1", 739.480, 425.000],
-  ["TopMetal1", 815.080, 425.000],
-  ["TopMetal1", 890.680, 425.000],
-  ["TopMetal1", 966.280, 425.000],
-  ["TopMetal1", 1041.880, 425.000],
-  ["TopMetal1", 1117.480, 425.000],
-  ["TopMetal1", 1193.080, 425.000],
-  ["TopMetal1", 1268.680, 425.000],
-  ["TopMetal1", 1344.280, 425.000],
-  ["TopMetal1", 1419.880, 425.000],
-  ["TopMetal1", 1495.480, 425.000],
-  ["TopMetal1", 1571.080, 425.000],
-  ["TopMetal1", 1646.680, 425.000],
-  ["TopMetal1", 1722.280, 425.000],
-  ["TopMetal1", 1797.880, 425.000],
-  ["TopMetal1", 1873.480, 425.000],
-  ["TopMetal1", 1949.080, 425.000],
-  ["TopMetal1", 2024.680, 425.000],
-  ["TopMetal1", 59.080, 525.000],
-  ["TopMetal1", 134.680, 525.000],
-  ["TopMetal1", 210.280, 525.000],
-  ["TopMetal1", 285.880, 525.000],
-  ["TopMetal1", 361.480, 525.000],
-  ["TopMetal1", 437.080, 525.000],
-  ["TopMetal1", 512.680, 525.000],
-  ["TopMetal1", 588.280, 525.000],
-  ["TopMetal1", 663.880, 525.000],
-  ["TopMetal1", 739.480, 525.000],
-  ["TopMetal1", 815.080, 525.000],
-  ["TopMetal1", 890.680, 525.000],
-  ["TopMetal1", 966.280, 525.000],
-  ["TopMetal1", 1041.880, 525.000],
-  ["TopMetal1", 1117.480, 525.000],
-  ["TopMetal1", 1193.080, 525.000],
-  ["TopMetal1", 1268.680, 525.000],
-  ["TopMetal1", 1344.280, 525.000],
-  ["TopMetal1", 1419.880, 525.000],
-  ["TopMetal1", 1495.480, 525.000],
-  ["TopMetal1", 1571.080, 525.000],
-  ["TopMetal1", 1646.680, 525.000],
-  ["TopMetal1", 1722.280, 525.000],
-  ["TopMetal1", 1797.880, 525.000],
-  ["TopMetal1", 1873.480, 525.000],
-  ["TopMetal1", 1949.080, 525.000],
-  ["TopMetal1", 2024.680, 525.000],
-  ["TopMetal1", 59.080, 625.000],
-  ["TopMetal1", 134.680, 625.000],
-  ["TopMetal1", 210.280, 625.000],
-  ["TopMetal1", 285.880, 625.000],
-  ["TopMetal1", 361.480, 625.000],
-  ["TopMetal1", 437.080, 625.000],
-  ["TopMetal1", 512.680, 625.000],
-  ["TopMetal1", 588.280, 625.000],
-  ["TopMetal1", 663.880, 625.000],
-  ["TopMetal1", 739.480, 625.000],
-  ["TopMetal1", 815.080, 625.000],
-  ["TopMetal1", 890.680, 625.000],
-  ["TopMetal1", 966.280, 625.000],
-  ["TopMetal1", 1041.880, 625.000],
-  ["TopMetal1", 1117.480, 625.000],
-  ["TopMetal1", 1193.080, 625.000],
-  ["TopMetal1", 1268.680, 625.000],
-  ["TopMetal1", 1344.280, 625.000],
-  ["TopMetal1", 1419.880, 625.000],
-  ["TopMetal1", 1495.480, 625.000],
-  ["TopMetal1", 1571.080, 625.000],
-  ["TopMetal1", 1646.680, 625.000],
-  ["TopMetal1", 1722.280, 625.000],
-  ["TopMetal1", 1797.880, 625.000],
-  ["TopMetal1", 1873.480, 625.000],
-  ["TopMetal1", 1949.080, 625.000],
-  ["TopMetal1", 2024.680, 625.000],
-  ["TopMetal1", 59.080, 725.000],
-  ["TopMetal1", 134.680, 725.000],
-  ["TopMetal1", 210.280, 725.000],
-  ["TopMetal1", 285.880, 725.000],
-  ["TopMetal1", 361.480, 725.000],
-  ["TopMetal1", 437.080, 725.000],
-  ["TopMetal1", 512.680, 725.000],
-  ["TopMetal1", 588.280, 725.000],
-  ["TopMetal1", 663.880, 725.000],
-  ["TopMetal1", 739.480, 725.000],
-  ["TopMetal1", 815.080, 725.000],
-  ["TopMetal1", 890.680, 725.000],
-  ["TopMetal1", 966.280, 725.000],
-  ["TopMetal1", 1041.880, 725.000],
-  ["TopMetal1", 1117.480, 725.000],
-  ["TopMetal1", 1193.080, 725.000],
-  ["TopMetal1", 1268.680, 725.000],
-  ["TopMetal1", 1344.280, 725.000],
-  ["TopMetal1", 1419.880, 725.000],
-  ["TopMetal1", 1495.480, 725.000],
-  ["TopMetal1", 1571.080, 725.000],
-  ["TopMetal1", 1646.680, 725.000],
-  ["TopMetal1", 1722.280, 725.000],
-  ["TopMetal1", 1797.880, 725.000],
-  ["TopMetal1", 1873.480, 725.000],
-  ["TopMetal1", 1949.080, 725.000],
-  ["TopMetal1", 2024.680, 725.000],
-  ["TopMetal1", 59.080, 825.000],
-  ["TopMetal1", 134.680, 825.000],
-  ["TopMetal1", 210.280, 825.000],
-  ["TopMetal1", 285.880, 825.000],
-  ["TopMetal1", 361.480, 825.000],
-  ["TopMetal1", 437.080, 825.000],
-  ["TopMetal1", 512.680, 825.000],
-  ["TopMetal1", 588.280, 825.000],
-  ["TopMetal1", 663.880, 825.000],
-  ["TopMetal1", 739.480, 825.000],
-  ["TopMetal1", 815.080, 825.000],
-  ["TopMetal1", 890.680, 825.000],
-  ["TopMetal1", 966.280, 825.000],
-  ["TopMetal1", 1041.880, 825.000],
-  ["TopMetal1", 1117.480, 825.000],
-  ["TopMetal1", 1193.080, 825.000],
-  ["TopMetal1", 1268.680, 825.000],
-  ["TopMetal1", 1344.280, 825.000],
-  ["TopMetal1", 1419.880, 825.000],
-  ["TopMetal1", 1495.480, 825.000],
-  ["TopMetal1", 1571.080, 825.000],
-  ["TopMetal1", 1646.680, 825.000],
-  ["TopMetal1", 1722.280, 825.000],
-  ["TopMetal1", 1797.880, 825.000],
-  ["TopMetal1", 1873.480, 825.000],
-  ["TopMetal1", 1949.080, 825.000],
-  ["TopMetal1", 2024.680, 825.000],
-  ["TopMetal1", 59.080, 925.000],
-  ["TopMetal1", 134.680, 925.000],
-  ["TopMetal1", 210.280, 925.000],
-  ["TopMetal1", 285.880, 925.000],
-  ["TopMetal1", 361.480, 925.000],
-  ["TopMetal1", 437.080, 925.000],
-  ["TopMetal1", 512.680, 925.000],
-  ["TopMetal1", 588.280, 925.000],
-  ["TopMetal1", 663.880, 925.000],
-  ["TopMetal1", 739.480, 925.000],
-  ["TopMetal1", 815.080, 925.000],
-  ["TopMetal1", 890.680, 925.000],
-  ["TopMetal1", 966.280, 925.000],
-  ["TopMetal1", 1041.880, 925.000],
-  ["TopMetal1", 1117.480, 925.000],
-  ["TopMetal1", 1193.080, 925.000],
-  ["TopMetal1", 1268.680, 925.000],
-  ["TopMetal1", 1344.280, 925.000],
-  ["TopMetal1", 1419.880, 925.000],
-  ["TopMetal1", 1495.480, 925.000],
-  ["TopMetal1", 1571.080, 925.000],
-  ["TopMetal1", 1646.680, 925.000],
-  ["TopMetal1", 1722.280, 925.000],
-  ["TopMetal1", 1797.880, 925.000],
-  ["TopMetal1", 1873.480, 925.000],
-  ["TopMetal1", 1949.080, 925.000],
-  ["TopMetal1", 2024.680, 925.000],
-  ["TopMetal1", 59.080, 1025.000],
-  ["TopMetal1", 134.680, 1025.000],
-  ["TopMetal1", 210.280, 1025.000],
-  ["TopMetal1", 285.880, 1025.000],
-  ["TopMetal1", 361.480, 1025.000],
-  ["TopMetal1", 437.080, 1025.000],
-  ["TopMetal1", 512.680, 1025.000],
-  ["TopMetal1", 588.280, 1025.000],
-  ["TopMetal1", 663.880, 1025.000],
-  ["TopMetal1", 739.480, 1025.000],
-  ["TopMetal1", 815.080, 1025.000],
-  ["TopMetal1", 890.680, 1025.000],
-  ["TopMetal1", 966.280, 1025.000],
-  ["TopMetal1", 1041.880, 1025.000],
-  ["TopMetal1", 1117.480, 1025.000],
-  ["TopMetal1", 1193.080, 1025.000],
-  ["TopMetal1", 1268.680, 1025.000],
-  ["TopMetal1", 1344.280, 1025.000],
-  ["TopMetal1", 1419.880, 1025.000],
-  ["TopMetal1", 1495.480, 1025.000],
-  ["TopMetal1", 1571.080, 1025.000],
-  ["TopMetal1", 1646.680, 1025.000],
-  ["TopMetal1", 1722.280, 1025.000],
-  ["TopMetal1", 1797.880, 1025.000],
-  ["TopMetal1", 1873.480, 1025.000],
-  ["TopMetal1", 1949.080, 1025.000],
-  ["TopMetal1", 2024.680, 1025.000],
-  ["TopMetal1", 59.080, 1125.000],
-  ["TopMetal1", 134.680, 1125.000],
-  ["TopMetal1", 210.280, 1125.000],
-  ["TopMetal1", 285.880, 1125.000],
-  ["TopMetal1", 361.480, 1125.000],
-  ["TopMetal1", 437.080, 1125.000],
-  ["TopMetal1", 512.680, 1125.000],
-  ["TopMetal1", 588.280, 1125.000],
-  ["TopMetal1", 663.880, 1125.000],
-  ["TopMetal1", 739.480, 1125.000],
-  ["TopMetal1", 815.080, 1125.000],
-  ["TopMetal1", 890.680, 1125.000],
-  ["TopMetal1", 966.280, 1125.000],
-  ["TopMetal1", 1041.880, 1125.000],
-  ["TopMetal1", 1117.480, 1125.000],
-  ["TopMetal1", 1193.080, 1125.000],
-  ["TopMetal1", 1268.680, 1125.000],
-  ["TopMetal1", 1344.280, 1125.000],
-  ["TopMetal1", 1419.880, 1125.000],
-  ["TopMetal1", 1495.480, 1125.000],
-  ["TopMetal1", 1571.080, 1125.000],
-  ["TopMetal1", 1646.680, 1125.000],
-  ["TopMetal1", 1722.280, 1125.000],
-  ["TopMetal1", 1797.880, 1125.000],
-  ["TopMetal1", 1873.480, 1125.000],
-  ["TopMetal1", 1949.080, 1125.000],
-  ["TopMetal1", 2024.680, 1125.000],
-  ["TopMetal1", 59.080, 1225.000],
-  ["TopMetal1", 134.680, 1225.000],
-  ["TopMetal1", 210.280, 1225.000],
-  ["TopMetal1", 285.880, 1225.000],
-  ["TopMetal1", 361.480, 1225.000],
-  ["TopMetal1", 437.080, 1225.000],
-  ["TopMetal1", 512.680, 1225.000],
-  ["TopMetal1", 588.280, 1225.000],
-  ["TopMetal1", 663.880, 1225.000],
-  ["TopMetal1", 739.480, 1225.000],
-  ["TopMetal1", 815.080, 1225.000],
-  ["TopMetal1", 890.680, 1225.000],
-  ["TopMetal1", 966.280, 1225.000],
-  ["TopMetal1", 1041.880, 1225.000],
-  ["TopMetal1", 1117.480, 1225.000],
-  ["TopMetal1", 1193.080, 1225.000],
-  ["TopMetal1", 1268.680, 1225.000],
-  ["TopMetal1", 1344.280, 1225.000],
-  ["TopMetal1", 1419.880, 1225.000],
-  ["TopMetal1", 1495.480, 1225.000],
-  ["TopMetal1", 1571.080, 1225.000],
-  ["TopMetal1", 1646.680, 1225.000],
-  ["TopMetal1", 1722.280, 1225.000],
-  ["TopMetal1", 1797.880, 1225.000],
-  ["TopMetal1", 1873.480, 1225.000],
-  ["TopMetal1", 1949.080, 1225.000],
-  ["TopMetal1", 2024.680, 1225.000],
-  ["TopMetal1", 59.080, 1325.000],
-  ["TopMetal1", 134.680, 1325.000],
-  ["TopMetal1", 210.280, 1325.000],
-  ["TopMetal1", 285.880, 1325.000],
-  ["TopMetal1", 361.480, 1325.000],
-  ["TopMetal1", 437.080, 1325.000],
-  ["TopMetal1", 512.680, 1325.000],
-  ["TopMetal1", 588.280, 1325.000],
-  ["TopMetal1", 663.880, 1325.000],
-  ["TopMetal1", 739.480, 1325.000],
-  ["TopMetal1", 815.080, 1325.000],
-  ["TopMetal1", 890.680, 1325.000],
-  ["TopMetal1", 966.280, 1325.000],
-  ["TopMetal1", 1041.880, 1325.000],
-  ["TopMetal1", 1117.480, 1325.000],
-  ["TopMetal1", 1193.080, 1325.000],
-  ["TopMetal1", 1268.680, 1325.000],
-  ["TopMetal1", 1344.280, 1325.000],
-  ["TopMetal1", 1419.880, 1325.000],
-  ["TopMetal1", 1495.480, 1325.000],
-  ["TopMetal1", 1571.080, 1325.000],
-  ["TopMetal1", 1646.680, 1325.000],
-  ["TopMetal1", 1722.280, 1325.000],
-  ["TopMetal1", 1797.880, 1325.000],
-  ["TopMetal1", 1873.480, 1325.000],
-  ["TopMetal1", 1949.080, 1325.000],
-  ["TopMetal1", 2024.680, 1325.000],
-  ["TopMetal1", 59.080, 1425.000],
-  ["TopMetal1", 134.680, 1425.000],
-  ["TopMetal1", 210.280, 1425.000],
-  ["TopMetal1", 285.880, 1425.000],
-  ["TopMetal1", 361.480, 1425.000],
-  ["TopMetal1", 437.080, 1425.000],
-  ["TopMetal1", 512.680, 1425.000],
-  ["TopMetal1", 588.280, 1425.000],
-  ["TopMetal1", 663.880, 1425.000],
-  ["TopMetal1", 739.480, 1425.000],
-  ["TopMetal1", 815.080, 1425.000],
-  ["TopMetal1", 890.680, 1425.000],
-  ["TopMetal1", 966.280, 1425.000],
-  ["TopMetal1", 1041.880, 1425.000],
-  ["TopMetal1", 1117.480, 1425.000],
-  ["TopMetal1", 1193.080, 1425.000],
-  ["TopMetal1", 1268.680, 1425.000],
-  ["TopMetal1", 1344.280, 1425.000],
-  ["TopMetal1", 1419.880, 1425.000],
-  ["TopMetal1", 1495.480, 1425.000],
-  ["TopMetal1", 1571.080, 1425.000],
-  ["TopMetal1", 1646.680, 1425.000],
-  ["TopMetal1", 1722.280, 1425.000],
-  ["TopMetal1", 1797.880, 1425.000],
-  ["TopMetal1", 1873.480, 1425.000],
-  ["TopMetal1", 1949.080, 1425.000],
-  ["TopMetal1", 2024.680, 1425.000],
-]
-sources.VSS = [
-  ["TopMetal1", 21.280, 75.000],
-  ["TopMetal1", 96.880, 75.000],
-  ["TopMetal1", 172.480, 75.000],
-  ["TopMetal1", 248.080, 75.000],
-  ["TopMetal1", 323.680, 75.000],
-  ["TopMetal1", 399.280, 75.000],
-  ["TopMetal1", 474.880, 75.000],
-  ["TopMetal1", 550.480, 75.000],
-  ["TopMetal1", 626.080, 75.000],
-  ["TopMetal1", 701.680, 75.000],
-  ["TopMetal1", 777.280, 75.000],
-  ["TopMetal1", 852.880, 75.000],
-  ["TopMetal1", 928.480, 75.000],
-  ["TopMetal1", 1004.080, 75.000],
-  ["TopMetal1", 1079.680, 75.000],
-  ["TopMetal1", 1155.280, 75.000],
-  ["TopMetal1", 1230.880, 75.000],
-  ["TopMetal1", 1306.480, 75.000],
-  ["TopMetal1", 1382.080, 75.000],
-  ["TopMetal1", 1457.680, 75.000],
-  ["TopMetal1", 1533.280, 75.000],
-  ["TopMetal1", 1608.880, 75.000],
-  ["TopMetal1", 1684.480, 75.000],
-  ["TopMetal1", 1760.080, 75.000],
-  ["TopMetal1", 1835.680, 75.000],
-  ["TopMetal1", 1911.280, 75.000],
-  ["TopMetal1", 1986.880, 75.000],
-  ["TopMetal1", 21.280, 175.000],
-  ["TopMetal1", 96.880, 175.000],
-  ["TopMetal1", 172.480, 175.000],
-  ["TopMetal1", 248.080, 175.000],
-  ["TopMetal1", 323.680, 175.000],
-  ["TopMetal1", 399.280, 175.000],
-  ["TopMetal1", 474.880, 175.000],
-  ["TopMetal1", 550.480, 175.000],
-  ["TopMetal1", 626.080, 175.000],
-  ["TopMetal1", 701.680, 175.000],
-  ["TopMetal1", 777.280, 175.000],
-  ["TopMetal1", 852.880, 175.000],
-  ["TopMetal1", 928.480, 175.000],
-  ["TopMetal1", 1004.080, 175.000],
-  ["TopMetal1", 1079.680, 175.000],
-  ["TopMetal1", 1155.280, 175.000],
-  ["TopMetal1", 1230.880, 175.000],
-  ["TopMetal1", 1306.480, 175.000],
-  ["TopMetal1", 1382.080, 175.000],
-  ["TopMetal1", 1457.680, 175.000],
-  ["TopMetal1", 1533.280, 175.000],
-  ["TopMetal1", 1608.880, 175.000],
-  ["TopMetal1", 1684.480, 175.000],
-  ["TopMetal1", 1760.080, 175.000],
-  ["TopMetal1", 1835.680, 175.000],
-  ["TopMetal1", 1911.280, 175.000],
-  ["TopMetal1", 1986.880, 175.000],
-  ["TopMetal1", 21.280, 275.000],
-  ["TopMetal1", 96.880, 275.000],
-  ["TopMetal1", 172.480, 275.000],
-  ["TopMetal1", 248.080, 275.000],
-  ["TopMetal1", 323.680, 275.000],
-  ["TopMetal1", 399.280, 275.000],
-  ["TopMetal1", 474.880, 275.000],
-  ["TopMetal1", 550.480, 275.000],
-  ["TopMetal1", 626.080, 275.000],
-  ["TopMetal1", 701.680, 275.000],
-  ["TopMetal1", 777.280, 275.000],
-  ["TopMetal1", 852.880, 275.000],
-  ["TopMetal1", 928.480, 275.000],
-  ["TopMetal1", 1004.080, 275.000],
-  ["TopMetal1", 1079.680, 275.000],
-  ["TopMetal1", 1155.280, 275.000],
-  ["TopMetal1", 1230.880, 275.000],
-  ["TopMetal1", 1306.480, 275.000],
-  ["TopMetal1", 1382.080, 275.000],
-  ["TopMetal1", 1457.680, 275.000],
-  ["TopMetal1", 1533.280, 275.000],
-  ["TopMetal1", 1608.880, 275.000],
-  ["TopMetal1", 1684.480, 275.000],
-  ["TopMetal1", 1760.080, 275.000],
-  ["TopMetal1", 1835.680, 275.000],
-  ["TopMetal1", 1911.280, 275.000],
-  ["TopMetal1", 1986.880, 275.000],
-  ["TopMetal1", 21.280, 375.000],
-  ["TopMetal1", 96.880, 375.000],
-  ["TopMetal1", 172.480, 375.000],
-  ["TopMetal1", 248.080, 375.000],
-  ["TopMetal1", 323.680, 375.000],
-  ["TopMetal1", 399.280, 375.000],
-  ["TopMetal1", 474.880, 375.000],
-  ["TopMetal1", 550.480, 375.000],
-  ["TopMetal1", 626.080, 375.000],
-  ["TopMetal1", 701.680, 375.000],
-  ["TopMetal1", 777.280, 375.000],
-  ["TopMetal1", 852.880, 375.000],
-  ["TopMetal1", 928.480, 375.000],
-  ["TopMetal1", 1004.080, 375.000],
-  ["TopMetal1", 1079.680, 375.000],
-  ["TopMetal1", 1155.280, 375.000],
-  ["TopMetal1", 1230.880, 375.000],
-  ["TopMetal1", 1306.480, 375.000],
-  ["TopMetal1", 1382.080, 375.000],
-  ["TopMetal1", 1457.680, 375.000],
-  ["TopMetal1", 1533.280, 375.000],
-  ["TopMetal1", 1608.880, 375.000],
-  ["TopMetal1", 1684.480, 375.000],
-  ["TopMetal1", 1760.080, 375.000],
-  ["TopMetal1", 1835.680, 375.000],
-  ["TopMetal1", 1911.280, 375.000],
-  ["TopMetal1", 1986.880, 375.000],
-  ["TopMetal1", 21.280, 475.000],
-  ["TopMetal1", 96.880, 475.000],
-  ["TopMetal1", 172.480, 475.000],
-  ["TopMetal1", 248.080, 475.000],
-  ["TopMetal1", 323.680, 475.000],
-  ["TopMetal1", 399.280, 475.000],
-  ["TopMetal1", 474.880, 475.000],
-  ["TopMetal1", 550.480, 475.000],
-  ["TopMetal1", 626.080, 475.000],
-  ["TopMetal1", 701.680, 475.000],
-  ["TopMetal1", 777.280, 475.000],
-  ["TopMetal1", 852.880, 475.000],
-  ["TopMetal1", 928.480, 475.000],
-  ["TopMetal1", 1004.080, 475.000],
-  ["TopMetal1", 1079.680, 475.000],
-  ["TopMetal1", 1155.280, 475.000],
-  ["TopMetal1", 1230.880, 475.000],
-  ["TopMetal1", 1306.480, 475.000],
-  ["TopMetal1", 1382.080, 475.000],
-  ["TopMetal1", 1457.680, 475.000],
-  ["TopMetal1", 1533.280, 475.000],
-  ["TopMetal1", 1608.880, 475.000],
-  ["TopMetal1", 1684.480, 475.000],
-  ["TopMetal1", 1760.080, 475.000],
-  ["TopMetal1", 1835.680, 475.000],
-  ["TopMetal1", 1911.280, 475.000],
-  ["TopMetal1", 1986.880, 475.000],
-  ["TopMetal1", 21.280, 575.000],
-  ["TopMetal1", 96.880, 575.000],
-  ["TopMetal1", 172.480, 575.000],
-  ["TopMetal1", 248.080, 575.000],
-  ["TopMetal1", 323.680, 575.000],
-  ["TopMetal1", 399.280, 575.000],
-  ["TopMetal1", 474.880, 575.000],
-  ["TopMetal1", 550.480, 575.000],
-  ["TopMetal1", 626.080, 575.000],
-  ["TopMetal1", 701.680, 575.000],
-  ["TopMetal1", 777.280, 575.000],
-  ["TopMetal1", 852.880, 575.000],
-  ["TopMetal1", 928.480, 575.000],
-  ["TopMetal1", 1004.080, 575.000],
-  ["TopMetal1", 1079.680, 575.000],
-  ["TopMetal1", 1155.280, 575.000],
-  ["TopMetal1", 1230.880, 575.000],
-  ["TopMetal1", 1306.480, 575.000],
-  ["TopMetal1", 1382.080, 575.000],
-  ["TopMetal1", 1457.680, 575.000],
-  ["TopMetal1", 1533.280, 575.000],
-  ["TopMetal1", 1608.880, 575.000],
-  ["TopMetal1", 1684.480, 575.000],
-  ["TopMetal1", 1760.080, 575.000],
-  ["TopMetal1", 1835.680, 575.000],
-  ["TopMetal1", 1911.280, 575.000],
-  ["TopMetal1", 1986.880, 575.000],
-  ["TopMetal1", 21.280, 675.000],
-  ["TopMetal1", 96.880, 675.000],
-  ["TopMetal1", 172.480, 675.000],
-  ["TopMetal1", 248.080, 675.000],
-  ["TopMetal1", 323.680, 675.000],
-  ["TopMetal1", 399.280, 675.000],
-  ["TopMetal1", 474.880, 675.000],
-  ["TopMetal1", 550.480, 675.000],
-  ["TopMetal1", 626.080, 675.000],
-  ["TopMetal1", 701.680, 675.000],
-  ["TopMetal1", 777.280, 675.000],
-  ["TopMetal1", 852.880, 675.000],
-  ["TopMetal1", 928.480, 675.000],
-  ["TopMetal1", 1004.080, 675.000],
-  ["TopMetal1", 1079.680, 675.000],
-  ["TopMetal1", 1155.280, 675.000],
-  ["TopMetal1", 1230.880, 675.000],
-  ["TopMetal1", 1306.480, 675.000],
-  ["TopMetal1", 1382.080, 675.000],
-  ["TopMetal1", 1457.680, 675.000],
-  ["TopMetal1", 1533.280, 675.000],
-  ["TopMetal1", 1608.880, 675.000],
-  ["TopMetal1", 1684.480, 675.000],
-  ["TopMetal1", 1760.080, 675.000],
-  ["TopMetal1", 1835.680, 675.000],
-  ["TopMetal1", 1911.280, 675.000],
-  ["TopMetal1", 1986.880, 675.000],
-  ["TopMetal1", 21.280, 775.000],
-  ["TopMetal1", 96.880, 775.000],
-  ["TopMetal1", 172.480, 775.000],
-  ["TopMetal1", 248.080, 775.000],
-  ["TopMetal1", 323.680, 775.000],
-  ["TopMetal1", 399.280, 775.000],
-  ["TopMetal1", 474.880, 775.000],
-  ["TopMetal1", 550.480, 775.000],
-  ["TopMetal1", 626.080, 775.000],
-  ["TopMetal1", 701.680, 775.000],
-  ["TopMetal1", 777.280, 775.000],
-  ["TopMetal1", 852.880, 775.000],
-  ["TopMetal1", 928.480, 775.000],
-  ["TopMetal1", 1004.080, 775.000],
-  ["TopMetal1", 1079.680, 775.000],
-  ["TopMetal1", 1155.280, 775.000],
-  ["TopMetal1", 1230.880, 775.000],
-  ["TopMetal1", 1306.480, 775.000],
-  ["TopMetal1", 1382.080, 775.000],
-  ["TopMetal1", 1457.680, 775.000],
-  ["TopMetal1", 1533.280, 775.000],
-  ["TopMetal1", 1608.880, 775.000],
-  ["TopMetal1", 1684.480, 775.000],
-  ["TopMetal1", 1760.080, 775.000],
-  ["TopMetal1", 1835.680, 775.000],
-  ["TopMetal1", 1911.280, 775.000],
-  ["TopMetal1", 1986.880, 775.000],
-  ["TopMetal1", 21.280, 875.000],
-  ["TopMetal1", 96.880, 875.000],
-  ["TopMetal1", 172.480, 875.000],
-  ["TopMetal1", 248.080, 875.000],
-  ["TopMetal1", 323.680, 875.000],
-  ["TopMetal1", 399.280, 875.000],
-  ["TopMetal1", 474.880, 875.000],
-  ["TopMetal1", 550.480, 875.000],
-  ["TopMetal1", 626.080, 875.000],
-  ["TopMetal1", 701.680, 875.000],
-  ["TopMetal1", 777.280, 875.000],
-  ["TopMetal1", 852.880, 875.000],
-  ["TopMetal1", 928.480, 875.000],
-  ["TopMetal1", 1004.080, 875.000],
-  ["TopMetal1", 1079.680, 875.000],
-  ["TopMetal1", 1155.280, 875.000],
-  ["TopMetal1", 1230.880, 875.000],
-  ["TopMetal1", 1306.480, 875.000],
-  ["TopMetal1", 1382.080, 875.000],
-  ["TopMetal1", 1457.680, 875.000],
-  ["TopMetal1", 1533.280, 875.000],
-  ["TopMetal1", 1608.880, 875.000],
-  ["TopMetal1", 1684.480, 875.000],
-  ["TopMetal1", 1760.080, 875.000],
-  ["TopMetal1", 1835.680, 875.000],
-  ["TopMetal1", 1911.280, 875.000],
-  ["TopMetal1", 1986.880, 875.000],
-  ["TopMetal1", 21.280, 975.000],
-  ["TopMetal1", 96.880, 975.000],
-  ["TopMetal1", 172.480, 975.000],
-  ["TopMetal1", 248.080, 975.000],
-  ["TopMetal1", 323.680, 975.000],
-  ["TopMetal1", 399.280, 975.000],
-  ["TopMetal1", 474.880, 975.000],
-  ["TopMetal1", 550.480, 975.000],
-  ["TopMetal1", 626.080, 975.000],
-  ["TopMetal1", 701.680, 975.000],
-  ["TopMetal1", 777.280, 975.000],
-  ["TopMetal1", 852.880, 975.000],
-  ["TopMetal1", 928.480, 975.000],
-  ["TopMetal1", 1004.080, 975.000],
-  ["TopMetal1", 1079.680, 975.000],
-  ["TopMetal1", 1155.280, 975.000],
-  ["TopMetal1", 1230.880, 975.000],
-  ["TopMetal1", 1306.480, 975.000],
-  ["TopMetal1", 1382.080, 975.000],
-  ["TopMetal1", 1457.680, 975.000],
-  ["TopMetal1", 1533.280, 975.000],
-  ["TopMetal1", 1608.880, 975.000],
-  ["TopMetal1", 1684.480, 975.000],
-  ["TopMetal1", 1760.080, 975.000],
-  ["TopMetal1", 1835.680, 975.000],
-  ["TopMetal1", 1911.280, 975.000],
-  ["TopMetal1", 1986.880, 975.000],
-  ["TopMetal1", 21.280, 1075.000],
-  ["TopMetal1", 96.880, 1075.000],
-  ["TopMetal1", 172.480, 1075.000],
-  ["TopMetal1", 248.080, 1075.000],
-  ["TopMetal1", 323.680, 1075.000],
-  ["TopMetal1", 399.280, 1075.000],
-  ["TopMetal1", 474.880, 1075.000],
-  ["TopMetal1", 550.480, 1075.000],
-  ["TopMetal1", 626.080, 1075.000],
-  ["TopMetal1", 701.680, 1075.000],
-  ["TopMetal1", 777.280, 1075.000],
-  ["TopMetal1", 852.880, 1075.000],
-  ["TopMetal1", 928.480, 1075.000],
-  ["TopMetal1", 1004.080, 1075.000],
-  ["TopMetal1", 1079.680, 1075.000],
-  ["TopMetal1", 1155.280, 1075.000],
-  ["TopMetal1", 1230.880, 1075.000],
-  ["TopMetal1", 1306.480, 1075.000],
-  ["TopMetal1", 1382.080, 1075.000],
-  ["TopMetal1", 1457.680, 1075.000],
-  ["TopMetal1", 1533.280, 1075.000],
-  ["TopMetal1", 1608.880, 1075.000],
-  ["TopMetal1", 1684.480, 1075.000],
-  ["TopMetal1", 1760.080, 1075.000],
-  ["TopMetal1", 1835.680, 1075.000],
-  ["TopMetal1", 1911.280, 1075.000],
-  ["TopMetal1", 1986.880, 1075.000],
-  ["TopMetal1", 21.280, 1175.000],
-  ["TopMetal1", 96.880, 1175.000],
-  ["TopMetal1", 172.480, 1175.000],
-  ["TopMetal1", 248.080, 1175.000],
-  ["TopMetal1", 323.680, 1175.000],
-  ["TopMetal1", 399.280, 1175.000],
-  ["TopMetal1", 474.880, 1175.000],
-  ["TopMetal1", 550.480, 1175.000],
-  ["TopMetal1", 626.080, 1175.000],
-  ["TopMetal1", 701.680, 1175.000],
-  ["TopMetal1", 777.280, 1175.000],
-  ["TopMetal1", 852.880, 1175.000],
-  ["TopMetal1", 928.480, 1175.000],
-  ["TopMetal1", 1004.080, 1175.000],
-  ["TopMetal1", 1079.680, 1175.000],
-  ["TopMetal1", 1155.280, 1175.000],
-  ["TopMetal1", 1230.880, 1175.000],
-  ["TopMetal1", 1306.480, 1175.000],
-  ["TopMetal1", 1382.080, 1175.000],
-  ["TopMetal1", 1457.680, 1175.000],
-  ["TopMetal1", 1533.280, 1175.000],
-  ["TopMetal1", 1608.880, 1175.000],
-  ["TopMetal1", 1684.480, 1175.000],
-  ["TopMetal1", 1760.080, 1175.000],
-  ["TopMetal1", 1835.680, 1175.000],
-  ["TopMetal1", 1911.280, 1175.000],
-  ["TopMetal1", 1986.880, 1175.000],
-  ["TopMetal1", 21.280, 1275.000],
-  ["TopMetal1", 96.880, 1275.000],
-  ["TopMetal1", 172.480, 1275.000],
-  ["TopMetal1", 248.080, 1275.000],
-  ["TopMetal1", 323.680, 1275.000],
-  ["TopMetal1", 399.280, 1275.000],
-  ["TopMetal1", 474.880, 1275.000],
-  ["TopMetal1", 550.480, 1275.000],
-  ["TopMetal1", 626.080, 1275.000],
-  ["TopMetal1", 701.680, 1275.000],
-  ["TopMetal1", 777.280, 1275.000],
-  ["TopMetal1", 852.880, 1275.000],
-  ["TopMetal1", 928.480, 1275.000],
-  ["TopMetal1", 1004.080, 1275.000],
-  ["TopMetal1", 1079.680, 1275.000],
-  ["TopMetal1", 1155.280, 1275.000],
-  ["TopMetal1", 1230.880, 1275.000],
-  ["TopMetal1", 1306.480, 1275.000],
-  ["TopMetal1", 1382.080, 1275.000],
-  ["TopMetal1", 1457.680, 1275.000],
-  ["TopMetal1", 1533.280, 1275.000],
-  ["TopMetal1", 1608.880, 1275.000],
-  ["TopMetal1", 1684.480, 1275.000],
-  ["TopMetal1", 1760.080, 1275.000],
-  ["TopMetal1", 1835.680, 1275.000],
-  ["TopMetal1", 1911.280, 1275.000],
-  ["TopMetal1", 1986.880, 1275.000],
-  ["TopMetal1", 21.280, 1375.000],
-  ["TopMetal1", 96.880, 1375.000],
-  ["TopMetal1", 172.480, 1375.000],
-  ["TopMetal1", 248.080, 1375.000],
-  ["TopMetal1", 323.680, 1375.000],
-  ["TopMetal1", 399.280, 1375.000],
-  ["TopMetal1", 474.880, 1375.000],
-  ["TopMetal1", 550.480, 1375.000],
-  ["TopMetal1", 626.080, 1375.000],
-  ["TopMetal1", 701.680, 1375.000],
-  ["TopMetal1", 777.280, 1375.000],
-  ["TopMetal1", 852.880, 1375.000],
-  ["TopMetal1", 928.480, 1375.000],
-  ["TopMetal1", 1004.080, 1375.000],
-  ["TopMetal1", 1079.680, 1375.000],
-  ["TopMetal1", 1155.280, 1375.000],
-  ["TopMetal1", 1230.880, 1375.000],
-  ["TopMetal1", 1306.480, 1375.000],
-  ["TopMetal1", 1382.080, 1375.000],
-  ["TopMetal1", 1457.680, 1375.000],
-  ["TopMetal1", 1533.280, 1375.000],
-  ["TopMetal1", 1608.880, 1375.000],
-  ["TopMetal1", 1684.480, 1375.000],
-  ["TopMetal1", 1760.080, 1375.000],
-  ["TopMetal1", 1835.680, 1375.000],
-  ["TopMetal1", 1911.280, 1375.000],
-  ["TopMetal1", 1986.880, 1375.000],
-]
-# End of the generated feed points.

@@ -1,9 +1,15 @@
-# Sign-off settings of the eco revision of ddm (122.76 MHz, clk 8.1459 ns) alone,
-# included by signoff/ddm.toml as signoff/$variant.toml:
-#   signoff run signoff/ddm.toml -D variant=eco -D clk_period=8.1459
-# The revision is made from the routed base by timing ECO rounds (flow/eco/, doc/eco.rst):
-# sizing and buffering only, with the logic, the pins, the outline, the clock tree and
-# the places of the base's cells kept, and at most 4 % of the base's instances changed.
+# ---------------------------------------------------------------------------------
+# signoff/ddm_eco.toml: sign-off of the eco revision, 122.76 MHz
+# ---------------------------------------------------------------------------------
+# signoff run signoff/ddm_eco.toml
+# The revision comes from the routed base by timing ECO rounds (doc/eco.rst).
+
+include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
+name = "ddm-eco"
+
+[vars]
+variant = "eco"
+clk_period = "8.1459"
 
 # What the rounds keep, against the base revision's layout.
 [frozen]
