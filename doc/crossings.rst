@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. doc/crossings.rst: clock-domain crossings and their constraints
+.. ---------------------------------------------------------------------------
+
 ===================================
 Ledbury-DDM: clock-domain crossings
 ===================================
@@ -55,6 +59,8 @@ Synchronized reset copies
 
 2. The crossings
 ================
+
+The table lists every crossing with its direction, its start point and its scheme.
 
 ====================  ==========  ==================================  ============
 crossing              direction   start point (register)              scheme
@@ -133,7 +139,7 @@ in the next cycle; ``cfg_valid`` falls at the edge that ends that cycle.
 * Reload: ``u_cdc.reload`` (on ``clk``) is set by the ``clk`` reset and cleared when
   ``ddm_ctrl`` takes a bundle. While it is 1 the ``pclk`` side sends the applied copy.
   So after a reset of the ``clk`` domain alone the ``clk`` side receives the set that
-  was last applied, never the shadows (doc/design_review.rst, item 3).
+  was last applied, never the shadows (doc/design_review.rst, section 3, item 3).
 
 Status events (``clk`` to ``pclk``)
 -----------------------------------
@@ -298,13 +304,212 @@ start point also has its hold check removed::
    set_false_path -hold -from [get_cells u_cdc.reload] -to [get_clocks pclk]
    set_false_path -hold -from [get_cells u_ctrl.running] -to [get_clocks pclk]
 
-The ``u_rst_pclk.stage2`` line to ``clk`` covers the path through the asynchronous reset
-of ``u_apb.ap_*`` into ``u_cdc.u_cfg_rx.hold``; the ``u_rst_clk.stage2`` line covers the
-reset-to-output paths of the ``clk`` registers above into the ``pclk`` synchronizers.
-Cell names follow the flat netlist's hierarchy separator and bus naming; bus registers
-(``ap_*``, ``cmd_code``, ``hold``) are one cell per bit.
+The lines above are those of the functional mode. In constraints/ddm_func.sdc each
+stands below its reason, and each cell pattern ends in ``*`` so that it matches the
+flip-flop's flat name (for example ``u_cdc.u_cmd_tx.req_q$_DFFE_PP0P_``); bus registers
+(``ap_*``, ``cmd_code``, ``hold``) are one cell per bit. constraints/ddm_shift.sdc holds
+the same lines without the two reset copies ``u_rst_pclk.stage2`` and
+``u_rst_clk.stage2``, which the test-mode bypass takes out of the reset path.
 
-8. Test
+The ``u_rst_pclk.stage2`` line to ``clk`` was written also for the path from that reset
+copy through the asynchronous reset of ``u_apb.ap_*`` into ``u_cdc.u_cfg_rx.hold``, and
+the ``u_rst_clk.stage2`` line for the reset-to-output paths of the ``clk`` registers
+above into the ``pclk`` synchronizers. In the base sign-off each of these lines matches
+one endpoint only, the synchronizer's first stage (section 8): the paths through an
+asynchronous reset to a register's output are not among the paths that the timer
+matched. So no run measures the path from ``u_rst_pclk.stage2`` through ``u_apb.ap_*``
+to ``u_cfg_rx.hold``, on which the condition of the 3-cycle check in section 4 rests;
+that condition stands unmeasured.
+
+8. Exceptions and the endpoints they cover
+==========================================
+
+The whole base sign-off of commit bd2d2d6 (``signoff run signoff/ddm.toml --record
+--out build/signoff_base``; runs/signoff_base.txt and runs/signoff.csv) records 61
+exceptions and 2,759 excepted endpoints against 36,280 timed endpoints. Its exceptions
+check counts, for each exception line of constraints/ddm_func.sdc and
+constraints/ddm_shift.sdc, the endpoints of the paths that the line matches at the slow
+corner, and names the launching and capturing clock of those paths (its record of the
+run: build/signoff_base/timing/MODE/slow_1p08V_125C/audit.tsv, rows ``covers`` and
+``between``). The 2,759 is the sum of those counts: an endpoint counted once for each
+line that matches it, so the ``set_max_delay`` line and the ``set_false_path -hold``
+line of one start point count the same endpoints twice. The 61 exceptions are the 31
+lines of the functional mode, the 26 of the shift mode and the four
+``set_case_analysis`` lines (two per mode), which match no endpoint count of their own.
+The constraints files have been unchanged since commit 8f57eec, so the line numbers
+below hold for the signed-off layout and for the current tree. A run of the two checks
+alone on the tree of commit d500a67 (``make THREADS=4``, whose routed DEF is byte for
+byte the signed-off one, then ``signoff run signoff/ddm.toml --only
+exceptions,constrained -j 4 --out build/so_docs_exc``) gives the same figures: 61
+exceptions, 2,759 excepted endpoints, 36,280 timed endpoints, 277 in the functional
+mode and 2,482 in the shift mode, and 49 ``between`` rows, each from ``pclk`` to
+``clk`` or from ``clk`` to ``pclk``.
+
+Functional mode
+---------------
+
+The table gives each pair of lines of constraints/ddm_func.sdc (a bound and the
+removal of its hold check, or the 4.0 ns bound of the ``pclk`` reset copy alone), the
+clocks of the paths it matches, and its endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 14 18 10
+
+   * - lines
+     - start point and bound
+     - clocks
+     - endpoints matched
+     - count
+   * - 85, 87
+     - port ``rst_n``, 4.0 ns; hold removed
+     - port to ``clk``
+     - ``u_rst_clk``, the only load of ``rst_n`` in this mode
+     - 3 + 3
+   * - 89, 91
+     - port ``presetn``, 4.0 ns; hold removed
+     - port to ``pclk``
+     - ``u_rst_pclk``, the only load of ``presetn``
+     - 3 + 3
+   * - 104
+     - ``u_rst_pclk.stage2`` to ``u_cdc.u_pclk_up.stage1``, 4.0 ns
+     - ``pclk`` to ``clk``
+     - ``u_pclk_up.stage1``
+     - 1
+   * - 106, 108
+     - ``u_rst_pclk.stage2`` to ``clk``, 8.0 ns
+     - ``pclk`` to ``clk``
+     - ``u_pclk_up.stage1``
+     - 1 + 1
+   * - 110, 112
+     - ``u_cdc.u_cmd_tx.req_q``, 8.0 ns
+     - ``pclk`` to ``clk``
+     - ``u_cmd_rx.u_req_sync.stage1``
+     - 1 + 1
+   * - 114, 116
+     - ``u_cdc.cmd_code``, 8.0 ns
+     - ``pclk`` to ``clk``
+     - ``u_cmd_rx.hold`` (2 bits)
+     - 2 + 2
+   * - 118, 120
+     - ``u_cdc.u_cfg_tx.req_q``, 8.0 ns
+     - ``pclk`` to ``clk``
+     - ``u_cfg_rx.u_req_sync.stage1``
+     - 1 + 1
+   * - 122, 124
+     - ``u_apb.ap_*`` (the applied copy), 8.0 ns
+     - ``pclk`` to ``clk``
+     - ``u_cfg_rx.hold`` (114 bits)
+     - 114 + 114
+   * - 126, 128
+     - ``u_cdc.u_ev_rx.ack_q``, 8.0 ns
+     - ``pclk`` to ``clk``
+     - ``u_ev_tx.u_tx.u_ack_sync.stage1``
+     - 1 + 1
+   * - 132, 134
+     - ``u_rst_clk.stage2``, 8.0 ns
+     - ``clk`` to ``pclk``
+     - ``u_clk_up.stage1``
+     - 1 + 1
+   * - 136, 138
+     - ``u_cdc.u_cmd_rx.ack_q``, 8.0 ns
+     - ``clk`` to ``pclk``
+     - ``u_cmd_tx.u_ack_sync.stage1``
+     - 1 + 1
+   * - 140, 142
+     - ``u_cdc.u_cfg_rx.ack_q``, 8.0 ns
+     - ``clk`` to ``pclk``
+     - ``u_cfg_tx.u_ack_sync.stage1``
+     - 1 + 1
+   * - 144, 146
+     - ``u_cdc.u_ev_tx.u_tx.req_q``, 8.0 ns
+     - ``clk`` to ``pclk``
+     - ``u_ev_rx.u_req_sync.stage1``
+     - 1 + 1
+   * - 148, 150
+     - ``u_cdc.u_ev_tx.hold``, 8.0 ns
+     - ``clk`` to ``pclk``
+     - ``u_ev_rx.hold`` (6 bits)
+     - 6 + 6
+   * - 152, 154
+     - ``u_cdc.reload``, 8.0 ns
+     - ``clk`` to ``pclk``
+     - ``u_reload_sync.stage1``
+     - 1 + 1
+   * - 156, 158
+     - ``u_ctrl.running``, 8.0 ns
+     - ``clk`` to ``pclk``
+     - ``u_running_sync.stage1``
+     - 1 + 1
+   * - all
+     - 31 lines
+     -
+     - 138 endpoints; line 104 and line 106 match the same one
+     - 277
+
+Shift mode
+----------
+
+The table gives the lines of constraints/ddm_shift.sdc in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 14 18 10
+
+   * - lines
+     - start point and bound
+     - clocks
+     - endpoints matched
+     - count
+   * - 55, 57
+     - port ``rst_n``, 10 ns (a quarter of the 40 ns shift period); hold removed
+     - port to ``clk``
+     - reset pins of the ``clk`` flip-flops, reached through the synchronizer bypass
+     - 808 + 808
+   * - 59, 61
+     - port ``presetn``, 10 ns; hold removed
+     - port to ``pclk``
+     - reset pins of the ``pclk`` flip-flops, through the bypass
+     - 303 + 303
+   * - 77 to 95
+     - the five ``pclk`` start points of lines 110 to 128 above, 8.0 ns
+     - ``pclk`` to ``clk``
+     - as in the functional mode
+     - 119 + 119
+   * - 99 to 121
+     - the six ``clk`` start points of lines 136 to 158 above, 8.0 ns
+     - ``clk`` to ``pclk``
+     - as in the functional mode
+     - 11 + 11
+   * - all
+     - 26 lines
+     -
+     - 1,241 endpoints, each matched by one bound and one hold removal
+     - 2,482
+
+What is not cut
+---------------
+
+No path that both starts and ends on ``clk``, or on ``pclk``, carries an exception in
+either mode:
+
+* Every ``set_false_path`` in both files has ``-hold``: no setup check is removed
+  anywhere. There is no ``set_multicycle_path``, ``set_min_delay`` or
+  ``set_clock_groups``.
+* Every ``set_max_delay`` starts at a reset port or at a register of one clock and
+  ends at the other clock (``-to [get_clocks ...]``, or the ``clk`` register
+  ``u_pclk_up.stage1`` for line 104); each start register belongs to the clock named
+  in section 2. Sign-off's record names ``pclk`` to ``clk`` or ``clk`` to ``pclk`` as
+  the clocks of every path these lines match.
+* The reset ports are asynchronous inputs: their paths keep a bound (4.0 ns in the
+  functional mode, 10 ns in the shift mode) and lose only the hold check, which has no
+  meaning for a reset that the synchronizer or the tester releases at any phase.
+* In the functional mode the excepted endpoints are the 3 endpoints of each reset
+  synchronizer and 132 crossing endpoints (the 114-bit bundle, the 6-bit event vector,
+  the 2-bit command code and 10 synchronizer first stages). Every other endpoint is
+  timed without an exception.
+
+9. Test
 =======
 
 tests/unit/apb/run.sh builds ``ddm_apb``, ``ddm_cdc`` and the two reset synchronizers

@@ -1,75 +1,173 @@
-=====================================
-Ledbury-DDM: second review of the plan
-=====================================
+.. ---------------------------------------------------------------------------
+.. doc/design_review.rst: findings of both reviews of the plan
+.. ---------------------------------------------------------------------------
 
-Cases found by reading the plan and the requirements, with the rule the design now
-follows and the test that shows it. Each was run on the design as it stands.
+=========================================
+Ledbury-DDM: review findings of the plan
+=========================================
 
-1. Overrun in a period's first integration
-==========================================
+.. contents::
+   :local:
 
-Case: with several integrations a period, the first integration of period p+1 streams
-map p and replaces its bins. If the sink stalls until the bank must be rewritten, the
-drain is abandoned at some lag: the earlier lags hold new power, the later ones still
-hold map p. If those were left in place, the next integration would add its power to
-them, and map p+1 would contain map p in those lags without being marked; the overrun
-mark would go out with map p, whose data are correct.
+1. Scope
+========
 
-Rule: the pass that completes map p's frame after the abandon also writes zero into
-every bin that the abandoned first integration had not replaced, so map p+1 lacks only
-the lost integration in those lags. The overrun mark goes with map p+1, in its own
-status beat; map p's frame is completed with map p's own status.
+Two reviews of the plan against the block's requirements, by reading. The first gave
+the findings DR-1 to DR-11: ordinary operation, limits, errors and mode changes, and
+the budgets. The second gave four cases, items 1 to 4, at the meeting points of
+overrun, map labels and the resets of the two domains; doc/verification.rst calls them
+cases A to D. Every fix is in the plan (doc/plan.rst) and the design; no requirement
+was eased.
 
-Shown by: bench run ``dr7_overrun`` (NINT = 3, the first integration of a period
-abandoned at a split lag; each lag of the next map is compared with the model's map
-with and without the lost integration, and the marks are checked in both status
-beats). Held for the plan: yes; the design followed the rule from its first version.
+2. Severity
+===========
 
-2. Labels of a streamed map
-===========================
+Each finding has one of two grades:
 
-Case: map p is streamed while period p+1's first integration is drained. Labels taken
-from the bank being drained would give map p the number and configuration of period
-p+1, and after a stop the read-only pass would send map p+1 with the same number.
+* high: wrong maps, a hang, or a missed exit criterion in ordinary operation;
+* medium: wrong data or a lost event only after a reset of one domain, an overrun or
+  another rare event, or a target missed without harm to the function.
 
-Rule: when a period's last bank is drained (or abandoned), its map number,
-configuration sequence number and status are copied into a held-map record; every
-frame is labelled from that record as it stood at the frame's first beat.
+3. Findings and their coverage
+==============================
 
-Shown by: bench run ``dr1_config`` (a different CFG_SEQ in every period; every status
-beat, including the one the stop pass sends, carries its own map number and CFG_SEQ).
-Held for the plan: yes.
+The table gives, for each finding, the failing case, its grade, the fix, and the test
+or run that covers it. Bench runs are the ``+test=`` runs of design.json with their
+cases in tests/cases/; "base sign-off" is the whole sign-off of the base at commit
+bd2d2d6 (runs/signoff_base.txt), in which all 11 bench runs pass.
 
-3. A ``clk``-only reset and the shadow registers
-================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
 
-Case: set A is applied and in use; software has written a new NCO word to its shadow
-but not yet applied it. If ``rst_n`` alone pulses and the ``clk`` side reloads the
-configuration from the shadows, the next run uses a set that was never applied.
+   * - id
+     - failing case
+     - grade
+     - fix
+     - test or run that covers it
+   * - DR-1
+     - The drain used the live configuration and period state, one integration late:
+       a power shift changed in period p scaled map p's last integration wrongly, and
+       every map held the previous period's last integration.
+     - high
+     - A descriptor per corner-turn bank (power shift, first and last of period, map
+       number, configuration sequence number, accumulator clamp); the drain uses only
+       it (``ddm_ctrl``, ``ddm_ctm``, ``ddm_nci``).
+     - bench ``dr1_config`` (power shift and integration count changed between
+       periods, bin for bin against the model); base sign-off.
+   * - DR-2
+     - The first map after start was read from unwritten memory, and the last map
+       before stop was never sent.
+     - high
+     - Map-held flag cleared by reset and start; the first period writes without
+       streaming; a stop ends with a pass that streams the held map before idle.
+     - bench ``dr2_startstop``; base sign-off.
+   * - DR-3
+     - A stall on ``m_axis_tready`` could hang the block with a receiver that waits
+       for TVALID.
+     - high
+     - TVALID is FIFO not empty; TREADY only pops the FIFO; a registered almost-full
+       flag stalls the drain (``ddm_axis``).
+     - bench ``dr3_tready``; stream assertions in every bench run; base sign-off.
+   * - DR-4
+     - A settings change written as several registers could straddle a period
+       boundary and give a valid-marked map of near zeros.
+     - medium
+     - Shadow registers and APPLY; one bundle by four-phase request and acknowledge,
+       taken at the next period start; its sequence number in the descriptor and in
+       the status beat.
+     - bench ``dr4_apply``; base sign-off.
+   * - DR-5
+     - Doppler bins would have streamed in bit-reversed order within each lag.
+     - high
+     - Corner-turn words hold sub-blocks s and s+16 and are read in bit-reversed
+       address order, so the FFT's output and the stream are in natural order.
+     - bench ``dr5_tone``; tests/test_model_doppler.py; base sign-off.
+   * - DR-6
+     - A reset of one domain broke the toggle crossings: idle with enable 1 after
+       ``rst_n`` alone, false events after ``presetn`` alone.
+     - medium
+     - Four-phase crossings; each half cleared synchronously from the other reset's
+       synchronized copy; the applied set reloaded when the ``clk`` side leaves reset
+       (doc/crossings.rst).
+     - bench ``dr6_resets``; tests/unit/apb; base sign-off.
+   * - DR-7
+     - An overrun broke the single-port rule of the corner-turn macros and had no
+       recovery.
+     - medium
+     - Dump writes win; the drain abandons the bank; OVERRUN and ``irq``; the frame
+       is completed by a pass; the next bank is drained normally.
+     - bench ``dr7_overrun``; the ``ddm_sram`` assertion in every bench run; base
+       sign-off.
+   * - DR-8
+     - The ECO's 4 % allowance was not protected: about 840 endpoints would have
+       failed at 8.146 ns.
+     - high
+     - Synthesis and placement repair with a setup margin that reaches 8.146 ns; an
+       exposure report on every base layout.
+     - runs/6_place_timing.txt and runs/10_route_timing.txt (0 endpoints under
+       0.281 ns); runs/records/eco_round1.rst (0 instances changed).
+   * - DR-9
+     - Upright bin macros could not be powered (Metal4 stripes parallel to the Metal5
+       straps) or reached (pins under a Metal3 obstruction).
+     - high
+     - No macro rotated; BIN0 and BIN1 a mirrored pair facing a horizontal channel;
+       Metal5 straps of each net over each macro's VDD! band.
+     - runs/pdn.txt; base sign-off grid, macros and ir (drop 0.066 %);
+       runs/records/routing.rst (no overflow, 0 markers).
+   * - DR-10
+     - The cell estimate was low: about 37,000 to 40,000 placed cells at 64 lags
+       against about 32,000.
+     - medium
+     - Radix-2-squared FFT with one general multiplier; w and 3w once per broadcast
+       copy; count at the first synthesis, then ``LAGS`` within 48 to 64.
+     - runs/records/lags_choice.rst (``LAGS`` = 48); doc/plan.rst section 10. The
+       target is not met: 44,285 placed cells at the smallest allowed ``LAGS``.
+   * - DR-11
+     - AXI budgets counted from the mean register arrival loosened the outputs by the
+       insertion delay.
+     - high
+     - Every interface budget counts from its clock's pin edge (locked,
+       ``against = "pin"``).
+     - base sign-off sdc and slack on the ports.
+   * - item 1
+     - Overrun in a period's first integration: lags not yet replaced would keep map
+       p's bins, and map p+1 would contain them unmarked.
+     - medium
+     - The pass that completes map p's frame writes zero into every bin that the
+       abandoned integration had not replaced; the overrun mark goes with map p+1.
+     - bench ``dr7_overrun`` (NINT 3, abandon at a split lag; each lag of the next map
+       compared with and without the lost integration; both status beats).
+   * - item 2
+     - Labels of a streamed map taken from the bank being drained would give map p the
+       number and configuration of period p+1.
+     - high
+     - A held-map record (map number, configuration sequence number, status) copied
+       when a period's last bank is drained or abandoned; every frame labelled from it.
+     - bench ``dr1_config`` (a CFG_SEQ per period, every status beat checked,
+       including the stop pass's).
+   * - item 3
+     - A ``clk``-only reset would reload the shadow registers, a set never applied.
+     - medium
+     - The ``pclk`` side keeps an applied copy, loaded only by APPLY; every bundle,
+       the reload included, is sent from it.
+     - bench ``dr6_resets`` (a shadow written without APPLY before ``rst_n``);
+       tests/unit/apb.
+   * - item 4
+     - An asynchronous clear of one half of a crossing could give a false command or
+       a torn bundle in the running domain.
+     - medium
+     - Synchronous clear from a synchronized copy of the other reset; four-phase
+       requests; a capture acted on only if that copy stays inactive for three cycles.
+     - bench ``dr6_resets`` and tests/unit/apb for the protocol; the uneven fall of
+       the cleared flip-flops is not simulated (RTL simulation clears them together)
+       and rests on the structure, which sign-off's crossings check reads.
 
-Rule: the ``pclk`` side keeps an applied copy, loaded from the shadows only by APPLY and
-held stable during a transfer; every bundle, including the reload after a ``clk``
-reset, is sent from it.
+4. Smaller corrections
+======================
 
-Shown by: bench run ``dr6_resets`` (NCO_FREQ shadow written without APPLY before
-``rst_n`` pulses; the next run matches the applied set) and tests/unit/apb. Held for
-the plan: yes.
-
-4. One domain's reset seen by the running domain
-================================================
-
-Case: an asynchronous clear of one half of a crossing by the other domain's reset
-lets its flip-flops fall at slightly different times; an edge detector in the running
-domain can then see a false start or stop, and a bundle being captured can be torn.
-
-Rule: each half of every crossing is cleared synchronously from a synchronized copy
-of the other domain's reset; requests are four-phase, so a return to 0 is no event;
-a command or bundle is acted on only if that reset copy stays inactive for three
-cycles after its capture.
-
-Shown by: bench run ``dr6_resets`` (``presetn`` alone with a bundle waiting, with a
-start, a stop and an APPLY in flight: no false command, no map lost) and
-tests/unit/apb (captures dropped by the three-cycle check are counted; a copy that
-acts at once fails it). RTL simulation clears all flip-flops of a reset together, so
-the uneven fall itself is shown only by the structure (synchronous clear from a
-``ddm_sync`` copy), which sign-off's crossings check reads. Held for the plan: yes.
+Two budget figures of the plan were corrected by the first review, without a
+finding of their own. The SRAM read path has about 0.65 ns of slack at 8.146 ns, not
+1.0 ns, so its capture registers are clocked no earlier than their macro
+(runs/10_route_clocks.txt checks it). SRAM input hold of 0.85 to 1.05 ns at the slow
+corner needs delay cells on about 840 macro inputs (runs/records/hold_repair.rst).

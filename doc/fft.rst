@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. doc/fft.rst: arithmetic of the FFT and power units
+.. ---------------------------------------------------------------------------
+
 =================================================
 Ledbury-DDM: Doppler FFT and power unit
 =================================================
@@ -12,11 +16,11 @@ power value.
 .. contents::
    :local:
 
-FFT arithmetic
-==============
+1. FFT arithmetic
+=================
 
-Numbers and helper functions
-----------------------------
+1.1 Numbers and functions
+-------------------------
 
 All values are integers; ``>>`` is an arithmetic right shift (floor division by a
 power of 2).
@@ -27,16 +31,16 @@ power of 2).
   point of the pipeline, one per enabled cycle. Position 0 is marked by the frame
   start.
 
-Input order
------------
+1.2 Input order
+---------------
 
 A frame is one lag's 32 sub-block values x(s), s = 0..31, each 16-bit I (real) and
 16-bit Q (imaginary). The input at time position ``t`` is ``x(bitrev5(t))``, so the
 sub-blocks arrive in the order 0, 16, 8, 24, 4, 20, 12, 28, 2, ... (doc/units.rst
 section 5 reads the corner-turn memory in this order).
 
-Structure
----------
+1.3 Structure
+-------------
 
 The transform is a decimation-in-time FFT in the time-position domain, with the
 32 points split as 8 x 4:
@@ -58,6 +62,7 @@ D = 1, 2, 4, 8 and 16 elements. The rotations inside the two small transforms ar
 the radix-2-squared ones: -j (an exchange of real and imaginary parts with a sign,
 done exactly inside the butterfly) and, in stage 3, W8 = (1 - j)/sqrt(2), done by
 one constant multiplier. There is one general multiplier, between stages 3 and 4.
+The table gives, for each part, the pairs it combines and the rotation it applies.
 
 ========  =================  =========================================================
 part      pairs (t, t + D)   rotation of the second operand, at its position t + D
@@ -76,8 +81,8 @@ the twiddle act on the output of the part before them at every listed position
 and pass the other positions unchanged. So position 7 of each group of 8 in
 stage 3 is rotated by W8 and then by -j, which is W8^3.
 
-Butterfly
----------
+1.4 Butterfly
+-------------
 
 For a pair with first operand ``a`` (position t) and second operand ``b`` (position
 t + D), first ``b' = b``, or ``b' = (b_im, -b_re)`` where the table gives -j (exact:
@@ -93,8 +98,8 @@ or ``a_im - b_re`` with -j. The hardware's four adders (real and imaginary
 addition and subtraction, the -j case exchanging the two imaginary results)
 therefore clamp only the results of the two subtractions.
 
-W8 rotation
------------
+1.5 W8 rotation
+---------------
 
 ``C8 = 11585 = floor(2^14 / sqrt(2) + 1/2)``. For an element x at a listed position::
 
@@ -103,8 +108,8 @@ W8 rotation
 
 The unclamped values lie in [-46341, 46341], so the clamp can act.
 
-General twiddle
----------------
+1.6 General twiddle
+-------------------
 
 F = 14 fraction bits. The coefficient at time position p (0..31) is
 ``w = W32^e``, ``e = bitrev2(p div 8) * (p mod 8)`` (0 to 21)::
@@ -145,8 +150,8 @@ integers from three products, ``k1 = w_re (x_re + x_im)``, ``k2 = x_re (w_im - w
 and ``k3 = x_im (w_re + w_im)``, as ``re = k1 - k3`` and ``im = k1 + k2``, with
 ``w_im - w_re`` and ``w_re + w_im`` held in the table beside ``w_re``.
 
-Output and scaling
-------------------
+1.7 Output and scaling
+----------------------
 
 The output of stage 5 at time position t is bin t::
 
@@ -155,8 +160,8 @@ The output of stage 5 at time position t is bin t::
 Bin 0 comes first. doc/interface.rst section 2 gives the Doppler frequency of each
 bin.
 
-Saturation
-----------
+1.8 Saturation
+--------------
 
 A frame is *clamped* if any clamp event occurred in it, in any butterfly, the W8
 rotation or the twiddle (the model's ``sat_flag``). The port ``sat`` is a
@@ -170,8 +175,8 @@ frame's first input: between 1 and 56. Pulses of neighbouring frames can
 interleave; the downstream attributes them to the integration whose frames are
 passing.
 
-Error bound
------------
+1.9 Error bound
+---------------
 
 For a frame without a clamp event, let M be the largest complex magnitude of its
 inputs and E the largest complex magnitude of ``X_model(k) - X(k)`` over all bins,
@@ -197,8 +202,8 @@ e8 = 2.06e-5 (the error of the W8 constant as a complex factor,
 For full-scale inputs (M = 32768 sqrt(2) = 46341) the bound is 7.33 LSB;
 tests/test_fft_model.py checks it against numpy's FFT.
 
-Latency and frame timing
-------------------------
+1.10 Latency and frame timing
+-----------------------------
 
 Every register of ``ddm_fft`` is clocked by the output of one ``ddm_clock_gate``
 (``clk``, ``en``, ``test_en = scan_en``); with ``en`` at 0 nothing moves. All
@@ -242,8 +247,8 @@ that time: two such frames after the last one cover it. Every frame inside then
 comes out, and the flush frames are recognised by their tag. A zero frame causes
 no clamp event.
 
-Power arithmetic
-================
+2. Power arithmetic
+===================
 
 ``ddm_power`` computes, for each element::
 
@@ -261,8 +266,8 @@ Connection: ``in_start``, ``in_re``, ``in_im``, ``in_tag`` of ``ddm_power`` take
 ``out_start``, ``out_re``, ``out_im``, ``out_tag`` of ``ddm_fft``, and ``pshift`` the
 power shift field of that tag (both units on the same ``en``).
 
-Tests
-=====
+3. Tests
+========
 
 * tests/test_fft_model.py (pytest): the model against numpy's FFT within the
   error bound above, single tones in every bin, the coefficient table, the power

@@ -1,9 +1,14 @@
+.. ---------------------------------------------------------------------------
+.. doc/interface.rst: ports, registers and stream of the block
+.. ---------------------------------------------------------------------------
+
 ===================================
 Ledbury-DDM: ports and registers
 ===================================
 
 What the block ``ddm`` shows at its ports and registers, fully enough to verify
-from. Figures for ``LAGS`` = 64 unless stated; the stream scales with ``LAGS``.
+from. The block is built with ``LAGS`` = 48 (rtl/ddm.v); every figure that depends on
+the lag count is written in terms of ``LAGS``.
 
 .. contents::
    :local:
@@ -11,35 +16,37 @@ from. Figures for ``LAGS`` = 64 unless stated; the stream scales with ``LAGS``.
 1. Ports
 ========
 
-=====================  =====  =====  ===============================================
-port                   dir    edge   function
-=====================  =====  =====  ===============================================
-``clk``                in     W (S)  sample clock, 118.668 MHz; 122.76 MHz after the ECO
-``rst_n``              in     W      active-low reset of the ``clk`` domain, asynchronous assertion
-``fe_i[1:0]``          in     W      nadir in-phase sample, sign-magnitude
-``fe_q[1:0]``          in     W      nadir quadrature sample, sign-magnitude
-``cr_code[1:0]``       in     W      clean code replica, sign-magnitude
-``m_axis_tdata[63:0]`` out    E      stream data
-``m_axis_tvalid``      out    E      stream valid
-``m_axis_tready``      in     E      stream ready
-``m_axis_tlast``       out    E      last beat of a map (the status beat)
-``m_axis_tuser``       out    E      first beat of a map
-``pclk``               in     N      APB clock, 50 MHz, asynchronous to ``clk``
-``presetn``            in     N      active-low reset of the ``pclk`` domain
-``psel``               in     N      APB select
-``penable``            in     N      APB enable
-``pwrite``             in     N      APB write
-``paddr[11:0]``        in     N      APB byte address (bits 1:0 ignored)
-``pwdata[31:0]``       in     N      APB write data
-``prdata[31:0]``       out    N      APB read data
-``pready``             out    N      APB ready (always 1: no wait states)
-``pslverr``            out    N      APB error (section 4)
-``irq``                out    N      interrupt, level, ``pclk`` domain
-``scan_en``            in     W      scan shift enable (0 in functional mode)
-``test_mode``          in     W      test mode: bypasses the reset synchronizers (0 in functional mode)
-``scan_in[8:0]``       in     W      scan chain inputs: 0 to 7 on ``clk``, 8 on ``pclk``
-``scan_out[8:0]``      out    W      scan chain outputs
-=====================  =====  =====  ===============================================
+The table lists every port with its direction, the edge it sits on and its function.
+
+=======================  =====  =====  ===============================================
+port                     dir    edge   function
+=======================  =====  =====  ===============================================
+``clk``                  in     W (S)  sample clock, 118.668 MHz; 122.76 MHz after the ECO
+``rst_n``                in     W      active-low reset of the ``clk`` domain, asynchronous assertion
+``fe_i[1:0]``            in     W      nadir in-phase sample, sign-magnitude
+``fe_q[1:0]``            in     W      nadir quadrature sample, sign-magnitude
+``cr_code[1:0]``         in     W      clean code replica, sign-magnitude
+``m_axis_tdata[63:0]``   out    E      stream data
+``m_axis_tvalid``        out    E      stream valid
+``m_axis_tready``        in     E      stream ready
+``m_axis_tlast``         out    E      last beat of a map (the status beat)
+``m_axis_tuser``         out    E      first beat of a map
+``pclk``                 in     N      APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``              in     N      active-low reset of the ``pclk`` domain
+``psel``                 in     N      APB select
+``penable``              in     N      APB enable
+``pwrite``               in     N      APB write
+``paddr[11:0]``          in     N      APB byte address (bits 1:0 ignored)
+``pwdata[31:0]``         in     N      APB write data
+``prdata[31:0]``         out    N      APB read data
+``pready``               out    N      APB ready (always 1: no wait states)
+``pslverr``              out    N      APB error (section 4)
+``irq``                  out    N      interrupt, level, ``pclk`` domain
+``scan_en``              in     W      scan shift enable (0 in functional mode)
+``test_mode``            in     W      test mode: bypasses the reset synchronizers (0 in functional mode)
+``scan_in[8:0]``         in     W      scan chain inputs: 0 to 7 on ``clk``, 8 on ``pclk``
+``scan_out[8:0]``        out    W      scan chain outputs
+=======================  =====  =====  ===============================================
 
 Sign-magnitude, for ``fe_i``, ``fe_q`` and ``cr_code``: bit 1 is the sign (1 negative),
 bit 0 the magnitude (0 means 1, 1 means 3). So 2'b00 = +1, 2'b01 = +3, 2'b10 = -1,

@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. doc/plan.rst: specification of the correlator
+.. ---------------------------------------------------------------------------
+
 =====================================
 Ledbury-DDM: specification and plan
 =====================================
@@ -205,6 +209,9 @@ TopMetal1 straps, at the pitch given in :doc:`integration`. Static drop at most 
 7. Budgets at the slow corner
 =============================
 
+The table gives the budget of each kind of path at the slow corner and the source of
+its figures.
+
 =====================================  ===========================================================
 path                                   budget and source
 =====================================  ===========================================================
@@ -232,7 +239,7 @@ the endpoints under 0.281 ns of slack and the cells in their failing cones.
 =======
 
 The team's own Tcl, one script per stage with a database after each, driven by make
-(``flow/``, ``Makefile``): synthesis (gatesyn), floorplan with macro and pin placement
+(``flow/``, ``Makefile``): synthesis, floorplan with macro and pin placement
 by query, scan flip-flop swap, power grid, placement and its repair with scan chains
 stitched after a first global placement, clock tree, routing, ECO rounds, and views
 (GDS, LEF, Liberty per corner, netlist, SPEF, SDC). Constraints by mode in
@@ -243,7 +250,7 @@ stitched after a first global placement, clock tree, routing, ECO rounds, and vi
 
 The RTL is frozen at commit 096c4c1 (the last commit that changed ``rtl/``), after the
 first full pass of the base layout through routing and the whole sign-off in both
-modes. Its netlist (gatesyn, ``flow/synth.tcl``, ``LAGS`` = 48; runs/synth_summary.txt,
+modes. Its netlist (synthesis by ``flow/synth.tcl``, ``LAGS`` = 48; runs/synth_summary.txt,
 runs/floorplan.txt):
 
 ======================================  ==============================================
@@ -259,3 +266,145 @@ die outline                             2033.28 x 1459.08 um, 2,966,718 um2
 The die area is a sign-off goal (``die_area_um2`` at most 2,970,000 um2 in
 signoff/ddm.toml). From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, recorded with the change in its commit message and here.
+
+10. Size by unit
+================
+
+The plan of record estimated the size by unit at ``LAGS`` = 64, with a total of about
+36,000 synthesized cells; the first review (DR-10) put the placed count at 37,000 to
+40,000. The table sets that estimate beside the same estimate corrected to
+``LAGS`` = 48 and the count of the frozen netlist. The corrected plan scales the lag
+cells (330 a lag) and the correlator array's own cells (replica delay line and
+broadcast copies, 700 at 64 lags) with ``LAGS``, and keeps every other unit, whose
+logic does not depend on the lag count. The measurement is the synthesis of the frozen
+RTL (commit 096c4c1, ``make synth``; runs/synth_cells_by_unit.txt, 36,536 cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - unit
+     - plan, ``LAGS`` = 64
+     - corrected plan, ``LAGS`` = 48
+     - synthesized, ``LAGS`` = 48
+     - synthesized less corrected plan
+   * - ``ddm_input``
+     - 50
+     - 50
+     - 6
+     - -44
+   * - ``ddm_nco``
+     - 300
+     - 300
+     - 264
+     - -36
+   * - ``ddm_wipe``
+     - 150
+     - 150
+     - 126
+     - -24
+   * - ``ddm_corr_array`` with its ``ddm_lag`` instances (``u_array``)
+     - 21,820 (700 + 64 x 330)
+     - 16,365 (525 + 48 x 330)
+     - 18,638 (388 a lag)
+     - +2,273
+   * - ``ddm_ctrl``
+     - 400
+     - 400
+     - 1,690
+     - +1,290
+   * - ``ddm_ctm``
+     - 1,000
+     - 1,000
+     - 676
+     - -324
+   * - ``ddm_fft``
+     - 7,500
+     - 7,500
+     - 9,171
+     - +1,671
+   * - ``ddm_power``
+     - 900
+     - 900
+     - 1,390
+     - +490
+   * - ``ddm_nci``
+     - 1,300
+     - 1,300
+     - 1,408
+     - +108
+   * - ``ddm_axis``
+     - 900
+     - 900
+     - 1,357
+     - +457
+   * - ``ddm_apb``
+     - 800
+     - 800
+     - 601
+     - -199
+   * - ``ddm_cdc``
+     - 500
+     - 500
+     - 842
+     - +342
+   * - other: top level, SRAM wrappers, reset synchronizers, tie cells, hold delay
+       cells
+     - 1,500
+     - 1,500
+     - 367 (175 top, 188 in the six SRAM wrappers, 4 in the reset synchronizers)
+     - -1,133
+   * - total
+     - 37,120
+     - 31,665
+     - 36,536
+     - +4,871
+
+The rows of the plan of record add up to 37,120, not to the "about 36,000" that it
+stated. The corrected plan at ``LAGS`` = 48 comes to 31,665 synthesized cells, below
+the requirement's 32,000; the frozen netlist has 36,536, 15 % more. Four units make up
+the excess: the correlator array (+2,273, about 388 cells a lag against 330 planned,
+of which 283 sit in each ``ddm_lag`` instance and the rest in the array's own level),
+the FFT (+1,671), the control unit (+1,290, which holds the bank descriptors and the
+configuration in use) and the stream, power and crossing units (+1,289 together). The
+hold delay cells and most tie cells of the "other" row are added by the placer and
+router, not by synthesis, so they appear only in the placed count.
+
+The placed count of the routed base is 44,285 cells (sign-off placed_cells,
+build/signoff_base of commit bd2d2d6), 38 % over the estimate of 32,000 and over the
+review's range for 64 lags. The layout report (runs/layout.txt) gives the growth from
+the synthesized netlist by kind of cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind of cell
+     - synthesized netlist (floorplan)
+     - routed base
+   * - logic
+     - 22,270
+     - 22,270
+   * - buffers and inverters
+     - 6,129
+     - 12,534
+   * - flip-flops
+     - 8,093
+     - 8,093
+   * - delay cells
+     - 0
+     - 372
+   * - tie cells
+     - 12
+     - 989
+   * - clock gates
+     - 26
+     - 26
+   * - antenna diodes
+     - 0
+     - 1
+   * - total
+     - 36,530
+     - 44,285
+
+runs/records/lags_choice.rst records the choice of ``LAGS``; the causes of the growth
+from 36,530 to 44,285 cells are the subject of runs/records/cell_growth.rst.

@@ -1,0 +1,225 @@
+.. ---------------------------------------------------------------------------
+.. runs/index.rst: table of the runs that decided the design
+.. ---------------------------------------------------------------------------
+
+=====================================
+Ledbury-DDM: runs and their records
+=====================================
+
+1. Scope
+========
+
+One row per run that decided something: a choice of the design, a fix, or a verdict of
+sign-off, failed runs included. Each row has a short record in runs/records/ with the
+report's lines, the diagnosis, the fix and the figures before and after. The other
+files of runs/ are the reports that the flow writes at each stage of the current
+layout (``make`` copies them); the records quote the versions committed at the run's
+time.
+
+Figures come from the reports named in each record. A figure that no remaining report
+holds is marked "not kept"; a figure that the run did not produce is marked "not
+run". Logs of the runs are in the build folder of the project's main checkout
+(build/ddm/logs/, build/ddm/eco/logs/ and the sign-off output folders); they are not
+part of the repository, and each record names the ones it quotes.
+
+2. Columns
+==========
+
+The table below uses these columns:
+
+* stage: the last stage that the run reached.
+* WNS: worst setup slack at the slow corner and the run's clock period (positive when
+  met); TNS: total negative setup slack.
+* hold: worst hold slack, worst of the slow and fast corners.
+* overflow: gcell edges over capacity in the global route (or trial global route).
+* DRC: router markers after the detailed route, or sign-off's drc_violations.
+* area: standard-cell area in um2 (synthesized netlist before scan, or placed cells).
+* commit: the commit whose tree made the run, or the nearest that can be named.
+
+3. Runs
+=======
+
+The rows are in the order of the runs; "to come" marks records that are still being
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 8 7 8 8 7 11 10 15
+
+   * - record
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - commit
+     - decided
+   * - records/lags_choice.rst
+     - synthesis at LAGS 64 and 48
+     - -2.883 (48, ideal clocks)
+     - -244.5 (48)
+     - not run
+     - not run
+     - not run
+     - 672,732 at 48; not kept at 64
+     - efa66ea RTL; 4db6e6c
+     - LAGS = 48
+   * - records/function_checks.rst
+     - bench, coverage, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - before 096c4c1
+     - tests for seven survivors; bench end-of-run fault
+   * - records/place_first.rst
+     - placement, trial route
+     - 0.924
+     - 0.000
+     - not kept
+     - 20 (trial)
+     - not run
+     - not kept
+     - 8f57eec
+     - bin channel 150 um, blockage, port buffers kept
+   * - records/clock_tree.rst
+     - clock tree; routed
+     - 0.924 / 0.667
+     - 0.000
+     - 0.072 (routed)
+     - 1 (trial)
+     - 0
+     - 860,060 (routed)
+     - 8f57eec; bd2d2d6
+     - skew 0.440 ns accepted (limit 0.6)
+   * - records/hold_repair.rst
+     - repair, global route
+     - 0.473 after hold repair
+     - 0.000
+     - -1.839 before, 0.100 after
+     - 0
+     - not run
+     - not kept
+     - layout of bd2d2d6
+     - hold margin 0.1 ns at both corners
+   * - records/routing.rst
+     - detailed route
+     - 0.667
+     - 0.000
+     - 0.072
+     - 0
+     - 0
+     - 860,060
+     - bd2d2d6
+     - routed base
+   * - records/signoff_base_first.rst, run A
+     - sign-off, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - before efa66ea
+     - FAIL: bench, no layout
+   * - records/signoff_base_first.rst, run B
+     - whole sign-off, base
+     - 0.653
+     - 0.000
+     - 0.035
+     - 0
+     - pass
+     - 856,190
+     - before bd2d2d6
+     - FAIL: stale pending rows, port buffer, allow list
+   * - records/signoff_base_first.rst, runs C and D
+     - whole sign-off, base
+     - 0.496
+     - 0.000
+     - 0.045
+     - 0
+     - 0
+     - 860,060
+     - bd2d2d6
+     - OPEN (record), then PASS ddm-base
+   * - records/eco_round1.rst
+     - ECO round 1 and its sign-off
+     - 0.215 (8.1459 ns)
+     - 0.000
+     - 0.045
+     - 0
+     - 0 (nothing routed again)
+     - 860,060
+     - eb01fff
+     - no change needed; equivalent
+   * - records/signoff_eco_first.rst
+     - whole sign-off, eco
+     - 0.215 (8.1459 ns)
+     - 0.000
+     - 0.045
+     - 0
+     - 0
+     - 860,060
+     - eb01fff; db8b7e2
+     - FAIL (record), then PASS ddm-eco
+   * - records/cell_growth.rst
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+   * - records/hold_paths.rst
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+   * - records/setup_gap.rst
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+   * - records/signoff_release.rst
+     - to come: ``make signoff`` from a clean checkout
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+
+4. Records
+==========
+
+The records of the rows above, in the same order:
+
+* runs/records/lags_choice.rst
+* runs/records/function_checks.rst
+* runs/records/place_first.rst
+* runs/records/clock_tree.rst
+* runs/records/hold_repair.rst
+* runs/records/routing.rst
+* runs/records/signoff_base_first.rst
+* runs/records/eco_round1.rst
+* runs/records/signoff_eco_first.rst
+* to come: runs/records/cell_growth.rst, runs/records/hold_paths.rst,
+  runs/records/setup_gap.rst, runs/records/signoff_release.rst
