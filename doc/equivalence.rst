@@ -1,12 +1,18 @@
+.. ---------------------------------------------------------------------------
+.. doc/equivalence.rst: equivalence of the layout to the RTL
+.. ---------------------------------------------------------------------------
+
 ==========================================
 Ledbury-DDM: equivalence of the layout
 ==========================================
 
-The equivalence stage proves, with ``eqcheck``, that the netlist of a layout checkpoint
-of ``ddm`` has the function of the synthesized netlist and of the RTL. It runs on the
-clock tree checkpoint (``build/ddm/7_cts.odb``), on the routed base database
-(``build/ddm/base/final.odb``) and on the database of every ECO round. The scan shift
-mode, which these proofs hold off, is covered by the scan flush test (section 5).
+The equivalence stage proves, with the equivalence checker, that the netlist of a
+layout checkpoint of ``ddm`` has the function of the synthesized netlist and of the RTL.
+It runs on the clock tree checkpoint (``build/ddm/7_cts.odb``, also as the own check
+``equiv-cts``, :doc:`checks`), on the routed base database (``build/ddm/base/final.odb``)
+and on the database of every ECO round. The scan shift mode, which these proofs hold
+off, is tested by the scan flush test (section 5). The stage's script, job files and
+the checker's own commands and options are in ``tools/equiv/`` (``tools/README.rst``).
 
 .. contents::
    :local:
@@ -14,9 +20,9 @@ mode, which these proofs hold off, is covered by the scan flush test (section 5)
 1. What is compared
 ===================
 
-Each run makes two proofs on the netlist that laypnr writes from the checkpoint
-(``read_db``, then ``write_verilog``; fillers, decoupling cells and antenna diodes, found
-by their LEF class, are left out, since they carry no logic):
+Each run makes two proofs on the netlist that a place-and-route session writes from the
+checkpoint (``read_db``, then ``write_verilog``; fillers, decoupling cells and antenna
+diodes, found by their LEF class, are left out, since they carry no logic):
 
 =========  ==========================================  ======================================
 check      golden (design 1)                           what it covers
@@ -25,8 +31,8 @@ netlist    ``build/ddm/1_synth.v``, the synthesized    every change after synthe
            (frozen) netlist                            flip-flop swap, chain stitching, tie
                                                        cells, placement and hold repair,
                                                        clock tree, routing repair, ECO sizing
-rtl        a reference written by ``gatesyn ref``      the whole implementation against the
-           from the RTL files of ``design.json``       RTL, synthesis included
+rtl        a reference that synthesis writes from      the whole implementation against the
+           the RTL files of ``design.json``            RTL, synthesis included
 =========  ==========================================  ======================================
 
 Both proofs are made in functional mode:
@@ -34,9 +40,9 @@ Both proofs are made in functional mode:
 * ``scan_en`` and ``test_mode`` are held at 0 (``constants``). The scan data inputs are
   then unread, the clock gates follow their enables, and the reset synchronizers are not
   bypassed.
-* The output ``scan_out`` is taken off both designs: the RTL reference is written with
-  ``--remove-port scan_out``; in a copy of each netlist the port leaves the module header
-  and its declaration becomes a wire. Synthesis ties ``scan_out`` low and the layout
+* The output ``scan_out`` is taken off both designs: the RTL reference is written
+  without the port; in a copy of each netlist the port leaves the module header and its
+  declaration becomes a wire. Synthesis ties ``scan_out`` low and the layout
   drives it from the chains, so the port differs by design.
 * The six SRAM macros are boxes (the Liberty views give them no function) and are
   compared at their pins: every input pin of every macro must receive the same function
@@ -49,38 +55,39 @@ doc/crossings.rst and of the sign-off's crossing check); timing.
 2. Settings and why
 ===================
 
-The job files are ``flow/eqcheck/netlist.yaml`` and ``flow/eqcheck/rtl.yaml``;
-``flow/eqcheck/run.tcl`` fills in the top, the libraries, the clocks (from
-``design.json``), the constants, the thread count and the time budget.
+The job files are ``tools/equiv/netlist.yaml`` and ``tools/equiv/rtl.yaml``;
+``tools/equiv/run.tcl`` fills in the top, the libraries, the clocks (from
+``design.json``), the constants, the thread count and the time budget. The settings
+are given below by their meaning; their names in the job files are in those files.
 
 ======================  ========================  ================================================
-key                     value                     why
+setting                 value                     why
 ======================  ========================  ================================================
-``liberty_files``       slow corner cells and     the views that synthesis maps to
+cell views              slow corner cells and     the views that synthesis maps to
                         SRAM (flow/config.tcl)
-``clock``               ``clk``, ``pclk``         every clock of the block is listed
-``control_rule``        ``off``                   the guard against pulses on clocks, clears and
-                                                  crossings cannot run with two clocks
-``constants``           ``scan_en: 0``,           functional mode
-                        ``test_mode: 0``
-``registers``           ``paired`` (netlist)      the layout keeps every register of synthesis
+clocks                  ``clk``, ``pclk``         every clock of the block is listed
+glitch and crossing     off                       the guard against pulses on clocks, clears and
+guard                                             crossings cannot run with two clocks
+constants               ``scan_en`` 0,            functional mode
+                        ``test_mode`` 0
+registers (netlist)     paired by name            the layout keeps every register of synthesis
                                                   under its own name (the scan swap replaces
                                                   each flip-flop in place), so the proof is
-                                                  register by register, mode strict
-``mode``                ``replace`` (rtl)         synthesis may merge, copy or recode registers;
+                                                  register by register
+registers (rtl)         free                      synthesis may merge, copy or recode registers;
                                                   each power-up of the netlist must act as one
                                                   of the RTL
-``golden_x``            ``free`` (rtl)            the reference holds x constants (multiplexer
+x of the reference      free (rtl)                the reference holds x constants (multiplexer
                                                   defaults, ``ref_findings.txt``); the netlist
                                                   must agree whatever value an x takes, which is
-                                                  stricter than ``dont_care`` and holds
-``coarse_cells``        ``true`` (rtl)            the reference holds Yosys's word-level cells
-``threads``             4
-``budget_wall_s``       1800                      per check; a run out of time ends in exit 2,
+                                                  stricter than a don't-care and holds
+word-level cells        allowed (rtl)             the reference holds Yosys's word-level cells
+threads                 4
+time budget             1800 s                    per check; a run out of time ends in exit 2,
                                                   which fails
 ======================  ========================  ================================================
 
-Only eqcheck's exit 0 (equivalent) passes. Exit 1 (not equivalent), 2 (no answer) and
+Only the checker's exit 0 (equivalent) passes. Exit 1 (not equivalent), 2 (no answer) and
 3 to 5 (refused, or could not run) fail the stage, as does a missing checkpoint, golden
 netlist or tool. A real difference against the RTL can end in exit 2 after some minutes
 (section 4); the netlist check, which pairs registers by name, then names the differing
@@ -93,9 +100,12 @@ From the repository root, after the flow::
 
     make equiv                                        # build/ddm/base/final.odb once it exists, else 7_cts.odb
     make equiv CHECK_LAYOUT=build/ddm/7_cts.odb       # another checkpoint, e.g. an ECO round's database
-    tclsh flow/eqcheck/run.tcl CHECKPOINT [--golden NETLIST] [--name NAME] [--threads N] [--budget S]
+    make equiv-cts                                    # 7_cts.odb, with a result file (doc/checks.rst)
 
-``CHECKPOINT`` is a laypnr database (``.odb``), a DEF or a netlist (``.v``); the golden
+The make targets call ``$(EQUIV)`` (``tools/tools.mk``) with the checkpoint and the
+options that ``tools/README.rst`` lists: the golden netlist, the run's name, threads,
+time budget, and a result file with its label. The checkpoint is a place-and-route
+database (``.odb``), a DEF or a netlist (``.v``); the golden
 netlist defaults to ``build/ddm/1_synth.v``, the frozen netlist that every ECO round is
 proved against. The make targets (``mk/checks.mk``) name the checkpoints by absolute
 path, so make requires them to exist but never starts a flow stage for them. The run
@@ -103,51 +113,52 @@ folder is ``build/equiv/NAME`` (NAME is the checkpoint's path below ``build/ddm`
 example ``7_cts`` or ``base_final``), made anew on each run:
 
 =====================  ==============================================================
-``layout.v``           the checkpoint's netlist (``flow/eqcheck/write_netlist.tcl``)
-``netlist/``           check 1: ``job.yaml``, ``in/`` (inputs), ``report.json``,
-                       ``eqcheck.log``, ``eqcheck.out``
+``layout.v``           the checkpoint's netlist (``tools/equiv/write_netlist.tcl``)
+``netlist/``           check 1: ``job.yaml``, ``in/`` (inputs), ``report.json``, the
+                       checker's log and output
 ``rtl/``               check 2: the same, with ``in/ref.v`` and ``ref_findings.txt``
 ``result.txt``         both verdicts, what was compared, and the run times
 =====================  ==============================================================
 
 Each check runs in its own folder with its inputs one folder below, by real path:
-eqcheck refuses inputs in its working folder and paths through a symbolic link.
+the checker refuses inputs in its working folder and paths through a symbolic link.
 
 4. Results
 ==========
 
-Runs of 2026-12-23, 4 threads. Times are wall-clock seconds.
+Runs on the build of commit d500a67 (2026-12-24, 4 threads), with the RTL as
+synthesized. Times are wall-clock seconds.
 
-==========================  =======================  =========  ==========  ============
-checkpoint                  RTL                      netlist    rtl         whole stage
-==========================  =======================  =========  ==========  ============
-``7_cts.odb`` (22:54)       as synthesized           pass, 0.6  pass, 4.3   5.5
-``base/final.odb`` (22:55)  as synthesized           pass, 1.0  pass, 5.3   7.0
-``7_cts.odb`` (22:54)       changed after synthesis  pass, 1.0  exit 2,     400.7
-                            (see below)                         398.9
-``base/final.odb`` (22:55)  changed after synthesis  pass, 0.9  exit 2,     391.4
-                                                                389.7
-==========================  =======================  =========  ==========  ============
+==================================  =========================  =========  =========  ============
+checkpoint                          command                    netlist    rtl        whole stage
+==================================  =========================  =========  =========  ============
+``7_cts.odb``                       ``make equiv-cts``         pass, 0.7  pass, 5.3  6.7
+``base/final.odb``                  ``make equiv``             pass, 0.9  pass, 6.0  7.6
+``eco/round1.odb``                  ``make eco`` (round 1)     pass, 1.3  pass, 5.4  7.5
+``7_cts`` netlist, one gate         ``make negative-equiv``    exit 1,    exit 2,    104.4
+swapped                             (budget 120 s)             1.1        102.9
+==================================  =========================  =========  =========  ============
 
-Both layouts hold 8,119 registers (8,093 flip-flops and 26 clock gates) in the netlist
-check, with 26,163 compare points on the golden side; the RTL reference holds 8,121
-registers, two of which have no partner in the netlist. The routed database's netlist leaves out
-95,903 physical-only instances.
+The three layouts hold 8,119 registers (8,093 flip-flops and 26 clock gates) in the
+netlist check, with 26,163 compare points on the golden side; the RTL reference holds
+8,121 registers, two of which have no partner in the netlist. The routed database's
+netlist leaves out 94,482 physical-only instances.
 
-The last two runs came after an RTL change (an FFT clamp counted once across a stream stall,
-in ``ddm_nci.v``) that the layout did not yet hold. The netlist check
-still passed; the RTL check ended in exit 2 (``result.txt`` notes the RTL file newer
+The deliberately wrong netlist is the ``7_cts`` netlist with the first
+``sg13g2_nand2_1`` of ``u_axis`` (``u_axis._0748_``) made ``sg13g2_nor2_1``
+(``tests/layout/netlist_bad.py``, :doc:`checks`, section 5). The netlist check ended in
+exit 1 after 1.1 s, with the difference at ``u_axis.wr_ptr[1]`` and the suspect cell
+``u_axis._0748_``; the RTL check ended in exit 2 (no answer) at its budget; the stage
+exited 1.
+
+Earlier runs of 2026-12-23 (``make equiv`` on ``7_cts.odb`` and ``base/final.odb``)
+came after an RTL change (an FFT clamp counted once across a stream stall, in
+``ddm_nci.v``) that the layout did not yet hold. The netlist check still passed; the
+RTL check ended in exit 2 after about 390 s (``result.txt`` notes the RTL file newer
 than the golden netlist), with the diagnosis
 ``suspect: u_fft.sat$_DFF_PP0_ ... should be the golden's u_nci.fft_sat_now``, which is
 that change; the stage failed. The same netlist against the RTL from which it was
-synthesized is equivalent (exit 0 in 4.6 s). The flow has to run again on the changed
-RTL before the stage can pass.
-
-A deliberately wrong netlist: a copy of the ``7_cts`` netlist with one gate swapped
-(instance ``_1772_``, ``sg13g2_nand2_1`` made ``sg13g2_nor2_1``). The netlist check ended
-in exit 1 after 0.8 s, with the difference at ``u_axis.wr_ptr[0]`` and the suspect cell
-``_1772_``; the RTL check ended in exit 2 after 377.5 s with the same suspect; the stage
-exited 1.
+synthesized was equivalent (exit 0 in 4.6 s).
 
 5. Scan flush test
 ==================

@@ -64,7 +64,7 @@ $(ECO)/round$(1).odb $(ECO)/round$(1).def &: $(2) $(4) flow/eco/round$(1).tcl $(
 
 $(ECO)/round$(1).equiv: $(ECO)/round$(1).odb $(B)/1_synth.v
 	@echo "== eco: equivalence of round $(1)"
-	@if ! tclsh flow/eqcheck/run.tcl $(ECO)/round$(1).odb --golden $(B)/1_synth.v --name eco_round$(1) --threads $(ECO_JOBS) > $(ECO)/logs/round$(1)_equiv.log 2>&1; then \
+	@if ! $(EQUIV) $(ECO)/round$(1).odb --golden $(B)/1_synth.v --name eco_round$(1) --threads $(ECO_JOBS) > $(ECO)/logs/round$(1)_equiv.log 2>&1; then \
 	  tail -25 $(ECO)/logs/round$(1)_equiv.log; echo "eco: round $(1) is not proved equivalent: see build/equiv/eco_round$(1)/result.txt"; exit 1; fi
 	cp build/equiv/eco_round$(1)/result.txt $$@
 

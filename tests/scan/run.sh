@@ -5,7 +5,7 @@
 # with the scan chains stitched: build/ddm/7_cts.odb now, the routed
 # build/ddm/base/final.odb later. NAME (default: the file's path below build/ddm, '/' as
 # '_', without its extension) names the run folder build/scan/NAME, made anew:
-#   netlist.v      the checkpoint's netlist (flow/eqcheck/write_netlist.tcl)
+#   netlist.v      the checkpoint's netlist (tools/equiv/write_netlist.tcl)
 #   chains.json    the chains traced in the netlist (tests/scan/scan_chains.py trace)
 #   cells.v        simulation models of the kit's cells, generated from the slow corner's
 #                  Liberty by Yosys's read_liberty; the clock gate, which has no function
@@ -80,7 +80,7 @@ start=$(now)
 case "$INPUT" in
   *.odb|*.def)
     if ! DDM_CHECKPOINT=$INPUT DDM_NETLIST=$OUT/netlist.v \
-        laypnr -exit flow/eqcheck/write_netlist.tcl > "$OUT/write_netlist.log" 2>&1; then
+        $DDM_PNR tools/equiv/write_netlist.tcl > "$OUT/write_netlist.log" 2>&1; then
       tail -20 "$OUT/write_netlist.log"
       echo "scan: the netlist of $INPUT could not be written"
       exit 1

@@ -1,34 +1,58 @@
-# Equivalence stage: proves the netlist of a layout checkpoint equal to the synthesized
-# netlist and to the RTL, in functional mode, with eqcheck.
-#   tclsh flow/eqcheck/run.tcl CHECKPOINT [--golden NETLIST] [--name NAME]
-#                                          [--threads N] [--budget SECONDS]
-# CHECKPOINT is a laypnr database (.odb), a DEF (.def) or a netlist (.v): the clock tree
-# stage's build/ddm/7_cts.odb, the routed build/ddm/base/final.odb, or the database of an
-# ECO round. NETLIST is the golden netlist of the first check (default: build/ddm/1_synth.v,
-# the frozen netlist). The run folder is build/equiv/NAME (default: the checkpoint's path
-# below build/ddm, with '/' as '_' and without its extension), made anew on each run:
-#   layout.v             the checkpoint's netlist (flow/eqcheck/write_netlist.tcl)
-#   netlist/             check 1: layout netlist against NETLIST (job from netlist.yaml)
-#   rtl/                 check 2: layout netlist against the RTL (job from rtl.yaml)
-#   result.txt           verdicts, what each check compared, and the run times
-# Each check runs in its own folder with its inputs one folder below (in/), since eqcheck
-# refuses inputs in its working folder and paths through a symbolic link.
-# Exit 0 only if both checks end in eqcheck's exit 0 (equivalent); any other exit of
-# eqcheck (1 not equivalent, 2 no answer, 3 to 5 refused or could not run) fails the stage.
+# -----------------------------------------------------------------------------
+# tools/equiv/run.tcl: equivalence stage of a layout database
+# -----------------------------------------------------------------------------
+#   tclsh tools/equiv/run.tcl CHECKPOINT [--golden NETLIST] [--name NAME] [--threads N]
+#         [--budget SECONDS] [--verdict FILE --label LABEL]
 package require json
 
+# An error anywhere in the stage is a failure, with a verdict file.
+if {![info exists equiv_inner]} {
+  set equiv_inner 1
+  if {[catch {source [info script]} message]} {
+    if {[llength [info procs fail]]} {
+      fail 5 "stopped by an error: [lindex [split $message \n] 0]"
+    }
+    puts stderr "equiv: stopped by an error: $message"
+    exit 5
+  }
+  exit 0
+}
+
 set eq_dir [file normalize [file dirname [info script]]]
+# place and route: make exports DDM_PNR
+set pnr [expr {[info exists ::env(DDM_PNR)] ? $::env(DDM_PNR) : "laypnr -exit"}]
 set root [file normalize [file join $eq_dir .. ..]]
 source [file join $root flow config.tcl]
 
-# The scan outputs: synthesis ties them low, the layout drives them from the chains.
-# Functional mode holds the scan enable and the test mode at 0.
+# functional mode: scan held off
 set scan_outputs {scan_out}
 set constants {scan_en 0 test_mode 0}
 
+# The verdict file, if asked for: first line PASS LABEL: ... or FAIL LABEL: ...
+set verdict ""
+set label ""
+
+proc finish {code line {detail ""}} {
+  global verdict label
+  if {$verdict ne ""} {
+    set outcome [expr {$code == 0 ? "PASS" : "FAIL"}]
+    file mkdir [file dirname $verdict]
+    set channel [open $verdict w]
+    puts $channel "$outcome $label: $line"
+    puts -nonewline $channel $detail
+    close $channel
+  }
+  exit $code
+}
+
+proc fail {code message} {
+  puts stderr "equiv: $message"
+  finish $code $message
+}
+
 proc usage {} {
-  puts stderr "usage: tclsh flow/eqcheck/run.tcl CHECKPOINT \[--golden NETLIST\] \[--name NAME\] \[--threads N\] \[--budget SECONDS\]"
-  exit 4
+  puts stderr "usage: tclsh tools/equiv/run.tcl CHECKPOINT \[--golden NETLIST\] \[--name NAME\] \[--threads N\] \[--budget SECONDS\] \[--verdict FILE --label LABEL\]"
+  finish 4 "usage error"
 }
 
 # ---------------------------------------------------------------------------------
@@ -54,6 +78,12 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     --budget {
       set budget [lindex $argv [incr i]]
     }
+    --verdict {
+      set verdict [lindex $argv [incr i]]
+    }
+    --label {
+      set label [lindex $argv [incr i]]
+    }
     default {
       if {[string match -* $word] || $checkpoint ne ""} {
         usage
@@ -62,20 +92,22 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     }
   }
 }
-if {$checkpoint eq ""} {
+if {$checkpoint eq "" || ($verdict ne "" && $label eq "")} {
   usage
+}
+if {$verdict ne ""} {
+  set verdict [file normalize $verdict]
+  file delete $verdict
 }
 foreach file [list $checkpoint $golden] {
   if {![file isfile $file]} {
-    puts stderr "equiv: no file $file"
-    exit 4
+    fail 4 "no file $file"
   }
 }
 set checkpoint [file normalize $checkpoint]
 set golden [file normalize $golden]
 if {[file extension $checkpoint] ni {.odb .def .v}} {
-  puts stderr "equiv: $checkpoint is neither .odb, .def nor .v"
-  exit 4
+  fail 4 "$checkpoint is neither .odb, .def nor .v"
 }
 if {$name eq ""} {
   set build_ddm [file normalize $ddm_build]
@@ -88,7 +120,7 @@ if {$name eq ""} {
 }
 
 # ---------------------------------------------------------------------------------
-# Design description: top, RTL files and clocks from design.json.
+# Design: top, RTL files and clocks (design.json)
 # ---------------------------------------------------------------------------------
 set channel [open [file join $root design.json] r]
 set design [json::json2dict [read $channel]]
@@ -128,7 +160,7 @@ proc seconds_since {start} {
   return [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
-# Runs a command in a folder with its output in a log; returns the exit code.
+# A command in a folder, its output in a log; returns its exit code.
 proc run_logged {folder log args} {
   set here [pwd]
   cd $folder
@@ -141,14 +173,13 @@ proc run_logged {folder log args} {
   if {[lindex $error_code 0] eq "CHILDSTATUS"} {
     return [lindex $error_code 2]
   }
-  # The command could not start (missing program) or was killed.
+  # not started (missing program) or killed
   write_file [file join $folder $log.error] "$message\n$error_code\n"
   return 5
 }
 
-# A copy of a netlist whose module TOP lacks the outputs PORTS: each port leaves the
-# header, and its declaration becomes a wire, so that its driver stays and drives
-# nothing outside.
+# A copy of a netlist without the outputs PORTS: each leaves the header and its
+# declaration becomes a wire, so its driver stays and drives nothing outside.
 proc strip_outputs {source target top ports} {
   set text [read_file $source]
   foreach port $ports {
@@ -179,7 +210,7 @@ proc strip_output {text source top port} {
   return $text
 }
 
-# Fills a job template: each @KEY@ takes its value.
+# job template: each @KEY@ filled
 proc fill_template {template target values} {
   set text [read_file $template]
   set mapping {}
@@ -193,7 +224,7 @@ proc fill_template {template target values} {
   write_file $target $text
 }
 
-# What the report of a check says: verdict, claim and what was compared.
+# report of a check: verdict, claim, compare points
 proc report_summary {path} {
   if {![file exists $path]} {
     return [dict create verdict "no report" claim "" why "" points "" stores ""]
@@ -214,7 +245,7 @@ proc report_summary {path} {
 # ---------------------------------------------------------------------------------
 # Run folder
 # ---------------------------------------------------------------------------------
-# build/ is a link to the build cache: the run folder is named by its real path.
+# by real path: build/ is a link, and the checker refuses links
 set work [file join [exec realpath [file join $root build]] equiv $name]
 file delete -force $work
 file mkdir $work
@@ -222,7 +253,7 @@ set times {}
 set started [now]
 puts "equiv: $checkpoint against [file tail $golden] and the RTL, in $work"
 
-# 1. The layout's netlist.
+# 1. layout netlist
 set start [now]
 set layout [file join $work layout.v]
 if {[file extension $checkpoint] eq ".v"} {
@@ -230,14 +261,13 @@ if {[file extension $checkpoint] eq ".v"} {
 } else {
   set env(DDM_CHECKPOINT) $checkpoint
   set env(DDM_NETLIST) $layout
-  if {[run_logged $work write_netlist.log laypnr -exit [file join $eq_dir write_netlist.tcl]] != 0 || ![file exists $layout]} {
-    puts stderr "equiv: the netlist of $checkpoint could not be written: see $work/write_netlist.log"
-    exit 5
+  if {[run_logged $work write_netlist.log {*}$pnr [file join $eq_dir write_netlist.tcl]] != 0 || ![file exists $layout]} {
+    fail 5 "the netlist of $checkpoint could not be written: see $work/write_netlist.log"
   }
 }
 dict set times "write the layout netlist" [seconds_since $start]
 
-# 2. Inputs of both checks: copies without the scan outputs, and the RTL reference.
+# 2. inputs without the scan outputs, RTL reference
 set start [now]
 strip_outputs $golden [file join $work netlist in golden.v] $top $scan_outputs
 strip_outputs $layout [file join $work netlist in candidate.v] $top $scan_outputs
@@ -253,8 +283,7 @@ foreach port $scan_outputs {
 lappend ref_command --threads $threads --findings [file join $work rtl ref_findings.txt] \
   -o [file join $work rtl in ref.v] {*}$rtl_files
 if {[run_logged $work ref.log {*}$ref_command] != 0} {
-  puts stderr "equiv: gatesyn ref failed: see $work/ref.log"
-  exit 5
+  fail 5 "gatesyn ref failed: see $work/ref.log"
 }
 dict set times "prepare the inputs and the RTL reference" [seconds_since $start]
 
@@ -270,17 +299,19 @@ set values [dict create \
   THREADS $threads \
   BUDGET $budget]
 
-# 3. The two checks.
+# 3. both checks
 set checks [list \
   netlist "layout netlist = [file tail $golden]" \
   rtl "layout netlist = RTL"]
 set failed 0
+set codes [dict create]
 set lines {}
 foreach {check title} $checks {
   set folder [file join $work $check]
   fill_template [file join $eq_dir $check.yaml] [file join $folder job.yaml] $values
   set start [now]
   set code [run_logged $folder eqcheck.out eqcheck --config job.yaml]
+  dict set codes $check $code
   set wall [seconds_since $start]
   dict set times "check $check" $wall
   set summary [report_summary [file join $folder report.json]]
@@ -299,8 +330,7 @@ foreach {check title} $checks {
 }
 dict set times total [seconds_since $started]
 
-# A hint for a failed RTL check: RTL files changed after the golden netlist was written
-# (the layout then holds older logic). File times only; the verdicts above decide.
+# A hint only, from file times: RTL newer than the golden netlist. The verdicts decide.
 set newer {}
 foreach file $rtl_files {
   if {[file mtime $file] > [file mtime $golden]} {
@@ -321,4 +351,9 @@ dict for {step seconds} $times {
 append text "\n[expr {$failed ? "FAIL: $failed of 2 checks did not end in exit 0" : "PASS: both checks equivalent"}]\n"
 write_file [file join $work result.txt] $text
 puts $text
-exit [expr {$failed ? 1 : 0}]
+set figures {}
+foreach {check title} $checks {
+  lappend figures "$check exit [dict get $codes $check] in [dict get $times "check $check"] s"
+}
+set summary "[file tail $checkpoint]: [expr {$failed ? "$failed of 2 checks not equivalent" : "equivalent to [file tail $golden] and the RTL"}] ([join $figures {, }], total [dict get $times total] s)"
+finish [expr {$failed ? 1 : 0}] $summary $text

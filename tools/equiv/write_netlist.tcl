@@ -1,12 +1,8 @@
-# Writes the Verilog netlist of a layout checkpoint.
-#   DDM_CHECKPOINT=FILE.odb|FILE.def DDM_NETLIST=OUT.v laypnr -exit flow/eqcheck/write_netlist.tcl
-# A database (.odb) is read with read_db, a DEF with read_def; both after the kit's
-# technology, cell and SRAM views that flow/config.tcl names. The netlist holds every
-# instance with its connections (no supply pins), except the physical-only cells, found
-# by their LEF class: fillers and decoupling cells (CORE SPACER) and antenna diodes
-# (CORE ANTENNACELL), which carry no logic. The equivalence stage
-# (flow/eqcheck/run.tcl) and the scan flush test (tests/scan/run.sh) use it.
-source [file join [file dirname [info script]] .. config.tcl]
+# -----------------------------------------------------------------------------
+# tools/equiv/write_netlist.tcl: Verilog netlist of a layout database
+# -----------------------------------------------------------------------------
+#   DDM_CHECKPOINT=FILE.odb|FILE.def DDM_NETLIST=OUT.v $DDM_PNR tools/equiv/write_netlist.tcl
+source [file join [file dirname [info script]] .. .. flow config.tcl]
 
 foreach name {DDM_CHECKPOINT DDM_NETLIST} {
   if {![info exists ::env($name)]} {
@@ -34,6 +30,7 @@ switch -- [file extension $checkpoint] {
   }
 }
 
+# physical-only cells, by LEF class
 set block [[[ord::get_db] getChip] getBlock]
 puts "write_netlist: [$block getName], [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
 set physical {}
