@@ -1,47 +1,44 @@
-# Clock insertion delay and skew of a checkpoint with a clock tree, at one corner.
-#   laypnr -exit flow/clock_report.tcl
-#   (DDM_CHECKPOINT; DDM_CORNER slow, typ or fast, default slow; DDM_REPORT, default
-#    runs/CHECKPOINT_clocks.txt)
-# Only the named corner's Liberty is loaded. Wires are extracted where the checkpoint is
-# routed and estimated from the places where it is not. For each clock, every sink is
-# measured: each register's clock pin and, for clk, the six SRAM clock pins. The latency
-# of a sink is the late arrival of the rising clock edge at its pin, derates included,
-# counted from the edge at the clock's port. Insertion delay is the largest latency of a
-# clock, skew the largest less the smallest.
-# The sinks are grouped by the data flow:
-#   input stage        u_input, u_nco, u_wipe (S1, S2 and the carrier)
-#   array              u_array (S3 broadcast, lags, dump chains)
-#   corner-turn pins   the clock pins of CT0 to CT3 and the registers that capture their read data
-#   FFT                u_fft and u_power
-#   bin pins           the clock pins of BIN0 and BIN1 and the registers that capture their read data
-#   stream             u_axis (FIFO and output registers)
-#   control            the other clk registers (u_ctrl, u_ctm, u_nci, u_cdc, reset synchronizer)
-#   APB                every pclk sink
-# For each SRAM the report gives how much later than the macro its earliest capture
-# register is clocked; the plan asks for no capture register earlier than its macro.
-# At the slow corner the run fails (exit 1) where a clock's insertion delay is over
-# 2.7 ns or its skew over 0.6 ns, or a capture register is clocked before its macro; at
-# every corner it fails where a clock has no tree (ideal clock) or reaches no sink.
-# The typical and fast corners are reported for the chip's integration.
+# -----------------------------------------------------------------------------
+# flow/clock_report.tcl: clock insertion delay and skew per corner
+# -----------------------------------------------------------------------------
+#   DDM_CHECKPOINT=NAME or DDM_DATABASE=FILE.odb [DDM_CORNER=slow|typ|fast]
+#   [DDM_REPORT=FILE] [DDM_RESULT=FILE DDM_LABEL="clocks REV"] $(PNR) flow/clock_report.tcl
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
+# Limits of the specification (doc/plan.rst, section 1), typed in: the check does not
+# take them from the flow's settings, which it is there to judge.
+set limit_latency 2.7
+set limit_skew 0.6
+
 set report_dir $::env(DDM_REPORTS)
-set checkpoint $::env(DDM_CHECKPOINT)
+if {[info exists ::env(DDM_DATABASE)]} {
+  set database [file normalize $::env(DDM_DATABASE)]
+  set checkpoint [file rootname $database]
+  if {[string first "[file normalize $ddm_build]/" $database] == 0} {
+    set checkpoint [string range $checkpoint [string length "[file normalize $ddm_build]/"] end]
+  }
+} else {
+  set checkpoint $::env(DDM_CHECKPOINT)
+  set database [file join $ddm_build $checkpoint.odb]
+}
 set corner [expr {[info exists ::env(DDM_CORNER)] ? $::env(DDM_CORNER) : "slow"}]
 set report [expr {[info exists ::env(DDM_REPORT)] ? $::env(DDM_REPORT) : [file join $report_dir ${checkpoint}_clocks.txt]}]
-set limit_latency $ddm_limit_latency
-set limit_skew $ddm_limit_skew
+set result [expr {[info exists ::env(DDM_RESULT)] ? $::env(DDM_RESULT) : ""}]
+set label [expr {[info exists ::env(DDM_LABEL)] ? $::env(DDM_LABEL) : "clocks"}]
 set corner_names [dict create slow "slow (1.08 V, 125 C)" typ "typical (1.2 V, 25 C)" fast "fast (1.32 V, -40 C)"]
 if {![dict exists $corner_names $corner]} {
   error "clock_report: no corner $corner (slow, typ or fast)"
 }
+if {![file isfile $database]} {
+  error "clock_report: no database $database"
+}
 
-ddm_load [file join $ddm_build $checkpoint.odb] 1 [list $corner]
+ddm_load $database 1 [list $corner]
 set wires [ddm_parasitics]
 set block [ddm_block]
 
-# The registers that capture each SRAM's read data: {flop wrapper}.
+# read-data capture registers: {flop wrapper}
 set capture [dict create]
 dict for {wrapper macro} [ddm_sram_macros] {
   foreach iterm [$macro getITerms] {
@@ -86,9 +83,12 @@ proc ddm_group {clock_name name is_macro} {
   return "control"
 }
 
-# Each sink: {clock group instance latency}.
+# sinks: {clock group instance latency}
 set sinks {}
 set failures {}
+if {$result ne "" && ![string match "wires extracted*" $wires]} {
+  lappend failures "$checkpoint is not routed: the check needs extracted wires"
+}
 foreach clock_name {clk pclk} {
   set clock [get_clocks $clock_name]
   if {![ddm_has_tree $clock_name] || ![get_property $clock is_propagated]} {
@@ -102,7 +102,7 @@ foreach clock_name {clk pclk} {
       error "clock_report: no instance $name"
     }
     if {[string match sg13g2_*lgcp_* [[$db_inst getMaster] getName]]} {
-      # A clock gate is no sink: its latches are timed by the gating check.
+      # A clock gate is no sink: the gating check times its latch.
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -110,15 +110,30 @@ foreach clock_name {clk pclk} {
       lappend failures "$clock_name does not reach [get_full_name $pin]"
       continue
     }
-    # The database's name, without the timer's escapes.
+    # database name, without the timer's escapes
     set name [$db_inst getName]
     set group [ddm_group $clock_name $name [[$db_inst getMaster] isBlock]]
     lappend sinks [list $clock_name $group $name $arrival]
   }
 }
 
+# Every flip-flop and SRAM of the database is a sink of clk or pclk.
+set expected 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[ddm_is_flop $master] || [$master getName] eq $ddm_sram_master} {
+    incr expected
+  }
+}
+if {[llength $sinks] != $expected} {
+  lappend failures [format "%d sinks of clk and pclk measured, but the database holds %d flip-flops and SRAMs" \
+    [llength $sinks] $expected]
+}
+set measured {}
+
 set text "Clock trees of $checkpoint at the [dict get $corner_names $corner] corner, $wires;\n"
-append text "late arrival of the rising edge at each sink, 5 % derates included, from the clock's port.\n"
+append text "late arrival of the rising edge at each sink, 5 % derates included, from the clock's port;\n"
+append text "insertion delay: the latest arrival of a clock's sinks; skew: its latest less its earliest arrival.\n"
 if {$corner eq "slow"} {
   append text [format "limits at this corner: insertion %.2f ns, skew %.2f ns (targets %.2f and %.2f ns)\n\n" \
     $limit_latency $limit_skew $ddm_cts_target_latency $ddm_cts_target_skew]
@@ -152,6 +167,8 @@ foreach clock_name {clk pclk} {
       [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
   }
   append text "\n"
+  set sram_pins [llength [lsearch -all -regexp [lmap sink $own {lindex $sink 2}] {^(CT[0-3]|BIN[01])[./]u_macro$}]]
+  lappend measured [format "%s %d sinks (%d SRAM clock pins) insertion %.3f ns skew %.3f ns" $clock_name [llength $own] $sram_pins $high $skew]
   if {$corner eq "slow" && $high > $limit_latency} {
     lappend failures [format "%s insertion delay %.3f ns is over %.2f ns" $clock_name $high $limit_latency]
   }
@@ -160,7 +177,7 @@ foreach clock_name {clk pclk} {
   }
 }
 
-# Each SRAM against its capture registers.
+# SRAMs against their capture registers
 if {[llength $sinks]} {
   append text "SRAM clock pins and their read-data capture registers:\n"
   append text [format "  %-5s %8s %14s %18s\n" macro "macro" "earliest reg" "reg less macro"]
@@ -203,6 +220,15 @@ if {![llength $failures]} {
 append text "\n"
 puts $text
 ddm_write_file $report $text
+if {$result ne ""} {
+  set figures "[join $measured {; }] at the $corner corner (limits $limit_latency ns, $limit_skew ns)"
+  if {[llength $failures]} {
+    set line "FAIL $label: [join $failures {; }]"
+  } else {
+    set line "PASS $label: $figures"
+  }
+  ddm_write_file $result "$line\n$text"
+}
 if {[llength $failures]} {
   exit 1
 }

@@ -1,19 +1,8 @@
-# Checks on a layout of ddm, included by the Makefile:
-#   make equiv       equivalence stage: the layout's netlist against build/ddm/1_synth.v
-#                    and against the RTL, in functional mode (flow/eqcheck/run.tcl,
-#                    doc/equivalence.rst); results in build/equiv/NAME/result.txt
-#   make test-scan   scan flush test: the chains traced in the layout's netlist and
-#                    shifted in simulation (tests/scan/run.sh); results in
-#                    build/scan/NAME/result.txt
-# Both take the newest layout: the routed base database build/ddm/base/final.odb once it
-# exists, otherwise the clock tree stage's build/ddm/7_cts.odb. Another layout, such as
-# an ECO round's database, is named on the command line:
-#   make equiv CHECK_LAYOUT=build/ddm/eco/round1.odb
-# CHECK_GOLDEN is the netlist of the first check (default: the frozen build/ddm/1_synth.v).
-#
-# The layout files are named by their absolute paths, which no rule of the flow matches:
-# make only requires that they exist (a missing one stops make with "No rule to make
-# target"), and these checks never start a flow stage. Run the flow first.
+# ---------------------------------------------------------------------------------
+# mk/checks.mk: equivalence and the own layout checks
+# ---------------------------------------------------------------------------------
+# The databases are named by absolute path, which no rule of the flow matches: make
+# only requires that they exist, and no check starts a flow stage (doc/checks.rst).
 
 CHECK_LAYOUT ?= $(firstword $(wildcard $(CURDIR)/build/ddm/base/final.odb) $(CURDIR)/build/ddm/7_cts.odb)
 CHECK_GOLDEN ?= $(CURDIR)/build/ddm/1_synth.v
@@ -21,8 +10,92 @@ CHECK_LAYOUT_FILE := $(abspath $(CHECK_LAYOUT))
 CHECK_GOLDEN_FILE := $(abspath $(CHECK_GOLDEN))
 CHECK_SCAN_RECORD := $(CURDIR)/runs/scan_chains.txt
 
-.PHONY: equiv
+# databases of the checks
+OWN := build/own
+NEGATIVE := $(OWN)/negative
+DB_SYNTH := $(CURDIR)/build/ddm/1_synth.v
+DB_FLOORPLAN := $(CURDIR)/build/ddm/2_floorplan.odb
+DB_CTS := $(CURDIR)/build/ddm/7_cts.odb
+DB_BASE := $(CURDIR)/build/ddm/base/final.odb
+DB_ECO := $(CURDIR)/build/ddm/eco/final.odb
+CHECK_THREADS := 4
+RUN_CHECK := bash tests/layout/run_check.sh
+RUN_NEGATIVE := bash tests/layout/negative.sh
+
+.PHONY: equiv equiv-cts check-clocks-base check-clocks-eco check-floorplan check-placed \
+	negative-clocks negative-floorplan negative-placed negative-equiv
+
+# An old result goes first, so that a missing database leaves none behind.
+own-clear/%:
+	@rm -f $(OWN)/$*.txt
 
 equiv: $(CHECK_LAYOUT_FILE) $(CHECK_GOLDEN_FILE)
-	tclsh flow/eqcheck/run.tcl $(CHECK_LAYOUT_FILE) --golden $(CHECK_GOLDEN_FILE)
+	$(EQUIV) $(CHECK_LAYOUT_FILE) --golden $(CHECK_GOLDEN_FILE)
 
+# equivalence of the clock tree stage's netlist (CI)
+equiv-cts: own-clear/all/equiv_cts $(DB_CTS) $(DB_SYNTH)
+	@$(RUN_CHECK) $(OWN)/all/equiv_cts.txt "equiv_cts all" $(EQUIV) $(DB_CTS) --golden $(DB_SYNTH) \
+	  --name own_7_cts --threads $(CHECK_THREADS) --verdict $(OWN)/all/equiv_cts.txt --label "equiv_cts all"
+
+# clock insertion delay and skew, routed revisions, slow corner
+# $(1) revision, $(2) database
+define clocks_rule
+check-clocks-$(1): own-clear/$(1)/clocks $(2)
+	@$$(RUN_CHECK) $$(OWN)/$(1)/clocks.txt "clocks $(1)" env DDM_DATABASE=$(2) DDM_CORNER=slow \
+	  DDM_REPORT=$$(OWN)/$(1)/clocks_report.txt DDM_RESULT=$$(OWN)/$(1)/clocks.txt DDM_LABEL="clocks $(1)" \
+	  $$(PNR) flow/clock_report.tcl
+endef
+$(eval $(call clocks_rule,base,$(DB_BASE)))
+$(eval $(call clocks_rule,eco,$(DB_ECO)))
+
+# starting utilization, outline, die of both revisions
+check-floorplan: own-clear/all/floorplan $(DB_FLOORPLAN) $(DB_BASE) $(DB_ECO)
+	@$(RUN_CHECK) $(OWN)/all/floorplan.txt "floorplan all" python3 tests/layout/check_floorplan.py \
+	  $(DB_FLOORPLAN) base=$(DB_BASE) eco=$(DB_ECO) --result $(OWN)/all/floorplan.txt --label "floorplan all"
+
+# placed design and flow settings against the plan (CI)
+check-placed: own-clear/all/placed $(DB_CTS)
+	@$(RUN_CHECK) $(OWN)/all/placed.txt "placed all" env DDM_DATABASE=$(DB_CTS) DDM_SETTINGS=flow/config.tcl \
+	  DDM_RESULT=$(OWN)/all/placed.txt DDM_LABEL="placed all" $(PNR) tests/layout/check_placed.tcl
+
+# ---------------------------------------------------------------------------------
+# Negative tests: the same checks on bad inputs made from the real ones
+# ---------------------------------------------------------------------------------
+negative-clocks: own-clear/negative/clocks $(DB_BASE)
+	@$(RUN_NEGATIVE) clocks $(NEGATIVE)/clocks/result.txt \
+	  --bad "DDM_DATABASE=$(DB_BASE) DDM_BAD=$(NEGATIVE)/clocks/bad.odb $(PNR) tests/layout/clocks_bad.tcl" \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/clocks/result.txt 'clocks negative' env DDM_DATABASE=$(CURDIR)/$(NEGATIVE)/clocks/bad.odb \
+	    DDM_REPORT=$(NEGATIVE)/clocks/report.txt DDM_RESULT=$(NEGATIVE)/clocks/result.txt DDM_LABEL='clocks negative' \
+	    $(PNR) flow/clock_report.tcl" \
+	  --expect "clk insertion delay" --expect "is over 2.70 ns" --expect "skew"
+
+negative-floorplan: own-clear/negative/floorplan $(DB_FLOORPLAN) $(DB_BASE) $(DB_ECO)
+	@$(RUN_NEGATIVE) floorplan $(NEGATIVE)/floorplan/result.txt \
+	  --bad "DDM_DATABASE=$(DB_FLOORPLAN) DDM_BAD=$(NEGATIVE)/floorplan/bad.odb $(PNR) tests/layout/floorplan_bad.tcl" \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/floorplan/result.txt 'floorplan negative' python3 tests/layout/check_floorplan.py \
+	    $(NEGATIVE)/floorplan/bad.odb base=$(DB_BASE) eco=$(DB_ECO) --result $(NEGATIVE)/floorplan/result.txt \
+	    --label 'floorplan negative'" \
+	  --expect "% is not 54 +- 0.5 %" --expect "die aspect 1.000 is not 1.4" --expect "base die" \
+	  --expect "eco die"
+
+negative-placed: own-clear/negative/placed $(DB_CTS)
+	@$(RUN_NEGATIVE) placed $(NEGATIVE)/placed/result.txt \
+	  --bad "DDM_DATABASE=$(DB_CTS) DDM_BAD=$(NEGATIVE)/placed/bad.odb DDM_BAD_SETTINGS=$(NEGATIVE)/placed/config.tcl \
+	    $(PNR) tests/layout/placed_bad.tcl" \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/placed/result.txt 'placed negative' env DDM_DATABASE=$(CURDIR)/$(NEGATIVE)/placed/bad.odb \
+	    DDM_SETTINGS=$(NEGATIVE)/placed/config.tcl DDM_RESULT=$(NEGATIVE)/placed/result.txt DDM_LABEL='placed negative' \
+	    $(PNR) tests/layout/check_placed.tcl" \
+	  --expect "CT1 is not flush with the south edge" --expect "port irq is on the east edge" \
+	  --expect "chain 6 mixes clocks" --expect "ddm_signal_layers Metal2-TopMetal1 reaches TopMetal1"
+
+# A netlist with one gate swapped; the proof against the RTL ends at its budget.
+negative-equiv: own-clear/negative/equiv $(DB_CTS) $(DB_SYNTH)
+	@$(RUN_NEGATIVE) equiv $(NEGATIVE)/equiv/result.txt \
+	  --bad "DDM_CHECKPOINT=$(DB_CTS) DDM_NETLIST=$(CURDIR)/$(NEGATIVE)/equiv/layout.v $(PNR) tools/equiv/write_netlist.tcl \
+	    && python3 tests/layout/netlist_bad.py $(NEGATIVE)/equiv/layout.v $(NEGATIVE)/equiv/bad.v" \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/equiv/result.txt 'equiv_cts negative' $(EQUIV) $(NEGATIVE)/equiv/bad.v \
+	    --golden $(DB_SYNTH) --name own_negative --threads $(CHECK_THREADS) --budget 120 \
+	    --verdict $(NEGATIVE)/equiv/result.txt --label 'equiv_cts negative'" \
+	  --expect "of 2 checks not equivalent" --expect "netlist exit 1"
+
+# all own checks of this file, and all their negative tests
