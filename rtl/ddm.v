@@ -1,9 +1,6 @@
-// Ledbury-DDM: delay-Doppler map correlator of a GNSS reflectometry receiver.
-// Top level: the units, the six SRAM wrappers and the two reset synchronizers.
-// Data flow west to east: input stage, NCO and wipe-off (S1, S2), correlator array
-// (S3 to S5 and the dump chains), corner turn (CT0 to CT3), FFT, power, bin update
-// (BIN0, BIN1) and the AXI4-Stream master; the APB register file and the crossings
-// sit on the north edge.
+// ----------------------------------------------------------------------------
+// rtl/ddm.v: top level of the delay-Doppler map correlator
+// ----------------------------------------------------------------------------
 module ddm #(
   parameter LAGS = 48
 ) (
@@ -34,11 +31,10 @@ module ddm #(
   output wire [8:0]  scan_out
 );
 
-  // Scan chains are stitched into the netlist after placement; until then the
-  // outputs stand tied low.
+  // scan outputs, tied until stitching
   assign scan_out = 9'd0;
 
-  // ---------------------------------------------------------------- resets
+  // reset synchronizers
   wire rst_clk_n;
   wire rst_pclk_n;
 
@@ -56,7 +52,7 @@ module ddm #(
     .rst_out_n (rst_pclk_n)
   );
 
-  // ---------------------------------------------------------------- nets
+  // internal nets
   wire [1:0]        s1_i;
   wire [1:0]        s1_q;
   wire [1:0]        s1_c;
@@ -150,7 +146,7 @@ module ddm #(
   wire [5:0]  ev_set;
   wire        running_s;
 
-  // Macro ports: corner turn CT0 to CT3, bins BIN0 and BIN1.
+  // macro ports
   wire        ct0_men;
   wire        ct0_wen;
   wire        ct0_ren;
@@ -194,7 +190,7 @@ module ddm #(
   wire [63:0] bin1_bm;
   wire [63:0] bin1_dout;
 
-  // ---------------------------------------------------------------- sample path
+  // sample path
   ddm_input u_input (
     .clk     (clk),
     .fe_i    (fe_i),
@@ -243,7 +239,7 @@ module ddm #(
     .acc_sat    (acc_sat)
   );
 
-  // ---------------------------------------------------------------- sequencing
+  // run sequencing
   ddm_ctrl u_ctrl (
     .clk         (clk),
     .rst_n       (rst_clk_n),
@@ -289,7 +285,7 @@ module ddm #(
     .ev_idle     (ev_idle)
   );
 
-  // ---------------------------------------------------------------- corner turn
+  // corner turn
   ddm_ctm #(
     .LAGS (LAGS)
   ) u_ctm (
@@ -390,7 +386,7 @@ module ddm #(
     .dout (ct3_dout)
   );
 
-  // ---------------------------------------------------------------- Doppler and power
+  // Doppler and power
   ddm_fft #(
     .TW (8)
   ) u_fft (
@@ -426,7 +422,7 @@ module ddm #(
     .out_tag   (pw_tag)
   );
 
-  // ---------------------------------------------------------------- bins and stream
+  // bins and stream
   ddm_nci #(
     .LAGS (LAGS)
   ) u_nci (
@@ -511,7 +507,7 @@ module ddm #(
     .m_axis_tuser  (m_axis_tuser)
   );
 
-  // ---------------------------------------------------------------- registers and crossings
+  // registers and crossings
   ddm_apb #(
     .LAGS (LAGS)
   ) u_apb (

@@ -1,11 +1,6 @@
-// APB3 register file of the block (pclk domain): registers, PSLVERR and interrupt.
-// No wait states. The setup phase (psel and not penable) registers what the access
-// needs: the word index, whether the access is in the map, the checks that depend on
-// the address and the write data, and for a read the read data. So prdata and
-// pslverr come from registers in the access phase. A write takes effect at the edge
-// that ends the access phase, unless pslverr is 1, in which case it has no effect.
-// The configuration shadows and the applied copy are loaded through clock gates that
-// open only for their write or for APPLY.
+// ----------------------------------------------------------------------------
+// rtl/ddm_apb.v: APB register file and interrupt
+// ----------------------------------------------------------------------------
 module ddm_apb #(
   parameter LAGS = 64
 ) (
@@ -39,7 +34,7 @@ module ddm_apb #(
   input  wire        running_s
 );
 
-  // Word indices (byte offset / 4).
+  // word indices
   localparam [3:0] R_ID = 4'd0;
   localparam [3:0] R_CTRL = 4'd1;
   localparam [3:0] R_STATUS = 4'd2;
@@ -54,8 +49,7 @@ module ddm_apb #(
   localparam [7:0] LAGS_BYTE = LAGS;
   localparam [31:0] ID_VALUE = {16'hDD4D, LAGS_BYTE, 8'h01};
 
-  // ---------------------------------------------------------------------------
-  // Setup phase: decode and checks that depend on the address and data.
+  // setup phase: decode, checks
   wire        setup;
   wire [3:0]  idx;
   wire        in_map;
@@ -105,8 +99,7 @@ module ddm_apb #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Access phase: the checks against the crossing state, and the write strobes.
+  // access phase: strobes
   wire err;
   wire wr_ok;
   wire wr_ctrl;
@@ -135,8 +128,7 @@ module ddm_apb #(
   assign cmd_stop_wr = wr_ctrl & pwdata[1];
   assign apply_wr = wr_ctrl & pwdata[2];
 
-  // ---------------------------------------------------------------------------
-  // CTRL interrupt enables: 0 IE_MAP, 1 IE_OVERRUN, 2 IE_SAT, 3 IE_IDLE.
+  // CTRL interrupt enables
   reg [3:0] ie;
 
   always @(posedge pclk or negedge rst_pclk_n) begin
@@ -147,9 +139,7 @@ module ddm_apb #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // STATUS sticky events, STATUS[13:8]: 0 MAP_DONE, 1 OVERRUN, 2 ACC_SAT, 3 FFT_SAT,
-  // 4 BIN_SAT, 5 IDLE_DONE. An event in the cycle of a write-1-to-clear wins.
+  // STATUS sticky events
   reg  [5:0] sticky;
   wire [5:0] clear;
 
@@ -163,7 +153,7 @@ module ddm_apb #(
     end
   end
 
-  // Interrupt: registered, so that it changes only at a pclk edge.
+  // interrupt, registered
   reg  irq_q;
   wire irq_next;
 
@@ -182,8 +172,7 @@ module ddm_apb #(
 
   assign irq = irq_q;
 
-  // ---------------------------------------------------------------------------
-  // Configuration shadows, each behind its own clock gate.
+  // configuration shadows
   wire        gclk_seq;
   wire        gclk_freq;
   wire        gclk_phase;
@@ -287,10 +276,8 @@ module ddm_apb #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Applied copy: loaded from the shadows only by an accepted APPLY, which is refused
-  // while a bundle is in flight, so it is stable during every transfer. Every bundle,
-  // the reload after a reset of the clk domain included, is sent from it.
+  // Applied copy. It crosses to clk as held data: an APPLY is refused while a
+  // bundle is in flight, so it is stable during every transfer.
   wire        gclk_applied;
   reg  [15:0] ap_seq;
   reg  [31:0] ap_freq;
@@ -331,8 +318,7 @@ module ddm_apb #(
   assign app_nint = ap_nint;
   assign app_pshift = ap_pshift;
 
-  // ---------------------------------------------------------------------------
-  // Read data, registered in the setup phase of a read.
+  // read data, setup phase
   reg  [31:0] rd_value;
   reg  [31:0] prdata_q;
 

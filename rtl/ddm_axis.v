@@ -1,23 +1,6 @@
-// AXI4-Stream master of the map correlator.
-//
-// Beats from ddm_nci enter an 8-entry FIFO of 66-bit words ({tlast, tuser, tdata}); the
-// entry registers are clocked through one clock gate each, opened only for the entry that
-// is written. The output registers m_axis_* sit next to the pins: m_axis_tvalid is the
-// register "output stage holds a beat" and never depends on m_axis_tready in the same
-// cycle; m_axis_tready only pops the FIFO (output stage reload, read pointer, count).
-//
-// Almost-full flag. afull is a register: 1 when the FIFO holds AFULL_AT or more entries.
-// It stops the drain pipeline through pipe_en (ddm_ctm). Beats that can still arrive after
-// afull rises (count at that edge at most AFULL_AT):
-//   - pipe_en falls at most 2 cycles after afull rises (pipe_en is a register and may only
-//     fall on a word boundary of the corner-turn feed), so the last enabled cycle is at
-//     most 1 cycle after the rise;
-//   - a beat enters the FIFO 3 or 4 cycles after the end of the enabled cycle that started
-//     its bin operation (start, macro read, capture, push; one more cycle when the start
-//     waits for its read slot);
-//   - bin operations start on every second cycle at most (fixed read and write slots).
-// So at most 3 beats enter after the rise: DEPTH - AFULL_AT = 3. The assertion below
-// checks that the FIFO is never written when full.
+// ----------------------------------------------------------------------------
+// rtl/ddm_axis.v: AXI4-Stream master with its FIFO
+// ----------------------------------------------------------------------------
 module ddm_axis (
   input  wire        clk,
   input  wire        rst_n,
@@ -36,6 +19,7 @@ module ddm_axis (
 );
 
   localparam DEPTH = 8;
+  // At most 3 beats arrive after afull rises (doc/units.rst, section 8.1).
   localparam AFULL_AT = 5;
 
   reg  [2:0]  wr_ptr;
@@ -46,7 +30,7 @@ module ddm_axis (
   wire        pop;
   wire [3:0]  count_next;
 
-  // FIFO entries: one clock gate per entry, open in the cycle the entry is written.
+  // FIFO entries, one gate each
   genvar i;
   generate
     for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
@@ -67,13 +51,14 @@ module ddm_axis (
 
   assign head = entry[rd_ptr];
 
-  // No beat left in the FIFO or the output stage (registers only; used for idle).
+  // empty, registers only
   assign fifo_empty = (count == 4'd0) & ~m_axis_tvalid;
 
-  // Pop: the output stage is empty or its beat is accepted, and the FIFO holds a beat.
+  // pop into the output stage
   assign pop = (~m_axis_tvalid | m_axis_tready) & (count != 4'd0);
   assign count_next = count + {3'd0, push} - {3'd0, pop};
 
+  // pointers, count, flags
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr <= 3'd0;
@@ -94,7 +79,7 @@ module ddm_axis (
     end
   end
 
-  // Output stage data: loaded on a pop only.
+  // output stage data
   always @(posedge clk) begin
     if (pop) begin
       m_axis_tdata <= head[63:0];
@@ -103,7 +88,7 @@ module ddm_axis (
     end
   end
 
-  // The FIFO is never written when full (room for every beat in flight, see above).
+  // no write when full
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(push && (count == DEPTH)));

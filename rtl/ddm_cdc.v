@@ -1,23 +1,6 @@
-// Crossings between the APB clock pclk and the sample clock clk.
-//
-// pclk to clk:
-//   commands     START or STOP, one at a time: 'cmd_code' (held) qualified by a
-//                four-phase request; delivered as a one-cycle pulse on cmd_start or
-//                cmd_stop.
-//   bundle       the applied configuration set (held in ddm_apb) qualified by a
-//                four-phase request; 'cfg_valid' while it waits, acknowledged when
-//                ddm_ctrl takes it ('cfg_take').
-// clk to pclk:
-//   events       status event pulses collected and sent as a vector by a four-phase
-//                handshake; delivered as a one-cycle set vector 'ev_set'.
-//   reload       level: the clk side asks for the bundle again after its reset, until
-//                it has taken one.
-//   running      level, through a synchronizer.
-// Each half is reset asynchronously by its own domain's reset and cleared
-// synchronously while a synchronized copy of the other domain's reset is active
-// ('pclk_up' on the clk side, 'clk_up' on the pclk side, 1 = out of reset). A captured
-// command, bundle or event vector is used only if that copy stays inactive for 3
-// cycles after the capture (ddm_cdc_rx).
+// ----------------------------------------------------------------------------
+// rtl/ddm_cdc.v: crossings between the APB and sample clocks
+// ----------------------------------------------------------------------------
 module ddm_cdc (
   // pclk side
   input  wire        pclk,
@@ -59,7 +42,7 @@ module ddm_cdc (
 
   localparam BW = 114;
 
-  // Synchronized copies of the other domain's reset.
+  // other domain's reset copies
   wire pclk_up;
   wire clk_up;
 
@@ -77,7 +60,7 @@ module ddm_cdc (
     .q     (clk_up)
   );
 
-  // Commands: pclk to clk.
+  // commands, pclk to clk
   wire       cmd_send;
   wire       cmd_tx_start;
   wire       cmd_req;
@@ -100,7 +83,7 @@ module ddm_cdc (
     .busy    (cmd_pending)
   );
 
-  // Held command, {stop, start}: loaded with the request, read only while it is 1.
+  // held command, no reset
   always @(posedge pclk) begin
     if (cmd_tx_start) begin
       cmd_code <= {cmd_stop_wr, cmd_start_wr};
@@ -124,7 +107,7 @@ module ddm_cdc (
   assign cmd_start = cmd_valid & cmd_q[0];
   assign cmd_stop = cmd_valid & cmd_q[1];
 
-  // Configuration bundle: pclk to clk.
+  // configuration bundle, pclk to clk
   wire          reload_s;
   wire          cfg_send;
   wire          cfg_done;
@@ -136,7 +119,7 @@ module ddm_cdc (
   reg           apply_flag;
   reg           reload;
 
-  // The clk side asks for the bundle from its reset until it has taken one.
+  // reload after clk reset
   always @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       reload <= 1'b1;
@@ -152,8 +135,7 @@ module ddm_cdc (
     .q     (reload_s)
   );
 
-  // An APPLY stays pending until a bundle sent after it has been taken; a transfer
-  // dropped by a reset of the clk domain is replaced by the reload that follows it.
+  // pending APPLY flag
   always @(posedge pclk or negedge rst_pclk_n) begin
     if (!rst_pclk_n) begin
       apply_flag <= 1'b0;
@@ -202,7 +184,7 @@ module ddm_cdc (
   assign cfg_nint = cfg_q[20:5];
   assign cfg_pshift = cfg_q[4:0];
 
-  // Status events: clk to pclk.
+  // status events, clk to pclk
   wire [5:0] ev_in;
   wire       ev_req;
   wire       ev_ack;
@@ -240,7 +222,7 @@ module ddm_cdc (
 
   assign ev_set = ev_valid ? ev_q : 6'd0;
 
-  // Running: clk to pclk, level.
+  // running level, clk to pclk
   ddm_sync u_running_sync (
     .clk   (pclk),
     .rst_n (rst_pclk_n),

@@ -1,10 +1,6 @@
-// Source half of the status event crossing, W event bits.
-// Event pulses may come in bursts and in consecutive cycles. They are collected in
-// 'pend' (sticky) and sent as a vector by a four-phase handshake: at the start of a
-// transfer 'hold' takes the pending events and those of the same cycle, and 'pend'
-// restarts with nothing, so no event is lost; an event already sent may be sent
-// again only if it occurs again. Cleared synchronously while 'peer_up' (a synchronized
-// copy of the other domain's reset) is 0: events during that reset are dropped.
+// ----------------------------------------------------------------------------
+// rtl/ddm_cdc_ev_tx.v: source half of the status event crossing
+// ----------------------------------------------------------------------------
 module ddm_cdc_ev_tx #(
   parameter W = 1
 ) (
@@ -39,13 +35,14 @@ module ddm_cdc_ev_tx #(
     .busy    ()
   );
 
-  // Held data: read by the other domain only while 'req' is 1, so no reset is needed.
+  // held vector, no reset
   always @(posedge clk) begin
     if (start) begin
       hold <= pend_all;
     end
   end
 
+  // pending events, cleared at start
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pend <= {W{1'b0}};

@@ -1,15 +1,6 @@
-// Destination half of a four-phase request and acknowledge crossing, W data bits.
-// States:
-//   IDLE   waits for the synchronized request; at the edge that sees it (with the
-//          other domain out of reset) the data are captured into 'hold'.
-//   CHECK  the capture is acted on only if 'peer_up' (a synchronized copy of the
-//          other domain's reset) stays 1 for the 3 cycles after the capture; else
-//          the capture is dropped. A capture torn by a reset of the other domain is
-//          therefore never used: that reset reaches 'peer_up' within 3 edges.
-//   VALID  'valid' is 1 and 'q' holds the data until 'take'.
-//   ACK    'ack' is 1 until the request is seen back at 0.
-// Returning to 0 is not an event. The half is cleared synchronously while 'peer_up'
-// is 0.
+// ----------------------------------------------------------------------------
+// rtl/ddm_cdc_rx.v: destination half of a request and acknowledge crossing
+// ----------------------------------------------------------------------------
 module ddm_cdc_rx #(
   parameter W = 1
 ) (
@@ -48,13 +39,15 @@ module ddm_cdc_rx #(
   assign q = hold;
   assign ack = ack_q;
 
-  // Held data: used only while 'valid', so no reset is needed.
+  // held data, no reset
   always @(posedge clk) begin
     if (capture) begin
       hold <= data;
     end
   end
 
+  // Handshake states. CHECK drops a capture that a reset of the other domain
+  // may have torn: that reset reaches peer_up within 3 edges.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;

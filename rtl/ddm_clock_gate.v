@@ -1,5 +1,6 @@
-// Clock gate wrapper: the kit's latch-based integrated clock gate with a test enable.
-// gclk follows clk while en (latched while clk is low) or test_en is 1.
+// ----------------------------------------------------------------------------
+// rtl/ddm_clock_gate.v: wrapper of the kit's integrated clock gate
+// ----------------------------------------------------------------------------
 module ddm_clock_gate (
   input  wire clk,
   input  wire en,

@@ -1,40 +1,6 @@
-// Correlator array: the replica delay line, the S3 broadcast copies (one set per
-// group of 8 lags), LAGS lags (ddm_lag), the two dump chains and their control,
-// and the accumulator clamp flag.
-//
-// Timing of one sample. Cycle n is the clock cycle in which sample n is held in S1
-// (the edge that starts cycle n captured it from the pins). c(n) is its code value.
-//
-//   cycle   register             holds
-//   n       S1 s1_c              c(n)               (ddm_input; the sample itself too)
-//   n+1     S2 w_i, w_q          w(n)               (ddm_wipe)
-//   n+1     S2 s2_c              c(n)               (this module: the code beside w)
-//   n+1     s2_first, s2_dump    flags of sample n  (inputs, aligned with S2)
-//   n+2     S3 *_bc (per group)  w(n), 3w(n), flags of sample n
-//   n+2     code_line tap k      c(n-k)             (tap k holds c(t-2-k) in cycle t)
-//   n+3     S4 p_i, p_q (lag k)  w(n) * c(n-k)      (ddm_lag, from its group's S3 copy
-//                                                     and delay-line tap k)
-//   n+3     S4 first_s4, dump_s4 flags of sample n  (per group)
-//   n+4     S5 acc_i, acc_q      sum up to sample n (ddm_lag)
-//
-// The delay line: s2_c takes s1_c; code_line tap 0 takes s2_c; tap k takes tap k-1.
-// Every register shifts every cycle. Lag k uses tap k, so in cycle n+2, when its
-// group's S3 copy holds w(n), it sees c(n-k): its S4 product is w(n) * c(n-k).
-// The line has no reset: the first run starts at sample 4,096 or later, so every
-// tap holds a sample's code by then.
-//
-// Dump. For a sample n with s2_dump = 1, dump_s4 is 1 in cycle n+3, and the edge
-// that ends cycle n+3 loads every dump register with {acc_q, acc_i} as it stands in
-// cycle n+3: the sum of the sub-block that ends with sample n-1. From cycle n+4 to
-// cycle n+35 dump_valid is 1 and dump_lag counts 0 to 31; the chains shift one lag
-// towards their heads at the end of each of these cycles but the last, so that
-// dump_a shows lag dump_lag (chain A, lags 0 to 31) and dump_b shows lag
-// 32 + dump_lag (chain B, lags 32 to LAGS-1; don't care for dump_lag >= LAGS-32).
-// Each group's dump registers run on their own clock gate, enabled only for the
-// load and the shifts.
-//
-// Clamp flag. An add of sample n that clamps (I or Q of any lag) sets its group's
-// sat_grp in cycle n+4 and acc_sat in cycle n+5.
+// ----------------------------------------------------------------------------
+// rtl/ddm_corr_array.v: correlator array: delay line, broadcast copies, lags
+// ----------------------------------------------------------------------------
 module ddm_corr_array #(
   parameter LAGS = 64
 ) (
@@ -55,7 +21,8 @@ module ddm_corr_array #(
 
   localparam GROUPS = LAGS / 8;
 
-  // Code at S2 and the replica delay line, LAGS taps of 2 bits.
+  // Replica delay line. It has no reset: the first run starts at sample 4,096
+  // or later, when every tap holds a sample's code.
   reg [1:0]        s2_c;
   reg [2*LAGS-1:0] code_line;
 
@@ -64,7 +31,7 @@ module ddm_corr_array #(
     code_line <= {code_line[2*LAGS-3:0], s2_c};
   end
 
-  // Three times the wiped sample, formed once before the broadcast.
+  // three times the wiped sample
   wire signed [6:0] w_i_ext;
   wire signed [6:0] w_q_ext;
   wire signed [6:0] w3_i;
@@ -75,7 +42,7 @@ module ddm_corr_array #(
   assign w3_i = w_i_ext + (w_i_ext <<< 1);
   assign w3_q = w_q_ext + (w_q_ext <<< 1);
 
-  // Dump chain control.
+  // dump chain control
   wire shift_en;
 
   assign shift_en = dump_valid & (dump_lag != 5'd31);
@@ -89,14 +56,14 @@ module ddm_corr_array #(
   genvar j;
   generate
     for (g = 0; g < GROUPS; g = g + 1) begin : g_group
-      // S3 broadcast copy of this group, kept apart from the other groups' copies.
+      // S3 copy, kept apart
       reg signed [4:0] w_i_bc;
       reg signed [6:0] w3_i_bc;
       reg signed [4:0] w_q_bc;
       reg signed [6:0] w3_q_bc;
       reg              first_bc;
       reg              dump_bc;
-      // S4 flags of this group, aligned with the lags' products.
+      // S4 flags of the group
       reg              first_s4;
       reg              dump_s4;
       wire             dump_en;
@@ -123,12 +90,12 @@ module ddm_corr_array #(
         end
       end
 
-      // Group 0's S4 dump flag also starts the dump sequence.
+      // dump start from group 0
       if (g == 0) begin : g_load
         assign dump_load = dump_s4;
       end
 
-      // Clock gate of this group's dump registers: on for the load and the shifts.
+      // dump register clock gate
       assign dump_en = dump_s4 | shift_en;
 
       ddm_clock_gate u_dump_gate (
@@ -142,7 +109,7 @@ module ddm_corr_array #(
         localparam K = 8 * g + j;
         wire [31:0] shift_in;
 
-        // Lag 31 is the tail of chain A and lag LAGS-1 the tail of chain B.
+        // chain tails: lags 31, LAGS-1
         if (K == 31 || K == LAGS - 1) begin : g_tail
           assign shift_in = 32'd0;
         end else begin : g_link
@@ -165,7 +132,7 @@ module ddm_corr_array #(
         );
       end
 
-      // First level of the clamp OR tree: the group's 8 lags.
+      // clamp OR, first level
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           sat_grp[g] <= 1'b0;
@@ -176,7 +143,7 @@ module ddm_corr_array #(
     end
   endgenerate
 
-  // Second level of the clamp OR tree: over the groups.
+  // clamp OR, second level
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_sat <= 1'b0;
@@ -185,8 +152,7 @@ module ddm_corr_array #(
     end
   end
 
-  // Dump sequence: the load is taken from group 0's S4 flag, then 32 cycles of
-  // dump_valid with dump_lag counting 0 to 31.
+  // dump sequence, 32 cycles
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_valid <= 1'b0;
@@ -200,7 +166,7 @@ module ddm_corr_array #(
     end
   end
 
-  // Chain heads: lag 0 and lag 32.
+  // chain heads: lags 0, 32
   assign dump_a = dump_word[31:0];
   assign dump_b = dump_word[32*32 +: 32];
 

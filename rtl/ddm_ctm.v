@@ -1,56 +1,12 @@
-// Corner-turn memory control: dump writes into the filling bank, drain reads of a closed
-// bank for the FFT, the drain pipeline enable pipe_en, and the overrun rule.
-//
-// Macros: bank 0 is CT0 (lags 0..31) and CT1 (lags 32..LAGS-1), bank 1 is CT2 and CT3.
-// Word address {lag[4:0], sub[3:0]}; bits 31:0 hold sub-block sub, bits 63:32 sub-block
-// sub+16; each half is {Q[15:0], I[15:0]}.
-//
-// Writes. Every cycle with dump_valid writes chain A's head into the bank's lags 0..31
-// macro and, for dump_lag < LAGS-32, chain B's head into its lags 32..63 macro, at
-// {dump_lag, wr_sub[3:0]} with the half mask of wr_sub[4]. Writes have priority: a read is
-// never sent to a macro in the cycle it is written (see abandon below). One data register
-// per chain drives both halves of the data pins of the two macros of its column (CT0 and
-// CT2 for chain A, CT1 and CT3 for chain B); one pair of mask registers drives all four.
-//
-// Drain job (job_start from ddm_ctrl; job_read = 1 for a bank to read, 0 for a job that has
-// no data: a lost integration or the stop pass). For lag 0..LAGS-1 the 16 words are read in
-// the order sub[3:0] = bitrev4(k), k = 0..15; each word gives the FFT two samples, low half
-// first, so that each lag is one frame of 32 samples in 5-bit bit-reversed sub-block order.
-//
-// Read and feed timing. pipe_en is a register and changes only at word boundaries (the two
-// enabled cycles that carry one word's halves are consecutive). The read of the next word
-// is made at the edge that starts the feed of the current word; its data reach the
-// capture register two edges later, exactly when the current word's second half has been
-// taken, and stay there until the next read. The first word of a job is read ahead
-// (prefetch). The capture registers take the macro outputs directly (no logic before them)
-// on every edge.
-//
-// Frames and tags. A frame starts on each 32nd enabled cycle (fft_in_start); frames follow
-// each other while pipe_en is 1: data frames of the job, then frames of zeros with an
-// invalid tag until ddm_nci reports the job done, then zeros up to the next frame boundary.
-// Tag format (8 bits, sampled by the FFT with in_start):
-//   [7]   tail: the last frame of the job (last lag, or the frame that ends an abandoned job)
-//   [6]   valid: the frame carries lag data of the job
-//   [5:0] lag
-//
-// Overrun. A dump write into the bank being read while reads remain abandons the job at
-// once: no further read is made (the write wins), ab_valid is set and ab_lag holds the
-// lag of the next word that would have been read. Frames of lags >= ab_lag are ignored by
-// ddm_nci; the feed continues with zeros and then one tail frame. A job without data
-// starts abandoned at lag 0.
-//
-// After reset the feed sends INIT_FRAMES frames of zeros with an invalid tag before the
-// first job can start, so that no frame or tag left in the FFT and power registers from
-// before reset reaches ddm_nci.
-//
-// Latency (no stall): the prefetch read is in the macro's input registers 2 cycles after
-// job_start; the first frame starts at the FFT input 2 cycles after that read.
+// ----------------------------------------------------------------------------
+// rtl/ddm_ctm.v: corner-turn memory control
+// ----------------------------------------------------------------------------
 module ddm_ctm #(
   parameter LAGS = 64
 ) (
   input  wire        clk,
   input  wire        rst_n,
-  // dump chains of ddm_corr_array, with the sub-block and bank from ddm_ctrl
+  // dump chains and write target
   input  wire        dump_valid,
   input  wire [4:0]  dump_lag,
   input  wire [31:0] dump_a,
@@ -74,7 +30,7 @@ module ddm_ctm #(
   output wire [15:0] fft_in_re,
   output wire [15:0] fft_in_im,
   output reg  [7:0]  fft_in_tag,
-  // CT0
+  // CT0 pins
   output wire        ct0_men,
   output wire        ct0_wen,
   output wire        ct0_ren,
@@ -82,7 +38,7 @@ module ddm_ctm #(
   output wire [63:0] ct0_din,
   output wire [63:0] ct0_bm,
   input  wire [63:0] ct0_dout,
-  // CT1
+  // CT1 pins
   output wire        ct1_men,
   output wire        ct1_wen,
   output wire        ct1_ren,
@@ -90,7 +46,7 @@ module ddm_ctm #(
   output wire [63:0] ct1_din,
   output wire [63:0] ct1_bm,
   input  wire [63:0] ct1_dout,
-  // CT2
+  // CT2 pins
   output wire        ct2_men,
   output wire        ct2_wen,
   output wire        ct2_ren,
@@ -98,7 +54,7 @@ module ddm_ctm #(
   output wire [63:0] ct2_din,
   output wire [63:0] ct2_bm,
   input  wire [63:0] ct2_dout,
-  // CT3
+  // CT3 pins
   output wire        ct3_men,
   output wire        ct3_wen,
   output wire        ct3_ren,
@@ -115,7 +71,7 @@ module ddm_ctm #(
   localparam [6:0] LAG_COUNT = {1'b0, LAST_LAG} + 7'd1;
   localparam [2:0] INIT_FRAMES = 3'd4;
 
-  // Job and read state.
+  // job and read state
   reg        job_active;
   reg        pf_pend;
   reg        pf_a;
@@ -124,7 +80,7 @@ module ddm_ctm #(
   reg  [5:0] lag_rd;
   reg  [3:0] j_rd;
   reg        rd_done;
-  // Feed state.
+  // feed state
   reg  [2:0] init_cnt;
   reg  [4:0] fc;
   reg  [6:0] lag_fd;
@@ -133,7 +89,7 @@ module ddm_ctm #(
   reg        fr_hi;
   reg  [1:0] msel;
   reg        zero_w;
-  // Macro input registers and capture registers.
+  // macro input and capture registers
   reg  [3:0]  men_r;
   reg  [3:0]  wen_r;
   reg  [3:0]  ren_r;
@@ -150,7 +106,7 @@ module ddm_ctm #(
   assign dout[2] = ct2_dout;
   assign dout[3] = ct3_dout;
 
-  // Position of the next enabled cycle in the frame, and the enable decision.
+  // frame position, enable decision
   wire [4:0] fc_nx = pipe_en ? (fc + 5'd1) : fc;
   wire       next_p0 = ~fc_nx[0];
   wire       new_frame = (fc_nx == 5'd0);
@@ -174,6 +130,7 @@ module ddm_ctm #(
 
   assign drain_idle = ~job_active & (init_cnt == 3'd0);
 
+  // drain job and reads
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_active <= 1'b0;
@@ -229,7 +186,7 @@ module ddm_ctm #(
     end
   end
 
-  // Feed: frame position, frame tags, and the source of each word.
+  // feed: frames, tags, word source
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_en <= 1'b0;
@@ -279,14 +236,14 @@ module ddm_ctm #(
     end
   end
 
-  // FFT input: low half in the first cycle of a word, high half in the second.
+  // FFT input, low half first
   wire [63:0] word_fd = cap[msel];
   wire [31:0] half_fd = fc[0] ? word_fd[63:32] : word_fd[31:0];
 
   assign fft_in_re = zero_w ? 16'd0 : half_fd[15:0];
   assign fft_in_im = zero_w ? 16'd0 : half_fd[31:16];
 
-  // Macro input registers and capture registers, one set per macro.
+  // macro registers, one set each
   wire [3:0] wr_v;
   wire [3:0] rd_v;
 
@@ -311,6 +268,7 @@ module ddm_ctm #(
     end
   end
 
+  // address, data and capture registers
   integer k;
   always @(posedge clk) begin
     for (k = 0; k < 4; k = k + 1) begin
@@ -327,13 +285,14 @@ module ddm_ctm #(
     bm_hi_r <= wr_sub[4];
   end
 
-  // A macro is never written and read in one cycle: writes win (abandon_now).
+  // single-port rule, writes first
   always @(posedge clk) begin
     if (rst_n) begin
       assert ((wr_v & rd_v) == 4'd0);
     end
   end
 
+  // macro pins
   assign ct0_men = men_r[0];
   assign ct0_wen = wen_r[0];
   assign ct0_ren = ren_r[0];

@@ -1,50 +1,10 @@
-// Sequencing of the map correlator on clk: runs, periods, integrations and sub-blocks;
-// configuration take; dump flags; bank descriptors and the order of drain jobs.
-//
-// Run states: IDLE, WAIT (for the epoch), RUN (with stop_req: the current period is the
-// last), FLUSH (last dump and the remaining drains), PASS (stop pass), then IDLE.
-//
-// Sample timing. s1_index is the index (mod 4096) of the sample in S1. A run starts with
-// the first sample whose index is a multiple of 4096 and that enters S1 at least 2 cycles
-// after cmd_start. The counters describe the sample in S1: cnt counts the samples left in
-// the sub-block after it (sub-block length L: L-1 down to 0), sub the sub-block (0..31),
-// intg the integration in the period, map the period's map number. s2_first and s2_dump
-// are registered, so they are aligned with the sample in S2.
-//
-// Period start. Two cycles before the first sample of a period enters S1, a waiting
-// configuration bundle is taken (cfg_take); the next cycle nco_load is 1, so the NCO
-// loads the bundle's phase as the period's first sample enters S1. The sub-block length
-// and integration count in use change only when that sample enters S1. When idle, a
-// waiting bundle is taken at once. cfg_valid is expected to fall within one cycle of
-// cfg_take.
-//
-// Bank descriptors. Integration n is written into bank n mod 2 (bank 0 first in a run).
-// At the first dump write of an integration (dump of its sub-block 0) its bank's
-// descriptor takes: first (integration 0 of the period), last (integration NINT-1), map
-// number, configuration sequence number and power shift of the period. At bank_closed the
-// descriptor takes acc_sat: an accumulator clamped during the integration. Clamp pulses
-// that arrive before bank_closed (about 35 cycles after the integration ends) belong to
-// the integration that ended: a sub-block cannot clamp in its first 900 samples.
-//
-// Drain jobs run one at a time, in integration order (ddm_ctm, ddm_power, ddm_nci):
-//   - a closed bank is ready; its job starts when no job runs (drain_idle);
-//   - if a bank is still ready (never started) when its next integration's first dump
-//     writes it, that integration is lost: its descriptor moves to the lost-job record
-//     (ld_*), which runs before the next bank as a job without data (abandoned at lag 0).
-//     If the lost-job record is already full, the two are merged: first = either first,
-//     last and labels from the newer. Only a stream stall of more than about one
-//     integration after an overrun makes this happen; a map whose integrations are all
-//     lost that way is then not sent (its map number is missing from the stream) and the
-//     next map is marked overrun;
-//   - a bank being read when it is written again is abandoned by ddm_ctm (ctm_abandon);
-//   - after the last period, when every bank is drained, the stop job streams the held map;
-//     the block is idle (ev_idle, running = 0) once the stop job is done and the stream
-//     FIFO is empty, so the last map has left the block before idle is reported.
-// The map-held flag and record are kept in ddm_nci.
+// ----------------------------------------------------------------------------
+// rtl/ddm_ctrl.v: run, period and sub-block sequencing
+// ----------------------------------------------------------------------------
 module ddm_ctrl (
   input  wire        clk,
   input  wire        rst_n,
-  // commands and configuration bundle from ddm_cdc
+  // commands and bundle
   input  wire        cmd_start,
   input  wire        cmd_stop,
   input  wire        cfg_valid,
@@ -85,7 +45,7 @@ module ddm_ctrl (
   output reg  [15:0] job_seq,
   output reg  [4:0]  job_pshift,
   output reg         run_start,
-  // events
+  // status events
   output reg         ev_overrun,
   output reg         ev_acc_sat,
   output reg         ev_idle
@@ -100,14 +60,14 @@ module ddm_ctrl (
   reg  [2:0]  state;
   reg  [11:0] s1_index;
   reg         stop_req;
-  // Active configuration bundle.
+  // active configuration bundle
   reg  [15:0] act_seq;
   reg  [31:0] act_freq;
   reg  [31:0] act_phase;
   reg  [12:0] act_sublen;
   reg  [15:0] act_nint;
   reg  [4:0]  act_pshift;
-  // Period in progress.
+  // period in progress
   reg  [12:0] per_l1;
   reg  [15:0] per_n1;
   reg  [12:0] cnt;
@@ -121,7 +81,7 @@ module ddm_ctrl (
   reg         final_closed;
   reg         pass_done;
   reg         fill_sat;
-  // Bank descriptors.
+  // bank descriptors
   reg  [1:0]  desc_first;
   reg  [1:0]  desc_last;
   reg  [1:0]  desc_acc;
@@ -130,7 +90,7 @@ module ddm_ctrl (
   reg  [4:0]  desc_pshift [0:1];
   reg  [1:0]  bank_ready;
   reg         next_bank;
-  // Lost-job record.
+  // lost-job record
   reg         ld_valid;
   reg         ld_first;
   reg         ld_last;
@@ -140,6 +100,7 @@ module ddm_ctrl (
   reg  [4:0]  ld_pshift;
   reg  [5:0]  run_sat_d;
 
+  // period and job conditions
   wire in_run = (state == ST_RUN);
   wire end_sub = in_run & (cnt == 13'd0);
   wire pre_sub = in_run & (cnt == 13'd1);
@@ -156,9 +117,9 @@ module ddm_ctrl (
   wire start_ld = idle_ok & ld_valid & ~first_wr;
   wire start_bank = idle_ok & ~ld_valid & bank_ready[next_bank] & ~first_wr;
   wire start_stop = idle_ok & (state == ST_FLUSH) & final_closed & ~ld_valid & (bank_ready == 2'd0);
-  // A clamp of the sample in S1 in cycle c shows on acc_sat in cycle c+6, so the window
-  // of counted clamps is the run's S1 window delayed by six cycles: clamps of idle
-  // accumulators before the run's first sample are not counted.
+  // Clamp window: the run delayed by six cycles. acc_sat follows the sample in
+  // S1 by five cycles; the extra cycle drops only the run's first sample, which
+  // restarts the accumulators and cannot clamp.
   wire sat_window = run_sat_d[5] | ((state == ST_FLUSH) & ~final_closed);
   wire [12:0] new_l1 = act_sublen - 13'd1;
   wire [15:0] new_n1 = act_nint - 16'd1;
@@ -166,7 +127,7 @@ module ddm_ctrl (
   assign nco_phase = act_phase;
   assign nco_freq = act_freq;
 
-  // The run window at the accumulators' clamp flag (see sat_window).
+  // run window, delayed
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_sat_d <= 6'd0;
@@ -175,7 +136,7 @@ module ddm_ctrl (
     end
   end
 
-  // Configuration take, NCO load, S1 index.
+  // configuration take, NCO load
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_index <= 12'd0;
@@ -202,7 +163,7 @@ module ddm_ctrl (
     end
   end
 
-  // Run state and counters.
+  // run state and counters
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ST_IDLE;
@@ -312,7 +273,7 @@ module ddm_ctrl (
     end
   end
 
-  // Bank descriptors, ready banks, lost jobs and job start.
+  // descriptors, lost jobs, job start
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_first <= 2'd0;
@@ -356,7 +317,9 @@ module ddm_ctrl (
         ld_valid <= 1'b0;
         fill_sat <= 1'b0;
       end else begin
-        // Accumulator clamps of the integration being written.
+        // Clamps of the integration being written. A clamp before bank_closed
+        // belongs to the integration that ended: a sub-block cannot clamp in its
+        // first 900 samples.
         if (bank_closed) begin
           desc_acc[wr_bank] <= fill_sat | (acc_sat & sat_window);
           fill_sat <= 1'b0;
@@ -364,7 +327,7 @@ module ddm_ctrl (
         end else if (acc_sat & sat_window) begin
           fill_sat <= 1'b1;
         end
-        // First dump write of an integration: descriptor, and the lost-job rule.
+        // descriptor at first write
         if (first_wr) begin
           desc_first[wr_bank] <= (intg == 16'd0);
           desc_last[wr_bank] <= last_int;
@@ -372,6 +335,7 @@ module ddm_ctrl (
           desc_seq[wr_bank] <= act_seq;
           desc_pshift[wr_bank] <= act_pshift;
         end
+        // lost integration
         if (lost) begin
           bank_ready[wr_bank] <= 1'b0;
           next_bank <= ~wr_bank;
@@ -383,7 +347,7 @@ module ddm_ctrl (
           ld_pshift <= desc_pshift[wr_bank];
           ld_acc <= desc_acc[wr_bank] | (ld_valid & ~desc_first[wr_bank] & ld_acc);
         end
-        // Job start.
+        // job start
         if (start_ld) begin
           ld_valid <= 1'b0;
           job_read <= 1'b0;

@@ -1,17 +1,6 @@
-// Streaming 32-point Doppler FFT: single-path delay feedback, radix 2 squared,
-// decimation in time. Input in 5-bit bit-reversed order, output in natural order
-// (bin 0 first), one complex sample per enabled cycle, 16-bit I and Q in and out,
-// scaled by 1/2 with rounding at each of the five stages. doc/fft.rst defines the
-// arithmetic; model/ddm_model/fft.py is its bit-exact model.
-//
-// Data path (latency of each part in enabled cycles):
-//   stage 1 (delay 1, 2) -> stage 2 (delay 2, -j, 3) -> W8 rotation (3)
-//   -> stage 3 (delay 4, -j, 5) -> twiddle multiplier (2) -> stage 4 (delay 8, 9)
-//   -> stage 5 (delay 16, -j, 17): LATENCY = 41.
-//
-// Every register is clocked by gclk, the clock gated by en: with en at 0 nothing
-// moves. A frame's bins leave on cycles LATENCY .. LATENCY + 31 after its first
-// sample, counted in enabled cycles, whatever enters after it.
+// ----------------------------------------------------------------------------
+// rtl/ddm_fft.v: streaming 32-point Doppler FFT
+// ----------------------------------------------------------------------------
 module ddm_fft #(
   parameter TW = 8
 ) (
@@ -30,8 +19,7 @@ module ddm_fft #(
   output reg           sat
 );
 
-  // Taps of the start delay line: the cycle, after a frame's first input, at which
-  // its position 0 is at each point of the data path.
+  // start delay taps
   localparam TAP_S1 = 0;
   localparam TAP_S2 = TAP_S1 + 1 + 1;
   localparam TAP_ROT = TAP_S2 + 2 + 1;
@@ -40,8 +28,7 @@ module ddm_fft #(
   localparam TAP_S4 = TAP_MUL + 2;
   localparam TAP_S5 = TAP_S4 + 8 + 1;
   localparam LATENCY = TAP_S5 + 16 + 1;
-  // The tag moves from the input register to the output register at this tap
-  // (any value from LATENCY - 32 to 31 works).
+  // tag hand-over tap: LATENCY - 32 to 31 all work
   localparam TAP_TAG = 31;
 
   wire gclk;
@@ -53,7 +40,7 @@ module ddm_fft #(
     .gclk    (gclk)
   );
 
-  // Start delay line: start_tap[k] is in_start delayed by k enabled cycles.
+  // start delay line
   reg  [LATENCY:1] start_d;
   wire [LATENCY:0] start_tap = {start_d, in_start};
 
@@ -67,8 +54,7 @@ module ddm_fft #(
 
   assign out_start = start_d[LATENCY];
 
-  // Tags: taken with in_start, moved to the second register at TAP_TAG; out_tag is
-  // valid from TAP_TAG + 1 to TAP_TAG + 32, which holds the cycle of out_start.
+  // frame tags
   reg [TW-1:0] tag_in;
   reg [TW-1:0] tag_out;
 
@@ -83,7 +69,7 @@ module ddm_fft #(
 
   assign out_tag = tag_out;
 
-  // Positions of the elements at each tap.
+  // position counters
   wire [4:0] pos_s1;
   wire [4:0] pos_s2;
   wire [4:0] pos_rot;
@@ -105,7 +91,7 @@ module ddm_fft #(
   ddm_fft_pos u_pos_s4 (.clk(gclk), .rst_n(rst_n), .start(start_tap[TAP_S4]), .pos(pos_s4), .active(act_s4));
   ddm_fft_pos u_pos_s5 (.clk(gclk), .rst_n(rst_n), .start(start_tap[TAP_S5]), .pos(pos_s5), .active(act_s5));
 
-  // Data path.
+  // data path
   wire [15:0] s1_re;
   wire [15:0] s1_im;
   wire [15:0] s2_re;
@@ -126,7 +112,7 @@ module ddm_fft #(
   wire        s4_clamp;
   wire        s5_clamp;
 
-  // Stage 1: pairs (t, t+1).
+  // stage 1, pairs (t, t+1)
   ddm_fft_stage #(.DELAY(1)) u_s1 (
     .clk     (gclk),
     .bfly    (pos_s1[0]),
@@ -138,7 +124,7 @@ module ddm_fft #(
     .clamp   (s1_clamp)
   );
 
-  // Stage 2: pairs (t, t+2); W4 = -j on the second operand at t mod 4 = 3.
+  // stage 2, pairs (t, t+2)
   ddm_fft_stage #(.DELAY(2)) u_s2 (
     .clk     (gclk),
     .bfly    (pos_s2[1]),
@@ -150,7 +136,7 @@ module ddm_fft #(
     .clamp   (s2_clamp)
   );
 
-  // W8 rotation of the second operands of stage 3 at t mod 8 = 5 and 7.
+  // W8 rotation
   ddm_fft_rot8 u_rot (
     .clk    (gclk),
     .rst_n  (rst_n),
@@ -162,7 +148,7 @@ module ddm_fft #(
     .clamp  (rot_clamp)
   );
 
-  // Stage 3: pairs (t, t+4); -j on the second operand at t mod 8 = 6 and 7.
+  // stage 3, pairs (t, t+4)
   ddm_fft_stage #(.DELAY(4)) u_s3 (
     .clk     (gclk),
     .bfly    (pos_s3[2]),
@@ -174,7 +160,7 @@ module ddm_fft #(
     .clamp   (s3_clamp)
   );
 
-  // General twiddle W32^(bitrev2(t div 8) * (t mod 8)).
+  // general twiddle
   ddm_fft_cmult u_mul (
     .clk   (gclk),
     .pos   (pos_mul),
@@ -185,7 +171,7 @@ module ddm_fft #(
     .clamp (mul_clamp)
   );
 
-  // Stage 4: pairs (t, t+8).
+  // stage 4, pairs (t, t+8)
   ddm_fft_stage #(.DELAY(8)) u_s4 (
     .clk     (gclk),
     .bfly    (pos_s4[3]),
@@ -197,7 +183,7 @@ module ddm_fft #(
     .clamp   (s4_clamp)
   );
 
-  // Stage 5: pairs (t, t+16); -j on the second operand at t = 24 .. 31.
+  // stage 5, pairs (t, t+16)
   ddm_fft_stage #(.DELAY(16)) u_s5 (
     .clk     (gclk),
     .bfly    (pos_s5[4]),
@@ -209,9 +195,8 @@ module ddm_fft #(
     .clamp   (s5_clamp)
   );
 
-  // Clamp pulse: only clamps of elements that belong to a frame count. The W8
-  // rotation and the multiplier clamp at their outputs, which are the inputs of
-  // stages 3 and 4.
+  // Clamp pulse of frame elements only. The W8 rotation and the multiplier
+  // clamp at their outputs, so they take the activity of stages 3 and 4.
   wire clamp_any = (s1_clamp & act_s1)
                  | (s2_clamp & act_s2)
                  | (rot_clamp & act_s3)

@@ -1,5 +1,6 @@
-// Clamp of a 17-bit two's complement value to 16 bits: values above 32767 give
-// 32767, values below -32768 give -32768, and clamp is 1 when either happens.
+// ----------------------------------------------------------------------------
+// rtl/ddm_fft_clamp.v: clamp of a 17-bit value to 16 bits
+// ----------------------------------------------------------------------------
 module ddm_fft_clamp (
   input  wire [16:0] in,
   output wire [15:0] out,

@@ -1,9 +1,6 @@
-// Position counter of the FFT pipeline at one point (tap) of the data path.
-// start is the frame start pulse delayed to this tap: it marks the element at
-// position 0 of a frame. pos is the position (0..31) of the element now at the tap,
-// and active is 1 while that element belongs to a frame (positions 0..31 after a
-// start). Between frames the count runs on modulo 32, so the last frame's results
-// leave the pipeline on time whatever follows it.
+// ----------------------------------------------------------------------------
+// rtl/ddm_fft_pos.v: position counter at one FFT tap
+// ----------------------------------------------------------------------------
 module ddm_fft_pos (
   input  wire       clk,
   input  wire       rst_n,
@@ -18,6 +15,7 @@ module ddm_fft_pos (
   assign pos = start ? 5'd0 : count;
   assign active = start | running;
 
+  // count modulo 32
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 5'd0;

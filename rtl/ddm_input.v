@@ -1,6 +1,6 @@
-// Stage S1 of the sample pipeline: registers the front end's I/Q samples and the
-// code replica next to the input pins. All three are sign-magnitude (bit 1 sign,
-// 1 = negative; bit 0 magnitude, 0 = 1, 1 = 3). Pure data pipeline: no reset.
+// ----------------------------------------------------------------------------
+// rtl/ddm_input.v: stage S1: sample and replica input registers
+// ----------------------------------------------------------------------------
 module ddm_input (
   input  wire       clk,
   input  wire [1:0] fe_i,

@@ -1,20 +1,6 @@
-// One complex lag of the correlator array.
-//
-// S4: the code product p = w * c, with c the code of this lag's delay-line tap in
-//     {-3, -1, 1, 3}. The group's S3 copies give w and 3w; the code magnitude
-//     selects one of them and the code sign negates it. |p| <= 36, so 7 signed bits
-//     hold each rail.
-// S5: two 16-bit accumulators. At the edge that takes a sample whose first flag is 1
-//     the accumulator restarts from p; otherwise it takes sat16(acc + p). This is a
-//     one-cycle loop. clamp is 1 in a cycle whose add (I or Q) clamps, that is in the
-//     cycle before the edge that stores the clamped value.
-// Dump: a 32-bit register {acc_q, acc_i}, one stage of a dump shift chain, on the
-//     gated clock gclk. At an edge with dump = 1 it loads the accumulators as they
-//     stand before that edge (the full sum of the sub-block that has just ended);
-//     at other edges of gclk it takes the value of its neighbour further from the
-//     chain head. While gclk is stopped it holds.
-// first and dump are the group's S4 flags, aligned with the S4 product.
-// Pure data path: no register here holds control state, so none has a reset.
+// ----------------------------------------------------------------------------
+// rtl/ddm_lag.v: one complex lag of the correlator array
+// ----------------------------------------------------------------------------
 module ddm_lag (
   input  wire              clk,
   input  wire              gclk,
@@ -33,7 +19,7 @@ module ddm_lag (
   localparam signed [15:0] ACC_MAX = 16'sh7fff;
   localparam signed [15:0] ACC_MIN = -16'sh8000;
 
-  // S4: code product.
+  // S4 code product
   wire signed [6:0] sel_i;
   wire signed [6:0] sel_q;
   reg  signed [6:0] p_i;
@@ -47,7 +33,7 @@ module ddm_lag (
     p_q <= code[1] ? -sel_q : sel_q;
   end
 
-  // S5: saturating accumulate, restarting at the first sample of a sub-block.
+  // S5 saturating accumulators
   reg  signed [15:0] acc_i;
   reg  signed [15:0] acc_q;
   wire signed [16:0] sum_i;
@@ -60,7 +46,7 @@ module ddm_lag (
   assign sum_i = {acc_i[15], acc_i} + {{10{p_i[6]}}, p_i};
   assign sum_q = {acc_q[15], acc_q} + {{10{p_q[6]}}, p_q};
 
-  // The 17-bit sum is out of the 16-bit range when its two top bits differ.
+  // overflow: top two bits differ
   assign over_i = sum_i[16] ^ sum_i[15];
   assign over_q = sum_q[16] ^ sum_q[15];
 
@@ -74,7 +60,7 @@ module ddm_lag (
 
   assign clamp = ~first & (over_i | over_q);
 
-  // Dump register: one stage of the dump shift chain.
+  // dump chain stage
   reg [31:0] dump_reg;
 
   always @(posedge gclk) begin

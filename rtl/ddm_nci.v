@@ -1,56 +1,6 @@
-// Noncoherent accumulation of power into the bin macros, stream source, held-map record.
-//
-// Bin macros: BIN0 holds lags 0..31, BIN1 lags 32..63; word {lag[4:0], m[3:0]} holds bin 2m
-// in bits 31:0 and bin 2m+1 in bits 63:32, unsigned 32 bits. Both macros share the address,
-// data and enable registers but for their memory enables; every write writes the full word.
-//
-// Bin operations. Each operation reads one word, and three cycles later writes it back:
-//   start edge X: read in the macro input registers (cycle X)
-//   edge X+2:     read data in the capture register (no logic before it)
-//   cycle X+2:    new word computed; the old word is pushed into the stream FIFO if the
-//                 operation streams; the new word goes into the data register
-//   cycle X+3:    write in the macro input registers (last write of a job: one cycle after
-//                 its stream beat)
-// Operations start only at the end of cycles with slot = 1 (slot toggles every cycle and is
-// cleared at job start), so reads fall on one cycle parity and writes on the other: a read
-// and a write never meet. Once started, an operation completes in fixed time whatever
-// pipe_en does; only the start waits for pipe_en.
-//
-// Frames from ddm_power (pw_start with bin 0, one bin per enabled cycle, bins in natural
-// order, tag as in ddm_ctm) are taken in enabled cycles. For a valid frame whose lag is
-// below the abandon lag, the two bins of word m are kept as a pair and operation m starts at
-// the end of the enabled cycle that brings bin 2m+1 (or one cycle later if that cycle has no
-// start slot). Operation modes: accumulate usat32(old + p) (bin_sat on a clamp), replace
-// (first integration of a period: new = p), zero (passes).
-//
-// Jobs (one at a time, from ddm_ctrl through the descriptor inputs, stable during the job):
-//   - stream = (first or stop) and map-held flag, taken at job start; a first or stop job
-//     takes the held map (the flag is cleared), and its operations send each old word as a
-//     beat; the first beat (lag 0, word 0) carries tuser;
-//   - the tail frame ends the job's frames. Without abandon: the tail is the last lag.
-//     With abandon at lag p (ab_valid): overrun is marked in the map status (not for the
-//     stop job); a first or stop job then runs a pass over lags p..LAGS-1: read, send if
-//     stream, write zero. So a map lacks exactly the lost integration in lags p and above;
-//   - after the last operation, the status beat (tlast) if stream; when the operation
-//     pipeline is empty: if last (and not stop), the held-map record takes the job's map
-//     number, configuration sequence number and map status, and the flag is set; job_done.
-// The status beat is labelled from the held-map record, which changes only at the end of a
-// job, after that job's status beat: every frame is labelled as the record stood at its
-// first beat.
-//
-// Drain latency, with m_axis_tready always 1 (no stall). LAT is the FFT latency plus the
-// power latency in enabled cycles. From the first corner-turn read of an integration (the
-// cycle the read is in the CT macro's input registers) to the first bin beat entering the
-// FIFO (push): LAT + 6 cycles if LAT is odd, LAT + 7 if LAT is even (the first operation
-// then waits one cycle for its slot). From the last bin beat entering the FIFO to the last
-// bin write (the write in the BIN macro's input registers): 1 cycle. Beats follow every
-// 2 cycles, so first read to last write = LAT + 6 (+1) + 2 * (16 * LAGS - 1) + 1, that is
-// 2,120 cycles at LAGS = 64 with LAT = 64 + 3. Integrations that send no beats take the
-// same time (the operations run alike).
-//
-// Map status (bits 35:32 of the status beat): overrun, accumulator clamp, FFT clamp, bin
-// clamp. It is cleared at the start of a first job (then takes its accumulator flag) and
-// collects the flags of every job of the map.
+// ----------------------------------------------------------------------------
+// rtl/ddm_nci.v: noncoherent bin accumulation and stream source
+// ----------------------------------------------------------------------------
 module ddm_nci #(
   parameter LAGS = 64
 ) (
@@ -80,11 +30,11 @@ module ddm_nci #(
   output wire [63:0] push_data,
   output wire        push_user,
   output wire        push_last,
-  // events
+  // status events
   output reg         ev_map,
   output reg         ev_bin_sat,
   output reg         ev_fft_sat,
-  // BIN0
+  // BIN0 pins
   output wire        bin0_men,
   output wire        bin0_wen,
   output wire        bin0_ren,
@@ -92,7 +42,7 @@ module ddm_nci #(
   output wire [63:0] bin0_din,
   output wire [63:0] bin0_bm,
   input  wire [63:0] bin0_dout,
-  // BIN1
+  // BIN1 pins
   output wire        bin1_men,
   output wire        bin1_wen,
   output wire        bin1_ren,
@@ -113,7 +63,7 @@ module ddm_nci #(
   localparam [1:0] MODE_REPL = 2'd1;
   localparam [1:0] MODE_ZERO = 2'd2;
 
-  // Job state.
+  // job state
   reg  [1:0]  state;
   reg         stream;
   reg         stat_done;
@@ -121,22 +71,22 @@ module ddm_nci #(
   reg  [5:0]  pass_lag;
   reg  [3:0]  pass_m;
   reg         slot;
-  // Map status and held-map record.
+  // map status, held-map record
   reg  [3:0]  map_st;
   reg         held;
   reg  [15:0] held_map;
   reg  [15:0] held_seq;
   reg  [3:0]  held_st;
-  // Frame input (enabled cycles).
+  // frame input
   reg  [4:0]  fcnt;
   reg  [5:0]  ftag_lag;
   reg         ftag_ok;
   reg         pair_sel;
-  // Pending operation (its start waits one cycle for its slot).
+  // operation waiting for its slot
   reg         pend;
   reg  [9:0]  pend_addr;
   reg         pend_pair;
-  // Operation stages 1..3: valid, status beat, macro+address, mode, stream, user, pair.
+  // operation stages 1 to 3
   reg         s1_v;
   reg         s1_stat;
   reg  [9:0]  s1_addr;
@@ -158,17 +108,17 @@ module ddm_nci #(
   reg         s3_str;
   reg         s3_usr;
   reg         s3_pair;
-  // Macro input registers (shared by BIN0 and BIN1 but for the memory enables).
+  // macro input registers, shared
   reg         men0_r;
   reg         men1_r;
   reg         wen_r;
   reg         ren_r;
   reg  [8:0]  addr_r;
   reg  [63:0] din_r;
-  // Capture registers at the macro pins.
+  // capture registers at the pins
   reg  [63:0] cap0;
   reg  [63:0] cap1;
-  // Bin pairs: low bin of the word being collected, and two complete pairs.
+  // bin pairs
   wire        low_gclk;
   wire        pair0_gclk;
   wire        pair1_gclk;
@@ -176,7 +126,7 @@ module ddm_nci #(
   reg  [63:0] pair0;
   reg  [63:0] pair1;
 
-  // Frame input in the current enabled cycle.
+  // frame input this cycle
   wire [4:0] f = pw_start ? 5'd0 : fcnt;
   wire [5:0] lag = pw_start ? pw_tag[5:0] : ftag_lag;
   wire       ok_new = pw_tag[6] & ~(ab_valid & (pw_tag[5:0] >= ab_lag));
@@ -186,7 +136,7 @@ module ddm_nci #(
   wire       pair_done = take & f[0];
   wire       tail_in = pipe_en & in_run & pw_start & pw_tag[7];
 
-  // Operation start.
+  // operation start
   wire       front_now = pair_done & slot;
   wire       pend_set = pair_done & ~slot;
   wire       pass_go = (state == ST_PASS) & pipe_en & slot & ~pend;
@@ -221,7 +171,7 @@ module ddm_nci #(
 
   wire op_usr = stream & bin_go & (op_addr == 10'd0);
 
-  // Stage 3: old word, new word, stream beat.
+  // stage 3: new word, beat
   wire [63:0] old_word = s3_addr[9] ? cap1 : cap0;
   wire [63:0] pair_word = s3_pair ? pair1 : pair0;
   wire [32:0] sum_lo = {1'b0, old_word[31:0]} + {1'b0, pair_word[31:0]};
@@ -253,13 +203,12 @@ module ddm_nci #(
   wire ops_empty = ~pend & ~s1_v & ~s2_v & ~s3_v;
   wire end_done = (state == ST_END) & (stat_done | ~stream) & ops_empty;
   wire ov_now = tail_in & ab_valid & ~job_stop;
-  // The FFT's clamp flag is a register of the gated drain pipeline: it stands for one
-  // enabled cycle, and holds through the cycles in which pipe_en stops the pipeline.
-  // Counted only with pipe_en, each clamp is counted once, also across a stall.
+  // The FFT's clamp flag is a register of the gated pipeline and holds through a
+  // stall: counted only with pipe_en, each clamp counts once.
   wire fft_sat_now = fft_sat & pipe_en;
   wire [3:0] map_st_ev = {clamp, fft_sat_now & (state != ST_IDLE), 1'b0, ov_now};
 
-  // Job sequence, map status and held-map record.
+  // job sequence, map status
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ST_IDLE;
@@ -355,7 +304,7 @@ module ddm_nci #(
     end
   end
 
-  // Frame input registers, advanced in enabled cycles.
+  // frame input registers
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fcnt <= 5'd0;
@@ -378,7 +327,7 @@ module ddm_nci #(
     end
   end
 
-  // Bin pairs, through clock gates opened only when a bin is taken.
+  // bin pair clock gates
   ddm_clock_gate u_cg_low (
     .clk     (clk),
     .en      (take & ~f[0]),
@@ -412,7 +361,7 @@ module ddm_nci #(
     pair1 <= {pw_p, low_bin};
   end
 
-  // Operation stages.
+  // operation stages
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pend <= 1'b0;
@@ -471,7 +420,7 @@ module ddm_nci #(
     end
   end
 
-  // Macro input registers: a read at start, a write from stage 3.
+  // macro input registers
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       men0_r <= 1'b0;
@@ -486,6 +435,7 @@ module ddm_nci #(
     end
   end
 
+  // address, data and capture registers
   always @(posedge clk) begin
     if (wr_req) begin
       addr_r <= s3_addr[8:0];
@@ -497,13 +447,14 @@ module ddm_nci #(
     cap1 <= bin1_dout;
   end
 
-  // Reads and writes never meet (slot parity).
+  // single-port rule, slot parity
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(rd_req && wr_req));
     end
   end
 
+  // macro pins
   assign bin0_men = men0_r;
   assign bin0_wen = wen_r;
   assign bin0_ren = ren_r;

@@ -1,9 +1,6 @@
-// Carrier NCO: a 32-bit phase accumulator and a 16-entry cosine and sine table.
-// phase holds the carrier phase of the sample now in S1. load, raised in the cycle
-// before the first sample of a period enters S1, sets the phase to phase_init;
-// otherwise the phase advances by freq every cycle. The table index is
-// phase[31:28]; entry k is 3 * cos and 3 * sin of the angle (2k+1) * pi/16, rounded.
-// nco_cos and nco_sin are combinational from the phase register.
+// ----------------------------------------------------------------------------
+// rtl/ddm_nco.v: carrier NCO: phase accumulator and table
+// ----------------------------------------------------------------------------
 module ddm_nco (
   input  wire               clk,
   input  wire               rst_n,
@@ -17,6 +14,7 @@ module ddm_nco (
   reg  [31:0] phase;
   wire [3:0]  index;
 
+  // phase accumulator
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 32'd0;
@@ -29,6 +27,7 @@ module ddm_nco (
 
   assign index = phase[31:28];
 
+  // cosine and sine table
   always @(*) begin
     case (index)
       4'd0: begin

@@ -1,10 +1,6 @@
-// Power of the FFT bins: p = (re^2 + im^2) >> pshift, unsigned 32 bits, floor.
-//
-// Two pipeline registers: the sum of squares (at most 2^31, so 32 bits hold it),
-// then the shifted power. pshift and in_tag are taken with in_start and hold for
-// the whole frame; out_start follows in_start by LATENCY enabled cycles and out_tag
-// is valid from then until the next frame's in_start has been taken. Every register
-// is clocked by gclk, the clock gated by en.
+// ----------------------------------------------------------------------------
+// rtl/ddm_power.v: power of the FFT bins
+// ----------------------------------------------------------------------------
 module ddm_power #(
   parameter TW = 8
 ) (
@@ -36,7 +32,7 @@ module ddm_power #(
   wire signed [15:0] re = in_re;
   wire signed [15:0] im = in_im;
 
-  // Each square is at most 2^30; their sum at most 2^31.
+  // sum of squares at most 2^31
   wire signed [31:0] re_sq = re * re;
   wire signed [31:0] im_sq = im * im;
   wire        [31:0] energy_next = re_sq + im_sq;
@@ -46,6 +42,7 @@ module ddm_power #(
   reg [4:0]    shift;
   reg [TW-1:0] tag;
 
+  // frame start, two stages
   always @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       start_1 <= 1'b0;
@@ -56,6 +53,7 @@ module ddm_power #(
     end
   end
 
+  // frame fields, energy, shift
   always @(posedge gclk) begin
     if (in_start) begin
       shift <= pshift;

@@ -1,6 +1,6 @@
-// Reset synchronizer: asserts asynchronously with rst_in_n, releases on the second
-// rising edge of clk after rst_in_n rises. In test mode the input reset passes
-// straight through, so that scan controls every reset.
+// ----------------------------------------------------------------------------
+// rtl/ddm_reset_sync.v: reset synchronizer with test-mode bypass
+// ----------------------------------------------------------------------------
 module ddm_reset_sync (
   input  wire clk,
   input  wire rst_in_n,
@@ -21,6 +21,7 @@ module ddm_reset_sync (
     end
   end
 
+  // test-mode bypass
   assign rst_out_n = test_mode ? rst_in_n : stage2;
 
 endmodule

@@ -1,7 +1,6 @@
-// Wrapper of one 512 x 64 single-port SRAM of the kit (RM_IHPSG13_1P_512x64_c2_bm_bist).
-// The BIST port is unused and tied off; A_DLY is tied to 1 as the macro's datasheet asks.
-// A read (men, ren) gives the word on dout after the clock edge; dout holds it until the
-// next read. A write (men, wen) writes the bits selected by bm.
+// ----------------------------------------------------------------------------
+// rtl/ddm_sram.v: wrapper of one 512 x 64 single-port SRAM
+// ----------------------------------------------------------------------------
 module ddm_sram (
   input  wire        clk,
   input  wire        men,
@@ -13,6 +12,7 @@ module ddm_sram (
   output wire [63:0] dout
 );
 
+  // BIST port tied off; A_DLY at 1 as the macro's datasheet asks
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (men),
@@ -33,7 +33,7 @@ module ddm_sram (
     .A_BIST_BM   (64'd0)
   );
 
-  // The single-port rule: no access both writes and reads.
+  // single-port rule
   always @(posedge clk) begin
     assert (!(men && wen && ren));
   end

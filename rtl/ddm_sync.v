@@ -1,5 +1,6 @@
-// Two-flip-flop synchronizer for one level signal into the clock domain of clk.
-// The first stage feeds only the second stage.
+// ----------------------------------------------------------------------------
+// rtl/ddm_sync.v: two-flip-flop synchronizer
+// ----------------------------------------------------------------------------
 module ddm_sync (
   input  wire clk,
   input  wire rst_n,
@@ -10,6 +11,7 @@ module ddm_sync (
   reg stage1;
   reg stage2;
 
+  // stage1 feeds stage2 alone
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= 1'b0;
