@@ -113,7 +113,7 @@ folder is ``build/equiv/NAME`` (NAME is the checkpoint's path below ``build/ddm`
 example ``7_cts`` or ``base_final``), made anew on each run:
 
 =====================  ==============================================================
-``layout.v``           the checkpoint's netlist (``tools/equiv/write_netlist.tcl``)
+``layout.v``           the checkpoint's netlist (``flow/write_netlist.tcl``)
 ``netlist/``           check 1: ``job.yaml``, ``in/`` (inputs), ``report.json``, the
                        checker's log and output
 ``rtl/``               check 2: the same, with ``in/ref.v`` and ``ref_findings.txt``

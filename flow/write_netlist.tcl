@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# tools/equiv/write_netlist.tcl: Verilog netlist of a layout database
+# flow/write_netlist.tcl: Verilog netlist of a layout database
 # -----------------------------------------------------------------------------
-#   DDM_CHECKPOINT=FILE.odb|FILE.def DDM_NETLIST=OUT.v $DDM_PNR tools/equiv/write_netlist.tcl
-source [file join [file dirname [info script]] .. .. flow config.tcl]
+#   DDM_CHECKPOINT=FILE.odb|FILE.def DDM_NETLIST=OUT.v $DDM_PNR flow/write_netlist.tcl
+source [file join [file dirname [info script]] config.tcl]
 
 foreach name {DDM_CHECKPOINT DDM_NETLIST} {
   if {![info exists ::env($name)]} {

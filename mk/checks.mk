@@ -91,7 +91,7 @@ negative-placed: own-clear/negative/placed $(DB_CTS)
 # A netlist with one gate swapped; the proof against the RTL ends at its budget.
 negative-equiv: own-clear/negative/equiv $(DB_CTS) $(DB_SYNTH)
 	@$(RUN_NEGATIVE) equiv $(NEGATIVE)/equiv/result.txt \
-	  --bad "DDM_CHECKPOINT=$(DB_CTS) DDM_NETLIST=$(CURDIR)/$(NEGATIVE)/equiv/layout.v $(PNR) tools/equiv/write_netlist.tcl \
+	  --bad "DDM_CHECKPOINT=$(DB_CTS) DDM_NETLIST=$(CURDIR)/$(NEGATIVE)/equiv/layout.v $(PNR) flow/write_netlist.tcl \
 	    && python3 tests/layout/netlist_bad.py $(NEGATIVE)/equiv/layout.v $(NEGATIVE)/equiv/bad.v" \
 	  --check "$(RUN_CHECK) $(NEGATIVE)/equiv/result.txt 'equiv_cts negative' $(EQUIV) $(NEGATIVE)/equiv/bad.v \
 	    --golden $(DB_SYNTH) --name own_negative --threads $(CHECK_THREADS) --budget 120 \

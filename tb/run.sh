@@ -1,13 +1,21 @@
 #!/usr/bin/env bash
-# Builds the bench of ddm with Verilator and runs its runs (the plusargs of design.json),
-# from the repository's root, outside the sign-off:
-#   tb/run.sh [RUN ...]        default: every run of design.json
-# Build folder: build/verif (BUILD overrides it). Uses at most 4 threads.
-# Models: the kit's SRAM simulation model and the clock-gate cell model of tests/unit/models.
-set -euo pipefail
+# -----------------------------------------------------------------------------
+# tb/run.sh: the block bench's runs outside the sign-off
+# -----------------------------------------------------------------------------
+# usage: tb/run.sh [--verilator] [RUN ...]
+set -uo pipefail
 cd "$(dirname "$0")/.."
 
+ENGINE=four-state
+if [ "${1:-}" = "--verilator" ]; then
+  ENGINE=verilator
+  shift
+fi
 BUILD=${BUILD:-build/verif}
+SIM=${DDM_SIM:-bash tools/sim.sh}
+PERIOD_NS=8.4268
+# the bench's first reset edge (doc/verification.rst, section 3), in ps
+RESET_PS=40000
 PDK=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2
 SRAM=$PDK/libs.ref/sg13g2_sram/verilog
 mkdir -p "$BUILD"
@@ -17,33 +25,54 @@ mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(a.split("=",1)[1] f
 if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi
-
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  --timescale 1ns/1ps +define+FUNCTIONAL \
-  --top-module ddm_tb --Mdir "$BUILD/obj_dir" -o sim \
-  "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  tests/unit/models/sg13g2_slgcp_1.v "${RTL[@]}" tb/ddm_tb.sv > "$BUILD/build.log" 2>&1 || {
-  tail -30 "$BUILD/build.log"
-  echo "bench build failed"
+if [ "${#RTL[@]}" -eq 0 ] || [ "${#RUNS[@]}" -eq 0 ]; then
+  echo "bench: design.json names no RTL file or no run"
   exit 1
-}
+fi
 
+# Verilator build, as the sign-off's bench check runs it
+if [ "$ENGINE" = verilator ]; then
+  if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+      --timescale 1ns/1ps +define+FUNCTIONAL \
+      --top-module ddm_tb --Mdir "$BUILD/obj_dir" -o sim \
+      "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+      tests/unit/models/sg13g2_slgcp_1.v "${RTL[@]}" tb/ddm_tb.sv > "$BUILD/build.log" 2>&1; then
+    tail -30 "$BUILD/build.log"
+    echo "bench build failed"
+    exit 1
+  fi
+fi
+
+# one run: its log and verdict
 fail=0
 for run in "${RUNS[@]}"; do
-  log="$BUILD/$run.log"
   start=$(date +%s.%N)
-  "$BUILD/obj_dir/sim" "+test=$run" "+period_ns=8.4268" > "$log" 2>&1 || true
-  end=$(date +%s.%N)
-  # The last line before Verilator's own closing lines ("- ...") is the verdict.
-  last=$(grep -v -E '^- |^FIGURE |^\s*$' "$log" | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
-    verdict=pass
+  if [ "$ENGINE" = verilator ]; then
+    log="$BUILD/$run.log"
+    "$BUILD/obj_dir/sim" "+test=$run" "+period_ns=$PERIOD_NS" > "$log" 2>&1
+    # The last line before Verilator's own closing lines ("- ...") is the verdict.
+    last=$(grep -v -E '^- |^FIGURE |^\s*$' "$log" | tail -n 1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
+      verdict=pass
+    else
+      verdict=FAIL
+    fi
   else
-    verdict=FAIL
-    fail=$((fail + 1))
+    out="$BUILD/run_$run"
+    log="$out/sim.log"
+    if $SIM --top ddm_tb --out "$out" --netlist --seed 1 --timeout 600 --x-start-until "$RESET_PS" \
+        --expect '^BENCH PASS$' "${RTL[@]}" tb/ddm_tb.sv "+test=$run" "+period_ns=$PERIOD_NS" \
+        > "$out.txt" 2>&1 && ! grep -q 'BENCH FAIL' "$log"; then
+      verdict=pass
+    else
+      verdict=FAIL
+      tail -2 "$out.txt"
+    fi
   fi
+  [ "$verdict" = pass ] || fail=$((fail + 1))
+  end=$(date +%s.%N)
   printf '%-16s %-5s %6.1f s  %s\n' "$run" "$verdict" "$(echo "$end - $start" | bc)" \
-    "$(grep -h -E '^(FIGURE|SPLIT_LAG|BENCH FAIL)' "$log" | head -3 | tr '\n' ' ')"
+    "$(grep -h -E '^(FIGURE|SPLIT_LAG|BENCH FAIL)' "$log" 2> /dev/null | head -3 | tr '\n' ' ')"
 done
-echo "$(( ${#RUNS[@]} - fail )) passed, $fail failed"
+echo "bench ($ENGINE): $(( ${#RUNS[@]} - fail )) passed, $fail failed"
 [ "$fail" -eq 0 ]

@@ -1,174 +1,131 @@
 #!/usr/bin/env bash
-# Scan flush test of the stitched ddm netlist, from the repository's root:
-#   tests/scan/run.sh CHECKPOINT_OR_NETLIST [NAME]
-# CHECKPOINT_OR_NETLIST is a laypnr database (.odb), a DEF (.def) or a Verilog netlist (.v)
-# with the scan chains stitched: build/ddm/7_cts.odb now, the routed
-# build/ddm/base/final.odb later. NAME (default: the file's path below build/ddm, '/' as
-# '_', without its extension) names the run folder build/scan/NAME, made anew:
-#   netlist.v      the checkpoint's netlist (tools/equiv/write_netlist.tcl)
-#   chains.json    the chains traced in the netlist (tests/scan/scan_chains.py trace)
-#   cells.v        simulation models of the kit's cells, generated from the slow corner's
-#                  Liberty by Yosys's read_liberty; the clock gate, which has no function
-#                  there, comes from tests/unit/models/sg13g2_slgcp_1.v
-#   stimulus.txt, scan_out.txt   what tests/scan/tb_scan.v applied and recorded
-#   result.txt     the trace, the flush check and the run times
-# Steps: trace each chain from scan_in[k] to scan_out[k] and compare it with
-# runs/scan_chains.txt; simulate the netlist in shift mode (scan_en = 1, test_mode = 1,
-# clk and pclk at 40 ns) in Verilator from a random start state; shift the pattern of
-# tests/scan/scan_chains.py through all nine chains; check that each chain returns it
-# unchanged after exactly its length in shifts. The SRAM macros use the kit's
-# behavioural model. Exit 0 only if every step passes. At most 4 threads.
-set -euo pipefail
+# -----------------------------------------------------------------------------
+# tests/scan/run.sh: scan flush test of a routed ddm netlist
+# -----------------------------------------------------------------------------
+# usage: tests/scan/run.sh base|eco RESULT.txt [LAYOUT_OR_NETLIST]
+set -uo pipefail
 cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
 
-if [ $# -lt 1 ] || [ $# -gt 2 ]; then
-  echo "usage: tests/scan/run.sh CHECKPOINT_OR_NETLIST [NAME]" >&2
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+  echo "usage: tests/scan/run.sh base|eco RESULT.txt [LAYOUT_OR_NETLIST]" >&2
   exit 2
 fi
-INPUT=$1
-if [ ! -f "$INPUT" ]; then
-  echo "scan: no file $INPUT" >&2
-  exit 2
-fi
-INPUT=$(realpath "$INPUT")
-if [ $# -eq 2 ]; then
-  NAME=$2
-else
-  BUILD_DDM=$(realpath build/ddm)
-  case "$INPUT" in
-    "$BUILD_DDM"/*) RELATIVE=${INPUT#"$BUILD_DDM"/} ;;
-    *) RELATIVE=$(basename "$INPUT") ;;
-  esac
-  RELATIVE=${RELATIVE%.*}
-  NAME=${RELATIVE//\//_}
-fi
-
-THREADS=4
+REV=$1
+case "$REV" in
+  base|eco) ;;
+  *) echo "usage: tests/scan/run.sh base|eco RESULT.txt [LAYOUT_OR_NETLIST]" >&2; exit 2 ;;
+esac
+RESULT=$(realpath -m "$2")
+INPUT=${3:-$ROOT/build/ddm/$REV/final.odb}
+WORK=${RESULT%.txt}
+SIM=${DDM_SIM:-bash tools/sim.sh}
 RECORD=$ROOT/runs/scan_chains.txt
 SEED=${SCAN_SEED:-1}
-OUT=$(realpath -m build/scan)/$NAME
-rm -rf "$OUT"
-mkdir -p "$OUT"
-
-# The kit's views, as flow/config.tcl names them.
-mapfile -t LIBERTY < <(echo 'source flow/config.tcl; puts [join $ddm_lib_slow \n]' | tclsh)
-if [ "${#LIBERTY[@]}" -eq 0 ]; then
-  echo "scan: flow/config.tcl names no Liberty file" >&2
-  exit 1
-fi
-SRAM_MODELS=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CLOCK_GATE_MODEL=$ROOT/tests/unit/models/sg13g2_slgcp_1.v
 
 declare -a STEPS=()
-step_time() {
-  STEPS+=("$(printf '  %-36s %8.1f' "$1" "$2")")
-}
 now() {
   date +%s.%N
 }
 since() {
   awk -v end="$(now)" -v start="$1" 'BEGIN { printf "%.1f", end - start }'
 }
+step_time() {
+  STEPS+=("$(printf '  %-36s %8s' "$1" "$2")")
+}
 
-fail=0
+# result file
+result() {
+  local verdict=$1
+  shift
+  mkdir -p "$(dirname "$RESULT")"
+  {
+    echo "$verdict scan $REV: $*"
+    echo "input: $INPUT"
+    for part in trace check; do
+      [ -f "$WORK/$part.txt" ] && { echo; cat "$WORK/$part.txt"; }
+    done
+    [ -f "$WORK/reason.txt" ] && { echo; cat "$WORK/reason.txt"; }
+    if [ "${#STEPS[@]}" -gt 0 ]; then
+      echo
+      echo "run times (s)"
+      printf '%s\n' "${STEPS[@]}"
+    fi
+  } > "$RESULT"
+  head -1 "$RESULT"
+  [ "$verdict" = PASS ]
+  exit $?
+}
+
+rm -rf "$WORK"
+mkdir -p "$WORK"
 started=$(now)
-echo "scan: $INPUT in $OUT"
+[ -f "$INPUT" ] || result FAIL "no layout $INPUT (run the flow first)"
+INPUT=$(realpath "$INPUT")
 
-# 1. The netlist.
+# netlist
 start=$(now)
 case "$INPUT" in
   *.odb|*.def)
-    if ! DDM_CHECKPOINT=$INPUT DDM_NETLIST=$OUT/netlist.v \
-        $DDM_PNR tools/equiv/write_netlist.tcl > "$OUT/write_netlist.log" 2>&1; then
-      tail -20 "$OUT/write_netlist.log"
-      echo "scan: the netlist of $INPUT could not be written"
-      exit 1
+    [ -n "${DDM_PNR:-}" ] || result FAIL "DDM_PNR is not set (tools/tools.mk exports it under make)"
+    if ! DDM_CHECKPOINT=$INPUT DDM_NETLIST=$WORK/netlist.v \
+        $DDM_PNR flow/write_netlist.tcl > "$WORK/write_netlist.log" 2>&1; then
+      tail -5 "$WORK/write_netlist.log" > "$WORK/reason.txt"
+      result FAIL "the netlist of $INPUT could not be written"
     fi
     ;;
   *.v)
-    cp "$INPUT" "$OUT/netlist.v"
+    cp "$INPUT" "$WORK/netlist.v"
     ;;
   *)
-    echo "scan: $INPUT is neither .odb, .def nor .v" >&2
-    exit 2
+    result FAIL "$INPUT is neither .odb, .def nor .v"
     ;;
 esac
 step_time "write the netlist" "$(since "$start")"
 
-# 2. The chains in the netlist.
+# chains in the netlist
 start=$(now)
-if ! python3 tests/scan/scan_chains.py trace --netlist "$OUT/netlist.v" --liberty "${LIBERTY[@]}" \
-    --record "$RECORD" --out "$OUT/chains.json" > "$OUT/trace.txt" 2>&1; then
-  fail=1
-fi
-cat "$OUT/trace.txt"
+mapfile -t LIBERTY < <(echo 'source flow/config.tcl; puts [join $ddm_lib_slow \n]' | tclsh)
+[ "${#LIBERTY[@]}" -gt 0 ] || result FAIL "flow/config.tcl names no Liberty file"
+trace_ok=1
+python3 tests/scan/scan_chains.py trace --netlist "$WORK/netlist.v" --liberty "${LIBERTY[@]}" \
+  --record "$RECORD" --out "$WORK/chains.json" > "$WORK/trace.txt" 2>&1 || trace_ok=0
 step_time "trace the chains" "$(since "$start")"
-if [ ! -f "$OUT/chains.json" ]; then
-  echo "scan: the trace wrote no chains"
-  exit 1
-fi
+[ -f "$WORK/chains.json" ] || result FAIL "the trace wrote no chains: $(tail -1 "$WORK/trace.txt")"
 
-# 3. Cell models and the simulation.
+# shift simulation
 start=$(now)
-TMPDIR=/tmp yosys -q -l "$OUT/cells.log" \
-  -p "read_liberty -ignore_miss_func ${LIBERTY[0]}; write_verilog -noattr $OUT/cells.v.tmp"
-{
-  echo "// generated by tests/scan/run.sh with Yosys's read_liberty from ${LIBERTY[0]}"
-  cat "$OUT/cells.v.tmp"
-} > "$OUT/cells.v"
-rm -f "$OUT/cells.v.tmp"
-CYCLES=$(python3 tests/scan/scan_chains.py stimulus --chains "$OUT/chains.json" --record "$RECORD" \
-  --out "$OUT/stimulus.txt")
-if ! verilator --binary --timing -j "$THREADS" -O1 -Wno-fatal -Wno-lint -Wno-style \
-    --x-initial unique --x-assign unique --timescale 1ns/1ps +define+FUNCTIONAL \
-    --top-module tb_scan --Mdir "$OUT/obj_dir" -o sim \
-    "$OUT/cells.v" "$CLOCK_GATE_MODEL" \
-    "$SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$SRAM_MODELS/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-    "$OUT/netlist.v" tests/scan/tb_scan.v > "$OUT/build.log" 2>&1; then
-  tail -30 "$OUT/build.log"
-  echo "scan: the simulation could not be built"
-  exit 1
+if ! CYCLES=$(python3 tests/scan/scan_chains.py stimulus --chains "$WORK/chains.json" --record "$RECORD" \
+    --out "$WORK/stimulus.txt"); then
+  result FAIL "no stimulus could be written"
 fi
-step_time "build the simulation (Verilator)" "$(since "$start")"
-
-start=$(now)
-if ! "$OUT/obj_dir/sim" +verilator+rand+reset+2 "+verilator+seed+$SEED" \
-    "+stimulus=$OUT/stimulus.txt" "+response=$OUT/scan_out.txt" "+cycles=$CYCLES" > "$OUT/sim.log" 2>&1; then
-  tail -20 "$OUT/sim.log"
-  echo "scan: the simulation failed"
-  exit 1
+if ! $SIM --top tb_scan --out "$WORK/sim" --netlist --seed "$SEED" --timeout 900 \
+    --expect '^tb_scan: [0-9]+ shift cycles' "$WORK/netlist.v" tests/scan/tb_scan.v \
+    "+stimulus=$WORK/stimulus.txt" "+response=$WORK/scan_out.txt" "+cycles=$CYCLES" \
+    > "$WORK/reason.txt" 2>&1; then
+  step_time "simulate $CYCLES shift cycles" "$(since "$start")"
+  result FAIL "the simulation failed: $(tail -1 "$WORK/reason.txt" | cut -c1-160)"
 fi
+rm -f "$WORK/reason.txt"
 step_time "simulate $CYCLES shift cycles" "$(since "$start")"
 
-# 4. The flush check.
+# flush check
 start=$(now)
-if ! python3 tests/scan/scan_chains.py check --chains "$OUT/chains.json" --record "$RECORD" \
-    --stimulus "$OUT/stimulus.txt" --response "$OUT/scan_out.txt" > "$OUT/check.txt" 2>&1; then
-  fail=1
-fi
-cat "$OUT/check.txt"
+check_ok=1
+python3 tests/scan/scan_chains.py check --chains "$WORK/chains.json" --record "$RECORD" \
+  --stimulus "$WORK/stimulus.txt" --response "$WORK/scan_out.txt" > "$WORK/check.txt" 2>&1 || check_ok=0
 step_time "check the flush" "$(since "$start")"
 step_time "total" "$(since "$started")"
 
-{
-  echo "Scan flush test of $INPUT"
-  echo "run: $(date -u '+%Y-%m-%d %H:%M:%S'), seed $SEED, $THREADS threads"
-  echo
-  cat "$OUT/trace.txt"
-  echo
-  echo "flush: $CYCLES shift cycles at 40 ns, scan_en = 1, test_mode = 1"
-  cat "$OUT/check.txt"
-  echo
-  echo "run times (s)"
-  printf '%s\n' "${STEPS[@]}"
-  echo
-  if [ "$fail" -eq 0 ]; then echo "PASS"; else echo "FAIL"; fi
-} > "$OUT/result.txt"
-printf '%s\n' "${STEPS[@]}"
-if [ "$fail" -eq 0 ]; then
-  echo "scan: PASS"
-else
-  echo "scan: FAIL"
+cat "$WORK/trace.txt" "$WORK/check.txt"
+passed=$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$/\1/p' "$WORK/check.txt")
+failed=$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$/\2/p' "$WORK/check.txt")
+errors=$(grep -c '^ERROR' "$WORK/trace.txt")
+flops=$(sed -n 's/^flip-flops: \([0-9]*\),.*on chains: \([0-9]*\)$/\2/p' "$WORK/trace.txt")
+[ -n "$passed" ] && [ -n "$failed" ] || result FAIL "the flush check printed no tally"
+figures="$passed of 9 chains flushed, $flops flip-flops on chains, $CYCLES shift cycles, $errors trace errors"
+if [ "$trace_ok" -eq 1 ] && [ "$check_ok" -eq 1 ] && [ "$passed" -eq 9 ]; then
+  result PASS "$figures"
 fi
-exit "$fail"
+bad=$(grep -E '^[0-9]+ .*FAIL' "$WORK/check.txt" | awk '{ print $1 }' | xargs)
+result FAIL "$figures; chains failing the flush: ${bad:-none}; $(grep -m1 '^ERROR' "$WORK/trace.txt" | cut -c7-140)"

@@ -1,33 +1,7 @@
-"""Scan chains of the ddm netlist: structure, flush stimulus and flush check.
-
-    python3 tests/scan/scan_chains.py trace --netlist NET.v --liberty LIB... \
-        --record runs/scan_chains.txt --out chains.json
-    python3 tests/scan/scan_chains.py stimulus --chains chains.json --record runs/scan_chains.txt \
-        --out stimulus.txt
-    python3 tests/scan/scan_chains.py check --chains chains.json --record runs/scan_chains.txt \
-        --stimulus stimulus.txt --response scan_out.txt
-
-trace reads the cells' pins and functions from Liberty and the netlist's instances, and
-follows each chain from the port scan_in[k] through the scan data pins of the scan
-flip-flops (and any buffer or inverter between them) to the port scan_out[k]. It checks
-that every flip-flop is a scan flip-flop, that each one lies on exactly one chain, that
-no chain forks, loops or ends elsewhere, that the scan enable pin of every scan
-flip-flop and the test pin of every clock gate come from the port scan_en, and that no
-chain mixes flip-flops of the clocks clk and pclk (each flip-flop's clock pin traced back
-through buffers, inverters and clock gates to a port). The lengths and end flip-flops
-are compared with the record of the stitching stage (runs/scan_chains.txt).
-
-stimulus writes the words applied to scan_in[8:0], one a cycle. Chain k receives the
-pattern 0011 repeated (phase k), interrupted by a walking one: a single 1 at cycle
-100 + 8k with 40 zeros on each side. The stimulus is as long as the longest chain plus
-256 cycles, so that the whole pattern comes out of every chain.
-
-check reads the response of tests/scan/tb_scan.v (scan_out[8:0] a cycle) and measures
-each chain's length in the simulation: the only delay d at which the output equals the
-input delayed by d cycles, from cycle d to the end (the walking one makes d unique).
-The chain passes if d equals the traced length and the recorded length, and the whole
-pattern comes out unchanged (or inverted, if the trace found an odd number of inverters).
-"""
+# -----------------------------------------------------------------------------
+# tests/scan/scan_chains.py: trace and flush check of the scan chains
+# -----------------------------------------------------------------------------
+"""Scan chains of the ddm netlist: trace, flush stimulus and flush check."""
 
 import argparse
 import json
@@ -342,6 +316,12 @@ class Design:
                 return members, None
 
 
+# trace: follows each chain from the port scan_in[k] through the scan data pins of the
+# scan flip-flops (and any buffer or inverter between them) to the port scan_out[k].
+# Every flip-flop must be a scan flip-flop on exactly one chain; no chain forks, loops
+# or ends elsewhere; every scan enable and clock gate test pin comes from scan_en; no
+# chain mixes clk and pclk flip-flops. Lengths and ends are compared with the
+# stitching record (runs/scan_chains.txt).
 def read_record(path):
     """runs/scan_chains.txt: {chain: {"clock", "length", "first", "last"}}."""
     record = {}
@@ -463,6 +443,10 @@ def command_trace(arguments):
 # ---------------------------------------------------------------------------------
 # stimulus and check
 # ---------------------------------------------------------------------------------
+# stimulus: chain k receives 0011 repeated (phase k) with a walking one at cycle
+# 100 + 8k between 40 zeros each side; the stimulus is the longest chain plus 256
+# cycles. check: a chain's simulated length is the only delay at which its output
+# equals its input from then to the end; it must equal the traced and recorded lengths.
 def pattern_bit(chain, cycle):
     """The bit applied to scan_in[chain] at cycle: 0011 repeated (phase chain), and a
     walking one at WALK_START + WALK_STEP * chain alone among WALK_GAP zeros each side."""

@@ -1,14 +1,6 @@
-// Scan flush test bench: the stitched netlist of ddm in shift mode.
-// scan_en = 1 and test_mode = 1 (reset synchronizers bypassed); rst_n and presetn stay
-// high, so no flip-flop is cleared; every other input is 0. clk and pclk both run at
-// 40 ns (25 MHz), in phase. Each cycle, at the falling edge, the bench records scan_out
-// (the state after the rising edges so far) and then applies the next word of the
-// stimulus to scan_in, which the next rising edge shifts in. So, for a chain of L
-// flip-flops, the word recorded at falling edge t + L holds the bit applied at t.
-//   +stimulus=FILE  one 9-bit word a line, scan_in[8:0], as $readmemb reads it
-//   +response=FILE  written: one 9-bit word a line, scan_out[8:0]
-//   +cycles=N       number of words applied and recorded (at most MAX_CYCLES)
-// tests/scan/scan_chains.py writes the stimulus and checks the response.
+// -----------------------------------------------------------------------------
+// tests/scan/tb_scan.v: scan flush bench of the ddm netlist
+// -----------------------------------------------------------------------------
 `timescale 1ns / 1ps
 
 module tb_scan;
@@ -72,6 +64,11 @@ module tb_scan;
   always #(HALF_PERIOD_NS) clk = ~clk;
   always #(HALF_PERIOD_NS) pclk = ~pclk;
 
+  // Shift mode: scan_en = 1, test_mode = 1, resets high, both clocks at 40 ns in
+  // phase. At each falling edge the bench records scan_out, then applies the next
+  // stimulus word, which the next rising edge shifts in: a chain of L flip-flops
+  // returns the bit applied at t in the word recorded at t + L.
+  // +stimulus=FILE (9-bit words), +response=FILE (written), +cycles=N.
   initial begin
     scan_in = 9'd0;
     if (!$value$plusargs("stimulus=%s", stimulus_file)) begin

@@ -261,7 +261,7 @@ if {[file extension $checkpoint] eq ".v"} {
 } else {
   set env(DDM_CHECKPOINT) $checkpoint
   set env(DDM_NETLIST) $layout
-  if {[run_logged $work write_netlist.log {*}$pnr [file join $eq_dir write_netlist.tcl]] != 0 || ![file exists $layout]} {
+  if {[run_logged $work write_netlist.log {*}$pnr [file join $eq_dir .. .. flow write_netlist.tcl]] != 0 || ![file exists $layout]} {
     fail 5 "the netlist of $checkpoint could not be written: see $work/write_netlist.log"
   }
 }

@@ -1,9 +1,6 @@
-// Unit bench of ddm_apb and ddm_cdc, with the top's two reset synchronizers and a
-// model of the clk-side behaviour of ddm_ctrl (running level, commands, taking the
-// bundle when idle at once and otherwise at a period start, event pulses).
-// pclk 20 ns, clk 8.4268 ns; +poff_ps=N shifts pclk against clk, +seed=N seeds the
-// random choices. Prints "FAIL ..." for each failed check and ends with
-// "RESULT PASS" or "RESULT FAIL errors=N".
+// -----------------------------------------------------------------------------
+// tests/unit/apb/tb_apb.v: unit bench of the register file and crossings
+// -----------------------------------------------------------------------------
 `timescale 1ns/10fs
 module tb_apb;
 
@@ -45,6 +42,7 @@ module tb_apb;
 
   initial begin
     pclk = 1'b0;
+    // +poff_ps=N: pclk offset against clk, in ps
     if (!$value$plusargs("poff_ps=%d", poff_ps)) begin
       poff_ps = 0;
     end
@@ -626,6 +624,7 @@ module tb_apb;
   endtask
 
   initial begin
+    // +seed=N: seed of the random choices
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end

@@ -1,22 +1,8 @@
-// Unit test of the back end of the map correlator: ddm_ctrl, ddm_ctm, ddm_nci, ddm_axis
-// with the kit's behavioural SRAM model behind rtl/ddm_sram.v, the clock-gate model, and
-// stand-ins for ddm_fft (a frame delay) and ddm_power.
-//
-// The bench plays the configuration crossing (commands, bundle) and the correlator array
-// (s2_dump -> dump chains with known data), keeps its own model of every integration
-// (map number, configuration, data, lags that received it) and checks every frame on the
-// stream: beat count and order, tuser and tlast, status beat labels and flags, bin values.
-// Scenarios (+scen=N):
-//   1  configuration changes between periods (power shift, NINT, labels), accumulator
-//      clamp, bin and FFT clamp, stop and restart, drain latency figures (tready always 1)
-//   2  a period's first integration stalled until its bank is rewritten (overrun in the
-//      first integration; labels of the held map across a configuration change; stop)
-//   3  receiver that raises tready only after tvalid, and random tready
-//   4  long stall: several integrations lost, recovery, later maps right, stop
-//   5  stall at the end of a frame until the next (middle) integration is lost: overrun
-//      mark on its map, no frame lost
-//   6  stop before the epoch (idle at once, nothing sent); stop in the first period (the
-//      stop pass sends map 0)
+// -----------------------------------------------------------------------------
+// tests/unit/back/tb_back.sv: unit bench of the back end
+// -----------------------------------------------------------------------------
+// The bench plays the configuration crossing and the correlator array, keeps its own
+// model of every integration and checks every frame on the stream.
 `timescale 1ns/1ps
 module tb_back;
   parameter int LAGS = 64;
@@ -827,6 +813,14 @@ module tb_back;
     wait_cycles(5);
     rst_n <= 1'b1;
     wait_cycles(5);
+    // Scenarios:
+    //   1  configuration changes between periods, accumulator, bin and FFT clamps,
+    //      stop and restart, drain latency figures (tready always 1)
+    //   2  a period's first integration stalled until its bank is rewritten
+    //   3  receiver that raises tready only after tvalid, and random tready
+    //   4  long stall: several integrations lost, recovery, later maps right, stop
+    //   5  stall at the end of a frame until the middle integration is lost
+    //   6  stop before the epoch; stop in the first period
     case (scen)
       1: scen_basic();
       2: scen_case_a();

@@ -1,8 +1,8 @@
-// Stand-in for ddm_fft in the unit test of ddm_ctrl, ddm_ctm, ddm_nci and ddm_axis only:
-// same ports as ddm_fft, a plain delay of LATENCY enabled cycles (no transform), so that
-// bin b of a frame is the frame's input sample b. The tag travels with each sample and is
-// read with out_start. sat pulses for an input sample whose real part is 32767. The
-// registers are clocked through a clock gate driven by en, as in ddm_fft.
+// -----------------------------------------------------------------------------
+// tests/unit/back/tb_fft_standin.v: stand-in for ddm_fft in the back-end test
+// -----------------------------------------------------------------------------
+// A delay of LATENCY enabled cycles with no transform: bin b of a frame is the
+// frame's input sample b; sat pulses for an input real part of 32767.
 module tb_fft_standin #(
   parameter LATENCY = 64,
   parameter TW = 8

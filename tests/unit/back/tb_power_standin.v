@@ -1,5 +1,7 @@
-// Stand-in for ddm_power in the unit test of the back end only: same ports, power
-// (re*re + im*im) >> pshift computed in the first of LATENCY enabled stages.
+// -----------------------------------------------------------------------------
+// tests/unit/back/tb_power_standin.v: stand-in for ddm_power in the back-end test
+// -----------------------------------------------------------------------------
+// (re*re + im*im) >> pshift, computed in the first of LATENCY enabled stages.
 module tb_power_standin #(
   parameter LATENCY = 3,
   parameter TW = 8

@@ -1,22 +1,7 @@
-"""Stimulus and check of the ddm_fft and ddm_power unit bench.
-
-    python3 bench.py gen STIM_FILE [--seed N]     write the stimulus, print the cycle count
-    python3 bench.py check STIM_FILE LOG_FILE     compare the bench log with the model
-
-The stimulus holds, in this order: idle cycles; back-to-back random frames of
-three amplitudes; full-scale frames that clamp; two zero flush frames with the
-invalid tag 0xFF; a pause with en at 1 and no frame; frames separated by short
-gaps at a new phase (cycles outside frames carry full-scale garbage); back-to-back frames with en toggling at random (garbage on
-the inputs while en is 0); idle cycles to let the last frame out. A second power
-unit takes random values (extremes included) directly.
-
-The check counts enabled cycles only. For a frame whose in_start is in enabled
-cycle i, it expects out_start and out_tag in cycle i + LATENCY and bin t in cycle
-i + LATENCY + t, exactly as model.ddm_model.fft.fft32 computes them; the power of
-each bin (pshift = tag bits 4:0) two cycles later; a sat pulse in the cycle after
-each clamp that the model reports, at the tap where the hardware computes it,
-and in no other cycle; and out_start in no other cycle.
-"""
+# -----------------------------------------------------------------------------
+# tests/unit/fft/bench.py: stimulus and check of the FFT unit bench
+# -----------------------------------------------------------------------------
+"""Stimulus and check of the ddm_fft and ddm_power unit bench."""
 
 import os
 import random
@@ -49,6 +34,11 @@ def _s16(v):
     return v - 0x10000 if v & 0x8000 else v
 
 
+# Stimulus order: idle cycles; back-to-back random frames of three amplitudes;
+# full-scale frames that clamp; two zero flush frames with the invalid tag 0xFF; a
+# pause with en at 1; frames with short gaps carrying full-scale garbage; frames with
+# en toggling at random; idle cycles to let the last frame out. A second power unit
+# takes random values directly.
 def _pack(en, start, re, im, tag, d_start, d_re, d_im, d_tag, d_shift):
     word = en & 1
     word |= (start & 1) << 1
@@ -194,6 +184,22 @@ def read_stimulus(path):
     return words
 
 
+def _field(text, base):
+    """A log field as a number; None where the simulation left an unknown bit."""
+    if any(c in text for c in "xXzZ"):
+        return None
+    return int(text, base)
+
+
+def _show(v):
+    return "x" if v is None else str(v)
+
+
+def _signed(text):
+    v = _field(text, 16)
+    return None if v is None else _s16(v)
+
+
 def read_log(path):
     rows = []
     with open(path) as f:
@@ -203,21 +209,27 @@ def read_log(path):
                 raise ValueError("bad log line: %r" % line)
             rows.append({
                 "cycle": int(p[0]),
-                "start": int(p[1]),
-                "re": _s16(int(p[2], 16)),
-                "im": _s16(int(p[3], 16)),
-                "tag": int(p[4], 16),
-                "sat": int(p[5]),
-                "p_start": int(p[6]),
-                "p": int(p[7], 16),
-                "p_tag": int(p[8], 16),
-                "d_start": int(p[9]),
-                "d_p": int(p[10], 16),
-                "d_tag": int(p[11], 16),
+                "start": _field(p[1], 10),
+                "re": _signed(p[2]),
+                "im": _signed(p[3]),
+                "tag": _field(p[4], 16),
+                "sat": _field(p[5], 10),
+                "p_start": _field(p[6], 10),
+                "p": _field(p[7], 16),
+                "p_tag": _field(p[8], 16),
+                "d_start": _field(p[9], 10),
+                "d_p": _field(p[10], 16),
+                "d_tag": _field(p[11], 16),
             })
     return rows
 
 
+# The check counts enabled cycles only. For a frame whose in_start is in enabled cycle
+# i, it expects out_start and out_tag in cycle i + LATENCY and bin t in cycle
+# i + LATENCY + t, as model.ddm_model.fft.fft32 computes them; the power of each bin
+# (pshift = tag bits 4:0) two cycles later; a sat pulse in the cycle after each clamp
+# that the model reports, and in no other cycle; out_start in no other cycle. A field
+# with an unknown bit (four-state simulation) reads as None, which matches nothing.
 def check(stim_path, log_path):
     words = read_stimulus(stim_path)
     enabled = [(c, w) for c, w in enumerate(words) if w["en"]]
@@ -274,27 +286,27 @@ def check(stim_path, log_path):
         expect_start.add(o)
         expect_p_start.add(o + plat)
         if rows[o]["tag"] != tag:
-            err("frame %d: out_tag %02x, expected %02x" % (i, rows[o]["tag"], tag))
+            err("frame %d: out_tag %s, expected %02x" % (i, _show(rows[o]["tag"]), tag))
         if rows[o + plat]["p_tag"] != tag:
-            err("frame %d: power out_tag %02x, expected %02x" % (i, rows[o + plat]["p_tag"], tag))
+            err("frame %d: power out_tag %s, expected %02x" % (i, _show(rows[o + plat]["p_tag"]), tag))
         for t in range(32):
             r = rows[o + t]
             if (r["re"], r["im"]) != bins[t]:
-                err("frame %d bin %d: (%d, %d), expected (%d, %d)"
-                    % (i, t, r["re"], r["im"], bins[t][0], bins[t][1]))
+                err("frame %d bin %d: (%s, %s), expected (%d, %d)"
+                    % (i, t, _show(r["re"]), _show(r["im"]), bins[t][0], bins[t][1]))
             p_exp = model.power(bins[t][0], bins[t][1], tag & 31)
             if rows[o + plat + t]["p"] != p_exp:
-                err("frame %d bin %d: power %d, expected %d"
-                    % (i, t, rows[o + plat + t]["p"], p_exp))
+                err("frame %d bin %d: power %s, expected %d"
+                    % (i, t, _show(rows[o + plat + t]["p"]), p_exp))
             n_bins += 1
 
     for i, r in enumerate(rows):
         if r["start"] != (1 if i in expect_start else 0):
-            err("enabled cycle %d: out_start %d" % (i, r["start"]))
+            err("enabled cycle %d: out_start %s" % (i, _show(r["start"])))
         if r["p_start"] != (1 if i in expect_p_start else 0):
-            err("enabled cycle %d: power out_start %d" % (i, r["p_start"]))
+            err("enabled cycle %d: power out_start %s" % (i, _show(r["p_start"])))
         if r["sat"] != (1 if i in expect_sat else 0):
-            err("enabled cycle %d: sat %d, expected %d" % (i, r["sat"], 1 if i in expect_sat else 0))
+            err("enabled cycle %d: sat %s, expected %d" % (i, _show(r["sat"]), 1 if i in expect_sat else 0))
 
     # Direct power unit.
     d_starts = [i for i, (_, w) in enumerate(enabled) if w["d_start"]]
@@ -312,13 +324,13 @@ def check(stim_path, log_path):
             continue
         p_exp = model.power(w["d_re"], w["d_im"], shift)
         if rows[i + plat]["d_p"] != p_exp:
-            err("direct power at %d: %d, expected %d (%d, %d, >> %d)"
-                % (i, rows[i + plat]["d_p"], p_exp, w["d_re"], w["d_im"], shift))
+            err("direct power at %d: %s, expected %d (%d, %d, >> %d)"
+                % (i, _show(rows[i + plat]["d_p"]), p_exp, w["d_re"], w["d_im"], shift))
         n_direct += 1
     d_expect = set(i + plat for i in d_starts)
     for i, r in enumerate(rows):
         if r["d_start"] != (1 if i in d_expect else 0):
-            err("direct power: out_start %d at %d" % (r["d_start"], i))
+            err("direct power: out_start %s at %d" % (_show(r["d_start"]), i))
 
     n_disabled = len(words) - len(enabled)
     print("frames %d (with a clamp %d), bins %d, sat pulses %d, direct powers %d, "
@@ -348,7 +360,7 @@ def main(argv):
             return 1
         print("PASS")
         return 0
-    print(__doc__)
+    print("usage: bench.py gen STIM_FILE [--seed N] | bench.py check STIM_FILE LOG_FILE")
     return 2
 
 

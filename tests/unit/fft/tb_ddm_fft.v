@@ -1,13 +1,7 @@
-// Unit bench of ddm_fft and ddm_power (Verilator, --timing).
-//
-// Stimulus: one hexadecimal word a cycle (file +stim=...), +cycles=N words.
-// Word layout, from bit 0:
-//   0      en           1      in_start      17:2   in_re      33:18  in_im
-//   41:34  in_tag       42     d_start       58:43  d_re       74:59  d_im
-//   82:75  d_tag        87:83  d_shift
-// The FFT's output feeds u_pow (pshift = tag bits 4:0); u_pow_d takes the d_*
-// inputs directly. In every cycle with en at 1 the bench writes one line of the
-// outputs present in that cycle to +log=...; bench.py compares them with the model.
+// -----------------------------------------------------------------------------
+// tests/unit/fft/tb_ddm_fft.v: unit bench of the FFT and power units
+// -----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 
 module tb_ddm_fft;
 
@@ -15,7 +9,7 @@ module tb_ddm_fft;
   localparam MAX_CYCLES = 65536;
 
   reg          clk = 1'b0;
-  reg          rst_n = 1'b0;
+  reg          rst_n = 1'b1;
   reg          en = 1'b0;
   reg          in_start = 1'b0;
   reg  [15:0]  in_re = 16'd0;
@@ -85,6 +79,9 @@ module tb_ddm_fft;
     .out_tag   (pd_tag)
   );
 
+  // Stimulus word, from bit 0: en; in_start; in_re 17:2; in_im 33:18; in_tag 41:34;
+  // d_start 42; d_re 58:43; d_im 74:59; d_tag 82:75; d_shift 87:83. u_pow_d takes the
+  // d_* inputs directly; each enabled cycle writes one line of outputs for bench.py.
   reg [127:0] stim [0:MAX_CYCLES-1];
   reg [1023:0] stim_file;
   reg [1023:0] log_file;
@@ -109,7 +106,10 @@ module tb_ddm_fft;
     end
     $readmemh(stim_file, stim, 0, cycles - 1);
     fd = $fopen(log_file, "w");
-    // Reset: asserted over three edges, released at a falling edge.
+    // Reset: a falling edge at 1 ns, so that every asynchronous reset sees it, held
+    // over three edges, released at a falling edge.
+    #1;
+    rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     for (c = 0; c < cycles; c = c + 1) begin

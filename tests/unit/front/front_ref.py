@@ -1,14 +1,12 @@
 #!/usr/bin/env python3
-"""Reference model and checker for the front-end test (tb_front.v).
+# -----------------------------------------------------------------------------
+# tests/unit/front/front_ref.py: reference model of the front-end unit test
+# -----------------------------------------------------------------------------
+"""Reference model and checker of the front-end unit test (tb_front.v).
 
-gen:     writes, for one test case, the stimulus file that tb_front.v reads and the
-         file of expected outputs, computed from doc/units.rst sections 2 and 3:
-         NCO phase rule and table, carrier wipe-off, lag products w(n) * c(n-k),
-         16-bit saturating accumulation with restart, dump sequence and clamp flag.
-compare: compares the bench's output file with the expected file, line by line.
-
-The model is written from the specification, not from the RTL: it works on whole
-sample sequences and places each result at the cycle the specification gives it.
+The model is written from the specification (doc/units.rst sections 2 and 3), not from
+the RTL: it works on whole sample sequences and places each result at the cycle the
+specification gives it.
 """
 
 import argparse

@@ -1,42 +1,24 @@
 #!/usr/bin/env bash
-# Unit test of the front end and the correlator array (ddm_input, ddm_nco, ddm_wipe,
-# ddm_corr_array, ddm_lag) against the reference model front_ref.py, with Icarus
-# Verilog. The clock gate's kit cell comes from the kit's simulation model.
-# Usage: tests/unit/front/run.sh      (from anywhere; about half a minute)
-# Output: build/unit_front/ in the repository. Exit status 0 only if every case
-# passes and the deliberately wrong expected file is refused.
+# -----------------------------------------------------------------------------
+# tests/unit/front/run.sh: unit test of the front end and array
+# -----------------------------------------------------------------------------
 set -u
 here="$(cd "$(dirname "$0")" && pwd)"
 repo="$(cd "$here/../../.." && pwd)"
 out="$repo/build/unit_front"
-kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+sim="${DDM_SIM:-bash $repo/tools/sim.sh}"
 mkdir -p "$out"
 
-for tool in iverilog vvp python3; do
+for tool in python3; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL: $tool not found"
     exit 1
   fi
 done
-for f in "$kit/sg13g2_stdcell.v" "$kit/sg13g2_udp.v"; do
-  if [ ! -f "$f" ]; then
-    echo "FAIL: kit model $f not found"
-    exit 1
-  fi
-done
 
 rtl="$repo/rtl"
-sources="$here/tb_front.v $rtl/ddm_input.v $rtl/ddm_nco.v $rtl/ddm_wipe.v $rtl/ddm_corr_array.v $rtl/ddm_lag.v $rtl/ddm_clock_gate.v $kit/sg13g2_stdcell.v $kit/sg13g2_udp.v"
-
-# One simulator build per LAGS value.
-for lags in 48 56 64; do
-  # The kit model's specify blocks give "sorry" notes from Icarus; they are kept in the log.
-  if ! iverilog -g2005 -P tb_front.LAGS=$lags -s tb_front -o "$out/tb_lags$lags.vvp" $sources > "$out/compile_lags$lags.log" 2>&1; then
-    echo "FAIL: iverilog for LAGS=$lags, see $out/compile_lags$lags.log"
-    grep -v "sorry: ifnone" "$out/compile_lags$lags.log" | head -20
-    exit 1
-  fi
-done
+sources=("$here/tb_front.v" "$rtl/ddm_input.v" "$rtl/ddm_nco.v" "$rtl/ddm_wipe.v" "$rtl/ddm_corr_array.v"
+         "$rtl/ddm_lag.v" "$rtl/ddm_clock_gate.v")
 
 # Cases: kind lags sublen sub-blocks seed.
 cases="
@@ -61,8 +43,11 @@ while read -r kind lags sublen nsub seed; do
     continue
   fi
   rm -f "$out/$name.out"
-  if ! vvp -n "$out/tb_lags$lags.vvp" +stim="$out/$name.stim" +out="$out/$name.out" > "$out/$name.log" 2>&1; then
-    echo "FAIL: $name: simulation, see $out/$name.log"
+  if ! $sim --top tb_front --out "$out/$name" --netlist -G LAGS="$lags" --seed "$seed" \
+      --expect '^tb_front: [0-9]+ cycles' "${sources[@]}" +stim="$out/$name.stim" +out="$out/$name.out" \
+      > "$out/$name.log" 2>&1; then
+    cat "$out/$name.log"
+    echo "FAIL: $name: simulation, see $out/$name/sim.log"
     fails=$((fails + 1))
     continue
   fi

@@ -1,13 +1,6 @@
-// Test bench of the front end and the correlator array: ddm_input, ddm_nco,
-// ddm_wipe and ddm_corr_array, driven cycle by cycle from a stimulus file and
-// writing the array's outputs cycle by cycle. front_ref.py makes the stimulus and
-// the expected outputs and compares them.
-//
-// The stimulus file starts with one comment line, then line t holds what is
-// present at rising edge t:
-//   rst_n fe_i fe_q cr_code nco_load phase_init freq s2_first s2_dump   (hex)
-// Output line t holds the array's outputs in cycle t, the cycle after edge t:
-//   dump_valid dump_lag dump_a dump_b acc_sat                           (hex)
+// -----------------------------------------------------------------------------
+// tests/unit/front/tb_front.v: unit bench of the front end and array
+// -----------------------------------------------------------------------------
 `timescale 1ns/1ps
 module tb_front;
 
@@ -85,6 +78,10 @@ module tb_front;
     .acc_sat    (acc_sat)
   );
 
+  // Stimulus line t (hex), present at rising edge t, after one comment line:
+  //   rst_n fe_i fe_q cr_code nco_load phase_init freq s2_first s2_dump
+  // Output line t, the array's outputs in the cycle after edge t:
+  //   dump_valid dump_lag dump_a dump_b acc_sat
   integer fd_in;
   integer fd_out;
   integer fields;

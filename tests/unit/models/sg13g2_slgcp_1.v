@@ -1,6 +1,7 @@
-// Behavioural simulation model of the kit's clock gate cell sg13g2_slgcp_1, for the
-// project's unit tests only: a latch transparent while CLK is low, on GATE or SCE,
-// and GCLK = CLK and the latch.
+// -----------------------------------------------------------------------------
+// tests/unit/models/sg13g2_slgcp_1.v: clock gate cell model for Verilator
+// -----------------------------------------------------------------------------
+// Latch transparent while CLK is low, on GATE or SCE; GCLK = CLK and the latch.
 module sg13g2_slgcp_1 (
   output wire GCLK,
   input  wire GATE,

@@ -1,15 +1,12 @@
-# Trial synthesis of ddm_corr_array with the kit's slow library (1.08 V, 125 C), for
-# a cell count and the worst register-to-register path at 8.146 ns.
-# Usage: gatesyn tests/unit/front/synth_array.tcl LAGS OUTDIR KEEP_LAG [PERIOD]
-#   KEEP_LAG 1 keeps ddm_lag as its own level, so that one lag's cells are counted.
-#   PERIOD (ns), if given, is the clock period the netlist is built for, with the
-#   SDC's uncertainty and derate; the reports then time it at 8.146 ns again.
-# Run by tests/unit/front/synth_array.sh.
+# -----------------------------------------------------------------------------
+# tools/unit/synth_array.tcl: trial synthesis of ddm_corr_array
+# -----------------------------------------------------------------------------
+# usage: gatesyn tools/unit/synth_array.tcl LAGS OUTDIR KEEP_LAG [PERIOD]
 set lags [lindex $argv 0]
 set out [lindex $argv 1]
 set keep_lag [lindex $argv 2]
 set build_period [lindex $argv 3]
-set repo [file normalize [file join [file dirname [info script]] .. .. ..]]
+set repo [file normalize [file join [file dirname [info script]] .. ..]]
 set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_stdcell]
 
 set_thread_count 4
@@ -20,6 +17,7 @@ set_design_rules -same_polarity
 set_reset_inputs rst_n
 # The S3 broadcast copies (*_bc) and the per-group S4 flags stay one set per group.
 set_keep_registers
+# one level per lag: its cell count
 if {$keep_lag} {
   set_keep_hierarchy ddm_lag
 }
@@ -28,6 +26,7 @@ read_slang -top ddm_corr_array -G LAGS=$lags \
   [file join $repo rtl ddm_lag.v] \
   [file join $repo rtl ddm_clock_gate.v]
 read_sdc [file join $repo tests unit front ddm_corr_array.sdc]
+# optional build period, timed at 8.146 ns
 if {$build_period eq ""} {
   synthesize
 } else {
