@@ -1,0 +1,126 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# tests/reset/run.sh: four-state reset check of ddm
+# -----------------------------------------------------------------------------
+# usage: tests/reset/run.sh rtl|base|eco RESULT.txt [INPUT]
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+ROOT=$(pwd)
+
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+  echo "usage: tests/reset/run.sh rtl|base|eco RESULT.txt [INPUT]" >&2
+  exit 2
+fi
+REV=$1
+RESULT=$(realpath -m "$2")
+INPUT=${3:-}
+WORK=${RESULT%.txt}
+SIM=${DDM_SIM:-bash tools/sim.sh}
+OUTPUTS="m_axis_tvalid m_axis_tlast m_axis_tuser pready pslverr irq scan_out[8:0]"
+
+# result file
+result() {
+  local verdict=$1
+  shift
+  mkdir -p "$(dirname "$RESULT")"
+  {
+    echo "$verdict reset $REV: $*"
+    [ -f "$WORK/detail.txt" ] && cat "$WORK/detail.txt"
+  } > "$RESULT"
+  head -1 "$RESULT"
+  [ "$verdict" = PASS ]
+  exit $?
+}
+
+rm -rf "$WORK"
+mkdir -p "$WORK"
+started=$(date +%s)
+
+# design files
+case "$REV" in
+  rtl)
+    mapfile -t FILES < <(tclsh flow/design_files.tcl design.json files)
+    [ "${#FILES[@]}" -gt 0 ] || result FAIL "design.json names no RTL file"
+    if [ -n "$INPUT" ]; then
+      [ -f "$INPUT" ] || result FAIL "no file $INPUT"
+      for i in "${!FILES[@]}"; do
+        [ "${FILES[$i]}" = rtl/ddm.v ] && FILES[$i]=$INPUT
+      done
+    fi
+    SOURCE="RTL of design.json${INPUT:+ with $INPUT for rtl/ddm.v}"
+    ;;
+  base|eco)
+    INPUT=${INPUT:-$ROOT/build/ddm/$REV/final.odb}
+    [ -f "$INPUT" ] || result FAIL "no layout $INPUT (run the flow first)"
+    case "$INPUT" in
+      *.odb|*.def)
+        [ -n "${DDM_PNR:-}" ] || result FAIL "DDM_PNR is not set (tools/tools.mk exports it under make)"
+        if ! DDM_CHECKPOINT=$(realpath "$INPUT") DDM_NETLIST=$WORK/netlist.v \
+            $DDM_PNR flow/write_netlist.tcl > "$WORK/write_netlist.log" 2>&1; then
+          tail -5 "$WORK/write_netlist.log"
+          result FAIL "the netlist of $INPUT could not be written ($WORK/write_netlist.log)"
+        fi
+        ;;
+      *.v)
+        cp "$INPUT" "$WORK/netlist.v"
+        ;;
+      *)
+        result FAIL "$INPUT is neither .odb, .def nor .v"
+        ;;
+    esac
+    FILES=("$WORK/netlist.v")
+    SOURCE="netlist of $INPUT"
+    ;;
+  *)
+    echo "usage: tests/reset/run.sh rtl|base|eco RESULT.txt [INPUT]" >&2
+    exit 2
+    ;;
+esac
+
+# simulation
+$SIM --top tb_reset --out "$WORK/sim" --netlist --seed 1 --timeout 600 \
+  --expect '^RESET_SUMMARY ' "${FILES[@]}" tests/reset/tb_reset.v > "$WORK/sim.txt" 2>&1
+code=$?
+cat "$WORK/sim.txt"
+LOG=$WORK/sim/sim.log
+if [ "$code" -ne 0 ]; then
+  {
+    echo "source: $SOURCE"
+    echo "the simulation failed:"
+    sed 's/^/  /' "$WORK/sim.txt"
+  } > "$WORK/detail.txt"
+  result FAIL "the simulation failed ($(tail -1 "$WORK/sim.txt" | cut -c1-160))"
+fi
+
+# unknown outputs
+mapfile -t UNKNOWN < <(grep '^UNKNOWN ' "$LOG")
+cases=$(grep -c '^RESET_CASE ' "$LOG")
+[ "$cases" -eq 3 ] || result FAIL "the log holds $cases reset cases, not 3 ($LOG)"
+ports=$(printf '%s\n' "${UNKNOWN[@]}" | awk 'NF { print $3 }' | awk '!seen[$0]++' | tr '\n' ' ')
+{
+  echo "source: $SOURCE"
+  echo "bench: tests/reset/tb_reset.v, from an all-X state, scan_en = 0, test_mode = 0,"
+  echo "  clk 8.4268 ns, pclk 20 ns; each reset held 101.7 ns; outputs sampled at every falling"
+  echo "  edge of clk and pclk from the release until 256 clk cycles after it"
+  echo "outputs: $OUTPUTS"
+  grep -E '^(RESET_CASE|UNKNOWN|VALUES) ' "$LOG"
+  if [ -n "$ports" ] && [ "$REV" != rtl ]; then
+    mapfile -t LIBERTY < <(echo 'source flow/config.tcl; puts [join $ddm_lib_slow \n]' | tclsh)
+    # shellcheck disable=SC2086
+    if ! python3 tests/reset/causes.py "$WORK/netlist.v" runs/scan_chains.txt $ports -- \
+        "${LIBERTY[@]}" > "$WORK/causes.txt" 2>&1; then
+      echo "the drivers of the unknown outputs could not be traced:"
+    fi
+    cat "$WORK/causes.txt"
+  fi
+  if [ -n "$ports" ]; then
+    echo "A register without a working reset keeps its unknown start value until it is first"
+    echo "loaded; after a reset with the block idle, nothing loads it."
+  fi
+  echo "run time: $(( $(date +%s) - started )) s, simulation $(cat "$WORK/sim/seconds.txt") s"
+} > "$WORK/detail.txt"
+
+if [ "${#UNKNOWN[@]}" -eq 0 ]; then
+  result PASS "3 resets (both, rst_n alone, presetn alone) from an all-X state, 15 control outputs, none unknown in 256 clk cycles after each release"
+fi
+result FAIL "unknown after reset: ${ports% } (${#UNKNOWN[@]} output-reset pairs of 45)"
