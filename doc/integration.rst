@@ -1,17 +1,29 @@
-======================================
-Ledbury-DDM: notes for chip integration
-======================================
+.. ---------------------------------------------------------------------------
+.. doc/integration.rst: notes for the chip's integration of ddm
+.. ---------------------------------------------------------------------------
 
-What the chip's integrator needs to place, feed, clock, time and instantiate the block
-``ddm``. The figures are those of the routed base revision (118.668 MHz), from the
-reports in ``runs/`` that the flow writes; the ports and registers are specified in
-:doc:`interface`, the floorplan and clocking in :doc:`plan`.
+=======================================
+Ledbury-DDM: notes for chip integration
+=======================================
+
+This note gives what the chip's integrator needs to place, feed, clock, time and
+instantiate the block ``ddm``, for both revisions: ``base`` (``clk`` at 118.668 MHz,
+8.4268 ns) and ``eco`` (122.76 MHz, 8.1459 ns). :doc:`interface` specifies the ports
+and registers, and :doc:`plan` the floorplan and clocking.
+
+Unless a figure names another source, it comes from one build of commit d500a67 with
+the view scripts of this note: ``make THREADS=4``, ``make eco THREADS=4 ECO_JOBS=4``,
+``make views`` and ``make views-negative``. The views' figures are in
+``build/views/REVISION/checks.txt``.
 
 .. contents::
    :local:
 
 1. Outline and layers
 =====================
+
+The table below gives the outline and the use of each layer. The figures are the same
+in both revisions.
 
 ==========================  ===================================================================
 item                        value
@@ -20,24 +32,24 @@ die (the block's outline)   2033.28 x 1459.08 um, origin at the lower left corne
 core (standard-cell rows)   2017.92 x 1443.96 um, from (7.68, 7.56); 382 rows of 4204 sites
 macros                      six RM_IHPSG13_1P_512x64_c2_bm_bist, none rotated: CT0, CT1 on the
                             south edge, CT2, CT3 on the north edge, BIN0, BIN1 on the east edge
-                            in the middle (``runs/floorplan.txt`` gives their places); each lies
-                            flush with the die's edge
+                            in the middle (``runs/floorplan.txt``); each lies flush with the
+                            die's edge
 signal layers               Metal1 to Metal5 (routed on Metal2 to Metal5; Metal1 at the cells'
                             pins)
 supply layers               Metal1 rails, Metal5 straps, TopMetal1 straps (the supply pins)
-TopMetal2                   empty: it belongs to the chip, which may route over the whole block
-                            on it
+TopMetal2                   the chip's: the block draws nothing on it
 ==========================  ===================================================================
 
-The chip may not route on Metal1 to TopMetal1 over the block. The block has no keep-out
-ring of its own: the macros' edges lie on the outline.
+The chip routes no signal on Metal1 to TopMetal1 over the block, and the abstract
+(section 3) obstructs those layers so that the chip's router keeps to this rule by
+itself. The block has no keep-out ring of its own: the macros' edges lie on the outline.
 
 2. Signal pins by edge
 ======================
 
 Every signal pin is a rectangle 0.2 um wide that reaches 0.72 um into the outline from
-its edge; the figures below are the pins' centres (x or y in um). The order along each
-edge follows the data flow of :doc:`plan`.
+its edge. The table below gives the pins of each edge; its figures are the pins'
+centres (x or y in um). The order along each edge follows the data flow of :doc:`plan`.
 
 =====  ========  ==============================================================================
 edge   layer     pins, in order
@@ -55,34 +67,122 @@ north  Metal2    west of CT2, 2.88 um apart from x 192.48: ``pclk``, ``presetn``
 south  --        none
 =====  ========  ==============================================================================
 
-The clock pin ``clk`` sits at the south-west corner, beside the front end's clock
-divider; the sample and replica buses follow it on the west edge, so that their input
-budget, counted from the ``clk`` pin, is spent next to the pins (the S1 registers stand
-in front of them).
+``clk`` sits at the south-west corner, beside the front end's clock divider; the sample
+and replica buses follow it on the west edge, so that their input budget, counted from
+the ``clk`` pin, is spent next to the pins (the S1 registers stand in front of them).
 
 Every input that switches drives one buffer next to its pin, and every output that
-switches is driven by one buffer (``sg13g2_buf_4`` for the outputs); the block's
-timing assumes the chip's ``sg13g2_buf_4`` driving each input and 20 fF on every port.
+switches is driven by one buffer (``sg13g2_buf_4`` for the outputs). The block's
+constraints assume the chip's ``sg13g2_buf_4`` driving each input and 20 fF on every
+port.
 
-3. Supply pins and straps
-=========================
+3. Abstract and obstructions
+============================
+
+3.1 Contents
+------------
+
+``ddm.lef`` describes the block as one ``CLASS BLOCK`` macro of the die's size:
+
+* every signal pin on its layer at the outline (section 2);
+* ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) as their 27 TopMetal1 straps
+  each (section 4);
+* obstructions on Metal1 to Metal5, closed over the core; in the band between the core
+  and the outline (7.68 um) each shape is kept as drawn, so that the wires from the
+  pins are obstructions there and the rest of the band is free;
+* an obstruction on TopMetal1 over the whole outline except each supply strap and a
+  strip of 1.64 um (the layer's spacing) on either side of it. No chip wire fits in
+  that strip, and a chip via onto a strap keeps its spacing to the obstruction;
+* nothing on TopMetal2.
+
+The place-and-route session writes the Metal1 to Metal5 obstructions with the
+abstract writer. The writer's own TopMetal1 obstruction covers the supply straps, which
+the chip must reach from TopMetal2, so ``flow/views.tcl`` replaces it by the die less
+the straps grown by the spacing. The session stops if any shape on TopMetal1 belongs to
+a signal net.
+
+3.2 Coverage
+------------
+
+OpenROAD reads the abstract after the kit's technology LEF; the table below gives, for
+each layer, the obstruction shapes, the share of the outline they cover and the core's
+area they leave open (both revisions alike).
+
+==========  ======  ==============  ======================================================
+layer       shapes  outline cover   open area
+==========  ======  ==============  ======================================================
+Metal1      12      99.220 %        7.3 um2 of the core, none deeper than 1 um
+Metal2      51      99.283 %        77.9 um2 of the core, none deeper than 1 um
+Metal3      55      99.296 %        81.4 um2 of the core, none deeper than 1 um
+Metal4      35      99.226 %        106.9 um2 of the core, none deeper than 1 um
+Metal5      84      98.552 %        113.9 um2 of the core, none deeper than 1 um
+TopMetal1   55      85.446 %        none besides the 162 supply pin shapes and their
+                                    1.64 um strips
+TopMetal2   0       0 %             all
+==========  ======  ==============  ======================================================
+
+The open area of the signal layers lies within 1 um of the core's edge, where the
+band's shapes meet the core's obstruction, and adjoins the band.
+
+3.3 Route trials
+----------------
+
+The views' check routes a small chip with the abstract in both the place-and-route tool
+and OpenROAD. The chip is as wide as the block and 40 um taller at each end, holds the
+block at R0, and may route on TopMetal1 and TopMetal2 only. One trial routes a net from
+the south edge to the north edge on TopMetal1 through the widest space between the
+supply straps; the other routes a net from the west edge to the east edge on TopMetal2
+across the middle of the block. The results are given in the table below.
+
+=======================  ===================================  ==================================
+trial                    place-and-route tool                 OpenROAD 26Q2
+=======================  ===================================  ==================================
+TopMetal1, south-north   blocked (global route congested)     blocked (global route congested)
+TopMetal2, west-east     routed straight, 0 violations,       blocked: the global router
+                         all on TopMetal2                     counts TopMetal2 above the
+                                                              TopMetal1 obstruction as taken
+same, abstract without   TopMetal1 routed across, 0           TopMetal1 routed across, 0
+TopMetal1 obstruction    violations; TopMetal2 routed         violations; TopMetal2 routed
+=======================  ===================================  ==================================
+
+OpenROAD's global router takes away the tracks of the layer above every obstruction of
+a block. In the trial it finds 20,105 TopMetal2 resources with the abstract
+(``work/check/trial_openroad_TopMetal2/trial.log``), against 108,185 for the abstract
+without the TopMetal1 obstruction (case ``lef_no_top_obstruction`` of section 11.4),
+that is 19 %: the spaces beside the straps and the chip's margins. The place-and-route
+tool does not take them. A chip
+routed with OpenROAD's global router must therefore give the global router the
+TopMetal2 tracks over the block back, or route its nets over the block outside it; the
+detailed router of either tool keeps TopMetal2 free. The checks require TopMetal2 to be
+free in the place-and-route tool, and record OpenROAD's result as a figure.
+
+4. Supply
+=========
+
+4.1 Pins and grid
+-----------------
 
 One supply pair, ``VDD`` (1.2 V nominal, 1.08 V at the slow corner) and ``VSS``; the
-SRAMs' ``VDD!`` and ``VDDARRAY!`` are on ``VDD``, their ``VSS!`` on ``VSS``.
+SRAMs' ``VDD!`` and ``VDDARRAY!`` are on ``VDD``, their ``VSS!`` on ``VSS``. The grid
+uses three layers:
 
-* Supply pins: upright TopMetal1 straps, 2.2 um wide, over the block's full height
-  (y 0 to 1459.08). ``VSS`` straps are centred at x = 21.28 + k x 75.6 um and ``VDD``
-  straps at x = 59.08 + k x 75.6 um, k = 0 to 26: 27 straps of each net, 37.8 um apart
-  from their neighbours of the other net.
-* Below them: horizontal Metal5 straps, 2.2 um wide, one pair every 14 rows
-  (52.92 um) over the core, and a pair every 30 um across each SRAM, joining the SRAMs'
-  upright Metal4 supply pins; Metal1 rails along the rows. The rails reach TopMetal1 by
-  via stacks where the straps cross them.
-* The chip feeds the block from horizontal TopMetal2 straps across the block, joined
-  to each TopMetal1 strap of the same net by a TopVia2 array where they cross.
+* TopMetal1: upright straps, 2.2 um wide, over the block's full height (y 0 to
+  1459.08), which are the supply pins. ``VSS`` straps are centred at
+  x = 21.28 + k x 75.6 um and ``VDD`` straps at x = 59.08 + k x 75.6 um, k = 0 to 26:
+  27 straps of each net, 37.8 um apart from their neighbours of the other net.
+* Metal5: horizontal straps, 2.2 um wide, one pair every 14 rows (52.92 um) over the
+  core, and a pair every 30 um across each SRAM, joining the SRAMs' upright Metal4
+  supply pins.
+* Metal1: rails along the rows, joined to the straps above by via stacks where the
+  straps cross them.
 
-The block's static drop is judged with the chip's TopMetal2 straps at this pitch, which
-the chip must meet or better:
+4.2 Feed points
+---------------
+
+The chip feeds the block from horizontal TopMetal2 straps across the block, joined to
+each TopMetal1 strap of the same net by a TopVia2 array where they cross. The block's
+static drop is judged with the chip's TopMetal2 straps at the pitch in the table below,
+which the chip must meet or better.
 
 ==============================  ==========================================
 TopMetal2 straps of the chip    value the block assumes
@@ -95,25 +195,33 @@ joint                           a via array at each crossing with a TopMetal1
                                 strap of the same net
 ==============================  ==========================================
 
-``make power-sources`` (flow/power_sources.tcl) turns these figures and the routed
-layout into the feed points of sign-off's drop analysis, one at each such crossing:
-405 points on ``VDD`` and 378 on ``VSS``, in ``[power]`` of ``signoff/ddm.toml``. The
+``make power-sources`` (``flow/power_sources.tcl``) turns these figures and the routed
+layout into the feed points of sign-off's drop analysis, one at each crossing: 405
+points on ``VDD`` and 378 on ``VSS``, in ``[power]`` of ``signoff/common.toml``. The
 static drop at the typical corner is limited to 3 % of the supply on each net; fed so,
 the routed base drops 0.8 mV (0.07 %) at 48.1 mW of the sign-off workload
-(``runs/signoff_base.txt``).
+(``runs/signoff_base.txt``). The eco revision has the same layout and grid.
 
-4. Clocks
+5. Clocks
 =========
 
-``clk`` is the sample clock: 118.668 MHz (8.4268 ns) in the base revision and
-122.76 MHz (8.1459 ns) after the ECO; ``pclk`` is the APB clock, 50 MHz, asynchronous
-to ``clk``. In scan shift both run at 25 MHz.
+5.1 Clock structure
+-------------------
 
-``clk`` enters at the south-west corner and drives a trunk of three ``sg13g2_buf_16``
-towards the middle of the die and a balanced tree below it; ``pclk`` has its own small
-tree in the north-west. Insertion delay from the clock pin to the sinks (registers and,
-for ``clk``, the six SRAM clock pins), late arrival of the rising edge with 5 % derates,
-on the extracted routed layout (``runs/10_route_clocks.txt``):
+``clk`` is the sample clock: 8.4268 ns in the base revision and 8.1459 ns in the eco
+revision. ``pclk`` is the APB clock, 50 MHz, asynchronous to ``clk``. In scan shift both
+run at 25 MHz. ``clk`` enters at the south-west corner and drives a trunk of three
+``sg13g2_buf_16`` towards the middle of the die and a balanced tree below it; ``pclk``
+has its own small tree in the north-west.
+
+5.2 Insertion delay
+-------------------
+
+The chip's tree balances its own ``clk`` registers that exchange data with the block
+against the block's insertion delay. The table below gives it from the clock pin to the
+sinks (registers and, for ``clk``, the six SRAM clock pins): late arrival of the rising
+edge with the 5 % derates and the ``sg13g2_buf_4`` driver of the block's SDC, on the
+extracted routed base layout (``make``, ``runs/10_route_clocks.txt``).
 
 =======  ==========================  ==========================  =========================
 clock    slow (1.08 V, 125 C)        typical (1.2 V, 25 C)       fast (1.32 V, -40 C)
@@ -123,38 +231,121 @@ pclk     0.912 to 0.973 ns           0.583 to 0.617 ns           0.391 to 0.412 
 =======  ==========================  ==========================  =========================
 
 The limits at the slow corner are 2.7 ns of insertion delay and 0.6 ns of skew. The
-chip balances its own ``clk`` registers that exchange data with the block against these
-figures; every port budget of the block counts from the edge at the clock's pin, so the
-block's insertion delay is already inside its budgets.
+timing models carry the same trees without the derates and without a driver, at a clock
+transition of 0 ns at the pin, as the table below gives (``make views``, ``checks.txt``,
+both revisions alike).
 
-5. Timing views
+=======  ==========================  ==========================  =========================
+clock    slow                        typical                     fast
+=======  ==========================  ==========================  =========================
+clk      1.446 to 1.884 ns           0.912 to 1.168 ns           0.615 to 0.776 ns
+pclk     0.651 to 0.750 ns           0.415 to 0.470 ns           0.279 to 0.316 ns
+=======  ==========================  ==========================  =========================
+
+A chip that times the block through its models takes these figures with its own driver
+and derates. Every port budget of the block counts from the edge at the clock's pin, so
+the block's insertion delay is already inside its budgets.
+
+6. Resets
+=========
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain; both are active
+low, asserted asynchronously and released through a reset synchronizer, and each resets
+both halves of every crossing between the domains (:doc:`crossings`).
+
+``rst_n`` must stay low for at least 80 ns, four ``pclk`` periods. A pulse of ``rst_n``
+alone must reach the ``pclk`` half of each crossing: that half sees the ``clk`` side's
+reset through a synchronizer within three ``pclk`` cycles and then withdraws any
+request in flight. Four periods cover those three with one to spare, so that the
+``pclk`` half has withdrawn its requests before the ``clk`` half leaves reset and
+samples them again (:doc:`crossings`, resets). ``presetn`` has no such minimum: the
+``pclk`` reset it gives stays low for at least one ``pclk`` period, more than two
+``clk`` periods.
+
+7. Scan
+=======
+
+Every flip-flop is a scan flip-flop on one of nine chains, stitched by location after
+global placement; no chain crosses a clock. The table below gives the chains of the routed base
+layout (``runs/scan_chains.txt``); the eco revision has the same chains.
+
+=========  ======  =====================  ================================================
+chains     clock   flip-flops per chain   ports
+=========  ======  =====================  ================================================
+0 to 6     clk     973                    ``scan_in[0..6]`` to ``scan_out[0..6]``
+7          clk     972                    ``scan_in[7]`` to ``scan_out[7]``
+8          pclk    310                    ``scan_in[8]`` to ``scan_out[8]``
+=========  ======  =====================  ================================================
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns;
+``scan_en`` opens the clock gates and ``test_mode`` bypasses the reset synchronizers. In
+functional mode both are 0. Scan ports have a quarter of their clock's period from the
+mean clock arrival.
+
+8. Timing views
 ===============
 
-The block is signed off flat, as one level, in two modes and at three corners:
+8.1 Modes and corners
+---------------------
+
+The block is signed off flat, as one level, in two modes at three corners. The table
+below gives the modes.
 
 =======  ================================  ==================================================
 mode     constraints                       use
 =======  ================================  ==================================================
 func     ``constraints/ddm_func.sdc``      functional; ``scan_en`` and ``test_mode`` at 0;
                                            ``clk`` period from ``DDM_CLK_PERIOD``
-                                           (8.4268 ns base, 8.1459 ns ECO)
+                                           (8.4268 ns base, 8.1459 ns eco)
 shift    ``constraints/ddm_shift.sdc``     scan shift; ``scan_en`` and ``test_mode`` at 1;
                                            both clocks 40 ns
 =======  ================================  ==================================================
 
 Corners: slow (``slow_1p08V_125C``, maximum RC) for setup, fast (``fast_1p32V_m40C``,
 minimum RC) and slow for hold, typical (``typ_1p20V_25C``) for power and drop. The port
-budgets that the chip must meet are those of the constraints, all counted from the clock
-pin's edge: sample and replica buses valid 4.1 ns after the ``clk`` edge and held from
-it; AXI4-Stream 3.3 ns in and out of the ``clk`` edge; APB and ``irq`` 8 ns on the
-20 ns ``pclk``; ``rst_n`` and ``presetn`` bounded to 4.0 ns, asynchronous. Test ports
-have a quarter of their clock's period from the mean clock arrival.
+budgets that the chip must meet are those of the constraints, all counted from the
+clock pin's edge: sample and replica buses valid 4.1 ns after the ``clk`` edge and held
+from it; AXI4-Stream 3.3 ns in and out of the ``clk`` edge; APB and ``irq`` 8 ns on the
+20 ns ``pclk``; ``rst_n`` and ``presetn`` bounded to 4.0 ns, asynchronous.
 
-The abstract (LEF), the Liberty model of each corner (each written in a session of its
-own), the netlist, the SPEF of each corner and the SDC of each mode are built for each
-revision by ``make views``; section 7 lists them.
+8.2 Models
+----------
 
-6. Instantiation
+There is one Liberty model for each corner, of the functional mode, and one SDC for
+each mode. Each model is written in a place-and-route session of its own, which loads
+that corner's Liberty files alone (cells and SRAM), the routed layout and that corner's
+SPEF: with several corners loaded, the fast model would carry the slow corner's
+clock-to-output delays and hide hold misses at the chip. The session lists the
+libraries it loaded in ``work/session_CORNER.txt``. The constraints are the functional
+ones with the revision's period, read from a copy of ``constraints/ddm_func.sdc``
+without its ``set_driving_cell`` line, so that the chip's driver of each input is
+counted once, at the chip, and no library's ``sg13g2_buf_4`` is inside a model. ``pready`` is a constant 1 and has no arc. The delays are the corner's own
+without the 5 % derates of the block's SDC, which the chip applies as it applies its
+own. The models leave out the exceptions between ``clk`` and ``pclk`` inside the block,
+which no port path crosses.
+
+The table below gives the clock-to-output range of the outputs of each clock in each
+model (``checks.txt``, both revisions alike): the fast model's latest output is 0.41 to
+0.43 times the slow model's, output by output.
+
+=======  ================================  ================================  ==================
+clock    slow                              typical                           fast
+=======  ================================  ================================  ==================
+clk      75 outputs, 2.246 to 4.676 ns     1.412 to 2.955 ns                 0.947 to 1.933 ns
+pclk     35 outputs, 1.217 to 4.158 ns     0.759 to 2.618 ns                 0.505 to 1.700 ns
+=======  ================================  ================================  ==================
+
+8.3 What the models were checked against
+----------------------------------------
+
+The views' check reads every model in OpenSTA and in the place-and-route tool and
+compares its pins with the RTL's ports; it checks each model's voltage and temperature
+against its corner, that each session loaded its own corner's libraries alone, that the
+models' SDC has no ``set_driving_cell``, and that every output's clock-to-output and
+each clock's insertion delay are ordered fast below typical below slow. The models have
+not been compared path by path with sign-off's flat timing of the layout.
+
+9. Instantiation
 ================
 
 The block's Verilog header (``rtl/ddm.v``), with ``LAGS`` fixed at the value it was
@@ -163,7 +354,7 @@ hardened with (48):
 .. code-block:: verilog
 
    ddm u_ddm (
-     .clk           (ddm_clk),        // 118.668 MHz, from the front end's divider
+     .clk           (ddm_clk),        // 118.668 MHz (base) or 122.76 MHz (eco)
      .rst_n         (ddm_rst_n),      // low for at least 80 ns, asynchronous assertion
      .fe_i          (fe_nadir_i),     // [1:0] sign-magnitude
      .fe_q          (fe_nadir_q),     // [1:0]
@@ -190,156 +381,186 @@ hardened with (48):
      .scan_out      (dft_scan_out)    // [8:0]
    );
 
-In the chip's layout the block is one hard macro of the outline above, placed in the
-orientation R0, so that ``clk`` stays at its south-west corner and the pin edges are as
-named, with its west edge towards the front end. The chip connects ``VDD`` and ``VSS``
-from TopMetal2 as section 3 states, and routes to the signal pins on their layers from
-outside the outline.
+In the chip's layout the block is one hard macro of the outline above, placed at R0,
+so that ``clk`` stays at its south-west corner and the pin edges are as named, with its
+west edge towards the front end. The chip connects ``VDD`` and ``VSS`` from TopMetal2
+as section 4 states, and routes to the signal pins on their layers from outside the
+outline.
 
-7. Views
-========
+10. Base and eco revisions
+==========================
 
-The views that the chip's integrator uses, for each revision: ``base`` (``clk`` at
-8.4268 ns, from ``build/ddm/base/final.odb``) and ``eco`` (``clk`` at 8.1459 ns, from
-the ECO rounds' ``build/ddm/eco/final.odb``). They are build results and are not kept in
-the repository:
+The eco revision is the base layout after the ECO rounds (:doc:`eco`). Round 1 found no
+failing path at 8.1459 ns (setup slack +0.215 ns, hold +0.045 ns by sign-off's slack
+check of the round) and changed no instance. The table below gives what differs between
+the two revisions' views.
 
-.. code-block:: text
+==================  ===========================================================================
+view                difference
+==================  ===========================================================================
+GDS                 none: both equal the base stream byte for byte (sha256 c0d37969d38ce851)
+LEF, netlist, SPEF  none apart from their header lines
+Liberty models      the library name (``ddm_base_CORNER``, ``ddm_eco_CORNER``) and the period
+                    in the header; one table entry in the fifth decimal
+``ddm_func.sdc``    the ``clk`` period (8.4268 ns, 8.1459 ns) and the test ports' budgets,
+                    which are a quarter of it
+``ddm_shift.sdc``   none
+==================  ===========================================================================
 
-   make views-base        build/views/base/
-   make views-eco         build/views/eco/
-   make views             both
-   make views-negative    the views' checks on broken copies of the base views
+A chip built for the base takes the eco revision's views unchanged but for its ``clk``
+period.
+
+11. Views
+=========
+
+11.1 Make targets
+-----------------
+
+The views are build results and are not kept in the repository. The targets below
+make them:
+
+=========================  ===================================================================
+target                     result
+=========================  ===================================================================
+``make views-base``        ``build/views/base/`` from ``build/ddm/base/final.odb`` and ``.gds``
+``make views-eco``         ``build/views/eco/`` from ``build/ddm/eco/final.odb`` and ``.gds``
+``make views``             both
+``make views-negative``    the views' checks on broken copies of the base views
+                           (``build/views/negative/result.txt``)
+=========================  ===================================================================
 
 ``make views-REVISION`` needs that revision's routed layout and GDS and never starts a
-flow stage itself: run the flow (or the ECO rounds) first. It writes the views again
-whenever the layout, the GDS, the constraints or the view scripts are newer. Each step
-is one laypnr session of ``flow/views.tcl`` with 4 threads; a revision takes about
-20 seconds, of which the checks take 6.
+flow stage itself: make stops with "No rule to make target" while one is missing (run
+the flow, or the ECO rounds, first). It writes the views again whenever the layout, the
+GDS, the constraints or the view scripts change. Each step is one place-and-route
+session of ``flow/views.tcl`` with 4 threads: the layout views, one model for each
+corner, one SDC for each mode. A revision takes about 30 seconds, of which the checks
+take about 10; ``make views-negative`` takes about 3 minutes (``work/times`` and the
+make runs of the build named at the top). A step's log is in
+``logs/``, its run time in ``work/times/``.
 
-Files
------
+11.2 Files
+----------
 
-Each in ``build/views/REVISION/``:
+The table below gives the files in ``build/views/REVISION/``.
 
 =============================  ===============================================================
 file                           content and how it is made
 =============================  ===============================================================
-``ddm.gds``                    the layout's GDS: a copy of the flow's stream
-                               ``build/ddm/REVISION/final.gds`` (``flow/stream.tcl``)
-``ddm.lef``                    LEF abstract (``write_abstract_lef``): the block as a
-                               ``CLASS BLOCK`` macro of the die's size; every signal pin on
-                               its layer at the outline (Metal2 on the north edge, Metal3 on
-                               the west and east edges); ``VDD`` (``USE POWER``) and ``VSS``
-                               (``USE GROUND``) as their 27 TopMetal1 straps each;
-                               obstructions on Metal1 to Metal5 only, closed over the core,
-                               with each shape of the band between the core and the outline
-                               (7.68 um) kept as drawn, so that the pins' wires there are
-                               obstructions and the rest of the band is free
+``ddm.gds``                    a copy of the flow's stream ``build/ddm/REVISION/final.gds``
+``ddm.lef``                    the abstract of section 3 (``write_abstract_lef`` and the
+                               TopMetal1 obstruction of ``flow/views.tcl``)
 ``ddm.v``                      the routed netlist (``write_verilog``) without the fill cells
-                               (the masters of class ``CORE SPACER``); the antenna diodes stay
-``ddm_slow_1p08V_125C.lib``    Liberty timing model of one corner (``write_timing_model``),
-``ddm_typ_1p20V_25C.lib``      one cell ``ddm``; library ``ddm_REVISION_CORNER``; see below
-``ddm_fast_1p32V_m40C.lib``
-``ddm_slow_1p08V_125C.spef``   parasitics of every net, extracted from the routed layout
-``ddm_typ_1p20V_25C.spef``     with the kit's rules (``IHP_rcx_patterns.rules``); one
-``ddm_fast_1p32V_m40C.spef``   extraction, written for each corner with the capacitance that
-                               sign-off takes there: maximum at the slow corner (x 1.12),
-                               nominal at the typical one, minimum at the fast one (x 0.88),
+                               (masters of class ``CORE SPACER``); the antenna diodes stay
+``ddm_CORNER.lib``             the Liberty model of one corner (``write_timing_model``), one
+                               cell ``ddm``, library ``ddm_REVISION_CORNER``; section 8
+``ddm_CORNER.spef``            parasitics of every net, extracted once from the routed layout
+                               with the kit's rules and written for each corner with the
+                               capacitance that sign-off takes there: x 1.12 at the slow
+                               corner, x 1.00 at the typical one, x 0.88 at the fast one,
                                by the SPEF's ``*C_UNIT``
-``ddm_func.sdc``               the constraints of each mode as sign-off reads them
-``ddm_shift.sdc``              (``write_sdc``): ``constraints/ddm_MODE.sdc`` read with the
-                               revision's ``clk`` period, the clock tree built and the clocks
-                               propagated, on the layout with the slow SPEF, so that the test
-                               ports' budgets name the register that stands at the mean clock
-                               arrival as their ``-reference_pin``
-``checks.txt``                 the report of ``flow/views_check.tcl`` (below)
+``ddm_func.sdc``,              the constraints of each mode as sign-off reads them
+``ddm_shift.sdc``              (``write_sdc``): the revision's ``clk`` period, the tree built
+                               and the clocks propagated, on the layout with the slow SPEF,
+                               so that the test ports' budgets name the register at the mean
+                               clock arrival as their ``-reference_pin``
+``checks.txt``                 the report of ``flow/views_check.tcl``
 =============================  ===============================================================
 
-Timing models
--------------
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 
-Each model is written in a laypnr session of its own, which loads that corner's
-Liberty files alone (cells and SRAM), the routed layout and that corner's SPEF: with
-several corners loaded in one session, the fast model would carry the slow corner's
-clock-to-output delays and hide hold misses at the chip. The constraints are the
-functional ones (``scan_en`` and ``test_mode`` at 0) with the revision's period, read
-from a copy of ``constraints/ddm_func.sdc`` without its ``set_driving_cell`` lines: the
-chip's own driver of each input is then counted once, at the chip, and not again inside
-the model. Input setup and hold arcs and clock-to-output arcs refer to the edge at the
-clock pin, as the block's port budgets do; ``clk`` and ``pclk`` are clock pins; ``pready``
-is a constant 1 and has no arc. The delays are the corner's own without the on-chip
-variation derates of the block's SDC (5 %), which the chip applies as it applies its own.
-The models leave out the exceptions between ``clk`` and ``pclk`` inside the block
-(``set_max_delay -to``), which no port path crosses.
+11.3 Checks
+-----------
 
-Each model carries the clock insertion delay from its clock pin to the sinks of its tree
-(registers, and for ``clk`` the six SRAM clock pins) as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on the pin, tabulated against the clock's transition at the
-pin. At a transition of 0 ns (the tables' first entry), base revision (die
-2033.28 x 1459.08 um, routed layout of 2026-12-23 23:28; ``checks.txt`` of a build gives
-the figures of the layout at hand):
+``flow/views_check.tcl`` judges a revision's views, and ``make views-REVISION`` fails
+unless every check passes. A missing file, a tool that stops, an unset tool command or
+a report line that is not found is a failure. The tools run are named by
+``tools/tools.mk``: the place-and-route command (``DDM_PNR``) and OpenROAD
+(``DDM_OPENROAD``), both set by ``mk/views.mk``, and OpenSTA and Yosys. The table below
+lists the checks.
 
-=======  ==========================  ==========================  =========================
-clock    slow (1.08 V, 125 C)        typical (1.2 V, 25 C)       fast (1.32 V, -40 C)
-=======  ==========================  ==========================  =========================
-clk      1.446 to 1.884 ns           0.912 to 1.168 ns           0.615 to 0.776 ns
-pclk     0.651 to 0.750 ns           0.415 to 0.470 ns           0.279 to 0.316 ns
-=======  ==========================  ==========================  =========================
+====================  ==========================================================================
+check                 what must hold
+====================  ==========================================================================
+files                 every view is there and not empty
+gds                   ``ddm.gds`` equals the flow's ``final.gds`` byte for byte
+rtl                   Yosys reads the RTL's top module (from ``design.json``) and gives its ports
+lef_read              the place-and-route tool reads ``ddm.lef`` after the kit's technology
+                      LEF: one ``BLOCK ddm`` of the die's size, a pin for each port bit and
+                      each supply
+lef_blockage          OpenROAD reads the same: Metal1 to Metal5 leave no part of the core open
+                      deeper than 1 um; TopMetal1 is covered but for the supply pins and their
+                      spacing, and covers none of them; TopMetal2 has no shape
+trial_pnr             the place-and-route tool's route trials (section 3.3): TopMetal1
+                      blocked, TopMetal2 routed straight and clean
+trial_openroad        OpenROAD's route trials: TopMetal1 blocked; the TopMetal2 result is
+                      recorded
+lef_pins              the LEF's signal pins are the RTL's ports: names, directions and widths
+lef_pin_layers        each signal pin lies on Metal1 to Metal5, on the outline
+lef_supply            ``VDD`` (power) and ``VSS`` (ground), with shapes on TopMetal1 alone
+lef_obstructions      the LEF's text: obstructions on Metal1 to Metal5 closing the core and on
+                      TopMetal1 closing the die apart from the supply pins, sampled every
+                      10 um; none overlaps a supply pin; no other layer; the die's size
+netlist               the netlist's ports are the RTL's; no fill cell; all other cells
+liberty_sta           OpenSTA reads every model: one cell ``ddm``, its pins the RTL's ports,
+                      ``clk`` and ``pclk`` its clock pins
+liberty_pnr           the same in the place-and-route tool
+liberty_corner        each model's voltage and temperature are its corner's
+model_sessions        each model's session loaded its own corner's libraries alone; the
+                      models' SDC has no ``set_driving_cell``
+clock_to_output       every output's clock-to-output, early and late, is fast below typical
+                      below slow
+insertion             both clocks carry their tree's delay, fast below typical below slow
+spef_CORNER           the corner's capacitance unit, and parasitics for every net of the layout
+                      that has a wire or joins two pins
+sdc_MODE              the mode's clocks and periods, propagated, with the SDC's drivers
+====================  ==========================================================================
 
-The latest ``clk`` arrival at the slow corner rises to 1.939 ns at a transition of
-0.097 ns at the pin. These figures are below those of section 4, which are late
-arrivals with the 5 % derate and with the ``sg13g2_buf_4`` that the block's SDC puts in
-front of the clock pin: the chip's tree, balanced against the block, takes the models'
-figures together with its own driver and derates. The ECO revision's figures are in
-``build/views/eco/checks.txt`` once its layout exists; the ECO keeps the clock tree, so
-they differ from these only by the parasitics of the changed nets.
+11.4 Negative cases
+-------------------
 
-Checks
-------
+``make views-negative`` (``flow/views_negative.tcl``) runs the same checks on 19 broken
+copies of the base views, one fault each, and passes only if each copy fails exactly
+the checks that its fault concerns. The table below lists the cases.
 
-``flow/views_check.tcl`` judges the views of a revision after they are made, and
-``make views-REVISION`` fails unless every check passes; a missing file, a tool that
-stops or a section that is not found is a failure.
+========================  ===================================================  =====================
+case                      fault                                                checks that fail
+========================  ===================================================  =====================
+lef_pin_missing           ``m_axis_tlast`` left out of the LEF                 lef_pins, lef_read
+lef_unreadable            the LEF's closing ``END ddm`` lost                   lef_read,
+                                                                               lef_blockage,
+                                                                               both trials
+lef_pin_direction         ``irq`` an input                                     lef_pins
+lef_no_top_obstruction    the abstract without its TopMetal1 obstruction       lef_obstructions,
+                                                                               lef_blockage,
+                                                                               both trials
+lef_top_over_pins         TopMetal1 closed over the supply pins too            lef_obstructions,
+                                                                               lef_blockage
+lef_chip_layer            an obstruction on TopMetal2                          lef_obstructions,
+                                                                               lef_blockage,
+                                                                               trial_pnr
+lef_obstruction_hole      Metal3 closed over the west half only                lef_obstructions,
+                                                                               lef_blockage
+lef_supply_layer          ``VDD``'s pins on Metal5                             lef_supply,
+                                                                               lef_obstructions,
+                                                                               lef_blockage
+lib_fast_gets_slow        the fast model with the slow delays                  clock_to_output,
+                                                                               insertion
+session_two_corners       the fast session with the slow libraries too         model_sessions
+model_sdc_driver          a ``set_driving_cell`` in the models' SDC            model_sessions
+lib_no_clock              ``clk`` not marked as a clock                        liberty_sta,
+                                                                               liberty_pnr
+lib_truncated             the typical model cut in half                        liberty_sta,
+                                                                               liberty_pnr,
+                                                                               clock_to_output
+spef_missing_net          ``clk`` left out of the slow SPEF                    spef_slow_1p08V_125C
+spef_wrong_corner         the slow capacitance unit in the fast SPEF           spef_fast_1p32V_m40C
+netlist_with_fill         a fill cell in the netlist                           netlist
+sdc_wrong_period          the eco period in the base SDC                       sdc_func
+gds_other                 another file as the GDS                              gds
+no_pnr_command            ``DDM_PNR`` unset                                    lef_read, trial_pnr,
+                                                                               liberty_pnr
+========================  ===================================================  =====================
 
-===================  ===========================================================================
-check                what must hold
-===================  ===========================================================================
-files                every view is there and not empty
-gds                  ``ddm.gds`` equals the flow's ``final.gds`` byte for byte
-lef_read             laypnr reads ``ddm.lef`` after the kit's technology LEF: one ``BLOCK``
-                     ``ddm`` of the die's size, with a pin for each port bit and each supply
-rtl                  yosys reads the RTL's top module (from ``design.json``) and gives its ports
-lef_pins             the LEF's signal pins are the RTL's ports: names, directions and widths
-lef_pin_layers       each signal pin lies on Metal1 to Metal5, on the outline
-lef_supply           ``VDD`` (power) and ``VSS`` (ground), with shapes on TopMetal1 alone
-lef_obstructions     obstructions on Metal1 to Metal5 and no other layer, each closing the core
-                     (sampled every 10 um); the macro's size is the die's
-netlist              the netlist's ports are the RTL's; no fill cell; all other cells of the layout
-liberty_sta          OpenSTA reads every model: one cell ``ddm``, its pins the RTL's ports with
-                     their directions, ``clk`` and ``pclk`` its clock pins
-liberty_laypnr       the same in laypnr
-liberty_corner       each model's voltage and temperature are its corner's
-clock_to_output      for every output and its clock, the fast model's clock-to-output is below
-                     the typical model's, and that below the slow model's, early and late
-insertion            both clocks carry their tree's delay, fast below typical below slow
-spef_CORNER          the corner's capacitance unit, and parasitics for every net of the layout
-                     that has a wire or joins two pins
-sdc_MODE             the mode's clocks and periods (``func``: the revision's ``clk``, 20 ns
-                     ``pclk``; ``shift``: 40 ns each), propagated, with the SDC's drivers
-===================  ===========================================================================
-
-``make views-negative`` (``flow/views_negative.tcl``) runs the same checks on 14 broken
-copies of the base views, one fault each (a LEF that the reader refuses, a pin left out
-of the LEF, a pin turned, an
-obstruction on TopMetal1, a hole in the Metal3 obstruction, a supply pin on Metal5, the
-fast model with the slow delays, a clock pin not marked, a model cut short, the clock
-net left out of a SPEF, a SPEF with another corner's capacitance, a fill cell in the
-netlist, the ECO period in the base SDC, another file as the GDS), and passes only if
-each copy fails exactly the checks that its fault concerns
-(``build/views/negative/result.txt``).
-
-The abstract leaves TopMetal1 open between the supply straps, since the block has no
-other shape on it; section 1 keeps the chip's signals off TopMetal1 over the block, so
-the chip's router needs a routing blockage there, or TopMetal2 as its lowest layer over
-the outline.
+In the case ``lef_no_top_obstruction`` both tools route the TopMetal1 trial straight
+across the block with no violation, and OpenROAD then routes the TopMetal2 trial too.

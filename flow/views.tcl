@@ -1,24 +1,7 @@
-# Views stage: the hand-off views of a routed revision, for the chip's integration.
-#   laypnr -exit flow/views.tcl
-# Settings from the environment:
-#   DDM_VARIANT        base or eco: the layout build/ddm/VARIANT/final.odb, and the period
-#                      of clk that config.tcl gives the revision (base 8.4268 ns, eco 8.1459 ns)
-#   DDM_VIEWS          the output folder (build/views/VARIANT)
-#   DDM_VIEWS_PART     what this session writes, one part a session:
-#     layout           the LEF abstract, the routed netlist without fill cells and the SPEF
-#                      of each corner; in VIEWS/work the list of the nets that the SPEF
-#                      must cover, figures of the layout for the checks, and the
-#                      functional SDC without set_driving_cell for the models
-#     model CORNER     the Liberty timing model of one corner (slow_1p08V_125C,
-#                      typ_1p20V_25C or fast_1p32V_m40C), from that corner's SPEF
-#     sdc MODE         the SDC of one mode (func or shift) as sign-off reads it
-#   DDM_VIEWS_THREADS  threads of the session (default 4)
-#
-# Each timing model is written in a session that loads its own corner alone: with several
-# corners loaded, the fast model would carry the slow corner's clock-to-output delays.
-# Its SDC is the functional one without the set_driving_cell lines, so that the chip's
-# own driver of each input is not counted twice (once in the model, once at the top).
-# The GDS needs no session: the make fragment mk/views.mk copies the flow's stream.
+# -----------------------------------------------------------------------------
+# flow/views.tcl: hand-off views of a routed revision
+# -----------------------------------------------------------------------------
+# Usage: DDM_VARIANT=REV DDM_VIEWS=DIR DDM_VIEWS_PART=PART $(PNR) flow/views.tcl
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] views_common.tcl]
@@ -32,18 +15,17 @@ set period [views_period $variant]
 set work [file join $views work]
 file mkdir $views $work
 
-# Loads the technology, the cells and the SRAM with one corner's Liberty, and the layout.
+# One corner and the layout
 proc views_load {corner} {
   global layout
   ddm_read_views [list [views_corner_short $corner]]
   read_db $layout
 }
 
-# Loads one corner's SPEF, the SDC of a mode and its period, with the tree built: the
-# clocks propagate, and the test ports' budgets count from the mean clock arrival of this
-# layout (signoff's sdc.tcl, which the SDC sources). The SPEF is read before the SDC, so
-# that those arrivals see the extracted wires, and again after it, so that the loads that
-# the SDC sets reach every net's reduced model (as sign-off reads them).
+# Parasitics and constraints
+# The SPEF is read before the SDC, so that the test ports' mean clock arrivals
+# (signoff's sdc.tcl) see the extracted wires, and again after it, so that the
+# SDC's port loads reach every net's reduced model, as sign-off reads them.
 proc views_constrain {corner sdc} {
   global views period
   set spef [file join $views [views_spef_name $corner]]
@@ -55,11 +37,9 @@ proc views_constrain {corner sdc} {
   read_spef $spef
 }
 
-# Puts comment lines in front of a file that a command has written.
+# Header lines
 proc views_prepend {path header} {
-  set channel [open $path r]
-  set text [read $channel]
-  close $channel
+  set text [views_read $path]
   ddm_write_file $path.tmp "$header$text"
   file rename -force $path.tmp $path
 }
@@ -69,30 +49,33 @@ switch -- [lindex $part 0] {
     views_load slow_1p08V_125C
     set block [ddm_block]
 
-    # LEF abstract. The layers that carry the block's signals are closed over the core;
-    # in the band between the core and the die's edge, where the pins' wires run, each
-    # shape is kept as it is, so the band is as wide as the widest margin of the core.
+    # Edge band
+    # Signal layers are closed over the core; between the core and the die's edge,
+    # where the pins' wires run, each shape is kept as drawn.
     set die [$block getDieArea]
     set core [$block getCoreArea]
     set band [ddm_um [tcl::mathfunc::max \
       [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
       [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]]
+
+    # LEF abstract
+    # The writer covers the supply pins with its TopMetal1 obstruction; that one is
+    # replaced by the die less the supply pins, grown by the layer's spacing.
     set lef [file join $views ddm.lef]
     ddm_step "views: LEF abstract, shapes kept within $band um of the edge"
     write_abstract_lef -edge_detail $band $lef.raw
-    # TopMetal1 holds nothing of the block's but its supply straps, which are the pins
-    # VDD and VSS: an obstruction there would cover the pins that the chip's grid joins.
-    set others [views_top_shapes_off_supply $block $views_supply_layer]
+    set others [views_shapes_off_supply $block $views_supply_layer]
     if {$others} {
-      error "views: $others shapes on $views_supply_layer belong to no supply net; the abstract would leave them open"
+      error "views: $others shapes on $views_supply_layer belong to no supply net"
     }
-    set dropped [views_keep_obstructions $lef.raw $lef $views_obstruction_layers]
+    set top [views_supply_obstruction $block $views_supply_layer]
+    set dropped [views_keep_obstructions $lef.raw $lef $views_obstruction_layers $top]
     file delete $lef.raw
-    views_prepend $lef "# LEF abstract of ddm, revision $variant, written by flow/views.tcl from\n# build/ddm/$variant/final.odb; obstructions on [join $views_obstruction_layers {, }] only\n# (left out: [expr {[llength $dropped] ? [join $dropped {, }] : {none}}]).\n"
+    set dropped [lsearch -all -inline -not -exact $dropped $views_supply_layer]
+    views_prepend $lef "# LEF abstract of ddm, revision $variant, written by flow/views.tcl from\n# build/ddm/$variant/final.odb; obstructions on [join $views_obstruction_layers {, }] and\n# $views_supply_layer ([expr {[llength $top] - 1}] rectangles beside the supply pins); left out: [expr {[llength $dropped] ? [join $dropped {, }] : {none}}].\n"
     ddm_step "views: wrote $lef"
 
-    # The routed netlist without the fill cells (masters of class CORE SPACER), which
-    # carry no signal; antenna diodes stay, since they sit on nets.
+    # Netlist without fill
     set fill {}
     set count 0
     set filled 0
@@ -111,8 +94,7 @@ switch -- [lindex $part 0] {
     views_prepend $netlist "// Routed netlist of ddm, revision $variant, written by flow/views.tcl from\n// build/ddm/$variant/final.odb without its [llength $fill] fill masters ([join [lsort $fill] {, }]).\n"
     ddm_step "views: wrote $netlist"
 
-    # The nets that the SPEF must cover: every signal net with a wire, and every signal
-    # net that joins two or more pins (the latter must have a wire).
+    # Nets the SPEF must cover
     set lines {}
     set loose {}
     foreach net [$block getNets] {
@@ -138,11 +120,7 @@ switch -- [lindex $part 0] {
       "core_um [ddm_um [$core xMin]] [ddm_um [$core yMin]] [ddm_um [$core xMax]] [ddm_um [$core yMax]]" \
       ""] \n]
 
-    # Parasitics: one extraction with the kit's rules (the flow's copy, the same file as
-    # sign-off's), written once for each corner. Sign-off times the slow corner with
-    # maximum and the fast corner with minimum RC; for this kit's one set of rules it
-    # scales the capacitance by the factors of views_common.tcl, and so do the views, by
-    # the SPEF's capacitance unit.
+    # Parasitics by corner
     ddm_step "views: extraction"
     set_extraction_rules_file $ddm_rcx_rules
     define_process_corner -ext_model_index 0 X
@@ -155,14 +133,22 @@ switch -- [lindex $part 0] {
     file delete $nominal
     ddm_step "views: wrote the SPEF of [join [views_corners] {, }]"
 
-    # The functional SDC without its set_driving_cell lines, for the timing models.
+    # Model constraints
     views_sdc_without_drivers $ddm_sdc_func [file join $work ddm_func_model.sdc]
   }
 
   model {
+    # One corner per session
+    # With several corners loaded the fast model would carry the slow corner's
+    # clock-to-output delays. The session lists the libraries it loaded.
     set corner [lindex $part 1]
     set short [views_corner_short $corner]
     views_load $corner
+    set loaded {}
+    foreach library [get_libs *] {
+      lappend loaded "library [get_name $library] [$library filename]"
+    }
+    ddm_write_file [file join $work [views_session_name $corner]] "[join $loaded \n]\n"
     views_constrain $corner [file join $work ddm_func_model.sdc]
     set lib [file join $views [views_lib_name $corner]]
     set library [views_library_name $variant $corner]

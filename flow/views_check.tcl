@@ -1,37 +1,7 @@
-# Checks of the hand-off views of a revision.
-#   tclsh flow/views_check.tcl VARIANT VIEWS REPORT [LAYOUT]
-# VIEWS is the folder of the views (build/views/VARIANT), LAYOUT the folder of the routed
-# layout they come from (default build/ddm/VARIANT). REPORT gets one line for each check,
-# PASS or FAIL with what was found, then the figures that doc/integration.rst (section 7) quotes, and last
-# "VIEWS PASS" or "VIEWS FAIL". The script exits with 1 unless every check passes. A check
-# that cannot run (a missing file, a tool that stops or a section that is not found)
-# fails. The tools run here: yosys for the RTL's ports, OpenSTA (sta) and laypnr for
-# reading the Liberty files (flow/views_read.tcl); their logs are in VIEWS/work/check.
-#
-# Checks:
-#   files            every view is there and not empty
-#   gds              ddm.gds is the flow's stream of the layout, byte for byte
-#   rtl              yosys reads the RTL's top module and gives its ports
-#   lef_read         laypnr reads the LEF with the kit's technology LEF: one block ddm
-#                    of the die's size, with a pin for each port bit and each supply
-#   lef_pins         the LEF's signal pins are the RTL's ports: names, directions, widths
-#   lef_pin_layers   each signal pin lies on Metal1 to Metal5 and on the die's edge
-#   lef_supply       VDD (power) and VSS (ground) pins, on TopMetal1 alone
-#   lef_obstructions obstructions on Metal1 to Metal5 and no other layer, each closing
-#                    the core (sampled every 10 um), and the size of the die
-#   netlist          the netlist's ports are the RTL's; no fill cell; every other cell
-#   liberty_sta      OpenSTA reads each Liberty file: one cell ddm whose pins are the
-#                    RTL's ports, with clk and pclk its clock pins
-#   liberty_laypnr   the same in laypnr
-#   liberty_corner   each file's voltage and temperature are those of its corner
-#   clock_to_output  for each output, its clock-to-output at the fast corner is below that
-#                    at the typical one, and that below the slow one's, early and late
-#   insertion        the models carry the clock tree delay of clk and pclk, fast below
-#                    typical below slow
-#   spef_CORNER      the capacitance unit of the corner, and a net for every net of the
-#                    layout that has a wire or joins two pins
-#   sdc_MODE         the clocks and periods of the mode, with the drivers and propagated
-#                    clocks as sign-off reads them
+# -----------------------------------------------------------------------------
+# flow/views_check.tcl: checks of a revision's hand-off views
+# -----------------------------------------------------------------------------
+# Usage: tclsh flow/views_check.tcl VARIANT VIEWS REPORT [LAYOUT]
 set here [file dirname [file normalize [info script]]]
 source [file join $here config.tcl]
 source [file join $here common.tcl]
@@ -46,14 +16,27 @@ if {$layout_dir eq ""} {
   set layout_dir [file join $ddm_build $variant]
 }
 set work [file join $views work]
+# Tool commands
+set tool_commands {}
+foreach {key variable} {pnr DDM_PNR openroad DDM_OPENROAD} {
+  if {[info exists ::env($variable)] && [string trim $::env($variable)] ne ""} {
+    dict set tool_commands $key $::env($variable)
+  }
+}
+proc views_tool {key} {
+  global tool_commands
+  if {![dict exists $tool_commands $key]} {
+    error "no command for $key: [dict get {pnr DDM_PNR openroad DDM_OPENROAD} $key] is unset"
+  }
+  return [dict get $tool_commands $key]
+}
 set check_dir [file join $work check]
 file mkdir $check_dir
 set results {}
 set figures {}
 set tolerance 1e-6
 
-# Runs one check: its script returns what it found, or stops with an error that says
-# what is wrong; either way the check gets one line in the report.
+# One check, one report line
 proc views_check {name script} {
   global results
   if {[catch {uplevel 1 $script} detail]} {
@@ -74,7 +57,7 @@ proc views_file {name} {
   }
   return $path
 }
-# A list that is too long for a report line, shortened.
+# Shortened list
 proc views_some {items {count 5}} {
   if {[llength $items] <= $count} {
     return [join $items {, }]
@@ -82,11 +65,7 @@ proc views_some {items {count 5}} {
   return "[join [lrange $items 0 [expr {$count - 1}]] {, }] and [expr {[llength $items] - $count}] more"
 }
 
-# ---------------------------------------------------------------------------------
-# The RTL's ports, from yosys (the top module of design.json read as a black box):
-# a dict of bit names (name or name[index]) to input, output or inout, and a dict of
-# port names to their widths.
-# ---------------------------------------------------------------------------------
+# RTL ports from Yosys
 proc views_rtl_ports {} {
   global ddm_root check_dir
   package require json
@@ -124,7 +103,7 @@ proc views_rtl_ports {} {
   return [list $bits $widths]
 }
 
-# Compares a dict of bit names and directions with the RTL's: returns a list of faults.
+# Ports against the RTL's
 proc views_compare_ports {found expected what} {
   set faults {}
   set missing {}
@@ -154,7 +133,7 @@ proc views_compare_ports {found expected what} {
   return $faults
 }
 
-# Widths of buses from bit names: a dict of port names to widths.
+# Bus widths
 proc views_widths {bits} {
   set widths {}
   foreach name [dict keys $bits] {
@@ -167,9 +146,7 @@ proc views_widths {bits} {
   return $widths
 }
 
-# ---------------------------------------------------------------------------------
-# The layout's figures (VIEWS/work/layout.txt, written by the views' layout session).
-# ---------------------------------------------------------------------------------
+# Layout figures
 proc views_layout_figures {} {
   global work
   set figures {}
@@ -186,9 +163,7 @@ proc views_layout_figures {} {
   return $figures
 }
 
-# ---------------------------------------------------------------------------------
-# LEF: the macro's size, its pins (direction, use, rectangles by layer) and obstructions.
-# ---------------------------------------------------------------------------------
+# LEF text
 proc views_parse_lef {path} {
   set lef [dict create size {} pins {} obs {}]
   set pin ""
@@ -240,7 +215,7 @@ proc views_parse_lef {path} {
   return $lef
 }
 
-# Whether a point lies in one of the rectangles {x0 y0 x1 y1}.
+# Point in rectangles
 proc views_covered {rects x y} {
   foreach rect $rects {
     lassign $rect x0 y0 x1 y1
@@ -251,10 +226,8 @@ proc views_covered {rects x y} {
   return 0
 }
 
-# ---------------------------------------------------------------------------------
-# Liberty: the library's name, voltage and temperature, and each pin's timing arcs
-# ({pin related type early values}); the groups with an sdf_cond hold the early times.
-# ---------------------------------------------------------------------------------
+# Liberty text
+# Groups with an sdf_cond hold the early times.
 proc views_parse_liberty {path} {
   set lib [dict create name "" volts "" celsius "" arcs {}]
   set stack {}
@@ -335,8 +308,7 @@ proc views_parse_liberty {path} {
   return $lib
 }
 
-# The clock-to-output of each output: a dict of "pin clock" to {early late}, the least
-# early and the greatest late delay of its tables.
+# Clock-to-output by output
 proc views_clock_to_output {lib} {
   set found {}
   foreach arc [dict get $lib arcs] {
@@ -360,8 +332,7 @@ proc views_clock_to_output {lib} {
   return $found
 }
 
-# The clock insertion delay that the model carries on a clock pin, at the first entry of
-# its table (a clock edge of 0 ns transition at the pin): {earliest latest}.
+# Insertion delay at 0 ns transition
 proc views_insertion {lib clock} {
   set earliest ""
   set latest ""
@@ -373,7 +344,7 @@ proc views_insertion {lib clock} {
     if {$type ni {min_clock_tree_path max_clock_tree_path}} {
       continue
     }
-    # Two tables, rise then fall, of equal length: the first entry of each.
+    # first of rise and fall
     set values [dict get $arc values]
     set half [expr {[llength $values] / 2}]
     set firsts [list [lindex $values 0] [lindex $values $half]]
@@ -391,9 +362,7 @@ proc views_insertion {lib clock} {
   return [list $earliest $latest]
 }
 
-# ---------------------------------------------------------------------------------
-# SPEF: the capacitance unit, the design and the names of the nets that have parasitics.
-# ---------------------------------------------------------------------------------
+# SPEF header and nets
 proc views_parse_spef {path} {
   if {[catch {exec grep -E {^\*(C_UNIT |DESIGN "|D_NET |[0-9]+ )} $path} text]} {
     error "$path could not be read: [lindex [split $text \n] 0]"
@@ -420,9 +389,7 @@ proc views_parse_spef {path} {
   return [list $unit $design $nets]
 }
 
-# ---------------------------------------------------------------------------------
-# The checks
-# ---------------------------------------------------------------------------------
+# Checks
 set corners [views_corners]
 set view_files [list ddm.gds ddm.lef ddm.v]
 foreach corner $corners {
@@ -470,7 +437,7 @@ views_check rtl {
   lassign [views_rtl_ports] rtl_bits rtl_widths
   format "%d ports, %d bits" [dict size $rtl_widths] [dict size $rtl_bits]
 }
-# Without the RTL's ports no comparison can pass.
+# RTL ports needed
 proc views_need_rtl {} {
   global rtl_bits
   if {![dict size $rtl_bits]} {
@@ -478,21 +445,30 @@ proc views_need_rtl {} {
   }
 }
 
+# Abstract as a tool reads it
+proc views_read_lef {tool name} {
+  global ddm_tech_lef check_dir here
+  set command [views_tool $tool]
+  set listing [file join $check_dir $name.txt]
+  set log [file join $check_dir $name.log]
+  file delete $listing
+  set layout [views_layout_figures]
+  set ::env(DDM_VIEWS_LEF) [list $ddm_tech_lef [views_file ddm.lef]]
+  set ::env(DDM_VIEWS_CORE) [dict get $layout core_um]
+  set ::env(DDM_VIEWS_LISTING) $listing
+  set code [catch {exec {*}$command [file join $here views_read.tcl] > $log 2>@1}]
+  unset ::env(DDM_VIEWS_LEF) ::env(DDM_VIEWS_CORE)
+  if {$code || ![file isfile $listing] || [lindex [split [string trim [views_read $listing]] \n] end] ne "end"} {
+    error "$tool did not read ddm.lef with the kit's technology LEF (see $log)"
+  }
+  return [lrange [split [string trim [views_read $listing]] \n] 0 end-1]
+}
+
 views_check lef_read {
   views_need_rtl
   set layout [views_layout_figures]
   lassign [dict get $layout die_um] die_x0 die_y0 die_x1 die_y1
-  set listing [file join $check_dir lef_laypnr.txt]
-  file delete $listing
-  set ::env(DDM_VIEWS_LEF) [list $ddm_tech_lef [views_file ddm.lef]]
-  set ::env(DDM_VIEWS_LISTING) $listing
-  set log [file join $check_dir lef_laypnr.log]
-  set code [catch {exec laypnr -exit [file join $here views_read.tcl] > $log 2>@1}]
-  unset ::env(DDM_VIEWS_LEF)
-  if {$code || ![file isfile $listing] || [lindex [split [string trim [views_read $listing]] \n] end] ne "end"} {
-    error "laypnr did not read ddm.lef with the kit's technology LEF (see $log)"
-  }
-  set macros [lrange [split [string trim [views_read $listing]] \n] 0 end-1]
+  set macros [lsearch -all -inline [views_read_lef pnr lef_pnr] {macro *}]
   if {[llength $macros] != 1} {
     error "ddm.lef adds [llength $macros] macros, not one"
   }
@@ -507,7 +483,141 @@ views_check lef_read {
   if {$pins != [dict size $rtl_bits] + $supplies} {
     error "ddm has $pins pins, where the RTL's ports and the supplies make [expr {[dict size $rtl_bits] + $supplies}]"
   }
-  format "laypnr reads ddm.lef: BLOCK ddm, %s by %s um, %d pins, %d obstruction shapes" $width $height $pins $obstructions
+  format "place and route reads ddm.lef: BLOCK ddm, %s by %s um, %d pins, %d obstruction shapes" $width $height $pins $obstructions
+}
+
+# Obstructions as OpenROAD reads them
+views_check lef_blockage {
+  set faults {}
+  set found {}
+  set seen {}
+  foreach line [views_read_lef openroad lef_openroad] {
+    if {![regexp {^layer (\S+) (\d+) (\S+) (\S+) (\S+) (\S+) (\S+) (\d+)$} $line -> layer shapes cover core_open deep_open open overlap pins]} {
+      continue
+    }
+    lappend seen $layer
+    views_figure [format "obstruction %-9s %3d shapes, %7.3f %% of the outline, core open %.1f um2 (%.1f um2 deeper than 1 um)" $layer $shapes $cover $core_open $deep_open]
+    if {$layer in $views_obstruction_layers} {
+      if {!$shapes || $deep_open > 0} {
+        lappend faults "$layer leaves $deep_open um2 of the core open deeper than 1 um"
+      }
+      lappend found "$layer [format %.1f $cover] %"
+    } elseif {$layer eq $views_supply_layer} {
+      if {!$shapes || $open > 0 || $overlap > 0 || !$pins} {
+        lappend faults "$layer: $shapes shapes leave $open um2 open beside $pins supply pin shapes and cover $overlap um2 of them"
+      }
+      lappend found "$layer [format %.1f $cover] % (all but the supply pins)"
+    } elseif {$layer eq $views_chip_layer} {
+      if {$shapes || $pins} {
+        lappend faults "$layer holds $shapes obstruction and $pins supply pin shapes"
+      }
+      lappend found "$layer open"
+    } elseif {$shapes} {
+      lappend faults "an obstruction on $layer"
+    }
+  }
+  foreach layer [concat $views_obstruction_layers $views_supply_layer $views_chip_layer] {
+    if {$layer ni $seen} {
+      lappend faults "no line for $layer"
+    }
+  }
+  if {[llength $faults]} {
+    error [join $faults "; "]
+  }
+  format "OpenROAD reads the obstructions: %s" [join $found {, }]
+}
+
+# Route trials at the chip
+proc views_route_trials {tool} {
+  global ddm_tech_lef check_dir here views_supply_layer views_chip_layer
+  set command [views_tool $tool]
+  set results {}
+  foreach layer [list $views_supply_layer $views_chip_layer] {
+    set folder [file join $check_dir trial_${tool}_$layer]
+    file delete -force $folder
+    file mkdir $folder
+    set listing [file join $folder listing.txt]
+    set log [file join $folder trial.log]
+    set ::env(DDM_VIEWS_LEF) [list $ddm_tech_lef [views_file ddm.lef]]
+    set ::env(DDM_VIEWS_TRIAL) $layer
+    set ::env(DDM_VIEWS_LISTING) $listing
+    set code [catch {exec {*}$command [file join $here views_read.tcl] > $log 2>@1}]
+    unset ::env(DDM_VIEWS_LEF) ::env(DDM_VIEWS_TRIAL)
+    if {$code || ![file isfile $listing] || [lindex [split [string trim [views_read $listing]] \n] end] ne "end"} {
+      error "$tool did not finish the $layer trial (see $log)"
+    }
+    set global ""
+    set detailed {}
+    foreach line [split [views_read $listing] \n] {
+      regexp {^global \S+ (\S+)} $line -> global
+      if {[regexp {^detailed \S+ (\d+)\s*(.*)$} $line -> violations wires]} {
+        set detailed [list $violations $wires]
+      }
+    }
+    if {$global eq ""} {
+      error "$tool: the $layer trial gave no global route verdict (see $listing)"
+    }
+    dict set results $layer [list $global {*}$detailed]
+  }
+  return $results
+}
+
+# Trial verdict
+proc views_trial_verdict {layer result width} {
+  lassign $result global violations wires
+  if {$global eq "congested"} {
+    return blocked
+  }
+  set lengths {}
+  foreach item $wires {
+    lassign [split $item =] name length
+    dict set lengths $name $length
+  }
+  set others [dict remove $lengths $layer]
+  set along [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0}]
+  if {$violations eq "" } {
+    return "routed globally, no detailed route"
+  }
+  if {$violations == 0 && ![dict size $others] && $along >= 0.99 * $width} {
+    return free
+  }
+  return "routed with $violations violations, wire [join $wires { }]"
+}
+
+views_check trial_pnr {
+  set layout [views_layout_figures]
+  lassign [dict get $layout die_um] x0 y0 x1 y1
+  set trials [views_route_trials pnr]
+  set faults {}
+  set top [views_trial_verdict $views_supply_layer [dict get $trials $views_supply_layer] [expr {$y1 - $y0}]]
+  set chip [views_trial_verdict $views_chip_layer [dict get $trials $views_chip_layer] [expr {$x1 - $x0}]]
+  views_figure "trial place and route: $views_supply_layer south to north $top; $views_chip_layer west to east $chip"
+  if {$top ne "blocked"} {
+    lappend faults "a route across the block on $views_supply_layer is not blocked: $top"
+  }
+  if {$chip ne "free"} {
+    lappend faults "a route across the block on $views_chip_layer is not free: $chip"
+  }
+  if {[llength $faults]} {
+    error [join $faults "; "]
+  }
+  format "the router finds %s blocked across the block and routes %s straight over it, clean" $views_supply_layer $views_chip_layer
+}
+
+# OpenROAD trials
+# Its global router also takes the layer above a block's obstruction, so its TopMetal2
+# verdict is a figure here, not a condition (doc/integration.rst, section 3.3).
+views_check trial_openroad {
+  set layout [views_layout_figures]
+  lassign [dict get $layout die_um] x0 y0 x1 y1
+  set trials [views_route_trials openroad]
+  set top [views_trial_verdict $views_supply_layer [dict get $trials $views_supply_layer] [expr {$y1 - $y0}]]
+  set chip [views_trial_verdict $views_chip_layer [dict get $trials $views_chip_layer] [expr {$x1 - $x0}]]
+  views_figure "trial OpenROAD: $views_supply_layer south to north $top; $views_chip_layer west to east $chip"
+  if {$top ne "blocked"} {
+    error "a route across the block on $views_supply_layer is not blocked: $top"
+  }
+  format "OpenROAD finds %s blocked across the block; its global router finds %s %s there" $views_supply_layer $views_chip_layer $chip
 }
 
 set lef {}
@@ -638,27 +748,54 @@ views_check lef_obstructions {
   if {abs($width - ($die_x1 - $die_x0)) > $tolerance || abs($height - ($die_y1 - $die_y0)) > $tolerance} {
     lappend faults "SIZE $width BY $height is not the die's [expr {$die_x1 - $die_x0}] by [expr {$die_y1 - $die_y0}] um"
   }
-  set layers [dict keys [dict get $lef obs]]
-  foreach layer $layers {
-    if {$layer ni $views_obstruction_layers} {
+  set closed [concat $views_obstruction_layers $views_supply_layer]
+  foreach layer [dict keys [dict get $lef obs]] {
+    if {$layer ni $closed} {
       lappend faults "an obstruction on $layer"
     }
   }
+  # supply pins
+  set pins {}
+  foreach {name use} $views_supply_pins {
+    if {[dict exists $lef pins $name]} {
+      foreach rect [dict get $lef pins $name rects] {
+        if {[lindex $rect 0] eq $views_supply_layer} {
+          lappend pins [lrange $rect 1 end]
+        }
+      }
+    }
+  }
+  # Sampled every 10 um
+  # Signal layers over the core; the supply layer over the die less 2 um round each
+  # supply pin.
   set step 10.0
   set points 0
-  foreach layer $views_obstruction_layers {
+  foreach layer $closed {
     if {![dict exists $lef obs $layer]} {
       lappend faults "no obstruction on $layer"
       continue
     }
-    # The largest rectangles first: most points fall in one of them.
     set rects [lsort -real -decreasing -command {apply {{a b} {
       expr {([lindex $a 2] - [lindex $a 0]) * ([lindex $a 3] - [lindex $a 1]) < ([lindex $b 2] - [lindex $b 0]) * ([lindex $b 3] - [lindex $b 1]) ? -1 : 1}
     }}} [dict get $lef obs $layer]]
+    if {$layer eq $views_supply_layer} {
+      set area [list $die_x0 $die_y0 $die_x1 $die_y1]
+      set near [lmap pin $pins {
+        lassign $pin x0 y0 x1 y1
+        list [expr {$x0 - 2}] [expr {$y0 - 2}] [expr {$x1 + 2}] [expr {$y1 + 2}]
+      }]
+    } else {
+      set area [list $core_x0 $core_y0 $core_x1 $core_y1]
+      set near {}
+    }
+    lassign $area x0 y0 x1 y1
     set open {}
     set points 0
-    for {set x [expr {$core_x0 + $step / 2}]} {$x < $core_x1} {set x [expr {$x + $step}]} {
-      for {set y [expr {$core_y0 + $step / 2}]} {$y < $core_y1} {set y [expr {$y + $step}]} {
+    for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {set x [expr {$x + $step}]} {
+      for {set y [expr {$y0 + $step / 2}]} {$y < $y1} {set y [expr {$y + $step}]} {
+        if {[views_covered $near $x $y]} {
+          continue
+        }
         incr points
         if {![views_covered $rects $x $y]} {
           lappend open "([format %.1f $x], [format %.1f $y])"
@@ -666,14 +803,32 @@ views_check lef_obstructions {
       }
     }
     if {[llength $open]} {
-      lappend faults "$layer leaves [llength $open] of $points points of the core open: [views_some $open 3]"
+      lappend faults "$layer leaves [llength $open] of $points points open: [views_some $open 3]"
+    }
+    if {$layer eq $views_supply_layer} {
+      set over 0
+      foreach rect $rects {
+        lassign $rect ax0 ay0 ax1 ay1
+        foreach pin $pins {
+          lassign $pin bx0 by0 bx1 by1
+          if {min($ax1, $bx1) > max($ax0, $bx0) && min($ay1, $by1) > max($ay0, $by0)} {
+            incr over
+          }
+        }
+      }
+      if {$over} {
+        lappend faults "$over $layer obstruction shape(s) overlap a supply pin"
+      }
+      if {![llength $pins]} {
+        lappend faults "no supply pin on $layer"
+      }
     }
   }
   if {[llength $faults]} {
     error [join $faults "; "]
   }
-  format "%s closed over the core (%d points %.0f um apart each), none elsewhere; %s BY %s um" \
-    [join $views_obstruction_layers {, }] $points $step $width $height
+  format "%s closed over the core, %s over the die apart from %d supply pin shapes (points %.0f um apart), none elsewhere; %s BY %s um" \
+    [join $views_obstruction_layers {, }] $views_supply_layer [llength $pins] $step $width $height
 }
 
 views_check netlist {
@@ -718,14 +873,15 @@ views_check netlist {
     $instances [dict size $masters] [dict get $layout instances] [dict get $layout fill_instances]
 }
 
-# Liberty files as the timers read them.
+# Liberty as the timers read it
 set lib_paths {}
 foreach corner $corners {
   lappend lib_paths [file join $views [views_lib_name $corner]]
 }
-foreach {tool command} [list sta [list sta -no_splash -exit] laypnr [list laypnr -exit]] {
+foreach tool {sta pnr} {
   views_check liberty_$tool {
     views_need_rtl
+    set command [expr {$tool eq "sta" ? {sta -no_splash -exit} : [views_tool pnr]}]
     foreach path $lib_paths {
       if {![file isfile $path]} {
         error "$path is missing"
@@ -747,7 +903,7 @@ foreach {tool command} [list sta [list sta -no_splash -exit] laypnr [list laypnr
     if {[lindex $lines end] ne "end"} {
       error "$tool did not read every Liberty file (see $log)"
     }
-    # The listing by file: its cells, and the pins of cell ddm.
+    # listing by file
     set faults {}
     set library ""
     set cells {}
@@ -799,7 +955,7 @@ foreach {tool command} [list sta [list sta -no_splash -exit] laypnr [list laypnr
   }
 }
 
-# Liberty files as text: corners, clock-to-output and insertion delays.
+# Liberty as text
 set libs {}
 views_check liberty_corner {
   set faults {}
@@ -821,6 +977,55 @@ views_check liberty_corner {
     error [join $faults "; "]
   }
   join $found ", "
+}
+
+# One corner a model session
+views_check model_sessions {
+  set faults {}
+  set found {}
+  set shorts [lmap corner $corners { views_corner_short $corner }]
+  foreach corner $corners {
+    set short [views_corner_short $corner]
+    set path [file join $work [views_session_name $corner]]
+    if {![file isfile $path]} {
+      lappend faults "no session record [views_session_name $corner]"
+      continue
+    }
+    set libraries 0
+    foreach line [split [string trim [views_read $path]] \n] {
+      if {![regexp {^library (\S+) (\S+)$} $line -> name file]} {
+        lappend faults "[views_session_name $corner]: unread line '$line'"
+        continue
+      }
+      incr libraries
+      foreach other $shorts {
+        set tagged [regexp "_${other}_" [file tail $file]]
+        if {$other eq $short && !$tagged} {
+          lappend faults "the $corner session loaded [file tail $file], not of its corner"
+        } elseif {$other ne $short && $tagged} {
+          lappend faults "the $corner session loaded [file tail $file] of the $other corner"
+        }
+      }
+    }
+    if {$libraries < 2} {
+      lappend faults "the $corner session loaded $libraries libraries, not the cells and the SRAM"
+    }
+    lappend found "$short $libraries"
+  }
+  set model_sdc [file join $work ddm_func_model.sdc]
+  if {![file isfile $model_sdc]} {
+    lappend faults "no [file tail $model_sdc]"
+  } elseif {[regexp {(?n)^\s*set_driving_cell\M} [views_read $model_sdc]]} {
+    lappend faults "[file tail $model_sdc] holds set_driving_cell"
+  }
+  set drivers [regexp -all -line {^\s*set_driving_cell\M} [views_read $ddm_sdc_func]]
+  if {!$drivers} {
+    lappend faults "[file tail $ddm_sdc_func] has no set_driving_cell to leave out"
+  }
+  if {[llength $faults]} {
+    error [join [lrange $faults 0 4] "; "]
+  }
+  format "one corner a session (libraries: %s); the models' SDC without the %d set_driving_cell line(s)" [join $found {, }] $drivers
 }
 
 views_check clock_to_output {
@@ -859,7 +1064,7 @@ views_check clock_to_output {
       lappend faults "[join $key { from }] is timed at the fast corner alone"
     }
   }
-  # Figures: the range over the outputs of each clock, at each corner.
+  # ranges by clock and corner
   foreach corner $corners {
     foreach clock {clk pclk} {
       set early {}
@@ -874,6 +1079,28 @@ views_check clock_to_output {
         views_figure [format "clock_to_output %-16s %-4s %3d outputs, early from %.3f ns, late up to %.3f ns" \
           $corner $clock [llength $early] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
       }
+    }
+  }
+  # fast against slow
+  foreach clock {clk pclk} {
+    set ratios {}
+    set fast_late {}
+    set slow_late {}
+    dict for {key times} $slow {
+      if {[lindex $key 1] ne $clock || ![dict exists $fast $key]} {
+        continue
+      }
+      set s [lindex $times 1]
+      set f [lindex [dict get $fast $key] 1]
+      if {$s ne "" && $f ne "" && $s > 0} {
+        lappend ratios [expr {$f / $s}]
+        lappend fast_late $f
+        lappend slow_late $s
+      }
+    }
+    if {[llength $ratios]} {
+      views_figure [format "clock_to_output fast against slow, %-4s late %.3f against %.3f ns at most; fast/slow %.2f to %.2f" \
+        $clock [tcl::mathfunc::max {*}$fast_late] [tcl::mathfunc::max {*}$slow_late] [tcl::mathfunc::min {*}$ratios] [tcl::mathfunc::max {*}$ratios]]
     }
   }
   if {[llength $faults]} {
@@ -974,14 +1201,12 @@ foreach mode $views_modes {
   }
 }
 
-# Run times of the sessions that made the views (VIEWS/work/times, from mk/views.mk).
+# Session run times
 foreach path [lsort [glob -nocomplain -directory [file join $work times] *]] {
   views_figure [format "time %-28s %s s" [file tail $path] [string trim [views_read $path]]]
 }
 
-# ---------------------------------------------------------------------------------
 # Report
-# ---------------------------------------------------------------------------------
 set failed 0
 set lines [list "Checks of the views of revision $variant (clk [format %g $period] ns), in $views, from $layout_dir" ""]
 foreach result $results {

@@ -1,25 +1,24 @@
-# Names and settings of the hand-off views, shared by flow/views.tcl (in laypnr) and
-# flow/views_check.tcl (in tclsh). Sourced after config.tcl.
+# -----------------------------------------------------------------------------
+# flow/views_common.tcl: names and helpers of the hand-off views
+# -----------------------------------------------------------------------------
 
-# Corners of the timing views: the kit's three, each with the flow's short name (the
-# Liberty files of config.tcl), its supply voltage and temperature, and the factor on
-# the extracted capacitance. Sign-off times the slow corner with maximum and the fast
-# one with minimum RC; for this kit's single set of extraction rules its SPEF files
-# carry the capacitance of one extraction times 1.12 (slow), 1.00 (typical) and 0.88
-# (fast), and the views' SPEF files do the same, so that the models time as sign-off.
+# Corners: name, short name, volts, celsius, capacitance factor.
+# Sign-off times the slow corner with maximum and the fast corner with minimum RC;
+# with the kit's one set of extraction rules it scales the extracted capacitance by
+# these factors, and the views' SPEF files do the same.
 set views_corner_table {
   slow_1p08V_125C  slow  1.08  125  1.12
   typ_1p20V_25C    typ   1.20   25  1.00
   fast_1p32V_m40C  fast  1.32  -40  0.88
 }
 
-# Layers of the abstract (requirement 5): signals on Metal1 to Metal5, which the
-# abstract closes over the core; the supply pins on TopMetal1; TopMetal2 is the chip's.
+# Layers of the abstract
 set views_obstruction_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set views_supply_layer TopMetal1
+set views_chip_layer TopMetal2
 set views_supply_pins {VDD POWER VSS GROUND}
 
-# Modes whose SDC the views carry.
+# Modes
 set views_modes {func shift}
 
 proc views_corners {} {
@@ -31,7 +30,7 @@ proc views_corners {} {
   return $names
 }
 
-# A field of a corner's row: short, volts, celsius or factor.
+# Field of a corner's row
 proc views_corner_field {corner field} {
   global views_corner_table
   set index [lsearch -exact {short volts celsius factor} $field]
@@ -49,7 +48,7 @@ proc views_cap_factor {corner} {
   return [views_corner_field $corner factor]
 }
 
-# The period of clk in a revision: config.tcl's base or eco period.
+# Period of clk by revision
 proc views_period {variant} {
   global ddm_base_period ddm_eco_period
   switch -- $variant {
@@ -63,7 +62,7 @@ proc views_period {variant} {
   error "views: unknown revision '$variant' (base or eco)"
 }
 
-# File names in build/views/VARIANT.
+# File names
 proc views_lib_name {corner} {
   return ddm_$corner.lib
 }
@@ -73,8 +72,11 @@ proc views_spef_name {corner} {
 proc views_library_name {variant corner} {
   return ddm_${variant}_$corner
 }
+proc views_session_name {corner} {
+  return session_$corner.txt
+}
 
-# Reads a whole file.
+# Whole file
 proc views_read {path} {
   set channel [open $path r]
   set text [read $channel]
@@ -82,9 +84,10 @@ proc views_read {path} {
   return $text
 }
 
-# Writes a copy of an SDC without its set_driving_cell commands. Each such command is
-# one line in the project's SDC files; one that goes on over a backslash is an error, and
-# so is an SDC without any, since the timing model's inputs would then keep a driver.
+# SDC without set_driving_cell
+# Each such command is one line in the project's SDC files. A line continued by a
+# backslash is an error, and so is an SDC without any: the model's inputs would then
+# keep the slow library's driver.
 proc views_sdc_without_drivers {from to} {
   set kept {}
   set dropped 0
@@ -106,13 +109,15 @@ proc views_sdc_without_drivers {from to} {
   return $dropped
 }
 
-# Copies a LEF, keeping in its OBS section only the layers named. Returns the layers
-# that it left out.
-proc views_keep_obstructions {from to layers} {
+# LEF copy with chosen obstructions
+# Keeps the OBS layers named in $layers and adds the lines of $extra at the end of the
+# OBS section. Returns the layers left out.
+proc views_keep_obstructions {from to layers {extra {}}} {
   set out {}
   set dropped {}
   set in_obs 0
   set keep 1
+  set added 0
   foreach line [split [views_read $from] \n] {
     if {!$in_obs && [regexp {^\s*OBS\s*$} $line]} {
       set in_obs 1
@@ -123,7 +128,8 @@ proc views_keep_obstructions {from to layers} {
     if {$in_obs} {
       if {[regexp {^\s*END\s*$} $line]} {
         set in_obs 0
-        lappend out $line
+        lappend out {*}$extra $line
+        set added 1
         continue
       }
       if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
@@ -138,12 +144,14 @@ proc views_keep_obstructions {from to layers} {
     }
     lappend out $line
   }
+  if {[llength $extra] && !$added} {
+    error "views: $from has no OBS section to add to"
+  }
   ddm_write_file $to [join $out \n]
   return $dropped
 }
 
-# Copies a SPEF with its capacitance unit multiplied by a factor: every capacitance of
-# the file, to ground and between nets, scales with it.
+# SPEF with a scaled capacitance unit
 proc views_scale_spef {from to factor} {
   set in [open $from r]
   set out [open $to.tmp w]
@@ -170,10 +178,8 @@ proc views_scale_spef {from to factor} {
   file rename -force $to.tmp $to
 }
 
-# Shapes on a layer that belong to no supply net: signal wires and vias that reach it,
-# and the special wires of signal nets. The supply nets' special wires there are the
-# pins of the abstract.
-proc views_top_shapes_off_supply {block layer_name} {
+# Shapes on a layer off the supply nets
+proc views_shapes_off_supply {block layer_name} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set count 0
   set iterator [odb::dbWireShapeItr]
@@ -206,4 +212,48 @@ proc views_top_shapes_off_supply {block layer_name} {
     }
   }
   return $count
+}
+
+# Supply pin shapes on a layer, in database units
+proc views_supply_boxes {block layer} {
+  set boxes {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Obstruction of the supply layer
+# The die less each supply pin grown by the layer's spacing: no wire of the chip fits
+# in the space left beside a pin, and the chip's vias onto the pin keep their spacing
+# to the obstruction. Returns LEF lines, in microns.
+proc views_supply_obstruction {block layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set space [$layer getSpacing]
+  set die [$block getDieArea]
+  set region [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set boxes [views_supply_boxes $block $layer]
+  if {![llength $boxes]} {
+    error "views: no supply pin on $layer_name"
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set grown [odb::newSetFromRect [expr {$x0 - $space}] [expr {$y0 - $space}] [expr {$x1 + $space}] [expr {$y1 + $space}]]
+    set region [odb::subtractSet $region $grown]
+  }
+  set lines [list "    LAYER $layer_name ;"]
+  foreach rect [odb::getRectangles $region] {
+    lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" [ddm_um [$rect xMin]] [ddm_um [$rect yMin]] [ddm_um [$rect xMax]] [ddm_um [$rect yMax]]]
+  }
+  return $lines
 }

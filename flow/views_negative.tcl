@@ -1,22 +1,23 @@
-# The views' checks on broken views: each case copies the base views with one fault,
-# runs flow/views_check.tcl on the copy, and passes only if the check exits with a
-# failure and exactly the expected checks fail (every other check still passes).
-#   tclsh flow/views_negative.tcl VIEWS OUT
-# VIEWS is the folder of good views (build/views/base), OUT the folder of the cases
-# (build/views/negative); OUT/result.txt gets one line for each case and, last,
-# "NEGATIVE PASS" or "NEGATIVE FAIL". Unchanged views are linked, not copied.
+# -----------------------------------------------------------------------------
+# flow/views_negative.tcl: the views' checks on broken copies
+# -----------------------------------------------------------------------------
+# Usage: tclsh flow/views_negative.tcl VIEWS OUT
 set here [file dirname [file normalize [info script]]]
 source [file join $here config.tcl]
 source [file join $here common.tcl]
 source [file join $here views_common.tcl]
 
+if {[llength $argv] != 2} {
+  puts stderr "usage: tclsh flow/views_negative.tcl VIEWS OUT"
+  exit 2
+}
 lassign $argv good out
 set good [file normalize $good]
 set out [file normalize $out]
 set variant base
 set layout_dir [file join $ddm_build $variant]
 
-# Text with one substitution that must take place: a pattern and its replacement.
+# One substitution that must take place
 proc views_edit {text pattern replacement {what ""}} {
   if {![regsub -- $pattern $text $replacement edited]} {
     error "views_negative: no '$pattern' to break in [expr {$what eq "" ? "the view" : $what}]"
@@ -24,7 +25,7 @@ proc views_edit {text pattern replacement {what ""}} {
   return $edited
 }
 
-# A folder with links to the good views and their work files, and one view replaced.
+# Case folder: links to the good views
 proc views_case_folder {name} {
   global good out
   set folder [file join $out $name]
@@ -33,8 +34,8 @@ proc views_case_folder {name} {
   foreach path [glob -directory $good -types f *] {
     file link -symbolic [file join $folder [file tail $path]] $path
   }
-  foreach file {layout.txt nets.txt} {
-    file link -symbolic [file join $folder work $file] [file join $good work $file]
+  foreach path [glob -directory [file join $good work] -types f *] {
+    file link -symbolic [file join $folder work [file tail $path]] $path
   }
   file delete [file join $folder checks.txt]
   return $folder
@@ -44,61 +45,82 @@ proc views_replace {folder name text} {
   ddm_write_file [file join $folder $name] $text
 }
 
-# The cases: name, the checks that must fail, and the script that breaks the copy in
-# $folder (the good views are in $good).
+# Cases: name, checks that must fail, script
+# The script breaks the copy in $folder ($good holds the good views) and may set
+# $environment, a dict of variables to set for the check ("" unsets one).
 set cases {
   lef_pin_missing {lef_pins lef_read} {
-    # The last beat's flag is left out of the abstract.
+    # m_axis_tlast left out
     set text [views_read [file join $good ddm.lef]]
     views_replace $folder ddm.lef [views_edit $text {\n  PIN m_axis_tlast\n.*?\n  END m_axis_tlast\n} "\n"]
   }
-  lef_unreadable {lef_read} {
-    # The macro's END line lost: the LEF reader refuses the file.
+  lef_unreadable {lef_read lef_blockage trial_pnr trial_openroad} {
+    # macro's END line lost
     set text [views_read [file join $good ddm.lef]]
     views_replace $folder ddm.lef [views_edit $text {\nEND ddm\n} "\n"]
   }
   lef_pin_direction {lef_pins} {
-    # The interrupt turned into an input.
+    # irq turned into an input
     set text [views_read [file join $good ddm.lef]]
     views_replace $folder ddm.lef [views_edit $text {(\n  PIN irq\n    DIRECTION )OUTPUT} {\1INPUT}]
   }
-  lef_top_obstruction {lef_obstructions} {
-    # The obstruction over the supply pins on TopMetal1, as the abstract writer leaves it.
+  lef_no_top_obstruction {lef_obstructions lef_blockage trial_pnr trial_openroad} {
+    # TopMetal1 left open between the supply pins
     set text [views_read [file join $good ddm.lef]]
-    views_replace $folder ddm.lef [views_edit $text {(\n  OBS\n)} "\\1    LAYER TopMetal1 ;\n     RECT  8 8 2027.2 1451.08 ;\n"]
+    views_replace $folder ddm.lef [views_edit $text {\n    LAYER TopMetal1 ;\n(     RECT[^\n]*\n)+} "\n"]
   }
-  lef_obstruction_hole {lef_obstructions} {
-    # Metal3 closed over the west half of the core only.
+  lef_top_over_pins {lef_obstructions lef_blockage} {
+    # TopMetal1 closed over the supply pins too
+    set text [views_read [file join $good ddm.lef]]
+    views_replace $folder ddm.lef [views_edit $text {(\n    LAYER TopMetal1 ;\n)(     RECT[^\n]*\n)+} "\\1     RECT  0 0 2033.28 1459.08 ;\n"]
+  }
+  lef_chip_layer {lef_obstructions lef_blockage trial_pnr} {
+    # TopMetal2 closed over the west half
+    set text [views_read [file join $good ddm.lef]]
+    views_replace $folder ddm.lef [views_edit $text {(\n  OBS\n)} "\\1    LAYER TopMetal2 ;\n     RECT  0 0 1000 1459.08 ;\n"]
+  }
+  lef_obstruction_hole {lef_obstructions lef_blockage} {
+    # Metal3 closed over the west half only
     set text [views_read [file join $good ddm.lef]]
     set text [views_edit $text {(\n    LAYER Metal3 ;\n)(     RECT[^\n]*\n)+} "\\1     RECT  0 0 1000 1459.08 ;\n"]
     views_replace $folder ddm.lef $text
   }
-  lef_supply_layer {lef_supply} {
-    # VDD's pin on Metal5 instead of TopMetal1.
+  lef_supply_layer {lef_supply lef_obstructions lef_blockage} {
+    # VDD's pins on Metal5
     set text [views_read [file join $good ddm.lef]]
     views_replace $folder ddm.lef [views_edit $text {(\n  PIN VDD\n(?:[^\n]*\n)*?      LAYER )TopMetal1} {\1Metal5}]
   }
   lib_fast_gets_slow {clock_to_output insertion} {
-    # The fault of a session with several corners loaded: the fast model with the slow
-    # corner's delays under the fast corner's name, voltage and temperature.
+    # slow delays under the fast corner's name
     set text [views_read [file join $good [views_lib_name slow_1p08V_125C]]]
     set text [views_edit $text {library \(ddm_base_slow_1p08V_125C\)} {library (ddm_base_fast_1p32V_m40C)}]
     set text [views_edit $text {nom_temperature : 125.0;} {nom_temperature : -40.0;}]
     set text [views_edit $text {nom_voltage : 1.08;} {nom_voltage : 1.32;}]
     views_replace $folder [views_lib_name fast_1p32V_m40C] $text
   }
-  lib_no_clock {liberty_sta liberty_laypnr} {
-    # clk no longer marked as a clock in the slow model.
+  session_two_corners {model_sessions} {
+    # fast session with the slow libraries
+    set text [views_read [file join $good work [views_session_name fast_1p32V_m40C]]]
+    append text [views_read [file join $good work [views_session_name slow_1p08V_125C]]]
+    views_replace $folder work/[views_session_name fast_1p32V_m40C] $text
+  }
+  model_sdc_driver {model_sessions} {
+    # driver kept in the models' SDC
+    set text [views_read [file join $good work ddm_func_model.sdc]]
+    views_replace $folder work/ddm_func_model.sdc "$text\nset_driving_cell -lib_cell sg13g2_buf_4 -pin X \[all_inputs\]\n"
+  }
+  lib_no_clock {liberty_sta liberty_pnr} {
+    # clk not marked as a clock
     set text [views_read [file join $good [views_lib_name slow_1p08V_125C]]]
     views_replace $folder [views_lib_name slow_1p08V_125C] [views_edit $text {(pin\("clk"\) \{\n\s*direction : input;\n)\s*clock : true;\n} {\1}]
   }
-  lib_truncated {liberty_sta liberty_laypnr clock_to_output} {
-    # The typical model cut off in the middle, behind its clock pins.
+  lib_truncated {liberty_sta liberty_pnr clock_to_output} {
+    # typical model cut in half
     set text [views_read [file join $good [views_lib_name typ_1p20V_25C]]]
     views_replace $folder [views_lib_name typ_1p20V_25C] [string range $text 0 [expr {[string length $text] / 2}]]
   }
   spef_missing_net {spef_slow_1p08V_125C} {
-    # The clock net's parasitics left out of the slow SPEF.
+    # clk's parasitics left out
     set text [views_read [file join $good [views_spef_name slow_1p08V_125C]]]
     if {![regexp {\n\*(\d+) clk\n} $text -> id]} {
       error "views_negative: the SPEF names no net clk"
@@ -106,23 +128,27 @@ set cases {
     views_replace $folder [views_spef_name slow_1p08V_125C] [views_edit $text "\n\\*D_NET \\*$id .*?\n\\*END\n" "\n"]
   }
   spef_wrong_corner {spef_fast_1p32V_m40C} {
-    # The fast SPEF with the slow corner's capacitance.
+    # slow capacitance in the fast SPEF
     set text [views_read [file join $good [views_spef_name fast_1p32V_m40C]]]
     views_replace $folder [views_spef_name fast_1p32V_m40C] [views_edit $text {\n\*C_UNIT 0.88 PF\n} "\n*C_UNIT 1.12 PF\n"]
   }
   netlist_with_fill {netlist} {
-    # One fill cell left in the netlist.
+    # one fill cell left in
     set text [views_read [file join $good ddm.v]]
     views_replace $folder ddm.v [views_edit $text {\nendmodule} "\n sg13g2_fill_1 FILLER_LEFT ();\nendmodule"]
   }
   sdc_wrong_period {sdc_func} {
-    # The base revision's functional SDC with the ECO revision's period.
+    # eco period in the base SDC
     set text [views_read [file join $good ddm_func.sdc]]
     views_replace $folder ddm_func.sdc [views_edit $text {create_clock -name clk -period 8.426800 } {create_clock -name clk -period 8.145900 }]
   }
   gds_other {gds} {
-    # Another file in place of the stream.
+    # another file as the stream
     views_replace $folder ddm.gds [views_read [file join $good ddm.lef]]
+  }
+  no_pnr_command {lef_read trial_pnr liberty_pnr} {
+    # place-and-route command unset
+    set environment {DDM_PNR {}}
   }
 }
 
@@ -130,10 +156,21 @@ file mkdir $out
 set lines [list "Negative cases of flow/views_check.tcl, from the views in $good" ""]
 set failed 0
 foreach {name expected script} $cases {
-  set start [clock seconds]
+  set environment {}
+  set saved {}
   if {[catch {
     set folder [views_case_folder $name]
     eval $script
+    dict for {variable value} $environment {
+      if {[info exists ::env($variable)]} {
+        dict set saved $variable $::env($variable)
+      }
+      if {$value eq ""} {
+        unset -nocomplain ::env($variable)
+      } else {
+        set ::env($variable) $value
+      }
+    }
     set report [file join $folder checks.txt]
     set code [catch {exec tclsh [file join $here views_check.tcl] $variant $folder $report $layout_dir > [file join $folder check.log] 2>@1}]
     if {![file isfile $report]} {
@@ -160,10 +197,18 @@ foreach {name expected script} $cases {
   } else {
     lappend lines [format "%-4s %-22s %s" PASS $name $verdict]
   }
+  dict for {variable value} $environment {
+    if {[dict exists $saved $variable]} {
+      set ::env($variable) [dict get $saved $variable]
+    } else {
+      unset -nocomplain ::env($variable)
+    }
+  }
   array unset said
   puts [lindex $lines end]
 }
-lappend lines "" [expr {$failed ? "NEGATIVE FAIL ($failed of [expr {[llength $cases] / 3}] cases)" : "NEGATIVE PASS ([expr {[llength $cases] / 3}] cases)"}]
+set count [expr {[llength $cases] / 3}]
+lappend lines "" [expr {$failed ? "NEGATIVE FAIL ($failed of $count cases)" : "NEGATIVE PASS ($count cases)"}]
 ddm_write_file [file join $out result.txt] "[join $lines \n]\n"
 puts [lindex $lines end]
 exit [expr {$failed ? 1 : 0}]
