@@ -53,7 +53,8 @@
       "+test=dr7_overrun",
       "+test=registers",
       "+test=fullscale",
-      "+test=sublen4096"
+      "+test=sublen4096",
+      "+test=bin_clamp"
     ]
   },
   "spec": "doc/plan.rst",

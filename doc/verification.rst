@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. doc/verification.rst: verification plan of the correlator
+.. ---------------------------------------------------------------------------
+
 ==================================
 Ledbury-DDM: verification plan
 ==================================
@@ -190,7 +194,7 @@ replaced by the map without that integration.
 5. Bench runs
 =============
 
-Eleven runs, each ``+test=NAME``; all at ``LAGS`` = 48 (the default of ``rtl/ddm.v``)
+Twelve runs (the most that the sign-off's bench check takes), each ``+test=NAME``; all at ``LAGS`` = 48 (the default of ``rtl/ddm.v``)
 and sub-block 128 unless named. "Maps" counts the frames the run compares bit for bit.
 Section 6 names the run and the check of each directed case.
 
@@ -257,7 +261,7 @@ run                maps    what it shows
                            write-one-to-clear; STATUS's read-only bits; CMD_PENDING right after
                            START; START while running and STOP while idle do nothing; irq from
                            MAP_DONE and its clear
-``fullscale``      1       full scale: samples 3 + 3j and replica +3, the NCO turning them at
+``fullscale``      4       full scale: samples 3 + 3j and replica +3, the NCO turning them at
                            4 bins, sub-block 1,000, NINT 4, shift 0: the accumulators, the FFT
                            and the bins clamp (status beat bits 33 to 35, STATUS bits 10 to 12,
                            irq with IE_SAT). Before that run, a run of NINT 1 (CFG_SEQ 0xF4) is
@@ -266,19 +270,28 @@ run                maps    what it shows
                            while ``rst_n`` is low stays 0 and irq 0 after the release (the reset
                            creates no event); an APPLY of the main set written while ``rst_n``
                            is low reads APPLY_PENDING 1 until the ``clk`` domain, out of reset,
-                           has taken it, and the main run uses that set
+                           has taken it, and the main run uses that set. After it, a third run
+                           (section 6, case E): FFT_SAT cleared during a stream stall stays
+                           clear until the FFT clamps again
 ``sublen4096``     1       sub-block 4,096 with the reset configuration (no APPLY at all): one
                            integration of 131,072 samples, sent by the stop pass. The reflection
                            is strong and one chip long (delay 22, residual carrier 3 bins), so
                            lag 22 alone clamps its accumulators (by the model, the largest sum
                            of any other lag stays below 4,700): ACC_SAT and status beat bit 33
                            come from a single lag
+``bin_clamp``      1       one bin clamp in the whole run, while the status event crossing is
+                           busy: full-scale random code with the reflection at lag 22 alone,
+                           sub-block 1,000, NINT 4, shift 0, NCO 3 bins off the carrier. Only
+                           lag 22's accumulators and FFT clamp, and only one word of lag 22
+                           (bins 2 and 3) clamps, in the fourth integration, while the events
+                           of lag 22's FFT and accumulator clamps hold the crossing. Checks:
+                           BIN_SAT in STATUS and irq (IE_SAT), and status beat bit 35
 =================  ======  =====================================================================
 
 6. Directed cases
 =================
 
-Four cases that doc/interface.rst fixes at the ports, each shown by a run of section 5.
+Five cases that doc/interface.rst fixes at the ports, each shown by a run of section 5.
 Every check named here fails the run when its outcome differs from the model's.
 
 A. Overrun in a period's first integration, NINT > 1: ``dr7_overrun`` (NINT 3, sub-block
@@ -322,6 +335,37 @@ D. ``presetn`` alone while the block runs: ``dr6_resets``, during the second run
    Checks: the STATUS and register reads above, and every map of the run bit for bit
    with its frame bound and the frame counts: no false start or stop, no map lost, the
    ``clk`` side keeps its configuration.
+
+E. FFT_SAT cleared during a stream stall: ``fullscale``, third run (CFG_SEQ 0xF6, NINT 1,
+   sub-block 1,000, NCO 3 bins off, periods P0 to P2, P2 the last). P2's drain sends map 1
+   after the run's last sample, so no accumulator clamp counts from then on. 601 cycles
+   into that drain (``STALL_PHASE`` in ``model/gen_cases.py``) the receiver holds TREADY
+   low for 1,200 cycles; the FIFO fills and the drain pipeline stops in a cycle in which
+   the FFT's registered clamp flag is 1. Checks: STATUS 100 cycles into the stall reads
+   FFT_SAT 1 (set by the drain's real clamps); software writes 0x3F00 to STATUS 200
+   cycles into the stall; reads 400 and 1,100 cycles into the stall give OVERRUN,
+   ACC_SAT, FFT_SAT and BIN_SAT 0 and irq 0 (IE_SAT set); 3,000 cycles after the
+   release FFT_SAT and irq are 1 again (the last lags clamp after the release). The model
+   knows that the FFT takes no sample while the pipeline stands
+   (``model/ddm_model/model.py``, ``_fft_sat_windows``, with the bounds ``FREEZE_SPAN``
+   and ``STREAM_LEAD`` of ``timing.py``); a clear written inside an event's window
+   leaves the bit uncertain (``Signal`` with ``causal=False``), so no read of this
+   case depends on where a clamp falls in its window.
+
+   On the RTL before commit 096c4c1 (``ddm_nci`` took the FFT's clamp flag in every
+   cycle) the run fails; on this revision it passes. The stall phase was chosen on that
+   RTL: phases 0, 1, 6 and 7 fail it, 2 to 5, 8 and 9 do not (the pipeline then stops
+   with the flag at 0). Repeat with a scratch copy (``BUILD`` keeps the bench apart)::
+
+       mkdir -p build/oldrtl/tests/unit
+       cp -r rtl tb design.json build/oldrtl/
+       cp -r tests/unit/models build/oldrtl/tests/unit/
+       ln -s "$PWD/tests/cases" build/oldrtl/tests/cases
+       git show 096c4c1~1:rtl/ddm_nci.v > build/oldrtl/rtl/ddm_nci.v
+       (cd build/oldrtl && BUILD=$PWD/obj bash tb/run.sh fullscale)
+
+   Result: ``fullscale FAIL ... BENCH FAIL cycle 273484: APB read 0x008: 0x00000801,
+   expected 0x00000000 under mask 0xffffdefe`` (FFT_SAT set again during the stall).
 
 Evidence that the checks see a wrong outcome (runs on this revision with spoiled
 expectations, made by a changed copy of the model or of a case file, and runs of the
@@ -386,7 +430,13 @@ the frame it sends to that frame's last bin beat; the bench adds the pipeline co
   ``presetn``; ``presetn`` while a bundle may be in flight refused as ambiguous; STATUS
   bits of a drain cut by ``rst_n`` uncertain until cleared; events during ``presetn``
   dropped. Each test was seen to fail with the model rule it covers removed;
-* the generator's pinned values.
+* the generator's pinned values;
+* sticky STATUS bits (``tests/test_model_status.py``): a clear inside an event's window
+  leaves the bit uncertain, one after it reads 0, a pending flag keeps its causal order,
+  and the ``fullscale`` run's reads during its stall expect FFT_SAT 1 before the clear and
+  0 after it. With the uncertainty rule of ``signal.py`` removed the first test fails
+  (``assert 0 is None``); with the stall rule of ``_fft_sat_windows`` removed the last
+  one fails (the model refuses the read as ambiguous).
 
 9. Open points of the specification
 ===================================
@@ -423,13 +473,13 @@ figure                             value
                                    integration)
 simulated cycles                   workload 47,378; dr1 43,182; dr2 43,182; dr3 43,182;
                                    dr4 43,182; dr5 26,798; dr6 78,600; dr7 71,854;
-                                   registers 35,190; fullscale 175,611; sublen4096 141,486
-run time                           0.1 to 0.7 s a run with ``tb/run.sh``; 4.8 s of
-                                   simulation for the eleven runs in the sign-off's bench
-                                   check (26 s with the build); the model writes every case
-                                   in about 2 s
-model tests                        ``python3 -m pytest -q tests``: 82 pass
-mutants                            27 of 30 caught over all modules (bar 26), 17 of 20 in
+                                   registers 35,190; fullscale 284,579; sublen4096 141,486;
+                                   bin_clamp 138,414
+run time                           0.1 to 1.3 s a run with ``tb/run.sh``; the sign-off's
+                                   bench check 28 s with the build (twelve runs); the model
+                                   writes every case in about 3 s
+model tests                        ``python3 -m pytest -q tests``: 86 pass
+mutants                            28 of 30 caught over all modules (bar 26), 17 of 20 in
                                    control logic (bar 14); section 11
 =================================  =======================================================
 
@@ -443,7 +493,7 @@ changed on purpose, the bench failed for TVALID that waits for TREADY, for a bea
 held until taken, and (through ``ddm_sram``'s assertion) for a bin macro read during
 its write; and for the mutants that section 11 lists as caught.
 
-State of the runs on this revision: all eleven pass, with ``tb/run.sh`` and in the
+State of the runs on this revision: all twelve pass, with ``tb/run.sh`` and in the
 sign-off's bench and mutation checks (which run them with no mutant first).
 
 11. Mutation check
@@ -451,9 +501,12 @@ sign-off's bench and mutation checks (which run them with no mutant first).
 
 ``signoff run signoff/ddm.toml -j 4 --only design,bench,coverage,mutants`` draws 30
 mutants over all modules and 20 in control logic (``signoff help function``, section
-mutants). Before this revision the runs caught 23 of 30 and 17 of 20; now 27 of 30 and 17
-of 20. Each survivor of the earlier check, with the scenario that catches it or the
-reason why no run of the bench can:
+mutants). The runs caught 23 of 30 and 17 of 20 at first, 27 of 30 and 17 of 20 at
+commit 096c4c1, and now 28 of 30 and 17 of 20 (``signoff run signoff/ddm.toml -j 4 --only
+design,bench,coverage,mutants``, all four checks PASS, on this working copy based on
+commit d500a67). Survivors now: 4, 32 (all) and 91, 96, 108 (control); 108 is proved
+equivalent below, the others are not caught and not proved. Each survivor of the earlier
+checks, with the run that catches it, its proof, or what is open:
 
 ====  =============================================  ===========================================
 no.   mutant                                         outcome
@@ -461,69 +514,61 @@ no.   mutant                                         outcome
 3     ``ddm_cdc.v``: ``apply_flag`` cleared one      caught by ``fullscale``: an APPLY written
       pclk cycle after any APPLY                     while ``rst_n`` is low reads APPLY_PENDING 0
                                                      (expected 1 until the set is taken)
-4     ``ddm_cdc_tx.v``: the bundle channel may       no port effect. It differs only when a
-      start with the acknowledge still seen          transfer could start with ``req_q`` 0 and
-                                                     the synchronized acknowledge 1. An APPLY is
-                                                     refused then (APPLY_PENDING includes that
-                                                     acknowledge); ``apply_flag`` is cleared by
-                                                     its transfer's acknowledge and outlives it
-                                                     only while ``clk_up`` is 0, which falls
-                                                     with the acknowledge; the reload request
-                                                     is 1 only from a ``clk`` reset until a take,
-                                                     and the take raises the acknowledge at the
-                                                     edge at which it lowers the reload, through
-                                                     synchronizers of the same depth (one cycle
-                                                     of skew between them changes nothing)
-9     ``ddm_fft.v``: ``sat`` without reset           caught by ``fullscale``: ``rst_n`` in a
-                                                     drain cycle in which ``sat`` is 1; the flag
-                                                     survives the reset and sets FFT_SAT after
-                                                     the release (STATUS 0x800, expected 0)
-12    ``ddm_corr_array.v``: lag 22's clamp left      caught by ``sublen4096``: lag 22 alone
-      out of its group's OR                          clamps, status beat bit 33 missing
-21    ``ddm_cdc_ev_tx.v``: a BIN_SAT event is not    not caught. A free channel starts a
-      kept while the event channel is busy           transfer in the cycle of the event and
-                                                     carries it; the event is lost only if every
-                                                     bin clamp of a run falls inside another
-                                                     event's transfer. ``fullscale`` clamps bins
-                                                     in every lag across a drain, so one meets a
-                                                     free channel; a run with one bin clamp
-                                                     placed inside another transfer depends on
-                                                     the crossing's cycle timing, which the
-                                                     specification leaves open; not attempted
-22    ``ddm_sync.v``: ``u_cdc.u_pclk_up`` stuck at   caught by ``dr6_resets`` (case D): the
-      1 (the ``clk`` half never cleared by           waiting bundle, the STOP, the APPLY and the
-      ``presetn``)                                   START that ``presetn`` must drop are taken
-32    ``ddm_ctrl.v``: a lost-job record may start    not caught. It differs only if the drain
-      in the cycle of an integration's first dump    becomes idle in the very cycle of a first
-      write                                          dump write while a lost-job record waits
-                                                     and another integration is lost in that
-                                                     cycle (a stall of more than two
-                                                     integrations ending in that cycle);
-                                                     otherwise the record starts one cycle later
-                                                     with the same content. The specification
-                                                     fixes neither that cycle nor the outcome
-                                                     (section 9)
-91    ``ddm_nci.v``: the map-held flag set during    not caught (control). The flag is read only
-      a pass                                         at the start of a first or stop job; the
-                                                     period's last job sets it with the right
-                                                     record before that, or a start clears it.
-                                                     It differs only when a period's last
-                                                     integration is lost into the next period's
-                                                     first job, the open point of section 9
-96    ``ddm_ctrl.v``: ``first_wr`` for dump lags 1   not caught (control). The descriptors are
-      to 31 instead of lag 0                         written 31 times with the same values; the
-                                                     lost rule acts one cycle later, and a drain
-                                                     started in the lag-0 cycle is abandoned at
-                                                     lag 0 by ``ddm_ctm`` with the same map and
-                                                     overrun outcome; a drain start waits at most
-                                                     30 cycles more, inside the windows that the
-                                                     specification leaves open
-108   ``ddm_fft.v``: the FFT's input tag register    not caught (control), no port effect: the
-      loaded in every enabled cycle                  tag changes only at the edge that raises
-                                                     ``fft_in_start``, with ``pipe_en`` set at
-                                                     that edge, so the first enabled cycle after
-                                                     any change (also after a reset) carries the
-                                                     start, and the register holds the same value
+4     ``ddm_cdc_tx.v``: the bundle channel may       not caught, not proved. It differs only when
+      start with the acknowledge still seen          ``send`` is 1 with ``req_q`` 0 and the
+                                                     synchronized acknowledge 1 (the return phase
+                                                     of a transfer). ``apply_wr`` is then 0 (an
+                                                     APPLY is refused while APPLY_PENDING, which
+                                                     includes that acknowledge, is 1);
+                                                     ``apply_flag`` falls with ``cfg_done``, at
+                                                     the edge at which ``req_q`` falls; the
+                                                     reload request falls at the take, the edge
+                                                     at which the acknowledge rises, through
+                                                     synchronizers of the same depth. The
+                                                     argument leaves one case open: a
+                                                     ``presetn`` pulse too short for
+                                                     ``u_cdc.u_pclk_up`` to see clears the pclk
+                                                     half but not the ``clk`` half, whose
+                                                     acknowledge can then be seen after the
+                                                     release with ``req_q`` 0; an APPLY written
+                                                     in those cycles would start at once. No run
+                                                     makes such a pulse, and no proof was made
+21    ``ddm_cdc_ev_tx.v``: a BIN_SAT event is not    caught by ``bin_clamp``: the run's only bin
+      kept while the event channel is busy           clamp arrives while lag 22's FFT and
+                                                     accumulator clamp events hold the channel;
+                                                     BIN_SAT reads 0 (``APB read 0x008:
+                                                     0x00002d00, expected 0x00003d00``)
+32    ``ddm_ctrl.v``: a lost-job record may start    not caught, not proved. It differs only if
+      in the cycle of an integration's first dump    the drain becomes idle in the very cycle of
+      write                                          a first dump write while a lost-job record
+                                                     waits and that write loses another
+                                                     integration: the waiting record starts and
+                                                     the new one is dropped instead of merged.
+                                                     That takes a stall of more than two
+                                                     integrations whose end is placed to the
+                                                     cycle; the outcome then depends on the
+                                                     open point of section 9. Not attempted
+91    ``ddm_nci.v``: the map-held flag set during    not caught, not proved. The flag is read
+      a pass                                         only at the start of a first or stop job. A
+                                                     stop job is followed by idle and a start,
+                                                     which clears the flag; after a first job's
+                                                     pass the period's last job sets the flag
+                                                     anyway. It differs only when that last
+                                                     integration is lost and merged into the
+                                                     next period's first job, the open point of
+                                                     section 9
+96    ``ddm_ctrl.v``: ``first_wr`` for dump lags 1   not caught, not equivalent. The descriptors
+      to 31 instead of lag 0                         are written 31 times with the same values;
+                                                     a drain start waits up to 30 cycles more,
+                                                     inside windows that the specification
+                                                     leaves open. It changes an outcome only
+                                                     when the drain becomes idle in the lag-0
+                                                     cycle of a first dump write while a
+                                                     lost-job record waits (as for mutant 32):
+                                                     the record then runs alone instead of
+                                                     merged. Not attempted
+108   ``ddm_fft.v``: the FFT's input tag register    equivalent at every output, by the argument
+      loaded in every clocked cycle                  of section 11.1
 ====  =============================================  ===========================================
 
 The runs of the caught mutants, repeated with the ``.log.cmd`` files of
@@ -535,3 +580,32 @@ The runs of the caught mutants, repeated with the ``.log.cmd`` files of
   0000300600000000``;
 * 22, ``+test=dr6_resets``: ``frame 1 starts at cycle 44120, before its map exists
   (cycle 46524)``.
+* 21, ``+test=bin_clamp``: ``APB read 0x008: 0x00002d00, expected 0x00003d00`` (run on
+  the mutated bench of the check, ``+signoff_mutant=21``).
+
+11.1 Mutant 108: proof of equivalence
+-------------------------------------
+
+The mutant loads ``tag_in`` from ``in_tag`` at every edge of ``gclk`` instead of only at
+edges with ``in_start`` = 1. The only reader of ``tag_in`` is ``tag_out``, loaded at
+edges of ``gclk`` with ``start_tap[31]`` = 1. Facts of the RTL:
+
+1. ``ddm_ctm`` changes ``fft_in_tag`` (``in_tag``) only at an edge at which
+   ``slot_go & new_frame`` is 1, and at that same edge sets ``fft_in_start`` to 1; a
+   reset sets both to 0.
+2. ``slot_go`` implies ``pipe_en_d``, which ``pipe_en`` takes at that edge, so every
+   cycle with ``in_start`` = 1 has ``en`` = 1: its end is an edge of ``gclk``. (With
+   ``scan_en`` = 1 every edge of ``clk`` is one of ``gclk``, and this holds too.)
+3. ``start_d`` is reset to 0, so ``start_tap[31]`` is 1 only at the 31st edge of
+   ``gclk`` after an edge that took ``in_start`` = 1.
+
+Take an edge E of ``gclk`` with ``start_tap[31]`` = 1, and let S be the last cycle before
+E with ``in_start`` = 1 (it exists by fact 3). By fact 2 the end of S is an edge of
+``gclk``, at which the design loads ``tag_in`` with ``in_tag`` of cycle S and keeps it
+until E, since no later cycle before E has ``in_start`` = 1. By fact 1 ``in_tag`` does
+not change from cycle S up to the cycle before E, because a change would set
+``in_start`` in a cycle after S. The mutant's ``tag_in`` before E holds ``in_tag`` of
+the cycle of the previous edge of ``gclk``, which lies in that span, so the two equal
+``in_tag`` of cycle S. So ``tag_out`` takes the same value in both at every edge, and
+``out_tag`` is the same; ``tag_in`` itself differs only before the first ``in_start``
+after a reset, where nothing reads it.

@@ -1,13 +1,7 @@
 #!/usr/bin/env python3
-"""Generates the bench runs' files in tests/cases/<run>/ from the model.
-
-Each run is a scenario (stimulus parameters, reset pulses, APB steps and receiver
-behaviour); the model turns it into the expected beats, the alternatives of a map
-that lost an integration to an overrun, and the expected PSLVERR answers, register
-values, irq levels and frame counts. doc/verification.rst describes every run.
-
-    python3 model/gen_cases.py [--lags 48] [--out tests/cases] [--only RUN ...]
-"""
+# -----------------------------------------------------------------------------
+# model/gen_cases.py: writes the bench runs into tests/cases
+# -----------------------------------------------------------------------------
 
 import argparse
 import os
@@ -22,7 +16,7 @@ from ddm_model.config import (  # noqa: E402
     ADDR_APPLIED_SEQ, ADDR_CFG_SEQ, ADDR_CTRL, ADDR_ID, ADDR_NCO_FREQ, ADDR_NCO_PHASE,
     ADDR_NINT, ADDR_PSHIFT, ADDR_STATUS, ADDR_SUBLEN, CTRL_APPLY, CTRL_IE_IDLE,
     CTRL_IE_MAP, CTRL_IE_OVERRUN, CTRL_IE_SAT, CTRL_START, CTRL_STOP,
-    ST_APPLY_PENDING, ST_CMD_PENDING, ST_MAP_DONE, ST_OVERRUN, ST_RUNNING, ST_STICKY, Config,
+    ST_ACC_SAT, ST_APPLY_PENDING, ST_BIN_SAT, ST_CMD_PENDING, ST_FFT_SAT, ST_MAP_DONE, ST_OVERRUN, ST_RUNNING, ST_STICKY, Config,
 )
 from ddm_model.model import Action, Scenario, simulate  # noqa: E402
 
@@ -523,14 +517,15 @@ def run_registers(lags):
     return b
 
 
-def run_fullscale(lags):
+def run_fullscale(lags, stall=None):
     """Full scale: samples 3 + 3j and replica +3 with the carrier wiped off into a slow
     rotation, sub-block 1,000: the accumulators, the FFT and the bins all clamp.
 
     First a run of one integration a period is cut by rst_n while that integration is
     drained (the FFT clamping in every lag): the reset creates no event (STATUS cleared
     while rst_n is low stays clear), and an APPLY written while rst_n is low stays
-    pending until the clk domain, out of reset, takes the set; the main run uses it."""
+    pending until the clk domain, out of reset, takes the set; the main run uses it.
+    Last, a third run: FFT_SAT cleared during a stream stall (fft_sat_stall)."""
     gen = S.GenParams(code_seed=0, chip_len=1, code_kind=S.CODE_CONSTANT, code_mag=S.MAG_THREE,
                       delay=0, amp=20, car_freq=0, car_phase=0, noise_seed=0, noise_amp=0, thresh=1)
     b = Builder("fullscale", gen, lags)
@@ -564,6 +559,9 @@ def run_fullscale(lags):
     b.irq(t)
     b.status(t)
     b.frames(t)
+    # FFT_SAT through a stall: residual of 3 bins, one integration a period.
+    f3 = (-int(round(3 * 2.0 ** 32 / (32 * 1000)))) & 0xFFFFFFFF
+    t = fft_sat_stall(b, c.with_(seq=0xF6, freq=f3, nint=1), base2, t + 200, stall)
     b.end(t + 100)
     return b
 
@@ -585,12 +583,80 @@ def run_long(lags):
     return b
 
 
+def run_bin_clamp(lags):
+    """One bin clamp in a whole run, while the status event crossing is busy.
+
+    A random code at full scale with the reflection at lag 22 alone, sub-block 1,000,
+    four integrations, power shift 0: only lag 22's accumulators and FFT clamp, and its
+    peak bin clamps in one word of the fourth integration, close behind lag 22's FFT
+    clamps and accumulator clamps, whose events keep the crossing busy. BIN_SAT and
+    the map's bit 35 must come from that one clamp."""
+    gen = S.GenParams(code_seed=119, chip_len=1, code_kind=S.CODE_RANDOM, code_mag=S.MAG_THREE,
+                      delay=22, amp=20, car_freq=0, car_phase=0, noise_seed=0, noise_amp=0, thresh=1)
+    b = Builder("bin_clamp", gen, lags)
+    f = (-int(round(3 * 2.0 ** 32 / (32 * 1000)))) & 0xFFFFFFFF
+    c = Config(seq=0xB1, freq=f, phase=0x60000000, sublen=1000, nint=4, pshift=0)
+    b.configure(100, c, CTRL_IE_SAT)
+    b.start(400, CTRL_IE_SAT)
+    p0 = epoch_cycle(1)
+    b.stop(p0 + 1000, CTRL_IE_SAT)                            # P0 is the last period
+    t = p0 + 128000 + 6200
+    b.status(t)
+    b.irq(t)
+    b.frames(t)
+    b.end(t + 100)
+    return b
+
+
+def fft_sat_stall(b, c, base, t0, stall=None):
+    """Appends to a full-scale run: FFT_SAT cleared during a stream stall stays clear
+    until a new FFT clamp.
+
+    Configuration c has one integration a period and an FFT that clamps in every lag.
+    The run starts at t0 (the clk cycle of sample 0 of the reset epoch is base); P2 is
+    its last period, and P2's drain sends map 1 after the run's last sample, when no
+    accumulator clamp counts. In the middle of that frame the receiver holds tready
+    low, in a cycle in which the FFT's registered clamp flag is 1, so the drain pipeline
+    stops with the flag held. FFT_SAT reads 1; software clears every sticky bit during
+    the stall; STATUS must then read 0 and irq stay low until the pipeline runs again
+    and the FFT clamps anew. Returns the cycle after the run's last check."""
+    sat = ST_OVERRUN | ST_ACC_SAT | ST_FFT_SAT | ST_BIN_SAT
+    period = c.period_samples
+    b.configure(t0, c, CTRL_IE_SAT)
+    b.start(t0 + 300, CTRL_IE_SAT)
+    e = -(-(t0 + 300 + 60 - base) // 4096)
+    p = [base + 4096 * e + period * i for i in range(4)]
+    b.stop(p[2] + 1000, CTRL_IE_SAT)                          # P2 is the last period
+    a = p[3] + 600 + (STALL_PHASE if stall is None else stall)
+    b.tready(a, RX_LOW)
+    b.status(a + 100, ST_FFT_SAT)                             # set by the drain's clamps
+    b.wr(a + 200, ADDR_STATUS, ST_STICKY)                     # cleared while the pipeline stands
+    b.status(a + 400, sat)
+    b.irq(a + 400)
+    b.stalled(a + 1000)
+    b.status(a + 1100, sat)
+    b.irq(a + 1100)
+    b.tready(a + 1200, RX_READY)
+    b.status(a + 1200 + 3000, ST_FFT_SAT)                     # the FFT clamps again
+    b.irq(a + 1200 + 3000)
+    t = p[3] + 12000
+    b.status(t, sat)
+    b.frames(t)
+    return t
+
+
+STALL_PHASE = 1
+"""Cycle, after 600 cycles of the drain that sends map 1, at which tready falls in
+fft_sat_stall: one at which the drain pipeline stops with the FFT's clamp flag at 1
+(found on the RTL before that flag was counted only with pipe_en)."""
+
+
 RUNS = [run_workload, run_dr1, run_dr2, run_dr3, run_dr4, run_dr5, run_dr6, run_dr7,
-        run_registers, run_fullscale, run_long]
+        run_registers, run_fullscale, run_long, run_bin_clamp]
 
 
 def main():
-    ap = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    ap = argparse.ArgumentParser(description="Writes the bench runs into tests/cases.")
     ap.add_argument("--lags", type=int, default=48)
     ap.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     ap.add_argument("--only", nargs="*")

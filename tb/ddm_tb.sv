@@ -1,21 +1,6 @@
-// Bench of the delay-Doppler map correlator ddm (doc/verification.rst).
-//
-// One bench run is selected by +test=NAME and reads tests/cases/NAME/scenario.hex (the
-// stimulus parameters, the reset releases, the receiver's behaviour, the frame table
-// and the steps with their clk cycles), tests/cases/NAME/beats.hex (every expected
-// beat) and, for a run with an overrun, tests/cases/NAME/alt.hex (the beats of the map
-// without the lost integration). All three are written by model/gen_cases.py.
-//
-// The bench drives clk (+period_ns, default 8.4268 ns) and pclk (20 ns), the resets,
-// the sample and replica pins from the generator of doc/verification.rst section 2,
-// an APB master and an AXI4-Stream receiver. It compares every beat bit for bit and
-// checks the stream rules, the frame structure, the frame timing against the model's
-// bounds, PSLVERR, register values, irq, and the frame counts at the scenario's
-// checkpoints. The last line of a passing run is BENCH PASS.
-//
-// Cycle numbering: cyc counts rising edges of clk from the start; the bench acts on
-// falling edges, where cyc is the number of rising edges so far. The pins hold the
-// generator's value for cycle g at rising edge g.
+// -----------------------------------------------------------------------------
+// tb/ddm_tb.sv: bench of ddm against the model's case files
+// -----------------------------------------------------------------------------
 `timescale 1ns / 1ps
 
 module ddm_tb;
@@ -28,27 +13,17 @@ module ddm_tb;
   localparam logic [31:0] MAGIC = 32'hDD4D5C01;
   localparam logic [31:0] END_MARK = 32'hE0F0E0F0;
 
-  // Drain figure: the drain runs from the first corner-turn read of an integration to
-  // its last bin write. At the port it shows as the first beat and the last bin beat of
-  // the frame that the drain sends; the constants add the pipeline in front of the first
-  // beat and behind the last bin beat (doc/verification.rst section 7):
-  //   DRAIN_FRONT: cycle of the first corner-turn read to the cycle in which the first
-  //     beat is offered (read 2 cycles ahead of the FFT input, ddm_ctm; FFT 38, ddm_fft;
-  //     power 2, ddm_power; bin pair, read, capture and push, ddm_nci; FIFO and output
-  //     register, ddm_axis): 50 cycles;
-  //   DRAIN_BACK: the last bin beat is offered in the cycle of its bin write (the write
-  //     follows the push by one cycle, the output register by one): 1 cycle, counting the
-  //     write cycle itself.
+  // drain pipeline constants
   localparam int DRAIN_FRONT = 50;
   localparam int DRAIN_BACK = 1;
 
-  // Receiver modes.
+  // receiver modes
   localparam int RX_READY = 0;
   localparam int RX_RANDOM = 1;
   localparam int RX_AFTER_VALID = 2;
   localparam int RX_LOW = 3;
 
-  // Steps.
+  // steps
   localparam int OP_WR = 1;
   localparam int OP_RD = 2;
   localparam int OP_RSTN = 3;
@@ -61,7 +36,7 @@ module ddm_tb;
   localparam int OP_STALLED = 10;
   localparam int OP_END = 15;
 
-  // ------------------------------------------------------------------ ports
+  // ports
   logic        clk;
   logic        rst_n;
   logic [1:0]  fe_i;
@@ -116,7 +91,7 @@ module ddm_tb;
     .scan_out      (scan_out)
   );
 
-  // ------------------------------------------------------------- the files
+  // the files
   string       test;
   logic [31:0] scn [0:MAX_WORDS-1];
   logic [67:0] exp_beats [0:MAX_BEATS-1];
@@ -137,9 +112,9 @@ module ddm_tb;
   logic [31:0] act [0:MAX_ACTIONS-1][0:5];
   int          frame_beats;
   bit          loaded;
-  bit          armed;           // the resets have been asserted: outputs are judged from here
+  bit          armed;           // outputs judged
 
-  // --------------------------------------------------------------- counters
+  // counters
   int          cyc;
   int          errors;
 
@@ -149,7 +124,7 @@ module ddm_tb;
     $fatal(1, "BENCH FAIL");
   endtask
 
-  // --------------------------------------------------------------- clocks
+  // clocks
   real clk_period;
   real clk_half;
 
@@ -178,8 +153,7 @@ module ddm_tb;
     cyc <= cyc + 1;
   end
 
-  // ------------------------------------------------------------ generator
-  // doc/verification.rst section 2; model/ddm_model/stimulus.py computes the same.
+  // generator (doc/verification.rst section 2)
   function automatic logic [31:0] hash32(input logic [31:0] v);
     logic [31:0] x;
     x = v;
@@ -211,8 +185,7 @@ module ddm_tb;
     return {sign, mag};
   endfunction
 
-  // gen[]: code_seed, chip_len, code_kind, code_mag, delay, amp, car_freq, car_phase,
-  // noise_seed, noise_amp, thresh.
+  // pins from the generator's words
   function automatic logic [5:0] stimulus(input logic [31:0] g);
     logic [31:0] chip_len;
     logic [31:0] hc;
@@ -245,7 +218,7 @@ module ddm_tb;
     return {quantize(vi, int'(gen[10])), quantize(vq, int'(gen[10])), sign, mag};
   endfunction
 
-  // Pins for rising edge cyc + 1, set on the falling edge before it.
+  // pins for the next rising edge
   logic [5:0] pins;
   always @(negedge clk) begin
     if (loaded) begin
@@ -256,7 +229,7 @@ module ddm_tb;
     end
   end
 
-  // ------------------------------------------------------------- receiver
+  // receiver
   int          beat_idx;        // next expected beat
   int          frame_idx;       // frame of the next expected beat
   int          frame_pos;       // position of the next expected beat in its frame
@@ -271,8 +244,7 @@ module ddm_tb;
   logic [65:0] prev_beat;
   bit          stall_seen;
   bit          shown;           // the next expected beat has been seen on the port
-  // Overrun frame: lag-by-lag comparison against the map with and without the lost
-  // integration.
+  // overrun frame, lag by lag
   bit          lag_match_with;
   bit          lag_match_without;
   bit          without_seen;
@@ -301,7 +273,7 @@ module ddm_tb;
                      beat[63:0], beat[65], beat[64]));
     end
     e = exp_beats[beat_idx];
-    // Frame structure, stated on its own.
+    // frame structure
     if (beat[65] != (frame_pos == 0)) begin
       fail($sformatf("frame %0d beat %0d: tuser %b", frame_idx, frame_pos, beat[65]));
     end
@@ -357,8 +329,7 @@ module ddm_tb;
     bit          r;
     if (armed) begin
       beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
-      // A beat offered and not taken is held, unchanged, until it is taken (a reset of
-      // the clk domain drops it: doc/interface.rst section 6).
+      // beat held until taken; a clk reset drops it
       if (prev_valid && !prev_ready && rst_n && rst_n_prev) begin
         if (!m_axis_tvalid) begin
           fail("m_axis_tvalid fell before its beat was accepted");
@@ -408,7 +379,7 @@ module ddm_tb;
     end
   end
 
-  // ------------------------------------------------------------------ irq
+  // irq
   int irq_rise_cyc;
   bit irq_prev;
   always @(negedge clk) begin
@@ -418,7 +389,7 @@ module ddm_tb;
     irq_prev = irq;
   end
 
-  // ------------------------------------------------------------------ APB
+  // APB
   task automatic apb(input bit write, input logic [11:0] addr, input logic [31:0] data,
                      output logic [31:0] rdata, output logic err);
     @(negedge pclk);
@@ -442,7 +413,7 @@ module ddm_tb;
     pwrite = 1'b0;
   endtask
 
-  // --------------------------------------------------------------- loading
+  // loading
   task automatic load_files();
     int p;
     string path;
@@ -526,9 +497,7 @@ module ddm_tb;
     end
   endtask
 
-  // Peak bin check of a tone run (DR-5): in every lag of frame f the largest bin is the
-  // one doc/interface.rst predicts. Uses the expected beats, which the comparison has
-  // matched beat for beat.
+  // peak bins of a tone run (DR-5)
   task automatic check_peaks();
     int          peak;
     int          best;
@@ -558,7 +527,7 @@ module ddm_tb;
     end
   endtask
 
-  // ----------------------------------------------------------------- steps
+  // step execution
   task automatic wait_cycle(input int c);
     while (cyc < c) begin
       @(negedge clk);
@@ -666,13 +635,11 @@ module ddm_tb;
     endcase
   endtask
 
-  // ------------------------------------------------------------------ main
+  // main
   initial begin
     int last_cycle;
-    // Both resets are high for the first 40 ns (two rising edges of pclk, four of clk),
-    // so that the reset synchronizers' outputs rise, and then fall together: every
-    // asynchronous reset then sees a falling edge and acts, also on registers whose
-    // gated clock does not run. rst_n stays low for more than 80 ns.
+    // Both resets start high and fall together at 40 ns, so that every asynchronous
+    // reset sees a falling edge, also on registers whose gated clock does not run.
     rst_n = 1'b1;
     presetn = 1'b1;
     psel = 1'b0;
@@ -721,7 +688,7 @@ module ddm_tb;
     last_cycle = int'(act[n_actions - 1][0]);
     $display("bench run %s: LAGS %0d, %0d frames, %0d beats, %0d steps, %0d cycles, clk %0.4f ns",
              test, lags, n_frames, n_beats, n_actions, last_cycle, clk_period);
-    // Reset releases.
+    // reset releases
     fork
       begin
         wait_cycle(rst_release);
@@ -747,7 +714,7 @@ module ddm_tb;
     $finish;
   end
 
-  // Watchdog: the run must end by its last step's cycle.
+  // watchdog
   initial begin
     #1.0;
     wait (loaded);

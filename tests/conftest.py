@@ -1,4 +1,6 @@
-"""pytest set-up: the model package lives in model/."""
+# -----------------------------------------------------------------------------
+# tests/conftest.py: pytest set-up
+# -----------------------------------------------------------------------------
 
 import os
 import sys

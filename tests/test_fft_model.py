@@ -1,13 +1,6 @@
-"""Tests of the FFT and power model (model/ddm_model/fft.py) against numpy.
-
-The error bound is the one of doc/fft.rst, section "Error bound": for a frame
-without a clamp event, with M the largest input magnitude,
-
-    E <= (1 + d)^2 * (7 * sqrt(2)/2 + (M + 8) * (e8 + ew))
-
-d, e8 and ew are computed here from the model's own constants, so the test also
-holds the table to the figures stated there.
-"""
+# -----------------------------------------------------------------------------
+# tests/test_fft_model.py: FFT and power model against numpy
+# -----------------------------------------------------------------------------
 
 import math
 import os

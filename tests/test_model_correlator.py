@@ -1,4 +1,6 @@
-"""The model's correlator against a direct per-sample loop (doc/units.rst 3.4)."""
+# -----------------------------------------------------------------------------
+# tests/test_model_correlator.py: correlator against a per-sample loop
+# -----------------------------------------------------------------------------
 
 import time
 

@@ -1,4 +1,6 @@
-"""A single tone lands in the bin that doc/interface.rst section 2 predicts."""
+# -----------------------------------------------------------------------------
+# tests/test_model_doppler.py: single tone in its predicted bin
+# -----------------------------------------------------------------------------
 
 import numpy as np
 import pytest

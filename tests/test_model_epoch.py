@@ -1,6 +1,6 @@
-"""Epoch alignment (doc/units.rst section 2): a run starts at the first sample whose
-index is a multiple of 4,096 and that follows the start command; sub-block j covers
-samples E + j*L .. E + j*L + L - 1, counted from the reset release."""
+# -----------------------------------------------------------------------------
+# tests/test_model_epoch.py: epoch alignment of a run
+# -----------------------------------------------------------------------------
 
 import numpy as np
 import pytest

@@ -1,4 +1,6 @@
-"""Map framing and stream order (doc/interface.rst section 3, doc/units.rst section 8)."""
+# -----------------------------------------------------------------------------
+# tests/test_model_framing.py: map framing and stream order
+# -----------------------------------------------------------------------------
 
 import numpy as np
 

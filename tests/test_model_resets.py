@@ -1,6 +1,6 @@
-"""Resets of one domain in the model (doc/interface.rst section 6, doc/crossings.rst
-section 4): APPLY while rst_n is low, commands and bundles dropped by presetn, status
-events cut by rst_n or dropped by presetn."""
+# -----------------------------------------------------------------------------
+# tests/test_model_resets.py: resets of one domain
+# -----------------------------------------------------------------------------
 
 import pytest
 

@@ -1,5 +1,6 @@
-"""The stimulus generator of doc/verification.rst section 2, pinned by values that the
-bench's SystemVerilog copy (tb/ddm_tb.sv, function stimulus) also gives."""
+# -----------------------------------------------------------------------------
+# tests/test_model_stimulus.py: pinned values of the stimulus generator
+# -----------------------------------------------------------------------------
 
 import numpy as np
 

@@ -1,7 +1,6 @@
-"""Files of one bench run (doc/verification.rst, section 4), read by tb/ddm_tb.sv with
-$readmemh: scenario.hex (32-bit words), beats.hex (one expected beat a line) and, for
-a run with an overrun, alt.hex (the beats without the lost integration).
-"""
+# -----------------------------------------------------------------------------
+# model/ddm_model/casefile.py: case files that the bench reads
+# -----------------------------------------------------------------------------
 
 import os
 

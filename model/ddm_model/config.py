@@ -1,4 +1,6 @@
-"""Configuration bundle and register map constants (doc/interface.rst section 4)."""
+# -----------------------------------------------------------------------------
+# model/ddm_model/config.py: configuration bundle and register map
+# -----------------------------------------------------------------------------
 
 from dataclasses import dataclass, replace
 

@@ -1,9 +1,6 @@
-"""Bit-exact data path of ddm: NCO, carrier wipe-off, correlator lags with 16-bit
-clamping at every addition, the Doppler FFT, power and saturating accumulation.
-
-Arithmetic follows doc/units.rst sections 3, 6 and 7 and doc/interface.rst section 2.
-The FFT and power arithmetic are those of fft.py (bit-exact with the RTL).
-"""
+# -----------------------------------------------------------------------------
+# model/ddm_model/datapath.py: bit-exact data path
+# -----------------------------------------------------------------------------
 
 import numpy as np
 from numpy.lib.stride_tricks import sliding_window_view
@@ -101,21 +98,24 @@ def correlate_reference(w_i, w_q, code, sublen, lags):
     return x_i, x_q, clamped
 
 
-def doppler_power(x_i, x_q, pshift):
+def doppler_power(x_i, x_q, pshift, per_lag=False):
     """FFT and power of every lag of one integration.
 
     x_i, x_q: (lags, 32) dump values in natural sub-block order.
     Returns (p, fft_sat): p is a (lags, 32) uint64 array of powers (bins 0..31),
-    fft_sat is True if the FFT clamped in any lag.
+    fft_sat is True if the FFT clamped in any lag; with per_lag, fft_sat is a bool
+    array with one element a lag.
     """
     lags = x_i.shape[0]
     p = np.zeros((lags, SUBBLOCKS), dtype=np.uint64)
-    sat = False
+    sat = np.zeros(lags, dtype=bool)
     for k in range(lags):
         re, im, s = fftmod.fft32([int(v) for v in x_i[k]], [int(v) for v in x_q[k]])
-        sat = sat or bool(s)
+        sat[k] = bool(s)
         p[k] = [fftmod.power(a, b, pshift) for a, b in zip(re, im)]
-    return p, sat
+    if per_lag:
+        return p, sat
+    return p, bool(sat.any())
 
 
 def accumulate(bins, p, first):

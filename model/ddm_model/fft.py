@@ -1,11 +1,6 @@
-"""Bit-exact model of the Doppler FFT (ddm_fft) and the power unit (ddm_power).
-
-The arithmetic follows doc/fft.rst, section "FFT arithmetic", step by step: the
-same stages, the same operand order, the same rounding and the same clamps as the
-RTL. Frames are whole: the caller gives the 32 sub-block values of one lag in
-natural sub-block order s = 0..31 and receives bins 0..31; the model applies the
-5-bit bit-reversal itself, because the hardware takes its input in that order.
-"""
+# -----------------------------------------------------------------------------
+# model/ddm_model/fft.py: bit-exact FFT and power arithmetic
+# -----------------------------------------------------------------------------
 
 import math
 

@@ -1,13 +1,6 @@
-"""Scenario model of ddm: from the stimulus parameters, the reset pulses and the APB
-actions of a bench run to the expected stream frames, status events, PSLVERR answers
-and register read values.
-
-Semantics: doc/interface.rst (sections 2 to 6) and doc/units.rst (sections 2, 4, 7
-and 8). Timing that the specification bounds but does not fix is handled with windows
-(timing.py): a scenario whose checked outcome depends on where an effect falls inside
-its window is refused with AmbiguousTiming, so that every expectation the model gives
-is one the specification fixes.
-"""
+# -----------------------------------------------------------------------------
+# model/ddm_model/model.py: scenario to expected frames and register answers
+# -----------------------------------------------------------------------------
 
 from dataclasses import dataclass, field
 
@@ -169,7 +162,8 @@ class Model:
         self.running = Signal("RUNNING", 0)
         self.apply_pending = Signal("APPLY_PENDING", 0)
         self.cmd_pending = Signal("CMD_PENDING", 0)
-        self.sticky = {bit: Signal("STATUS bit %d" % (bit.bit_length() - 1), 0) for bit in EVENT_BITS.values()}
+        self.sticky = {bit: Signal("STATUS bit %d" % (bit.bit_length() - 1), 0, causal=False)
+                       for bit in EVENT_BITS.values()}
         # clk side
         self.base = scenario.rst_release + 2
         self.state = "idle"
@@ -222,7 +216,7 @@ class Model:
     def cycle(self, sample):
         return self.base + sample
 
-    def _event(self, kind, lo, hi, detail="", cut=None):
+    def _event(self, kind, lo, hi, detail="", cut=None, value=1):
         """A status event of the clk domain in cycles [lo, hi].
 
         cut: cycle of a clk reset that ends the event's run. An event that may fall
@@ -231,7 +225,6 @@ class Model:
         (doc/crossings.rst section 4); one whose window meets the pulse's edges is
         uncertain.
         """
-        value = 1
         if cut is not None and hi >= cut:
             if lo > cut:
                 return
@@ -646,7 +639,7 @@ class Model:
         k = datapath.nco_index(cfg.phase, cfg.freq, j * count + count)[j * count:]
         w_i, w_q = datapath.wipe(fe_i, fe_q, k)
         x_i, x_q, acc_sat = datapath.correlate(w_i, w_q, code, cfg.sublen, lags)
-        p, fft_sat = datapath.doppler_power(x_i, x_q, cfg.pshift)
+        p, fft_sat = datapath.doppler_power(x_i, x_q, cfg.pshift, per_lag=True)
         return p, acc_sat, fft_sat
 
     def _map(self, run, period, skip=()):
@@ -661,7 +654,7 @@ class Model:
                 cache[j] = self._integration(run, period, j)
             p, a, f = cache[j]
             acc = acc or a
-            fft = fft or f
+            fft = fft or bool(f.any())
             if bins is None:
                 bins = np.zeros_like(p)
             if j in skip:
@@ -669,6 +662,41 @@ class Model:
             bins, s = datapath.accumulate(bins, p, j == 0)
             binsat = binsat or s
         return bins, acc, fft, binsat
+
+    def _fft_sat_windows(self, frames, run, period, j, s1, fsat):
+        """Windows (lo, hi, value) of the FFT clamps of integration j of a period, whose
+        last sample is at cycle s1.
+
+        Without a stall the clamps fall anywhere in the drain. The drain of a period's
+        first integration streams the held map (doc/units.rst section 7); a receiver held
+        low from cycle a to b, in that drain and with no other slow receiver near it,
+        fills the FIFO, and the drain pipeline, the FFT with it, stands still from at most
+        FREEZE_SPAN cycles after a until b: no clamp falls in between. Clamps before the
+        stall are certain (lag 0's clamps) when lag 0 clamps and its 32 samples and 41
+        cycles of FFT latency lie within the cycles from STREAM_LEAD to a. The FFT has
+        taken at most a + FREEZE_SPAN - s1 samples by the stop, one a cycle at the most,
+        so a last lag that clamps clamps after b.
+        """
+        hi = self._extend(s1, T.DUMP_SPAN + T.DRAIN_SPAN)
+        whole = [(s1, hi, 1)]
+        if j != 0:
+            return whole
+        streamed = [f for f in frames if f.run == run.index and f.kind == "period"
+                    and f.map_number == (period.index - 1) & 0xFFFF and f.lo == s1]
+        if not streamed:
+            return whole
+        lags = len(fsat)
+        for (a, b, mode) in self.stalls:
+            if mode != 3 or a < s1 + T.STREAM_LEAD or a >= hi:
+                continue
+            others = [w for w in self.stalls if w != (a, b, mode)
+                      and w[0] <= b and w[1] >= s1 - T.DUMP_SPAN - T.DRAIN_SPAN]
+            if others or a + T.FREEZE_SPAN >= s1 + 32 * (lags - 1) or b <= a + T.FREEZE_SPAN:
+                continue
+            before = 1 if (fsat[0] and a >= s1 + T.STREAM_LEAD + 64) else None
+            after = 1 if fsat[lags - 1] else None
+            return [(s1, a + T.FREEZE_SPAN, before), (b, hi, after)]
+        return whole
 
     def _frames(self, end_cycle):
         self._cache = {}
@@ -736,9 +764,10 @@ class Model:
                     if a:
                         self._event("acc_sat", s0, s1 + T.DUMP_SPAN, "run %d period %d integration %d" % (run.index, p.index, j),
                                     cut=cut_ev)
-                    if fsat:
-                        self._event("fft_sat", s1, self._extend(s1, T.DUMP_SPAN + T.DRAIN_SPAN),
-                                    "run %d period %d integration %d" % (run.index, p.index, j), cut=cut_ev)
+                    if fsat.any():
+                        what = "run %d period %d integration %d" % (run.index, p.index, j)
+                        for (lo, hi, v) in self._fft_sat_windows(frames, run, p, j, s1, fsat):
+                            self._event("fft_sat", lo, hi, what, cut=cut_ev, value=v)
             for f in frames:
                 if f.run == run.index and f.bin_sat:
                     p = periods[f.map_number]

@@ -1,4 +1,6 @@
-"""A one-bit level known only within time windows, for STATUS bits and irq."""
+# -----------------------------------------------------------------------------
+# model/ddm_model/signal.py: one-bit levels known within time windows
+# -----------------------------------------------------------------------------
 
 from .timing import AmbiguousTiming
 
@@ -10,9 +12,13 @@ class Signal:
     until a later transition sets it again.
     """
 
-    def __init__(self, name, initial=0):
+    def __init__(self, name, initial=0, causal=True):
+        """causal: transitions whose windows overlap happen in the order of their
+        windows' starts (a pending flag). A sticky STATUS bit is not causal: a clear
+        written inside an event's window may come before or after the event."""
         self.name = name
         self.initial = initial
+        self.causal = causal
         self.transitions = []
 
     def change(self, lo, hi, value, order=None):
@@ -36,11 +42,18 @@ class Signal:
         ordered = sorted([t for t in self.transitions
                           if order is None or t[3] is None or t[3] <= order], key=lambda t: t[0])
         level = self.initial
+        last = None
         for t in ordered:
             if done(t):
                 level = t[2]
+                last = t
         if level is None:
             return None
+        if not self.causal and last is not None:
+            for t in ordered:
+                if t is not last and done(t) and t[2] != level and t[1] >= last[0] and not (
+                        order is not None and t[3] is not None and last[3] is not None and t[3] < last[3]):
+                    return None
         for t in ordered:
             if not done(t) and t[1] >= lo and t[0] <= hi and t[2] != level:
                 return None

@@ -1,9 +1,6 @@
-"""Stimulus generator shared by the model and the bench (doc/verification.rst, section 2).
-
-Every value is a function of the clk cycle index g alone (g = 1 for the first rising
-edge of clk in a bench run), computed with unsigned 32-bit arithmetic, so that the
-bench (tb/ddm_tb.sv) and this module produce the same pins from the same few integers.
-"""
+# -----------------------------------------------------------------------------
+# model/ddm_model/stimulus.py: stimulus generator shared with the bench
+# -----------------------------------------------------------------------------
 
 from dataclasses import dataclass, fields
 

@@ -1,12 +1,6 @@
-"""Time bounds used by the model to place register effects, commands and frames.
-
-The model does not simulate the RTL cycle by cycle outside the data path. Each effect
-that crosses the clock domains or waits for the drain is given a window of clk cycles
-[lo, hi] from the specification's bounds; a scenario is accepted only if the outcome
-that the bench checks does not depend on where in its window the effect falls (the
-model raises AmbiguousTiming otherwise). Cycles count rising edges of clk from the
-start of a bench run (doc/verification.rst, section 3).
-"""
+# -----------------------------------------------------------------------------
+# model/ddm_model/timing.py: time windows of the model
+# -----------------------------------------------------------------------------
 
 CLK_NS = 8.4268
 PCLK_NS = 20.0
@@ -39,6 +33,17 @@ DUMP_SPAN = 64
 DRAIN_SPAN = 3000
 """From a bank closed to the end of its drain and of the frame that the drain streams,
 with the receiver keeping up (drain about 2,100 cycles, locked limit 2,150)."""
+
+FREEZE_SPAN = 64
+"""From the first cycle of a receiver held low, while a drain streams its frame, to the
+last enabled cycle of the drain pipeline: at most six more beats (the output register
+and the almost-full mark of five FIFO entries, doc/units.rst section 6), one every two
+cycles at the most, plus the registered pipe_en; with margin."""
+
+STREAM_LEAD = 128
+"""From an integration's last sample at the pins to the first beat of the frame that its
+drain streams, when no earlier drain is late: DUMP_SPAN and the drain pipeline's
+latency to its first beat (about 50 cycles), with margin."""
 
 PASS_SPAN = 3000
 """A read-only pass over the bins (1,024 words, a read and a write each), with margin."""
