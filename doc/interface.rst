@@ -88,7 +88,9 @@ the period's NINT integrations, each bin clamped to 2^32-1.
   map: LAGS x 16 bin beats, then one status beat. Bin beats: lag 0 first; within a lag,
   beat m = 0..15 carries bin 2m in ``tdata[31:0]`` and bin 2m+1 in ``tdata[63:32]``,
   each an unsigned 32-bit power sum. ``tuser`` is 1 on the first bin beat only;
-  ``tlast`` is 1 on the status beat only.
+  ``tlast`` is 1 on the status beat only. After a reset ``m_axis_tvalid``,
+  ``m_axis_tlast`` and ``m_axis_tuser`` are 0; ``m_axis_tdata`` is unknown until the
+  first beat.
 * Status beat: bits 15:0 map number (0 for the first map of a run, +1 per period);
   31:16 configuration sequence number (CFG_SEQ of the bundle the map was made with);
   32 overrun (the map lacks one or more integrations in some lags); 33 an accumulator

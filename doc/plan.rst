@@ -264,8 +264,22 @@ die outline                             2033.28 x 1459.08 um, 2,966,718 um2
 ======================================  ==============================================
 
 The die area is a sign-off goal (``die_area_um2`` at most 2,970,000 um2 in
-signoff/ddm.toml). From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, recorded with the change in its commit message and here.
+signoff/ddm.limits.toml). The floorplan sets this outline as fixed numbers, so that no
+later synthesis moves it. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, recorded with the change in its commit message and
+here.
+
+The changes after the freeze are listed in the table below.
+
+======================  =====================================  ==========================
+change                  reason                                 effect
+======================  =====================================  ==========================
+``ddm_axis``: the       the four-state reset check             2 registers gain an
+output registers of     (tests/reset) found both outputs       asynchronous reset to 0;
+``m_axis_tlast`` and    unknown after every reset, since       the outline is unchanged
+``m_axis_tuser`` are    they load only on a pop
+reset to 0
+======================  =====================================  ==========================
 
 10. Size by unit
 ================

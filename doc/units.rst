@@ -545,7 +545,9 @@ Beats from ``ddm_nci`` enter a FIFO of 8 entries (``DEPTH``) of 66 bits
 the cycle that writes it. The output registers ``m_axis_*`` sit next to the pins:
 ``m_axis_tvalid`` is the register "the output stage holds a beat" and never depends on
 ``m_axis_tready`` in the same cycle; ``m_axis_tready`` only pops the FIFO (output stage
-reload, read pointer, count). ``fifo_empty`` (no beat in the FIFO or the output
+reload, read pointer, count). The output registers of ``m_axis_tlast`` and
+``m_axis_tuser`` are reset to 0, so that no control output is unknown after a reset;
+``m_axis_tdata`` has no reset and is valid only with ``m_axis_tvalid``. ``fifo_empty`` (no beat in the FIFO or the output
 stage, from registers only) tells ``ddm_ctrl`` that the stream has drained.
 
 Almost full: ``afull`` is a register, 1 when the FIFO holds ``AFULL_AT`` = 5 or more

@@ -79,12 +79,21 @@ module ddm_axis (
     end
   end
 
+  // output stage flags
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else if (pop) begin
+      m_axis_tuser <= head[64];
+      m_axis_tlast <= head[65];
+    end
+  end
+
   // output stage data
   always @(posedge clk) begin
     if (pop) begin
       m_axis_tdata <= head[63:0];
-      m_axis_tuser <= head[64];
-      m_axis_tlast <= head[65];
     end
   end
 
