@@ -249,13 +249,30 @@ class Design:
                 if cell["ff"] and pin == cell["scan_in"]:
                     reached.append(("flop", name, parity))
                     continue
-                passing = buffer_kind(cell)
+                passing = buffer_kind(cell) or self.shift_gate(name, pin)
                 if passing and pin == passing[1]:
                     output = self.pin_net(name, passing[2])
                     if output is not None:
                         step = 1 if passing[0] == "inverter" else 0
                         reached.extend(self.forward(output, parity ^ step, depth + 1))
         return reached
+
+    def shift_gate(self, instance, pin):
+        """('buffer', pin, output) for a two-input AND whose other input is scan_en:
+        in shift, scan_en is 1 and the gate passes pin; None otherwise."""
+        cell = self.cell(instance)
+        inputs = [p for p, info in cell["pins"].items() if info["direction"] == "input"]
+        outputs = [p for p, info in cell["pins"].items() if info["direction"] == "output"]
+        if cell["ff"] or cell["icg"] or len(inputs) != 2 or len(outputs) != 1 or pin not in inputs:
+            return None
+        function = (cell["pins"][outputs[0]]["function"] or "").replace(" ", "")
+        if function.strip("()") not in ("A*B", "B*A", "A&B", "B&A"):
+            return None
+        other = inputs[1] if inputs[0] == pin else inputs[0]
+        other_net = self.pin_net(instance, other)
+        if other_net is None or self.source(other_net, False) != SCAN_ENABLE:
+            return None
+        return ("buffer", pin, outputs[0])
 
     def source(self, net, through_clock_gates):
         """The input port that drives net through buffers, inverters and (if asked)
