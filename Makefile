@@ -23,7 +23,7 @@ include mk/flow.mk
 #   make test           all of the above
 .PHONY: test test-model test-units test-bench test-early test-function
 
-test: test-model test-units test-bench test-early test-function
+test: test-model test-units test-bench test-early equiv-cts check-placed negative-placed test-function
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -44,6 +44,9 @@ include mk/sim.mk
 # Hand-off views of each revision (make views, views-base, views-eco).
 include mk/views.mk
 
-# Timing ECO rounds of the eco revision (make eco, make signoff-eco).
+# Timing ECO rounds of the eco revision (make eco).
 include mk/eco.mk
+
+# Both revisions signed off, with the own checks (make signoff).
+include mk/signoff.mk
 
