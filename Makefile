@@ -12,18 +12,14 @@ SHELL := /bin/bash
 include tools/tools.mk
 include mk/flow.mk
 
-# ---------------------------------------------------------------------------------
-# Tests (the README's test command is `make test`)
-# ---------------------------------------------------------------------------------
-#   make test-model     the model's own tests (pytest)
-#   make test-units     each unit's test against its reference
-#   make test-bench     the block bench, every run, outside the sign-off
-#   make test-early     sign-off's early checks of both SDCs on the trial tree (base and eco)
-#   make test-function  sign-off's design, bench, coverage and mutants checks
-#   make test           all of the above
-.PHONY: test test-model test-units test-bench test-early test-function
+# tests (make test: the README's test command, run by CI)
+.PHONY: test test-model test-units test-bench test-early test-layout test-function
 
-test: test-model test-units test-bench test-early equiv-cts check-placed negative-placed test-function
+test: test-model test-units test-bench test-early test-layout test-function
+
+# the clock-tree layout: equivalence to the RTL and the placed-design check
+test-layout: $(B)/7_cts.odb
+	$(MAKE) equiv-cts check-placed negative-placed
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests
