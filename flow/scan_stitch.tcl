@@ -204,11 +204,12 @@ foreach band [ddm_split_bands [dict get $units pclk] $ddm_pclk_chains] {
 
 # ---------------------------------------------------------------------------------
 # Stitching: scan_in[k] -> SCD of the first flip-flop; each Q -> SCD of the next; the
-# last Q -> an AND gate with scan_en that drives scan_out[k], in place of the constant
-# that the RTL gives the port. Outside scan shift the gate holds scan_out at 0: the
+# last Q -> an AND gate with scan_en -> a buffer that drives scan_out[k], in place of
+# the constant that the RTL gives the port. Outside scan shift the gate holds scan_out at 0: the
 # chains end on registers without reset, whose unknown value would reach the port.
 # ---------------------------------------------------------------------------------
-set gate_master [[ord::get_db] findMaster sg13g2_and2_2]
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 
 proc ddm_port_net {name} {
   set block [ddm_block]
@@ -255,7 +256,7 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     set previous $inst
     append order_text "$k [$inst getName]\n"
   }
-  # The port's constant driver goes; the gate drives it from the last flip-flop.
+  # The port's constant driver goes; gate and buffer drive it from the last flip-flop.
   set out [ddm_port_net "scan_out\[$k\]"]
   foreach iterm [$out getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -270,10 +271,16 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$k"]
   [$gate findITerm A] connect $source
   [$gate findITerm B] connect [ddm_port_net scan_en]
-  [$gate findITerm X] connect $out
+  set gated [odb::dbNet_create $block "scan_out_gated_$k"]
+  [$gate findITerm X] connect $gated
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buf_$k"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $out
   set pin_box [[lindex [[$block findBTerm "scan_out\[$k\]"] getBPins] 0] getBBox]
-  $gate setLocation [$pin_box xMin] [$pin_box yMin]
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation [$pin_box xMin] [$pin_box yMin]
+    $inst setPlacementStatus PLACED
+  }
   append report [format "%-6d %-5s %8d %12.0f  %s .. %s\n" $k $clock [llength $members] $wire \
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
