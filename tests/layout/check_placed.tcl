@@ -471,6 +471,37 @@ proc is_scan_flop {inst} {
 proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
 }
+# The input port behind a net, back through buffers and inverters; "" if logic drives it.
+proc input_port {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [net_driver $net]
+    if {![llength $driver]} {
+      return ""
+    }
+    lassign $driver kind term
+    if {$kind eq "bterm"} {
+      return [$term getName]
+    }
+    set inst [$term getInst]
+    if {![is_buffer $inst]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+# An AND gate whose other input is scan_en passes the chain in shift.
+proc is_scan_gate {inst iterm} {
+  if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+  set net [[$inst findITerm $other] getNet]
+  return [expr {$net ne "NULL" && [input_port $net] eq "scan_en"}]
+}
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -544,7 +575,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {[is_buffer $inst]} {
+      } elseif {[is_buffer $inst] || [is_scan_gate $inst $iterm]} {
         set out [$inst findITerm X]
         if {$out eq "NULL"} {
           set out [$inst findITerm Y]
