@@ -106,14 +106,44 @@ the period's NINT integrations, each bin clamped to 2^32-1.
   the frame being sent is still completed with all its beats and ``tlast``, and the map
   that lost data carries bit 32 in its own status beat. Its lags that missed the
   integration lack exactly that integration.
-* A stall that lasts beyond the next rewrite as well loses whole integrations: an
-  integration whose bank is rewritten before its drain has started contributes to no
-  lag. Lost integrations of one map are carried as one record; if every integration of
-  a map is lost, that map is not sent (its map number is missing from the stream) and
-  the next map sent carries bit 32.
+* A stall that lasts beyond the next rewrite as well loses whole integrations. The
+  rules below fix which maps are sent after such a stall and what each holds.
 
-4. Registers
-============
+Lost integrations. Integrations are drained one at a time, in the order in which they
+end. An integration's bank is written again from the first dump write (lag 0 of
+sub-block 0) of the integration two later:
+
+1. If the drain of the integration has started and has not read the whole bank by
+   then, it is abandoned: the lags from a split lag on lack the integration (above).
+2. If its drain has not started by then, the integration is lost in every lag, and a
+   record of it waits for the drain. If a record is already waiting, the two are
+   merged into one record, which stands for the later integration's map; a record
+   that holds the first integration of a period clears every bin when drained.
+3. When the drain becomes free, a waiting record is drained before the next bank. It
+   reads no data. If it holds a period's first integration, it clears the bins and
+   sends the held map, if one is held. If it holds the last integration of the map it
+   stands for, that map is complete and held for sending, with bit 32.
+4. The drain becoming free in the very cycle of a first dump write that loses an
+   integration: the loss is merged first (rule 2), then the merged record is drained.
+
+The table gives what follows at the stream for a map M.
+
+=======================================================  ====================================
+case of map M                                            frame of map M
+=======================================================  ====================================
+no integration of M lost or abandoned                    sent, exact
+an integration of M abandoned at a split lag             sent, bit 32; the lags from the
+                                                         split on lack that integration
+integrations of M lost; M's last integration drained or  sent, bit 32; every lag lacks the
+its record's drain started before the next loss          lost integrations; if M's first
+                                                         integration is lost, M holds only
+                                                         the integrations drained after the
+                                                         record (every bin 0 if none)
+M's last integration lost and merged (rule 2) with the   not sent: M's map number is missing
+next period's first integration before its record's      from the stream, also when earlier
+drain started                                            integrations of M were drained whole
+                                                         or in part
+=======================================================  ====================================
 
 APB3 slave on ``pclk``: no wait states (``pready`` = 1), byte addresses, 32-bit
 registers at word offsets. Writes take effect at the end of the access phase.

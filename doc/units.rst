@@ -291,11 +291,13 @@ states ``ST_IDLE``, ``ST_WAIT``, ``ST_RUN``, ``ST_FLUSH`` and ``ST_PASS``; STOPP
 * Lost integration: if a bank is still ready, never started, when the first dump of
   its next integration writes it, that integration is lost. Its descriptor moves to
   the lost-job record (``ld_*``), which runs before the next bank as a job without
-  data (abandoned at lag 0). If the record is already full the two are merged:
-  ``first`` of either, ``last`` and the labels of the newer. Only a stream stall of
-  more than about one integration after an overrun makes this happen; a map whose
-  integrations are all lost that way is not sent (its map number is missing from
-  the stream) and the next map is marked overrun.
+  data (abandoned at lag 0). If a record is already waiting the two are merged:
+  ``first`` of either, ``last`` and the labels of the newer. A record waiting when the
+  drain becomes free in a first-dump-write cycle is merged first (``start_ld`` waits
+  for ``~first_wr``). Which maps are then sent is given by doc/interface.rst section
+  3: a map whose last integration is lost and merged with the next period's first is
+  not sent, even when its earlier integrations were drained; a record drained alone
+  that holds a map's last integration sends that map, marked overrun.
 * A bank being read when it is written again is abandoned by ``ddm_ctm``
   (``ctm_abandon``, section 5).
 * Map-held flag: cleared by reset and by start; set when the drain of a

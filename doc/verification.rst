@@ -241,7 +241,7 @@ run                maps    what it shows
                            compared (case D); last, ``presetn`` half a pclk period after a
                            START while idle: no run starts (RUNNING 0 and no beat past the
                            epoch the START would have used)
-``dr7_overrun``    5       DR-7: TREADY held low for about 3,000 cycles at sub-block 128 while
+``dr7_overrun``    9       DR-7: TREADY held low for about 3,000 cycles at sub-block 128 while
                            map 0 is sent: the drain of period 1's first integration is
                            overrun; map 0 still arrives whole; map 1 is checked lag by lag as
                            with or without that integration, with one split lag (printed as
@@ -249,7 +249,10 @@ run                maps    what it shows
                            OVERRUN and irq. Then TREADY held low for about 7,000 cycles in
                            period 3: its first integration is lost from a split lag on and its
                            second, never drained, in every lag; map 2 still arrives whole,
-                           map 3 is marked, map 4 equals the model
+                           map 3 is marked, map 4 equals the model. Then a second run
+                           (NINT 2, CFG_SEQ 0x72) with a stall of about three integrations
+                           whose end is placed to the cycle: map 1 is never sent, map 2 lacks
+                           its first integration (section 6, case F)
 ``registers``      3       full-scale input (the accumulators clamp all the time while idle,
                            no addition of a sub-block of 128 can clamp: ACC_SAT and the maps'
                            accumulator bit stay 0); ID and reset values; every field's width;
@@ -291,7 +294,7 @@ run                maps    what it shows
 6. Directed cases
 =================
 
-Five cases that doc/interface.rst fixes at the ports, each shown by a run of section 5.
+Six cases that doc/interface.rst fixes at the ports, each shown by a run of section 5.
 Every check named here fails the run when its outcome differs from the model's.
 
 A. Overrun in a period's first integration, NINT > 1: ``dr7_overrun`` (NINT 3, sub-block
@@ -367,6 +370,42 @@ E. FFT_SAT cleared during a stream stall: ``fullscale``, third run (CFG_SEQ 0xF6
    Result: ``fullscale FAIL ... BENCH FAIL cycle 273484: APB read 0x008: 0x00000801,
    expected 0x00000000 under mask 0xffffdefe`` (FFT_SAT set again during the stall).
 
+F. Lost integrations merged into one record (doc/interface.rst section 3, rules 2 to 4
+   and the last row of its table): ``dr7_overrun``, second run (CFG_SEQ 0x72, NINT 2,
+   sub-block 128, periods Q0 to Q4, Q4 the last; ``lost_records`` in
+   ``model/gen_cases.py``). The receiver holds TREADY low from 1,400 cycles into Q1's
+   second integration, while the drain of Q1's first integration sends map 0, to
+   ``TIE_RELEASE`` (-120) cycles before the start of Q3. So Q1's first integration is
+   abandoned at a split lag (at the first dump write of Q2), Q1's second is lost (at
+   the first dump write of Q2's second integration: a record for map 1, which holds
+   Q1's last integration), and Q2's first is lost at the first dump write of Q3. The
+   release is placed so that the drain becomes free in the very cycle of that last
+   dump write (rule 4): the loss merges with the waiting record, which then stands for
+   map 2 and clears the bins. Checks, bit for bit: map 0 arrives whole; no frame of
+   map 1 (its first integration was partly drained); map 2 holds Q2's second
+   integration alone, with bit 32; maps 3 and 4 equal the model; the frame count, and
+   STATUS and irq (OVERRUN, IE_OVERRUN) at the end. The model takes the losses and the
+   merge from the scenario (``Builder.overruns`` and ``Builder.merged``), as it takes
+   the overruns of case A, and applies the rules of doc/interface.rst section 3
+   (``Model._dropped_maps``).
+
+   The release cycle was found on this RTL with a scratch copy of the bench, not kept
+   in the repository (the bench reads only the ports), that prints the cycles in which
+   ``u_ctm.drain_idle`` rises and ``u_ctrl.first_wr`` is 1: releases at
+   -121 and -120 make the two meet; at -122 the drain becomes free two cycles before
+   the write, the record of map 1 starts alone, and the run fails
+   (``BENCH FAIL cycle 98580: frame 6 starts at cycle 98580, before its map exists
+   (cycle 102418)``: a frame of map 1 that the model does not expect). A change of the
+   drain's timing thus fails the run rather than passing it unseen; the release must
+   then be found again. Repeat the failing case with a scratch copy::
+
+       mkdir -p build/tie/tests/unit
+       cp -r rtl tb design.json build/tie/
+       cp -r tests/unit/models build/tie/tests/unit/
+       python3 model/gen_cases.py --only dr7_overrun --tie-release -122 \
+           --out build/tie/tests/cases
+       (cd build/tie && BUILD=$PWD/obj bash tb/run.sh --verilator dr7_overrun)
+
 Evidence that the checks see a wrong outcome (runs on this revision with spoiled
 expectations, made by a changed copy of the model or of a case file, and runs of the
 mutants of section 11):
@@ -425,6 +464,12 @@ the frame it sends to that frame's last bin beat; the bench adds the pipeline co
 * framing: frame counts and order, ``LAGS`` x 16 + 1 beats with TUSER and TLAST, the
   status beat's fields, the two-bins-a-word layout, frame bounds, an overrun's
   alternative map, and a reset that drops a run;
+* lost integrations (``tests/test_model_framing.py``): a record of a period's last
+  integration merged with the next period's first drops that map, and the next map
+  holds only its integrations after the record; the same losses without the merge
+  send the map; a merge of losses that are not adjacent is refused. With the rule of
+  ``Model._dropped_maps`` removed the first test fails (``assert [0, 1, 2, 3, 4] ==
+  [0, 2, 3, 4]``);
 * resets of one domain (``tests/test_model_resets.py``): an APPLY while ``rst_n`` is low
   stays pending and is used by the next run; STOP, START and a waiting bundle dropped by
   ``presetn``; ``presetn`` while a bundle may be in flight refused as ambiguous; STATUS
@@ -450,11 +495,6 @@ check it:
   range check uses the field or the whole word. No run writes such values.
 * ACC_SAT outside a run: the accumulators keep adding while idle; the bench expects
   ACC_SAT only for a clamp within a run's integrations, as the status beat defines it.
-* A stall of the stream longer than about two integrations after an overrun: whether a
-  map whose last integration is lost before its drain starts is sent at all.
-  doc/interface.rst section 3 describes a map that lacks an integration, not a map
-  that is never held; the RTL (``ddm_ctrl``) then sends no frame for that map and marks
-  the next one. No run stalls that long.
 
 10. Figures
 ===========
@@ -472,15 +512,18 @@ figure                             value
 ``SPLIT_LAG`` of ``dr7_overrun``   42 in both overrun maps (lags 42 to 47 lack the lost
                                    integration)
 simulated cycles                   workload 47,378; dr1 43,182; dr2 43,182; dr3 43,182;
-                                   dr4 43,182; dr5 26,798; dr6 78,600; dr7 71,854;
+                                   dr4 43,182; dr5 26,798; dr6 78,600; dr7 121,006;
                                    registers 35,190; fullscale 284,579; sublen4096 141,486;
                                    bin_clamp 138,414
-run time                           0.1 to 1.3 s a run with ``tb/run.sh``; the sign-off's
-                                   bench check 28 s with the build (twelve runs); the model
-                                   writes every case in about 3 s
-model tests                        ``python3 -m pytest -q tests``: 86 pass
-mutants                            28 of 30 caught over all modules (bar 26), 17 of 20 in
-                                   control logic (bar 14); section 11
+run time                           0.2 to 1.2 s a run with ``tb/run.sh --verilator`` (7 s
+                                   for all twelve with the build), 0.9 to 5.6 s a run with
+                                   ``tb/run.sh`` and the four-state simulator (23 s for all
+                                   twelve); the sign-off's bench check 32 s with the build;
+                                   the model writes every case in about 3 s
+model tests                        ``python3 -m pytest -q tests``: 93 pass
+mutants                            29 of 30 caught over all modules (bar 85 %, 26), 19 of 20
+                                   in control logic (bar 70 %, 14); the two survivors, 4
+                                   and 108, proved equivalent (section 11)
 =================================  =======================================================
 
 Each check of the bench was seen to fail on a spoiled input: a data bit of a bin beat, a
@@ -502,11 +545,13 @@ sign-off's bench and mutation checks (which run them with no mutant first).
 ``signoff run signoff/ddm.toml -j 4 --only design,bench,coverage,mutants`` draws 30
 mutants over all modules and 20 in control logic (``signoff help function``, section
 mutants). The runs caught 23 of 30 and 17 of 20 at first, 27 of 30 and 17 of 20 at
-commit 096c4c1, and now 28 of 30 and 17 of 20 (``signoff run signoff/ddm.toml -j 4 --only
-design,bench,coverage,mutants``, all four checks PASS, on this working copy based on
-commit d500a67). Survivors now: 4, 32 (all) and 91, 96, 108 (control); 108 is proved
-equivalent below, the others are not caught and not proved. Each survivor of the earlier
-checks, with the run that catches it, its proof, or what is open:
+commit 096c4c1, 28 of 30 and 17 of 20 at commit d500a67, and now 29 of 30 and 19 of 20
+(``signoff run signoff/ddm.toml -j 4 --only design,bench,coverage,mutants --out
+build/function``, all four checks PASS, on this working copy based on commit 30625e8,
+with case F of section 6 added to ``dr7_overrun``). Survivors now: 4 (all) and 108
+(control), each proved equivalent below (sections 11.2 and 11.1); the check itself
+lists them as survived, since it does not read these proofs. Each survivor of the
+earlier checks, with the run that catches it or its proof:
 
 ====  =============================================  ===========================================
 no.   mutant                                         outcome
@@ -514,59 +559,38 @@ no.   mutant                                         outcome
 3     ``ddm_cdc.v``: ``apply_flag`` cleared one      caught by ``fullscale``: an APPLY written
       pclk cycle after any APPLY                     while ``rst_n`` is low reads APPLY_PENDING 0
                                                      (expected 1 until the set is taken)
-4     ``ddm_cdc_tx.v``: the bundle channel may       not caught, not proved. It differs only when
-      start with the acknowledge still seen          ``send`` is 1 with ``req_q`` 0 and the
-                                                     synchronized acknowledge 1 (the return phase
-                                                     of a transfer). ``apply_wr`` is then 0 (an
-                                                     APPLY is refused while APPLY_PENDING, which
-                                                     includes that acknowledge, is 1);
-                                                     ``apply_flag`` falls with ``cfg_done``, at
-                                                     the edge at which ``req_q`` falls; the
-                                                     reload request falls at the take, the edge
-                                                     at which the acknowledge rises, through
-                                                     synchronizers of the same depth. The
-                                                     argument leaves one case open: a
-                                                     ``presetn`` pulse too short for
-                                                     ``u_cdc.u_pclk_up`` to see clears the pclk
-                                                     half but not the ``clk`` half, whose
-                                                     acknowledge can then be seen after the
-                                                     release with ``req_q`` 0; an APPLY written
-                                                     in those cycles would start at once. No run
-                                                     makes such a pulse, and no proof was made
+4     ``ddm_cdc_tx.v``: the bundle channel may       equivalent at every output in functional
+      start with the acknowledge still seen          mode (``test_mode`` 0, the clocks of
+      (``u_cdc.u_cfg_tx``)                           doc/interface.rst), by the argument of
+                                                     section 11.2; that argument also closes
+                                                     the case of a short ``presetn`` pulse,
+                                                     which the reset synchronizer lengthens to
+                                                     more than one pclk period
 21    ``ddm_cdc_ev_tx.v``: a BIN_SAT event is not    caught by ``bin_clamp``: the run's only bin
       kept while the event channel is busy           clamp arrives while lag 22's FFT and
                                                      accumulator clamp events hold the channel;
                                                      BIN_SAT reads 0 (``APB read 0x008:
                                                      0x00002d00, expected 0x00003d00``)
-32    ``ddm_ctrl.v``: a lost-job record may start    not caught, not proved. It differs only if
-      in the cycle of an integration's first dump    the drain becomes idle in the very cycle of
-      write                                          a first dump write while a lost-job record
-                                                     waits and that write loses another
-                                                     integration: the waiting record starts and
-                                                     the new one is dropped instead of merged.
-                                                     That takes a stall of more than two
-                                                     integrations whose end is placed to the
-                                                     cycle; the outcome then depends on the
-                                                     open point of section 9. Not attempted
-91    ``ddm_nci.v``: the map-held flag set during    not caught, not proved. The flag is read
-      a pass                                         only at the start of a first or stop job. A
-                                                     stop job is followed by idle and a start,
-                                                     which clears the flag; after a first job's
-                                                     pass the period's last job sets the flag
-                                                     anyway. It differs only when that last
-                                                     integration is lost and merged into the
-                                                     next period's first job, the open point of
-                                                     section 9
-96    ``ddm_ctrl.v``: ``first_wr`` for dump lags 1   not caught, not equivalent. The descriptors
-      to 31 instead of lag 0                         are written 31 times with the same values;
-                                                     a drain start waits up to 30 cycles more,
-                                                     inside windows that the specification
-                                                     leaves open. It changes an outcome only
-                                                     when the drain becomes idle in the lag-0
-                                                     cycle of a first dump write while a
-                                                     lost-job record waits (as for mutant 32):
-                                                     the record then runs alone instead of
-                                                     merged. Not attempted
+32    ``ddm_ctrl.v``: a lost-job record may start    caught by ``dr7_overrun`` (case F): the
+      in the cycle of an integration's first dump    record of map 1 starts in the cycle of the
+      write                                          write that loses Q2's first integration,
+                                                     and that loss is dropped instead of merged,
+                                                     so map 2 keeps map 1's bins (``frame 6
+                                                     beat 0 (lag 0 word 0): got
+                                                     0000019d000002c9 ..., expected
+                                                     0000019c00000044``)
+91    ``ddm_nci.v``: the map-held flag set during    caught by ``dr7_overrun`` (case F): the
+      a pass                                         pass of Q1's abandoned first integration
+                                                     sets the flag, so the merged record sends
+                                                     map 0 again (``frame 6 starts at cycle
+                                                     98517, before its map exists (cycle
+                                                     102418)``)
+96    ``ddm_ctrl.v``: ``first_wr`` for dump lags 1   caught by ``dr7_overrun`` (case F): the
+      to 31 instead of lag 0                         drain is not held off in the lag-0 cycle,
+                                                     the record of map 1 starts alone, and
+                                                     map 1 is sent (``frame 6 starts at cycle
+                                                     98582, before its map exists (cycle
+                                                     102418)``)
 108   ``ddm_fft.v``: the FFT's input tag register    equivalent at every output, by the argument
       loaded in every clocked cycle                  of section 11.1
 ====  =============================================  ===========================================
@@ -582,6 +606,11 @@ The runs of the caught mutants, repeated with the ``.log.cmd`` files of
   (cycle 46524)``.
 * 21, ``+test=bin_clamp``: ``APB read 0x008: 0x00002d00, expected 0x00003d00`` (run on
   the mutated bench of the check, ``+signoff_mutant=21``).
+* 32, 91 and 96, ``+test=dr7_overrun`` (the mutated bench of the check,
+  ``+signoff_mutant=N``): ``frame 6 beat 0 (lag 0 word 0): got 0000019d000002c9 tuser 1
+  tlast 0, expected 0000019c00000044 tuser 1 tlast 0`` (32), ``frame 6 starts at cycle
+  98517, before its map exists (cycle 102418)`` (91), ``frame 6 starts at cycle 98582,
+  before its map exists (cycle 102418)`` (96).
 
 11.1 Mutant 108: proof of equivalence
 -------------------------------------
@@ -609,3 +638,61 @@ the cycle of the previous edge of ``gclk``, which lies in that span, so the two 
 ``in_tag`` of cycle S. So ``tag_out`` takes the same value in both at every edge, and
 ``out_tag`` is the same; ``tag_in`` itself differs only before the first ``in_start``
 after a reset, where nothing reads it.
+
+11.2 Mutant 4: proof of equivalence
+-----------------------------------
+
+The mutant drops ``~ack_s`` from ``start`` in ``u_cdc.u_cfg_tx``, the bundle channel's
+source half: ``start = send & peer_up & ~req_q``. The two designs differ only in a
+cycle with ``send & peer_up & ~req_q & ack_s`` = 1, where ``send = apply_wr |
+apply_flag | reload_s`` (``rtl/ddm_cdc.v``) and ``ack_s`` is ``u_cfg_rx.ack_q``
+through the two-flop synchronizer ``u_ack_sync``. The claim is that no such cycle
+exists in functional mode: ``test_mode`` = 0, and ``clk`` and ``pclk`` at the
+frequencies of doc/interface.rst (three ``clk`` periods, 25.3 ns at most, are shorter
+than two ``pclk`` periods, 40 ns). Then ``start``, and with it every register, is the
+same in both designs. Each term of ``send`` in turn:
+
+1. ``apply_wr`` = 1 only in an access phase without PSLVERR (``wr_ok`` in
+   ``rtl/ddm_apb.v``), and an APPLY gets PSLVERR while ``apply_pending`` =
+   ``apply_flag | req_q | ack_s`` is 1. So ``apply_wr`` = 1 implies ``ack_s`` = 0.
+2. ``reload_s`` and ``ack_s``: in the ``clk`` domain, ``reload`` and ``ack_q`` are never
+   1 together. Reset gives ``reload`` 1 and ``ack_q`` 0. ``ack_q`` rises only at an edge
+   with ``cfg_take`` = 1 (state VALID and ``take``), at which ``reload`` falls;
+   ``reload`` rises only when ``rst_clk_n`` falls, which clears ``ack_q`` at the same
+   instant. ``u_reload_sync`` and ``u_ack_sync`` have the same depth, clock and reset,
+   so ``reload_s`` and ``ack_s`` are the two values sampled at the same earlier edge of
+   ``pclk``, or both 0: never both 1.
+3. ``apply_flag``: it rises only with ``apply_wr``, so (by 1) with ``req_q`` = 0 and
+   ``ack_s`` = 0, and at that edge the channel starts if ``peer_up`` is 1. While
+   ``apply_flag`` is 1, ``req_q`` falls either with ``done`` = ``req_q & ack_s``, at
+   the edge at which ``apply_flag`` falls too (``apply_wr`` is 0 while APPLY_PENDING
+   is 1), or because ``peer_up`` (``clk_up``) is 0. So ``apply_flag & ~req_q`` = 1
+   needs ``clk_up`` = 0 now or since ``req_q`` last fell. ``clk_up`` is 0 after an edge
+   E of ``pclk`` only if ``u_clk_up`` sampled ``rst_clk_n`` = 0 at the edge before E, or
+   the ``pclk`` domain is in reset (which clears ``apply_flag``). ``rst_clk_n`` = 0
+   clears ``ack_q`` at once, and ``u_ack_sync`` samples at the same edges, so ``ack_s``
+   = 0 after E. ``rst_n`` is low for at least 80 ns (doc/interface.rst section 6), so
+   ``rst_clk_n`` is still low at the edge after E, at which ``req_q`` falls; the
+   ``clk`` half's request synchronizer and state, reset with ``rst_clk_n``, then see
+   ``req_q`` = 0. So ``ack_q`` stays 0 until a new request, ``req_q`` stays 0 until
+   ``start``, and ``ack_s`` = 0 until the channel starts again.
+4. A ``presetn`` pulse, which clears ``req_q``, ``apply_flag`` and ``u_ack_sync``
+   but not the ``clk`` half: ``ack_q`` may be 1 when ``rst_pclk_n`` falls at t0 (a
+   transfer in its return phase). ``rst_pclk_n`` comes from ``u_rst_pclk``: it falls
+   with ``presetn`` and rises at the second rising edge of ``pclk`` after ``presetn``
+   rises, at t1 > t0 + 20 ns, however short the pulse. ``u_cdc.u_pclk_up`` samples
+   ``rst_pclk_n`` = 0 at the first ``clk`` edge after t0 (before t1), ``pclk_up`` is 0
+   after the second, and at the third, before t0 + 25.3 ns, ``u_cfg_rx`` sees
+   ``peer_up`` = 0 and clears ``ack_q`` and its state. ``u_ack_sync`` leaves reset at
+   t1 and samples first at t1 + 20 ns > t0 + 40 ns, when ``ack_q`` is already 0; it
+   stays 0 until a new request, as in 3, since ``req_q`` = 0 from t0. So after a
+   ``presetn`` pulse ``ack_s`` = 1 only in the return phase of a new transfer, which 1
+   to 3 cover.
+
+So ``ack_s`` = 0 whenever ``send & peer_up & ~req_q`` = 1, and the mutant's ``start``
+equals the design's. This closes the case that section 11 left open at commit
+096c4c1 (a ``presetn`` pulse too short for ``u_cdc.u_pclk_up`` to see): the reset
+synchronizer lengthens every pulse to more than one ``pclk`` period, which
+``u_pclk_up`` always sees. With ``test_mode`` = 1 the reset synchronizers are bypassed
+and a pulse shorter than a ``clk`` period can pass unseen; that mode is for scan and
+the claim is not made for it.

@@ -55,6 +55,7 @@ class Builder:
         self.tready0 = tready
         self.acts = []
         self.overruns = []
+        self.merged = []
         self.peaks = None
 
     def add(self, cycle, op, **kw):
@@ -114,7 +115,8 @@ class Builder:
 
     def scenario(self):
         return Scenario(self.gen, self.acts, lags=self.lags, rst_release=RST_RELEASE,
-                        preset_release=RST_RELEASE, overruns=self.overruns, name=self.name)
+                        preset_release=RST_RELEASE, overruns=self.overruns, merged=self.merged,
+                        name=self.name)
 
 
 def gnss(seed, delay, residual, nco, amp=5, noise=48, thresh=16, chip_len=3):
@@ -396,7 +398,8 @@ def run_dr7(lags):
     integration in the lags from the split on and is marked, map 2 is exact. Then tready
     held low for about 7,000 cycles in period 3: its first integration is lost from a
     split lag on and its second, never drained, in every lag; map 2 still arrives whole,
-    map 3 is marked, map 4 is exact. Directed case A of doc/verification.rst section 6."""
+    map 3 is marked, map 4 is exact. Directed case A of doc/verification.rst section 6.
+    Last, a second run in which a map is never sent (lost_records, case F)."""
     b = Builder("dr7_overrun", gnss(0x7913, 50, 5 * BIN_WORD_128, 0x0CCCCCCD, amp=5), lags)
     c = Config(seq=0x71, freq=0x0CCCCCCD, phase=0, sublen=128, nint=3, pshift=3)
     b.configure(100, c, CTRL_IE_OVERRUN)
@@ -419,8 +422,46 @@ def run_dr7(lags):
     t = p[5] + 6200
     b.status(t)
     b.frames(t)
+    t = lost_records(b, c.with_(seq=0x72, nint=2), t + 200)
     b.end(t + 100)
     return b
+
+
+def lost_records(b, c, t0):
+    """Appends to dr7_overrun a second run with NINT 2 and a stall of about three
+    integrations, which loses a map whose first integration was partly drained.
+
+    Q0 to Q4 are its periods; the receiver holds tready low from the drain of Q1's
+    first integration (sending map 0) into Q3's first integration. Q1's first
+    integration is abandoned at a split lag, its second is lost (a record for map 1),
+    and Q2's first is lost too. The release (TIE_RELEASE) is placed so that the drain
+    becomes free in the very cycle of Q3's first dump write, the write that loses Q2's
+    first integration: the loss merges with the waiting record first, so map 1 is never
+    sent and map 2 holds Q2's second integration alone, marked. Map 0 still arrives
+    whole; maps 3 and 4 equal the model. Returns the cycle after the run's checks."""
+    b.configure(t0, c, CTRL_IE_OVERRUN)
+    b.start(t0 + 300, CTRL_IE_OVERRUN)
+    e = -(-(t0 + 300 + 60 - BASE) // 4096)
+    q = [epoch_cycle(e) + c.period_samples * i for i in range(6)]
+    b.tready(q[1] + 4096 + 1400, RX_LOW)
+    b.stalled(q[2] + 4096)
+    b.tready(q[3] + TIE_RELEASE, RX_READY)
+    b.overruns.append((1, 1, 0, (1,)))
+    b.overruns.append((1, 2, None, (0,)))
+    b.merged.append((1, 1, 1))
+    b.stop(q[4] + 1000, CTRL_IE_OVERRUN)                      # Q4 is the last period
+    t = q[5] + 6200
+    b.status(t)
+    b.irq(t)
+    b.frames(t)
+    return t
+
+
+TIE_RELEASE = -120
+"""Cycle, from the start of Q3 in lost_records, at which the receiver raises tready
+again: the drain then becomes free in the cycle of Q3's first dump write of lag 0
+(found on this RTL with a probe of the drain and the dump write; doc/verification.rst
+section 6, case F)."""
 
 
 def run_registers(lags):
@@ -660,7 +701,11 @@ def main():
     ap.add_argument("--lags", type=int, default=48)
     ap.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     ap.add_argument("--only", nargs="*")
+    ap.add_argument("--tie-release", type=int, help="release cycle of lost_records (negative test)")
     args = ap.parse_args()
+    if args.tie_release is not None:
+        global TIE_RELEASE
+        TIE_RELEASE = args.tie_release
     for fn in RUNS:
         b = fn(args.lags)
         if args.only and b.name not in args.only:

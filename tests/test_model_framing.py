@@ -101,3 +101,58 @@ def test_reset_drops_the_run_and_its_maps():
     res = simulate(Scenario(GEN, acts))
     assert [f.map_number for f in res.frames] == [0]
     assert res.runs[0].end_kind == "reset"
+
+
+def _lost_scenario(merged):
+    # NINT 2 for five periods; P1's first integration abandoned at a split lag, its
+    # second lost, then P2's first lost: the records of P1 and P2 merge or not.
+    p0 = BASE + 4096
+    acts = _cfg(100, 0x21, 2) + [Action(400, "wr", ADDR_CTRL, CTRL_START)]
+    p4 = p0 + 4 * 8192
+    acts += [Action(p4 + 1000, "wr", ADDR_CTRL, CTRL_STOP), Action(p4 + 8192 + 7000, "end")]
+    from ddm_model.model import Model
+    model = Model(Scenario(GEN, acts, lags=48, overruns=[(0, 1, 0, (1,)), (0, 2, None, (0,))],
+                           merged=merged))
+    return model, model.run()
+
+
+def test_merged_record_drops_the_map():
+    # doc/interface.rst section 3: P1's last integration is lost and merged with P2's
+    # first before its record is drained, so map 1 is never sent, although P1's first
+    # integration was partly drained; map 2 holds P2's second integration alone, marked.
+    model, res = _lost_scenario([(0, 1, 1)])
+    assert [f.map_number for f in res.frames] == [0, 2, 3, 4]
+    run = res.runs[0]
+    p_b, _, _ = model._integration(run, run.periods[2], 1)
+    f2 = res.frames[1]
+    assert f2.overrun and f2.alt_bins is None
+    assert np.array_equal(f2.bins, p_b)
+    assert not res.frames[0].overrun and not res.frames[2].overrun
+    assert [e.kind for e in res.events].count("overrun") == 3
+    assert [e.kind for e in res.events].count("map_done") == 4
+
+
+def test_record_drained_alone_sends_the_map():
+    # The same losses without the merge: map 1 is sent, with P1's first integration in
+    # the lags before the split or in none, and P1's second in none.
+    model, res = _lost_scenario([])
+    assert [f.map_number for f in res.frames] == [0, 1, 2, 3, 4]
+    run = res.runs[0]
+    p_a, _, _ = model._integration(run, run.periods[1], 0)
+    f1 = res.frames[1]
+    assert f1.overrun
+    assert np.array_equal(f1.bins, p_a)
+    assert not f1.alt_bins.any()
+
+
+def test_merge_needs_two_adjacent_losses():
+    import pytest
+    from ddm_model.model import Model
+    p0 = BASE + 4096
+    acts = _cfg(100, 0x21, 2) + [Action(400, "wr", ADDR_CTRL, CTRL_START)]
+    acts += [Action(p0 + 4 * 8192 + 1000, "wr", ADDR_CTRL, CTRL_STOP), Action(p0 + 5 * 8192 + 7000, "end")]
+    for overruns, merged in (([(0, 1, 0, (1,))], [(0, 1, 1)]),
+                             ([(0, 1, 0, (1,)), (0, 2, None, (1,))], [(0, 1, 1)]),
+                             ([(0, 1, 0, (1,)), (0, 2, None, (0,))], [(0, 1, 0)])):
+        with pytest.raises(ValueError):
+            Model(Scenario(GEN, acts, lags=48, overruns=overruns, merged=merged)).run()

@@ -121,15 +121,18 @@ class Scenario:
     """The model's input for one bench run."""
 
     def __init__(self, gen, actions, lags=64, rst_release=4, preset_release=4,
-                 overruns=(), name=""):
+                 overruns=(), merged=(), name=""):
         self.gen = gen
         self.actions = sorted(actions, key=lambda a: a.cycle)
         self.lags = lags
         self.rst_release = rst_release
         self.preset_release = preset_release
         # Overruns the scenario causes: (run, period, integration lost from a split lag
-        # on[, integrations lost in every lag]).
+        # on or None[, integrations lost in every lag]).
         self.overruns = list(overruns)
+        # Lost integrations (run, period, integration) whose record is merged with the
+        # next lost integration before its drain starts (doc/interface.rst section 3).
+        self.merged = list(merged)
         self.name = name
 
 
@@ -654,11 +657,12 @@ class Model:
                 cache[j] = self._integration(run, period, j)
             p, a, f = cache[j]
             acc = acc or a
-            fft = fft or bool(f.any())
             if bins is None:
                 bins = np.zeros_like(p)
             if j in skip:
                 continue
+            # A lost integration never reaches the FFT.
+            fft = fft or bool(f.any())
             bins, s = datapath.accumulate(bins, p, j == 0)
             binsat = binsat or s
         return bins, acc, fft, binsat
@@ -698,6 +702,35 @@ class Model:
             return [(s1, a + T.FREEZE_SPAN, before), (b, hi, after)]
         return whole
 
+    def _dropped_maps(self, run):
+        """Periods of a run whose map is never sent (doc/interface.rst section 3): the
+        map's last integration is lost, and its record is merged with the next lost
+        integration, of a later map, before its drain starts."""
+        lost = []
+        for ov in self.sc.overruns:
+            if ov[0] == run.index:
+                for j in (tuple(ov[3]) if len(ov) > 3 else ()):
+                    lost.append((ov[1], j))
+        lost.sort()
+        dropped = set()
+        for (r, q, j) in self.sc.merged:
+            if r != run.index:
+                continue
+            if (q, j) not in lost or lost.index((q, j)) + 1 == len(lost):
+                raise ValueError("merged record of run %d period %d integration %d: that integration "
+                                 "and a later one must be lost in every lag" % (r, q, j))
+            nq, nj = lost[lost.index((q, j)) + 1]
+            # Records hold consecutive integrations: a drain between two losses would
+            # have started the waiting record.
+            cfg = run.periods[q].cfg
+            step = (q, j + 1) if j + 1 < cfg.nint else (q + 1, 0)
+            if (nq, nj) != step:
+                raise ValueError("merged record of run %d period %d integration %d: the next lost "
+                                 "integration must follow it" % (r, q, j))
+            if j == cfg.nint - 1:
+                dropped.add(q)
+        return dropped
+
     def _frames(self, end_cycle):
         self._cache = {}
         frames = []
@@ -705,6 +738,7 @@ class Model:
             periods = run.periods
             if not periods:
                 continue
+            dropped = self._dropped_maps(run)
             cut = end_cycle
             if run.end_kind == "reset":
                 cut = run.end_cycle
@@ -719,6 +753,8 @@ class Model:
                     lo = run.cycle(p.end)
                     candidates.append((p, lo, run.flush_hi, "pass"))
             for (p, lo, hi, kind) in candidates:
+                if p.index in dropped:
+                    continue
                 if hi >= cut:
                     if lo > cut:
                         continue
@@ -735,7 +771,7 @@ class Model:
                 if lost is not None:
                     alt, acc2, fft2, bsat2 = self._map(run, p, whole + (lost,))
                     bsat = bsat or bsat2
-                f = Frame(run.index, p.index & 0xFFFF, p.cfg.seq, bins, alt, lost is not None,
+                f = Frame(run.index, p.index & 0xFFFF, p.cfg.seq, bins, alt, lost is not None or bool(whole),
                           acc, fft, bsat, lo, hi, kind)
                 frames.append(f)
                 self._event("map_done", lo, hi, "run %d map %d" % (run.index, p.index))
@@ -779,7 +815,8 @@ class Model:
                     # The drain of integration j is abandoned (or, never started, lost) when
                     # the dump of sub-block 0 of integration j + 2 (same configuration)
                     # starts writing its bank.
-                    for j in (ov[2],) + (tuple(ov[3]) if len(ov) > 3 else ()):
+                    split = () if ov[2] is None else (ov[2],)
+                    for j in split + (tuple(ov[3]) if len(ov) > 3 else ()):
                         c = run.cycle(p.start + (j + 2) * p.cfg.integration_samples + p.cfg.sublen)
                         self._event("overrun", c, c + p.cfg.sublen + T.DUMP_SPAN,
                                     "run %d period %d integration %d" % (ov[0], ov[1], j), cut=cut_ev)
