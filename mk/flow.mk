@@ -30,7 +30,7 @@ PNR_COMMON := $(COMMON) flow/common.tcl constraints/ddm_func.sdc /opt/signoff/sd
 STAGES := synth floorplan scan_swap pdn scan_stitch place cts repair groute route stream
 
 # Inputs of each stage: its script, the common files and the previous checkpoint.
-IN_synth := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/unit_counts.tcl flow/design_files.tcl $(COMMON) constraints/ddm_func.sdc /opt/signoff/sdc.tcl
+IN_synth := $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl flow/unit_counts.tcl flow/design_files.tcl $(COMMON) constraints/ddm_func.sdc /opt/signoff/sdc.tcl
 IN_floorplan := $(B)/1_synth.v flow/floorplan.tcl $(PNR_COMMON)
 IN_scan_swap := $(B)/2_floorplan.odb flow/scan_swap.tcl $(PNR_COMMON)
 IN_pdn := $(B)/3_scan_swap.odb flow/pdn.tcl $(PNR_COMMON)
@@ -90,7 +90,7 @@ endef
 $(B)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(B)
 	tclsh flow/design_files.tcl $(DESIGN_JSON) files > $(B)/rtl_files.txt
-	$(call run_stage,synth,$(SYNTH) flow/synth.tcl $(B)/rtl_files.txt $@)
+	$(call run_stage,synth,$(SYNTH) tools/synth.tcl $(B)/rtl_files.txt $@)
 
 $(B)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,floorplan,DDM_NETLIST=$(B)/1_synth.v $(PNR) flow/floorplan.tcl)

@@ -1,12 +1,10 @@
-# Stage 1: synthesis of ddm with gatesyn.
-#   gatesyn flow/synth.tcl FILE_LIST NETLIST   (DDM_REPORTS from the environment)
-# FILE_LIST holds the RTL files of design.json, one a line. The netlist is mapped to the
-# slow corner's cells, with the SRAM's slow Liberty read last, and the wires estimated
-# from the technology LEF. The units stay apart as modules while they are built (logic
-# is still optimised across their borders) so that every cell of the flat netlist
-# names its unit; runs/ gets the cell count of each unit.
-source [file join [file dirname [info script]] config.tcl]
-source [file join [file dirname [info script]] unit_counts.tcl]
+# -----------------------------------------------------------------------------
+# tools/synth.tcl: synthesis of ddm to the slow corner's cells
+# -----------------------------------------------------------------------------
+# Usage: $(SYNTH) tools/synth.tcl FILE_LIST NETLIST (FILE_LIST: the RTL files, one a line)
+set ddm_flow [file join [file dirname [file normalize [info script]]] .. flow]
+source [file join $ddm_flow config.tcl]
+source [file join $ddm_flow unit_counts.tcl]
 lassign $argv file_list netlist
 set report_dir $::env(DDM_REPORTS)
 set detail_dir [file join $ddm_build reports]
@@ -18,7 +16,7 @@ close $channel
 
 set_thread_count $ddm_threads
 
-# Libraries: the standard cells first (they set the units), the SRAM last.
+# Libraries: standard cells first (they set the units), SRAM last
 read_liberty -dont_use $ddm_synth_dont_use {*}$ddm_lib_slow
 read_lef $ddm_tech_lef $ddm_cell_lef $ddm_sram_lef
 
@@ -30,22 +28,22 @@ read_lef $ddm_tech_lef $ddm_cell_lef $ddm_sram_lef
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-# Each module stays a unit of its own, with logic optimised across the borders, so that
-# the flat netlist's cell names begin with their unit's instance path.
+# Units kept as modules, optimised across their borders: every cell of the flat
+# netlist names its unit.
 set_keep_hierarchy -all -across
 
-# Ties: each constant output port gets its own tie cell; placement gives every tied
-# input its own one beside it (repair_tie_fanout).
+# Tie cells: one per constant output port; placement shares them among nearby
+# inputs (flow/ties.tcl).
 set_tie_cells -per_port -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 read_rtl -top ddm -ignore_assertions {*}$rtl_files
 read_sdc -read_dir /opt/signoff $ddm_sdc_func
 
-# ECO margin: every clk path is built for the ECO period, while the constraints stay the
-# base's. The setup uncertainty on clk grows by the difference of the two periods.
+# ECO margin: every clk path is built for the ECO period while the constraints stay
+# the base's, so the setup uncertainty of clk grows by the difference of the periods.
 set_clock_uncertainty -setup [expr {0.25 + $ddm_eco_margin}] [get_clocks clk]
 
-# The RTL's clock gates (ddm_clock_gate, sg13g2_slgcp_1) stay as instantiated.
+# Instantiated clock gates kept
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 puts "synth: [llength $clock_gates] instantiated clock gates kept"
 if {[llength $clock_gates]} {
@@ -54,7 +52,21 @@ if {[llength $clock_gates]} {
 
 synthesize
 report_results
-report_results > $report_dir/synth_summary.txt
+report_results > $detail_dir/synth_summary.txt
+# Summary for runs/: the report without the tool's own lines
+set channel [open $detail_dir/synth_summary.txt r]
+set lines {}
+foreach line [split [string trimright [read $channel] \n] \n] {
+  if {[regexp {^#|FLOW-[0-9]+|^cpu |^peak memory } $line]} {
+    continue
+  }
+  lappend lines $line
+}
+close $channel
+set channel [open $report_dir/synth_summary.txt w]
+puts $channel "Synthesis of ddm, slow corner, ideal clocks, wires by fanout, before any repair"
+puts $channel [join $lines \n]
+close $channel
 report_cell_usage > $detail_dir/synth_cells.txt
 report_checks -path_count 50 -format end > $detail_dir/synth_ends.txt
 report_estimate > $detail_dir/synth_estimate.txt
