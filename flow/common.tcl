@@ -1,7 +1,9 @@
-# Procedures shared by the laypnr stages of the ddm flow. Sourced after config.tcl.
+# -----------------------------------------------------------------------------
+# flow/common.tcl: procedures shared by the place-and-route stages
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] .. tools pnr.tcl]
 
-# Technology, cells and the SRAM; by default the slow corner for setup and the fast one
-# for hold. A report may load other corners, or one alone (slow, typ, fast).
+# Views by corner: slow for setup, fast for hold
 proc ddm_read_views {{corners {slow fast}}} {
   global ddm_tech_lef ddm_cell_lef ddm_sram_lef ddm_threads
   set_thread_count $ddm_threads
@@ -16,28 +18,28 @@ proc ddm_read_views {{corners {slow fast}}} {
   }
 }
 
-# The functional constraints, the wire values of the kit and the barred cells.
-# clock_tree_built tells the SDC's procedures (signoff's sdc.tcl) whether the tree exists yet.
+# Constraints, wire values and barred cells. clock_tree_built tells the SDC's
+# procedures whether the tree exists yet.
 proc ddm_read_constraints {{tree_built 0}} {
   global ddm_sdc_func ddm_set_rc ddm_dont_use ddm_signal_layers ddm_clock_layers
   set ::clock_tree_built $tree_built
   read_sdc $ddm_sdc_func
   source $ddm_set_rc
   set_dont_use $ddm_dont_use
-  # Routing layers need the tracks, which the floorplan lays.
+  # Layers once the floorplan has tracks
   if {[llength [[ddm_block] getTrackGrids]]} {
     set_routing_layers -signal $ddm_signal_layers -clock $ddm_clock_layers
   }
 }
 
-# Loads the checkpoint of an earlier stage.
+# Checkpoint of an earlier stage
 proc ddm_load {odb {tree_built 0} {corners {slow fast}}} {
   ddm_read_views $corners
   read_db $odb
   ddm_read_constraints $tree_built
 }
 
-# Whether the block has routed signal wires.
+# Routed signal wires present
 proc ddm_is_routed {} {
   foreach net [[ddm_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -47,8 +49,7 @@ proc ddm_is_routed {} {
   return 0
 }
 
-# Whether a clock port drives a tree: its net has no more loads than the kit's fanout
-# limit (without a tree it reaches the registers, gates and macros straight).
+# Clock tree present: the port's net has no more loads than the fanout limit
 proc ddm_has_tree {port} {
   global ddm_fanout_limit
   set net [[[ddm_block] findBTerm $port] getNet]
@@ -58,21 +59,19 @@ proc ddm_has_tree {port} {
   return [expr {[llength [$net getITerms]] <= $ddm_fanout_limit}]
 }
 
-# Wires for timing: extracted with the kit's rules where the block is routed, else
-# estimated from the places. Returns the words for a report's heading.
+# Wires for timing, extracted or estimated; returns a report's wording
 proc ddm_parasitics {} {
   global ddm_rcx_rules
   if {[ddm_is_routed]} {
     set_extraction_rules_file $ddm_rcx_rules
-    extract_parasitics -ext_model_file $ddm_rcx_rules -for_timing
+    ddm_extract_for_timing $ddm_rcx_rules
     return "wires extracted from the routed layout"
   }
   estimate_parasitics -placement
   return "wires estimated from the placement"
 }
 
-# Saves this stage's checkpoint: the database, and the same layout as DEF for
-# sign-off's early run and for pictures in OpenROAD, which cannot read laypnr's database.
+# Checkpoint: database, and DEF for sign-off's early run and for OpenROAD's pictures
 proc ddm_save {name} {
   global ddm_build
   set odb [file join $ddm_build $name.odb]
@@ -83,7 +82,7 @@ proc ddm_save {name} {
   ddm_step "saved $odb"
 }
 
-# The block and its database units.
+# Block and database units
 proc ddm_block {} {
   return [[[ord::get_db] getChip] getBlock]
 }
@@ -97,8 +96,7 @@ proc ddm_to_dbu {value} {
   return [expr {int(round($value * [ddm_dbu]))}]
 }
 
-# Instances by query: the SRAM macros, each with the name of its wrapper (CT0 ... BIN1).
-# A macro is an instance of the kit's SRAM master whose name is WRAPPER.u_macro.
+# SRAM macros by wrapper name (CT0 to CT3, BIN0, BIN1)
 proc ddm_sram_macros {} {
   global ddm_sram_master
   set found {}
@@ -115,12 +113,25 @@ proc ddm_sram_macros {} {
   return $found
 }
 
-# Flip-flops: instances whose master is a sequential standard cell with a clock pin CLK.
+# Flip-flop masters
 proc ddm_is_flop {master} {
   return [regexp {^sg13g2_s?df} [$master getName]]
 }
 
-# Writes text to a file, replacing it.
+# Core of a die: {sites rows margin_x margin_y}, sixteen sites and two rows from the
+# die's edge; an error unless the core is whole sites and rows
+proc ddm_core_grid {die_w die_h site_w row_h} {
+  set margin_x [expr {16 * $site_w}]
+  set margin_y [expr {2 * $row_h}]
+  set sites [expr {int(round(($die_w - 2 * $margin_x) / $site_w))}]
+  set rows [expr {int(round(($die_h - 2 * $margin_y) / $row_h))}]
+  if {abs($sites * $site_w + 2 * $margin_x - $die_w) > 0.001 || abs($rows * $row_h + 2 * $margin_y - $die_h) > 0.001} {
+    error "floorplan: the die $die_w x $die_h um is no whole number of sites and rows inside its margins"
+  }
+  return [list $sites $rows $margin_x $margin_y]
+}
+
+# Text into a file
 proc ddm_write_file {path text} {
   file mkdir [file dirname $path]
   set channel [open $path w]

@@ -1,17 +1,6 @@
-# Stage 7: a trial clock tree on the placement.
-#   laypnr -exit flow/cts.tcl   (DDM_REPORTS from the environment)
-# clk enters at the south-west corner and must reach every register and the six SRAM
-# clock pins, the farthest of which lie at the east edge. The tree has two parts:
-#   the trunk: strong buffers (sg13g2_buf_16) on the straight line from the clk pin to
-#     the centre of mass of the clk sinks (registers and SRAM clock pins), at most
-#     400 um apart, so that the edge arrives where the branches to all sinks are
-#     shortest on average; the trunk buffers are held (dont_touch) as placed;
-#   the tree below the trunk's end, built by the tree builder: balanced over the free
-#     registers, the clock gates' branches and the SRAM clock pins, leaves of at most 8
-#     sinks (the kit's fanout limit), its own skew bounded to 0.3 ns so that the skew
-#     over registers and SRAM clock pins meets the flow's target of 0.4 ns (limit 0.6 ns).
-# pclk gets its own small tree from its pin on the north edge. flow/clock_report.tcl
-# measures insertion delay (target 2.4 ns, limit 2.7 ns) and skew afterwards.
+# -----------------------------------------------------------------------------
+# flow/cts.tcl: clock trunk and trees
+# -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
@@ -20,9 +9,9 @@ ddm_load [file join $ddm_build 6_place.odb]
 estimate_parasitics -placement
 set block [ddm_block]
 
-# ---------------------------------------------------------------------------------
-# Trunk of clk.
-# ---------------------------------------------------------------------------------
+# Trunk of clk: clk enters at the south-west corner, and the farthest sinks lie at the
+# east edge, so strong buffers at most 400 um apart run straight from the pin to the
+# centre of the sinks, where the branches to all of them are shortest on average.
 set trunk_cell sg13g2_buf_16
 set trunk_step 400.0
 
@@ -57,8 +46,7 @@ set count [expr {max(1, int(ceil($length / $trunk_step)))}]
 ddm_step [format "cts: trunk from the clk pin (%.0f, %.0f) to the centre of %d sinks (%.0f, %.0f): %.0f um, %d buffers" \
   $start_x $start_y $sinks $target_x $target_y $length $count]
 
-# Each buffer goes after the driver of the net that holds the sinks, so the chain
-# grows from the pin towards the centre; the last one drives every sink.
+# Chain from the pin towards the centre
 set sink_net clk
 set trunk {}
 for {set k 1} {$k <= $count} {incr k} {
@@ -71,11 +59,11 @@ for {set k 1} {$k <= $count} {incr k} {
   set sink_net [[[$inst findITerm X] getNet] getName]
   lappend trunk $inst
 }
-# Held as placed: later steps neither size nor remove the trunk.
+# Trunk held as placed
 foreach inst $trunk {
   set_dont_touch [get_cells [$inst getName]]
 }
-# The chain: the port drives the first buffer, each buffer the next.
+# Chain check
 set net [$block findNet clk]
 foreach inst $trunk {
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
@@ -92,17 +80,12 @@ foreach inst $trunk {
 append trunk_report [format "  end net %s, %d sinks\n" [$net getName] $sinks]
 puts $trunk_report
 
-# ---------------------------------------------------------------------------------
-# The trees below the trunk's end and from the pclk pin.
-# ---------------------------------------------------------------------------------
+# Trees below the trunk's end and from the pclk pin: leaves of at most eight sinks,
+# skew bounded (flow/config.tcl)
 ddm_step "cts: clock trees"
-clock_tree_synthesis \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size $ddm_fanout_limit \
-  -max_skew $ddm_cts_max_skew
+ddm_clock_trees {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $ddm_fanout_limit $ddm_cts_max_skew
 
-# The constraints again, now that the tree is built: the test ports' delays follow
-# the mean arrival at the registers.
+# Constraints again: the test ports' delays follow the mean arrival
 ddm_read_constraints 1
 set_propagated_clock [all_clocks]
 

@@ -1,28 +1,22 @@
-# Stage 6: placement.
-#   laypnr -exit flow/place.tcl   (DDM_REPORTS from the environment)
-# From the stitched first placement: a buffer at each port, timing-driven global
-# placement, balanced buffer trees for scan_en and the two synchronized resets, repair
-# of slew, load and fanout, detailed placement, and setup repair with a margin that
-# makes every clk path meet the ECO period of 8.1459 ns while the constraints stay the
-# base's.
+# -----------------------------------------------------------------------------
+# flow/place.tcl: placement, control trees and repair with ECO margin
+# -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] trees.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 set report_dir $::env(DDM_REPORTS)
 ddm_load [file join $ddm_build 5_scan_stitch.odb]
 
-# A buffer on every port that switches: the neighbouring blocks see one known gate.
-# Later repairs keep them: without this setting, setup repair took the buffer of
+# Port buffers, kept by later repairs: without that, setup repair took the buffer of
 # pwdata[2] out and drove the register file's logic from the port straight.
 ddm_step "place: port buffers"
-set_opt_config -keep_port_buffers 1
-# Outputs drive the neighbour's 20 fF through a buffer of drive 4, as the constraints'
-# driving cell does; inputs take the smallest buffer.
+ddm_keep_port_buffers
+# Outputs drive 20 fF through drive 4, as the constraints' driving cell
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
-# buffer_ports leaves out the inputs under case analysis: the test controls get their
-# buffers here, beside their pins.
+# Test controls, which buffer_ports leaves out under case analysis
 set block [ddm_block]
 set test_roots [dict create]
 foreach port {scan_en test_mode} {
@@ -33,16 +27,14 @@ foreach port {scan_en test_mode} {
   dict set test_roots $port [[[$inst findITerm X] getNet] getName]
 }
 
-# Trees. scan_en from its port buffer; each synchronized reset from the cell that the
-# reset synchronizer's second stage drives (the test-mode bypass multiplexer), whose
-# output reaches every reset pin of its domain.
+# Roots of the trees: scan_en's port buffer, and each reset synchronizer's test-mode
+# bypass multiplexer, which reaches every reset pin of its domain
 proc ddm_reset_root {stage_pattern} {
   foreach inst [[ddm_block] getInsts] {
     if {![string match $stage_pattern [$inst getName]]} {
       continue
     }
-    # The second stage also feeds the scan chain; the reset goes through the multiplexer,
-    # maybe behind buffers that placement has put in.
+    # Through buffers to the multiplexer; the scan chain aside
     set muxes {}
     set nets [list [[$inst findITerm Q] getNet]]
     while {[llength $nets]} {
@@ -71,25 +63,21 @@ set trees [dict create \
   scan_en [dict get $test_roots scan_en] \
   rst_clk_n [[ddm_reset_root {u_rst_clk.stage2*}] getName] \
   rst_pclk_n [[ddm_reset_root {u_rst_pclk.stage2*}] getName]]
-# While placement repairs timing, the tree nets are held, so that it buffers them not at all.
+# Tree nets held during placement
 dict for {name root} $trees {
   set_dont_touch [sta::db_to_sta_net [$block findNet $root]]
 }
 
-# Capture registers of the SRAM read data. Read data leave a macro 6.5 ns after its
-# clock at the slow corner, so the plan registers them within about 50 um of each output
-# pin, with no logic between: each flip-flop whose D is the only load of an A_DOUT pin
-# goes in front of that pin, one row clear of the macro's halo. It stays there (FIRM)
-# while global placement arranges the rest, and the read data nets are held so that
-# placement puts no buffer on them; detailed placement then finds each register a
-# legal site near by.
+# SRAM read data capture registers. Read data leave a macro 6.5 ns after its clock at
+# the slow corner, so each register goes in front of its A_DOUT pin, one row clear of
+# the halo, FIRM through global placement, with no buffer on the read data net.
 set row_h [ddm_um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set captured 0
 set capture_registers {}
 set capture_nets {}
 dict for {wrapper macro} [ddm_sram_macros] {
   set box [$macro getBBox]
-  # The pin edge faces north for a mirrored macro (MX), south otherwise.
+  # Pin edge north for MX
   set facing_north [expr {[$macro getOrient] eq "MX"}]
   foreach iterm [$macro getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
@@ -116,13 +104,10 @@ dict for {wrapper macro} [ddm_sram_macros] {
 }
 ddm_step "place: $captured SRAM capture registers in front of their pins"
 
-# Port registers. S1 registers the sample and replica buses next to their pins on the
-# west edge, and the stream's output registers drive their pins on the east edge: both
-# budgets count from the clock pin, so a register far from its pin spends the budget
-# on wire. Each register that a port reaches through its buffer alone goes in front of
-# that pin, one row inside the core, and stays there while global placement runs.
+# Port registers in front of their pins: the budgets count from the clock pin, so a
+# register far from its pin spends them on wire.
 proc ddm_port_register {bterm} {
-  # The flip-flop on the port's path, through buffers and inverters; "" if none alone.
+  # Flip-flop behind buffers alone, or ""
   set net [$bterm getNet]
   for {set depth 0} {$depth < 4} {incr depth} {
     if {[$bterm getIoType] eq "OUTPUT"} {
@@ -181,11 +166,23 @@ foreach bterm [$block getBTerms] {
 }
 ddm_step "place: [llength $port_registers] port registers in front of their pins"
 
+# Constants: RESET_B of the flip-flops without a reset, the SRAMs' test and mask
+# inputs. Synthesis buffers each constant net, and timing-driven placement buffered
+# the 6,984 RESET_B pins again (1,232 cells); one tie cell for each cluster of up to
+# eight nearby inputs serves them instead (runs/records/cell_growth.rst).
+lassign [ddm_share_ties $ddm_fanout_limit] tied_pins tie_cells tie_buffers
+global_connect
+ddm_step "place: $tie_cells tie cells for $tied_pins constant inputs, $tie_buffers buffers taken out"
+
 ddm_step "place: timing-driven global placement"
 global_placement -timing_driven -density $ddm_place_density -skip_initial_place
 foreach flop [concat $capture_registers $port_registers] {
   $flop setPlacementStatus PLACED
 }
+# Constants again, clustered at the new places
+lassign [ddm_share_ties $ddm_fanout_limit] tied_pins tie_cells tie_buffers
+global_connect
+ddm_step "place: $tie_cells tie cells for $tied_pins constant inputs after global placement"
 foreach net $capture_nets {
   unset_dont_touch [sta::db_to_sta_net $net]
 }
@@ -204,8 +201,7 @@ ddm_write_file [file join $report_dir buffer_trees.txt] $tree_report
 
 ddm_step "place: repair of slew, load and fanout"
 estimate_parasitics -placement
-repair_design -case_ports
-repair_tie_fanout
+ddm_repair_design_all_ports
 
 ddm_step "place: detailed placement"
 detailed_placement
@@ -213,7 +209,7 @@ estimate_parasitics -placement
 
 ddm_step "place: setup repair to a margin of [format %.4f $ddm_eco_margin] ns"
 repair_timing -setup -setup_margin $ddm_eco_margin
-# Setup repair may leave a net over a slew or load limit; a last repair mends it.
+# Slew and load after setup repair
 estimate_parasitics -placement
 repair_design
 detailed_placement

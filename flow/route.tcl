@@ -1,14 +1,6 @@
-# Stage 10: detailed route, antennas, fill, the final database.
-#   laypnr -exit flow/route.tcl   (DDM_REPORTS, DDM_VARIANT from the environment)
-# The detailed router follows the guides of stage 9 on Metal1 to Metal5 (signals from
-# Metal2 up; Metal1 only where a wire reaches a pin), checks its result against the
-# technology LEF's rules and cures the antenna violations that it can. The antenna
-# rules are then checked again; what remains is repaired with diodes (sg13g2_antennanp)
-# and routed anew. The rows are then filled with plain filler cells (no decap cells:
-# beside routed Metal1 they break the kit's rule M1.b), every supply pin is joined to
-# its net, and the result is checked: legal placement, no routing marker, no open wire.
-# The database and the DEF of the variant (build/ddm/VARIANT/final.odb and final.def)
-# are written before any extraction, which would drop the router's patches.
+# -----------------------------------------------------------------------------
+# flow/route.tcl: detailed route, antennas, fill, final database
+# -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
@@ -23,12 +15,7 @@ file mkdir [file join $ddm_build reports]
 
 ddm_step "route: detailed route"
 detailed_route -output_drc [file join $ddm_build reports 10_route_drc.rpt] -verbose 1
-# The router's checker, run afresh on the routed design: the count of its markers.
-proc ddm_markers {} {
-  detailed_route -check_only
-  return [drt::detailed_route_num_drvs]
-}
-set markers [ddm_markers]
+set markers [ddm_route_markers]
 ddm_step "route: $markers markers after the route"
 
 ddm_step "route: antenna check"
@@ -48,23 +35,23 @@ ddm_step "route: filler cells"
 filler_placement $ddm_fill_cells
 global_connect
 
-# Checks of the routed layout.
+# Checks
 set failures {}
 if {[catch {check_placement -verbose} message]} {
   lappend failures "check_placement: $message"
 }
-set markers [ddm_markers]
+set markers [ddm_route_markers]
 if {$markers > 0} {
   lappend failures "$markers routing markers (build/ddm/reports/10_route_drc.rpt)"
 }
-set faults [check_wiring]
+set faults [ddm_wiring_faults]
 if {$faults > 0} {
-  lappend failures "check_wiring: $faults faults"
+  lappend failures "$faults wiring faults"
 }
 if {$antennas > 0} {
   lappend failures "$antennas antenna violations (build/ddm/reports/10_route_antenna.rpt)"
 }
-# Supply pins of every instance on their nets.
+# Supply pins joined
 set unjoined 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -102,7 +89,8 @@ if {[llength $failures]} {
   error "route: [llength $failures] failures"
 }
 
-# The final database and DEF, before any extraction.
+# Final database and DEF, written before any extraction, which would drop the
+# router's patches
 set out [file join $ddm_build $variant]
 file mkdir $out
 write_db [file join $out final.odb.tmp]

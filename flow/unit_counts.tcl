@@ -1,10 +1,8 @@
-# Cell counts by unit of the synthesized netlist, sourced by flow/synth.tcl, which calls
-# ddm_unit_counts on the flat netlist that it has written. The units are kept apart as modules and the netlist is written flat with
-# their paths, so every cell's name begins with the instance path of its unit:
-#   u_corr.g_group[2].g_lag[5].u_lag._340_  is a cell of one ddm_lag.
-# Table 1 counts by top-level instance (cells of the top itself under "ddm").
-# Table 2 counts by instance path with indexes replaced by [*], with the number of
-# instances, so that repeated units (the 64 lags) show their count each.
+# -----------------------------------------------------------------------------
+# flow/unit_counts.tcl: synthesized cells counted by unit
+# -----------------------------------------------------------------------------
+# Cell names of the flat netlist begin with their unit's instance path, such as
+# u_array.g_group[2].g_lag[5].u_lag._340_; repeated units count under one pattern.
 proc ddm_unit_counts {netlist path} {
   set by_top [dict create]
   set by_path [dict create]
@@ -13,7 +11,7 @@ proc ddm_unit_counts {netlist path} {
   set channel [open $netlist r]
   set names {}
   while {[gets $channel line] >= 0} {
-    # An instance: "  CELL NAME (" or "  CELL \ESCAPED.NAME  (".
+    # Instance line
     if {[regexp {^\s+(sg13g2_\w+|RM_\w+)\s+\\?(\S+)\s+\($} $line -> ref name]} {
       lappend names $name
     }
@@ -32,7 +30,7 @@ proc ddm_unit_counts {netlist path} {
     dict incr by_path $pattern
     dict set instances $pattern $owner 1
   }
-  set text "Synthesized cells by unit (gatesyn, slow corner), $total cells in all\n\n"
+  set text "Synthesized cells by unit (slow corner), $total cells in all\n\n"
   append text [format "%-44s %8s\n" "top-level instance" cells]
   foreach unit [lsort [dict keys $by_top]] {
     append text [format "%-44s %8d\n" $unit [dict get $by_top $unit]]

@@ -1,70 +1,32 @@
-# Procedures shared by the timing ECO rounds of ddm (flow/eco/roundN.tcl).
-# Sourced after flow/config.tcl and flow/common.tcl.
-#
-# A round works on a routed database (the base revision's build/ddm/base/final.odb, or
-# the previous round's build/ddm/eco/roundN.odb) with the parasitics that sign-off
-# extracted from that database, and the functional SDC at the ECO period (8.1459 ns).
-# It may only size cells and add buffers: the logic function, the pins, the macro places
-# and the clock tree stay as they are, and no flip-flop is added (doc/eco.rst). Each
-# round (flow/eco/round1.tcl calls these procedures in this order):
-#   1. loads the database, the SDC at the ECO period and sign-off's parasitics by corner
-#      (eco_load);
-#   2. notes every standard cell (master, place, orientation) as the start of the count
-#      (eco_snapshot);
-#   3. opens an incremental global route and buffers each input port whose net reaches
-#      logic with no buffer in between, and each output port that logic drives straight:
-#      sign-off's electrical check asks for a buffer at every port that switches
-#      (eco_buffer_ports);
-#   4. marks the clock tree and the registers dont_touch (eco_freeze_clock_tree);
-#   5. repairs setup where the worst slack at the slow corner is under the setup margin,
-#      and hold where the worst slack of both corners is under the hold margin, by sizing
-#      and buffering alone (eco_repair);
-#   6. puts every unchanged cell that the repair shifted back in its place, counts the
-#      instances added, resized, moved and removed against the start, and stops if their
-#      share of the start's instances is over the allowance of 4 % (eco_restore_places,
-#      eco_changes, eco_check_allowance);
-#   7. if anything changed: places the new and resized cells with every unchanged cell
-#      LOCKED, so that only these move, counts again, destroys the wires of the touched
-#      nets and routes them again (incremental global route, then detailed route), cures
-#      antenna violations and fills the rows (eco_place, eco_touched_nets, eco_route);
-#   8. checks the layout (eco_finish) and writes build/ddm/eco/roundN.odb and .def, the
-#      same as build/ddm/eco/final.odb and .def, the newest ECO database, which
-#      sign-off's eco variant reads (eco_save).
+# -----------------------------------------------------------------------------
+# flow/eco/eco.tcl: procedures shared by the ECO rounds
+# -----------------------------------------------------------------------------
+# Sourced by flow/eco/roundN.tcl after flow/config.tcl and flow/common.tcl; the
+# procedure is in doc/eco.rst.
 
-# ---------------------------------------------------------------------------------
-# Settings
-# ---------------------------------------------------------------------------------
-# The ECO period of clk, and the share of the start's instances that all rounds
-# together may add, resize or move (requirements, item 7).
+# Period and allowance of all rounds together
 set eco_period $ddm_eco_period
 set eco_allowance_pct 4.0
-# Trials of the procedure itself (doc/eco.rst, section 6) may time a shorter period, so
-# that there is something to repair, or lower the allowance, so that the count must stop
-# the round. They write into another build folder (DDM_BUILD).
+# Trials of the procedure itself (doc/eco.rst, section 6) may time a shorter period or
+# lower the allowance, in another build folder (DDM_BUILD).
 if {[info exists ::env(DDM_ECO_TRIAL_PERIOD)]} {
   set eco_period $::env(DDM_ECO_TRIAL_PERIOD)
 }
 if {[info exists ::env(DDM_ECO_TRIAL_ALLOWANCE_PCT)]} {
   set eco_allowance_pct $::env(DDM_ECO_TRIAL_ALLOWANCE_PCT)
 }
-# Repair triggers and targets. Setup: sign-off's slack and the round's own agreed within
-# about 1 ps on the base; rerouting the changed nets moves a path by up to some 50 ps,
-# so setup is repaired to 0.05 ns wherever it is under that. Hold: repaired to 0.02 ns
-# wherever it is under that, on the ends that miss it only.
+# Repair triggers and targets: rerouting the changed nets moves a path by up to some
+# 50 ps, so setup is repaired to 0.05 ns; hold to 0.02 ns, on the ends that miss it.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
-# Hold repair may add at most this share of the instances as delay cells.
+# Delay cells, percent of the instances at most
 set eco_hold_buffer_pct 2
-# The buffer put between a port and the logic behind it: the cell of the flow's own
-# port buffers.
+# Port buffer, as the flow's own
 set eco_port_buffer sg13g2_buf_1
-# The sign-off corners whose parasitics a round reads: laypnr corner, sign-off name.
+# Corners: the flow's name, sign-off's name
 set eco_spef_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 
-# ---------------------------------------------------------------------------------
-# Loading
-# ---------------------------------------------------------------------------------
-# A path below the repository root, as the root sees it (for reports and headers).
+# Path below the repository root
 proc eco_relative {path} {
   global ddm_root
   set path [file normalize $path]
@@ -76,9 +38,7 @@ proc eco_relative {path} {
   return $path
 }
 
-# Loads a routed database with the slow and fast views, the functional SDC at the ECO
-# period with the tree built and the clocks propagated, and sign-off's parasitics of
-# that database (SPEF_DIR/CORNER.spef) for each corner.
+# Routed database at the ECO period with sign-off's parasitics (SPEF_DIR/CORNER.spef)
 proc eco_load {odb spef_dir} {
   global eco_period eco_spef_corners
   if {![file isfile $odb]} {
@@ -92,7 +52,7 @@ proc eco_load {odb spef_dir} {
     if {![file isfile $spef]} {
       error "eco: no parasitics $spef (run the sign-off of the start database first)"
     }
-    # Parasitics of an older layout would time the wrong wires.
+    # Parasitics of an older layout would time other wires
     if {[file mtime $spef] < [file mtime $odb]} {
       error "eco: the parasitics $spef are older than the database $odb: run its sign-off again"
     }
@@ -105,10 +65,7 @@ proc eco_load {odb spef_dir} {
   ddm_step "eco: loaded [eco_relative $odb], clk at $period ns, parasitics of [eco_relative $spef_dir]"
 }
 
-# ---------------------------------------------------------------------------------
-# Timing figures
-# ---------------------------------------------------------------------------------
-# Worst slacks: setup at the slow corner, hold over both corners, and the failing ends.
+# Worst slacks and failing ends
 proc eco_slacks {} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
@@ -130,7 +87,7 @@ proc eco_slack_text {slacks} {
     [dict get $slacks hold] [dict get $slacks hold_ends]]
 }
 
-# The worst setup and hold paths, one line each: slack, start and end.
+# Worst paths, one line each
 proc eco_worst_paths {side count} {
   set paths {}
   foreach path [find_timing_paths -path_delay $side -group_path_count $count -sort_by_slack] {
@@ -146,13 +103,7 @@ proc eco_worst_paths {side count} {
   return [join $lines \n]
 }
 
-# ---------------------------------------------------------------------------------
-# The start of the count
-# ---------------------------------------------------------------------------------
-# Fillers (and decoupling cells, which the flow does not use) are not counted: they are
-# placed anew after each edit, and sign-off's frozen check leaves them out. The macros are
-# not counted either; they cannot change. What is counted equals sign-off's figure
-# placed_cells: every standard cell, antenna diodes included.
+# Counted cells: every standard cell but fillers, as sign-off's placed_cells
 proc eco_is_filler {master} {
   return [expr {[$master getType] eq "CORE_SPACER"}]
 }
@@ -161,7 +112,7 @@ proc eco_is_counted {master} {
   return [expr {![eco_is_filler $master] && ![$master isBlock]}]
 }
 
-# Every counted instance: name -> {master x y orientation status}.
+# Snapshot: name -> {master x y orientation status}
 proc eco_snapshot {} {
   set snapshot [dict create]
   foreach inst [[ddm_block] getInsts] {
@@ -175,8 +126,8 @@ proc eco_snapshot {} {
   return $snapshot
 }
 
-# The changes against a snapshot: a dict of lists added, resized, moved, removed. As in
-# sign-off's frozen check, a cell that was resized and also moved counts in both lists.
+# Changes against a snapshot; a cell resized and moved counts in both lists, as in
+# sign-off's frozen check
 proc eco_changes {start} {
   set changes [dict create added {} resized {} moved {} removed {}]
   set now [eco_snapshot]
@@ -202,8 +153,7 @@ proc eco_changes {start} {
   return $changes
 }
 
-# The changed share of the start's instances, in percent: added, resized and moved
-# together, as the goal in signoff/eco.toml counts them.
+# Changed share in percent, as the goal in signoff/ddm_eco.toml counts it
 proc eco_share {changes start_count} {
   set changed [expr {[llength [dict get $changes added]] + [llength [dict get $changes resized]] + [llength [dict get $changes moved]]}]
   return [expr {100.0 * $changed / $start_count}]
@@ -217,8 +167,7 @@ proc eco_change_text {changes start_count} {
     [eco_share $changes $start_count] $eco_allowance_pct [expr {int($eco_allowance_pct * $start_count / 100.0)}]]
 }
 
-# Stops the round if the changes are over the allowance, or if any cell was removed
-# (a round only sizes and adds buffers).
+# Allowance and no removed cell
 proc eco_check_allowance {changes start_count label} {
   global eco_allowance_pct
   set share [eco_share $changes $start_count]
@@ -231,12 +180,7 @@ proc eco_check_allowance {changes start_count label} {
   }
 }
 
-# ---------------------------------------------------------------------------------
-# What stays: the clock tree and the registers
-# ---------------------------------------------------------------------------------
-# The clock tree: from each clock port, every buffer, inverter and clock gate that its
-# nets reach before the registers and macros, and those nets. All are dont_touch, and so
-# are the registers, whose clock pins end the tree's wires.
+# Clock tree cells and nets, and the registers, dont_touch
 proc eco_freeze_clock_tree {} {
   set block [ddm_block]
   set tree_insts {}
@@ -272,7 +216,7 @@ proc eco_freeze_clock_tree {} {
       if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv|slgcp|lgcp|dlygate)} $master_name]} {
         continue
       }
-      # A clock gate passes the clock from its clock pin only, not from its enables.
+      # Clock gates from their clock pin only
       if {[regexp {lgcp} $master_name] && [[$iterm getMTerm] getName] ne "CLK"} {
         continue
       }
@@ -300,10 +244,7 @@ proc eco_freeze_clock_tree {} {
   return [dict create cells $tree_insts nets $tree_nets registers [llength $registers]]
 }
 
-# ---------------------------------------------------------------------------------
-# Edits
-# ---------------------------------------------------------------------------------
-# Whether a master is a buffer (delay cells included) by its Liberty function.
+# Buffer by Liberty function, delay cells included
 proc eco_is_buffer {master_name} {
   set cells [get_lib_cells $master_name]
   if {![llength $cells]} {
@@ -312,11 +253,8 @@ proc eco_is_buffer {master_name} {
   return [get_property [lindex $cells 0] is_buffer]
 }
 
-# Buffers the ports that reach logic with no buffer in between; returns the new cells.
-# Inputs: the loads of the port's net that are neither buffers nor antenna diodes get
-# one new buffer in front of them. Outputs: a port driven by logic (tie cells aside,
-# which give a constant) gets a buffer after the driver. Clock ports are left out: their
-# nets are the clock tree's.
+# Buffers on ports that reach logic straight (sign-off's electrical check); clock ports
+# aside
 proc eco_buffer_ports {} {
   global eco_port_buffer
   set block [ddm_block]
@@ -368,32 +306,26 @@ proc eco_buffer_ports {} {
   return $added
 }
 
-# Setup and hold repair by sizing and buffering alone, where a margin is missed. The
-# logic is kept (no pin swaps, no rebuilt cones, no copies of gates or registers), no
-# cell is moved by the repair, and the clock tree is not changed (no last-gasp moves).
+# Setup and hold repair by sizing and buffering alone, logic and tree kept
 proc eco_repair {} {
   global eco_setup_margin eco_hold_margin eco_hold_buffer_pct
-  set_opt_config -keep_logic 1 -copy_registers off
+  ddm_eco_keep_logic
   set done {}
   if {[worst_slack -max] < $eco_setup_margin} {
     ddm_step "eco: setup repair to a margin of $eco_setup_margin ns (worst [format %.3f [worst_slack -max]] ns)"
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} \
-      -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_cell_moves -copy_registers off
+    ddm_eco_repair_setup $eco_setup_margin
     lappend done setup
   }
   if {[worst_slack -min] < $eco_hold_margin} {
     ddm_step "eco: hold repair to a margin of $eco_hold_margin ns (worst [format %.3f [worst_slack -min]] ns)"
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only \
-      -max_buffer_percent $eco_hold_buffer_pct -skip_cell_moves
+    ddm_eco_repair_hold $eco_hold_margin $eco_hold_buffer_pct
     lappend done hold
   }
   return $done
 }
 
-# The repair places its new cells itself and may shift unchanged neighbours, clock tree
-# cells among them, to make room. Each unchanged instance that moved goes back to its
-# start place and orientation; the new and resized cells are then placed around them
-# (eco_place). Returns the names of the instances put back.
+# Unchanged cells back in their places: the repair may shift neighbours, clock tree
+# cells among them, to make room for its new cells.
 proc eco_restore_places {start} {
   set block [ddm_block]
   set restored {}
@@ -419,11 +351,7 @@ proc eco_restore_places {start} {
   return $restored
 }
 
-# ---------------------------------------------------------------------------------
-# Placement and routing of the changed cells
-# ---------------------------------------------------------------------------------
-# Places the new and resized cells with every unchanged instance LOCKED, then gives each
-# locked instance its status again. Fillers go first; they are placed anew at the end.
+# Changed cells placed around the locked rest
 proc eco_place {start} {
   set block [ddm_block]
   remove_fillers
@@ -440,7 +368,7 @@ proc eco_place {start} {
     lappend locked [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus LOCKED
   }
-  # The macros are held too.
+  # Macros held
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "LOCKED"} {
       lappend locked [list $inst [$inst getPlacementStatus]]
@@ -456,8 +384,7 @@ proc eco_place {start} {
   ddm_step "eco: placed the changed cells, [llength $locked] instances held"
 }
 
-# The signal nets to route again: those on the changed cells and on the cells that the
-# repair shifted (NAMES), and every connected signal net that an edit left without wire.
+# Nets to route again
 proc eco_touched_nets {changes names} {
   set block [ddm_block]
   set nets [dict create]
@@ -478,9 +405,7 @@ proc eco_touched_nets {changes names} {
   return $nets
 }
 
-# Routes the touched nets again: their wires go, the incremental global route that began
-# before the edits ends, and the detailed router routes what has no wire; antenna
-# violations are cured as in the base flow (flow/route.tcl).
+# Touched nets routed again, antennas cured as in flow/route.tcl
 proc eco_route {touched} {
   global ddm_build ddm_antenna_rounds
   dict for {name net} $touched {
@@ -508,9 +433,7 @@ proc eco_route {touched} {
   return [dict create antennas $antennas diodes $diodes rounds $rounds]
 }
 
-# Fills the rows and joins the supply pins (if FILL), and checks the layout: legal
-# placement, no routing marker, no wiring fault, no antenna violation, every supply pin
-# on its net. Returns the failures and the counts.
+# Fill and layout checks
 proc eco_finish {fill} {
   global ddm_fill_cells
   set block [ddm_block]
@@ -522,14 +445,13 @@ proc eco_finish {fill} {
   if {[catch {check_placement -verbose} message]} {
     lappend failures "check_placement: $message"
   }
-  detailed_route -check_only
-  set markers [drt::detailed_route_num_drvs]
+  set markers [ddm_route_markers]
   if {$markers > 0} {
     lappend failures "$markers routing markers"
   }
-  set faults [check_wiring]
+  set faults [ddm_wiring_faults]
   if {$faults > 0} {
-    lappend failures "check_wiring: $faults faults"
+    lappend failures "$faults wiring faults"
   }
   set antennas [check_antennas]
   if {$antennas > 0} {
@@ -549,9 +471,9 @@ proc eco_finish {fill} {
   return [dict create failures $failures markers $markers faults $faults antennas $antennas]
 }
 
-# Writes the round's database and DEF, and the same as the newest ECO database. Each DEF
-# opens with a comment that names the round's script and its start database. Where a
-# round changed nothing, that comment is all that sets its DEF apart from the start's.
+# Round's database and DEF, also as final.odb and final.def. The DEF's first line names
+# the round: sign-off's frozen check refuses a start that is the final layout byte for
+# byte, and for a round that changed nothing this line is the only difference.
 proc eco_save {round start_odb} {
   global ddm_build eco_period
   set folder [file join $ddm_build eco]

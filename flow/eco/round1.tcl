@@ -1,20 +1,6 @@
-# ECO round 1: the routed base database at the ECO period of 8.1459 ns (122.76 MHz).
-#   laypnr -exit flow/eco/round1.tcl
-#   (DDM_BUILD as in the flow; DDM_ECO_START, default build/ddm/base/final.odb;
-#    DDM_ECO_PARASITICS, default build/eco_probe/parasitics, the folder of sign-off's
-#    SPEF files of the start database timed at the ECO period: make eco-probe)
-# The round reads the base database with sign-off's parasitics and the functional SDC
-# at 8.1459 ns, and changes only what sign-off at that period would fail:
-#   - ports that reach logic with no buffer in between get one (electrical check);
-#   - setup under 0.05 ns at the slow corner is repaired by sizing and buffering;
-#   - hold under 0.02 ns at either corner is repaired by delay cells on the ends that
-#     miss it.
-# The clock tree and the registers are dont_touch; only new and resized cells are
-# placed, every other instance stays where it is. The changed nets are routed again.
-# Writes build/ddm/eco/round1.odb and .def (also as final.odb and final.def, the newest
-# ECO database) and the report build/ddm/eco/round1.txt. The round fails, and writes no
-# database, if more than 4 % of the base's instances would change or a check of the
-# layout fails. doc/eco.rst gives the procedure and each round's results.
+# -----------------------------------------------------------------------------
+# flow/eco/round1.tcl: ECO round 1 on the routed base
+# -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. config.tcl]
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] eco.tcl]
@@ -30,7 +16,7 @@ if {[info exists ::env(DDM_ECO_PARASITICS)]} {
 }
 set report [file join $ddm_build eco round$round.txt]
 
-# 1. The start database at the ECO period, with sign-off's parasitics.
+# Start database at the ECO period, sign-off's parasitics
 eco_load $start_odb $spef_dir
 set block [ddm_block]
 foreach {layer share} $ddm_layer_adjustments {
@@ -41,13 +27,11 @@ ddm_step "eco: round $round before: [eco_slack_text $before]"
 set worst_setup_before [eco_worst_paths max 5]
 set worst_hold_before [eco_worst_paths min 5]
 
-# 2. The start of the count.
+# Start of the count
 set start [eco_snapshot]
 set start_count [dict size $start]
 
-# 3 to 5. The edits, inside one incremental global route: the port buffers, then what
-# stays is marked, then the timing repair. Unchanged cells that the repair shifted go
-# back to their places.
+# Edits inside one incremental global route
 global_route -start_incremental
 set port_buffers [eco_buffer_ports]
 set frozen [eco_freeze_clock_tree]
@@ -56,9 +40,7 @@ set shifted [eco_restore_places $start]
 set edited [eco_changes $start]
 eco_check_allowance $edited $start_count "round $round after the edits"
 
-# 6 to 8. Where the round changed something: placement of the changed cells around the
-# held ones, the count once they are placed, routing of the touched nets and fill.
-# Otherwise the layout stays as it was read. The layout's checks run in either case.
+# Placement, count, routing and fill where the round changed something
 if {[eco_share $edited $start_count] > 0 || [llength $shifted]} {
   eco_place $start
   set changes [eco_changes $start]
@@ -77,8 +59,7 @@ if {[eco_share $edited $start_count] > 0 || [llength $shifted]} {
 set finish [eco_finish $filled]
 set failures [dict get $finish failures]
 
-# The report (timing after the round: the round's own extraction, an estimate; the
-# figure that counts is sign-off's).
+# Report; the timing after the round is the round's own estimate
 set text "ECO round $round of ddm at the ECO period of $eco_period ns\n"
 append text "start database: [eco_relative $start_odb]\n"
 append text "parasitics: sign-off's extraction of the start database, [eco_relative $spef_dir]\n\n"
@@ -113,11 +94,11 @@ if {[llength $failures]} {
   error "eco: round $round: [llength $failures] failures"
 }
 
-# 9. The database, before any extraction, which would drop the router's patches.
+# Database, written before any extraction, which would drop the router's patches
 eco_save $round $start_odb
 
 set_extraction_rules_file $ddm_rcx_rules
-extract_parasitics -ext_model_file $ddm_rcx_rules -for_timing
+ddm_extract_for_timing $ddm_rcx_rules
 set after [eco_slacks]
 append text "\nTiming after the round, wires extracted by the round with the kit's rules (an estimate):\n  [eco_slack_text $after]\n"
 append text "  worst setup paths (slow corner):\n[eco_worst_paths max 5]\n"
