@@ -1,6 +1,7 @@
-# Prints one entry of the design description design.json, one word a line:
-#   tclsh flow/design_files.tcl design.json files|top|inc
-# The flow's make rules use it to hand the RTL list to synthesis.
+# -----------------------------------------------------------------------------
+# flow/design_files.tcl: one entry of design.json, a word a line
+# -----------------------------------------------------------------------------
+# Usage: tclsh flow/design_files.tcl design.json files|top|inc
 package require json
 lassign $argv design_json key
 set channel [open $design_json r]

@@ -1,16 +1,6 @@
-# Stage 9: global route, timing repair on the global routes, antenna repair.
-#   laypnr -exit flow/global_route.tcl   (DDM_REPORTS from the environment)
-# Signals route on Metal2 to Metal5 (clocks on Metal3 to Metal5); Metal1 carries only
-# the cells' pins and rails, TopMetal1 the supply straps, TopMetal2 nothing. The layer
-# adjustments leave room for the detailed router where pins crowd the lower layers:
-# 0.65 of Metal2, 0.5 of Metal3 and 0.15 of Metal4 and Metal5 are held back.
-# The route must end with no gcell edge over its capacity: the stage fails otherwise and
-# names the crowded edges. The wires are then estimated from the global routes with the
-# kit's extraction rules, and timing is repaired where it falls short of the margins of
-# stage 8: setup to the ECO period, hold at both corners. Repaired cells are placed
-# again and their nets routed anew (incremental global route). Last, the antenna rules
-# are checked on the global routes and repaired with the kit's diode, sg13g2_antennanp.
-# The guides go to build/ddm/9_groute.guide for the detailed router.
+# -----------------------------------------------------------------------------
+# flow/global_route.tcl: global route, repair on its wires, antennas
+# -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
@@ -26,7 +16,7 @@ file mkdir [file join $ddm_build reports]
 set congestion [file join $ddm_build reports 9_groute_congestion.rpt]
 file delete -force $congestion
 
-# Edges over capacity in the congestion report: {edges tracks text}.
+# Edges over capacity: {edges tracks text}. The stage fails on any.
 proc ddm_overflow {path} {
   set edges 0
   set tracks 0
@@ -69,13 +59,12 @@ if {$edges} {
 }
 ddm_step "global_route: no gcell edge over capacity"
 
-# Wires from the global routes, priced with the kit's extraction rules.
+# Wires from the global routes
 set_extraction_rules_file $ddm_rcx_rules
 estimate_parasitics -global_routing
 ddm_slacks "on the global routes"
 
-# Repair where a margin is missed: the new and resized cells are placed again, and
-# their nets routed anew.
+# Repair where a margin is missed, then incremental route
 set repaired 0
 if {[worst_slack -max] < $ddm_eco_margin || [worst_slack -min] < $ddm_hold_margin} {
   set repaired 1
@@ -95,7 +84,7 @@ if {[worst_slack -max] < $ddm_eco_margin || [worst_slack -min] < $ddm_hold_margi
   ddm_slacks "after repair on the global routes"
 }
 
-# Antennas on the global routes: diodes where a bridge on a higher layer cannot cure.
+# Antenna repair with diodes
 ddm_step "global_route: antenna check and repair"
 set before [check_antennas]
 set diodes 0

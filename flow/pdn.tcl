@@ -1,21 +1,13 @@
-# Stage 4: power grid.
-#   laypnr -exit flow/pdn.tcl   (DDM_REPORTS from the environment)
-# One supply pair, VDD and VSS, for the cells and the SRAMs (VDD!, VDDARRAY! on VDD;
-# VSS! on VSS). The grid, from the bottom up:
-#   Metal1 rails along the rows;
-#   Metal5 horizontal straps over the core, and denser ones across each SRAM, where
-#     they join its upright Metal4 supply pins;
-#   TopMetal1 vertical straps over the whole block: the block's supply pins, which the
-#     chip's TopMetal2 straps cross. Nothing is drawn on TopMetal2, which is the chip's.
-# The rails join TopMetal1 through via stacks where the straps cross them; Metal5
-# joins TopMetal1 at every crossing.
+# -----------------------------------------------------------------------------
+# flow/pdn.tcl: power grid on Metal1, Metal5 and TopMetal1
+# -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
 set report_dir $::env(DDM_REPORTS)
 ddm_load [file join $ddm_build 3_scan_swap.odb]
 
-# Supply pins of every instance onto the two nets.
+# One supply pair for cells and SRAMs
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$} -power
@@ -24,14 +16,10 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strap sizes. TopMetal1: 2.2 um wide at a pitch of 75.6 um (20 rows).
-# Metal5 over the core: 2.2 um wide, one pair every 14 rows (52.92 um), the rest left
-# to signals. Each strap runs along the middle of a row (the offset is to its centre
-# line), clear of the Metal1 rails: a strap over a rail would draw a via array along
-# its whole length, a wall across the upright Metal2 and Metal4 tracks. The rails
-# reach TopMetal1 through via stacks that pass beside the straps.
-# Metal5 across the SRAMs: 2.2 um at 30 um, so that the 38.8 um VDD! band next to each
-# macro's pin edge holds at least one strap of each net whichever way up it lies.
+# Straps. Metal5 over the core runs along the middle of a row, clear of the Metal1
+# rails: over a rail it would draw a via array along its whole length, a wall across
+# the upright Metal2 and Metal4 tracks. Metal5 across the SRAMs at 30 um puts a strap
+# of each net over the 38.8 um VDD! band by each pin edge, whichever way up.
 set row_h [ddm_um [[[lindex [[ddm_block] getRows] 0] getSite] getHeight]]
 set tm1_width 2.2
 set tm1_pitch 75.6
@@ -53,7 +41,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# Each SRAM (found by its master) gets its own grid over its outline.
+# SRAM grids, by master
 define_pdn_grid -name sram -macro -cells $ddm_sram_master -grid_over_boundary -halo $ddm_halo
 add_pdn_stripe -grid sram -layer Metal5 -width $m5_sram_width -pitch $m5_sram_pitch -offset $m5_sram_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
@@ -61,10 +49,8 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# The block's supply pins are its TopMetal1 straps alone. pdngen also makes pins of the
-# SRAM grids' Metal5 straps where a macro lies flush with the die edge; the chip joins
-# the block from TopMetal2 onto TopMetal1 only, so each supply pin is built anew from
-# its TopMetal1 shapes.
+# Supply pins on TopMetal1 alone: pdngen also makes pins of the SRAM grids' Metal5
+# straps where a macro is flush with the die edge, but the chip joins on TopMetal1.
 foreach supply {VDD VSS} {
   set bterm [[ddm_block] findBTerm $supply]
   set shapes {}
@@ -88,11 +74,7 @@ foreach supply {VDD VSS} {
   $bpin setPlacementStatus FIRM
 }
 
-# ---------------------------------------------------------------------------------
-# Checks: each supply net is one piece that reaches every supply pin (check_power_grid);
-# each SRAM has a Metal5 strap of each net across its narrow VDD! band; nothing lies on
-# TopMetal2.
-# ---------------------------------------------------------------------------------
+# Checks: connected grid, straps over each VDD! band, TopMetal2 empty
 set failures {}
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
@@ -101,7 +83,7 @@ foreach net {VDD VSS} {
 }
 
 set block [ddm_block]
-# Metal5 straps of a net, as boxes {xl yl xh yh} in database units.
+# Straps of a net on a layer
 proc ddm_strap_boxes {net_name layer_name} {
   set boxes {}
   set net [[ddm_block] findNet $net_name]
@@ -121,7 +103,7 @@ set m5 [dict create VDD [ddm_strap_boxes VDD Metal5] VSS [ddm_strap_boxes VSS Me
 
 set report "SRAM supply straps (Metal5 over the VDD! band by the pin edge):\n"
 dict for {wrapper inst} [ddm_sram_macros] {
-  # The VDD! band: the span in y of the macro's VDD! pin shapes, in the die's frame.
+  # VDD! band in the die's frame
   set band_lo ""
   set band_hi ""
   set transform [odb::dbTransform]
@@ -134,7 +116,7 @@ dict for {wrapper inst} [ddm_sram_macros] {
     }
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        # The band: the short VDD! shapes by the pin edge, not the full-height ones.
+        # Short shapes by the pin edge only
         if {[$box yMax] - [$box yMin] > [[$inst getMaster] getHeight] / 2} {
           continue
         }
@@ -170,7 +152,7 @@ dict for {wrapper inst} [ddm_sram_macros] {
   append report "$line\n"
 }
 
-# Nothing on TopMetal2.
+# TopMetal2 empty
 foreach supply {VDD VSS} {
   if {[llength [ddm_strap_boxes $supply TopMetal2]]} {
     lappend failures "$supply has wires on TopMetal2"

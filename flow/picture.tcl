@@ -1,13 +1,13 @@
-# A picture of a layout, for the reports: OpenROAD reads the DEF (it cannot read laypnr's
-# database) and saves an image of the whole die: cells, macros and pins, without the
-# power grid and the upper metal; for a routed layout, with its signal wires.
-#   QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl   (DDM_DEF, DDM_PICTURE from the environment)
+# -----------------------------------------------------------------------------
+# flow/picture.tcl: picture of a layout from its DEF
+# -----------------------------------------------------------------------------
+# Usage: DDM_DEF=FILE DDM_PICTURE=FILE [DDM_ROUTED=1] $(OPENROAD) flow/picture.tcl
 source [file join [file dirname [info script]] config.tcl]
 read_lef $ddm_tech_lef
 read_lef $ddm_cell_lef
 read_lef $ddm_sram_lef
 read_def $::env(DDM_DEF)
-# A routed layout (DDM_ROUTED=1) shows its signal wires on Metal2 to Metal5 as well.
+# No grid or top metal; Metal5 signal wires of a routed layout
 set options [list \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

@@ -1,15 +1,7 @@
-# Feed points of the supply for sign-off's static drop analysis, from a routed layout.
-#   laypnr -exit flow/power_sources.tcl   (DDM_CHECKPOINT, DDM_TOML from the environment)
-# The chip feeds the block from its TopMetal2 straps, which run horizontally over the
-# block and cross the block's upright TopMetal1 straps (its supply pins); a via at each
-# crossing of two straps of one net joins them. The chip's straps of each net lie
-# $ddm_tm2_pitch apart, VDD from $ddm_tm2_offset above the die's lower edge and VSS half a
-# pitch above VDD (doc/integration.rst states the same figures). Each crossing of such a
-# strap with a TopMetal1 pin of its net is one feed point: the middle of the TopMetal1
-# strap across, the middle of the TopMetal2 strap along.
-# The points are written into the configuration DDM_TOML (signoff/ddm.toml), in place of
-# the block between the two marker lines that this script writes; the rest of the file
-# stays as it is.
+# -----------------------------------------------------------------------------
+# flow/power_sources.tcl: supply feed points for the static drop
+# -----------------------------------------------------------------------------
+# Usage: DDM_CHECKPOINT=NAME DDM_TOML=FILE $(PNR) flow/power_sources.tcl
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
@@ -22,7 +14,10 @@ set die [$block getDieArea]
 set die_y0 [ddm_um [$die yMin]]
 set die_y1 [ddm_um [$die yMax]]
 
-# The TopMetal1 pin shapes of a supply net: {x0 y0 x1 y1} in um.
+# Each crossing of the chip's TopMetal2 strap with a TopMetal1 pin of its net is one
+# feed point; the points go between marker lines in the configuration.
+
+# TopMetal1 pin shapes {x0 y0 x1 y1} of a net
 proc ddm_top_straps {net_name} {
   set straps {}
   set bterm [[ddm_block] findBTerm $net_name]
@@ -75,7 +70,7 @@ foreach net {VDD VSS} {
 }
 lappend lines "# End of the generated feed points."
 
-# Replace the block between the markers, or add it at the end.
+# Block between the markers, or at the end
 set channel [open $toml r]
 set text [read $channel]
 close $channel

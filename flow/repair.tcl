@@ -1,20 +1,6 @@
-# Stage 8: timing repair behind the clock tree.
-#   laypnr -exit flow/repair.tcl   (DDM_REPORTS from the environment)
-# With the tree built, the clocks are propagated and the constraints are read again, so
-# that the port budgets that count from the mean arrival (the test ports) follow the
-# tree. Then, with the slow and the fast corner loaded:
-#   repair of slew, load and fanout that the tree's wires have moved;
-#   setup repair with a margin that makes every clk path meet the ECO period of
-#     8.1459 ns while the constraints stay the base's (the ECO may change no more
-#     than 4 % of the instances, so the base must already reach it);
-#   hold repair with a margin at both corners: the sample and replica inputs (hold from
-#     0 ns at the clk pin, behind about 1.2 ns of tree at the fast corner), the APB
-#     inputs and the SRAM inputs (0.85 to 1.05 ns of hold at the slow corner) get
-#     delay cells;
-#   detailed placement of the new cells.
-# The tree is then checked as the plan asks: insertion delay and skew of clk and pclk at
-# the slow corner within the limits, and no SRAM read-data capture register clocked
-# earlier than its macro.
+# -----------------------------------------------------------------------------
+# flow/repair.tcl: timing repair behind the clock tree
+# -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
@@ -33,10 +19,14 @@ ddm_slacks "before repair"
 ddm_step "repair: slew, load and fanout"
 repair_design
 
+# Setup to the ECO period: the ECO may change at most 4 % of the instances, so the
+# base must already reach it.
 ddm_step "repair: setup to a margin of [format %.4f $ddm_eco_margin] ns"
 repair_timing -setup -setup_margin $ddm_eco_margin
 ddm_slacks "after setup repair"
 
+# Hold at both corners: delay cells on the sample, replica and APB inputs (hold from
+# 0 ns at the pin, behind the tree) and the SRAM inputs (0.85 to 1.05 ns of hold)
 ddm_step "repair: hold to a margin of $ddm_hold_margin ns at both corners"
 repair_timing -hold -hold_margin $ddm_hold_margin
 ddm_slacks "after hold repair"
@@ -46,8 +36,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Hold repair may have taken setup slack: a second setup pass keeps the margin, and a
-# last hold pass mends what that pass took.
+# Setup again where hold repair took the margin
 if {[worst_slack -max] < $ddm_eco_margin} {
   ddm_step "repair: setup again"
   repair_timing -setup -setup_margin $ddm_eco_margin
@@ -58,12 +47,9 @@ if {[worst_slack -max] < $ddm_eco_margin} {
 }
 ddm_slacks "after repair"
 
-# ---------------------------------------------------------------------------------
-# The tree, as the plan asks: limits at the slow corner, capture registers no earlier
-# than their macro.
-# ---------------------------------------------------------------------------------
+# Tree checks: limits at the slow corner, capture registers no earlier than their macro
 proc ddm_latency {pin} {
-  # Late arrival of the rising edge at a clock pin, slow corner.
+  # Late rising arrival, slow corner
   return [get_property $pin arrival_max_rise]
 }
 set failures {}

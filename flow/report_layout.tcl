@@ -1,8 +1,7 @@
-# Areas, cell counts and utilization of a checkpoint.
-#   laypnr -exit flow/report_layout.tcl   (DDM_CHECKPOINT, DDM_REPORT from the environment)
-# Die and core area; placed standard cells (filler and decap cells left out; the kit
-# has no taps) against the plan's estimate of 32,000; their area; the six SRAMs; and the
-# utilization of the core: standard cells, taps and macros over the core area.
+# -----------------------------------------------------------------------------
+# flow/report_layout.tcl: areas, cell counts and utilization of a checkpoint
+# -----------------------------------------------------------------------------
+# Usage: DDM_CHECKPOINT=NAME DDM_REPORT=FILE $(PNR) flow/report_layout.tcl
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 

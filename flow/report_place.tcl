@@ -1,18 +1,6 @@
-# Timing reports of a checkpoint at the slow corner: the placement (stage 6, ideal
-# clocks, wires estimated from the places) or a routed variant (propagated clocks, wires
-# extracted with the kit's rules; hold also at the fast corner).
-#   laypnr -exit flow/report_place.tcl
-#   (DDM_CHECKPOINT, default 6_place; DDM_REPORT, default runs/CHECKPOINT_timing.txt)
-# 1. Timing at the base period of clk (8.4268 ns): worst setup slack and failing ends.
-# 2. The paths that the plan designs for the ECO period (8.1459 ns), timed there:
-#    SRAM read paths (macro clock to the capture registers), the S3 broadcast (into and
-#    out of the *_bc registers) and the accumulate loop (accumulator to accumulator).
-#    The slack at the ECO period is the slack at the base period less the difference of
-#    the periods, 0.2809 ns: every clk path spans one period, and port delays are fixed
-#    times from the clock's pin.
-# 3. The ECO's exposure (DR-8): the ends under 0.2809 ns of slack at the base period,
-#    which fail at the ECO period, and the cells in their failing cones (cells with an
-#    output under that slack), against 4 % of the instances.
+# -----------------------------------------------------------------------------
+# flow/report_place.tcl: timing and ECO exposure of a checkpoint
+# -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
@@ -26,11 +14,29 @@ ddm_read_constraints $tree
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
-set wires [ddm_parasitics]
+# Wires: sign-off's extraction of this layout where DDM_SPEF_DIR names its folder of
+# SPEF files (slow and fast corner), else the flow's own.
+if {[info exists ::env(DDM_SPEF_DIR)]} {
+  set odb [file join $ddm_build $checkpoint.odb]
+  foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    set spef [file join $::env(DDM_SPEF_DIR) $name.spef]
+    if {![file isfile $spef]} {
+      error "report: no parasitics $spef"
+    }
+    # Parasitics of an older layout would time other wires
+    if {[file mtime $spef] < [file mtime $odb]} {
+      error "report: the parasitics $spef are older than $odb"
+    }
+    read_spef -corner $corner $spef
+  }
+  set wires "wires extracted by sign-off ([file tail [file dirname $::env(DDM_SPEF_DIR)]]/parasitics)"
+} else {
+  set wires [ddm_parasitics]
+}
 set margin $ddm_eco_margin
 
 proc ddm_worst {args} {
-  # Worst setup slack of the paths that the arguments select, and its end; "none" if none.
+  # Worst setup slack and its end, or none
   set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 {*}$args]
   set worst ""
   set end ""
@@ -48,7 +54,7 @@ proc ddm_worst {args} {
 }
 
 proc ddm_is_clock_pin {object} {
-  # Ports are no clock pins here; a pin is one if a clock reaches it.
+  # Pins that a clock reaches
   if {[catch {sta::is_clock $object} clock]} {
     return 0
   }
@@ -65,7 +71,7 @@ proc ddm_registers_matching {pattern} {
   return $found
 }
 
-# Instances, filler cells left out: they carry no function and an ECO moves them freely.
+# Instances without fillers, which an ECO places anew
 set instances 0
 foreach inst [[ddm_block] getInsts] {
   if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
@@ -73,7 +79,7 @@ foreach inst [[ddm_block] getInsts] {
   }
 }
 
-# Distance from each SRAM output pin to the register that captures it (plan: about 50 um).
+# SRAM read data to capture register (plan: about 50 um)
 proc ddm_capture_distances {} {
   set text ""
   dict for {wrapper macro} [ddm_sram_macros] {
@@ -103,14 +109,14 @@ proc ddm_capture_distances {} {
   }
   return $text
 }
-set text [format "Timing of %s, slow corner (1.08 V, 125 C), %s, %s.\n" $checkpoint $wires \
+set text [format "Timing of %s, slow corner (1.08 V, 125 C), %s, %s;\nwritten by flow/report_place.tcl (make).\n" $checkpoint $wires \
   [expr {$tree ? "propagated clocks" : "ideal clocks"}]]
 append text "instances $instances (filler cells left out)\n\n"
 
 append text "SRAM read data to their capture registers (Manhattan distance from the pin):\n"
 append text "[ddm_capture_distances]\n"
 
-# 1. Base period.
+# Base period
 lassign [ddm_worst] base_worst base_end
 append text [format "base period %.4f ns: worst setup slack %s ns at %s\n" $ddm_base_period $base_worst $base_end]
 append text [format "  total negative slack %.3f ns\n" [total_negative_slack -max]]
@@ -119,7 +125,48 @@ if {$tree} {
 }
 append text "\n"
 
-# 2. The designed paths at the ECO period: slack at the base period less the margin.
+# Worst hold paths by class
+proc ddm_hold_class {start end} {
+  set end_pin [get_full_name $end]
+  set pin_name [lindex [split $end_pin /] end]
+  set cell [[ddm_block] findInst [join [lrange [split $end_pin /] 0 end-1] /]]
+  if {$cell eq "NULL"} {
+    return "output port"
+  }
+  if {[[$cell getMaster] isBlock]} {
+    return "SRAM input"
+  }
+  if {$pin_name in {SCD SCE}} {
+    return "scan shift"
+  }
+  if {$pin_name eq "RESET_B"} {
+    return "reset removal"
+  }
+  if {[string match *lgcp* [[$cell getMaster] getName]]} {
+    return "clock gate enable"
+  }
+  if {[regexp {(^|\.)stage[12]} [$cell getName]]} {
+    return "synchronizer"
+  }
+  if {[llength [get_ports -quiet [get_full_name $start]]]} {
+    return "port input"
+  }
+  return "register to register"
+}
+proc ddm_hold_paths {count} {
+  set text ""
+  foreach path [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    append text [format "  %7.3f ns  %-20s %s -> %s\n" [get_property $path slack] [ddm_hold_class $start $end] \
+      [get_full_name $start] [get_full_name $end]]
+  }
+  return $text
+}
+
+# Designed paths at the ECO period: the slack at the base period less the difference
+# of the periods, since every clk path spans one period and port delays are fixed
+# times from the clock's pin
 proc ddm_at_eco {worst} {
   global margin
   if {$worst eq "none"} {
@@ -148,14 +195,14 @@ foreach {label selection} [list \
 lassign [ddm_worst] eco_worst eco_end
 append text [format "  %-40s worst slack %8s ns at %s\n\n" "all paths" [ddm_at_eco $eco_worst] $eco_end]
 
-# 3. ECO exposure: ends and cells on failing paths at the ECO period, that is under the
-# margin at the base period.
+# ECO exposure (DR-8): ends under the margin at the base period, and the cells with an
+# output under it, against 4 % of the instances
 set failing_ends 0
 set ends [concat [all_registers -data_pins] [all_outputs]]
 foreach cell $macros {
   lappend ends {*}[get_pins -of_objects $cell -filter "direction == input"]
 }
-# Clock pins are no data ends: their pulse-width checks wait for the tree.
+# Clock pins are no data ends
 foreach pin $ends {
   if {[ddm_is_clock_pin $pin]} {
     continue
@@ -165,7 +212,7 @@ foreach pin $ends {
     incr failing_ends
   }
 }
-# A cell is on a failing path when one of its outputs has less slack than the margin.
+# Cells in failing cones
 set failing [dict create]
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "output" || [ddm_is_clock_pin $pin]} {
@@ -183,6 +230,10 @@ append text [format "  failing ends            %6d\n" $failing_ends]
 append text [format "  cells on failing paths  %6d\n" $failing_cells]
 append text [format "  allowance (4 %% of %d)  %6d\n" $instances $allowance]
 append text [format "  share of the allowance  %6.1f %%\n" [expr {100.0 * $failing_cells / $allowance}]]
+
+if {$tree} {
+  append text "\nWorst hold paths, slow and fast corners, one for each end:\n[ddm_hold_paths 12]"
+}
 
 puts $text
 ddm_write_file $report $text

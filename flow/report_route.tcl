@@ -1,7 +1,7 @@
-# A trial global route of a checkpoint, for its congestion; nothing is saved.
-#   laypnr -exit flow/report_route.tcl   (DDM_CHECKPOINT, DDM_REPORTS from the environment)
-# The layer adjustments (flow/config.tcl) leave room for the detailed router where pins
-# crowd the lower layers.
+# -----------------------------------------------------------------------------
+# flow/report_route.tcl: trial global route of a checkpoint
+# -----------------------------------------------------------------------------
+# Usage: DDM_CHECKPOINT=NAME $(PNR) flow/report_route.tcl
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 

@@ -1,14 +1,6 @@
-# Stage 5: first global placement and scan stitching by location.
-#   laypnr -exit flow/scan_stitch.tcl   (DDM_REPORTS from the environment)
-# A first global placement gives every scan flip-flop a place. The flip-flops are then
-# strung into nine chains: eight on clk (scan_in[0..7] to scan_out[0..7]) and one on
-# pclk (scan_in[8] to scan_out[8]). No chain crosses a clock. All scan ports sit on the
-# west edge, so each clk chain covers one horizontal band of the die: out eastwards
-# along the band's lower half and back westwards along its upper half.
-# A flip-flop whose output feeds nothing but the data input of one other flip-flop
-# (a synchronizer's first stage, a reset synchronizer's first stage) is kept directly
-# ahead of that flip-flop in its chain, so that the first stage still feeds only the
-# second and no chain ends on a first stage.
+# -----------------------------------------------------------------------------
+# flow/scan_stitch.tcl: first placement and scan chains by location
+# -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
@@ -19,12 +11,9 @@ set block [ddm_block]
 ddm_step "scan_stitch: first global placement"
 global_placement -density $ddm_place_density -skip_io
 
-# ---------------------------------------------------------------------------------
-# The clock of each flip-flop: its CLK net traced back through clock gates, buffers
-# and inverters to a port.
-# ---------------------------------------------------------------------------------
+# Clock port of each flip-flop, through gates, buffers and inverters
 proc ddm_net_driver {net} {
-  # The driving instance pin, or the input port, of a net.
+  # Driver pin or input port
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [list iterm $iterm]
@@ -76,10 +65,9 @@ foreach inst [$block getInsts] {
 }
 ddm_step "scan_stitch: [llength $flops] scan flip-flops"
 
-# ---------------------------------------------------------------------------------
-# Units: a flip-flop F whose Q feeds only the D pin of one flip-flop G of the same
-# clock is followed by G. Such links form short sequences; each is one unit.
-# ---------------------------------------------------------------------------------
+# Units: a flip-flop whose Q feeds only the D pin of one flip-flop of the same clock
+# (a synchronizer's first stage) stays right ahead of it in its chain, so that it still
+# feeds the second stage alone and no chain ends on a first stage.
 set next [dict create]
 set has_prev [dict create]
 foreach inst $flops {
@@ -117,7 +105,7 @@ proc ddm_place_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each unit: {x y {inst inst ...}}, at the place of its first flip-flop.
+# Units {x y {inst ...}} at their first flip-flop
 set units [dict create clk {} pclk {}]
 set paired 0
 foreach inst $flops {
@@ -136,7 +124,7 @@ foreach inst $flops {
   lassign [ddm_place_of $inst] x y
   dict lappend units [dict get $domain [$inst getName]] [list $x $y $members]
 }
-# A loop of single links would leave flip-flops in no unit.
+# Loops of single links
 set counted 0
 dict for {clock list} $units {
   foreach unit $list {
@@ -147,10 +135,9 @@ if {$counted != [llength $flops]} {
   error "scan_stitch: [expr {[llength $flops] - $counted}] flip-flops form a loop of single links"
 }
 
-# ---------------------------------------------------------------------------------
-# Chains. A clock's units are cut into bands of equal flip-flop count by y; within a
-# band the lower half runs eastwards and the upper half back westwards.
-# ---------------------------------------------------------------------------------
+# Chains: eight on clk and one on pclk, none crossing a clock. The scan ports are on
+# the west edge, so each chain is a band of equal flip-flop count by y, out eastwards
+# along its lower half and back westwards along its upper half.
 proc ddm_unit_size {unit} {
   return [llength [lindex $unit 2]]
 }
@@ -182,7 +169,7 @@ proc ddm_split_bands {units count} {
 }
 
 proc ddm_band_order {band} {
-  # Out along the lower half (west to east), back along the upper half (east to west).
+  # Out along the lower half, back along the upper
   set sorted [lsort -real -index 1 $band]
   set half [expr {[llength $sorted] / 2}]
   set lower [lsort -real -index 0 [lrange $sorted 0 [expr {$half - 1}]]]
@@ -202,12 +189,10 @@ foreach band [ddm_split_bands [dict get $units pclk] $ddm_pclk_chains] {
   lappend chains [list pclk [ddm_band_order $band]]
 }
 
-# ---------------------------------------------------------------------------------
-# Stitching: scan_in[k] -> SCD of the first flip-flop; each Q -> SCD of the next; the
-# last Q -> an AND gate with scan_en -> a buffer that drives scan_out[k], in place of
-# the constant that the RTL gives the port. Outside scan shift the gate holds scan_out at 0: the
-# chains end on registers without reset, whose unknown value would reach the port.
-# ---------------------------------------------------------------------------------
+# Stitching: scan_in[k], each Q to the next SCD, the last Q through an AND gate with
+# scan_en and a buffer to scan_out[k], in place of the RTL's constant. Outside scan
+# shift the gate holds scan_out at 0: the chains end on registers without reset, whose
+# unknown value would otherwise reach the port.
 set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 
@@ -256,7 +241,7 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     set previous $inst
     append order_text "$k [$inst getName]\n"
   }
-  # The port's constant driver goes; gate and buffer drive it from the last flip-flop.
+  # Gate and port buffer in place of the tie cell
   set out [ddm_port_net "scan_out\[$k\]"]
   foreach iterm [$out getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -286,7 +271,7 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
 }
 append report "flip-flops in runs where each feeds only the next one (kept in order): $paired\n"
 
-# Every scan input is joined, and each chain holds one clock only.
+# Every scan input joined
 foreach inst $flops {
   if {[[$inst findITerm SCD] getNet] eq "NULL"} {
     error "scan_stitch: [$inst getName] has no scan input"

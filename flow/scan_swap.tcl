@@ -1,17 +1,14 @@
-# Stage 3: scan flip-flops.
-#   laypnr -exit flow/scan_swap.tcl   (DDM_REPORTS from the environment)
-# Every flip-flop of the floorplanned netlist becomes its scan twin of the same drive,
-# under the same instance name, with the same connections; its scan enable SCE joins
-# the port scan_en. The scan data inputs SCD stay open until the chains are stitched
-# by location after the first global placement. This runs before the power grid is
-# built, on the floorplan's database.
+# -----------------------------------------------------------------------------
+# flow/scan_swap.tcl: every flip-flop swapped for its scan twin
+# -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
 set report_dir $::env(DDM_REPORTS)
 ddm_load [file join $ddm_build 2_floorplan.odb]
 
-# Plain flip-flops of the kit and their scan twins (same pins, plus SCD and SCE).
+# Scan twins (same pins, plus SCD and SCE); SCE joins scan_en, SCD stays open until
+# the chains are stitched.
 set twins [dict create \
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1 \
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2 \
@@ -45,7 +42,7 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
-  # The new cell takes the name; the plain one goes.
+  # Twin under the same name
   $inst rename "${name}__plain"
   set scan [odb::dbInst_create $block $twin $name]
   foreach {pin net} $connections {
@@ -57,7 +54,7 @@ foreach inst [$block getInsts] {
   dict incr by_master "$plain -> [dict get $twins $plain]"
 }
 
-# No plain flip-flop is left.
+# No plain flip-flop left
 foreach inst [$block getInsts] {
   if {[dict exists $twins [[$inst getMaster] getName]]} {
     error "scan_swap: [$inst getName] is still a plain flip-flop"

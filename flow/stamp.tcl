@@ -1,9 +1,9 @@
-# Content stamps for make: a stage is redone when the content of its inputs changes,
-# not their dates.
-#   tclsh flow/stamp.tcl STAMP FILE... [-- SETTING...]
-# Writes the SHA-256 of the named files' contents and of the settings into STAMP, but
-# only where it differs from what STAMP holds, so that the stamp's date moves only
-# when an input's content or a setting has changed. A missing input is an error.
+# -----------------------------------------------------------------------------
+# flow/stamp.tcl: content stamps of a stage's inputs
+# -----------------------------------------------------------------------------
+# Usage: tclsh flow/stamp.tcl STAMP FILE... [-- SETTING...]
+# A stage is redone when the content of its inputs or a setting changes, not a date:
+# the stamp is rewritten only when the SHA-256 sums differ from what it holds.
 set separator [lsearch -exact $argv --]
 if {$separator < 0} {
   set files [lrange $argv 1 end]

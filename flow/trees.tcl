@@ -1,15 +1,12 @@
-# Balanced buffer trees for the control nets that reach thousands of pins: scan_en
-# (every scan flip-flop's SCE and every clock gate's test enable) and the two
-# synchronized resets (every reset pin of a domain). Sourced by flow/place.tcl.
-#
-# A tree is built level by level from its leaves: the loads of the net are cut into
-# clusters of at most eight (the kit's fanout limit) by halving the set, again and
-# again, across its longer side; each cluster gets a buffer at its centre of mass,
-# and the buffers become the loads of the next level, until the driver has eight loads
-# or fewer. So every load sits the same number of levels below the driver, about
-# log8 of the load count, and each buffer drives loads that lie close together.
+# -----------------------------------------------------------------------------
+# flow/trees.tcl: balanced buffer trees of control nets
+# -----------------------------------------------------------------------------
+# Sourced by flow/place.tcl. A tree is built from its leaves up: the loads are cut into
+# clusters of at most eight (the kit's fanout limit) by halving across the longer side,
+# each cluster gets a buffer at its centre, and the buffers are the next level's
+# loads, so every load lies the same number of levels below the driver.
 
-# Centre of an instance, in um.
+# Centre of an instance in um
 proc ddm_tree_centre {inst} {
   set box [$inst getBBox]
   return [list [ddm_um [expr {([$box xMin] + [$box xMax]) / 2}]] [ddm_um [expr {([$box yMin] + [$box yMax]) / 2}]]]

@@ -1,40 +1,24 @@
-# Timing ECO rounds of ddm: the revision eco at 122.76 MHz (clk 8.1459 ns) from the
-# routed base database, included by the Makefile (doc/eco.rst):
-#   make eco-probe     sign-off's timing of the base layout at the ECO period
-#                      (slack and electrical, build/eco_probe): the failing paths, and
-#                      the parasitics that round 1 reads
-#   make eco-round1    round 1 (flow/eco/round1.tcl): build/ddm/eco/round1.odb and .def,
-#                      then the equivalence stage against build/ddm/1_synth.v and the RTL
-#                      (build/equiv/eco_round1), then sign-off's slack, electrical and
-#                      frozen checks of the round (build/signoff_eco_round1)
-#   make eco           every round, and the GDS of the last: build/ddm/eco/final.odb,
-#                      final.def and final.gds
-#   make signoff-eco   the whole sign-off of the eco revision (build/signoff_eco)
-# Each round writes build/ddm/eco/roundN.odb and .def, and the same as final.odb and
-# final.def, the newest ECO database, which sign-off's eco variant reads; its report is
-# build/ddm/eco/roundN.txt and its log build/ddm/eco/logs/roundN.log. Round N > 1 starts
-# from round N-1's database with the parasitics of round N-1's sign-off. A round that
-# fails its equivalence stage or its sign-off checks stops the make; the markers
-# roundN.equiv and roundN.signoff hold the results that passed.
-# Every command here runs at most 8 threads (sign-off -j 8; laypnr by flow/config.tcl).
-# The whole sign-off reads every check: run one at a time on the machine.
+# -----------------------------------------------------------------------------
+# mk/eco.mk: timing ECO rounds of the eco revision
+# -----------------------------------------------------------------------------
+# Targets: eco-probe, eco-exposure, eco-round1, eco (doc/eco.rst); the whole sign-off
+# of the revision is in mk/signoff.mk.
 
 ECO := $(B)/eco
 ECO_ROUNDS := 1
 ECO_LAST := $(lastword $(ECO_ROUNDS))
-ECO_JOBS := 8
+ECO_JOBS := 6
 ECO_PROBE := build/eco_probe
 ECO_CONFIG := signoff/ddm_eco.toml
 ECO_SIGNOFF := signoff run $(ECO_CONFIG) -j $(ECO_JOBS)
-ECO_SCRIPTS := flow/eco/eco.tcl flow/config.tcl flow/common.tcl constraints/ddm_func.sdc /opt/signoff/sdc.tcl $(VIEWS)
+ECO_SCRIPTS := flow/eco/eco.tcl flow/config.tcl flow/common.tcl tools/pnr.tcl constraints/ddm_func.sdc /opt/signoff/sdc.tcl $(VIEWS)
 ECO_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
-.PHONY: eco-probe eco signoff-eco $(addprefix eco-round,$(ECO_ROUNDS))
+.PHONY: eco-probe eco-exposure eco $(addprefix eco-round,$(ECO_ROUNDS))
 
-# The base layout timed by sign-off at the ECO period. The variant base reads the base
-# layout; clk_period sets the ECO period. Failing paths are what the probe is for, so
-# sign-off's verdict does not stop the make, but a run that leaves no report or no
-# parasitics of a corner (a configuration error, a crash) does.
+# Probe: sign-off's timing of the base layout at the ECO period. Its verdict does not
+# stop the make, since failing paths are what it looks for; a run that leaves no
+# report or no parasitics of a corner does.
 eco-probe: $(ECO_PROBE)/report.json
 
 $(ECO_PROBE)/report.json: $(B)/base/final.def $(B)/base/final.odb $(ECO_CONFIG) signoff/common.toml signoff/ddm.limits.toml constraints/ddm_func.sdc constraints/ddm_shift.sdc
@@ -49,7 +33,15 @@ $(ECO_PROBE)/report.json: $(B)/base/final.def $(B)/base/final.odb $(ECO_CONFIG) 
 	done
 	@test -s $@ || { echo "eco: the probe left no report $@"; exit 1; }
 
-# The rules of one round. $(1) round, $(2) start database, $(3) folder of the start's
+# ECO exposure (DR-8) and the worst hold paths of the base layout, timed with the
+# probe's parasitics, which sign-off extracted from that layout.
+eco-exposure: $(RUNS)/eco_exposure.txt
+
+$(RUNS)/eco_exposure.txt: $(ECO_PROBE)/report.json $(B)/base/final.odb flow/report_place.tcl $(PNR_COMMON)
+	$(call run_stage,eco_exposure,DDM_CHECKPOINT=base/final DDM_SPEF_DIR=$(CURDIR)/$(ECO_PROBE)/parasitics DDM_REPORT=$@ $(PNR) flow/report_place.tcl)
+	@sed -n '/^ECO exposure/,/share/p' $@
+
+# Rules of one round: $(1) round, $(2) start database, $(3) folder of the start's
 # parasitics, $(4) the file that stands for those parasitics
 define eco_round_rules
 eco-round$(1): $(ECO)/round$(1).signoff
@@ -76,22 +68,17 @@ $(ECO)/round$(1).signoff: $(ECO)/round$(1).equiv $(ECO_CONFIG) signoff/common.to
 	@cat $$@
 endef
 
-# Round 1 starts from the base; round N from round N-1, timed by round N-1's sign-off.
+# Round 1 from the base, round N from round N-1 with round N-1's parasitics
 $(eval $(call eco_round_rules,1,$(B)/base/final.odb,$(ECO_PROBE)/parasitics,$(ECO_PROBE)/report.json))
 $(foreach round,$(wordlist 2,$(words $(ECO_ROUNDS)),$(ECO_ROUNDS)),$(eval $(call eco_round_rules,$(round),$(ECO)/round$(word $(round),0 $(ECO_ROUNDS)).odb,build/signoff_eco_round$(word $(round),0 $(ECO_ROUNDS))/parasitics,$(ECO)/round$(word $(round),0 $(ECO_ROUNDS)).signoff)))
 
-# The revision: the last round's database (final.odb and final.def, written by the round)
-# streamed as the base flow streams its own (flow/stream.tcl).
-eco: $(ECO)/final.gds
+# The revision: the last round's database, streamed
+eco: $(ECO)/final.gds $(RUNS)/eco_exposure.txt
 
 $(ECO)/final.odb $(ECO)/final.def: $(ECO)/round$(ECO_LAST).signoff
 
-$(ECO)/final.gds: $(ECO)/round$(ECO_LAST).signoff flow/stream.tcl $(COMMON) flow/common.tcl $(ROUTE_VIEWS)
+$(ECO)/final.gds: $(ECO)/round$(ECO_LAST).signoff flow/stream.tcl $(COMMON) flow/common.tcl tools/pnr.tcl $(ROUTE_VIEWS)
 	@echo "== eco: stream"
 	@if ! DDM_VARIANT=eco $(PNR) flow/stream.tcl > $(ECO)/logs/stream.log 2>&1; then \
 	  tail -20 $(ECO)/logs/stream.log; echo "eco: stream failed: see $(ECO)/logs/stream.log"; exit 1; fi
 	@test $(ECO)/final.gds -nt $(ECO)/final.odb || { echo "eco: $(ECO)/final.gds is older than final.odb"; exit 1; }
-
-# The whole sign-off of the revision.
-signoff-eco: $(ECO)/final.gds
-	$(ECO_SIGNOFF) --out build/signoff_eco

@@ -1,17 +1,20 @@
-# ---------------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 # mk/flow.mk: the flow's stages, checkpoints and reports
-# ---------------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
+# Targets: flow (default), synth ... stream, reports, redo-STAGE, power-sources,
+# negative-flow, clean-flow (README.md).
 B := build/ddm
 RUNS := runs
 STAMPS := $(B)/stamps
 LOGS := $(B)/logs
-THREADS := 8
+THREADS := 4
 VARIANT := base
 FINAL := $(B)/$(VARIANT)
 
 export DDM_BUILD := $(CURDIR)/$(B)
 export DDM_REPORTS := $(CURDIR)/$(RUNS)
 export DDM_VARIANT := $(VARIANT)
+export DDM_THREADS := $(THREADS)
 export QT_QPA_PLATFORM := offscreen
 
 STAMP := tclsh flow/stamp.tcl
@@ -19,28 +22,27 @@ STAMP := tclsh flow/stamp.tcl
 DESIGN_JSON := design.json
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell tclsh flow/design_files.tcl $(DESIGN_JSON) files))
 TOOLS := $(TOOL_VERSIONS) "threads $(THREADS)"
-# The kit's views that flow/config.tcl names: a stage is redone if one of them changes.
+# Kit views of flow/config.tcl, inputs of every stage
 VIEWS := $(shell echo 'source flow/config.tcl; puts [concat $$ddm_tech_lef $$ddm_cell_lef $$ddm_sram_lef $$ddm_lib_slow $$ddm_lib_fast $$ddm_set_rc]' | tclsh)
-# The views that routing, streaming and the routed reports read besides: typical
-# Liberty, extraction rules, the cells' layouts and the layer map.
+# Views of routing, streaming and the routed reports
 ROUTE_VIEWS := $(shell echo 'source flow/config.tcl; puts [concat $$ddm_lib_typ $$ddm_rcx_rules $$ddm_gds $$ddm_lyt]' | tclsh)
 COMMON := flow/config.tcl flow/stamp.tcl $(VIEWS)
-PNR_COMMON := $(COMMON) flow/common.tcl constraints/ddm_func.sdc /opt/signoff/sdc.tcl
+PNR_COMMON := $(COMMON) flow/common.tcl tools/pnr.tcl constraints/ddm_func.sdc /opt/signoff/sdc.tcl
 
 STAGES := synth floorplan scan_swap pdn scan_stitch place cts repair groute route stream
 
-# Inputs of each stage: its script, the common files and the previous checkpoint.
+# Inputs of each stage
 IN_synth := $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl flow/unit_counts.tcl flow/design_files.tcl $(COMMON) constraints/ddm_func.sdc /opt/signoff/sdc.tcl
 IN_floorplan := $(B)/1_synth.v flow/floorplan.tcl $(PNR_COMMON)
 IN_scan_swap := $(B)/2_floorplan.odb flow/scan_swap.tcl $(PNR_COMMON)
 IN_pdn := $(B)/3_scan_swap.odb flow/pdn.tcl $(PNR_COMMON)
 IN_scan_stitch := $(B)/4_pdn.odb flow/scan_stitch.tcl $(PNR_COMMON)
-IN_place := $(B)/5_scan_stitch.odb flow/place.tcl flow/trees.tcl $(PNR_COMMON)
+IN_place := $(B)/5_scan_stitch.odb flow/place.tcl flow/trees.tcl flow/ties.tcl $(PNR_COMMON)
 IN_cts := $(B)/6_place.odb flow/cts.tcl $(PNR_COMMON)
 IN_repair := $(B)/7_cts.odb flow/repair.tcl $(PNR_COMMON)
 IN_groute := $(B)/8_repair.odb flow/global_route.tcl $(PNR_COMMON) $(ROUTE_VIEWS)
 IN_route := $(B)/9_groute.odb $(B)/9_groute.guide flow/route.tcl $(PNR_COMMON) $(ROUTE_VIEWS)
-IN_stream := $(FINAL)/final.odb flow/stream.tcl $(COMMON) flow/common.tcl $(ROUTE_VIEWS)
+IN_stream := $(FINAL)/final.odb flow/stream.tcl $(COMMON) flow/common.tcl tools/pnr.tcl $(ROUTE_VIEWS)
 IN_report_place := $(B)/6_place.odb flow/report_place.tcl $(PNR_COMMON)
 IN_report_clocks := $(B)/7_cts.odb flow/clock_report.tcl $(PNR_COMMON)
 IN_report_route := $(B)/7_cts.odb flow/report_route.tcl $(PNR_COMMON)
@@ -51,10 +53,22 @@ IN_clocks_slow := $(FINAL)/final.odb flow/clock_report.tcl $(PNR_COMMON) $(ROUTE
 IN_clocks_typ := $(IN_clocks_slow)
 IN_clocks_fast := $(IN_clocks_slow)
 IN_layout_picture := $(FINAL)/final.def flow/picture.tcl $(COMMON)
-IN_power_sources := $(FINAL)/final.odb flow/power_sources.tcl $(COMMON) flow/common.tcl
+IN_power_sources := $(FINAL)/final.odb flow/power_sources.tcl $(COMMON) flow/common.tcl tools/pnr.tcl
+
+# Cell lists of the checkpoints
+CELL_STAGES := floorplan scan_stitch place cts repair groute route
+CP_floorplan := 2_floorplan
+CP_scan_stitch := 5_scan_stitch
+CP_place := 6_place
+CP_cts := 7_cts
+CP_repair := 8_repair
+CP_groute := 9_groute
+CP_route := $(VARIANT)/final
+CELL_LISTS := $(foreach stage,$(CELL_STAGES),$(B)/reports/cells_$(stage).txt)
+$(foreach stage,$(CELL_STAGES),$(eval IN_cells_$(stage) := $(B)/$(CP_$(stage)).odb flow/cell_list.tcl $(COMMON) flow/common.tcl tools/pnr.tcl))
 
 CLOCK_REPORTS := $(foreach corner,slow typ fast,$(B)/reports/final_clocks_$(corner).txt)
-ROUTED_REPORTS := $(RUNS)/10_route_timing.txt $(RUNS)/10_route_clocks.txt $(RUNS)/layout.txt $(RUNS)/layout.png
+ROUTED_REPORTS := $(RUNS)/10_route_timing.txt $(RUNS)/10_route_clocks.txt $(RUNS)/layout.txt $(RUNS)/layout.png $(RUNS)/cell_growth.txt
 
 .PHONY: flow reports $(STAGES) clean-flow FORCE $(addprefix redo-,$(STAGES)) power-sources
 
@@ -73,12 +87,11 @@ route: $(FINAL)/final.odb
 stream: $(FINAL)/final.gds
 reports: $(RUNS)/6_place_timing.txt $(RUNS)/7_cts_clocks.txt $(RUNS)/7_cts_route_trial.txt $(RUNS)/placement.png $(ROUTED_REPORTS) $(RUNS)/flow_times.txt
 
-# The stamp of a stage: always looked at, rewritten only when its inputs' content changes.
+# Stamp of a stage, rewritten only when its inputs' content changes
 $(STAMPS)/%: FORCE
 	@$(STAMP) $@ $(IN_$*) -- $(TOOLS)
 
-# A stage: run its command with the log in build/ddm/logs, and note its run time.
-# $(1) stage, $(2) command
+# Stage run with its log and run time: $(1) stage, $(2) command
 define run_stage
 	@mkdir -p $(LOGS) $(RUNS) $(B)/times
 	@echo "== $(1)"
@@ -122,7 +135,7 @@ $(FINAL)/final.odb $(FINAL)/final.def &: $(STAMPS)/route
 $(FINAL)/final.gds: $(STAMPS)/stream
 	$(call run_stage,stream,$(PNR) flow/stream.tcl)
 
-# Stamps that need the previous checkpoint first.
+# Stamps after the previous checkpoint
 $(STAMPS)/floorplan: $(B)/1_synth.v
 $(STAMPS)/scan_swap: $(B)/2_floorplan.odb
 $(STAMPS)/pdn: $(B)/3_scan_swap.odb
@@ -155,8 +168,7 @@ $(RUNS)/7_cts_route_trial.txt: $(STAMPS)/report_route
 $(RUNS)/placement.png: $(STAMPS)/picture
 	$(call run_stage,picture,DDM_DEF=$(B)/6_place.def DDM_PICTURE=$@ $(OPENROAD) flow/picture.tcl)
 
-# Reports of the routed base: timing and ECO exposure on extracted wires, the clock
-# trees at each corner, utilization and cell counts, and the layout's picture.
+# Reports of the routed base
 $(RUNS)/10_route_timing.txt: $(STAMPS)/report_final
 	$(call run_stage,report_final,DDM_CHECKPOINT=$(VARIANT)/final DDM_REPORT=$@ $(PNR) flow/report_place.tcl)
 
@@ -174,20 +186,28 @@ $(RUNS)/layout.txt: $(STAMPS)/report_layout
 $(RUNS)/layout.png: $(STAMPS)/layout_picture
 	$(call run_stage,layout_picture,DDM_DEF=$(FINAL)/final.def DDM_PICTURE=$@ DDM_ROUTED=1 $(OPENROAD) flow/picture.tcl)
 
-# The feed points of the supply, where the chip's TopMetal2 straps cross the block's
-# TopMetal1 straps (doc/integration.rst), written into signoff/common.toml.
+# Cells added and removed by stage and cause
+$(foreach stage,$(CELL_STAGES),$(eval $(STAMPS)/cells_$(stage): $(B)/$(CP_$(stage)).odb))
+
+$(B)/reports/cells_%.txt: $(STAMPS)/cells_%
+	$(call run_stage,cells_$*,DDM_CHECKPOINT=$(CP_$*) DDM_REPORT=$@ $(PNR) flow/cell_list.tcl)
+
+$(RUNS)/cell_growth.txt: $(CELL_LISTS) flow/cell_growth.tcl
+	tclsh flow/cell_growth.tcl $@ $(foreach stage,$(CELL_STAGES),$(stage)=$(B)/reports/cells_$(stage).txt) > /dev/null
+
+# Supply feed points into signoff/common.toml (doc/integration.rst)
 power-sources: $(STAMPS)/power_sources
 	$(call run_stage,power_sources,DDM_CHECKPOINT=$(VARIANT)/final DDM_TOML=signoff/common.toml $(PNR) flow/power_sources.tcl)
 
-# Run times of the stages, from their last runs.
+# Run times of the last runs
 $(RUNS)/flow_times.txt: $(FINAL)/final.gds $(RUNS)/6_place_timing.txt $(RUNS)/7_cts_clocks.txt $(RUNS)/7_cts_route_trial.txt $(RUNS)/placement.png $(ROUTED_REPORTS)
 	@{ echo "stage          seconds (last run, $(THREADS) threads)"; \
-	  for stage in $(STAGES) report_place report_clocks report_route picture report_final clocks_slow clocks_typ clocks_fast report_layout_floorplan report_layout_final layout_picture; do \
+	  for stage in $(STAGES) report_place report_clocks report_route picture report_final clocks_slow clocks_typ clocks_fast report_layout_floorplan report_layout_final layout_picture $(addprefix cells_,$(CELL_STAGES)); do \
 	    if [ -f $(B)/times/$$stage ]; then printf "%-24s %s\n" $$(cat $(B)/times/$$stage); fi; \
 	  done; } > $@
 
-# make redo-STAGE: the stamps of that stage and of all after it go, so all of them run.
-REPORT_STAMPS := report_place report_clocks report_route picture report_final report_layout clocks_slow clocks_typ clocks_fast layout_picture
+# redo-STAGE: that stage and all after it run again
+REPORT_STAMPS := report_place report_clocks report_route picture report_final report_layout clocks_slow clocks_typ clocks_fast layout_picture $(addprefix cells_,$(CELL_STAGES))
 define redo_rule
 redo-$(1):
 	@found=0; for stage in $(STAGES); do \
@@ -202,3 +222,34 @@ clean-flow:
 	rm -rf $(B)
 
 FORCE:
+
+# Negative tests of the flow's own checks, each on a bad input made from the real one:
+# the exposure report on parasitics older than the layout, the growth report on a list
+# with a line cut short, and the core on a die that is no whole number of sites.
+# Result: build/own/negative/flow.txt; exit 0 only if every check failed as expected.
+NEGATIVE := build/own/negative
+.PHONY: negative-flow
+negative-flow: $(FINAL)/final.odb $(B)/reports/cells_route.txt build/eco_probe/report.json
+	@mkdir -p $(NEGATIVE) $(B)/negative/parasitics
+	@rm -f $(B)/negative/*.log
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  cp build/eco_probe/parasitics/$$corner.spef $(B)/negative/parasitics/ || exit 1; \
+	  touch -d '2000-01-01' $(B)/negative/parasitics/$$corner.spef; \
+	done
+	@DDM_CHECKPOINT=$(VARIANT)/final DDM_SPEF_DIR=$(CURDIR)/$(B)/negative/parasitics DDM_REPORT=$(B)/negative/exposure.txt \
+	  $(PNR) flow/report_place.tcl > $(B)/negative/exposure.log 2>&1; echo "exit $$?" >> $(B)/negative/exposure.log
+	@sed '1s/ [^ ]*$$//' $(B)/reports/cells_route.txt > $(B)/negative/cells_cut.txt
+	@tclsh flow/cell_growth.tcl $(B)/negative/growth.txt floorplan=$(B)/reports/cells_floorplan.txt \
+	  route=$(B)/negative/cells_cut.txt > $(B)/negative/growth.log 2>&1; echo "exit $$?" >> $(B)/negative/growth.log
+	@echo 'source flow/common.tcl; source flow/config.tcl; ddm_core_grid [expr {$$ddm_die_w + 0.02}] $$ddm_die_h 0.48 3.78' \
+	  > $(B)/negative/core.tcl
+	@tclsh $(B)/negative/core.tcl > $(B)/negative/core.log 2>&1; echo "exit $$?" >> $(B)/negative/core.log
+	@result=PASS; lines=""; \
+	for case in "exposure:are older than" "growth:unread line" "core:no whole number of sites"; do \
+	  name=$${case%%:*}; message=$${case#*:}; log=$(B)/negative/$$name.log; \
+	  line=$$(grep -m1 -- "$$message" $$log); \
+	  if grep -q '^exit 0$$' $$log || [ -z "$$line" ]; then result=FAIL; line="$$name: no failure with '$$message' ($$log)"; fi; \
+	  lines="$$lines$$name: $$line"$$'\n'; \
+	done; \
+	if [ $$result = PASS ]; then head="PASS negative-flow: the checks failed as expected"; else head="FAIL negative-flow: a check did not fail as expected"; fi; \
+	printf '%s\n%s' "$$head" "$$lines" > $(NEGATIVE)/flow.txt; cat $(NEGATIVE)/flow.txt; [ $$result = PASS ]
