@@ -50,11 +50,16 @@ if {[eco_share $edited $start_count] > 0 || [llength $shifted]} {
   set filled 1
 } else {
   set changes $edited
-  set touched {}
-  set route_result [dict create antennas 0 diodes 0 rounds 0]
   set filled 0
-  global_route -end_incremental
-  ddm_step "eco: round $round changed nothing: no placement, routing or fill"
+  # A repair that kept no change may still have removed a net's wires.
+  set touched [eco_touched_nets $changes {}]
+  if {[dict size $touched]} {
+    set route_result [eco_route $touched]
+  } else {
+    set route_result [dict create antennas 0 diodes 0 rounds 0]
+    global_route -end_incremental
+  }
+  ddm_step "eco: round $round changed no instance; [dict size $touched] nets routed again"
 }
 set finish [eco_finish $filled]
 set failures [dict get $finish failures]
@@ -70,7 +75,7 @@ append text "Held: [llength [dict get $frozen cells]] clock tree cells, [llength
 if {$filled} {
   append text "; every unchanged instance LOCKED during placement, [llength $shifted] put back in its place after the repair.\n\n"
 } else {
-  append text ".\nNo placement, routing or fill: the layout stays as it was read.\n\n"
+  append text ".\nNo placement or fill; [dict size $touched] nets routed again.\n\n"
 }
 append text "Edits:\n"
 append text "  port buffers: [llength $port_buffers][expr {[llength $port_buffers] ? " ([join $port_buffers {, }])" : ""}]\n"
