@@ -2,7 +2,7 @@
 # mk/sim.mk: simulations, scan flush test and reset check
 # -----------------------------------------------------------------------------
 .PHONY: test-units test-bench test-bench-verilator test-scan test-scan-base test-scan-eco \
-        test-reset-rtl test-reset-base test-reset-eco negative-scan negative-reset synth-units
+        test-reset-rtl test-reset-base test-reset-eco negative-scan negative-reset negative-fft-sat synth-units
 
 # simulator command for the scripts
 export DDM_SIM := $(SIM)
@@ -58,3 +58,15 @@ synth-units:
 	bash tools/unit/synth_array.sh
 	$(SYNTH) tools/unit/synth_fft.tcl ddm_fft build/unit_fft/synth
 	$(SYNTH) tools/unit/synth_fft.tcl ddm_power build/unit_fft/synth_power
+
+# The FFT_SAT stall case on the ddm_nci of before its fix (096c4c1) must fail
+# (doc/verification.rst, case E).
+negative-fft-sat:
+	@rm -rf build/oldrtl && mkdir -p build/oldrtl/tests/unit
+	@cp -r rtl tb tools design.json build/oldrtl/ && cp -r tests/unit/models build/oldrtl/tests/unit/
+	@ln -s $(CURDIR)/tests/cases build/oldrtl/tests/cases
+	@git show 096c4c1~1:rtl/ddm_nci.v > build/oldrtl/rtl/ddm_nci.v
+	@cd build/oldrtl && BUILD=$(CURDIR)/build/oldrtl/obj bash tb/run.sh fullscale > $(CURDIR)/build/oldrtl/run.log 2>&1; \
+	if grep -q 'BENCH FAIL cycle .*APB read 0x008' $(CURDIR)/build/oldrtl/run.log; then \
+	  echo "PASS negative-fft-sat: the old ddm_nci fails the stall case: $$(grep -m1 'BENCH FAIL' $(CURDIR)/build/oldrtl/run.log)"; \
+	else echo "FAIL negative-fft-sat: no BENCH FAIL on the status read (build/oldrtl/run.log)"; tail -5 $(CURDIR)/build/oldrtl/run.log; exit 1; fi
