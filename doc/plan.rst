@@ -250,7 +250,7 @@ stitched after a first global placement, clock tree, routing, ECO rounds, and vi
 
 The RTL is frozen at commit 096c4c1 (the last commit that changed ``rtl/``), after the
 first full pass of the base layout through routing and the whole sign-off in both
-modes. Its netlist (synthesis by ``flow/synth.tcl``, ``LAGS`` = 48; runs/synth_summary.txt,
+modes. Its netlist (synthesis by ``tools/synth.tcl``, ``LAGS`` = 48; runs/synth_summary.txt,
 runs/floorplan.txt):
 
 ======================================  ==============================================
@@ -421,4 +421,8 @@ the synthesized netlist by kind of cell:
      - 44,285
 
 runs/records/lags_choice.rst records the choice of ``LAGS``; the causes of the growth
-from 36,530 to 44,285 cells are the subject of runs/records/cell_growth.rst.
+from 36,530 to 44,285 cells are the subject of runs/records/cell_growth.rst. Tie cells
+shared by up to eight nearby constant pins, no buffers on the constant that holds the
+reset pins of registers without reset, the scan output gates and the reset of the two
+stream flags (section 9) give the released layout 36,663 synthesized and 43,002 placed
+cells (sign-off size and placement of the release run, runs/records/signoff_release.rst).

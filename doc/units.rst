@@ -160,7 +160,7 @@ sample in S2) -> ``dump_valid``, ``dump_lag[4:0]``, ``dump_a[31:0]``, ``dump_b[3
 * S3: one broadcast register set per group of 8 lags (``LAGS/8`` groups, LAGS a
   multiple of 8), each holding w_i, 3*w_i, w_q, 3*w_q and the flags; 3w is formed
   once, before the copies. Synthesis keeps every register, so the copies stay apart
-  (flow/synth.tcl; their names end in ``_bc``). Each group also holds its S4 flags
+  (tools/synth.tcl; their names end in ``_bc``). Each group also holds its S4 flags
   ``first_s4`` and ``dump_s4``, aligned with its lags' products.
 * S4 (per lag): select w or 3w by the code magnitude, negate by the code sign.
   ``|p| <= 36``, so 7 signed bits hold each rail.

@@ -1,30 +1,30 @@
 name,figure,value
 ddm-base,bench_drain_cycles,1585
-ddm-base,cell_area_um2,860060
+ddm-base,cell_area_um2,848856
 ddm-base,core_area_um2,2.9138e+06
 ddm-base,die_area_um2,2.96672e+06
-ddm-base,excepted_endpoints,2759
+ddm-base,excepted_endpoints,2763
 ddm-base,exceptions,61
-ddm-base,hold_slack_ns,0.044734
+ddm-base,hold_slack_ns,0.031545
 ddm-base,max_delays_ns,22
 ddm-base,period_ns,8.4268
-ddm-base,power_mw,48.1446
-ddm-base,setup_slack_ns,0.495893
-ddm-base,synth_cells,36530
-ddm-base,timed_endpoints,36280
-ddm-base,wire_length_um,2.33514e+06
+ddm-base,power_mw,47.1182
+ddm-base,setup_slack_ns,0.575607
+ddm-base,synth_cells,36663
+ddm-base,timed_endpoints,36275
+ddm-base,wire_length_um,2.31324e+06
 ddm-eco,bench_drain_cycles,1585
-ddm-eco,cell_area_um2,860060
+ddm-eco,cell_area_um2,848856
 ddm-eco,core_area_um2,2.9138e+06
 ddm-eco,die_area_um2,2.96672e+06
 ddm-eco,eco_changed_pct,0
-ddm-eco,excepted_endpoints,2759
+ddm-eco,excepted_endpoints,2763
 ddm-eco,exceptions,61
-ddm-eco,hold_slack_ns,0.044734
+ddm-eco,hold_slack_ns,0.031545
 ddm-eco,max_delays_ns,22
 ddm-eco,period_ns,8.1459
-ddm-eco,power_mw,49.7867
-ddm-eco,setup_slack_ns,0.214992
-ddm-eco,synth_cells,36530
-ddm-eco,timed_endpoints,36280
-ddm-eco,wire_length_um,2.33514e+06
+ddm-eco,power_mw,48.725
+ddm-eco,setup_slack_ns,0.294707
+ddm-eco,synth_cells,36663
+ddm-eco,timed_endpoints,36275
+ddm-eco,wire_length_um,2.31324e+06
