@@ -91,8 +91,9 @@ note "settings $settings_file"
 if {abs([setting ddm_utilization] - $target_utilization) > 1e-9} {
   fail "setting ddm_utilization [setting ddm_utilization] is not $target_utilization"
 }
-if {abs([setting ddm_aspect] - $target_aspect) > 1e-9} {
-  fail "setting ddm_aspect [setting ddm_aspect] is not $target_aspect"
+set die_aspect [expr {double([setting ddm_die_w]) / [setting ddm_die_h]}]
+if {abs($die_aspect - $target_aspect) > $aspect_tolerance} {
+  fail [format "settings ddm_die_w and ddm_die_h give an aspect of %.3f, not %.1f +- %.2f" $die_aspect $target_aspect $aspect_tolerance]
 }
 if {[setting ddm_halo] < $target_keepout} {
   fail "setting ddm_halo [setting ddm_halo] um is under $target_keepout um"
@@ -111,8 +112,8 @@ dict for {chain clock} $target_chains {
 if {[setting ddm_clk_chains] != $clk_chains || [setting ddm_pclk_chains] != $pclk_chains} {
   fail "settings ddm_clk_chains [setting ddm_clk_chains] and ddm_pclk_chains [setting ddm_pclk_chains] are not $clk_chains and $pclk_chains"
 }
-note [format "  utilization %s, aspect %s, halo %s um, signal layers %s, clock layers %s, chains %s + %s" \
-  [setting ddm_utilization] [setting ddm_aspect] [setting ddm_halo] [setting ddm_signal_layers] \
+note [format "  utilization %s, die %s x %s um, halo %s um, signal layers %s, clock layers %s, chains %s + %s" \
+  [setting ddm_utilization] [setting ddm_die_w] [setting ddm_die_h] [setting ddm_halo] [setting ddm_signal_layers] \
   [setting ddm_clock_layers] [setting ddm_clk_chains] [setting ddm_pclk_chains]]
 
 # ---------------------------------------------------------------------------------
