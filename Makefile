@@ -1,10 +1,6 @@
 # ---------------------------------------------------------------------------------
 # Makefile: build, checks and sign-off of ddm
 # ---------------------------------------------------------------------------------
-#   make            every flow result from the committed files (mk/flow.mk)
-#   make test       the README's test command
-#   make signoff    both revisions built and signed off (mk/signoff.mk)
-# The targets of each part are listed at the head of its file in mk/.
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := flow

@@ -64,7 +64,7 @@ Built files, all below ``build/``:
 2. Procedure
 ============
 
-``make eco`` runs the steps below in order; ``make signoff-eco`` then runs the whole
+``make eco`` runs the steps below in order; ``make signoff-eco`` (mk/signoff.mk) then runs the whole
 sign-off of the revision. Every sign-off run uses 4 jobs (``ECO_JOBS``).
 
 1. **Probe** (``make eco-probe``). Sign-off times the base layout at the ECO period::
@@ -145,9 +145,9 @@ sign-off of the revision. Every sign-off run uses 4 jobs (``ECO_JOBS``).
    streamed to ``final.gds`` by the base flow's own ``flow/stream.tcl``
    (``DDM_VARIANT=eco``).
 
-7. **Whole sign-off** (``make signoff-eco``)::
+7. **Whole sign-off** (``make signoff-eco``, or both revisions by ``make signoff``)::
 
-       signoff run signoff/ddm_eco.toml -j 4 --out build/signoff_eco
+       signoff run signoff/ddm_eco.toml -j 7 --out build/signoff_eco
 
    It reads every check and takes a long time: start it only when no other whole
    sign-off runs.
@@ -234,35 +234,35 @@ slack on the worst path; runs/records/setup_gap.rst compares them.
 6. Results
 ==========
 
-Runs of 2026-12-24 on the base layout built by ``make THREADS=4`` from commit d500a67
-with the changes of runs/records/cell_growth.rst (43,301 placed cells). ``make eco
-THREADS=4`` took 4 min 0 s of wall-clock time, from the probe to the exposure report.
+The figures come from ``make eco`` inside the release run, ``make signoff`` on a clean
+checkout (runs/records/signoff_release.rst), on the base layout of 43,002 placed cells.
 
 6.1 Probe of the base at 8.1459 ns
 ----------------------------------
 
-``build/eco_probe``: slack and electrical pass, 39 and 19 items.
+``build/eco_probe``: slack and electrical pass, 39 and 19 items. The table gives the
+worst paths.
 
 ==================  ==========  ===========================================================
 figure              value       where
 ==================  ==========  ===========================================================
-worst setup slack   0.298 ns    slow corner, ``m_axis_tready`` to ``u_axis.m_axis_tvalid``
-worst hold slack    0.068 ns    fast corner, ``u_ctm.din_b_r[18]`` to ``CT3`` ``A_DIN[18]``
+worst setup slack   0.295 ns    slow corner, ``m_axis_tready`` to ``u_axis.m_axis_tvalid``
+worst hold slack    0.018 ns    fast corner, ``m_axis_tready`` to ``u_axis.m_axis_tdata[18]``
+                                (as the round times it with the probe's parasitics)
 failing endpoints   0
 electrical          pass        slew, capacitance and fanout at every corner; a buffer at
                                 every port
 ==================  ==========  ===========================================================
 
 The base already meets the ECO period everywhere: its placement and routing repairs
-aimed at a setup margin that reaches 8.1459 ns (:doc:`plan`, DR-8), and hold does not
-depend on the period.
+aimed at a setup margin that reaches 8.1459 ns (DR-8), and hold does not depend on the
+period.
 
 6.2 Exposure
 ------------
 
 ``runs/eco_exposure.txt``: 0 failing ends, 0 cells on failing paths, against an
-allowance of 1,732 instances (4 % of 43,307 instances, macros included); worst setup
-slack at the ECO period +0.298 ns, as sign-off's probe reads it.
+allowance of 1,720 instances (4 % of 43,008 instances, macros included).
 
 6.3 Round 1
 -----------
@@ -270,36 +270,30 @@ slack at the ECO period +0.298 ns, as sign-off's probe reads it.
 ``make eco-round1`` (``build/ddm/eco/round1.txt``):
 
 * timing of the base with sign-off's parasitics, as the round reads them: setup
-  0.298 ns, hold 0.069 ns, no failing end; sign-off's probe: 0.2984 and 0.0684 ns;
-* edits: no port without a buffer; no repair, since setup and hold are above their
-  triggers of 0.05 and 0.02 ns;
-* changes: 0 added, 0 resized, 0 moved, 0 removed of 43,301 instances, 0 % of the 4 %
-  allowance (1,732 instances);
-* no placement, routing or fill was run; the layout checks pass (no routing marker, no
-  wiring fault, no antenna violation);
-* equivalence (``build/equiv/eco_round1/result.txt``, 4 threads): netlist check against
-  ``1_synth.v`` equivalent (exit 0, 1.0 s, 8,119 registers paired, 26,163 compare points
-  on the golden side), RTL check equivalent (exit 0, 6.6 s); the stage passed;
+  0.295 ns, hold 0.018 ns, no failing end;
+* edits: no port without a buffer; hold repair, since the worst hold slack lies under
+  the round's trigger of 0.02 ns. The repair found no room in the rows beside the
+  stream outputs for hold cells (RSZ-9913), kept no change, and left one net
+  (``u_axis._0109_``) without its wires, which the round routed again;
+* changes: 0 added, 0 resized, 0 moved, 0 removed of 43,002 instances, 0 % of the 4 %
+  allowance (1,720 instances);
+* routing: 1 net routed again; no routing marker, no wiring fault, no antenna
+  violation;
+* equivalence (``build/equiv/eco_round1/result.txt``): netlist check against
+  ``1_synth.v`` equivalent (exit 0, 8,119 registers paired), RTL check equivalent
+  (exit 0); the stage passed;
 * sign-off of the round (``build/signoff_eco_round1``): slack 39 of 39, electrical
-  19 of 19, frozen 5 of 5; setup 0.2984 ns, hold 0.0684 ns.
+  19 of 19, frozen 5 of 5; setup 0.2947 ns, hold 0.0315 ns.
 
-**Round 1 changed nothing. The eco database is the base's database, signed off at the
-new period of 8.1459 ns.** Its DEF differs from the base's only in its first line, the
-comment that names the round. Sign-off's frozen check refuses a start that is the final
-layout itself byte for byte; with the comment the check reads both layouts and compares
-them cell by cell, and finds no change.
-
-No second round was needed.
+Round 1 changed no instance; the eco database is the base's with one net routed again,
+signed off at the new period of 8.1459 ns. No second round was needed.
 
 6.4 Whole sign-off of the revision
 ----------------------------------
 
-Not run on this base layout. The last whole run of the eco variant, on the previous base
-layout of 44,285 cells (runs/signoff_eco.txt, commit eb01fff), gave ``SIGNOFF PASS
-ddm-eco`` with setup 0.215 ns and hold 0.0447 ns. Its figures in runs/signoff.csv (cell
-area, wire length, slacks, power) are those of the previous layout; the check
-``record`` compares a new whole run against them until a run with ``--record`` writes
-them anew.
+``make signoff`` runs the whole sign-off of the revision (``signoff run
+signoff/ddm_eco.toml``, build/signoff_eco); its verdict line is in runs/signoff_eco.txt
+and its figures in runs/signoff.csv.
 
 7. Trials: each check seen to fail
 ==================================
@@ -344,12 +338,13 @@ lists the moved resized cells under ``[frozen]`` ``except``.
 8. Open points
 ==============
 
-* The whole sign-off of the eco revision (``make signoff-eco``) is to be run again on the
-  present base layout, and ``runs/signoff.csv`` updated by its ``--record`` run.
-* The ECO changed nothing, because the base meets 8.1459 ns with 0.298 ns of setup slack
+* The ECO changed nothing, because the base meets 8.1459 ns with 0.295 ns of setup slack
   by sign-off's timing. If the base is laid out again, ``make eco`` probes it again and
   round 1 repairs what it then finds; a repair that moves resized cells needs their
   names under ``[frozen]`` ``except`` (section 4).
+* Hold at the stream outputs is thin (0.018 ns as the round times it, 0.0315 ns by
+  sign-off): a round that must add hold cells there finds no room in the rows beside
+  the stream pins.
 * A round's own timing after an edit is an estimate from the nominal extraction
-  (0.250 ns setup on the unchanged base, against sign-off's 0.298 ns, which scales the
+  (0.338 ns setup on the unchanged base, against sign-off's 0.295 ns, which scales the
   wire capacitance by corner); only sign-off's figures count.

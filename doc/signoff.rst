@@ -54,9 +54,22 @@ step  what                                         output
                                                    excerpt runs/signoff_summary.txt
 ====  ===========================================  =========================================
 
-``make signoff RECORD=1`` passes ``--record`` to both sign-off runs, which write their
-main figures into runs/signoff.csv; a run without it compares its figures with that
-file (sign-off's record check).
+The parts of the run have targets of their own, listed in the table.
+
+==========================  ===========================================================
+target                      what
+==========================  ===========================================================
+``make signoff``            steps 1 to 5
+``make signoff RECORD=1``   the same, with ``--record``: both sign-off runs write their
+                            main figures into runs/signoff.csv; a run without it
+                            compares its figures with that file (sign-off's record
+                            check)
+``make signoff-base``       the whole sign-off of the base alone (build/signoff_base)
+``make signoff-eco``        the whole sign-off of the eco revision alone, after
+                            ``make eco`` (build/signoff_eco)
+``make own-checks``         the own checks of section 4
+``make own-negative``       their negative tests
+==========================  ===========================================================
 
 4. Own checks
 =============

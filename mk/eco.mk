@@ -1,8 +1,6 @@
 # -----------------------------------------------------------------------------
 # mk/eco.mk: timing ECO rounds of the eco revision
 # -----------------------------------------------------------------------------
-# Targets: eco-probe, eco-exposure, eco-round1, eco (doc/eco.rst); the whole sign-off
-# of the revision is in mk/signoff.mk.
 
 ECO := $(B)/eco
 ECO_ROUNDS := 1

@@ -1,8 +1,6 @@
 # -----------------------------------------------------------------------------
 # mk/flow.mk: the flow's stages, checkpoints and reports
 # -----------------------------------------------------------------------------
-# Targets: flow (default), synth ... stream, reports, redo-STAGE, power-sources,
-# negative-flow, clean-flow (README.md).
 B := build/ddm
 RUNS := runs
 STAMPS := $(B)/stamps

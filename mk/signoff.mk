@@ -1,12 +1,6 @@
 # ---------------------------------------------------------------------------------
 # mk/signoff.mk: both revisions built, signed off and checked
 # ---------------------------------------------------------------------------------
-# make signoff            base and eco, whole sign-off and own checks (doc/signoff.rst)
-# make signoff RECORD=1   the same, with the sign-off figures written to runs/signoff.csv
-# make signoff-base       whole sign-off of the base alone (build/signoff_base)
-# make signoff-eco        whole sign-off of the eco alone (build/signoff_eco)
-# make own-checks         the own checks of both revisions
-# make own-negative       each own check on its bad input
 
 SIGNOFF_JOBS := 7
 SIGNOFF_RECORD := $(if $(RECORD),--record)
