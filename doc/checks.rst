@@ -13,6 +13,10 @@ file whose first line is ``PASS CHECK REV: figures`` or ``FAIL CHECK REV: reason
 followed by what it measured. Each has a negative test that runs the same check on a
 bad input made from the real one.
 
+The results and run times below come from the release run: ``make signoff`` on a clean
+checkout of commit 7d02e77 (runs/records/signoff_release.rst); each names the result
+file of that build that holds it.
+
 .. contents::
    :local:
 
@@ -89,23 +93,23 @@ The same script writes the flow's clock reports (``runs/7_cts_clocks.txt``, esti
 wires, and ``runs/10_route_clocks.txt`` at the slow, typical and fast corners); there
 the limits are applied at the slow corner only, and no result file is written.
 
-Results (``make check-clocks-base check-clocks-eco``, build of commit d500a67):
+Results (release run, ``build/own/base/clocks.txt`` and ``build/own/eco/clocks.txt``):
 
 ========  =========================================  =========================================
 revision  ``clk``                                    ``pclk``
 ========  =========================================  =========================================
-base      7,789 sinks (6 SRAM pins), insertion       310 sinks, insertion 0.973 ns,
-          2.106 ns, skew 0.440 ns                    skew 0.061 ns
+base      7,789 sinks (6 SRAM pins), insertion       310 sinks, insertion 0.792 ns,
+          1.989 ns, skew 0.524 ns                    skew 0.044 ns
 eco       the same (the ECO round changed no         the same
           instance)
 ========  =========================================  =========================================
 
 Negative test, ``make negative-clocks``: ``tests/layout/clocks_bad.tcl`` copies the
 routed base database and puts three ``sg13g2_dlygate4sd3_1`` between the clock net and
-BIN1's clock pin. The check printed::
+BIN1's clock pin. The check printed (release run, ``build/own/negative/clocks.txt``)::
 
-    FAIL clocks negative: clk insertion delay 3.536 ns is over 2.70 ns; clk skew 1.869 ns
-    is over 0.60 ns; BIN1: a capture register is clocked 1.606 ns before the macro
+    FAIL clocks negative: clk insertion delay 3.241 ns is over 2.70 ns; clk skew 1.780 ns
+    is over 0.60 ns; BIN1: a capture register is clocked 1.470 ns before the macro
 
 3. Floorplan
 ============
@@ -135,15 +139,16 @@ up from the exact size, which lowers the utilization by less than 0.2 points and
 the aspect by less than 0.01. A tolerance of 0.5 points still rejects a core sized for
 53 % or 55 %; 0.03 on the aspect rejects 4:3 (1.333) and 1.45:1.
 
-Result (``make check-floorplan``, build of commit d500a67): utilization 53.89 %,
+Result (release run, ``build/own/all/floorplan.txt``): utilization 53.92 %,
 die 2033.28 x 1459.08 um (aspect 1.394), core 2017.92 x 1443.96 um (aspect 1.397);
 the die and core of base and eco equal the floorplan's.
 
 Negative test, ``make negative-floorplan``: ``tests/layout/floorplan_bad.tcl`` copies
 the floorplan database, makes its die a square of the same area and adds unplaced
-buffers worth 2 % of the core. The check printed::
+buffers worth 2 % of the core. The check printed (release run,
+``build/own/negative/floorplan.txt``)::
 
-    FAIL floorplan negative: utilization 55.89 % is not 54 +- 0.5 %; die aspect 1.000 is
+    FAIL floorplan negative: utilization 55.92 % is not 54 +- 0.5 %; die aspect 1.000 is
     not 1.4 +- 0.03; base die 2033.28 x 1459.08 um differs from the floorplan's 1722.42 x
     1722.42 um; eco die 2033.28 x 1459.08 um differs from the floorplan's 1722.42 x
     1722.42 um
@@ -198,24 +203,24 @@ The keep-out of 10 um and the corner distance of 50 um are this document's figur
 :doc:`plan` asks for rows cut round the macros and the clock pin at the corner without
 a number.
 
-Result (``make check-placed``, build of commit d500a67)::
+Result (release run, ``build/own/all/placed.txt``)::
 
     PASS placed all: core aspect 1.397, 6 macros as planned, keep-out 10 um clear, 180
     ports on their edges, 8093 scan flip-flops on 9 chains, signals up to Metal5
 
-with chains 0 to 6 of 973 flip-flops and chain 7 of 972 on ``clk``, chain 8 of 310 on
-``pclk``; nearest row 10.40 um from a macro; ``clk`` 15.1 um above the south-west corner;
-placed utilization 60.4 %.
+with chains 0, 1 and 4 to 6 of 973 flip-flops, chain 2 of 976, chain 3 of 970 and
+chain 7 of 972 on ``clk``, chain 8 of 310 on ``pclk``; nearest row 10.40 um from a
+macro; ``clk`` 15.1 um above the south-west corner; placed utilization 60.1 %.
 
 Negative test, ``make negative-placed``: ``tests/layout/placed_bad.tcl`` copies the
 database and the settings file with four faults: CT1 moved 40 um north, ``irq`` placed
 on the east edge, the first flip-flop of chain 6 clocked from a ``pclk`` net, and
-``ddm_signal_layers`` set to Metal2-TopMetal1. The check printed (cut after the first
-rows and cells)::
+``ddm_signal_layers`` set to Metal2-TopMetal1. The check printed (release run,
+``build/own/negative/placed.txt``; cut after the first rows and cells)::
 
     FAIL placed negative: setting ddm_signal_layers Metal2-TopMetal1 reaches TopMetal1,
     above Metal5; CT1 is not flush with the south edge (40.00 um above it); row ROW_52
-    lies 0.00 um from CT1; ... 506 more cells within the keep-out; port irq is on the
+    lies 0.00 um from CT1; ... 456 more cells within the keep-out; port irq is on the
     east edge, not north; APB port irq lies east of CT2's west edge; chain 6 mixes
     clocks: pclk 1, clk 972
 
@@ -227,20 +232,21 @@ its netlist against ``build/ddm/1_synth.v`` and against the RTL, in functional m
 (``scan_en`` and ``test_mode`` held at 0, ``scan_out`` taken off both sides). It passes
 only if both proofs end in the equivalence checker's exit 0.
 
-Result (``make equiv-cts``, build of commit d500a67)::
+Result (release run, ``build/own/all/equiv_cts.txt``)::
 
     PASS equiv_cts all: 7_cts.odb: equivalent to 1_synth.v and the RTL (netlist exit 0 in
-    0.7 s, rtl exit 0 in 5.3 s, total 6.7 s)
+    0.8 s, rtl exit 0 in 5.9 s, total 7.4 s)
 
 Negative test, ``make negative-equiv``: the netlist of ``7_cts.odb`` with its first
-``sg13g2_nand2_1`` of ``u_axis`` (``u_axis._0748_``) made ``sg13g2_nor2_1``
-(``tests/layout/netlist_bad.py``), proved with a budget of 120 s. The netlist proof ended
-in exit 1 after 1.1 s (difference at ``u_axis.wr_ptr[1]``, suspect cell
-``u_axis._0748_``), the RTL proof in exit 2 (no answer) at its budget, after 102.9 s.
-The check printed::
+``sg13g2_nand2_1`` of ``u_axis`` (``u_axis._0761_`` in the release run) made
+``sg13g2_nor2_1`` (``tests/layout/netlist_bad.py``), proved with a budget of 120 s. The
+netlist proof ended in exit 1 after 1.1 s (difference at
+``u_axis.g_entry[2].u_cg.u_icg``, suspect cell ``u_axis._0761_``), the RTL proof in
+exit 2 (no answer) at its budget, after 102.1 s. The check printed (release run,
+``build/own/negative/equiv.txt``)::
 
     FAIL equiv_cts negative: bad.v: 2 of 2 checks not equivalent (netlist exit 1 in 1.1 s,
-    rtl exit 2 in 102.9 s, total 104.4 s)
+    rtl exit 2 in 102.1 s, total 103.7 s)
 
 6. Negative tests
 =================
@@ -270,26 +276,29 @@ target                   bad input                             expected in the F
                                                                ``netlist exit 1``
 =======================  ====================================  =====================================
 
-All four passed on the build of commit d500a67.
+All four passed in the release run (``build/own/negative/CHECK.txt``).
 
 7. Run times
 ============
 
-Wall-clock seconds of each target on the build of commit d500a67, with the flow's
-databases present (``make own-checks`` took 11.7 s in all):
+The table gives the wall-clock seconds of each check in the release run, as the
+``run time`` line of its result file gives them (``build/own/...``). For a negative
+test the figure is the run of the check on the bad input alone; the release build does
+not record the time taken to make the bad input, nor the time of ``make own-checks`` as
+a whole.
 
 ========================  ========  =========================================
 target                    seconds   part of
 ========================  ========  =========================================
 ``check-placed``          0.2       CI and ``make signoff``
-``equiv-cts``             6.8       CI and ``make signoff``
-``check-floorplan``       1.1       ``make signoff``
-``check-clocks-base``     1.8       ``make signoff``
-``check-clocks-eco``      1.6       ``make signoff``
-``negative-placed``       0.4       CI (bad input and check)
-``negative-clocks``       2.2       ``make signoff``
-``negative-floorplan``    1.0       ``make signoff``
-``negative-equiv``        105       ``make signoff`` (the RTL proof runs to its budget)
+``equiv-cts``             7.5       CI and ``make signoff``
+``check-floorplan``       1.2       ``make signoff``
+``check-clocks-base``     2.4       ``make signoff``
+``check-clocks-eco``      2.5       ``make signoff``
+``negative-placed``       0.3       CI (check on the bad input)
+``negative-clocks``       3.0       ``make signoff``
+``negative-floorplan``    0.8       ``make signoff``
+``negative-equiv``        103.8     ``make signoff`` (the RTL proof runs to its budget)
 ========================  ========  =========================================
 
 8. What these checks do not cover

@@ -324,26 +324,24 @@ that condition stands unmeasured.
 8. Exceptions and the endpoints they cover
 ==========================================
 
-The whole base sign-off of commit bd2d2d6 (``signoff run signoff/ddm.toml --record
---out build/signoff_base``; runs/signoff_base.txt and runs/signoff.csv) records 61
-exceptions and 2,759 excepted endpoints against 36,280 timed endpoints. Its exceptions
+The base sign-off of the release run (``make signoff`` on a clean checkout of commit
+7d02e77, runs/records/signoff_release.rst; ``build/signoff_base/report.json`` and
+runs/signoff.csv) records 61 exceptions and 2,763 excepted endpoints against 36,275
+timed endpoints. Its exceptions
 check counts, for each exception line of constraints/ddm_func.sdc and
 constraints/ddm_shift.sdc, the endpoints of the paths that the line matches at the slow
 corner, and names the launching and capturing clock of those paths (its record of the
 run: build/signoff_base/timing/MODE/slow_1p08V_125C/audit.tsv, rows ``covers`` and
-``between``). The 2,759 is the sum of those counts: an endpoint counted once for each
+``between``). The 2,763 is the sum of those counts: an endpoint counted once for each
 line that matches it, so the ``set_max_delay`` line and the ``set_false_path -hold``
 line of one start point count the same endpoints twice. The 61 exceptions are the 31
 lines of the functional mode, the 26 of the shift mode and the four
 ``set_case_analysis`` lines (two per mode), which match no endpoint count of their own.
-The constraints files have been unchanged since commit 8f57eec, so the line numbers
-below hold for the signed-off layout and for the current tree. A run of the two checks
-alone on the tree of commit d500a67 (``make THREADS=4``, whose routed DEF is byte for
-byte the signed-off one, then ``signoff run signoff/ddm.toml --only
-exceptions,constrained -j 4 --out build/so_docs_exc``) gives the same figures: 61
-exceptions, 2,759 excepted endpoints, 36,280 timed endpoints, 277 in the functional
-mode and 2,482 in the shift mode, and 49 ``between`` rows, each from ``pclk`` to
-``clk`` or from ``clk`` to ``pclk``.
+The line numbers below are those of the constraints files of commit 7d02e77, as the
+release run's audit files name them; the files' lines have not changed since commit
+4fd56d7. The audit files of the release run give 277 excepted endpoints in the
+functional mode and 2,486 in the shift mode, and 49 ``between`` rows (27 and 22), each
+from ``pclk`` to ``clk`` or from ``clk`` to ``pclk``.
 
 Functional mode
 ---------------
@@ -361,82 +359,82 @@ clocks of the paths it matches, and its endpoints.
      - clocks
      - endpoints matched
      - count
-   * - 85, 87
+   * - 76, 78
      - port ``rst_n``, 4.0 ns; hold removed
      - port to ``clk``
      - ``u_rst_clk``, the only load of ``rst_n`` in this mode
      - 3 + 3
-   * - 89, 91
+   * - 80, 82
      - port ``presetn``, 4.0 ns; hold removed
      - port to ``pclk``
      - ``u_rst_pclk``, the only load of ``presetn``
      - 3 + 3
-   * - 104
+   * - 89
      - ``u_rst_pclk.stage2`` to ``u_cdc.u_pclk_up.stage1``, 4.0 ns
      - ``pclk`` to ``clk``
      - ``u_pclk_up.stage1``
      - 1
-   * - 106, 108
+   * - 91, 93
      - ``u_rst_pclk.stage2`` to ``clk``, 8.0 ns
      - ``pclk`` to ``clk``
      - ``u_pclk_up.stage1``
      - 1 + 1
-   * - 110, 112
+   * - 95, 97
      - ``u_cdc.u_cmd_tx.req_q``, 8.0 ns
      - ``pclk`` to ``clk``
      - ``u_cmd_rx.u_req_sync.stage1``
      - 1 + 1
-   * - 114, 116
+   * - 99, 101
      - ``u_cdc.cmd_code``, 8.0 ns
      - ``pclk`` to ``clk``
      - ``u_cmd_rx.hold`` (2 bits)
      - 2 + 2
-   * - 118, 120
+   * - 103, 105
      - ``u_cdc.u_cfg_tx.req_q``, 8.0 ns
      - ``pclk`` to ``clk``
      - ``u_cfg_rx.u_req_sync.stage1``
      - 1 + 1
-   * - 122, 124
+   * - 107, 109
      - ``u_apb.ap_*`` (the applied copy), 8.0 ns
      - ``pclk`` to ``clk``
      - ``u_cfg_rx.hold`` (114 bits)
      - 114 + 114
-   * - 126, 128
+   * - 111, 113
      - ``u_cdc.u_ev_rx.ack_q``, 8.0 ns
      - ``pclk`` to ``clk``
      - ``u_ev_tx.u_tx.u_ack_sync.stage1``
      - 1 + 1
-   * - 132, 134
+   * - 117, 119
      - ``u_rst_clk.stage2``, 8.0 ns
      - ``clk`` to ``pclk``
      - ``u_clk_up.stage1``
      - 1 + 1
-   * - 136, 138
+   * - 121, 123
      - ``u_cdc.u_cmd_rx.ack_q``, 8.0 ns
      - ``clk`` to ``pclk``
      - ``u_cmd_tx.u_ack_sync.stage1``
      - 1 + 1
-   * - 140, 142
+   * - 125, 127
      - ``u_cdc.u_cfg_rx.ack_q``, 8.0 ns
      - ``clk`` to ``pclk``
      - ``u_cfg_tx.u_ack_sync.stage1``
      - 1 + 1
-   * - 144, 146
+   * - 129, 131
      - ``u_cdc.u_ev_tx.u_tx.req_q``, 8.0 ns
      - ``clk`` to ``pclk``
      - ``u_ev_rx.u_req_sync.stage1``
      - 1 + 1
-   * - 148, 150
+   * - 133, 135
      - ``u_cdc.u_ev_tx.hold``, 8.0 ns
      - ``clk`` to ``pclk``
      - ``u_ev_rx.hold`` (6 bits)
      - 6 + 6
-   * - 152, 154
+   * - 137, 139
      - ``u_cdc.reload``, 8.0 ns
      - ``clk`` to ``pclk``
      - ``u_reload_sync.stage1``
      - 1 + 1
-   * - 156, 158
+   * - 141, 143
      - ``u_ctrl.running``, 8.0 ns
      - ``clk`` to ``pclk``
      - ``u_running_sync.stage1``
@@ -444,7 +442,7 @@ clocks of the paths it matches, and its endpoints.
    * - all
      - 31 lines
      -
-     - 138 endpoints; line 104 and line 106 match the same one
+     - 138 endpoints; line 89 and line 91 match the same one
      - 277
 
 Shift mode
@@ -461,31 +459,31 @@ The table gives the lines of constraints/ddm_shift.sdc in the same form.
      - clocks
      - endpoints matched
      - count
-   * - 55, 57
+   * - 52, 54
      - port ``rst_n``, 10 ns (a quarter of the 40 ns shift period); hold removed
      - port to ``clk``
      - reset pins of the ``clk`` flip-flops, reached through the synchronizer bypass
-     - 808 + 808
-   * - 59, 61
+     - 810 + 810
+   * - 56, 58
      - port ``presetn``, 10 ns; hold removed
      - port to ``pclk``
      - reset pins of the ``pclk`` flip-flops, through the bypass
      - 303 + 303
-   * - 77 to 95
-     - the five ``pclk`` start points of lines 110 to 128 above, 8.0 ns
+   * - 65 to 83
+     - the five ``pclk`` start points of lines 95 to 113 above, 8.0 ns
      - ``pclk`` to ``clk``
      - as in the functional mode
      - 119 + 119
-   * - 99 to 121
-     - the six ``clk`` start points of lines 136 to 158 above, 8.0 ns
+   * - 87 to 109
+     - the six ``clk`` start points of lines 121 to 143 above, 8.0 ns
      - ``clk`` to ``pclk``
      - as in the functional mode
      - 11 + 11
    * - all
      - 26 lines
      -
-     - 1,241 endpoints, each matched by one bound and one hold removal
-     - 2,482
+     - 1,243 endpoints, each matched by one bound and one hold removal
+     - 2,486
 
 What is not cut
 ---------------
@@ -498,7 +496,7 @@ either mode:
   ``set_clock_groups``.
 * Every ``set_max_delay`` starts at a reset port or at a register of one clock and
   ends at the other clock (``-to [get_clocks ...]``, or the ``clk`` register
-  ``u_pclk_up.stage1`` for line 104); each start register belongs to the clock named
+  ``u_pclk_up.stage1`` for line 89); each start register belongs to the clock named
   in section 2. Sign-off's record names ``pclk`` to ``clk`` or ``clk`` to ``pclk`` as
   the clocks of every path these lines match.
 * The reset ports are asynchronous inputs: their paths keep a bound (4.0 ns in the

@@ -126,30 +126,39 @@ the checker refuses inputs in its working folder and paths through a symbolic li
 4. Results
 ==========
 
-Runs on the build of commit d500a67 (2026-12-24, 4 threads), with the RTL as
-synthesized. Times are wall-clock seconds.
+The table gives the runs of the release run: ``make signoff`` on a clean checkout of
+commit 7d02e77 (runs/records/signoff_release.rst, 2026-12-24), with the RTL as
+synthesized; each run's ``result.txt`` is in ``build/equiv/NAME`` of that build. Times
+are wall-clock seconds. The release run made no proof of ``base/final.odb`` (``make
+equiv``), so that row gives none; the ECO round's proof ran with 6 threads, the others
+with 4.
 
 ==================================  =========================  =========  =========  ============
 checkpoint                          command                    netlist    rtl        whole stage
 ==================================  =========================  =========  =========  ============
-``7_cts.odb``                       ``make equiv-cts``         pass, 0.7  pass, 5.3  6.7
-``base/final.odb``                  ``make equiv``             pass, 0.9  pass, 6.0  7.6
-``eco/round1.odb``                  ``make eco`` (round 1)     pass, 1.3  pass, 5.4  7.5
-``7_cts`` netlist, one gate         ``make negative-equiv``    exit 1,    exit 2,    104.4
-swapped                             (budget 120 s)             1.1        102.9
+``7_cts.odb``                       ``make equiv-cts``         pass, 0.8  pass, 5.9  7.4
+                                    (``own_7_cts``)
+``base/final.odb``                  ``make equiv``             not run    not run    not run
+``eco/round1.odb``                  ``make eco`` (round 1,     pass, 0.8  pass, 5.1  6.8
+                                    ``eco_round1``)
+``7_cts`` netlist, one gate         ``make negative-equiv``    exit 1,    exit 2,    103.7
+swapped                             (budget 120 s,             1.1        102.1
+                                    ``own_negative``)
 ==================================  =========================  =========  =========  ============
 
-The three layouts hold 8,119 registers (8,093 flip-flops and 26 clock gates) in the
+The two layouts hold 8,119 registers (8,093 flip-flops and 26 clock gates) in the
 netlist check, with 26,163 compare points on the golden side; the RTL reference holds
-8,121 registers, two of which have no partner in the netlist. The routed database's
-netlist leaves out 94,482 physical-only instances.
+8,121 registers, two of which have no partner in the netlist. The netlist of the ECO
+round's database leaves out 94,877 physical-only instances
+(``build/equiv/eco_round1/write_netlist.log``).
 
 The deliberately wrong netlist is the ``7_cts`` netlist with the first
-``sg13g2_nand2_1`` of ``u_axis`` (``u_axis._0748_``) made ``sg13g2_nor2_1``
-(``tests/layout/netlist_bad.py``, :doc:`checks`, section 5). The netlist check ended in
-exit 1 after 1.1 s, with the difference at ``u_axis.wr_ptr[1]`` and the suspect cell
-``u_axis._0748_``; the RTL check ended in exit 2 (no answer) at its budget; the stage
-exited 1.
+``sg13g2_nand2_1`` of ``u_axis`` (``u_axis._0761_`` in the release run) made
+``sg13g2_nor2_1`` (``tests/layout/netlist_bad.py``, :doc:`checks`, section 5). The
+netlist check ended in exit 1 after 1.1 s, with the difference at
+``u_axis.g_entry[2].u_cg.u_icg`` and the suspect cell ``u_axis._0761_``; the RTL check
+ended in exit 2 (no answer) at its budget; the stage failed (``FAIL: 2 of 2 checks
+did not end in exit 0``).
 
 Earlier runs of 2026-12-23 (``make equiv`` on ``7_cts.odb`` and ``base/final.odb``)
 came after an RTL change (an FFT clamp counted once across a stream stall, in
@@ -174,31 +183,38 @@ mode on the stitched netlist:
   pin not driven from ``scan_en``, a chain that mixes ``clk`` and ``pclk`` flip-flops
   (each clock pin traced back through buffers and clock gates to its port), and any
   difference of length or end flip-flops from ``runs/scan_chains.txt``.
-* ``tests/scan/tb_scan.v`` simulates the netlist in Verilator in shift mode
-  (``scan_en`` = 1, ``test_mode`` = 1, ``clk`` and ``pclk`` at 40 ns) from a random start
-  state, with cell models generated from the slow Liberty by Yosys's ``read_liberty``,
-  the clock gate model of ``tests/unit/models`` and the kit's SRAM model. Each chain gets
-  0011 repeated and a walking one (a single 1 among 40 zeros each side), different for
-  every chain.
+* ``tests/scan/tb_scan.v`` simulates the netlist in the simulator (``$(SIM)``, with its
+  netlist option) in shift mode (``scan_en`` = 1, ``test_mode`` = 1, ``clk`` and
+  ``pclk`` at 40 ns) from a random start state, with the kit's cell and SRAM models.
+  Each chain gets 0011 repeated and a walking one (a single 1 among 40 zeros each
+  side), different for every chain.
 * ``scan_chains.py check`` measures each chain's length from the response: the one delay
   at which the output equals the input, from then to the end. It must equal the traced
   and the recorded length, with the pattern unchanged.
 
+The table gives the runs of the release run (``make signoff`` on a clean checkout of
+commit 7d02e77, runs/records/signoff_release.rst): ``make test-scan-base``,
+``make test-scan-eco`` and ``make negative-scan``, whose results are
+``build/own/base/scan.txt``, ``build/own/eco/scan.txt`` and
+``build/own/negative/scan.txt``. The time is the ``total`` of the result's run times.
+The release run did not test the ``7_cts`` netlist, the copy with two scan inputs
+swapped or the copy with a flip-flop clocked by ``pclk``; those rows give no result.
+
 =========================  ==========================================  ===============
 netlist                    result                                      time (s)
 =========================  ==========================================  ===============
-``7_cts``                  9 passed, 0 failed: chains 0 to 6 of 973,   35.7 and 50.3
-                           7 of 972 flip-flops on clk, 8 of 310 on     (two runs; the
-                           pclk, as recorded                           Verilator build
-                                                                       34.3 and 48.5)
-``base/final.odb``         9 passed, 0 failed, the same lengths        41.4
-copy with one scan input   trace: chain 3 ends after 500 flip-flops,   37.6
-cut (chain 3)              473 on no chain; simulation: the pattern
+``base/final.odb``         9 passed, 0 failed: chains 0, 1 and 4 to 6  3.2
+                           of 973, 2 of 976, 3 of 970, 7 of 972
+                           flip-flops on clk, 8 of 310 on pclk, as
+                           recorded; 1,232 shift cycles
+``eco/final.odb``          9 passed, 0 failed, the same lengths        2.9
+copy with one scan input   trace: chain 3 ends after 485 flip-flops,   2.9
+cut (chain 3)              485 on no chain; simulation: the pattern
                            does not come out of chain 3; 8 passed,
                            1 failed
-copy with two scan inputs  trace and simulation: chain 5 holds 573,    38.3
-swapped (chain 5)          not 973; 400 on no chain (a detached
-                           loop); 8 passed, 1 failed
-copy with one chain 6      trace: chain 6 mixes clocks, 972 on clk     1.2 (trace)
-flip-flop clocked by pclk  and 1 on pclk
+``7_cts``                  not run in the release run                  --
+copy with two scan inputs  not run in the release run                  --
+swapped (chain 5)
+copy with one chain 6      not run in the release run                  --
+flip-flop clocked by pclk
 =========================  ==========================================  ===============

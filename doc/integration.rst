@@ -11,10 +11,13 @@ instantiate the block ``ddm``, for both revisions: ``base`` (``clk`` at 118.668 
 8.4268 ns) and ``eco`` (122.76 MHz, 8.1459 ns). :doc:`interface` specifies the ports
 and registers, and :doc:`plan` the floorplan and clocking.
 
-Unless a figure names another source, it comes from one build of commit d500a67 with
-the view scripts of this note: ``make THREADS=4``, ``make eco THREADS=4 ECO_JOBS=4``,
-``make views`` and ``make views-negative``. The views' figures are in
-``build/views/REVISION/checks.txt``.
+Unless a figure names another source, it comes from the release run: ``make signoff``
+on a clean checkout of commit 7d02e77 (runs/records/signoff_release.rst), followed by
+``make views`` on the same build. The file of that build that holds each figure is
+named beside it; the views' figures are in ``build/views/REVISION/checks.txt``.
+``make views-negative`` was not run on the release build: the figures that come from
+it (sections 3.3, 11.1 and 11.4) are those of an earlier build of commit d500a67 and
+are marked so.
 
 .. contents::
    :local:
@@ -106,16 +109,16 @@ a signal net.
 
 OpenROAD reads the abstract after the kit's technology LEF; the table below gives, for
 each layer, the obstruction shapes, the share of the outline they cover and the core's
-area they leave open (both revisions alike).
+area they leave open (both revisions alike; ``checks.txt``, lines ``obstruction``).
 
 ==========  ======  ==============  ======================================================
 layer       shapes  outline cover   open area
 ==========  ======  ==============  ======================================================
 Metal1      12      99.220 %        7.3 um2 of the core, none deeper than 1 um
-Metal2      51      99.283 %        77.9 um2 of the core, none deeper than 1 um
-Metal3      55      99.296 %        81.4 um2 of the core, none deeper than 1 um
-Metal4      35      99.226 %        106.9 um2 of the core, none deeper than 1 um
-Metal5      84      98.552 %        113.9 um2 of the core, none deeper than 1 um
+Metal2      63      99.299 %        78.9 um2 of the core, none deeper than 1 um
+Metal3      73      99.300 %        83.2 um2 of the core, none deeper than 1 um
+Metal4      48      99.247 %        93.7 um2 of the core, none deeper than 1 um
+Metal5      91      98.553 %        109.6 um2 of the core, none deeper than 1 um
 TopMetal1   55      85.446 %        none besides the 162 supply pin shapes and their
                                     1.64 um strips
 TopMetal2   0       0 %             all
@@ -132,7 +135,9 @@ and OpenROAD. The chip is as wide as the block and 40 um taller at each end, hol
 block at R0, and may route on TopMetal1 and TopMetal2 only. One trial routes a net from
 the south edge to the north edge on TopMetal1 through the widest space between the
 supply straps; the other routes a net from the west edge to the east edge on TopMetal2
-across the middle of the block. The results are given in the table below.
+across the middle of the block. The results are given in the table below; the first
+two rows are those of the release run (``checks.txt``), the last row is the case
+``lef_no_top_obstruction`` of section 11.4, from the build of commit d500a67.
 
 =======================  ===================================  ==================================
 trial                    place-and-route tool                 OpenROAD 26Q2
@@ -146,14 +151,14 @@ TopMetal1 obstruction    violations; TopMetal2 routed         violations; TopMet
 =======================  ===================================  ==================================
 
 OpenROAD's global router takes away the tracks of the layer above every obstruction of
-a block. In the trial it finds 20,105 TopMetal2 resources with the abstract
-(``work/check/trial_openroad_TopMetal2/trial.log``), against 108,185 for the abstract
-without the TopMetal1 obstruction (case ``lef_no_top_obstruction`` of section 11.4),
-that is 19 %: the spaces beside the straps and the chip's margins. The place-and-route
-tool does not take them. A chip
-routed with OpenROAD's global router must therefore give the global router the
-TopMetal2 tracks over the block back, or route its nets over the block outside it; the
-detailed router of either tool keeps TopMetal2 free. The checks require TopMetal2 to be
+a block. In the trial of the release run it finds 20,105 TopMetal2 resources with the
+abstract (``build/views/base/work/check/trial_openroad_TopMetal2/trial.log``), against
+108,185 for the abstract without the TopMetal1 obstruction (case
+``lef_no_top_obstruction`` of section 11.4, build of commit d500a67), that is 19 %: the
+spaces beside the straps and the chip's margins. The place-and-route tool does not take
+them. A chip routed with OpenROAD's global router must therefore give the global router
+the TopMetal2 tracks over the block back, or route its nets over the block outside it;
+the detailed router of either tool keeps TopMetal2 free. The checks require TopMetal2 to be
 free in the place-and-route tool, and record OpenROAD's result as a figure.
 
 4. Supply
@@ -197,10 +202,12 @@ joint                           a via array at each crossing with a TopMetal1
 
 ``make power-sources`` (``flow/power_sources.tcl``) turns these figures and the routed
 layout into the feed points of sign-off's drop analysis, one at each crossing: 405
-points on ``VDD`` and 378 on ``VSS``, in ``[power]`` of ``signoff/common.toml``. The
-static drop at the typical corner is limited to 3 % of the supply on each net; fed so,
-the routed base drops 0.8 mV (0.07 %) at 48.1 mW of the sign-off workload
-(``runs/signoff_base.txt``). The eco revision has the same layout and grid.
+points on ``VDD`` and 378 on ``VSS``, in ``[power]`` of ``signoff/common.toml`` at
+commit 7d02e77. The static drop at the typical corner is limited to 3 % of the supply
+on each net; fed so, the routed base drops 0.75 mV (0.06 %) at 47.1 mW of the sign-off
+workload (release run, ``build/signoff_base/report.json``, figures ``ir_drop_mv``,
+``ir_drop_pct`` and ``power_mw``). The eco revision has the same grid; its layout
+differs from the base by one net routed again (section 10).
 
 5. Clocks
 =========
@@ -221,25 +228,26 @@ The chip's tree balances its own ``clk`` registers that exchange data with the b
 against the block's insertion delay. The table below gives it from the clock pin to the
 sinks (registers and, for ``clk``, the six SRAM clock pins): late arrival of the rising
 edge with the 5 % derates and the ``sg13g2_buf_4`` driver of the block's SDC, on the
-extracted routed base layout (``make``, ``runs/10_route_clocks.txt``).
+extracted routed base layout (release run, ``runs/10_route_clocks.txt``; the slow
+corner also in ``build/own/base/clocks_report.txt``, equal in the eco revision).
 
 =======  ==========================  ==========================  =========================
 clock    slow (1.08 V, 125 C)        typical (1.2 V, 25 C)       fast (1.32 V, -40 C)
 =======  ==========================  ==========================  =========================
-clk      1.667 to 2.106 ns           1.075 to 1.344 ns           0.734 to 0.909 ns
-pclk     0.912 to 0.973 ns           0.583 to 0.617 ns           0.391 to 0.412 ns
+clk      1.464 to 1.989 ns           0.964 to 1.306 ns           0.671 to 0.912 ns
+pclk     0.748 to 0.792 ns           0.478 to 0.507 ns           0.320 to 0.337 ns
 =======  ==========================  ==========================  =========================
 
 The limits at the slow corner are 2.7 ns of insertion delay and 0.6 ns of skew. The
 timing models carry the same trees without the derates and without a driver, at a clock
-transition of 0 ns at the pin, as the table below gives (``make views``, ``checks.txt``,
-both revisions alike).
+transition of 0 ns at the pin, as the table below gives (release run, ``checks.txt``,
+lines ``insertion``, both revisions alike).
 
 =======  ==========================  ==========================  =========================
 clock    slow                        typical                     fast
 =======  ==========================  ==========================  =========================
-clk      1.446 to 1.884 ns           0.912 to 1.168 ns           0.615 to 0.776 ns
-pclk     0.651 to 0.750 ns           0.415 to 0.470 ns           0.279 to 0.316 ns
+clk      1.241 to 1.777 ns           0.800 to 1.135 ns           0.546 to 0.774 ns
+pclk     0.558 to 0.608 ns           0.352 to 0.384 ns           0.234 to 0.257 ns
 =======  ==========================  ==========================  =========================
 
 A chip that times the block through its models takes these figures with its own driver
@@ -267,12 +275,16 @@ samples them again (:doc:`crossings`, resets). ``presetn`` has no such minimum: 
 
 Every flip-flop is a scan flip-flop on one of nine chains, stitched by location after
 global placement; no chain crosses a clock. The table below gives the chains of the routed base
-layout (``runs/scan_chains.txt``); the eco revision has the same chains.
+layout (release run, ``runs/scan_chains.txt``); the eco revision has the same chains
+(``build/own/eco/scan.txt``).
 
 =========  ======  =====================  ================================================
 chains     clock   flip-flops per chain   ports
 =========  ======  =====================  ================================================
-0 to 6     clk     973                    ``scan_in[0..6]`` to ``scan_out[0..6]``
+0, 1       clk     973                    ``scan_in[0..1]`` to ``scan_out[0..1]``
+2          clk     976                    ``scan_in[2]`` to ``scan_out[2]``
+3          clk     970                    ``scan_in[3]`` to ``scan_out[3]``
+4 to 6     clk     973                    ``scan_in[4..6]`` to ``scan_out[4..6]``
 7          clk     972                    ``scan_in[7]`` to ``scan_out[7]``
 8          pclk    310                    ``scan_in[8]`` to ``scan_out[8]``
 =========  ======  =====================  ================================================
@@ -325,14 +337,14 @@ own. The models leave out the exceptions between ``clk`` and ``pclk`` inside the
 which no port path crosses.
 
 The table below gives the clock-to-output range of the outputs of each clock in each
-model (``checks.txt``, both revisions alike): the fast model's latest output is 0.41 to
-0.43 times the slow model's, output by output.
+model (release run, ``checks.txt``, lines ``clock_to_output``, both revisions alike):
+the fast model's latest output is 0.41 to 0.43 times the slow model's, output by output.
 
 =======  ================================  ================================  ==================
 clock    slow                              typical                           fast
 =======  ================================  ================================  ==================
-clk      75 outputs, 2.246 to 4.676 ns     1.412 to 2.955 ns                 0.947 to 1.933 ns
-pclk     35 outputs, 1.217 to 4.158 ns     0.759 to 2.618 ns                 0.505 to 1.700 ns
+clk      67 outputs, 2.091 to 4.346 ns     1.322 to 2.772 ns                 0.893 to 1.830 ns
+pclk     34 outputs, 1.030 to 3.944 ns     0.639 to 2.433 ns                 0.424 to 1.604 ns
 =======  ================================  ================================  ==================
 
 8.3 What the models were checked against
@@ -390,21 +402,26 @@ outline.
 10. Base and eco revisions
 ==========================
 
-The eco revision is the base layout after the ECO rounds (:doc:`eco`). Round 1 found no
-failing path at 8.1459 ns (setup slack +0.215 ns, hold +0.045 ns by sign-off's slack
-check of the round) and changed no instance. The table below gives what differs between
-the two revisions' views.
+The eco revision is the base layout after the ECO rounds (:doc:`eco`). In the release
+run, round 1 found no failing path at 8.1459 ns (setup slack +0.295 ns, hold +0.0315 ns
+by sign-off's slack check of the round, ``build/ddm/eco/round1.signoff``), changed 0 of
+43,002 instances and routed one net again (``build/ddm/eco/round1.txt``). The table
+below gives what differs between the two revisions' views of the release run
+(``build/views/base`` against ``build/views/eco``, file by file).
 
 ==================  ===========================================================================
 view                difference
 ==================  ===========================================================================
-GDS                 none: both equal the base stream byte for byte (sha256 c0d37969d38ce851)
-LEF, netlist, SPEF  none apart from their header lines
+GDS                 the wires of the net routed again (sha256 a7f1139e75f3cac4 base,
+                    6761424b094e2a26 eco)
+LEF, netlist        none apart from their header lines
+SPEF                one pin line of one net in another place in that net's list, at each
+                    corner
 Liberty models      the library name (``ddm_base_CORNER``, ``ddm_eco_CORNER``) and the period
-                    in the header; one table entry in the fifth decimal
+                    in the header; no table entry
 ``ddm_func.sdc``    the ``clk`` period (8.4268 ns, 8.1459 ns) and the test ports' budgets,
                     which are a quarter of it
-``ddm_shift.sdc``   none
+``ddm_shift.sdc``   none apart from its header lines
 ==================  ===========================================================================
 
 A chip built for the base takes the eco revision's views unchanged but for its ``clk``
@@ -434,10 +451,11 @@ flow stage itself: make stops with "No rule to make target" while one is missing
 the flow, or the ECO rounds, first). It writes the views again whenever the layout, the
 GDS, the constraints or the view scripts change. Each step is one place-and-route
 session of ``flow/views.tcl`` with 4 threads: the layout views, one model for each
-corner, one SDC for each mode. A revision takes about 30 seconds, of which the checks
-take about 10; ``make views-negative`` takes about 3 minutes (``work/times`` and the
-make runs of the build named at the top). A step's log is in
-``logs/``, its run time in ``work/times/``.
+corner, one SDC for each mode. In the release run the six steps took 11 s for the base
+and 12 s for the eco revision (``build/views/REVISION/work/times``); that build does not
+record the time of the checks or of the whole target. ``make views-negative`` was not
+run on the release build; on the build of commit d500a67 it took about 3 minutes. A
+step's log is in ``logs/``, its run time in ``work/times/``.
 
 11.2 Files
 ----------
@@ -521,7 +539,8 @@ sdc_MODE              the mode's clocks and periods, propagated, with the SDC's 
 
 ``make views-negative`` (``flow/views_negative.tcl``) runs the same checks on 19 broken
 copies of the base views, one fault each, and passes only if each copy fails exactly
-the checks that its fault concerns. The table below lists the cases.
+the checks that its fault concerns. The table below lists the cases, with the checks
+that failed on the build of commit d500a67; the release run did not run this target.
 
 ========================  ===================================================  =====================
 case                      fault                                                checks that fail
@@ -562,5 +581,6 @@ no_pnr_command            ``DDM_PNR`` unset                                    l
                                                                                liberty_pnr
 ========================  ===================================================  =====================
 
-In the case ``lef_no_top_obstruction`` both tools route the TopMetal1 trial straight
-across the block with no violation, and OpenROAD then routes the TopMetal2 trial too.
+In the case ``lef_no_top_obstruction`` (build of commit d500a67) both tools route the
+TopMetal1 trial straight across the block with no violation, and OpenROAD then routes
+the TopMetal2 trial too.
