@@ -22,7 +22,7 @@ signoff:
 	-$(MAKE) -k own-checks
 	-$(MAKE) -k own-negative
 	python3 tests/signoff_summary.py --pending signoff/pending --own $(OWN_CHECKS) --negative $(OWN_NEGATIVE) \
-	  --out $(SIGNOFF_SUMMARY) --excerpt runs/signoff_summary.txt
+	  --out $(SIGNOFF_SUMMARY) --excerpt runs/signoff_summary.txt --excerpt-dir runs
 
 signoff-runs: build/signoff_base/report.json build/signoff_eco/report.json
 

@@ -56,6 +56,20 @@ def signoff_line(rev, folder, log):
     return passed, line
 
 
+def write_log_excerpt(rev, log, path, head):
+    """The check lines, figures and verdict of a sign-off log."""
+    keep = ("PASS ", "FAIL ", "N/A ", "ERROR ", "OPEN ", "figures:", "SIGNOFF ", "signoff ")
+    try:
+        with open(log) as handle:
+            lines = [line.rstrip("\n") for line in handle if line.startswith(keep)]
+    except OSError:
+        lines = [f"no log {log}"]
+    with open(path, "w") as handle:
+        handle.write(f"Whole sign-off of the {rev} revision in make signoff, {head}; excerpt of {log}\n"
+                     "(tests/signoff_summary.py writes this file).\n\n")
+        handle.write("\n".join(lines) + "\n")
+
+
 def read_pending(path):
     rows = {}
     try:
@@ -92,6 +106,7 @@ def main():
     parser.add_argument("--negative", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--excerpt")
+    parser.add_argument("--excerpt-dir")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
@@ -137,6 +152,11 @@ def main():
     if args.excerpt:
         with open(args.excerpt, "w") as handle:
             handle.write(text)
+    if args.excerpt_dir:
+        for rev, _folder, log in REVISIONS:
+            log = os.path.join(args.build, os.path.relpath(log, "build"))
+            write_log_excerpt(rev, log, os.path.join(args.excerpt_dir, f"signoff_{rev}.txt"),
+                              f"commit {commit()}")
     sys.stdout.write(text)
     return 0 if verdict == "PASS" else 1
 
