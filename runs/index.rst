@@ -39,8 +39,7 @@ The table below uses these columns:
 3. Runs
 =======
 
-The rows are in the order of the runs; "to come" marks records that are still being
-written.
+The rows are in the order of the runs.
 
 .. list-table::
    :header-rows: 1
@@ -167,45 +166,45 @@ written.
      - eb01fff; db8b7e2
      - FAIL (record), then PASS ddm-eco
    * - records/cell_growth.rst
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
+     - route; sign-off slack, electrical, placement
+     - +0.579
+     - 0.000
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 852,859 (43,301 cells)
+     - d500a67 with the flow changes of 3ac5ae4
+     - shared tie cells, no buffers on the reset tie: 44,285 to 43,301 cells
    * - records/hold_paths.rst
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
+     - route; sign-off slack
+     - +0.496; +0.579
+     - 0.000
+     - +0.045; +0.068 (fast)
+     - 0
+     - 0
+     - not run
+     - bd2d2d6; d500a67 with 3ac5ae4
+     - worst hold paths are SRAM inputs and scan links; no change
    * - records/setup_gap.rst
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
+     - route; flow report and sign-off slack
+     - +0.667 (flow), +0.496 (sign-off)
+     - 0.000
+     - +0.045 (fast)
+     - not run
+     - not run
+     - not run
+     - d500a67
+     - the gap is the parasitics corner scaling; ECO exposure from sign-off parasitics
    * - records/signoff_release.rst
-     - to come: ``make signoff`` from a clean checkout
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
+     - whole sign-off of both revisions and the own checks (``make signoff``, clean checkout)
+     - +0.576 (base), +0.295 (eco)
+     - 0.000
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 848,856 (43,002 cells)
+     - e7ab386
+     - SIGNOFF PASS ddm-base and ddm-eco, every own check passes: release 1.0
 
 4. Records
 ==========
@@ -221,5 +220,7 @@ The records of the rows above, in the same order:
 * runs/records/signoff_base_first.rst
 * runs/records/eco_round1.rst
 * runs/records/signoff_eco_first.rst
-* to come: runs/records/cell_growth.rst, runs/records/hold_paths.rst,
-  runs/records/setup_gap.rst, runs/records/signoff_release.rst
+* runs/records/cell_growth.rst
+* runs/records/hold_paths.rst
+* runs/records/setup_gap.rst
+* runs/records/signoff_release.rst

@@ -82,3 +82,31 @@ No synchronizer path is among the twelve worst ends of any path group.
 
 None is asked while hold passes. All worst paths meet the project's bar of +0.03 ns at
 the fast corner; the worst rose from +0.0447 to +0.0684 ns with the new placement.
+
+5. Release layout
+=================
+
+The release layout adds the ``scan_en`` gates at the scan outputs and the reset of the
+two stream flags (doc/plan.rst, section 9). Its worst hold paths at the fast corner, from
+the release run's base sign-off (``build/signoff_base/timing/func/fast_1p32V_m40C/hold.rpt``,
+runs/records/signoff_release.rst), are listed in the table below.
+
+=========  ===================================================  =============================
+slack      path                                                 class
+=========  ===================================================  =============================
++0.0315    ``m_axis_tready`` to ``u_axis.m_axis_tdata[18]``     port input (stream), to a
+                                                                data register's enable
++0.0396    ``m_axis_tready`` to ``u_axis.m_axis_tdata[40]``     port input (stream)
++0.0407    ``m_axis_tready`` to ``u_axis.m_axis_tdata[51]``     port input (stream)
++0.0560    ``m_axis_tready`` to ``u_axis.m_axis_tdata[54]``     port input (stream)
++0.0562    ``u_ctm.din_a_r[22]`` to ``CT2`` ``A_DIN``           SRAM input
++0.1020    ``penable`` to ``u_apb.u_cg_sublen`` clock gate      port input (APB) into a clock
+                                                                gate's enable
+=========  ===================================================  =============================
+
+The ``m_axis_tdata`` registers load on a pop, which ``m_axis_tready`` enables; with the
+port's minimum input delay of 0 ns from the clock pin and the block's insertion delay of
+about 1.9 ns, each of these paths needs hold delay. The flow's repair, at a margin of
+0.1 ns on its own nominal extraction, leaves +0.096 ns there; sign-off's fast-corner
+parasitics (wire capacitance scaled by 0.88) read +0.0315 ns. Hold passes, so nothing
+was changed; the margin is listed in the README as a weak point.

@@ -8,99 +8,128 @@ samples), turns the dumps through a ping-pong corner-turn memory, forms 32 Doppl
 bins per lag with a streaming 32-point FFT, accumulates their power noncoherently
 into 32-bit bins, and streams each map on a 64-bit AXI4-Stream master. An APB
 register file on its own clock sets the NCO, the sub-block length and the integration
-count. Six 512 x 64 SRAMs hold the corner turn (four) and the bins (two).
+count. Six 512 x 64 SRAMs hold the corner turn (four) and the bins (two). Two
+revisions are delivered: base at 118.668 MHz and eco at 122.76 MHz, made from the
+routed base by timing ECO rounds.
 
-![layout](runs/layout.png)
+<img src="runs/layout.png" alt="routed base layout" width="480">
 
-The picture is the routed base layout (`make`, runs/layout.png): the correlator array
-in the west band, the corner-turn macros CT0 to CT3 on the south and north edges, the
-bin macros BIN0 and BIN1 facing each other across the stream channel on the east edge.
+The picture is the routed base layout (runs/layout.png): the correlator array in the
+west band, the corner-turn macros CT0 to CT3 on the south and north edges, the bin
+macros BIN0 and BIN1 facing each other across the stream channel on the east edge.
 
 ## Targets and measured results
 
-Base revision: whole sign-off `make signoff` (SIGNOFF PASS ddm-base, runs/signoff_base.txt);
-eco revision: whole sign-off `make signoff-eco` (runs/signoff_eco.txt); both recorded in
-runs/signoff.csv; the project's own reports in runs/. Figures from commit bd2d2d6 (base)
-and eb01fff (eco, the same layout).
+Every figure below comes from the release run: `make signoff` on a clean checkout of
+commit e7ab386 (runs/signoff_summary.txt, runs/signoff_base.txt,
+runs/signoff_eco.txt, runs/records/signoff_release.rst). Sign-off means the machine's
+`signoff` command; "own check" means the project's own scripts that `make signoff`
+runs as well (doc/signoff.rst).
 
-| target | limit | measured (base) | source |
-|---|---|---|---|
-| sample clock, base | 118.668 MHz (8.4268 ns), slow corner with OCV | setup slack +0.496 ns | sign-off slack |
-| hold, slow and fast corners | 0.05 ns uncertainty | hold slack +0.045 ns (fast corner) | sign-off slack |
-| APB clock | 50 MHz, asynchronous | met (all modes and corners) | sign-off slack, constrained |
-| scan shift | 25 MHz, both clocks | met | sign-off slack (mode shift) |
-| port budgets | 4.1 / 3.3 / 8 ns from the clock pin | held as locked | sign-off sdc |
-| clock insertion / skew | 2.7 ns / 0.6 ns | 2.106 ns / 0.440 ns (slow corner, all sinks incl. SRAM pins) | runs/10_route_clocks.txt |
-| starting utilization | 54 % at about 1.4:1 | 53.9 %, die 2033.28 x 1459.08 um (1.394:1); 60.4 % after routing | runs/layout.txt |
-| static IR drop | 3 % per rail | 0.066 % (0.79 mV) | sign-off ir |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held | sign-off routing |
-| size | about 32,000 placed cells | 44,285 placed cells at LAGS = 48 (the smallest allowed) | runs/layout.txt, runs/lags_choice.txt |
-| drain of an integration | 2,150 cycles at most | 1,585 cycles | sign-off goals (bench_drain_cycles) |
-| ECO exposure (DR-8) | at most 4 % of instances | 0 endpoints under 0.281 ns | runs/10_route_timing.txt |
-| sample clock, eco | 122.76 MHz (8.1459 ns), all other targets unchanged | setup slack +0.215 ns, hold +0.045 ns; whole sign-off of the eco variant | runs/signoff_eco.txt |
-| ECO changes | at most 4 % of instances, no new flip-flop, frozen logic, pins, macros, tree | 0 instances added, resized or moved (round 1); equivalent to the frozen netlist and the RTL | doc/eco.rst, sign-off frozen and goals |
+| target | limit | base (118.668 MHz) | eco (122.76 MHz) | source |
+|---|---|---|---|---|
+| sample clock, slow corner with OCV | 8.4268 ns (base), 8.1459 ns (eco) | setup slack +0.576 ns | setup slack +0.295 ns | sign-off slack |
+| hold, slow and fast corners | 50 ps uncertainty | +0.032 ns (fast corner) | +0.032 ns (fast corner) | sign-off slack |
+| APB clock | 50 MHz, asynchronous | met | met | sign-off slack, constrained |
+| scan shift | 25 MHz, both clocks | met | met | sign-off slack (mode shift) |
+| port budgets | 4.1 / 3.3 / 8 ns from the clock pin | held | held | sign-off sdc |
+| clock insertion / skew, every clk and pclk sink incl. SRAM pins | 2.7 ns / 0.6 ns | clk 1.989 / 0.524 ns; pclk 0.792 / 0.044 ns | the same tree: clk 1.989 / 0.524 ns; pclk 0.792 / 0.044 ns | own check check-clocks |
+| starting utilization, outline | 54 % at about 1.4:1 | 53.9 %, die 2033.28 x 1459.08 um (1.394:1), fixed since the RTL freeze; 60.0 % after routing | same die | own check check-floorplan |
+| static IR drop | 3 % per rail | 0.062 % (0.75 mV) | 0.064 % (0.77 mV) | sign-off ir |
+| layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | held | held | sign-off routing, own check check-placed |
+| size | about 32,000 cells (estimate); corrected plan 31,665 synthesized at LAGS = 48 (doc/plan.rst, section 10) | 36,663 synthesized, 43,002 placed | 43,002 placed | sign-off size, placement |
+| drain of an integration | at most 2,150 cycles | 1,585 cycles | 1,585 cycles | sign-off goals |
+| ECO changes | at most 4 % of instances; no new flip-flop; logic, pins, macros, tree frozen | | 0 instances added, resized or moved (0 %); round 1 routed one net again; proved equivalent to the synthesized netlist and the RTL | sign-off frozen, goals |
+| ECO exposure (DR-8) | within the 4 % allowance | 0 failing endpoints, 0 cells (allowance 1,720) | | runs/eco_exposure.txt (sign-off's parasitics) |
+| function | the bench against the bit-exact model | 12 runs pass; coverage and mutants above their bars | same | sign-off bench, coverage, mutants |
+| own checks | scan flush, four-state reset, clocks, floorplan, placed design, equivalence | all pass: nine chains flush; no control output unknown after any reset; clocks; floorplan; placed design; clock-tree equivalence | all pass: chains, resets, clocks | runs/signoff_summary.txt |
 
-Power at the workload: 48.1 mW (sign-off power).
+Power at the workload: 47.1 mW (base), 48.7 mW (eco), sign-off power.
 
 ## What is closed and what is open
 
 Closed:
-- The RTL of every unit at full size, frozen at commit 096c4c1 (doc/plan.rst, section 9),
-  with unit tests; the block bench (11 runs) passes bit for bit against the model;
-  coverage and mutants meet their bars.
-- The base revision at 118.668 MHz: routed to GDS; the whole sign-off passes in both
-  modes (func, shift) at every corner.
-- The eco revision at 122.76 MHz: one scripted ECO round on the routed base
-  (flow/eco/round1.tcl) found no failing path, because the base was built with a margin
-  to 8.146 ns (DR-8); it changed no instance, is proved equivalent, and the whole
-  sign-off of the eco variant passes. Its GDS is the base's layout.
-- Equivalence stage, scan flush test and the hand-off views of both revisions
-  (`make equiv`, `make test-scan`, `make views`).
+- RTL of every unit at full size (doc/units.rst), frozen at 096c4c1 with one later change
+  that a failing check asked for (doc/plan.rst, section 9); unit tests; the block bench
+  (12 runs) passes bit for bit against the model, in the four-state simulator and in
+  Verilator; coverage and mutants meet their bars (29 of 30 and 19 of 20 caught; the
+  two survivors are proved equivalent in doc/verification.rst, section 11).
+- Both revisions signed off by one `make signoff` from a clean checkout, with every
+  own check passing and shown failing on a bad input (doc/signoff.rst, doc/checks.rst).
+- Hand-off views of both revisions (`make views`): GDS, LEF abstract that obstructs
+  Metal1 to Metal5 and TopMetal1 apart from the supply pins, Liberty per corner,
+  netlist, SPEF, SDC by mode (doc/integration.rst).
+- Run records of every run that decided the design (runs/index.rst).
 
 Open, and weak points:
-- Size: 44,285 placed cells against the estimate of about 32,000, at the smallest
-  allowed LAGS (48); runs/lags_choice.txt.
-- Thin margins: hold +0.045 ns at the fast corner; clock skew 0.440 ns by the project's
-  report (limit 0.6 ns, flow aim 0.4 ns).
-- CI runs `make test` (model, units, bench, early and function checks); the whole
-  sign-offs (about 25 minutes each, mostly DRC) are run with `make signoff` and
-  `make signoff-eco` and recorded in runs/signoff.csv, not in CI.
-- The LEF abstract leaves TopMetal1 open between the supply straps; the chip must not
-  route on TopMetal1 over the block (doc/integration.rst).
-- Mutants that survive (listed with their reasons in doc/verification.rst), and no
-  bench run shows that FFT_SAT stays clear when software clears it during a stall.
+- Size: 43,002 placed cells against the estimate of about 32,000, at the smallest
+  allowed LAGS (48). The corrected plan at 48 lags is 31,665 synthesized cells; the
+  netlist has 36,663 (the array, FFT and control units are larger than planned), and
+  placement adds the clock tree, scan enable tree, tie cells, timing and hold buffers
+  (doc/plan.rst, section 10; runs/records/cell_growth.rst).
+- Thin margins: hold +0.032 ns at the fast corner, on the paths from the port
+  `m_axis_tready` to the `m_axis_tdata` registers (runs/records/hold_paths.rst). The
+  flow's own extraction reads +0.096 ns there, since sign-off scales the wire
+  capacitance by 0.88 at the fast corner (runs/records/setup_gap.rst). An ECO round
+  that had to add hold cells there finds no room in the rows beside the stream pins
+  (doc/eco.rst, section 8).
+- Clock skew over every clk sink, SRAM clock pins included, is 0.524 ns (limit 0.6 ns,
+  flow aim 0.4 ns): the bin macros' clock pins are clocked early, by design no later
+  than their capture registers.
+- OpenROAD's global router, reading the abstract's TopMetal1 obstruction, also takes
+  away most TopMetal2 tracks over the block; the place-and-route tool that built it
+  does not (doc/integration.rst, section 3.3). A chip routed with OpenROAD must give
+  those tracks back.
+- No run times the path from the `pclk` reset through the asynchronous reset of the
+  applied configuration registers into `u_cfg_rx.hold`; the condition of the 3-cycle
+  check in doc/crossings.rst, section 4, rests on its parts being bounded one by one.
+- Synthesis reads the crossing exceptions of the functional SDC before the netlist is
+  flat, so their patterns match nothing there and synthesis times the crossings as
+  ordinary paths (tools/README.rst, section 2.2); layout and sign-off read them as
+  written.
+- Sign-off's mutants check lists mutants 4 and 108 as survivors; both are proved
+  equivalent in writing (doc/verification.rst, section 11), mutant 4 only with
+  `test_mode` at 0. The dr7_overrun run that kills mutants 32, 91 and 96 is tuned to a
+  cycle of the drain and fails loudly if the drain's timing changes.
+- `rst_n` needs a low time of at least 80 ns (doc/integration.rst, section 6).
+- CI runs `make test` (about 10 minutes); the whole sign-offs run in `make signoff`
+  (about 35 minutes), not in CI.
 
 ## Layout of the repository
+
+The table lists the folders and what they hold.
 
 | path | content |
 |---|---|
 | rtl/ | Verilog, one module per file; top `ddm` |
-| tb/ | the block bench (SystemVerilog for Verilator) |
+| tb/ | the block bench |
 | model/ | bit-exact Python model and the case generator |
-| tests/ | model tests, unit tests, cases (tests/cases) |
+| tests/ | model tests, unit tests, cases (tests/cases), scan, reset and layout checks |
 | constraints/ | SDC by mode: func, shift |
-| flow/ | the flow's Tcl, one script per stage |
-| signoff/ | sign-off configuration, locked limits, pending items |
-| doc/ | specification (plan.rst), interface, units, FFT, crossings, verification, reviews |
-| runs/ | short excerpts of reports and pictures |
+| flow/ | the flow's Tcl, one script per stage, and the ECO rounds (flow/eco) |
+| mk/ | the Makefile's parts: flow, eco, checks, simulations, views, sign-off |
+| tools/ | the design tools' commands, versions and log excerpts (tools/README.rst) |
+| signoff/ | sign-off configurations of both revisions, locked limits, open items |
+| doc/ | specification (plan.rst), interface, units, FFT, crossings, verification, review findings, integration, equivalence, checks, sign-off, ECO |
+| runs/ | run records (runs/index.rst), report excerpts and pictures |
 
 ## Tools and commands
 
-The project needs the machine's EDA tools: `signoff` (the project's sign-off),
-gatesyn, laypnr, openroad, eqcheck, Verilator, Python 3 with numpy and pytest, and the
-IHP SG13G2 kit under `$PDK_ROOT` (/opt/pdk). `build/` must be a link to a folder under
-/var/cache.
+The project needs the machine's design tools for synthesis, place and route,
+simulation and equivalence (named, with their versions and steps, in
+tools/README.rst), the machine's `signoff` command (the project's sign-off), OpenROAD,
+OpenSTA, Yosys, KLayout, Verilator, Python 3 with numpy and pytest, and the IHP SG13G2
+kit under `$PDK_ROOT`. `build/` must be a link to a folder under /var/cache.
 
-- Test command: `make test` (model tests, unit tests, bench, sign-off's early checks of
-  both SDCs for base and eco, sign-off's design, bench, coverage and mutants checks;
-  about 7 minutes). CI runs `.ci/run`, which installs what it uses and calls it.
+- Test command: `make test`. It runs the model's tests, the unit tests, the block bench,
+  sign-off's early checks of both configurations on the clock-tree layout, the
+  equivalence of that layout to the RTL, the placed-design check and its negative test,
+  and sign-off's design, bench, coverage and mutants checks. CI runs `.ci/run`, which
+  installs what it uses and calls `make test`.
 - `make` builds every flow result of the base from the committed files (synthesis to
-  GDS, about a minute at 8 threads); `make STAGE` stops at a stage (synth, floorplan,
+  GDS and the reports in runs/); `make STAGE` stops at a stage (synth, floorplan,
   scan_swap, pdn, scan_stitch, place, cts, repair, groute, route, stream).
-- `make signoff`: the whole sign-off of the base (about 25 minutes, most of it DRC).
-- `make eco`: the ECO rounds on the routed base (build/ddm/eco); `make signoff-eco`: the
-  whole sign-off of the eco revision.
-- `make equiv`: the equivalence stage (eqcheck) of the routed netlist against the
-  synthesized netlist and the RTL; `make test-scan`: the scan flush test.
-- `make views`: the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC)
-  in build/views/VARIANT.
+- `make eco`: the ECO rounds on the routed base (build/ddm/eco).
+- `make signoff`: both revisions built, signed off and checked (doc/signoff.rst); about
+  35 minutes.
+- `make views`: the hand-off views of both revisions in build/views/REVISION.
