@@ -33,7 +33,12 @@ if {[info exists ::env(DDM_SPEF_DIR)]} {
 } else {
   set wires [ddm_parasitics]
 }
-set margin $ddm_eco_margin
+# The ECO period: the eco revision's, or another speed grade's (DDM_EXPOSURE_PERIOD)
+set exposure_period $ddm_eco_period
+if {[info exists ::env(DDM_EXPOSURE_PERIOD)]} {
+  set exposure_period $::env(DDM_EXPOSURE_PERIOD)
+}
+set margin [expr {$ddm_base_period - $exposure_period}]
 
 proc ddm_worst {args} {
   # Worst setup slack and its end, or none
@@ -177,7 +182,7 @@ proc ddm_at_eco {worst} {
 set macros [get_cells -quiet [lmap {wrapper inst} [ddm_sram_macros] {$inst getName}]]
 set bc [ddm_registers_matching {_bc(\[|$|\$)}]
 set acc [ddm_registers_matching {u_lag[./]acc_[iq](\[|$|\$)}]
-append text [format "ECO period %.4f ns, designed paths (slack at the base period less %.4f ns):\n" $ddm_eco_period $margin]
+append text [format "ECO period %.4f ns, designed paths (slack at the base period less %.4f ns):\n" $exposure_period $margin]
 foreach {label selection} [list \
   "SRAM read (macro to capture register)" [list -from $macros] \
   "SRAM inputs (to the macro pins)" [list -to $macros] \
@@ -225,7 +230,7 @@ foreach pin [get_pins -hierarchical *] {
 }
 set failing_cells [dict size $failing]
 set allowance [expr {int(floor(0.04 * $instances))}]
-append text "ECO exposure (DR-8): at the ECO period, equivalently under [format %.3f $ddm_eco_margin] ns of slack at the base period\n"
+append text "ECO exposure (DR-8): at the ECO period of [format %.4f $exposure_period] ns, equivalently under [format %.3f $margin] ns of slack at the base period\n"
 append text [format "  failing ends            %6d\n" $failing_ends]
 append text [format "  cells on failing paths  %6d\n" $failing_cells]
 append text [format "  allowance (4 %% of %d)  %6d\n" $instances $allowance]

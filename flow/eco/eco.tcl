@@ -4,10 +4,35 @@
 # Sourced by flow/eco/roundN.tcl after flow/config.tcl and flow/common.tcl; the
 # procedure is in doc/eco.rst.
 
+# Revision of the rounds: eco (122.76 MHz) or fast (130.944 MHz), each with its sign-off
+# configuration, whose clk_period is the period of the rounds, and its build folder.
+set eco_revision eco
+if {[info exists ::env(DDM_ECO_REVISION)]} {
+  set eco_revision $::env(DDM_ECO_REVISION)
+}
+set eco_configs {eco signoff/ddm_eco.toml fast signoff/ddm_fast.toml}
+if {![dict exists $eco_configs $eco_revision]} {
+  error "eco: no revision $eco_revision (eco or fast)"
+}
+set eco_config [dict get $eco_configs $eco_revision]
+set eco_folder [file join $ddm_build $eco_revision]
+
+# Period of a sign-off configuration (its clk_period under [vars])
+proc eco_config_period {config} {
+  global ddm_root
+  set channel [open [file join $ddm_root $config] r]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^clk_period *= *"([0-9.]+)"} $text -> period]} {
+    error "eco: $config sets no clk_period"
+  }
+  return $period
+}
+
 # Period and allowance of all rounds together
-set eco_period $ddm_eco_period
+set eco_period [eco_config_period $eco_config]
 set eco_allowance_pct 4.0
-# Trials of the procedure itself (doc/eco.rst, section 6) may time a shorter period or
+# Trials of the procedure itself (doc/eco.rst, section 6) may time another period or
 # lower the allowance, in another build folder (DDM_BUILD).
 if {[info exists ::env(DDM_ECO_TRIAL_PERIOD)]} {
   set eco_period $::env(DDM_ECO_TRIAL_PERIOD)
@@ -324,6 +349,22 @@ proc eco_repair {} {
   return $done
 }
 
+# Edits of a round. Each returns a dict: lines (the report's lines on the edit), nets
+# (nets whose pins it changed, to be routed again) and rewired (instances that kept
+# master and place but changed connections).
+proc eco_edit_port_buffers {} {
+  set added [eco_buffer_ports]
+  set line "port buffers: [llength $added][expr {[llength $added] ? " ([join $added {, }])" : ""}]"
+  return [dict create lines [list $line] nets {} rewired {}]
+}
+
+proc eco_edit_repair {} {
+  global eco_setup_margin eco_hold_margin
+  set repairs [eco_repair]
+  set line "timing repair: [expr {[llength $repairs] ? [join $repairs { and }] : "none (setup and hold above their margins of $eco_setup_margin and $eco_hold_margin ns)"}]"
+  return [dict create lines [list $line] nets {} rewired {}]
+}
+
 # Unchanged cells back in their places: the repair may shift neighbours, clock tree
 # cells among them, to make room for its new cells.
 proc eco_restore_places {start} {
@@ -384,14 +425,22 @@ proc eco_place {start} {
   ddm_step "eco: placed the changed cells, [llength $locked] instances held"
 }
 
-# Nets to route again
-proc eco_touched_nets {changes names} {
+# Nets to route again: nets without wire, the nets of changed and shifted cells, and the
+# nets that an edit rewired (NETS)
+proc eco_touched_nets {changes names {extra {}}} {
   set block [ddm_block]
   set nets [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       dict set nets [$net getName] $net
     }
+  }
+  foreach name $extra {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to route again"
+    }
+    dict set nets $name $net
   }
   foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved] $names] {
     set inst [$block findInst $name]
@@ -407,7 +456,7 @@ proc eco_touched_nets {changes names} {
 
 # Touched nets routed again, antennas cured as in flow/route.tcl
 proc eco_route {touched} {
-  global ddm_build ddm_antenna_rounds
+  global eco_folder ddm_antenna_rounds
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -416,7 +465,7 @@ proc eco_route {touched} {
   }
   ddm_step "eco: [dict size $touched] nets to route again"
   global_route -end_incremental
-  set drc [file join $ddm_build eco reports drc.rpt]
+  set drc [file join $eco_folder reports drc.rpt]
   file mkdir [file dirname $drc]
   detailed_route -output_drc $drc -verbose 1
   set antennas [check_antennas]
@@ -474,14 +523,13 @@ proc eco_finish {fill} {
 # Round's database and DEF, also as final.odb and final.def. The DEF's first line names
 # the round: sign-off's frozen check refuses a start that is the final layout byte for
 # byte, and for a round that changed nothing this line is the only difference.
-proc eco_save {round start_odb} {
-  global ddm_build eco_period
-  set folder [file join $ddm_build eco]
-  file mkdir $folder
-  set header "# ddm, revision eco ($eco_period ns): written by flow/eco/round$round.tcl (ECO round $round) from [eco_relative $start_odb]\n"
+proc eco_save {round script start_odb} {
+  global eco_folder eco_period eco_revision
+  file mkdir $eco_folder
+  set header "# ddm, revision $eco_revision ($eco_period ns): written by [eco_relative $script] (ECO round $round) from [eco_relative $start_odb]\n"
   foreach stem [list round$round final] {
-    set odb [file join $folder $stem.odb]
-    set def [file join $folder $stem.def]
+    set odb [file join $eco_folder $stem.odb]
+    set def [file join $eco_folder $stem.def]
     write_db $odb.tmp
     write_def $def.body
     set out [open $def.tmp w]
@@ -495,4 +543,397 @@ proc eco_save {round start_odb} {
     file rename -force $odb.tmp $odb
     ddm_step "eco: saved $odb and $stem.def"
   }
+}
+
+# Hold at the fast corner on every path through a changed or rewired instance, once the
+# round's wires are extracted: the worst slack of its pins must reach the hold margin.
+# Returns the failures.
+proc eco_check_hold_changed {changes rewired} {
+  global eco_hold_margin
+  set failures {}
+  set checked 0
+  set worst ""
+  foreach name [lsort -unique [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved] $rewired]] {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack > 1e20} {
+        continue
+      }
+      incr checked
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name $pin]]
+      }
+      if {$slack < $eco_hold_margin} {
+        lappend failures [format "hold %.3f ns at %s is under the margin of %g ns" $slack [get_full_name $pin] $eco_hold_margin]
+      }
+    }
+  }
+  set text [expr {$checked ? [format "%d pins of changed and rewired instances, worst hold slack %.3f ns at %s" $checked {*}$worst] : "no changed or rewired instance"}]
+  return [dict create failures $failures text $text]
+}
+
+# One round: ROUND, its SCRIPT, and the edit procedures (eco_edit_*) in their order.
+# The start database and its parasitics come from DDM_ECO_START and DDM_ECO_PARASITICS.
+proc eco_round {round script edits} {
+  global eco_folder eco_period eco_setup_margin eco_hold_margin ddm_layer_adjustments ddm_rcx_rules eco_revision
+  foreach name {DDM_ECO_START DDM_ECO_PARASITICS} {
+    if {![info exists ::env($name)]} {
+      error "eco: $name is not set (mk/eco.mk sets it)"
+    }
+  }
+  set start_odb [file normalize $::env(DDM_ECO_START)]
+  set spef_dir [file normalize $::env(DDM_ECO_PARASITICS)]
+  set report [file join $eco_folder round$round.txt]
+  file delete -force $report
+
+  # Start database at the round's period, sign-off's parasitics
+  eco_load $start_odb $spef_dir
+  foreach {layer share} $ddm_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  set before [eco_slacks]
+  ddm_step "eco: $eco_revision round $round before: [eco_slack_text $before]"
+  set worst_setup_before [eco_worst_paths max 5]
+  set worst_hold_before [eco_worst_paths min 5]
+
+  # Start of the count
+  set start [eco_snapshot]
+  set start_count [dict size $start]
+
+  # Edits inside one incremental global route
+  global_route -start_incremental
+  set frozen [eco_freeze_clock_tree]
+  set edit_lines {}
+  set edit_nets {}
+  set rewired {}
+  foreach edit $edits {
+    set result [$edit]
+    lappend edit_lines {*}[dict get $result lines]
+    lappend edit_nets {*}[dict get $result nets]
+    lappend rewired {*}[dict get $result rewired]
+  }
+  set shifted [eco_restore_places $start]
+  set edited [eco_changes $start]
+  eco_check_allowance $edited $start_count "round $round after the edits"
+
+  # Placement, count, routing and fill where the round changed something
+  if {[eco_share $edited $start_count] > 0 || [llength $shifted]} {
+    eco_place $start
+    set changes [eco_changes $start]
+    eco_check_allowance $changes $start_count "round $round after placement"
+    set touched [eco_touched_nets $changes $shifted $edit_nets]
+    set route_result [eco_route $touched]
+    set filled 1
+  } else {
+    set changes $edited
+    set filled 0
+    # A repair that kept no change may still have removed a net's wires, and a rewired
+    # net needs its wires again.
+    set touched [eco_touched_nets $changes {} $edit_nets]
+    if {[dict size $touched]} {
+      set route_result [eco_route $touched]
+    } else {
+      set route_result [dict create antennas 0 diodes 0 rounds 0]
+      global_route -end_incremental
+    }
+    ddm_step "eco: round $round changed no instance; [dict size $touched] nets routed again"
+  }
+  set finish [eco_finish $filled]
+  set failures [dict get $finish failures]
+
+  # Report; the timing after the round is the round's own estimate
+  set text "ECO round $round of ddm, revision $eco_revision, at $eco_period ns\n"
+  append text "script: [eco_relative $script]\n"
+  append text "start database: [eco_relative $start_odb]\n"
+  append text "parasitics: sign-off's extraction of the start database, [eco_relative $spef_dir]\n\n"
+  append text "Timing of the start database with those parasitics:\n  [eco_slack_text $before]\n"
+  append text "  worst setup paths (slow corner):\n$worst_setup_before\n"
+  append text "  worst hold paths (both corners):\n$worst_hold_before\n\n"
+  append text "Held: [llength [dict get $frozen cells]] clock tree cells, [llength [dict get $frozen nets]] clock nets and [dict get $frozen registers] registers (dont_touch)"
+  if {$filled} {
+    append text "; every unchanged instance LOCKED during placement, [llength $shifted] put back in its place after the edits.\n\n"
+  } else {
+    append text ".\nNo placement or fill; [dict size $touched] nets routed again.\n\n"
+  }
+  append text "Edits:\n"
+  foreach line $edit_lines {
+    append text "  $line\n"
+  }
+  append text "\nChanges against the start:\n  [eco_change_text $changes $start_count]\n"
+  append text "  rewired (master and place kept, connections changed): [llength [lsort -unique $rewired]][expr {[llength $rewired] ? " ([join [lsort -unique $rewired] {, }])" : ""}]\n"
+  foreach kind {added resized moved removed} {
+    set names [dict get $changes $kind]
+    if {[llength $names]} {
+      append text "  $kind: [join [lrange $names 0 49] {, }][expr {[llength $names] > 50 ? " and [expr {[llength $names] - 50}] more" : ""}]\n"
+    }
+  }
+  append text "\nRouting: [dict size $touched] nets routed again; [dict get $route_result diodes] diodes added; "
+  append text "[dict get $finish markers] routing markers, [dict get $finish faults] wiring faults, [dict get $finish antennas] antenna violations\n"
+
+  foreach failure $failures {
+    puts "eco: FAIL $failure"
+  }
+  if {[llength $failures]} {
+    append text "\nFAIL: [join $failures {; }]\n"
+    ddm_write_file $report $text
+    error "eco: round $round: [llength $failures] failures"
+  }
+
+  # Database, written before any extraction, which would drop the router's patches
+  eco_save $round $script $start_odb
+
+  set_extraction_rules_file $ddm_rcx_rules
+  ddm_extract_for_timing $ddm_rcx_rules
+  set after [eco_slacks]
+  set hold_check [eco_check_hold_changed $changes $rewired]
+  append text "\nTiming after the round, wires extracted by the round with the kit's rules (an estimate):\n  [eco_slack_text $after]\n"
+  append text "  worst setup paths (slow corner):\n[eco_worst_paths max 5]\n"
+  append text "  worst hold paths (both corners):\n[eco_worst_paths min 5]\n"
+  append text "  hold on the changed paths: [dict get $hold_check text]\n"
+  if {[llength [dict get $hold_check failures]]} {
+    append text "\nFAIL: [join [dict get $hold_check failures] {; }]\n"
+    ddm_write_file $report $text
+    foreach stem [list round$round final] {
+      file delete -force [file join $eco_folder $stem.odb] [file join $eco_folder $stem.def]
+    }
+    error "eco: round $round: hold under the margin on changed paths"
+  }
+  ddm_write_file $report $text
+  puts $text
+}
+
+# Name for a pattern of get_cells and get_pins: brackets taken as they are
+proc eco_exact {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Output pin of a net's driver (dbITerm), or NULL
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Input pin of a one-input cell (a delay cell or a buffer)
+proc eco_single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1} {
+    error "eco: [$inst getName] has [llength $inputs] signal inputs, not one"
+  }
+  return [lindex $inputs 0]
+}
+
+proc eco_is_delay_cell {inst} {
+  return [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+}
+
+# Connection change of a pin from its net to another
+proc eco_reconnect {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Setup ends under a margin at the slow corner: {slack pin} pairs, worst first
+proc eco_setup_ends {margin} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    lappend ends [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  return [lsort -real -index 0 $ends]
+}
+
+# Hold delay on its branch. Where a setup end under the margin is the data pin of a
+# register whose net comes from a chain of delay cells, the chain was added for hold
+# and delays every path into the register. Each input of the gate in front of the chain
+# is timed at the fast corner: the inputs whose hold slack, less the chain's delay, stays
+# under the hold margin are those that asked for the chain. Where that is one input, the
+# chain moves in front of it (cells, masters and places kept; connections changed), and
+# the other inputs' paths lose its delay.
+proc eco_edit_hold_chains {} {
+  global eco_setup_margin eco_hold_margin
+  set block [ddm_block]
+  set lines {}
+  set nets {}
+  set rewired {}
+  foreach end [eco_setup_ends $eco_setup_margin] {
+    lassign $end slack end_name
+    lassign [split $end_name /] inst_name pin_name
+    set end_inst [$block findInst $inst_name]
+    if {$end_inst eq "NULL" || ![ddm_is_flop [$end_inst getMaster]]} {
+      continue
+    }
+    set end_iterm [$end_inst findITerm $pin_name]
+    set net_d [$end_iterm getNet]
+    # The chain, from the register back to the first cell that is not a delay cell
+    set chain {}
+    set net $net_d
+    while {1} {
+      set driver [eco_net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![eco_is_delay_cell $inst] || [llength [$net getITerms]] != 2} {
+        break
+      }
+      set chain [linsert $chain 0 $inst]
+      set net [[eco_single_input $inst] getNet]
+    }
+    if {![llength $chain] || [llength [$net_d getITerms]] != 2} {
+      continue
+    }
+    set gate [[eco_net_driver $net] getInst]
+    set net_y $net
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    set gate_out [get_pins [eco_exact [$gate getName]]/[[[eco_net_driver $net_y] getMTerm] getName]]
+    set last_out [get_pins [eco_exact [$last getName]]/[[[eco_net_driver $net_d] getMTerm] getName]]
+    set end_pin [get_pins [eco_exact $end_name]]
+    # Hold of each input of the gate, with and without the chain
+    set needing {}
+    set branch_text {}
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [eco_exact [$gate getName]]/[[$iterm getMTerm] getName]]
+      set paths [find_timing_paths -path_delay min -through $pin -to $end_pin -corner fast]
+      if {![llength $paths]} {
+        continue
+      }
+      set path [lindex $paths 0]
+      set at_gate ""
+      set at_last ""
+      foreach point [get_property $path points] {
+        set point_pin [get_full_name [get_property $point pin]]
+        if {$point_pin eq [get_full_name $gate_out]} {
+          set at_gate [get_property $point arrival]
+        } elseif {$point_pin eq [get_full_name $last_out]} {
+          set at_last [get_property $point arrival]
+        }
+      }
+      if {$at_gate eq "" || $at_last eq ""} {
+        error "eco: the hold path through [get_full_name $pin] does not pass the chain"
+      }
+      set hold [get_property $path slack]
+      set without [expr {$hold - ($at_last - $at_gate)}]
+      lappend branch_text [format "%s hold %.3f ns, %.3f ns without the chain" [[$iterm getMTerm] getName] $hold $without]
+      if {$without < $eco_hold_margin} {
+        lappend needing $iterm
+      }
+      set chain_delay [expr {$at_last - $at_gate}]
+    }
+    set names [lmap inst $chain {$inst getName}]
+    if {[llength $needing] != 1} {
+      lappend lines [format "hold chain %s before %s (setup %.3f ns): %d inputs of %s need its delay, so it stays (%s)" \
+        [join $names {, }] $end_name $slack [llength $needing] [$gate getName] [join $branch_text {; }]]
+      continue
+    }
+    set input [lindex $needing 0]
+    set net_p [$input getNet]
+    set input_name "[$gate getName]/[[$input getMTerm] getName]"
+    # Rewire: net_p -> chain -> net_d -> gate input; gate output net_y -> register
+    unset_dont_touch [get_cells [eco_exact $inst_name]]
+    eco_reconnect [eco_single_input $first] $net_p
+    eco_reconnect $input $net_d
+    eco_reconnect $end_iterm $net_y
+    set_dont_touch [get_cells [eco_exact $inst_name]]
+    lappend nets [$net_p getName] [$net_d getName] [$net_y getName]
+    lappend rewired {*}$names [$gate getName]
+    set after [get_property $end_pin slack_max]
+    lappend lines [format "hold chain %s (%.3f ns at the fast corner) moved from the data pin of %s to %s, the only input whose hold needs it (%s); setup of %s %.3f -> %.3f ns" \
+      [join $names {, }] $chain_delay $inst_name $input_name [join $branch_text {; }] $end_name $slack $after]
+    ddm_step "eco: [lindex $lines end]"
+  }
+  if {![llength $lines]} {
+    lappend lines "hold chains: none in front of a setup end under $eco_setup_margin ns"
+  }
+  return [dict create lines $lines nets [lsort -unique $nets] rewired $rewired]
+}
+
+# Weak drivers of long nets. On the worst path of each setup end under MARGIN, a cell of
+# drive strength 1 whose net spans more than eco_wire_span_um (half perimeter of its
+# pins) gets a buffer at its output pin, which then drives the net: the gate sees one
+# near input, the buffer the wire.
+set eco_wire_margin 0.25
+set eco_wire_span_um 150
+set eco_wire_buffer sg13g2_buf_4
+
+# Centre of an instance, database units
+proc eco_inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_net_span_um {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [eco_inst_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / [ddm_dbu]}]
+}
+
+proc eco_edit_long_wires {} {
+  global eco_wire_margin eco_wire_span_um eco_wire_buffer
+  set block [ddm_block]
+  set lines {}
+  set done [dict create]
+  foreach end [eco_setup_ends $eco_wire_margin] {
+    lassign $end slack end_name
+    set path [lindex [find_timing_paths -path_delay max -to [get_pins [eco_exact $end_name]]] 0]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [ddm_is_flop [$inst getMaster]] || [eco_is_delay_cell $inst]} {
+        continue
+      }
+      if {![string match *_1 [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pin_full [get_full_name $pin]
+      set iterm [$inst findITerm [string range $pin_full [expr {[string last / $pin_full] + 1}] end]]
+      set net [$iterm getNet]
+      if {[dict exists $done [$net getName]]} {
+        continue
+      }
+      set span [eco_net_span_um $net]
+      if {$span <= $eco_wire_span_um} {
+        continue
+      }
+      lassign [eco_inst_centre $inst] x y
+      set net_name [$net getName]
+      set before [get_property [get_pins [eco_exact $end_name]] slack_max]
+      set buffer [insert_buffer -buffer_cell $eco_wire_buffer -net [get_nets [eco_exact $net_name]] \
+        -location [list [expr {double($x) / [ddm_dbu]}] [expr {double($y) / [ddm_dbu]}]] \
+        -buffer_name eco_wire_buffer -net_name eco_wire_net]
+      dict set done $net_name [get_full_name $buffer]
+      set after [get_property [get_pins [eco_exact $end_name]] slack_max]
+      lappend lines [format "wire buffer %s (%s) after %s (%s), whose net %s spans %.0f um; setup of %s %.3f -> %.3f ns" \
+        [get_full_name $buffer] $eco_wire_buffer [$inst getName] [[$inst getMaster] getName] $net_name $span $end_name $before $after]
+      ddm_step "eco: [lindex $lines end]"
+    }
+  }
+  if {![llength $lines]} {
+    lappend lines "wire buffers: no drive-1 cell with a net over $eco_wire_span_um um on a path under $eco_wire_margin ns"
+  }
+  return [dict create lines $lines nets {} rewired {}]
 }
