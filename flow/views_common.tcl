@@ -48,18 +48,21 @@ proc views_cap_factor {corner} {
   return [views_corner_field $corner factor]
 }
 
-# Period of clk by revision
+# Period of clk by revision: the clk_period of the revision's sign-off configuration
+set views_root [file dirname [file dirname [file normalize [info script]]]]
 proc views_period {variant} {
-  global ddm_base_period ddm_eco_period
-  switch -- $variant {
-    base {
-      return $ddm_base_period
-    }
-    eco {
-      return $ddm_eco_period
-    }
+  global views_root
+  set configs {base signoff/ddm.toml eco signoff/ddm_eco.toml fast signoff/ddm_fast.toml}
+  if {![dict exists $configs $variant]} {
+    error "views: unknown revision '$variant' (base, eco or fast)"
   }
-  error "views: unknown revision '$variant' (base or eco)"
+  set channel [open [file join $views_root [dict get $configs $variant]] r]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^clk_period *= *"([0-9.]+)"} $text -> period]} {
+    error "views: [dict get $configs $variant] sets no clk_period"
+  }
+  return $period
 }
 
 # File names

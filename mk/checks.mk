@@ -18,11 +18,12 @@ DB_FLOORPLAN := $(CURDIR)/build/ddm/2_floorplan.odb
 DB_CTS := $(CURDIR)/build/ddm/7_cts.odb
 DB_BASE := $(CURDIR)/build/ddm/base/final.odb
 DB_ECO := $(CURDIR)/build/ddm/eco/final.odb
+DB_FAST := $(CURDIR)/build/ddm/fast/final.odb
 CHECK_THREADS := 4
 RUN_CHECK := bash tests/layout/run_check.sh
 RUN_NEGATIVE := bash tests/layout/negative.sh
 
-.PHONY: equiv equiv-cts check-clocks-base check-clocks-eco check-floorplan check-placed \
+.PHONY: equiv equiv-cts check-clocks-base check-clocks-eco check-clocks-fast check-floorplan check-placed \
 	negative-clocks negative-floorplan negative-placed negative-equiv
 
 # An old result goes first, so that a missing database leaves none behind.
@@ -47,11 +48,12 @@ check-clocks-$(1): own-clear/$(1)/clocks $(2)
 endef
 $(eval $(call clocks_rule,base,$(DB_BASE)))
 $(eval $(call clocks_rule,eco,$(DB_ECO)))
+$(eval $(call clocks_rule,fast,$(DB_FAST)))
 
-# starting utilization, outline, die of both revisions
-check-floorplan: own-clear/all/floorplan $(DB_FLOORPLAN) $(DB_BASE) $(DB_ECO)
+# starting utilization, outline, die of the three revisions
+check-floorplan: own-clear/all/floorplan $(DB_FLOORPLAN) $(DB_BASE) $(DB_ECO) $(DB_FAST)
 	@$(RUN_CHECK) $(OWN)/all/floorplan.txt "floorplan all" python3 tests/layout/check_floorplan.py \
-	  $(DB_FLOORPLAN) base=$(DB_BASE) eco=$(DB_ECO) --result $(OWN)/all/floorplan.txt --label "floorplan all"
+	  $(DB_FLOORPLAN) base=$(DB_BASE) eco=$(DB_ECO) fast=$(DB_FAST) --result $(OWN)/all/floorplan.txt --label "floorplan all"
 
 # placed design and flow settings against the plan (CI)
 check-placed: own-clear/all/placed $(DB_CTS)
@@ -69,14 +71,14 @@ negative-clocks: own-clear/negative/clocks $(DB_BASE)
 	    $(PNR) flow/clock_report.tcl" \
 	  --expect "clk insertion delay" --expect "is over 2.70 ns" --expect "skew"
 
-negative-floorplan: own-clear/negative/floorplan $(DB_FLOORPLAN) $(DB_BASE) $(DB_ECO)
+negative-floorplan: own-clear/negative/floorplan $(DB_FLOORPLAN) $(DB_BASE) $(DB_ECO) $(DB_FAST)
 	@$(RUN_NEGATIVE) floorplan $(NEGATIVE)/floorplan/result.txt \
 	  --bad "DDM_DATABASE=$(DB_FLOORPLAN) DDM_BAD=$(NEGATIVE)/floorplan/bad.odb $(PNR) tests/layout/floorplan_bad.tcl" \
 	  --check "$(RUN_CHECK) $(NEGATIVE)/floorplan/result.txt 'floorplan negative' python3 tests/layout/check_floorplan.py \
-	    $(NEGATIVE)/floorplan/bad.odb base=$(DB_BASE) eco=$(DB_ECO) --result $(NEGATIVE)/floorplan/result.txt \
+	    $(NEGATIVE)/floorplan/bad.odb base=$(DB_BASE) eco=$(DB_ECO) fast=$(DB_FAST) --result $(NEGATIVE)/floorplan/result.txt \
 	    --label 'floorplan negative'" \
 	  --expect "% is not 54 +- 0.5 %" --expect "die aspect 1.000 is not 1.4" --expect "base die" \
-	  --expect "eco die"
+	  --expect "eco die" --expect "fast die"
 
 negative-placed: own-clear/negative/placed $(DB_CTS)
 	@$(RUN_NEGATIVE) placed $(NEGATIVE)/placed/result.txt \

@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
 # mk/sim.mk: simulations, scan flush test and reset check
 # -----------------------------------------------------------------------------
-.PHONY: test-units test-bench test-bench-verilator test-scan test-scan-base test-scan-eco \
-        test-reset-rtl test-reset-base test-reset-eco negative-scan negative-reset negative-fft-sat synth-units
+.PHONY: test-units test-bench test-bench-verilator test-scan test-scan-base test-scan-eco test-scan-fast \
+        test-reset-rtl test-reset-base test-reset-eco test-reset-fast negative-scan negative-reset negative-fft-sat synth-units
 
 # simulator command for the scripts
 export DDM_SIM := $(SIM)
@@ -10,6 +10,7 @@ export DDM_SIM := $(SIM)
 # routed databases, named by path: these targets never start a flow stage
 SIM_BASE_DB := $(CURDIR)/build/ddm/base/final.odb
 SIM_ECO_DB := $(CURDIR)/build/ddm/eco/final.odb
+SIM_FAST_DB := $(CURDIR)/build/ddm/fast/final.odb
 OWN := build/own
 
 # unit tests
@@ -37,6 +38,9 @@ test-scan-base: $(SIM_BASE_DB)
 test-scan-eco: $(SIM_ECO_DB)
 	bash tests/scan/run.sh eco $(OWN)/eco/scan.txt $(SIM_ECO_DB)
 
+test-scan-fast: $(SIM_FAST_DB)
+	bash tests/scan/run.sh fast $(OWN)/fast/scan.txt $(SIM_FAST_DB)
+
 negative-scan: $(SIM_BASE_DB)
 	bash tests/scan/negative.sh
 
@@ -49,6 +53,9 @@ test-reset-base: $(SIM_BASE_DB)
 
 test-reset-eco: $(SIM_ECO_DB)
 	bash tests/reset/run.sh eco $(OWN)/eco/reset.txt $(SIM_ECO_DB)
+
+test-reset-fast: $(SIM_FAST_DB)
+	bash tests/reset/run.sh fast $(OWN)/fast/reset.txt $(SIM_FAST_DB)
 
 negative-reset:
 	bash tests/reset/negative.sh

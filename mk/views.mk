@@ -1,12 +1,12 @@
 # -----------------------------------------------------------------------------
-# mk/views.mk: hand-off views of both revisions
+# mk/views.mk: hand-off views of the three revisions
 # -----------------------------------------------------------------------------
 
 VIEWS_THREADS := 4
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES := func shift
-VIEWS_REVISIONS := base eco
-VIEWS_SCRIPTS := flow/views.tcl flow/views_common.tcl flow/config.tcl flow/common.tcl
+VIEWS_REVISIONS := base eco fast
+VIEWS_SCRIPTS := flow/views.tcl flow/views_common.tcl flow/config.tcl flow/common.tcl signoff/ddm.toml signoff/ddm_eco.toml signoff/ddm_fast.toml
 VIEWS_CHECK_SCRIPTS := flow/views_check.tcl flow/views_read.tcl flow/views_common.tcl
 
 .PHONY: views views-negative $(addprefix views-,$(VIEWS_REVISIONS))

@@ -8,7 +8,8 @@ import subprocess
 import sys
 
 REVISIONS = (("base", "build/signoff_base", "build/logs/signoff_base.log"),
-             ("eco", "build/signoff_eco", "build/logs/signoff_eco.log"))
+             ("eco", "build/signoff_eco", "build/logs/signoff_eco.log"),
+             ("fast", "build/signoff_fast", "build/logs/signoff_fast.log"))
 
 
 def result_path(build, target):
@@ -21,7 +22,7 @@ def result_path(build, target):
     if kind not in ("test", "check") or not rest:
         raise ValueError(f"unknown own check target {target}")
     check, _, rev = rest.rpartition("-")
-    if rev in ("base", "eco", "rtl"):
+    if rev in ("base", "eco", "fast", "rtl"):
         return os.path.join(build, "own", rev, check + ".txt")
     return os.path.join(build, "own", "all", rest + ".txt")
 

@@ -8,7 +8,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SCRIPT = os.path.join(HERE, "signoff_summary.py")
-OWN = ["test-scan-base", "check-floorplan", "test-reset-rtl"]
+OWN = ["test-scan-base", "test-scan-fast", "check-floorplan", "test-reset-rtl"]
 NEGATIVE = ["negative-scan"]
 
 
@@ -38,6 +38,7 @@ def run(root, tmp_path, pending=""):
 
 
 GOOD = {"base/scan.txt": "PASS scan base: 9 chains",
+        "fast/scan.txt": "PASS scan fast: 9 chains",
         "all/floorplan.txt": "PASS floorplan all: 54.0 %",
         "rtl/reset.txt": "PASS reset rtl: no X",
         "negative/scan.txt": "PASS negative-scan: the check failed as expected"}
@@ -45,17 +46,17 @@ GOOD = {"base/scan.txt": "PASS scan base: 9 chains",
 
 def test_all_pass(tmp_path):
     root = tmp_path / "build"
-    make_build(root, {"base": "PASS", "eco": "PASS"}, GOOD)
+    make_build(root, {"base": "PASS", "eco": "PASS", "fast": "PASS"}, GOOD)
     code, text = run(root, tmp_path)
     assert code == 0
-    assert text.splitlines()[1] == "6 of 6 results passed"
+    assert text.splitlines()[1] == "8 of 8 results passed"
 
 
 def test_own_miss_fails_and_names_pending(tmp_path):
     root = tmp_path / "build"
     lines = dict(GOOD)
     lines["base/scan.txt"] = "FAIL scan base: chain 3 broken"
-    make_build(root, {"base": "PASS", "eco": "PASS"}, lines)
+    make_build(root, {"base": "PASS", "eco": "PASS", "fast": "PASS"}, lines)
     code, text = run(root, tmp_path)
     assert code == 1
     assert "add 'own:test-scan-base" in text
@@ -68,7 +69,7 @@ def test_open_verdict_and_missing_result_fail(tmp_path):
     root = tmp_path / "build"
     lines = dict(GOOD)
     del lines["rtl/reset.txt"]
-    make_build(root, {"base": "OPEN", "eco": "PASS"}, lines)
+    make_build(root, {"base": "OPEN", "eco": "PASS", "fast": "PASS"}, lines)
     code, text = run(root, tmp_path)
     assert code == 1
     assert "SIGNOFF OPEN ddm-base" in text
@@ -77,7 +78,7 @@ def test_open_verdict_and_missing_result_fail(tmp_path):
 
 def test_missing_signoff_run_fails(tmp_path):
     root = tmp_path / "build"
-    make_build(root, {"base": "PASS"}, GOOD)
+    make_build(root, {"base": "PASS", "eco": "PASS"}, GOOD)
     code, text = run(root, tmp_path)
     assert code == 1
-    assert "FAIL signoff eco: no verdict" in text
+    assert "FAIL signoff fast: no verdict" in text
