@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. doc/eco.rst: timing ECO rounds of the eco revision
+.. doc/eco.rst: timing ECO rounds of the eco and fast revisions
 .. ---------------------------------------------------------------------------
 
-==============================================
-Ledbury-DDM: the ECO revision at 122.76 MHz
-==============================================
+==============================================================
+Ledbury-DDM: the ECO revisions at 122.76 MHz and 130.944 MHz
+==============================================================
 
 The revision ``eco`` raises the sample clock ``clk`` from 118.668 MHz (8.4268 ns) to
 122.76 MHz (8.1459 ns) by timing ECO rounds on the routed base database
@@ -15,6 +15,12 @@ base's instances (added, resized or moved). Each round is proved equivalent to t
 frozen netlist ``build/ddm/1_synth.v`` and signed off again; the last round's database
 is the revision, and it must sign off at 8.1459 ns against every other target of the
 base.
+
+The revision ``fast`` is a speed grade of the same block at 128 x 1.023 MHz =
+130.944 MHz (7.6368 ns), made by the same procedure from the same routed base under the
+same rules (section 7). Base and eco stay as they are. Sections 1 to 5 and 8 describe
+the procedure for both revisions; "the revision" there means eco or fast, ``REV`` its
+name, and its period is the ``clk_period`` of its sign-off configuration.
 
 .. contents::
    :local:
@@ -28,48 +34,59 @@ The files of the procedure are listed below.
 file                           content
 =============================  ======================================================
 ``flow/eco/eco.tcl``           procedures that every round shares (loading, count,
-                               port buffers, repair, placement, routing, checks, save)
-``flow/eco/round1.tcl``        round 1: the base database at the ECO period
+                               the round's body ``eco_round``, the edits
+                               ``eco_edit_*``, placement, routing, checks, save)
+``flow/eco/round1.tcl``        eco round 1: the base database at 8.1459 ns
+``flow/eco/fast_round1.tcl``   fast round 1: the base database at 7.6368 ns
 ``tools/pnr.tcl``              the repair commands with options of the placer and
                                router that OpenROAD lacks (``ddm_eco_repair_setup``,
                                ``ddm_eco_repair_hold``, ``ddm_eco_keep_logic``)
 ``flow/report_place.tcl``      the ECO exposure report (section 5)
-``mk/eco.mk``                  make targets ``eco-probe``, ``eco-exposure``,
-                               ``eco-round1``, ``eco``, ``signoff-eco``
+``mk/eco.mk``                  make targets ``REV-probe``, ``REV-roundN``, ``eco``,
+                               ``fast``, ``eco-exposure``, ``fast-exposure``;
+                               ``signoff-eco`` and ``signoff-fast`` are in
+                               ``mk/signoff.mk``
 ``signoff/ddm_eco.toml``       sign-off of the eco revision: its period, ``[frozen]``,
                                the goal on the changed share and the power workload
+``signoff/ddm_fast.toml``      the same for the fast revision
 =============================  ======================================================
 
 Built files, all below ``build/``:
 
 ====================================  ==================================================
-``eco_probe/``                        sign-off's slack and electrical checks of the base
-                                      layout at 8.1459 ns, with its parasitics
-                                      (``parasitics/CORNER.spef``), which round 1 and
-                                      the exposure report read
-``ddm/eco/roundN.odb``, ``.def``      the database of round N
-``ddm/eco/roundN.txt``                the round's report: timing before, edits, changes
-                                      against the start, routing, timing after
-``ddm/eco/roundN.equiv``              the equivalence stage's result, once it passed
-``ddm/eco/roundN.signoff``            the summary of the round's sign-off, once it passed
-``ddm/eco/final.odb``, ``.def``       the newest round's database (written by each round);
+``eco_probe/``, ``fast_probe/``      sign-off's slack and electrical checks of the base
+                                      layout at the revision's period, with its
+                                      parasitics (``parasitics/CORNER.spef``), which round
+                                      1 and the exposure report read
+``ddm/REV/roundN.odb``, ``.def``      the database of round N
+``ddm/REV/roundN.txt``                the round's report: timing before, edits, changes
+                                      against the start, routing, timing after, hold on
+                                      the changed paths
+``ddm/REV/roundN.equiv``              the equivalence stage's result, once it passed
+``ddm/REV/roundN.signoff``            the summary of the round's sign-off, once it passed
+``ddm/REV/final.odb``, ``.def``       the newest round's database (written by each round);
                                       after the last round, the revision
-``ddm/eco/final.gds``                 the revision's GDS (``make eco``)
-``ddm/eco/logs/``                     the logs of the probe, each round and the stream
-``equiv/eco_roundN/``                 the equivalence stage of round N
-``signoff_eco_roundN/``               the sign-off of round N (slack, electrical, frozen)
-``signoff_eco/``                      the whole sign-off of the revision
+``ddm/REV/final.gds``                 the revision's GDS (``make eco``, ``make fast``)
+``ddm/REV/logs/``                     the logs of the probe, each round and the stream
+``ddm/stamps/REV_*``                  content stamps of the probe, each round, its
+                                      equivalence, its sign-off and the stream: a step is
+                                      redone when the content of its inputs changes
+``equiv/REV_roundN/``                 the equivalence stage of round N
+``signoff_REV_roundN/``               the sign-off of round N (slack, electrical, frozen)
+``signoff_REV/``                      the whole sign-off of the revision
 ====================================  ==================================================
 
 2. Procedure
 ============
 
-``make eco`` runs the steps below in order; ``make signoff-eco`` (mk/signoff.mk) then runs the whole
-sign-off of the revision. Every sign-off run uses 4 jobs (``ECO_JOBS``).
+``make eco`` (``make fast``) runs the steps below in order; ``make signoff-eco``
+(``make signoff-fast``, mk/signoff.mk) then runs the whole sign-off of the revision.
+Every sign-off run of a round uses 6 jobs (``ECO_JOBS``).
 
-1. **Probe** (``make eco-probe``). Sign-off times the base layout at the ECO period::
+1. **Probe** (``make eco-probe``, ``make fast-probe``). Sign-off times the base layout
+   at the revision's period::
 
-       signoff run signoff/ddm_eco.toml -D variant=base -j 4 --only slack,electrical \
+       signoff run signoff/ddm_eco.toml -D variant=base -j 6 --only slack,electrical \
            --out build/eco_probe
 
    The variant ``base`` names the base layout (``build/ddm/base/final.def``); the period
@@ -80,28 +97,44 @@ sign-off of the revision. Every sign-off run uses 4 jobs (``ECO_JOBS``).
 2. **Exposure** (``make eco-exposure``): the ECO exposure of the base (DR-8) and its
    worst hold paths, timed with the probe's parasitics (section 5).
 
-3. **Round N** (``make eco-roundN``; round 1 is ``flow/eco/round1.tcl``). One session of
-   the placer and router:
+3. **Round N** (``make REV-roundN``; the scripts are ``flow/eco/round1.tcl`` for eco and
+   ``flow/eco/fast_round1.tcl`` for fast, each a call of ``eco_round`` with its list of
+   edits). One session of the placer and router:
 
    a. reads the start database (round 1: the base; round N: round N-1's database), the
-      functional SDC at 8.1459 ns with the tree built and the clocks propagated, and the
-      parasitics that sign-off extracted from the start database, by ``read_spef -corner``
-      for the slow and the fast corner (round 1: ``build/eco_probe/parasitics``; round N:
-      ``build/signoff_eco_roundN-1/parasitics``). It stops if the parasitics are older
-      than the database, since they would time other wires;
+      functional SDC at the revision's period with the tree built and the clocks
+      propagated, and the parasitics that sign-off extracted from the start database,
+      by ``read_spef -corner`` for the slow and the fast corner (round 1:
+      ``build/REV_probe/parasitics``; round N: ``build/signoff_REV_roundN-1/parasitics``).
+      It stops if the parasitics are older than the database, since they would time
+      other wires;
    b. notes every standard cell (master, place, orientation) as the start of the count;
       the count leaves out fillers and the six macros, as sign-off's figure
       ``placed_cells`` does;
-   c. opens an incremental global route, then edits:
+   c. opens an incremental global route, marks the clock tree and the registers
+      ``dont_touch`` (below), then runs the round's edits in their order. Eco round 1:
+      port buffers, then repair. Fast round 1: hold chains, wire buffers, then repair.
 
       * a port whose net reaches logic with no buffer in between gets one
         (``sg13g2_buf_1``, the cell of the flow's own port buffers) in front of that
         logic, and an output port driven straight by logic gets one after it: sign-off's
-        electrical check asks for a buffer at every port that switches;
+        electrical check asks for a buffer at every port that switches
+        (``eco_edit_port_buffers``);
+      * hold chains (``eco_edit_hold_chains``): where a setup end under 0.05 ns is the
+        data pin of a register fed by a chain of delay cells, each input of the gate in
+        front of the chain is timed at the fast corner with and without the chain's
+        delay; if exactly one input needs it for hold, the chain is connected in front of
+        that input instead, its cells kept in their places, and the other inputs' paths
+        lose its delay. The report names the slacks of each input;
+      * wire buffers (``eco_edit_long_wires``): on the worst path of each setup end under
+        0.25 ns, a cell of drive strength 1 whose net spans more than 150 um (half the
+        perimeter of its pins' box) gets an ``sg13g2_buf_4`` at its output, which then
+        drives the net;
       * the clock tree (every buffer, inverter and clock gate that the clock ports'
         nets reach before the registers and macros, and those nets) and all registers
         are marked ``dont_touch``;
-      * setup is repaired where the worst slack at the slow corner is under 0.05 ns, by
+      * repair (``eco_edit_repair``): setup is repaired where the worst slack at the
+        slow corner is under 0.05 ns, by
         sizing and buffering alone: the logic kept (no pin swaps, no rebuilt cones), no
         gate or register copies, no cell moves and no changes of the clock tree;
       * hold is repaired where the worst slack of both corners is under 0.02 ns, on the
@@ -123,38 +156,40 @@ sign-off of the revision. Every sign-off run uses 4 jobs (``ECO_JOBS``).
       ``final.def``. Each DEF opens with a comment line that names the round's script
       and its start database;
    h. extracts the wires with the kit's nominal rules and reports the timing after the
-      round (an estimate; the figure that counts is sign-off's).
+      round (an estimate; the figure that counts is sign-off's), and times hold at the
+      fast corner through every pin of each added, resized, moved or rewired instance:
+      a pin under the hold margin of 0.02 ns fails the round and deletes its database.
 
 4. **Equivalence** of the round's database, with the equivalence stage of
    :doc:`equivalence`, through the make variable ``EQUIV`` (tools/tools.mk)::
 
-       $(EQUIV) build/ddm/eco/roundN.odb --golden build/ddm/1_synth.v \
-           --name eco_roundN --threads 4
+       $(EQUIV) build/ddm/REV/roundN.odb --golden build/ddm/1_synth.v \
+           --name REV_roundN --threads 6
 
    Only exit 0 (both the netlist check against the frozen netlist and the RTL check
    equivalent) lets the make go on.
 
-5. **Sign-off of the round**, on ``build/ddm/eco/final.def`` (the round's layout)::
+5. **Sign-off of the round**, on ``build/ddm/REV/final.def`` (the round's layout)::
 
-       signoff run signoff/ddm_eco.toml -j 4 --only slack,electrical,frozen \
-           --out build/signoff_eco_roundN
+       signoff run signoff/ddm_REV.toml -j 6 --only slack,electrical,frozen \
+           --out build/signoff_REV_roundN
 
    Only exit 0 with every check passed lets the make go on.
 
-6. **The revision** (``make eco``): after the last round, ``build/ddm/eco/final.odb`` is
-   streamed to ``final.gds`` by the base flow's own ``flow/stream.tcl``
-   (``DDM_VARIANT=eco``).
+6. **The revision** (``make eco``, ``make fast``): after the last round,
+   ``build/ddm/REV/final.odb`` is streamed to ``final.gds`` by the base flow's own
+   ``flow/stream.tcl`` (``DDM_VARIANT=REV``).
 
-7. **Whole sign-off** (``make signoff-eco``, or both revisions by ``make signoff``)::
+7. **Whole sign-off** (``make signoff-REV``, or all three revisions by ``make signoff``)::
 
-       signoff run signoff/ddm_eco.toml -j 7 --out build/signoff_eco
+       signoff run signoff/ddm_REV.toml -j 7 --out build/signoff_REV
 
    It reads every check and takes a long time: start it only when no other whole
-   sign-off runs.
+   sign-off runs. ``make signoff`` runs the three one after the other.
 
-``ECO_ROUNDS`` in ``mk/eco.mk`` lists the rounds (now ``1``). A further round is a
-script ``flow/eco/roundN.tcl`` and its number in that list; its start and parasitics
-come from the previous round as above.
+``ECO_ROUNDS_REV`` in ``mk/eco.mk`` lists the rounds of a revision (now ``1`` for both),
+and ``ECO_SCRIPT_REV_N`` names round N's script; its start and parasitics come from the
+previous round as above.
 
 3. Settings and why
 ===================
@@ -164,7 +199,10 @@ The settings of the rounds are in ``flow/eco/eco.tcl``.
 =========================  ==========  ===================================================
 setting                    value       reason
 =========================  ==========  ===================================================
-ECO period                 8.1459 ns   122.76 MHz = 120 x 1.023 MHz (requirements, item 3)
+period                     8.1459 ns   eco: 122.76 MHz = 120 x 1.023 MHz (requirements, item
+                                       3); fast: 7.6368 ns, 130.944 MHz = 128 x 1.023 MHz;
+                                       read from ``clk_period`` of the revision's
+                                       sign-off configuration
 allowance                  4 %         of the start's instances, added, resized and moved
                                        together (requirements, item 7); a cell both
                                        resized and moved counts twice, as in sign-off
@@ -176,9 +214,17 @@ hold trigger and target    0.02 ns     on the ends that miss it only, so that en
                                        meet hold get no delay cells
 hold delay cells           2 %         of the instances at most, well inside the allowance
 port buffer                            ``sg13g2_buf_1``, the flow's own port buffer cell
+wire buffer trigger        0.25 ns     setup ends under it have their worst path searched
+                                       for weak drivers of long nets; it lies under the
+                                       fast revision's SRAM read paths (0.282 ns), which
+                                       no edit of the logic can improve
+wire span                  150 um      a net longer than this costs a drive-1 cell more
+                                       than an ``sg13g2_buf_4`` stage
+wire buffer                            ``sg13g2_buf_4``: drives the 70 fF of a 270 um net
+                                       with a 0.1 ns edge at the slow corner
 =========================  ==========  ===================================================
 
-Trials of the procedure itself (section 7) may set ``DDM_ECO_TRIAL_PERIOD`` (another
+Trials of the procedure itself (section 8) may set ``DDM_ECO_TRIAL_PERIOD`` (another
 period, so that there is something to repair) or ``DDM_ECO_TRIAL_ALLOWANCE_PCT`` (a
 lower allowance); they write into another build folder (``DDM_BUILD``). ``make eco``
 sets neither.
@@ -187,7 +233,8 @@ sets neither.
 =========================
 
 ``signoff/ddm_eco.toml`` sets the eco revision's period (``clk_period = "8.1459"``) over
-``signoff/common.toml``, and holds its own settings. ``[frozen]`` compares the
+``signoff/common.toml``, and holds its own settings; ``signoff/ddm_fast.toml`` does the
+same for the fast revision (``clk_period = "7.6368"``, name ``ddm-fast``). ``[frozen]`` compares the
 revision's layout with the base's, ``build/ddm/base/final.def``:
 
 * ``logic``: only sizes, buffers, inverter pairs, cloned gates and swaps of like pins may
@@ -196,20 +243,23 @@ revision's layout with the base's, ``build/ddm/base/final.def``:
 * ``clock_tree``: the tree's cells, places and sinks;
 * ``placement``: no cell of the base moved or removed. A round that has to move a
   resized cell lists it under ``except``, with the round and the reason; the round's
-  report names every moved cell. No round has needed it.
+  report names every moved cell. No round of either revision has moved or resized a
+  cell, so neither configuration has an ``except``.
 
-The goal bounds the changed share, in percent of the base's instances::
+The goal bounds the changed share, in percent of the base's instances. In the fast
+revision removed instances count among the changed ones (no round removes any; a round
+stops if one is removed)::
 
     [[goal]]
     figure = "eco_changed_pct"
-    value = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+    value = "100.0 * (cells_added + cells_resized + cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"
     max = 4.0
 
 ``placed_cells`` is the revision's count; less the added and plus the removed cells it is
 the base's.
 
-``[power]`` ``workload = "test=workload +period_ns=8.1459"`` runs the bench's workload with
-``clk`` at the ECO period (the bench's default is the base's 8.4268 ns). Sign-off's power
+``[power]`` ``workload = "test=workload +period_ns=8.1459"`` (fast: ``7.6368``) runs the
+bench's workload with ``clk`` at the revision's period (the bench's default is the base's 8.4268 ns). Sign-off's power
 check asks for the SDC's period within 1 %, and the static drop is judged at that power.
 
 5. ECO exposure
@@ -295,7 +345,150 @@ signed off at the new period of 8.1459 ns. No second round was needed.
 signoff/ddm_eco.toml``, build/signoff_eco); its verdict line is in runs/signoff_eco.txt
 and its figures in runs/signoff.csv.
 
-7. Trials: each check seen to fail
+7. The fast revision at 130.944 MHz
+===================================
+
+The figures of this section come from ``make fast`` at commit 59dc244 (build of
+2026-12-24 06:24 to 06:27: build/fast_probe, build/ddm/fast/round1.txt,
+build/equiv/fast_round1, build/signoff_fast_round1; record
+runs/records/fast_round1.rst). The release run (runs/records/signoff_release.rst)
+repeats them from a clean checkout.
+
+7.1 Probe of the base at 7.6368 ns
+----------------------------------
+
+``build/fast_probe`` (sign-off's slack and electrical checks of the base layout at
+7.6368 ns): electrical passes 19 of 19; slack fails 1 of 39 items: 1 of 16,922 setup
+ends misses, ``m_axis_tready`` to ``u_axis.m_axis_tvalid``, by 0.214 ns. Hold is
+0.0315 ns at the fast corner (hold does not depend on the period). Every other path
+keeps the base's slack less 0.790 ns. The worst ones:
+
+======================================================  ========  ===========
+path                                                    base      at 7.6368
+======================================================  ========  ===========
+``m_axis_tready`` to ``u_axis.m_axis_tvalid``           +0.576    -0.214
+``u_nci.s3_pair`` to ``u_nci.din_r[62]``                +0.886    +0.096
+``u_nci.s3_pair`` to ``u_nci.din_r[61]``                +1.034    +0.244
+``u_nci.s3_pair`` to ``u_nci.held_st[3]``               +1.051    +0.261
+``CT0`` read data to ``u_ctm.cap[0][19]`` (SRAM read)   +1.072    +0.282
+======================================================  ========  ===========
+
+7.2 Exposure
+------------
+
+``make fast-exposure`` (runs/fast_exposure.txt, the base timed with the fast probe's
+parasitics): 1 failing end and 21 cells on its failing path, 1.2 % of the allowance of
+1,720 instances.
+
+7.3 The stream valid path
+-------------------------
+
+The path runs from the port buffer ``input7`` (``sg13g2_buf_1``, 59 fF at 0.31 ns of
+slew) through a string of inverters and three ``sg13g2_buf_1`` (``rebuffer2357``,
+``2359``, ``2354``) into pin B1 of ``u_axis._1497_`` (``sg13g2_o21ai_1``), and from its
+output through four ``sg13g2_dlygate4sd3_1`` (``hold7606`` to ``hold7609``: 2.61 ns at
+the slow corner, 0.956 ns at the fast corner) into the data pin. The chain was added by
+the base flow's hold repair, and delays every input of the gate. Each input timed at the
+fast corner with the probe's parasitics, as the round reports it:
+
+==========  ==================================  =================  ==================
+input       path                                hold with chain    hold without chain
+==========  ==================================  =================  ==================
+A1          ``m_axis_tvalid`` (the register's   +1.237 ns          +0.281 ns
+            own output, through an inverter)
+A2          ``m_axis_tready`` through ``input7``  +0.293 ns          -0.663 ns
+            alone (the short branch)
+B1          ``m_axis_tready`` through the        +1.152 ns          +0.196 ns
+            inverter string (the long branch)
+==========  ==================================  =================  ==================
+
+Only the short branch from the port asked for the chain: with ``m_axis_tready``'s
+minimum input delay of 0 ns and the register's clock arriving 0.96 ns after the clock
+pin at the fast corner, the port reaches the register in 0.2 ns through A2. Round 1
+connects the chain between ``input7`` and A2 and the gate's output straight to the data
+pin. The long branch loses 2.61 ns at the slow corner; the short branch keeps its hold
+slack.
+
+Sizing the weak drivers was weighed first, with the base's parasitics and every other
+cell as it is (build/fast_scratch/sizing.log, 06:24):
+
+=================  ===============  =================================  ============================
+cell               as               setup of ``m_axis_tvalid``         worst hold through the cell
+=================  ===============  =================================  ============================
+``input7``         ``buf_1`` (now)  -0.214 ns                          +0.018 ns (``m_axis_tdata[18]``)
+``input7``         ``buf_2``        -0.080 ns                          -0.021 ns
+``input7``         ``buf_4``        -0.001 ns                          -0.046 ns
+``rebuffer2357``   ``buf_2``        -0.200 ns                          +0.070 ns
+``rebuffer2359``   ``buf_2``        -0.122 ns                          +0.073 ns
+``rebuffer2354``   ``buf_2``        -0.138 ns                          +0.169 ns
+=================  ===============  =================================  ============================
+
+A larger port buffer breaks hold on the stream data paths, which start at the same
+port, and no single size closes setup; the three buffers in series together would gain
+some 0.25 ns, with no margin. With the chain moved, the path has 2.3 ns of slack, so
+none of them is sized.
+
+7.4 The NCO power path
+----------------------
+
+``u_nci._1000_`` (``sg13g2_a22oi_1``; the kit has no larger AND-OR-invert of this form)
+sits beside its inputs at x = 1,332 um and drives a net of 274 um to its three loads
+near x = 1,577 um: 77 fF, 1.02 ns of slew, 0.815 ns of delay. ``u_nci._1002_``, its
+neighbour on the next bit, drives a 255 um net the same way. Round 1 puts an
+``sg13g2_buf_4`` at each gate's output, which then drives the long net.
+
+7.5 Round 1
+-----------
+
+``build/ddm/fast/round1.txt``:
+
+* timing of the base with sign-off's parasitics, as the round reads it: setup -0.214 ns,
+  1 failing end; hold 0.018 ns;
+* edits by class:
+
+  - hold chain moved: ``hold7606`` to ``hold7609`` from the data pin of
+    ``u_axis.m_axis_tvalid`` to ``u_axis._1497_/A2``; 5 instances rewired (the four
+    delay cells and the gate), none added, resized or moved;
+  - wire buffers: ``eco_wire_buffer8184`` after ``u_nci._1000_`` and
+    ``eco_wire_buffer8185`` after ``u_nci._1002_`` (``sg13g2_buf_4``);
+  - repair: no setup repair (worst setup above 0.05 ns after the two edits); hold
+    repair, since the worst hold slack read 0.016 ns, under the trigger of 0.02 ns:
+    two ``sg13g2_buf_1`` (``hold8186`` on ``u_axis._0109_``, ``hold8187`` in front of
+    ``u_axis.m_axis_tdata[18]``);
+
+* changes: 4 added, 0 resized, 0 moved, 0 removed of 43,002 instances: 0.0093 % of the
+  4 % allowance (1,720 instances); 5 rewired;
+* placement and routing: the 4 new cells placed around the locked rest; 11 nets routed
+  again; no routing marker, no wiring fault, no antenna violation;
+* the round's own estimate after the round: setup 0.284 ns, hold 0.096 ns; hold on the
+  pins of the changed and rewired instances at least 0.187 ns (``hold8186/A``);
+* equivalence (``build/equiv/fast_round1/result.txt``): the netlist check against
+  ``1_synth.v`` and the RTL check both equivalent (exit 0; 8,119 registers paired);
+* sign-off of the round (``build/signoff_fast_round1``): slack 39 of 39, electrical
+  19 of 19, frozen 5 of 5; setup 0.2824 ns, hold 0.0562 ns; cells_added 4,
+  cells_resized 0, cells_moved 0, cells_removed 0, nets_rerouted 12.
+
+One round closed the grade; no second round was needed.
+
+7.6 What the SRAM read paths leave
+----------------------------------
+
+After round 1 the worst setup path is an SRAM read, ``CT0`` data to
+``u_ctm.cap[0][19]``: +0.282 ns at 7.6368 ns. The path is the macro's clock-to-output
+time (about 6.6 ns at the slow corner, from a clock that reaches the macro 2.0 ns after
+the clock pin) and a short wire into the capture register. No ECO edit of the logic
+shortens it: the macro, its clock pin and the tree are frozen, and the capture
+registers are placed beside the macro pins. With the clock tree frozen, any grade of
+this block therefore ends near 7.6368 - 0.282 = 7.35 ns (136 MHz).
+
+7.7 Whole sign-off
+------------------
+
+``make signoff`` runs the whole sign-off of the revision (``signoff run
+signoff/ddm_fast.toml``, build/signoff_fast); its verdict line is in
+runs/signoff_fast.txt and its figures in runs/signoff.csv.
+
+8. Trials: each check seen to fail
 ==================================
 
 Each check that the ECO procedure adds was run once on an input that must fail it.
@@ -335,7 +528,7 @@ buffer and a scan-enable tree buffer), placed the new and resized cells around t
 locked rest and routed 16 nets again, with a clean layout. A round that needs such moves
 lists the moved resized cells under ``[frozen]`` ``except``.
 
-8. Open points
+9. Open points
 ==============
 
 * The ECO changed nothing, because the base meets 8.1459 ns with 0.295 ns of setup slack

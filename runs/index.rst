@@ -205,6 +205,16 @@ The rows are in the order of the runs.
      - 848,856 (43,002 cells)
      - e7ab386
      - SIGNOFF PASS ddm-base and ddm-eco, every own check passes: release 1.0
+   * - records/fast_round1.rst
+     - fast round 1 and its sign-off (7.6368 ns)
+     - -0.214 before, +0.282 after
+     - -0.214 before, 0.000 after
+     - +0.056
+     - 0
+     - 0
+     - 43,006 cells
+     - 59dc244
+     - hold chain moved to its branch, two wire buffers, two hold buffers; equivalent; 4 of 1,720 allowed
 
 4. Records
 ==========
@@ -224,3 +234,4 @@ The records of the rows above, in the same order:
 * runs/records/hold_paths.rst
 * runs/records/setup_gap.rst
 * runs/records/signoff_release.rst
+* runs/records/fast_round1.rst

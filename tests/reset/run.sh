@@ -2,13 +2,13 @@
 # -----------------------------------------------------------------------------
 # tests/reset/run.sh: four-state reset check of ddm
 # -----------------------------------------------------------------------------
-# usage: tests/reset/run.sh rtl|base|eco RESULT.txt [INPUT]
+# usage: tests/reset/run.sh rtl|base|eco|fast RESULT.txt [INPUT]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
 
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: tests/reset/run.sh rtl|base|eco RESULT.txt [INPUT]" >&2
+  echo "usage: tests/reset/run.sh rtl|base|eco|fast RESULT.txt [INPUT]" >&2
   exit 2
 fi
 REV=$1
@@ -49,7 +49,7 @@ case "$REV" in
     fi
     SOURCE="RTL of design.json${INPUT:+ with $INPUT for rtl/ddm.v}"
     ;;
-  base|eco)
+  base|eco|fast)
     INPUT=${INPUT:-$ROOT/build/ddm/$REV/final.odb}
     [ -f "$INPUT" ] || result FAIL "no layout $INPUT (run the flow first)"
     case "$INPUT" in
@@ -72,7 +72,7 @@ case "$REV" in
     SOURCE="netlist of $INPUT"
     ;;
   *)
-    echo "usage: tests/reset/run.sh rtl|base|eco RESULT.txt [INPUT]" >&2
+    echo "usage: tests/reset/run.sh rtl|base|eco|fast RESULT.txt [INPUT]" >&2
     exit 2
     ;;
 esac
