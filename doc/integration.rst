@@ -7,8 +7,9 @@ Ledbury-DDM: notes for chip integration
 =======================================
 
 This note gives what the chip's integrator needs to place, feed, clock, time and
-instantiate the block ``ddm``, for both revisions: ``base`` (``clk`` at 118.668 MHz,
-8.4268 ns) and ``eco`` (122.76 MHz, 8.1459 ns). :doc:`interface` specifies the ports
+instantiate the block ``ddm``, for its three revisions: ``base`` (``clk`` at
+118.668 MHz, 8.4268 ns), ``eco`` (122.76 MHz, 8.1459 ns) and the speed grade ``fast``
+(130.944 MHz, 7.6368 ns). :doc:`interface` specifies the ports
 and registers, and :doc:`plan` the floorplan and clocking.
 
 Unless a figure names another source, it comes from the release run: ``make signoff``
@@ -215,8 +216,8 @@ differs from the base by one net routed again (section 10).
 5.1 Clock structure
 -------------------
 
-``clk`` is the sample clock: 8.4268 ns in the base revision and 8.1459 ns in the eco
-revision. ``pclk`` is the APB clock, 50 MHz, asynchronous to ``clk``. In scan shift both
+``clk`` is the sample clock: 8.4268 ns in the base revision, 8.1459 ns in the eco
+revision and 7.6368 ns in the fast revision. ``pclk`` is the APB clock, 50 MHz, asynchronous to ``clk``. In scan shift both
 run at 25 MHz. ``clk`` enters at the south-west corner and drives a trunk of three
 ``sg13g2_buf_16`` towards the middle of the die and a balanced tree below it; ``pclk``
 has its own small tree in the north-west.
@@ -308,7 +309,8 @@ mode     constraints                       use
 =======  ================================  ==================================================
 func     ``constraints/ddm_func.sdc``      functional; ``scan_en`` and ``test_mode`` at 0;
                                            ``clk`` period from ``DDM_CLK_PERIOD``
-                                           (8.4268 ns base, 8.1459 ns eco)
+                                           (8.4268 ns base, 8.1459 ns eco,
+                                           7.6368 ns fast)
 shift    ``constraints/ddm_shift.sdc``     scan shift; ``scan_en`` and ``test_mode`` at 1;
                                            both clocks 40 ns
 =======  ================================  ==================================================
@@ -366,7 +368,7 @@ hardened with (48):
 .. code-block:: verilog
 
    ddm u_ddm (
-     .clk           (ddm_clk),        // 118.668 MHz (base) or 122.76 MHz (eco)
+     .clk           (ddm_clk),        // 118.668 MHz (base), 122.76 MHz (eco) or 130.944 MHz (fast)
      .rst_n         (ddm_rst_n),      // low for at least 80 ns, asynchronous assertion
      .fe_i          (fe_nadir_i),     // [1:0] sign-magnitude
      .fe_q          (fe_nadir_q),     // [1:0]
@@ -399,8 +401,8 @@ west edge towards the front end. The chip connects ``VDD`` and ``VSS`` from TopM
 as section 4 states, and routes to the signal pins on their layers from outside the
 outline.
 
-10. Base and eco revisions
-==========================
+10. Base, eco and fast revisions
+================================
 
 The eco revision is the base layout after the ECO rounds (:doc:`eco`). In the release
 run, round 1 found no failing path at 8.1459 ns (setup slack +0.295 ns, hold +0.0315 ns
@@ -427,6 +429,48 @@ Liberty models      the library name (``ddm_base_CORNER``, ``ddm_eco_CORNER``) a
 A chip built for the base takes the eco revision's views unchanged but for its ``clk``
 period.
 
+10.1 The fast revision
+----------------------
+
+The fast revision is the speed grade at 130.944 MHz (7.6368 ns), made from the routed
+base by the same procedure and rules as the eco revision (:doc:`eco`, section 7). Its
+round 1 moved the four delay cells in front of ``u_axis.m_axis_tvalid`` to the short
+branch from ``m_axis_tready`` that needs them, added an ``sg13g2_buf_4`` after each of
+two weak NCO power gates with long nets and two ``sg13g2_buf_1`` for hold on the stream
+data paths: 4 instances added, none resized, moved or removed, 5 rewired, 12 nets routed
+again. Pins, outline, macros, supply grid and clock tree are the base's.
+
+The table below gives what a chip integrator sees of it; the views' figures come from
+``make views-fast`` at commit 3c2f2c5 (``build/views/fast/checks.txt``, VIEWS PASS,
+23 checks), the timing from the round's sign-off (``build/signoff_fast_round1``).
+
+==================  ===========================================================================
+view or figure      fast revision
+==================  ===========================================================================
+period              ``clk`` 7.6368 ns; ``pclk`` 20 ns and the shift mode's 40 ns as the base
+setup slack         +0.282 ns (slow corner), an SRAM read path: ``CT0`` data to
+                    ``u_ctm.cap[0][19]``
+hold slack          +0.056 ns (fast corner), 0.025 ns more than the base's
+GDS                 its own stream of the fast layout
+LEF                 the base's pins, outline, obstructions and supply pins; only the antenna
+                    areas of pins on the nets that round 1 routed again differ
+netlist             43,012 cells of 55 masters without fill (the base's and the 4 added
+                    ones; six of the cells are the SRAM macros); 20 more wire declarations
+                    than the base's netlist for the rewired and added nets
+Liberty models      ``ddm_fast_CORNER``, one session a corner, at 7.6368 ns; the
+                    clock insertion of the models equals the base's (``clk`` 1.241 to
+                    1.777 ns slow, 0.546 to 0.774 ns fast); ``clk`` outputs 2.091 to
+                    4.346 ns slow, 0.893 to 1.830 ns fast, as the base
+SPEF                43,456 nets of the layout at each corner
+``ddm_func.sdc``    the ``clk`` period 7.6368 ns and the test ports' budgets of a quarter of it
+``ddm_shift.sdc``   as the base's
+==================  ===========================================================================
+
+The port budgets are the same fixed times from the clock pin as in the base (4.1 ns,
+3.3 ns and 8 ns), so at 7.6368 ns the sample and stream ports leave the chip 3.5 ns and
+4.3 ns of the period. A chip built for the base or eco takes the fast views with its
+``clk`` at 7.6368 ns.
+
 11. Views
 =========
 
@@ -441,7 +485,8 @@ target                     result
 =========================  ===================================================================
 ``make views-base``        ``build/views/base/`` from ``build/ddm/base/final.odb`` and ``.gds``
 ``make views-eco``         ``build/views/eco/`` from ``build/ddm/eco/final.odb`` and ``.gds``
-``make views``             both
+``make views-fast``        ``build/views/fast/`` from ``build/ddm/fast/final.odb`` and ``.gds``
+``make views``             all three
 ``make views-negative``    the views' checks on broken copies of the base views
                            (``build/views/negative/result.txt``)
 =========================  ===================================================================
