@@ -29,6 +29,7 @@ test-function:
 
 # Equivalence and the own layout checks (mk/checks.mk).
 include mk/checks.mk
+include mk/resets.mk
 
 # Simulations: unit tests, the bench, the scan flush test (mk/sim.mk).
 include mk/sim.mk

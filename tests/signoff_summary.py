@@ -18,6 +18,8 @@ def result_path(build, target):
         return os.path.join(build, "own", "negative", target[len("negative-"):] + ".txt")
     if target == "equiv-cts":
         return os.path.join(build, "own", "all", "equiv_cts.txt")
+    if target == "report-resets":
+        return os.path.join(build, "own", "all", "resets.txt")
     kind, _, rest = target.partition("-")
     if kind not in ("test", "check") or not rest:
         raise ValueError(f"unknown own check target {target}")
