@@ -246,9 +246,9 @@ revision's layout with the base's, ``build/ddm/base/final.def``:
   report names every moved cell. No round of either revision has moved or resized a
   cell, so neither configuration has an ``except``.
 
-The goal bounds the changed share, in percent of the base's instances. In the fast
-revision removed instances count among the changed ones (no round removes any; a round
-stops if one is removed)::
+The goal bounds the changed share, in percent of the base's instances. Removed
+instances count among the changed ones (no round removes any; a round stops if one is
+removed)::
 
     [[goal]]
     figure = "eco_changed_pct"

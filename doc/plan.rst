@@ -426,3 +426,39 @@ shared by up to eight nearby constant pins, no buffers on the constant that hold
 reset pins of registers without reset, the scan output gates and the reset of the two
 stream flags (section 9) give the released layout 36,663 synthesized and 43,002 placed
 cells (sign-off size and placement of the release run, runs/records/signoff_release.rst).
+
+11. Open points
+===============
+
+11.1 Reset distribution
+-----------------------
+
+The synchronized resets reach their pins through chains of repeaters, not through the
+trees that the flow builds. ``flow/place.tcl`` builds a balanced tree on each reset: on
+the ``clk`` reset 3 levels and 116 buffers, at most 4 cells between
+``u_rst_clk.stage2`` and a reset pin. Its upper nets are long (the test-mode bypass
+multiplexer beside the synchronizer at the west edge drives 1,180 um, the upper buffers
+up to 1,225 um), and nothing holds the built trees. The place-and-route tool's design
+repair buffers nets in front of set and reset pins (RSZ-9970, 37 nets in the place
+stage), and the repair after the tree cut those nets into repeaters 65 to 140 um apart
+(``load_slew*``, ``fanout*``); the setup repairs then removed tree buffers and sized
+the rest down, since recovery had slack, and the next design repair buffered the
+overloaded nets again.
+
+In the routed base (``make report-resets``, runs/reset_trees.txt) the ``clk`` reset
+reaches 807 reset pins (the other flip-flops have no reset; their reset pins are tied)
+through 5 to 26 cells; at the slow corner the latest pin (``u_nci.s3_pair``, 22 cells,
+the same last buffer as ``u_fft.start_d[32]``) is released 4.94 ns after the
+synchronizer's output, and the release spreads 4.07 ns over the 807 pins. Recovery
+slack at the slow corner is +2.45 ns at 8.4268 ns (base), +2.17 ns (eco) and
++1.66 ns (fast); removal is +0.44 ns at the fast corner in every revision. The ``pclk``
+reset reaches 300 pins through 4 to 11 cells, 2.39 ns at the slow corner. Both are met
+in every revision, and the figures are sign-off's within 2 ps.
+
+The chain stays: rebuilding the trees needs a new base layout, which the rules of the
+eco and fast revisions exclude (requirements, item 7). For a new base, a trial of the
+place stage with the 165 tree nets held ``dont_touch`` kept both trees at their built
+depth, cut the nets that the design repair buffers in front of reset pins from 37 to 4,
+and released the ``clk`` reset 2.64 ns after the synchronizer's output instead of
+5.93 ns (placement estimate with ideal clocks, about 3 ns more recovery slack); it was
+not routed.

@@ -16,12 +16,12 @@ clk_period = "8.1459"
 start = "build/ddm/base/final.def"
 keep = ["logic", "pins", "outline", "clock_tree", "placement"]
 
-# The share of the base's instances that the rounds added, resized or moved, in percent
-# (requirements, item 7). placed_cells is the revision's count: less the added and plus
-# the removed cells, it is the base's.
+# The share of the base's instances that the rounds added, resized, moved or removed, in
+# percent (requirements, item 7). placed_cells is the revision's count: less the added
+# and plus the removed cells, it is the base's.
 [[goal]]
 figure = "eco_changed_pct"
-value = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+value = "100.0 * (cells_added + cells_resized + cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"
 max = 4.0
 
 # The workload whose activity gives the power and the static drop: the bench's workload
