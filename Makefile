@@ -23,6 +23,7 @@ test-model:
 test-early: $(B)/7_cts.def
 	signoff run signoff/ddm.toml --early $(B)/7_cts.def --out build/early_base
 	signoff run signoff/ddm_eco.toml --early $(B)/7_cts.def --out build/early_eco
+	signoff run signoff/ddm_fast.toml --early $(B)/7_cts.def --out build/early_fast
 
 test-function:
 	signoff run signoff/ddm.toml --only design,bench,coverage,mutants --out build/function
