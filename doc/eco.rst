@@ -225,9 +225,10 @@ wire buffer                            ``sg13g2_buf_4``: drives the 70 fF of a 2
 =========================  ==========  ===================================================
 
 Trials of the procedure itself (section 8) may set ``DDM_ECO_TRIAL_PERIOD`` (another
-period, so that there is something to repair) or ``DDM_ECO_TRIAL_ALLOWANCE_PCT`` (a
-lower allowance); they write into another build folder (``DDM_BUILD``). ``make eco``
-sets neither.
+period, so that there is something to repair), ``DDM_ECO_TRIAL_ALLOWANCE_PCT`` (a
+lower allowance) or ``DDM_ECO_TRIAL_CHANGED_HOLD`` (a higher hold margin for the pins of
+changed instances); they write into another build folder (``DDM_BUILD``). ``make eco``
+and ``make fast`` set none of them.
 
 4. Sign-off configuration
 =========================
@@ -520,6 +521,13 @@ were not repeated on the present layout.
   4.0646 (at most 4); frozen fails placement (1,800 changes).
 * **the probe** (``mk/eco.mk``). Bad input: a configuration that sign-off cannot read.
   Result: "the probe could not run (exit 2)", make stops.
+* **hold on the changed paths** (``flow/eco/eco.tcl``, ``eco_check_hold_changed``), on
+  the present base (2026-12-24 06:55, build/fast_trial, not kept). Bad input: fast
+  round 1 with a trial margin of 0.3 ns for the changed paths
+  (``DDM_ECO_TRIAL_CHANGED_HOLD=0.3``), above their worst slack of 0.187 ns. Result:
+  "FAIL: hold 0.187 ns at hold8186/A is under the margin of 0.3 ns; ..." (six pins),
+  "round 1: hold under the margin on changed paths" (exit 1); the round's database and
+  DEF were deleted, only its report was left.
 
 The 7.3 ns trial also shows the repair path at work: with sign-off's parasitics of the
 base, 4 ends failed setup (worst -0.631 ns); the repair added one buffer and resized

@@ -44,6 +44,12 @@ if {[info exists ::env(DDM_ECO_TRIAL_ALLOWANCE_PCT)]} {
 # 50 ps, so setup is repaired to 0.05 ns; hold to 0.02 ns, on the ends that miss it.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
+# Hold on the pins of changed and rewired instances after the round: at least the hold
+# margin; a trial may ask for more (DDM_ECO_TRIAL_CHANGED_HOLD), to see the check fail.
+set eco_changed_hold_margin $eco_hold_margin
+if {[info exists ::env(DDM_ECO_TRIAL_CHANGED_HOLD)]} {
+  set eco_changed_hold_margin $::env(DDM_ECO_TRIAL_CHANGED_HOLD)
+}
 # Delay cells, percent of the instances at most
 set eco_hold_buffer_pct 2
 # Port buffer, as the flow's own
@@ -549,7 +555,7 @@ proc eco_save {round script start_odb} {
 # round's wires are extracted: the worst slack of its pins must reach the hold margin.
 # Returns the failures.
 proc eco_check_hold_changed {changes rewired} {
-  global eco_hold_margin
+  global eco_changed_hold_margin
   set failures {}
   set checked 0
   set worst ""
@@ -563,8 +569,8 @@ proc eco_check_hold_changed {changes rewired} {
       if {$worst eq "" || $slack < [lindex $worst 0]} {
         set worst [list $slack [get_full_name $pin]]
       }
-      if {$slack < $eco_hold_margin} {
-        lappend failures [format "hold %.3f ns at %s is under the margin of %g ns" $slack [get_full_name $pin] $eco_hold_margin]
+      if {$slack < $eco_changed_hold_margin} {
+        lappend failures [format "hold %.3f ns at %s is under the margin of %g ns" $slack [get_full_name $pin] $eco_changed_hold_margin]
       }
     }
   }
