@@ -54,7 +54,7 @@ file                           content
 Built files, all below ``build/``:
 
 ====================================  ==================================================
-``eco_probe/``, ``fast_probe/``      sign-off's slack and electrical checks of the base
+``eco_probe/``, ``fast_probe/``       sign-off's slack and electrical checks of the base
                                       layout at the revision's period, with its
                                       parasitics (``parasitics/CORNER.spef``), which round
                                       1 and the exposure report read
@@ -392,16 +392,16 @@ the slow corner, 0.956 ns at the fast corner) into the data pin. The chain was a
 the base flow's hold repair, and delays every input of the gate. Each input timed at the
 fast corner with the probe's parasitics, as the round reports it:
 
-==========  ==================================  =================  ==================
-input       path                                hold with chain    hold without chain
-==========  ==================================  =================  ==================
-A1          ``m_axis_tvalid`` (the register's   +1.237 ns          +0.281 ns
-            own output, through an inverter)
-A2          ``m_axis_tready`` through ``input7``  +0.293 ns          -0.663 ns
+==========  ======================================  =================  ==================
+input       path                                    hold with chain    hold without chain
+==========  ======================================  =================  ==================
+A1          ``m_axis_tvalid`` (the register's own   +1.237 ns          +0.281 ns
+            output, through an inverter)
+A2          ``m_axis_tready`` through ``input7``    +0.293 ns          -0.663 ns
             alone (the short branch)
-B1          ``m_axis_tready`` through the        +1.152 ns          +0.196 ns
-            inverter string (the long branch)
-==========  ==================================  =================  ==================
+B1          ``m_axis_tready`` through the inverter  +1.152 ns          +0.196 ns
+            string (the long branch)
+==========  ======================================  =================  ==================
 
 Only the short branch from the port asked for the chain: with ``m_axis_tready``'s
 minimum input delay of 0 ns and the register's clock arriving 0.96 ns after the clock
