@@ -180,6 +180,21 @@ the shortest path from the reset through ``u_apb.ap_*`` to ``u_cfg_rx.hold`` plu
 ``clk`` period less setup and hold. The same check stands on the ``pclk`` side for the
 event vectors. It costs 3 destination cycles of latency.
 
+How the condition is held. Let ``d_up`` be the delay from ``u_rst_pclk.stage2`` to
+``u_pclk_up.stage1`` with that register's setup time, ``d_ap`` the shortest delay from
+``u_rst_pclk.stage2`` through the clear of ``u_apb.ap_*`` to ``u_cfg_rx.hold``, ``T`` the
+``clk`` period, ``t_h`` the hold time of ``hold`` and ``s`` the clock skew between
+``hold`` and ``u_pclk_up.stage1`` (at most 0.6 ns, doc/checks.rst). A torn capture at
+edge ``E`` needs the reset's effect at ``hold`` by ``E + t_h``, so the reset left
+``u_rst_pclk.stage2`` no later than ``E + t_h - d_ap``; the first stage samples it
+cleanly at ``E + T`` if ``d_up <= d_ap + T - t_h - s``. Both delays start at the same
+output, so the reset copy's own assertion delay cancels. The bound of 4.0 ns on
+``d_up`` (section 7) meets the condition for any ``d_ap`` of 0 or more at every period of
+the block: 4.0 ns is less than 7.6368 ns (the shortest period) less ``s`` and ``t_h``.
+The condition thus asks the path through ``u_apb.ap_*`` for no bound, from below or
+above. The path is timed all the same, with the bound of the bundle's data, and its
+slack stands in section 7.
+
 ``rst_n`` alone (``presetn`` high):
   the ``clk`` half returns to reset: no command, bundle or event vector of the
   ``clk`` side survives, ``reload`` is 1. The ``pclk`` side sees ``clk_up`` fall within
@@ -269,8 +284,9 @@ One line per start point; ``-to`` the other clock covers every destination. Any 
 path between the two clocks is a design error.
 
 Bounds: the qualified data must settle before the capture, which comes at least two
-destination edges after the request reaches the first stage, so a bound of one ``clk``
-period or less suffices in both directions; 8.0 ns is used. The ``pclk`` reset copy
+destination edges after the request reaches the first stage, so a bound under two
+destination periods suffices: 15.27 ns into ``clk`` at the shortest period (the fast
+revision's 7.6368 ns), 40 ns into ``pclk``; 8.0 ns is used in both directions. The ``pclk`` reset copy
 into ``u_pclk_up`` is held to 4.0 ns, which the 3-cycle check needs (section 4). Each
 start point also has its hold check removed::
 
@@ -314,12 +330,124 @@ the same lines without the two reset copies ``u_rst_pclk.stage2`` and
 The ``u_rst_pclk.stage2`` line to ``clk`` was written also for the path from that reset
 copy through the asynchronous reset of ``u_apb.ap_*`` into ``u_cdc.u_cfg_rx.hold``, and
 the ``u_rst_clk.stage2`` line for the reset-to-output paths of the ``clk`` registers
-above into the ``pclk`` synchronizers. In the base sign-off each of these lines matches
-one endpoint only, the synchronizer's first stage (section 8): the paths through an
-asynchronous reset to a register's output are not among the paths that the timer
-matched. So no run measures the path from ``u_rst_pclk.stage2`` through ``u_apb.ap_*``
-to ``u_cfg_rx.hold``, on which the condition of the 3-cycle check in section 4 rests;
-that condition stands unmeasured.
+above into the ``pclk`` synchronizers. The timer follows no path through a register's
+asynchronous clear (the Liberty arc RESET_B to Q of ``sg13g2_sdfrbpq``) unless its
+variable ``sta_preset_clear_arcs_enabled`` is 1, so with constraints/ddm_func.sdc alone
+each of these lines matches one endpoint, the synchronizer's first stage (section 8),
+and no run measured the path on which the condition of section 4 rests.
+
+The path through the clear of ``u_apb.ap_*``
+--------------------------------------------
+
+constraints/ddm_func_resets.sdc, which sign-off reads after constraints/ddm_func.sdc in
+the functional mode (signoff/common.toml), sets that variable and keeps the clear arc of
+every other register disabled::
+
+   set sta_preset_clear_arcs_enabled 1
+   set_disable_timing -from RESET_B -to Q $ddm_cleared_elsewhere
+
+where ``$ddm_cleared_elsewhere`` is every register of ``all_registers -async_pins`` but
+the 114 bits of ``u_apb.ap_*`` (7,979 registers). The timer then follows
+``u_rst_pclk.stage2`` through the 114 clears into ``u_cfg_rx.hold``, and the
+``u_rst_pclk.stage2`` lines to ``clk`` (the 8.0 ns bound and the removal of the hold
+check) match those 114 endpoints as well as ``u_pclk_up.stage1``.
+
+It is a file of its own because it came after the base layout was frozen: every stage
+of the flow reads constraints/ddm_func.sdc (mk/flow.mk) and is redone when that file
+changes, while sign-off alone reads this one, so adding it changes no layout. The flow
+does not need it: the path is asynchronous and has several nanoseconds of slack, and no
+repair would touch it.
+
+Bound. The path keeps the 8.0 ns of the ``u_rst_pclk.stage2`` line, without a hold
+check. The condition of section 4 asks it for no bound, since the 4.0 ns of the reset
+copy meet that condition at any delay of this path. A bound comes from the rule for
+qualified data above: the values that the clear gives ``u_apb.ap_*`` are a change of the
+bundle's data like a clocked one, and a capture that can take them comes only after the
+reset's release, a new request from the ``pclk`` side and two synchronizer stages, at
+least one ``pclk`` period (20 ns) and two ``clk`` edges after the clear. 8.0 ns, the bound
+of the applied copy's clocked paths into ``hold``, lies well within that.
+
+Slack. Sign-off's timing of the functional mode, one run a revision with the timing
+checks alone (``signoff run signoff/ddm.toml --only timing``, and the same with
+signoff/ddm_eco.toml and signoff/ddm_fast.toml; reports build/h_rstpath/so_base,
+so_eco and so_fast, the path's line in ``timing/func/CORNER/sta.tsv``). Every check of
+the timing group passes in all three, and no worst slack of the design moves:
+
+=========  ===============  ===========  ==========  ===========  ========================
+revision   clk period (ns)  slow (ns)    typ (ns)    fast (ns)    worst endpoint
+=========  ===============  ===========  ==========  ===========  ========================
+base       8.4268           +4.840       +6.083      +6.772       ``u_cfg_rx.hold[88]``
+eco        8.1459           +4.840       +6.083      +6.772       ``u_cfg_rx.hold[88]``
+fast       7.6368           +4.840       +6.083      +6.772       ``u_cfg_rx.hold[88]``
+=========  ===============  ===========  ==========  ===========  ========================
+
+The bound does not depend on the period (``-ignore_clock_latency``), so the slack moves
+only with the layout of the path, which the ECO rounds of eco and fast did not touch:
+the test-mode multiplexer of ``u_rst_pclk`` and six
+buffers of the ``pclk`` reset tree, the clear of ``u_apb.ap_*`` and two gates of the
+capture multiplexer, 2.82 ns at the slow corner. The reset copy's own path, bounded to
+4.0 ns, has +1.713 ns there.
+
+Newly timed paths. With the clear of ``u_apb.ap_*`` followed, the timer times paths
+from ``u_rst_pclk.stage2`` to three sets of endpoints, and to no other:
+
+* the 114 bits of ``u_cfg_rx.hold`` (``pclk`` to ``clk``, 8.0 ns, no hold check);
+* the 16 bits of ``u_apb.prdata_q`` that read back ``ap_seq`` (``pclk``, setup and hold
+  against the 20 ns period); worst setup slack +15.80 ns, hold +2.07 ns (slow corner);
+* the scan input (SCD) of the 113 registers that follow a bit of ``u_apb.ap_*`` on scan
+  chain 8 (``pclk``, setup and hold; these inputs are timed from the registers' clocks
+  in this mode already). The last bit on the chain, ``ap_phase[17]``, drives only the
+  gate of ``scan_out[8]``, which ``scan_en`` = 0 closes. Worst setup slack +16.70 ns,
+  hold +1.53 ns (slow corner), +0.56 ns (hold, fast corner).
+
+No other endpoint changes its worst path. The output slew of ``u_apb.ap_*`` now also
+takes the clear arc's, which moves the slack of the applied copy's clocked paths by at
+most 4.3 ps and that of the capture enable into ``hold`` by at most 0.8 ps, each
+downwards; no worst slack of the design moves.
+
+Why the other clear arcs stay off. Every path through a clear arc starts with the
+assertion of ``rst_n`` or ``presetn``, which is asynchronous to both clocks: the reset
+synchronizer's output falls only by its own clear, never at a clock edge (the timer
+starts such a path at its clock pin, and its clock-to-output delay stands in for its
+clear-to-output delay). With every clear arc followed, the paths through those of the
+other 7,979 registers end at:
+
+* registers of the same clock that take the same reset (the ``clk`` reset reaches 807
+  pins, the ``pclk`` reset 300). Each is cleared too and held until the release, so
+  what it takes before its own clear arrives is overwritten. The release is timed
+  (recovery and removal from the synchronizer's clock edge). The values that the clears
+  set settle before the first edge after the release. A register's clear arrives at
+  most 4.63 ns after the synchronizer's output falls (``clk`` tree; the ``pclk`` tree
+  2.29 ns; base layout, slow corner, in a timer session with sign-off's parasitics),
+  its clear-to-output delay is under 1 ns (0.48 ns on the path above), and the logic
+  after its output is timed from its clock within one period; so the values settle
+  within 5.7 ns plus one period of the assertion. That first edge comes more than two
+  periods after the assertion: the synchronizer's output stays low for more than one
+  period, and the registers take their first edge one period after it rises. 5.7 ns is
+  less than 7.6368 ns, the shortest period;
+* registers of the same clock with no clear (data registers). What they hold after a
+  reset is undefined in any case; the own check ``test-reset`` (doc/signoff.rst) shows
+  that no control output is unknown after ``rst_n``, ``presetn`` or both from an all-X
+  start;
+* outputs (``prdata``, ``pslverr``, ``irq``; ``m_axis_tvalid``, ``m_axis_tlast``,
+  ``m_axis_tuser``) driven by registers with a clear: they take their reset values as
+  the reset is asserted, asynchronously (doc/integration.rst, section 6), and no port
+  budget applies to that change;
+* in the other clock, only the ten synchronizer first stages of section 2 (the reset
+  copies' own ``u_pclk_up.stage1`` and ``u_clk_up.stage1``, and the request,
+  acknowledge, reload and running synchronizers). A synchronizer takes its input at
+  any time, and the protocols of section 4 act on the reset copies ``pclk_up`` and
+  ``clk_up``, whose paths are timed from the synchronizer's clock pin (4.0 and 8.0 ns),
+  not on the moment at which a cleared request or acknowledge reaches the other side.
+  The only data of the other clock that a clear reaches are the bits of
+  ``u_cfg_rx.hold``, through ``u_apb.ap_*``: ``u_cdc.cmd_code`` and
+  ``u_cdc.u_ev_tx.hold`` have no reset.
+
+Followed, these arcs would time none of this correctly: in the same session, 6,906
+endpoints fail setup, down to -10.52 ns, against the 4.0 ns bounds of ``rst_n`` (6,029)
+and ``presetn`` (68), which then reach through the synchronizers' clears into the whole
+reset trees, and against the ``clk`` period from ``u_rst_clk.stage2`` (809), whose 5 to
+26 cells of reset tree alone take up to 4.63 ns.
 
 8. Exceptions and the endpoints they cover
 ==========================================
@@ -445,6 +573,14 @@ clocks of the paths it matches, and its endpoints.
      - 138 endpoints; line 89 and line 91 match the same one
      - 277
 
+With constraints/ddm_func_resets.sdc (section 7) the functional mode has one exception
+more, the ``set_disable_timing`` at line 32 of that file, which sign-off counts as an
+exception with no endpoint count of its own, and lines 91 and 93 each match 115
+endpoints, ``u_pclk_up.stage1`` and the 114 bits of ``u_cfg_rx.hold``, which lines 107
+and 109 match as well. The timing-only sign-off runs of section 7 (base, eco and fast) record
+62 exceptions and 2,991 excepted endpoints (505 in the functional mode) against the same
+36,275 timed endpoints; the set of excepted endpoints is unchanged.
+
 Shift mode
 ----------
 
@@ -488,8 +624,8 @@ The table gives the lines of constraints/ddm_shift.sdc in the same form.
 What is not cut
 ---------------
 
-No path that both starts and ends on ``clk``, or on ``pclk``, carries an exception in
-either mode:
+No path that both starts and ends on ``clk``, or on ``pclk``, carries a path exception
+(a false path, multicycle path, delay bound or clock group) in either mode:
 
 * Every ``set_false_path`` in both files has ``-hold``: no setup check is removed
   anywhere. There is no ``set_multicycle_path``, ``set_min_delay`` or
@@ -502,6 +638,10 @@ either mode:
 * The reset ports are asynchronous inputs: their paths keep a bound (4.0 ns in the
   functional mode, 10 ns in the shift mode) and lose only the hold check, which has no
   meaning for a reset that the synchronizer or the tester releases at any phase.
+* The one ``set_disable_timing`` (constraints/ddm_func_resets.sdc, functional mode) is
+  the only exception on paths within one clock: it keeps off the clear arcs of every
+  register but ``u_apb.ap_*``, as the timer leaves them without that file, and section 7
+  proves that the paths through them need no check.
 * In the functional mode the excepted endpoints are the 3 endpoints of each reset
   synchronizer and 132 crossing endpoints (the 114-bit bundle, the 6-bit event vector,
   the 2-bit command code and 10 synchronizer first stages). Every other endpoint is
