@@ -308,9 +308,9 @@ below gives the modes.
 mode     constraints                       use
 =======  ================================  ==================================================
 func     ``constraints/ddm_func.sdc``      functional; ``scan_en`` and ``test_mode`` at 0;
-                                           ``clk`` period from ``DDM_CLK_PERIOD``
-                                           (8.4268 ns base, 8.1459 ns eco,
-                                           7.6368 ns fast)
+         and, in sign-off,                 ``clk`` period from ``DDM_CLK_PERIOD``
+         ``constraints/ddm_func_           (8.4268 ns base, 8.1459 ns eco,
+         resets.sdc``                      7.6368 ns fast)
 shift    ``constraints/ddm_shift.sdc``     scan shift; ``scan_en`` and ``test_mode`` at 1;
                                            both clocks 40 ns
 =======  ================================  ==================================================
@@ -522,11 +522,17 @@ file                           content and how it is made
                                capacitance that sign-off takes there: x 1.12 at the slow
                                corner, x 1.00 at the typical one, x 0.88 at the fast one,
                                by the SPEF's ``*C_UNIT``
-``ddm_func.sdc``,              the constraints of each mode as sign-off reads them
-``ddm_shift.sdc``              (``write_sdc``): the revision's ``clk`` period, the tree built
-                               and the clocks propagated, on the layout with the slow SPEF,
-                               so that the test ports' budgets name the register at the mean
-                               clock arrival as their ``-reference_pin``
+``ddm_func.sdc``,              the constraints of each mode, from constraints/ddm_func.sdc
+``ddm_shift.sdc``              and constraints/ddm_shift.sdc (``write_sdc``): the revision's
+                               ``clk`` period, the tree built and the clocks propagated, on
+                               the layout with the slow SPEF, so that the test ports'
+                               budgets name the register at the mean clock arrival as their
+                               ``-reference_pin``. Sign-off reads a second file in the
+                               functional mode, constraints/ddm_func_resets.sdc, which
+                               times a path inside the block through the clear of
+                               ``u_apb.ap_*`` (doc/crossings.rst, section 7); it sets a
+                               variable of OpenSTA and disables arcs of inner registers, and
+                               is not part of the hand-off
 ``checks.txt``                 the report of ``flow/views_check.tcl``
 =============================  ===============================================================
 

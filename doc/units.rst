@@ -612,7 +612,11 @@ func     constraints/ddm_func.sdc      0, 0                 ``clk`` from the env
                                                             variable ``DDM_CLK_PERIOD``,
                                                             8.4268 ns if it is not set
                                                             (8.1459 ns for the eco
-                                                            revision); ``pclk`` 20 ns
+                                                            revision, 7.6368 ns for the
+                                                            fast one); ``pclk`` 20 ns;
+                                                            sign-off adds a second file
+                                                            (doc/crossings.rst, section
+                                                            7)
 shift    constraints/ddm_shift.sdc     1, 1                 both clocks 40 ns
 =======  ============================  ===================  ==============================
 

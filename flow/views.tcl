@@ -165,7 +165,7 @@ switch -- [lindex $part 0] {
     views_constrain $corner [file join $ddm_root constraints ddm_$mode.sdc]
     set sdc [file join $views ddm_$mode.sdc]
     write_sdc -digits 6 $sdc
-    views_prepend $sdc "# SDC of mode $mode of ddm, revision $variant, as sign-off reads it: written by\n# flow/views.tcl from constraints/ddm_$mode.sdc with DDM_CLK_PERIOD = $period ns, the tree\n# built and the clocks propagated; the test ports' reference pins are those of the\n# $corner corner with build/ddm/$variant/final.odb and its extracted SPEF.\n"
+    views_prepend $sdc "# SDC of mode $mode of ddm, revision $variant: written by\n# flow/views.tcl from constraints/ddm_$mode.sdc with DDM_CLK_PERIOD = $period ns, the tree\n# built and the clocks propagated; the test ports' reference pins are those of the\n# $corner corner with build/ddm/$variant/final.odb and its extracted SPEF.\n"
     ddm_step "views: wrote $sdc"
   }
 

@@ -7,7 +7,7 @@ FAST := $(B)/fast
 ECO_JOBS := 6
 ECO_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 ECO_SCRIPTS := flow/eco/eco.tcl flow/config.tcl flow/common.tcl tools/pnr.tcl constraints/ddm_func.sdc /opt/signoff/sdc.tcl $(VIEWS)
-ECO_SIGNOFF_FILES := signoff/common.toml signoff/ddm.limits.toml
+ECO_SIGNOFF_FILES := signoff/common.toml signoff/ddm.limits.toml constraints/ddm_func.sdc constraints/ddm_func_resets.sdc constraints/ddm_shift.sdc
 
 # Each revision: its sign-off configuration, its probe folder, its rounds and their
 # scripts. Round 1 starts from the routed base; round N from round N-1.
@@ -34,7 +34,7 @@ ECO_PROBE := $(ECO_PROBE_eco)
 define eco_probe_rules
 $(1)-probe: $$(ECO_PROBE_$(1))/report.json
 
-IN_$(1)_probe := $(B)/base/final.def $(B)/base/final.odb $$(ECO_CONFIG_$(1)) $(ECO_SIGNOFF_FILES) constraints/ddm_func.sdc constraints/ddm_shift.sdc
+IN_$(1)_probe := $(B)/base/final.def $(B)/base/final.odb $$(ECO_CONFIG_$(1)) $(ECO_SIGNOFF_FILES)
 $(STAMPS)/$(1)_probe: $(B)/base/final.def $(B)/base/final.odb
 
 $$(ECO_PROBE_$(1))/report.json: $(STAMPS)/$(1)_probe
@@ -51,11 +51,12 @@ $$(ECO_PROBE_$(1))/report.json: $(STAMPS)/$(1)_probe
 endef
 
 # Rules of one round: $(1) revision, $(2) round, $(3) start database, $(4) folder of the
-# start's parasitics, $(5) the file that stands for those parasitics
+# start's parasitics, $(5) the step that writes them, $(6) the content stamp of that
+# step's inputs, which stands for the parasitics (their files carry the date of the run)
 define eco_round_rules
 $(1)-round$(2): $(B)/$(1)/round$(2).signoff
 
-IN_$(1)_round$(2) := $(3) $(5) $$(ECO_SCRIPT_$(1)_$(2)) $(ECO_SCRIPTS) $$(ECO_CONFIG_$(1))
+IN_$(1)_round$(2) := $(3) $(6) $$(ECO_SCRIPT_$(1)_$(2)) $(ECO_SCRIPTS) $$(ECO_CONFIG_$(1))
 $(STAMPS)/$(1)_round$(2): $(3) $(5)
 
 $(B)/$(1)/round$(2).odb $(B)/$(1)/round$(2).def &: $(STAMPS)/$(1)_round$(2)
@@ -90,8 +91,8 @@ endef
 # streamed.
 define eco_revision_rules
 $(eval $(call eco_probe_rules,$(1)))
-$(eval $(call eco_round_rules,$(1),1,$(B)/base/final.odb,$$(ECO_PROBE_$(1))/parasitics,$$(ECO_PROBE_$(1))/report.json))
-$(foreach round,$(wordlist 2,$(words $(ECO_ROUNDS_$(1))),$(ECO_ROUNDS_$(1))),$(eval $(call eco_round_rules,$(1),$(round),$(B)/$(1)/round$(word $(round),0 $(ECO_ROUNDS_$(1))).odb,build/signoff_$(1)_round$(word $(round),0 $(ECO_ROUNDS_$(1)))/parasitics,$(B)/$(1)/round$(word $(round),0 $(ECO_ROUNDS_$(1))).signoff)))
+$(eval $(call eco_round_rules,$(1),1,$(B)/base/final.odb,$$(ECO_PROBE_$(1))/parasitics,$$(ECO_PROBE_$(1))/report.json,$(STAMPS)/$(1)_probe))
+$(foreach round,$(wordlist 2,$(words $(ECO_ROUNDS_$(1))),$(ECO_ROUNDS_$(1))),$(eval $(call eco_round_rules,$(1),$(round),$(B)/$(1)/round$(word $(round),0 $(ECO_ROUNDS_$(1))).odb,build/signoff_$(1)_round$(word $(round),0 $(ECO_ROUNDS_$(1)))/parasitics,$(B)/$(1)/round$(word $(round),0 $(ECO_ROUNDS_$(1))).signoff,$(STAMPS)/$(1)_round$(word $(round),0 $(ECO_ROUNDS_$(1)))_signoff)))
 
 $(B)/$(1)/final.odb $(B)/$(1)/final.def: $(B)/$(1)/round$(lastword $(ECO_ROUNDS_$(1))).signoff
 
