@@ -215,6 +215,16 @@ The rows are in the order of the runs.
      - 43,006 cells
      - 59dc244
      - hold chain moved to its branch, two wire buffers, two hold buffers; equivalent; 4 of 1,720 allowed
+   * - records/signoff_release_1_1.rst
+     - whole sign-off of the three revisions and the own checks (``make signoff RECORD=1``, clean checkout)
+     - +0.576 (base), +0.295 (eco), +0.282 (fast)
+     - 0.000
+     - +0.032, +0.032, +0.056 (fast corner)
+     - 0
+     - 0
+     - 848,856 (43,002 cells); fast 848,900 (43,006)
+     - e6f63b4
+     - SIGNOFF PASS ddm-base, ddm-eco and ddm-fast, every own check passes: release 1.1
 
 4. Records
 ==========
@@ -235,3 +245,4 @@ The records of the rows above, in the same order:
 * runs/records/setup_gap.rst
 * runs/records/signoff_release.rst
 * runs/records/fast_round1.rst
+* runs/records/signoff_release_1_1.rst

@@ -3,8 +3,8 @@ ddm-base,bench_drain_cycles,1585
 ddm-base,cell_area_um2,848856
 ddm-base,core_area_um2,2.9138e+06
 ddm-base,die_area_um2,2.96672e+06
-ddm-base,excepted_endpoints,2763
-ddm-base,exceptions,61
+ddm-base,excepted_endpoints,2991
+ddm-base,exceptions,62
 ddm-base,hold_slack_ns,0.031545
 ddm-base,max_delays_ns,22
 ddm-base,period_ns,8.4268
@@ -18,8 +18,8 @@ ddm-eco,cell_area_um2,848856
 ddm-eco,core_area_um2,2.9138e+06
 ddm-eco,die_area_um2,2.96672e+06
 ddm-eco,eco_changed_pct,0
-ddm-eco,excepted_endpoints,2763
-ddm-eco,exceptions,61
+ddm-eco,excepted_endpoints,2991
+ddm-eco,exceptions,62
 ddm-eco,hold_slack_ns,0.031545
 ddm-eco,max_delays_ns,22
 ddm-eco,period_ns,8.1459
@@ -28,3 +28,18 @@ ddm-eco,setup_slack_ns,0.294707
 ddm-eco,synth_cells,36663
 ddm-eco,timed_endpoints,36275
 ddm-eco,wire_length_um,2.31324e+06
+ddm-fast,bench_drain_cycles,1585
+ddm-fast,cell_area_um2,848900
+ddm-fast,core_area_um2,2.9138e+06
+ddm-fast,die_area_um2,2.96672e+06
+ddm-fast,eco_changed_pct,0.00930189
+ddm-fast,excepted_endpoints,2991
+ddm-fast,exceptions,62
+ddm-fast,hold_slack_ns,0.056224
+ddm-fast,max_delays_ns,22
+ddm-fast,period_ns,7.6368
+ddm-fast,power_mw,51.9608
+ddm-fast,setup_slack_ns,0.282374
+ddm-fast,synth_cells,36663
+ddm-fast,timed_endpoints,36275
+ddm-fast,wire_length_um,2.31326e+06
