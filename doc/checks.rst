@@ -13,9 +13,11 @@ file whose first line is ``PASS CHECK REV: figures`` or ``FAIL CHECK REV: reason
 followed by what it measured. Each has a negative test that runs the same check on a
 bad input made from the real one.
 
-The results and run times below come from the release run: ``make signoff`` on a clean
-checkout of commit 7d02e77 (runs/records/signoff_release.rst); each names the result
-file of that build that holds it.
+The results and run times below come from the release run of release 1.1: ``make
+signoff RECORD=1`` on a clean checkout of commit e6f63b4
+(runs/records/signoff_release_1_1.rst); each names the result file of that build that
+holds it. The release 1.0 run (commit 7d02e77 and e7ab386,
+runs/records/signoff_release.rst) gave the same results for base and eco.
 
 .. contents::
    :local:
@@ -24,14 +26,15 @@ file of that build that holds it.
 =====================
 
 The checks, their result files and the databases they read are listed below. REV is
-``base``, ``eco`` or ``all`` (more than one database).
+``base``, ``eco``, ``fast`` or ``all`` (more than one database).
 
 ==========================  ================================  ==========================================
 target                      result file                       database
 ==========================  ================================  ==========================================
 ``check-clocks-base``       ``build/own/base/clocks.txt``     ``build/ddm/base/final.odb``
 ``check-clocks-eco``        ``build/own/eco/clocks.txt``      ``build/ddm/eco/final.odb``
-``check-floorplan``         ``build/own/all/floorplan.txt``   ``build/ddm/2_floorplan.odb``, both
+``check-clocks-fast``       ``build/own/fast/clocks.txt``     ``build/ddm/fast/final.odb``
+``check-floorplan``         ``build/own/all/floorplan.txt``   ``build/ddm/2_floorplan.odb``, the three
                                                               ``final.odb``
 ``check-placed``            ``build/own/all/placed.txt``      ``build/ddm/7_cts.odb``, ``flow/config.tcl``
 ``equiv-cts``               ``build/own/all/equiv_cts.txt``   ``build/ddm/7_cts.odb``, ``build/ddm/1_synth.v``
@@ -93,7 +96,7 @@ The same script writes the flow's clock reports (``runs/7_cts_clocks.txt``, esti
 wires, and ``runs/10_route_clocks.txt`` at the slow, typical and fast corners); there
 the limits are applied at the slow corner only, and no result file is written.
 
-Results (release run, ``build/own/base/clocks.txt`` and ``build/own/eco/clocks.txt``):
+Results (release run, ``build/own/REV/clocks.txt``):
 
 ========  =========================================  =========================================
 revision  ``clk``                                    ``pclk``
@@ -102,6 +105,8 @@ base      7,789 sinks (6 SRAM pins), insertion       310 sinks, insertion 0.792 
           1.989 ns, skew 0.524 ns                    skew 0.044 ns
 eco       the same (the ECO round changed no         the same
           instance)
+fast      the same (its round changed no cell of     the same
+          the tree)
 ========  =========================================  =========================================
 
 Negative test, ``make negative-clocks``: ``tests/layout/clocks_bad.tcl`` copies the
@@ -130,7 +135,7 @@ utilization         ``2_floorplan.odb``: area of the standard    54 % +- 0.5 poi
                     (rows); physical-only cells not counted
 aspect              ``2_floorplan.odb``: width over height of    1.4 +- 0.03
                     the core and of the die
-die and core        ``base/final.odb``, ``eco/final.odb``        equal to the floorplan's,
+die and core        ``base/``, ``eco/``, ``fast/final.odb``      equal to the floorplan's,
                                                                  to the database unit
 ==================  ===========================================  ==========================
 
@@ -141,7 +146,7 @@ the aspect by less than 0.01. A tolerance of 0.5 points still rejects a core siz
 
 Result (release run, ``build/own/all/floorplan.txt``): utilization 53.92 %,
 die 2033.28 x 1459.08 um (aspect 1.394), core 2017.92 x 1443.96 um (aspect 1.397);
-the die and core of base and eco equal the floorplan's.
+the die and core of base, eco and fast equal the floorplan's.
 
 Negative test, ``make negative-floorplan``: ``tests/layout/floorplan_bad.tcl`` copies
 the floorplan database, makes its die a square of the same area and adds unplaced
@@ -151,6 +156,7 @@ buffers worth 2 % of the core. The check printed (release run,
     FAIL floorplan negative: utilization 55.92 % is not 54 +- 0.5 %; die aspect 1.000 is
     not 1.4 +- 0.03; base die 2033.28 x 1459.08 um differs from the floorplan's 1722.42 x
     1722.42 um; eco die 2033.28 x 1459.08 um differs from the floorplan's 1722.42 x
+    1722.42 um; fast die 2033.28 x 1459.08 um differs from the floorplan's 1722.42 x
     1722.42 um
 
 4. Placed design and flow settings
@@ -266,7 +272,7 @@ target                   bad input                             expected in the F
                          cells                                 ``is over 2.70 ns``, ``skew``
 ``negative-floorplan``   square die, 2 % more cell area        ``% is not 54 +- 0.5 %``, ``die
                                                                aspect 1.000 is not 1.4``, ``base
-                                                               die``, ``eco die``
+                                                               die``, ``eco die``, ``fast die``
 ``negative-placed``      CT1 moved, ``irq`` on the east        ``CT1 is not flush with the south
                          edge, chain 6 crossing to ``pclk``,   edge``, ``port irq is on the east
                          signal layers up to TopMetal1         edge``, ``chain 6 mixes clocks``,
@@ -293,12 +299,13 @@ target                    seconds   part of
 ``check-placed``          0.2       CI and ``make signoff``
 ``equiv-cts``             7.5       CI and ``make signoff``
 ``check-floorplan``       1.2       ``make signoff``
-``check-clocks-base``     2.4       ``make signoff``
-``check-clocks-eco``      2.5       ``make signoff``
+``check-clocks-base``     2.2       ``make signoff``
+``check-clocks-eco``      1.9       ``make signoff``
+``check-clocks-fast``     2.1       ``make signoff``
 ``negative-placed``       0.3       CI (check on the bad input)
-``negative-clocks``       3.0       ``make signoff``
-``negative-floorplan``    0.8       ``make signoff``
-``negative-equiv``        103.8     ``make signoff`` (the RTL proof runs to its budget)
+``negative-clocks``       2.6       ``make signoff``
+``negative-floorplan``    1.2       ``make signoff``
+``negative-equiv``        103.3     ``make signoff`` (the RTL proof runs to its budget)
 ========================  ========  =========================================
 
 8. What these checks do not cover

@@ -367,11 +367,11 @@ reset's release, a new request from the ``pclk`` side and two synchronizer stage
 least one ``pclk`` period (20 ns) and two ``clk`` edges after the clear. 8.0 ns, the bound
 of the applied copy's clocked paths into ``hold``, lies well within that.
 
-Slack. Sign-off's timing of the functional mode, one run a revision with the timing
-checks alone (``signoff run signoff/ddm.toml --only timing``, and the same with
-signoff/ddm_eco.toml and signoff/ddm_fast.toml; reports build/h_rstpath/so_base,
-so_eco and so_fast, the path's line in ``timing/func/CORNER/sta.tsv``). Every check of
-the timing group passes in all three, and no worst slack of the design moves:
+Slack. Sign-off's timing of the functional mode in the whole sign-off of each revision
+in the release 1.1 run (``make signoff`` on a clean checkout of commit e6f63b4,
+runs/records/signoff_release_1_1.rst; the path's line 11347 of
+``build/signoff_REV/timing/func/CORNER/sta.tsv``). Every check passes in all three,
+and no worst slack of the design moves:
 
 =========  ===============  ===========  ==========  ===========  ========================
 revision   clk period (ns)  slow (ns)    typ (ns)    fast (ns)    worst endpoint
@@ -577,9 +577,9 @@ With constraints/ddm_func_resets.sdc (section 7) the functional mode has one exc
 more, the ``set_disable_timing`` at line 32 of that file, which sign-off counts as an
 exception with no endpoint count of its own, and lines 91 and 93 each match 115
 endpoints, ``u_pclk_up.stage1`` and the 114 bits of ``u_cfg_rx.hold``, which lines 107
-and 109 match as well. The timing-only sign-off runs of section 7 (base, eco and fast) record
+and 109 match as well. The whole sign-offs of the release 1.1 run (base, eco and fast) record
 62 exceptions and 2,991 excepted endpoints (505 in the functional mode) against the same
-36,275 timed endpoints; the set of excepted endpoints is unchanged.
+36,275 timed endpoints (runs/signoff.csv).
 
 Shift mode
 ----------

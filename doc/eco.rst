@@ -487,7 +487,11 @@ this block therefore ends near 7.6368 - 0.282 = 7.35 ns (136 MHz).
 
 ``make signoff`` runs the whole sign-off of the revision (``signoff run
 signoff/ddm_fast.toml``, build/signoff_fast); its verdict line is in
-runs/signoff_fast.txt and its figures in runs/signoff.csv.
+runs/signoff_fast.txt and its figures in runs/signoff.csv. In the release 1.1 run
+(commit e6f63b4, runs/records/signoff_release_1_1.rst) the round gave the same edits
+and changes as above, and the whole sign-off passed every check: ``SIGNOFF PASS
+ddm-fast: 30 passed``; setup +0.282 ns, hold +0.056 ns, power 52.0 mW, static drop
+0.069 % (0.82 mV), 43,006 placed cells, ``eco_changed_pct`` 0.0093 (at most 4).
 
 8. Trials: each check seen to fail
 ==================================

@@ -12,9 +12,13 @@ instantiate the block ``ddm``, for its three revisions: ``base`` (``clk`` at
 (130.944 MHz, 7.6368 ns). :doc:`interface` specifies the ports
 and registers, and :doc:`plan` the floorplan and clocking.
 
-Unless a figure names another source, it comes from the release run: ``make signoff``
-on a clean checkout of commit 7d02e77 (runs/records/signoff_release.rst), followed by
-``make views`` on the same build. The file of that build that holds each figure is
+Unless a figure names another source, it comes from the release 1.0 run: ``make
+signoff`` on a clean checkout of commit 7d02e77 (runs/records/signoff_release.rst),
+followed by ``make views`` on the same build. The release 1.1 run (commit e6f63b4,
+runs/records/signoff_release_1_1.rst) built the same base and eco layouts (the base GDS
+byte-identical, sha256 a7f1139e75f3cac4), gave the same figures for them, and added the
+fast revision; its ``make views`` passed for all three (VIEWS PASS, 23 checks each), and
+the clock insertion and clock-to-output lines of the three ``checks.txt`` are equal. The file of that build that holds each figure is
 named beside it; the views' figures are in ``build/views/REVISION/checks.txt``.
 ``make views-negative`` was not run on the release build: the figures that come from
 it (sections 3.3, 11.1 and 11.4) are those of an earlier build of commit d500a67 and
