@@ -53,7 +53,7 @@ proc read_list {path} {
   return $cells
 }
 
-set causes {netlist clock_tree scan reset_trees port_buffers ties constant_buffers hold timing_buffers fanout_slew antenna}
+set causes {netlist spares clock_tree scan reset_trees port_buffers ties constant_buffers hold timing_buffers fanout_slew antenna}
 set kinds {logic flip-flops clock_gates buffers_inverters delay_cells ties antenna_diodes}
 set lists {}
 foreach {stage path} $stages {

@@ -44,6 +44,9 @@ while {[llength $frontier]} {
 # Cause: the step that made a cell, by the name it gives
 proc ddm_cause {name master} {
   global constant
+  if {[string match spare_* $name]} {
+    return spares
+  }
   if {[string match sg13g2_tie* $master]} {
     return ties
   }
@@ -56,7 +59,7 @@ proc ddm_cause {name master} {
   foreach {pattern cause} {
     {^(clkbuf_|clkload|clk_trunk_)} clock_tree
     {^(tree_scan_en_|scan_en_port|test_mode_port|scan_out_buf_)} scan
-    {^tree_rst_} reset_trees
+    {^rst_tree_} reset_trees
     {^(input|output)[0-9]+$} port_buffers
     {^hold[0-9]+$} hold
     {^rebuffer[0-9]+$} timing_buffers

@@ -85,11 +85,13 @@ set ddm_halo 10.0
 # Reaching 20 um, one edge by BIN1's north-west corner stayed over in some
 # placements. Reaching 60 um, five of ten trial layouts with shared tie cells left
 # an edge over there; the committed layout reaches 100 um
-# (runs/records/cell_growth.rst).
+# (runs/records/cell_growth.rst). With the spare groups fixed before placement, one
+# edge inside the strip by BIN1's north-west corner was one track over at 40 %; at
+# 30 % none was (and at 40 % with a strip 100 um wide none was either, with less slack).
 set ddm_bin_strip_width 80.0
 set ddm_bin_strip_east 0.0
 set ddm_bin_strip_reach 100.0
-set ddm_bin_strip_density 40
+set ddm_bin_strip_density 30
 
 # Global placement density: the cells take about 40 % of the rows
 set ddm_place_density 0.6
@@ -116,6 +118,12 @@ set ddm_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The chip's TopMetal2 straps for the static drop (doc/integration.rst)
 set ddm_tm2_pitch 100.0
 set ddm_tm2_offset 25.0
+
+# Spare cell groups (flow/spares.tcl): pitch of their staggered grid, and their
+# clearance from the macros and the core's edge in um. A pitch of 150 um would need
+# about 100 groups and pass 54.5 % of starting utilization; 200 um keeps it inside.
+set ddm_spare_pitch 200.0
+set ddm_spare_clearance 20.0
 
 # Scan chains
 set ddm_clk_chains 8

@@ -28,44 +28,14 @@ foreach port {scan_en test_mode} {
 }
 
 # Roots of the trees: scan_en's port buffer, and each reset synchronizer's test-mode
-# bypass multiplexer, which reaches every reset pin of its domain
-proc ddm_reset_root {stage_pattern} {
-  foreach inst [[ddm_block] getInsts] {
-    if {![string match $stage_pattern [$inst getName]]} {
-      continue
-    }
-    # Through buffers to the multiplexer; the scan chain aside
-    set muxes {}
-    set nets [list [[$inst findITerm Q] getNet]]
-    while {[llength $nets]} {
-      set next {}
-      foreach net $nets {
-        foreach iterm [ddm_tree_loads $net] {
-          set cell [$iterm getInst]
-          set master [[$cell getMaster] getName]
-          if {[string match sg13g2_mux2_* $master]} {
-            lappend muxes $cell
-          } elseif {[string match sg13g2_buf_* $master]} {
-            lappend next [[$cell findITerm X] getNet]
-          }
-        }
-      }
-      set nets $next
-    }
-    if {[llength $muxes] != 1} {
-      error "place: [$inst getName] drives [llength $muxes] multiplexers, not the bypass alone"
-    }
-    return [[[lindex $muxes 0] findITerm X] getNet]
-  }
-  error "place: no register $stage_pattern"
-}
+# bypass multiplexer (flow/trees.tcl), which reaches every reset pin of its domain
 set trees [dict create \
-  scan_en [dict get $test_roots scan_en] \
-  rst_clk_n [[ddm_reset_root {u_rst_clk.stage2*}] getName] \
-  rst_pclk_n [[ddm_reset_root {u_rst_pclk.stage2*}] getName]]
+  scan_en [list [dict get $test_roots scan_en] tree_scan_en] \
+  rst_clk_n [list [[ddm_reset_root {u_rst_clk.stage2*}] getName] rst_tree_clk] \
+  rst_pclk_n [list [[ddm_reset_root {u_rst_pclk.stage2*}] getName] rst_tree_pclk]]
 # Tree nets held during placement
-dict for {name root} $trees {
-  set_dont_touch [sta::db_to_sta_net [$block findNet $root]]
+dict for {name tree} $trees {
+  set_dont_touch [sta::db_to_sta_net [$block findNet [lindex $tree 0]]]
 }
 
 # SRAM read data capture registers. Read data leave a macro 6.5 ns after its clock at
@@ -188,14 +158,30 @@ foreach net $capture_nets {
 }
 
 set tree_report ""
-dict for {name root} $trees {
-  unset_dont_touch [sta::db_to_sta_net [$block findNet $root]]
+dict for {name tree} $trees {
+  unset_dont_touch [sta::db_to_sta_net [$block findNet [lindex $tree 0]]]
 }
-dict for {name root} $trees {
+dict for {name tree} $trees {
+  lassign $tree root prefix
   ddm_step "place: buffer tree of $name from net $root"
-  lassign [ddm_build_tree $root tree_$name $ddm_fanout_limit] levels buffers loads
+  lassign [ddm_build_tree $root $prefix $ddm_fanout_limit] levels buffers loads
   append tree_report [format "%-11s %5d loads  %2d levels  %4d buffers\n" $name $loads $levels $buffers]
 }
+# The reset trees are held through every later repair: the design repair buffers nets
+# in front of reset pins and cut the built trees into repeater chains, and setup repair
+# then sized them down (doc/plan.rst, section 11.1).
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match rst_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+    incr held
+  }
+}
+foreach name {rst_clk_n rst_pclk_n} {
+  [$block findNet [lindex [dict get $trees $name] 0]] setDoNotTouch 1
+}
+append tree_report "reset tree buffers held through later repairs: $held\n"
 puts $tree_report
 ddm_write_file [file join $report_dir buffer_trees.txt] $tree_report
 

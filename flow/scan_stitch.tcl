@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
 set report_dir $::env(DDM_REPORTS)
-ddm_load [file join $ddm_build 4_pdn.odb]
+ddm_load [file join $ddm_build 4_1_spares.odb]
 set block [ddm_block]
 
 ddm_step "scan_stitch: first global placement"

@@ -41,7 +41,8 @@ proc ddm_tie_clusters {items fanout span} {
 }
 
 # Constant inputs behind tie cells and buffers: {loads buffers ties}, loads as
-# {value iterm}. A constant output port keeps its tie cell.
+# {value iterm}. A constant output port keeps its tie cell; spare tie cells and their
+# loads are left alone.
 proc ddm_tie_cones {} {
   global ddm_tie_cells
   set loads {}
@@ -50,7 +51,9 @@ proc ddm_tie_cones {} {
   foreach inst [[ddm_block] getInsts] {
     set master [[$inst getMaster] getName]
     set index [lsearch -exact $ddm_tie_cells $master]
-    if {$index < 0} {
+    # Spare cells keep tie cells of their own (flow/spares.tcl): a metal-only change
+    # cuts their inputs from those, and their inverters and buffers are no constant cone
+    if {$index < 0 || [string match spare_* [$inst getName]]} {
       continue
     }
     set value [lindex $ddm_tie_cells [expr {$index + 2}]]

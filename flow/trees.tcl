@@ -113,3 +113,37 @@ proc ddm_build_tree {net_name prefix fanout} {
   }
   return [list $level $buffers $loads]
 }
+
+# Net of a reset synchronizer's test-mode bypass multiplexer, the root of its domain's
+# reset tree: from the synchronizer's last stage through buffers to the multiplexer,
+# the scan chain aside.
+proc ddm_reset_root {stage_pattern} {
+  foreach inst [[ddm_block] getInsts] {
+    if {![string match $stage_pattern [$inst getName]]} {
+      continue
+    }
+    # Through buffers to the multiplexer; the scan chain aside
+    set muxes {}
+    set nets [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [ddm_tree_loads $net] {
+          set cell [$iterm getInst]
+          set master [[$cell getMaster] getName]
+          if {[string match sg13g2_mux2_* $master]} {
+            lappend muxes $cell
+          } elseif {[string match sg13g2_buf_* $master]} {
+            lappend next [[$cell findITerm X] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+    if {[llength $muxes] != 1} {
+      error "trees: [$inst getName] drives [llength $muxes] multiplexers, not the bypass alone"
+    }
+    return [[[lindex $muxes 0] findITerm X] getNet]
+  }
+  error "trees: no register $stage_pattern"
+}

@@ -27,14 +27,15 @@ ROUTE_VIEWS := $(shell echo 'source flow/config.tcl; puts [concat $$ddm_lib_typ 
 COMMON := flow/config.tcl flow/stamp.tcl $(VIEWS)
 PNR_COMMON := $(COMMON) flow/common.tcl tools/pnr.tcl constraints/ddm_func.sdc /opt/signoff/sdc.tcl
 
-STAGES := synth floorplan scan_swap pdn scan_stitch place cts repair groute route stream
+STAGES := synth floorplan scan_swap pdn spares scan_stitch place cts repair groute route stream
 
 # Inputs of each stage
 IN_synth := $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl flow/unit_counts.tcl flow/design_files.tcl $(COMMON) constraints/ddm_func.sdc /opt/signoff/sdc.tcl
 IN_floorplan := $(B)/1_synth.v flow/floorplan.tcl $(PNR_COMMON)
 IN_scan_swap := $(B)/2_floorplan.odb flow/scan_swap.tcl $(PNR_COMMON)
 IN_pdn := $(B)/3_scan_swap.odb flow/pdn.tcl $(PNR_COMMON)
-IN_scan_stitch := $(B)/4_pdn.odb flow/scan_stitch.tcl $(PNR_COMMON)
+IN_spares := $(B)/4_pdn.odb flow/spares.tcl flow/trees.tcl $(PNR_COMMON)
+IN_scan_stitch := $(B)/4_1_spares.odb flow/scan_stitch.tcl $(PNR_COMMON)
 IN_place := $(B)/5_scan_stitch.odb flow/place.tcl flow/trees.tcl flow/ties.tcl $(PNR_COMMON)
 IN_cts := $(B)/6_place.odb flow/cts.tcl $(PNR_COMMON)
 IN_repair := $(B)/7_cts.odb flow/repair.tcl $(PNR_COMMON)
@@ -54,8 +55,9 @@ IN_layout_picture := $(FINAL)/final.def flow/picture.tcl $(COMMON)
 IN_power_sources := $(FINAL)/final.odb flow/power_sources.tcl $(COMMON) flow/common.tcl tools/pnr.tcl
 
 # Cell lists of the checkpoints
-CELL_STAGES := floorplan scan_stitch place cts repair groute route
+CELL_STAGES := floorplan spares scan_stitch place cts repair groute route
 CP_floorplan := 2_floorplan
+CP_spares := 4_1_spares
 CP_scan_stitch := 5_scan_stitch
 CP_place := 6_place
 CP_cts := 7_cts
@@ -76,6 +78,7 @@ synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 scan_swap: $(B)/3_scan_swap.odb
 pdn: $(B)/4_pdn.odb
+spares: $(B)/4_1_spares.odb
 scan_stitch: $(B)/5_scan_stitch.odb
 place: $(B)/6_place.odb
 cts: $(B)/7_cts.odb
@@ -112,6 +115,9 @@ $(B)/3_scan_swap.odb: $(STAMPS)/scan_swap
 $(B)/4_pdn.odb: $(STAMPS)/pdn
 	$(call run_stage,pdn,$(PNR) flow/pdn.tcl)
 
+$(B)/4_1_spares.odb: $(STAMPS)/spares
+	$(call run_stage,spares,$(PNR) flow/spares.tcl)
+
 $(B)/5_scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call run_stage,scan_stitch,$(PNR) flow/scan_stitch.tcl)
 
@@ -137,7 +143,8 @@ $(FINAL)/final.gds: $(STAMPS)/stream
 $(STAMPS)/floorplan: $(B)/1_synth.v
 $(STAMPS)/scan_swap: $(B)/2_floorplan.odb
 $(STAMPS)/pdn: $(B)/3_scan_swap.odb
-$(STAMPS)/scan_stitch: $(B)/4_pdn.odb
+$(STAMPS)/spares: $(B)/4_pdn.odb
+$(STAMPS)/scan_stitch: $(B)/4_1_spares.odb
 $(STAMPS)/place: $(B)/5_scan_stitch.odb
 $(STAMPS)/cts: $(B)/6_place.odb
 $(STAMPS)/repair: $(B)/7_cts.odb
