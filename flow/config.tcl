@@ -86,12 +86,13 @@ set ddm_halo 10.0
 # placements. Reaching 60 um, five of ten trial layouts with shared tie cells left
 # an edge over there; the committed layout reaches 100 um
 # (runs/records/cell_growth.rst). With the spare groups fixed before placement, one
-# edge inside the strip by BIN1's north-west corner was one track over at 40 %; at
-# 30 % none was (and at 40 % with a strip 100 um wide none was either, with less slack).
+# edge inside the strip by BIN1's north-west corner stayed one track over at 40 % and
+# at 30 %; at 20 % none was, as with strips 100 and 120 um wide at 30 % (those left
+# more cells and a later clock).
 set ddm_bin_strip_width 80.0
 set ddm_bin_strip_east 0.0
 set ddm_bin_strip_reach 100.0
-set ddm_bin_strip_density 30
+set ddm_bin_strip_density 20
 
 # Global placement density: the cells take about 40 % of the rows
 set ddm_place_density 0.6

@@ -26,6 +26,19 @@ foreach port {scan_en test_mode} {
   set inst [sta::sta_to_db_inst $buffer]
   dict set test_roots $port [[[$inst findITerm X] getNet] getName]
 }
+# The keep option alone did not hold them: with the spare groups in place, setup repair
+# again took the buffer of pwdata[2] out (sign-off's electrical check, port_buffers). So
+# each data input's net between its port and its buffer is held as well; the clock
+# ports' nets stay free for the tree.
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$bterm getName] ni {clk pclk} && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+    incr held_ports
+  }
+}
+ddm_step "place: $held_ports input port nets held between port and buffer"
 
 # Roots of the trees: scan_en's port buffer, and each reset synchronizer's test-mode
 # bypass multiplexer (flow/trees.tcl), which reaches every reset pin of its domain
