@@ -352,7 +352,7 @@ and its figures in runs/signoff.csv.
 The figures of this section come from ``make fast`` at commit 59dc244 (build of
 2026-12-24 06:24 to 06:27: build/fast_probe, build/ddm/fast/round1.txt,
 build/equiv/fast_round1, build/signoff_fast_round1; record
-runs/records/fast_round1.rst). The release run (runs/records/signoff_release.rst)
+runs/records/fast_round1.rst). The release 1.1 run (runs/records/signoff_release_1_1.rst)
 repeats them from a clean checkout.
 
 7.1 Probe of the base at 7.6368 ns

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------------
 # signoff run signoff/ddm_fast.toml
 # The speed grade of 128 x 1.023 MHz comes from the routed base by timing ECO rounds
-# (doc/eco.rst, section 8).
+# (doc/eco.rst, section 7).
 
 include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
 name = "ddm-fast"
