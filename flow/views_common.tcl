@@ -65,6 +65,22 @@ proc views_period {variant} {
   return $period
 }
 
+# Origin line of the committed views' headers
+# The views under views/REVISION are copies of the built ones, compared with a fresh
+# build by sign-off's rebuilt check; the line names the targets, never a date or a
+# folder, so that two builds of one layout write the same bytes.
+# Returns the comment lines, each begun by $prefix.
+proc views_generated_note {variant prefix} {
+  set lines [list \
+    "Generated file, do not edit: make views-$variant writes it into build/views/$variant/," \
+    "and make views-commit copies it into views/$variant/."]
+  set text ""
+  foreach line $lines {
+    append text $prefix $line \n
+  }
+  return $text
+}
+
 # File names
 proc views_lib_name {corner} {
   return ddm_$corner.lib

@@ -9,9 +9,22 @@ VIEWS_REVISIONS := base eco fast
 VIEWS_SCRIPTS := flow/views.tcl flow/views_common.tcl flow/config.tcl flow/common.tcl signoff/ddm.toml signoff/ddm_eco.toml signoff/ddm_fast.toml
 VIEWS_CHECK_SCRIPTS := flow/views_check.tcl flow/views_read.tcl flow/views_common.tcl
 
-.PHONY: views views-negative $(addprefix views-,$(VIEWS_REVISIONS))
+# Views committed under views/REVISION and compared with a fresh build by sign-off's
+# rebuilt check ([[rebuilt]] of signoff/ddm*.toml); GDS and SPEF are too large to
+# commit, and stand there by their sha256 in sha256.txt.
+VIEWS_COMMITTED := ddm.lef ddm.v $(foreach corner,$(VIEWS_CORNERS),ddm_$(corner).lib) $(foreach mode,$(VIEWS_MODES),ddm_$(mode).sdc) sha256.txt
+VIEWS_HASHED := ddm.gds $(foreach corner,$(VIEWS_CORNERS),ddm_$(corner).spef)
+# The built files of a revision's committed views: $(1) revision
+views_committed_files = $(addprefix build/views/$(1)/,$(VIEWS_COMMITTED))
+
+.PHONY: views views-negative views-commit $(addprefix views-,$(VIEWS_REVISIONS)) $(addprefix views-commit-,$(VIEWS_REVISIONS))
 
 views: $(addprefix views-,$(VIEWS_REVISIONS))
+
+# Copies the built views of the three revisions into views/, after their checks pass.
+# Run it, and commit views/, whenever a layout or a view script changes; make signoff
+# never writes views/, so that the rebuilt check compares the committed files.
+views-commit: $(addprefix views-commit-,$(VIEWS_REVISIONS))
 
 # One step: $(1) revision, $(2) step, $(3) command
 define views_step
@@ -32,7 +45,23 @@ views_tools = DDM_PNR="$(PNR)" DDM_OPENROAD="$(OPENROAD)"
 # No rule of the flow matches these names, so the views never start a flow stage:
 # make stops with "No rule to make target" while a layout is missing.
 define views_rules
-views-$(1): build/views/$(1)/checks.txt
+views-$(1): build/views/$(1)/checks.txt build/views/$(1)/sha256.txt
+
+# The folder is written whole into a new one and then swapped in, so that no file of
+# an earlier set of views stays beside the new ones.
+views-commit-$(1): views-$(1)
+	rm -rf views/$(1).tmp
+	mkdir -p views/$(1).tmp
+	cp $$(call views_committed_files,$(1)) views/$(1).tmp/
+	rm -rf views/$(1)
+	mv views/$(1).tmp views/$(1)
+	@echo "views/$(1): $$(words $(VIEWS_COMMITTED)) files from build/views/$(1); commit them"
+
+# Checksums of the files too large to commit, by their names in the folder: the
+# file holds no folder path, so that a build in any checkout writes the same bytes.
+build/views/$(1)/sha256.txt: $(addprefix build/views/$(1)/,$(VIEWS_HASHED))
+	cd build/views/$(1) && sha256sum $(VIEWS_HASHED) > sha256.txt.tmp
+	mv $$@.tmp $$@
 
 build/views/$(1)/ddm.gds: $(CURDIR)/build/ddm/$(1)/final.gds
 	@mkdir -p build/views/$(1)/work/times
