@@ -9,3 +9,37 @@ name = "ddm-base"
 [vars]
 variant = "base"
 clk_period = "8.4268"
+
+# The committed hand-off views of the revision against the ones that make views has just
+# built from its layout (views/README.rst); GDS and SPEF by their sha256 in sha256.txt.
+[[rebuilt]]
+committed = "views/base/ddm.lef"
+built = "build/views/base/ddm.lef"
+
+[[rebuilt]]
+committed = "views/base/ddm.v"
+built = "build/views/base/ddm.v"
+
+[[rebuilt]]
+committed = "views/base/ddm_slow_1p08V_125C.lib"
+built = "build/views/base/ddm_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/base/ddm_typ_1p20V_25C.lib"
+built = "build/views/base/ddm_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/base/ddm_fast_1p32V_m40C.lib"
+built = "build/views/base/ddm_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/base/ddm_func.sdc"
+built = "build/views/base/ddm_func.sdc"
+
+[[rebuilt]]
+committed = "views/base/ddm_shift.sdc"
+built = "build/views/base/ddm_shift.sdc"
+
+[[rebuilt]]
+committed = "views/base/sha256.txt"
+built = "build/views/base/sha256.txt"

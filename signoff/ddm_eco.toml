@@ -28,3 +28,37 @@ max = 4.0
 # run with clk at the ECO period (the bench's default is the base's 8.4268 ns).
 [power]
 workload = "test=workload +period_ns=8.1459"
+
+# The committed hand-off views of the revision against the ones that make views has just
+# built from its layout (views/README.rst); GDS and SPEF by their sha256 in sha256.txt.
+[[rebuilt]]
+committed = "views/eco/ddm.lef"
+built = "build/views/eco/ddm.lef"
+
+[[rebuilt]]
+committed = "views/eco/ddm.v"
+built = "build/views/eco/ddm.v"
+
+[[rebuilt]]
+committed = "views/eco/ddm_slow_1p08V_125C.lib"
+built = "build/views/eco/ddm_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/eco/ddm_typ_1p20V_25C.lib"
+built = "build/views/eco/ddm_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/eco/ddm_fast_1p32V_m40C.lib"
+built = "build/views/eco/ddm_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/eco/ddm_func.sdc"
+built = "build/views/eco/ddm_func.sdc"
+
+[[rebuilt]]
+committed = "views/eco/ddm_shift.sdc"
+built = "build/views/eco/ddm_shift.sdc"
+
+[[rebuilt]]
+committed = "views/eco/sha256.txt"
+built = "build/views/eco/sha256.txt"

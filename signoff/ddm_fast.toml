@@ -29,3 +29,37 @@ max = 4.0
 # run with clk at the grade's period (the bench's default is the base's 8.4268 ns).
 [power]
 workload = "test=workload +period_ns=7.6368"
+
+# The committed hand-off views of the revision against the ones that make views has just
+# built from its layout (views/README.rst); GDS and SPEF by their sha256 in sha256.txt.
+[[rebuilt]]
+committed = "views/fast/ddm.lef"
+built = "build/views/fast/ddm.lef"
+
+[[rebuilt]]
+committed = "views/fast/ddm.v"
+built = "build/views/fast/ddm.v"
+
+[[rebuilt]]
+committed = "views/fast/ddm_slow_1p08V_125C.lib"
+built = "build/views/fast/ddm_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/fast/ddm_typ_1p20V_25C.lib"
+built = "build/views/fast/ddm_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/fast/ddm_fast_1p32V_m40C.lib"
+built = "build/views/fast/ddm_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/fast/ddm_func.sdc"
+built = "build/views/fast/ddm_func.sdc"
+
+[[rebuilt]]
+committed = "views/fast/ddm_shift.sdc"
+built = "build/views/fast/ddm_shift.sdc"
+
+[[rebuilt]]
+committed = "views/fast/sha256.txt"
+built = "build/views/fast/sha256.txt"
