@@ -481,8 +481,9 @@ The port budgets are the same fixed times from the clock pin as in the base (4.1
 11.1 Make targets
 -----------------
 
-The views are build results and are not kept in the repository. The targets below
-make them:
+The views are built from the routed layouts; the LEF, netlist, Liberty and SDC files
+and the checksums of the GDS and SPEF files are also committed under ``views/``
+(section 11.5). The targets below make them:
 
 =========================  ===================================================================
 target                     result
@@ -491,6 +492,8 @@ target                     result
 ``make views-eco``         ``build/views/eco/`` from ``build/ddm/eco/final.odb`` and ``.gds``
 ``make views-fast``        ``build/views/fast/`` from ``build/ddm/fast/final.odb`` and ``.gds``
 ``make views``             all three
+``make views-commit``      all three, then, once their checks pass, copies the committed
+                           files of each revision into ``views/REVISION/`` (section 11.5)
 ``make views-negative``    the views' checks on broken copies of the base views
                            (``build/views/negative/result.txt``)
 =========================  ===================================================================
@@ -537,6 +540,8 @@ file                           content and how it is made
                                ``u_apb.ap_*`` (doc/crossings.rst, section 7); it sets a
                                variable of OpenSTA and disables arcs of inner registers, and
                                is not part of the hand-off
+``sha256.txt``                 the sha256 of ``ddm.gds`` and of the three SPEF files, by their
+                               names in the folder, as ``sha256sum`` prints them
 ``checks.txt``                 the report of ``flow/views_check.tcl``
 =============================  ===============================================================
 
@@ -639,3 +644,42 @@ no_pnr_command            ``DDM_PNR`` unset                                    l
 In the case ``lef_no_top_obstruction`` (build of commit d500a67) both tools route the
 TopMetal1 trial straight across the block with no violation, and OpenROAD then routes
 the TopMetal2 trial too.
+
+11.5 Committed views
+--------------------
+
+The hand-off views of each revision are committed in ``views/base/``, ``views/eco/``
+and ``views/fast/`` (``views/README.rst``), under their built names: ``ddm.lef``,
+``ddm.v``, ``ddm_CORNER.lib`` for the three corners, ``ddm_func.sdc``, ``ddm_shift.sdc``
+and ``sha256.txt``. The GDS and the SPEF files are not committed; ``sha256.txt`` holds
+their checksums, so that the committed files identify the layout they come from. Nor are
+``checks.txt``, ``logs/`` and ``work/``, which hold run times and folder paths.
+
+``make views-commit`` renews them: it builds and checks the views of the three
+revisions and copies the committed files into ``views/``, each revision's folder
+replaced whole. They must be renewed, and committed with the change, whenever a layout
+changes (a new base, an ECO round), and whenever a view script, the constraints or a
+revision's period changes; each text view's header says so.
+
+Each revision's sign-off configuration names its committed views under
+``[[rebuilt]]``, and sign-off's rebuilt check compares each with the one in
+``build/views/REVISION/`` (Liberty figures within 1 % or 0.5 ps, the other files as
+they are). ``make signoff`` builds the layouts, the ECO rounds and the views before the
+whole sign-offs (doc/signoff.rst, section 3) and never writes ``views/``; so the
+committed views pass only if a fresh build from the committed scripts and layouts
+writes them again.
+
+The views hold no date, time or folder path: the headers name files relative to the
+checkout and the make targets, the SPEF's ``*DATE`` is empty, and the GDS's library and
+structure dates are zero. A build of the same layouts in another checkout writes the
+same bytes. This was measured at commit 64340b2: ``make views`` in two checkouts in
+different folders, each with its own build folder holding copies of the same routed
+layouts, one of them with the clock set to 15 March 2027, gave equal GDS, LEF,
+netlist, Liberty, SPEF, SDC and ``sha256.txt`` files for all three revisions (36 files
+compared byte for byte with ``cmp``), equal to the committed ones; in both checkouts
+``signoff run signoff/ddm.toml --only rebuilt`` and the same for ``ddm_eco.toml`` and
+``ddm_fast.toml`` passed (8 of 8 items each). On copies with one committed file
+changed (a digit of the GDS checksum in ``views/base/sha256.txt``, a pin rectangle in
+``views/eco/ddm.lef``, one delay of ``views/fast/ddm_slow_1p08V_125C.lib`` raised by
+5 %), with a committed file removed, and with the built views missing, the check
+failed.

@@ -29,10 +29,11 @@ file                        content
 signoff/ddm.limits.toml     the specification's limits and goals, locked, unchanged
 signoff/common.toml         design, modes, SRAM views, files, scan, crossings, supply
                             feed points (written by ``make power-sources``)
-signoff/ddm.toml            base: ``variant = "base"``, clk period 8.4268 ns
+signoff/ddm.toml            base: ``variant = "base"``, clk period 8.4268 ns, the
+                            committed views under ``[[rebuilt]]``
 signoff/ddm_eco.toml        eco: ``variant = "eco"``, clk period 8.1459 ns, ``[frozen]``
                             against the base layout, the 4 % goal, the workload at the
-                            eco period
+                            eco period, the committed views under ``[[rebuilt]]``
 signoff/ddm_fast.toml       fast: ``variant = "fast"``, clk period 7.6368 ns, the same
                             settings as eco at its own period
 signoff/pending             the open items, one row each (section 5)
@@ -41,40 +42,55 @@ signoff/pending             the open items, one row each (section 5)
 3. Steps of make signoff
 ========================
 
-The steps run in the order of the table. Every step runs to its end even when an
-earlier one missed, so that one run reports every miss; the summary of step 5 decides.
+The steps run in the order of the table. Every step after the base flow runs to its
+end even when an earlier one missed, so that one run reports every miss; the summary of
+step 7 decides. A whole sign-off whose layout or views could not be built does not
+start and leaves no verdict, which the summary counts as a miss; ``make signoff``
+first removes the sign-off logs of an earlier run, so that none of their verdicts is
+read.
 
 ====  ===========================================  =========================================
 step  what                                         output
 ====  ===========================================  =========================================
 1     base flow: synthesis to GDS (``make flow``)  build/ddm/base/final.{odb,def,gds}
-2     the whole sign-off of the base; beside it    build/signoff_base, build/signoff_eco,
-      the ECO rounds of eco and fast (``make       build/signoff_fast; logs in
-      eco``, ``make fast``); then the whole        build/logs/
-      sign-offs of eco and of fast, one at a
-      time after the base's
-3     own checks of each revision (section 4)      build/own/REV/CHECK.txt
+2     the ECO rounds of eco and of fast, side by   build/ddm/eco/final.{odb,def,gds},
+      side (the layouts of ``make eco`` and        build/ddm/fast/final.{odb,def,gds}
+      ``make fast``)
+3     the views of the three revisions with        build/views/REV/
+      their checks (``make views``,
+      doc/integration.rst, section 11)
+4     the whole sign-offs of base, eco and fast,   build/signoff_base, build/signoff_eco,
+      one at a time, each after its revision's     build/signoff_fast; logs in
+      views; their rebuilt check compares the      build/logs/
+      committed views in views/REV/ with the
+      ones of step 3
+5     own checks of each revision (section 4)      build/own/REV/CHECK.txt
       and the reset report (section 4.1)
-4     each own check on its bad input              build/own/negative/CHECK.txt
-5     summary                                      build/signoff_summary.txt, and the
+6     each own check on its bad input              build/own/negative/CHECK.txt
+7     summary                                      build/signoff_summary.txt, and the
                                                    excerpt runs/signoff_summary.txt
 ====  ===========================================  =========================================
+
+``make signoff`` never writes ``views/``: ``make views-commit`` renews the committed
+views, and they are committed whenever a layout changes (doc/integration.rst,
+section 11.5).
 
 The parts of the run have targets of their own, listed in the table.
 
 ==========================  ===========================================================
 target                      what
 ==========================  ===========================================================
-``make signoff``            steps 1 to 5
+``make signoff``            steps 1 to 7
 ``make signoff RECORD=1``   the same, with ``--record``: the sign-off runs write their
                             main figures into runs/signoff.csv; a run without it
                             compares its figures with that file (sign-off's record
                             check)
-``make signoff-base``       the whole sign-off of the base alone (build/signoff_base)
+``make signoff-base``       the whole sign-off of the base alone (build/signoff_base),
+                            after ``make flow`` and ``make views-base``
 ``make signoff-eco``        the whole sign-off of the eco revision alone, after
-                            ``make eco`` (build/signoff_eco)
-``make signoff-fast``       the same for the fast revision, after ``make fast``
-                            (build/signoff_fast)
+                            ``make eco`` and ``make views-eco`` (build/signoff_eco)
+``make signoff-fast``       the same for the fast revision, after ``make fast`` and
+                            ``make views-fast`` (build/signoff_fast)
 ``make own-checks``         the own checks of section 4
 ``make own-negative``       their negative tests
 ==========================  ===========================================================
