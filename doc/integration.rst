@@ -672,7 +672,7 @@ writes them again.
 The views hold no date, time or folder path: the headers name files relative to the
 checkout and the make targets, the SPEF's ``*DATE`` is empty, and the GDS's library and
 structure dates are zero. A build of the same layouts in another checkout writes the
-same bytes. This was measured at commit 64340b2: ``make views`` in two checkouts in
+same bytes. This was measured at commit 513e9c1: ``make views`` in two checkouts in
 different folders, each with its own build folder holding copies of the same routed
 layouts, one of them with the clock set to 15 March 2027, gave equal GDS, LEF,
 netlist, Liberty, SPEF, SDC and ``sha256.txt`` files for all three revisions (36 files
@@ -683,3 +683,9 @@ changed (a digit of the GDS checksum in ``views/base/sha256.txt``, a pin rectang
 ``views/eco/ddm.lef``, one delay of ``views/fast/ddm_slow_1p08V_125C.lib`` raised by
 5 %), with a committed file removed, and with the built views missing, the check
 failed.
+
+In ``make signoff`` the views come from layouts that the flow and the rounds have just
+built again, so the committed views and checksums also require that those write the
+same layouts as before: the release 1.0 and 1.1 runs wrote the same base and eco GDS
+(see the beginning of this note). The views' sessions run with 4 threads
+(``VIEWS_THREADS`` in mk/views.mk); both builds above used that setting.
