@@ -195,6 +195,8 @@ in runs/). Data flow west to east:
   West edge north of the sample bus: test ports.
 * No macro is rotated (DR-9): all keep their Metal2 pins on a horizontal edge and
   their Metal4 supply pins upright so that Metal5 straps cross them.
+* Spare cell groups on a staggered grid over the standard-cell area, clear of the
+  macros' keep-outs (section 12).
 
 6. Power grid
 =============
@@ -240,8 +242,8 @@ the endpoints under 0.281 ns of slack and the cells in their failing cones.
 
 The team's own Tcl, one script per stage with a database after each, driven by make
 (``flow/``, ``Makefile``): synthesis, floorplan with macro and pin placement
-by query, scan flip-flop swap, power grid, placement and its repair with scan chains
-stitched after a first global placement, clock tree, routing, ECO rounds, and views
+by query, scan flip-flop swap, power grid, spare cell groups (section 12), placement
+and its repair with scan chains stitched after a first global placement, clock tree, routing, ECO rounds, and views
 (GDS, LEF, Liberty per corner, netlist, SPEF, SDC). Constraints by mode in
 ``constraints/``.
 
@@ -433,32 +435,104 @@ cells (sign-off size and placement of the release run, runs/records/signoff_rele
 11.1 Reset distribution
 -----------------------
 
-The synchronized resets reach their pins through chains of repeaters, not through the
-trees that the flow builds. ``flow/place.tcl`` builds a balanced tree on each reset: on
-the ``clk`` reset 3 levels and 116 buffers, at most 4 cells between
-``u_rst_clk.stage2`` and a reset pin. Its upper nets are long (the test-mode bypass
-multiplexer beside the synchronizer at the west edge drives 1,180 um, the upper buffers
-up to 1,225 um), and nothing holds the built trees. The place-and-route tool's design
-repair buffers nets in front of set and reset pins (RSZ-9970, 37 nets in the place
-stage), and the repair after the tree cut those nets into repeaters 65 to 140 um apart
-(``load_slew*``, ``fanout*``); the setup repairs then removed tree buffers and sized
-the rest down, since recovery had slack, and the next design repair buffered the
-overloaded nets again.
+Closed in the second base (section 12.2). In the first base (release 1.1) the
+synchronized resets reached their pins through chains of repeaters, not through the
+trees that the flow builds: ``flow/place.tcl`` built a balanced tree on each reset (on
+the ``clk`` reset 3 levels, at most 4 cells between ``u_rst_clk.stage2`` and a reset
+pin), but nothing held it. The place-and-route tool's design repair buffers nets in
+front of set and reset pins (RSZ-9970, 37 nets in the place stage), and the repair
+after the tree cut the long tree nets into repeaters 65 to 140 um apart; the setup
+repairs then removed tree buffers and sized the rest down, since recovery had slack.
+In that base (runs/records/signoff_release_1_1.rst) the ``clk`` reset reached its 807
+pins through 5 to 26 cells, the latest released 4.94 ns after the synchronizer's output
+at the slow corner with 4.07 ns of spread; recovery slack was +2.452 ns (base),
++2.171 ns (eco) and +1.662 ns (fast), removal +0.439 ns at the fast corner.
 
-In the routed base (``make report-resets``, runs/reset_trees.txt) the ``clk`` reset
-reaches 807 reset pins (the other flip-flops have no reset; their reset pins are tied)
-through 5 to 26 cells; at the slow corner the latest pin (``u_nci.s3_pair``, 22 cells,
-the same last buffer as ``u_fft.start_d[32]``) is released 4.94 ns after the
-synchronizer's output, and the release spreads 4.07 ns over the 807 pins. Recovery
-slack at the slow corner is +2.45 ns at 8.4268 ns (base), +2.17 ns (eco) and
-+1.66 ns (fast); removal is +0.44 ns at the fast corner in every revision. The ``pclk``
-reset reaches 300 pins through 4 to 11 cells, 2.39 ns at the slow corner. Both are met
-in every revision, and the figures are sign-off's within 2 ps.
+12. Second base: spare cells and held reset trees
+=================================================
 
-The chain stays: rebuilding the trees needs a new base layout, which the rules of the
-eco and fast revisions exclude (requirements, item 7). For a new base, a trial of the
-place stage with the 165 tree nets held ``dont_touch`` kept both trees at their built
-depth, cut the nets that the design repair buffers in front of reset pins from 37 to 4,
-and released the ``clk`` reset 2.64 ns after the synchronizer's output instead of
-5.93 ns (placement estimate with ideal clocks, about 3 ns more recovery slack); it was
-not routed.
+The second base is laid out again from the same frozen RTL (``LAGS`` = 48) and
+synthesized netlist, with the same ports and their places, macro placement, outline
+(2033.28 x 1459.08 um), SDC of both modes and the reset-path file, repair margins
+(DR-8) and ECO rules. It adds spare cells, so that a later functional fix can change
+the metal layers alone, and holds the reset trees through every repair. The eco and
+fast revisions are made again from it by their rounds (doc/eco.rst).
+
+12.1 Spare cells
+----------------
+
+``flow/spares.tcl`` (stage ``spares``, database ``4_1_spares.odb``, after the power
+grid and before the first global placement) sets groups on a staggered grid: rows
+200 um apart from 100 um above the core's south edge, points 200 um apart in each row,
+every other row offset by 100 um (``ddm_spare_pitch`` in flow/config.tcl). A point is
+taken when its group fits in one row, 20 um (``ddm_spare_clearance``) clear of every
+macro (its 10 um halo and the rows in front of the pins that the place stage gives the
+SRAM capture registers), of the core's edge (where the port registers go) and of the
+placement blockage west of the bin macros. 45 of 70 points are taken.
+
+One group, in one row, in this order: one ``sg13g2_sdfrbp_1`` (``spare_G_ff``), two
+``sg13g2_inv_2`` (``inv0``, ``inv1``), two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``,
+one ``sg13g2_a21oi_1`` (``aoi``), one ``sg13g2_o21ai_1`` (``oai``), one
+``sg13g2_mux2_1`` (``mux``) and one ``sg13g2_buf_4`` (``buf``), then three tie-low
+cells ``spare_tie_G_0..2`` for its 21 tied inputs (at most 8 each): the classes that a
+status bit, a gate in a control path or a repeater needs. The cells are placed and
+fixed (FIRM) before global placement; the logic and the ties are held
+(``dont_touch``), the flip-flop is not, since the clock tree builder refuses a held
+sink. Logic outputs stay open. The shared-tie stage (``flow/ties.tcl``) leaves the
+spare ties and their loads alone (DR-12).
+
+The flip-flop's D is tied low, its scan enable is on ``scan_en``, and the scan stage
+stitches it by location into its domain's chains. In the 43 groups outside the APB
+area its clock pin is on the ``clk`` port's net before the tree is built, so that it
+becomes an ungated leaf sink of the ``clk`` tree, and its ``RESET_B`` is on the
+``clk`` reset tree; in the 2 groups of the APB area (from the core's west edge to half
+a pitch east of the last APB pin, north of half a pitch below CT2's south edge) both are
+on ``pclk`` and its reset tree, so that a spare can become a status bit of the register
+file (DR-15). After a reset every spare flip-flop holds 0.
+
+Figures (stage report runs/spares.txt): 45 groups, 630 cells, 8,328 um2; the starting
+utilization with them (the synthesized netlist as the floorplan counts it, the spares
+and the macros, over the core) is 54.21 %, against 53.92 % without; the spares are
+1.23 % of the synthesized cell area and 0.97 % of the placed cell area of the second
+base (857,092 um2, sign-off of that base).
+
+The project's own checks take the spares in (doc/checks.rst): the equivalence check
+accepts registers that nothing reads in functional mode only under the name
+``spare_*`` (DR-13), the placed-design check checks the groups, the scan flush, the
+four-state reset check and the clock checks include the spare flip-flops. A change
+that uses spares follows the metal-only procedure of doc/eco.rst.
+
+12.2 Reset trees
+----------------
+
+``flow/place.tcl`` builds the trees of both synchronized resets after global placement
+from the test-mode bypass multiplexer of each synchronizer (``ddm_reset_root`` in
+flow/trees.tcl): clusters of at most 8 loads by location, ``sg13g2_buf_4`` at the
+leaves and ``sg13g2_buf_8`` above, cells ``rst_tree_clk_*`` and ``rst_tree_pclk_*``.
+The tree cells, their nets and the root nets are held (``dont_touch``) from then on, so
+no later repair buffers, sizes or removes them.
+
+In the second base (``make report-resets`` on the sign-off parasitics of the base):
+the ``clk`` reset reaches 850 pins (807 and the 43 spare flip-flops) through 4 cells
+(the multiplexer and 3 buffer levels) from the synchronizer's output; at the slow corner
+the latest pin is released 2.242 ns after it, with 0.781 ns of spread; recovery slack
++5.211 ns at 8.4268 ns, removal +0.457 ns at the fast corner. The ``pclk`` reset
+reaches 302 pins through 3 cells, 1.049 ns at the slow corner. The figures of all three
+revisions are in runs/reset_trees.txt.
+
+12.3 Data input ports
+---------------------
+
+With the spare groups in place, setup repair in the place stage took the port buffer
+of ``pwdata[2]`` out again and drove the register file's logic from the port, which
+sign-off's electrical check fails (a port with no buffer). The option that keeps port
+buffers did not hold it, so the place stage also holds each data input's net between
+the port and its buffer; the clock ports' nets stay free for the tree.
+
+12.4 Placement blockage west of the bin macros
+----------------------------------------------
+
+With the spare groups fixed before placement, one gcell edge inside that blockage by
+BIN1's north-west corner stayed one track over capacity in global routing at 40 % and
+at 30 % density; at 20 % no edge is over (strips 100 and 120 um wide at 30 % also
+routed, with more cells and a later clock). The blockage is at 20 %.
