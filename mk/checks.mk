@@ -24,7 +24,8 @@ RUN_CHECK := bash tests/layout/run_check.sh
 RUN_NEGATIVE := bash tests/layout/negative.sh
 
 .PHONY: equiv equiv-cts check-clocks-base check-clocks-eco check-clocks-fast check-floorplan check-placed \
-	negative-clocks negative-floorplan negative-placed negative-equiv
+	negative-clocks negative-floorplan negative-placed negative-equiv negative-equiv-spare \
+	negative-equiv-spare-gate negative-equiv-unpaired
 
 # An old result goes first, so that a missing database leaves none behind.
 own-clear/%:
@@ -90,14 +91,32 @@ negative-placed: own-clear/negative/placed $(DB_CTS)
 	  --expect "CT1 is not flush with the south edge" --expect "port irq is on the east edge" \
 	  --expect "chain 6 mixes clocks" --expect "ddm_signal_layers Metal2-TopMetal1 reaches TopMetal1"
 
-# A netlist with one gate swapped; the proof against the RTL ends at its budget.
-negative-equiv: own-clear/negative/equiv $(DB_CTS) $(DB_SYNTH)
-	@$(RUN_NEGATIVE) equiv $(NEGATIVE)/equiv/result.txt \
-	  --bad "DDM_CHECKPOINT=$(DB_CTS) DDM_NETLIST=$(CURDIR)/$(NEGATIVE)/equiv/layout.v $(PNR) flow/write_netlist.tcl \
-	    && python3 tests/layout/netlist_bad.py $(NEGATIVE)/equiv/layout.v $(NEGATIVE)/equiv/bad.v" \
-	  --check "$(RUN_CHECK) $(NEGATIVE)/equiv/result.txt 'equiv_cts negative' $(EQUIV) $(NEGATIVE)/equiv/bad.v \
-	    --golden $(DB_SYNTH) --name own_negative --threads $(CHECK_THREADS) --budget 120 \
-	    --verdict $(NEGATIVE)/equiv/result.txt --label 'equiv_cts negative'" \
-	  --expect "of 2 checks not equivalent" --expect "netlist exit 1"
+# Wrong netlists made from the 7_cts netlist by tests/layout/netlist_bad.py, each run
+# through the whole equivalence stage with a budget of 120 s per check.
+# $(1) target suffix and folder, $(2) netlist_bad.py option, $(3) the run's name,
+# $(4) the --expect arguments
+define equiv_negative_rule
+negative-$(1): own-clear/negative/$(1) $$(DB_CTS) $$(DB_SYNTH)
+	@$$(RUN_NEGATIVE) $(1) $$(NEGATIVE)/$(1)/result.txt \
+	  --bad "DDM_CHECKPOINT=$$(DB_CTS) DDM_NETLIST=$$(CURDIR)/$$(NEGATIVE)/$(1)/layout.v $$(PNR) flow/write_netlist.tcl \
+	    && python3 tests/layout/netlist_bad.py $(2) $$(NEGATIVE)/$(1)/layout.v $$(NEGATIVE)/$(1)/bad.v" \
+	  --check "$$(RUN_CHECK) $$(NEGATIVE)/$(1)/result.txt '$(1) negative' $$(EQUIV) $$(NEGATIVE)/$(1)/bad.v \
+	    --golden $$(DB_SYNTH) --name $(3) --threads $$(CHECK_THREADS) --budget 120 \
+	    --verdict $$(NEGATIVE)/$(1)/result.txt --label '$(1) negative'" \
+	  $(4)
+endef
+
+# One gate swapped: the paired check names it at once; the proof against the RTL ends
+# at its budget.
+$(eval $(call equiv_negative_rule,equiv,,own_negative,--expect "of 2 checks not passed" --expect "netlist exit 1"))
+# A spare flip-flop's output read by a functional gate: the pre-pass finds the read, and
+# the paired check, which then gets every register, refuses the unpaired ones.
+$(eval $(call equiv_negative_rule,equiv-spare,--spare-ff,own_negative_spare,--expect "spare_0_ff is read in functional mode" --expect "of 2 checks not passed"))
+# A spare gate's output wired into a functional net: the paired check finds the
+# difference.
+$(eval $(call equiv_negative_rule,equiv-spare-gate,--spare-gate,own_negative_spare_gate,--expect "of 2 checks not passed" --expect "netlist exit 1"))
+# A register not named spare_* that nothing reads: the checker passes it; the stage
+# refuses a register without a partner.
+$(eval $(call equiv_negative_rule,equiv-unpaired,--extra-register,own_negative_unpaired,--expect "refused: registers without a partner: 8119 in the golden" --expect "8120 in the netlist"))
 
 # all own checks of this file, and all their negative tests

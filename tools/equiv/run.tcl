@@ -3,6 +3,10 @@
 # -----------------------------------------------------------------------------
 #   tclsh tools/equiv/run.tcl CHECKPOINT [--golden NETLIST] [--name NAME] [--threads N]
 #         [--budget SECONDS] [--verdict FILE --label LABEL]
+# Two proofs in functional mode: the layout's netlist against the synthesized netlist,
+# registers paired one to one, and against the RTL. Spare registers (spare_*), which the
+# synthesized netlist lacks, are left out of the pairing only after tools/equiv/spares.py
+# has shown from the netlist that functional mode reads none of them.
 package require json
 
 # An error anywhere in the stage is a failure, with a verdict file.
@@ -238,8 +242,39 @@ proc report_summary {path} {
   if {[dict exists $report counted stores]} {
     set stores [dict get $report counted stores]
   }
+  # compare points that one design holds and the other lacks, such as the pins of a
+  # register without a partner
+  set one_sided {}
+  foreach entry [dict get $report designs] {
+    if {[dict exists $entry compare_points one_sided]} {
+      lappend one_sided [dict get $entry compare_points one_sided]
+    } else {
+      lappend one_sided ""
+    }
+  }
   return [dict create verdict [dict get $report verdict] claim [dict get $report claim] \
-    why [dict get $report why] points $points stores $stores]
+    why [dict get $report why] points $points stores $stores one_sided $one_sided]
+}
+
+# A pass of the paired check stands only with a partner for every register: equal
+# register counts and no one-sided compare point. The checker lets a register pass that
+# nothing reads and that has no partner; only the spare registers, left out before, may
+# be such (tools/equiv/spares.py).
+proc unpaired {summary} {
+  set stores [dict get $summary stores]
+  set one_sided [dict get $summary one_sided]
+  if {[llength $stores] != 2 || [llength $one_sided] != 2} {
+    return "the report gives no register counts or one-sided compare points"
+  }
+  foreach count [concat $stores $one_sided] {
+    if {![string is integer -strict $count]} {
+      return "the report's register counts or one-sided compare points are unreadable: $stores, $one_sided"
+    }
+  }
+  if {[lindex $stores 0] != [lindex $stores 1] || [lindex $one_sided 0] != 0 || [lindex $one_sided 1] != 0} {
+    return "registers without a partner: [lindex $stores 0] in the golden, [lindex $stores 1] in the netlist, one-sided compare points [join $one_sided { and }]"
+  }
+  return ""
 }
 
 # ---------------------------------------------------------------------------------
@@ -270,9 +305,7 @@ dict set times "write the layout netlist" [seconds_since $start]
 # 2. inputs without the scan outputs, RTL reference
 set start [now]
 strip_outputs $golden [file join $work netlist in golden.v] $top $scan_outputs
-strip_outputs $layout [file join $work netlist in candidate.v] $top $scan_outputs
-file mkdir [file join $work rtl in]
-file copy [file join $work netlist in candidate.v] [file join $work rtl in candidate.v]
+strip_outputs $layout [file join $work rtl in candidate.v] $top $scan_outputs
 set ref_command [list gatesyn ref --top $top]
 foreach lib $ddm_lib_slow {
   lappend ref_command --lib $lib
@@ -287,6 +320,37 @@ if {[run_logged $work ref.log {*}$ref_command] != 0} {
 }
 dict set times "prepare the inputs and the RTL reference" [seconds_since $start]
 
+# 3. spare registers: the paired check gets the netlist without them once functional
+# mode is shown to read none of them; otherwise it gets them all, and refuses them.
+# The RTL check, whose registers are free, gets the whole netlist.
+set start [now]
+set spare_command [list python3 [file join $eq_dir spares.py] [file join $work rtl in candidate.v] \
+  [file join $work netlist in candidate.v] --report [file join $work spares.txt] --liberty {*}$ddm_lib_slow]
+dict for {port value} $constants {
+  lappend spare_command --constant $port=$value
+}
+set spare_code [run_logged $work spares.log {*}$spare_command]
+set spare_line ""
+if {[file exists [file join $work spares.txt]]} {
+  set spare_line [lindex [split [read_file [file join $work spares.txt]] \n] 0]
+}
+switch -- $spare_code {
+  0 {
+    if {![file exists [file join $work netlist in candidate.v]] ||
+        ![regexp {^(\d+) spare registers \(spare_\*\) read by nothing in functional mode} $spare_line -> spare_count]} {
+      fail 5 "the spare register pre-pass left no netlist or no result line: see $work/spares.log"
+    }
+  }
+  1 {
+    set spare_count ""
+    file copy -force [file join $work rtl in candidate.v] [file join $work netlist in candidate.v]
+  }
+  default {
+    fail 5 "the spare register pre-pass could not run (exit $spare_code): see $work/spares.log"
+  }
+}
+dict set times "find the spare registers" [seconds_since $start]
+
 set constant_text {}
 dict for {port value} $constants {
   lappend constant_text "$port: $value"
@@ -299,12 +363,13 @@ set values [dict create \
   THREADS $threads \
   BUDGET $budget]
 
-# 3. both checks
+# 4. both checks
 set checks [list \
   netlist "layout netlist = [file tail $golden]" \
   rtl "layout netlist = RTL"]
 set failed 0
 set codes [dict create]
+set refusals [dict create]
 set lines {}
 foreach {check title} $checks {
   set folder [file join $work $check]
@@ -315,19 +380,28 @@ foreach {check title} $checks {
   set wall [seconds_since $start]
   dict set times "check $check" $wall
   set summary [report_summary [file join $folder report.json]]
-  if {$code != 0} {
+  set refusal ""
+  if {$code == 0 && $check eq "netlist"} {
+    set refusal [unpaired $summary]
+  }
+  if {$code != 0 || $refusal ne ""} {
     incr failed
   }
-  set outcome [expr {$code == 0 ? "PASS" : "FAIL"}]
+  set outcome [expr {$code == 0 && $refusal eq "" ? "PASS" : "FAIL"}]
   lappend lines [format "%-5s %-8s exit %d  %6s s  %s" $outcome $check $code $wall $title]
   lappend lines "      verdict: [dict get $summary verdict]"
-  lappend lines "      compare points (golden, netlist): [dict get $summary points]; registers: [dict get $summary stores]"
+  lappend lines "      compare points (golden, netlist): [dict get $summary points]; registers: [dict get $summary stores]; one-sided: [dict get $summary one_sided]"
   if {$code == 0} {
     lappend lines "      claim: [dict get $summary claim]"
   } else {
     lappend lines "      why: [dict get $summary why]"
   }
+  if {$refusal ne ""} {
+    lappend lines "      refused: $refusal"
+  }
+  dict set refusals $check $refusal
 }
+set spare_failed [expr {$spare_code != 0}]
 dict set times total [seconds_since $started]
 
 # A hint only, from file times: RTL newer than the golden netlist. The verdicts decide.
@@ -344,16 +418,33 @@ if {[llength $newer]} {
   append text "note: RTL files newer than the golden netlist: [join $newer {, }]\n"
 }
 append text "run: [clock format [clock seconds] -format {%Y-%m-%d %H:%M:%S}], $threads threads, budget $budget s per check\n\n"
+append text "[expr {$spare_failed ? "FAIL" : "PASS"}]  spares   $spare_line\n"
+append text "      (tools/equiv/spares.py, $work/spares.txt; [expr {$spare_failed ? "the netlist check gets every register" : "left out of the netlist check, which pairs every other register"}])\n"
 append text "[join $lines \n]\n\nrun times (s)\n"
 dict for {step seconds} $times {
   append text [format "  %-42s %8s\n" $step $seconds]
 }
-append text "\n[expr {$failed ? "FAIL: $failed of 2 checks did not end in exit 0" : "PASS: both checks equivalent"}]\n"
+set spare_text [expr {$spare_failed ? $spare_line : "$spare_count spare registers (spare_*) read by nothing in functional mode"}]
+if {$failed || $spare_failed} {
+  set closing "FAIL: [expr {$spare_failed ? "$spare_text; " : ""}]$failed of 2 checks did not pass"
+} else {
+  set closing "PASS: both checks equivalent; $spare_text"
+}
+append text "\n$closing\n"
 write_file [file join $work result.txt] $text
 puts $text
 set figures {}
 foreach {check title} $checks {
-  lappend figures "$check exit [dict get $codes $check] in [dict get $times "check $check"] s"
+  set figure "$check exit [dict get $codes $check] in [dict get $times "check $check"] s"
+  if {[dict get $refusals $check] ne ""} {
+    append figure " but refused: [dict get $refusals $check]"
+  }
+  lappend figures $figure
 }
-set summary "[file tail $checkpoint]: [expr {$failed ? "$failed of 2 checks not equivalent" : "equivalent to [file tail $golden] and the RTL"}] ([join $figures {, }], total [dict get $times total] s)"
-finish [expr {$failed ? 1 : 0}] $summary $text
+if {$failed || $spare_failed} {
+  set outcome "[expr {$spare_failed ? "$spare_text; " : ""}]$failed of 2 checks not passed"
+} else {
+  set outcome "equivalent to [file tail $golden] and the RTL; $spare_text"
+}
+set summary "[file tail $checkpoint]: $outcome ([join $figures {, }], total [dict get $times total] s)"
+finish [expr {$failed || $spare_failed ? 1 : 0}] $summary $text
