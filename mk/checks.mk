@@ -89,7 +89,8 @@ negative-placed: own-clear/negative/placed $(DB_CTS)
 	    DDM_SETTINGS=$(NEGATIVE)/placed/config.tcl DDM_RESULT=$(NEGATIVE)/placed/result.txt DDM_LABEL='placed negative' \
 	    $(PNR) tests/layout/check_placed.tcl" \
 	  --expect "CT1 is not flush with the south edge" --expect "port irq is on the east edge" \
-	  --expect "chain 6 mixes clocks" --expect "ddm_signal_layers Metal2-TopMetal1 reaches TopMetal1"
+	  --expect "chain 6 mixes clocks" --expect "ddm_signal_layers Metal2-TopMetal1 reaches TopMetal1" \
+	  --expect "spare group 7 is off its grid point" --expect "spare group 12 lacks spare_12_nor1"
 
 # Wrong netlists made from the 7_cts netlist by tests/layout/netlist_bad.py, each run
 # through the whole equivalence stage with a budget of 120 s per check.

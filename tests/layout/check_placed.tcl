@@ -6,6 +6,7 @@
 set here [file dirname [info script]]
 source [file join $here .. .. flow config.tcl]
 source [file join $here .. .. flow common.tcl]
+source [file join $here .. .. flow trees.tcl]
 
 # ---------------------------------------------------------------------------------
 # Targets of the specification (doc/plan.rst), typed in
@@ -41,6 +42,28 @@ set target_ports {
   stream  east  {m_axis_*}
   apb     north {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr irq}
 }
+# section 8 of the plan (spare cells): the cells of a group in their order along the
+# row, {kind master}; tie-low cells of their own with at most this many loads each; the
+# APB ports, below which the pclk groups lie; at least this many pclk groups; the
+# spares' share of the standard-cell area (about 1 %), at most this in percent
+set target_spare_cells {
+  ff    sg13g2_sdfrbp_1
+  inv0  sg13g2_inv_2
+  inv1  sg13g2_inv_2
+  nand0 sg13g2_nand2_1
+  nand1 sg13g2_nand2_1
+  nor0  sg13g2_nor2_1
+  nor1  sg13g2_nor2_1
+  aoi   sg13g2_a21oi_1
+  oai   sg13g2_o21ai_1
+  mux   sg13g2_mux2_1
+  buf   sg13g2_buf_4
+}
+set target_spare_tie sg13g2_tielo
+set target_tie_loads 8
+set target_apb_ports {^(pclk|presetn|psel|penable|pwrite|paddr|pwdata|prdata|pready|pslverr|irq)(\[|$)}
+set target_pclk_groups 2
+set target_spare_share 1.5
 
 set failures {}
 set lines {}
@@ -134,6 +157,7 @@ if {abs($core_aspect - $target_aspect) > $aspect_tolerance} {
 }
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} {
@@ -144,6 +168,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set placed_utilization [expr {($cell_area + $macro_area) / ([ddm_um [$core dx]] * [ddm_um [$core dy]])}]
@@ -656,14 +683,412 @@ if {$unchained} {
 note "  chains (chain clock flip-flops): [join $chain_text {; }]; [llength $flops] scan flip-flops, $unchained on no chain"
 
 # ---------------------------------------------------------------------------------
+# Spare cells: the grid, the groups, their wiring, their reach and their area
+# ---------------------------------------------------------------------------------
+# The grid is worked out here from the settings' pitch and clearance and from the
+# floorplan in the database (core, rows, macros, placement blockages, APB pins): rows of
+# points from the south, half a pitch from the core's south edge and a pitch apart; in
+# each row points a pitch apart from a quarter pitch east of the core's west edge, every
+# other row offset by half a pitch. A group stands with its row's lower left corner on
+# the site grid, centred on its point, and a point is taken where the whole group fits
+# in one row inside the core less the clearance and clear of every macro grown by the
+# clearance and of every placement blockage. Groups are numbered as the points are
+# taken, west to east within a row.
+set pitch [setting ddm_spare_pitch]
+set clearance [setting ddm_spare_clearance]
+set first_row [lindex [$block getRows] 0]
+set row_h [ddm_um [[$first_row getSite] getHeight]]
+set site_w [ddm_um [[$first_row getSite] getWidth]]
+proc master_of {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "check_placed: no master $name"
+  }
+  return $master
+}
+# width of a group and its tie count: every signal input of a logic cell and the
+# flip-flop's D are tied, at most target_tie_loads to a tie cell
+set group_w 0.0
+set tied_inputs 0
+foreach {kind master_name} $target_spare_cells {
+  set master [master_of $master_name]
+  set group_w [expr {$group_w + [ddm_um [$master getWidth]]}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && ($kind ne "ff" || [$mterm getName] eq "D")} {
+      incr tied_inputs
+    }
+  }
+}
+set tie_count [expr {($tied_inputs + $target_tie_loads - 1) / $target_tie_loads}]
+set tie_w [ddm_um [[master_of $target_spare_tie] getWidth]]
+set group_w [expr {$group_w + $tie_count * $tie_w}]
+
+set core_x0 [ddm_um [$core xMin]]
+set core_y0 [ddm_um [$core yMin]]
+set core_x1 [ddm_um [$core xMax]]
+set core_y1 [ddm_um [$core yMax]]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    lappend keepouts [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  lappend keepouts [box_um [$blockage getBBox]]
+}
+proc row_under {x0 y0 x1} {
+  foreach row [[ddm_block] getRows] {
+    lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+    if {abs($ry0 - $y0) < 0.001 && $rx0 <= $x0 + 0.001 && $rx1 >= $x1 - 0.001} {
+      return $row
+    }
+  }
+  return ""
+}
+# APB area: west of half a pitch east of the last APB pin, north of half a pitch south
+# of CT2
+set apb_x {}
+foreach bterm [$block getBTerms] {
+  if {[regexp $target_apb_ports [$bterm getName]]} {
+    lappend apb_x [lindex [box_um [[lindex [$bterm getBPins] 0] getBBox]] 2]
+  }
+}
+set grid {}
+set grid_error ""
+if {![llength $apb_x] || ![dict exists $boxes CT2]} {
+  set grid_error "no APB pins or no CT2: the grid's pclk area cannot be found"
+} else {
+  set apb_x1 [expr {[tcl::mathfunc::max {*}$apb_x] + $pitch / 2}]
+  set apb_y0 [expr {[y_of CT2 1] - $pitch / 2}]
+  set row_index 0
+  for {set y [expr {$core_y0 + $pitch / 2}]} {$y < $core_y1} {set y [expr {$y + $pitch}]} {
+    set offset [expr {($row_index % 2) ? $pitch / 2 : 0.0}]
+    for {set x [expr {$core_x0 + $pitch / 4 + $offset}]} {$x < $core_x1} {set x [expr {$x + $pitch}]} {
+      set gy [expr {$core_y0 + round(($y - $core_y0) / $row_h) * $row_h}]
+      set gx [expr {$core_x0 + round(($x - $group_w / 2 - $core_x0) / $site_w) * $site_w}]
+      set gx1 [expr {$gx + $group_w}]
+      set gy1 [expr {$gy + $row_h}]
+      set clear [expr {$gx >= $core_x0 + $clearance && $gx1 <= $core_x1 - $clearance && \
+        $gy >= $core_y0 + $clearance && $gy1 <= $core_y1 - $clearance}]
+      foreach keepout $keepouts {
+        lassign $keepout kx0 ky0 kx1 ky1
+        if {$gx < $kx1 && $gx1 > $kx0 && $gy < $ky1 && $gy1 > $ky0} {
+          set clear 0
+        }
+      }
+      set row [expr {$clear ? [row_under $gx $gy $gx1] : ""}]
+      if {$row ne ""} {
+        set domain [expr {($x <= $apb_x1 && $y >= $apb_y0) ? "pclk" : "clk"}]
+        lappend grid [list $gx $gy $domain [$row getOrient]]
+      }
+    }
+    incr row_index
+  }
+}
+if {$grid_error ne ""} {
+  fail $grid_error
+}
+
+# The reset tree of each domain: its root is the net of the synchronizer's test-mode
+# bypass multiplexer (flow/trees.tcl); a pin is on the tree when only rst_tree_*
+# buffers lie between it and the root.
+set reset_roots [dict create]
+foreach {domain pattern} {clk u_rst_clk.stage2* pclk u_rst_pclk.stage2*} {
+  if {[catch {dict set reset_roots $domain [ddm_reset_root $pattern]} message]} {
+    fail "no $domain reset root: $message"
+    dict set reset_roots $domain NULL
+  }
+}
+proc on_reset_tree {net root} {
+  for {set step 0} {$step < 16} {incr step} {
+    if {$root eq "NULL"} {
+      return 0
+    }
+    if {[$net getName] eq [$root getName]} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {![llength $driver] || [lindex $driver 0] ne "iterm"} {
+      return 0
+    }
+    set inst [[lindex $driver 1] getInst]
+    if {![string match rst_tree_* [$inst getName]] || ![is_buffer $inst]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# The groups in the database, by the group number in their names
+set spare_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    dict set spare_insts [$inst getName] $inst
+  }
+}
+proc spare_fail {text} {
+  incr ::spare_faults
+  if {$::spare_faults <= 12} {
+    fail $text
+  }
+}
+set spare_faults 0
+set found_groups {}
+dict for {name inst} $spare_insts {
+  if {[regexp {^spare_(\d+)_ff$} $name -> index]} {
+    lappend found_groups $index
+  }
+}
+set found_groups [lsort -integer $found_groups]
+if {[llength $found_groups] != [llength $grid]} {
+  spare_fail "[llength $found_groups] spare groups, not the [llength $grid] points of the grid at pitch $pitch um"
+}
+set expected_names [dict create]
+set pclk_groups 0
+set tie_loads_max 0
+set ff_centres {}
+for {set index 0} {$index < [llength $grid]} {incr index} {
+  lassign [lindex $grid $index] gx gy domain orient
+  if {$domain eq "pclk"} {
+    incr pclk_groups
+  }
+  # cells in their order along the row, then the tie cells
+  set x $gx
+  set cells {}
+  foreach {kind master_name} $target_spare_cells {
+    lappend cells spare_${index}_$kind $master_name $x
+    set x [expr {$x + [ddm_um [[master_of $master_name] getWidth]]}]
+  }
+  for {set k 0} {$k < $tie_count} {incr k} {
+    lappend cells spare_tie_${index}_$k $target_spare_tie $x
+    set x [expr {$x + $tie_w}]
+  }
+  set group_ties {}
+  set off_point {}
+  foreach {name master_name cx} $cells {
+    dict set expected_names $name 1
+    if {![dict exists $spare_insts $name]} {
+      spare_fail "spare group $index lacks $name ($master_name)"
+      continue
+    }
+    set inst [dict get $spare_insts $name]
+    if {[[$inst getMaster] getName] ne $master_name} {
+      spare_fail "$name is [[$inst getMaster] getName], not $master_name"
+    }
+    lassign [$inst getLocation] lx ly
+    if {abs([ddm_um $lx] - $cx) > 0.001 || abs([ddm_um $ly] - $gy) > 0.001 || [$inst getOrient] ne $orient} {
+      lappend off_point [format "%s at %.2f, %.2f um %s, not %.2f, %.2f um %s" \
+        $name [ddm_um $lx] [ddm_um $ly] [$inst getOrient] $cx $gy $orient]
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      spare_fail "$name is [$inst getPlacementStatus], not fixed (FIRM or LOCKED)"
+    }
+    if {[string match spare_tie_* $name]} {
+      lappend group_ties $inst
+    }
+  }
+  if {[llength $off_point]} {
+    spare_fail "spare group $index is off its grid point: [llength $off_point] cells, e.g. [lindex $off_point 0]"
+  }
+  # tie cells: each drives spare inputs of its own group alone, at most the limit
+  set tie_nets [dict create]
+  foreach tie $group_ties {
+    set out [$tie findITerm L_LO]
+    set net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
+    if {$net eq "NULL"} {
+      spare_fail "[$tie getName] drives no net"
+      continue
+    }
+    dict set tie_nets [$net getName] 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $out || ![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      if {![string match spare_${index}_* [[$iterm getInst] getName]]} {
+        spare_fail "[$tie getName] drives [[$iterm getInst] getName], outside spare group $index"
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      spare_fail "[$tie getName] drives a port"
+    }
+    set tie_loads_max [expr {max($tie_loads_max, $loads)}]
+    if {$loads > $target_tie_loads} {
+      spare_fail "[$tie getName] drives $loads inputs, over $target_tie_loads"
+    }
+  }
+  # logic: inputs on the group's ties, outputs open; the flip-flop: D on a tie, clock
+  # from its domain's port through buffers alone, reset from its domain's reset tree,
+  # scan enable from scan_en
+  foreach {kind master_name} $target_spare_cells {
+    set name spare_${index}_$kind
+    if {![dict exists $spare_insts $name]} {
+      continue
+    }
+    set inst [dict get $spare_insts $name]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($kind ne "ff" || $pin eq "D")} {
+        if {$net eq "NULL" || ![dict exists $tie_nets [$net getName]]} {
+          spare_fail "$name/$pin is not on a tie cell of spare group $index"
+        }
+      } elseif {[$iterm isOutputSignal] && $kind ne "ff"} {
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+          spare_fail "$name/$pin drives [$net getName], not open"
+        }
+      }
+    }
+    if {$kind ne "ff"} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock [expr {$clock_net eq "NULL" ? "" : [input_port $clock_net]}]
+    if {$clock ne $domain} {
+      set clock [expr {$clock eq "" ? "logic, a clock gate or nothing" : $clock}]
+      spare_fail "$name is clocked from $clock, not from $domain through buffers alone"
+    }
+    set reset_net [[$inst findITerm RESET_B] getNet]
+    if {$reset_net eq "NULL" || ![on_reset_tree $reset_net [dict get $reset_roots $domain]]} {
+      spare_fail "$name/RESET_B is not on the $domain reset tree (rst_tree_* from its synchronizer)"
+    }
+    set enable_net [[$inst findITerm SCE] getNet]
+    if {$enable_net eq "NULL" || [input_port $enable_net] ne "scan_en"} {
+      spare_fail "$name/SCE is not driven from scan_en"
+    }
+    if {![dict exists $on_chain $name]} {
+      spare_fail "$name is on no scan chain"
+    } elseif {[lindex $target_chains [expr {2 * [dict get $on_chain $name] + 1}]] ne $domain} {
+      spare_fail "$name is on chain [dict get $on_chain $name], not on a $domain chain"
+    }
+    set box [$inst getBBox]
+    lappend ff_centres [list [ddm_um [expr {([$box xMin] + [$box xMax]) / 2}]] [ddm_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+set strays {}
+dict for {name inst} $spare_insts {
+  if {![dict exists $expected_names $name]} {
+    lappend strays $name
+  }
+}
+if {[llength $strays]} {
+  spare_fail "[llength $strays] spare_* cells belong to no group of the grid, e.g. [lindex $strays 0]"
+}
+if {$pclk_groups < $target_pclk_groups} {
+  spare_fail "$pclk_groups grid points in the APB area, under $target_pclk_groups"
+}
+if {$spare_faults > 12} {
+  fail "[expr {$spare_faults - 12}] more spare faults"
+}
+
+# Reach: the distance from the centre of each placed standard cell to the centre of the
+# nearest spare flip-flop. On a whole staggered grid no point lies farther than 5/8 of
+# a pitch from a grid point (the centre of the circle through three neighbouring
+# points); the core's edges and the points lost to keep-outs make the reach longer.
+# The bound is the reach of the grid itself: the largest distance from any place on a
+# row, where a cell can stand, to the nearest grid point's flip-flop centre, sampled
+# every reach_step um, plus half a sample's diagonal. A group off its point, or missing,
+# can show as a cell beyond it.
+set reach_step 10.0
+set reach_full [expr {5.0 * $pitch / 8}]
+set ff_w [ddm_um [[master_of [lindex $target_spare_cells 1]] getWidth]]
+set grid_centres [lmap point $grid {
+  list [expr {[lindex $point 0] + $ff_w / 2}] [expr {[lindex $point 1] + $row_h / 2}]
+}]
+proc nearest {x y centres} {
+  set best ""
+  foreach centre $centres {
+    lassign $centre fx fy
+    set d2 [expr {($x - $fx) * ($x - $fx) + ($y - $fy) * ($y - $fy)}]
+    if {$best eq "" || $d2 < $best} {
+      set best $d2
+    }
+  }
+  return [expr {$best eq "" ? "" : sqrt($best)}]
+}
+set reach_bound ""
+if {[llength $grid_centres]} {
+  # rows by their index from the core's south edge: their x spans
+  set row_spans [dict create]
+  foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+    dict lappend row_spans [expr {int(round(($ry0 - $core_y0) / $row_h))}] [list $rx0 $rx1]
+  }
+  set grid_reach 0.0
+  for {set y [expr {$core_y0 + $reach_step / 2}]} {$y < $core_y1} {set y [expr {$y + $reach_step}]} {
+    set spans [expr {[dict exists $row_spans [expr {int(floor(($y - $core_y0) / $row_h))}]] ? \
+      [dict get $row_spans [expr {int(floor(($y - $core_y0) / $row_h))}]] : {}}]
+    for {set x [expr {$core_x0 + $reach_step / 2}]} {$x < $core_x1} {set x [expr {$x + $reach_step}]} {
+      foreach span $spans {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+          set grid_reach [expr {max($grid_reach, [nearest $x $y $grid_centres])}]
+          break
+        }
+      }
+    }
+  }
+  set reach_bound [expr {$grid_reach + $reach_step / sqrt(2.0)}]
+}
+set reach 0.0
+set reach_cell ""
+set beyond 0
+set measured 0
+if {[llength $ff_centres]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP} || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [ddm_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set cy [ddm_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set distance [nearest $cx $cy $ff_centres]
+    incr measured
+    if {$distance > $reach_full} {
+      incr beyond
+    }
+    if {$distance > $reach} {
+      set reach $distance
+      set reach_cell [$inst getName]
+    }
+  }
+}
+if {!$measured || $reach_bound eq ""} {
+  fail "no spare flip-flop, no grid point or no placed cell: the reach of the spares cannot be measured"
+  set reach_bound 0.0
+} elseif {$reach > $reach_bound} {
+  fail [format "cell %s lies %.1f um from the nearest spare flip-flop, over the grid's reach of %.1f um" $reach_cell $reach $reach_bound]
+}
+
+# Area
+set spare_share [expr {100.0 * $spare_area / $cell_area}]
+if {$spare_share > $target_spare_share} {
+  fail [format "the spare cells take %.2f %% of the standard-cell area, over %.1f %%" $spare_share $target_spare_share]
+}
+set spare_summary [format "%d spare groups of %d cells and %d tie cells on the %.0f um grid (%d on pclk), a spare flip-flop within %.1f um of every cell (grid's reach %.1f um), spares %.2f %% of the cell area" \
+  [llength $found_groups] [expr {[llength $target_spare_cells] / 2}] $tie_count $pitch $pclk_groups $reach $reach_bound $spare_share]
+note [format "  spares: grid of %.0f um, clearance %.0f um, group %.2f um wide with %d tie cells for %d tied inputs: %d points, %d on pclk; %d groups found" \
+  $pitch $clearance $group_w $tie_count $tied_inputs [llength $grid] $pclk_groups [llength $found_groups]]
+note [format "  spares: most loads on a spare tie %d (limit %d); %.2f um2 of %.0f um2 of standard cells (%.2f %%, limit %.1f %%)" \
+  $tie_loads_max $target_tie_loads $spare_area $cell_area $spare_share $target_spare_share]
+note [format "  spares: farthest placed cell from a spare flip-flop %s at %.1f um; bound: the grid's reach over the rows %.1f um (sampled every %.0f um, with half a sample's diagonal); %d of %d cells beyond %.1f um, the reach of a whole staggered grid (5/8 pitch)" \
+  $reach_cell $reach $reach_bound $reach_step $beyond $measured $reach_full]
+
+# ---------------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------------
 set label [expr {[info exists ::env(DDM_LABEL)] ? $::env(DDM_LABEL) : "placed"}]
 if {[llength $failures]} {
   set first "FAIL $label: [join $failures {; }]"
 } else {
-  set first [format "PASS %s: core aspect %.3f, 6 macros as planned, keep-out %.0f um clear, %d ports on their edges, %d scan flip-flops on 9 chains, signals up to %s" \
-    $label $core_aspect $target_keepout [dict size $places] [dict size $on_chain] [top_layer [setting ddm_signal_layers]]]
+  set first [format "PASS %s: core aspect %.3f, 6 macros as planned, keep-out %.0f um clear, %d ports on their edges, %d scan flip-flops on 9 chains, signals up to %s; %s" \
+    $label $core_aspect $target_keepout [dict size $places] [dict size $on_chain] [top_layer [setting ddm_signal_layers]] $spare_summary]
 }
 set text "$first\n[join $lines \n]\n"
 puts $text

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# tests/layout/placed_bad.tcl: placed database and settings with four faults
+# tests/layout/placed_bad.tcl: placed database and settings with six faults
 # -----------------------------------------------------------------------------
 #   DDM_DATABASE=IN.odb DDM_BAD=OUT.odb DDM_BAD_SETTINGS=OUT.tcl $(PNR) tests/layout/placed_bad.tcl
 source [file join [file dirname [info script]] .. .. flow config.tcl]
@@ -65,7 +65,38 @@ $clk_pin disconnect
 $clk_pin connect $pclk_net
 puts "placed_bad: [$first getName] clocked from [$pclk_net getName]"
 
-# 4. settings: signals up to TopMetal1
+# 4. spare group 7 moved 20 um east, off its grid point
+set moved 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(tie_)?7_} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + [ddm_to_dbu 20.0]}] $y
+    $inst setPlacementStatus FIRM
+    incr moved
+  }
+}
+if {!$moved} {
+  error "placed_bad: no spare group 7"
+}
+puts "placed_bad: spare group 7 ($moved cells) moved 20 um east"
+
+# 5. the second NOR of spare group 12 removed
+set nor [$block findInst spare_12_nor1]
+if {$nor eq "NULL"} {
+  error "placed_bad: no spare_12_nor1"
+}
+# held cell on held tie nets: released first
+$nor setDoNotTouch 0
+foreach iterm [$nor getITerms] {
+  if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
+  }
+}
+odb::dbInst_destroy $nor
+puts "placed_bad: spare_12_nor1 removed"
+
+# 6. settings: signals up to TopMetal1
 set channel [open [file join [file dirname [info script]] .. .. flow config.tcl] r]
 set text [read $channel]
 close $channel
