@@ -51,10 +51,11 @@ $(eval $(call clocks_rule,base,$(DB_BASE)))
 $(eval $(call clocks_rule,eco,$(DB_ECO)))
 $(eval $(call clocks_rule,fast,$(DB_FAST)))
 
-# starting utilization, outline, die of the three revisions
-check-floorplan: own-clear/all/floorplan $(DB_FLOORPLAN) $(DB_BASE) $(DB_ECO) $(DB_FAST)
+# starting utilization (the spare cells counted), outline, die of the three revisions
+check-floorplan: own-clear/all/floorplan $(DB_FLOORPLAN) $(DB_SPARES) $(DB_BASE) $(DB_ECO) $(DB_FAST)
 	@$(RUN_CHECK) $(OWN)/all/floorplan.txt "floorplan all" python3 tests/layout/check_floorplan.py \
-	  $(DB_FLOORPLAN) base=$(DB_BASE) eco=$(DB_ECO) fast=$(DB_FAST) --result $(OWN)/all/floorplan.txt --label "floorplan all"
+	  $(DB_FLOORPLAN) base=$(DB_BASE) eco=$(DB_ECO) fast=$(DB_FAST) --spares $(DB_SPARES) \
+	  --result $(OWN)/all/floorplan.txt --label "floorplan all"
 
 # placed design and flow settings against the plan (CI)
 check-placed: own-clear/all/placed $(DB_CTS)
@@ -72,11 +73,12 @@ negative-clocks: own-clear/negative/clocks $(DB_BASE)
 	    $(PNR) flow/clock_report.tcl" \
 	  --expect "clk insertion delay" --expect "is over 2.70 ns" --expect "skew"
 
-negative-floorplan: own-clear/negative/floorplan $(DB_FLOORPLAN) $(DB_BASE) $(DB_ECO) $(DB_FAST)
+negative-floorplan: own-clear/negative/floorplan $(DB_FLOORPLAN) $(DB_SPARES) $(DB_BASE) $(DB_ECO) $(DB_FAST)
 	@$(RUN_NEGATIVE) floorplan $(NEGATIVE)/floorplan/result.txt \
 	  --bad "DDM_DATABASE=$(DB_FLOORPLAN) DDM_BAD=$(NEGATIVE)/floorplan/bad.odb $(PNR) tests/layout/floorplan_bad.tcl" \
 	  --check "$(RUN_CHECK) $(NEGATIVE)/floorplan/result.txt 'floorplan negative' python3 tests/layout/check_floorplan.py \
-	    $(NEGATIVE)/floorplan/bad.odb base=$(DB_BASE) eco=$(DB_ECO) fast=$(DB_FAST) --result $(NEGATIVE)/floorplan/result.txt \
+	    $(NEGATIVE)/floorplan/bad.odb base=$(DB_BASE) eco=$(DB_ECO) fast=$(DB_FAST) --spares $(DB_SPARES) \
+	    --result $(NEGATIVE)/floorplan/result.txt \
 	    --label 'floorplan negative'" \
 	  --expect "% is not 54 +- 0.5 %" --expect "die aspect 1.000 is not 1.4" --expect "base die" \
 	  --expect "eco die" --expect "fast die"

@@ -2,7 +2,10 @@
 # -----------------------------------------------------------------------------
 # tests/layout/check_floorplan.py: starting utilization, aspect and die
 # -----------------------------------------------------------------------------
-#   check_floorplan.py FLOORPLAN.odb REV=ROUTED.odb ... --result FILE --label LABEL
+#   check_floorplan.py FLOORPLAN.odb REV=ROUTED.odb ... --spares SPARES.odb --result FILE --label LABEL
+# The starting utilization counts the floorplan's cells (the synthesized netlist), its
+# macros and the spare cells (spare_*) that the spare stage adds before placement, read
+# from that stage's database, over the core.
 import argparse
 import os
 import shlex
@@ -58,13 +61,13 @@ def read_measure(path):
                     fields[key] = " ".join(words[1:])
                 elif key in ("die", "core") and len(words) == 5:
                     fields[key] = [float(word) for word in words[1:]]
-                elif key in ("cells", "macros", "physical") and len(words) == 3:
+                elif key in ("cells", "macros", "physical", "spares") and len(words) == 3:
                     fields[key] = (int(words[1]), float(words[2]))
                 else:
                     raise ValueError
             except ValueError:
                 raise Unreadable(f"{path}:{number}: unparsed line: {line.strip()}")
-    for key in ("database", "die", "core", "cells", "macros", "physical"):
+    for key in ("database", "die", "core", "cells", "macros", "physical", "spares"):
         if key not in fields:
             raise Unreadable(f"{path}: no line '{key}'")
     return fields
@@ -74,7 +77,7 @@ def size(box):
     return box[2] - box[0], box[3] - box[1]
 
 
-def judge(floorplan, routed):
+def judge(floorplan, spares, routed):
     """Failures and figure lines."""
     failures = []
     lines = []
@@ -82,7 +85,8 @@ def judge(floorplan, routed):
     die_w, die_h = size(floorplan["die"])
     cells = floorplan["cells"][1]
     macros = floorplan["macros"][1]
-    utilization = (cells + macros) / (core_w * core_h)
+    spare_count, spare_area = spares["spares"]
+    utilization = (cells + spare_area + macros) / (core_w * core_h)
     core_aspect = core_w / core_h
     die_aspect = die_w / die_h
     lines.append(f"floorplan {floorplan['database']}")
@@ -90,9 +94,18 @@ def judge(floorplan, routed):
     lines.append(f"  core {core_w:.2f} x {core_h:.2f} um ({core_w * core_h:.0f} um2), aspect {core_aspect:.3f}")
     lines.append(f"  cells {floorplan['cells'][0]} ({cells:.0f} um2), macros {floorplan['macros'][0]} ({macros:.0f} um2), "
                  f"physical-only {floorplan['physical'][0]} (not counted)")
-    lines.append(f"  utilization {100 * utilization:.2f} % (target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f} points)")
+    lines.append(f"spares {spares['database']}: {spare_count} spare cells (spare_*), {spare_area:.0f} um2, "
+                 f"{100 * spare_area / cells:.2f} % of the floorplan's cell area")
+    lines.append(f"  utilization {100 * utilization:.2f} % with the spares, {100 * (cells + macros) / (core_w * core_h):.2f} % "
+                 f"without (target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f} points)")
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.append(f"utilization {100 * utilization:.2f} % is not {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f} %")
+    if floorplan["spares"][0]:
+        failures.append(f"the floorplan already holds {floorplan['spares'][0]} spare cells, which would be counted twice")
+    if not spare_count:
+        failures.append(f"the spare stage's database {spares['database']} holds no spare cell (spare_*)")
+    if not all(abs(a - b) < 0.0005 for a, b in zip(spares["core"], floorplan["core"])):
+        failures.append("the spare stage's core differs from the floorplan's")
     if floorplan["macros"][0] != 6:
         failures.append(f"the floorplan holds {floorplan['macros'][0]} macros, not 6")
     for name, aspect in (("core", core_aspect), ("die", die_aspect)):
@@ -108,7 +121,7 @@ def judge(floorplan, routed):
             failures.append(f"{revision} die {rw:.2f} x {rh:.2f} um differs from the floorplan's {die_w:.2f} x {die_h:.2f} um")
         if not same_core:
             failures.append(f"{revision} core differs from the floorplan's")
-    figures = (f"utilization {100 * utilization:.2f} %, die {die_w:.2f} x {die_h:.2f} um (aspect {die_aspect:.3f}), "
+    figures = (f"utilization {100 * utilization:.2f} % with {spare_count} spare cells, die {die_w:.2f} x {die_h:.2f} um (aspect {die_aspect:.3f}), "
                f"core aspect {core_aspect:.3f}; die of {', '.join(r for r, _ in routed)} equal to the floorplan's")
     return failures, lines, figures
 
@@ -117,6 +130,7 @@ def main():
     parser = argparse.ArgumentParser(description="floorplan check")
     parser.add_argument("floorplan")
     parser.add_argument("routed", nargs="+", help="REV=DATABASE")
+    parser.add_argument("--spares", required=True, help="the spare stage's database (4_1_spares.odb)")
     parser.add_argument("--result", required=True)
     parser.add_argument("--label", required=True)
     args = parser.parse_args()
@@ -125,13 +139,14 @@ def main():
     os.makedirs(folder, exist_ok=True)
     try:
         floorplan = measure(args.floorplan, os.path.join(folder, "measure_floorplan.txt"))
+        spares = measure(args.spares, os.path.join(folder, "measure_spares.txt"))
         routed = []
         for item in args.routed:
             revision, sep, path = item.partition("=")
             if not sep:
                 raise Unreadable(f"argument {item} is not REV=DATABASE")
             routed.append((revision, measure(path, os.path.join(folder, f"measure_{revision}.txt"))))
-        failures, lines, figures = judge(floorplan, routed)
+        failures, lines, figures = judge(floorplan, spares, routed)
     except (Unreadable, ZeroDivisionError) as error:
         failures, figures = [f"could not run: {error}"], ""
     first = f"FAIL {args.label}: {'; '.join(failures)}" if failures else f"PASS {args.label}: {figures}"

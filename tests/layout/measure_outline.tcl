@@ -27,6 +27,9 @@ set physical_area 0.0
 set logic_count 0
 set macro_count 0
 set physical_count 0
+# spare cells (spare_*), which are also among the standard cells with logic
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ddm_um [$master getWidth]] * [ddm_um [$master getHeight]]}]
@@ -39,6 +42,10 @@ foreach inst [$block getInsts] {
   } else {
     set logic_area [expr {$logic_area + $area}]
     incr logic_count
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    }
   }
 }
 
@@ -51,5 +58,6 @@ append text [format "core %.3f %.3f %.3f %.3f\n" [ddm_um [$core xMin]] [ddm_um [
 append text [format "cells %d %.3f\n" $logic_count $logic_area]
 append text [format "macros %d %.3f\n" $macro_count $macro_area]
 append text [format "physical %d %.3f\n" $physical_count $physical_area]
+append text [format "spares %d %.3f\n" $spare_count $spare_area]
 ddm_write_file $::env(DDM_MEASURE) $text
 puts -nonewline $text
