@@ -41,6 +41,9 @@ include mk/views.mk
 # Timing ECO rounds of the eco revision (make eco).
 include mk/eco.mk
 
+# Metal-only ECO mode and its trial (make trial, negative-metal).
+include mk/metal.mk
+
 # Both revisions signed off, with the own checks (make signoff).
 include mk/signoff.mk
 

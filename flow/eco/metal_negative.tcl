@@ -1,0 +1,56 @@
+# -----------------------------------------------------------------------------
+# flow/eco/metal_negative.tcl: edits that the metal-only mode must refuse
+# -----------------------------------------------------------------------------
+# Bad input of make negative-metal. On the routed base, at the trial's period, the
+# weak driver of the trial's query (flow/eco/metal_trial.tcl) gets what a timing ECO
+# round would give it, inside the metal-only mode:
+#   DDM_METAL_NEGATIVE=resize  the driver takes the next larger master of its function;
+#   DDM_METAL_NEGATIVE=add     a new sg13g2_buf_4 after the driver, which then drives
+#                              the long net.
+# Both change the base layers, so metal_round must stop with "metal: refused" and
+# write no database.
+source [file join [file dirname [info script]] .. config.tcl]
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] metal.tcl]
+
+if {![info exists ::env(DDM_METAL_NEGATIVE)] || $::env(DDM_METAL_NEGATIVE) ni {resize add}} {
+  error "metal: DDM_METAL_NEGATIVE is resize or add"
+}
+
+# The weak driver whose net the trial would take
+proc negative_driver {} {
+  set chosen ""
+  foreach candidate [metal_long_net_candidates 0.25 150] {
+    if {$chosen eq "" || [dict get $candidate delay] > [dict get $chosen delay]} {
+      set chosen $candidate
+    }
+  }
+  if {$chosen eq ""} {
+    error "metal: no candidate net for the negative case"
+  }
+  return $chosen
+}
+
+proc metal_edit_negative_resize {} {
+  set chosen [negative_driver]
+  set inst [[ddm_block] findInst [dict get $chosen driver]]
+  set larger [metal_larger_master [dict get $chosen master]]
+  if {$larger eq ""} {
+    error "metal: [dict get $chosen master] has no larger size"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+  set line "resized [$inst getName] from [dict get $chosen master] to $larger"
+  ddm_step "metal: $line"
+  return [dict create lines [list $line] nets [list [dict get $chosen net]] rewired {}]
+}
+
+proc metal_edit_negative_add {} {
+  set chosen [negative_driver]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [eco_exact [dict get $chosen net]]] \
+    -buffer_name metal_negative_buffer -net_name metal_negative_net]
+  set line "added [get_full_name $buffer] (sg13g2_buf_4) after [dict get $chosen driver] on [dict get $chosen net]"
+  ddm_step "metal: $line"
+  return [dict create lines [list $line] nets [list [dict get $chosen net]] rewired {}]
+}
+
+metal_round negative_$::env(DDM_METAL_NEGATIVE) [info script] [list metal_edit_negative_$::env(DDM_METAL_NEGATIVE)]
