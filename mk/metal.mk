@@ -24,7 +24,7 @@ TRIAL_SIGNOFF := build/signoff_trial
 TRIAL_CHECKS := frozen,slack,electrical,routing,antenna,equiv,placement,structure,parasitics
 METAL_SCRIPTS := flow/eco/metal.tcl $(ECO_SCRIPTS)
 
-.PHONY: trial trial-probe trial-edit trial-stream trial-signoff trial-equiv trial-after negative-metal
+.PHONY: trial trial-probe trial-round1 trial-round2 trial-stream trial-signoff trial-equiv trial-after negative-metal
 
 trial: $(TRIAL)/final.gds $(TRIAL)/trial.signoff $(TRIAL)/after.txt $(TRIAL)/trial.equiv
 
@@ -48,28 +48,64 @@ $(TRIAL_PROBE)/report.json: $(STAMPS)/trial_probe
 	done
 	@test -s $@ || { echo "trial: the probe left no report $@"; exit 1; }
 
-# Change: the trial's edit in the metal-only mode, from the routed base with the probe's
-# parasitics; it writes build/ddm/trial/final.odb and final.def, its report trial.txt
-# and the path it changed (trial_path.txt).
-trial-edit: $(TRIAL)/final.odb
+# Round 1: the repeater, from the routed base with the probe's parasitics. It writes
+# build/ddm/trial/round1.odb and .def (also as final.odb and .def), its report
+# round1.txt and the path it changed (trial_path.txt).
+trial-round1: $(TRIAL)/round1.odb
 
-IN_trial_edit := $(B)/base/final.odb $(STAMPS)/trial_probe flow/eco/metal_trial.tcl $(METAL_SCRIPTS) $(TRIAL_PERIOD_CONFIG)
-$(STAMPS)/trial_edit: $(B)/base/final.odb $(TRIAL_PROBE)/report.json
+IN_trial_round1 := $(B)/base/final.odb $(STAMPS)/trial_probe flow/eco/metal_trial.tcl $(METAL_SCRIPTS) $(TRIAL_PERIOD_CONFIG)
+$(STAMPS)/trial_round1: $(B)/base/final.odb $(TRIAL_PROBE)/report.json
 
-$(TRIAL)/final.odb $(TRIAL)/final.def &: $(STAMPS)/trial_edit
+$(TRIAL)/round1.odb $(TRIAL)/round1.def &: $(STAMPS)/trial_round1
 	@mkdir -p $(TRIAL)/logs
-	@echo "== trial: metal-only change"
+	@echo "== trial: round 1, a spare repeater"
 	@rm -f $(TRIAL)/trial.equiv $(TRIAL)/trial.signoff $(TRIAL)/after.txt
 	@if ! DDM_ECO_START=$(CURDIR)/$(B)/base/final.odb DDM_ECO_PARASITICS=$(CURDIR)/$(TRIAL_PROBE)/parasitics \
-	  DDM_METAL_VARIANT=trial DDM_METAL_PERIOD=$(TRIAL_PERIOD) $(PNR) flow/eco/metal_trial.tcl > $(TRIAL)/logs/trial.log 2>&1; then \
-	  tail -30 $(TRIAL)/logs/trial.log; echo "trial: the change failed: see $(TRIAL)/logs/trial.log"; exit 1; fi
-	@grep -E '^  (chosen|spare|path|repeater)|^Routing|^Path' $(TRIAL)/trial.txt
+	  DDM_METAL_VARIANT=trial DDM_METAL_PERIOD=$(TRIAL_PERIOD) $(PNR) flow/eco/metal_trial.tcl > $(TRIAL)/logs/round1.log 2>&1; then \
+	  tail -30 $(TRIAL)/logs/round1.log; echo "trial: round 1 failed: see $(TRIAL)/logs/round1.log"; exit 1; fi
+	@grep -E '^  (chosen|spare|path|repeater)|^Routing|^Path|^  (setup|hold on)' $(TRIAL)/round1.txt
+
+# Sign-off's slack and frozen checks of round 1, whose parasitics round 2 reads. Its
+# verdict does not stop the make: the hold ends that it fails are what round 2
+# repairs; a run that cannot be read, or leaves no parasitics, does.
+TRIAL_ROUND1_SIGNOFF := build/signoff_trial_round1
+
+IN_trial_round1_signoff := $(TRIAL)/round1.def $(B)/base/final.def $(TRIAL_CONFIG) $(ECO_SIGNOFF_FILES)
+$(STAMPS)/trial_round1_signoff: $(TRIAL)/round1.def
+
+$(TRIAL_ROUND1_SIGNOFF)/report.json: $(STAMPS)/trial_round1_signoff
+	@echo "== trial: sign-off of round 1, slack and frozen ($(TRIAL_ROUND1_SIGNOFF))"
+	@rm -f $@
+	@status=0; signoff run $(TRIAL_CONFIG) -j $(TRIAL_JOBS) --only slack,frozen --out $(TRIAL_ROUND1_SIGNOFF) > $(TRIAL)/logs/round1_signoff.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) |^ +fail |^SIGNOFF' $(TRIAL)/logs/round1_signoff.log; \
+	if [ $$status -gt 1 ]; then echo "trial: the sign-off of round 1 could not run (exit $$status): see $(TRIAL)/logs/round1_signoff.log"; exit 1; fi
+	@for corner in $(ECO_CORNERS); do \
+	  if [ ! -s $(TRIAL_ROUND1_SIGNOFF)/parasitics/$$corner.spef ]; then echo "trial: no parasitics $(TRIAL_ROUND1_SIGNOFF)/parasitics/$$corner.spef"; exit 1; fi; \
+	done
+	@test -s $@ || { echo "trial: the sign-off of round 1 left no report $@"; exit 1; }
+
+# Round 2: hold repair by spare chains, from round 1 with its sign-off's parasitics; it
+# writes round2.odb and .def, also as final.odb and .def, the trial's layout.
+trial-round2: $(TRIAL)/round2.odb
+
+IN_trial_round2 := $(TRIAL)/round1.odb $(STAMPS)/trial_round1_signoff flow/eco/metal_trial_hold.tcl $(METAL_SCRIPTS) $(TRIAL_PERIOD_CONFIG)
+$(STAMPS)/trial_round2: $(TRIAL)/round1.odb $(TRIAL_ROUND1_SIGNOFF)/report.json
+
+$(TRIAL)/round2.odb $(TRIAL)/round2.def &: $(STAMPS)/trial_round2
+	@echo "== trial: round 2, hold repair by spare chains"
+	@rm -f $(TRIAL)/trial.equiv $(TRIAL)/trial.signoff $(TRIAL)/after.txt
+	@if ! DDM_ECO_START=$(CURDIR)/$(TRIAL)/round1.odb DDM_ECO_PARASITICS=$(CURDIR)/$(TRIAL_ROUND1_SIGNOFF)/parasitics \
+	  DDM_METAL_VARIANT=trial DDM_METAL_PERIOD=$(TRIAL_PERIOD) $(PNR) flow/eco/metal_trial_hold.tcl > $(TRIAL)/logs/round2.log 2>&1; then \
+	  tail -30 $(TRIAL)/logs/round2.log; echo "trial: round 2 failed: see $(TRIAL)/logs/round2.log"; exit 1; fi
+	@grep -E '^  (hold|chain)|^Routing|^  (setup|hold on)' $(TRIAL)/round2.txt
+
+$(TRIAL)/final.odb $(TRIAL)/final.def: $(TRIAL)/round2.odb
 
 # Stream, by the base flow's own script
 trial-stream: $(TRIAL)/final.gds
 
-IN_trial_stream := $(TRIAL)/final.odb flow/stream.tcl $(COMMON) flow/common.tcl tools/pnr.tcl $(ROUTE_VIEWS)
-$(STAMPS)/trial_stream: $(TRIAL)/final.odb
+IN_trial_stream := $(TRIAL)/round2.odb $(TRIAL)/final.odb flow/stream.tcl $(COMMON) flow/common.tcl tools/pnr.tcl $(ROUTE_VIEWS)
+$(STAMPS)/trial_stream: $(TRIAL)/round2.odb
 
 $(TRIAL)/final.gds: $(STAMPS)/trial_stream
 	@echo "== trial: stream"
@@ -134,13 +170,13 @@ negative-metal: $(TRIAL_PROBE)/report.json $(B)/base/final.odb
 	@rm -f build/own/negative/metal.txt
 	@result=PASS; lines=""; \
 	for kind in resize add; do \
-	  folder=$(B)/metal_negative_$$kind; mkdir -p $$folder; rm -f $$folder/final.odb $$folder/final.def; \
+	  folder=$(B)/metal_negative_$$kind; mkdir -p $$folder; rm -f $$folder/final.odb $$folder/final.def $$folder/negative_$$kind.odb; \
 	  DDM_ECO_START=$(CURDIR)/$(B)/base/final.odb DDM_ECO_PARASITICS=$(CURDIR)/$(TRIAL_PROBE)/parasitics \
 	    DDM_METAL_VARIANT=metal_negative_$$kind DDM_METAL_PERIOD=$(TRIAL_PERIOD) DDM_METAL_NEGATIVE=$$kind \
 	    $(PNR) flow/eco/metal_negative.tcl > $$folder/run.log 2>&1; status=$$?; \
 	  edit=$$(grep -m1 -o 'metal: \(resized\|added\) .*' $$folder/run.log); \
 	  line=$$(grep -m1 -o 'metal: refused .*' $$folder/run.log); \
-	  if [ $$status -eq 0 ] || [ -z "$$line" ] || [ -z "$$edit" ] || [ -e $$folder/final.odb ]; then \
+	  if [ $$status -eq 0 ] || [ -z "$$line" ] || [ -z "$$edit" ] || [ -e $$folder/final.odb ] || [ -e $$folder/negative_$$kind.odb ]; then \
 	    result=FAIL; line="no refusal (exit $$status; see $$folder/run.log)"; fi; \
 	  lines="$$lines$$kind: $$edit -> exit $$status, $$line"$$'\n'; \
 	done; \

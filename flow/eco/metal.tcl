@@ -372,6 +372,166 @@ proc metal_repeater {net spare} {
   return [dict create lines [list $line] nets [concat [list [$net getName] $new_name] [dict get $ties kept]] rewired $rewired]
 }
 
+# Output pin (dbITerm) of a one-output cell
+proc metal_single_output {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $outputs] != 1} {
+    error "metal: [$inst getName] has [llength $outputs] outputs, not one"
+  }
+  return [lindex $outputs 0]
+}
+
+# A chain of spare cells between NET's driver and all of its loads: the driver keeps
+# NET, which now reaches the first cell of the chain alone; each cell drives a new net
+# to the next, and the last drives every former load. The chain holds one-input cells
+# only (buffers and inverters), with an even number of inverters, so that it passes
+# the value unchanged. Returns the edit's dict (lines, nets, rewired).
+proc metal_insert_chain {net chain} {
+  set block [ddm_block]
+  set driver [eco_net_driver $net]
+  if {$driver eq "NULL"} {
+    error "metal: net [$net getName] has no driving cell"
+  }
+  set inverters 0
+  foreach inst $chain {
+    if {![metal_is_free_spare $inst]} {
+      error "metal: [$inst getName] is no free spare"
+    }
+    set cells [get_lib_cells [[$inst getMaster] getName]]
+    if {[get_property [lindex $cells 0] is_inverter]} {
+      incr inverters
+    } elseif {![get_property [lindex $cells 0] is_buffer]} {
+      error "metal: [$inst getName] is neither a buffer nor an inverter"
+    }
+  }
+  if {$inverters % 2} {
+    error "metal: the chain [join [lmap inst $chain {$inst getName}] {, }] inverts"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set nets [list [$net getName]]
+  set tie_lines {}
+  foreach inst $chain {
+    set ties [metal_take_spare $inst]
+    lappend nets {*}[dict get $ties kept]
+    lappend tie_lines {*}[dict get $ties removed]
+  }
+  # Driver's net to the first cell, then cell by cell
+  set from $net
+  foreach inst $chain {
+    metal_connect [eco_single_input $inst] $from
+    set name "[$inst getName]_net"
+    if {[$block findNet $name] ne "NULL"} {
+      error "metal: a net $name exists already"
+    }
+    set from [odb::dbNet_create $block $name]
+    metal_connect [metal_single_output $inst] $from
+    lappend nets $name
+  }
+  foreach iterm $loads {
+    metal_connect $iterm $from
+  }
+  set names [lmap inst $chain {$inst getName}]
+  set line [format "chain %s between %s (%s) and its %d loads (%s), now on %s%s" \
+    [join $names { -> }] [[$driver getInst] getName] [$net getName] [llength $loads] \
+    [join [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] {, }] \
+    [$from getName] [expr {[llength $tie_lines] ? "; spare ties left with no load and removed: [join $tie_lines {, }]" : ""}]]
+  ddm_step "metal: $line"
+  set rewired [concat $names [list [[$driver getInst] getName]] [lmap iterm $loads {[$iterm getInst] getName}]]
+  return [dict create lines [list $line] nets [lsort -unique $nets] rewired $rewired]
+}
+
+# Hold ends under MARGIN at the fast corner and, for each, the net where a delay goes:
+# on the end's worst hold path, the first net, counted from the start, whose driver is
+# a standard cell with every setup path through it at least GUARD ns of slack. A delay
+# there reaches that end and spares the paths whose setup is short. Returns a dict:
+# net name -> {ends {END SLACK ...} pin DRIVER_PIN setup SLACK}; ends with no such net
+# under the key "".
+proc metal_hold_nets {margin guard} {
+  set block [ddm_block]
+  set found [dict create]
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set chosen ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [ddm_is_flop [$inst getMaster]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $guard} {
+        continue
+      }
+      set pin_name [get_full_name $pin]
+      set net [[$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]] getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch]} {
+        continue
+      }
+      set chosen [list [$net getName] $pin_name $setup]
+      break
+    }
+    if {$chosen eq ""} {
+      dict lappend found "" $end $slack
+      continue
+    }
+    lassign $chosen net_name pin_name setup
+    if {![dict exists $found $net_name]} {
+      dict set found $net_name [dict create ends {} pin $pin_name setup $setup]
+    }
+    dict with found $net_name {
+      lappend ends $end $slack
+    }
+  }
+  return $found
+}
+
+# The nearest spare group (to a point in database units) whose cells of the given
+# kinds (spare_G_KIND) are all free: the list of those instances, in the kinds' order
+proc metal_free_group {kinds x y} {
+  set block [ddm_block]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_[a-z]+[0-9]*$} [$inst getName] -> group] || [$inst getName] ne "spare_${group}_[lindex $kinds 0]"} {
+      continue
+    }
+    set cells {}
+    foreach kind $kinds {
+      set cell [$block findInst spare_${group}_$kind]
+      if {$cell eq "NULL" || ![metal_is_free_spare $cell]} {
+        set cells {}
+        break
+      }
+      lappend cells $cell
+    }
+    if {![llength $cells]} {
+      continue
+    }
+    lassign [eco_inst_centre $inst] sx sy
+    set distance [ddm_um [expr {abs($sx - $x) + abs($sy - $y)}]]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $cells]
+    }
+  }
+  if {$best eq ""} {
+    error "metal: no spare group with free [join $kinds {, }]"
+  }
+  return $best
+}
+
 # Changed nets routed again: their wires destroyed, the incremental global route closed,
 # detailed route with antennas cured by metal bridges alone; then repair_antennas
 # -jumper_only and the route again while check_antennas finds violations
@@ -400,26 +560,28 @@ proc metal_route {touched} {
   return [dict create antennas $antennas rounds $rounds]
 }
 
-# Database and DEF of the change, as final.odb and final.def; the DEF's first line names
-# the script and the start
-proc metal_save {script start_odb} {
+# Database and DEF of the change, as NAME.odb and NAME.def and as final.odb and
+# final.def; each DEF's first line names the script and the start
+proc metal_save {name script start_odb} {
   global eco_folder eco_period metal_variant
   file mkdir $eco_folder
-  set header "# ddm, metal-only change $metal_variant (timed at $eco_period ns): written by [eco_relative $script] from [eco_relative $start_odb]\n"
-  set odb [file join $eco_folder final.odb]
-  set def [file join $eco_folder final.def]
-  write_db $odb.tmp
-  write_def $def.body
-  set out [open $def.tmp w]
-  puts -nonewline $out $header
-  set in [open $def.body r]
-  fcopy $in $out
-  close $in
-  close $out
-  file delete $def.body
-  file rename -force $def.tmp $def
-  file rename -force $odb.tmp $odb
-  ddm_step "metal: saved $odb and final.def"
+  set header "# ddm, metal-only change $metal_variant $name (timed at $eco_period ns): written by [eco_relative $script] from [eco_relative $start_odb]\n"
+  foreach stem [list $name final] {
+    set odb [file join $eco_folder $stem.odb]
+    set def [file join $eco_folder $stem.def]
+    write_db $odb.tmp
+    write_def $def.body
+    set out [open $def.tmp w]
+    puts -nonewline $out $header
+    set in [open $def.body r]
+    fcopy $in $out
+    close $in
+    close $out
+    file delete $def.body
+    file rename -force $def.tmp $def
+    file rename -force $odb.tmp $odb
+    ddm_step "metal: saved $odb and $stem.def"
+  }
 }
 
 # One metal-only change: NAME (its report NAME.txt), its SCRIPT and its edit procedures
@@ -435,7 +597,7 @@ proc metal_round {name script edits} {
   set start_odb [file normalize $::env(DDM_ECO_START)]
   set spef_dir [file normalize $::env(DDM_ECO_PARASITICS)]
   set report [file join $eco_folder $name.txt]
-  foreach stem {final.odb final.def final.gds} {
+  foreach stem [list $name.odb $name.def final.odb final.def final.gds] {
     file delete -force [file join $eco_folder $stem]
   }
   file delete -force $report
@@ -491,7 +653,7 @@ proc metal_round {name script edits} {
   }
 
   # Database, written before any extraction, which would drop the router's patches
-  metal_save $script $start_odb
+  metal_save $name $script $start_odb
 
   # The round's own estimate: wires extracted with the kit's nominal rules
   set_extraction_rules_file $ddm_rcx_rules

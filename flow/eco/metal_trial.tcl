@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow/eco/metal_trial.tcl: trial of the metal-only mode on the routed base
+# flow/eco/metal_trial.tcl: trial of the metal-only mode on the routed base, round 1
 # -----------------------------------------------------------------------------
 # Not delivered. On the routed base, timed at the fast revision's period with the
 # parasitics that sign-off extracted from it, the trial finds by query the long nets of
@@ -82,7 +82,7 @@ proc metal_edit_trial_repeater {} {
   return $result
 }
 
-set outcome [metal_round trial [info script] {metal_edit_trial_repeater}]
+set outcome [metal_round round1 [info script] {metal_edit_trial_repeater}]
 
 # The chosen path after the change, by the script's own extraction (an estimate), and
 # the path for the timing with sign-off's parasitics (mk/metal.mk, trial-after)
@@ -91,7 +91,7 @@ set slack_after [trial_path_slack [dict get $trial_choice start] $through_spare 
 set text [format "\nPath %s -> %s through %s and %s: setup slack %.3f ns before (sign-off's parasitics of the base), %.3f ns after by the script's own extraction (an estimate)\n" \
   [dict get $trial_choice start] [dict get $trial_choice end] [dict get $trial_choice through] $through_spare \
   [dict get $trial_choice slack_before] $slack_after]
-set channel [open [file join $eco_folder trial.txt] a]
+set channel [open [file join $eco_folder round1.txt] a]
 puts -nonewline $channel $text
 close $channel
 puts $text
