@@ -22,6 +22,9 @@ same rules (section 7). Base and eco stay as they are. Sections 1 to 5 and 8 des
 the procedure for both revisions; "the revision" there means eco or fast, ``REV`` its
 name, and its period is the ``clk_period`` of its sign-off configuration.
 
+Section 10 describes the metal-only mode, which changes only connections and wires on
+a routed database with spare cells, and its trial on the routed base.
+
 .. contents::
    :local:
 
@@ -30,26 +33,39 @@ name, and its period is the ``clk_period`` of its sign-off configuration.
 
 The files of the procedure are listed below.
 
-=============================  ======================================================
-file                           content
-=============================  ======================================================
-``flow/eco/eco.tcl``           procedures that every round shares (loading, count,
-                               the round's body ``eco_round``, the edits
-                               ``eco_edit_*``, placement, routing, checks, save)
-``flow/eco/round1.tcl``        eco round 1: the base database at 8.1459 ns
-``flow/eco/fast_round1.tcl``   fast round 1: the base database at 7.6368 ns
-``tools/pnr.tcl``              the repair commands with options of the placer and
-                               router that OpenROAD lacks (``ddm_eco_repair_setup``,
-                               ``ddm_eco_repair_hold``, ``ddm_eco_keep_logic``)
-``flow/report_place.tcl``      the ECO exposure report (section 5)
-``mk/eco.mk``                  make targets ``REV-probe``, ``REV-roundN``, ``eco``,
-                               ``fast``, ``eco-exposure``, ``fast-exposure``;
-                               ``signoff-eco`` and ``signoff-fast`` are in
-                               ``mk/signoff.mk``
-``signoff/ddm_eco.toml``       sign-off of the eco revision: its period, ``[frozen]``,
-                               the goal on the changed share and the power workload
-``signoff/ddm_fast.toml``      the same for the fast revision
-=============================  ======================================================
+===================================  ======================================================
+file                                 content
+===================================  ======================================================
+``flow/eco/eco.tcl``                 procedures that every round shares (loading, count,
+                                     the round's body ``eco_round``, the edits
+                                     ``eco_edit_*``, placement, routing, checks, save)
+``flow/eco/round1.tcl``              eco round 1: the base database at 8.1459 ns
+``flow/eco/fast_round1.tcl``         fast round 1: the base database at 7.6368 ns
+``tools/pnr.tcl``                    the repair commands with options of the placer and
+                                     router that OpenROAD lacks (``ddm_eco_repair_setup``,
+                                     ``ddm_eco_repair_hold``, ``ddm_eco_keep_logic``)
+``flow/report_place.tcl``            the ECO exposure report (section 5)
+``mk/eco.mk``                        make targets ``REV-probe``, ``REV-roundN``, ``eco``,
+                                     ``fast``, ``eco-exposure``, ``fast-exposure``;
+                                     ``signoff-eco`` and ``signoff-fast`` are in
+                                     ``mk/signoff.mk``
+``signoff/ddm_eco.toml``             sign-off of the eco revision: its period, ``[frozen]``,
+                                     the goal on the changed share and the power workload
+``signoff/ddm_fast.toml``            the same for the fast revision
+``flow/eco/metal.tcl``               the metal-only mode (section 10): spares, rewiring,
+                                     routing of the changed nets, the refusal
+``flow/eco/metal_trial.tcl``         round 1 of the metal-only trial: a spare repeater
+``flow/eco/metal_trial_hold.tcl``    round 2 of the trial: hold repair by spare chains
+``flow/eco/metal_after.tcl``         the trial's path timed with sign-off's parasitics
+``flow/eco/metal_negative.tcl``      edits that the mode must refuse (``make
+                                     negative-metal``)
+``mk/metal.mk``                      make targets ``trial``, ``trial-probe``,
+                                     ``trial-round1``, ``trial-round2``, ``trial-stream``,
+                                     ``trial-signoff``, ``trial-after``, ``trial-equiv``,
+                                     ``negative-metal``
+``signoff/ddm_trial.toml``           sign-off of the trial: base period, ``[frozen]`` with
+                                     ``base_layers`` against the routed base
+===================================  ======================================================
 
 Built files, all below ``build/``:
 
@@ -533,6 +549,9 @@ were not repeated on the present layout.
   "round 1: hold under the margin on changed paths" (exit 1); the round's database and
   DEF were deleted, only its report was left.
 
+* **the metal-only mode's refusal** (``flow/eco/metal.tcl``), runnable as ``make
+  negative-metal``: section 10.5.
+
 The 7.3 ns trial also shows the repair path at work: with sign-off's parasitics of the
 base, 4 ends failed setup (worst -0.631 ns); the repair added one buffer and resized
 three cells, put back the 4 unchanged cells it had shifted (among them a leaf clock
@@ -553,3 +572,233 @@ lists the moved resized cells under ``[frozen]`` ``except``.
 * A round's own timing after an edit is an estimate from the nominal extraction
   (0.338 ns setup on the unchanged base, against sign-off's 0.295 ns, which scales the
   wire capacitance by corner); only sign-off's figures count.
+
+10. Metal-only changes
+======================
+
+The base layout holds 45 groups of spare cells (``flow/spares.tcl``,
+runs/spares.txt): in each group ``spare_G_ff`` (``sg13g2_sdfrbp_1``), ``spare_G_inv0``
+and ``inv1`` (``sg13g2_inv_2``), ``nand0`` and ``nand1`` (``sg13g2_nand2_1``), ``nor0``
+and ``nor1`` (``sg13g2_nor2_1``), ``aoi`` (``sg13g2_a21oi_1``), ``oai``
+(``sg13g2_o21ai_1``), ``mux`` (``sg13g2_mux2_1``) and ``buf`` (``sg13g2_buf_4``), with
+their logic inputs on tie-low cells of their own (``spare_tie_G_K``, nets
+``spare_tie_G_K_net``, at most 8 loads each) and their outputs open. A metal-only
+change uses them where they stand, so that a later fix changes the metal and via masks
+alone.
+
+10.1 What the mode does
+-----------------------
+
+``flow/eco/metal.tcl`` holds the mode; a change is a script that sources it and calls
+``metal_round NAME SCRIPT EDITS`` with its edit procedures, as the timing rounds call
+``eco_round``. One session of the placer and router:
+
+1. reads the start database with the functional SDC at the given period
+   (``DDM_METAL_PERIOD``), the tree built and the clocks propagated, and the parasitics
+   that sign-off extracted from that database (``DDM_ECO_PARASITICS``), by the same
+   ``eco_load`` as the timing rounds; it stops if the parasitics are older than the
+   database;
+2. notes every instance, fillers, tie cells, spares and macros included: master,
+   place and orientation;
+3. opens an incremental global route and runs the edits. The edits only change
+   connections:
+
+   * ``metal_take_spare``: a free spare (every logic input on a ``spare_tie_*`` net, no
+     output on a net) leaves its tie nets; a tie net left with no load loses its wire
+     and is removed, and its tie cell stays where it is with its output open;
+   * ``metal_repeater NET SPARE``: a spare buffer's input joins NET, and the loads of
+     NET nearer to the spare than to the driver move to a new net
+     (``SPARE_net``) that the spare drives;
+   * ``metal_insert_chain NET CELLS``: a chain of free spare buffers and inverters (an
+     even number of inverters) between NET's driver and all of its loads, for delay;
+   * the queries that choose where: ``metal_long_net_candidates`` (weak drivers of
+     long nets on setup paths under a margin, away from the SRAM read paths),
+     ``metal_free_spares`` (free spares of a master, nearest first),
+     ``metal_free_group`` (the nearest group with given cells free) and
+     ``metal_hold_nets`` (for each failing hold end, the first net of its worst hold
+     path that has a given setup slack on every path through its driver);
+
+4. compares every instance with the start (below) and stops if any differs;
+5. destroys the wires of the nets that the edits changed (and of any net left without
+   wire), closes the incremental global route and routes in detail with
+   ``detailed_route -bridge_antennas``, which cures antenna violations with metal
+   bridges and adds no cell; while ``check_antennas`` finds violations, up to three
+   rounds of ``repair_antennas -jumper_only`` (bridges alone, no diode) and the route
+   again. There is no placement and no fill: the fillers stay as they are;
+6. checks the layout as the timing rounds do (legal placement, no routing marker, no
+   wiring fault, no antenna violation, every supply pin on its net) and stops on any
+   failure;
+7. compares every instance with the start again, and only then writes
+   ``build/ddm/VARIANT/NAME.odb`` and ``.def``, the same as ``final.odb`` and
+   ``final.def`` (the DEF's first line names the script and the start), and the report
+   ``NAME.txt``;
+8. extracts the wires with the kit's nominal rules and reports the timing and the hold
+   slack of every pin of the rewired instances (an estimate; sign-off's figures
+   count).
+
+10.2 What the mode refuses
+--------------------------
+
+The comparison of steps 4 and 7 takes every instance of the start and of the edited
+design: the same set of names, and for each the same master, the same place and the
+same orientation. Any instance added, removed, resized or moved or turned ends the
+script with an error that names the kind and the first instances::
+
+    metal: refused after the edits: a metal-only change adds, removes, resizes and
+    moves no cell, and this one has 1 resized (rebuffer7014 (sg13g2_buf_1 ->
+    sg13g2_buf_2)); no database written
+
+Each run first deletes the change's ``NAME.odb``, ``NAME.def``, ``final.odb``,
+``final.def`` and ``final.gds``, so a refused change leaves no database behind for a
+later stage to take. The detailed route is the only step after the edits that could
+add cells (antenna repair by repeaters or diodes), and ``-bridge_antennas`` with
+``repair_antennas -jumper_only`` rule that out; the second comparison would still stop
+the script if one were added.
+
+10.3 Sign-off configuration
+---------------------------
+
+``signoff/ddm_trial.toml`` includes ``signoff/ddm.limits.toml`` and
+``signoff/common.toml`` as the revisions do, with ``variant = "trial"`` (so its files
+are ``build/ddm/trial/final.def`` and ``final.gds``) and the base period
+(``clk_period = "8.4268"``): a metal-only change of the base is a change of the base
+revision. ``[frozen]`` compares the layout with the routed base it starts from::
+
+    [frozen]
+    start = "build/ddm/base/final.def"
+    keep = ["base_layers", "pins", "outline", "clock_tree", "logic"]
+
+``base_layers`` asks for the same cells in the same places, fill included;
+``logic`` lets only buffers, sizes, inverter pairs, cloned gates and swaps of like pins
+differ, so a spare buffer or an inverter pair joins the logic and any other spare
+(a gate, a flip-flop) taken into a function would need the resynthesized netlist as
+``files.synth``. ``signoff validate signoff/ddm_trial.toml``: "The keys, types and
+limits are valid."
+
+10.4 How to run it
+------------------
+
+``make trial`` runs the trial's stages, each stamped by the content of its inputs
+(mk/metal.mk):
+
+=========================  ==========================================================
+target                     step
+=========================  ==========================================================
+``trial-probe``            sign-off's ``slack`` and ``electrical`` of the base at
+                           7.6368 ns (``signoff run signoff/ddm_fast.toml -D
+                           variant=base -j 4 --only slack,electrical --out
+                           build/trial_probe``); its verdict does not stop the make
+``trial-round1``           ``flow/eco/metal_trial.tcl`` on the base with the probe's
+                           parasitics: build/ddm/trial/round1.{odb,def,txt}
+                           (``DDM_ECO_START``, ``DDM_ECO_PARASITICS``,
+                           ``DDM_METAL_VARIANT=trial``, ``DDM_METAL_PERIOD``)
+(round 1's sign-off)       ``signoff run signoff/ddm_trial.toml --only slack,frozen
+                           --out build/signoff_trial_round1``, whose parasitics
+                           round 2 reads; its verdict does not stop the make
+``trial-round2``           ``flow/eco/metal_trial_hold.tcl`` on round 1 with those
+                           parasitics: round2.{odb,def,txt}, and final.{odb,def}
+``trial-stream``           ``flow/stream.tcl`` with ``DDM_VARIANT=trial``: final.gds
+``trial-signoff``          ``signoff run signoff/ddm_trial.toml -j 4 --only
+                           frozen,slack,electrical,routing,antenna,equiv,placement,structure,parasitics
+                           --out build/signoff_trial``; passes only on exit 0
+``trial-after``            ``flow/eco/metal_after.tcl``: the trial's path at
+                           7.6368 ns on the base with the probe's parasitics and on
+                           the trial with its sign-off's (after.txt)
+``trial-equiv``            the project's equivalence stage on
+                           build/ddm/trial/final.odb against ``1_synth.v``
+                           (build/equiv/trial)
+``negative-metal``         the refusal, section 10.5
+=========================  ==========================================================
+
+A new metal-only change is a script like ``flow/eco/metal_trial.tcl`` with its own
+edit procedure, run with its own ``DDM_METAL_VARIANT`` folder; its sign-off
+configuration is a copy of ``signoff/ddm_trial.toml`` with that variant and the
+revision's period.
+
+10.5 The refusal seen to fail
+-----------------------------
+
+``make negative-metal`` runs ``flow/eco/metal_negative.tcl`` twice inside the mode, on
+the routed base at 7.6368 ns: the weak driver that the trial's query finds gets what
+a timing round would give it, once the next larger master of its function
+(``DDM_METAL_NEGATIVE=resize``), once a new ``sg13g2_buf_4`` after it
+(``DDM_METAL_NEGATIVE=add``). It passes only if both runs exit non-zero with the
+refusal and leave no database. Result (``build/own/negative/metal.txt``, 2026-12-24,
+commit fa4ac7d)::
+
+    PASS negative-metal: the metal-only mode refused both edits and wrote no database
+    resize: metal: resized rebuffer7014 from sg13g2_buf_1 to sg13g2_buf_2 -> exit 1,
+      metal: refused after the edits: ... 1 resized (rebuffer7014 (sg13g2_buf_1 ->
+      sg13g2_buf_2)); no database written
+    add: metal: added metal_negative_buffer8589 (sg13g2_buf_4) after rebuffer7014 on
+      net6808 -> exit 1, metal: refused after the edits: ... 1 added
+      (metal_negative_buffer8589); no database written
+
+10.6 The trial
+--------------
+
+The trial is not delivered and not part of ``make signoff``; runs/records/metal_trial.rst
+gives its report lines. Figures from ``make trial`` at commit fa4ac7d on the base of
+commit a72980f (2026-12-24, 12:30 to 13:01).
+
+At 7.6368 ns with the probe's parasitics the base has one setup end under 0.25 ns:
+``m_axis_tready`` to ``u_axis.m_axis_tvalid``, +0.229 ns (the SRAM read paths follow at
++0.348 ns). On its worst path two weak drivers have over 150 um of wire:
+``rebuffer7014`` (``sg13g2_buf_1``, 1,269.7 um routed to one load, 1.014 ns with
+1.2 ns of slew at its output) and ``u_axis._0769_`` (``sg13g2_or2_2``, the kit's largest
+OR2, 238.6 um). No SRAM read path passes either. The query takes ``net6808`` of
+``rebuffer7014``, which spends the most time on the path.
+
+* Round 1: ``spare_24_buf``, the free ``sg13g2_buf_4`` nearest to the driver
+  (145 um), becomes the repeater: its input on ``net6808``, the load
+  ``u_axis._0768_/B`` on the new net ``spare_24_buf_net``; its tie net
+  ``spare_tie_24_2_net`` keeps 4 loads. 3 nets routed again, no marker, no antenna
+  violation. Sign-off of round 1: frozen passes; hold fails at the fast corner,
+  -0.053 ns, 7 ends: the paths from ``m_axis_tready`` into ``u_axis.rd_ptr`` and
+  ``u_axis.count``, whose hold (input delay 0 ns) was +0.023 ns in the base, pass the
+  same net and became 0.08 ns faster.
+* Round 2: for those ends the query takes ``net6294`` (driver ``rebuffer6500``) and
+  ``net2179`` (driver ``rebuffer2178``), the first nets of their hold paths with over
+  1 ns of setup slack, and puts ``spare_42_buf``, ``spare_42_inv0``, ``spare_42_inv1``
+  and ``spare_41_buf``, ``spare_41_inv0``, ``spare_41_inv1`` in front of their loads.
+  12 nets routed again, no marker, no antenna violation.
+
+The path is ``m_axis_tready`` to ``u_axis.m_axis_tvalid``; ``rebuffer7014`` now takes
+0.303 ns, ``spare_24_buf`` 0.400 ns and ``u_axis._0768_`` 0.256 ns, where
+``rebuffer7014`` took 1.014 ns and ``u_axis._0768_`` 0.351 ns (build/ddm/trial/
+path_before.txt.path and path_after.txt.path).
+
+======================================================  ==========  ==========
+figure                                                  base        trial
+======================================================  ==========  ==========
+the path at 7.6368 ns, sign-off's parasitics            +0.229 ns   +0.669 ns
+worst setup at 7.6368 ns (slow corner)                  +0.229 ns   +0.348 ns
+worst hold, fast corner (sign-off)                      +0.0266 ns  +0.0220 ns
+instances added, removed, resized, moved                \-          0, 0, 0, 0
+nets rerouted (sign-off's ``frozen``)                   \-          15
+======================================================  ==========  ==========
+
+Sign-off of the trial (build/signoff_trial, at the base period 8.4268 ns): frozen 5 of
+5 (``base_layers``, ``pins``, ``outline``, ``clock_tree``, ``logic``: 0 changes each),
+slack 39 of 39 (setup +1.137 ns, hold +0.022 ns), routing 6 of 6, antenna 1 of 1,
+equiv 6 of 6, placement, structure and parasitics pass; electrical fails 18 of 19:
+``port_buffers``, ``pwdata[2]`` meets logic with no buffer. The base fails the same
+item in the probe: the base layout's ``pwdata[2]`` reaches ``u_apb._0596_`` and the
+delay cell ``hold7852`` with no port buffer, which the metal-only change did not touch.
+
+The project's own equivalence stage (build/equiv/trial) proves the RTL check, and
+its netlist check against ``1_synth.v`` ends undecided (exit 2): "registers do not pair
+one to one" (8,164 registers against 8,119), the 45 spare flip-flops, which that check
+does not yet accept; it does the same on every layout with spares.
+
+10.7 Open points
+----------------
+
+* The base layout of commit a72980f fails sign-off's ``port_buffers`` item on
+  ``pwdata[2]``; every change of it, the trial included, inherits the failure.
+* The own equivalence stage's netlist check refuses the unread spare flip-flops, so
+  ``make trial-equiv`` fails until that check accepts them.
+* The repeater that gains 0.44 ns of setup at the slow corner also takes 0.08 ns off
+  the fast-corner hold of the paths that share the net; any repeater on a path from a
+  port with a 0 ns minimum input delay needs its hold looked at, and round 2's spare
+  chains restore it to +0.022 ns at the thinnest end (``u_axis.count[1]``).

@@ -225,6 +225,16 @@ The rows are in the order of the runs.
      - 848,856 (43,002 cells); fast 848,900 (43,006)
      - e6f63b4
      - SIGNOFF PASS ddm-base, ddm-eco and ddm-fast, every own check passes: release 1.1
+   * - records/metal_trial.rst
+     - metal-only trial on the routed base of a72980f (``make trial``): spare repeater, then spare hold chains; sign-off --only frozen,slack,electrical,routing,antenna,equiv,placement,structure,parasitics
+     - +1.137 (8.4268); path +0.229 -> +0.669 at 7.6368
+     - 0.000
+     - +0.022 (fast corner; -0.053 after round 1)
+     - not run
+     - 0
+     - 863,640 (43,677 cells, none added, moved or resized)
+     - fa4ac7d
+     - metal-only mode keeps base_layers, pins, outline, clock_tree, logic (frozen 5 of 5); electrical fails on pwdata[2] as in the base; own netlist equivalence undecided on the spare flip-flops
 
 4. Records
 ==========
@@ -246,3 +256,4 @@ The records of the rows above, in the same order:
 * runs/records/signoff_release.rst
 * runs/records/fast_round1.rst
 * runs/records/signoff_release_1_1.rst
+* runs/records/metal_trial.rst
