@@ -786,18 +786,20 @@ equiv 6 of 6, placement, structure and parasitics pass; electrical fails 18 of 1
 item in the probe: the base layout's ``pwdata[2]`` reaches ``u_apb._0596_`` and the
 delay cell ``hold7852`` with no port buffer, which the metal-only change did not touch.
 
-The project's own equivalence stage (build/equiv/trial) proves the RTL check, and
-its netlist check against ``1_synth.v`` ends undecided (exit 2): "registers do not pair
-one to one" (8,164 registers against 8,119), the 45 spare flip-flops, which that check
-does not yet accept; it does the same on every layout with spares.
+The project's own equivalence stage (``make trial-equiv``, build/equiv/trial, after
+the stage learned to accept unread spare registers by name, merged at commit 500e883;
+13:06): "PASS: both checks equivalent; 45 spare registers (spare_*) read by nothing in
+functional mode"; the netlist check pairs 8,119 registers with ``1_synth.v`` (exit 0),
+the RTL check is equivalent (exit 0). The seven spare buffers and inverters now in
+functional nets are combinational and pass through the proof as buffers. Before that
+merge the netlist check had ended undecided (exit 2, "registers do not pair one to
+one", 8,164 registers against 8,119).
 
 10.7 Open points
 ----------------
 
 * The base layout of commit a72980f fails sign-off's ``port_buffers`` item on
   ``pwdata[2]``; every change of it, the trial included, inherits the failure.
-* The own equivalence stage's netlist check refuses the unread spare flip-flops, so
-  ``make trial-equiv`` fails until that check accepts them.
 * The repeater that gains 0.44 ns of setup at the slow corner also takes 0.08 ns off
   the fast-corner hold of the paths that share the net; any repeater on a path from a
   port with a 0 ns minimum input delay needs its hold looked at, and round 2's spare

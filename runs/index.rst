@@ -234,7 +234,7 @@ The rows are in the order of the runs.
      - 0
      - 863,640 (43,677 cells, none added, moved or resized)
      - fa4ac7d
-     - metal-only mode keeps base_layers, pins, outline, clock_tree, logic (frozen 5 of 5); electrical fails on pwdata[2] as in the base; own netlist equivalence undecided on the spare flip-flops
+     - metal-only mode keeps base_layers, pins, outline, clock_tree, logic (frozen 5 of 5); electrical fails on pwdata[2] as in the base; own equivalence passes (45 spare registers left out)
 
 4. Records
 ==========

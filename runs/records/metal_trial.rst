@@ -9,7 +9,7 @@ Run record: metal-only trial
 1. Run
 ======
 
-``make -k trial`` at commit fa4ac7d on the routed base of commit a72980f
+``make -k trial`` at commit fa4ac7d (and ``make trial-equiv`` again at 500e883) on the routed base of commit a72980f
 (build/ddm/base/final.odb, 45 spare groups), 2026-12-24 12:30 to 13:01; ``make
 negative-metal`` at the same commit. The trial is not delivered and not part of ``make
 signoff``; doc/eco.rst, section 10, describes the mode and the stages. Logs:
@@ -109,7 +109,8 @@ The path with sign-off's parasitics (build/ddm/trial/after.txt)::
    whole layout at 7.6368 ns: setup 0.348 ns (slow corner), 0 failing ends, TNS 0.000 ns; hold 0.022 ns (both corners), 0 failing ends
    hold through spare_24_buf/X at the fast corner: 0.0221 ns, m_axis_tready -> u_axis.count[1]$_DFF_PP0_/D
 
-The project's own equivalence stage (build/equiv/trial/result.txt)::
+The project's own equivalence stage (build/equiv/trial/result.txt) in the make run at
+fa4ac7d, before the stage accepted spare registers::
 
    FAIL  netlist  exit 2     7.1 s  layout netlist = 1_synth.v
          verdict: INCONCLUSIVE
@@ -117,6 +118,16 @@ The project's own equivalence stage (build/equiv/trial/result.txt)::
          why: registers do not pair one to one: a port or a register's pin rests on a register
          that has no partner, such as a copy or a cloned clock gate
    PASS  rtl      exit 0     4.6 s  layout netlist = RTL
+
+and ``make trial-equiv`` again after that stage was merged (commit 500e883, 13:06, same
+database; ``make equiv-cts`` passes there with 45 spare registers)::
+
+   PASS  spares   45 spare registers (spare_*) read by nothing in functional mode: their outputs
+         reach 45 pins that functional mode does not read, 45 outputs open
+   PASS  netlist  exit 0     0.6 s  layout netlist = 1_synth.v
+         compare points (golden, netlist): 26163 42349; registers: 8119 8119; one-sided: 0 0
+   PASS  rtl      exit 0     4.5 s  layout netlist = RTL
+   PASS: both checks equivalent; 45 spare registers (spare_*) read by nothing in functional mode
 
 ``make negative-metal`` (build/own/negative/metal.txt)::
 
@@ -146,9 +157,10 @@ The base layout has no port buffer on ``pwdata[2]``: its net reaches ``u_apb._05
 (``sg13g2_nor4_1``) and the delay cell ``hold7852`` straight from the port. Sign-off's
 electrical check fails there in the base's probe and in the trial alike.
 
-The own equivalence stage pairs registers one to one and the layout holds 45 spare
-flip-flops more than ``1_synth.v``; its netlist check stops undecided on every layout
-with spares.
+The own equivalence stage paired registers one to one, and the layout holds 45 spare
+flip-flops more than ``1_synth.v``: its netlist check stopped undecided on every layout
+with spares until it learned to leave out registers named ``spare_*`` that nothing
+reads in functional mode.
 
 4. Fix
 ======
@@ -156,8 +168,7 @@ with spares.
 Round 2 delays only the branches of the failing hold ends with spare chains (a
 ``sg13g2_buf_4`` and an inverter pair each, from groups 42 and 41), at nets whose
 drivers keep over 2.1 ns of setup slack at 7.6368 ns. Both rounds changed connections
-and wires only. The missing port buffer and the equivalence of the spare flip-flops
-are not changed by the trial.
+and wires only. The missing port buffer is not changed by the trial.
 
 5. Figures before and after
 ===========================
@@ -200,4 +211,4 @@ figures at the base period.
      - 8 pass, electrical fails (pwdata[2])
    * - own equivalence
      - not run
-     - RTL check equivalent; netlist check undecided (spare flip-flops)
+     - equivalent to ``1_synth.v`` (8,119 registers paired, 45 spare registers left out) and to the RTL
