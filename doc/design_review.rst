@@ -16,8 +16,9 @@ Two reviews of the plan against the block's requirements, by reading. The first 
 the findings DR-1 to DR-11: ordinary operation, limits, errors and mode changes, and
 the budgets. The second gave four cases, items 1 to 4, at the meeting points of
 overrun, map labels and the resets of the two domains; doc/verification.rst calls them
-cases A to D. Every fix is in the plan (doc/plan.rst) and the design; no requirement
-was eased.
+cases A to D. A third review, of the second base with spare cells (doc/plan.rst,
+section 12), gave DR-12 to DR-16. Every fix is in the plan (doc/plan.rst), the design
+or the flow; no requirement was eased.
 
 2. Severity
 ===========
@@ -171,3 +172,71 @@ finding of their own. The SRAM read path has about 0.65 ns of slack at 8.146 ns,
 1.0 ns, so its capture registers are clocked no earlier than their macro
 (runs/10_route_clocks.txt checks it). SRAM input hold of 0.85 to 1.05 ns at the slow
 corner needs delay cells on about 840 macro inputs (runs/records/hold_repair.rst).
+
+5. Findings on the second base
+==============================
+
+The third review read the plan of the second base (spare cells, held reset trees,
+metal-only changes, committed views). Its findings are in the flow and the project's
+checks; the table names the run or test that shows each fix. "Release 2.0 run" is the
+clean ``make signoff`` of the release (runs/records/signoff_release_2_0.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - id
+     - failing case
+     - grade
+     - fix
+     - test or run that covers it
+   * - DR-12
+     - Spare inputs on the shared tie cells stopped the place stage: the shared-tie
+       stage refuses an inverter on a tie net and takes a buffer on one for a constant
+       buffer, and every group holds inverters and a buffer.
+     - high
+     - Spares have tie cells of their own (``spare_tie_*``, at most 8 loads);
+       ``flow/ties.tcl`` leaves ``spare_*`` ties and their loads alone.
+     - the place stage of the second base (runs/cell_growth.txt: 630 spare cells from
+       the spare stage to routing); ``make check-placed`` (every cell of the 45 groups,
+       logic inputs on the group's ties, outputs open) and its negative test.
+   * - DR-13
+     - The project's own equivalence check refused the spare flip-flops (no partner in
+       the synthesized netlist, read only by the next scan input), so the clock-tree
+       equivalence and every round's equivalence would fail.
+     - high
+     - The check accepts registers that nothing reads in functional mode only under
+       the name ``spare_*`` (tools/equiv/spares.py), and its pass line counts them.
+     - ``make equiv-cts`` and each round's equivalence stage pass with 45 spare
+       registers; ``make negative-equiv`` fails a spare flip-flop read by a
+       functional gate, a spare gate wired into a functional net and an unread
+       register not named ``spare_*``.
+   * - DR-14
+     - Committed views under sign-off's rebuilt check had nothing to compare with:
+       nothing in ``make signoff`` built the views.
+     - medium
+     - ``make signoff`` builds the base, the rounds and the views before the whole
+       sign-offs; ``make views-commit`` renews the committed views (views/) whenever
+       a layout changes.
+     - sign-off's rebuilt check in all three revisions of the release 2.0 run.
+   * - DR-15
+     - All spare flip-flops on ``clk`` with their resets tied off could not become a
+       status bit of the ``pclk`` register file, nor hold a known value after reset.
+     - medium
+     - Spare flip-flops in the APB area on ``pclk`` (2 of 45), the others on ungated
+       ``clk`` leaves; each sink of its tree from the tree's build, ``RESET_B`` on its
+       domain's reset tree, D tied low, stitched into its domain's chains.
+     - clock checks, scan flush and four-state reset check of each revision, which
+       include the spare flip-flops; the reset report (850 ``clk`` and 302 ``pclk``
+       reset pins); the metal-only trial.
+   * - DR-16
+     - The metal-only trial aimed at paths with no long net: the fast grade's worst
+       paths are SRAM reads into capture registers beside the pins.
+     - medium
+     - The trial buffers a net longer than 150 um of a weak driver on a path under
+       0.25 ns at 7.6368 ns, away from the SRAM read nets, from the second base's
+       routed database.
+     - ``make trial`` (runs/records/metal_trial.rst): the path's slack before and
+       after, and the trial's sign-off (frozen with ``base_layers``, ``pins``,
+       ``outline``, ``clock_tree`` and ``logic``; slack; electrical; routing;
+       antenna) and equivalence.
