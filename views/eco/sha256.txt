@@ -1,4 +1,4 @@
-6761424b094e2a26cc4a8b7e588b9292927b14b08e9fd478ea0aeabb09bca6a7  ddm.gds
-89db4169a79f7f8bec128c41f44c2a4e4c06d717cddfbf6d4bedd21b36bd3ca0  ddm_slow_1p08V_125C.spef
-201e2428b4330acc05bc47a655f5d62ee46d1f0255c78e7385db7a200e9e0973  ddm_typ_1p20V_25C.spef
-1cebfcea5aee3aaafeaa088a3b4c0021e8c37130b6b8f2dee33e02bdbf228671  ddm_fast_1p32V_m40C.spef
+50118871512452767dc3581c476c694bb61cb0adb2d66ecfac8cd340b20cff91  ddm.gds
+1de5c1badccc8c8564d8227881f0779769778005440a5aed95294d841a113999  ddm_slow_1p08V_125C.spef
+b911fe49d547e8ec8601ae098b3598383a69c4e33368c5b06d8e168e9f92b63e  ddm_typ_1p20V_25C.spef
+fc5b588384a756ef2f30774a54b8c4b82204eb53390b1c7d5d57fb6cbff839fc  ddm_fast_1p32V_m40C.spef
