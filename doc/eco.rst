@@ -298,14 +298,67 @@ flow's nominal extraction. Sign-off scales every wire capacitance by 1.12 at the
 corner and by 0.88 at the fast one, so the two differ by up to some 0.17 ns of setup
 slack on the worst path; runs/records/setup_gap.rst compares them.
 
-6. Results
-==========
+6. Results of the eco revision
+==============================
+
+The figures of sections 6.1 to 6.3 come from ``make eco`` on the second base (doc/plan.rst,
+section 12) at commit c875465 (build/eco_probe, build/ddm/eco/round1.txt,
+build/equiv/eco_round1, build/signoff_eco_round1; record
+runs/records/rounds_2_0.rst). The release 2.0 run repeats them from a clean checkout
+(runs/records/signoff_release_2_0.rst).
+
+6.1 Probe of the base at 8.1459 ns
+----------------------------------
+
+``build/eco_probe``: slack 39 of 39 and electrical 19 of 19 pass; setup +0.621 ns,
+hold +0.047 ns, no failing end. The second base meets the ECO period everywhere, as
+its repairs aimed at a setup margin that reaches 8.1459 ns (DR-8).
+
+6.2 Exposure
+------------
+
+``runs/eco_exposure.txt``: 0 failing ends, 0 cells on failing paths, against an
+allowance of 1,738 instances (4 % of 43,472 instances, macros included).
+
+6.3 Round 1
+-----------
+
+The round's edits follow the paths of the probe: no port lacks a buffer, and setup and
+hold lie above the round's margins (0.05 and 0.02 ns), so neither edit changes
+anything:
+
+* timing with sign-off's parasitics of the base: setup 0.621 ns, hold 0.047 ns;
+* edits: port buffers 0; timing repair none;
+* changes: 0 added, 0 resized, 0 moved, 0 removed of 43,466 instances, 0 % of the 4 %
+  allowance (1,738 instances); 0 nets routed again;
+* equivalence (``build/equiv/eco_round1/result.txt``): netlist check against
+  ``1_synth.v`` and RTL check both equivalent (exit 0), 45 spare registers read by
+  nothing in functional mode;
+* sign-off of the round (``build/signoff_eco_round1``): frozen 5 of 5, slack 39 of 39,
+  electrical 19 of 19; setup 0.6215 ns, hold 0.0466 ns.
+
+The eco database is the second base's, signed off at 8.1459 ns. No second round was
+needed.
+
+6.4 Whole sign-off of the revision
+----------------------------------
+
+``make signoff`` runs the whole sign-off of the revision (``signoff run
+signoff/ddm_eco.toml``, build/signoff_eco); its verdict line is in runs/signoff_eco.txt,
+its figures in runs/signoff.csv and in the README.
+
+6.5 The first base (release 1.1)
+--------------------------------
+
+The first base (43,002 placed cells, no spares) was signed off at 8.1459 ns by the same
+round, which changed no instance either (runs/records/eco_round1.rst,
+runs/records/signoff_release_1_1.rst). Its figures, kept for comparison:
 
 The figures come from ``make eco`` inside the release run, ``make signoff`` on a clean
 checkout (runs/records/signoff_release.rst), on the base layout of 43,002 placed cells.
 
-6.1 Probe of the base at 8.1459 ns
-----------------------------------
+6.5.1 Probe of the base at 8.1459 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``build/eco_probe``: slack and electrical pass, 39 and 19 items. The table gives the
 worst paths.
@@ -325,14 +378,14 @@ The base already meets the ECO period everywhere: its placement and routing repa
 aimed at a setup margin that reaches 8.1459 ns (DR-8), and hold does not depend on the
 period.
 
-6.2 Exposure
-------------
+6.5.2 Exposure
+~~~~~~~~~~~~~~
 
 ``runs/eco_exposure.txt``: 0 failing ends, 0 cells on failing paths, against an
 allowance of 1,720 instances (4 % of 43,008 instances, macros included).
 
-6.3 Round 1
------------
+6.5.3 Round 1
+~~~~~~~~~~~~~
 
 ``make eco-round1`` (``build/ddm/eco/round1.txt``):
 
@@ -355,8 +408,8 @@ allowance of 1,720 instances (4 % of 43,008 instances, macros included).
 Round 1 changed no instance; the eco database is the base's with one net routed again,
 signed off at the new period of 8.1459 ns. No second round was needed.
 
-6.4 Whole sign-off of the revision
-----------------------------------
+6.5.4 Whole sign-off of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` runs the whole sign-off of the revision (``signoff run
 signoff/ddm_eco.toml``, build/signoff_eco); its verdict line is in runs/signoff_eco.txt
@@ -365,14 +418,80 @@ and its figures in runs/signoff.csv.
 7. The fast revision at 130.944 MHz
 ===================================
 
+The figures of sections 7.1 to 7.5 come from ``make fast`` on the second base at commit
+c875465 (build/fast_probe, build/ddm/fast/round1.txt, build/equiv/fast_round1,
+build/signoff_fast_round1; record runs/records/rounds_2_0.rst). The release 2.0 run
+repeats them from a clean checkout (runs/records/signoff_release_2_0.rst).
+
+7.1 Probe of the base at 7.6368 ns
+----------------------------------
+
+``build/fast_probe``: slack 39 of 39 and electrical 19 of 19 pass; setup +0.112 ns,
+hold +0.047 ns, no failing end. The worst setup paths start at ``u_nci.s3_pair`` (the
+flag of the bin pair in the noncoherent accumulation): to ``u_nci.ev_bin_sat``
+(+0.112 ns), ``u_nci.din_r[63]`` (+0.175 ns), ``u_nci.map_st[3]`` (+0.177 ns),
+``u_nci.din_r[61]`` (+0.206 ns) and ``u_nci.held_st[3]`` (+0.235 ns).
+
+7.2 Exposure
+------------
+
+``runs/fast_exposure.txt``: 0 failing ends, 0 cells on failing paths at 7.6368 ns.
+
+7.3 Round 1: edits from the paths
+---------------------------------
+
+* hold chains (``eco_edit_hold_chains``): no setup end under 0.05 ns, so none moved;
+* wire buffers (``eco_edit_long_wires``): on the worst paths of the ends under 0.25 ns,
+  two ``sg13g2_a22oi_1`` gates (no larger size in the kit) drive long nets of the
+  bin data into ``u_nci.din_r``: ``eco_wire_buffer8635`` (``sg13g2_buf_4``) after
+  ``u_nci._1000_`` (net ``u_nci._0078_``, 235 um; setup of ``u_nci.din_r[63]``
+  0.175 to 0.377 ns as the round times it) and ``eco_wire_buffer8636`` after
+  ``u_nci._1012_`` (net ``u_nci._0090_``, 212 um);
+* repair: none (setup and hold above the margins of 0.05 and 0.02 ns);
+* changes: 2 added, 0 resized, 0 moved, 0 removed of 43,466 instances: 0.0046 % of
+  the 4 % allowance (1,738 instances); 4 nets routed again; no routing marker, wiring
+  fault or antenna violation; hold on the pins of the new cells at least 0.400 ns;
+* equivalence (``build/equiv/fast_round1/result.txt``): netlist check against
+  ``1_synth.v`` and RTL check both equivalent (exit 0), 45 spare registers read by
+  nothing in functional mode;
+* sign-off of the round (``build/signoff_fast_round1``): frozen 5 of 5, slack 39 of
+  39, electrical 19 of 19; setup 0.1123 ns, hold 0.0466 ns.
+
+The worst path, ``u_nci.s3_pair`` to ``u_nci.ev_bin_sat``, keeps +0.112 ns by sign-off's
+timing: it is not among the buffered nets, and it meets the period. One round closed the
+grade; no second round was needed.
+
+7.4 What the paths leave
+------------------------
+
+At 7.6368 ns the worst paths of the second base are the status logic of
+``u_nci`` (+0.112 ns) and the SRAM reads (+0.442 ns at the capture registers beside the
+macro pins, runs/fast_exposure.txt). With the clock tree and the macros frozen, the SRAM
+reads bound any grade of this base near 7.6368 - 0.442 = 7.19 ns; the ``u_nci`` paths
+can still be buffered or sized by a later round.
+
+7.5 Whole sign-off
+------------------
+
+``make signoff`` runs the whole sign-off of the revision (``signoff run
+signoff/ddm_fast.toml``, build/signoff_fast); its verdict line is in
+runs/signoff_fast.txt, its figures in runs/signoff.csv and in the README.
+
+7.6 The first base (release 1.1)
+--------------------------------
+
+On the first base (43,002 placed cells) the probe at 7.6368 ns found one failing end,
+and round 1 moved a hold chain, added two wire buffers and two hold buffers
+(runs/records/fast_round1.rst). Its analysis, kept for comparison:
+
 The figures of this section come from ``make fast`` at commit 59dc244 (build of
 2026-12-24 06:24 to 06:27: build/fast_probe, build/ddm/fast/round1.txt,
 build/equiv/fast_round1, build/signoff_fast_round1; record
 runs/records/fast_round1.rst). The release 1.1 run (runs/records/signoff_release_1_1.rst)
 repeats them from a clean checkout.
 
-7.1 Probe of the base at 7.6368 ns
-----------------------------------
+7.6.1 Probe of the base at 7.6368 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``build/fast_probe`` (sign-off's slack and electrical checks of the base layout at
 7.6368 ns): electrical passes 19 of 19; slack fails 1 of 39 items: 1 of 16,922 setup
@@ -390,15 +509,15 @@ path                                                    base      at 7.6368
 ``CT0`` read data to ``u_ctm.cap[0][19]`` (SRAM read)   +1.072    +0.282
 ======================================================  ========  ===========
 
-7.2 Exposure
-------------
+7.6.2 Exposure
+~~~~~~~~~~~~~~
 
 ``make fast-exposure`` (runs/fast_exposure.txt, the base timed with the fast probe's
 parasitics): 1 failing end and 21 cells on its failing path, 1.2 % of the allowance of
 1,720 instances.
 
-7.3 The stream valid path
--------------------------
+7.6.3 The stream valid path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The path runs from the port buffer ``input7`` (``sg13g2_buf_1``, 59 fF at 0.31 ns of
 slew) through a string of inverters and three ``sg13g2_buf_1`` (``rebuffer2357``,
@@ -445,8 +564,8 @@ port, and no single size closes setup; the three buffers in series together woul
 some 0.25 ns, with no margin. With the chain moved, the path has 2.3 ns of slack, so
 none of them is sized.
 
-7.4 The NCO power path
-----------------------
+7.6.4 The NCO power path
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``u_nci._1000_`` (``sg13g2_a22oi_1``; the kit has no larger AND-OR-invert of this form)
 sits beside its inputs at x = 1,332 um and drives a net of 274 um to its three loads
@@ -454,8 +573,8 @@ near x = 1,577 um: 77 fF, 1.02 ns of slew, 0.815 ns of delay. ``u_nci._1002_``, 
 neighbour on the next bit, drives a 255 um net the same way. Round 1 puts an
 ``sg13g2_buf_4`` at each gate's output, which then drives the long net.
 
-7.5 Round 1
------------
+7.6.5 Round 1
+~~~~~~~~~~~~~
 
 ``build/ddm/fast/round1.txt``:
 
@@ -487,8 +606,8 @@ neighbour on the next bit, drives a 255 um net the same way. Round 1 puts an
 
 One round closed the grade; no second round was needed.
 
-7.6 What the SRAM read paths leave
-----------------------------------
+7.6.6 What the SRAM read paths leave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After round 1 the worst setup path is an SRAM read, ``CT0`` data to
 ``u_ctm.cap[0][19]``: +0.282 ns at 7.6368 ns. The path is the macro's clock-to-output
@@ -498,8 +617,8 @@ shortens it: the macro, its clock pin and the tree are frozen, and the capture
 registers are placed beside the macro pins. With the clock tree frozen, any grade of
 this block therefore ends near 7.6368 - 0.282 = 7.35 ns (136 MHz).
 
-7.7 Whole sign-off
-------------------
+7.6.7 Whole sign-off
+~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` runs the whole sign-off of the revision (``signoff run
 signoff/ddm_fast.toml``, build/signoff_fast); its verdict line is in
@@ -562,16 +681,16 @@ lists the moved resized cells under ``[frozen]`` ``except``.
 9. Open points
 ==============
 
-* The ECO changed nothing, because the base meets 8.1459 ns with 0.295 ns of setup slack
-  by sign-off's timing. If the base is laid out again, ``make eco`` probes it again and
-  round 1 repairs what it then finds; a repair that moves resized cells needs their
-  names under ``[frozen]`` ``except`` (section 4).
-* Hold at the stream outputs is thin (0.018 ns as the round times it, 0.0315 ns by
-  sign-off): a round that must add hold cells there finds no room in the rows beside
-  the stream pins.
+* On the second base the eco round changes nothing and the fast round adds two
+  buffers: the base meets 8.1459 ns with 0.621 ns and 7.6368 ns with 0.112 ns of setup
+  slack by sign-off's timing. A repair that moves resized cells would need their names
+  under ``[frozen]`` ``except`` (section 4).
+* Hold at the fast corner is 0.047 ns at its worst (an SRAM data input of CT0); a
+  round that must add hold cells there uses the room in front of the macro pins.
 * A round's own timing after an edit is an estimate from the nominal extraction
-  (0.338 ns setup on the unchanged base, against sign-off's 0.295 ns, which scales the
-  wire capacitance by corner); only sign-off's figures count.
+  (0.771 ns setup on the unchanged second base at 8.1459 ns, against sign-off's
+  0.621 ns, which scales the wire capacitance by corner); only sign-off's figures
+  count.
 
 10. Metal-only changes
 ======================
@@ -719,88 +838,75 @@ revision's period.
 -----------------------------
 
 ``make negative-metal`` runs ``flow/eco/metal_negative.tcl`` twice inside the mode, on
-the routed base at 7.6368 ns: the weak driver that the trial's query finds gets what
-a timing round would give it, once the next larger master of its function
-(``DDM_METAL_NEGATIVE=resize``), once a new ``sg13g2_buf_4`` after it
-(``DDM_METAL_NEGATIVE=add``). It passes only if both runs exit non-zero with the
-refusal and leave no database. Result (``build/own/negative/metal.txt``, 2026-12-24,
-commit fa4ac7d)::
+the routed base at 7.6368 ns: a weak driver that the trial's query finds gets what a
+timing round would give it, once another size of its function, the next larger or
+else the next smaller (``DDM_METAL_NEGATIVE=resize``, on the candidate with the most
+time on its path among those that have another size), once a new ``sg13g2_buf_4``
+after it (``DDM_METAL_NEGATIVE=add``). It passes only if both runs exit non-zero with
+the refusal and leave no database. Result on the second base
+(``build/own/negative/metal.txt``, 2026-12-24 13:29)::
 
     PASS negative-metal: the metal-only mode refused both edits and wrote no database
-    resize: metal: resized rebuffer7014 from sg13g2_buf_1 to sg13g2_buf_2 -> exit 1,
-      metal: refused after the edits: ... 1 resized (rebuffer7014 (sg13g2_buf_1 ->
-      sg13g2_buf_2)); no database written
-    add: metal: added metal_negative_buffer8589 (sg13g2_buf_4) after rebuffer7014 on
-      net6808 -> exit 1, metal: refused after the edits: ... 1 added
-      (metal_negative_buffer8589); no database written
+    resize: metal: resized u_nci._1399_ from sg13g2_nand2_2 to sg13g2_nand2_1 -> exit 1,
+      metal: refused after the edits: ... 1 resized (u_nci._1399_ (sg13g2_nand2_2 ->
+      sg13g2_nand2_1)); no database written
+    add: metal: added metal_negative_buffer8635 (sg13g2_buf_4) after u_nci._1000_ on
+      u_nci._0078_ -> exit 1, metal: refused after the edits: ... 1 added
+      (metal_negative_buffer8635); no database written
 
 10.6 The trial
 --------------
 
 The trial is not delivered and not part of ``make signoff``; runs/records/metal_trial.rst
-gives its report lines. Figures from ``make trial`` at commit fa4ac7d on the base of
-commit a72980f (2026-12-24, 12:30 to 13:01).
+gives its report lines (run B, on the second base as released, 2026-12-24 13:20 to
+13:29; run A, on an earlier layout with spares, is kept there).
 
-At 7.6368 ns with the probe's parasitics the base has one setup end under 0.25 ns:
-``m_axis_tready`` to ``u_axis.m_axis_tvalid``, +0.229 ns (the SRAM read paths follow at
-+0.348 ns). On its worst path two weak drivers have over 150 um of wire:
-``rebuffer7014`` (``sg13g2_buf_1``, 1,269.7 um routed to one load, 1.014 ns with
-1.2 ns of slew at its output) and ``u_axis._0769_`` (``sg13g2_or2_2``, the kit's largest
-OR2, 238.6 um). No SRAM read path passes either. The query takes ``net6808`` of
-``rebuffer7014``, which spends the most time on the path.
+At 7.6368 ns with the probe's parasitics the second base has no failing end; the setup
+ends under 0.25 ns all start at ``u_nci.s3_pair``. On their worst paths three weak
+drivers have over 150 um of wire: ``u_nci._1399_`` (``sg13g2_nand2_2``, 167.5 um),
+``u_nci._1000_`` (``sg13g2_a22oi_1``, no larger size in the kit, 244.3 um to 3 loads,
+0.741 ns on the path) and ``u_nci._1066_`` (``sg13g2_and2_2``, 191.3 um). No SRAM read
+path passes any of them. The query takes them in the order of their drivers' time on
+the path, and for each the first of the four free spare buffers nearest to the driver
+that lies nearer than the driver to one of its loads: ``u_nci._0078_`` of
+``u_nci._1000_`` with ``spare_24_buf`` (227.5 um from the driver; ``spare_23_buf``, at
+40 um, lies nearer to the driver than to any load and would serve nothing).
 
-* Round 1: ``spare_24_buf``, the free ``sg13g2_buf_4`` nearest to the driver
-  (145 um), becomes the repeater: its input on ``net6808``, the load
-  ``u_axis._0768_/B`` on the new net ``spare_24_buf_net``; its tie net
-  ``spare_tie_24_2_net`` keeps 4 loads. 3 nets routed again, no marker, no antenna
-  violation. Sign-off of round 1: frozen passes; hold fails at the fast corner,
-  -0.053 ns, 7 ends: the paths from ``m_axis_tready`` into ``u_axis.rd_ptr`` and
-  ``u_axis.count``, whose hold (input delay 0 ns) was +0.023 ns in the base, pass the
-  same net and became 0.08 ns faster.
-* Round 2: for those ends the query takes ``net6294`` (driver ``rebuffer6500``) and
-  ``net2179`` (driver ``rebuffer2178``), the first nets of their hold paths with over
-  1 ns of setup slack, and puts ``spare_42_buf``, ``spare_42_inv0``, ``spare_42_inv1``
-  and ``spare_41_buf``, ``spare_41_inv0``, ``spare_41_inv1`` in front of their loads.
-  12 nets routed again, no marker, no antenna violation.
-
-The path is ``m_axis_tready`` to ``u_axis.m_axis_tvalid``; ``rebuffer7014`` now takes
-0.303 ns, ``spare_24_buf`` 0.400 ns and ``u_axis._0768_`` 0.256 ns, where
-``rebuffer7014`` took 1.014 ns and ``u_axis._0768_`` 0.351 ns (build/ddm/trial/
-path_before.txt.path and path_after.txt.path).
+* Round 1: ``spare_24_buf`` becomes the repeater: its input on ``u_nci._0078_``, the
+  three far loads (``u_nci._1001_/B``, ``u_nci._1613_/A1``, ``u_nci._1614_/A1``) on the
+  new net ``spare_24_buf_net``; its tie net ``spare_tie_24_2_net`` keeps 4 loads. 3 nets
+  routed again, no marker, no antenna violation, no diode. Sign-off of round 1: frozen
+  5 of 5, slack 39 of 39.
+* Round 2 (hold by spare chains) finds no hold end under 0 ns and changes nothing.
 
 ======================================================  ==========  ==========
 figure                                                  base        trial
 ======================================================  ==========  ==========
-the path at 7.6368 ns, sign-off's parasitics            +0.229 ns   +0.669 ns
-worst setup at 7.6368 ns (slow corner)                  +0.229 ns   +0.348 ns
-worst hold, fast corner (sign-off)                      +0.0266 ns  +0.0220 ns
+the path at 7.6368 ns, sign-off's parasitics            +0.175 ns   +0.279 ns
+worst setup at 7.6368 ns (slow corner)                  +0.112 ns   +0.111 ns
+worst hold, fast corner (sign-off)                      +0.047 ns   +0.047 ns
 instances added, removed, resized, moved                \-          0, 0, 0, 0
-nets rerouted (sign-off's ``frozen``)                   \-          15
+nets rerouted (sign-off's ``frozen``)                   \-          3
 ======================================================  ==========  ==========
+
+The path is ``u_nci.s3_pair`` to ``u_nci.din_r[63]``. The worst end of the layout,
+``u_nci.ev_bin_sat``, lies on another branch and keeps its slack.
 
 Sign-off of the trial (build/signoff_trial, at the base period 8.4268 ns): frozen 5 of
 5 (``base_layers``, ``pins``, ``outline``, ``clock_tree``, ``logic``: 0 changes each),
-slack 39 of 39 (setup +1.137 ns, hold +0.022 ns), routing 6 of 6, antenna 1 of 1,
-equiv 6 of 6, placement, structure and parasitics pass; electrical fails 18 of 19:
-``port_buffers``, ``pwdata[2]`` meets logic with no buffer. The base fails the same
-item in the probe: the base layout's ``pwdata[2]`` reaches ``u_apb._0596_`` and the
-delay cell ``hold7852`` with no port buffer, which the metal-only change did not touch.
-
-The project's own equivalence stage (``make trial-equiv``, build/equiv/trial, after
-the stage learned to accept unread spare registers by name, merged at commit 500e883;
-13:06): "PASS: both checks equivalent; 45 spare registers (spare_*) read by nothing in
-functional mode"; the netlist check pairs 8,119 registers with ``1_synth.v`` (exit 0),
-the RTL check is equivalent (exit 0). The seven spare buffers and inverters now in
-functional nets are combinational and pass through the proof as buffers. Before that
-merge the netlist check had ended undecided (exit 2, "registers do not pair one to
-one", 8,164 registers against 8,119).
+slack 39 of 39, electrical 19 of 19, routing 6 of 6, antenna 1 of 1, equiv 6 of 6,
+placement, structure and parasitics pass. The project's own equivalence stage
+(``make trial-equiv``, build/equiv/trial): "PASS: both checks equivalent; 45 spare
+registers (spare_*) read by nothing in functional mode"; the spare buffer now in a
+functional net is combinational and passes through the proof as a buffer.
 
 10.7 Open points
 ----------------
 
-* The base layout of commit a72980f fails sign-off's ``port_buffers`` item on
-  ``pwdata[2]``; every change of it, the trial included, inherits the failure.
-* The repeater that gains 0.44 ns of setup at the slow corner also takes 0.08 ns off
-  the fast-corner hold of the paths that share the net; any repeater on a path from a
-  port with a 0 ns minimum input delay needs its hold looked at, and round 2's spare
-  chains restore it to +0.022 ns at the thinnest end (``u_axis.count[1]``).
+* A repeater speeds up every path through its net: on run A's layout, a repeater on a
+  path from ``m_axis_tready`` (0 ns minimum input delay) took 0.08 ns off the
+  fast-corner hold of the paths sharing the net and needed a second round of spare
+  chains (runs/records/metal_trial.rst, section 4). Any metal-only change needs the
+  hold of the paths through its nets looked at; the mode's report gives it for the
+  rewired pins.
+* drc and lvs were not run on the trial (its sign-off ran the nine checks above).

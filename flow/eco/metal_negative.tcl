@@ -4,7 +4,8 @@
 # Bad input of make negative-metal. On the routed base, at the trial's period, the
 # weak driver of the trial's query (flow/eco/metal_trial.tcl) gets what a timing ECO
 # round would give it, inside the metal-only mode:
-#   DDM_METAL_NEGATIVE=resize  the driver takes the next larger master of its function;
+#   DDM_METAL_NEGATIVE=resize  the driver takes another size of its function (the next
+#                              larger, else the next smaller);
 #   DDM_METAL_NEGATIVE=add     a new sg13g2_buf_4 after the driver, which then drives
 #                              the long net.
 # Both change the base layers, so metal_round must stop with "metal: refused" and
@@ -17,10 +18,36 @@ if {![info exists ::env(DDM_METAL_NEGATIVE)] || $::env(DDM_METAL_NEGATIVE) ni {r
   error "metal: DDM_METAL_NEGATIVE is resize or add"
 }
 
-# The weak driver whose net the trial would take
-proc negative_driver {} {
+# Another size of a master's function: the next larger, else the next smaller, or ""
+proc negative_other_size {master_name} {
+  set larger [metal_larger_master $master_name]
+  if {$larger ne ""} {
+    return $larger
+  }
+  if {![regexp {^(.*)_([0-9]+)$} $master_name -> stem size]} {
+    return ""
+  }
+  set smaller ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $stem]_(\[0-9\]+)\$" [$master getName] -> other] && $other < $size} {
+        if {$smaller eq "" || $other > [lindex $smaller 1]} {
+          set smaller [list [$master getName] $other]
+        }
+      }
+    }
+  }
+  return [lindex $smaller 0]
+}
+
+# A weak driver of a long net on a path that the trial looks at: the one that spends
+# the most time on its path; with RESIZABLE, the one among those that have another size
+proc negative_driver {{resizable 0}} {
   set chosen ""
   foreach candidate [metal_long_net_candidates 0.25 150] {
+    if {$resizable && [negative_other_size [dict get $candidate master]] eq ""} {
+      continue
+    }
     if {$chosen eq "" || [dict get $candidate delay] > [dict get $chosen delay]} {
       set chosen $candidate
     }
@@ -32,11 +59,11 @@ proc negative_driver {} {
 }
 
 proc metal_edit_negative_resize {} {
-  set chosen [negative_driver]
+  set chosen [negative_driver 1]
   set inst [[ddm_block] findInst [dict get $chosen driver]]
-  set larger [metal_larger_master [dict get $chosen master]]
+  set larger [negative_other_size [dict get $chosen master]]
   if {$larger eq ""} {
-    error "metal: [dict get $chosen master] has no larger size"
+    error "metal: [dict get $chosen master] has no other size"
   }
   $inst swapMaster [[ord::get_db] findMaster $larger]
   set line "resized [$inst getName] from [dict get $chosen master] to $larger"

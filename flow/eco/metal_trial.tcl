@@ -4,8 +4,9 @@
 # Not delivered. On the routed base, timed at the fast revision's period with the
 # parasitics that sign-off extracted from it, the trial finds by query the long nets of
 # weak drivers on the setup paths under 0.25 ns, away from the SRAM read paths, takes
-# the one whose driver spends the most time on the path, and makes the free spare
-# sg13g2_buf_4 nearest to its driver a repeater on it (doc/eco.rst, section 10).
+# the one whose driver spends the most time on the path among those that a free spare
+# sg13g2_buf_4 near the driver can serve, and makes that spare a repeater on it
+# (doc/eco.rst, section 10).
 source [file join [file dirname [info script]] .. config.tcl]
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] metal.tcl]
@@ -33,6 +34,27 @@ proc trial_path_slack {start through end} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# Order of candidates by the time their drivers spend on the path
+proc trial_by_delay {a b} {
+  return [expr {[dict get $a delay] < [dict get $b delay] ? -1 : ([dict get $a delay] > [dict get $b delay] ? 1 : 0)}]
+}
+
+# A spare that lies nearer than the driver to one of the net's loads
+proc trial_serves {net driver spare} {
+  lassign [eco_inst_centre $driver] dx dy
+  lassign [eco_inst_centre $spare] sx sy
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [eco_inst_centre [$iterm getInst]] lx ly
+    if {abs($lx - $sx) + abs($ly - $sy) < abs($lx - $dx) + abs($ly - $dy)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc metal_edit_trial_repeater {} {
   global trial_margin trial_span_um trial_repeater trial_choice eco_period
   set block [ddm_block]
@@ -42,32 +64,44 @@ proc metal_edit_trial_repeater {} {
   }
   set lines [list [format "candidates: weak drivers (drive 1, or no larger size in the kit) of nets with over %g um of routed wire on the worst paths of the setup ends under %g ns at %s ns, no SRAM read path through them:" \
     $trial_span_um $trial_margin $eco_period]]
-  set chosen ""
   foreach candidate $candidates {
     lappend lines [format "  %s (%s) drives %s: %.1f um of wire, %.1f um span, %d loads, %.3f ns on the path %s -> %s (slack %.3f ns)" \
       [dict get $candidate pin] [dict get $candidate master] [dict get $candidate net] [dict get $candidate wire] \
       [dict get $candidate span] [dict get $candidate loads] [dict get $candidate delay] [dict get $candidate start] \
       [dict get $candidate end] [dict get $candidate slack]]
-    if {$chosen eq "" || [dict get $candidate delay] > [dict get $chosen delay]} {
-      set chosen $candidate
+  }
+  # Candidates by the time their drivers spend on the path, longest first; each takes
+  # the nearest of the four free spare buffers nearest to its driver that lies nearer
+  # than the driver to one of its loads at least (a repeater that serves no load would
+  # only add wire)
+  set chosen ""
+  set spare ""
+  foreach candidate [lsort -real -decreasing -command trial_by_delay $candidates] {
+    set driver [$block findInst [dict get $candidate driver]]
+    lassign [eco_inst_centre $driver] x y
+    set spares [metal_free_spares $trial_repeater $x $y]
+    if {![llength $spares]} {
+      error "metal: no free spare $trial_repeater"
     }
+    set nearby {}
+    foreach entry [lrange $spares 0 3] {
+      lassign $entry distance inst
+      lappend nearby [format "%s %.1f um" [$inst getName] $distance]
+      if {$spare eq "" && [trial_serves [$block findNet [dict get $candidate net]] $driver $inst]} {
+        set spare $inst
+      }
+    }
+    if {$spare ne ""} {
+      set chosen $candidate
+      break
+    }
+    lappend lines "  [dict get $candidate net]: none of the four nearest free spares ([join $nearby {, }]) lies nearer than the driver to any of its loads"
   }
-  lappend lines "chosen: [dict get $chosen net], whose driver [dict get $chosen driver] spends the most time on its path ([format %.3f [dict get $chosen delay]] ns)"
-
-  # The free spare buffer nearest to the driver
-  set driver [$block findInst [dict get $chosen driver]]
-  lassign [eco_inst_centre $driver] x y
-  set spares [metal_free_spares $trial_repeater $x $y]
-  if {![llength $spares]} {
-    error "metal: no free spare $trial_repeater"
+  if {$chosen eq ""} {
+    error "metal: no candidate net has a free spare $trial_repeater that serves one of its loads"
   }
-  lassign [lindex $spares 0] distance spare
-  set nearby {}
-  foreach entry [lrange $spares 0 3] {
-    lassign $entry d inst
-    lappend nearby [format "%s %.1f um" [$inst getName] $d]
-  }
-  lappend lines "spare: [$spare getName], the free $trial_repeater nearest to [$driver getName] (centre to centre, the nearest four: [join $nearby {, }])"
+  lappend lines "chosen: [dict get $chosen net], whose driver [dict get $chosen driver] spends [format %.3f [dict get $chosen delay]] ns on its path, the longest of the candidates that a nearby spare serves"
+  lappend lines "spare: [$spare getName], among the four free $trial_repeater nearest to [dict get $chosen driver] ([join $nearby {, }]), the nearest that lies nearer than the driver to one of the loads"
 
   set start [dict get $chosen start]
   set end [dict get $chosen end]

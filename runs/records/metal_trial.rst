@@ -6,20 +6,155 @@
 Run record: metal-only trial
 ==========================================
 
-1. Run
-======
+1. Runs
+=======
 
-``make -k trial`` at commit fa4ac7d (and ``make trial-equiv`` again at 500e883) on the routed base of commit a72980f
-(build/ddm/base/final.odb, 45 spare groups), 2026-12-24 12:30 to 13:01; ``make
-negative-metal`` at the same commit. The trial is not delivered and not part of ``make
-signoff``; doc/eco.rst, section 10, describes the mode and the stages. Logs:
-build/ddm/trial/logs/ (probe.log, round1.log, round1_signoff.log, round2.log,
-stream.log, signoff.log, path_before.log, path_after.log, equiv.log); reports
-build/ddm/trial/round1.txt, round2.txt, after.txt; sign-off folders build/trial_probe,
-build/signoff_trial_round1, build/signoff_trial; equivalence build/equiv/trial.
+The trial is not delivered and not part of ``make signoff``; doc/eco.rst, section 10,
+describes the mode and the stages. Two runs:
 
-2. Report lines
-===============
+* run A: ``make -k trial`` at commit fa4ac7d on the first layout with spare groups
+  (commit a72980f, later replaced), 2026-12-24 12:30 to 13:06 (section 4 below);
+* run B: ``make -k trial`` and ``make negative-metal`` on the second base as released
+  (layout of commit 8cd7596), with the trial's choice of spare and the negative case's
+  choice of driver corrected after run A's scripts failed on it (section 2),
+  2026-12-24 13:20 to 13:29.
+
+Logs of run B: build/ddm/trial/logs/ (probe.log, round1.log, round1_signoff.log,
+round2.log, stream.log, signoff.log, path_before.log, path_after.log, equiv.log);
+reports build/ddm/trial/round1.txt, round2.txt, after.txt; sign-off folders
+build/trial_probe, build/signoff_trial_round1, build/signoff_trial; equivalence
+build/equiv/trial; negative case build/own/negative/metal.txt.
+
+2. Run B on the second base
+===========================
+
+First attempt with run A's scripts: round 1 took the candidate whose driver spends the
+most time on its path, ``u_nci._0078_`` of ``u_nci._1000_``, and the free spare buffer
+nearest to the driver, ``spare_23_buf``, 40 um away; no load of the net lay nearer to
+that spare than to the driver, so the repeater would have served nothing, and the round
+stopped ("no load of u_nci._0078_ lies nearer to spare_23_buf than to its driver").
+The negative case's resize stopped too: its three candidate drivers (``sg13g2_nand2_2``,
+``sg13g2_a22oi_1``, ``sg13g2_and2_2``) have no larger size. The trial now takes, in the
+order of their drivers' time on the path, the first candidate for which one of the four
+free spare buffers nearest to the driver lies nearer than the driver to one of its
+loads; the negative resize takes another size of its function (the next larger, else
+the next smaller).
+
+Probe of the base at 7.6368 ns: slack 39 of 39 and electrical 19 of 19 pass; setup
++0.112 ns, hold +0.047 ns.
+
+Round 1 (build/ddm/trial/round1.txt)::
+
+   candidates: weak drivers (drive 1, or no larger size in the kit) of nets with over 150 um of
+     routed wire on the worst paths of the setup ends under 0.25 ns at 7.6368 ns, no SRAM read path:
+     u_nci._1399_/Y (sg13g2_nand2_2) drives u_nci._0477_: 167.5 um of wire, 163.2 um span, 1 loads,
+       0.269 ns on the path u_nci.s3_pair -> u_nci.ev_bin_sat (slack 0.112 ns)
+     u_nci._1000_/Y (sg13g2_a22oi_1) drives u_nci._0078_: 244.3 um of wire, 235.4 um span, 3 loads,
+       0.741 ns on the path u_nci.s3_pair -> u_nci.din_r[63] (slack 0.175 ns)
+     u_nci._1066_/X (sg13g2_and2_2) drives u_nci._0144_: 191.3 um of wire, 190.7 um span, 2 loads,
+       0.219 ns on the path u_nci.s3_pair -> u_nci.din_r[63] (slack 0.175 ns)
+   chosen: u_nci._0078_, whose driver u_nci._1000_ spends 0.741 ns on its path, the longest of the
+     candidates that a nearby spare serves
+   spare: spare_24_buf, among the four free sg13g2_buf_4 nearest to u_nci._1000_ (spare_23_buf 40.3 um,
+     spare_24_buf 227.5 um, spare_39_buf 372.9 um, spare_25_buf 427.6 um), the nearest that lies
+     nearer than the driver to one of the loads
+   repeater spare_24_buf (sg13g2_buf_4) on u_nci._0078_ of u_nci._1000_: input on u_nci._0078_,
+     3 far loads (u_nci._1001_/B, u_nci._1613_/A1, u_nci._1614_/A1) on the new net spare_24_buf_net;
+     spare ties routed again: spare_tie_24_2_net
+   Instances against the start: all 137745 (fillers, tie cells, spares and macros included) with the
+     same master, place and orientation; none added or removed
+   Routing: 3 nets routed again (spare_24_buf_net, spare_tie_24_2_net, u_nci._0078_); antennas cured
+     by metal bridges alone, 0 bridge repair rounds, no diode; 0 routing markers, 0 wiring faults,
+     0 antenna violations
+
+Sign-off of round 1 (``--only slack,frozen``, build/signoff_trial_round1): frozen 5 of
+5, slack 39 of 39. Round 2 (hold repair by spare chains) found no end under 0 ns at the
+fast corner and changed nothing.
+
+Sign-off of the trial (``signoff run signoff/ddm_trial.toml -j 4 --only
+frozen,slack,electrical,routing,antenna,equiv,placement,structure,parasitics --out
+build/signoff_trial``, at the base period 8.4268 ns)::
+
+   PASS  structure    7 of 7 items passed, 14 s
+   PASS  placement    3 of 3 items passed, 14 s
+   PASS  antenna      1 of 1 items passed, 32 s
+   PASS  equiv        6 of 6 items passed, 53 s
+   PASS  frozen       5 of 5 items passed, 60 s
+   PASS  electrical   19 of 19 items passed, 135 s
+   PASS  parasitics   3 of 3 items passed, 136 s
+   PASS  slack        39 of 39 items passed, 136 s
+   PASS  routing      6 of 6 items passed, 155 s
+   figures: ... period_ns=8.4268 setup_slack_ns=0.90151 hold_slack_ns=0.046641
+
+Its figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0,
+nets_rerouted 3; frozen keeps ``base_layers``, ``pins``, ``outline``, ``clock_tree`` and
+``logic``.
+
+The path with sign-off's parasitics (build/ddm/trial/after.txt)::
+
+   base (build/trial_probe parasitics):
+   path u_nci.s3_pair$_DFF_PP0_/Q -> u_nci.din_r[63]$_DFF_P_/D through u_nci._1000_/Y: setup slack 0.1751 ns (slow corner)
+   whole layout at 7.6368 ns: setup 0.112 ns, 0 failing ends; hold 0.047 ns, 0 failing ends
+   trial (build/signoff_trial parasitics):
+   path u_nci.s3_pair$_DFF_PP0_/Q -> u_nci.din_r[63]$_DFF_P_/D through spare_24_buf/X: setup slack 0.2789 ns (slow corner)
+   whole layout at 7.6368 ns: setup 0.111 ns, 0 failing ends; hold 0.047 ns, 0 failing ends
+   hold through spare_24_buf/X at the fast corner: 0.4336 ns, u_nci.pair1[32] -> u_nci.din_r[32]
+
+The project's own equivalence stage (build/equiv/trial/result.txt): "PASS: both checks
+equivalent; 45 spare registers (spare_*) read by nothing in functional mode".
+
+``make negative-metal`` (build/own/negative/metal.txt)::
+
+   PASS negative-metal: the metal-only mode refused both edits and wrote no database
+   resize: metal: resized u_nci._1399_ from sg13g2_nand2_2 to sg13g2_nand2_1 -> exit 1, metal: refused
+     after the edits: ... 1 resized (u_nci._1399_ (sg13g2_nand2_2 -> sg13g2_nand2_1)); no database written
+   add: metal: added metal_negative_buffer8635 (sg13g2_buf_4) after u_nci._1000_ on u_nci._0078_
+     -> exit 1, metal: refused after the edits: ... 1 added (metal_negative_buffer8635); no database written
+
+3. Figures of run B
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second base
+     - trial
+   * - path ``u_nci.s3_pair`` to ``u_nci.din_r[63]`` at 7.6368 ns (sign-off's parasitics)
+     - +0.175 ns
+     - +0.279 ns
+   * - worst setup at 7.6368 ns, slow corner
+     - +0.112 ns (``u_nci.ev_bin_sat``)
+     - +0.111 ns (the same end)
+   * - worst hold, fast corner
+     - +0.047 ns
+     - +0.047 ns
+   * - instances added, removed, resized, moved
+     - not applicable
+     - 0, 0, 0, 0 of 137,745 instances (fillers included)
+   * - spares used
+     - none
+     - 1: ``spare_24_buf``
+   * - nets routed again
+     - not applicable
+     - 3
+   * - trial sign-off (9 checks at 8.4268 ns)
+     - not applicable
+     - all pass
+   * - own equivalence
+     - not applicable
+     - equivalent to ``1_synth.v`` and to the RTL, 45 spare registers left out
+
+4. Run A on the first layout with spares (replaced)
+===================================================
+
+Run A's base had no port buffer on ``pwdata[2]`` (fixed in the second base) and
+another placement; its trial buffered the net of ``rebuffer7014`` on the path from
+``m_axis_tready`` and needed a second round of spare chains for hold. Its report lines,
+kept as run:
+
+A.2. Report lines
+~~~~~~~~~~~~~~~~~
 
 Probe of the base at 7.6368 ns (``signoff run signoff/ddm_fast.toml -D variant=base -j 4
 --only slack,electrical --out build/trial_probe``)::
@@ -138,8 +273,8 @@ database; ``make equiv-cts`` passes there with 45 spare registers)::
    add: metal: added metal_negative_buffer8589 (sg13g2_buf_4) after rebuffer7014 on net6808 -> exit 1,
      metal: refused after the edits: ... 1 added (metal_negative_buffer8589); no database written
 
-3. Diagnosis
-============
+A.3. Diagnosis
+~~~~~~~~~~~~~~
 
 At 7.6368 ns the base has one setup end under 0.25 ns, the stream valid register fed
 from ``m_axis_tready``; the SRAM read paths follow at +0.348 ns and are left out by the
@@ -162,16 +297,16 @@ flip-flops more than ``1_synth.v``: its netlist check stopped undecided on every
 with spares until it learned to leave out registers named ``spare_*`` that nothing
 reads in functional mode.
 
-4. Fix
-======
+A.4. Fix
+~~~~~~~~
 
 Round 2 delays only the branches of the failing hold ends with spare chains (a
 ``sg13g2_buf_4`` and an inverter pair each, from groups 42 and 41), at nets whose
 drivers keep over 2.1 ns of setup slack at 7.6368 ns. Both rounds changed connections
 and wires only. The missing port buffer is not changed by the trial.
 
-5. Figures before and after
-===========================
+A.5. Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the trial's figures; the path figures are at 7.6368 ns, the sign-off
 figures at the base period.
