@@ -225,7 +225,27 @@ The rows are in the order of the runs.
      - 848,856 (43,002 cells); fast 848,900 (43,006)
      - e6f63b4
      - SIGNOFF PASS ddm-base, ddm-eco and ddm-fast, every own check passes: release 1.1
-   * - records/metal_trial.rst
+   * - records/base_2_0.rst
+     - second base: placement and global route trials, routed, whole sign-off of the base
+     - +0.902 (8.4268)
+     - 0.000
+     - +0.047 (fast corner)
+     - 1 edge at 40 % and 30 %, 0 at 20 %
+     - 0
+     - 857,092 (43,466 cells, 630 spare)
+     - 8cd7596
+     - spare groups on a 200 um grid; reset trees held; input port nets held; blockage by BIN1 at 20 %; PASS ddm-base
+   * - records/rounds_2_0.rst
+     - eco and fast rounds on the second base, their sign-offs (slack, electrical, frozen)
+     - +0.621 (8.1459); +0.112 (7.6368)
+     - 0.000
+     - +0.047 (fast corner)
+     - not run
+     - 0
+     - 857,092 (eco, 0 changes); 2 cells added (fast)
+     - 574c29b
+     - eco: no edit needed; fast: 2 wire buffers; both equivalent
+   * - records/metal_trial.rst, run A
      - metal-only trial on the routed base of a72980f (``make trial``): spare repeater, then spare hold chains; sign-off --only frozen,slack,electrical,routing,antenna,equiv,placement,structure,parasitics
      - +1.137 (8.4268); path +0.229 -> +0.669 at 7.6368
      - 0.000
@@ -235,6 +255,16 @@ The rows are in the order of the runs.
      - 863,640 (43,677 cells, none added, moved or resized)
      - fa4ac7d
      - metal-only mode keeps base_layers, pins, outline, clock_tree, logic (frozen 5 of 5); electrical fails on pwdata[2] as in the base; own equivalence passes (45 spare registers left out)
+   * - records/metal_trial.rst, run B
+     - metal-only trial on the second base (``make trial``): one spare repeater; sign-off --only frozen,slack,electrical,routing,antenna,equiv,placement,structure,parasitics
+     - +0.902 (8.4268); path +0.175 -> +0.279 at 7.6368
+     - 0.000
+     - +0.047 (fast corner)
+     - not run
+     - 0
+     - 857,092 (none added, moved or resized)
+     - 8cd7596 layout; trial scripts of the release
+     - all nine checks pass; frozen keeps base_layers, pins, outline, clock_tree, logic; own equivalence passes
 
 4. Records
 ==========
@@ -256,4 +286,6 @@ The records of the rows above, in the same order:
 * runs/records/signoff_release.rst
 * runs/records/fast_round1.rst
 * runs/records/signoff_release_1_1.rst
-* runs/records/metal_trial.rst
+* runs/records/base_2_0.rst
+* runs/records/rounds_2_0.rst
+* runs/records/metal_trial.rst (runs A and B)

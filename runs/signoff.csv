@@ -1,18 +1,18 @@
 name,figure,value
 ddm-base,bench_drain_cycles,1585
-ddm-base,cell_area_um2,848856
+ddm-base,cell_area_um2,857092
 ddm-base,core_area_um2,2.9138e+06
 ddm-base,die_area_um2,2.96672e+06
-ddm-base,excepted_endpoints,2991
+ddm-base,excepted_endpoints,3081
 ddm-base,exceptions,62
-ddm-base,hold_slack_ns,0.031545
+ddm-base,hold_slack_ns,0.046641
 ddm-base,max_delays_ns,22
 ddm-base,period_ns,8.4268
-ddm-base,power_mw,47.1182
-ddm-base,setup_slack_ns,0.575607
+ddm-base,power_mw,47.6968
+ddm-base,setup_slack_ns,0.90236
 ddm-base,synth_cells,36663
-ddm-base,timed_endpoints,36275
-ddm-base,wire_length_um,2.31324e+06
+ddm-base,timed_endpoints,36455
+ddm-base,wire_length_um,2.33977e+06
 ddm-eco,bench_drain_cycles,1585
 ddm-eco,cell_area_um2,848856
 ddm-eco,core_area_um2,2.9138e+06
