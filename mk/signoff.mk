@@ -10,13 +10,15 @@ SIGNOFF_ROUND_JOBS := 2
 # the one before.
 SIGNOFF_SERIAL :=
 SIGNOFF_RECORD := $(if $(RECORD),--record)
+# make signoff RELEASE=1: the whole sign-offs run with the release bars (nothing open)
+SIGNOFF_RELEASE := $(if $(RELEASE),--release)
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 
 OWN_CHECKS := test-reset-rtl equiv-cts check-placed check-floorplan \
   test-scan-base test-reset-base check-clocks-base \
   test-scan-eco test-reset-eco check-clocks-eco \
   test-scan-fast test-reset-fast check-clocks-fast report-resets
-OWN_NEGATIVE := negative-scan negative-reset negative-clocks negative-floorplan negative-placed negative-equiv
+OWN_NEGATIVE := negative-scan negative-reset negative-clocks negative-floorplan negative-placed negative-equiv negative-metal
 
 .PHONY: signoff signoff-runs signoff-base signoff-eco signoff-fast own-checks own-negative
 
@@ -56,7 +58,7 @@ build/signoff_base/report.json: $(FINAL)/final.gds $(FINAL)/final.def signoff/dd
   $(call views_committed_files,base)
 	@mkdir -p build/logs
 	@echo "== sign-off of the base revision (build/signoff_base, log build/logs/signoff_base.log)"
-	@status=0; signoff run signoff/ddm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff_base > build/logs/signoff_base.log 2>&1 || status=$$?; \
+	@status=0; signoff run signoff/ddm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff_base > build/logs/signoff_base.log 2>&1 || status=$$?; \
 	echo $$status > build/logs/signoff_base.status; tail -1 build/logs/signoff_base.log
 
 build/signoff_eco/report.json: $(ECO)/final.gds signoff/ddm_eco.toml signoff/common.toml signoff/ddm.limits.toml signoff/pending FORCE \
@@ -64,7 +66,7 @@ build/signoff_eco/report.json: $(ECO)/final.gds signoff/ddm_eco.toml signoff/com
   $(if $(SIGNOFF_SERIAL),| build/signoff_base/report.json)
 	@mkdir -p build/logs
 	@echo "== sign-off of the eco revision (build/signoff_eco, log build/logs/signoff_eco.log)"
-	@status=0; signoff run signoff/ddm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff_eco > build/logs/signoff_eco.log 2>&1 || status=$$?; \
+	@status=0; signoff run signoff/ddm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff_eco > build/logs/signoff_eco.log 2>&1 || status=$$?; \
 	echo $$status > build/logs/signoff_eco.status; tail -1 build/logs/signoff_eco.log
 
 build/signoff_fast/report.json: $(FAST)/final.gds signoff/ddm_fast.toml signoff/common.toml signoff/ddm.limits.toml signoff/pending FORCE \
@@ -72,7 +74,7 @@ build/signoff_fast/report.json: $(FAST)/final.gds signoff/ddm_fast.toml signoff/
   $(if $(SIGNOFF_SERIAL),| build/signoff_eco/report.json)
 	@mkdir -p build/logs
 	@echo "== sign-off of the fast revision (build/signoff_fast, log build/logs/signoff_fast.log)"
-	@status=0; signoff run signoff/ddm_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff_fast > build/logs/signoff_fast.log 2>&1 || status=$$?; \
+	@status=0; signoff run signoff/ddm_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff_fast > build/logs/signoff_fast.log 2>&1 || status=$$?; \
 	echo $$status > build/logs/signoff_fast.status; tail -1 build/logs/signoff_fast.log
 
 own-checks: $(OWN_CHECKS)
