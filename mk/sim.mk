@@ -2,7 +2,8 @@
 # mk/sim.mk: simulations, scan flush test and reset check
 # -----------------------------------------------------------------------------
 .PHONY: test-units test-bench test-bench-verilator test-scan test-scan-base test-scan-eco test-scan-fast \
-        test-reset-rtl test-reset-base test-reset-eco test-reset-fast negative-scan negative-reset negative-fft-sat synth-units
+        test-reset-rtl test-reset-base test-reset-eco test-reset-fast negative-scan negative-reset negative-reset-spare \
+        negative-fft-sat synth-units
 
 # simulator command for the scripts
 export DDM_SIM := $(SIM)
@@ -58,7 +59,11 @@ test-reset-fast: $(SIM_FAST_DB)
 	bash tests/reset/run.sh fast $(OWN)/fast/reset.txt $(SIM_FAST_DB)
 
 negative-reset:
-	bash tests/reset/negative.sh
+	bash tests/reset/negative.sh irq
+
+# a spare flip-flop of the routed base on the other domain's reset tree
+negative-reset-spare: $(SIM_BASE_DB)
+	bash tests/reset/negative.sh spare
 
 # trial synthesis of the units (outside the tests)
 synth-units:

@@ -77,8 +77,19 @@ case "$REV" in
     ;;
 esac
 
+# spare flip-flops of a layout netlist, found by query (tests/reset/spares.py)
+declare -a SPARE_OPTIONS=()
+if [ "$REV" != rtl ]; then
+  mapfile -t LIBERTY < <(echo 'source flow/config.tcl; puts [join $ddm_lib_slow \n]' | tclsh)
+  if ! python3 tests/reset/spares.py "$WORK/netlist.v" "$WORK/spares.vh" -- "${LIBERTY[@]}" > "$WORK/spares.txt" 2>&1; then
+    { echo "source: $SOURCE"; sed 's/^/  /' "$WORK/spares.txt"; } > "$WORK/detail.txt"
+    result FAIL "the spare flip-flops could not be found: $(tail -1 "$WORK/spares.txt" | cut -c1-160)"
+  fi
+  SPARE_OPTIONS=(-D DDM_SPARES -I "$WORK")
+fi
+
 # simulation
-$SIM --top tb_reset --out "$WORK/sim" --netlist --seed 1 --timeout 600 \
+$SIM --top tb_reset --out "$WORK/sim" --netlist --seed 1 --timeout 600 "${SPARE_OPTIONS[@]}" \
   --expect '^RESET_SUMMARY ' "${FILES[@]}" tests/reset/tb_reset.v > "$WORK/sim.txt" 2>&1
 code=$?
 cat "$WORK/sim.txt"
@@ -97,13 +108,27 @@ mapfile -t UNKNOWN < <(grep '^UNKNOWN ' "$LOG")
 cases=$(grep -c '^RESET_CASE ' "$LOG")
 [ "$cases" -eq 3 ] || result FAIL "the log holds $cases reset cases, not 3 ($LOG)"
 ports=$(printf '%s\n' "${UNKNOWN[@]}" | awk 'NF { print $3 }' | awk '!seen[$0]++' | tr '\n' ' ')
+# spare flip-flops: three cases, none wrong
+mapfile -t SPARE_WRONG < <(grep '^SPARE_WRONG ' "$LOG")
+spare_cases=$(grep -c '^SPARE_CASE ' "$LOG")
+spare_names=$(printf '%s\n' "${SPARE_WRONG[@]}" | awk 'NF { print $3 }' | awk '!seen[$0]++' | head -5 | tr '\n' ' ')
+if [ "$REV" = rtl ]; then
+  spare_text="no spare flip-flops in the RTL"
+  [ "$spare_cases" -eq 0 ] || result FAIL "the RTL run reports $spare_cases spare cases"
+else
+  [ "$spare_cases" -eq 3 ] || result FAIL "the log holds $spare_cases spare cases, not 3 ($LOG)"
+  spare_text="$(sed -n 's/^spares: //p' "$WORK/spares.txt"): 0 where their domain is in reset and 1 where it is not at the end of each pulse (data held at 1), 0 at the end of each window"
+fi
 {
   echo "source: $SOURCE"
   echo "bench: tests/reset/tb_reset.v, from an all-X state, scan_en = 0, test_mode = 0,"
   echo "  clk 8.4268 ns, pclk 20 ns; each reset held 101.7 ns; outputs sampled at every falling"
   echo "  edge of clk and pclk from the release until 256 clk cycles after it"
   echo "outputs: $OUTPUTS"
-  grep -E '^(RESET_CASE|UNKNOWN|VALUES) ' "$LOG"
+  if [ "$REV" != rtl ]; then
+    echo "spare flip-flops: $spare_text (spares.vh, from the netlist by tests/reset/spares.py)"
+  fi
+  grep -E '^(RESET_CASE|UNKNOWN|VALUES|SPARE_CASE|SPARE_WRONG) ' "$LOG"
   if [ -n "$ports" ] && [ "$REV" != rtl ]; then
     mapfile -t LIBERTY < <(echo 'source flow/config.tcl; puts [join $ddm_lib_slow \n]' | tclsh)
     # shellcheck disable=SC2086
@@ -120,7 +145,10 @@ ports=$(printf '%s\n' "${UNKNOWN[@]}" | awk 'NF { print $3 }' | awk '!seen[$0]++
   echo "run time: $(( $(date +%s) - started )) s, simulation $(cat "$WORK/sim/seconds.txt") s"
 } > "$WORK/detail.txt"
 
-if [ "${#UNKNOWN[@]}" -eq 0 ]; then
-  result PASS "3 resets (both, rst_n alone, presetn alone) from an all-X state, 15 control outputs, none unknown in 256 clk cycles after each release"
+if [ "${#UNKNOWN[@]}" -eq 0 ] && [ "${#SPARE_WRONG[@]}" -eq 0 ]; then
+  result PASS "3 resets (both, rst_n alone, presetn alone) from an all-X state, 15 control outputs, none unknown in 256 clk cycles after each release; $spare_text"
 fi
-result FAIL "unknown after reset: ${ports% } (${#UNKNOWN[@]} output-reset pairs of 45)"
+failures=()
+[ "${#UNKNOWN[@]}" -eq 0 ] || failures+=("unknown after reset: ${ports% } (${#UNKNOWN[@]} output-reset pairs of 45)")
+[ "${#SPARE_WRONG[@]}" -eq 0 ] || failures+=("spare flip-flops wrong after reset: ${spare_names% } (${#SPARE_WRONG[@]} findings)")
+result FAIL "$(IFS=';'; echo "${failures[*]}" | sed 's/;/; /g')"

@@ -64,6 +64,19 @@ module tb_reset;
 
   assign control = {scan_out, irq, pslverr, pready, m_axis_tuser, m_axis_tlast, m_axis_tvalid};
 
+  // Spare flip-flops of a layout netlist (tests/reset/spares.py writes spares.vh from the
+  // netlist): their data inputs are held at 1 through each reset pulse, so that at its
+  // end a spare whose domain is in reset holds 0 and any other holds 1; after the
+  // release the data inputs go back to their tie cells and every spare holds 0 at the
+  // end of the window.
+`ifdef DDM_SPARES
+  `include "spares.vh"
+  integer spare_wrong;
+  integer spare_total_wrong;
+  integer s;
+  reg     spare_want;
+`endif
+
   // output names
   function [8*16-1:0] output_name;
     input integer k;
@@ -141,6 +154,9 @@ module tb_reset;
       if (released > 0.0) begin
         repeat (GAP) @(posedge clk);
       end
+`ifdef DDM_SPARES
+      spares_force;
+`endif
       #(1.7);
       if (pulse_clk) begin
         rst_n = 1'b0;
@@ -149,8 +165,22 @@ module tb_reset;
         presetn = 1'b0;
       end
       #(PULSE_NS);
+`ifdef DDM_SPARES
+      spare_wrong = 0;
+      for (s = 0; s < SPARES; s = s + 1) begin
+        spare_want = SPARE_PCLK[s] ? !pulse_pclk : !pulse_clk;
+        if (spare_q[s] !== spare_want) begin
+          $display("SPARE_WRONG %0s %0s holds %b at the end of the pulse, not %b", label, spare_name(s),
+                   spare_q[s], spare_want);
+          spare_wrong = spare_wrong + 1;
+        end
+      end
+`endif
       rst_n = 1'b1;
       presetn = 1'b1;
+`ifdef DDM_SPARES
+      spares_release;
+`endif
       released = $realtime;
       samples = 0;
       for (j = 0; j < OUTPUTS; j = j + 1) begin
@@ -159,6 +189,18 @@ module tb_reset;
       checking = 1'b1;
       repeat (WINDOW) @(posedge clk);
       checking = 1'b0;
+`ifdef DDM_SPARES
+      for (s = 0; s < SPARES; s = s + 1) begin
+        if (spare_q[s] !== 1'b0) begin
+          $display("SPARE_WRONG %0s %0s holds %b at the end of the window, not 0", label, spare_name(s),
+                   spare_q[s]);
+          spare_wrong = spare_wrong + 1;
+        end
+      end
+      $display("SPARE_CASE %0s %0d spare flip-flops, %0d on pclk, %0d wrong", label, SPARES,
+               $countones(SPARE_PCLK), spare_wrong);
+      spare_total_wrong = spare_total_wrong + spare_wrong;
+`endif
       $display("RESET_CASE %0s release %0.3f ns, %0d samples to %0.3f ns", label, released,
                samples, $realtime);
       for (j = 0; j < OUTPUTS; j = j + 1) begin
@@ -182,6 +224,9 @@ module tb_reset;
     checking = 1'b0;
     total_unknown = 0;
     released = 0.0;
+`ifdef DDM_SPARES
+    spare_total_wrong = 0;
+`endif
     reset_case("both", 1'b1, 1'b1);
     reset_case("rst_n", 1'b1, 1'b0);
     reset_case("presetn", 1'b0, 1'b1);

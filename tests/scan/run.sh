@@ -122,8 +122,10 @@ passed=$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$/\1/p' "$WORK/check.txt
 failed=$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$/\2/p' "$WORK/check.txt")
 errors=$(grep -c '^ERROR' "$WORK/trace.txt")
 flops=$(sed -n 's/^flip-flops: \([0-9]*\),.*on chains: \([0-9]*\)$/\2/p' "$WORK/trace.txt")
+spares=$(sed -n 's/^spare flip-flops (spare_\*): [0-9]*, on chains: \([0-9]*\).*$/\1/p' "$WORK/trace.txt")
+[ -n "$spares" ] || result FAIL "the trace printed no spare flip-flop count"
 [ -n "$passed" ] && [ -n "$failed" ] || result FAIL "the flush check printed no tally"
-figures="$passed of 9 chains flushed, $flops flip-flops on chains, $CYCLES shift cycles, $errors trace errors"
+figures="$passed of 9 chains flushed, $flops flip-flops on chains ($spares of them spare_*), $CYCLES shift cycles, $errors trace errors"
 if [ "$trace_ok" -eq 1 ] && [ "$check_ok" -eq 1 ] && [ "$passed" -eq 9 ]; then
   result PASS "$figures"
 fi

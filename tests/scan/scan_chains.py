@@ -445,6 +445,16 @@ def command_trace(arguments):
 
     print(f"netlist: {arguments.netlist}")
     print(f"flip-flops: {len(flops)}, scan flip-flops: {summary['scan_flops']}, on chains: {len(on_chain)}")
+    # spare flip-flops (spare_*), found by name among the flip-flops: each on a chain of
+    # its own clock, like any other (the chains' clock check above)
+    spares = [name for name in flops if name.startswith("spare_")]
+    by_chain = {}
+    for name in spares:
+        if name in on_chain:
+            by_chain[on_chain[name]] = by_chain.get(on_chain[name], 0) + 1
+    where = ", ".join(f"chain {chain} {count}" for chain, count in sorted(by_chain.items()))
+    print(f"spare flip-flops (spare_*): {len(spares)}, on chains: {sum(by_chain.values())}"
+          f"{' (' + where + ')' if where else ''}")
     print(f"{'chain':<6} {'clock':<6} {'traced':>7} {'recorded':>9}  inverted  ends")
     for chain in chains:
         traced = chain["length"] if chain["complete"] else f"({chain['flops_reached']})"
