@@ -19,6 +19,13 @@ signoff RECORD=1`` on a clean checkout of commit e6f63b4
 holds it. The release 1.0 run (commit 7d02e77 and e7ab386,
 runs/records/signoff_release.rst) gave the same results for base and eco.
 
+The next stepping's base holds spare cells (:doc:`plan`, and section 4 below). Its
+figures, given under "New base" in each section, come from runs of 2026-12-24 on the
+databases of the flow of commit a72980f (``build/ddm/7_cts.odb``,
+``build/ddm/4_1_spares.odb``, ``build/ddm/base/final.odb``) with the checks of commit
+24fd58e; each names its result file in that build. The eco and fast revisions of the
+new base were not built for those runs, so they give no figure of those revisions.
+
 .. contents::
    :local:
 
@@ -34,7 +41,8 @@ target                      result file                       database
 ``check-clocks-base``       ``build/own/base/clocks.txt``     ``build/ddm/base/final.odb``
 ``check-clocks-eco``        ``build/own/eco/clocks.txt``      ``build/ddm/eco/final.odb``
 ``check-clocks-fast``       ``build/own/fast/clocks.txt``     ``build/ddm/fast/final.odb``
-``check-floorplan``         ``build/own/all/floorplan.txt``   ``build/ddm/2_floorplan.odb``, the three
+``check-floorplan``         ``build/own/all/floorplan.txt``   ``build/ddm/2_floorplan.odb``,
+                                                              ``build/ddm/4_1_spares.odb``, the three
                                                               ``final.odb``
 ``check-placed``            ``build/own/all/placed.txt``      ``build/ddm/7_cts.odb``, ``flow/config.tcl``
 ``equiv-cts``               ``build/own/all/equiv_cts.txt``   ``build/ddm/7_cts.odb``, ``build/ddm/1_synth.v``
@@ -92,6 +100,11 @@ control             the other ``clk`` registers
 APB                 every ``pclk`` sink
 ==================  ==========================================================
 
+Spare flip-flops. The sinks are found by query (every flip-flop and SRAM clock pin
+that a clock reaches), and their number must equal the database's count of flip-flops
+and SRAMs, so the spare flip-flops (``spare_*``) are sinks like any other: the 43 on
+``clk`` fall in the group "control", the 2 on ``pclk`` in "APB".
+
 The same script writes the flow's clock reports (``runs/7_cts_clocks.txt``, estimated
 wires, and ``runs/10_route_clocks.txt`` at the slow, typical and fast corners); there
 the limits are applied at the slow corner only, and no result file is written.
@@ -108,6 +121,17 @@ eco       the same (the ECO round changed no         the same
 fast      the same (its round changed no cell of     the same
           the tree)
 ========  =========================================  =========================================
+
+New base (``build/own/base/clocks.txt``)::
+
+    PASS clocks base: clk 7832 sinks (6 SRAM clock pins) insertion 1.866 ns skew 0.419 ns;
+    pclk 312 sinks (0 SRAM clock pins) insertion 0.938 ns skew 0.044 ns at the slow corner
+    (limits 2.7 ns, 0.6 ns)
+
+that is 7,826 flip-flops on ``clk`` (43 of them spares) and 312 on ``pclk`` (2 spares),
+8,138 in all, as on the scan chains. Its negative test printed ``clk insertion delay
+3.302 ns is over 2.70 ns; clk skew 1.855 ns is over 0.60 ns; BIN1: a capture register
+is clocked 1.568 ns before the macro`` (``build/own/negative/clocks.txt``).
 
 Negative test, ``make negative-clocks``: ``tests/layout/clocks_bad.tcl`` copies the
 routed base database and puts three ``sg13g2_dlygate4sd3_1`` between the clock net and
@@ -131,13 +155,22 @@ judges the figures:
 item                measured on                                  target
 ==================  ===========================================  ==========================
 utilization         ``2_floorplan.odb``: area of the standard    54 % +- 0.5 points
-                    cells and the six macros over the core area
-                    (rows); physical-only cells not counted
+                    cells and the six macros, and of the spare
+                    cells (``spare_*``) of ``4_1_spares.odb``,
+                    over the core area (rows); physical-only
+                    cells not counted
 aspect              ``2_floorplan.odb``: width over height of    1.4 +- 0.03
                     the core and of the die
 die and core        ``base/``, ``eco/``, ``fast/final.odb``      equal to the floorplan's,
                                                                  to the database unit
 ==================  ===========================================  ==========================
+
+Spare cells. The spare stage places and fixes the spare groups before global
+placement, so the starting utilization counts them (:doc:`plan`, section 8). The
+floorplan database holds the synthesized netlist alone; the check adds the area of the
+``spare_*`` cells of the spare stage's database, and fails if the floorplan already
+holds spare cells (they would be counted twice), if the spare database holds none, or if
+its core differs from the floorplan's.
 
 Tolerances. The core is a whole number of rows (3.78 um) and sites (0.48 um), rounded
 up from the exact size, which lowers the utilization by less than 0.2 points and moves
@@ -147,6 +180,20 @@ the aspect by less than 0.01. A tolerance of 0.5 points still rejects a core siz
 Result (release run, ``build/own/all/floorplan.txt``): utilization 53.92 %,
 die 2033.28 x 1459.08 um (aspect 1.394), core 2017.92 x 1443.96 um (aspect 1.397);
 the die and core of base, eco and fast equal the floorplan's.
+
+New base (``build/own/all/floorplan.txt``): utilization 54.21 % with the 630 spare
+cells (8,328 um2, 1.24 % of the floorplan's 670,555 um2 of cells), 53.92 % without
+them; die and core as above. The spare stage reports the same 54.21 %
+(``runs/spares.txt``). Without eco and fast databases, ``make check-floorplan`` stops
+with "No rule to make target"; the check was run with the command of the make target
+and the base alone (``base=build/ddm/base/final.odb``)::
+
+    PASS floorplan all: utilization 54.21 % with 630 spare cells, die 2033.28 x 1459.08 um
+    (aspect 1.394), core aspect 1.397; die of base equal to the floorplan's
+
+Its negative test, run the same way with the base alone, printed ``utilization 56.21 %
+is not 54 +- 0.5 %; die aspect 1.000 is not 1.4 +- 0.03; base die 2033.28 x 1459.08 um
+differs from the floorplan's 1722.42 x 1722.42 um`` (``build/own/negative/floorplan.txt``).
 
 Negative test, ``make negative-floorplan``: ``tests/layout/floorplan_bad.tcl`` copies
 the floorplan database, makes its die a square of the same area and adds unplaced
@@ -203,7 +250,48 @@ scan                   every flip-flop a scan flip-flop; chain k traced from    
                        0 to 7 wholly on ``clk``, chain 8 on ``pclk`` (each
                        clock pin traced back through buffers and clock gates to
                        its port); no flip-flop on no chain
+spare grid             the grid worked out from ``ddm_spare_pitch`` and           section 8
+                       ``ddm_spare_clearance`` of the settings and the
+                       floorplan in the database (below): as many spare groups
+                       as grid points, group g at the g-th point, every cell of
+                       the group on that point's row, at its place in the
+                       group's order and in the row's orientation, FIRM or
+                       LOCKED; no ``spare_*`` cell outside a group
+spare groups           each group ``spare_<g>_ff`` (``sg13g2_sdfrbp_1``),         section 8
+                       ``inv0``, ``inv1`` (``inv_2``), ``nand0``, ``nand1``
+                       (``nand2_1``), ``nor0``, ``nor1`` (``nor2_1``), ``aoi``
+                       (``a21oi_1``), ``oai`` (``o21ai_1``), ``mux``
+                       (``mux2_1``), ``buf`` (``buf_4``) and its tie-low cells
+                       ``spare_tie_<g>_<k>``, one per 8 tied inputs (3); each
+                       tie at most 8 loads, all in its own group; every logic
+                       input and the flip-flop's D on a tie of the group; logic
+                       outputs open; the flip-flop clocked from its domain's
+                       port (``pclk`` in the APB area, ``clk`` elsewhere)
+                       through buffers alone, RESET_B on that domain's reset
+                       tree (only ``rst_tree_*`` buffers up to the
+                       synchronizer's bypass multiplexer), SCE from
+                       ``scan_en``, on a chain of its clock; at least 2 groups
+                       on ``pclk``
+spare reach            the largest distance from the centre of a placed           section 8
+                       standard cell to the centre of the nearest spare
+                       flip-flop, at most the grid's own reach (below)
+spare area             the spare cells' share of the standard-cell area at        section 8
+                       most 1.5 % (about 1 %)
 =====================  =========================================================  ================
+
+The spare grid, as the check works it out: rows of points from half a pitch above the
+core's south edge, a pitch apart; in each row points a pitch apart from a quarter pitch
+east of the core's west edge, every other row offset by half a pitch; a group is
+centred on its point with its lower left corner on the site grid and a row, and a point
+is taken where the whole group fits in one row inside the core less the clearance,
+clear of every macro grown by the clearance and of every placement blockage. A point
+north of half a pitch below CT2 and west of half a pitch east of the last APB pin is on
+``pclk``. The grid's reach bounds the distance of any cell to a spare flip-flop: the
+largest distance from any place on a row to the nearest grid point's flip-flop centre,
+sampled every 10 um, plus half a sample's diagonal (7.1 um). On a whole staggered grid
+that reach is 5/8 of a pitch (125 um at 200 um); the core's edges and the points lost
+to keep-outs make it longer. The check also reports how many cells lie beyond 5/8 of a
+pitch.
 
 The keep-out of 10 um and the corner distance of 50 um are this document's figures:
 :doc:`plan` asks for rows cut round the macros and the clock pin at the corner without
@@ -218,8 +306,22 @@ with chains 0, 1 and 4 to 6 of 973 flip-flops, chain 2 of 976, chain 3 of 970 an
 chain 7 of 972 on ``clk``, chain 8 of 310 on ``pclk``; nearest row 10.40 um from a
 macro; ``clk`` 15.1 um above the south-west corner; placed utilization 60.1 %.
 
+New base (``build/own/all/placed.txt``)::
+
+    PASS placed all: core aspect 1.397, 6 macros as planned, keep-out 10 um clear, 180
+    ports on their edges, 8138 scan flip-flops on 9 chains, signals up to Metal5; 45
+    spare groups of 11 cells and 3 tie cells on the 200 um grid (2 on pclk), a spare
+    flip-flop within 231.0 um of every cell (grid's reach 239.1 um), spares 0.96 % of
+    the cell area
+
+with a group 48.96 um wide (21 tied inputs), 45 grid points of which 2 on ``pclk``, at
+most 8 loads on a spare tie, 8,328 um2 of spare cells among 863,507 um2 of standard
+cells; the farthest cell from a spare flip-flop is ``_1909_``, and 2,372 of 42,796 cells
+lie beyond 125 um.
+
 Negative test, ``make negative-placed``: ``tests/layout/placed_bad.tcl`` copies the
-database and the settings file with four faults: CT1 moved 40 um north, ``irq`` placed
+database and the settings file with faults (four in the release run, six since the
+spare cells: spare group 7 moved 20 um east and ``spare_12_nor1`` removed): CT1 moved 40 um north, ``irq`` placed
 on the east edge, the first flip-flop of chain 6 clocked from a ``pclk`` net, and
 ``ddm_signal_layers`` set to Metal2-TopMetal1. The check printed (release run,
 ``build/own/negative/placed.txt``; cut after the first rows and cells)::
@@ -230,6 +332,12 @@ on the east edge, the first flip-flop of chain 6 clocked from a ``pclk`` net, an
     east edge, not north; APB port irq lies east of CT2's west edge; chain 6 mixes
     clocks: pclk 1, clk 972
 
+On the new base (``build/own/negative/placed.txt``) the same faults gave the same
+findings, with 433 cells within the keep-out and ``chain 6 mixes clocks: pclk 1, clk
+977``, and the two spare faults added ``spare group 7 is off its grid point: 14 cells,
+e.g. spare_7_ff at 1153.28, 306.18 um MX, not 1133.28, 306.18 um MX; spare group 12
+lacks spare_12_nor1 (sg13g2_nor2_1)``.
+
 5. Equivalence of the clock tree stage
 ======================================
 
@@ -237,6 +345,26 @@ on the east edge, the first flip-flop of chain 6 clocked from a ``pclk`` net, an
 its netlist against ``build/ddm/1_synth.v`` and against the RTL, in functional mode
 (``scan_en`` and ``test_mode`` held at 0, ``scan_out`` taken off both sides). It passes
 only if both proofs end in the equivalence checker's exit 0.
+
+Spare registers. The spare flip-flops have no partner in the synthesized netlist. The
+stage leaves a register out of the paired netlist proof only if its name starts with
+``spare_`` and the netlist shows that functional mode reads nothing of it: every path
+from its outputs ends at a pin that its cell does not read with ``scan_en`` and
+``test_mode`` at 0 (on the base, the next flip-flop's scan data pin) or at no load
+(``tools/equiv/spares.py``, :doc:`equivalence`, section 2.1). A spare register that is
+read fails the stage. Any other register without a partner fails it as well: the
+checker passes a register that nothing reads even without a partner, so the stage also
+requires equal register counts and no one-sided compare point. The pass line counts
+the spare registers left out.
+
+New base (``build/own/all/equiv_cts.txt``)::
+
+    PASS equiv_cts all: 7_cts.odb: equivalent to 1_synth.v and the RTL; 45 spare registers
+    (spare_*) read by nothing in functional mode (netlist exit 0 in 0.6 s, rtl exit 0 in
+    4.3 s, total 10.1 s)
+
+Before this, the same database failed with the netlist proof in exit 2, "registers do
+not pair one to one".
 
 Result (release run, ``build/own/all/equiv_cts.txt``)::
 
@@ -254,7 +382,90 @@ exit 2 (no answer) at its budget, after 102.1 s. The check printed (release run,
     FAIL equiv_cts negative: bad.v: 2 of 2 checks not equivalent (netlist exit 1 in 1.1 s,
     rtl exit 2 in 102.1 s, total 103.7 s)
 
-6. Negative tests
+Since the spare cells the stage says "not passed" where it said "not equivalent" (a
+pass of the checker can now be refused), and three more wrong netlists are made from
+the ``7_cts`` netlist by ``tests/layout/netlist_bad.py``, each proved with a budget of
+120 s. New base (``build/own/negative/CHECK.txt``):
+
+==============================  =================================  ==================================
+target                          wrong netlist                      the check printed (cut)
+==============================  =================================  ==================================
+``negative-equiv``              ``u_axis._0761_`` made a NOR       ``2 of 2 checks not passed
+                                                                   (netlist exit 1 in 0.8 s, rtl exit
+                                                                   2 in 101.4 s, total 107.3 s)``
+``negative-equiv-spare``        input A of ``u_axis._0761_`` on    ``spare registers read in
+                                the output Q of ``spare_0_ff``     functional mode (3 reads ...):
+                                                                   spare_0_ff is read in functional
+                                                                   mode: u_axis.g_entry[2].u_cg.u_icg
+                                                                   /GATE (sg13g2_slgcp_1): a latch or
+                                                                   clock gate; 2 of 2 checks not
+                                                                   passed (netlist exit 2 in 36.7 s,
+                                                                   rtl exit 2 in 108.7 s, total
+                                                                   147.3 s)``
+``negative-equiv-spare-gate``   input A of ``u_axis._0761_`` on    ``2 of 2 checks not passed
+                                the open output of                 (netlist exit 1 in 1.0 s, rtl exit
+                                ``spare_0_nand0``                  2 in 104.1 s, total 110.2 s)``
+``negative-equiv-unpaired``     a copy of ``spare_0_ff`` named     ``1 of 2 checks not passed
+                                ``extra_0_ff``, its outputs open   (netlist exit 0 in 0.6 s but
+                                                                   refused: registers without a
+                                                                   partner: 8119 in the golden, 8120
+                                                                   in the netlist, one-sided compare
+                                                                   points 0 and 1, rtl exit 0 in
+                                                                   4.2 s, total 10.6 s)``
+==============================  =================================  ==================================
+
+6. Spare flip-flops in the scan flush and reset checks
+======================================================
+
+The scan flush test (``test-scan-base``, ``-eco``, ``-fast``; :doc:`equivalence`,
+section 5) and the four-state reset check (``test-reset-rtl``, ``-base``, ``-eco``,
+``-fast``; tests/reset) run in ``mk/sim.mk`` and are described in doc/signoff.rst,
+section 4. Both find the spare flip-flops in the layout netlist by name and Liberty
+function, not from a list:
+
+* scan flush: every flip-flop, spares included, must be on a chain of its own clock,
+  with the chain lengths of ``runs/scan_chains.txt``; the trace counts the spares on
+  each chain and the result line gives their number.
+* reset: ``tests/reset/spares.py`` lists the flip-flops named ``spare_*`` with the clock
+  port behind each and writes the bench's probes (``spares.vh`` in the run folder, made
+  anew from each netlist). The bench holds every spare's D at 1 through each reset
+  pulse: at the pulse's end a spare whose domain is in reset must hold 0 (its RESET_B
+  reaches it) and any other must hold 1 (its clock runs and its RESET_B is not on the
+  other domain's tree); after the release D is back on its tie cell and every spare
+  must hold 0 at the end of the 256-cycle window. A layout netlist without spare
+  flip-flops, or one on neither clock, fails the check. The RTL has no spares, and its
+  result line says so.
+
+New base (``build/own/base/scan.txt``, ``build/own/base/reset.txt``)::
+
+    PASS scan base: 9 of 9 chains flushed, 8138 flip-flops on chains (45 of them spare_*),
+    1235 shift cycles, 0 trace errors
+
+    PASS reset base: 3 resets (both, rst_n alone, presetn alone) from an all-X state, 15
+    control outputs, none unknown in 256 clk cycles after each release; 45 spare
+    flip-flops, 43 on clk, 2 on pclk: 0 where their domain is in reset and 1 where it is
+    not at the end of each pulse (data held at 1), 0 at the end of each window
+
+``test-reset-rtl`` printed the same first part and ``no spare flip-flops in the RTL``.
+
+Negative tests: ``negative-scan`` (chain 3 cut) failed as before, ``8 of 9 chains
+flushed, 7649 flip-flops on chains (45 of them spare_*) ...; chains failing the flush:
+3``; ``negative-reset`` (the RTL with the ``irq`` driver cut) failed as before; the new
+``negative-reset-spare`` (``tests/reset/negative.sh spare``) moves the RESET_B of the
+first ``clk`` spare, ``spare_0_ff``, to the reset net of the first ``pclk`` spare
+(``tests/reset/spare_bad.py``) in the routed base's netlist, and must see the check
+name it. It printed (``build/own/negative/reset-spare.txt``)::
+
+    PASS negative-reset-spare: the check failed as expected (RESET_B of spare_0_ff (clk)
+    moved from rst_tree_clk_0_05600 to rst_tree_pclk_0_05723, the reset net of
+    spare_43_ff (pclk)): FAIL reset base: spare flip-flops wrong after reset: spare_0_ff
+    (2 findings)
+
+the two findings being ``spare_0_ff holds 1 at the end of the pulse, not 0`` (``rst_n``
+alone) and ``holds 0 ..., not 1`` (``presetn`` alone). ``negative-reset-spare`` is not
+yet in ``OWN_NEGATIVE`` (mk/signoff.mk), so ``make signoff`` does not run it.
+
+7. Negative tests
 =================
 
 Each ``make negative-CHECK`` makes its bad input with a script under ``tests/layout/``
@@ -265,26 +476,41 @@ expected message; a check that could not run on the bad input does not count. It
 failed as expected: ...`` or ``FAIL negative-CHECK: ...``. The bad inputs are made in
 ``build/own/negative/CHECK/``; none is a file in the repository.
 
-=======================  ====================================  =====================================
-target                   bad input                             expected in the FAIL line
-=======================  ====================================  =====================================
-``negative-clocks``      BIN1's clock pin behind three delay   ``clk insertion delay``,
-                         cells                                 ``is over 2.70 ns``, ``skew``
-``negative-floorplan``   square die, 2 % more cell area        ``% is not 54 +- 0.5 %``, ``die
-                                                               aspect 1.000 is not 1.4``, ``base
-                                                               die``, ``eco die``, ``fast die``
-``negative-placed``      CT1 moved, ``irq`` on the east        ``CT1 is not flush with the south
-                         edge, chain 6 crossing to ``pclk``,   edge``, ``port irq is on the east
-                         signal layers up to TopMetal1         edge``, ``chain 6 mixes clocks``,
-                                                               ``ddm_signal_layers Metal2-TopMetal1
-                                                               reaches TopMetal1``
-``negative-equiv``       one NAND made a NOR                   ``of 2 checks not equivalent``,
-                                                               ``netlist exit 1``
-=======================  ====================================  =====================================
+=============================  ====================================  ====================================
+target                         bad input                             expected in the FAIL line
+=============================  ====================================  ====================================
+``negative-clocks``            BIN1's clock pin behind three delay   ``clk insertion delay``,
+                               cells                                 ``is over 2.70 ns``, ``skew``
+``negative-floorplan``         square die, 2 % more cell area        ``% is not 54 +- 0.5 %``, ``die
+                                                                     aspect 1.000 is not 1.4``, ``base
+                                                                     die``, ``eco die``, ``fast die``
+``negative-placed``            CT1 moved, ``irq`` on the east        ``CT1 is not flush with the south
+                               edge, chain 6 crossing to ``pclk``,   edge``, ``port irq is on the east
+                               signal layers up to TopMetal1; since  edge``, ``chain 6 mixes clocks``,
+                               the spare cells also spare group 7    ``ddm_signal_layers Metal2-TopMetal1
+                               moved 20 um east and                  reaches TopMetal1``; since the spare
+                               ``spare_12_nor1`` removed             cells also ``spare group 7 is off
+                                                                     its grid point``, ``spare group 12
+                                                                     lacks spare_12_nor1``
+``negative-equiv``             one NAND made a NOR                   ``of 2 checks not passed`` (``not
+                                                                     equivalent`` in the release run),
+                                                                     ``netlist exit 1``
+``negative-equiv-spare``       a functional gate reads a spare       ``spare_0_ff is read in functional
+                               flip-flop's output                    mode``, ``of 2 checks not passed``
+``negative-equiv-spare-gate``  a functional gate reads a spare       ``of 2 checks not passed``,
+                               NAND's output                         ``netlist exit 1``
+``negative-equiv-unpaired``    an added register, not named          ``refused: registers without a
+                               ``spare_*``, that nothing reads       partner: 8119 in the golden``,
+                                                                     ``8120 in the netlist``
+=============================  ====================================  ====================================
 
-All four passed in the release run (``build/own/negative/CHECK.txt``).
+All four of the release run passed there (``build/own/negative/CHECK.txt``). On the new
+base all seven passed (``negative-floorplan`` with the base alone, section 3). The
+three equivalence targets added with the spare cells are not yet in the sign-off's list
+of negative tests (``OWN_NEGATIVE``, mk/signoff.mk), so ``make signoff`` does not run
+them.
 
-7. Run times
+8. Run times
 ============
 
 The table gives the wall-clock seconds of each check in the release run, as the
@@ -308,7 +534,14 @@ target                    seconds   part of
 ``negative-equiv``        103.3     ``make signoff`` (the RTL proof runs to its budget)
 ========================  ========  =========================================
 
-8. What these checks do not cover
+New base, the same measure (``build/own/...``): ``check-placed`` 0.3 s, ``equiv-cts``
+10.1 s (of which 4.6 s for the spare register proof), ``check-floorplan`` 0.5 s (base
+alone), ``check-clocks-base`` 1.7 s, ``negative-placed`` 0.4 s, ``negative-clocks``
+2.4 s, ``negative-floorplan`` 0.5 s (base alone), ``negative-equiv`` 107.4 s,
+``negative-equiv-spare`` 147.4 s, ``negative-equiv-spare-gate`` 110.3 s,
+``negative-equiv-unpaired`` 10.7 s.
+
+9. What these checks do not cover
 =================================
 
 * Routed signal layers: ``check-placed`` holds the layer settings and the ports; the
@@ -320,3 +553,8 @@ target                    seconds   part of
   corner only.
 * Scan shift itself (the chains shifting a pattern): the scan flush test
   (:doc:`equivalence`, section 5).
+* A spare cell in use: after a metal-only change a spare gate drives functional logic
+  and is compared like any other cell; a spare flip-flop that functional mode reads has
+  no partner in the synthesized netlist and fails the equivalence stage, so a change
+  that uses one needs its own proof. ``check-placed`` holds the spare groups as the
+  base lays them out (ties, open outputs) and runs on the clock tree database only.

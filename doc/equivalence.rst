@@ -48,6 +48,11 @@ Both proofs are made in functional mode:
   compared at their pins: every input pin of every macro must receive the same function
   in both designs.
 
+* The spare registers (flip-flops named ``spare_*``, :doc:`checks`, section 4), which the
+  synthesized netlist and the RTL lack, are left out of the netlist check once the
+  netlist shows that functional mode reads none of them (section 2.1). The RTL check
+  gets the whole netlist, spares included.
+
 Not covered: scan shift (section 5); glitches on clocks, clears and crossings, and the
 crossings themselves (``control_rule: off``, below; the crossings are the subject of
 doc/crossings.rst and of the sign-off's crossing check); timing.
@@ -73,7 +78,10 @@ constants               ``scan_en`` 0,            functional mode
 registers (netlist)     paired by name            the layout keeps every register of synthesis
                                                   under its own name (the scan swap replaces
                                                   each flip-flop in place), so the proof is
-                                                  register by register
+                                                  register by register; the spare registers
+                                                  are left out first (section 2.1), and a
+                                                  pass also needs equal register counts and
+                                                  no one-sided compare point
 registers (rtl)         free                      synthesis may merge, copy or recode registers;
                                                   each power-up of the netlist must act as one
                                                   of the RTL
@@ -92,6 +100,71 @@ Only the checker's exit 0 (equivalent) passes. Exit 1 (not equivalent), 2 (no an
 netlist or tool. A real difference against the RTL can end in exit 2 after some minutes
 (section 4); the netlist check, which pairs registers by name, then names the differing
 cell at once.
+
+2.1 Spare registers
+-------------------
+
+The base layout holds a spare flip-flop (``sg13g2_sdfrbp_1``, ``spare_<g>_ff``) in each
+spare group: its D on a tie-low cell, its clock on the clock tree, its RESET_B on its
+domain's reset tree, its scan enable on ``scan_en``, its output on the next scan data
+pin of its chain. The synthesized netlist has no such register, so the paired check
+refuses the layout as it stands: the checker's exit 2, "registers do not pair one to
+one: a port or a register's pin rests on a register that has no partner" (the next
+flip-flop's scan data pin rests on the spare).
+
+The stage accepts a register without a partner under two conditions only: its
+instance name starts with ``spare_``, and the netlist shows that functional mode reads
+nothing of it. ``tools/equiv/spares.py`` makes that proof on the layout netlist (with
+``scan_out`` taken off), with the Liberty functions of the slow-corner views:
+
+* the inputs held in functional mode (``scan_en`` and ``test_mode`` at 0) are carried
+  through buffers, inverters, tie cells and every logic cell whose output they decide;
+* from each output of each ``spare_*`` flip-flop, every path is followed through the
+  logic cells whose output follows the value there (the held inputs applied). A path
+  ends well at a pin that its cell does not read with the held inputs (the scan data
+  pin of a flip-flop whose scan enable is held at 0, or an input of a gate that
+  ``scan_en`` = 0 holds off), or at no load. It ends badly at a pin that the cell reads
+  (a data input, a clock, clear or preset pin), at a latch or clock gate, at a cell
+  without a function (an SRAM) or at an output port;
+* if every path of every spare ends well, the netlist check gets a copy of the netlist
+  without the spare flip-flops, each of their output nets driven by a constant 0 (which
+  by the proof changes no value that functional mode reads). If one ends badly, the
+  stage fails, names the first read (all in ``spares.txt``), and the netlist check gets
+  the whole netlist, which it refuses as well.
+
+Registers under any other name stay in the paired check. The checker passes a register
+that has no partner and that nothing reads (a one-sided register: ``stores`` 8,119 and
+8,164, 45 one-sided compare points, exit 0, in a trial with the spares kept and their
+outputs left open), so the stage also requires of a pass of the netlist check equal
+register counts in both designs and no one-sided compare point; otherwise it fails
+with "registers without a partner". The pass line counts the spare registers that were
+left out, for example ``equivalent to 1_synth.v and the RTL; 45 spare registers
+(spare_*) read by nothing in functional mode``. A spare gate (inverter, NAND, NOR,
+AOI, OAI, multiplexer, buffer) has no state: with its output open it adds no compare
+point, and once wired into the logic it is compared like any other cell.
+
+Why not the checker's own setting. The checker has a key ``unread: spare``
+("registers that nothing shows"). It was tried on the ``7_cts`` netlist check
+(2026-12-24, the checker's version in tools/README.rst) and cannot serve here:
+
+* it requires free registers (not paired), ``golden_x: free``, ``three_state:
+  refuse``, ``control_rule: off`` and a key ``resets``; ``resets`` in turn requires
+  ``controls: plain``, a clock, a reset map and ``reset_cycles``. With free registers the
+  claim becomes one from the reset state (mode ``reset``, ``replace`` or ``twoway``)
+  instead of register by register from any state, which is weaker than the paired
+  check it would replace;
+* ``resets: all`` (every register of the candidate reset) was refused for 8,087 of
+  8,164 registers (exit 3, "u_apb.acc_q$_DFF_PP0_ has no clear or preset that the reset
+  turns on"); most registers of the datapath have no reset by design. With
+  ``unreset: as_golden`` 1,227 were still refused, among them registers that the
+  checker's ``resets`` command, for the same job, lists as set by the reset (``set 0
+  u_apb.acc_q$_DFF_PP0_``), in modes ``reset``, ``replace`` and ``twoway`` alike; ``resets: soft_gates`` and
+  ``gates`` were refused at the spare flip-flops themselves ("spare_0_ff has no clear
+  or preset that the reset turns on, and no AND or OR of two inputs before its data
+  pin").
+
+So the stage keeps ``registers: paired`` for everything but the spares and proves the
+spares' isolation from the netlist itself.
 
 3. How to run
 =============
@@ -114,9 +187,14 @@ example ``7_cts`` or ``base_final``), made anew on each run:
 
 =====================  ==============================================================
 ``layout.v``           the checkpoint's netlist (``flow/write_netlist.tcl``)
-``netlist/``           check 1: ``job.yaml``, ``in/`` (inputs), ``report.json``, the
+``spares.txt``         the spare register proof: its result line, the held inputs, every
+                       path end of every spare (a read marked READ); ``spares.log`` its
+                       output
+``netlist/``           check 1: ``job.yaml``, ``in/`` (inputs: the golden, and the
+                       layout netlist without the spare registers), ``report.json``, the
                        checker's log and output
-``rtl/``               check 2: the same, with ``in/ref.v`` and ``ref_findings.txt``
+``rtl/``               check 2: the same, with ``in/ref.v``, the whole layout netlist
+                       and ``ref_findings.txt``
 ``result.txt``         both verdicts, what was compared, and the run times
 =====================  ==============================================================
 
@@ -126,7 +204,7 @@ the checker refuses inputs in its working folder and paths through a symbolic li
 4. Results
 ==========
 
-The table gives the runs of the release run: ``make signoff`` on a clean checkout of
+Release. The table gives the runs of the release run: ``make signoff`` on a clean checkout of
 commit 7d02e77 (runs/records/signoff_release.rst, 2026-12-24), with the RTL as
 synthesized; each run's ``result.txt`` is in ``build/equiv/NAME`` of that build. Times
 are wall-clock seconds. The release run made no proof of ``base/final.odb`` (``make
@@ -160,6 +238,60 @@ netlist check ended in exit 1 after 1.1 s, with the difference at
 ended in exit 2 (no answer) at its budget; the stage failed (``FAIL: 2 of 2 checks
 did not end in exit 0``).
 
+New base with spare cells. The runs below are of 2026-12-24, on the databases of the
+new base (the flow of commit a72980f: 45 spare groups, :doc:`checks`, section 4), with
+the stage of commit 24fd58e; each ``result.txt`` is in ``build/equiv/NAME`` of that
+build, each result line in ``build/own/...``. Times are wall-clock seconds, 4 threads,
+budget 120 s per check for the wrong netlists.
+
+=====================================  ================================  ============  ============  =========  =====
+checkpoint                             command (run name)                spare proof   netlist       rtl        stage
+=====================================  ================================  ============  ============  =========  =====
+``7_cts.odb``                          ``make equiv-cts``                45 read by    pass, 0.6     pass, 4.3  10.1
+                                       (``own_7_cts``)                   nothing, 4.6
+``base/final.odb``                     ``make equiv``                    45, 4.8       pass, 0.6     pass, 4.3  10.3
+                                       (``base_final``)
+``7_cts`` netlist, input A of          ``make negative-equiv-spare``     a read:       exit 2,       exit 2,    147.3
+``u_axis._0761_`` on ``spare_0_ff``'s  (``own_negative_spare``)          fail          36.7          108.7
+output Q
+``7_cts`` netlist, input A of          ``make``                          45, pass      exit 1,       exit 2,    110.2
+``u_axis._0761_`` on the output        ``negative-equiv-spare-gate``                   1.0           104.1
+of ``spare_0_nand0``                   (``own_negative_spare_gate``)
+``7_cts`` netlist and a copy of        ``make negative-equiv-unpaired``  45, pass      exit 0,       exit 0,    10.6
+``spare_0_ff`` named                   (``own_negative_unpaired``)                     refused, 0.6  4.2
+``extra_0_ff``, outputs open
+``7_cts`` netlist, one gate swapped    ``make negative-equiv``           45, pass      exit 1,       exit 2,    107.3
+                                       (``own_negative``)                              0.8           101.4
+=====================================  ================================  ============  ============  =========  =====
+
+In both layouts the netlist check paired 8,119 registers on each side (no one-sided
+compare point) once the 45 spare flip-flops were left out; the RTL check, which takes
+registers free, ran on the whole netlist (8,164 registers against the reference's
+8,121). Each spare flip-flop's output reached one scan data pin (``spares.txt``: 45
+pins that functional mode does not read; their inverted outputs open). The result
+line::
+
+    PASS equiv_cts all: 7_cts.odb: equivalent to 1_synth.v and the RTL; 45 spare registers
+    (spare_*) read by nothing in functional mode (netlist exit 0 in 0.6 s, rtl exit 0 in
+    4.3 s, total 10.1 s)
+
+The wrong netlists (``tests/layout/netlist_bad.py``, made from the ``7_cts`` netlist):
+
+* a spare flip-flop read by a functional gate: the proof found ``spare_0_ff`` read at
+  the enable inputs (``GATE``) of the clock gates ``u_axis.g_entry[0..2].u_cg.u_icg``
+  through ``u_axis._0761_``, so the netlist check got every register and ended in
+  exit 2 ("registers do not pair one to one"); the stage failed with ``spare
+  registers read in functional mode (3 reads ...): spare_0_ff is read in functional
+  mode: u_axis.g_entry[2].u_cg.u_icg/GATE (sg13g2_slgcp_1): a latch or clock gate``;
+* a spare gate wired into a functional net: the proof passed (no spare register is
+  read), the netlist check ended in exit 1 at ``u_axis.g_entry[2].u_cg.u_icg`` with the
+  suspect cell ``u_axis._0761_``;
+* a register that nothing reads, not named ``spare_*``: the proof left the 45 spares
+  out and not ``extra_0_ff``; the checker ended in exit 0 with 8,119 and 8,120
+  registers and one one-sided compare point, and the stage refused it: ``netlist exit
+  0 in 0.6 s but refused: registers without a partner: 8119 in the golden, 8120 in the
+  netlist, one-sided compare points 0 and 1``.
+
 Earlier runs of 2026-12-23 (``make equiv`` on ``7_cts.odb`` and ``base/final.odb``)
 came after an RTL change (an FFT clamp counted once across a stream stall, in
 ``ddm_nci.v``) that the layout did not yet hold. The netlist check still passed; the
@@ -188,6 +320,8 @@ mode on the stitched netlist:
   ``pclk`` at 40 ns) from a random start state, with the kit's cell and SRAM models.
   Each chain gets 0011 repeated and a walking one (a single 1 among 40 zeros each
   side), different for every chain.
+* The spare flip-flops (``spare_*``) are flip-flops like any other here: each must be on
+  a chain of its own clock, and the trace prints how many are on which chain.
 * ``scan_chains.py check`` measures each chain's length from the response: the one delay
   at which the output equals the input, from then to the end. It must equal the traced
   and the recorded length, with the pattern unchanged.
@@ -218,3 +352,13 @@ swapped (chain 5)
 copy with one chain 6      not run in the release run                  --
 flip-flop clocked by pclk
 =========================  ==========================================  ===============
+
+New base with spare cells (2026-12-24, the databases of the flow of commit a72980f, the
+test of commit 24fd58e, ``make test-scan-base`` and ``make negative-scan``,
+``build/own/base/scan.txt`` and ``build/own/negative/scan.txt``): ``PASS scan base: 9
+of 9 chains flushed, 8138 flip-flops on chains (45 of them spare_*), 1235 shift cycles,
+0 trace errors`` in 2.6 s; chains 0 and 4 of 979 flip-flops, 1 to 3 and 5 to 7 of 978 on
+clk, 8 of 312 on pclk, as ``runs/scan_chains.txt`` records them; the spares on chains 0
+(2), 1 (10), 2 (6), 4 (9), 5 (6), 7 (10) and 8 (2). The copy with chain 3 cut failed as
+before: ``8 of 9 chains flushed, 7649 flip-flops on chains (45 of them spare_*) ...;
+chains failing the flush: 3``.
