@@ -462,8 +462,8 @@ name it. It printed (``build/own/negative/reset-spare.txt``)::
     (2 findings)
 
 the two findings being ``spare_0_ff holds 1 at the end of the pulse, not 0`` (``rst_n``
-alone) and ``holds 0 ..., not 1`` (``presetn`` alone). ``negative-reset-spare`` is not
-yet in ``OWN_NEGATIVE`` (mk/signoff.mk), so ``make signoff`` does not run it.
+alone) and ``holds 0 ..., not 1`` (``presetn`` alone). ``make signoff`` runs ``negative-reset-spare``
+with the other negative tests (``OWN_NEGATIVE``, mk/signoff.mk).
 
 7. Negative tests
 =================
@@ -506,9 +506,9 @@ target                         bad input                             expected in
 
 All four of the release run passed there (``build/own/negative/CHECK.txt``). On the new
 base all seven passed (``negative-floorplan`` with the base alone, section 3). The
-three equivalence targets added with the spare cells are not yet in the sign-off's list
-of negative tests (``OWN_NEGATIVE``, mk/signoff.mk), so ``make signoff`` does not run
-them.
+three equivalence targets added with the spare cells, ``negative-reset-spare`` and
+``negative-metal`` (doc/eco.rst, section 10.5) are in the sign-off's list of negative
+tests (``OWN_NEGATIVE``, mk/signoff.mk), which ``make signoff`` runs.
 
 8. Run times
 ============

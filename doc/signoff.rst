@@ -125,8 +125,17 @@ target                                 holds                                    
 ``check-placed``                       the placed design and the flow's settings         ``negative-placed``: a macro moved, a
                                        against the floorplan and scan targets            pin on the wrong edge, a chain across
                                                                                          clocks, a layer setting above Metal5
-``equiv-cts``                          the clock-tree stage's netlist equals the         ``negative-equiv``: one gate swapped
-                                       synthesized netlist and the RTL with scan off
+``equiv-cts``                          the clock-tree stage's netlist equals the         ``negative-equiv``: one gate swapped;
+                                       synthesized netlist and the RTL with scan off;    ``negative-equiv-spare``: a spare
+                                       unread registers only under ``spare_*``           flip-flop read by a functional gate;
+                                                                                         ``negative-equiv-spare-gate``: a spare
+                                                                                         gate wired into a functional net;
+                                                                                         ``negative-equiv-unpaired``: an extra
+                                                                                         register not named ``spare_*``
+(the four-state reset check above)     every spare flip-flop holds 0 after its           ``negative-reset-spare``: a spare's
+                                       domain's reset                                    reset on the other domain's tree
+(the metal-only mode, doc/eco.rst)     refuses an edit that adds, moves or resizes       ``negative-metal``: a resize and an
+                                       a cell                                            added buffer
 =====================================  ================================================  ========================================
 
 4.1 Reset report

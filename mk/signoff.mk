@@ -18,7 +18,7 @@ OWN_CHECKS := test-reset-rtl equiv-cts check-placed check-floorplan \
   test-scan-base test-reset-base check-clocks-base \
   test-scan-eco test-reset-eco check-clocks-eco \
   test-scan-fast test-reset-fast check-clocks-fast report-resets
-OWN_NEGATIVE := negative-scan negative-reset negative-clocks negative-floorplan negative-placed negative-equiv negative-metal
+OWN_NEGATIVE := negative-scan negative-reset negative-clocks negative-floorplan negative-placed negative-equiv negative-equiv-spare negative-equiv-spare-gate negative-equiv-unpaired negative-reset-spare negative-metal
 
 .PHONY: signoff signoff-runs signoff-base signoff-eco signoff-fast own-checks own-negative
 

@@ -14,20 +14,20 @@ ddm-base,synth_cells,36663
 ddm-base,timed_endpoints,36455
 ddm-base,wire_length_um,2.33977e+06
 ddm-eco,bench_drain_cycles,1585
-ddm-eco,cell_area_um2,848856
+ddm-eco,cell_area_um2,857092
 ddm-eco,core_area_um2,2.9138e+06
 ddm-eco,die_area_um2,2.96672e+06
 ddm-eco,eco_changed_pct,0
-ddm-eco,excepted_endpoints,2991
+ddm-eco,excepted_endpoints,3081
 ddm-eco,exceptions,62
-ddm-eco,hold_slack_ns,0.031545
+ddm-eco,hold_slack_ns,0.046641
 ddm-eco,max_delays_ns,22
 ddm-eco,period_ns,8.1459
-ddm-eco,power_mw,48.725
-ddm-eco,setup_slack_ns,0.294707
+ddm-eco,power_mw,49.3231
+ddm-eco,setup_slack_ns,0.621461
 ddm-eco,synth_cells,36663
-ddm-eco,timed_endpoints,36275
-ddm-eco,wire_length_um,2.31324e+06
+ddm-eco,timed_endpoints,36455
+ddm-eco,wire_length_um,2.33977e+06
 ddm-fast,bench_drain_cycles,1585
 ddm-fast,cell_area_um2,848900
 ddm-fast,core_area_um2,2.9138e+06
