@@ -15,6 +15,7 @@ OWN := build/own
 NEGATIVE := $(OWN)/negative
 DB_SYNTH := $(CURDIR)/build/ddm/1_synth.v
 DB_FLOORPLAN := $(CURDIR)/build/ddm/2_floorplan.odb
+DB_SPARES := $(CURDIR)/build/ddm/4_1_spares.odb
 DB_CTS := $(CURDIR)/build/ddm/7_cts.odb
 DB_BASE := $(CURDIR)/build/ddm/base/final.odb
 DB_ECO := $(CURDIR)/build/ddm/eco/final.odb
