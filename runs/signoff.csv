@@ -29,17 +29,17 @@ ddm-eco,synth_cells,36663
 ddm-eco,timed_endpoints,36455
 ddm-eco,wire_length_um,2.33977e+06
 ddm-fast,bench_drain_cycles,1585
-ddm-fast,cell_area_um2,848900
+ddm-fast,cell_area_um2,857121
 ddm-fast,core_area_um2,2.9138e+06
 ddm-fast,die_area_um2,2.96672e+06
-ddm-fast,eco_changed_pct,0.00930189
-ddm-fast,excepted_endpoints,2991
+ddm-fast,eco_changed_pct,0.0046013
+ddm-fast,excepted_endpoints,3081
 ddm-fast,exceptions,62
-ddm-fast,hold_slack_ns,0.056224
+ddm-fast,hold_slack_ns,0.046641
 ddm-fast,max_delays_ns,22
 ddm-fast,period_ns,7.6368
-ddm-fast,power_mw,51.9608
-ddm-fast,setup_slack_ns,0.282374
+ddm-fast,power_mw,52.6001
+ddm-fast,setup_slack_ns,0.112339
 ddm-fast,synth_cells,36663
-ddm-fast,timed_endpoints,36275
-ddm-fast,wire_length_um,2.31326e+06
+ddm-fast,timed_endpoints,36455
+ddm-fast,wire_length_um,2.33978e+06
