@@ -12,17 +12,24 @@ instantiate the block ``ddm``, for its three revisions: ``base`` (``clk`` at
 (130.944 MHz, 7.6368 ns). :doc:`interface` specifies the ports
 and registers, and :doc:`plan` the floorplan and clocking.
 
-Unless a figure names another source, it comes from the release 1.0 run: ``make
-signoff`` on a clean checkout of commit 7d02e77 (runs/records/signoff_release.rst),
-followed by ``make views`` on the same build. The release 1.1 run (commit e6f63b4,
-runs/records/signoff_release_1_1.rst) built the same base and eco layouts (the base GDS
-byte-identical, sha256 a7f1139e75f3cac4), gave the same figures for them, and added the
-fast revision; its ``make views`` passed for all three (VIEWS PASS, 23 checks each), and
-the clock insertion and clock-to-output lines of the three ``checks.txt`` are equal. The file of that build that holds each figure is
-named beside it; the views' figures are in ``build/views/REVISION/checks.txt``.
-``make views-negative`` was not run on the release build: the figures that come from
-it (sections 3.3, 11.1 and 11.4) are those of an earlier build of commit d500a67 and
-are marked so.
+Unless a figure names another source, it comes from the release 2.0 run (``make
+signoff RELEASE=1`` on a clean checkout of commit da597a9;
+runs/records/signoff_release_2_0.rst), which builds the second base (:doc:`plan`,
+section 12), the eco and fast revisions made from it by their rounds (:doc:`eco`,
+sections 6 and 7) and the views of all three before their whole sign-offs. The file of
+that build that holds each figure is named beside it: ``build/signoff_REVISION/report.json``
+for the sign-offs, ``build/views/REVISION/checks.txt`` for the views, ``build/own/`` for
+the project's own checks and ``runs/`` for the flow's reports.
+
+The second base replaces the first base of releases 1.0 and 1.1 (commits 7d02e77 and
+e6f63b4, runs/records/signoff_release.rst and runs/records/signoff_release_1_1.rst). It
+keeps the die, the pins, the macros, the supply grid and the SDC, and adds 45 groups of
+spare cells (section 10.2), reset trees held against later repairs (section 6), held
+input port nets and a placement blockage at 20 % density west of the bin macros
+(:doc:`plan`, section 12). Where a figure of the first base still matters, it is kept
+and marked as release 1.1's. ``make views-negative`` was not run on a release build:
+the figures that come from it (sections 3.3, 11.1 and 11.4) are those of an earlier build
+of commit d500a67, on the first base, and are marked so.
 
 .. contents::
    :local:
@@ -31,7 +38,7 @@ are marked so.
 =====================
 
 The table below gives the outline and the use of each layer. The figures are the same
-in both revisions.
+in all three revisions.
 
 ==========================  ===================================================================
 item                        value
@@ -114,16 +121,17 @@ a signal net.
 
 OpenROAD reads the abstract after the kit's technology LEF; the table below gives, for
 each layer, the obstruction shapes, the share of the outline they cover and the core's
-area they leave open (both revisions alike; ``checks.txt``, lines ``obstruction``).
+area they leave open (all three revisions alike; ``build/views/REVISION/checks.txt``,
+lines ``obstruction``; 300 shapes in all, line ``lef_read``).
 
 ==========  ======  ==============  ======================================================
 layer       shapes  outline cover   open area
 ==========  ======  ==============  ======================================================
 Metal1      12      99.220 %        7.3 um2 of the core, none deeper than 1 um
-Metal2      63      99.299 %        78.9 um2 of the core, none deeper than 1 um
-Metal3      73      99.300 %        83.2 um2 of the core, none deeper than 1 um
-Metal4      48      99.247 %        93.7 um2 of the core, none deeper than 1 um
-Metal5      91      98.553 %        109.6 um2 of the core, none deeper than 1 um
+Metal2      49      99.287 %        78.9 um2 of the core, none deeper than 1 um
+Metal3      53      99.305 %        80.0 um2 of the core, none deeper than 1 um
+Metal4      43      99.243 %        105.0 um2 of the core, none deeper than 1 um
+Metal5      88      98.555 %        101.4 um2 of the core, none deeper than 1 um
 TopMetal1   55      85.446 %        none besides the 162 supply pin shapes and their
                                     1.64 um strips
 TopMetal2   0       0 %             all
@@ -141,8 +149,10 @@ block at R0, and may route on TopMetal1 and TopMetal2 only. One trial routes a n
 the south edge to the north edge on TopMetal1 through the widest space between the
 supply straps; the other routes a net from the west edge to the east edge on TopMetal2
 across the middle of the block. The results are given in the table below; the first
-two rows are those of the release run (``checks.txt``), the last row is the case
-``lef_no_top_obstruction`` of section 11.4, from the build of commit d500a67.
+two rows are those of the release 2.0 run (``build/views/REVISION/checks.txt``, lines
+``trial``, all three revisions alike), the last row is the case
+``lef_no_top_obstruction`` of section 11.4, from the build of commit d500a67 on the
+first base.
 
 =======================  ===================================  ==================================
 trial                    place-and-route tool                 OpenROAD 26Q2
@@ -156,10 +166,11 @@ TopMetal1 obstruction    violations; TopMetal2 routed         violations; TopMet
 =======================  ===================================  ==================================
 
 OpenROAD's global router takes away the tracks of the layer above every obstruction of
-a block. In the trial of the release run it finds 20,105 TopMetal2 resources with the
-abstract (``build/views/base/work/check/trial_openroad_TopMetal2/trial.log``), against
-108,185 for the abstract without the TopMetal1 obstruction (case
-``lef_no_top_obstruction`` of section 11.4, build of commit d500a67), that is 19 %: the
+a block. In the trial of the release 2.0 run it finds 20,105 TopMetal2 resources with
+the abstract (``build/views/base/work/check/trial_openroad_TopMetal2/trial.log``; the
+same number as in release 1.1), against 108,185 for the abstract without the TopMetal1
+obstruction (case ``lef_no_top_obstruction`` of section 11.4, build of commit d500a67 on
+the first base), that is 19 %: the
 spaces beside the straps and the chip's margins. The place-and-route tool does not take
 them. A chip routed with OpenROAD's global router must therefore give the global router
 the TopMetal2 tracks over the block back, or route its nets over the block outside it;
@@ -208,11 +219,25 @@ joint                           a via array at each crossing with a TopMetal1
 ``make power-sources`` (``flow/power_sources.tcl``) turns these figures and the routed
 layout into the feed points of sign-off's drop analysis, one at each crossing: 405
 points on ``VDD`` and 378 on ``VSS``, in ``[power]`` of ``signoff/common.toml`` at
-commit 7d02e77. The static drop at the typical corner is limited to 3 % of the supply
-on each net; fed so, the routed base drops 0.75 mV (0.06 %) at 47.1 mW of the sign-off
-workload (release run, ``build/signoff_base/report.json``, figures ``ir_drop_mv``,
-``ir_drop_pct`` and ``power_mw``). The eco revision has the same grid; its layout
-differs from the base by one net routed again (section 10).
+commit da597a9 (unchanged since 7d02e77). The static drop at the typical corner is
+limited to 3 % of the supply on each net. Fed so, with the sign-off workload run at
+each revision's ``clk`` period, the three revisions drop as the table below gives
+(``build/signoff_REVISION/report.json``, figures ``ir_drop_mv``, ``ir_drop_pct`` and
+``power_mw``; the drop is the larger of the two nets', on ``VSS`` in all three).
+
+==========  ==============  ===========  =================  ====================
+revision    ``clk`` period  power        static drop        release 1.1 (first
+                                                            base)
+==========  ==============  ===========  =================  ====================
+base        8.4268 ns       47.70 mW     0.731 mV, 0.061 %  47.12 mW, 0.746 mV
+eco         8.1459 ns       49.32 mW     0.756 mV, 0.063 %  48.72 mW, 0.772 mV
+fast        7.6368 ns       52.60 mW     0.807 mV, 0.067 %  51.96 mW, 0.823 mV
+==========  ==============  ===========  =================  ====================
+
+All three revisions have the same grid. The eco layout is the base layout, and the fast
+layout is the base layout with two buffers added (section 10). The second base takes
+0.58 mW more than the first at the base period: its 45 spare flip-flops are clock sinks
+(runs/records/base_2_0.rst, section 4).
 
 5. Clocks
 =========
@@ -233,26 +258,31 @@ The chip's tree balances its own ``clk`` registers that exchange data with the b
 against the block's insertion delay. The table below gives it from the clock pin to the
 sinks (registers and, for ``clk``, the six SRAM clock pins): late arrival of the rising
 edge with the 5 % derates and the ``sg13g2_buf_4`` driver of the block's SDC, on the
-extracted routed base layout (release run, ``runs/10_route_clocks.txt``; the slow
-corner also in ``build/own/base/clocks_report.txt``, equal in the eco revision).
+extracted routed base layout (``runs/10_route_clocks.txt``; the slow corner also in
+``build/own/REVISION/clocks_report.txt``, equal in the three revisions). ``clk`` has
+7,832 sinks (the six SRAM clock pins, 7,783 functional flip-flops and 43 spare
+flip-flops), ``pclk`` 312 (2 of them spare flip-flops).
 
 =======  ==========================  ==========================  =========================
 clock    slow (1.08 V, 125 C)        typical (1.2 V, 25 C)       fast (1.32 V, -40 C)
 =======  ==========================  ==========================  =========================
-clk      1.464 to 1.989 ns           0.964 to 1.306 ns           0.671 to 0.912 ns
-pclk     0.748 to 0.792 ns           0.478 to 0.507 ns           0.320 to 0.337 ns
+clk      1.411 to 1.826 ns           0.916 to 1.176 ns           0.630 to 0.798 ns
+pclk     0.712 to 0.777 ns           0.461 to 0.496 ns           0.312 to 0.328 ns
 =======  ==========================  ==========================  =========================
 
-The limits at the slow corner are 2.7 ns of insertion delay and 0.6 ns of skew. The
+The limits at the slow corner are 2.7 ns of insertion delay and 0.6 ns of skew: the
+``clk`` tree has 1.826 ns and 0.415 ns, the ``pclk`` tree 0.777 ns and 0.065 ns
+(``build/own/REVISION/clocks.txt``). In release 1.1 the first base had 1.464 to
+1.989 ns (``clk``) and 0.748 to 0.792 ns (``pclk``) at the slow corner. The
 timing models carry the same trees without the derates and without a driver, at a clock
-transition of 0 ns at the pin, as the table below gives (release run, ``checks.txt``,
-lines ``insertion``, both revisions alike).
+transition of 0 ns at the pin, as the table below gives (``build/views/REVISION/checks.txt``,
+lines ``insertion``, all three revisions alike).
 
 =======  ==========================  ==========================  =========================
 clock    slow                        typical                     fast
 =======  ==========================  ==========================  =========================
-clk      1.241 to 1.777 ns           0.800 to 1.135 ns           0.546 to 0.774 ns
-pclk     0.558 to 0.608 ns           0.352 to 0.384 ns           0.234 to 0.257 ns
+clk      1.187 to 1.611 ns           0.755 to 1.009 ns           0.509 to 0.676 ns
+pclk     0.534 to 0.593 ns           0.341 to 0.374 ns           0.230 to 0.251 ns
 =======  ==========================  ==========================  =========================
 
 A chip that times the block through its models takes these figures with its own driver
@@ -274,6 +304,35 @@ request in flight. Four periods cover those three with one to spare, so that the
 samples them again (:doc:`crossings`, resets). ``presetn`` has no such minimum: the
 ``pclk`` reset it gives stays low for at least one ``pclk`` period, more than two
 ``clk`` periods.
+
+Inside the block each synchronized reset is buffered as a tree from the test-mode bypass
+multiplexer of its synchronizer: clusters of at most 8 loads by location,
+``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_8`` above, cells ``rst_tree_clk_*`` and
+``rst_tree_pclk_*``, held from their build on so that no later repair buffers, sizes or
+removes them (:doc:`plan`, section 12.2). The table below gives the trees of the routed
+layouts, timed with each revision's sign-off parasitics at its ``clk`` period
+(``runs/reset_trees.txt``, from ``build/own/REVISION/reset_trees.txt``): the cells from
+the synchronizer's output to a reset pin, the release's latest arrival and spread over
+the pins at the slow corner, and the worst recovery (slow corner) and removal (fast
+corner) slack.
+
+==============  =====  =====  ==================  ========================  =========
+tree            pins   cells  latest, spread      recovery (base, eco,      removal
+                                                  fast)
+==============  =====  =====  ==================  ========================  =========
+``clk`` reset   850    4      2.242 ns, 0.781 ns  +5.211, +4.930,           +0.457 ns
+                                                  +4.421 ns
+``pclk`` reset  302    3      1.049 ns, 0.127 ns  +18.059 ns in all three   +0.465 ns
+==============  =====  =====  ==================  ========================  =========
+
+The ``clk`` tree has 124 cells (the multiplexer, 107 ``sg13g2_buf_4`` and 16
+``sg13g2_buf_8``) and reaches the 807 reset pins of the design and the 43 ``clk`` spare
+flip-flops; the ``pclk`` tree has 44 cells and reaches 300 pins and the 2 ``pclk``
+spare flip-flops (``build/own/base/reset_trees.txt``). The trees are the same in the
+three revisions, whose rounds did not touch them. In release 1.1 the first base's
+``clk`` reset reached its 807 pins through 5 to 26 repeaters, the latest 4.94 ns after
+the synchronizer's output with 4.07 ns of spread, and its recovery slack was +2.452 ns
+in the base (:doc:`plan`, section 11.1).
 
 7. Scan
 =======
