@@ -330,7 +330,7 @@ The ``clk`` tree has 124 cells (the multiplexer, 107 ``sg13g2_buf_4`` and 16
 flip-flops; the ``pclk`` tree has 44 cells and reaches 300 pins and the 2 ``pclk``
 spare flip-flops (``build/own/base/reset_trees.txt``). The trees are the same in the
 three revisions, whose rounds did not touch them. In release 1.1 the first base's
-``clk`` reset reached its 807 pins through 5 to 26 repeaters, the latest 4.94 ns after
+``clk`` reset reached its 807 pins through 5 to 26 cells, the latest 4.94 ns after
 the synchronizer's output with 4.07 ns of spread, and its recovery slack was +2.452 ns
 in the base (:doc:`plan`, section 11.1).
 
@@ -338,20 +338,28 @@ in the base (:doc:`plan`, section 11.1).
 =======
 
 Every flip-flop is a scan flip-flop on one of nine chains, stitched by location after
-global placement; no chain crosses a clock. The table below gives the chains of the routed base
-layout (release run, ``runs/scan_chains.txt``); the eco revision has the same chains
-(``build/own/eco/scan.txt``).
+global placement; no chain crosses a clock. The 45 spare flip-flops (section 10.2) are
+stitched into their domain's chains like the others, so the chains hold 8,138
+flip-flops, 45 of them spare. The table below gives the chains of the routed base layout
+(``runs/scan_chains.txt``); the eco and fast revisions have the same chains, which the
+scan flush test shifts through (``build/own/eco/scan.txt``, ``build/own/fast/scan.txt``:
+9 of 9 chains flushed, 8,138 flip-flops on chains, 45 of them spare, 1,235 shift
+cycles).
 
-=========  ======  =====================  ================================================
-chains     clock   flip-flops per chain   ports
-=========  ======  =====================  ================================================
-0, 1       clk     973                    ``scan_in[0..1]`` to ``scan_out[0..1]``
-2          clk     976                    ``scan_in[2]`` to ``scan_out[2]``
-3          clk     970                    ``scan_in[3]`` to ``scan_out[3]``
-4 to 6     clk     973                    ``scan_in[4..6]`` to ``scan_out[4..6]``
-7          clk     972                    ``scan_in[7]`` to ``scan_out[7]``
-8          pclk    310                    ``scan_in[8]`` to ``scan_out[8]``
-=========  ======  =====================  ================================================
+=========  ======  =====================  ===============  ==================================
+chains     clock   flip-flops per chain   of them spare    ports
+=========  ======  =====================  ===============  ==================================
+0          clk     979                    2                ``scan_in[0]`` to ``scan_out[0]``
+1 to 3     clk     978                    10, 6, 9         ``scan_in[1..3]`` to
+                                                           ``scan_out[1..3]``
+4          clk     979                    0                ``scan_in[4]`` to ``scan_out[4]``
+5 to 7     clk     978                    6, 0, 10         ``scan_in[5..7]`` to
+                                                           ``scan_out[5..7]``
+8          pclk    312                    2                ``scan_in[8]`` to ``scan_out[8]``
+=========  ======  =====================  ===============  ==================================
+
+In release 1.1 the first base had 8,093 flip-flops on its chains, 970 to 976 on each
+``clk`` chain and 310 on chain 8.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns;
 ``scan_en`` opens the clock gates and ``test_mode`` bypasses the reset synchronizers. In
@@ -402,14 +410,16 @@ own. The models leave out the exceptions between ``clk`` and ``pclk`` inside the
 which no port path crosses.
 
 The table below gives the clock-to-output range of the outputs of each clock in each
-model (release run, ``checks.txt``, lines ``clock_to_output``, both revisions alike):
-the fast model's latest output is 0.41 to 0.43 times the slow model's, output by output.
+model (``build/views/REVISION/checks.txt``, lines ``clock_to_output``, all three
+revisions alike): the fast model's latest output is 0.40 to 0.43 times the slow model's,
+output by output. In release 1.1 the first base's ``clk`` outputs lay at 2.091 to
+4.346 ns in the slow model.
 
 =======  ================================  ================================  ==================
 clock    slow                              typical                           fast
 =======  ================================  ================================  ==================
-clk      67 outputs, 2.091 to 4.346 ns     1.322 to 2.772 ns                 0.893 to 1.830 ns
-pclk     34 outputs, 1.030 to 3.944 ns     0.639 to 2.433 ns                 0.424 to 1.604 ns
+clk      67 outputs, 2.061 to 4.416 ns     1.293 to 2.793 ns                 0.864 to 1.828 ns
+pclk     34 outputs, 1.026 to 4.067 ns     0.642 to 2.513 ns                 0.428 to 1.639 ns
 =======  ================================  ================================  ==================
 
 8.3 What the models were checked against
@@ -467,64 +477,111 @@ outline.
 10. Base, eco and fast revisions
 ================================
 
-The eco revision is the base layout after the ECO rounds (:doc:`eco`). In the release
-run, round 1 found no failing path at 8.1459 ns (setup slack +0.295 ns, hold +0.0315 ns
-by sign-off's slack check of the round, ``build/ddm/eco/round1.signoff``), changed 0 of
-43,002 instances and routed one net again (``build/ddm/eco/round1.txt``). The table
-below gives what differs between the two revisions' views of the release run
-(``build/views/base`` against ``build/views/eco``, file by file).
+The eco and fast revisions are made from the routed second base by timing ECO rounds
+(:doc:`eco`, sections 6 and 7), which keep its pins, outline, macros, supply grid and
+clock tree (sign-off's ``frozen`` check passes 5 of 5 items in both,
+``build/signoff_eco/report.json``, ``build/signoff_fast/report.json``). The table below
+gives what the chip sees of each revision (``build/signoff_REVISION/report.json``:
+figures ``setup_slack_func_CORNER_ns``, ``hold_slack_func_CORNER_ns``, ``power_mw``,
+``ir_drop_mv``, ``placed_cells`` and ``eco_changed_pct``; the worst paths from the
+items of the ``slack`` check).
+
+========================  ======================  ======================  ======================
+figure                    base                    eco                     fast
+========================  ======================  ======================  ======================
+``clk`` period            8.4268 ns               8.1459 ns               7.6368 ns
+layout                    the second base         the base's (round 1     the base's and two
+                                                  changed nothing)        wire buffers
+setup slack, slow corner  +0.902 ns               +0.621 ns               +0.112 ns
+setup slack, typical      +2.530 ns               +2.260 ns               +1.750 ns
+setup slack, fast corner  +3.050 ns               +3.050 ns               +2.578 ns
+hold slack, slow corner   +0.248 ns               +0.248 ns               +0.248 ns
+hold slack, typical       +0.131 ns               +0.131 ns               +0.131 ns
+hold slack, fast corner   +0.047 ns               +0.047 ns               +0.047 ns
+power (typical corner)    47.70 mW                49.32 mW                52.60 mW
+static drop               0.731 mV (0.061 %)      0.756 mV (0.063 %)      0.807 mV (0.067 %)
+placed cells              43,466                  43,466                  43,468
+changed share             \-                      0 %                     0.0046 % (at most 4 %)
+========================  ======================  ======================  ======================
+
+At the slow corner the worst setup path of all three is ``u_nci.s3_pair`` to
+``u_nci.ev_bin_sat`` (the noncoherent accumulation's bin-pair flag to its saturation
+event); the worst hold path is ``u_ctm.din_a_r[24]`` to the data input
+``A_DIN[56]`` of CT0 at the fast corner. In release 1.1 the first base had +0.576 ns
+of setup slack at 8.4268 ns and +0.032 ns of hold slack, the first base's eco
+revision +0.295 ns and +0.032 ns, and its fast revision +0.282 ns and +0.056 ns
+(runs/records/signoff_release_1_1.rst).
+
+The eco revision is the base layout after the ECO rounds (:doc:`eco`, section 6). Round 1
+found no failing path at 8.1459 ns (setup slack +0.621 ns, hold +0.047 ns by sign-off's
+slack check of the round, ``build/ddm/eco/round1.signoff``), added, resized, moved and
+removed none of 43,466 instances and routed no net again (``build/ddm/eco/round1.txt``).
+The eco layout is therefore the base layout. The table below gives what differs between
+the two revisions' views (``build/views/base`` against ``build/views/eco``, file by
+file).
 
 ==================  ===========================================================================
 view                difference
 ==================  ===========================================================================
-GDS                 the wires of the net routed again (sha256 a7f1139e75f3cac4 base,
-                    6761424b094e2a26 eco)
+GDS                 none: the same bytes (sha256 5011887151245276 in both)
+SPEF                none: the same bytes at each corner
 LEF, netlist        none apart from their header lines
-SPEF                one pin line of one net in another place in that net's list, at each
-                    corner
 Liberty models      the library name (``ddm_base_CORNER``, ``ddm_eco_CORNER``) and the period
-                    in the header; no table entry
+                    in the header; in the typical model one entry of ``clk``'s minimum pulse
+                    width differs in its fifth decimal (0.31213 and 0.31212 ns)
 ``ddm_func.sdc``    the ``clk`` period (8.4268 ns, 8.1459 ns) and the test ports' budgets,
                     which are a quarter of it
 ``ddm_shift.sdc``   none apart from its header lines
 ==================  ===========================================================================
 
 A chip built for the base takes the eco revision's views unchanged but for its ``clk``
-period.
+period. On the first base (release 1.1) the same round also changed no instance, but
+routed one net again, so that the eco GDS differed from the base's (sha256
+a7f1139e75f3cac4 base, 6761424b094e2a26 eco; runs/records/signoff_release_1_1.rst).
 
 10.1 The fast revision
 ----------------------
 
 The fast revision is the speed grade at 130.944 MHz (7.6368 ns), made from the routed
-base by the same procedure and rules as the eco revision (:doc:`eco`, section 7). Its
-round 1 moved the four delay cells in front of ``u_axis.m_axis_tvalid`` to the short
-branch from ``m_axis_tready`` that needs them, added an ``sg13g2_buf_4`` after each of
-two weak NCO power gates with long nets and two ``sg13g2_buf_1`` for hold on the stream
-data paths: 4 instances added, none resized, moved or removed, 5 rewired, 12 nets routed
-again. Pins, outline, macros, supply grid and clock tree are the base's.
+base by the same procedure and rules as the eco revision (:doc:`eco`, section 7). At
+7.6368 ns the second base has no failing path; its round 1 added two ``sg13g2_buf_4``,
+``eco_wire_buffer8635`` and ``eco_wire_buffer8636``, after two ``sg13g2_a22oi_1`` gates
+of ``u_nci`` (no larger size in the kit) whose nets of 235 and 212 um lie on the paths
+into ``u_nci.din_r[63]`` and ``u_nci.din_r[61]``: 2 instances added, none resized, moved
+or removed, 4 nets routed again by the round (``build/ddm/fast/round1.txt``; sign-off's
+``frozen`` check counts 5 nets rerouted against the base, figure ``nets_rerouted`` of
+``build/signoff_fast/report.json``). Pins, outline, macros, supply grid and clock tree
+are the base's.
 
-The table below gives what a chip integrator sees of it; the views' figures come from
-``make views-fast`` at commit 3c2f2c5 (``build/views/fast/checks.txt``, VIEWS PASS,
-23 checks), the timing from the round's sign-off (``build/signoff_fast_round1``).
+The worst setup path after the round is ``u_nci.s3_pair`` to ``u_nci.ev_bin_sat``,
++0.112 ns at the slow corner, on another branch than the buffered nets. The SRAM
+reads into their capture registers beside the macro pins follow at +0.442 ns
+(``runs/fast_exposure.txt``, the base timed at 7.6368 ns with sign-off's parasitics; the
+round did not touch them). The table below gives what a chip integrator sees of the
+revision (``build/views/fast/checks.txt``, VIEWS PASS, 23 checks, against
+``build/views/base``).
 
 ==================  ===========================================================================
 view or figure      fast revision
 ==================  ===========================================================================
 period              ``clk`` 7.6368 ns; ``pclk`` 20 ns and the shift mode's 40 ns as the base
-setup slack         +0.282 ns (slow corner), an SRAM read path: ``CT0`` data to
-                    ``u_ctm.cap[0][19]``
-hold slack          +0.056 ns (fast corner), 0.025 ns more than the base's
-GDS                 its own stream of the fast layout
-LEF                 the base's pins, outline, obstructions and supply pins; only the antenna
-                    areas of pins on the nets that round 1 routed again differ
-netlist             43,012 cells of 55 masters without fill (the base's and the 4 added
-                    ones; six of the cells are the SRAM macros); 20 more wire declarations
-                    than the base's netlist for the rewired and added nets
-Liberty models      ``ddm_fast_CORNER``, one session a corner, at 7.6368 ns; the
-                    clock insertion of the models equals the base's (``clk`` 1.241 to
-                    1.777 ns slow, 0.546 to 0.774 ns fast); ``clk`` outputs 2.091 to
-                    4.346 ns slow, 0.893 to 1.830 ns fast, as the base
-SPEF                43,456 nets of the layout at each corner
+setup slack         +0.112 ns (slow corner), ``u_nci.s3_pair`` to ``u_nci.ev_bin_sat``
+hold slack          +0.047 ns (fast corner), as the base
+GDS                 its own stream of the fast layout (sha256 68f0ea15b7cba1e9)
+LEF                 the base's: pins, outline, obstructions and supply pins; only the header
+                    lines differ
+netlist             43,474 cells of 55 masters without fill (the base's 43,472 and the 2 added
+                    ones; six of the cells are the SRAM macros); 2 more wire declarations than
+                    the base's netlist
+Liberty models      ``ddm_fast_CORNER``, one session a corner, at 7.6368 ns; the clock
+                    insertion of the models equals the base's (``clk`` 1.187 to 1.611 ns slow,
+                    0.509 to 0.676 ns fast), and so do the clock-to-output ranges (``clk``
+                    outputs 2.061 to 4.416 ns slow, 0.864 to 1.828 ns fast); ``clk``'s
+                    minimum period is 7.455 ns in the slow model and 4.661 ns in the typical
+                    one (base 7.489 and 4.668 ns), and three entries of ``clk``'s minimum
+                    pulse width in the typical model differ from the base's in the fifth
+                    decimal
+SPEF                43,469 nets of the layout at each corner (the base's 43,467 and the 2 new)
 ``ddm_func.sdc``    the ``clk`` period 7.6368 ns and the test ports' budgets of a quarter of it
 ``ddm_shift.sdc``   as the base's
 ==================  ===========================================================================
@@ -533,6 +590,46 @@ The port budgets are the same fixed times from the clock pin as in the base (4.1
 3.3 ns and 8 ns), so at 7.6368 ns the sample and stream ports leave the chip 3.5 ns and
 4.3 ns of the period. A chip built for the base or eco takes the fast views with its
 ``clk`` at 7.6368 ns.
+
+On the first base (release 1.1) the fast round had a failing path to mend: it moved the
+four delay cells in front of ``u_axis.m_axis_tvalid`` to the short branch from
+``m_axis_tready``, added two wire buffers after two weak gates of ``u_nci`` and two
+hold buffers on the stream data paths (4 instances added, 5 rewired, 12 nets routed
+again), and left +0.282 ns of setup slack on an SRAM read path (:doc:`eco`,
+section 7.6).
+
+10.2 Spare cells
+----------------
+
+The second base holds 45 groups of spare cells, 630 cells and 8,328 um2 in all, about
+1 % of the placed cell area (``runs/spares.txt``; :doc:`plan`, section 12.1), so that a
+later functional fix can be made in the metal and via layers alone. The groups stand on
+a staggered grid of 200 um over the standard-cell area, clear of the macros, and are
+placed and fixed before the rest of the placement. Each group holds one scan flip-flop
+with asynchronous reset (``spare_G_ff``, ``sg13g2_sdfrbp_1``), two ``sg13g2_inv_2``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one
+``sg13g2_o21ai_1``, one ``sg13g2_mux2_1`` and one ``sg13g2_buf_4``, with their logic
+inputs on tie-low cells of their own (``spare_tie_G_K``) and their outputs open.
+
+The spare flip-flops are clocked, reset and scanned like the design's own: 43 are sinks
+of the ``clk`` tree with their reset on the ``clk`` reset tree, and 2, in the north-west
+APB area, are sinks of the ``pclk`` tree with their reset on the ``pclk`` reset tree, so
+that a spare can become a status bit of the register file. Their D is tied low, so each holds 0 after a reset. In functional mode nothing
+reads them: the project's equivalence check accepts unread registers only under the
+name ``spare_*`` (:doc:`equivalence`). For the chip the spares change nothing at the
+ports: they count among the clock sinks, reset pins and scan chain lengths given above,
+and among the power of section 4.2.
+
+A metal-only change uses spare cells where they stand (:doc:`eco`, section 10): a
+scripted mode rewires them into the logic, adds, removes, resizes and moves no cell, and
+routes the changed nets again; its sign-off keeps ``base_layers``, ``pins``,
+``outline`` and ``clock_tree`` under ``[frozen]`` against the base it starts from. Such
+a change keeps the base's cells, outline and pins, so the chip's place for the block and
+its connections to the pins stay as they are. The mode was shown once by a trial on the
+second base that is not delivered (runs/records/metal_trial.rst): ``spare_24_buf``
+became a repeater on a 244 um net, 3 nets were routed again, no instance was added,
+removed, resized or moved, and the trial's sign-off at the base period passed its nine
+checks.
 
 11. Views
 =========
@@ -562,11 +659,12 @@ flow stage itself: make stops with "No rule to make target" while one is missing
 the flow, or the ECO rounds, first). It writes the views again whenever the layout, the
 GDS, the constraints or the view scripts change. Each step is one place-and-route
 session of ``flow/views.tcl`` with 4 threads: the layout views, one model for each
-corner, one SDC for each mode. In the release run the six steps took 11 s for the base
-and 12 s for the eco revision (``build/views/REVISION/work/times``); that build does not
-record the time of the checks or of the whole target. ``make views-negative`` was not
-run on the release build; on the build of commit d500a67 it took about 3 minutes. A
-step's log is in ``logs/``, its run time in ``work/times/``.
+corner, one SDC for each mode. In the release 2.0 run the six steps took 11 s for the
+base and 13 s each for the eco and fast revisions (``build/views/REVISION/work/times``);
+that build does not record the time of the checks or of the whole target. ``make
+views-negative`` was not run on a release build; on the build of commit d500a67 (first
+base) it took about 3 minutes. A step's log is in ``logs/``, its run time in
+``work/times/``.
 
 11.2 Files
 ----------
@@ -659,7 +757,8 @@ sdc_MODE              the mode's clocks and periods, propagated, with the SDC's 
 ``make views-negative`` (``flow/views_negative.tcl``) runs the same checks on 19 broken
 copies of the base views, one fault each, and passes only if each copy fails exactly
 the checks that its fault concerns. The table below lists the cases, with the checks
-that failed on the build of commit d500a67; the release run did not run this target.
+that failed on the build of commit d500a67, on the first base; no release run ran this
+target.
 
 ========================  ===================================================  =====================
 case                      fault                                                checks that fail
@@ -745,6 +844,10 @@ failed.
 
 In ``make signoff`` the views come from layouts that the flow and the rounds have just
 built again, so the committed views and checksums also require that those write the
-same layouts as before: the release 1.0 and 1.1 runs wrote the same base and eco GDS
-(see the beginning of this note). The views' sessions run with 4 threads
-(``VIEWS_THREADS`` in mk/views.mk); both builds above used that setting.
+same layouts as before. The committed views of commit da597a9 hold the checksums of the
+second base's layouts (``views/REVISION/sha256.txt``: the GDS of base and eco sha256
+5011887151245276, of fast 68f0ea15b7cba1e9), so the release 2.0 run's rebuilt check
+passes only if its flow and rounds write those layouts again byte for byte. On the first
+base the release 1.0 and 1.1 runs wrote the same base and eco GDS. The views' sessions
+run with 4 threads (``VIEWS_THREADS`` in mk/views.mk); the builds above used that
+setting.
