@@ -13,18 +13,23 @@ file whose first line is ``PASS CHECK REV: figures`` or ``FAIL CHECK REV: reason
 followed by what it measured. Each has a negative test that runs the same check on a
 bad input made from the real one.
 
-The results and run times below come from the release run of release 1.1: ``make
-signoff RECORD=1`` on a clean checkout of commit e6f63b4
-(runs/records/signoff_release_1_1.rst); each names the result file of that build that
-holds it. The release 1.0 run (commit 7d02e77 and e7ab386,
-runs/records/signoff_release.rst) gave the same results for base and eco.
+The results and run times marked "release run" below come from the release run of
+release 1.1, on the first base: ``make signoff RECORD=1`` on a clean checkout of commit
+e6f63b4 (runs/records/signoff_release_1_1.rst); each names the result file of that
+build that holds it. The release 1.0 run (commit 7d02e77 and e7ab386,
+runs/records/signoff_release.rst) gave the same results for base and eco. The clock
+results of section 2 marked "release 2.0 run" come from ``make signoff RELEASE=1`` on a
+clean checkout of commit da597a9 (runs/records/signoff_release_2_0.rst), on the second
+base and the eco and fast revisions made from it (:doc:`plan`, section 12).
 
 The next stepping's base holds spare cells (:doc:`plan`, and section 4 below). Its
 figures, given under "New base" in each section, come from runs of 2026-12-24 on the
 databases of the flow of commit a72980f (``build/ddm/7_cts.odb``,
 ``build/ddm/4_1_spares.odb``, ``build/ddm/base/final.odb``) with the checks of commit
 24fd58e; each names its result file in that build. The eco and fast revisions of the
-new base were not built for those runs, so they give no figure of those revisions.
+new base were not built for those runs, so they give no figure of those revisions. That
+layout was later replaced by the second base of commit 8cd7596, with held input port
+nets and a lower blockage density west of the bin macros (runs/records/base_2_0.rst).
 
 .. contents::
    :local:
@@ -109,27 +114,31 @@ The same script writes the flow's clock reports (``runs/7_cts_clocks.txt``, esti
 wires, and ``runs/10_route_clocks.txt`` at the slow, typical and fast corners); there
 the limits are applied at the slow corner only, and no result file is written.
 
-Results (release run, ``build/own/REV/clocks.txt``):
+Results (release 2.0 run, second base, ``build/own/REV/clocks.txt``):
 
 ========  =========================================  =========================================
 revision  ``clk``                                    ``pclk``
 ========  =========================================  =========================================
-base      7,789 sinks (6 SRAM pins), insertion       310 sinks, insertion 0.792 ns,
-          1.989 ns, skew 0.524 ns                    skew 0.044 ns
-eco       the same (the ECO round changed no         the same
-          instance)
+base      7,832 sinks (6 SRAM pins), insertion       312 sinks, insertion 0.777 ns,
+          1.826 ns, skew 0.415 ns                    skew 0.065 ns
+eco       the same (the eco layout is the base       the same
+          layout: its round changed nothing)
 fast      the same (its round changed no cell of     the same
           the tree)
 ========  =========================================  =========================================
 
-New base (``build/own/base/clocks.txt``)::
+that is 7,826 flip-flops on ``clk`` (43 of them spares) and 312 on ``pclk`` (2 spares),
+8,138 in all, as on the scan chains. In the release run of release 1.1 the first base
+had 7,789 ``clk`` sinks (6 SRAM pins), insertion 1.989 ns and skew 0.524 ns, and 310
+``pclk`` sinks, insertion 0.792 ns and skew 0.044 ns, in all three revisions.
+
+New base, the layout of commit a72980f (``build/own/base/clocks.txt``)::
 
     PASS clocks base: clk 7832 sinks (6 SRAM clock pins) insertion 1.866 ns skew 0.419 ns;
     pclk 312 sinks (0 SRAM clock pins) insertion 0.938 ns skew 0.044 ns at the slow corner
     (limits 2.7 ns, 0.6 ns)
 
-that is 7,826 flip-flops on ``clk`` (43 of them spares) and 312 on ``pclk`` (2 spares),
-8,138 in all, as on the scan chains. Its negative test printed ``clk insertion delay
+Its negative test printed ``clk insertion delay
 3.302 ns is over 2.70 ns; clk skew 1.855 ns is over 0.60 ns; BIN1: a capture register
 is clocked 1.568 ns before the macro`` (``build/own/negative/clocks.txt``).
 
