@@ -368,25 +368,35 @@ least one ``pclk`` period (20 ns) and two ``clk`` edges after the clear. 8.0 ns,
 of the applied copy's clocked paths into ``hold``, lies well within that.
 
 Slack. Sign-off's timing of the functional mode in the whole sign-off of each revision
-in the release 1.1 run (``make signoff`` on a clean checkout of commit e6f63b4,
-runs/records/signoff_release_1_1.rst; the path's line 11347 of
-``build/signoff_REV/timing/func/CORNER/sta.tsv``). Every check passes in all three,
-and no worst slack of the design moves:
+in the release 2.0 run (``make signoff RELEASE=1`` on a clean checkout of commit
+da597a9, runs/records/signoff_release_2_0.rst; the path's line 11457 of
+``build/signoff_REV/timing/func/CORNER/sta.tsv``), on the second base and the eco and
+fast revisions made from it. Every check passes in all three:
 
 =========  ===============  ===========  ==========  ===========  ========================
 revision   clk period (ns)  slow (ns)    typ (ns)    fast (ns)    worst endpoint
 =========  ===============  ===========  ==========  ===========  ========================
-base       8.4268           +4.840       +6.083      +6.772       ``u_cfg_rx.hold[88]``
-eco        8.1459           +4.840       +6.083      +6.772       ``u_cfg_rx.hold[88]``
-fast       7.6368           +4.840       +6.083      +6.772       ``u_cfg_rx.hold[88]``
+base       8.4268           +5.648       +6.563      +7.086       ``u_cfg_rx.hold[103]``
+eco        8.1459           +5.648       +6.563      +7.086       ``u_cfg_rx.hold[103]``
+fast       7.6368           +5.648       +6.563      +7.086       ``u_cfg_rx.hold[103]``
 =========  ===============  ===========  ==========  ===========  ========================
 
 The bound does not depend on the period (``-ignore_clock_latency``), so the slack moves
 only with the layout of the path, which the ECO rounds of eco and fast did not touch:
-the test-mode multiplexer of ``u_rst_pclk`` and six
-buffers of the ``pclk`` reset tree, the clear of ``u_apb.ap_*`` and two gates of the
-capture multiplexer, 2.82 ns at the slow corner. The reset copy's own path, bounded to
-4.0 ns, has +1.713 ns there.
+the test-mode multiplexer of ``u_rst_pclk`` and two buffers of the held ``pclk`` reset
+tree (3 cells from the synchronizer's output to every ``pclk`` reset pin,
+runs/reset_trees.txt), the clear of ``u_apb.ap_*`` and the capture multiplexer into
+``hold``. The reset copy's own path, bounded to 4.0 ns, has +2.345 ns there (line 11452
+of the same files, slow corner).
+
+On the first base, in the release 1.1 run (``make signoff`` on a clean checkout of
+commit e6f63b4, runs/records/signoff_release_1_1.rst; line 11347 of the same files),
+the path had +4.840 ns (slow), +6.083 ns (typical) and +6.772 ns (fast) in all three
+revisions, at ``u_cfg_rx.hold[88]``, and no worst slack of the design moved with this
+file: the multiplexer and six buffers of the ``pclk`` reset as the repairs had left it,
+the clear and two gates of the capture multiplexer took 2.82 ns at the slow corner, and
+the reset copy's own path had +1.713 ns. The held tree of the second base gives the
+path 0.808 ns more slack at the slow corner.
 
 Newly timed paths. With the clear of ``u_apb.ap_*`` followed, the timer times paths
 from ``u_rst_pclk.stage2`` to three sets of endpoints, and to no other:
