@@ -426,8 +426,13 @@ runs/records/lags_choice.rst records the choice of ``LAGS``; the causes of the g
 from 36,530 to 44,285 cells are the subject of runs/records/cell_growth.rst. Tie cells
 shared by up to eight nearby constant pins, no buffers on the constant that holds the
 reset pins of registers without reset, the scan output gates and the reset of the two
-stream flags (section 9) give the released layout 36,663 synthesized and 43,002 placed
-cells (sign-off size and placement of the release run, runs/records/signoff_release.rst).
+stream flags (section 9) gave the first base (releases 1.0 and 1.1) 36,663 synthesized
+and 43,002 placed cells (sign-off size and placement of the release run,
+runs/records/signoff_release.rst). The released layout, the second base of release 2.0
+(section 12), has 36,663 synthesized and 43,466 placed cells, the 630 spare cells among
+them (figures ``synth_cells`` and ``placed_cells`` of ``build/signoff_base/report.json``
+in the release 2.0 run, ``make signoff RELEASE=1`` on a clean checkout of commit
+da597a9, runs/records/signoff_release_2_0.rst).
 
 11. Open points
 ===============
