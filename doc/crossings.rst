@@ -422,19 +422,21 @@ starts such a path at its clock pin, and its clock-to-output delay stands in for
 clear-to-output delay). With every clear arc followed, the paths through those of the
 other 7,979 registers end at:
 
-* registers of the same clock that take the same reset (the ``clk`` reset reaches 807
-  pins, the ``pclk`` reset 300). Each is cleared too and held until the release, so
-  what it takes before its own clear arrives is overwritten. The release is timed
-  (recovery and removal from the synchronizer's clock edge). The values that the clears
-  set settle before the first edge after the release. A register's clear arrives at
-  most 4.63 ns after the synchronizer's output falls (``clk`` tree; the ``pclk`` tree
-  2.29 ns; base layout, slow corner, in a timer session with sign-off's parasitics),
-  its clear-to-output delay is under 1 ns (0.48 ns on the path above), and the logic
-  after its output is timed from its clock within one period; so the values settle
-  within 5.7 ns plus one period of the assertion. That first edge comes more than two
-  periods after the assertion: the synchronizer's output stays low for more than one
-  period, and the registers take their first edge one period after it rises. 5.7 ns is
-  less than 7.6368 ns, the shortest period;
+* registers of the same clock that take the same reset (in the second base the
+  ``clk`` reset reaches 850 pins, the ``pclk`` reset 302, spare flip-flops included).
+  Each is cleared too and held until the release, so what it takes before its own
+  clear arrives is overwritten. The release is timed (recovery and removal from the
+  synchronizer's clock edge). The values that the clears set settle before the first
+  edge after the release. A register's clear arrives at most 2.242 ns after the
+  synchronizer's output falls (``clk`` tree; the ``pclk`` tree 1.049 ns; second base,
+  slow corner, runs/reset_trees.txt; in the first base 4.63 and 2.29 ns), its
+  clear-to-output delay is under 1 ns (0.48 ns on the path above in the first base),
+  and the logic after its output is timed from its clock within one period; so the
+  values settle within 3.3 ns (5.7 ns in the first base) plus one period of the
+  assertion. That first edge comes more than two periods after the assertion: the
+  synchronizer's output stays low for more than one period, and the registers take
+  their first edge one period after it rises. Both bounds are less than 7.6368 ns, the
+  shortest period;
 * registers of the same clock with no clear (data registers). What they hold after a
   reset is undefined in any case; the own check ``test-reset`` (doc/signoff.rst) shows
   that no control output is unknown after ``rst_n``, ``presetn`` or both from an all-X
@@ -453,7 +455,8 @@ other 7,979 registers end at:
   ``u_cfg_rx.hold``, through ``u_apb.ap_*``: ``u_cdc.cmd_code`` and
   ``u_cdc.u_ev_tx.hold`` have no reset.
 
-Followed, these arcs would time none of this correctly: in the same session, 6,906
+Followed, these arcs would time none of this correctly: in the same session on the
+first base, 6,906
 endpoints fail setup, down to -10.52 ns, against the 4.0 ns bounds of ``rst_n`` (6,029)
 and ``presetn`` (68), which then reach through the synchronizers' clears into the whole
 reset trees, and against the ``clk`` period from ``u_rst_clk.stage2`` (809), whose 5 to
@@ -589,7 +592,10 @@ exception with no endpoint count of its own, and lines 91 and 93 each match 115
 endpoints, ``u_pclk_up.stage1`` and the 114 bits of ``u_cfg_rx.hold``, which lines 107
 and 109 match as well. The whole sign-offs of the release 1.1 run (base, eco and fast) record
 62 exceptions and 2,991 excepted endpoints (505 in the functional mode) against the same
-36,275 timed endpoints (runs/signoff.csv).
+36,275 timed endpoints. The whole sign-offs of the release 2.0 run on the second base
+record 62 exceptions and 3,081 excepted endpoints against 36,455 timed endpoints
+(runs/signoff.csv): 180 timed endpoints more, the four timed pins (D, SCD, SCE,
+RESET_B) of each of the 45 spare flip-flops, and 90 excepted endpoints more.
 
 Shift mode
 ----------

@@ -564,8 +564,8 @@ port, and no single size closes setup; the three buffers in series together woul
 some 0.25 ns, with no margin. With the chain moved, the path has 2.3 ns of slack, so
 none of them is sized.
 
-7.6.4 The NCO power path
-~~~~~~~~~~~~~~~~~~~~~~~~
+7.6.4 The bin data path of u_nci
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``u_nci._1000_`` (``sg13g2_a22oi_1``; the kit has no larger AND-OR-invert of this form)
 sits beside its inputs at x = 1,332 um and drives a net of 274 um to its three loads
