@@ -521,9 +521,11 @@ In the second base (``make report-resets`` on the sign-off parasitics of the bas
 the ``clk`` reset reaches 850 pins (807 and the 43 spare flip-flops) through 4 cells
 (the multiplexer and 3 buffer levels) from the synchronizer's output; at the slow corner
 the latest pin is released 2.242 ns after it, with 0.781 ns of spread; recovery slack
-+5.211 ns at 8.4268 ns, removal +0.457 ns at the fast corner. The ``pclk`` reset
-reaches 302 pins through 3 cells, 1.049 ns at the slow corner. The figures of all three
-revisions are in runs/reset_trees.txt.
++5.211 ns at 8.4268 ns (+4.930 ns in eco at 8.1459 ns, +4.421 ns in fast at
+7.6368 ns, against +2.452, +2.171 and +1.662 ns in release 1.1), removal +0.457 ns at
+the fast corner in all three. The ``pclk`` reset reaches 302 pins through 3 cells,
+1.049 ns at the slow corner. The figures of all three revisions are in
+runs/reset_trees.txt.
 
 12.3 Data input ports
 ---------------------
