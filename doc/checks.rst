@@ -30,6 +30,9 @@ databases of the flow of commit a72980f (``build/ddm/7_cts.odb``,
 new base were not built for those runs, so they give no figure of those revisions. That
 layout was later replaced by the second base of commit 8cd7596, with held input port
 nets and a lower blockage density west of the bin macros (runs/records/base_2_0.rst).
+The result lines of every own check and negative test on the second base and its eco
+and fast revisions, from the release 2.0 run, are in runs/signoff_summary.txt and
+runs/records/signoff_release_2_0.rst.
 
 .. contents::
    :local:

@@ -266,6 +266,17 @@ The rows are in the order of the runs.
      - 8cd7596 layout; trial scripts of the release
      - all nine checks pass; frozen keeps base_layers, pins, outline, clock_tree, logic; own equivalence passes
 
+   * - records/signoff_release_2_0.rst
+     - whole sign-offs of the three revisions with the release bars and the own checks (``make signoff RELEASE=1``, clean checkout)
+     - +0.902 (base), +0.621 (eco), +0.112 (fast)
+     - 0.000
+     - +0.047 (all three)
+     - 0
+     - 0
+     - 857,092 (base, eco); 857,121 (fast)
+     - da597a9
+     - release 2.0: SIGNOFF PASS ddm-base, ddm-eco, ddm-fast; 28 of 28 own results
+
 4. Records
 ==========
 
@@ -289,3 +300,4 @@ The records of the rows above, in the same order:
 * runs/records/base_2_0.rst
 * runs/records/rounds_2_0.rst
 * runs/records/metal_trial.rst (runs A and B)
+* runs/records/signoff_release_2_0.rst
