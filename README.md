@@ -138,7 +138,7 @@ Open, and weak points:
 - `rst_n` needs a low time of at least 80 ns (doc/integration.rst, section 6).
 - The views' own checks (VIEWS PASS) run in `make signoff` but the summary does not
   count them; the rebuilt check compares the committed views.
-- CI runs `make test` (about 8 minutes); the whole sign-offs run in `make signoff`
+- CI runs `make test` (about 6 minutes: 323 s in a clean dry run of commit da597a9); the whole sign-offs run in `make signoff`
   (56 minutes in the release run), not in CI.
 
 ## Layout of the repository
