@@ -44,6 +44,9 @@ include mk/eco.mk
 # Metal-only ECO mode and its trial (make trial, negative-metal).
 include mk/metal.mk
 
+# Stepping m1: reference netlist, change stages, checks (make m1).
+include mk/m1.mk
+
 # Both revisions signed off, with the own checks (make signoff).
 include mk/signoff.mk
 

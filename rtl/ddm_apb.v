@@ -47,7 +47,14 @@ module ddm_apb #(
   localparam [3:0] R_APPLIED_SEQ = 4'd9;
 
   localparam [7:0] LAGS_BYTE = LAGS;
-  localparam [31:0] ID_VALUE = {16'hDD4D, LAGS_BYTE, 8'h01};
+  // Version byte of ID: 0x01 for the first stepping, 0x02 for stepping m1
+  // (define DDM_M1; doc/interface.rst, section 6).
+`ifdef DDM_M1
+  localparam [7:0] VERSION = 8'h02;
+`else
+  localparam [7:0] VERSION = 8'h01;
+`endif
+  localparam [31:0] ID_VALUE = {16'hDD4D, LAGS_BYTE, VERSION};
 
   // setup phase: decode, checks
   wire        setup;
@@ -139,6 +146,20 @@ module ddm_apb #(
     end
   end
 
+`ifdef DDM_M1
+  // CTRL bit 12, IE_BINSAT (stepping m1): set by an accepted CTRL write alone, as
+  // the other enables; a write refused with PSLVERR leaves it as it was.
+  reg ie_binsat;
+
+  always @(posedge pclk or negedge rst_pclk_n) begin
+    if (!rst_pclk_n) begin
+      ie_binsat <= 1'b0;
+    end else if (wr_ctrl) begin
+      ie_binsat <= pwdata[12];
+    end
+  end
+
+`endif
   // STATUS sticky events
   reg  [5:0] sticky;
   wire [5:0] clear;
@@ -157,10 +178,19 @@ module ddm_apb #(
   reg  irq_q;
   wire irq_next;
 
+`ifdef DDM_M1
+  // Stepping m1 adds BIN_SAT (sticky[4]) with IE_BINSAT; IE_SAT keeps its meaning.
+  assign irq_next = (sticky[0] & ie[0])
+                  | (sticky[1] & ie[1])
+                  | ((sticky[2] | sticky[3] | sticky[4]) & ie[2])
+                  | (sticky[5] & ie[3])
+                  | (sticky[4] & ie_binsat);
+`else
   assign irq_next = (sticky[0] & ie[0])
                   | (sticky[1] & ie[1])
                   | ((sticky[2] | sticky[3] | sticky[4]) & ie[2])
                   | (sticky[5] & ie[3]);
+`endif
 
   always @(posedge pclk or negedge rst_pclk_n) begin
     if (!rst_pclk_n) begin
@@ -325,7 +355,11 @@ module ddm_apb #(
   always @(*) begin
     case (idx)
       R_ID: rd_value = ID_VALUE;
+`ifdef DDM_M1
+      R_CTRL: rd_value = {19'd0, ie_binsat, ie, 8'd0};
+`else
       R_CTRL: rd_value = {20'd0, ie, 8'd0};
+`endif
       R_STATUS: rd_value = {18'd0, sticky, 5'd0, cmd_pending, apply_pending, running_s};
       R_CFG_SEQ: rd_value = {16'd0, sh_seq};
       R_NCO_FREQ: rd_value = sh_freq;

@@ -5,10 +5,15 @@
 
 include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
 name = "ddm-base"
+design = "design.json"
 
 [vars]
 variant = "base"
 clk_period = "8.4268"
+
+# The reference netlist of the first stepping.
+[files]
+synth = "build/ddm/1_synth.v"
 
 # The committed hand-off views of the revision against the ones that make views has just
 # built from its layout (views/README.rst); GDS and SPEF by their sha256 in sha256.txt.

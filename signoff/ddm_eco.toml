@@ -6,10 +6,15 @@
 
 include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
 name = "ddm-eco"
+design = "design.json"
 
 [vars]
 variant = "eco"
 clk_period = "8.1459"
+
+# The reference netlist of the first stepping.
+[files]
+synth = "build/ddm/1_synth.v"
 
 # What the rounds keep, against the base revision's layout.
 [frozen]

@@ -7,10 +7,15 @@
 
 include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
 name = "ddm-fast"
+design = "design.json"
 
 [vars]
 variant = "fast"
 clk_period = "7.6368"
+
+# The reference netlist of the first stepping.
+[files]
+synth = "build/ddm/1_synth.v"
 
 # What the rounds keep, against the base revision's layout.
 [frozen]

@@ -10,10 +10,15 @@
 
 include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
 name = "ddm-trial"
+design = "design.json"
 
 [vars]
 variant = "trial"
 clk_period = "8.4268"
+
+# The reference netlist of the first stepping.
+[files]
+synth = "build/ddm/1_synth.v"
 
 # What a metal-only change keeps, against the routed base that it starts from: the same
 # cells in the same places, fill included (base_layers), the pins, the outline, the

@@ -1,11 +1,13 @@
 # -----------------------------------------------------------------------------
 # tools/synth.tcl: synthesis of ddm to the slow corner's cells
 # -----------------------------------------------------------------------------
-# Usage: $(SYNTH) tools/synth.tcl FILE_LIST NETLIST (FILE_LIST: the RTL files, one a line)
+# Usage: $(SYNTH) tools/synth.tcl FILE_LIST NETLIST [DEFINES]
+# FILE_LIST: the RTL files, one a line; DEFINES: the design file's defines, one a line
+# (design_m1.json: DDM_M1, stepping m1), or no argument for the first stepping.
 set ddm_flow [file join [file dirname [file normalize [info script]]] .. flow]
 source [file join $ddm_flow config.tcl]
 source [file join $ddm_flow unit_counts.tcl]
-lassign $argv file_list netlist
+lassign $argv file_list netlist define_list
 set report_dir $::env(DDM_REPORTS)
 set detail_dir [file join $ddm_build reports]
 file mkdir $report_dir $detail_dir
@@ -36,7 +38,19 @@ set_keep_hierarchy -all -across
 # inputs (flow/ties.tcl).
 set_tie_cells -per_port -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
-read_rtl -top ddm -ignore_assertions {*}$rtl_files
+set define_args {}
+if {$define_list ne ""} {
+  set channel [open $define_list r]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    if {$name ne ""} {
+      lappend define_args -define $name=1
+    }
+  }
+  close $channel
+  puts "synth: defines [join $define_args { }]"
+}
+
+read_rtl -top ddm -ignore_assertions {*}$define_args {*}$rtl_files
 read_sdc -read_dir /opt/signoff $ddm_sdc_func
 
 # ECO margin: every clk path is built for the ECO period while the constraints stay

@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------------------------
+# signoff/ddm_fast_m1.toml: sign-off of stepping m1 on the fast revision, 130.944 MHz
+# ---------------------------------------------------------------------------------
+# signoff run signoff/ddm_fast_m1.toml
+# Stepping m1 (CTRL.IE_BINSAT, ID version 0x02) made in the metal layers alone on the
+# routed fast revision by flow/eco/m1_change.tcl (doc/eco.rst, section 11).
+
+include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
+name = "ddm-fast-m1"
+design = "design_m1.json"
+
+[vars]
+variant = "fast_m1"
+clk_period = "7.6368"
+
+# The reference netlist of stepping m1: the RTL with the define DDM_M1, synthesized
+# by the same script as the first stepping's (mk/m1.mk).
+[files]
+synth = "build/ddm_m1/1_synth.v"
+
+# What a metal-only change keeps, against the routed fast revision that it starts from:
+# the same cells in the same places, fill included (base_layers), the pins, the
+# outline and the clock tree. The logic changes, since the function does.
+[frozen]
+start = "build/ddm/fast/final.def"
+keep = ["base_layers", "pins", "outline", "clock_tree"]
+
+# The workload whose activity gives the power and the static drop, with clk at the
+# revision's period.
+[power]
+workload = "test=workload +period_ns=7.6368"
+
+# The committed hand-off views of the revision against the ones that make views has just
+# built from its layout (views/README.rst); GDS and SPEF by their sha256 in sha256.txt.
+[[rebuilt]]
+committed = "views/fast_m1/ddm.lef"
+built = "build/views/fast_m1/ddm.lef"
+
+[[rebuilt]]
+committed = "views/fast_m1/ddm.v"
+built = "build/views/fast_m1/ddm.v"
+
+[[rebuilt]]
+committed = "views/fast_m1/ddm_slow_1p08V_125C.lib"
+built = "build/views/fast_m1/ddm_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/fast_m1/ddm_typ_1p20V_25C.lib"
+built = "build/views/fast_m1/ddm_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/fast_m1/ddm_fast_1p32V_m40C.lib"
+built = "build/views/fast_m1/ddm_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/fast_m1/ddm_func.sdc"
+built = "build/views/fast_m1/ddm_func.sdc"
+
+[[rebuilt]]
+committed = "views/fast_m1/ddm_shift.sdc"
+built = "build/views/fast_m1/ddm_shift.sdc"
+
+[[rebuilt]]
+committed = "views/fast_m1/sha256.txt"
+built = "build/views/fast_m1/sha256.txt"
