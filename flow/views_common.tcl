@@ -52,9 +52,12 @@ proc views_cap_factor {corner} {
 set views_root [file dirname [file dirname [file normalize [info script]]]]
 proc views_period {variant} {
   global views_root
-  set configs {base signoff/ddm.toml eco signoff/ddm_eco.toml fast signoff/ddm_fast.toml}
+  set configs {
+    base signoff/ddm.toml eco signoff/ddm_eco.toml fast signoff/ddm_fast.toml
+    base_m1 signoff/ddm_base_m1.toml eco_m1 signoff/ddm_eco_m1.toml fast_m1 signoff/ddm_fast_m1.toml
+  }
   if {![dict exists $configs $variant]} {
-    error "views: unknown revision '$variant' (base, eco or fast)"
+    error "views: unknown revision '$variant' ([join [dict keys $configs] {, }])"
   }
   set channel [open [file join $views_root [dict get $configs $variant]] r]
   set text [read $channel]

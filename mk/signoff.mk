@@ -1,12 +1,12 @@
 # ---------------------------------------------------------------------------------
-# mk/signoff.mk: the three revisions built, signed off and checked
+# mk/signoff.mk: the six revisions built, signed off and checked
 # ---------------------------------------------------------------------------------
 
 SIGNOFF_JOBS := 7
 # Jobs of the ECO rounds in make signoff: the rounds of eco and of fast side by side.
 SIGNOFF_ROUND_JOBS := 2
-# make signoff runs the whole sign-offs one at a time, base, eco, fast, each by a make
-# of its own. make -j signoff-runs SIGNOFF_SERIAL=1 keeps that order too: each waits for
+# make signoff runs the whole sign-offs one at a time, base, eco, fast, base_m1, eco_m1,
+# fast_m1, each by a make of its own. make -j signoff-runs SIGNOFF_SERIAL=1 keeps that order too: each waits for
 # the one before.
 SIGNOFF_SERIAL :=
 SIGNOFF_RECORD := $(if $(RECORD),--record)
@@ -20,62 +20,76 @@ OWN_CHECKS := test-reset-rtl equiv-cts check-placed check-floorplan \
   test-scan-fast test-reset-fast check-clocks-fast report-resets
 OWN_NEGATIVE := negative-scan negative-reset negative-clocks negative-floorplan negative-placed negative-equiv negative-equiv-spare negative-equiv-spare-gate negative-equiv-unpaired negative-reset-spare negative-metal
 
-.PHONY: signoff signoff-runs signoff-base signoff-eco signoff-fast own-checks own-negative
+# The six revisions: the first stepping's base, eco and fast, and stepping m1's three,
+# each made from its start's routed database by the metal-only change (mk/m1.mk).
+SIGNOFF_REVISIONS := base eco fast base_m1 eco_m1 fast_m1
+SIGNOFF_CONFIG_base := signoff/ddm.toml
+SIGNOFF_CONFIG_eco := signoff/ddm_eco.toml
+SIGNOFF_CONFIG_fast := signoff/ddm_fast.toml
+SIGNOFF_CONFIG_base_m1 := signoff/ddm_base_m1.toml
+SIGNOFF_CONFIG_eco_m1 := signoff/ddm_eco_m1.toml
+SIGNOFF_CONFIG_fast_m1 := signoff/ddm_fast_m1.toml
+# The revision run before each, for make -j signoff-runs SIGNOFF_SERIAL=1
+SIGNOFF_AFTER_eco := base
+SIGNOFF_AFTER_fast := eco
+SIGNOFF_AFTER_base_m1 := fast
+SIGNOFF_AFTER_eco_m1 := base_m1
+SIGNOFF_AFTER_fast_m1 := eco_m1
+SIGNOFF_FILES := signoff/common.toml signoff/ddm.limits.toml signoff/pending
 
-# Order: the base flow; the rounds of eco and fast, side by side; the views of the
-# three revisions (make views, with their own checks); then the whole sign-offs of base,
-# eco and fast, one at a time, each after its revision's views, which its rebuilt check
-# compares with the committed ones in views/; then the own checks, their negative tests
-# and the reset report. Every step runs to its end, so that one run reports every miss;
-# the summary decides. A sign-off whose layout or views could not be built leaves no
-# verdict, which the summary counts as a miss: the logs of an earlier run are removed
-# first, so that none of their verdicts is read. make signoff never writes views/.
-# The views' rules name the layouts by absolute path and build no layout, so the rounds
-# and the views run in makes of their own, after the layouts they read.
+.PHONY: signoff signoff-runs own-checks own-negative $(addprefix signoff-,$(SIGNOFF_REVISIONS))
+
+# Order: the base flow; the rounds of eco and fast, side by side; the metal-only changes
+# of stepping m1 on base, eco and fast (after the rounds, since fast_m1 starts from the
+# fast revision); the views of the six revisions (make views, with their own checks);
+# then the whole sign-offs, one at a time, each after its revision's views, which its
+# rebuilt check compares with the committed ones in views/; then the own checks, their
+# negative tests, the views' negative tests and the reset report. Every step runs to its
+# end, so that one run reports every miss; the summary decides, and counts the views'
+# checks of each revision as results. A sign-off whose layout or views could not be
+# built leaves no verdict, which the summary counts as a miss: the logs of an earlier run
+# are removed first, so that none of their verdicts is read. make signoff never writes
+# views/. The views' rules name the layouts by absolute path and build no layout, so the
+# rounds, the changes and the views run in makes of their own, after the layouts they
+# read.
 signoff:
-	rm -f $(foreach rev,base eco fast,build/logs/signoff_$(rev).log build/logs/signoff_$(rev).status)
+	rm -f $(foreach rev,$(SIGNOFF_REVISIONS),build/logs/signoff_$(rev).log build/logs/signoff_$(rev).status)
+	rm -f $(foreach rev,$(VIEWS_REVISIONS),build/views/$(rev)/checks.txt) build/views/negative/result.txt
 	$(MAKE) flow
 	-$(MAKE) -k -j $(SIGNOFF_ROUND_JOBS) $(ECO)/final.gds $(FAST)/final.gds
+	-$(MAKE) -k m1
 	-$(MAKE) -k views
-	-$(MAKE) signoff-base
-	-$(MAKE) signoff-eco
-	-$(MAKE) signoff-fast
+	-$(foreach rev,$(SIGNOFF_REVISIONS),$(MAKE) signoff-$(rev);)
 	-$(MAKE) -k own-checks
 	-$(MAKE) -k own-negative
-	python3 tests/signoff_summary.py --pending signoff/pending --own $(OWN_CHECKS) --negative $(OWN_NEGATIVE) \
+	-$(MAKE) views-negative
+	python3 tests/signoff_summary.py --pending signoff/pending --revisions $(SIGNOFF_REVISIONS) \
+	  --views $(VIEWS_REVISIONS) --views-negative --own $(OWN_CHECKS) --negative $(OWN_NEGATIVE) \
 	  --out $(SIGNOFF_SUMMARY) --excerpt runs/signoff_summary.txt --excerpt-dir runs
 
-signoff-runs: build/signoff_base/report.json build/signoff_eco/report.json build/signoff_fast/report.json
-
-signoff-base: build/signoff_base/report.json
-signoff-eco: build/signoff_eco/report.json
-signoff-fast: build/signoff_fast/report.json
+signoff-runs: $(foreach rev,$(SIGNOFF_REVISIONS),build/signoff_$(rev)/report.json)
 
 # A sign-off run's verdict is read by the summary; the run's exit status is kept in
 # status.txt beside its report, so that a failed run stops nothing here. Each run needs
-# its revision's built views (mk/views.mk), which its rebuilt check reads.
-build/signoff_base/report.json: $(FINAL)/final.gds $(FINAL)/final.def signoff/ddm.toml signoff/common.toml signoff/ddm.limits.toml signoff/pending FORCE \
-  $(call views_committed_files,base)
-	@mkdir -p build/logs
-	@echo "== sign-off of the base revision (build/signoff_base, log build/logs/signoff_base.log)"
-	@status=0; signoff run signoff/ddm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff_base > build/logs/signoff_base.log 2>&1 || status=$$?; \
-	echo $$status > build/logs/signoff_base.status; tail -1 build/logs/signoff_base.log
+# its revision's layout and built views (mk/views.mk), which its rebuilt check reads.
+# $(1) revision, $(2) its layout
+define signoff_rule
+signoff-$(1): build/signoff_$(1)/report.json
 
-build/signoff_eco/report.json: $(ECO)/final.gds signoff/ddm_eco.toml signoff/common.toml signoff/ddm.limits.toml signoff/pending FORCE \
-  $(call views_committed_files,eco) \
-  $(if $(SIGNOFF_SERIAL),| build/signoff_base/report.json)
+build/signoff_$(1)/report.json: $(2) $$(SIGNOFF_CONFIG_$(1)) $$(SIGNOFF_FILES) FORCE \
+  $$(call views_committed_files,$(1)) \
+  $$(if $$(and $$(SIGNOFF_SERIAL),$$(SIGNOFF_AFTER_$(1))),| build/signoff_$$(SIGNOFF_AFTER_$(1))/report.json)
 	@mkdir -p build/logs
-	@echo "== sign-off of the eco revision (build/signoff_eco, log build/logs/signoff_eco.log)"
-	@status=0; signoff run signoff/ddm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff_eco > build/logs/signoff_eco.log 2>&1 || status=$$?; \
-	echo $$status > build/logs/signoff_eco.status; tail -1 build/logs/signoff_eco.log
-
-build/signoff_fast/report.json: $(FAST)/final.gds signoff/ddm_fast.toml signoff/common.toml signoff/ddm.limits.toml signoff/pending FORCE \
-  $(call views_committed_files,fast) \
-  $(if $(SIGNOFF_SERIAL),| build/signoff_eco/report.json)
-	@mkdir -p build/logs
-	@echo "== sign-off of the fast revision (build/signoff_fast, log build/logs/signoff_fast.log)"
-	@status=0; signoff run signoff/ddm_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff_fast > build/logs/signoff_fast.log 2>&1 || status=$$?; \
-	echo $$status > build/logs/signoff_fast.status; tail -1 build/logs/signoff_fast.log
+	@echo "== sign-off of the $(1) revision (build/signoff_$(1), log build/logs/signoff_$(1).log)"
+	@status=0; signoff run $$(SIGNOFF_CONFIG_$(1)) -j $$(SIGNOFF_JOBS) $$(SIGNOFF_RECORD) $$(SIGNOFF_RELEASE) --out build/signoff_$(1) > build/logs/signoff_$(1).log 2>&1 || status=$$$$?; \
+	echo $$$$status > build/logs/signoff_$(1).status; tail -1 build/logs/signoff_$(1).log
+endef
+$(eval $(call signoff_rule,base,$(FINAL)/final.gds $(FINAL)/final.def))
+$(eval $(call signoff_rule,eco,$(ECO)/final.gds))
+$(eval $(call signoff_rule,fast,$(FAST)/final.gds))
+$(eval $(call signoff_rule,base_m1,$(B)/base_m1/final.gds))
+$(eval $(call signoff_rule,eco_m1,$(B)/eco_m1/final.gds))
+$(eval $(call signoff_rule,fast_m1,$(B)/fast_m1/final.gds))
 
 own-checks: $(OWN_CHECKS)
 

@@ -5,8 +5,9 @@
 VIEWS_THREADS := 4
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES := func shift
-VIEWS_REVISIONS := base eco fast
-VIEWS_SCRIPTS := flow/views.tcl flow/views_common.tcl flow/config.tcl flow/common.tcl signoff/ddm.toml signoff/ddm_eco.toml signoff/ddm_fast.toml
+# The first stepping's three revisions and stepping m1's three (doc/plan.rst, section 13)
+VIEWS_REVISIONS := base eco fast base_m1 eco_m1 fast_m1
+VIEWS_SCRIPTS := flow/views.tcl flow/views_common.tcl flow/config.tcl flow/common.tcl signoff/ddm.toml signoff/ddm_eco.toml signoff/ddm_fast.toml signoff/ddm_base_m1.toml signoff/ddm_eco_m1.toml signoff/ddm_fast_m1.toml
 VIEWS_CHECK_SCRIPTS := flow/views_check.tcl flow/views_read.tcl flow/views_common.tcl
 
 # Views committed under views/REVISION and compared with a fresh build by sign-off's

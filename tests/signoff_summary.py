@@ -7,9 +7,14 @@ import os
 import subprocess
 import sys
 
-REVISIONS = (("base", "build/signoff_base", "build/logs/signoff_base.log"),
-             ("eco", "build/signoff_eco", "build/logs/signoff_eco.log"),
-             ("fast", "build/signoff_fast", "build/logs/signoff_fast.log"))
+# The revisions signed off by make signoff: the first stepping's three and stepping m1's
+# three. Each has its run folder build/signoff_REV and its log build/logs/signoff_REV.log.
+REVISIONS = ("base", "eco", "fast", "base_m1", "eco_m1", "fast_m1")
+
+
+def revision_files(rev):
+    """Run folder and log of a revision's whole sign-off, below build/."""
+    return f"build/signoff_{rev}", f"build/logs/signoff_{rev}.log"
 
 
 def result_path(build, target):
@@ -24,7 +29,7 @@ def result_path(build, target):
     if kind not in ("test", "check") or not rest:
         raise ValueError(f"unknown own check target {target}")
     check, _, rev = rest.rpartition("-")
-    if rev in ("base", "eco", "fast", "rtl"):
+    if rev in REVISIONS + ("rtl",):
         return os.path.join(build, "own", rev, check + ".txt")
     return os.path.join(build, "own", "all", rest + ".txt")
 
@@ -73,6 +78,48 @@ def write_log_excerpt(rev, log, path, head):
         handle.write("\n".join(lines) + "\n")
 
 
+def views_line(build, rev):
+    """The verdict of a revision's views checks (mk/views.mk, flow/views_check.tcl):
+    the VIEWS line of build/views/REV/checks.txt, which the checks write only when they
+    ran; a missing file or line is a miss."""
+    path = os.path.join(build, "views", rev, "checks.txt")
+    verdicts = []
+    try:
+        with open(path) as handle:
+            verdicts = [line.strip() for line in handle if line.startswith("VIEWS ")]
+    except OSError:
+        return False, f"FAIL views {rev}: no checks ({path} is missing)"
+    if not verdicts:
+        return False, f"FAIL views {rev}: no VIEWS line in {path}"
+    verdict = verdicts[-1]
+    failing = []
+    try:
+        with open(path) as handle:
+            failing = [line.split()[1] for line in handle if line.startswith("FAIL ") and len(line.split()) > 1]
+    except OSError:
+        pass
+    if verdict.startswith("VIEWS PASS") and not failing:
+        return True, f"PASS views {rev}: {verdict} ({path})"
+    named = f"; failing: {', '.join(failing)}" if failing else ""
+    return False, f"FAIL views {rev}: {verdict}{named} ({path})"
+
+
+def views_negative_line(build):
+    """The negative tests of the views checks (make views-negative): its NEGATIVE line."""
+    path = os.path.join(build, "views", "negative", "result.txt")
+    verdicts = []
+    try:
+        with open(path) as handle:
+            verdicts = [line.strip() for line in handle if line.startswith("NEGATIVE ")]
+    except OSError:
+        return False, f"FAIL negative-views: no result ({path} is missing)"
+    if not verdicts:
+        return False, f"FAIL negative-views: no NEGATIVE line in {path}"
+    if verdicts[-1].startswith("NEGATIVE PASS"):
+        return True, f"PASS negative-views: every broken copy of the views failed its check, {verdicts[-1]} ({path})"
+    return False, f"FAIL negative-views: {verdicts[-1]} ({path})"
+
+
 def read_pending(path):
     rows = {}
     try:
@@ -105,6 +152,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--revisions", nargs="*", default=list(REVISIONS))
+    parser.add_argument("--views", nargs="*", default=[],
+                        help="revisions whose views checks count as results")
+    parser.add_argument("--views-negative", action="store_true",
+                        help="count the negative tests of the views checks as a result")
     parser.add_argument("--own", nargs="*", default=[])
     parser.add_argument("--negative", nargs="*", default=[])
     parser.add_argument("--out", required=True)
@@ -117,13 +169,26 @@ def main():
     misses = []
 
     # sign-off verdicts
-    for rev, folder, log in REVISIONS:
+    for rev in args.revisions:
+        folder, log = revision_files(rev)
         folder = os.path.join(args.build, os.path.relpath(folder, "build"))
         log = os.path.join(args.build, os.path.relpath(log, "build"))
         passed, line = signoff_line(rev, folder, log)
         lines.append(line)
         if not passed:
             misses.append(("signoff", rev, line))
+
+    # the views' own checks, one result a revision, and their negative tests
+    for rev in args.views:
+        passed, line = views_line(args.build, rev)
+        lines.append(line)
+        if not passed:
+            misses.append(("own", "views-" + rev, line))
+    if args.views_negative:
+        passed, line = views_negative_line(args.build)
+        lines.append(line)
+        if not passed:
+            misses.append(("own", "negative-views", line))
 
     # own checks
     for target in args.own + args.negative:
@@ -156,8 +221,8 @@ def main():
         with open(args.excerpt, "w") as handle:
             handle.write(text)
     if args.excerpt_dir:
-        for rev, _folder, log in REVISIONS:
-            log = os.path.join(args.build, os.path.relpath(log, "build"))
+        for rev in args.revisions:
+            log = os.path.join(args.build, os.path.relpath(revision_files(rev)[1], "build"))
             write_log_excerpt(rev, log, os.path.join(args.excerpt_dir, f"signoff_{rev}.txt"),
                               f"commit {commit()}")
     sys.stdout.write(text)

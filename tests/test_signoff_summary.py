@@ -27,14 +27,31 @@ def make_build(root, verdicts, own_lines):
         path.write_text(line + "\n")
 
 
-def run(root, tmp_path, pending=""):
+REVS = ["base", "eco", "fast"]
+
+
+def run(root, tmp_path, pending="", views=()):
     pending_file = tmp_path / "pending"
     pending_file.write_text(pending)
     out = tmp_path / "summary.txt"
+    extra = ["--views", *views, "--views-negative"] if views else []
     result = subprocess.run([sys.executable, SCRIPT, "--build", str(root), "--pending", str(pending_file),
+                             "--revisions", *REVS, *extra,
                              "--own", *OWN, "--negative", *NEGATIVE, "--out", str(out)],
                             capture_output=True, text=True)
     return result.returncode, out.read_text()
+
+
+def make_views(root, verdicts, negative="NEGATIVE PASS (9 cases)"):
+    """Views check reports: REV -> list of check lines and the VIEWS line."""
+    for rev, lines in verdicts.items():
+        folder = root / "views" / rev
+        folder.mkdir(parents=True)
+        (folder / "checks.txt").write_text("Checks of the views\n\n" + "\n".join(lines) + "\n")
+    if negative is not None:
+        folder = root / "views" / "negative"
+        folder.mkdir(parents=True)
+        (folder / "result.txt").write_text("PASS lef_pin_missing failed as expected\n\n" + negative + "\n")
 
 
 GOOD = {"base/scan.txt": "PASS scan base: 9 chains",
@@ -82,3 +99,30 @@ def test_missing_signoff_run_fails(tmp_path):
     code, text = run(root, tmp_path)
     assert code == 1
     assert "FAIL signoff fast: no verdict" in text
+
+
+VIEWS_GOOD = ["PASS files 11 views", "PASS gds equal", "", "VIEWS PASS (23 checks)"]
+
+
+def test_views_count_as_results(tmp_path):
+    root = tmp_path / "build"
+    make_build(root, {"base": "PASS", "eco": "PASS", "fast": "PASS"}, GOOD)
+    make_views(root, {"base": VIEWS_GOOD, "eco": VIEWS_GOOD})
+    code, text = run(root, tmp_path, views=["base", "eco"])
+    assert code == 0
+    assert text.splitlines()[1] == "11 of 11 results passed"
+    assert "PASS views base: VIEWS PASS (23 checks)" in text
+    assert "PASS negative-views" in text
+
+
+def test_failing_or_missing_views_fail(tmp_path):
+    root = tmp_path / "build"
+    make_build(root, {"base": "PASS", "eco": "PASS", "fast": "PASS"}, GOOD)
+    bad = ["PASS files 11 views", "FAIL gds differs", "", "VIEWS FAIL (1 of 23 checks)"]
+    make_views(root, {"base": VIEWS_GOOD, "eco": bad}, negative="NEGATIVE FAIL (1 of 9 cases)")
+    code, text = run(root, tmp_path, views=["base", "eco", "fast"])
+    assert code == 1
+    assert "FAIL views eco: VIEWS FAIL (1 of 23 checks); failing: gds" in text
+    assert "FAIL views fast: no checks" in text
+    assert "FAIL negative-views: NEGATIVE FAIL" in text
+    assert text.splitlines()[1] == "9 of 12 results passed"
