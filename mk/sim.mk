@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 .PHONY: test-units test-bench test-bench-verilator test-scan test-scan-base test-scan-eco test-scan-fast \
         test-reset-rtl test-reset-base test-reset-eco test-reset-fast negative-scan negative-reset negative-reset-spare \
-        negative-fft-sat synth-units
+        negative-fft-sat synth-units cases negative-m1-meet
 
 # simulator command for the scripts
 export DDM_SIM := $(SIM)
@@ -82,3 +82,31 @@ negative-fft-sat:
 	if grep -q 'BENCH FAIL cycle .*APB read 0x008' $(CURDIR)/build/oldrtl/run.log; then \
 	  echo "PASS negative-fft-sat: the old ddm_nci fails the stall case: $$(grep -m1 'BENCH FAIL' $(CURDIR)/build/oldrtl/run.log)"; \
 	else echo "FAIL negative-fft-sat: no BENCH FAIL on the status read (build/oldrtl/run.log)"; tail -5 $(CURDIR)/build/oldrtl/run.log; exit 1; fi
+
+# Bench cases: the model writes every run of both steppings into tests/cases/
+# (model/gen_cases.py; base runs for design.json, m1_* runs for design_m1.json).
+cases:
+	python3 model/gen_cases.py --stepping all
+
+# Run m1_irq clears BIN_SAT in the pclk cycle in which its event sets it
+# (MEET_BIN_SAT in model/gen_cases.py, doc/verification.rst section 9). On a copy of
+# the RTL in which the clear wins over the set, the run must fail at its STATUS read:
+# so the write does meet the event, and the bench checks "set wins".
+M1_MEET := build/m1_meet
+M1_SRAM := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+negative-m1-meet:
+	@rm -rf $(M1_MEET) && mkdir -p $(M1_MEET)/rtl
+	@cp rtl/*.v $(M1_MEET)/rtl/
+	@sed -i 's/sticky <= (sticky & ~clear) | ev_set;/sticky <= (sticky | ev_set) \& ~clear;/' $(M1_MEET)/rtl/ddm_apb.v
+	@grep -q 'sticky <= (sticky | ev_set) & ~clear;' $(M1_MEET)/rtl/ddm_apb.v || \
+	  { echo "FAIL negative-m1-meet: the clear-wins patch did not apply to rtl/ddm_apb.v"; exit 1; }
+	@verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  +define+FUNCTIONAL +define+DDM_M1 --top-module ddm_tb --Mdir $(M1_MEET)/obj -o sim \
+	  $(M1_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(M1_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  tests/unit/models/sg13g2_slgcp_1.v \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design_m1.json"))["files"]))' | sed 's|rtl/|$(M1_MEET)/rtl/|g') \
+	  tb/ddm_tb.sv > $(M1_MEET)/build.log 2>&1 || { tail -20 $(M1_MEET)/build.log; echo "FAIL negative-m1-meet: build"; exit 1; }
+	@$(M1_MEET)/obj/sim +test=m1_irq +period_ns=8.4268 > $(M1_MEET)/run.log 2>&1; \
+	if grep -q 'BENCH FAIL cycle .*APB read 0x008' $(M1_MEET)/run.log && ! grep -q '^BENCH PASS' $(M1_MEET)/run.log; then \
+	  echo "PASS negative-m1-meet: with the clear winning, m1_irq fails: $$(grep -m1 'BENCH FAIL' $(M1_MEET)/run.log)"; \
+	else echo "FAIL negative-m1-meet: no BENCH FAIL on the STATUS read ($(M1_MEET)/run.log)"; tail -5 $(M1_MEET)/run.log; exit 1; fi

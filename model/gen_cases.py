@@ -14,7 +14,7 @@ from ddm_model import casefile  # noqa: E402
 from ddm_model import stimulus as S  # noqa: E402
 from ddm_model.config import (  # noqa: E402
     ADDR_APPLIED_SEQ, ADDR_CFG_SEQ, ADDR_CTRL, ADDR_ID, ADDR_NCO_FREQ, ADDR_NCO_PHASE,
-    ADDR_NINT, ADDR_PSHIFT, ADDR_STATUS, ADDR_SUBLEN, CTRL_APPLY, CTRL_IE_IDLE,
+    ADDR_NINT, ADDR_PSHIFT, ADDR_STATUS, ADDR_SUBLEN, CTRL_APPLY, CTRL_IE_BINSAT, CTRL_IE_IDLE,
     CTRL_IE_MAP, CTRL_IE_OVERRUN, CTRL_IE_SAT, CTRL_START, CTRL_STOP,
     ST_ACC_SAT, ST_APPLY_PENDING, ST_BIN_SAT, ST_CMD_PENDING, ST_FFT_SAT, ST_MAP_DONE, ST_OVERRUN, ST_RUNNING, ST_STICKY, Config,
 )
@@ -48,8 +48,9 @@ def peak_bin(residual_word, sublen):
 class Builder:
     """Collects the steps of one bench run."""
 
-    def __init__(self, name, gen, lags, tready=(RX_READY, 0, 0)):
+    def __init__(self, name, gen, lags, tready=(RX_READY, 0, 0), stepping="base"):
         self.name = name
+        self.stepping = stepping
         self.gen = gen
         self.lags = lags
         self.tready0 = tready
@@ -61,8 +62,8 @@ class Builder:
     def add(self, cycle, op, **kw):
         self.acts.append(Action(cycle=cycle, op=op, **kw))
 
-    def wr(self, cycle, addr, data):
-        self.add(cycle, "wr", addr=addr, data=data)
+    def wr(self, cycle, addr, data, meets=""):
+        self.add(cycle, "wr", addr=addr, data=data, meets=meets)
 
     def rd(self, cycle, addr, need=0):
         self.add(cycle, "rd", addr=addr, need=need)
@@ -116,7 +117,7 @@ class Builder:
     def scenario(self):
         return Scenario(self.gen, self.acts, lags=self.lags, rst_release=RST_RELEASE,
                         preset_release=RST_RELEASE, overruns=self.overruns, merged=self.merged,
-                        name=self.name)
+                        name=self.name, stepping=self.stepping)
 
 
 def gnss(seed, delay, residual, nco, amp=5, noise=48, thresh=16, chip_len=3):
@@ -464,15 +465,22 @@ again: the drain then becomes free in the cycle of Q3's first dump write of lag 
 section 6, case F)."""
 
 
-def run_registers(lags):
+def run_registers(lags, stepping="base"):
     """Registers: reset values, every field, every PSLVERR case of doc/interface.rst
     section 4, write-one-to-clear, interrupt enable and clear, commands with no effect.
     The input is full scale (3 + 3j, replica +3): the accumulators clamp all the time
     while idle, but no addition of the run's sub-blocks of 128 can clamp, so ACC_SAT and
-    the maps' accumulator bit must stay 0 (events come from the run's integrations only)."""
+    the maps' accumulator bit must stay 0 (events come from the run's integrations only).
+
+    Stepping m1 (run m1_registers) adds CTRL bit 12 IE_BINSAT: 0 after reset and after
+    presetn, written and read back alone and with the other bits (bits 31:13 read 0),
+    and left as it was, 1 and 0, by each refused CTRL write (START with STOP, START or
+    STOP while CMD_PENDING, APPLY while APPLY_PENDING); ID reads version 0x02."""
     gen = S.GenParams(code_seed=0, chip_len=1, code_kind=S.CODE_CONSTANT, code_mag=S.MAG_THREE,
                       delay=0, amp=20, car_freq=0, car_phase=0, noise_seed=0, noise_amp=0, thresh=1)
-    b = Builder("registers", gen, lags)
+    m1 = stepping == "m1"
+    bs = CTRL_IE_BINSAT if m1 else 0        # IE_BINSAT where m1 sets it
+    b = Builder("m1_registers" if m1 else "registers", gen, lags, stepping=stepping)
     t = 100
     # Reset values.
     for addr in (ADDR_ID, ADDR_CTRL, ADDR_CFG_SEQ, ADDR_NCO_FREQ, ADDR_NCO_PHASE, ADDR_SUBLEN,
@@ -511,26 +519,41 @@ def run_registers(lags):
     b.rd(t + 1600, ADDR_CTRL)
     b.wr(t + 1600, ADDR_CTRL, 0)
     b.rd(t + 1600, ADDR_CTRL)
+    if m1:
+        # START with STOP refused while IE_BINSAT is 0; IE_BINSAT alone, then cleared.
+        b.wr(t + 1600, ADDR_CTRL, CTRL_START | CTRL_STOP | CTRL_IE_BINSAT)
+        b.rd(t + 1600, ADDR_CTRL)
+        b.wr(t + 1600, ADDR_CTRL, CTRL_IE_BINSAT)
+        b.rd(t + 1600, ADDR_CTRL)
+        b.wr(t + 1600, ADDR_CTRL, CTRL_IE_SAT)
+        b.rd(t + 1600, ADDR_CTRL)
+        b.wr(t + 1600, ADDR_CTRL, 0)
+        b.rd(t + 1600, ADDR_CTRL)
     # STATUS: the read-only bits ignore writes.
     b.wr(t + 1800, ADDR_STATUS, 0xFFFFFFFF)
     b.status(t + 1800)
     # A valid set; APPLY, then APPLY again while it is pending (refused).
     cfg = Config(seq=0x0A5A, freq=0, phase=0x77777777, sublen=128, nint=2, pshift=2)
-    b.configure(t + 2000, cfg, CTRL_IE_MAP)
+    b.configure(t + 2000, cfg, CTRL_IE_MAP | bs)
     b.wr(t + 2000, ADDR_CTRL, CTRL_APPLY | CTRL_IE_SAT)
     b.rd(t + 2000, ADDR_CTRL)
+    if m1:
+        # The same set applied again, IE_BINSAT 0; APPLY with IE_BINSAT refused.
+        b.wr(t + 2150, ADDR_CTRL, CTRL_APPLY | CTRL_IE_MAP)
+        b.wr(t + 2150, ADDR_CTRL, CTRL_APPLY | CTRL_IE_BINSAT)
+        b.rd(t + 2150, ADDR_CTRL)
     b.configure(t + 2300, cfg.with_(seq=0x0A5B), CTRL_IE_MAP)
     b.status(t + 2300, ST_APPLY_PENDING)
     b.rd(t + 2500, ADDR_APPLIED_SEQ)
     b.status(t + 2500)
     # START; START and STOP again while it is in flight (refused, no effect on CTRL).
     ts = t + 3000
-    b.stop(ts - 400, CTRL_IE_MAP)                              # STOP while idle: no effect
+    b.stop(ts - 400, CTRL_IE_MAP | bs)                         # STOP while idle: no effect
     b.wr(ts - 400, ADDR_CTRL, CTRL_STOP | CTRL_IE_OVERRUN)     # refused: a command in flight
     b.rd(ts - 400, ADDR_CTRL)
     b.status(ts - 200)
     b.start(ts, CTRL_IE_MAP)
-    b.wr(ts, ADDR_CTRL, CTRL_START | CTRL_IE_OVERRUN)          # refused: a command in flight
+    b.wr(ts, ADDR_CTRL, CTRL_START | CTRL_IE_OVERRUN | bs)     # refused: a command in flight
     b.rd(ts, ADDR_CTRL)
     b.start(ts + 100, CTRL_IE_MAP)                             # while waiting for the epoch: no effect
     b.status(ts + 100, ST_CMD_PENDING)
@@ -554,6 +577,15 @@ def run_registers(lags):
     b.wr(t2 + 100, ADDR_STATUS, ST_STICKY)
     b.status(t2 + 200)
     b.frames(t2 + 200)
+    if m1:
+        # presetn returns IE_BINSAT to 0, as the other enables.
+        b.wr(t2 + 300, ADDR_CTRL, CTRL_IE_BINSAT | CTRL_IE_IDLE)
+        b.rd(t2 + 300, ADDR_CTRL)
+        b.presetn(t2 + 400, 3)
+        b.rd(t2 + 500, ADDR_CTRL)
+        b.rd(t2 + 500, ADDR_ID)
+        b.end(t2 + 600)
+        return b
     b.end(t2 + 300)
     return b
 
@@ -649,6 +681,87 @@ def run_bin_clamp(lags):
     return b
 
 
+def run_m1_registers(lags):
+    """Stepping m1: the registers run with IE_BINSAT (run_registers)."""
+    return run_registers(lags, "m1")
+
+
+def run_m1_irq(lags, meet=None):
+    """Stepping m1: irq through IE_BINSAT (CTRL bit 12) and IE_SAT (bit 10).
+
+    First bin_clamp's run, with IE_BINSAT alone set: its one bin clamp sets BIN_SAT
+    (after ACC_SAT and FFT_SAT of lag 22), and a STATUS write that clears BIN_SAT falls
+    in the very pclk cycle in which the event sets it (MEET_BIN_SAT): the set wins,
+    so BIN_SAT reads 1 and irq is high. Then ACC_SAT and FFT_SAT are cleared and irq is
+    checked for the four combinations of IE_SAT and IE_BINSAT with BIN_SAT set (low with
+    neither), then with BIN_SAT cleared (low with all four). Last, a run of one
+    integration a period sets ACC_SAT and FFT_SAT but not BIN_SAT: irq stays low with
+    IE_BINSAT alone, and is high with IE_SAT."""
+    gen = S.GenParams(code_seed=119, chip_len=1, code_kind=S.CODE_RANDOM,
+                      code_mag=S.MAG_THREE, delay=22, amp=20, car_freq=0, car_phase=0, noise_seed=0,
+                      noise_amp=0, thresh=1)
+    b = Builder("m1_irq", gen, lags, stepping="m1")
+    bs = CTRL_IE_BINSAT
+    sat = ST_ACC_SAT | ST_FFT_SAT | ST_BIN_SAT
+    f = (-int(round(3 * 2.0 ** 32 / (32 * 1000)))) & 0xFFFFFFFF
+    c = Config(seq=0xB1, freq=f, phase=0x60000000, sublen=1000, nint=4, pshift=0)
+    b.configure(100, c, bs)
+    b.start(400, bs)
+    p0 = epoch_cycle(1)
+    b.stop(p0 + 1000, bs)                                     # P0 is the last period
+    m = MEET_BIN_SAT if meet is None else meet
+    if m:
+        b.wr(m, ADDR_STATUS, ST_BIN_SAT, meets="bin_sat")    # clear in the set's pclk cycle
+    t = p0 + 128000 + 6200
+    b.status(t, sat)
+    b.irq(t)
+    b.frames(t)
+    # BIN_SAT alone: irq for the four combinations of IE_SAT and IE_BINSAT.
+    b.wr(t + 100, ADDR_STATUS, ST_ACC_SAT | ST_FFT_SAT)
+    b.status(t + 200, sat)
+    t += 300
+    for ie in (0, CTRL_IE_SAT, CTRL_IE_SAT | bs, bs):
+        b.wr(t, ADDR_CTRL, ie)
+        b.irq(t + 100)
+        t += 200
+    # BIN_SAT cleared: irq low for the four combinations.
+    b.wr(t, ADDR_STATUS, ST_BIN_SAT)
+    b.status(t + 100, sat)
+    t += 200
+    for ie in (bs, CTRL_IE_SAT | bs, CTRL_IE_SAT, 0):
+        b.wr(t, ADDR_CTRL, ie)
+        b.irq(t + 100)
+        t += 200
+    # A run of one integration a period: ACC_SAT and FFT_SAT, no BIN_SAT.
+    c1 = c.with_(seq=0xB2, nint=1)
+    b.configure(t, c1, bs)
+    b.start(t + 300, bs)
+    e = -(-(t + 300 + 60 - BASE) // 4096)
+    q0 = epoch_cycle(e)
+    b.stop(q0 + 1000, bs)                                     # Q0 is the last period
+    t = q0 + 32000 + 6200
+    b.status(t, sat)
+    b.irq(t)                                                  # IE_BINSAT alone: low
+    b.wr(t + 100, ADDR_CTRL, CTRL_IE_SAT | bs)
+    b.irq(t + 200)
+    b.wr(t + 300, ADDR_CTRL, bs)
+    b.irq(t + 400)
+    b.wr(t + 500, ADDR_STATUS, ST_STICKY)
+    b.status(t + 600, sat)
+    b.wr(t + 700, ADDR_CTRL, CTRL_IE_SAT | bs)
+    b.irq(t + 800)
+    b.frames(t + 800)
+    b.end(t + 900)
+    return b
+
+
+MEET_BIN_SAT = 132935
+"""clk cycle at which run m1_irq writes STATUS to clear BIN_SAT, so that the write's
+access phase ends on the pclk edge at which the bin clamp's event sets BIN_SAT (found on
+the RTL with a probe of the event; make negative-m1-meet shows that the write and the
+event meet: with the clear given priority over the set, the run fails)."""
+
+
 def fft_sat_stall(b, c, base, t0, stall=None):
     """Appends to a full-scale run: FFT_SAT cleared during a stream stall stays clear
     until a new FFT clamp.
@@ -695,24 +808,39 @@ fft_sat_stall: one at which the drain pipeline stops with the FFT's clamp flag a
 RUNS = [run_workload, run_dr1, run_dr2, run_dr3, run_dr4, run_dr5, run_dr6, run_dr7,
         run_registers, run_fullscale, run_long, run_bin_clamp]
 
+# Runs of stepping m1 (define DDM_M1, design_m1.json).
+RUNS_M1 = [run_m1_registers, run_m1_irq]
+
 
 def main():
     ap = argparse.ArgumentParser(description="Writes the bench runs into tests/cases.")
     ap.add_argument("--lags", type=int, default=48)
     ap.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     ap.add_argument("--only", nargs="*")
+    ap.add_argument("--stepping", choices=["base", "m1", "all"], default="all",
+                    help="runs of the base stepping (design.json), of stepping m1 (design_m1.json), or both")
     ap.add_argument("--tie-release", type=int, help="release cycle of lost_records (negative test)")
+    ap.add_argument("--meet", type=int, help="cycle of m1_irq's STATUS write that meets BIN_SAT; 0: none (probe)")
     args = ap.parse_args()
     if args.tie_release is not None:
         global TIE_RELEASE
         TIE_RELEASE = args.tie_release
-    for fn in RUNS:
+    if args.meet is not None:
+        global MEET_BIN_SAT
+        MEET_BIN_SAT = args.meet
+    runs = []
+    if args.stepping in ("base", "all"):
+        runs += RUNS
+    if args.stepping in ("m1", "all"):
+        runs += RUNS_M1
+    for fn in runs:
         b = fn(args.lags)
         if args.only and b.name not in args.only:
             continue
         t0 = time.time()
         res = simulate(b.scenario())
-        n = casefile.write_case(os.path.join(args.out, b.name), b.name, b.scenario(), res, b.tready0, b.peaks)
+        n = casefile.write_case(os.path.join(args.out, b.name), b.name, b.scenario(), res, b.tready0, b.peaks,
+                                stepping=b.stepping)
         flags = ["map %d/%d seq 0x%X%s%s%s%s" % (f.run, f.map_number, f.seq,
                                                " overrun" if f.overrun else "", " acc" if f.acc_sat else "",
                                                " fft" if f.fft_sat else "", " bin" if f.bin_sat else "")

@@ -22,6 +22,7 @@ CTRL_IE_MAP = 1 << 8
 CTRL_IE_OVERRUN = 1 << 9
 CTRL_IE_SAT = 1 << 10
 CTRL_IE_IDLE = 1 << 11
+CTRL_IE_BINSAT = 1 << 12        # stepping m1 only
 CTRL_IE_MASK = 0xF00
 
 ST_RUNNING = 1 << 0
@@ -46,6 +47,12 @@ EVENT_BITS = {
 
 ID_UPPER = 0xDD4D
 VERSION = 0x01
+
+# Steppings of the design (doc/interface.rst, section 8). Stepping m1 (define DDM_M1)
+# adds CTRL bit 12 IE_BINSAT, the irq term BIN_SAT and IE_BINSAT, and ID version 0x02.
+STEPPINGS = ("base", "m1")
+VERSIONS = {"base": 0x01, "m1": 0x02}
+IE_MASKS = {"base": CTRL_IE_MASK, "m1": CTRL_IE_MASK | CTRL_IE_BINSAT}
 
 SUBLEN_MIN = 128
 SUBLEN_MAX = 4096
@@ -86,5 +93,16 @@ SHADOW_FIELDS = {
 }
 
 
-def id_value(lags):
-    return (ID_UPPER << 16) | ((lags & 0xFF) << 8) | VERSION
+def check_stepping(stepping):
+    if stepping not in STEPPINGS:
+        raise ValueError("unknown stepping %r (one of %s)" % (stepping, ", ".join(STEPPINGS)))
+    return stepping
+
+
+def id_value(lags, stepping="base"):
+    return (ID_UPPER << 16) | ((lags & 0xFF) << 8) | VERSIONS[check_stepping(stepping)]
+
+
+def ie_mask(stepping="base"):
+    """CTRL bits that hold interrupt enables (read back) in a stepping."""
+    return IE_MASKS[check_stepping(stepping)]

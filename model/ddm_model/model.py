@@ -10,10 +10,10 @@ from . import datapath, stimulus
 from . import timing as T
 from .config import (
     ADDR_APPLIED_SEQ, ADDR_CTRL, ADDR_ID, ADDR_NINT, ADDR_STATUS, ADDR_SUBLEN,
-    CTRL_APPLY, CTRL_IE_IDLE, CTRL_IE_MAP, CTRL_IE_MASK, CTRL_IE_OVERRUN, CTRL_IE_SAT,
+    CTRL_APPLY, CTRL_IE_BINSAT, CTRL_IE_IDLE, CTRL_IE_MAP, CTRL_IE_OVERRUN, CTRL_IE_SAT,
     CTRL_START, CTRL_STOP, EVENT_BITS, RESET_CONFIG, SHADOW_FIELDS, ST_ACC_SAT,
     ST_APPLY_PENDING, ST_BIN_SAT, ST_CMD_PENDING, ST_FFT_SAT, ST_IDLE_DONE, ST_MAP_DONE,
-    ST_OVERRUN, ST_RUNNING, SUBLEN_MAX, SUBLEN_MIN, Config, id_value,
+    ST_OVERRUN, ST_RUNNING, SUBLEN_MAX, SUBLEN_MIN, Config, check_stepping, id_value, ie_mask,
 )
 from .signal import Signal
 from .timing import AmbiguousTiming
@@ -37,6 +37,10 @@ class Action:
     seed: int = 0
     need: int = 0
     force: int = 0      # STATUS bits known to be 1: a read right after the write that set them
+    # A STATUS write whose clear of this event's bit falls in the very pclk cycle in
+    # which the event sets it (placed by a probe of the RTL; doc/verification.rst):
+    # the set wins, so the write leaves the bit 1.
+    meets: str = ""
     index: int = 0      # position in the run, set by the model
     # Filled in by the model: the window of cycles in which the bench performs the step.
     lo: int = 0
@@ -121,8 +125,10 @@ class Scenario:
     """The model's input for one bench run."""
 
     def __init__(self, gen, actions, lags=64, rst_release=4, preset_release=4,
-                 overruns=(), merged=(), name=""):
+                 overruns=(), merged=(), name="", stepping="base"):
         self.gen = gen
+        # Stepping of the design: "base" (also eco and fast) or "m1" (define DDM_M1).
+        self.stepping = check_stepping(stepping)
         self.actions = sorted(actions, key=lambda a: a.cycle)
         self.lags = lags
         self.rst_release = rst_release
@@ -160,8 +166,13 @@ class Model:
         # APB side
         self.shadow = RESET_CONFIG
         self.applied = RESET_CONFIG
+        self.stepping = scenario.stepping
+        self.ie_mask = ie_mask(self.stepping)
+        self.ie_bits = [b for b in range(32) if (self.ie_mask >> b) & 1]
         self.ie_value = 0
-        self.ie_sig = {b: Signal("IE bit %d" % b, 0) for b in (8, 9, 10, 11)}
+        self.ie_sig = {b: Signal("IE bit %d" % b, 0) for b in self.ie_bits}
+        # STATUS writes that meet an event in its pclk cycle (Action.meets).
+        self.meets = []
         self.running = Signal("RUNNING", 0)
         self.apply_pending = Signal("APPLY_PENDING", 0)
         self.cmd_pending = Signal("CMD_PENDING", 0)
@@ -425,6 +436,9 @@ class Model:
         """irq level in [lo, hi], or None."""
         pairs = [(CTRL_IE_MAP, [ST_MAP_DONE]), (CTRL_IE_OVERRUN, [ST_OVERRUN]),
                  (CTRL_IE_SAT, [ST_ACC_SAT, ST_FFT_SAT, ST_BIN_SAT]), (CTRL_IE_IDLE, [ST_IDLE_DONE])]
+        if self.stepping == "m1":
+            # Stepping m1: BIN_SAT alone raises irq with IE_BINSAT; IE_SAT unchanged.
+            pairs.append((CTRL_IE_BINSAT, [ST_BIN_SAT]))
         unknown = False
         for ie_bit, sts in pairs:
             ie = self.ie_sig[ie_bit.bit_length() - 1].value(lo, hi, order)
@@ -466,8 +480,8 @@ class Model:
                 err = 1
             if err:
                 return 1
-            ie = val & CTRL_IE_MASK
-            for b in (8, 9, 10, 11):
+            ie = val & self.ie_mask
+            for b in self.ie_bits:
                 self.ie_sig[b].change(lo, hi, (ie >> b) & 1, a.index)
             self.ie_value = ie
             if apply:
@@ -488,8 +502,14 @@ class Model:
                         self._cmd_stop(lo, hi + T.W_CROSS)
             return 0
         if addr == ADDR_STATUS:
+            met = 0
+            if a.meets:
+                met = EVENT_BITS[a.meets]
+                if not val & met:
+                    raise ValueError("STATUS write at %d meets %s but does not clear it" % (a.cycle, a.meets))
+                self.meets.append(a)
             for bit, sig in self.sticky.items():
-                if val & bit:
+                if val & bit and bit != met:
                     sig.change(lo, hi, 0, a.index)
             return 0
         if addr in SHADOW_FIELDS:
@@ -511,7 +531,7 @@ class Model:
     def _read(self, a):
         addr = a.addr & 0xFFC
         if addr == ADDR_ID:
-            return id_value(self.lags), MASK32, 0
+            return id_value(self.lags, self.stepping), MASK32, 0
         if addr == ADDR_CTRL:
             return self.ie_value, MASK32, 0
         if addr == ADDR_STATUS:
@@ -543,7 +563,7 @@ class Model:
         self.shadow = RESET_CONFIG
         self.applied = RESET_CONFIG
         self.ie_value = 0
-        for b in (8, 9, 10, 11):
+        for b in self.ie_bits:
             self.ie_sig[b].change(lo, hi, 0, order)
         for sig in self.sticky.values():
             sig.change(lo, hi, 0, order)
@@ -598,6 +618,7 @@ class Model:
                 break
         end_cycle = acts[-1].cycle if acts else 0
         frames = self._frames(end_cycle)
+        self._check_meets()
         # Reads, irq levels and frame counts are evaluated once every event is known.
         for a in acts:
             if a.op == "rd" and (a.addr & 0xFFC) == ADDR_STATUS:
@@ -610,6 +631,17 @@ class Model:
             elif a.op == "frames":
                 a.count = self._frames_done(frames, a.lo, a.hi)
         return Result(frames, self.events, acts, self.runs, self.lags)
+
+    def _check_meets(self):
+        """A write that meets an event (Action.meets) lies inside the window of exactly
+        one event of that kind, and no other event of that kind can set the bit after
+        it: the model cannot place the event's cycle, only check that the claim fits."""
+        for a in self.meets:
+            later = [e for e in self.events if e.kind == a.meets and e.hi + T.W_STATUS >= a.lo]
+            inside = [e for e in later if e.lo <= a.lo and a.hi <= e.hi + T.W_STATUS]
+            if len(inside) != 1 or len(later) != 1:
+                raise AmbiguousTiming("STATUS write at %d..%d meets %s: %d event(s) of that kind can follow it, "
+                                      "%d around it" % (a.lo, a.hi, a.meets, len(later), len(inside)))
 
     def _frames_done(self, frames, lo, hi):
         n = 0
