@@ -26,3 +26,107 @@ $(M1B)/1_synth.v: $(M1_STAMPS)/synth
 	@start=$$(date +%s); \
 	if ! DDM_BUILD=$(CURDIR)/$(M1B) DDM_REPORTS=$(CURDIR)/$(M1B)/reports $(SYNTH) tools/synth.tcl $(M1B)/rtl_files.txt $@ $(M1B)/defines.txt > $(M1B)/logs/synth.log 2>&1; then tail -30 $(M1B)/logs/synth.log; echo "synth m1 failed: see $(M1B)/logs/synth.log"; exit 1; fi; \
 	echo "synth $$(( $$(date +%s) - start ))" > $(M1B)/times/synth
+
+# -----------------------------------------------------------------------------
+# Stepping m1 in the metal layers alone (doc/eco.rst, section 11)
+# -----------------------------------------------------------------------------
+# The difference of the two reference netlists (flow/eco/m1_diff.tcl), then one change
+# script, flow/eco/m1_change.tcl, in the metal-only mode of flow/eco/metal.tcl on each
+# start database: base -> build/ddm/base_m1, eco -> build/ddm/eco_m1, fast ->
+# build/ddm/fast_m1. Each stage has its content stamp; a new start database (the fast
+# revision's next round, say) makes its m1 revision again.
+
+M1_REVS := base eco fast
+M1_JOBS := 4
+M1_DIFF := $(M1B)/m1_diff.txt
+M1_NETLISTS := $(B)/1_synth.v $(M1B)/1_synth.v
+M1_SCRIPTS := flow/eco/m1_change.tcl flow/eco/m1_logic.tcl $(METAL_SCRIPTS)
+# Checks of a revision's --only sign-off (its --out folder is build/m1probe_REV)
+M1_CHECKS := frozen,slack,electrical,routing,antenna,equiv,structure,placement
+
+# Each start: its database and the folder of sign-off's parasitics of it (the base's
+# from the eco probe, sign-off's extraction of the base layout; eco's and fast's from
+# their last round's sign-off). The stage's stamp holds the content of both, so a new
+# round of the start makes its m1 revision again; the m1 rules name no rule of the
+# start's own chain as a prerequisite, and build no start.
+M1_SPEF_base := $(ECO_PROBE_eco)/parasitics
+M1_SPEF_eco := build/signoff_eco_round$(lastword $(ECO_ROUNDS_eco))/parasitics
+M1_SPEF_fast := build/signoff_fast_round$(lastword $(ECO_ROUNDS_fast))/parasitics
+
+.PHONY: m1 m1-diff negative-m1-scd $(foreach rev,$(M1_REVS),m1-$(rev) m1-check-$(rev))
+
+m1: $(foreach rev,$(M1_REVS),m1-$(rev))
+
+# The registers whose function the define DDM_M1 changes, by simulation of the two
+# reference netlists; fails unless they are the ones that the change edits
+m1-diff: $(M1_DIFF)
+
+IN_m1_diff := $(M1_NETLISTS) flow/eco/m1_diff.tcl flow/eco/m1_logic.tcl $(COMMON) flow/common.tcl tools/pnr.tcl
+
+$(M1_DIFF): $(STAMPS)/m1_diff
+	@mkdir -p $(M1B)/logs
+	@echo "== m1: difference of the reference netlists"
+	@if ! DDM_M1_BASE_NETLIST=$(B)/1_synth.v DDM_M1_NETLIST=$(M1B)/1_synth.v DDM_REPORT=$(CURDIR)/$@.tmp \
+	  $(PNR) flow/eco/m1_diff.tcl > $(M1B)/logs/m1_diff.log 2>&1; then \
+	  tail -8 $(M1B)/logs/m1_diff.log; rm -f $@.tmp; echo "m1: see $(M1B)/logs/m1_diff.log"; exit 1; fi
+	@mv $@.tmp $@
+	@grep -E '^(differ|in stepping|PASS|FAIL)' $@
+
+# Rules of one m1 revision: $(1) start revision (base, eco, fast)
+define m1_rules
+M1_CONFIG_$(1) := signoff/ddm_$(1)_m1.toml
+M1_PERIOD_$(1) = $$(shell sed -n 's/^clk_period *= *"\([0-9.]*\)"/\1/p' signoff/ddm_$(1)_m1.toml)
+
+m1-$(1): $(B)/$(1)_m1/final.gds
+
+IN_m1_$(1) := $(B)/$(1)/final.odb $$(foreach corner,$(ECO_CORNERS),$$(M1_SPEF_$(1))/$$(corner).spef) $(M1_DIFF) $(M1_NETLISTS) $(M1_SCRIPTS) signoff/ddm_$(1)_m1.toml
+$(STAMPS)/m1_$(1): $(M1_DIFF)
+
+$(B)/$(1)_m1/m1_change.odb $(B)/$(1)_m1/final.odb $(B)/$(1)_m1/final.def $(B)/$(1)_m1/m1_spares.txt $(B)/$(1)_m1/m1_pairing.txt &: $(STAMPS)/m1_$(1)
+	@mkdir -p $(B)/$(1)_m1/logs
+	@echo "== m1: change of $(1) ($(B)/$(1)/final.odb) into $(1)_m1 at $$(M1_PERIOD_$(1)) ns"
+	@rm -f $(B)/$(1)_m1/final.gds $(B)/$(1)_m1/m1_spares.txt $(B)/$(1)_m1/m1_pairing.txt
+	@if ! DDM_ECO_START=$(CURDIR)/$(B)/$(1)/final.odb DDM_ECO_PARASITICS=$(CURDIR)/$$(M1_SPEF_$(1)) \
+	  DDM_METAL_VARIANT=$(1)_m1 DDM_METAL_PERIOD=$$(M1_PERIOD_$(1)) \
+	  DDM_M1_BASE_NETLIST=$(B)/1_synth.v DDM_M1_NETLIST=$(M1B)/1_synth.v \
+	  $(PNR) flow/eco/m1_change.tcl > $(B)/$(1)_m1/logs/m1_change.log 2>&1; then \
+	  tail -30 $(B)/$(1)_m1/logs/m1_change.log; echo "m1: the change of $(1) failed: see $(B)/$(1)_m1/logs/m1_change.log"; exit 1; fi
+	@grep -E '^(Wire added|  (setup|hold) |Clocks|Routing)' $(B)/$(1)_m1/m1_change.txt
+
+IN_m1_$(1)_stream := $(B)/$(1)_m1/final.odb flow/stream.tcl $(COMMON) flow/common.tcl tools/pnr.tcl $(ROUTE_VIEWS)
+$(STAMPS)/m1_$(1)_stream: $(B)/$(1)_m1/final.odb
+
+$(B)/$(1)_m1/final.gds: $(STAMPS)/m1_$(1)_stream
+	@echo "== m1: stream of $(1)_m1"
+	@if ! DDM_VARIANT=$(1)_m1 $(PNR) flow/stream.tcl > $(B)/$(1)_m1/logs/stream.log 2>&1; then \
+	  tail -20 $(B)/$(1)_m1/logs/stream.log; echo "m1: stream of $(1)_m1 failed: see $(B)/$(1)_m1/logs/stream.log"; exit 1; fi
+	@test $$@ -nt $(B)/$(1)_m1/final.odb || { echo "m1: $$@ is older than final.odb"; exit 1; }
+
+# Sign-off subsets of the revision (not a whole sign-off), in build/m1probe_$(1)
+m1-check-$(1): $(B)/$(1)_m1/final.gds $(B)/$(1)_m1/final.def
+	@mkdir -p $(B)/$(1)_m1/logs
+	@echo "== m1: sign-off of $(1)_m1, $(M1_CHECKS) (build/m1probe_$(1))"
+	@status=0; signoff run signoff/ddm_$(1)_m1.toml --only $(M1_CHECKS) -j $(M1_JOBS) --out build/m1probe_$(1) \
+	  > $(B)/$(1)_m1/logs/m1probe.log 2>&1 || status=$$$$?; \
+	grep -E '^(PASS|FAIL|SKIP|ERROR) |^ +fail |^SIGNOFF' $(B)/$(1)_m1/logs/m1probe.log; exit $$$$status
+endef
+
+$(foreach rev,$(M1_REVS),$(eval $(call m1_rules,$(rev))))
+
+# Negative test of DR-20: the change on the base with the used spare flip-flop's SCD
+# moved as well, inside the metal-only mode. Passes only if the run stops with the
+# refusal and leaves no database. Result: build/own/negative/m1_scd.txt.
+negative-m1-scd: $(M1_DIFF)
+	@mkdir -p build/own/negative $(B)/m1_negative_scd
+	@rm -f build/own/negative/m1_scd.txt $(B)/m1_negative_scd/final.odb $(B)/m1_negative_scd/final.def $(B)/m1_negative_scd/negative_scd.odb
+	@DDM_ECO_START=$(CURDIR)/$(B)/base/final.odb DDM_ECO_PARASITICS=$(CURDIR)/$(M1_SPEF_base) \
+	  DDM_METAL_VARIANT=m1_negative_scd DDM_METAL_PERIOD=$(M1_PERIOD_base) \
+	  DDM_M1_BASE_NETLIST=$(B)/1_synth.v DDM_M1_NETLIST=$(M1B)/1_synth.v \
+	  $(PNR) flow/eco/m1_negative.tcl > $(B)/m1_negative_scd/run.log 2>&1; status=$$?; \
+	edit=$$(grep -m1 -o 'm1: moved .*' $(B)/m1_negative_scd/run.log); \
+	line=$$(grep -m1 -o 'metal: refused .*' $(B)/m1_negative_scd/run.log); \
+	if [ $$status -ne 0 ] && [ -n "$$line" ] && [ -n "$$edit" ] && [ ! -e $(B)/m1_negative_scd/final.odb ] && [ ! -e $(B)/m1_negative_scd/negative_scd.odb ]; then \
+	  printf 'PASS negative-m1-scd: the metal-only mode refused a moved scan input of the used spare flip-flop and wrote no database\n%s -> exit %s, %s\n' "$$edit" "$$status" "$$line" > build/own/negative/m1_scd.txt; \
+	else \
+	  printf 'FAIL negative-m1-scd: a moved scan input of the used spare flip-flop was not refused (exit %s; see %s)\n' "$$status" "$(B)/m1_negative_scd/run.log" > build/own/negative/m1_scd.txt; fi; \
+	cat build/own/negative/m1_scd.txt; grep -q '^PASS' build/own/negative/m1_scd.txt

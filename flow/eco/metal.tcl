@@ -7,8 +7,10 @@
 # inputs on their own tie cells), takes their inputs off the ties, routes the changed
 # nets and cures antennas with metal bridges alone. Before the database is written, the
 # mode compares every instance with the start and refuses the change (an error, no
-# database) if any was added, removed, resized, moved or turned. The procedure is in
-# doc/eco.rst, section 10.
+# database) if any was added, removed, resized, moved or turned, or if a spare
+# flip-flop's CLK, RESET_B, SCE or SCD net or its scan link changed (DR-20: a spare
+# flip-flop taken into use moves D alone). The procedure is in doc/eco.rst, sections
+# 10 and 11.
 #
 # Sourced by a change's script (flow/eco/metal_*.tcl) after flow/config.tcl and
 # flow/common.tcl. From the environment (mk/metal.mk sets them):
@@ -85,8 +87,9 @@ proc metal_refuse_cell_changes {start label} {
   ddm_step "metal: after $label every one of [dict size $start] instances has its start master, place and orientation"
 }
 
-# Spares: instances named spare_* other than their tie cells. A spare is free while every
-# signal input is on a spare tie net and no output drives a net.
+# Spares: instances named spare_* other than their tie cells. A spare gate is free while
+# every signal input is on a spare tie net and no output drives a net; a spare
+# flip-flop by the rule of metal_is_free_spare_flop.
 proc metal_is_spare {inst} {
   set name [$inst getName]
   return [expr {[string match spare_* $name] && ![string match spare_tie_* $name]}]
@@ -95,6 +98,9 @@ proc metal_is_spare {inst} {
 proc metal_is_free_spare {inst} {
   if {![metal_is_spare $inst]} {
     return 0
+  }
+  if {[ddm_is_flop [$inst getMaster]]} {
+    return [metal_is_free_spare_flop $inst]
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
@@ -112,6 +118,117 @@ proc metal_is_free_spare {inst} {
     }
   }
   return 1
+}
+
+# Scan data loads of a net: the SCD pins of flip-flops ("INST/SCD") and the output
+# ports ("port NAME") that it reaches; and the other loads, as a second list
+proc metal_scan_loads {net} {
+  set scan {}
+  set other {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[[$iterm getMTerm] getName] eq "SCD" && [ddm_is_flop [[$iterm getInst] getMaster]]} {
+      lappend scan $name
+    } else {
+      lappend other $name
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend scan "port [$bterm getName]"
+    } else {
+      lappend other "port [$bterm getName]"
+    }
+  }
+  return [list [lsort $scan] [lsort $other]]
+}
+
+# A spare flip-flop (DR-20) is free when its D is on its group's tie net, its Q reaches
+# the next scan data pin alone (the SCD of the next flip-flop of its chain, or a
+# scan_out port) and its other outputs drive no net. CLK, RESET_B, SCE and SCD are
+# connected by the flow (clock tree, reset tree, scan enable, chain) and stay so.
+proc metal_is_free_spare_flop {inst} {
+  set d [$inst findITerm D]
+  if {$d eq "NULL" || [$d getNet] eq "NULL" || ![string match spare_tie_*_net [[$d getNet] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [metal_scan_loads $net] scan other
+    if {[llength $other]} {
+      return 0
+    }
+    if {[[$iterm getMTerm] getName] eq "Q"} {
+      if {[llength $scan] != 1} {
+        return 0
+      }
+    } elseif {[llength $scan]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The connections of a spare flip-flop that a metal-only change keeps (DR-20): the nets
+# of CLK, RESET_B, SCE and SCD, and its scan link, the scan data pin that its Q reaches
+# (the next SCD or scan_out port)
+proc metal_flop_links {inst} {
+  set links [dict create]
+  foreach pin {CLK RESET_B SCE SCD} {
+    set iterm [$inst findITerm $pin]
+    set net [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    dict set links $pin $net
+  }
+  set q [$inst findITerm Q]
+  set link {}
+  if {$q ne "NULL" && [$q getNet] ne "NULL"} {
+    set link [lindex [metal_scan_loads [$q getNet]] 0]
+  }
+  dict set links link $link
+  return $links
+}
+
+# Links of every spare flip-flop: name -> links
+proc metal_flop_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ddm_block] getInsts] {
+    if {[metal_is_spare $inst] && [ddm_is_flop [$inst getMaster]]} {
+      dict set snapshot [$inst getName] [metal_flop_links $inst]
+    }
+  }
+  return $snapshot
+}
+
+# The refusal for spare flip-flops: an error, no database, if any spare flip-flop's
+# CLK, RESET_B, SCE or SCD net or its scan link differs from the start. Returns the
+# number of spare flip-flops checked.
+proc metal_refuse_flop_link_changes {start label} {
+  set lines {}
+  dict for {name links} $start {
+    set inst [[ddm_block] findInst $name]
+    if {$inst eq "NULL"} {
+      lappend lines "$name is gone"
+      continue
+    }
+    set now [metal_flop_links $inst]
+    foreach key {CLK RESET_B SCE SCD link} {
+      if {[dict get $links $key] ne [dict get $now $key]} {
+        set what [expr {$key eq "link" ? "scan link (Q to the next scan data pin)" : $key}]
+        lappend lines "$name $what: [list [dict get $links $key]] -> [list [dict get $now $key]]"
+      }
+    }
+  }
+  if {[llength $lines]} {
+    error "metal: refused after $label: a spare flip-flop taken by a metal-only change moves D alone, and this change moved [join $lines {; }]; no database written"
+  }
+  ddm_step "metal: after $label every one of [dict size $start] spare flip-flops keeps its CLK, RESET_B, SCE and SCD nets and its scan link"
+  return [dict size $start]
 }
 
 # Free spares of a master, nearest first to a point {x y} in database units:
@@ -160,8 +277,13 @@ proc metal_take_spare {inst} {
     error "metal: [$inst getName] is no free spare"
   }
   set ties [dict create]
+  set flop [ddm_is_flop [$inst getMaster]]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    # A spare flip-flop leaves its tie by D alone (DR-20)
+    if {$flop && [[$iterm getMTerm] getName] ne "D"} {
       continue
     }
     set net [$iterm getNet]
@@ -609,6 +731,7 @@ proc metal_round {name script edits} {
   set before [eco_slacks]
   ddm_step "metal: $name before: [eco_slack_text $before]"
   set start [metal_snapshot]
+  set flops_start [metal_flop_snapshot]
 
   # Edits inside one incremental global route
   global_route -start_incremental
@@ -622,6 +745,7 @@ proc metal_round {name script edits} {
     lappend rewired {*}[dict get $result rewired]
   }
   metal_refuse_cell_changes $start "the edits"
+  metal_refuse_flop_link_changes $flops_start "the edits"
 
   # Routing of the changed nets and the layout checks; no placement, no fill
   set touched [eco_touched_nets [dict create added {} resized {} moved {}] {} [lsort -unique $edit_nets]]
@@ -629,6 +753,7 @@ proc metal_round {name script edits} {
   set finish [eco_finish 0]
   set failures [dict get $finish failures]
   metal_refuse_cell_changes $start "the routing"
+  metal_refuse_flop_link_changes $flops_start "the routing"
 
   set text "Metal-only change $name of ddm ($metal_variant), timed at $eco_period ns\n"
   append text "script: [eco_relative $script]\n"
@@ -640,6 +765,7 @@ proc metal_round {name script edits} {
     append text "  $line\n"
   }
   append text "\nInstances against the start: all [dict size $start] (fillers, tie cells, spares and macros included) with the same master, place and orientation; none added or removed\n"
+  append text "Spare flip-flops against the start: all [dict size $flops_start] with the same CLK, RESET_B, SCE and SCD nets and scan link (DR-20)\n"
   append text "Rewired (master and place kept, connections changed): [join [lsort -unique $rewired] {, }]\n"
   append text "\nRouting: [dict size $touched] nets routed again ([join [lsort [dict keys $touched]] {, }]); antennas cured by metal bridges alone, [dict get $route_result rounds] bridge repair rounds, no diode; "
   append text "[dict get $finish markers] routing markers, [dict get $finish faults] wiring faults, [dict get $finish antennas] antenna violations\n"
@@ -664,5 +790,6 @@ proc metal_round {name script edits} {
   append text "  hold on the pins of the rewired instances: [dict get $hold_check text]\n"
   ddm_write_file $report $text
   puts $text
-  return [dict create before $before after $after hold $hold_check]
+  return [dict create before $before after $after hold $hold_check touched [lsort [dict keys $touched]] \
+    rewired [lsort -unique $rewired] instances [dict size $start] spare_flops [dict size $flops_start]]
 }
