@@ -9,9 +9,9 @@ include tools/tools.mk
 include mk/flow.mk
 
 # tests (make test: the README's test command, run by CI)
-.PHONY: test test-model test-units test-bench test-early test-layout test-function
+.PHONY: test test-model test-units test-bench test-early test-layout test-function test-function-m1
 
-test: test-model test-units test-bench test-early test-layout test-function
+test: test-model test-units test-bench test-early test-layout test-function test-function-m1 negative-m1-meet
 
 # the clock-tree layout: equivalence to the RTL and the placed-design check
 test-layout: $(B)/7_cts.odb
@@ -27,6 +27,10 @@ test-early: $(B)/7_cts.def
 
 test-function:
 	signoff run signoff/ddm.toml --only design,bench,coverage,mutants --out build/function
+
+# stepping m1 (design_m1.json: define DDM_M1 and its twelve bench runs)
+test-function-m1:
+	signoff run signoff/ddm_base_m1.toml --only design,bench,coverage,mutants -j 4 --out build/function_m1
 
 # Equivalence and the own layout checks (mk/checks.mk).
 include mk/checks.mk
