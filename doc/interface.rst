@@ -145,17 +145,23 @@ drain started                                            integrations of M were 
                                                          or in part
 =======================================================  ====================================
 
+4. Registers
+============
+
 APB3 slave on ``pclk``: no wait states (``pready`` = 1), byte addresses, 32-bit
 registers at word offsets. Writes take effect at the end of the access phase.
 
 ======  =============  ======  =========  =========================================
 offset  name           access  reset      fields
 ======  =============  ======  =========  =========================================
-0x000   ID             RO      see text   31:16 0xDD4D; 15:8 LAGS; 7:0 version 0x01
+0x000   ID             RO      see text   31:16 0xDD4D; 15:8 LAGS; 7:0 version: 0x01 in
+                                          base, eco and fast, 0x02 in stepping m1
 0x004   CTRL           RW/W1   0          0 START (write 1; reads 0); 1 STOP (write 1;
                                           reads 0); 2 APPLY (write 1; reads 0);
                                           8 IE_MAP, 9 IE_OVERRUN, 10 IE_SAT, 11 IE_IDLE
-                                          (interrupt enables, RW)
+                                          (interrupt enables, RW); 12 IE_BINSAT (RW) in
+                                          stepping m1 only, unused (reads 0) in base,
+                                          eco and fast (section 7)
 0x008   STATUS         RO/W1C  0          0 RUNNING (RO); 1 APPLY_PENDING (RO); 2 CMD_PENDING
                                           (RO); 8 MAP_DONE, 9 OVERRUN, 10 ACC_SAT, 11 FFT_SAT,
                                           12 BIN_SAT, 13 IDLE_DONE (sticky, write 1 to clear)
@@ -174,7 +180,9 @@ Sticky events (STATUS bits 8 to 13) are set from the ``clk`` domain: MAP_DONE wh
 map's status beat enters the stream, OVERRUN at an overrun, ACC_SAT, FFT_SAT and BIN_SAT
 at a clamp, IDLE_DONE when a stop has completed (last map sent, block idle).
 ``irq`` = OR of (MAP_DONE and IE_MAP), (OVERRUN and IE_OVERRUN), ((ACC_SAT or FFT_SAT or
-BIN_SAT) and IE_SAT), (IDLE_DONE and IE_IDLE).
+BIN_SAT) and IE_SAT), (IDLE_DONE and IE_IDLE); stepping m1 adds the term (BIN_SAT and
+IE_BINSAT) to the OR (section 7). ``irq`` is registered: it follows STATUS and CTRL one
+``pclk`` cycle later.
 
 PSLVERR (the access completes, with ``pslverr`` = 1 in its access phase, and a write has
 no effect at all):
@@ -203,7 +211,10 @@ IDLE_DONE is set.
 =====================
 
 * Event and clear in the same cycle: a sticky STATUS bit that software clears (write 1)
-  in the ``pclk`` cycle in which the ``clk`` domain's event sets it stays 1.
+  in the ``pclk`` cycle in which the ``clk`` domain's event sets it stays 1: the set
+  wins (``sticky <= (sticky & ~clear) | ev_set``, where ``clear`` is the written ones
+  of an accepted STATUS write and ``ev_set`` the events that reach the ``pclk`` domain
+  in that cycle). ``irq`` then follows the bit, which is 1.
 * APPLY while a bundle is pending: refused with PSLVERR (section 4); the pending bundle
   goes on unchanged. Writing shadows while a bundle is pending is allowed; they are sent
   only by the next APPLY.
@@ -230,3 +241,54 @@ IDLE_DONE is set.
   configuration it has; it takes no command or bundle from the reset. RUNNING reads the
   true state once the reset is released.
 * Both: everything returns to reset values.
+
+7. Stepping m1
+==============
+
+Stepping m1 is one functional change of the block, made in the metal layers of the
+released base, eco and fast revisions; in the RTL the define ``DDM_M1`` selects it
+(``design_m1.json``). Base, eco and fast stay as sections 1 to 6 describe them, with the
+one difference listed here; this section states the whole difference.
+
+* CTRL bit 12, ``IE_BINSAT``: RW, reset 0 (by ``presetn``, as the other enables). With
+  it set, BIN_SAT alone raises ``irq``.
+* ``irq`` = OR of (MAP_DONE and IE_MAP), (OVERRUN and IE_OVERRUN), ((ACC_SAT or FFT_SAT
+  or BIN_SAT) and IE_SAT), (IDLE_DONE and IE_IDLE), (BIN_SAT and IE_BINSAT). IE_SAT
+  keeps its meaning: it still enables all three saturation bits. Software that wants an
+  interrupt for bin saturations alone sets IE_BINSAT and clears IE_SAT; ACC_SAT and
+  FFT_SAT never raise ``irq`` through IE_BINSAT.
+
+  ========  ===========  ==========================================================
+  IE_SAT    IE_BINSAT    ``irq`` from the saturation bits
+  ========  ===========  ==========================================================
+  0         0            0
+  0         1            BIN_SAT
+  1         0            ACC_SAT or FFT_SAT or BIN_SAT
+  1         1            ACC_SAT or FFT_SAT or BIN_SAT
+  ========  ===========  ==========================================================
+
+* Writes: bit 12 is written by every accepted CTRL write, as bits 8 to 11 are (a write
+  of START, STOP or APPLY writes the enables too). A CTRL write refused with PSLVERR
+  (section 4: START with STOP, START or STOP while CMD_PENDING is 1, APPLY while
+  APPLY_PENDING is 1) changes bit 12 no more than the other bits: not at all.
+* Reads: CTRL reads bits 12 and 11:8 as written; bits 31:13, 7:3 and the command bits
+  2:0 read 0.
+* ID: bits 7:0 (version) read 0x02 in stepping m1, and 0x01 in base, eco and fast; bits
+  31:8 are unchanged.
+* BIN_SAT (STATUS bit 12) is set and cleared as before; an event and a clear in the same
+  ``pclk`` cycle leave it 1 (section 5), and ``irq`` follows it through IE_BINSAT as
+  through IE_SAT.
+* Nothing else changes: the ports and their timing (section 1), the clocks and their
+  periods, the modes, the budgets, the stream and its frames (section 3), the register
+  map and every other field (section 4), the requests that meet (section 5) and the
+  resets (section 6) are those of the base stepping.
+
+The steppings by revision:
+
+=============================  ==========  ========================  =================
+revision                       stepping    ID bits 7:0               CTRL bit 12
+=============================  ==========  ========================  =================
+base, eco, fast                base        0x01                      reads 0, ignored
+base_m1, eco_m1, fast_m1       m1          0x02                      IE_BINSAT
+=============================  ==========  ========================  =================
+
