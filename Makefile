@@ -11,7 +11,7 @@ include mk/flow.mk
 # tests (make test: the README's test command, run by CI)
 .PHONY: test test-model test-units test-bench test-early test-layout test-function test-function-m1
 
-test: test-model test-units test-bench test-early test-layout test-function test-function-m1 negative-m1-meet
+test: test-model test-units test-bench test-early test-layout test-function test-function-m1 negative-m1-meet check-synth-sha256 negative-synth-sha256
 
 # the clock-tree layout: equivalence to the RTL and the placed-design check
 test-layout: $(B)/7_cts.odb

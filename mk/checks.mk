@@ -123,4 +123,27 @@ $(eval $(call equiv_negative_rule,equiv-spare-gate,--spare-gate,own_negative_spa
 # refuses a register without a partner.
 $(eval $(call equiv_negative_rule,equiv-unpaired,--extra-register,own_negative_unpaired,--expect "refused: registers without a partner: 8119 in the golden" --expect "8120 in the netlist"))
 
+# ---------------------------------------------------------------------------------
+# The first stepping's netlist: the RTL without the define DDM_M1 synthesizes to
+# release 2.0's 1_synth.v, byte for byte (sum in tests/layout/synth_release_2.0.sha256).
+# The netlist is the flow's synth target, so that a changed RTL is synthesized first.
+# ---------------------------------------------------------------------------------
+SYNTH_SHA256 := tests/layout/synth_release_2.0.sha256
+
+.PHONY: check-synth-sha256 negative-synth-sha256
+
+check-synth-sha256: own-clear/all/synth-sha256 $(B)/1_synth.v
+	@$(RUN_CHECK) $(OWN)/all/synth-sha256.txt "synth-sha256 all" python3 tests/layout/check_synth_sha256.py \
+	  $(SYNTH_SHA256) $(B)/1_synth.v --result $(OWN)/all/synth-sha256.txt --label "synth-sha256 all"
+
+# A copy of the netlist with one cell changed (the first sg13g2_inv_1 made sg13g2_inv_2)
+negative-synth-sha256: own-clear/negative/synth-sha256 $(B)/1_synth.v
+	@$(RUN_NEGATIVE) synth-sha256 $(NEGATIVE)/synth-sha256/result.txt \
+	  --bad "sed '0,/ sg13g2_inv_1 /s// sg13g2_inv_2 /' $(B)/1_synth.v > $(NEGATIVE)/synth-sha256/1_synth.v \
+	    && ! cmp -s $(B)/1_synth.v $(NEGATIVE)/synth-sha256/1_synth.v && echo 'synth_sha256_bad: first sg13g2_inv_1 made sg13g2_inv_2'" \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/synth-sha256/result.txt 'synth-sha256 negative' python3 tests/layout/check_synth_sha256.py \
+	    $(SYNTH_SHA256) $(NEGATIVE)/synth-sha256/1_synth.v --result $(NEGATIVE)/synth-sha256/result.txt \
+	    --label 'synth-sha256 negative'" \
+	  --expect "which is not release 2.0's cd5d66e3"
+
 # all own checks of this file, and all their negative tests
