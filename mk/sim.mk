@@ -89,7 +89,7 @@ cases:
 	python3 model/gen_cases.py --stepping all
 
 # Run m1_irq clears BIN_SAT in the pclk cycle in which its event sets it
-# (MEET_BIN_SAT in model/gen_cases.py, doc/verification.rst section 9). On a copy of
+# (MEET_BIN_SAT in model/gen_cases.py, doc/verification.rst section 12.3). On a copy of
 # the RTL in which the clear wins over the set, the run must fail at its STATUS read:
 # so the write does meet the event, and the bench checks "set wins".
 M1_MEET := build/m1_meet
