@@ -18,8 +18,9 @@ ECO_SCRIPT_eco_1 := flow/eco/round1.tcl
 
 ECO_CONFIG_fast := signoff/ddm_fast.toml
 ECO_PROBE_fast := build/fast_probe
-ECO_ROUNDS_fast := 1
+ECO_ROUNDS_fast := 1 2
 ECO_SCRIPT_fast_1 := flow/eco/fast_round1.tcl
+ECO_SCRIPT_fast_2 := flow/eco/fast_round2.tcl
 
 # Names that other make files use
 ECO_CONFIG := $(ECO_CONFIG_eco)

@@ -943,3 +943,204 @@ proc eco_edit_long_wires {} {
   }
   return [dict create lines $lines nets {} rewired {}]
 }
+
+# -----------------------------------------------------------------------------
+# Gate sizes from the path report (fast round 2)
+# -----------------------------------------------------------------------------
+# The ends under eco_size_margin at the slow corner are the round's ends. Each step
+# takes the worst path of every such end that is still under eco_size_target, tries
+# every other size of each gate on it (the same function and pins: the master's name
+# with another drive number), times the round's ends with the parasitics read, and
+# keeps the one size that raises the sum of min(slack, target) over those ends most.
+# A size stands only if the worst setup slack of the layout does not fall, the hold
+# slack on the gate's pins at either corner stays at eco_size_hold_floor or more, and
+# a larger cell fits where it stands: the sites that it gains on its right hold only
+# fillers, inside its row, so that placement keeps its origin and the cell counts as
+# resized, not moved. Registers, delay cells, the clock tree (dont_touch), macros,
+# tie cells and spare cells keep their sizes. Steps end when every end reaches the
+# target, when no size gains eco_size_least_gain, or after eco_size_steps.
+set eco_size_margin 0.30
+set eco_size_target 0.33
+set eco_size_hold_floor 0.10
+set eco_size_least_gain 0.001
+set eco_size_steps 40
+
+# Other sizes of a master: {name ...} of the library cells with the same stem
+proc eco_size_family {master_name} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master_name -> stem drive]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells ${stem}_*] {
+    set name [get_name $cell]
+    if {$name ne $master_name && [regexp "^${stem}_\[0-9\]+\$" $name]} {
+      lappend sizes $name
+    }
+  }
+  return [lsort -unique $sizes]
+}
+
+# Whether INST may take the master NEW in its place: a smaller or equal width always;
+# a larger one only where the gained sites hold no cell but fillers, inside its row
+proc eco_size_fits {inst new} {
+  set block [ddm_block]
+  set db_master [[ord::get_db] findMaster $new]
+  if {$db_master eq "NULL"} {
+    return 0
+  }
+  set gain [expr {[$db_master getWidth] - [[$inst getMaster] getWidth]}]
+  if {$gain <= 0} {
+    return 1
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMax]
+  set x1 [expr {$x0 + $gain}]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set in_row 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == $y0 && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= $x1} {
+      set in_row 1
+      break
+    }
+  }
+  if {!$in_row} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] >= $x1 || [$other_box xMax] <= $x0 || [$other_box yMin] >= $y1 || [$other_box yMax] <= $y0} {
+      continue
+    }
+    if {![eco_is_filler [$other getMaster]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Worst hold slack on the pins of a cell, both corners
+proc eco_cell_hold {name} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells [eco_exact $name]]] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Sum of min(slack, target) over the ends, and their worst slack
+proc eco_size_score {ends target} {
+  set sum 0.0
+  set worst 1e30
+  foreach end $ends {
+    set slack [get_property [get_pins [eco_exact $end]] slack_max]
+    set sum [expr {$sum + min($slack, $target)}]
+    set worst [expr {min($worst, $slack)}]
+  }
+  return [list $sum $worst]
+}
+
+# Gates on the worst path of an end that may change size
+proc eco_size_candidates {end} {
+  set block [ddm_block]
+  set names {}
+  set path [lindex [find_timing_paths -path_delay max -to [get_pins [eco_exact $end]]] 0]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [ddm_is_flop [$inst getMaster]] || [eco_is_delay_cell $inst]} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] || [string match sg13g2_tie* $master_name]} {
+      continue
+    }
+    lappend names [$inst getName]
+  }
+  return $names
+}
+
+proc eco_edit_path_sizes {} {
+  global eco_size_margin eco_size_target eco_size_hold_floor eco_size_least_gain eco_size_steps
+  set block [ddm_block]
+  set ends [lmap end [eco_setup_ends $eco_size_margin] {lindex $end 1}]
+  set lines {}
+  if {![llength $ends]} {
+    lappend lines "gate sizes: no setup end under $eco_size_margin ns"
+    return [dict create lines $lines nets {} rewired {}]
+  }
+  set before [dict create]
+  foreach end $ends {
+    dict set before $end [get_property [get_pins [eco_exact $end]] slack_max]
+  }
+  lappend lines [format "gate sizes: %d setup ends under %g ns, target %g ns: %s" [llength $ends] $eco_size_margin $eco_size_target \
+    [join [lmap end $ends {format "%s %.3f" $end [dict get $before $end]}] {, }]]
+  set original [dict create]
+  for {set step 1} {$step <= $eco_size_steps} {incr step} {
+    lassign [eco_size_score $ends $eco_size_target] score worst_end
+    if {$worst_end >= $eco_size_target} {
+      break
+    }
+    set layout_worst [worst_slack -max]
+    set names {}
+    foreach end $ends {
+      if {[get_property [get_pins [eco_exact $end]] slack_max] < $eco_size_target} {
+        lappend names {*}[eco_size_candidates $end]
+      }
+    }
+    set best ""
+    foreach name [lsort -unique $names] {
+      set inst [$block findInst $name]
+      set old [[$inst getMaster] getName]
+      foreach new [eco_size_family $old] {
+        if {![eco_size_fits $inst $new]} {
+          continue
+        }
+        replace_cell [get_cells [eco_exact $name]] $new
+        lassign [eco_size_score $ends $eco_size_target] new_score new_worst
+        set new_layout [worst_slack -max]
+        set hold [eco_cell_hold $name]
+        replace_cell [get_cells [eco_exact $name]] $old
+        set gain [expr {$new_score - $score}]
+        if {$gain < $eco_size_least_gain || $hold < $eco_size_hold_floor || $new_layout < min($layout_worst, $eco_size_target) - 1e-6} {
+          continue
+        }
+        if {$best eq "" || $gain > [lindex $best 0]} {
+          set best [list $gain $name $old $new $new_worst $hold]
+        }
+      }
+    }
+    if {$best eq ""} {
+      lappend lines [format "gate sizes: step %d: no size gains %g ns, worst of the ends %.3f ns" $step $eco_size_least_gain $worst_end]
+      break
+    }
+    lassign $best gain name old new new_worst hold
+    replace_cell [get_cells [eco_exact $name]] $new
+    if {![dict exists $original $name]} {
+      dict set original $name $old
+    }
+    lappend lines [format "size %s %s -> %s: worst of the ends %.3f -> %.3f ns (sum gains %.3f ns); hold on its pins %.3f ns" \
+      $name $old $new $worst_end $new_worst $gain $hold]
+    ddm_step "eco: [lindex $lines end]"
+  }
+  # A cell sized back to its start master is no change
+  set sized 0
+  dict for {name old} $original {
+    if {[[[$block findInst $name] getMaster] getName] ne $old} {
+      incr sized
+    }
+  }
+  set after [join [lmap end $ends {format "%s %.3f -> %.3f" $end [dict get $before $end] [get_property [get_pins [eco_exact $end]] slack_max]}] {, }]
+  lappend lines "gate sizes: $sized cells resized; setup of the ends: $after"
+  return [dict create lines $lines nets {} rewired {}]
+}
