@@ -458,8 +458,8 @@ flag of the bin pair in the noncoherent accumulation): to ``u_nci.ev_bin_sat``
   39, electrical 19 of 19; setup 0.1123 ns, hold 0.0466 ns.
 
 The worst path, ``u_nci.s3_pair`` to ``u_nci.ev_bin_sat``, keeps +0.112 ns by sign-off's
-timing: it is not among the buffered nets, and it meets the period. One round closed the
-grade; no second round was needed.
+timing: it is not among the buffered nets, and it meets the period, but with less than
+release 1.1's +0.282 ns; round 2 (section 7.7) sizes the gates of that path.
 
 7.4 What the paths leave
 ------------------------
@@ -467,8 +467,9 @@ grade; no second round was needed.
 At 7.6368 ns the worst paths of the second base are the status logic of
 ``u_nci`` (+0.112 ns) and the SRAM reads (+0.442 ns at the capture registers beside the
 macro pins, runs/fast_exposure.txt). With the clock tree and the macros frozen, the SRAM
-reads bound any grade of this base near 7.6368 - 0.442 = 7.19 ns; the ``u_nci`` paths
-can still be buffered or sized by a later round.
+reads bound any grade of this base near 7.6368 - 0.442 = 7.19 ns. Round 2 (section 7.7)
+sizes the gates of the ``u_nci`` paths and of the stream valid path; after it the worst
+end is ``u_axis.m_axis_tvalid`` at +0.315 ns.
 
 7.5 Whole sign-off
 ------------------
@@ -627,6 +628,99 @@ runs/signoff_fast.txt and its figures in runs/signoff.csv. In the release 1.1 ru
 and changes as above, and the whole sign-off passed every check: ``SIGNOFF PASS
 ddm-fast: 30 passed``; setup +0.282 ns, hold +0.056 ns, power 52.0 mW, static drop
 0.069 % (0.82 mV), 43,006 placed cells, ``eco_changed_pct`` 0.0093 (at most 4).
+
+7.7 Round 2: gate sizes from the paths
+--------------------------------------
+
+Round 2 (``flow/eco/fast_round2.tcl``) starts from round 1's database,
+``build/ddm/fast/round1.odb``, with the parasitics of round 1's sign-off
+(``build/signoff_fast_round1/parasitics``); ``mk/eco.mk`` lists the fast revision's
+rounds as ``1 2``, so ``make fast`` builds round 1, then round 2, and streams round 2's
+database as ``build/ddm/fast/final.gds``. The figures come from ``make fast`` of
+2026-12-24, 17:56 to 18:02 (build/ddm/fast/round2.txt, build/equiv/fast_round2,
+build/signoff_fast_round2; record runs/records/fast_round2.rst).
+
+Paths of round 1 at 7.6368 ns, with its sign-off parasitics. Four ends lie under
+0.30 ns:
+
+======================================================  ==========  ==========
+end                                                     round 1     round 2
+======================================================  ==========  ==========
+``u_nci.s3_pair`` to ``u_nci.ev_bin_sat``               +0.112 ns   +0.381 ns
+``u_nci.s3_pair`` to ``u_nci.map_st[3]``                +0.177 ns   +0.367 ns
+``u_nci.s3_pair`` to ``u_nci.held_st[3]``               +0.235 ns   +0.408 ns
+``m_axis_tready`` to ``u_axis.m_axis_tvalid``           +0.251 ns   +0.314 ns
+======================================================  ==========  ==========
+
+(round 2's column: the round's layout with its own sign-off parasitics.)
+
+* The three ``u_nci`` ends share one path: four repeaters from ``u_nci.s3_pair``, the
+  saturating bin adder's carry chain (23 gates, 4.1 ns), ``u_nci._1398_``
+  (``nand2b_1``), ``u_nci._1399_`` (``nand2_2``, no larger NAND2 in the kit) on a
+  163 um net with 0.267 ns of slew, ``u_nci._1405_``, and five inverters on some
+  1,700 um of wire back west to ``u_nci.ev_bin_sat`` at x = 817 um; ``map_st[3]`` and
+  ``held_st[3]`` branch off at the fourth and third inverters. Two of the five are
+  ``inv_4`` on nets of 380 and 431 um.
+* ``u_axis.m_axis_tvalid``: the long branch from ``m_axis_tready`` (four ``inv_8`` on
+  nets of 330 to 680 um) into pin B1 of ``u_axis._1497_``, then the base flow's hold
+  chain (``hold8038`` to ``hold8041`` with three delay cells, 1.9 ns at the slow
+  corner) that the short branch into pin A1 needs (hold +0.169 ns with the chain).
+
+The edit ``eco_edit_path_sizes`` (``flow/eco/eco.tcl``) sizes gates on those paths: at
+each step it tries every other size of every gate on the worst path of each end still
+under the target of 0.33 ns, and keeps the one that raises the sum of min(slack, 0.33 ns)
+over the ends most, as long as the layout's worst setup slack does not fall, hold on the
+gate's pins stays at 0.10 ns or more at both corners, and a larger cell finds only
+fillers on the sites it gains to its right (placement keeps its origin, so sign-off
+counts it resized, not moved). Registers, delay cells, the clock tree, macros, tie and
+spare cells keep their sizes. Its steps, with the worst of the four ends as the round
+times it:
+
+==================  ========================  ===============  =========================
+cell                size                      worst of ends    why
+==================  ========================  ===============  =========================
+``rebuffer4517``    ``inv_4`` to ``inv_8``    0.112 to 0.174   380 um net to
+                                                               ``ev_bin_sat``'s string
+``u_nci._1398_``    ``nand2b_1`` to ``_2``    0.174 to 0.226   drives ``_1399_``, which
+                                                               has no larger size
+``u_nci._1138_``    ``a21oi_1`` to ``_2``     0.226 to 0.251   the carry chain's first
+                                                               two-load gate
+``rebuffer6234``    ``inv_4`` to ``inv_8``    0.251 to 0.251   431 um net into
+                                                               ``ev_bin_sat``
+``u_axis._0802_``   ``inv_8`` to ``inv_16``   0.251 to 0.296   549 um net of the
+                                                               long branch
+``hold8037``        ``buf_8`` to ``buf_1``    0.296 to 0.311   2 fF load; lightens the
+                                                               617 um net before it
+``hold8040``        ``buf_2`` to ``buf_4``    0.311 to 0.320   55 um net in the chain
+==================  ========================  ===============  =========================
+
+No buffer, cloned gate or pin swap was needed. The repair then found setup and hold above
+its margins and changed nothing.
+
+* changes: 0 added, 7 resized, 0 moved, 0 removed; with round 1, 9 of the 1,738
+  instances that the rules allow (sign-off: cells_added 2, cells_resized 7,
+  cells_moved 0, cells_removed 0, ``eco_changed_pct`` 0.0207); 17 nets routed again;
+  no routing marker, wiring fault or antenna violation; hold on the pins of the
+  resized cells at least 0.251 ns (round's estimate);
+* equivalence (``build/equiv/fast_round2/result.txt``): netlist check against
+  ``1_synth.v`` and RTL check both equivalent (exit 0), 45 spare registers read by
+  nothing in functional mode;
+* sign-off of the round (``build/signoff_fast_round2``): frozen 5 of 5, slack 39 of
+  39, electrical 19 of 19; setup +0.3149 ns (slow corner; round 1 +0.1123 ns), hold
+  +0.0466 ns (fast corner, ``u_ctm.din_a_r[24]`` to ``CT0`` ``A_DIN[56]``, as before);
+* sign-off subset ``signoff run signoff/ddm_fast.toml --only
+  slack,electrical,frozen,equiv,routing,antenna,placement,goals -j 4 --out
+  build/fast_r2_check``: slack, electrical, frozen, equiv, routing, antenna and
+  placement pass; in goals, ``eco_changed_pct`` (0.0207, at most 4) and the die area
+  pass, and ``bench_drain_cycles`` has no figure, since the bench that measures it is
+  not in the subset.
+
+After round 2 the worst end is ``m_axis_tvalid`` (+0.315 ns by sign-off), whose path
+keeps the hold chain that pin A1 needs; moving that chain in front of A1 alone, as
+round 1 did on the first base, would take some 1.9 ns off pin B1's path, but round 1's
+edit takes chains of delay cells only and this one holds four buffers. Next come the
+``u_nci`` ends (+0.367 ns), ``u_fft.u_rot.b_re[16]`` (+0.385 ns) and the SRAM reads
+(+0.442 ns), which bound any grade of this base near 7.19 ns.
 
 8. Trials: each check seen to fail
 ==================================
