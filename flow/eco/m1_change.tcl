@@ -199,15 +199,39 @@ proc m1_out_net {inst} {
   return "[$inst getName]_net"
 }
 
+# Loads of a net: input pins and output ports
+proc m1_load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Of {distance net_name} pairs, those whose net takes one more load within the kit's
+# fanout limit (flow/config.tcl)
+proc m1_with_room {pairs} {
+  global ddm_fanout_limit
+  set kept {}
+  foreach pair $pairs {
+    if {[m1_load_count [[ddm_block] findNet [lindex $pair 1]]] < $ddm_fanout_limit} {
+      lappend kept $pair
+    }
+  }
+  return $kept
+}
+
 # A net of the database that carries WORD, nearest to NEAR; where only its complement
 # exists, a spare inverter nearest to NEAR makes it. LABEL names it in the report.
 proc m1_signal {values word near label} {
   global m1_facts
-  set found [m1_nets_of $values $word $near]
+  set found [m1_with_room [m1_nets_of $values $word $near]]
   if {[llength $found]} {
     return [lindex $found 0 1]
   }
-  set found [m1_nets_of $values [expr {[m1_mask] ^ $word}] $near]
+  set found [m1_with_room [m1_nets_of $values [expr {[m1_mask] ^ $word}] $near]]
   if {![llength $found]} {
     error "m1: no net of the database carries $label or its complement"
   }
@@ -474,6 +498,15 @@ proc m1_edit_change {} {
   lappend lines "after the edits: equal to stepping m1's netlist at all [dict get $check equal] compare points of the netlist, [$flop getName] standing for $m1_register (simulation; sign-off's equivalence is the proof)"
 
   set nets [lsort -unique [dict get $m1_facts nets]]
+  # Every net that the change loads stays within the fanout limit
+  global ddm_fanout_limit
+  foreach net $nets {
+    set db_net [$block findNet $net]
+    if {$db_net ne "NULL" && [m1_load_count $db_net] > $ddm_fanout_limit} {
+      error "m1: the change leaves $net with [m1_load_count $db_net] loads, over the fanout limit of $ddm_fanout_limit"
+    }
+  }
+  lappend lines "fanout: every net that the change connected has at most $ddm_fanout_limit loads"
   foreach net $nets {
     set db_net [$block findNet $net]
     dict set m1_facts wire_before $net [expr {$db_net eq "NULL" ? 0.0 : [metal_wire_um $db_net]}]
