@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# tests/layout/check_masks.py: the layers below Metal1 of two GDS files are equal
+# -----------------------------------------------------------------------------
+#   $PYTHON_EXE tests/layout/check_masks.py START.gds CHANGED.gds --lyp KIT.lyp
+#       [--threads N] --result FILE --label LABEL
+"""A metal-only change keeps every mask below Metal1. This check reads both GDS
+files with KLayout and XORs each such layer of the top cell, with the hierarchy
+kept (KLayout's deep regions, which map the second file's cells onto the first's); any
+polygon of an XOR is a difference. Text labels are not mask shapes and are not compared.
+
+The layers below Metal1 are those that the kit's layer properties (sg13g2.lyp) list
+before Metal1, with every datatype that it gives them (drawing, filler, nofill, pin
+and so on): the order of that file is the process order from the substrate up, so
+these are the front-end layers and the contact (Substrate, Activ, GatPoly, PolyRes,
+NWell, nBuLay, PWell, pSD, nSD, SalBlock, ThickGateOx, Cont in the kit at hand).
+Their fill datatypes (Activ.filler, GatPoly.filler) are compared as well. The layers
+that hold shapes in either file and belong neither to these nor to the metal stack
+(the names from Metal1 to Passiv in the same file: metals, vias, MIM and passivation),
+such as cell boundaries and marker layers, are compared too, and so is any layer that
+the kit does not name. Only the metal stack is left out, and the result says so.
+
+Exit 0 no difference, 1 a difference, 5 a file could not be read."""
+
+import argparse
+import os
+import re
+import sys
+
+FIRST_METAL = "Metal1"
+LAST_METAL = "Passiv"
+SHOWN = 3
+
+
+class ReadError(Exception):
+    """An input that this check cannot take."""
+
+
+def read_lyp(path):
+    """[(family, full name, (layer, datatype))] in the file's order."""
+    with open(path, encoding="utf-8") as handle:
+        text = handle.read()
+    entries = []
+    for name, source in re.findall(r"<name>([^<]*)</name>\s*<source>([^<]*)</source>", text):
+        match = re.match(r"^\s*(\d+)/(\d+)", source)
+        if match:
+            entries.append((name.split(".")[0], name, (int(match.group(1)), int(match.group(2)))))
+    families = []
+    for family, _name, _key in entries:
+        if family not in families:
+            families.append(family)
+    for needed in (FIRST_METAL, LAST_METAL):
+        if needed not in families:
+            raise ReadError(f"{path} names no layer {needed}")
+    first = families.index(FIRST_METAL)
+    last = families.index(LAST_METAL)
+    if first == 0 or last < first:
+        raise ReadError(f"{path} lists no layer before {FIRST_METAL}, or {LAST_METAL} before it")
+    return entries, families[:first], families[first:last + 1]
+
+
+def read_gds(path):
+    import klayout.db as db
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise ReadError(f"{path} cannot be read: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise ReadError(f"{path} has {len(tops)} top cells, not one")
+    return layout, tops[0]
+
+
+def region(layout, top, key, store):
+    """The shapes of one layer below the top cell, as a hierarchical (deep) region."""
+    import klayout.db as db
+    index = layout.find_layer(key[0], key[1])
+    if index is None:
+        return db.Region()
+    return db.Region(top.begin_shapes_rec(index), store)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("start")
+    parser.add_argument("changed")
+    parser.add_argument("--lyp", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--result", required=True)
+    parser.add_argument("--label", required=True)
+    arguments = parser.parse_args()
+    detail = []
+    try:
+        entries, below, metal = read_lyp(arguments.lyp)
+        name_of = {}
+        family_of = {}
+        for family, name, key in entries:
+            name_of.setdefault(key, name)
+            family_of.setdefault(key, family)
+        start_layout, start_top = read_gds(arguments.start)
+        changed_layout, changed_top = read_gds(arguments.changed)
+        if abs(start_layout.dbu - changed_layout.dbu) > 1e-12:
+            raise ReadError(f"the database units differ: {start_layout.dbu} and {changed_layout.dbu}")
+        present = set()
+        for layout, top in ((start_layout, start_top), (changed_layout, changed_top)):
+            for index in layout.layer_indexes():
+                info = layout.get_info(index)
+                if not top.begin_shapes_rec(index).at_end():
+                    present.add((info.layer, info.datatype))
+        kit_below = sorted(key for key, family in family_of.items() if family in below)
+        compared = sorted(set(kit_below) | {key for key in present if family_of.get(key) not in metal})
+        left_out = sorted(key for key in present if family_of.get(key) in metal)
+    except (OSError, ReadError, ImportError) as error:
+        line = f"FAIL {arguments.label}: could not run: {error}"
+        write(arguments.result, line, detail)
+        return 5
+
+    def label(key):
+        return f"{name_of.get(key, 'unnamed').replace('.drawing', '')} {key[0]}/{key[1]}"
+
+    drawn = []
+    empty = []
+    others = []
+    differences = []
+    detail.append(f"start:   {os.path.abspath(arguments.start)} (top cell {start_top.name})")
+    detail.append(f"changed: {os.path.abspath(arguments.changed)} (top cell {changed_top.name})")
+    detail.append(f"layer properties: {arguments.lyp}")
+    detail.append(f"layers below {FIRST_METAL} (the kit's order): {', '.join(below)}")
+    detail.append(f"metal stack, not compared: {', '.join(metal)}")
+    detail.append("")
+    detail.append(f"{'layer':<28} {'start':>10} {'changed':>10} {'xor':>8}   (polygons in the hierarchy; XOR flat)")
+    import klayout.db as db
+    store = db.DeepShapeStore()
+    store.threads = arguments.threads
+    for key in compared:
+        first = region(start_layout, start_top, key, store)
+        second = region(changed_layout, changed_top, key, store)
+        counts = (first.hier_count(), second.hier_count())
+        if counts == (0, 0):
+            empty.append(key)
+            continue
+        xor = first ^ second
+        polygons = 0 if xor.is_empty() else xor.count()
+        detail.append(f"{label(key):<28} {counts[0]:>10} {counts[1]:>10} {polygons:>8}")
+        below_metal = family_of.get(key) in below
+        (drawn if below_metal else others).append(f"{label(key)} ({counts[0]} polygons in the hierarchy)")
+        if polygons:
+            box = xor.bbox()
+            dbu = start_layout.dbu
+            area = xor.area() * dbu * dbu
+            differences.append(f"{label(key)}: {polygons} polygons of XOR, {area:.3f} um2, within "
+                               f"({box.left * dbu:.3f}, {box.bottom * dbu:.3f}) .. ({box.right * dbu:.3f}, {box.top * dbu:.3f}) um")
+    empty_below = [label(key) for key in empty if family_of.get(key) in below]
+    fill = [label(key) for key in kit_below if name_of.get(key, "").endswith(".filler")]
+    fill_state = [f"{item} ({'no shapes in either' if key in empty else 'compared'})"
+                  for item, key in zip(fill, [key for key in kit_below if name_of.get(key, "").endswith(".filler")])]
+    detail.append("")
+    detail.append(f"kit layers below {FIRST_METAL} with no shape in either file ({len(empty_below)}): {', '.join(empty_below)}")
+    detail.append(f"left out, the metal stack ({len(left_out)} layers with shapes): {', '.join(label(key) for key in left_out)}")
+    start_name = os.path.relpath(os.path.abspath(arguments.start))
+    changed_name = os.path.relpath(os.path.abspath(arguments.changed))
+    if differences:
+        line = (f"FAIL {arguments.label}: {changed_name} and {start_name} differ below {FIRST_METAL} or on a layer "
+                f"that is not metal: {'; '.join(differences[:SHOWN])}"
+                + (f"; {len(differences) - SHOWN} more layers" if len(differences) > SHOWN else ""))
+        write(arguments.result, line, detail)
+        return 1
+    line = (f"PASS {arguments.label}: {changed_name} equals {start_name} in every layer below {FIRST_METAL} "
+            f"(XOR empty): {', '.join(drawn)}; the other {len(empty_below)} datatypes of the kit's layers below "
+            f"{FIRST_METAL} ({', '.join(below)}) hold no shape in either, fill included "
+            f"({', '.join(fill_state)}); also equal, neither metal nor below it: "
+            f"{', '.join(others) if others else 'none'}; not compared: the metal stack {FIRST_METAL} to "
+            f"{metal[-2] if len(metal) > 1 else metal[-1]} ({len(left_out)} layers with shapes)")
+    write(arguments.result, line, detail)
+    return 0
+
+
+def write(path, line, detail):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write(line + "\n" + "\n".join(detail) + ("\n" if detail else ""))
+    print(line)
+    for text in detail:
+        print(text)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
