@@ -1,12 +1,18 @@
 # -----------------------------------------------------------------------------
 # tools/equiv/run.tcl: equivalence stage of a layout database
 # -----------------------------------------------------------------------------
-#   tclsh tools/equiv/run.tcl CHECKPOINT [--golden NETLIST] [--name NAME] [--threads N]
-#         [--budget SECONDS] [--verdict FILE --label LABEL]
+#   tclsh tools/equiv/run.tcl CHECKPOINT [--golden NETLIST] [--design JSON] [--pairing FILE]
+#         [--name NAME] [--threads N] [--budget SECONDS] [--verdict FILE --label LABEL]
 # Two proofs in functional mode: the layout's netlist against the synthesized netlist,
 # registers paired one to one, and against the RTL. Spare registers (spare_*), which the
 # synthesized netlist lacks, are left out of the pairing only after tools/equiv/spares.py
 # has shown from the netlist that functional mode reads none of them.
+# --design names the design file whose RTL files and defines make the RTL reference
+# (design.json by default; design_m1.json for stepping m1, define DDM_M1). --pairing
+# reads a metal-only change's pairing list (build/ddm/REV_m1/m1_pairing.txt): one line
+# SPARE_FF_INSTANCE REGISTER for each spare flip-flop that the change made a functional
+# register, '#' comment lines. Only the listed spares are exempt from the unread rule;
+# each is paired with the golden register of that name (tools/equiv/spares.py).
 package require json
 
 # An error anywhere in the stage is a failure, with a verdict file.
@@ -55,7 +61,7 @@ proc fail {code message} {
 }
 
 proc usage {} {
-  puts stderr "usage: tclsh tools/equiv/run.tcl CHECKPOINT \[--golden NETLIST\] \[--name NAME\] \[--threads N\] \[--budget SECONDS\] \[--verdict FILE --label LABEL\]"
+  puts stderr "usage: tclsh tools/equiv/run.tcl CHECKPOINT \[--golden NETLIST\] \[--design JSON\] \[--pairing FILE\] \[--name NAME\] \[--threads N\] \[--budget SECONDS\] \[--verdict FILE --label LABEL\]"
   finish 4 "usage error"
 }
 
@@ -64,6 +70,8 @@ proc usage {} {
 # ---------------------------------------------------------------------------------
 set checkpoint ""
 set golden [file join $ddm_build 1_synth.v]
+set design_file [file join $root design.json]
+set pairing ""
 set name ""
 set threads 4
 set budget 1800
@@ -72,6 +80,12 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
   switch -- $word {
     --golden {
       set golden [lindex $argv [incr i]]
+    }
+    --design {
+      set design_file [lindex $argv [incr i]]
+    }
+    --pairing {
+      set pairing [lindex $argv [incr i]]
     }
     --name {
       set name [lindex $argv [incr i]]
@@ -103,7 +117,7 @@ if {$verdict ne ""} {
   set verdict [file normalize $verdict]
   file delete $verdict
 }
-foreach file [list $checkpoint $golden] {
+foreach file [concat [list $checkpoint $golden $design_file] [expr {$pairing eq "" ? {} : [list $pairing]}]] {
   if {![file isfile $file]} {
     fail 4 "no file $file"
   }
@@ -124,11 +138,37 @@ if {$name eq ""} {
 }
 
 # ---------------------------------------------------------------------------------
-# Design: top, RTL files and clocks (design.json)
+# Design: top, RTL files, defines and clocks (design.json, or --design)
 # ---------------------------------------------------------------------------------
-set channel [open [file join $root design.json] r]
+set design_file [file normalize $design_file]
+set channel [open $design_file r]
 set design [json::json2dict [read $channel]]
 close $channel
+set defines [expr {[dict exists $design defines] ? [dict get $design defines] : {}}]
+
+# Pairing list: {spare register ...}
+set pairs {}
+if {$pairing ne ""} {
+  set pairing [file normalize $pairing]
+  set channel [open $pairing r]
+  set number 0
+  foreach line [split [read $channel] \n] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string match spare_* [lindex $line 0]]} {
+      close $channel
+      fail 4 "$pairing line $number is not 'SPARE_FF_INSTANCE REGISTER': $line"
+    }
+    lappend pairs {*}$line
+  }
+  close $channel
+  if {![llength $pairs]} {
+    fail 4 "the pairing list $pairing names no spare"
+  }
+}
 set top [dict get $design top]
 set rtl_files {}
 foreach file [dict get $design files] {
@@ -286,7 +326,20 @@ file delete -force $work
 file mkdir $work
 set times {}
 set started [now]
-puts "equiv: $checkpoint against [file tail $golden] and the RTL, in $work"
+# names in the result: the golden netlist below the checkout, the design file
+proc short_path {path} {
+  global root
+  foreach base [list [file normalize $root] [file normalize [file join $root build]] [exec realpath [file join $root build]]] {
+    if {[string first "$base/" $path] == 0} {
+      set rest [string range $path [expr {[string length $base] + 1}] end]
+      return [expr {$base eq [file normalize $root] ? $rest : "build/$rest"}]
+    }
+  }
+  return $path
+}
+set golden_label [short_path $golden]
+set rtl_label [expr {[file tail $design_file] eq "design.json" ? "the RTL" : "the RTL of [file tail $design_file]"}]
+puts "equiv: $checkpoint against $golden_label and $rtl_label, in $work"
 
 # 1. layout netlist
 set start [now]
@@ -302,8 +355,18 @@ if {[file extension $checkpoint] eq ".v"} {
 }
 dict set times "write the layout netlist" [seconds_since $start]
 
-# 2. inputs without the scan outputs, RTL reference
+# 2. inputs without the scan outputs, RTL reference (the design file's defines in a
+# first source file, which gatesyn ref reads before the RTL)
 set start [now]
+set define_files {}
+if {[llength $defines]} {
+  set define_text "// defines of [file tail $design_file], written by tools/equiv/run.tcl\n"
+  foreach define $defines {
+    append define_text "`define $define 1\n"
+  }
+  write_file [file join $work rtl defines.v] $define_text
+  lappend define_files [file join $work rtl defines.v]
+}
 strip_outputs $golden [file join $work netlist in golden.v] $top $scan_outputs
 strip_outputs $layout [file join $work rtl in candidate.v] $top $scan_outputs
 set ref_command [list gatesyn ref --top $top]
@@ -314,7 +377,7 @@ foreach port $scan_outputs {
   lappend ref_command --remove-port $port
 }
 lappend ref_command --threads $threads --findings [file join $work rtl ref_findings.txt] \
-  -o [file join $work rtl in ref.v] {*}$rtl_files
+  -o [file join $work rtl in ref.v] {*}$define_files {*}$rtl_files
 if {[run_logged $work ref.log {*}$ref_command] != 0} {
   fail 5 "gatesyn ref failed: see $work/ref.log"
 }
@@ -329,6 +392,12 @@ set spare_command [list python3 [file join $eq_dir spares.py] [file join $work r
 dict for {port value} $constants {
   lappend spare_command --constant $port=$value
 }
+foreach {spare register} $pairs {
+  lappend spare_command --pair $spare=$register
+}
+if {[llength $pairs]} {
+  lappend spare_command --golden [file join $work netlist in golden.v]
+}
 set spare_code [run_logged $work spares.log {*}$spare_command]
 set spare_line ""
 if {[file exists [file join $work spares.txt]]} {
@@ -339,6 +408,10 @@ switch -- $spare_code {
     if {![file exists [file join $work netlist in candidate.v]] ||
         ![regexp {^(\d+) spare registers \(spare_\*\) read by nothing in functional mode} $spare_line -> spare_count]} {
       fail 5 "the spare register pre-pass left no netlist or no result line: see $work/spares.log"
+    }
+    set paired_text ""
+    if {[llength $pairs] && ![regexp {, (\d+) paired by list \(([^)]*)\)} $spare_line -> paired_count paired_text]} {
+      fail 5 "the spare register pre-pass gave no paired count for the pairing list: see $work/spares.log"
     }
   }
   1 {
@@ -365,8 +438,8 @@ set values [dict create \
 
 # 4. both checks
 set checks [list \
-  netlist "layout netlist = [file tail $golden]" \
-  rtl "layout netlist = RTL"]
+  netlist "layout netlist = $golden_label" \
+  rtl "layout netlist = RTL[expr {[llength $defines] ? " of [file tail $design_file], defines [join $defines {, }]" : ""}]"]
 set failed 0
 set codes [dict create]
 set refusals [dict create]
@@ -414,6 +487,10 @@ foreach file $rtl_files {
 
 set text "Equivalence of $checkpoint\n"
 append text "golden netlist: $golden\n"
+append text "RTL: [file tail $design_file][expr {[llength $defines] ? ", defines [join $defines {, }]" : ""}]\n"
+if {[llength $pairs]} {
+  append text "pairing list: $pairing ([join [lmap {spare register} $pairs {string cat $spare " = " $register}] {, }])\n"
+}
 if {[llength $newer]} {
   append text "note: RTL files newer than the golden netlist: [join $newer {, }]\n"
 }
@@ -424,7 +501,13 @@ append text "[join $lines \n]\n\nrun times (s)\n"
 dict for {step seconds} $times {
   append text [format "  %-42s %8s\n" $step $seconds]
 }
-set spare_text [expr {$spare_failed ? $spare_line : "$spare_count spare registers (spare_*) read by nothing in functional mode"}]
+if {$spare_failed} {
+  set spare_text $spare_line
+} elseif {[llength $pairs]} {
+  set spare_text "$spare_count spare registers unread, $paired_count paired by list ($paired_text; [file tail $pairing])"
+} else {
+  set spare_text "$spare_count spare registers (spare_*) read by nothing in functional mode"
+}
 if {$failed || $spare_failed} {
   set closing "FAIL: [expr {$spare_failed ? "$spare_text; " : ""}]$failed of 2 checks did not pass"
 } else {
@@ -444,7 +527,7 @@ foreach {check title} $checks {
 if {$failed || $spare_failed} {
   set outcome "[expr {$spare_failed ? "$spare_text; " : ""}]$failed of 2 checks not passed"
 } else {
-  set outcome "equivalent to [file tail $golden] and the RTL; $spare_text"
+  set outcome "equivalent to $golden_label and $rtl_label; $spare_text"
 }
 set summary "[file tail $checkpoint]: $outcome ([join $figures {, }], total [dict get $times total] s)"
 finish [expr {$failed || $spare_failed ? 1 : 0}] $summary $text

@@ -3,6 +3,7 @@
 # tools/equiv/spares.py: spare registers that nothing reads, left out of the pairing
 # -----------------------------------------------------------------------------
 #   spares.py NETLIST.v OUT.v --liberty FILE... --constant PORT=0|1 ... --report FILE
+#             [--pair SPARE=REGISTER ... --golden GOLDEN.v]
 """Structural proof that each spare register (instance name spare_*) of a flat
 netlist is read by nothing in functional mode, and a copy of the netlist without
 those registers.
@@ -21,8 +22,19 @@ constant 0 (an assign), which by the proof above changes no value that functiona
 mode reads. Registers under any other name stay, so the paired comparison still needs
 a partner for each.
 
+A pairing list (--pair, one for each spare flip-flop that a metal-only change made a
+functional register; tools/equiv/run.tcl reads it from the change's m1_pairing.txt)
+exempts the listed spares, and only those, from the rule above: each must be a spare
+flip-flop of the netlist, and REGISTER must name exactly one flip-flop of the golden
+netlist (its instance name, or that name followed by the synthesis suffix $...) that the
+netlist lacks. In the copy the listed spare keeps its cell and connections and takes the
+golden register's instance name, so that the paired comparison pairs the two by name and
+compares their next-state functions. Every other spare register must still be read by
+nothing.
+
 Exit: 0 every spare register read by nothing (also when there is none), 1 at least
-one read, 5 the netlist or a library could not be read.
+one read or a pairing that the netlists refuse, 5 the netlist or a library could not
+be read.
 """
 
 import argparse
@@ -450,13 +462,19 @@ def escaped(text):
     return text if SIMPLE_NAME_RE.match(text) else f"\\{text} "
 
 
-def leave_out(text, design, registers):
-    """The netlist text without the given registers, their output nets held at 0."""
+def instance_re(cell_name, name):
+    """The statement of one instance in the netlist text."""
+    return re.compile(r"^[ \t]*" + re.escape(cell_name) + r"[ \t]+" + re.escape(escaped(name).rstrip())
+                      + r"[ \t]*\(.*?\);[ \t]*\n", re.S | re.M)
+
+
+def leave_out(text, design, registers, renames=None):
+    """The netlist text without the given registers, their output nets held at 0, and
+    with each instance in renames under its new name."""
     assigns = []
     for name in registers:
         cell_name, pins, texts = design.instances[name]
-        pattern = re.compile(r"^[ \t]*" + re.escape(cell_name) + r"[ \t]+" + re.escape(escaped(name).rstrip())
-                             + r"[ \t]*\(.*?\);[ \t]*\n", re.S | re.M)
+        pattern = instance_re(cell_name, name)
         matches = pattern.findall(text)
         if len(matches) != 1:
             raise ReadError(f"the instance {name} is written {len(matches)} times, not once")
@@ -464,9 +482,57 @@ def leave_out(text, design, registers):
         for pin, net in pins.items():
             if pin_direction(design.cells[cell_name], pin) == "output" and net in design.loads:
                 assigns.append(f"  assign {texts[pin]} = 1'b0;\n")
+    for name, new_name in (renames or {}).items():
+        cell_name = design.instances[name][0]
+        head = re.compile(r"^([ \t]*" + re.escape(cell_name) + r"[ \t]+)" + re.escape(escaped(name).rstrip())
+                          + r"([ \t]*\()", re.M)
+        text, count = head.subn(lambda match: match.group(1) + escaped(new_name) + match.group(2), text)
+        if count != 1:
+            raise ReadError(f"the instance {name} is written {count} times, not once")
     end = text.rindex("endmodule")
     comment = "  // spare registers read by nothing in functional mode, left out (tools/equiv/spares.py)\n"
-    return text[:end] + (comment + "".join(assigns) if assigns else "") + text[end:]
+    if renames:
+        comment += "".join(f"  // spare {name} renamed {new_name}: paired by list (tools/equiv/spares.py)\n"
+                           for name, new_name in renames.items())
+    return text[:end] + (comment + "".join(assigns) if assigns or renames else "") + text[end:]
+
+
+def golden_register(golden, register):
+    """The instance names of the golden's flip-flops named register, or register
+    followed by the synthesis suffix $...: [(name, cell)]."""
+    return sorted((name, cell_name) for name, (cell_name, _pins, _texts) in golden.instances.items()
+                  if (name == register or name.startswith(register + "$"))
+                  and golden.cells[cell_name]["kind"] == "ff")
+
+
+def check_pairs(design, golden, pairs):
+    """The listed spares and golden registers: ({spare: golden name}, [problems])."""
+    renames = {}
+    problems = []
+    for spare, register in pairs:
+        if spare not in design.instances:
+            problems.append(f"the pairing list names {spare}, which the netlist lacks")
+            continue
+        if not spare.startswith(SPARE_PREFIX) or design.cells[design.instances[spare][0]]["kind"] != "ff":
+            problems.append(f"the pairing list names {spare} ({design.instances[spare][0]}), not a spare flip-flop")
+            continue
+        if spare in renames:
+            problems.append(f"the pairing list names {spare} twice")
+            continue
+        found = golden_register(golden, register)
+        if len(found) != 1:
+            problems.append(f"the golden netlist holds {len(found)} flip-flops named {register}, not one"
+                            + (f": {', '.join(name for name, _cell in found[:3])}" if found else ""))
+            continue
+        name = found[0][0]
+        if name in design.instances:
+            problems.append(f"the netlist already holds {name}, which the list pairs with {spare}")
+            continue
+        if name in renames.values():
+            problems.append(f"the pairing list pairs {name} twice")
+            continue
+        renames[spare] = name
+    return renames, problems
 
 
 def main():
@@ -476,7 +542,20 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--constant", action="append", default=[], help="PORT=0|1, held in functional mode")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--pair", action="append", default=[],
+                        help="SPARE=REGISTER: a spare flip-flop paired with a golden register by list")
+    parser.add_argument("--golden", help="the golden netlist, which names the paired registers")
     arguments = parser.parse_args()
+    pairs = []
+    for entry in arguments.pair:
+        spare, _sep, register = entry.partition("=")
+        if not spare or not register:
+            print(f"spares: --pair {entry} is not SPARE=REGISTER", file=sys.stderr)
+            return 5
+        pairs.append((spare, register))
+    if pairs and not arguments.golden:
+        print("spares: --pair needs --golden", file=sys.stderr)
+        return 5
     constants = {}
     for entry in arguments.constant:
         port, _sep, value = entry.partition("=")
@@ -488,8 +567,19 @@ def main():
         with open(arguments.netlist, encoding="utf-8", errors="replace") as handle:
             text = handle.read()
         design = Design(text, arguments.liberty, constants)
+        renames = {}
+        refused = []
+        if pairs:
+            with open(arguments.golden, encoding="utf-8", errors="replace") as handle:
+                golden_ports, golden_instances = read_netlist(handle.read())
+            for name, (cell_name, _pins, _texts) in golden_instances.items():
+                if cell_name not in design.cells:
+                    raise ReadError(f"cell {cell_name} of {name} in the golden netlist is in no Liberty file")
+            golden = argparse.Namespace(cells=design.cells, ports=golden_ports, instances=golden_instances)
+            renames, refused = check_pairs(design, golden, pairs)
         spares = sorted(name for name, (cell_name, _pins, _texts) in design.instances.items()
-                        if name.startswith(SPARE_PREFIX) and design.cells[cell_name]["kind"] != "logic")
+                        if name.startswith(SPARE_PREFIX) and design.cells[cell_name]["kind"] != "logic"
+                        and name not in renames)
         lines = []
         read = []
         unread_pins = 0
@@ -512,14 +602,20 @@ def main():
             for kind, what in ends:
                 if kind == "read":
                     read.append(f"{name} is read in functional mode: {what}")
-        if read:
+        paired_text = ", ".join(f"{spare} = {name}" for spare, name in renames.items())
+        for spare, name in renames.items():
+            lines.append(f"{spare}: paired by list with the golden register {name}, exempt from the unread rule")
+        if refused:
+            summary = f"pairing list refused ({len(refused)} problems): {refused[0]}"
+        elif read:
             summary = f"spare registers read in functional mode ({len(read)} reads; READ lines in the report): {read[0]}"
         else:
-            summary = (f"{len(spares)} spare registers (spare_*) read by nothing in functional mode: "
-                       f"their outputs reach {unread_pins} pins that functional mode does not read, "
+            summary = (f"{len(spares)} spare registers (spare_*) read by nothing in functional mode"
+                       + (f", {len(renames)} paired by list ({paired_text})" if pairs else "")
+                       + f": their outputs reach {unread_pins} pins that functional mode does not read, "
                        f"{open_outputs} outputs open")
             with open(arguments.out, "w", encoding="utf-8") as handle:
-                handle.write(leave_out(text, design, spares))
+                handle.write(leave_out(text, design, spares, renames))
     except (ReadError, OSError) as error:
         print(f"spares: {error}", file=sys.stderr)
         with open(arguments.report, "w", encoding="utf-8") as handle:
@@ -530,11 +626,16 @@ def main():
         handle.write(f"{summary}\n")
         handle.write(f"netlist: {arguments.netlist}\nheld in functional mode: {held}\n")
         handle.write(f"spare registers: {len(spares)}\n")
+        if pairs:
+            handle.write(f"pairing list: {', '.join(f'{spare}={register}' for spare, register in pairs)}"
+                         f" (golden {arguments.golden})\n")
+        for entry in refused:
+            handle.write(f"REFUSED {entry}\n")
         for entry in read:
             handle.write(f"READ {entry}\n")
         handle.write("\n".join(lines) + "\n")
     print(summary)
-    return 1 if read else 0
+    return 1 if read or refused else 0
 
 
 if __name__ == "__main__":
