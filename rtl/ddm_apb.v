@@ -48,7 +48,7 @@ module ddm_apb #(
 
   localparam [7:0] LAGS_BYTE = LAGS;
   // Version byte of ID: 0x01 for the first stepping, 0x02 for stepping m1
-  // (define DDM_M1; doc/interface.rst, section 6).
+  // (define DDM_M1; doc/interface.rst, section 7).
 `ifdef DDM_M1
   localparam [7:0] VERSION = 8'h02;
 `else
