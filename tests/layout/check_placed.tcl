@@ -2,7 +2,13 @@
 # tests/layout/check_placed.tcl: placed design and settings against the plan
 # -----------------------------------------------------------------------------
 #   DDM_DATABASE=7_cts.odb DDM_SETTINGS=flow/config.tcl DDM_RESULT=FILE DDM_LABEL=LABEL
-#   $(PNR) tests/layout/check_placed.tcl
+#   [DDM_USED_SPARES=m1_spares.txt] $(PNR) tests/layout/check_placed.tcl
+# DDM_USED_SPARES names a metal-only change's list of the spare cells that it uses (one
+# line INSTANCE MASTER PIN=NET ..., '#' comment lines; build/ddm/REV_m1/m1_spares.txt).
+# Every spare that the list does not name must then still be free: logic inputs and a
+# flip-flop's D on its group's ties, outputs open, and a flip-flop's Q reaching only
+# scan data pins (the next one on its chain). Every listed spare must be off its ties,
+# with each listed pin on the listed net. Without the list every spare must be free.
 set here [file dirname [info script]]
 source [file join $here .. .. flow config.tcl]
 source [file join $here .. .. flow common.tcl]
@@ -838,6 +844,88 @@ proc spare_fail {text} {
   }
 }
 set spare_faults 0
+
+# The change's list of used spares: {name {master MASTER pins {PIN NET ...}}}
+set used_spares [dict create]
+set used_file ""
+set used_seen [dict create]
+if {[info exists ::env(DDM_USED_SPARES)] && $::env(DDM_USED_SPARES) ne ""} {
+  set used_file [file normalize $::env(DDM_USED_SPARES)]
+  if {![file isfile $used_file]} {
+    error "check_placed: no list of used spares $used_file"
+  }
+  set channel [open $used_file r]
+  set number 0
+  foreach line [split [read $channel] \n] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] < 3 || ![string match spare_* [lindex $words 0]]} {
+      error "check_placed: $used_file line $number is not 'INSTANCE MASTER PIN=NET ...': $line"
+    }
+    set pins [dict create]
+    foreach word [lrange $words 2 end] {
+      if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)=(.+)$} $word -> pin net]} {
+        error "check_placed: $used_file line $number: '$word' is not PIN=NET"
+      }
+      dict set pins $pin $net
+    }
+    if {[dict exists $used_spares [lindex $words 0]]} {
+      error "check_placed: $used_file names [lindex $words 0] twice"
+    }
+    dict set used_spares [lindex $words 0] [dict create master [lindex $words 1] pins $pins]
+  }
+  close $channel
+}
+# net names compared without DEF escapes
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+# The loads that a spare flip-flop's output reaches, through buffers and inverters,
+# other than scan data pins (with scan_en held off, not read) and scan outputs.
+proc spare_q_reads {net} {
+  set found {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {![string match {scan_out*} [$bterm getName]]} {
+        lappend found "port [$bterm getName]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_scan_flop $inst] && $pin eq "SCD"} {
+        continue
+      }
+      if {[is_buffer $inst] || [is_scan_gate $inst $iterm]} {
+        set out [$inst findITerm X]
+        if {$out eq "NULL"} {
+          set out [$inst findITerm Y]
+        }
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+        continue
+      }
+      lappend found "[$inst getName]/$pin"
+    }
+  }
+  return $found
+}
 set found_groups {}
 dict for {name inst} $spare_insts {
   if {[regexp {^spare_(\d+)_ff$} $name -> index]} {
@@ -923,26 +1011,64 @@ for {set index 0} {$index < [llength $grid]} {incr index} {
       spare_fail "[$tie getName] drives $loads inputs, over $target_tie_loads"
     }
   }
-  # logic: inputs on the group's ties, outputs open; the flip-flop: D on a tie, clock
-  # from its domain's port through buffers alone, reset from its domain's reset tree,
-  # scan enable from scan_en
+  # logic: inputs on the group's ties, outputs open; the flip-flop: D on a tie, Q only
+  # to scan data pins, clock from its domain's port through buffers alone, reset from
+  # its domain's reset tree, scan enable from scan_en. A spare of the change's list must
+  # instead be off its ties, with its listed pins on the listed nets; its flip-flop
+  # keeps the clock, reset, scan enable and chain checks below.
   foreach {kind master_name} $target_spare_cells {
     set name spare_${index}_$kind
     if {![dict exists $spare_insts $name]} {
       continue
     }
     set inst [dict get $spare_insts $name]
+    set listed [dict exists $used_spares $name]
+    set unlisted [expr {$used_file eq "" ? "" : " and is not in the list of used spares"}]
+    set off_tie 0
+    set pins_of [dict create]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
+      dict set pins_of $pin [expr {$net eq "NULL" ? "" : [$net getName]}]
       if {[$iterm isInputSignal] && ($kind ne "ff" || $pin eq "D")} {
         if {$net eq "NULL" || ![dict exists $tie_nets [$net getName]]} {
-          spare_fail "$name/$pin is not on a tie cell of spare group $index"
+          set off_tie 1
+          if {!$listed} {
+            spare_fail "$name/$pin is not on a tie cell of spare group $index$unlisted"
+          }
         }
-      } elseif {[$iterm isOutputSignal] && $kind ne "ff"} {
+      } elseif {[$iterm isOutputSignal] && ($kind ne "ff" || $pin eq "Q_N")} {
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-          spare_fail "$name/$pin drives [$net getName], not open"
+          set off_tie 1
+          if {!$listed} {
+            spare_fail "$name/$pin drives [$net getName], not open$unlisted"
+          }
         }
+      } elseif {$kind eq "ff" && $pin eq "Q" && $net ne "NULL"} {
+        set reads [spare_q_reads $net]
+        if {[llength $reads]} {
+          set off_tie 1
+          if {!$listed} {
+            spare_fail "$name/Q reaches [lindex $reads 0] ([llength $reads] loads), not only scan data pins$unlisted"
+          }
+        }
+      }
+    }
+    if {$listed} {
+      dict set used_seen $name 1
+      set entry [dict get $used_spares $name]
+      if {[dict get $entry master] ne [[$inst getMaster] getName]} {
+        spare_fail "$name is listed as [dict get $entry master], but is [[$inst getMaster] getName]"
+      }
+      dict for {pin want} [dict get $entry pins] {
+        if {![dict exists $pins_of $pin]} {
+          spare_fail "$name has no pin $pin, which the list of used spares names"
+        } elseif {[plain_name [dict get $pins_of $pin]] ne [plain_name $want]} {
+          spare_fail "$name/$pin is on [expr {[dict get $pins_of $pin] eq "" ? "no net" : [dict get $pins_of $pin]}], not on $want as the list of used spares says"
+        }
+      }
+      if {!$off_tie} {
+        spare_fail "$name is listed as used but all its inputs are on its ties and its outputs open"
       }
     }
     if {$kind ne "ff"} {
@@ -969,6 +1095,11 @@ for {set index 0} {$index < [llength $grid]} {incr index} {
     }
     set box [$inst getBBox]
     lappend ff_centres [list [ddm_um [expr {([$box xMin] + [$box xMax]) / 2}]] [ddm_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+dict for {name entry} $used_spares {
+  if {![dict exists $used_seen $name]} {
+    spare_fail "the list of used spares names $name, which is no cell of a spare group"
   }
 }
 set strays {}
@@ -1083,6 +1214,12 @@ note [format "  spares: farthest placed cell from a spare flip-flop %s at %.1f u
 # ---------------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------------
+if {$used_file ne ""} {
+  set ff_used [llength [lsearch -all -glob [dict keys $used_spares] *_ff]]
+  append spare_summary [format "; the %d spare cells of %s used as listed (%d flip-flop%s), each off its ties with its listed pins on their nets, and every other spare tied and open" \
+    [dict size $used_spares] [file tail $used_file] $ff_used [expr {$ff_used == 1 ? "" : "s"}]]
+  note "  used spares ($used_file): [join [lsort [dict keys $used_spares]] {, }]"
+}
 set label [expr {[info exists ::env(DDM_LABEL)] ? $::env(DDM_LABEL) : "placed"}]
 if {[llength $failures]} {
   set first "FAIL $label: [join $failures {; }]"
