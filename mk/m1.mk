@@ -53,7 +53,7 @@ M1_SPEF_base := $(ECO_PROBE_eco)/parasitics
 M1_SPEF_eco := build/signoff_eco_round$(lastword $(ECO_ROUNDS_eco))/parasitics
 M1_SPEF_fast := build/signoff_fast_round$(lastword $(ECO_ROUNDS_fast))/parasitics
 
-.PHONY: m1 m1-diff negative-m1-scd $(foreach rev,$(M1_REVS),m1-$(rev) m1-check-$(rev))
+.PHONY: m1 m1-diff negative-m1-scd $(foreach rev,$(M1_REVS),m1-$(rev) m1-check-$(rev) m1-timing-$(rev))
 
 m1: $(foreach rev,$(M1_REVS),m1-$(rev))
 
@@ -109,6 +109,26 @@ m1-check-$(1): $(B)/$(1)_m1/final.gds $(B)/$(1)_m1/final.def
 	@status=0; signoff run signoff/ddm_$(1)_m1.toml --only $(M1_CHECKS) -j $(M1_JOBS) --out build/m1probe_$(1) \
 	  > $(B)/$(1)_m1/logs/m1probe.log 2>&1 || status=$$$$?; \
 	grep -E '^(PASS|FAIL|SKIP|ERROR) |^ +fail |^SIGNOFF' $(B)/$(1)_m1/logs/m1probe.log; exit $$$$status
+
+# clk against the start (within 2 % of the period) and the changed pclk paths against
+# the APB budgets, with sign-off's parasitics (those of m1-check-$(1))
+m1-timing-$(1): $(B)/$(1)_m1/m1_timing.txt
+
+$(B)/$(1)_m1/m1_timing.txt: $(B)/$(1)_m1/final.odb build/m1probe_$(1)/report.json flow/eco/m1_timing.tcl
+	@echo "== m1: timing of $(1)_m1 against $(1), sign-off's parasitics"
+	@if ! DDM_M1_START=$(B)/$(1)/final.odb DDM_M1_START_PARASITICS=$$(M1_SPEF_$(1)) \
+	  DDM_M1_ODB=$(B)/$(1)_m1/final.odb DDM_M1_PARASITICS=build/m1probe_$(1)/parasitics \
+	  DDM_METAL_VARIANT=$(1)_m1 DDM_METAL_PERIOD=$$(M1_PERIOD_$(1)) DDM_REPORT=$(CURDIR)/$(B)/$(1)_m1/start_clocks.txt DDM_M1_CLOCKS_ONLY=1 \
+	  $(PNR) flow/eco/m1_timing.tcl > $(B)/$(1)_m1/logs/m1_timing_start.log 2>&1; then \
+	  tail -12 $(B)/$(1)_m1/logs/m1_timing_start.log; echo "m1: see $(B)/$(1)_m1/logs/m1_timing_start.log"; exit 1; fi
+	@if ! DDM_M1_START=$(B)/$(1)/final.odb DDM_M1_START_PARASITICS=$$(M1_SPEF_$(1)) \
+	  DDM_M1_ODB=$(B)/$(1)_m1/final.odb DDM_M1_PARASITICS=build/m1probe_$(1)/parasitics \
+	  DDM_METAL_VARIANT=$(1)_m1 DDM_METAL_PERIOD=$$(M1_PERIOD_$(1)) DDM_REPORT=$(CURDIR)/$$@.tmp \
+	  DDM_M1_START_CLOCKS=$(CURDIR)/$(B)/$(1)_m1/start_clocks.txt \
+	  $(PNR) flow/eco/m1_timing.tcl > $(B)/$(1)_m1/logs/m1_timing.log 2>&1; then \
+	  tail -12 $(B)/$(1)_m1/logs/m1_timing.log; rm -f $$@.tmp; echo "m1: see $(B)/$(1)_m1/logs/m1_timing.log"; exit 1; fi
+	@mv $$@.tmp $$@
+	@cat $$@
 endef
 
 $(foreach rev,$(M1_REVS),$(eval $(call m1_rules,$(rev))))
