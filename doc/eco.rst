@@ -1004,3 +1004,209 @@ functional net is combinational and passes through the proof as a buffer.
   hold of the paths through its nets looked at; the mode's report gives it for the
   rewired pins.
 * drc and lvs were not run on the trial (its sign-off ran the nine checks above).
+
+11. Stepping m1 by metal only
+=============================
+
+Stepping m1 (architecture section 9; the register description is in
+doc/interface.rst) adds CTRL bit 12 ``IE_BINSAT``, its term ``sticky[4] & IE_BINSAT``
+in ``irq``, and ID version 0x02. The three released revisions take it in the metal
+layers alone: one change script, ``flow/eco/m1_change.tcl``, runs in the metal-only mode
+of section 10 on each start database and writes ``build/ddm/REV_m1/`` (``REV`` = base,
+eco, fast). No cell is added, moved, resized or removed; spare cells are rewired and the
+changed nets are routed again on Metal1 to Metal5, antennas cured by metal bridges alone.
+
+11.1 Files and targets
+----------------------
+
+===================================  ======================================================
+file                                 content
+===================================  ======================================================
+``flow/eco/m1_logic.tcl``            a netlist (gatesyn's flat Verilog) or the loaded
+                                     database as a model of combinational cells with the
+                                     kit's Liberty functions, and its simulation with
+                                     random words on the leaves (ports, outputs of
+                                     registers, clock gates and SRAMs)
+``flow/eco/m1_diff.tcl``             the registers whose function the define ``DDM_M1``
+                                     changes (``make m1-diff``)
+``flow/eco/m1_change.tcl``           the change (``make m1-base``, ``m1-eco``,
+                                     ``m1-fast``, ``m1``)
+``flow/eco/m1_timing.tcl``           clk against the start and the changed pclk paths
+                                     against the APB budgets, with sign-off's parasitics
+                                     (``make m1-timing-REV``)
+``flow/eco/m1_negative.tcl``         the change with the used spare flip-flop's SCD moved
+                                     (``make negative-m1-scd``)
+``mk/m1.mk``                         the targets above and ``m1-check-REV``, the sign-off
+                                     subset of section 11.6
+===================================  ======================================================
+
+Built in ``build/ddm/REV_m1/``: ``m1_change.odb`` and ``.def`` (also ``final.odb``,
+``final.def``), ``final.gds`` (streamed by ``flow/stream.tcl`` as the rounds'
+revisions are), ``m1_change.txt`` (the report), ``m1_spares.txt`` (one line a used
+spare: ``INSTANCE MASTER PIN=NET`` for every signal pin that the change connected; lines
+starting with ``#`` are comments), ``m1_pairing.txt`` (``spare_44_ff u_apb.ie_binsat``),
+which the own equivalence and placed-design checks read, and ``m1_timing.txt``. The
+difference is ``build/ddm_m1/m1_diff.txt``.
+
+Each step has a content stamp. The change's stamp holds the start's ``final.odb``, the
+parasitics it reads (``build/eco_probe/parasitics`` for the base, sign-off's
+extraction of the base layout; ``build/signoff_REV_roundN/parasitics`` of the last round
+for eco and fast), both reference netlists, the scripts and the revision's
+configuration, so a new round of a start makes its m1 revision again. The m1 rules build
+no start and name none of the start's rules as a prerequisite.
+
+11.2 The difference, by query
+-----------------------------
+
+``flow/eco/m1_diff.tcl`` reads ``build/ddm/1_synth.v`` and ``build/ddm_m1/1_synth.v``,
+gives every leaf the same 3,072 random bits in both (a third drawn with probability
+1/2, a third 1/8, a third 7/8, so that a decode of ten address bits is hit hundreds of
+times) and compares the words at every compare point (register D and RESET_B,
+clock-gate enables, SRAM inputs, output ports). It fails unless the points that differ
+are exactly the D inputs of ``u_apb.prdata_q[0]``, ``prdata_q[1]``, ``prdata_q[12]``
+and ``u_apb.irq_q``, and the only register of one netlist alone is
+``u_apb.ie_binsat``. Result (2026-12-24): 18,021 and 18,023 compare points, 18,017
+equal, those four differ, ``u_apb.ie_binsat`` in stepping m1 alone; 3 s. A simulation
+is a strong hint, not a proof; sign-off's equivalence (section 11.6) is the proof.
+
+The change script repeats this check, then checks the same way that the start
+database is the first stepping's logic (scan_en and test_mode at 0: 18,021 of 18,021
+points equal on base and eco) and, after its edits, that the database is stepping m1's
+with the spare flip-flop standing for ``u_apb.ie_binsat`` (18,023 of 18,023 equal).
+Either failure stops the script before the database is written.
+
+11.3 The edits and why
+----------------------
+
+Nets are found by simulation of the start database, not by name: a net "is" a
+function when its word equals the function's word over the leaves. Gates come from
+the free spares nearest to the register they feed (the first gate of an edit) or to
+that gate (the others), whatever the clock of their group. A tapped net takes a load
+only while it stays within the kit's fanout limit of 8, and the script checks every net
+that it loads against that limit. On base and eco the query gave the same cells and
+nets:
+
+* **IE_BINSAT**: ``spare_44_ff``, the free spare flip-flop on a ``pclk`` leaf nearest
+  to ``u_apb.ie[*]`` (214 um; ``spare_43_ff`` is 414 um away). Its D comes from
+  ``spare_44_mux``: A0 its own Q (``spare_44_ff_scan_q``), A1 ``pwdata[12]`` and S
+  ``wr_ctrl``. ``wr_ctrl`` is the net S for which the D of every ``u_apb.ie[k]`` equals
+  ``S ? pwdata[8+k] : Q``: ``u_apb._0251_``, the only such net; so a CTRL write refused
+  with PSLVERR leaves bit 12 as it leaves bits 11:8. ``pwdata[12]`` is tapped at
+  ``net7651``, the net that existing registers take it from (``u_apb.sh_freq[12]``,
+  ``u_apb.sh_seq[12]``), after the input buffer and the hold buffers, since a metal-only
+  change adds no hold buffer. Its reset is the flip-flop's RESET_B on the ``pclk``
+  reset tree, so IE_BINSAT is 0 after reset; its Q_N (``spare_44_ff_net``) gives
+  ``!IE_BINSAT`` to one gate below.
+* **irq_q**: ``D = D_old | (sticky[4] & IE_BINSAT)``: ``spare_44_aoi`` (A1
+  ``u_apb.sticky[4]``, A2 IE_BINSAT, B1 the old D net ``u_apb._0313_``) and
+  ``spare_44_inv1`` into ``u_apb.irq_q``'s D. IE_SAT keeps its term.
+* **prdata_q[12]**: ``D = D_old | (CTRL read & IE_BINSAT)``, where a CTRL read is the
+  setup phase of a read (``psel & !penable & !pwrite``, ``u_apb._0021_``) with
+  ``paddr[11:6] == 0`` (``u_apb._0017_``) and ``paddr[5:2] == 1`` (``u_apb._0134_``):
+  ``spare_34_nand1`` (the two address decodes), ``spare_34_nor1`` (with ``!IE_BINSAT``),
+  ``spare_34_aoi`` (with the setup phase of a read, B1 the old D ``u_apb._0173_``) and
+  ``spare_34_inv1``. ``prdata_q`` loads only in the setup phase of a read, so the term
+  carries that phase; on other reads bit 12 keeps its old value, and a CTRL read
+  before this change read 0 in bit 12.
+* **prdata_q[1]**: ``D = D_old | ID read``: ``spare_43_nor1`` (not a read
+  ``u_apb._0089_``, ``paddr[5:2] != 0`` ``u_apb._0197_``: a read of word 0),
+  ``spare_43_aoi`` (with ``paddr[11:6] == 0``, B1 the old D ``u_apb._0081_``) and
+  ``spare_43_inv1``.
+* **prdata_q[0]**: ``D = D_old & !(ID read) = !(!D_old | ID read)``: ``spare_33_inv1``
+  (the old D ``net8128``, after its hold buffer) and ``spare_33_aoi`` (A1 the read of
+  word 0, A2 ``paddr[11:6] == 0``, B1 ``!D_old``), whose output is the new D. No net
+  of the start carries ``!D_old``, hence the inverter.
+
+Thirteen spare cells in four groups (33, 34 and 43, 44; the groups' flip-flops are on
+``clk`` for 33 and 34 and on ``pclk`` for 43 and 44): ``spare_44_ff``, ``spare_44_mux``,
+``spare_44_aoi``, ``spare_44_inv1``; ``spare_34_aoi``, ``spare_34_inv1``,
+``spare_34_nand1``, ``spare_34_nor1``; ``spare_43_aoi``, ``spare_43_inv1``,
+``spare_43_nor1``; ``spare_33_aoi``, ``spare_33_inv1``. Their inputs left their tie
+nets only where used; every other cell of those groups and every other group stays tied
+and open. 26 nets routed again, 5,650 um of wire added (base and eco alike), no routing
+marker, wiring fault or antenna violation, no bridge round needed.
+
+11.4 The mode's rule for spare flip-flops (DR-20)
+-------------------------------------------------
+
+``flow/eco/metal.tcl`` counts a spare flip-flop free when its D is on its group's tie
+net, its Q reaches only the next scan data pin (the SCD of the next flip-flop of its
+chain, or a ``scan_out`` port) and its Q_N drives no net (``metal_is_free_spare_flop``).
+Taking it (``metal_take_spare``) moves D alone off the tie. ``metal_round`` notes the
+CLK, RESET_B, SCE and SCD nets and the scan link (the scan data pins that Q reaches) of
+every spare flip-flop at the start, and after the edits and again after the routing
+refuses the change (an error, no database) if any differs
+(``metal_refuse_flop_link_changes``). Gates and the trial keep their rule: all signal
+inputs tied, outputs open. The trial's rounds touch no flip-flop, so the check adds
+nothing to them but a line in their report.
+
+Negative case, ``make negative-m1-scd`` (result in ``build/own/negative/m1_scd.txt``):
+the change on the base with one more edit, ``spare_44_ff``'s SCD moved to its own D net.
+Run 2026-12-24: "PASS negative-m1-scd: the metal-only mode refused a moved scan input of
+the used spare flip-flop and wrote no database"; the mode said "metal: refused after
+the edits: a spare flip-flop taken by a metal-only change moves D alone, and this change
+moved spare_44_ff SCD: net917 -> spare_44_mux_net; no database written" (exit 1).
+
+11.5 Timing
+-----------
+
+The report of the change times its paths with the script's own extraction (an
+estimate). ``make m1-timing-REV`` times the start with the parasitics that the change
+read and the m1 revision with those of its sign-off subset, and fails if clk's worst
+setup (slow corner) or hold (fast corner) moves by more than 2 % of the period, or if a
+changed pclk path (through the used spares) has negative setup slack at the slow corner
+or hold slack at the fast corner with the SDC's APB input delays (8.0 ns maximum, 0
+minimum, 20 ns ``pclk``), i.e. misses the APB budgets. Runs of 2026-12-24:
+
+======================================  =====================  =====================
+figure (sign-off's parasitics)          base_m1 (8.4268 ns)    eco_m1 (8.1459 ns)
+======================================  =====================  =====================
+clk setup, start -> m1                  +0.9016 -> +0.9016 ns  +0.6207 -> +0.6207 ns
+clk hold (fast), start -> m1            +0.0467 -> +0.0467 ns  +0.0467 -> +0.0467 ns
+pclk setup, start -> m1                 +7.502 -> +6.087 ns    +7.502 -> +6.087 ns
+pclk hold (fast), start -> m1           +0.122 -> +0.015 ns    +0.122 -> +0.015 ns
+setup, prdata_q[0], [12], [1]           +6.087, +7.011,        the same
+                                        +7.493 ns (paddr[11])
+setup into irq_q, spare_44_ff           +17.727, +9.245 ns     the same
+hold (fast), prdata_q[0], [12], [1]     +0.144, +0.085,        the same
+                                        +0.015 ns (paddr[7])
+hold (fast) into irq_q, spare_44_ff     +0.297, +0.243 ns      the same
+======================================  =====================  =====================
+
+clk's slacks are unchanged to 0.1 ps. The thinnest changed path is the hold of
+``prdata_q[1]`` from ``paddr[7]`` (+0.015 ns at the fast corner), through the decode
+``u_apb._0017_`` and ``spare_43_aoi`` pin A2. It meets the budget; a spare buffer in
+front of that pin (``spare_43_buf``) would add margin and was not put in.
+
+11.6 Sign-off subsets
+---------------------
+
+``make m1-check-REV`` runs ``signoff run signoff/ddm_REV_m1.toml --only
+frozen,slack,electrical,routing,antenna,equiv,structure,placement -j 4 --out
+build/m1probe_REV`` (not a whole sign-off). Runs of 2026-12-24, base_m1 and eco_m1
+alike: frozen 4 of 4 (``base_layers``, ``pins``, ``outline``, ``clock_tree`` against
+``build/ddm/REV/final.def``: 0 changes each; cells added, removed, resized and moved 0,
+35 nets rerouted), slack 39 of 39, electrical 19 of 19, routing 6 of 6, antenna 1 of 1,
+equiv 6 of 6 (8,094 of 8,094 registers' next states, clocks and resets, 102 of 102
+outputs and 1,704 of 1,704 macro inputs proved equal to ``build/ddm_m1/1_synth.v``;
+sign-off pairs ``spare_44_ff`` with ``u_apb.ie_binsat`` by itself, with no setting),
+structure 7 of 7, placement 3 of 3: "SIGNOFF PARTIAL ... 8 passed".
+
+The first runs, before the fanout guard of section 11.3, failed electrical on both
+revisions: ``u_apb._0332_/Y`` drove 9 pins (at most 8), since the change had put a ninth
+load on ``u_apb._0028_``; the guard took the equal net ``u_apb._0089_`` instead.
+
+11.7 Open points
+----------------
+
+* fast_m1 is not made yet: the fast revision was being changed by its round 2 while
+  base_m1 and eco_m1 were made. ``make m1-fast`` makes it once ``build/ddm/fast`` and
+  its last round's sign-off parasitics are final (the change stops with "the
+  parasitics ... are older than the database" otherwise).
+* Views of the m1 revisions, the bench on their netlists, the own equivalence with the
+  pairing list, the placed-design, mask, scan, reset and clock checks, and the whole
+  sign-offs are not part of this section's runs.
+* The hold of ``prdata_q[1]`` from ``paddr[7]`` (+0.015 ns at the fast corner) is the
+  thinnest of the changed paths (section 11.5).
+* The difference of the reference netlists and the script's checks of the start and
+  the result are simulations; sign-off's equivalence proves the result.
