@@ -715,6 +715,12 @@ its margins and changed nothing.
   pass, and ``bench_drain_cycles`` has no figure, since the bench that measures it is
   not in the subset.
 
+A round's sign-off reads ``final.def``, which the newest round writes. When an earlier
+round's sign-off runs again (its inputs changed), ``mk/eco.mk`` holds the later round's
+``final.odb`` and ``final.def`` aside, puts the earlier round's database there for the
+sign-off and puts the later files back afterwards, so that each round's sign-off and
+parasitics are its own; the later round then runs again from the new parasitics.
+
 After round 2 the worst end is ``m_axis_tvalid`` (+0.315 ns by sign-off), whose path
 keeps the hold chain that pin A1 needs; moving that chain in front of A1 alone, as
 round 1 did on the first base, would take some 1.9 ns off pin B1's path, but round 1's

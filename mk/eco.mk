@@ -80,9 +80,22 @@ $(B)/$(1)/round$(2).equiv: $(STAMPS)/$(1)_round$(2)_equiv
 IN_$(1)_round$(2)_signoff := $(B)/$(1)/round$(2).equiv $(B)/$(1)/round$(2).def $$(ECO_CONFIG_$(1)) $(ECO_SIGNOFF_FILES)
 $(STAMPS)/$(1)_round$(2)_signoff: $(B)/$(1)/round$(2).equiv
 
+# Sign-off reads the revision's final.def. When a later round has written it, this round's
+# database stands there for the sign-off, so that the sign-off and the parasitics that the
+# next round reads are this round's; the later round's files are put back afterwards.
 $(B)/$(1)/round$(2).signoff: $(STAMPS)/$(1)_round$(2)_signoff
 	@echo "== $(1): sign-off of round $(2): slack, electrical, frozen"
-	@if ! signoff run $$(ECO_CONFIG_$(1)) -j $(ECO_JOBS) --only slack,electrical,frozen --out build/signoff_$(1)_round$(2) > $(B)/$(1)/logs/round$(2)_signoff.log 2>&1; then \
+	@held=0; \
+	if ! cmp -s $(B)/$(1)/round$(2).def $(B)/$(1)/final.def; then \
+	  echo "$(1): a later round's final.odb and final.def held aside for round $(2)'s sign-off"; \
+	  mv $(B)/$(1)/final.odb $(B)/$(1)/final.odb.held && mv $(B)/$(1)/final.def $(B)/$(1)/final.def.held && \
+	  cp $(B)/$(1)/round$(2).odb $(B)/$(1)/final.odb && cp $(B)/$(1)/round$(2).def $(B)/$(1)/final.def || exit 1; \
+	  held=1; \
+	fi; \
+	signoff run $$(ECO_CONFIG_$(1)) -j $(ECO_JOBS) --only slack,electrical,frozen --out build/signoff_$(1)_round$(2) > $(B)/$(1)/logs/round$(2)_signoff.log 2>&1; \
+	status=$$$$?; \
+	if [ $$$$held = 1 ]; then mv -f $(B)/$(1)/final.odb.held $(B)/$(1)/final.odb && mv -f $(B)/$(1)/final.def.held $(B)/$(1)/final.def || exit 1; fi; \
+	if [ $$$$status != 0 ]; then \
 	  tail -25 $(B)/$(1)/logs/round$(2)_signoff.log; echo "$(1): round $(2) fails sign-off: see $(B)/$(1)/logs/round$(2)_signoff.log"; exit 1; fi
 	tail -8 $(B)/$(1)/logs/round$(2)_signoff.log > $$@
 	@cat $$@

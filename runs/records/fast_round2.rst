@@ -210,7 +210,31 @@ counted cells and 6 macros): 9 of 1,738 for both rounds together (0.52 % of the
 allowance), 7 of them in round 2. Hold at the fast corner is +0.0466 ns as before, at
 the same end (``u_ctm.din_a_r[24]`` to ``CT0`` ``A_DIN[56]``), which no edit touches.
 
-6. What limits the slack now
+6. The chain of rounds in make
+===============================
+
+A round's sign-off reads the revision's ``final.def``, which the newest round writes.
+When round 1's inputs changed after round 2 existed (here the equivalence stage's
+script, ``tools/equiv/run.tcl``, changed at commit 51e2fcd, so round 1's equivalence
+and sign-off ran again at 18:21), round 1's sign-off judged round 2's layout and left
+its parasitics in build/signoff_fast_round1; round 2 then ran again from
+``round1.odb`` with those parasitics (start read +0.191 ns instead of +0.112 ns), kept
+six sizes, not seven (``rebuffer6234`` left out), and its sign-off gave +0.2861 ns.
+``mk/eco.mk`` now holds a later round's ``final.odb`` and ``final.def`` aside while an
+earlier round is signed off, with that round's database in their place, and puts them
+back afterwards (in every case, a failing sign-off too). Runs that show it:
+
+* ``rm build/ddm/stamps/fast_round2; make fast`` (18:40 to 18:43): round 2 from round 1
+  with round 1's own parasitics gave the seven sizes of section 3 again and the same
+  files, byte for byte, as the first run (sha256 of ``final.odb`` dd864880...,
+  ``final.def`` 2d0dd90c..., ``final.gds`` dd00c8dd...); sign-off +0.31488 ns, hold
+  +0.046641 ns;
+* ``rm build/ddm/stamps/fast_round1_signoff; make fast`` (18:44): "fast: a later
+  round's final.odb and final.def held aside for round 1's sign-off"; round 1's
+  sign-off read +0.11234 ns (round 1's layout), round 2 did not run again, and
+  ``final.odb``, ``final.def`` and ``final.gds`` kept the sums above.
+
+7. What limits the slack now
 ============================
 
 Round 2's ends after the round, with its sign-off parasitics: ``m_axis_tvalid``
