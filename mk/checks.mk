@@ -146,4 +146,111 @@ negative-synth-sha256: own-clear/negative/synth-sha256 $(B)/1_synth.v
 	    --label 'synth-sha256 negative'" \
 	  --expect "which is not release 2.0's cd5d66e3"
 
+# ---------------------------------------------------------------------------------
+# Stepping m1: the own checks of each m1 revision (base_m1, eco_m1, fast_m1), made
+# from its start (base, eco, fast) by the metal-only change (mk/m1.mk). Each reads the
+# change's lists beside the layout: m1_pairing.txt (the used spare flip-flop = the m1
+# register) and m1_spares.txt (the used spare cells and the pins they connect).
+# Results: build/own/REV/CHECK-m1.txt for check-CHECK-m1-REV, build/own/REV_m1/CHECK.txt
+# for the scan, reset and clock checks (tests/signoff_summary.py, result_path).
+# ---------------------------------------------------------------------------------
+M1_CHECK_REVS := base eco fast
+M1_GOLDEN := $(CURDIR)/build/ddm_m1/1_synth.v
+M1_DESIGN := design_m1.json
+m1_db = $(CURDIR)/build/ddm/$(1)_m1/final.odb
+m1_gds = $(CURDIR)/build/ddm/$(1)_m1/final.gds
+m1_pairing = $(CURDIR)/build/ddm/$(1)_m1/m1_pairing.txt
+m1_spares = $(CURDIR)/build/ddm/$(1)_m1/m1_spares.txt
+# the kit's layer properties, whose order of layers gives those below Metal1
+KIT_LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASKS := $(PYTHON_EXE) tests/layout/check_masks.py
+
+.PHONY: $(foreach rev,$(M1_CHECK_REVS),equiv-m1-$(rev) check-equiv-m1-$(rev) check-placed-m1-$(rev) \
+	check-masks-m1-$(rev) test-scan-$(rev)_m1 test-reset-$(rev)_m1 check-clocks-$(rev)_m1) \
+	negative-equiv-m1-unlisted negative-equiv-m1-golden negative-placed-m1 negative-masks
+
+# $(1) start revision
+define m1_check_rules
+# Equivalence (DR-17): the layout against the m1 reference netlist and the m1 RTL, the
+# spare of the pairing list paired with the m1 register, every other spare unread.
+equiv-m1-$(1): check-equiv-m1-$(1)
+
+check-equiv-m1-$(1): own-clear/$(1)/equiv-m1 $$(call m1_db,$(1)) $$(call m1_pairing,$(1)) $$(M1_GOLDEN)
+	@$$(RUN_CHECK) $$(OWN)/$(1)/equiv-m1.txt "equiv-m1 $(1)" $$(EQUIV) $$(call m1_db,$(1)) --golden $$(M1_GOLDEN) \
+	  --design $$(M1_DESIGN) --pairing $$(call m1_pairing,$(1)) --name own_m1_$(1) --threads $$(CHECK_THREADS) \
+	  --verdict $$(OWN)/$(1)/equiv-m1.txt --label "equiv-m1 $(1)"
+
+# Placed design (DR-18): the tie-and-open rule for every spare that m1_spares.txt does
+# not list, the listed ones off their ties with the pins and nets listed
+check-placed-m1-$(1): own-clear/$(1)/placed-m1 $$(call m1_db,$(1)) $$(call m1_spares,$(1))
+	@$$(RUN_CHECK) $$(OWN)/$(1)/placed-m1.txt "placed-m1 $(1)" env DDM_DATABASE=$$(call m1_db,$(1)) \
+	  DDM_SETTINGS=flow/config.tcl DDM_USED_SPARES=$$(call m1_spares,$(1)) DDM_RESULT=$$(OWN)/$(1)/placed-m1.txt \
+	  DDM_LABEL="placed-m1 $(1)" $$(PNR) tests/layout/check_placed.tcl
+
+# Masks: the layers below Metal1 of the m1 GDS equal those of its start's GDS
+check-masks-m1-$(1): own-clear/$(1)/masks-m1 $$(call m1_gds,$(1)) $(CURDIR)/build/ddm/$(1)/final.gds
+	@$$(RUN_CHECK) $$(OWN)/$(1)/masks-m1.txt "masks-m1 $(1)" $$(MASKS) $(CURDIR)/build/ddm/$(1)/final.gds \
+	  $$(call m1_gds,$(1)) --lyp $$(KIT_LYP) --threads $$(CHECK_THREADS) --result $$(OWN)/$(1)/masks-m1.txt \
+	  --label "masks-m1 $(1)"
+
+# Scan flush and the four-state reset check of the m1 revision; the reset check takes
+# the used spare flip-flop as a functional register (tests/reset/spares.py --used)
+test-scan-$(1)_m1: $$(call m1_db,$(1))
+	bash tests/scan/run.sh $(1)_m1 $$(OWN)/$(1)_m1/scan.txt $$(call m1_db,$(1))
+
+test-reset-$(1)_m1: $$(call m1_db,$(1)) $$(call m1_pairing,$(1))
+	DDM_USED_SPARES=$$(call m1_pairing,$(1)) bash tests/reset/run.sh $(1)_m1 $$(OWN)/$(1)_m1/reset.txt $$(call m1_db,$(1))
+endef
+$(foreach rev,$(M1_CHECK_REVS),$(eval $(call m1_check_rules,$(rev))))
+
+# clock insertion delay and skew of the m1 revisions
+$(foreach rev,$(M1_CHECK_REVS),$(eval $(call clocks_rule,$(rev)_m1,$(call m1_db,$(rev)))))
+
+# An unlisted spare read: spare_0_ff's output into a gate of the stream unit in the
+# base_m1 netlist, with base_m1's pairing list
+negative-equiv-m1-unlisted: own-clear/negative/equiv-m1-unlisted $(call m1_db,base) $(call m1_pairing,base) $(M1_GOLDEN)
+	@$(RUN_NEGATIVE) equiv-m1-unlisted $(NEGATIVE)/equiv-m1-unlisted/result.txt \
+	  --bad "DDM_CHECKPOINT=$(call m1_db,base) DDM_NETLIST=$(CURDIR)/$(NEGATIVE)/equiv-m1-unlisted/layout.v $(PNR) flow/write_netlist.tcl \
+	    && python3 tests/layout/netlist_bad.py --spare-ff $(NEGATIVE)/equiv-m1-unlisted/layout.v $(NEGATIVE)/equiv-m1-unlisted/bad.v" \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/equiv-m1-unlisted/result.txt 'equiv-m1-unlisted negative' $(EQUIV) \
+	    $(NEGATIVE)/equiv-m1-unlisted/bad.v --golden $(M1_GOLDEN) --design $(M1_DESIGN) --pairing $(call m1_pairing,base) \
+	    --name own_negative_m1_unlisted --threads $(CHECK_THREADS) --budget 120 \
+	    --verdict $(NEGATIVE)/equiv-m1-unlisted/result.txt --label 'equiv-m1-unlisted negative'" \
+	  --expect "spare_0_ff is read in functional mode" --expect "of 2 checks not passed"
+
+# The base_m1 layout against the first stepping's reference netlist and RTL
+# (build/ddm/1_synth.v, design.json), with base_m1's pairing list
+negative-equiv-m1-golden: own-clear/negative/equiv-m1-golden $(call m1_db,base) $(call m1_pairing,base) $(DB_SYNTH)
+	@$(RUN_NEGATIVE) equiv-m1-golden $(NEGATIVE)/equiv-m1-golden/result.txt \
+	  --bad "DDM_CHECKPOINT=$(call m1_db,base) DDM_NETLIST=$(CURDIR)/$(NEGATIVE)/equiv-m1-golden/layout.v $(PNR) flow/write_netlist.tcl \
+	    && echo 'equiv_m1_golden_bad: the base_m1 netlist, to be checked against build/ddm/1_synth.v and design.json'" \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/equiv-m1-golden/result.txt 'equiv-m1-golden negative' $(EQUIV) \
+	    $(NEGATIVE)/equiv-m1-golden/layout.v --golden $(DB_SYNTH) --design design.json --pairing $(call m1_pairing,base) \
+	    --name own_negative_m1_golden --threads $(CHECK_THREADS) --budget 120 \
+	    --verdict $(NEGATIVE)/equiv-m1-golden/result.txt --label 'equiv-m1-golden negative'" \
+	  --expect "the golden netlist holds 0 flip-flops named u_apb.ie_binsat" --expect "2 of 2 checks not passed" \
+	  --expect "rtl exit 1"
+
+# A copy of base_m1 with an unlisted spare off its tie, and a copy of its list that
+# names a spare still on its ties (tests/layout/placed_m1_bad.tcl)
+negative-placed-m1: own-clear/negative/placed-m1 $(call m1_db,base) $(call m1_spares,base)
+	@$(RUN_NEGATIVE) placed-m1 $(NEGATIVE)/placed-m1/result.txt \
+	  --bad "DDM_DATABASE=$(call m1_db,base) DDM_USED_SPARES=$(call m1_spares,base) DDM_BAD=$(NEGATIVE)/placed-m1/bad.odb \
+	    DDM_BAD_SPARES=$(NEGATIVE)/placed-m1/m1_spares.txt $(PNR) tests/layout/placed_m1_bad.tcl" \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/placed-m1/result.txt 'placed-m1 negative' env DDM_DATABASE=$(CURDIR)/$(NEGATIVE)/placed-m1/bad.odb \
+	    DDM_SETTINGS=flow/config.tcl DDM_USED_SPARES=$(NEGATIVE)/placed-m1/m1_spares.txt DDM_RESULT=$(NEGATIVE)/placed-m1/result.txt \
+	    DDM_LABEL='placed-m1 negative' $(PNR) tests/layout/check_placed.tcl" \
+	  --expect "spare_0_nand0/A is not on a tie cell of spare group 0 and is not in the list of used spares" \
+	  --expect "spare_1_buf is listed as used but all its inputs are on its ties and its outputs open"
+
+# A copy of the base_m1 GDS with one standard cell moved by one site
+# (tests/layout/masks_bad.py), against the base GDS
+negative-masks: own-clear/negative/masks $(call m1_gds,base) $(CURDIR)/build/ddm/base/final.gds
+	@$(RUN_NEGATIVE) masks $(NEGATIVE)/masks/result.txt \
+	  --bad "$(PYTHON_EXE) tests/layout/masks_bad.py $(call m1_gds,base) $(NEGATIVE)/masks/bad.gds" \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/masks/result.txt 'masks negative' $(MASKS) $(CURDIR)/build/ddm/base/final.gds \
+	    $(NEGATIVE)/masks/bad.gds --lyp $(KIT_LYP) --threads $(CHECK_THREADS) --result $(NEGATIVE)/masks/result.txt \
+	    --label 'masks negative'" \
+	  --expect "differ" --expect "Activ 1/0"
+
 # all own checks of this file, and all their negative tests

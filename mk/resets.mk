@@ -7,21 +7,29 @@
 # (flow/reset_trees.tcl). The database is named by absolute path, which no rule of the
 # flow matches, so no report starts a flow stage (mk/checks.mk).
 
-RESETS_REVISIONS ?= base eco fast
+# the first stepping's three revisions and stepping m1's three (mk/m1.mk)
+RESETS_ALL := base eco fast base_m1 eco_m1 fast_m1
+RESETS_REVISIONS ?= $(RESETS_ALL)
 RESETS_THREADS := 4
 RESETS_CONFIG_base := signoff/ddm.toml
 RESETS_CONFIG_eco := signoff/ddm_eco.toml
 RESETS_CONFIG_fast := signoff/ddm_fast.toml
+RESETS_CONFIG_base_m1 := signoff/ddm_base_m1.toml
+RESETS_CONFIG_eco_m1 := signoff/ddm_eco_m1.toml
+RESETS_CONFIG_fast_m1 := signoff/ddm_fast_m1.toml
 # Parasitics: the whole sign-off's output folder of the revision
 RESETS_PARASITICS_base ?= build/signoff_base/parasitics
 RESETS_PARASITICS_eco ?= build/signoff_eco/parasitics
 RESETS_PARASITICS_fast ?= build/signoff_fast/parasitics
+RESETS_PARASITICS_base_m1 ?= build/signoff_base_m1/parasitics
+RESETS_PARASITICS_eco_m1 ?= build/signoff_eco_m1/parasitics
+RESETS_PARASITICS_fast_m1 ?= build/signoff_fast_m1/parasitics
 RESETS_RECORD := $(RUNS)/reset_trees.txt
 
 # clk period of a sign-off configuration: [vars] clk_period
 resets_period = python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["vars"]["clk_period"])' $(1)
 
-.PHONY: report-resets $(addprefix report-resets-,base eco fast)
+.PHONY: report-resets $(addprefix report-resets-,$(RESETS_ALL))
 
 # $(1) revision
 define resets_rule
@@ -39,7 +47,7 @@ report-resets-$(1): own-clear/$(1)/reset_trees $(CURDIR)/build/ddm/$(1)/final.od
 	  echo "resets $(1): no report: see $$(OWN)/$(1)/reset_trees.log"; exit 1; fi
 	@cat $$(OWN)/$(1)/reset_trees_summary.txt
 endef
-$(foreach revision,base eco fast,$(eval $(call resets_rule,$(revision))))
+$(foreach revision,$(RESETS_ALL),$(eval $(call resets_rule,$(revision))))
 
 # All revisions and the committed summary: one block per revision. The result line in
 # build/own/all/resets.txt says whether every report was written; make signoff's

@@ -2,13 +2,15 @@
 # -----------------------------------------------------------------------------
 # tests/reset/run.sh: four-state reset check of ddm
 # -----------------------------------------------------------------------------
-# usage: tests/reset/run.sh rtl|base|eco|fast RESULT.txt [INPUT]
+# usage: tests/reset/run.sh rtl|base|eco|fast|base_m1|eco_m1|fast_m1 RESULT.txt [INPUT]
+# DDM_USED_SPARES=m1_pairing.txt: the spare flip-flops that a metal-only change made
+# functional registers (tests/reset/spares.py --used), checked as such
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
 
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: tests/reset/run.sh rtl|base|eco|fast RESULT.txt [INPUT]" >&2
+  echo "usage: tests/reset/run.sh rtl|base|eco|fast|base_m1|eco_m1|fast_m1 RESULT.txt [INPUT]" >&2
   exit 2
 fi
 REV=$1
@@ -49,7 +51,7 @@ case "$REV" in
     fi
     SOURCE="RTL of design.json${INPUT:+ with $INPUT for rtl/ddm.v}"
     ;;
-  base|eco|fast)
+  base|eco|fast|base_m1|eco_m1|fast_m1)
     INPUT=${INPUT:-$ROOT/build/ddm/$REV/final.odb}
     [ -f "$INPUT" ] || result FAIL "no layout $INPUT (run the flow first)"
     case "$INPUT" in
@@ -72,7 +74,7 @@ case "$REV" in
     SOURCE="netlist of $INPUT"
     ;;
   *)
-    echo "usage: tests/reset/run.sh rtl|base|eco|fast RESULT.txt [INPUT]" >&2
+    echo "usage: tests/reset/run.sh rtl|base|eco|fast|base_m1|eco_m1|fast_m1 RESULT.txt [INPUT]" >&2
     exit 2
     ;;
 esac
@@ -81,7 +83,12 @@ esac
 declare -a SPARE_OPTIONS=()
 if [ "$REV" != rtl ]; then
   mapfile -t LIBERTY < <(echo 'source flow/config.tcl; puts [join $ddm_lib_slow \n]' | tclsh)
-  if ! python3 tests/reset/spares.py "$WORK/netlist.v" "$WORK/spares.vh" -- "${LIBERTY[@]}" > "$WORK/spares.txt" 2>&1; then
+  declare -a USED_OPTIONS=()
+  if [ -n "${DDM_USED_SPARES:-}" ]; then
+    [ -f "$DDM_USED_SPARES" ] || result FAIL "no list of used spares $DDM_USED_SPARES"
+    USED_OPTIONS=(--used "$DDM_USED_SPARES")
+  fi
+  if ! python3 tests/reset/spares.py "$WORK/netlist.v" "$WORK/spares.vh" "${USED_OPTIONS[@]}" -- "${LIBERTY[@]}" > "$WORK/spares.txt" 2>&1; then
     { echo "source: $SOURCE"; sed 's/^/  /' "$WORK/spares.txt"; } > "$WORK/detail.txt"
     result FAIL "the spare flip-flops could not be found: $(tail -1 "$WORK/spares.txt" | cut -c1-160)"
   fi
@@ -119,6 +126,17 @@ else
   [ "$spare_cases" -eq 3 ] || result FAIL "the log holds $spare_cases spare cases, not 3 ($LOG)"
   spare_text="$(sed -n 's/^spares: //p' "$WORK/spares.txt"): 0 where their domain is in reset and 1 where it is not at the end of each pulse (data held at 1), 0 at the end of each window"
 fi
+# spare flip-flops used as functional registers (a pairing list): three cases, none wrong
+mapfile -t USED_WRONG < <(grep '^USED_WRONG ' "$LOG")
+used_cases=$(grep -c '^USED_CASE ' "$LOG")
+used_line=$(sed -n 's/^used: //p' "$WORK/spares.txt" 2>/dev/null)
+if [ -n "${DDM_USED_SPARES:-}" ]; then
+  [ -n "$used_line" ] || result FAIL "the list $DDM_USED_SPARES gave no used spare flip-flop"
+  [ "$used_cases" -eq 3 ] || result FAIL "the log holds $used_cases cases of the used spares, not 3 ($LOG)"
+  spare_text="$spare_text; used as functional registers by $(basename "$DDM_USED_SPARES"): $used_line, 0 at the end of each pulse of its reset and of each window (its data input not forced)"
+elif [ "$used_cases" -ne 0 ]; then
+  result FAIL "the log holds $used_cases cases of used spares without a list"
+fi
 {
   echo "source: $SOURCE"
   echo "bench: tests/reset/tb_reset.v, from an all-X state, scan_en = 0, test_mode = 0,"
@@ -128,7 +146,7 @@ fi
   if [ "$REV" != rtl ]; then
     echo "spare flip-flops: $spare_text (spares.vh, from the netlist by tests/reset/spares.py)"
   fi
-  grep -E '^(RESET_CASE|UNKNOWN|VALUES|SPARE_CASE|SPARE_WRONG) ' "$LOG"
+  grep -E '^(RESET_CASE|UNKNOWN|VALUES|SPARE_CASE|SPARE_WRONG|USED_CASE|USED_WRONG) ' "$LOG"
   if [ -n "$ports" ] && [ "$REV" != rtl ]; then
     mapfile -t LIBERTY < <(echo 'source flow/config.tcl; puts [join $ddm_lib_slow \n]' | tclsh)
     # shellcheck disable=SC2086
@@ -145,10 +163,11 @@ fi
   echo "run time: $(( $(date +%s) - started )) s, simulation $(cat "$WORK/sim/seconds.txt") s"
 } > "$WORK/detail.txt"
 
-if [ "${#UNKNOWN[@]}" -eq 0 ] && [ "${#SPARE_WRONG[@]}" -eq 0 ]; then
+if [ "${#UNKNOWN[@]}" -eq 0 ] && [ "${#SPARE_WRONG[@]}" -eq 0 ] && [ "${#USED_WRONG[@]}" -eq 0 ]; then
   result PASS "3 resets (both, rst_n alone, presetn alone) from an all-X state, 15 control outputs, none unknown in 256 clk cycles after each release; $spare_text"
 fi
 failures=()
 [ "${#UNKNOWN[@]}" -eq 0 ] || failures+=("unknown after reset: ${ports% } (${#UNKNOWN[@]} output-reset pairs of 45)")
 [ "${#SPARE_WRONG[@]}" -eq 0 ] || failures+=("spare flip-flops wrong after reset: ${spare_names% } (${#SPARE_WRONG[@]} findings)")
+[ "${#USED_WRONG[@]}" -eq 0 ] || failures+=("used spare flip-flops not 0 after reset: $(printf '%s\n' "${USED_WRONG[@]}" | awk '{ print $3 }' | sort -u | tr '\n' ' ')(${#USED_WRONG[@]} findings)")
 result FAIL "$(IFS=';'; echo "${failures[*]}" | sed 's/;/; /g')"

@@ -2,14 +2,24 @@
 # -----------------------------------------------------------------------------
 # tests/reset/spares.py: probes of the spare flip-flops for the reset bench
 # -----------------------------------------------------------------------------
-# usage: python3 tests/reset/spares.py NETLIST.v OUT.vh -- LIBERTY ...
+# usage: python3 tests/reset/spares.py NETLIST.v OUT.vh [--used PAIRING.txt] -- LIBERTY ...
 """Finds the spare flip-flops of a netlist (flip-flops named spare_*, by the Liberty
 views) and the clock port of each (its clock pin traced back through buffers,
 inverters and clock gates), and writes a Verilog include for tests/reset/tb_reset.v:
 SPARES, the count; spare_q, the true outputs; SPARE_PCLK, a mask of those on pclk;
 spare_name(k); and the tasks spares_force and spares_release, which hold every spare's
 data input at 1 and let it go. The file says that it is generated, and from what.
-Exit 1 when the netlist holds no spare flip-flop or one on neither clock."""
+
+--used names a metal-only change's pairing list (m1_pairing.txt: one line
+SPARE_FF_INSTANCE REGISTER, '#' comment lines): each listed spare flip-flop is a
+functional register of the stepping, whose data input the bench must not force. It
+leaves the spares above and gets probes of its own: the include then defines
+DDM_USED_SPARES, USED, USED_PCLK, used_q and used_name(k), and the bench requires each
+to hold 0 at the end of every pulse of its domain's reset and at the end of every
+window, as a register that resets to 0 and that an idle block does not load.
+
+Exit 1 when the netlist holds no spare flip-flop or one on neither clock, or when a
+listed spare is not a spare flip-flop of the netlist."""
 
 import os
 import sys
@@ -28,12 +38,32 @@ def reference(name):
 
 
 def main():
-    if len(sys.argv) < 5 or sys.argv[3] != "--":
-        sys.stderr.write("usage: spares.py NETLIST.v OUT.vh -- LIBERTY ...\n")
+    arguments = sys.argv[1:]
+    pairing = None
+    if len(arguments) >= 4 and arguments[2] == "--used":
+        pairing = arguments[3]
+        del arguments[2:4]
+    if len(arguments) < 4 or arguments[2] != "--":
+        sys.stderr.write("usage: spares.py NETLIST.v OUT.vh [--used PAIRING.txt] -- LIBERTY ...\n")
         return 2
-    netlist, out, liberty = sys.argv[1], sys.argv[2], sys.argv[4:]
+    netlist, out, liberty = arguments[0], arguments[1], arguments[3:]
+    listed = {}
+    if pairing is not None:
+        with open(pairing) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) != 2 or not words[0].startswith("spare_"):
+                    print(f"spares: {pairing} line {number} is not 'SPARE_FF_INSTANCE REGISTER': {line.strip()}")
+                    return 1
+                listed[words[0]] = words[1]
+        if not listed:
+            print(f"spares: {pairing} names no spare flip-flop")
+            return 1
     design = scan_chains.Design(netlist, liberty)
     spares = []
+    used = []
     problems = []
     for name in sorted(design.flops(), key=lambda n: (len(n), n)):
         if not name.startswith("spare_"):
@@ -48,8 +78,12 @@ def main():
             problems.append(f"{name} ({design.instances[name][0]}) has no true output or no D pin")
         elif port not in CLOCKS:
             problems.append(f"{name} is clocked from {port or 'logic'}, not from clk or pclk")
+        elif name in listed:
+            used.append((name, outputs[0], port))
         else:
             spares.append((name, outputs[0], port))
+    for name in sorted(set(listed) - {entry[0] for entry in used}):
+        problems.append(f"{pairing} names {name}, which is no spare flip-flop of {netlist} on clk or pclk")
     if not spares:
         problems.append(f"no spare flip-flop (spare_*) in {netlist}")
     if problems:
@@ -85,9 +119,31 @@ def main():
             lines.append("    " + statement.format(reference(name)))
         lines.append("  end")
         lines.append("endtask")
+    if used:
+        lines[2:2] = [f"// Used as functional registers by the list {os.path.abspath(pairing)}: "
+                      + ", ".join(f"{name} ({listed[name]})" for name, _pin, _port in used) + "."]
+        mask = "".join("1" if port == "pclk" else "0" for _name, _pin, port in reversed(used))
+        lines.append("`define DDM_USED_SPARES")
+        lines.append(f"localparam integer USED = {len(used)};")
+        lines.append(f"localparam [USED-1:0] USED_PCLK = {len(used)}'b{mask};")
+        lines.append("wire [USED-1:0] used_q;")
+        for index, (name, pin, _port) in enumerate(used):
+            lines.append(f"assign used_q[{index}] = {reference(name)}.{pin};")
+        lines.append("function [8*64-1:0] used_name;")
+        lines.append("  input integer k;")
+        lines.append("  begin")
+        lines.append("    case (k)")
+        for index, (name, _pin, _port) in enumerate(used):
+            lines.append(f"      {index}: used_name = \"{name} ({listed[name]})\";")
+        lines.append("      default: used_name = \"?\";")
+        lines.append("    endcase")
+        lines.append("  end")
+        lines.append("endfunction")
     with open(out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"spares: {count} spare flip-flops, {count - on_pclk} on clk, {on_pclk} on pclk")
+    if used:
+        print("used: " + ", ".join(f"{name} = {listed[name]} on {port}" for name, _pin, port in used))
     return 0
 
 

@@ -69,8 +69,14 @@ module tb_reset;
   // end a spare whose domain is in reset holds 0 and any other holds 1; after the
   // release the data inputs go back to their tie cells and every spare holds 0 at the
   // end of the window.
+  // A spare flip-flop that a metal-only change made a functional register (listed in its
+  // pairing list; spares.vh then defines DDM_USED_SPARES) is not forced: it must hold 0
+  // at the end of each pulse of its domain's reset and at the end of each window.
 `ifdef DDM_SPARES
   `include "spares.vh"
+`ifdef DDM_USED_SPARES
+  integer used_wrong;
+`endif
   integer spare_wrong;
   integer spare_total_wrong;
   integer s;
@@ -176,6 +182,16 @@ module tb_reset;
         end
       end
 `endif
+`ifdef DDM_USED_SPARES
+      used_wrong = 0;
+      for (s = 0; s < USED; s = s + 1) begin
+        if ((USED_PCLK[s] ? pulse_pclk : pulse_clk) && used_q[s] !== 1'b0) begin
+          $display("USED_WRONG %0s %0s holds %b at the end of its reset's pulse, not 0", label, used_name(s),
+                   used_q[s]);
+          used_wrong = used_wrong + 1;
+        end
+      end
+`endif
       rst_n = 1'b1;
       presetn = 1'b1;
 `ifdef DDM_SPARES
@@ -199,6 +215,16 @@ module tb_reset;
       end
       $display("SPARE_CASE %0s %0d spare flip-flops, %0d on pclk, %0d wrong", label, SPARES,
                $countones(SPARE_PCLK), spare_wrong);
+`ifdef DDM_USED_SPARES
+      for (s = 0; s < USED; s = s + 1) begin
+        if (used_q[s] !== 1'b0) begin
+          $display("USED_WRONG %0s %0s holds %b at the end of the window, not 0", label, used_name(s), used_q[s]);
+          used_wrong = used_wrong + 1;
+        end
+      end
+      $display("USED_CASE %0s %0d used spare flip-flops, %0d on pclk, %0d wrong", label, USED,
+               $countones(USED_PCLK), used_wrong);
+`endif
       spare_total_wrong = spare_total_wrong + spare_wrong;
 `endif
       $display("RESET_CASE %0s release %0.3f ns, %0d samples to %0.3f ns", label, released,
