@@ -18,12 +18,15 @@ base.
 
 The revision ``fast`` is a speed grade of the same block at 128 x 1.023 MHz =
 130.944 MHz (7.6368 ns), made by the same procedure from the same routed base under the
-same rules (section 7). Base and eco stay as they are. Sections 1 to 5 and 8 describe
+same rules (section 7), in two rounds since release 3.0 (section 7.7). Base and eco
+stay as they are. Sections 1 to 5 and 8 describe
 the procedure for both revisions; "the revision" there means eco or fast, ``REV`` its
 name, and its period is the ``clk_period`` of its sign-off configuration.
 
 Section 10 describes the metal-only mode, which changes only connections and wires on
-a routed database with spare cells, and its trial on the routed base.
+a routed database with spare cells, and its trial on the routed base. Section 11 gives
+stepping m1, a functional change made by that mode on the routed base, eco and fast
+revisions.
 
 .. contents::
    :local:
@@ -41,6 +44,8 @@ file                                 content
                                      ``eco_edit_*``, placement, routing, checks, save)
 ``flow/eco/round1.tcl``              eco round 1: the base database at 8.1459 ns
 ``flow/eco/fast_round1.tcl``         fast round 1: the base database at 7.6368 ns
+``flow/eco/fast_round2.tcl``         fast round 2: round 1's database at 7.6368 ns, gate
+                                     sizes from the paths of the ends under 0.30 ns
 ``tools/pnr.tcl``                    the repair commands with options of the placer and
                                      router that OpenROAD lacks (``ddm_eco_repair_setup``,
                                      ``ddm_eco_repair_hold``, ``ddm_eco_keep_logic``)
@@ -781,10 +786,11 @@ lists the moved resized cells under ``[frozen]`` ``except``.
 9. Open points
 ==============
 
-* On the second base the eco round changes nothing and the fast round adds two
-  buffers: the base meets 8.1459 ns with 0.621 ns and 7.6368 ns with 0.112 ns of setup
-  slack by sign-off's timing. A repair that moves resized cells would need their names
-  under ``[frozen]`` ``except`` (section 4).
+* On the second base the eco round changes nothing and the fast rounds add two
+  buffers (round 1) and resize seven cells (round 2): the base meets 8.1459 ns with
+  0.621 ns and the fast revision 7.6368 ns with 0.315 ns of setup slack by sign-off's
+  timing (section 7.7). A repair that moves resized cells would need their names under
+  ``[frozen]`` ``except`` (section 4).
 * Hold at the fast corner is 0.047 ns at its worst (an SRAM data input of CT0); a
   round that must add hold cells there uses the room in front of the macro pins.
 * A round's own timing after an edit is an estimate from the nominal extraction
