@@ -1083,7 +1083,7 @@ is a strong hint, not a proof; sign-off's equivalence (section 11.6) is the proo
 
 The change script repeats this check, then checks the same way that the start
 database is the first stepping's logic (scan_en and test_mode at 0: 18,021 of 18,021
-points equal on base and eco) and, after its edits, that the database is stepping m1's
+points equal on base, eco and fast) and, after its edits, that the database is stepping m1's
 with the spare flip-flop standing for ``u_apb.ie_binsat`` (18,023 of 18,023 equal).
 Either failure stops the script before the database is written.
 
@@ -1096,7 +1096,7 @@ the free spares nearest to the register they feed (the first gate of an edit) or
 that gate (the others), whatever the clock of their group. A tapped net takes a load
 only while it stays within the kit's fanout limit of 8, and the script checks every net
 that it loads against that limit. On base and eco the query gave the same cells and
-nets:
+nets, and fast (after its round 2) the same again:
 
 * **IE_BINSAT**: ``spare_44_ff``, the free spare flip-flop on a ``pclk`` leaf nearest
   to ``u_apb.ie[*]`` (214 um; ``spare_43_ff`` is 414 um away). Its D comes from
@@ -1135,7 +1135,7 @@ Thirteen spare cells in four groups (33, 34 and 43, 44; the groups' flip-flops a
 ``spare_34_nand1``, ``spare_34_nor1``; ``spare_43_aoi``, ``spare_43_inv1``,
 ``spare_43_nor1``; ``spare_33_aoi``, ``spare_33_inv1``. Their inputs left their tie
 nets only where used; every other cell of those groups and every other group stays tied
-and open. 26 nets routed again, 5,650 um of wire added (base and eco alike), no routing
+and open. 26 nets routed again, 5,650 um of wire added (base, eco and fast alike), no routing
 marker, wiring fault or antenna violation, no bridge round needed.
 
 11.4 The mode's rule for spare flip-flops (DR-20)
@@ -1170,20 +1170,20 @@ changed pclk path (through the used spares) has negative setup slack at the slow
 or hold slack at the fast corner with the SDC's APB input delays (8.0 ns maximum, 0
 minimum, 20 ns ``pclk``), i.e. misses the APB budgets. Runs of 2026-12-24:
 
-======================================  =====================  =====================
-figure (sign-off's parasitics)          base_m1 (8.4268 ns)    eco_m1 (8.1459 ns)
-======================================  =====================  =====================
-clk setup, start -> m1                  +0.9016 -> +0.9016 ns  +0.6207 -> +0.6207 ns
-clk hold (fast), start -> m1            +0.0467 -> +0.0467 ns  +0.0467 -> +0.0467 ns
-pclk setup, start -> m1                 +7.502 -> +6.087 ns    +7.502 -> +6.087 ns
-pclk hold (fast), start -> m1           +0.122 -> +0.015 ns    +0.122 -> +0.015 ns
-setup, prdata_q[0], [12], [1]           +6.087, +7.011,        the same
+======================================  =====================  =====================  =====================
+figure (sign-off's parasitics)          base_m1 (8.4268 ns)    eco_m1 (8.1459 ns)     fast_m1 (7.6368 ns)
+======================================  =====================  =====================  =====================
+clk setup, start -> m1                  +0.9016 -> +0.9016 ns  +0.6207 -> +0.6207 ns  +0.3141 -> +0.3141 ns
+clk hold (fast), start -> m1            +0.0467 -> +0.0467 ns  +0.0467 -> +0.0467 ns  +0.0467 -> +0.0467 ns
+pclk setup, start -> m1                 +7.502 -> +6.087 ns    the same               the same
+pclk hold (fast), start -> m1           +0.122 -> +0.015 ns    the same               the same
+setup, prdata_q[0], [12], [1]           +6.087, +7.011,        the same               the same
                                         +7.493 ns (paddr[11])
-setup into irq_q, spare_44_ff           +17.727, +9.245 ns     the same
-hold (fast), prdata_q[0], [12], [1]     +0.144, +0.085,        the same
+setup into irq_q, spare_44_ff           +17.727, +9.245 ns     the same               the same
+hold (fast), prdata_q[0], [12], [1]     +0.144, +0.085,        the same               the same
                                         +0.015 ns (paddr[7])
-hold (fast) into irq_q, spare_44_ff     +0.297, +0.243 ns      the same
-======================================  =====================  =====================
+hold (fast) into irq_q, spare_44_ff     +0.297, +0.243 ns      the same               the same
+======================================  =====================  =====================  =====================
 
 clk's slacks are unchanged to 0.1 ps. The thinnest changed path is the hold of
 ``prdata_q[1]`` from ``paddr[7]`` (+0.015 ns at the fast corner), through the decode
@@ -1195,8 +1195,8 @@ front of that pin (``spare_43_buf``) would add margin and was not put in.
 
 ``make m1-check-REV`` runs ``signoff run signoff/ddm_REV_m1.toml --only
 frozen,slack,electrical,routing,antenna,equiv,structure,placement -j 4 --out
-build/m1probe_REV`` (not a whole sign-off). Runs of 2026-12-24, base_m1 and eco_m1
-alike: frozen 4 of 4 (``base_layers``, ``pins``, ``outline``, ``clock_tree`` against
+build/m1probe_REV`` (not a whole sign-off). Runs of 2026-12-24, base_m1, eco_m1 and
+fast_m1 (from fast after its round 2) alike: frozen 4 of 4 (``base_layers``, ``pins``, ``outline``, ``clock_tree`` against
 ``build/ddm/REV/final.def``: 0 changes each; cells added, removed, resized and moved 0,
 35 nets rerouted), slack 39 of 39, electrical 19 of 19, routing 6 of 6, antenna 1 of 1,
 equiv 6 of 6 (8,094 of 8,094 registers' next states, clocks and resets, 102 of 102
@@ -1211,10 +1211,10 @@ load on ``u_apb._0028_``; the guard took the equal net ``u_apb._0089_`` instead.
 11.7 Open points
 ----------------
 
-* fast_m1 is not made yet: the fast revision was being changed by its round 2 while
-  base_m1 and eco_m1 were made. ``make m1-fast`` makes it once ``build/ddm/fast`` and
-  its last round's sign-off parasitics are final (the change stops with "the
-  parasitics ... are older than the database" otherwise).
+* fast_m1 was made from fast after its round 2 (``build/ddm/fast/final.odb`` of
+  2026-12-24 18:41, parasitics of ``build/signoff_fast_round2``). A later round of fast
+  makes it again; the change stops with "the parasitics ... are older than the
+  database" until that round's sign-off has run.
 * Views of the m1 revisions, the bench on their netlists, the own equivalence with the
   pairing list, the placed-design, mask, scan, reset and clock checks, and the whole
   sign-offs are not part of this section's runs.
