@@ -9,8 +9,9 @@ Ledbury-DDM: notes for chip integration
 This note gives what the chip's integrator needs to place, feed, clock, time and
 instantiate the block ``ddm``, for its three revisions: ``base`` (``clk`` at
 118.668 MHz, 8.4268 ns), ``eco`` (122.76 MHz, 8.1459 ns) and the speed grade ``fast``
-(130.944 MHz, 7.6368 ns). :doc:`interface` specifies the ports
-and registers, and :doc:`plan` the floorplan and clocking.
+(130.944 MHz, 7.6368 ns), and for the three revisions of stepping m1 made from them in
+the metal layers alone (base_m1, eco_m1, fast_m1; section 12). :doc:`interface`
+specifies the ports and registers, and :doc:`plan` the floorplan and clocking.
 
 Unless a figure names another source, it comes from the release 2.0 run (``make
 signoff RELEASE=1`` on a clean checkout of commit da597a9;
@@ -851,3 +852,39 @@ passes only if its flow and rounds write those layouts again byte for byte. On t
 base the release 1.0 and 1.1 runs wrote the same base and eco GDS. The views' sessions
 run with 4 threads (``VIEWS_THREADS`` in mk/views.mk); the builds above used that
 setting.
+
+12. Steppings: how software tells them apart
+============================================
+
+Release 3.0 delivers six revisions of ``ddm``: the first stepping's base, eco and fast,
+and stepping m1's base_m1, eco_m1 and fast_m1 (:doc:`plan`, section 13), each m1
+revision made from its start by a change in the metal layers alone. The ports, pins,
+outline, macro places, supply pins, clocks, modes and budgets are those of the start;
+the hand-off views are under ``views/REVISION/`` for all six.
+
+A revision's grade (base, eco, fast) is its ``clk`` period and is not visible to
+software; the stepping is. Software reads ID (offset 0x000) after reset:
+
+=================  ==========  ==========================  ===============================
+revision           stepping    ID (LAGS = 48)              CTRL bit 12
+=================  ==========  ==========================  ===============================
+base, eco, fast    first       0xDD4D3001 (version 0x01)   reads 0; a write is ignored
+base_m1, eco_m1,   m1          0xDD4D3002 (version 0x02)   ``IE_BINSAT``, RW, 0 after
+fast_m1                                                    reset
+=================  ==========  ==========================  ===============================
+
+Bits 31:16 (0xDD4D) name the block and bits 15:8 its ``LAGS``; bits 7:0 are the version.
+Software that wants an interrupt on bin saturations alone checks for version 0x02 or
+later, sets IE_BINSAT and clears IE_SAT; on version 0x01 it keeps IE_SAT, which raises
+``irq`` on any of ACC_SAT, FFT_SAT and BIN_SAT, and reads STATUS to tell them apart. A
+driver written for the first stepping runs unchanged on m1: it never sets bit 12, which
+then stays 0 and adds nothing to ``irq``. doc/interface.rst, section 7, states the
+stepping in full.
+
+For the chip, an m1 revision takes the place of its start with the same floorplan,
+supply and clock tree: the LEF abstracts of a revision and its m1 revision are equal
+apart from their header lines (compared in the views of commit-time builds), since
+only the metal inside the block differs. Their timing views come from each layout's own
+extraction and differ in small amounts, the ``pclk`` paths of the change among them
+(doc/eco.rst, section 11.5): a chip built with an m1 revision uses that revision's
+views.

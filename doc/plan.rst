@@ -543,3 +543,66 @@ With the spare groups fixed before placement, one gcell edge inside that blockag
 BIN1's north-west corner stayed one track over capacity in global routing at 40 % and
 at 30 % density; at 20 % no edge is over (strips 100 and 120 um wide at 30 % also
 routed, with more cells and a later clock). The blockage is at 20 %.
+
+13. Stepping m1: a functional change by metal only
+==================================================
+
+The three revisions of the second base (base, eco, fast) keep their base layers and
+take one functional change in the metal layers alone, with the spare cells of section
+12.1: CTRL bit 12 ``IE_BINSAT`` (RW, reset 0), with which BIN_SAT alone raises ``irq``,
+and ID version 0x02 (doc/interface.rst, section 7). Base, eco and fast stay as released
+and buildable; stepping m1 adds three revisions beside them.
+
+==========  ==============================  ==========  =================================
+revision    start database                  ``clk``     sign-off configuration, name
+==========  ==============================  ==========  =================================
+base_m1     ``build/ddm/base/final.odb``    8.4268 ns   ``signoff/ddm_base_m1.toml``,
+                                                        ``ddm-base-m1``
+eco_m1      ``build/ddm/eco/final.odb``     8.1459 ns   ``signoff/ddm_eco_m1.toml``,
+                                                        ``ddm-eco-m1``
+fast_m1     ``build/ddm/fast/final.odb``    7.6368 ns   ``signoff/ddm_fast_m1.toml``,
+                                                        ``ddm-fast-m1``
+==========  ==============================  ==========  =================================
+
+13.1 RTL and reference netlists
+-------------------------------
+
+One define, ``DDM_M1``, selects the stepping in ``rtl/ddm_apb.v``; every m1 line stands
+under it, and the first stepping's lines stand unchanged in its ``else`` branches.
+Without the define the RTL synthesizes to the frozen netlist ``build/ddm/1_synth.v``:
+``make check-synth-sha256`` (in ``make test``) compares its sha256 with release 2.0's
+(commit da597a9), so that the base, eco and fast layouts, views and figures stay
+release 2.0's, and fails on any other netlist (``make negative-synth-sha256``). With
+the define, the same script and settings (``tools/synth.tcl``, ``make synth-m1``) give
+the stepping's reference netlist ``build/ddm_m1/1_synth.v`` (8,094 registers, one more
+than the first stepping's). ``design_m1.json`` names the define and the stepping's
+twelve bench runs (doc/verification.rst, section 12). Each revision's sign-off
+configuration names its own design file and reference netlist (DR-19).
+
+13.2 The change
+---------------
+
+``flow/eco/m1_change.tcl`` (doc/eco.rst, section 11) runs in the metal-only mode of
+doc/eco.rst section 10 on each start database. It finds the difference between the two
+reference netlists by simulation (the D functions of ``u_apb.prdata_q[0]``,
+``prdata_q[1]``, ``prdata_q[12]`` and ``irq_q``, and the new register
+``u_apb.ie_binsat``), and maps it onto 13 spare cells of groups 33, 34, 43 and 44:
+``spare_44_ff``, a ``pclk`` spare flip-flop in the APB area, holds IE_BINSAT with
+``spare_44_mux`` on ``wr_ctrl`` and ``pwdata[12]``; spare gates in the D cones of
+``prdata_q[12]``, ``prdata_q[1:0]`` and ``irq_q`` give the read-back, the ID version
+and the ``irq`` term. The same cells serve all three revisions. No cell is added, moved,
+resized or removed; the changed nets route on Metal1 to Metal5.
+
+13.3 What shows it
+------------------
+
+* the whole sign-off of each m1 revision (``[frozen]`` keeps ``base_layers``, ``pins``,
+  ``outline`` and ``clock_tree`` against its start; equivalence against the m1 reference
+  netlist and the m1 RTL; the bench on the routed m1 netlist);
+* the own equivalence with the revision's pairing list (DR-17), the placed-design check
+  with its list of used spares (DR-18), the mask check (the GDS layers below Metal1 equal
+  its start's), scan flush, the four-state reset check and the clock checks, each with
+  its negative case (doc/checks.rst);
+* ``make m1-timing-REV``: ``clk`` setup and hold of each m1 revision equal to its
+  start's (within 2 % of the period), and the changed ``pclk`` paths within the APB
+  budgets, hold at the fast corner.
