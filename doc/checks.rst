@@ -566,7 +566,208 @@ alone), ``check-clocks-base`` 1.7 s, ``negative-placed`` 0.4 s, ``negative-clock
 * Scan shift itself (the chains shifting a pattern): the scan flush test
   (:doc:`equivalence`, section 5).
 * A spare cell in use: after a metal-only change a spare gate drives functional logic
-  and is compared like any other cell; a spare flip-flop that functional mode reads has
-  no partner in the synthesized netlist and fails the equivalence stage, so a change
-  that uses one needs its own proof. ``check-placed`` holds the spare groups as the
-  base lays them out (ties, open outputs) and runs on the clock tree database only.
+  and is compared like any other cell. A spare flip-flop that functional mode reads has
+  no partner in the synthesized netlist; the change's pairing list names its partner
+  (section 10, :doc:`equivalence`, section 6). ``check-placed`` holds the spare groups as
+  the base lays them out (ties, open outputs) on the clock tree database;
+  ``check-placed-m1-REV`` holds them on each m1 revision against the change's list of
+  used spares (section 10).
+
+10. Stepping m1: the first stepping's netlist and the metal-only revisions
+==========================================================================
+
+Stepping m1 (:doc:`plan`, section 13; the define ``DDM_M1``) is made in the metal layers
+alone on the routed base, eco and fast databases by ``flow/eco/m1_change.tcl``
+(``mk/m1.mk``), into ``build/ddm/base_m1``, ``eco_m1`` and ``fast_m1``. Beside each
+layout the change writes ``m1_spares.txt`` (one line ``INSTANCE MASTER PIN=NET ...`` a
+used spare cell, for each signal pin that it connected) and ``m1_pairing.txt`` (one
+line ``SPARE_FF_INSTANCE REGISTER``: the used ``pclk`` spare flip-flop and the m1
+register that it holds, ``u_apb.ie_binsat``). The checks below read those lists. The
+results are those of runs of 2026-12-24 on the three m1 layouts as ``mk/m1.mk`` built
+them (13 spare cells of groups 33, 34, 43 and 44 in each, ``spare_44_ff`` holding
+IE_BINSAT), with the checks of this commit; each result file is named.
+
+==============================  ======================================  =============================================
+target                          result file                             inputs
+==============================  ======================================  =============================================
+``check-synth-sha256``          ``build/own/all/synth-sha256.txt``      ``build/ddm/1_synth.v`` (the flow's synth
+                                                                        target), ``tests/layout/synth_release_2.0.sha256``
+``check-equiv-m1-REV``          ``build/own/REV/equiv-m1.txt``          ``build/ddm/REV_m1/final.odb``,
+(alias ``equiv-m1-REV``)                                                ``m1_pairing.txt``, ``build/ddm_m1/1_synth.v``,
+                                                                        ``design_m1.json``
+``check-placed-m1-REV``         ``build/own/REV/placed-m1.txt``         ``build/ddm/REV_m1/final.odb``, ``m1_spares.txt``
+``check-masks-m1-REV``          ``build/own/REV/masks-m1.txt``          ``build/ddm/REV_m1/final.gds``,
+                                                                        ``build/ddm/REV/final.gds``, the kit's
+                                                                        ``sg13g2.lyp``
+``test-scan-REV_m1``            ``build/own/REV_m1/scan.txt``           ``build/ddm/REV_m1/final.odb``
+``test-reset-REV_m1``           ``build/own/REV_m1/reset.txt``          ``build/ddm/REV_m1/final.odb``, ``m1_pairing.txt``
+``check-clocks-REV_m1``         ``build/own/REV_m1/clocks.txt``         ``build/ddm/REV_m1/final.odb``
+``report-resets-REV_m1``        ``build/own/REV_m1/reset_trees.txt``    ``build/ddm/REV_m1/final.odb``, the parasitics of
+                                                                        ``build/signoff_REV_m1``
+==============================  ======================================  =============================================
+
+REV is ``base``, ``eco`` or ``fast``. The result file of ``check-CHECK-m1-REV`` lies in
+``build/own/REV/CHECK-m1.txt``, where the sign-off summary looks for it
+(``tests/signoff_summary.py``); the alias ``equiv-m1-REV`` runs the same check.
+
+10.1 The first stepping's netlist is release 2.0's
+--------------------------------------------------
+
+Without the define the RTL must synthesize to the frozen netlist, byte for byte, so
+that the base, eco and fast layouts, views and figures stay those of release 2.0.
+``tests/layout/check_synth_sha256.py`` compares the sha256 of ``build/ddm/1_synth.v``
+with the one sum of ``tests/layout/synth_release_2.0.sha256``, which says that it is
+release 2.0's ``1_synth.v``, built from commit da597a9. The target depends on the flow's
+synth target, so a changed RTL is synthesized again before the comparison. It runs in
+``make test`` (CI). Result: ``PASS synth-sha256 all: build/ddm/1_synth.v (7199231
+bytes) has sha256 cd5d66e3c52a9ef3fb4dea745debfbf2886479d72610b68ab98244134aac9b26,
+release 2.0's (tests/layout/synth_release_2.0.sha256)`` in 0.2 s.
+
+Negative test, ``make negative-synth-sha256`` (also in ``make test``): a copy of the
+netlist with its first ``sg13g2_inv_1`` made ``sg13g2_inv_2``. It printed ``FAIL
+synth-sha256 negative: build/own/negative/synth-sha256/1_synth.v (7199231 bytes) has
+sha256 438b7762eae3e8b7082678026c60ce0981d28f7ed7f8b08a3b87bb9e1e589929, which is not
+release 2.0's cd5d66e3...`` (``build/own/negative/synth-sha256.txt``).
+
+10.2 Equivalence with the pairing list
+--------------------------------------
+
+``check-equiv-m1-REV`` runs the equivalence stage (:doc:`equivalence`, section 6) on
+the m1 layout against the m1 reference netlist and the RTL of ``design_m1.json`` with
+the define ``DDM_M1``, with the revision's ``m1_pairing.txt``: the listed spare is paired
+with ``u_apb.ie_binsat$_DFFE_PP0P_`` of the reference, every other spare register must
+be read by nothing. All three passed:
+
+========  ==================================================================================  ========
+revision  result (``build/own/REV/equiv-m1.txt``)                                             total s
+========  ==================================================================================  ========
+base_m1   equivalent to build/ddm_m1/1_synth.v and the RTL of design_m1.json; 44 spare        17.5
+          registers unread, 1 paired by list (spare_44_ff = u_apb.ie_binsat$_DFFE_PP0P_;
+          m1_pairing.txt) (netlist exit 0 in 1.2 s, rtl exit 0 in 5.7 s)
+eco_m1    the same (netlist exit 0 in 1.3 s, rtl exit 0 in 7.1 s)                             15.3
+fast_m1   the same (netlist exit 0 in 1.3 s, rtl exit 0 in 6.0 s)                             15.0
+========  ==================================================================================  ========
+
+Negative tests: ``make negative-equiv-m1-unlisted`` (spare_0_ff, which the list does not
+name, read by a gate of the stream unit in a copy of the base_m1 netlist) and ``make
+negative-equiv-m1-golden`` (the base_m1 layout against the first stepping's
+``build/ddm/1_synth.v`` and ``design.json``, with base_m1's list); what they printed is
+in :doc:`equivalence`, section 6.
+
+10.3 Placed design with the list of used spares
+-----------------------------------------------
+
+``tests/layout/check_placed.tcl`` with ``DDM_USED_SPARES=m1_spares.txt`` runs all of
+section 4 on the routed m1 database, and changes only the rule of the spare cells:
+
+* every spare cell that the list does not name must still be free: logic inputs and a
+  flip-flop's D on its group's tie cells, logic outputs and a flip-flop's ``Q_N`` open,
+  and a flip-flop's ``Q`` reaching, through buffers and inverters, only scan data pins
+  and scan outputs (:doc:`design_review`, DR-20); a failure names the pin and says that
+  the cell is not in the list;
+* every listed cell must exist in a spare group, have the listed master, have each
+  listed pin on the listed net, and be off its ties (an input off its tie or an output
+  that drives something); a listed cell still on its ties with its outputs open fails;
+* the used flip-flop keeps the checks of every spare flip-flop: clock from its domain's
+  port through buffers alone, reset from its domain's reset tree, scan enable from
+  ``scan_en``, on a chain of its own clock.
+
+Without the list the check is the one of section 4, with the rule for a flip-flop's
+outputs added (``Q_N`` open, ``Q`` only to scan data pins), which the base, the clock
+tree database and the other revisions meet: ``check-placed`` on ``7_cts.odb`` still
+passed with its figures of before, and so did the routed base. The base_m1 layout
+without the list fails, naming the used cells (``spare_33_inv1/Y drives
+spare_33_inv1_net, not open; spare_33_inv1/A is not on a tie cell of spare group 33;
+...``). With the list all three passed (0.7, 0.6 and 1.0 s), each with the line of
+section 4 and ``the 13 spare cells of m1_spares.txt used as listed (1 flip-flop), each
+off its ties with its listed pins on their nets, and every other spare tied and open``
+(``build/own/REV/placed-m1.txt``).
+
+Negative test, ``make negative-placed-m1``: ``tests/layout/placed_m1_bad.tcl`` copies the
+base_m1 database with ``spare_0_nand0/A``, which the list does not name, moved off its
+tie onto a functional net (input A of the first ``sg13g2_nand2_1`` of ``u_axis``), and
+copies the list with ``spare_1_buf``, still on its tie, added. The check printed ``FAIL
+placed-m1 negative: spare_0_nand0/A is not on a tie cell of spare group 0 and is not in
+the list of used spares; spare_1_buf is listed as used but all its inputs are on its ties
+and its outputs open`` (``build/own/negative/placed-m1.txt``, 0.6 s).
+
+10.4 Masks below Metal1
+-----------------------
+
+A metal-only change keeps every mask below Metal1. ``tests/layout/check_masks.py``
+(``$PYTHON_EXE``, which has KLayout's module) reads the m1 GDS and its start's GDS and
+XORs each layer of the top cell, the hierarchy kept (KLayout's deep regions); any polygon
+of an XOR is a difference. The layers compared:
+
+* every layer that the kit's layer properties (``sg13g2.lyp``) list before Metal1, with
+  all the datatypes it gives them: the file's order is the process order, so these are
+  the front-end layers and the contact, Substrate, Activ, GatPoly, PolyRes, NWell,
+  nBuLay, PWell, pSD, nSD, SalBlock, ThickGateOx and Cont (56 datatypes), fill included
+  (Activ.filler 1/22, GatPoly.filler 5/22);
+* every other layer with shapes that is not in the metal stack: DigiBnd 16/0, SRAM 25/0
+  and the cell boundaries, prBoundary 189/4, and any layer that the kit does not name.
+
+Left out: the metal stack (the names from Metal1 to Passiv: metals, vias, MIM,
+passivation; 24 layers with shapes in these files), which a metal-only change may
+change, and text labels, which are no mask shapes. The result line names each layer
+compared with its polygon count and says which hold no shape.
+
+All three passed; the line of base_m1 (``build/own/base/masks-m1.txt``, 26.5 s):
+``PASS masks-m1 base: build/ddm/base_m1/final.gds equals build/ddm/base/final.gds in
+every layer below Metal1 (XOR empty): Activ 1/0 (499 polygons in the hierarchy), GatPoly
+5/0 (649 ...), Cont 6/0 (4198 ...), pSD 14/0 (217 ...), NWell 31/0 (115 ...); the other 51
+datatypes of the kit's layers below Metal1 (...) hold no shape in either, fill included
+(Activ.filler 1/22 (no shapes in either), GatPoly.filler 5/22 (no shapes in either));
+also equal, neither metal nor below it: DigiBnd 16/0 (46 ...), SRAM 25/0 (4 ...),
+prBoundary.boundary 189/4 (61 ...); not compared: the metal stack Metal1 to TopMetal2 (24
+layers with shapes)``. eco_m1 against eco (23.3 s) and fast_m1 against fast (22.9 s)
+gave the same figures. Neither GDS holds fill on any layer (no datatype 22), so the
+fill datatypes below Metal1 are compared and empty in both.
+
+Negative test, ``make negative-masks``: ``tests/layout/masks_bad.py`` copies the base_m1
+GDS with the first ``sg13g2_nand2_1`` of the top cell moved one site (0.48 um) east. The
+check printed ``FAIL masks negative: build/own/negative/masks/bad.gds and
+build/ddm/base/final.gds differ below Metal1 or on a layer that is not metal: Activ 1/0:
+4 polygons of XOR, 1.786 um2, within (46.380, 726.350) .. (48.180, 728.940) um; GatPoly
+5/0: 8 polygons of XOR, 1.298 um2, ...; Cont 6/0: 30 polygons of XOR, 0.518 um2, ...; 1
+more layers`` (``build/own/negative/masks.txt``, 40.9 s). The same check also tells
+the fast revision from the base, whose ECO rounds resized cells: fast's GDS against the
+base's differs in Activ (74 polygons of XOR), GatPoly and Cont.
+
+10.5 Scan flush, reset and clocks
+---------------------------------
+
+``tests/scan/run.sh``, ``tests/reset/run.sh`` and the clock check take the m1 revisions
+as they take the others (targets above). The reset check gets the revision's
+``m1_pairing.txt`` (``DDM_USED_SPARES``): ``tests/reset/spares.py --used`` takes the
+listed spare flip-flop out of the spares whose data input the bench forces, and gives the
+bench probes of its own (``USED_CASE`` and ``USED_WRONG`` lines): as a functional
+register of the stepping it must hold 0 at the end of every pulse of its domain's reset
+and at the end of every window, with its data input left to its multiplexer. The other
+44 spares are checked as before. Results, the same for the three revisions:
+
+* ``PASS scan base_m1: 9 of 9 chains flushed, 8138 flip-flops on chains (45 of them
+  spare_*), 1235 shift cycles, 0 trace errors`` (3.1 s; eco_m1 3.2 s, fast_m1 2.9 s;
+  ``build/own/REV_m1/scan.txt``): the used spare stays on chain 8 with its scan link.
+* ``PASS reset base_m1: 3 resets (both, rst_n alone, presetn alone) from an all-X state,
+  15 control outputs, none unknown in 256 clk cycles after each release; 44 spare
+  flip-flops, 43 on clk, 1 on pclk: 0 where their domain is in reset and 1 where it is not
+  at the end of each pulse (data held at 1), 0 at the end of each window; used as
+  functional registers by m1_pairing.txt: spare_44_ff = u_apb.ie_binsat on pclk, 0 at the
+  end of each pulse of its reset and of each window (its data input not forced)`` (2 to 3
+  s each; ``build/own/REV_m1/reset.txt``).
+* ``PASS clocks base_m1: clk 7832 sinks (6 SRAM clock pins) insertion 1.826 ns skew 0.415
+  ns; pclk 312 sinks (0 SRAM clock pins) insertion 0.779 ns skew 0.062 ns at the slow
+  corner (limits 2.7 ns, 0.6 ns)``, the same figures on eco_m1 and fast_m1 (2.1 to 2.5 s;
+  ``build/own/REV_m1/clocks.txt``); the start's ``pclk`` figures were 0.777 ns and
+  0.065 ns.
+* The reset-tree report (``mk/resets.mk``) takes the three m1 revisions, with the
+  parasitics of their whole sign-offs (``build/signoff_REV_m1/parasitics``). Run once on
+  base_m1 with the parasitics of its sign-off subset (``make report-resets-base_m1
+  RESETS_PARASITICS_base_m1=build/m1probe_base/parasitics``): ``u_rst_clk`` 850 sinks,
+  depth 4, spread 0.780 ns, recovery +5.211 ns and removal +1.537 ns at the slow corner;
+  ``u_rst_pclk`` 302 sinks, depth 3, recovery +18.046 ns. ``runs/reset_trees.txt`` is not
+  renewed until a whole ``make report-resets`` runs after the six sign-offs.
+
+The negative tests of these checks are those of the first stepping (``negative-scan``,
+``negative-reset``, ``negative-reset-spare``, ``negative-clocks``); they run on the base.

@@ -362,3 +362,80 @@ clk, 8 of 312 on pclk, as ``runs/scan_chains.txt`` records them; the spares on c
 (2), 1 (10), 2 (6), 4 (9), 5 (6), 7 (10) and 8 (2). The copy with chain 3 cut failed as
 before: ``8 of 9 chains flushed, 7649 flip-flops on chains (45 of them spare_*) ...;
 chains failing the flush: 3``.
+
+6. Stepping m1: the pairing list and the design file
+====================================================
+
+Stepping m1 (:doc:`plan`, section 13) is made in the metal layers alone: a spare
+``pclk`` flip-flop becomes the register ``u_apb.ie_binsat`` of the m1 reference netlist
+(``build/ddm_m1/1_synth.v``). A metal-only change cannot rename it, so the paired check
+would find ``spare_44_ff`` and ``u_apb.ie_binsat$_DFFE_PP0P_`` each without a partner,
+and the spare proof of section 1 would count the reads of the spare's output and fail
+(:doc:`design_review`, DR-17). Two options of ``tools/equiv/run.tcl`` serve the m1
+revisions:
+
+* ``--pairing FILE``: the change's ``m1_pairing.txt``, one line
+  ``SPARE_FF_INSTANCE REGISTER`` for each spare flip-flop that it made a functional
+  register (``#`` comment lines). ``tools/equiv/spares.py --pair SPARE=REGISTER --golden
+  GOLDEN.v`` exempts the listed spares, and only those, from the unread rule. Each must
+  be a spare flip-flop of the layout netlist, and REGISTER must name exactly one
+  flip-flop of the golden netlist (its instance name, or that name followed by the
+  synthesis suffix ``$...``) that the layout netlist lacks; otherwise the list is
+  refused and the netlist check gets every register, as with a read spare. In the copy
+  for the netlist check the listed spare keeps its cell and every connection and takes
+  the golden register's instance name, so the paired check pairs the two by name and
+  proves their next-state functions and every output equal. Every other spare must still
+  be read by nothing and is left out as in section 1. The pass line counts both:
+  ``44 spare registers unread, 1 paired by list (spare_44_ff =
+  u_apb.ie_binsat$_DFFE_PP0P_; m1_pairing.txt)``.
+* ``--design FILE``: the design file whose RTL files and defines make the RTL reference
+  (``design.json`` by default). ``gatesyn ref`` takes no define option, so the stage
+  writes the defines (``DDM_M1`` for ``design_m1.json``) as a first source file,
+  ``rtl/defines.v`` in the run folder, which ``gatesyn ref`` reads before the RTL files;
+  Verilog defines hold across the files of one run. The result names the design file and
+  its defines.
+
+The RTL check needs no pairing: its registers are free (mode replace), and it gets the
+whole layout netlist as before. ``make check-equiv-m1-REV`` (or ``equiv-m1-REV``) runs
+both proofs on ``build/ddm/REV_m1/final.odb`` against ``build/ddm_m1/1_synth.v`` and the
+RTL of ``design_m1.json``, with ``build/ddm/REV_m1/m1_pairing.txt``
+(:doc:`checks`, section 10). Runs of 2026-12-24 on the three m1 layouts
+(``build/own/REV/equiv-m1.txt``):
+
+========  ======================================  ==========  ==========  ==========  =======
+revision  spares                                  netlist     rtl         registers   total s
+========  ======================================  ==========  ==========  ==========  =======
+base_m1   44 unread, spare_44_ff paired with      exit 0,     exit 0,     8,120 and   17.5
+          u_apb.ie_binsat$_DFFE_PP0P_             1.2 s       5.7 s       8,120
+eco_m1    the same                                exit 0,     exit 0,     the same    15.3
+                                                  1.3 s       7.1 s
+fast_m1   the same                                exit 0,     exit 0,     the same    15.0
+                                                  1.3 s       6.0 s
+========  ======================================  ==========  ==========  ==========  =======
+
+Before the m1 layouts existed, the options were tried on a netlist copy of the routed
+base with the change mapped by hand onto ``spare_43_ff`` and ``spare_43_mux`` and a few
+library cells (not committed): equivalent to both references, with 44 spares unread and
+one paired; the same copy against the first stepping's netlist and RTL failed at
+``prdata[0]``.
+
+Negative tests (``mk/checks.mk``), each through ``tests/layout/negative.sh`` with a
+budget of 120 s per proof:
+
+* ``make negative-equiv-m1-unlisted``: a copy of the base_m1 netlist in which
+  ``spare_0_ff``, which the list does not name, is read by a gate of the stream unit
+  (``tests/layout/netlist_bad.py --spare-ff``), with base_m1's list. It printed ``FAIL
+  equiv-m1-unlisted negative: bad.v: spare registers read in functional mode (3 reads;
+  READ lines in the report): spare_0_ff is read in functional mode:
+  u_axis.g_entry[2].u_cg.u_icg/GATE (sg13g2_slgcp_1): a latch or clock gate; 2 of 2
+  checks not passed (netlist exit 2 in 55.6 s, rtl exit 2 in 111.8 s, total 170.6 s)``
+  (``build/own/negative/equiv-m1-unlisted.txt``). The spare proof finds the read; the
+  checker's two proofs end at their budget with no answer (exit 2), which is no pass.
+* ``make negative-equiv-m1-golden``: the base_m1 layout against the first stepping's
+  reference netlist and RTL (``build/ddm/1_synth.v``, ``design.json``), with base_m1's
+  list. It printed ``FAIL equiv-m1-golden negative: layout.v: pairing list refused (1
+  problems): the golden netlist holds 0 flip-flops named u_apb.ie_binsat, not one; 2 of
+  2 checks not passed (netlist exit 1 in 42.6 s, rtl exit 1 in 4.0 s, total 49.8 s)``
+  (``build/own/negative/equiv-m1-golden.txt``); both proofs found a difference: ``the
+  designs differ at prdata[0] in frame 6`` (the ID version bit).
+
