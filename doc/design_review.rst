@@ -17,8 +17,9 @@ the findings DR-1 to DR-11: ordinary operation, limits, errors and mode changes,
 the budgets. The second gave four cases, items 1 to 4, at the meeting points of
 overrun, map labels and the resets of the two domains; doc/verification.rst calls them
 cases A to D. A third review, of the second base with spare cells (doc/plan.rst,
-section 12), gave DR-12 to DR-16. Every fix is in the plan (doc/plan.rst), the design
-or the flow; no requirement was eased.
+section 12), gave DR-12 to DR-16, and a fourth, of stepping m1 (doc/plan.rst, section
+13), gave DR-17 to DR-20. Every fix is in the plan (doc/plan.rst), the design or the
+flow; no requirement was eased.
 
 2. Severity
 ===========
@@ -240,3 +241,74 @@ clean ``make signoff`` of the release (runs/records/signoff_release_2_0.rst).
        after, and the trial's sign-off (frozen with ``base_layers``, ``pins``,
        ``outline``, ``clock_tree`` and ``logic``; slack; electrical; routing;
        antenna) and equivalence.
+
+6. Findings on stepping m1
+==========================
+
+A fourth review read the plan of stepping m1 (:doc:`plan`, section 13): one functional
+change, CTRL bit 12 ``IE_BINSAT`` and ID version 0x02, made in the metal layers alone
+on the base, eco and fast revisions with the spare cells of section 5. Its findings are
+in the project's checks, the sign-off configurations and the metal-only mode; the
+table names the run or test that shows each fix. "Release 3.0 run" is the clean ``make
+signoff`` of the release (runs/records/signoff_release_3_0.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - id
+     - failing case
+     - grade
+     - fix
+     - test or run that covers it
+   * - DR-17
+     - The own equivalence could not pair the used spare flip-flop: on base_m1 the
+       spare's Q feeds the ``prdata_q[12]`` and ``irq_q`` cones, so the spare proof
+       counts reads and fails, and the netlist check pairs registers by name, leaving
+       ``spare_G_ff`` and the m1 register one-sided; a metal-only change cannot rename
+       the instance.
+     - high
+     - Each m1 revision gives a pairing list (the used spare = the m1 register),
+       written by the change script; only listed spares are exempt from the unread
+       rule and are paired by the list.
+     - ``make check-equiv-m1-REV`` on base_m1, eco_m1 and fast_m1: 44 spare registers
+       unread, 1 paired by list (``spare_44_ff`` = ``u_apb.ie_binsat``), equivalent to
+       build/ddm_m1/1_synth.v and the m1 RTL; ``make negative-equiv-m1-unlisted`` (an
+       unlisted spare read fails) and ``make negative-equiv-m1-golden`` (base_m1
+       against the first stepping's netlist fails); release 3.0 run.
+   * - DR-18
+     - The placed-design check would fail on every m1 revision: it requires every
+       spare's logic inputs and D on its group's ties and every output open, which
+       the used spares no longer are.
+     - medium
+     - The change script writes its list of used spares; the check holds the
+       tie-and-open rule for every other spare and requires the used ones to be
+       exactly the listed ones.
+     - ``make check-placed-m1-REV`` on the three m1 revisions (the 13 spare cells of
+       ``m1_spares.txt`` used as listed, every other spare tied and open);
+       ``make negative-placed-m1`` (an unlisted spare off its tie and a listed spare
+       still tied both fail); release 3.0 run.
+   * - DR-19
+     - Sign-off could not be pointed at the m1 reference netlist or design file:
+       ``signoff/common.toml`` fixed ``design`` and ``[files] synth`` for all
+       revisions, and an included file cannot be overridden.
+     - high
+     - ``design`` and ``synth`` stand in each revision's own configuration, the first
+       stepping's three keeping design.json and build/ddm/1_synth.v; the m1
+       configurations name design_m1.json and build/ddm_m1/1_synth.v.
+     - ``signoff validate`` on all six configurations; the whole sign-offs of the six
+       revisions in the release 3.0 run, the first stepping's with their record
+       check unchanged.
+   * - DR-20
+     - The metal-only mode never counted a spare flip-flop as free: every spare
+       flip-flop's Q drives the next scan data pin and its CLK, RESET_B, SCE and SCD
+       are connected, while the mode wanted every input tied and no output on a net.
+     - medium
+     - A flip-flop is free when D is on its tie and Q reaches only the next scan data
+       pin; taking it moves D alone, and the mode checks afterwards that CLK,
+       RESET_B, SCE, SCD and the scan link are unchanged.
+     - ``make m1-base``, ``m1-eco``, ``m1-fast``: the change takes the ``pclk`` spare
+       ``spare_44_ff`` and its report finds all 45 spare flip-flops with their start's
+       CLK, RESET_B, SCE and SCD nets and scan link; ``make negative-m1-scd`` (the
+       used spare's SCD moved) is refused with no database written; scan flush of the
+       m1 revisions (9 of 9 chains).

@@ -1152,7 +1152,7 @@ refuses the change (an error, no database) if any differs
 inputs tied, outputs open. The trial's rounds touch no flip-flop, so the check adds
 nothing to them but a line in their report.
 
-Negative case, ``make negative-m1-scd`` (result in ``build/own/negative/m1_scd.txt``):
+Negative case, ``make negative-m1-scd`` (result in ``build/own/negative/m1-scd.txt``):
 the change on the base with one more edit, ``spare_44_ff``'s SCD moved to its own D net.
 Run 2026-12-24: "PASS negative-m1-scd: the metal-only mode refused a moved scan input of
 the used spare flip-flop and wrote no database"; the mode said "metal: refused after

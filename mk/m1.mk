@@ -135,10 +135,10 @@ $(foreach rev,$(M1_REVS),$(eval $(call m1_rules,$(rev))))
 
 # Negative test of DR-20: the change on the base with the used spare flip-flop's SCD
 # moved as well, inside the metal-only mode. Passes only if the run stops with the
-# refusal and leaves no database. Result: build/own/negative/m1_scd.txt.
+# refusal and leaves no database. Result: build/own/negative/m1-scd.txt.
 negative-m1-scd: $(M1_DIFF)
 	@mkdir -p build/own/negative $(B)/m1_negative_scd
-	@rm -f build/own/negative/m1_scd.txt $(B)/m1_negative_scd/final.odb $(B)/m1_negative_scd/final.def $(B)/m1_negative_scd/negative_scd.odb
+	@rm -f build/own/negative/m1-scd.txt $(B)/m1_negative_scd/final.odb $(B)/m1_negative_scd/final.def $(B)/m1_negative_scd/negative_scd.odb
 	@DDM_ECO_START=$(CURDIR)/$(B)/base/final.odb DDM_ECO_PARASITICS=$(CURDIR)/$(M1_SPEF_base) \
 	  DDM_METAL_VARIANT=m1_negative_scd DDM_METAL_PERIOD=$(M1_PERIOD_base) \
 	  DDM_M1_BASE_NETLIST=$(B)/1_synth.v DDM_M1_NETLIST=$(M1B)/1_synth.v \
@@ -146,7 +146,41 @@ negative-m1-scd: $(M1_DIFF)
 	edit=$$(grep -m1 -o 'm1: moved .*' $(B)/m1_negative_scd/run.log); \
 	line=$$(grep -m1 -o 'metal: refused .*' $(B)/m1_negative_scd/run.log); \
 	if [ $$status -ne 0 ] && [ -n "$$line" ] && [ -n "$$edit" ] && [ ! -e $(B)/m1_negative_scd/final.odb ] && [ ! -e $(B)/m1_negative_scd/negative_scd.odb ]; then \
-	  printf 'PASS negative-m1-scd: the metal-only mode refused a moved scan input of the used spare flip-flop and wrote no database\n%s -> exit %s, %s\n' "$$edit" "$$status" "$$line" > build/own/negative/m1_scd.txt; \
+	  printf 'PASS negative-m1-scd: the metal-only mode refused a moved scan input of the used spare flip-flop and wrote no database\n%s -> exit %s, %s\n' "$$edit" "$$status" "$$line" > build/own/negative/m1-scd.txt; \
 	else \
-	  printf 'FAIL negative-m1-scd: a moved scan input of the used spare flip-flop was not refused (exit %s; see %s)\n' "$$status" "$(B)/m1_negative_scd/run.log" > build/own/negative/m1_scd.txt; fi; \
-	cat build/own/negative/m1_scd.txt; grep -q '^PASS' build/own/negative/m1_scd.txt
+	  printf 'FAIL negative-m1-scd: a moved scan input of the used spare flip-flop was not refused (exit %s; see %s)\n' "$$status" "$(B)/m1_negative_scd/run.log" > build/own/negative/m1-scd.txt; fi; \
+	cat build/own/negative/m1-scd.txt; grep -q '^PASS' build/own/negative/m1-scd.txt
+
+# Own check of make signoff: the m1 timing above, with the parasitics of the whole
+# sign-offs of the start and of the m1 revision (build/signoff_REV/parasitics), so that
+# it needs no sign-off subset. Result: build/own/REV_m1/m1-timing.txt, its first line
+# the report's PASS or FAIL line; the report beside it.
+define m1_timing_check_rule
+check-m1-timing-$(1)_m1: $(B)/$(1)_m1/final.odb $(B)/$(1)/final.odb flow/eco/m1_timing.tcl
+	@rm -f $(OWN)/$(1)_m1/m1-timing.txt
+	@mkdir -p $(OWN)/$(1)_m1
+	@status=0; \
+	for folder in build/signoff_$(1)/parasitics build/signoff_$(1)_m1/parasitics; do \
+	  test -s $$$$folder/slow_1p08V_125C.spef -a -s $$$$folder/fast_1p32V_m40C.spef || { echo "FAIL m1-timing $(1)_m1: no parasitics in $$$$folder (the whole sign-offs run first)" > $(OWN)/$(1)_m1/m1-timing.txt; status=1; }; \
+	done; \
+	if [ $$$$status -eq 0 ]; then \
+	  if DDM_M1_START=$(B)/$(1)/final.odb DDM_M1_START_PARASITICS=build/signoff_$(1)/parasitics \
+	    DDM_M1_ODB=$(B)/$(1)_m1/final.odb DDM_M1_PARASITICS=build/signoff_$(1)_m1/parasitics \
+	    DDM_METAL_VARIANT=$(1)_m1 DDM_METAL_PERIOD=$$(M1_PERIOD_$(1)) DDM_REPORT=$(CURDIR)/$(OWN)/$(1)_m1/start_clocks.txt DDM_M1_CLOCKS_ONLY=1 \
+	    $(PNR) flow/eco/m1_timing.tcl > $(OWN)/$(1)_m1/m1-timing-start.log 2>&1 && \
+	    DDM_M1_START=$(B)/$(1)/final.odb DDM_M1_START_PARASITICS=build/signoff_$(1)/parasitics \
+	    DDM_M1_ODB=$(B)/$(1)_m1/final.odb DDM_M1_PARASITICS=build/signoff_$(1)_m1/parasitics \
+	    DDM_METAL_VARIANT=$(1)_m1 DDM_METAL_PERIOD=$$(M1_PERIOD_$(1)) DDM_REPORT=$(CURDIR)/$(OWN)/$(1)_m1/m1-timing-report.txt \
+	    DDM_M1_START_CLOCKS=$(CURDIR)/$(OWN)/$(1)_m1/start_clocks.txt \
+	    $(PNR) flow/eco/m1_timing.tcl > $(OWN)/$(1)_m1/m1-timing.log 2>&1; then \
+	    line=$$$$(grep -E '^(PASS|FAIL) m1 timing' $(OWN)/$(1)_m1/m1-timing-report.txt | tail -1); \
+	    case "$$$$line" in \
+	      "PASS m1 timing: "*) echo "PASS m1-timing $(1)_m1: $$$${line#PASS m1 timing: }; $$$$(grep -E '^  clk +(setup|hold)' $(OWN)/$(1)_m1/m1-timing-report.txt | awk '{printf "%s%s %s %s -> %s ns", (NR>1?", ":""), $$$$1, $$$$2, $$$$4, $$$$7}')" > $(OWN)/$(1)_m1/m1-timing.txt ;; \
+	      "FAIL m1 timing: "*) echo "FAIL m1-timing $(1)_m1: $$$${line#FAIL m1 timing: }" > $(OWN)/$(1)_m1/m1-timing.txt ;; \
+	      *) echo "FAIL m1-timing $(1)_m1: no PASS or FAIL line in $(OWN)/$(1)_m1/m1-timing-report.txt" > $(OWN)/$(1)_m1/m1-timing.txt ;; \
+	    esac; \
+	  else echo "FAIL m1-timing $(1)_m1: the timing session failed: see $(OWN)/$(1)_m1/m1-timing*.log" > $(OWN)/$(1)_m1/m1-timing.txt; fi; \
+	fi; \
+	cat $(OWN)/$(1)_m1/m1-timing.txt; grep -q '^PASS' $(OWN)/$(1)_m1/m1-timing.txt
+endef
+$(foreach rev,$(M1_REVS),$(eval $(call m1_timing_check_rule,$(rev))))

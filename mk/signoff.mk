@@ -14,11 +14,17 @@ SIGNOFF_RECORD := $(if $(RECORD),--record)
 SIGNOFF_RELEASE := $(if $(RELEASE),--release)
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 
-OWN_CHECKS := test-reset-rtl equiv-cts check-placed check-floorplan \
+OWN_CHECKS := test-reset-rtl check-synth-sha256 equiv-cts check-placed check-floorplan \
   test-scan-base test-reset-base check-clocks-base \
   test-scan-eco test-reset-eco check-clocks-eco \
-  test-scan-fast test-reset-fast check-clocks-fast report-resets
-OWN_NEGATIVE := negative-scan negative-reset negative-clocks negative-floorplan negative-placed negative-equiv negative-equiv-spare negative-equiv-spare-gate negative-equiv-unpaired negative-reset-spare negative-metal
+  test-scan-fast test-reset-fast check-clocks-fast \
+  check-equiv-m1-base check-placed-m1-base check-masks-m1-base test-scan-base_m1 test-reset-base_m1 check-clocks-base_m1 check-m1-timing-base_m1 \
+  check-equiv-m1-eco check-placed-m1-eco check-masks-m1-eco test-scan-eco_m1 test-reset-eco_m1 check-clocks-eco_m1 check-m1-timing-eco_m1 \
+  check-equiv-m1-fast check-placed-m1-fast check-masks-m1-fast test-scan-fast_m1 test-reset-fast_m1 check-clocks-fast_m1 check-m1-timing-fast_m1 \
+  report-resets
+OWN_NEGATIVE := negative-scan negative-reset negative-clocks negative-floorplan negative-placed negative-equiv negative-equiv-spare \
+  negative-equiv-spare-gate negative-equiv-unpaired negative-reset-spare negative-metal negative-synth-sha256 \
+  negative-equiv-m1-unlisted negative-equiv-m1-golden negative-placed-m1 negative-masks negative-m1-scd
 
 # The six revisions: the first stepping's base, eco and fast, and stepping m1's three,
 # each made from its start's routed database by the metal-only change (mk/m1.mk).
