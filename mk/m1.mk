@@ -63,6 +63,9 @@ m1-diff: $(M1_DIFF)
 
 IN_m1_diff := $(M1_NETLISTS) flow/eco/m1_diff.tcl flow/eco/m1_logic.tcl $(COMMON) flow/common.tcl tools/pnr.tcl
 
+# Both reference netlists are made first: the m1 one by its own rule above
+$(STAMPS)/m1_diff: $(M1_NETLISTS)
+
 $(M1_DIFF): $(STAMPS)/m1_diff
 	@mkdir -p $(M1B)/logs
 	@echo "== m1: difference of the reference netlists"
