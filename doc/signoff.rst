@@ -1,41 +1,51 @@
 .. ---------------------------------------------------------------------------
-.. doc/signoff.rst: sign-off of the three revisions and the own checks
+.. doc/signoff.rst: sign-off of the six revisions and the own checks
 .. ---------------------------------------------------------------------------
 
-===============================================
-Ledbury-DDM: sign-off of the three revisions
-===============================================
+=============================================
+Ledbury-DDM: sign-off of the six revisions
+=============================================
 
 1. Scope
 ========
 
-One command, ``make signoff``, rebuilds the three revisions from the committed files
-and judges them: the base at 118.668 MHz, the eco revision at 122.76 MHz and the fast
-revision (the speed grade) at 130.944 MHz. It runs the machine's ``signoff`` command
-on each revision, then the project's own checks, which hold what ``signoff`` does not
-judge. Only SIGNOFF PASS for all three revisions, with every own check passing, signs
+One command, ``make signoff``, rebuilds the six revisions from the committed files and
+judges them: the first stepping's base at 118.668 MHz, eco revision at 122.76 MHz and
+fast revision (the speed grade) at 130.944 MHz, and stepping m1's base_m1, eco_m1 and
+fast_m1 at the same periods, each made from its start by a metal-only change
+(doc/plan.rst, section 13). It runs the machine's ``signoff`` command on each revision,
+then the project's own checks, which hold what ``signoff`` does not judge. Only SIGNOFF
+PASS for all six revisions, with every own check and every views check passing, signs
 the block off; ``make signoff`` exits non-zero otherwise.
 
 2. Configurations
 =================
 
 Each revision has a configuration of its own, so that no run needs a setting on the
-command line. All three include the locked limits and the shared settings, as the
-table shows.
+command line. All six include the locked limits and the shared settings, as the table
+shows. Each names its own design file (``design``) and reference netlist (``[files]
+synth``), since an included file cannot be overridden (DR-19).
 
 ==========================  ==========================================================
 file                        content
 ==========================  ==========================================================
 signoff/ddm.limits.toml     the specification's limits and goals, locked, unchanged
-signoff/common.toml         design, modes, SRAM views, files, scan, crossings, supply
+signoff/common.toml         modes, SRAM views, layout files, scan, crossings, supply
                             feed points (written by ``make power-sources``)
-signoff/ddm.toml            base: ``variant = "base"``, clk period 8.4268 ns, the
+signoff/ddm.toml            base: design.json, build/ddm/1_synth.v,
+                            ``variant = "base"``, clk period 8.4268 ns, the
                             committed views under ``[[rebuilt]]``
 signoff/ddm_eco.toml        eco: ``variant = "eco"``, clk period 8.1459 ns, ``[frozen]``
                             against the base layout, the 4 % goal, the workload at the
                             eco period, the committed views under ``[[rebuilt]]``
 signoff/ddm_fast.toml       fast: ``variant = "fast"``, clk period 7.6368 ns, the same
                             settings as eco at its own period
+signoff/ddm_base_m1.toml,   stepping m1 on base, eco and fast: design_m1.json,
+signoff/ddm_eco_m1.toml,    build/ddm_m1/1_synth.v, ``variant = "REV_m1"``, the
+signoff/ddm_fast_m1.toml    start's period, ``[frozen]`` with ``base_layers``,
+                            ``pins``, ``outline`` and ``clock_tree`` against the
+                            start's layout, the workload at the period, the committed
+                            views under ``[[rebuilt]]``
 signoff/pending             the open items, one row each (section 5)
 ==========================  ==========================================================
 
@@ -56,19 +66,26 @@ step  what                                         output
 2     the ECO rounds of eco and of fast, side by   build/ddm/eco/final.{odb,def,gds},
       side (the layouts of ``make eco`` and        build/ddm/fast/final.{odb,def,gds}
       ``make fast``)
-3     the views of the three revisions with        build/views/REV/
+2a    the metal-only change of stepping m1 on      build/ddm/REV_m1/final.{odb,def,gds}
+      each start (``make m1``, doc/eco.rst,
+      section 11)
+3     the views of the six revisions with          build/views/REV/
       their checks (``make views``,
       doc/integration.rst, section 11)
-4     the whole sign-offs of base, eco and fast,   build/signoff_base, build/signoff_eco,
-      one at a time, each after its revision's     build/signoff_fast; logs in
-      views; their rebuilt check compares the      build/logs/
+4     the whole sign-offs of base, eco, fast,      build/signoff_REV; logs in
+      base_m1, eco_m1 and fast_m1, one at a        build/logs/
+      time, each after its revision's views;
+      their rebuilt check compares the
       committed views in views/REV/ with the
       ones of step 3
 5     own checks of each revision (section 4)      build/own/REV/CHECK.txt
       and the reset report (section 4.1)
-6     each own check on its bad input              build/own/negative/CHECK.txt
-7     summary                                      build/signoff_summary.txt, and the
-                                                   excerpt runs/signoff_summary.txt
+6     each own check on its bad input, and the     build/own/negative/CHECK.txt,
+      views checks on broken copies (``make        build/views/negative/result.txt
+      views-negative``)
+7     summary: the six verdicts, the views         build/signoff_summary.txt, and the
+      checks of each revision, the own checks      excerpt runs/signoff_summary.txt
+      and the negative tests, each a result
 ====  ===========================================  =========================================
 
 ``make signoff`` never writes ``views/``: ``make views-commit`` renews the committed
@@ -91,6 +108,8 @@ target                      what
                             ``make eco`` and ``make views-eco`` (build/signoff_eco)
 ``make signoff-fast``       the same for the fast revision, after ``make fast`` and
                             ``make views-fast`` (build/signoff_fast)
+``make signoff-REV_m1``     the same for an m1 revision, after ``make m1-REV`` and
+                            ``make views-REV_m1`` (build/signoff_REV_m1)
 ``make own-checks``         the own checks of section 4
 ``make own-negative``       their negative tests
 ==========================  ===========================================================
@@ -136,6 +155,25 @@ target                                 holds                                    
                                        domain's reset                                    reset on the other domain's tree
 (the metal-only mode, doc/eco.rst)     refuses an edit that adds, moves or resizes       ``negative-metal``: a resize and an
                                        a cell                                            added buffer
+(the metal-only mode, DR-20)           refuses a change to a used spare flip-flop's      ``negative-m1-scd``: the used spare's
+                                       CLK, RESET_B, SCE, SCD or scan link               SCD moved
+``check-synth-sha256``                 the RTL without ``DDM_M1`` synthesizes to         ``negative-synth-sha256``: a copy with
+                                       release 2.0's netlist (its sha256)                one cell changed
+``check-equiv-m1-REV``                 an m1 layout equals build/ddm_m1/1_synth.v and    ``negative-equiv-m1-unlisted``: an
+                                       the m1 RTL; 44 spares unread, the used one        unlisted spare read;
+                                       paired by the change's list (DR-17)               ``negative-equiv-m1-golden``: base_m1
+                                                                                         against the first stepping's netlist
+``check-placed-m1-REV``                the used spares are exactly the change's list;    ``negative-placed-m1``: an unlisted
+                                       every other spare tied and open (DR-18)           spare off its tie
+``check-masks-m1-REV``                 the GDS layers below Metal1 equal the start's     ``negative-masks``: one cell moved
+                                       (an XOR with no difference)
+``test-scan-REV_m1``,                  scan flush, four-state reset (the used spare a    the negative tests of the first
+``test-reset-REV_m1``,                 functional register, 0 after reset) and clocks    stepping's checks above
+``check-clocks-REV_m1``                of each m1 revision
+``check-m1-timing-REV_m1``             clk setup and hold within 2 % of the period of    ``negative-m1-timing``: base_m1 against
+                                       the start's; the changed pclk paths within the    the fast layout as its start (clk
+                                                                                         setup 0.20 ns apart, over the bound)
+                                       APB budgets, hold at the fast corner
 =====================================  ================================================  ========================================
 
 4.1 Reset report
@@ -166,7 +204,10 @@ itself and the smaller check that stands in.
 =========================
 
 CI runs ``make test`` on a clean checkout (.ci/run). It builds the flow through the
-clock tree stage and runs: the model's tests, the unit tests, the block bench (in the
+clock tree stage and runs: the check of the first stepping's netlist against release
+2.0's and its negative test, sign-off's design, bench, coverage and mutants checks of
+stepping m1 (``test-function-m1``) and the m1 same-cycle negative test
+(``negative-m1-meet``), the model's tests, the unit tests, the block bench (in the
 four-state simulator and in Verilator), sign-off's early checks of the three
 configurations on the clock-tree layout, the equivalence of that layout's netlist to
 the RTL with scan off (``equiv-cts``), the placed-design check and its negative test

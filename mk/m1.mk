@@ -53,7 +53,7 @@ M1_SPEF_base := $(ECO_PROBE_eco)/parasitics
 M1_SPEF_eco := build/signoff_eco_round$(lastword $(ECO_ROUNDS_eco))/parasitics
 M1_SPEF_fast := build/signoff_fast_round$(lastword $(ECO_ROUNDS_fast))/parasitics
 
-.PHONY: m1 m1-diff negative-m1-scd $(foreach rev,$(M1_REVS),m1-$(rev) m1-check-$(rev) m1-timing-$(rev))
+.PHONY: m1 m1-diff negative-m1-scd negative-m1-timing $(foreach rev,$(M1_REVS),m1-$(rev) m1-check-$(rev) m1-timing-$(rev))
 
 m1: $(foreach rev,$(M1_REVS),m1-$(rev))
 
@@ -182,8 +182,39 @@ check-m1-timing-$(1)_m1: $(B)/$(1)_m1/final.odb $(B)/$(1)/final.odb flow/eco/m1_
 	      "FAIL m1 timing: "*) echo "FAIL m1-timing $(1)_m1: $$$${line#FAIL m1 timing: }" > $(OWN)/$(1)_m1/m1-timing.txt ;; \
 	      *) echo "FAIL m1-timing $(1)_m1: no PASS or FAIL line in $(OWN)/$(1)_m1/m1-timing-report.txt" > $(OWN)/$(1)_m1/m1-timing.txt ;; \
 	    esac; \
+	  elif grep -q '^FAIL m1 timing: ' $(OWN)/$(1)_m1/m1-timing-report.txt 2>/dev/null; then \
+	    echo "FAIL m1-timing $(1)_m1: $$$$(grep '^FAIL m1 timing: ' $(OWN)/$(1)_m1/m1-timing-report.txt | tail -1 | sed 's/^FAIL m1 timing: //')" > $(OWN)/$(1)_m1/m1-timing.txt; \
 	  else echo "FAIL m1-timing $(1)_m1: the timing session failed: see $(OWN)/$(1)_m1/m1-timing*.log" > $(OWN)/$(1)_m1/m1-timing.txt; fi; \
 	fi; \
 	cat $(OWN)/$(1)_m1/m1-timing.txt; grep -q '^PASS' $(OWN)/$(1)_m1/m1-timing.txt
 endef
 $(foreach rev,$(M1_REVS),$(eval $(call m1_timing_check_rule,$(rev))))
+
+# Negative test of the m1 timing check: base_m1 compared with the fast revision as if it
+# were its start (fast's clk setup at 8.4268 ns is 0.20 ns above base_m1's, over the
+# bound of 2 % of the period); the check must fail with OVER THE BOUND.
+NEG_M1_TIMING := $(OWN)/negative/m1-timing
+negative-m1-timing: $(B)/base_m1/final.odb $(B)/fast/final.odb flow/eco/m1_timing.tcl
+	@rm -rf $(NEG_M1_TIMING) $(NEG_M1_TIMING).txt
+	@mkdir -p $(NEG_M1_TIMING)
+	@status=0; \
+	for folder in build/signoff_fast/parasitics build/signoff_base_m1/parasitics; do \
+	  test -s $$folder/slow_1p08V_125C.spef -a -s $$folder/fast_1p32V_m40C.spef || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL negative-m1-timing: no parasitics of the whole sign-offs of fast and base_m1" > $(NEG_M1_TIMING).txt; \
+	elif ! DDM_M1_START=$(B)/fast/final.odb DDM_M1_START_PARASITICS=build/signoff_fast/parasitics \
+	  DDM_M1_ODB=$(B)/base_m1/final.odb DDM_M1_PARASITICS=build/signoff_base_m1/parasitics \
+	  DDM_METAL_VARIANT=base_m1 DDM_METAL_PERIOD=$(M1_PERIOD_base) DDM_REPORT=$(CURDIR)/$(NEG_M1_TIMING)/start_clocks.txt DDM_M1_CLOCKS_ONLY=1 \
+	  $(PNR) flow/eco/m1_timing.tcl > $(NEG_M1_TIMING)/start.log 2>&1; then \
+	  echo "FAIL negative-m1-timing: the start's timing session failed ($(NEG_M1_TIMING)/start.log)" > $(NEG_M1_TIMING).txt; \
+	else \
+	  run=0; DDM_M1_START=$(B)/fast/final.odb DDM_M1_START_PARASITICS=build/signoff_fast/parasitics \
+	  DDM_M1_ODB=$(B)/base_m1/final.odb DDM_M1_PARASITICS=build/signoff_base_m1/parasitics \
+	  DDM_METAL_VARIANT=base_m1 DDM_METAL_PERIOD=$(M1_PERIOD_base) DDM_REPORT=$(CURDIR)/$(NEG_M1_TIMING)/report.txt \
+	  DDM_M1_START_CLOCKS=$(CURDIR)/$(NEG_M1_TIMING)/start_clocks.txt \
+	  $(PNR) flow/eco/m1_timing.tcl > $(NEG_M1_TIMING)/run.log 2>&1 || run=$$?; \
+	  if [ $$run -ne 0 ] && grep -q 'OVER THE BOUND' $(NEG_M1_TIMING)/report.txt 2>/dev/null; then \
+	    echo "PASS negative-m1-timing: the check failed as expected (base_m1 against the fast layout as its start): $$(grep -m1 'OVER THE BOUND' $(NEG_M1_TIMING)/report.txt | tr -s ' ')" > $(NEG_M1_TIMING).txt; \
+	  else echo "FAIL negative-m1-timing: the check did not fail on base_m1 against the fast layout (exit $$run)" > $(NEG_M1_TIMING).txt; fi; \
+	fi; \
+	cat $(NEG_M1_TIMING).txt; grep -q '^PASS' $(NEG_M1_TIMING).txt

@@ -24,7 +24,7 @@ OWN_CHECKS := test-reset-rtl check-synth-sha256 equiv-cts check-placed check-flo
   report-resets
 OWN_NEGATIVE := negative-scan negative-reset negative-clocks negative-floorplan negative-placed negative-equiv negative-equiv-spare \
   negative-equiv-spare-gate negative-equiv-unpaired negative-reset-spare negative-metal negative-synth-sha256 \
-  negative-equiv-m1-unlisted negative-equiv-m1-golden negative-placed-m1 negative-masks negative-m1-scd
+  negative-equiv-m1-unlisted negative-equiv-m1-golden negative-placed-m1 negative-masks negative-m1-scd negative-m1-timing
 
 # The six revisions: the first stepping's base, eco and fast, and stepping m1's three,
 # each made from its start's routed database by the metal-only change (mk/m1.mk).
