@@ -13,6 +13,20 @@ ddm-base,setup_slack_ns,0.90236
 ddm-base,synth_cells,36663
 ddm-base,timed_endpoints,36455
 ddm-base,wire_length_um,2.33977e+06
+ddm-base-m1,bench_drain_cycles,1585
+ddm-base-m1,cell_area_um2,857092
+ddm-base-m1,core_area_um2,2.9138e+06
+ddm-base-m1,die_area_um2,2.96672e+06
+ddm-base-m1,excepted_endpoints,3081
+ddm-base-m1,exceptions,62
+ddm-base-m1,hold_slack_ns,0.014527
+ddm-base-m1,max_delays_ns,22
+ddm-base-m1,period_ns,8.4268
+ddm-base-m1,power_mw,47.6979
+ddm-base-m1,setup_slack_ns,0.90236
+ddm-base-m1,synth_cells,36653
+ddm-base-m1,timed_endpoints,36457
+ddm-base-m1,wire_length_um,2.3454e+06
 ddm-eco,bench_drain_cycles,1585
 ddm-eco,cell_area_um2,857092
 ddm-eco,core_area_um2,2.9138e+06
@@ -28,18 +42,46 @@ ddm-eco,setup_slack_ns,0.621461
 ddm-eco,synth_cells,36663
 ddm-eco,timed_endpoints,36455
 ddm-eco,wire_length_um,2.33977e+06
+ddm-eco-m1,bench_drain_cycles,1585
+ddm-eco-m1,cell_area_um2,857092
+ddm-eco-m1,core_area_um2,2.9138e+06
+ddm-eco-m1,die_area_um2,2.96672e+06
+ddm-eco-m1,excepted_endpoints,3081
+ddm-eco-m1,exceptions,62
+ddm-eco-m1,hold_slack_ns,0.014527
+ddm-eco-m1,max_delays_ns,22
+ddm-eco-m1,period_ns,8.1459
+ddm-eco-m1,power_mw,49.3242
+ddm-eco-m1,setup_slack_ns,0.621461
+ddm-eco-m1,synth_cells,36653
+ddm-eco-m1,timed_endpoints,36457
+ddm-eco-m1,wire_length_um,2.3454e+06
 ddm-fast,bench_drain_cycles,1585
-ddm-fast,cell_area_um2,857121
+ddm-fast,cell_area_um2,857152
 ddm-fast,core_area_um2,2.9138e+06
 ddm-fast,die_area_um2,2.96672e+06
-ddm-fast,eco_changed_pct,0.0046013
+ddm-fast,eco_changed_pct,0.0207058
 ddm-fast,excepted_endpoints,3081
 ddm-fast,exceptions,62
 ddm-fast,hold_slack_ns,0.046641
 ddm-fast,max_delays_ns,22
 ddm-fast,period_ns,7.6368
-ddm-fast,power_mw,52.6001
-ddm-fast,setup_slack_ns,0.112339
+ddm-fast,power_mw,52.6014
+ddm-fast,setup_slack_ns,0.314875
 ddm-fast,synth_cells,36663
 ddm-fast,timed_endpoints,36455
-ddm-fast,wire_length_um,2.33978e+06
+ddm-fast,wire_length_um,2.33984e+06
+ddm-fast-m1,bench_drain_cycles,1585
+ddm-fast-m1,cell_area_um2,857152
+ddm-fast-m1,core_area_um2,2.9138e+06
+ddm-fast-m1,die_area_um2,2.96672e+06
+ddm-fast-m1,excepted_endpoints,3081
+ddm-fast-m1,exceptions,62
+ddm-fast-m1,hold_slack_ns,0.014527
+ddm-fast-m1,max_delays_ns,22
+ddm-fast-m1,period_ns,7.6368
+ddm-fast-m1,power_mw,52.6025
+ddm-fast-m1,setup_slack_ns,0.314875
+ddm-fast-m1,synth_cells,36653
+ddm-fast-m1,timed_endpoints,36457
+ddm-fast-m1,wire_length_um,2.34547e+06

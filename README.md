@@ -8,9 +8,12 @@ samples), turns the dumps through a ping-pong corner-turn memory, forms 32 Doppl
 bins per lag with a streaming 32-point FFT, accumulates their power noncoherently
 into 32-bit bins, and streams each map on a 64-bit AXI4-Stream master. An APB
 register file on its own clock sets the NCO, the sub-block length and the integration
-count. Six 512 x 64 SRAMs hold the corner turn (four) and the bins (two). Three
+count. Six 512 x 64 SRAMs hold the corner turn (four) and the bins (two). Six
 revisions are delivered: base at 118.668 MHz, eco at 122.76 MHz and the speed grade
-fast at 130.944 MHz, the last two made from the routed base by timing ECO rounds.
+fast at 130.944 MHz, the last two made from the routed base by timing ECO rounds; and
+stepping m1 of each (base_m1, eco_m1, fast_m1), one functional change (CTRL bit 12
+`IE_BINSAT`, ID version 0x02) made in the metal layers alone with the base's spare
+cells.
 
 <img src="runs/layout.png" alt="routed base layout" width="480">
 
@@ -20,45 +23,72 @@ macros BIN0 and BIN1 facing each other across the stream channel on the east edg
 
 ## Targets and measured results
 
-Release 2.0 is the second base, laid out again from the same frozen netlist with 45
-groups of spare cells and reset trees held through every repair, and the eco and fast
-revisions made again from it by their rounds (doc/plan.rst, section 12). Every 2.0
-figure below comes from the release 2.0 run: `make signoff RELEASE=1` on a clean
-checkout of commit da597a9, whole sign-offs with the release bars
-(runs/records/signoff_release_2_0.rst, runs/signoff_summary.txt, runs/signoff_base.txt,
-runs/signoff_eco.txt, runs/signoff_fast.txt, runs/reset_trees.txt). The figure in
-brackets is release 1.1's (commit e6f63b4, runs/records/signoff_release_1_1.rst), the
-last release without spare cells. Sign-off means the machine's `signoff` command; "own
-check" means the project's own scripts that `make signoff` runs as well
-(doc/signoff.rst).
+Release 3.0 adds stepping m1 (doc/plan.rst, section 13; doc/interface.rst, section 7)
+beside the first stepping's three revisions, and raises the fast grade's margin by a
+second ECO round (doc/eco.rst, section 7.7). Base and eco keep release 2.0's layouts,
+views and figures; fast keeps release 2.0's base layers and adds round 2's seven gate
+sizes. The figures below come from the whole sign-offs with `--record` that wrote
+runs/signoff.csv for this release: of fast at commit a90b489 and of base_m1, eco_m1 and
+fast_m1 at commit 5d96fd2 (runs/records/fast_round2.rst,
+runs/records/stepping_m1.rst); base and eco keep release 2.0's layouts and figures. The
+clean `make signoff RELEASE=1` of the release follows and is recorded in
+runs/records/signoff_release_3_0.rst. The figure in brackets is release 2.0's
+(commit da597a9, runs/records/signoff_release_2_0.rst), the last release before m1.
+Sign-off means the machine's `signoff` command; "own check" means the project's own
+scripts that `make signoff` runs as well (doc/signoff.rst).
+
+### First stepping: base, eco, fast
 
 | target | limit | base (118.668 MHz) | eco (122.76 MHz) | fast (130.944 MHz) | source |
 |---|---|---|---|---|---|
-| sample clock, slow corner with OCV | 8.4268 / 8.1459 / 7.6368 ns | setup slack +0.902 ns (+0.576) | +0.621 ns (+0.295) | +0.112 ns (+0.282) | sign-off slack |
-| hold, slow and fast corners | 50 ps uncertainty | +0.047 ns at the fast corner (+0.032) | +0.047 ns (+0.032) | +0.047 ns (+0.056) | sign-off slack |
+| sample clock, slow corner with OCV | 8.4268 / 8.1459 / 7.6368 ns | setup slack +0.902 ns (+0.902) | +0.621 ns (+0.621) | +0.315 ns (+0.112) | sign-off slack |
+| hold, slow and fast corners | 50 ps uncertainty | +0.047 ns at the fast corner (+0.047) | +0.047 ns (+0.047) | +0.047 ns (+0.047) | sign-off slack |
 | APB clock | 50 MHz, asynchronous | met (met) | met (met) | met (met) | sign-off slack, constrained |
 | scan shift | 25 MHz, both clocks | met (met) | met (met) | met (met) | sign-off slack (mode shift) |
 | port budgets | 4.1 / 3.3 / 8 ns from the clock pin | held (held) | held (held) | held (held) | sign-off sdc |
-| pclk reset through the clear of `u_apb.ap_*` into `u_cfg_rx.hold` | 8.0 ns bound (doc/crossings.rst, section 7) | +5.648 ns slow, +7.086 ns fast (+4.840, +6.772) | the same (the same) | the same (the same) | sign-off slack, functional mode |
-| clock insertion / skew, every clk and pclk sink incl. SRAM pins | 2.7 ns / 0.6 ns | clk 1.826 / 0.415 ns (1.989 / 0.524); pclk 0.777 / 0.065 ns (0.792 / 0.044) | the same tree | the same tree | own check check-clocks |
-| reset trees: cells to a pin, latest release after the synchronizer (slow) | at most 6 cells, 3.0 ns | clk reset 4 cells, 2.242 ns (5 to 26 cells, 4.94 ns); pclk reset 3 cells, 1.049 ns | the same trees | the same trees | runs/reset_trees.txt (make report-resets) |
-| reset release: recovery / removal | met at every corner; recovery not below 1.1's | clk reset +5.211 / +0.457 ns (+2.452 / +0.439) | +4.930 / +0.457 ns (+2.171 / +0.439) | +4.421 / +0.457 ns (+1.662 / +0.439) | sign-off slack; make report-resets |
-| starting utilization, outline | 54 % at about 1.4:1 | 54.21 % with the spares (53.92 %), die 2033.28 x 1459.08 um (1.394:1), fixed since the RTL freeze; 60.3 % after routing (60.0 %) | same die | same die | own check check-floorplan |
-| static IR drop | 3 % per rail | 0.061 % (0.062 %) | 0.063 % (0.064 %) | 0.067 % (0.069 %) | sign-off ir |
-| layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | held (held) | held (held) | held (held) | sign-off routing, own check check-placed |
-| size | about 32,000 cells (estimate); corrected plan 31,665 synthesized at LAGS = 48 (doc/plan.rst, section 10) | 36,663 synthesized, 43,466 placed incl. 630 spare cells (43,002) | 43,466 (43,002) | 43,468 (43,006) | sign-off size, placement |
+| pclk reset through the clear of `u_apb.ap_*` into `u_cfg_rx.hold` | 8.0 ns bound (doc/crossings.rst, section 7) | +5.648 ns slow, +7.086 ns fast (the same) | the same | the same | sign-off slack, functional mode |
+| clock insertion / skew, every clk and pclk sink incl. SRAM pins | 2.7 ns / 0.6 ns | clk 1.826 / 0.415 ns; pclk 0.777 / 0.065 ns (the same) | the same tree | the same tree | own check check-clocks |
+| reset trees: cells to a pin, latest release after the synchronizer (slow) | at most 6 cells, 3.0 ns | clk reset 4 cells, 2.242 ns; pclk reset 3 cells, 1.049 ns (the same) | the same trees | the same trees | runs/reset_trees.txt (make report-resets) |
+| reset release: recovery / removal | met at every corner; recovery not below release 1.1's | clk reset +5.211 / +0.457 ns (the same) | +4.930 / +0.457 ns (the same) | +4.420 / +0.455 ns (+4.421 / +0.457) | sign-off slack; make report-resets |
+| starting utilization, outline | 54 % at about 1.4:1 | 54.21 % with the spares, die 2033.28 x 1459.08 um (1.394:1), fixed since the RTL freeze; 60.3 % after routing | same die | same die | own check check-floorplan |
+| static IR drop | 3 % per rail | 0.061 % (0.061 %) | 0.063 % (0.063 %) | 0.067 % (0.067 %) | sign-off ir |
+| layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | held | held | held | sign-off routing, own check check-placed |
+| size | about 32,000 cells (estimate); corrected plan 31,665 synthesized at LAGS = 48 (doc/plan.rst, section 10) | 36,663 synthesized, 43,466 placed incl. 630 spare cells (the same) | 43,466 | 43,468 | sign-off size, placement |
 | spare cells | a group on a staggered grid, about 1 % of the cell area | 45 groups of 11 cells and 3 tie cells, 0.97 % of the placed cell area; 43 flip-flops on clk, 2 on pclk | the same | the same | own check check-placed, runs/spares.txt |
-| drain of an integration | at most 2,150 cycles | 1,585 cycles (1,585) | 1,585 (1,585) | 1,585 (1,585) | sign-off goals |
-| ECO changes | at most 4 % of instances; no new flip-flop; logic, pins, macros, tree frozen | | 0 added, resized, moved or removed, 0 nets routed again (0; one net routed again) | 2 added, 0 resized, moved or removed (0.0046 %), 4 nets routed again (4 added, 0.0093 %) | sign-off frozen, goals |
-| ECO rounds proved equivalent | to the synthesized netlist and the RTL | | round 1: equivalent, 45 spare registers read by nothing | round 1: equivalent, 45 spare registers read by nothing | equivalence stage of each round |
-| ECO exposure (DR-8) | within the 4 % allowance | at 8.1459 ns: 0 ends, 0 cells (0, 0); at 7.6368 ns: 0 ends, 0 cells (1 end, 21 cells) | | | runs/eco_exposure.txt, runs/fast_exposure.txt |
+| drain of an integration | at most 2,150 cycles | 1,585 cycles | 1,585 | 1,585 | sign-off goals |
+| ECO changes | at most 4 % of instances; no new flip-flop; logic, pins, macros, tree frozen | | 0 added, resized, moved or removed (the same) | 2 added, 7 resized, 0 moved or removed (0.0207 %; 2 added, 0.0046 %), 24 nets routed again | sign-off frozen, goals |
+| ECO rounds proved equivalent | to the synthesized netlist and the RTL | | round 1: equivalent | rounds 1 and 2: equivalent | equivalence stage of each round |
 | committed views | equal to a fresh build | rebuilt 8 of 8 | rebuilt 8 of 8 | rebuilt 8 of 8 | sign-off rebuilt |
 | function | the bench against the bit-exact model | 12 runs pass; coverage and mutants above their bars | same | same | sign-off bench, coverage, mutants |
-| own checks | scan flush, four-state reset, clocks, floorplan, placed design, equivalence, each with its negative test | all pass | all pass | all pass | runs/signoff_summary.txt |
 
-Power at the workload: 47.7 mW (47.1) in base, 49.3 mW (48.7) in eco, 52.6 mW (52.0) in
-fast, sign-off power; the 45 spare flip-flops add clock and sequential power
-(runs/records/base_2_0.rst, section 4).
+Power at the workload: 47.7 mW in base, 49.3 mW in eco, 52.6 mW in fast (the same in
+release 2.0), sign-off power.
+
+### Stepping m1: base_m1, eco_m1, fast_m1
+
+Each m1 revision is its start's routed database with the metal-only change of
+flow/eco/m1_change.tcl (doc/eco.rst, section 11): 13 spare cells of groups 33, 34, 43
+and 44 rewired (`spare_44_ff`, on `pclk`, holds IE_BINSAT), 26 nets routed again, 5,650
+um of wire added; no cell added, moved, resized or removed. The figure in brackets is
+its start's in this run.
+
+| target | limit | base_m1 (118.668 MHz) | eco_m1 (122.76 MHz) | fast_m1 (130.944 MHz) | source |
+|---|---|---|---|---|---|
+| sample clock setup, slow corner | as the start; within 2 % of the period of the start's | +0.902 ns (+0.902) | +0.621 ns (+0.621) | +0.315 ns (+0.315) | sign-off slack; own check check-m1-timing |
+| clk hold, fast corner | within 2 % of the start's | +0.047 ns (+0.047) | +0.047 ns (+0.047) | +0.047 ns (+0.047) | own check check-m1-timing |
+| worst hold, all clocks | 50 ps uncertainty | +0.015 ns, `pclk` at `u_apb.prdata_q[1]` from `paddr[7]` (+0.047) | +0.015 ns, the same path (+0.047) | +0.015 ns, the same path (+0.047) | sign-off slack |
+| changed `pclk` paths | APB budgets (8 ns in and out of the pin), hold at the fast corner | setup +6.087 ns or more, hold +0.015 ns or more | the same paths | the same paths | own check check-m1-timing |
+| base layers, pins, outline, clock tree | unchanged against the start | kept (frozen 4 of 4), 0 cells added, moved, resized or removed | the same | the same | sign-off frozen |
+| masks below Metal1 | equal to the start's GDS | XOR empty | XOR empty | XOR empty | own check check-masks-m1 |
+| equivalence | to the m1 reference netlist and RTL | sign-off equiv and rtl pass; own: 44 spares unread, `spare_44_ff` paired with `u_apb.ie_binsat` by list | the same | the same | sign-off equiv, rtl; own check check-equiv-m1 |
+| function | the bench against the model's m1 cases | 12 m1 runs pass on the RTL and the routed netlist; coverage 99.79 % of lines, 99.52 % of branches; mutants 29 of 30 and 19 of 20 | same | same | sign-off bench, gatesim, coverage, mutants |
+| scan, reset, clocks | as the first stepping | 9 of 9 chains; the used spare 0 after reset; clk 1.826 / 0.415 ns | the same | the same | own checks |
+| static IR drop, power | 3 % per rail | 0.061 %, 47.7 mW | 0.063 %, 49.3 mW | 0.067 %, 52.6 mW | sign-off ir, power |
+| committed views | equal to a fresh build | rebuilt 8 of 8 | rebuilt 8 of 8 | rebuilt 8 of 8 | sign-off rebuilt |
+
+The RTL without the define `DDM_M1` synthesizes to release 2.0's netlist (sha256
+cd5d66e3...9b26; own check check-synth-sha256, in `make test`), so the first stepping's
+layouts and views stay release 2.0's.
 
 ## What is closed and what is open
 
@@ -68,9 +98,21 @@ Closed:
   (12 runs) passes bit for bit against the model, in the four-state simulator and in
   Verilator; coverage and mutants meet their bars (29 of 30 and 19 of 20 caught; the
   two survivors are proved equivalent in doc/verification.rst, section 11).
-- The three revisions signed off with the release bars by one `make signoff RELEASE=1`
-  from a clean checkout, with every own check passing and shown failing on a bad input
-  (doc/signoff.rst, doc/checks.rst).
+- The six revisions signed off with the release bars by one `make signoff RELEASE=1`
+  from a clean checkout, with every own check and every views check passing, each own
+  check shown failing on a bad input (doc/signoff.rst, doc/checks.rst).
+- Stepping m1 (doc/plan.rst, section 13): the define `DDM_M1` in the RTL, its
+  reference netlist, the model's m1 cases and twelve bench runs (design_m1.json), and
+  the metal-only change on base, eco and fast (doc/eco.rst, section 11), with the own
+  equivalence by pairing list (DR-17), the placed-design check with the change's list of
+  used spares (DR-18), each revision's own design file and reference netlist in its
+  sign-off configuration (DR-19), the mode's rule for spare flip-flops and its refusal of
+  a moved scan input (DR-20), the mask check below Metal1 and the m1 timing check
+  (doc/design_review.rst, section 6). Software tells the steppings apart by ID
+  (doc/integration.rst, section 12).
+- Fast round 2 (doc/eco.rst, section 7.7; runs/records/fast_round2.rst): seven gate
+  sizes from the paths of the ends under 0.30 ns raise the fast grade's setup slack
+  from +0.112 to +0.315 ns, above release 1.1's +0.282 ns.
 - Spare cells (doc/plan.rst, section 12.1): 45 groups on a staggered 200 um grid,
   fixed before placement, with tie cells of their own; their flip-flops on clock and
   reset trees of their domain and on the scan chains; the equivalence check accepts
@@ -85,12 +127,12 @@ Closed:
   and passed nine sign-off checks with `base_layers`, `pins`, `outline`, `clock_tree`
   and `logic` frozen (runs/records/metal_trial.rst).
 - eco and fast made again from the second base by their rounds: eco needs no change,
-  fast adds two wire buffers (doc/eco.rst, sections 6 and 7;
-  runs/records/rounds_2_0.rst).
+  fast adds two wire buffers in round 1 and seven sizes in round 2 (doc/eco.rst,
+  sections 6 and 7; runs/records/rounds_2_0.rst, runs/records/fast_round2.rst).
 - The path from the `pclk` reset through the clear of `u_apb.ap_*` into
-  `u_cfg_rx.hold` is timed in sign-off's functional mode in all three revisions
+  `u_cfg_rx.hold` is timed in sign-off's functional mode in all six revisions
   (constraints/ddm_func_resets.sdc, doc/crossings.rst, section 7).
-- Hand-off views of the three revisions (`make views`): GDS, LEF abstract that obstructs
+- Hand-off views of the six revisions (`make views`): GDS, LEF abstract that obstructs
   Metal1 to Metal5 and TopMetal1 apart from the supply pins, Liberty per corner,
   netlist, SPEF, SDC by mode (doc/integration.rst). LEF, Liberty, netlist and SDC are
   committed in views/, with the checksums of GDS and SPEF, and sign-off's rebuilt check
@@ -103,20 +145,29 @@ Open, and weak points:
   synthesized cells; the netlist has 36,663 (the array, FFT and control units are
   larger than planned), and placement adds the clock tree, scan enable tree, tie cells,
   timing and hold buffers (doc/plan.rst, section 10; runs/cell_growth.txt).
-- The fast grade's margin: +0.112 ns at 7.6368 ns on the status logic of `u_nci`
-  (`u_nci.s3_pair` to `u_nci.ev_bin_sat`); the SRAM read paths leave +0.442 ns, so with
-  the macros and the tree frozen no grade of this base closes below about 7.19 ns
-  (doc/eco.rst, section 7.4).
-- Thin hold margins: +0.047 ns at the fast corner in all three revisions, at an SRAM
-  data input of CT0 (sign-off scales the wire capacitance by 0.88 at the fast corner;
-  runs/records/setup_gap.rst).
+- The fast grade's margin: +0.315 ns at 7.6368 ns after round 2, at `m_axis_tvalid`,
+  held by the hold chain that the short branch from `m_axis_tready` needs; next come the
+  `u_nci` status ends (+0.367 ns) and the SRAM read paths (+0.442 ns), so with the macros
+  and the tree frozen no grade of this base closes below about 7.19 ns (doc/eco.rst,
+  section 7.7).
+- Thin hold margins: +0.047 ns of `clk` at the fast corner in all six revisions, at an
+  SRAM data input of CT0 (sign-off scales the wire capacitance by 0.88 at the fast
+  corner; runs/records/setup_gap.rst); in the m1 revisions the changed `pclk` path from
+  `paddr[7]` to `u_apb.prdata_q[1]` has +0.015 ns, the worst hold of those revisions. A
+  spare buffer or inverter pair in front of `spare_43_aoi` would add margin; the change
+  does not use one.
+- Stepping m1's same-cycle case (BIN_SAT set and cleared in one `pclk` cycle) rests on
+  a cycle constant of the case generator (`MEET_BIN_SAT`), found by a probe of the
+  bench; `make negative-m1-meet` fails loudly if the RTL's timing moves it
+  (doc/verification.rst, section 12).
+- The m1 change's own simulation of the two reference netlists (3,072 random vectors)
+  finds the difference; the proof is sign-off's equivalence and the own equivalence.
+- The mask check compares every layer below Metal1 and the other layers that are not
+  metal; text labels are left out, and neither GDS holds fill shapes on those layers.
 - Figures worse than release 1.1's, each with its cause in runs/records/base_2_0.rst,
   section 4: power +0.58 mW in base (the spare flip-flops' clock pins), pclk skew
   0.065 ns against 0.044 ns (the two spare flip-flops at the west edge of the APB area),
   hold at the typical corner and in shift mode 0.01 ns lower, wire length +1.1 %.
-- A spare flip-flop that a later change uses becomes a read register, which the
-  equivalence against the synthesized netlist then fails by design: such a change needs
-  the netlist of its new RTL as its reference (doc/equivalence.rst).
 - The placement blockage west of the bin macros is at 20 % density: at 40 % and 30 %
   one gcell edge by BIN1's north-west corner stayed one track over with the spare groups
   in place (runs/records/base_2_0.rst, section 2); the margin there is small.
@@ -136,10 +187,8 @@ Open, and weak points:
   `test_mode` at 0. The dr7_overrun run that kills mutants 32, 91 and 96 is tuned to a
   cycle of the drain and fails loudly if the drain's timing changes.
 - `rst_n` needs a low time of at least 80 ns (doc/integration.rst, section 6).
-- The views' own checks (VIEWS PASS) run in `make signoff` but the summary does not
-  count them; the rebuilt check compares the committed views.
-- CI runs `make test` (about 6 minutes: 323 s in a clean dry run of commit da597a9); the whole sign-offs run in `make signoff`
-  (56 minutes in the release run), not in CI.
+- CI runs `make test` (9 minutes in a dry run of commit 5d96fd2 on a clone whose flow was built); the whole sign-offs run in `make signoff`
+  (56 minutes for three revisions in the release 2.0 run), not in CI.
 
 ## Layout of the repository
 
@@ -155,7 +204,7 @@ The table lists the folders and what they hold.
 | flow/ | the flow's Tcl, one script per stage, and the ECO rounds (flow/eco) |
 | mk/ | the Makefile's parts: flow, eco, checks, simulations, views, sign-off |
 | tools/ | the design tools' commands, versions and log excerpts (tools/README.rst) |
-| signoff/ | sign-off configurations of the three revisions, locked limits, open items |
+| signoff/ | sign-off configurations of the six revisions, locked limits, open items |
 | doc/ | specification (plan.rst), interface, units, FFT, crossings, verification, review findings, integration, equivalence, checks, sign-off, ECO |
 | runs/ | run records (runs/index.rst), report excerpts and pictures |
 | views/ | the committed hand-off views of each revision, generated by `make views-commit` (views/README.rst) |
@@ -169,22 +218,26 @@ OpenSTA, Yosys, KLayout, Verilator, Python 3 with numpy and pytest, and the IHP 
 kit under `$PDK_ROOT`. `build/` must be a link to a folder under /var/cache.
 
 - Test command: `make test`. It runs the model's tests, the unit tests, the block bench,
-  sign-off's early checks of the three configurations on the clock-tree layout, the
-  equivalence of that layout to the RTL, the placed-design check and its negative test,
-  and sign-off's design, bench, coverage and mutants checks. CI runs `.ci/run`, which
+  sign-off's early checks of the three first-stepping configurations on the clock-tree
+  layout, the equivalence of that layout to the RTL, the placed-design check and its
+  negative test, the check that the RTL without `DDM_M1` gives release 2.0's netlist
+  and its negative test, and sign-off's design, bench, coverage and mutants checks of
+  both steppings (design.json and design_m1.json). CI runs `.ci/run`, which
   installs what it uses and calls `make test`.
 - `make` builds every flow result of the base from the committed files (synthesis to
   GDS and the reports in runs/); `make STAGE` stops at a stage (synth, floorplan,
   scan_swap, pdn, spares, scan_stitch, place, cts, repair, groute, route, stream).
 - `make eco`, `make fast`: the ECO rounds of each revision on the routed base
   (build/ddm/eco, build/ddm/fast).
-- `make signoff`: the three revisions built, signed off and checked (doc/signoff.rst);
+- `make synth-m1`, `make m1`: the m1 reference netlist and the metal-only change of
+  stepping m1 on base, eco and fast (build/ddm/REV_m1; doc/eco.rst, section 11).
+- `make signoff`: the six revisions built, signed off and checked (doc/signoff.rst);
   `RELEASE=1` runs the whole sign-offs with the release bars, `RECORD=1` renews
-  runs/signoff.csv; 56 minutes in the release run.
+  runs/signoff.csv.
 - `make trial`, `make negative-metal`: the metal-only trial (not delivered) and the
   mode's refusal (doc/eco.rst, section 10).
 - `make report-resets`: the reset distribution of each routed revision
   (runs/reset_trees.txt), after its sign-off.
-- `make views`: the hand-off views of the three revisions in build/views/REVISION.
+- `make views`: the hand-off views of the six revisions in build/views/REVISION.
 - `make views-commit`: the same, then copies the committed views into views/REVISION;
   run it and commit views/ whenever a layout changes.
