@@ -276,6 +276,26 @@ The rows are in the order of the runs.
      - 857,092 (base, eco); 857,121 (fast)
      - da597a9
      - release 2.0: SIGNOFF PASS ddm-base, ddm-eco, ddm-fast; 28 of 28 own results
+   * - records/fast_round2.rst
+     - fast round 2 on round 1's database (``make fast``): seven gate sizes from the paths of the ends under 0.30 ns; sign-off --only slack,electrical,frozen,equiv,routing,antenna,placement,goals, then the whole sign-off with ``--record``
+     - +0.315 (7.6368; +0.112 before)
+     - 0.000
+     - +0.047 (fast corner)
+     - 0
+     - 0
+     - 857,152 (2 added, 7 resized over both rounds, 0.0207 %)
+     - 879c66a, b00e4d3; record run a90b489
+     - SIGNOFF PASS ddm-fast; equivalent; frozen logic, pins, outline, clock_tree, placement kept
+   * - records/stepping_m1.rst
+     - stepping m1 by metal only on base, eco and fast (``make m1``): 13 spare cells rewired, 26 nets routed again; whole sign-offs with ``--record``
+     - +0.902 (base_m1), +0.621 (eco_m1), +0.315 (fast_m1)
+     - 0.000
+     - +0.0145 (changed pclk path; clk +0.047)
+     - 0
+     - 0
+     - 857,092 (base_m1, eco_m1); 857,152 (fast_m1); none added, moved or resized
+     - 5d96fd2
+     - SIGNOFF PASS ddm-base-m1, ddm-eco-m1, ddm-fast-m1; frozen base_layers, pins, outline, clock_tree kept; masks below Metal1 equal the start's
 
 4. Records
 ==========
@@ -301,3 +321,5 @@ The records of the rows above, in the same order:
 * runs/records/rounds_2_0.rst
 * runs/records/metal_trial.rst (runs A and B)
 * runs/records/signoff_release_2_0.rst
+* runs/records/fast_round2.rst
+* runs/records/stepping_m1.rst
