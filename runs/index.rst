@@ -296,6 +296,16 @@ The rows are in the order of the runs.
      - 857,092 (base_m1, eco_m1); 857,152 (fast_m1); none added, moved or resized
      - 5d96fd2
      - SIGNOFF PASS ddm-base-m1, ddm-eco-m1, ddm-fast-m1; frozen base_layers, pins, outline, clock_tree kept; masks below Metal1 equal the start's
+   * - records/signoff_release_3_0.rst
+     - whole sign-offs of the six revisions with the release bars, the views checks and the own checks (``make signoff RELEASE=1``, clean checkout)
+     - +0.902 (base, base_m1), +0.621 (eco, eco_m1), +0.315 (fast, fast_m1)
+     - 0.000
+     - +0.047 (first stepping); +0.0145 (m1, changed pclk path)
+     - 0
+     - 0
+     - 857,092 (base, eco, base_m1, eco_m1); 857,152 (fast, fast_m1)
+     - 377eb2c
+     - release 3.0: SIGNOFF PASS for all six; 67 of 67 results
 
 4. Records
 ==========
@@ -323,3 +333,4 @@ The records of the rows above, in the same order:
 * runs/records/signoff_release_2_0.rst
 * runs/records/fast_round2.rst
 * runs/records/stepping_m1.rst
+* runs/records/signoff_release_3_0.rst

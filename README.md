@@ -27,12 +27,13 @@ Release 3.0 adds stepping m1 (doc/plan.rst, section 13; doc/interface.rst, secti
 beside the first stepping's three revisions, and raises the fast grade's margin by a
 second ECO round (doc/eco.rst, section 7.7). Base and eco keep release 2.0's layouts,
 views and figures; fast keeps release 2.0's base layers and adds round 2's seven gate
-sizes. The figures below come from the whole sign-offs with `--record` that wrote
-runs/signoff.csv for this release: of fast at commit a90b489 and of base_m1, eco_m1 and
-fast_m1 at commit 5d96fd2 (runs/records/fast_round2.rst,
-runs/records/stepping_m1.rst); base and eco keep release 2.0's layouts and figures. The
-clean `make signoff RELEASE=1` of the release follows and is recorded in
-runs/records/signoff_release_3_0.rst. The figure in brackets is release 2.0's
+sizes. Every 3.0 figure below comes from the release 3.0 run: `make signoff RELEASE=1`
+on a clean checkout of commit 377eb2c, whole sign-offs of all six revisions with the
+release bars, 67 of 67 results passed in 111 minutes
+(runs/records/signoff_release_3_0.rst, runs/signoff_summary.txt, runs/signoff_REV.txt,
+runs/reset_trees.txt); the whole sign-offs with `--record` of the same layouts before it
+gave the same figures (runs/records/fast_round2.rst, runs/records/stepping_m1.rst). The
+figure in brackets is release 2.0's
 (commit da597a9, runs/records/signoff_release_2_0.rst), the last release before m1.
 Sign-off means the machine's `signoff` command; "own check" means the project's own
 scripts that `make signoff` runs as well (doc/signoff.rst).
@@ -70,7 +71,7 @@ Each m1 revision is its start's routed database with the metal-only change of
 flow/eco/m1_change.tcl (doc/eco.rst, section 11): 13 spare cells of groups 33, 34, 43
 and 44 rewired (`spare_44_ff`, on `pclk`, holds IE_BINSAT), 26 nets routed again, 5,650
 um of wire added; no cell added, moved, resized or removed. The figure in brackets is
-its start's in this run.
+its start's in the release 3.0 run.
 
 | target | limit | base_m1 (118.668 MHz) | eco_m1 (122.76 MHz) | fast_m1 (130.944 MHz) | source |
 |---|---|---|---|---|---|
@@ -187,8 +188,13 @@ Open, and weak points:
   `test_mode` at 0. The dr7_overrun run that kills mutants 32, 91 and 96 is tuned to a
   cycle of the drain and fails loudly if the drain's timing changes.
 - `rst_n` needs a low time of at least 80 ns (doc/integration.rst, section 6).
-- CI runs `make test` (9 minutes in a dry run of commit 5d96fd2 on a clone whose flow was built); the whole sign-offs run in `make signoff`
-  (56 minutes for three revisions in the release 2.0 run), not in CI.
+- In the release 3.0 run, sign-off's lock check was not applicable in the base and eco
+  sign-offs: the clone had no locked files beside it when they started. It passed in the
+  other four, and in `signoff run ... --only lock` of base and eco on the same clone
+  afterwards (runs/records/signoff_release_3_0.rst, section 1).
+- CI runs `make test` (565 s in a clean dry run of commit 377eb2c with an empty HOME);
+  the whole sign-offs run in `make signoff` (111 minutes for six revisions in the release
+  3.0 run), not in CI.
 
 ## Layout of the repository
 
@@ -233,7 +239,7 @@ kit under `$PDK_ROOT`. `build/` must be a link to a folder under /var/cache.
   stepping m1 on base, eco and fast (build/ddm/REV_m1; doc/eco.rst, section 11).
 - `make signoff`: the six revisions built, signed off and checked (doc/signoff.rst);
   `RELEASE=1` runs the whole sign-offs with the release bars, `RECORD=1` renews
-  runs/signoff.csv.
+  runs/signoff.csv; 111 minutes in the release 3.0 run.
 - `make trial`, `make negative-metal`: the metal-only trial (not delivered) and the
   mode's refusal (doc/eco.rst, section 10).
 - `make report-resets`: the reset distribution of each routed revision
