@@ -22,6 +22,12 @@ that build that holds each figure is named beside it: ``build/signoff_REVISION/r
 for the sign-offs, ``build/views/REVISION/checks.txt`` for the views, ``build/own/`` for
 the project's own checks and ``runs/`` for the flow's reports.
 
+Release 3.0 (``make signoff RELEASE=1`` on a clean checkout of commit 377eb2c;
+runs/records/signoff_release_3_0.rst) keeps the base and eco layouts and views of
+release 2.0, gives the fast revision a second round (:doc:`eco`, section 7.7: setup
++0.315 ns at 7.6368 ns, its views renewed) and adds the three m1 revisions of section
+12; the figures of fast's round 2 and of the m1 revisions come from that run.
+
 The second base replaces the first base of releases 1.0 and 1.1 (commits 7d02e77 and
 e6f63b4, runs/records/signoff_release.rst and runs/records/signoff_release_1_1.rst). It
 keeps the die, the pins, the macros, the supply grid and the SDC, and adds 45 groups of
