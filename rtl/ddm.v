@@ -2,7 +2,11 @@
 // rtl/ddm.v: top level of the delay-Doppler map correlator
 // ----------------------------------------------------------------------------
 module ddm #(
+`ifdef DDM_LAGS64
+  parameter LAGS = 64
+`else
   parameter LAGS = 48
+`endif
 ) (
   input  wire        clk,
   input  wire        rst_n,
