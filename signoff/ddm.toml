@@ -3,11 +3,12 @@
 # ---------------------------------------------------------------------------------
 # signoff run signoff/ddm.toml
 
-include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
+include = ["signoff/ddm.limits.toml", "signoff/common.toml", "signoff/ddm_supply.toml"]
 name = "ddm-base"
 design = "design.json"
 
 [vars]
+level = "ddm"
 variant = "base"
 clk_period = "8.4268"
 

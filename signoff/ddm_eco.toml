@@ -4,11 +4,12 @@
 # signoff run signoff/ddm_eco.toml
 # The revision comes from the routed base by timing ECO rounds (doc/eco.rst).
 
-include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
+include = ["signoff/ddm.limits.toml", "signoff/common.toml", "signoff/ddm_supply.toml"]
 name = "ddm-eco"
 design = "design.json"
 
 [vars]
+level = "ddm"
 variant = "eco"
 clk_period = "8.1459"
 

@@ -5,11 +5,12 @@
 # Stepping m1 (CTRL.IE_BINSAT, ID version 0x02) made in the metal layers alone on the
 # routed eco revision by flow/eco/m1_change.tcl (doc/eco.rst, section 11).
 
-include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
+include = ["signoff/ddm.limits.toml", "signoff/common.toml", "signoff/ddm_supply.toml"]
 name = "ddm-eco-m1"
 design = "design_m1.json"
 
 [vars]
+level = "ddm"
 variant = "eco_m1"
 clk_period = "8.1459"
 

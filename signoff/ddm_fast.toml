@@ -5,11 +5,12 @@
 # The speed grade of 128 x 1.023 MHz comes from the routed base by timing ECO rounds
 # (doc/eco.rst, section 7).
 
-include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
+include = ["signoff/ddm.limits.toml", "signoff/common.toml", "signoff/ddm_supply.toml"]
 name = "ddm-fast"
 design = "design.json"
 
 [vars]
+level = "ddm"
 variant = "fast"
 clk_period = "7.6368"
 

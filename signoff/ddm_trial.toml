@@ -8,11 +8,12 @@
 # signed off at the base's period; make trial also times its path at the fast
 # revision's period with these parasitics.
 
-include = ["signoff/ddm.limits.toml", "signoff/common.toml"]
+include = ["signoff/ddm.limits.toml", "signoff/common.toml", "signoff/ddm_supply.toml"]
 name = "ddm-trial"
 design = "design.json"
 
 [vars]
+level = "ddm"
 variant = "trial"
 clk_period = "8.4268"
 

@@ -1,0 +1,71 @@
+# ---------------------------------------------------------------------------------
+# signoff/ddm64_eco.toml: sign-off of the 64-lag eco revision, 122.76 MHz
+# ---------------------------------------------------------------------------------
+# signoff run signoff/ddm64_eco.toml
+# The revision comes from the routed 64-lag base by timing ECO rounds (doc/eco.rst).
+
+include = ["signoff/ddm64.limits.toml", "signoff/common.toml", "signoff/ddm64_supply.toml"]
+name = "ddm64-eco"
+design = "design_ddm64.json"
+
+[vars]
+level = "ddm64"
+variant = "eco"
+clk_period = "8.1459"
+
+# The reference netlist: the RTL with the defines DDM_LAGS64 and DDM_M1.
+[files]
+synth = "build/ddm64/1_synth.v"
+
+# What the rounds keep, against the base revision's layout.
+[frozen]
+start = "build/ddm64/base/final.def"
+keep = ["logic", "pins", "outline", "clock_tree", "placement"]
+
+# The share of the base's instances that the rounds added, resized, moved or removed, in
+# percent (requirements, item 7). placed_cells is the revision's count: less the added
+# and plus the removed cells, it is the base's.
+[[goal]]
+figure = "eco_changed_pct"
+value = "100.0 * (cells_added + cells_resized + cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"
+max = 4.0
+
+# The workload whose activity gives the power and the static drop: the bench's 64-lag
+# workload run with clk at the ECO period (the bench's default is the base's 8.4268 ns).
+[power]
+workload = "test=l64_workload +period_ns=8.1459"
+
+# The committed hand-off views of the revision against the ones that make views has just
+# built from its layout (views/README.rst); GDS and SPEF by their sha256 in sha256.txt.
+
+[[rebuilt]]
+committed = "views/ddm64_eco/ddm.lef"
+built = "build/views/ddm64_eco/ddm.lef"
+
+[[rebuilt]]
+committed = "views/ddm64_eco/ddm.v"
+built = "build/views/ddm64_eco/ddm.v"
+
+[[rebuilt]]
+committed = "views/ddm64_eco/ddm_slow_1p08V_125C.lib"
+built = "build/views/ddm64_eco/ddm_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/ddm64_eco/ddm_typ_1p20V_25C.lib"
+built = "build/views/ddm64_eco/ddm_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/ddm64_eco/ddm_fast_1p32V_m40C.lib"
+built = "build/views/ddm64_eco/ddm_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/ddm64_eco/ddm_func.sdc"
+built = "build/views/ddm64_eco/ddm_func.sdc"
+
+[[rebuilt]]
+committed = "views/ddm64_eco/ddm_shift.sdc"
+built = "build/views/ddm64_eco/ddm_shift.sdc"
+
+[[rebuilt]]
+committed = "views/ddm64_eco/sha256.txt"
+built = "build/views/ddm64_eco/sha256.txt"
