@@ -2,12 +2,18 @@
 # flow/config.tcl: settings shared by every stage
 # -----------------------------------------------------------------------------
 
+# Product: ddm (48 lags) or its 64-lag derivative ddm64, each in its own build folder
+set ddm_product [expr {[info exists ::env(DDM_PRODUCT)] ? $::env(DDM_PRODUCT) : "ddm"}]
+if {$ddm_product ni {ddm ddm64}} {
+  error "config: unknown product $ddm_product"
+}
+
 # Repository and build folder
 set ddm_root [file normalize [file join [file dirname [info script]] ..]]
 if {[info exists ::env(DDM_BUILD)]} {
   set ddm_build [file normalize $::env(DDM_BUILD)]
 } else {
-  set ddm_build [file join $ddm_root build ddm]
+  set ddm_build [file join $ddm_root build $ddm_product]
 }
 
 # Threads, pinned by make
@@ -57,9 +63,15 @@ set ddm_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1}
 set ddm_synth_dont_use [concat $ddm_dont_use {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}]
 
 # Die as frozen with the RTL (commit 096c4c1): sized then for 54 % utilization of the
-# core, macros included, at an aspect of about 1.4
-set ddm_die_w 2033.28
-set ddm_die_h 1459.08
+# core, macros included, at an aspect of about 1.4. The 64-lag die is sized the same
+# way from its first synthesis, spare groups included (doc/plan.rst, section 14).
+if {$ddm_product eq "ddm64"} {
+  set ddm_die_w 2109.12
+  set ddm_die_h 1512.00
+} else {
+  set ddm_die_w 2033.28
+  set ddm_die_h 1459.08
+}
 set ddm_utilization 0.54
 set ddm_site CoreSite
 # Tracks on the cells' grid
@@ -93,6 +105,14 @@ set ddm_bin_strip_width 80.0
 set ddm_bin_strip_east 0.0
 set ddm_bin_strip_reach 100.0
 set ddm_bin_strip_density 20
+
+# Correlator array in halves by lag, south and north, during global placement
+# (flow/floorplan.tcl): their east edge this far east of the corner-turn columns, a
+# strip this wide open along the west edge, and a notch this deep under the APB pins
+set ddm_array_halves [expr {$ddm_product eq "ddm64"}]
+set ddm_array_east 250.0
+set ddm_array_west_strip 40.0
+set ddm_array_apb_notch 150.0
 
 # Global placement density: the cells take about 40 % of the rows
 set ddm_place_density 0.6

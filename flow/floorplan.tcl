@@ -201,6 +201,41 @@ foreach bterm [[ddm_block] getBTerms] {
   }
 }
 
+# Correlator array halves: lags 0 to 31 below the middle of the core, lags 32 to 63
+# above it, over the west band and part of the middle band. At 64 lags the placer
+# alone put lags 32 to 39 into the south and lags 0 to 15 across the middle
+# (runs/records/ddm64_base.rst); ddm's layout is frozen without the halves. A region
+# is closed to every other cell during global placement, so a strip along the west
+# edge stays open for the input stage, reset synchronizers and test-port buffers, and
+# a notch under the APB pins for the register file; place.tcl removes the regions
+# after global placement, before any buffer goes in.
+if {$ddm_array_halves} {
+  set core [[ddm_block] getCoreArea]
+  set x0 [expr {[$core xMin] + [ddm_to_dbu $ddm_array_west_strip]}]
+  set x1 [ddm_to_dbu [expr {$x_west + $ddm_array_east}]]
+  set y0 [$core yMin]
+  set ymid [expr {([$core yMin] + [$core yMax]) / 2}]
+  set y1 [$core yMax]
+  set x_notch [ddm_to_dbu [expr {$x_apb - $ddm_array_apb_notch}]]
+  set y_notch [expr {$y1 - [ddm_to_dbu $ddm_array_apb_notch]}]
+  set south [odb::dbRegion_create [ddm_block] array_south]
+  odb::dbBox_create $south $x0 $y0 $x1 $ymid
+  set north [odb::dbRegion_create [ddm_block] array_north]
+  odb::dbBox_create $north $x0 $ymid $x_notch $y1
+  odb::dbBox_create $north $x_notch $ymid $x1 $y_notch
+  set counts [dict create south 0 north 0]
+  foreach inst [[ddm_block] getInsts] {
+    if {![regexp {^u_array\.g_group\\?\[([0-9]+)\\?\]\.} [$inst getName] -> group]} {
+      continue
+    }
+    set half [expr {$group < 4 ? "south" : "north"}]
+    [[ddm_block] findRegion array_$half] addInst $inst
+    dict incr counts $half
+  }
+  ddm_step [format "floorplan: array halves, %d instances of lags 0 to 31 south, %d of lags 32 to 63 north, x %.1f .. %.1f um" \
+    [dict get $counts south] [dict get $counts north] [ddm_um $x0] [ddm_um $x1]]
+}
+
 # Report
 set report [format "die        %.2f x %.2f um (%.0f um2), aspect %.3f\n" $die_w $die_h [expr {$die_w * $die_h}] [expr {$die_w / $die_h}]]
 append report [format "core       %.2f x %.2f um (%.0f um2), %d rows of %d sites\n" $core_w $core_h [expr {$core_w * $core_h}] $rows $sites]

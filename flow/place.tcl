@@ -159,6 +159,10 @@ ddm_step "place: $tie_cells tie cells for $tied_pins constant inputs, $tie_buffe
 
 ddm_step "place: timing-driven global placement"
 global_placement -timing_driven -density $ddm_place_density -skip_initial_place
+foreach region [$block getRegions] {
+  ddm_step "place: region [$region getName] removed"
+  odb::dbRegion_destroy $region
+}
 foreach flop [concat $capture_registers $port_registers] {
   $flop setPlacementStatus PLACED
 }

@@ -49,6 +49,10 @@ foreach inst [$block getInsts] {
     [$scan findITerm $pin] connect $net
   }
   [$scan findITerm SCE] connect $scan_en
+  set region [$inst getRegion]
+  if {$region ne "NULL"} {
+    $region addInst $scan
+  }
   odb::dbInst_destroy $inst
   incr swapped
   dict incr by_master "$plain -> [dict get $twins $plain]"

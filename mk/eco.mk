@@ -7,12 +7,15 @@ FAST := $(B)/fast
 ECO_JOBS := 6
 ECO_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 ECO_SCRIPTS := flow/eco/eco.tcl flow/config.tcl flow/common.tcl tools/pnr.tcl constraints/ddm_func.sdc /opt/signoff/sdc.tcl $(VIEWS)
-ECO_SIGNOFF_FILES := signoff/common.toml signoff/ddm.limits.toml constraints/ddm_func.sdc constraints/ddm_func_resets.sdc constraints/ddm_shift.sdc
+ECO_SIGNOFF_FILES := signoff/common.toml signoff/$(PRODUCT).limits.toml signoff/$(PRODUCT)_supply.toml constraints/ddm_func.sdc constraints/ddm_func_resets.sdc constraints/ddm_shift.sdc
+# Folders of the derivative's probes and round sign-offs carry its name: build/ddm64_eco_probe,
+# build/signoff_ddm64_eco_round1 (ddm's keep build/eco_probe, build/signoff_eco_round1).
+ECO_TAG := $(if $(filter ddm,$(PRODUCT)),,$(PRODUCT)_)
 
 # Each revision: its sign-off configuration, its probe folder, its rounds and their
 # scripts. Round 1 starts from the routed base; round N from round N-1.
-ECO_CONFIG_eco := signoff/ddm_eco.toml
-ECO_PROBE_eco := build/eco_probe
+ECO_CONFIG_eco := signoff/$(PRODUCT)_eco.toml
+ECO_PROBE_eco := build/$(ECO_TAG)eco_probe
 ECO_ROUNDS_eco := 1
 ECO_SCRIPT_eco_1 := flow/eco/round1.tcl
 
@@ -73,9 +76,9 @@ $(STAMPS)/$(1)_round$(2)_equiv: $(B)/$(1)/round$(2).odb
 
 $(B)/$(1)/round$(2).equiv: $(STAMPS)/$(1)_round$(2)_equiv
 	@echo "== $(1): equivalence of round $(2)"
-	@if ! $(EQUIV) $(B)/$(1)/round$(2).odb --golden $(B)/1_synth.v --name $(1)_round$(2) --threads $(ECO_JOBS) > $(B)/$(1)/logs/round$(2)_equiv.log 2>&1; then \
-	  tail -25 $(B)/$(1)/logs/round$(2)_equiv.log; echo "$(1): round $(2) is not proved equivalent: see build/equiv/$(1)_round$(2)/result.txt"; exit 1; fi
-	cp build/equiv/$(1)_round$(2)/result.txt $$@
+	@if ! $(EQUIV) $(B)/$(1)/round$(2).odb --golden $(B)/1_synth.v --name $(ECO_TAG)$(1)_round$(2) $(if $(filter ddm,$(PRODUCT)),,--design $(DESIGN_JSON)) --threads $(ECO_JOBS) > $(B)/$(1)/logs/round$(2)_equiv.log 2>&1; then \
+	  tail -25 $(B)/$(1)/logs/round$(2)_equiv.log; echo "$(1): round $(2) is not proved equivalent: see build/equiv/$(ECO_TAG)$(1)_round$(2)/result.txt"; exit 1; fi
+	cp build/equiv/$(ECO_TAG)$(1)_round$(2)/result.txt $$@
 
 IN_$(1)_round$(2)_signoff := $(B)/$(1)/round$(2).equiv $(B)/$(1)/round$(2).def $$(ECO_CONFIG_$(1)) $(ECO_SIGNOFF_FILES)
 $(STAMPS)/$(1)_round$(2)_signoff: $(B)/$(1)/round$(2).equiv
@@ -92,7 +95,7 @@ $(B)/$(1)/round$(2).signoff: $(STAMPS)/$(1)_round$(2)_signoff
 	  cp $(B)/$(1)/round$(2).odb $(B)/$(1)/final.odb && cp $(B)/$(1)/round$(2).def $(B)/$(1)/final.def || exit 1; \
 	  held=1; \
 	fi; \
-	signoff run $$(ECO_CONFIG_$(1)) -j $(ECO_JOBS) --only slack,electrical,frozen --out build/signoff_$(1)_round$(2) > $(B)/$(1)/logs/round$(2)_signoff.log 2>&1; \
+	signoff run $$(ECO_CONFIG_$(1)) -j $(ECO_JOBS) --only slack,electrical,frozen --out build/signoff_$(ECO_TAG)$(1)_round$(2) > $(B)/$(1)/logs/round$(2)_signoff.log 2>&1; \
 	status=$$$$?; \
 	if [ $$$$held = 1 ]; then mv -f $(B)/$(1)/final.odb.held $(B)/$(1)/final.odb && mv -f $(B)/$(1)/final.def.held $(B)/$(1)/final.def || exit 1; fi; \
 	if [ $$$$status != 0 ]; then \
@@ -106,7 +109,7 @@ endef
 define eco_revision_rules
 $(eval $(call eco_probe_rules,$(1)))
 $(eval $(call eco_round_rules,$(1),1,$(B)/base/final.odb,$$(ECO_PROBE_$(1))/parasitics,$$(ECO_PROBE_$(1))/report.json,$(STAMPS)/$(1)_probe))
-$(foreach round,$(wordlist 2,$(words $(ECO_ROUNDS_$(1))),$(ECO_ROUNDS_$(1))),$(eval $(call eco_round_rules,$(1),$(round),$(B)/$(1)/round$(word $(round),0 $(ECO_ROUNDS_$(1))).odb,build/signoff_$(1)_round$(word $(round),0 $(ECO_ROUNDS_$(1)))/parasitics,$(B)/$(1)/round$(word $(round),0 $(ECO_ROUNDS_$(1))).signoff,$(STAMPS)/$(1)_round$(word $(round),0 $(ECO_ROUNDS_$(1)))_signoff)))
+$(foreach round,$(wordlist 2,$(words $(ECO_ROUNDS_$(1))),$(ECO_ROUNDS_$(1))),$(eval $(call eco_round_rules,$(1),$(round),$(B)/$(1)/round$(word $(round),0 $(ECO_ROUNDS_$(1))).odb,build/signoff_$(ECO_TAG)$(1)_round$(word $(round),0 $(ECO_ROUNDS_$(1)))/parasitics,$(B)/$(1)/round$(word $(round),0 $(ECO_ROUNDS_$(1))).signoff,$(STAMPS)/$(1)_round$(word $(round),0 $(ECO_ROUNDS_$(1)))_signoff)))
 
 $(B)/$(1)/final.odb $(B)/$(1)/final.def: $(B)/$(1)/round$(lastword $(ECO_ROUNDS_$(1))).signoff
 
@@ -120,8 +123,9 @@ $(B)/$(1)/final.gds: $(STAMPS)/$(1)_stream
 	@test $(B)/$(1)/final.gds -nt $(B)/$(1)/final.odb || { echo "$(1): $(B)/$(1)/final.gds is older than final.odb"; exit 1; }
 endef
 
+# The derivative has the eco revision alone.
 $(eval $(call eco_revision_rules,eco))
-$(eval $(call eco_revision_rules,fast))
+$(if $(filter ddm,$(PRODUCT)),$(eval $(call eco_revision_rules,fast)))
 
 eco: $(ECO)/final.gds $(RUNS)/eco_exposure.txt
 fast: $(FAST)/final.gds $(RUNS)/fast_exposure.txt

@@ -1,14 +1,18 @@
 # -----------------------------------------------------------------------------
 # mk/flow.mk: the flow's stages, checkpoints and reports
 # -----------------------------------------------------------------------------
-B := build/ddm
-RUNS := runs
+# Product: ddm, or its 64-lag derivative with PRODUCT=ddm64 (own build folder, reports
+# under runs/ddm64 and design file design_ddm64.json)
+PRODUCT := ddm
+B := build/$(PRODUCT)
+RUNS := $(if $(filter ddm,$(PRODUCT)),runs,runs/$(PRODUCT))
 STAMPS := $(B)/stamps
 LOGS := $(B)/logs
 THREADS := 4
 VARIANT := base
 FINAL := $(B)/$(VARIANT)
 
+export DDM_PRODUCT := $(PRODUCT)
 export DDM_BUILD := $(CURDIR)/$(B)
 export DDM_REPORTS := $(CURDIR)/$(RUNS)
 export DDM_VARIANT := $(VARIANT)
@@ -17,7 +21,7 @@ export QT_QPA_PLATFORM := offscreen
 
 STAMP := tclsh flow/stamp.tcl
 
-DESIGN_JSON := design.json
+DESIGN_JSON := $(if $(filter ddm,$(PRODUCT)),design.json,design_$(PRODUCT).json)
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell tclsh flow/design_files.tcl $(DESIGN_JSON) files))
 TOOLS := $(TOOL_VERSIONS) "threads $(THREADS)"
 # Kit views of flow/config.tcl, inputs of every stage
@@ -101,10 +105,14 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start ))" > $(B)/times/$(1)
 endef
 
+# The derivative's design file names its defines (DDM_LAGS64, DDM_M1); ddm's has none.
+SYNTH_DEFINES := $(if $(filter ddm,$(PRODUCT)),,$(B)/defines.txt)
+
 $(B)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(B)
 	tclsh flow/design_files.tcl $(DESIGN_JSON) files > $(B)/rtl_files.txt
-	$(call run_stage,synth,$(SYNTH) tools/synth.tcl $(B)/rtl_files.txt $@)
+	$(if $(SYNTH_DEFINES),tclsh flow/design_files.tcl $(DESIGN_JSON) defines > $(SYNTH_DEFINES))
+	$(call run_stage,synth,$(SYNTH) tools/synth.tcl $(B)/rtl_files.txt $@ $(SYNTH_DEFINES))
 
 $(B)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,floorplan,DDM_NETLIST=$(B)/1_synth.v $(PNR) flow/floorplan.tcl)
@@ -200,9 +208,9 @@ $(B)/reports/cells_%.txt: $(STAMPS)/cells_%
 $(RUNS)/cell_growth.txt: $(CELL_LISTS) flow/cell_growth.tcl
 	tclsh flow/cell_growth.tcl $@ $(foreach stage,$(CELL_STAGES),$(stage)=$(B)/reports/cells_$(stage).txt) > /dev/null
 
-# Supply feed points into signoff/common.toml (doc/integration.rst)
+# Supply feed points into signoff/PRODUCT_supply.toml (doc/integration.rst)
 power-sources: $(STAMPS)/power_sources
-	$(call run_stage,power_sources,DDM_CHECKPOINT=$(VARIANT)/final DDM_TOML=signoff/common.toml $(PNR) flow/power_sources.tcl)
+	$(call run_stage,power_sources,DDM_CHECKPOINT=$(VARIANT)/final DDM_TOML=signoff/$(PRODUCT)_supply.toml $(PNR) flow/power_sources.tcl)
 
 # Run times of the last runs
 $(RUNS)/flow_times.txt: $(FINAL)/final.gds $(RUNS)/6_place_timing.txt $(RUNS)/7_cts_clocks.txt $(RUNS)/7_cts_route_trial.txt $(RUNS)/placement.png $(ROUTED_REPORTS)

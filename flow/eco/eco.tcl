@@ -648,7 +648,7 @@ proc eco_round {round script edits} {
   set failures [dict get $finish failures]
 
   # Report; the timing after the round is the round's own estimate
-  set text "ECO round $round of ddm, revision $eco_revision, at $eco_period ns\n"
+  set text "ECO round $round of $::ddm_product, revision $eco_revision, at $eco_period ns\n"
   append text "script: [eco_relative $script]\n"
   append text "start database: [eco_relative $start_odb]\n"
   append text "parasitics: sign-off's extraction of the start database, [eco_relative $spef_dir]\n\n"
