@@ -2,7 +2,7 @@
 # -----------------------------------------------------------------------------
 # tools/sim.sh: one four-state simulation with Poppy
 # -----------------------------------------------------------------------------
-# usage: bash tools/sim.sh --top TOP --out DIR [options] [FILE ...] (tools/README.rst)
+
 set -uo pipefail
 
 usage() {

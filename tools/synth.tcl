@@ -1,12 +1,11 @@
 # -----------------------------------------------------------------------------
 # tools/synth.tcl: synthesis of ddm to the slow corner's cells
 # -----------------------------------------------------------------------------
-# Usage: $(SYNTH) tools/synth.tcl FILE_LIST NETLIST [DEFINES]
-# FILE_LIST: the RTL files, one a line; DEFINES: the design file's defines, one a line
-# (design_m1.json: DDM_M1, stepping m1), or no argument for the first stepping.
+
 set ddm_flow [file join [file dirname [file normalize [info script]]] .. flow]
 source [file join $ddm_flow config.tcl]
 source [file join $ddm_flow unit_counts.tcl]
+# RTL files and, for a design file with defines, the defines: one a line each
 lassign $argv file_list netlist define_list
 set report_dir $::env(DDM_REPORTS)
 set detail_dir [file join $ddm_build reports]

@@ -1,18 +1,7 @@
 # -----------------------------------------------------------------------------
 # tools/equiv/run.tcl: equivalence stage of a layout database
 # -----------------------------------------------------------------------------
-#   tclsh tools/equiv/run.tcl CHECKPOINT [--golden NETLIST] [--design JSON] [--pairing FILE]
-#         [--name NAME] [--threads N] [--budget SECONDS] [--verdict FILE --label LABEL]
-# Two proofs in functional mode: the layout's netlist against the synthesized netlist,
-# registers paired one to one, and against the RTL. Spare registers (spare_*), which the
-# synthesized netlist lacks, are left out of the pairing only after tools/equiv/spares.py
-# has shown from the netlist that functional mode reads none of them.
-# --design names the design file whose RTL files and defines make the RTL reference
-# (design.json by default; design_m1.json for stepping m1, define DDM_M1). --pairing
-# reads a metal-only change's pairing list (build/ddm/REV_m1/m1_pairing.txt): one line
-# SPARE_FF_INSTANCE REGISTER for each spare flip-flop that the change made a functional
-# register, '#' comment lines. Only the listed spares are exempt from the unread rule;
-# each is paired with the golden register of that name (tools/equiv/spares.py).
+
 package require json
 
 # An error anywhere in the stage is a failure, with a verdict file.
@@ -146,7 +135,8 @@ set design [json::json2dict [read $channel]]
 close $channel
 set defines [expr {[dict exists $design defines] ? [dict get $design defines] : {}}]
 
-# Pairing list: {spare register ...}
+# Pairing list of a metal-only change: {spare register ...}. Only the listed spares are
+# exempt from the unread rule, and each pairs with the golden register of that name.
 set pairs {}
 if {$pairing ne ""} {
   set pairing [file normalize $pairing]

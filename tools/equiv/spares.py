@@ -1,41 +1,8 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# tools/equiv/spares.py: spare registers that nothing reads, left out of the pairing
+# tools/equiv/spares.py: spare registers that nothing reads, left unpaired
 # -----------------------------------------------------------------------------
-#   spares.py NETLIST.v OUT.v --liberty FILE... --constant PORT=0|1 ... --report FILE
-#             [--pair SPARE=REGISTER ... --golden GOLDEN.v]
-"""Structural proof that each spare register (instance name spare_*) of a flat
-netlist is read by nothing in functional mode, and a copy of the netlist without
-those registers.
-
-A spare register is read by nothing when every path from its outputs, through
-combinational cells whose output follows the value, ends at a pin that its cell does
-not read with the functional-mode constants applied (scan_en and test_mode held at 0:
-the scan data pin of a scan flip-flop whose scan enable is held off), or at no load.
-Any other end is a read: a data, clock, clear or preset pin that the cell reads, a
-cell without a function (a macro), a clock gate or latch, an output port. A read
-fails the pre-pass and the registers stay in the copy, so that the pairing refuses
-them as well.
-
-The copy leaves each spare register out and drives each of its output nets with a
-constant 0 (an assign), which by the proof above changes no value that functional
-mode reads. Registers under any other name stay, so the paired comparison still needs
-a partner for each.
-
-A pairing list (--pair, one for each spare flip-flop that a metal-only change made a
-functional register; tools/equiv/run.tcl reads it from the change's m1_pairing.txt)
-exempts the listed spares, and only those, from the rule above: each must be a spare
-flip-flop of the netlist, and REGISTER must name exactly one flip-flop of the golden
-netlist (its instance name, or that name followed by the synthesis suffix $...) that the
-netlist lacks. In the copy the listed spare keeps its cell and connections and takes the
-golden register's instance name, so that the paired comparison pairs the two by name and
-compares their next-state functions. Every other spare register must still be read by
-nothing.
-
-Exit: 0 every spare register read by nothing (also when there is none), 1 at least
-one read or a pairing that the netlists refuse, 5 the netlist or a library could not
-be read.
-"""
+"""Spare registers that functional mode never reads, left out of a netlist copy."""
 
 import argparse
 import itertools
@@ -433,6 +400,9 @@ class Design:
 
     def ends(self, net):
         """Every end of the paths from net: [(kind, text)], kind "unread" or "read"."""
+        # A path ends well at a pin that its cell does not read with the constants (the
+        # scan data pin of a flip-flop whose scan enable is held off) or at no load. A
+        # read pin, a macro, a clock gate or latch, or an output port is a read.
         found = []
         seen = set()
         stack = [(net, 0)]
@@ -471,6 +441,9 @@ def instance_re(cell_name, name):
 def leave_out(text, design, registers, renames=None):
     """The netlist text without the given registers, their output nets held at 0, and
     with each instance in renames under its new name."""
+    # The constant 0 changes nothing that functional mode reads, by the proof. A renamed
+    # spare keeps its cell and connections, so the paired comparison proves its
+    # next-state function against the golden register of that name.
     assigns = []
     for name in registers:
         cell_name, pins, texts = design.instances[name]

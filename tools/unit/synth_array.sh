@@ -2,10 +2,11 @@
 # -----------------------------------------------------------------------------
 # tools/unit/synth_array.sh: trial synthesis of the correlator array
 # -----------------------------------------------------------------------------
-# usage: bash tools/unit/synth_array.sh [LAGS]
+
 set -eu
 here="$(cd "$(dirname "$0")" && pwd)"
 repo="$(cd "$here/../.." && pwd)"
+# Lag count, 64 by default
 lags="${1:-64}"
 out="$repo/build/unit_front/synth"
 export PDK_ROOT="${PDK_ROOT:-/opt/pdk}"

@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
 # tools/unit/synth_array.tcl: trial synthesis of ddm_corr_array
 # -----------------------------------------------------------------------------
-# usage: gatesyn tools/unit/synth_array.tcl LAGS OUTDIR KEEP_LAG [PERIOD]
+
+# Lag count, output folder, the lag kept apart, period
 set lags [lindex $argv 0]
 set out [lindex $argv 1]
 set keep_lag [lindex $argv 2]

@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
 # tools/unit/synth_fft.tcl: trial synthesis of ddm_fft or ddm_power
 # -----------------------------------------------------------------------------
-# usage: gatesyn tools/unit/synth_fft.tcl ddm_fft|ddm_power OUT_DIR [PERIOD_NS]
+
+# ddm_fft or ddm_power, output folder, period in ns
 set top [lindex $argv 0]
 set out [lindex $argv 1]
 set synth_period 6.0
