@@ -375,8 +375,8 @@ New base (``build/own/all/equiv_cts.txt``)::
     (spare_*) read by nothing in functional mode (netlist exit 0 in 0.6 s, rtl exit 0 in
     4.3 s, total 10.1 s)
 
-Before this, the same database failed with the netlist proof in exit 2, "registers do
-not pair one to one".
+Before this, the same database failed with the netlist proof in exit 2, since its
+registers did not pair one to one.
 
 Result (release run, ``build/own/all/equiv_cts.txt``)::
 
@@ -387,7 +387,7 @@ Negative test, ``make negative-equiv``: the netlist of ``7_cts.odb`` with its fi
 ``sg13g2_nand2_1`` of ``u_axis`` (``u_axis._0761_`` in the release run) made
 ``sg13g2_nor2_1`` (``tests/layout/netlist_bad.py``), proved with a budget of 120 s. The
 netlist proof ended in exit 1 after 1.1 s (difference at
-``u_axis.g_entry[2].u_cg.u_icg``, suspect cell ``u_axis._0761_``), the RTL proof in
+``u_axis.g_entry[2].u_cg.u_icg``, likely cause ``u_axis._0761_``), the RTL proof in
 exit 2 (no answer) at its budget, after 102.1 s. The check printed (release run,
 ``build/own/negative/equiv.txt``)::
 

@@ -17,18 +17,20 @@ the findings DR-1 to DR-11: ordinary operation, limits, errors and mode changes,
 the budgets. The second gave four cases, items 1 to 4, at the meeting points of
 overrun, map labels and the resets of the two domains; doc/verification.rst calls them
 cases A to D. A third review, of the second base with spare cells (doc/plan.rst,
-section 12), gave DR-12 to DR-16, and a fourth, of stepping m1 (doc/plan.rst, section
-13), gave DR-17 to DR-20. Every fix is in the plan (doc/plan.rst), the design or the
-flow; no requirement was eased.
+section 12), gave DR-12 to DR-16, a fourth, of stepping m1 (doc/plan.rst, section
+13), gave DR-17 to DR-20, and a fifth, of the 64-lag derivative ``ddm64`` (doc/plan.rst,
+section 14), gave DR-21 to DR-25. Every fix is in the plan (doc/plan.rst), the design or
+the flow; no requirement was eased.
 
 2. Severity
 ===========
 
-Each finding has one of two grades:
+Each finding has one of three grades:
 
 * high: wrong maps, a hang, or a missed exit criterion in ordinary operation;
 * medium: wrong data or a lost event only after a reset of one domain, an overrun or
-  another rare event, or a target missed without harm to the function.
+  another rare event, or a target missed without harm to the function;
+* low: a gap in the checks or in the hand-off, with no wrong data and no target missed.
 
 3. Findings and their coverage
 ==============================
@@ -312,3 +314,85 @@ signoff`` of the release (runs/records/signoff_release_3_0.rst).
        CLK, RESET_B, SCE and SCD nets and scan link; ``make negative-m1-scd`` (the
        used spare's SCD moved) is refused with no database written; scan flush of the
        m1 revisions (9 of 9 chains).
+
+7. Findings on the derivative ddm64
+===================================
+
+A fifth review read the plan of the derivative ``ddm64`` (:doc:`plan`, section 14):
+stepping m1's function with 64 lags, laid out afresh in its own outline beside ``ddm``.
+It worked cases through the testbench, the design files, the sign-off configurations,
+the address maps, the bin unit's overrun pass, the floorplan and CI. Its findings are in
+the testbench, the interface, CI, the sign-off configurations and the integration
+notes; the table names the run or test that shows each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - id
+     - failing case
+     - grade
+     - fix
+     - test or run that covers it
+   * - DR-21
+     - No derivative run could print the drain figure. The bench printed ``FIGURE
+       drain_cycles`` only in the run named ``workload``, whose case is the 48-lag one,
+       so neither derivative sign-off got ``bench_drain_cycles`` and the locked drain
+       goal failed; renaming the 64-lag case would have taken the figure from ``ddm``.
+     - high
+     - The bench's one change: its 64-lag workload run prints the figure as well.
+     - bench run ``l64_workload`` prints the figure; ``bench_drain_cycles`` of the
+       ddm64-base and ddm64-eco sign-offs at most 2,150; ``ddm``'s six revisions keep
+       their figure.
+   * - DR-22
+     - At 64 lags one lost integration can cost the next map too. With one integration
+       a period and a sub-block of 128, a lost integration is followed by the read-only
+       pass of the held map (2,048 cycles from lag 0) and the next bank's drain (about
+       2,100 cycles), while that bank is rewritten 4,096 cycles after the loss, so the
+       next map is flagged although the receiver kept up. At 48 lags about 1,000 cycles
+       are left over.
+     - medium
+     - None in the RTL, which ``ddm`` shares and which needs the stream stalled beyond
+       its allowed slack for the case; the interface states the case and the shortest
+       sub-block at which one loss costs one map.
+     - doc/interface.rst, section 8.1; bench run ``l64_overrun`` (one integration a
+       period, one lost integration at a sub-block on each side of the bound, each
+       map's flag as the interface states).
+   * - DR-23
+     - CI would not check the derivative as it checks ``ddm``: with only its design,
+       bench and early check, its coverage and mutants, its flow through global
+       placement with the equivalence proof, and the floorplan and scan script were
+       left out.
+     - low
+     - CI runs all of these for ``ddm64`` as well, within the 20-minute aim.
+     - a clean dry run of ``.ci/run`` with an empty HOME; its time is in the README.
+   * - DR-24
+     - The drop analysis's feed points were ``ddm``'s: ``signoff/common.toml`` held them
+       at ``ddm``'s TopMetal1 straps (x from 59.08 to 2,024.68 um), an included file
+       cannot be overridden, and the derivative's die is wider, so its eastmost straps
+       would have had no feed point.
+     - low
+     - The feed points are generated for each level (``make power-sources``) into its
+       own file, ``signoff/ddm_supply.toml`` and ``signoff/ddm64_supply.toml`` (420
+       points a net over ``ddm64``'s 28 straps of each net), which each level's
+       configurations include.
+     - sign-off ir of ddm64-base and ddm64-eco with a feed point over every strap;
+       ``ddm``'s six revisions unchanged.
+   * - DR-25
+     - Two different layouts carry the cell name ``ddm``: the netlist, LEF macro,
+       Liberty cell and GDS top cell of the derivative are ``ddm`` too, with another
+       footprint and other pin positions, so a library that held both would clash.
+     - low
+     - None in the name, which the RTL's top module and the testbench fix; the
+       integration notes say that the products share the cell name and pinout and
+       differ in outline and in the ID's lag byte, so a chip library holds one of
+       them; each product's views stand in folders of their own
+       (``views/ddm64_base/``, ``views/ddm64_eco/``).
+     - doc/integration.rst, section 13; the views check of each derivative revision
+       reads the outline in its LEF (check ``outline``).
+
+Checked and held on reading: the corner-turn and bin address maps reach lag 63 and word
+511; each dump chain is 32 lags long; ID 0xDD4D4002 and frames of 1,025 beats; the
+largest 64-lag case fits the bench's arrays; the drain of about 2,100 cycles against the
+limit of 2,150; an outline near 2,109 x 1,513 um and about 50,800 placed cells against
+the ceiling of 64,000.

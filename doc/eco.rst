@@ -398,7 +398,7 @@ allowance of 1,720 instances (4 % of 43,008 instances, macros included).
   0.295 ns, hold 0.018 ns, no failing end;
 * edits: no port without a buffer; hold repair, since the worst hold slack lies under
   the round's trigger of 0.02 ns. The repair found no room in the rows beside the
-  stream outputs for hold cells (RSZ-9913), kept no change, and left one net
+  stream outputs for hold cells, kept no change, and left one net
   (``u_axis._0109_``) without its wires, which the round routed again;
 * changes: 0 added, 0 resized, 0 moved, 0 removed of 43,002 instances, 0 % of the 4 %
   allowance (1,720 instances);
@@ -571,7 +571,7 @@ some 0.25 ns, with no margin. With the chain moved, the path has 2.3 ns of slack
 none of them is sized.
 
 7.6.4 The bin data path of u_nci
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``u_nci._1000_`` (``sg13g2_a22oi_1``; the kit has no larger AND-OR-invert of this form)
 sits beside its inputs at x = 1,332 um and drives a net of 274 um to its three loads
@@ -845,11 +845,11 @@ alone.
 
 4. compares every instance with the start (below) and stops if any differs;
 5. destroys the wires of the nets that the edits changed (and of any net left without
-   wire), closes the incremental global route and routes in detail with
-   ``detailed_route -bridge_antennas``, which cures antenna violations with metal
-   bridges and adds no cell; while ``check_antennas`` finds violations, up to three
-   rounds of ``repair_antennas -jumper_only`` (bridges alone, no diode) and the route
-   again. There is no placement and no fill: the fillers stay as they are;
+   wire), closes the incremental global route and routes in detail with the router's
+   antenna bridging, which cures antenna violations with metal bridges and adds no cell;
+   while ``check_antennas`` finds violations, up to three rounds of
+   ``repair_antennas -jumper_only`` (bridges alone, no diode) and the route again. There
+   is no placement and no fill: the fillers stay as they are;
 6. checks the layout as the timing rounds do (legal placement, no routing marker, no
    wiring fault, no antenna violation, every supply pin on its net) and stops on any
    failure;
@@ -875,9 +875,9 @@ script with an error that names the kind and the first instances::
 
 Each run first deletes the change's ``NAME.odb``, ``NAME.def``, ``final.odb``,
 ``final.def`` and ``final.gds``, so a refused change leaves no database behind for a
-later stage to take. The detailed route is the only step after the edits that could
-add cells (antenna repair by repeaters or diodes), and ``-bridge_antennas`` with
-``repair_antennas -jumper_only`` rule that out; the second comparison would still stop
+later stage to take. The detailed route is the only step after the edits that could add
+cells (antenna repair by repeaters or diodes), and the router's antenna bridging with
+``repair_antennas -jumper_only`` rules that out; the second comparison would still stop
 the script if one were added.
 
 10.3 Sign-off configuration
@@ -1034,8 +1034,8 @@ changed nets are routed again on Metal1 to Metal5, antennas cured by metal bridg
 ===================================  ======================================================
 file                                 content
 ===================================  ======================================================
-``flow/eco/m1_logic.tcl``            a netlist (gatesyn's flat Verilog) or the loaded
-                                     database as a model of combinational cells with the
+``flow/eco/m1_logic.tcl``            a netlist (the flat Verilog of synthesis) or the
+                                     loaded database as a model of combinational cells with the
                                      kit's Liberty functions, and its simulation with
                                      random words on the leaves (ports, outputs of
                                      registers, clock gates and SRAMs)

@@ -37,7 +37,7 @@ rtl        a reference that synthesis writes from      the whole implementation 
 
 Both proofs are made in functional mode:
 
-* ``scan_en`` and ``test_mode`` are held at 0 (``constants``). The scan data inputs are
+* ``scan_en`` and ``test_mode`` are held at 0. The scan data inputs are
   then unread, the clock gates follow their enables, and the reset synchronizers are not
   bypassed.
 * The output ``scan_out`` is taken off both designs: the RTL reference is written
@@ -54,7 +54,7 @@ Both proofs are made in functional mode:
   gets the whole netlist, spares included.
 
 Not covered: scan shift (section 5); glitches on clocks, clears and crossings, and the
-crossings themselves (``control_rule: off``, below; the crossings are the subject of
+crossings themselves (the guard is off, section 2; the crossings are the subject of
 doc/crossings.rst and of the sign-off's crossing check); timing.
 
 2. Settings and why
@@ -108,9 +108,9 @@ The base layout holds a spare flip-flop (``sg13g2_sdfrbp_1``, ``spare_<g>_ff``) 
 spare group: its D on a tie-low cell, its clock on the clock tree, its RESET_B on its
 domain's reset tree, its scan enable on ``scan_en``, its output on the next scan data
 pin of its chain. The synthesized netlist has no such register, so the paired check
-refuses the layout as it stands: the checker's exit 2, "registers do not pair one to
-one: a port or a register's pin rests on a register that has no partner" (the next
-flip-flop's scan data pin rests on the spare).
+refuses the layout as it stands and ends without an answer (exit 2): the registers do
+not pair one to one, since the next flip-flop's scan data pin rests on the spare, which
+has no partner.
 
 The stage accepts a register without a partner under two conditions only: its
 instance name starts with ``spare_``, and the netlist shows that functional mode reads
@@ -133,9 +133,9 @@ nothing of it. ``tools/equiv/spares.py`` makes that proof on the layout netlist 
   the whole netlist, which it refuses as well.
 
 Registers under any other name stay in the paired check. The checker passes a register
-that has no partner and that nothing reads (a one-sided register: ``stores`` 8,119 and
-8,164, 45 one-sided compare points, exit 0, in a trial with the spares kept and their
-outputs left open), so the stage also requires of a pass of the netlist check equal
+that has no partner and that nothing reads (in a trial with the spares kept and their
+outputs left open it counted 8,119 and 8,164 registers and 45 one-sided compare points,
+and ended in exit 0), so the stage also requires of a pass of the netlist check equal
 register counts in both designs and no one-sided compare point; otherwise it fails
 with "registers without a partner". The pass line counts the spare registers that were
 left out, for example ``equivalent to 1_synth.v and the RTL; 45 spare registers
@@ -143,28 +143,26 @@ left out, for example ``equivalent to 1_synth.v and the RTL; 45 spare registers
 AOI, OAI, multiplexer, buffer) has no state: with its output open it adds no compare
 point, and once wired into the logic it is compared like any other cell.
 
-Why not the checker's own setting. The checker has a key ``unread: spare``
-("registers that nothing shows"). It was tried on the ``7_cts`` netlist check
-(2026-12-24, the checker's version in tools/README.rst) and cannot serve here:
+Why not the checker's own setting. The checker can itself exempt registers that
+nothing reads. It was tried on the ``7_cts`` netlist check (2026-12-24, the checker's
+version in tools/README.rst) and cannot serve here:
 
-* it requires free registers (not paired), ``golden_x: free``, ``three_state:
-  refuse``, ``control_rule: off`` and a key ``resets``; ``resets`` in turn requires
-  ``controls: plain``, a clock, a reset map and ``reset_cycles``. With free registers the
-  claim becomes one from the reset state (mode ``reset``, ``replace`` or ``twoway``)
-  instead of register by register from any state, which is weaker than the paired
-  check it would replace;
-* ``resets: all`` (every register of the candidate reset) was refused for 8,087 of
-  8,164 registers (exit 3, "u_apb.acc_q$_DFF_PP0_ has no clear or preset that the reset
-  turns on"); most registers of the datapath have no reset by design. With
-  ``unreset: as_golden`` 1,227 were still refused, among them registers that the
-  checker's ``resets`` command, for the same job, lists as set by the reset (``set 0
-  u_apb.acc_q$_DFF_PP0_``), in modes ``reset``, ``replace`` and ``twoway`` alike; ``resets: soft_gates`` and
-  ``gates`` were refused at the spare flip-flops themselves ("spare_0_ff has no clear
-  or preset that the reset turns on, and no AND or OR of two inputs before its data
-  pin").
+* it needs free registers instead of paired ones, free unknowns in the reference, no
+  three-state logic, the glitch and crossing guard off and a description of the resets
+  (a clock, a map of the reset inputs and the number of reset cycles). With free
+  registers the claim is made from the reset state, not register by register from any
+  state, which is weaker than the paired check it would replace;
+* with every register required to be cleared by the reset, it refused 8,087 of 8,164
+  registers (``u_apb.acc_q$_DFF_PP0_`` the first), since most registers of the datapath
+  have no reset by design. With registers that the golden leaves without reset allowed
+  the same, 1,227 were still refused, among them registers that the checker's own list
+  of the reset's effects, for the same job, shows as cleared (``u_apb.acc_q$_DFF_PP0_``),
+  in all three kinds of proof from the reset state. The forms that take a reset through
+  gates were refused at the spare flip-flops themselves, which have neither a clear
+  that the reset asserts nor a two-input gate in front of their data pin.
 
-So the stage keeps ``registers: paired`` for everything but the spares and proves the
-spares' isolation from the netlist itself.
+So the stage keeps registers paired by name for everything but the spares and proves
+the spares' isolation from the netlist itself.
 
 3. How to run
 =============
@@ -190,9 +188,9 @@ example ``7_cts`` or ``base_final``), made anew on each run:
 ``spares.txt``         the spare register proof: its result line, the held inputs, every
                        path end of every spare (a read marked READ); ``spares.log`` its
                        output
-``netlist/``           check 1: ``job.yaml``, ``in/`` (inputs: the golden, and the
-                       layout netlist without the spare registers), ``report.json``, the
-                       checker's log and output
+``netlist/``           check 1: the job file, ``in/`` (inputs: the golden, and the
+                       layout netlist without the spare registers), the checker's
+                       report, log and output
 ``rtl/``               check 2: the same, with ``in/ref.v``, the whole layout netlist
                        and ``ref_findings.txt``
 ``result.txt``         both verdicts, what was compared, and the run times
@@ -234,9 +232,9 @@ The deliberately wrong netlist is the ``7_cts`` netlist with the first
 ``sg13g2_nand2_1`` of ``u_axis`` (``u_axis._0761_`` in the release run) made
 ``sg13g2_nor2_1`` (``tests/layout/netlist_bad.py``, :doc:`checks`, section 5). The
 netlist check ended in exit 1 after 1.1 s, with the difference at
-``u_axis.g_entry[2].u_cg.u_icg`` and the suspect cell ``u_axis._0761_``; the RTL check
-ended in exit 2 (no answer) at its budget; the stage failed (``FAIL: 2 of 2 checks
-did not end in exit 0``).
+``u_axis.g_entry[2].u_cg.u_icg``, naming ``u_axis._0761_`` as the likely cause; the RTL
+check ended in exit 2 (no answer) at its budget; the stage failed
+(``FAIL: 2 of 2 checks did not end in exit 0``).
 
 New base with spare cells. The runs below are of 2026-12-24, on the databases of the
 new base (the flow of commit a72980f: 45 spare groups, :doc:`checks`, section 4), with
@@ -280,26 +278,25 @@ The wrong netlists (``tests/layout/netlist_bad.py``, made from the ``7_cts`` net
 * a spare flip-flop read by a functional gate: the proof found ``spare_0_ff`` read at
   the enable inputs (``GATE``) of the clock gates ``u_axis.g_entry[0..2].u_cg.u_icg``
   through ``u_axis._0761_``, so the netlist check got every register and ended in
-  exit 2 ("registers do not pair one to one"); the stage failed with ``spare
+  exit 2, its registers not pairing one to one; the stage failed with ``spare
   registers read in functional mode (3 reads ...): spare_0_ff is read in functional
   mode: u_axis.g_entry[2].u_cg.u_icg/GATE (sg13g2_slgcp_1): a latch or clock gate``;
 * a spare gate wired into a functional net: the proof passed (no spare register is
-  read), the netlist check ended in exit 1 at ``u_axis.g_entry[2].u_cg.u_icg`` with the
-  suspect cell ``u_axis._0761_``;
+  read), the netlist check ended in exit 1 at ``u_axis.g_entry[2].u_cg.u_icg``, naming
+  ``u_axis._0761_`` as the likely cause;
 * a register that nothing reads, not named ``spare_*``: the proof left the 45 spares
   out and not ``extra_0_ff``; the checker ended in exit 0 with 8,119 and 8,120
   registers and one one-sided compare point, and the stage refused it: ``netlist exit
   0 in 0.6 s but refused: registers without a partner: 8119 in the golden, 8120 in the
   netlist, one-sided compare points 0 and 1``.
 
-Earlier runs of 2026-12-23 (``make equiv`` on ``7_cts.odb`` and ``base/final.odb``)
-came after an RTL change (an FFT clamp counted once across a stream stall, in
-``ddm_nci.v``) that the layout did not yet hold. The netlist check still passed; the
-RTL check ended in exit 2 after about 390 s (``result.txt`` notes the RTL file newer
-than the golden netlist), with the diagnosis
-``suspect: u_fft.sat$_DFF_PP0_ ... should be the golden's u_nci.fft_sat_now``, which is
-that change; the stage failed. The same netlist against the RTL from which it was
-synthesized was equivalent (exit 0 in 4.6 s).
+Earlier runs of 2026-12-23 (``make equiv`` on ``7_cts.odb`` and ``base/final.odb``) came
+after an RTL change (an FFT clamp counted once across a stream stall, in ``ddm_nci.v``)
+that the layout did not yet hold. The netlist check still passed; the RTL check ended in
+exit 2 after about 390 s (``result.txt`` notes the RTL file newer than the golden
+netlist); its diagnosis paired ``u_fft.sat$_DFF_PP0_`` of the netlist with
+``u_nci.fft_sat_now`` of the reference, which is that change; the stage failed. The same
+netlist against the RTL from which it was synthesized was equivalent (exit 0 in 4.6 s).
 
 5. Scan flush test
 ==================
@@ -389,16 +386,17 @@ revisions:
   ``44 spare registers unread, 1 paired by list (spare_44_ff =
   u_apb.ie_binsat$_DFFE_PP0P_; m1_pairing.txt)``.
 * ``--design FILE``: the design file whose RTL files and defines make the RTL reference
-  (``design.json`` by default). ``gatesyn ref`` takes no define option, so the stage
-  writes the defines (``DDM_M1`` for ``design_m1.json``) as a first source file,
-  ``rtl/defines.v`` in the run folder, which ``gatesyn ref`` reads before the RTL files;
-  Verilog defines hold across the files of one run. The result names the design file and
-  its defines.
+  (``design.json`` by default). Synthesis writes the reference with no define given on
+  its command line, so the stage writes the defines (``DDM_M1`` for ``design_m1.json``)
+  as a first source file, ``rtl/defines.v`` in the run folder, which synthesis reads
+  before the RTL files. Verilog defines hold across the files of one run. The result
+  names the design file and its defines.
 
-The RTL check needs no pairing: its registers are free (mode replace), and it gets the
-whole layout netlist as before. ``make check-equiv-m1-REV`` (or ``equiv-m1-REV``) runs
-both proofs on ``build/ddm/REV_m1/final.odb`` against ``build/ddm_m1/1_synth.v`` and the
-RTL of ``design_m1.json``, with ``build/ddm/REV_m1/m1_pairing.txt``
+The RTL check needs no pairing: its registers are free (a proof from the reset
+state), and it gets the whole layout netlist as before. ``make check-equiv-m1-REV`` (or
+``equiv-m1-REV``) runs both proofs on ``build/ddm/REV_m1/final.odb`` against
+``build/ddm_m1/1_synth.v`` and the RTL of ``design_m1.json``, with
+``build/ddm/REV_m1/m1_pairing.txt``
 (:doc:`checks`, section 10). Runs of 2026-12-24 on the three m1 layouts
 (``build/own/REV/equiv-m1.txt``):
 
@@ -436,6 +434,6 @@ budget of 120 s per proof:
   list. It printed ``FAIL equiv-m1-golden negative: layout.v: pairing list refused (1
   problems): the golden netlist holds 0 flip-flops named u_apb.ie_binsat, not one; 2 of
   2 checks not passed (netlist exit 1 in 42.6 s, rtl exit 1 in 4.0 s, total 49.8 s)``
-  (``build/own/negative/equiv-m1-golden.txt``); both proofs found a difference: ``the
-  designs differ at prdata[0] in frame 6`` (the ID version bit).
+  (``build/own/negative/equiv-m1-golden.txt``); both proofs found ``prdata[0]`` (the ID
+  version bit) different.
 

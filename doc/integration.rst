@@ -10,7 +10,8 @@ This note gives what the chip's integrator needs to place, feed, clock, time and
 instantiate the block ``ddm``, for its three revisions: ``base`` (``clk`` at
 118.668 MHz, 8.4268 ns), ``eco`` (122.76 MHz, 8.1459 ns) and the speed grade ``fast``
 (130.944 MHz, 7.6368 ns), and for the three revisions of stepping m1 made from them in
-the metal layers alone (base_m1, eco_m1, fast_m1; section 12). :doc:`interface`
+the metal layers alone (base_m1, eco_m1, fast_m1; section 12). Section 13 adds the
+64-lag derivative ``ddm64`` and tells the two products apart. :doc:`interface`
 specifies the ports and registers, and :doc:`plan` the floorplan and clocking.
 
 Unless a figure names another source, it comes from the release 2.0 run (``make
@@ -226,11 +227,13 @@ joint                           a via array at each crossing with a TopMetal1
 ``make power-sources`` (``flow/power_sources.tcl``) turns these figures and the routed
 layout into the feed points of sign-off's drop analysis, one at each crossing: 405
 points on ``VDD`` and 378 on ``VSS``, in ``[power]`` of ``signoff/common.toml`` at
-commit da597a9 (unchanged since 7d02e77). The static drop at the typical corner is
-limited to 3 % of the supply on each net. Fed so, with the sign-off workload run at
-each revision's ``clk`` period, the three revisions drop as the table below gives
-(``build/signoff_REVISION/report.json``, figures ``ir_drop_mv``, ``ir_drop_pct`` and
-``power_mw``; the drop is the larger of the two nets', on ``VSS`` in all three).
+commit da597a9 (unchanged since 7d02e77). The same points now stand in
+``signoff/ddm_supply.toml``, since each product's layout has its own (section 13). The
+static drop at the typical corner is limited to 3 % of the supply on each net. Fed so,
+with the sign-off workload run at each revision's ``clk`` period, the three revisions
+drop as the table below gives (``build/signoff_REVISION/report.json``, figures
+``ir_drop_mv``, ``ir_drop_pct`` and ``power_mw``; the drop is the larger of the two
+nets', on ``VSS`` in all three).
 
 ==========  ==============  ===========  =================  ====================
 revision    ``clk`` period  power        static drop        release 1.1 (first
@@ -894,3 +897,50 @@ only the metal inside the block differs. Their timing views come from each layou
 extraction and differ in small amounts, the ``pclk`` paths of the change among them
 (doc/eco.rst, section 11.5): a chip built with an m1 revision uses that revision's
 views.
+
+13. Products: ddm and ddm64
+===========================
+
+Two products come from the one RTL: ``ddm`` with 48 lags, in the six revisions above,
+and the derivative ``ddm64`` with 64 lags (:doc:`plan`, section 14), in two revisions,
+ddm64_base (``clk`` at 118.668 MHz) and ddm64_eco (122.76 MHz). ``ddm64`` has the
+function of stepping m1 and is laid out afresh in an outline of its own. The table
+below gives what tells the products apart.
+
+=========================  ===================================  ===================================
+item                       ``ddm``                              ``ddm64``
+=========================  ===================================  ===================================
+lags                       48                                   64
+ID (offset 0x000)          0xDD4D3001 or 0xDD4D3002             0xDD4D4002
+                           (lag byte 0x30)                      (lag byte 0x40)
+frame of the stream        769 beats (48 x 16 + 1)              1,025 beats (64 x 16 + 1)
+outline (LEF ``SIZE``)     2033.28 x 1459.08 um                 2109.12 x 1512.00 um
+macro places               ``runs/floorplan.txt``               ``runs/ddm64/floorplan.txt``
+TopMetal1 supply straps    27 of each net                       28 of each net
+feed points of the drop    ``signoff/ddm_supply.toml``          ``signoff/ddm64_supply.toml``,
+analysis                                                        420 on each net
+committed views            ``views/base/``, ``views/eco/``,     ``views/ddm64_base/``,
+                           ``views/fast/`` and the m1 folders   ``views/ddm64_eco/``
+cell name                  ``ddm``                              ``ddm``
+=========================  ===================================  ===================================
+
+Both products carry the cell name ``ddm``: the netlist's module, the LEF macro, the
+Liberty cell and the GDS top cell. The RTL's top module and the testbench fix that
+name, so it stays (:doc:`design_review`, DR-25). Both have the same pinout: the ports of
+section 2 with their names, directions, widths and layers, on the same edges, with
+``clk`` at the south-west corner. The outline, the macro places and the pins' positions
+along the edges differ, so one product cannot stand in for the other in a layout, and a
+chip library holds one of them.
+
+The chip's integrator tells the products apart by the outline in the LEF (``SIZE
+2109.12 BY 1512.00`` for ``ddm64``) and by the folder of the views, since each
+product's views stand in folders of their own under the same file names. Software reads
+the lag byte, ID bits 15:8, after reset. The stream's status beat carries the same byte
+in bits 47:40, and a frame has ``LAGS`` x 16 + 1 beats (:doc:`interface`, section 8).
+
+The views' check of each revision reads the outline in its LEF and requires it to be the
+die of that revision's layout (check ``outline``), so that a folder of one product with
+the other's abstract fails. Sections 1 to 11 give the figures of ``ddm``. ``ddm64``
+follows the same rules for its pins, supply grid, feed points, clocks, resets, scan and
+views over its own outline; its figures come from its own views and sign-off, and the
+first routed layout's are in :doc:`plan`, section 14.5.

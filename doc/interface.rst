@@ -7,8 +7,9 @@ Ledbury-DDM: ports and registers
 ===================================
 
 What the block ``ddm`` shows at its ports and registers, fully enough to verify
-from. The block is built with ``LAGS`` = 48 (rtl/ddm.v); every figure that depends on
-the lag count is written in terms of ``LAGS``.
+from. The block is built with ``LAGS`` = 48 (rtl/ddm.v), and its 64-lag derivative
+``ddm64`` with ``LAGS`` = 64 (section 8). Every figure that depends on the lag count is
+written in terms of ``LAGS``.
 
 .. contents::
    :local:
@@ -292,3 +293,44 @@ base, eco, fast                base        0x01                      reads 0, ig
 base_m1, eco_m1, fast_m1       m1          0x02                      IE_BINSAT
 =============================  ==========  ========================  =================
 
+8. Derivative ddm64
+===================
+
+The derivative ``ddm64`` (:doc:`plan`, section 14) is stepping m1 (section 7) built
+with ``LAGS`` = 64: the RTL with the defines ``DDM_LAGS64`` and ``DDM_M1``
+(``design_ddm64.json``). Sections 1 to 7 hold for it with ``LAGS`` = 64. Its ports,
+their timing, the registers and the requests that meet are those of stepping m1. The
+table below gives the figures that change with the lag count.
+
+===============================  ==============================  ==============================
+figure                           ``ddm`` (``LAGS`` = 48)         ``ddm64`` (``LAGS`` = 64)
+===============================  ==============================  ==============================
+ID (offset 0x000)                0xDD4D3001 (first stepping),    0xDD4D4002 (version 0x02)
+                                 0xDD4D3002 (stepping m1)
+ID bits 15:8 (lag byte)          0x30                            0x40
+status beat bits 47:40           0x30                            0x40
+bin beats of a frame             768 (48 x 16)                   1,024 (64 x 16)
+beats of a frame                 769                             1,025 (64 x 16 + 1)
+bin beats of lag k               beats 16k to 16k + 15           the same
+last bin beat                    lag 47, beat 767                lag 63, beat 1,023
+status beat                      beat 768                        beat 1,024
+===============================  ==============================  ==============================
+
+Lag order of the stream. A frame carries the lags in increasing order, lag 0 first and
+lag 63 last, 16 beats each, and then the status beat. Beat 16k + m of a frame (k = 0 to
+63, m = 0 to 15) carries bins 2m and 2m + 1 of lag k, as section 3 gives. The lags held
+in BIN1 (32 to 63) follow those of BIN0 (0 to 31) with no other beat between them.
+``tuser`` marks beat 0 and ``tlast`` beat 1,024.
+
+Overrun. The slack between the drain of an integration and its bank's next rewrite is
+the integration time less the drain time, about 2,000 cycles at SUBLEN = 128 (4,096
+cycles less a drain of about 2,100). The rules of section 3 for an abandoned or lost
+integration hold unchanged. One case, below, reaches further at 64 lags than at 48.
+
+8.1 A lost integration that costs the next map (DR-22)
+------------------------------------------------------
+
+At 64 lags, with one integration per period, a stall that loses the integration that
+opens a period can also cost the next map, because the read-only pass of the held map
+and the next bank's drain together can take longer than one integration at the
+shortest sub-blocks.

@@ -445,7 +445,7 @@ synchronized resets reached their pins through chains of repeaters, not through 
 trees that the flow builds: ``flow/place.tcl`` built a balanced tree on each reset (on
 the ``clk`` reset 3 levels, at most 4 cells between ``u_rst_clk.stage2`` and a reset
 pin), but nothing held it. The place-and-route tool's design repair buffers nets in
-front of set and reset pins (RSZ-9970, 37 nets in the place stage), and the repair
+front of set and reset pins (37 nets in the place stage), and the repair
 after the tree cut the long tree nets into repeaters 65 to 140 um apart; the setup
 repairs then removed tree buffers and sized the rest down, since recovery had slack.
 In that base (runs/records/signoff_release_1_1.rst) the ``clk`` reset reached its 807
@@ -606,3 +606,291 @@ resized or removed; the changed nets route on Metal1 to Metal5.
 * ``make m1-timing-REV``: ``clk`` setup and hold of each m1 revision equal to its
   start's (within 2 % of the period), and the changed ``pclk`` paths within the APB
   budgets, hold at the fast corner.
+
+14. Derivative ddm64: the full 64-lag map
+=========================================
+
+The requirements describe a map of 64 lags and accept 48 to 64. ``ddm`` has 48, the
+count nearest the size estimate (section 10). The derivative ``ddm64`` has all 64 lags,
+for a receiver whose reflection geometry needs the whole delay window. It is a second
+block beside ``ddm``, laid out afresh in its own outline, and ``ddm`` keeps its six
+revisions as released and buildable. The derivative's two revisions are given in the
+table below.
+
+============  ====================================  ==========  ================================
+revision      start                                 ``clk``     sign-off configuration, name
+============  ====================================  ==========  ================================
+ddm64_base    the flow of ``ddm64``                 8.4268 ns   ``signoff/ddm64.toml``,
+                                                                ``ddm64-base``
+ddm64_eco     timing ECO rounds on the routed       8.1459 ns   ``signoff/ddm64_eco.toml``,
+              database of ddm64_base                            ``ddm64-eco``
+============  ====================================  ==========  ================================
+
+Both revisions take their limits from ``signoff/ddm64.limits.toml``, which holds the
+targets of ``ddm``. The ECO rounds keep the rules of the late change (section 7): at
+most 4 % of instances added, resized or moved, no new flip-flop, and the logic, pins,
+macros and clock tree frozen, each round proved equivalent and signed off.
+
+The figures of this section that come from a run name the run's report under
+``runs/ddm64/``. They are those of the first pass of the derivative's flow and are
+renewed with the runs.
+
+14.1 Function and memories
+--------------------------
+
+The function is that of stepping m1 (section 13) with ``LAGS`` = 64. ID reads
+0xDD4D4002 (lag byte 0x40, version 0x02), and CTRL bit 12 is ``IE_BINSAT``. The ports,
+modes, clocks, resets and budgets are those of ``ddm``, so the derivative is
+pin-compatible with it. :doc:`interface`, section 8, gives what changes at the ports.
+
+The six 512 x 64 macros are now full: each corner-turn bank holds 32 sub-blocks x 64
+lags x 32 bits in its two macros, and BIN0 and BIN1 hold 64 lags x 32 bins x 32 bits.
+The address maps of section 3 are unchanged, and the second macro of each pair takes
+the lags from 32 up. The table below gives the words that each macro uses at both lag
+counts.
+
+==========  ======================================  ===============  ===============================
+macros      word address                            ``LAGS`` = 48    ``LAGS`` = 64
+==========  ======================================  ===============  ===============================
+CT0, CT2    ``{lag[4:0], sub[3:0]}``, lags 0 to 31  0 to 511         0 to 511
+CT1, CT3    the same, lags 32 and up                0 to 255         0 to 511, lag 63 at 496 to 511
+BIN0        ``{lag[4:0], m[3:0]}``, lags 0 to 31    0 to 511         0 to 511
+BIN1        the same, lags 32 and up                0 to 255         0 to 511, lag 63 at 496 to 511
+==========  ======================================  ===============  ===============================
+
+Both dump chains are now 32 lags long, so a dump still takes 32 cycles. The drain reads
+64 x 16 corner-turn words, one every two cycles, and forms 2,048 values an integration.
+The drain limit of 2,150 cycles holds as for ``ddm``, and the bench's 64-lag workload
+run prints the figure (DR-21).
+
+At 64 lags an overrun can cost more than at 48. When an integration that opens a period
+is lost, the read-only pass of the held map (two cycles a word, 2,048 cycles from lag 0)
+and the next bank's drain (about 2,100 cycles) can outlast that bank's next rewrite,
+4,096 cycles later at a sub-block of 128, so the next map is flagged as well. At 48 lags
+about 1,000 cycles are left over. The RTL stays as it is, since the case needs the
+stream stalled beyond its allowed slack and ``ddm`` shares the RTL. :doc:`interface`,
+section 8.1, states the case and its bound (DR-22).
+
+14.2 Size by unit
+-----------------
+
+The first synthesis with ``DDM_LAGS64`` and ``DDM_M1`` gives 43,139 instances, the six
+macros among them (43,133 standard cells; runs/ddm64/synth_cells_by_unit.txt,
+runs/ddm64/layout.txt). The table sets the count of each unit beside the plan's
+estimate at 64 lags (section 10) and beside ``ddm`` at 48 lags
+(runs/synth_cells_by_unit.txt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 14 14
+
+   * - unit
+     - plan, ``LAGS`` = 64
+     - ``ddm64``, synthesized
+     - ``ddm``, synthesized, ``LAGS`` = 48
+     - ``ddm64`` less plan
+   * - ``ddm_input``
+     - 50
+     - 6
+     - 6
+     - -44
+   * - ``ddm_nco``
+     - 300
+     - 262
+     - 255
+     - -38
+   * - ``ddm_wipe``
+     - 150
+     - 127
+     - 128
+     - -23
+   * - ``ddm_corr_array`` with its ``ddm_lag`` instances (``u_array``)
+     - 21,820
+     - 25,114 (64 lags of 381, 491 at the array's own level, 239 in the groups)
+     - 18,694
+     - +3,294
+   * - ``ddm_ctrl``
+     - 400
+     - 1,718
+     - 1,704
+     - +1,318
+   * - ``ddm_ctm``
+     - 1,000
+     - 639
+     - 680
+     - -361
+   * - ``ddm_fft``
+     - 7,500
+     - 9,331
+     - 9,271
+     - +1,831
+   * - ``ddm_power``
+     - 900
+     - 1,382
+     - 1,413
+     - +482
+   * - ``ddm_nci``
+     - 1,300
+     - 1,449
+     - 1,429
+     - +149
+   * - ``ddm_axis``
+     - 900
+     - 1,371
+     - 1,372
+     - +471
+   * - ``ddm_apb``
+     - 800
+     - 606
+     - 597
+     - -194
+   * - ``ddm_cdc``
+     - 500
+     - 761
+     - 755
+     - +261
+   * - other: top level, SRAM wrappers with the macros, reset synchronizers
+     - 1,500
+     - 373 (181, 188, 4)
+     - 365 (173, 188, 4)
+     - -1,127
+   * - total
+     - 37,120
+     - 43,139
+     - 36,669
+     - +6,019
+
+The derivative is 16 % over the plan's estimate at 64 lags, for the causes that section
+10 gives at 48. It has 6,470 cells more than ``ddm``, of which the array takes 6,420,
+about 401 for each of the 16 added lags. The other units differ by 50 cells in all,
+stepping m1's register among them. The array has about 392 cells a lag against 389 at 48
+lags. At 48 lags synthesis kept more of the shared logic at the array's own level (4,921
+cells, 283 in each lag), so the split between the two levels differs while the array per
+lag is nearly the same.
+
+The first routed layout has 51,020 placed cells and 51,026 instances with the macros
+(runs/ddm64/layout.txt, runs/ddm64/10_route_timing.txt), 7,887 cells over the
+synthesized netlist (runs/ddm64/cell_growth.txt: timing buffers +4,546, clock tree
++1,690, tie cells +1,530, scan +981, spare cells +672, hold cells +585). The
+requirements' estimate of 32,000 was made at 64 lags, so the ceiling of 64,000 in the
+limits stays.
+
+14.3 Outline
+------------
+
+The outline follows the rule of section 9 at 54 % starting utilization of the core,
+with the spare groups of section 12.1 counted in from the start. The synthesized cells
+(before scan), the macros and the spare groups need
+
+    (782,436 + 900,614 + 8,883) um2 / 0.54 = 3,133,200 um2 of core,
+
+which at 1.4:1 is about 2,094 x 1,496 um. Rounded to whole rows (3.78 um) and sites
+(0.48 um), the core is 396 rows of 4,362 sites, and the die adds the margins of ``ddm``
+(16 sites and 2 rows on each side). The table gives the figures (runs/ddm64/floorplan.txt,
+runs/ddm64/spares.txt).
+
+=============================  ============================================================
+figure                         value
+=============================  ============================================================
+synthesized cell area          782,436 um2 (before scan)
+macro area                     900,614 um2 (6 x 784.48 x 191.34 um)
+spare groups                   48 groups, 672 cells, 8,883 um2 (1.12 % of the synthesized
+                               area); 3 groups on ``pclk`` in the APB area
+core                           2093.76 x 1496.88 um, 396 rows of 4,362 sites
+die outline                    2109.12 x 1512.00 um, 3,188,989 um2, aspect 1.395
+starting utilization           53.98 % of the core with the spare groups, 53.7 % without
+=============================  ============================================================
+
+The outline is fixed from now on (``flow/config.tcl``) and is not grown later. It is
+75.84 um wider and 52.92 um taller than that of ``ddm``, 7.5 % more area. The spare
+groups stand on the grid of section 12.1, 200 um apart.
+
+14.4 Floorplan
+--------------
+
+The derivative is built by the same scripts, which find the macros and pins by query,
+so the arrangement is that of section 5. The table gives the macros' places in the
+first floorplan (runs/ddm64/floorplan.txt).
+
+=====  ===========  =====================  =====================
+macro  orientation  x (um)                 y (um)
+=====  ===========  =====================  =====================
+CT0    MX           520.16 to 1304.64      0.00 to 191.34
+CT1    MX           1324.64 to 2109.12     0.00 to 191.34
+CT2    R0           520.16 to 1304.64      1320.66 to 1512.00
+CT3    R0           1324.64 to 2109.12     1320.66 to 1512.00
+BIN0   MX           1324.64 to 2109.12     489.66 to 681.00
+BIN1   R0           1324.64 to 2109.12     831.00 to 1022.34
+=====  ===========  =====================  =====================
+
+CT0 and CT1 lie flush with the south edge, pins facing north, and CT2 and CT3 flush with
+the north edge, pins facing south. BIN0 and BIN1 face each other across a channel of
+150 um at the east edge, where the stream's pins sit. The west band, up to the west
+edges of CT0 and CT2, is 520 um wide (444 um in ``ddm``) and holds the input stage,
+the NCO and the array, lags 0 to 31 in the southern half and 32 to 63 in the northern
+half. Each dump chain now ends 32 lags away from its column of corner-turn macros. The
+pins stand on the same edges as in ``ddm``, with ``clk`` at the south-west corner.
+
+The power grid is that of section 6 over the larger die: 28 TopMetal1 straps of each
+net (27 in ``ddm``), and Metal5 straps of each net over each macro's VDD! band
+(runs/ddm64/pdn.txt). The feed points of the drop analysis are generated for this
+layout (DR-24).
+
+14.5 Clocking and budgets
+-------------------------
+
+Clocks, resets and scan are those of section 4. The ``clk`` tree has a trunk of three
+``sg13g2_buf_16`` from the pin towards the middle of the die (runs/ddm64/cts_trunk.txt)
+and a tree below it. The larger outline lengthens the paths to the far macros and the
+S2 to S3 and S3 to S4 broadcasts across 64 lags, to which no stage may be added. Both
+are read at placement, before routing, and again on the routed layout.
+
+The budgets of section 7 are unchanged, and every interface budget counts from the
+edge at its clock's pin (DR-11). The netlist is synthesized and placed timing repaired
+with the margin that reaches 8.146 ns, as for ``ddm``, and each base layout reports its
+ECO exposure (DR-8).
+
+The table below gives the figures of the first routed layout of ddm64_base, as the
+flow measures them at the slow corner (runs/ddm64/10_route_timing.txt,
+runs/ddm64/10_route_clocks.txt, runs/ddm64/10_route.txt, runs/ddm64/9_groute.txt).
+Sign-off's figures replace them once the revision is signed off.
+
+=====================================  ======================================================
+figure                                 first routed layout
+=====================================  ======================================================
+setup slack at 8.4268 ns               +1.104 ns (at the FFT's rotator)
+setup slack at the ECO period          +0.823 ns; ECO exposure 0 ends, against an allowance
+                                       of 2,041 instances (4 % of 51,026)
+designed paths at the ECO period       SRAM read +0.878 ns, S2 to S3 broadcast +3.707 ns,
+                                       S3 to S4 broadcast +4.827 ns, accumulate loop
+                                       +1.685 ns
+hold slack                             +0.060 ns (an SRAM data input of CT3)
+``clk`` insertion delay / skew         2.131 ns / 0.392 ns, 9,172 sinks; capture registers
+                                       0.200 to 0.239 ns after their macro
+``pclk`` insertion delay / skew        0.996 ns / 0.058 ns, 314 sinks
+global route                           0 gcell edges over capacity
+detailed route                         0 routing markers, 0 antenna violations
+instances                              51,026
+=====================================  ======================================================
+
+14.6 Build
+----------
+
+One define, ``DDM_LAGS64``, sets the top's ``LAGS`` to 64 in ``rtl/ddm.v``, since the
+bench instantiates ``ddm`` and cannot override its parameters. Without the define the
+RTL gives the netlists of ``ddm`` unchanged (``make check-synth-sha256``, section
+13.1). The top module stays ``ddm``, so both products carry the cell name ``ddm`` and
+the same pinout (:doc:`integration`, section 13).
+
+``design_ddm64.json`` names the RTL with the defines ``DDM_LAGS64`` and ``DDM_M1`` and
+the twelve 64-lag bench runs (``+test=l64_*``), whose cases the model writes under their
+own names in tests/cases/. Among them are the sustained workload that prints the drain
+figure and gives the activity for power, runs that reach lag 63 and the last
+corner-turn and bin words, the full-scale and saturation cases, a sub-block of 4,096
+and the overrun case of section 14.1.
+
+The same flow scripts build the derivative when make is given the product:
+``make PRODUCT=ddm64`` runs every stage into ``build/ddm64/`` and writes its reports
+into ``runs/ddm64/``, and ``make PRODUCT=ddm64 eco`` runs the ECO rounds of ddm64_eco.
+The flow's settings that depend on the product (the outline above) stand in
+``flow/config.tcl``.

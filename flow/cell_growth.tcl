@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
 # flow/cell_growth.tcl: cells added and removed by stage and cause
 # -----------------------------------------------------------------------------
-# Usage: tclsh flow/cell_growth.tcl REPORT STAGE=LIST ... (lists of flow/cell_list.tcl,
-# first stage first)
+
+# Report, then STAGE=LIST for each stage in flow order (lists of flow/cell_list.tcl)
 set report [lindex $argv 0]
 set stages {}
 foreach pair [lrange $argv 1 end] {

@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # flow/cell_list.tcl: placed cells of a checkpoint, each with its cause
 # -----------------------------------------------------------------------------
-# Usage: DDM_CHECKPOINT=NAME DDM_REPORT=FILE $(PNR) flow/cell_list.tcl
+
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 

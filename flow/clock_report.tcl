@@ -1,8 +1,7 @@
 # -----------------------------------------------------------------------------
 # flow/clock_report.tcl: clock insertion delay and skew per corner
 # -----------------------------------------------------------------------------
-#   DDM_CHECKPOINT=NAME or DDM_DATABASE=FILE.odb [DDM_CORNER=slow|typ|fast]
-#   [DDM_REPORT=FILE] [DDM_RESULT=FILE DDM_LABEL="clocks REV"] $(PNR) flow/clock_report.tcl
+
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 

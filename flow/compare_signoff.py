@@ -2,14 +2,11 @@
 # -----------------------------------------------------------------------------
 # flow/compare_signoff.py: figures of two sign-off reports side by side
 # -----------------------------------------------------------------------------
-#   compare_signoff.py OLD/report.json NEW/report.json --labels OLD NEW
-# Prints a reStructuredText table of the figures that a record of a new base compares
-# with the one before: slack by mode and corner, clock arrivals, cells and areas,
-# power by group, static drop, wiring. A figure missing from either report stops it.
 import argparse
 import json
 import sys
 
+# Figures that the record of a new base compares with the one before, as an RST table
 FIGURES = [
     ("setup slack, func, slow (ns)", "setup_slack_func_slow_1p08V_125C_ns", 3),
     ("setup slack, func, typ (ns)", "setup_slack_func_typ_1p20V_25C_ns", 3),

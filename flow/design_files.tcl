@@ -1,8 +1,9 @@
 # -----------------------------------------------------------------------------
 # flow/design_files.tcl: one entry of design.json, a word a line
 # -----------------------------------------------------------------------------
-# Usage: tclsh flow/design_files.tcl design.json files|top|inc
+
 package require json
+# A key of the design file: files, top, inc or defines
 lassign $argv design_json key
 set channel [open $design_json r]
 set design [json::json2dict [read $channel]]

@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # flow/picture.tcl: picture of a layout from its DEF
 # -----------------------------------------------------------------------------
-# Usage: DDM_DEF=FILE DDM_PICTURE=FILE [DDM_ROUTED=1] $(OPENROAD) flow/picture.tcl
+
 source [file join [file dirname [info script]] config.tcl]
 read_lef $ddm_tech_lef
 read_lef $ddm_cell_lef

@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # flow/report_layout.tcl: areas, cell counts and utilization of a checkpoint
 # -----------------------------------------------------------------------------
-# Usage: DDM_CHECKPOINT=NAME DDM_REPORT=FILE $(PNR) flow/report_layout.tcl
+
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 

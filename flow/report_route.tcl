@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # flow/report_route.tcl: trial global route of a checkpoint
 # -----------------------------------------------------------------------------
-# Usage: DDM_CHECKPOINT=NAME $(PNR) flow/report_route.tcl
+
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 

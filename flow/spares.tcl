@@ -1,15 +1,7 @@
 # -----------------------------------------------------------------------------
-# flow/spares.tcl: spare cell groups on a staggered grid, placed and fixed
+# flow/spares.tcl: spare cell groups on a staggered grid, fixed
 # -----------------------------------------------------------------------------
-# A later functional fix that changes only the metal layers needs cells already in the
-# base layers. Each group holds the classes that a status bit, a gate in a control path
-# or a repeater needs; the groups stand on a staggered grid over the standard-cell
-# area, clear of the macros' keep-outs and of the places that the place stage gives
-# the SRAM capture and port registers, and are fixed before the first global placement.
-# Logic inputs and the flip-flop's D sit on tie cells of their own, outputs stay open.
-# The flip-flop is a sink of its domain's clock tree from the tree's build (clk, or
-# pclk in the APB area below the APB pins), its RESET_B is on its domain's reset tree
-# and its scan enable on scan_en; the scan stage stitches it into its domain's chains.
+
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] trees.tcl]
@@ -27,7 +19,8 @@ set pitch $ddm_spare_pitch
 # SRAM capture registers and the port registers.
 set clearance $ddm_spare_clearance
 
-# Cells of a group, in order along the row: {master kind}
+# Cells of a group, in order along the row: {master kind}. They are the classes that a
+# later metal-only fix needs for a status bit, a gate in a control path or a repeater.
 set group_cells {
   sg13g2_sdfrbp_1 ff
   sg13g2_inv_2 inv0
@@ -211,6 +204,8 @@ foreach point $points {
     $inst setPlacementStatus FIRM
     set x [expr {$x + [[$inst getMaster] getWidth]}]
     lappend tied {*}[ddm_spare_tied_inputs $inst]
+    # The flip-flop's clock joins the port's net before the tree is built, so that it
+    # becomes a sink of its domain's tree; the scan stage stitches it into the chains.
     if {$kind eq "ff"} {
       [$inst findITerm CLK] connect [dict get $clock_net $domain]
       [$inst findITerm RESET_B] connect [dict get $reset_net $domain]

@@ -1,9 +1,8 @@
 # -----------------------------------------------------------------------------
 # flow/stamp.tcl: content stamps of a stage's inputs
 # -----------------------------------------------------------------------------
-# Usage: tclsh flow/stamp.tcl STAMP FILE... [-- SETTING...]
-# A stage is redone when the content of its inputs or a setting changes, not a date:
-# the stamp is rewritten only when the SHA-256 sums differ from what it holds.
+
+# Stamp file, input files, then -- and the settings
 set separator [lsearch -exact $argv --]
 if {$separator < 0} {
   set files [lrange $argv 1 end]
@@ -33,6 +32,8 @@ if {[file exists $stamp]} {
   set old [read $channel]
   close $channel
 }
+# Rewritten only when the sums differ, so that make redoes a stage for a change of
+# content or setting and never for a date
 if {$old ne $text} {
   file mkdir [file dirname $stamp]
   set channel [open $stamp.tmp w]

@@ -1,10 +1,6 @@
 # -----------------------------------------------------------------------------
 # flow/trees.tcl: balanced buffer trees of control nets
 # -----------------------------------------------------------------------------
-# Sourced by flow/place.tcl. A tree is built from its leaves up: the loads are cut into
-# clusters of at most eight (the kit's fanout limit) by halving across the longer side,
-# each cluster gets a buffer at its centre, and the buffers are the next level's
-# loads, so every load lies the same number of levels below the driver.
 
 # Centre of an instance in um
 proc ddm_tree_centre {inst} {
@@ -13,6 +9,8 @@ proc ddm_tree_centre {inst} {
 }
 
 # Clusters of at most $fanout items {x y payload}: halves by count across the longer side.
+# Each cluster gets a buffer at its centre, and the buffers are the next level's items,
+# so every load lies the same number of levels below the driver.
 proc ddm_tree_clusters {items fanout} {
   set count [llength $items]
   if {$count <= $fanout} {

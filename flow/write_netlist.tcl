@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # flow/write_netlist.tcl: Verilog netlist of a layout database
 # -----------------------------------------------------------------------------
-#   DDM_CHECKPOINT=FILE.odb|FILE.def DDM_NETLIST=OUT.v $DDM_PNR flow/write_netlist.tcl
+
 source [file join [file dirname [info script]] config.tcl]
 
 foreach name {DDM_CHECKPOINT DDM_NETLIST} {

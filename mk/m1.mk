@@ -1,9 +1,6 @@
 # -----------------------------------------------------------------------------
-# mk/m1.mk: stepping m1, its reference netlist and the check of the first stepping's
+# mk/m1.mk: stepping m1, its reference netlist, change and checks
 # -----------------------------------------------------------------------------
-# The RTL with the define DDM_M1 (design_m1.json) synthesizes to the m1 reference
-# netlist, build/ddm_m1/1_synth.v, by the same script and settings as the first
-# stepping's build/ddm/1_synth.v (doc/plan.rst, section 13).
 
 M1B := build/ddm_m1
 M1_STAMPS := $(M1B)/stamps
@@ -18,6 +15,8 @@ synth-m1: $(M1B)/1_synth.v
 $(M1_STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(IN_synth_m1) -- $(TOOLS)
 
+# The m1 reference netlist: the RTL with DDM_M1, by the script and settings of
+# build/ddm/1_synth.v
 $(M1B)/1_synth.v: $(M1_STAMPS)/synth
 	@mkdir -p $(M1B)/logs $(M1B)/reports $(M1B)/times
 	tclsh flow/design_files.tcl $(DESIGN_M1_JSON) files > $(M1B)/rtl_files.txt

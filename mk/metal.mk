@@ -1,13 +1,9 @@
 # -----------------------------------------------------------------------------
 # mk/metal.mk: metal-only ECO and its trial on the routed base
 # -----------------------------------------------------------------------------
-# The metal-only mode (flow/eco/metal.tcl) only rewires: it uses spare cells where they
-# stand, routes the changed nets and refuses any edit that adds, moves, resizes or
-# removes a cell (doc/eco.rst, section 10). The trial (make trial) shows it once on the
-# routed base: a spare sg13g2_buf_4 as a repeater on a long net of a weak driver on a
-# path under 0.25 ns of slack at the fast revision's period. It is not delivered and
-# not part of make signoff.
 
+# The trial shows the mode once on the routed base; it is not delivered and not part of
+# make signoff
 TRIAL := $(B)/trial
 TRIAL_JOBS := 4
 # Sign-off of the trial's layout: the base revision's limits and period, [frozen]

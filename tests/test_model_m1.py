@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# tests/test_model_m1.py: the model's stepping m1 (CTRL bit 12 IE_BINSAT, ID 0x02)
+# tests/test_model_m1.py: the model's stepping m1 (IE_BINSAT, ID 0x02)
 # -----------------------------------------------------------------------------
 
 import filecmp

@@ -1,38 +1,13 @@
 # -----------------------------------------------------------------------------
 # flow/eco/m1_change.tcl: stepping m1 in the metal layers alone
 # -----------------------------------------------------------------------------
-# On a routed start database (base, eco or fast), in the metal-only mode of
-# flow/eco/metal.tcl (no cell added, moved, resized or removed; spare cells rewired,
-# changed nets routed on Metal1 to Metal5, antennas by metal bridges), the change makes
-# the layout's logic that of stepping m1's reference netlist (doc/eco.rst, section 11):
-#   IE_BINSAT  the pclk spare flip-flop nearest to the CTRL enables u_apb.ie[*], with
-#              D from its group's spare mux2: A0 its own Q, A1 pwdata[12] where
-#              existing registers take it, S the net that loads u_apb.ie[*] (wr_ctrl);
-#   irq_q      D = D_old | (sticky[4] & IE_BINSAT): spare a21oi and inverter;
-#   prdata_q12 D = D_old | (CTRL read & IE_BINSAT): spare a21oi and inverter;
-#   prdata_q1  D = D_old | (ID read): spare nor2 and inverter;
-#   prdata_q0  D = D_old & !(ID read): spare inverter and nor2.
-# A "read" net is the one that is 1 exactly in the setup phase of a read of that
-# register (psel & !penable & !pwrite, paddr[11:2] its word), found by simulation of
-# the database's logic; gates come from the free spares nearest to the register they
-# feed (the first gate of an edit) or to that gate (the others), whatever their group's
-# clock.
-# Before the edits the script checks by simulation (flow/eco/m1_logic.tcl) that the
-# reference netlists differ in exactly these registers and that the start database is
-# the first stepping's logic; after them, that the database is stepping m1's at every
-# compare point, the spare flip-flop standing for u_apb.ie_binsat.
-# It writes, in build/ddm/REV_m1/: m1_change.odb and .def (also final.odb and .def),
-# m1_change.txt (report), m1_spares.txt (the used spares and the pins that the change
-# connected) and m1_pairing.txt (the used spare flip-flop and the m1 register).
-#
-# From the environment (mk/m1.mk sets them): DDM_ECO_START, DDM_ECO_PARASITICS,
-# DDM_METAL_VARIANT, DDM_METAL_PERIOD as for flow/eco/metal.tcl, and
-# DDM_M1_BASE_NETLIST, DDM_M1_NETLIST, the two reference netlists.
+
 source [file join [file dirname [info script]] .. config.tcl]
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] metal.tcl]
 source [file join [file dirname [info script]] m1_logic.tcl]
 
+# Both reference netlists, from make
 foreach name {DDM_M1_BASE_NETLIST DDM_M1_NETLIST} {
   if {![info exists ::env($name)]} {
     error "m1: $name is not set (mk/m1.mk sets it)"
@@ -152,7 +127,8 @@ proc m1_logic_loads {net} {
   return $loads
 }
 
-# The nearest free spare of a master to an instance, taken off its ties
+# The nearest free spare of a master to an instance, taken off its ties. A gate of any
+# group serves, whatever its flip-flop's clock, since a gate holds no state.
 proc m1_take_nearest {master_name near} {
   lassign [eco_inst_centre $near] x y
   set spares [metal_free_spares $master_name $x $y]
@@ -348,7 +324,9 @@ proc m1_edit_change {} {
   lappend lines "wr_ctrl: $select, the net whose 1 loads pwdata\[11:8\] into u_apb.ie\[3:0\] and whose 0 holds them (by simulation of their D; [llength $selects] such nets, this one on the D drivers of $best of them; its loads [join $select_loads {, }])"
 
   # pwdata[12] where existing logic takes it: nets equal to the port that feed a cell
-  # other than a buffer or delay cell, the nearest to the mux
+  # other than a buffer or delay cell, the nearest to the mux. The tap must lie behind
+  # the port's input buffer and hold buffers, because a metal-only change adds no hold
+  # buffer of its own.
   set tap ""
   foreach entry [m1_nets_of $values [m1_port {pwdata[12]}] $mux] {
     lassign $entry distance net

@@ -1,25 +1,19 @@
 # -----------------------------------------------------------------------------
 # flow/eco/m1_diff.tcl: registers whose function stepping m1 changes
 # -----------------------------------------------------------------------------
-# Pre-step of stepping m1's change (doc/eco.rst, section 11). Reads the first
-# stepping's reference netlist (build/ddm/1_synth.v) and stepping m1's
-# (build/ddm_m1/1_synth.v), simulates both with the same random words on the same
-# leaves (flow/eco/m1_logic.tcl) and lists the compare points whose words differ and
-# the registers that one netlist alone has. The change script edits exactly these; the
-# step fails unless they are the D inputs of u_apb.prdata_q[0], prdata_q[1],
-# prdata_q[12] and u_apb.irq_q, and the new register u_apb.ie_binsat, the difference
-# that the RTL's define DDM_M1 makes (doc/interface.rst, section 6).
-# From the environment: DDM_M1_BASE_NETLIST, DDM_M1_NETLIST, DDM_REPORT.
+
 source [file join [file dirname [info script]] .. config.tcl]
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] m1_logic.tcl]
 
+# Both reference netlists and the report, from make
 foreach name {DDM_M1_BASE_NETLIST DDM_M1_NETLIST DDM_REPORT} {
   if {![info exists ::env($name)]} {
     error "m1: $name is not set (mk/m1.mk sets it)"
   }
 }
-# The difference that the change implements
+# The difference that the change implements, the define DDM_M1's: the step fails on any
+# other, since the change script edits exactly these
 set m1_expected_differ {u_apb.irq_q/D {u_apb.prdata_q[0]/D} {u_apb.prdata_q[12]/D} {u_apb.prdata_q[1]/D}}
 set m1_expected_new {u_apb.ie_binsat}
 

@@ -1,23 +1,6 @@
 # -----------------------------------------------------------------------------
-# flow/eco/m1_logic.tcl: logic of a netlist or a routed database by simulation
+# flow/eco/m1_logic.tcl: logic of a netlist or database by simulation
 # -----------------------------------------------------------------------------
-# Procedures of stepping m1's change (doc/eco.rst, section 11). A netlist (gatesyn's
-# flat Verilog) or the loaded database is read into a model: its combinational cells,
-# with the function of each output from the kit's Liberty, and its leaves, the values
-# that the cells see from outside their logic: input ports, and the outputs of
-# registers, clock gates and SRAM macros, named by the instance (the name that synthesis
-# gave the register, without the suffix after "$") and the state (IQ, its complement
-# IQN) or the pin. Compare points are the inputs of those cells (D and RESET_B of a
-# register, GATE of a clock gate, a macro's inputs) and the output ports.
-#
-# Simulation gives every leaf a word of random bits, the same word for the same name in
-# every model, and evaluates the cells in order; equal words at a compare point in two
-# models mean equal functions on every vector simulated, a strong hint and no proof
-# (sign-off's equivalence check is the proof). A third of the bits is drawn with
-# probability 1/2, a third with 1/8 and a third with 7/8, so that wide decodes (an
-# address compared with a constant, for example) are hit too.
-#
-# Needs the kit's Liberty loaded (ddm_read_views) for the cells' functions.
 
 # Width of a simulation word in bits, a multiple of 96
 set m1_sim_bits 3072
@@ -136,7 +119,8 @@ proc m1_function_expr {function} {
 }
 
 # A master: dict kind (comb, leaf or none), outputs {PIN {expr pins} ...} of a
-# combinational cell, or states {PIN STATE} of a leaf cell, and inputs (signal inputs)
+# combinational cell, or states {PIN STATE} of a leaf cell, and inputs (signal inputs).
+# The functions come from the kit's Liberty, which must be loaded (ddm_read_views).
 proc m1_master_info {master_name} {
   if {[info exists ::m1_masters($master_name)]} {
     return $::m1_masters($master_name)
@@ -291,7 +275,7 @@ proc m1_model_add {model_var inst master_name pins} {
   }
 }
 
-# A gatesyn netlist (one flat module, no assign) into a model. RENAME maps a cell's
+# A synthesized netlist (one flat module, no assign) into a model. RENAME maps a cell's
 # key to another (a spare flip-flop to the register that it holds).
 proc m1_read_verilog {path {rename {}}} {
   set model [m1_model_new]
@@ -393,7 +377,9 @@ proc m1_read_block {{rename {}}} {
   return $model
 }
 
-# The word of a leaf: the same for the same name in every model
+# The word of a leaf: the same for the same name in every model. A third of the bits is
+# 1 with probability 1/2, a third with 1/8 and a third with 7/8, so that wide decodes
+# (an address compared with a constant) are hit too.
 proc m1_leaf_word {name} {
   global m1_sim_bits
   if {[info exists ::m1_words($name)]} {
@@ -526,7 +512,9 @@ proc m1_point_value {model values point} {
 }
 
 # Compare points of two models: dict differ (points whose words differ), only_a,
-# only_b (points of one model alone), equal (count)
+# only_b (points of one model alone), equal (count). Equal words mean equal functions
+# on the vectors simulated, a strong hint and no proof; sign-off's equivalence is the
+# proof.
 proc m1_compare {model_a values_a model_b values_b} {
   set differ {}
   set only_a {}

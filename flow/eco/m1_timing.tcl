@@ -1,18 +1,7 @@
 # -----------------------------------------------------------------------------
-# flow/eco/m1_timing.tcl: timing of an m1 revision against its start, sign-off's wires
+# flow/eco/m1_timing.tcl: m1 revision timed against its start
 # -----------------------------------------------------------------------------
-# After the --only sign-off of an m1 revision (make m1-check-REV), times the start
-# database with the parasitics that the change read and the m1 database with those
-# that its sign-off extracted, and checks (doc/eco.rst, section 11):
-#   - each clock's worst setup (slow corner) and hold (fast corner) slack of the m1
-#     revision within 2 % of the clk period of the start's (the record check's bound);
-#   - the changed pclk paths (through the used spares, listed in m1_spares.txt, into
-#     the changed registers and the spare flip-flop) meet the APB budgets: setup at
-#     the slow corner and hold at the fast corner at least 0 with the SDC's APB input
-#     delays (8.0 ns max, 0 min on the 20 ns pclk).
-# From the environment: DDM_M1_START, DDM_M1_START_PARASITICS, DDM_M1_ODB,
-# DDM_M1_PARASITICS, DDM_METAL_VARIANT, DDM_METAL_PERIOD, DDM_REPORT, and
-# DDM_M1_CLOCKS_ONLY or DDM_M1_START_CLOCKS (below).
+
 source [file join [file dirname [info script]] .. config.tcl]
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] metal.tcl]
@@ -22,6 +11,8 @@ foreach name {DDM_M1_START DDM_M1_START_PARASITICS DDM_M1_ODB DDM_M1_PARASITICS 
     error "m1: $name is not set (mk/m1.mk sets it)"
   }
 }
+# The record check's bound: each clock's worst setup and hold within 2 % of the clk
+# period of the start's
 set bound_pct 2.0
 
 # Worst setup (slow) and hold (fast) of each clock: dict clock -> {setup hold}
@@ -43,6 +34,8 @@ proc m1_clock_slacks {} {
   return $found
 }
 
+# The start is timed with the parasitics that the change read, the m1 revision with
+# those that its sign-off extracted.
 # Run once a database (a session reads one): with DDM_M1_CLOCKS_ONLY, the start's
 # clocks are written to DDM_REPORT; otherwise the m1 revision is timed and compared with
 # the start's clocks in DDM_M1_START_CLOCKS.

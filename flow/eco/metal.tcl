@@ -1,25 +1,11 @@
 # -----------------------------------------------------------------------------
 # flow/eco/metal.tcl: metal-only ECO mode on a routed database
 # -----------------------------------------------------------------------------
-# A metal-only change keeps the base layers: every instance, fillers and macros
-# included, keeps its master, place and orientation, and none is added or removed. The
-# mode only rewires: it uses spare cells where they stand (spares of flow/spares.tcl,
-# inputs on their own tie cells), takes their inputs off the ties, routes the changed
-# nets and cures antennas with metal bridges alone. Before the database is written, the
-# mode compares every instance with the start and refuses the change (an error, no
-# database) if any was added, removed, resized, moved or turned, or if a spare
-# flip-flop's CLK, RESET_B, SCE or SCD net or its scan link changed (DR-20: a spare
-# flip-flop taken into use moves D alone). The procedure is in doc/eco.rst, sections
-# 10 and 11.
-#
-# Sourced by a change's script (flow/eco/metal_*.tcl) after flow/config.tcl and
-# flow/common.tcl. From the environment (mk/metal.mk sets them):
-#   DDM_ECO_START       the routed start database
-#   DDM_ECO_PARASITICS  folder of sign-off's parasitics of that database (CORNER.spef)
-#   DDM_METAL_VARIANT   build folder of the change, below the flow's build folder
-#   DDM_METAL_PERIOD    period of clk at which the change is timed, in ns
+
 source [file join [file dirname [info script]] eco.tcl]
 
+# Build folder of the change and the clk period it is timed at, from make; eco.tcl reads
+# the start database and its parasitics
 foreach name {DDM_METAL_VARIANT DDM_METAL_PERIOD} {
   if {![info exists ::env($name)]} {
     error "metal: $name is not set (mk/metal.mk sets it)"

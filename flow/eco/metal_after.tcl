@@ -1,22 +1,13 @@
 # -----------------------------------------------------------------------------
 # flow/eco/metal_after.tcl: the trial's path timed with sign-off's parasitics
 # -----------------------------------------------------------------------------
-# Times the path of the metal-only trial (trial_path.txt, written by
-# flow/eco/metal_trial.tcl) at the trial's period in one database, with the parasitics
-# that sign-off extracted from that database. Run twice by mk/metal.mk: on the base
-# with the probe's parasitics (before) and on the trial with its sign-off's (after).
-# From the environment:
-#   DDM_ECO_START       the database timed
-#   DDM_ECO_PARASITICS  sign-off's parasitics of it (CORNER.spef)
-#   DDM_METAL_VARIANT   build folder of the trial (its trial_path.txt)
-#   DDM_METAL_PERIOD    period of clk, in ns
-#   DDM_METAL_THROUGH   through (the driver's output, on the base) or spare (the spare's
-#                       output, on the trial)
-#   DDM_REPORT          the report written
+
 source [file join [file dirname [info script]] .. config.tcl]
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] metal.tcl]
 
+# Run twice by make: on the base with the probe's parasitics, through the driver's
+# output, and on the trial with its sign-off's, through the spare's output
 foreach name {DDM_ECO_START DDM_ECO_PARASITICS DDM_METAL_THROUGH DDM_REPORT} {
   if {![info exists ::env($name)]} {
     error "metal: $name is not set (mk/metal.mk sets it)"

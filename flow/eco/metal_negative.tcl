@@ -1,19 +1,14 @@
 # -----------------------------------------------------------------------------
 # flow/eco/metal_negative.tcl: edits that the metal-only mode must refuse
 # -----------------------------------------------------------------------------
-# Bad input of make negative-metal. On the routed base, at the trial's period, the
-# weak driver of the trial's query (flow/eco/metal_trial.tcl) gets what a timing ECO
-# round would give it, inside the metal-only mode:
-#   DDM_METAL_NEGATIVE=resize  the driver takes another size of its function (the next
-#                              larger, else the next smaller);
-#   DDM_METAL_NEGATIVE=add     a new sg13g2_buf_4 after the driver, which then drives
-#                              the long net.
-# Both change the base layers, so metal_round must stop with "metal: refused" and
-# write no database.
+
 source [file join [file dirname [info script]] .. config.tcl]
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] metal.tcl]
 
+# The edit that a timing round would make: the trial's weak driver resized, or a new
+# buffer after it. Both change the base layers, so the mode must refuse them and write
+# no database.
 if {![info exists ::env(DDM_METAL_NEGATIVE)] || $::env(DDM_METAL_NEGATIVE) ni {resize add}} {
   error "metal: DDM_METAL_NEGATIVE is resize or add"
 }

@@ -1,16 +1,13 @@
 # -----------------------------------------------------------------------------
-# flow/eco/metal_trial.tcl: trial of the metal-only mode on the routed base, round 1
+# flow/eco/metal_trial.tcl: metal-only trial on the routed base, round 1
 # -----------------------------------------------------------------------------
-# Not delivered. On the routed base, timed at the fast revision's period with the
-# parasitics that sign-off extracted from it, the trial finds by query the long nets of
-# weak drivers on the setup paths under 0.25 ns, away from the SRAM read paths, takes
-# the one whose driver spends the most time on the path among those that a free spare
-# sg13g2_buf_4 near the driver can serve, and makes that spare a repeater on it
-# (doc/eco.rst, section 10).
+
 source [file join [file dirname [info script]] .. config.tcl]
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] metal.tcl]
 
+# Not delivered. The base is timed at the fast revision's period with sign-off's
+# parasitics.
 # Setup paths searched, shortest net, repeater cell
 set trial_margin 0.25
 set trial_span_um 150

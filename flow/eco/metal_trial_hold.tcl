@@ -1,19 +1,15 @@
 # -----------------------------------------------------------------------------
 # flow/eco/metal_trial_hold.tcl: hold repair of the metal-only trial by spare cells
 # -----------------------------------------------------------------------------
-# Not delivered. Round 2 of the trial (doc/eco.rst, section 10), on round 1's database
-# with the parasitics that sign-off extracted from it. The repeater of round 1 makes
-# the paths from m_axis_tready faster at the fast corner too, where their hold was
-# thin. For each hold end that fails at the fast corner, the query takes the first net
-# of its worst hold path whose driver has at least 1 ns of setup slack on every path at
-# the trial's period, and puts a chain of spare cells there: the sg13g2_buf_4 and the
-# two sg13g2_inv_2 (an inverter pair) of the nearest group with all three free. The
-# driver reaches the group and the chain comes back to the loads, so the wire and three
-# stages delay only the branch of the failing ends.
+
 source [file join [file dirname [info script]] .. config.tcl]
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] metal.tcl]
 
+# Not delivered. Round 1's repeater also speeds up the paths from m_axis_tready at the
+# fast corner, where their hold was thin. The chain of spare cells goes from the driver
+# to the group and back to the loads, so its wire and three stages delay only the
+# branch of the failing ends.
 # Hold ends repaired (slack under this at the fast corner), setup slack that a delayed
 # net keeps at least, and the spare cells of a chain, in their order
 set hold_margin 0.0

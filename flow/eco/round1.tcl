@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow/eco/round1.tcl: ECO round 1 of the eco revision on the routed base
+# flow/eco/round1.tcl: eco revision, ECO round 1 on the routed base
 # -----------------------------------------------------------------------------
 # Edits: a buffer at every port that switches without one, then setup and hold repair
 # by sizing and buffering where the slack is under the margins (doc/eco.rst, section 2).

@@ -21,21 +21,17 @@ runs/records/rounds_2_0.rst (2 wire buffers; sign-off setup +0.11234 ns, hold
 +0.046641 ns). Logs: build/ddm/fast/logs/round2.log, round2_equiv.log,
 round2_signoff.log, stream.log; report build/ddm/fast/round2.txt.
 
-Commands of the runs:
+Commands of the runs (the two place-and-route command lines as run are in
+tools/logs/fast_round2_commands.txt):
 
-* the reading of round 1's paths, timed with sign-off's parasitics of round 1 (scratch
-  scripts, not kept)::
-
-      DDM_ECO_REVISION=fast laypnr -exit build/fast_r2_scratch/paths.tcl
-
-* a trial of the round into a scratch build folder, before the make::
-
-      DDM_BUILD=build/fast_r2_try DDM_ECO_REVISION=fast \
-        DDM_ECO_START=build/ddm/fast/round1.odb \
-        DDM_ECO_PARASITICS=build/signoff_fast_round1/parasitics \
-        laypnr -exit flow/eco/fast_round2.tcl
-
-  It gave the same seven sizes as the make's round;
+* the reading of round 1's paths, timed with sign-off's parasitics of round 1, in a
+  place-and-route session (``$(PNR)``, tools/tools.mk) of scratch scripts, not kept,
+  with ``DDM_ECO_REVISION=fast``;
+* a trial of the round into a scratch build folder, before the make: a place-and-route
+  session of ``flow/eco/fast_round2.tcl`` with ``DDM_BUILD=build/fast_r2_try``,
+  ``DDM_ECO_REVISION=fast``, ``DDM_ECO_START=build/ddm/fast/round1.odb`` and
+  ``DDM_ECO_PARASITICS=build/signoff_fast_round1/parasitics``, which gave the same
+  seven sizes as the make's round;
 * the revision: ``make fast``;
 * the sign-off subset, after the make::
 

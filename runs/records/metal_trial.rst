@@ -245,14 +245,11 @@ The path with sign-off's parasitics (build/ddm/trial/after.txt)::
    hold through spare_24_buf/X at the fast corner: 0.0221 ns, m_axis_tready -> u_axis.count[1]$_DFF_PP0_/D
 
 The project's own equivalence stage (build/equiv/trial/result.txt) in the make run at
-fa4ac7d, before the stage accepted spare registers::
-
-   FAIL  netlist  exit 2     7.1 s  layout netlist = 1_synth.v
-         verdict: INCONCLUSIVE
-         compare points (golden, netlist): 26163 42574; registers: 8119 8164
-         why: registers do not pair one to one: a port or a register's pin rests on a register
-         that has no partner, such as a copy or a cloned clock gate
-   PASS  rtl      exit 0     4.6 s  layout netlist = RTL
+fa4ac7d, before the stage accepted spare registers, failed: the netlist proof against
+1_synth.v ended in exit 2 after 7.1 s with no answer, since the registers did not pair
+one to one (26,163 and 42,574 compare points, 8,119 and 8,164 registers), and the RTL
+proof passed (exit 0, 4.6 s). The excerpt of that result is in
+tools/logs/metal_trial_equiv.txt.
 
 and ``make trial-equiv`` again after that stage was merged (commit 500e883, 13:06, same
 database; ``make equiv-cts`` passes there with 45 spare registers)::

@@ -62,8 +62,8 @@ sign-off: setup repair had removed the port buffer of ``pwdata[2]``
   frozen at 096c4c1 since.
 * Floorplan (bd2d2d6): the bin channel widened from 120 um to 150 um, and a partial
   placement blockage of low density along the west side of the bin macros.
-* Placement (bd2d2d6): ``set_opt_config -keep_port_buffers 1``, so that repair keeps
-  every port buffer.
+* Placement (bd2d2d6): the placer's setting that keeps port buffers
+  (``ddm_keep_port_buffers``, tools/pnr.tcl), so that repair keeps every port buffer.
 
 5. Figures before and after
 ===========================

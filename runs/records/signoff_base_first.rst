@@ -86,8 +86,8 @@ Diagnosis and fixes:
 * ``pready`` is always 1 (no wait states) and ``paddr[1:0]`` are not read (word
   registers), as doc/interface.rst specifies: both are listed with their reasons under
   ``[[allow]]`` (signoff/common.toml today).
-* Setup repair had removed the port buffer of ``pwdata[2]``: flow/place.tcl now sets
-  ``set_opt_config -keep_port_buffers 1`` (bd2d2d6).
+* Setup repair had removed the port buffer of ``pwdata[2]``: flow/place.tcl now keeps
+  every port buffer through repair (``ddm_keep_port_buffers``, tools/pnr.tcl; bd2d2d6).
 
 The layout of run B had the die of the first floorplan (2,969,520 um2, 2035.20 um
 wide) and a netlist of 36,984 cells by sign-off's count, close to the 36,990 of

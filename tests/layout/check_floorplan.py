@@ -2,10 +2,6 @@
 # -----------------------------------------------------------------------------
 # tests/layout/check_floorplan.py: starting utilization, aspect and die
 # -----------------------------------------------------------------------------
-#   check_floorplan.py FLOORPLAN.odb REV=ROUTED.odb ... --spares SPARES.odb --result FILE --label LABEL
-# The starting utilization counts the floorplan's cells (the synthesized netlist), its
-# macros and the spare cells (spare_*) that the spare stage adds before placement, read
-# from that stage's database, over the core.
 import argparse
 import os
 import shlex
@@ -86,6 +82,7 @@ def judge(floorplan, spares, routed):
     cells = floorplan["cells"][1]
     macros = floorplan["macros"][1]
     spare_count, spare_area = spares["spares"]
+    # The spare cells come from the spare stage's database, since the floorplan has none
     utilization = (cells + spare_area + macros) / (core_w * core_h)
     core_aspect = core_w / core_h
     die_aspect = die_w / die_h

@@ -1,26 +1,8 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# tests/layout/check_masks.py: the layers below Metal1 of two GDS files are equal
+# tests/layout/check_masks.py: equal layers below Metal1 in two GDS files
 # -----------------------------------------------------------------------------
-#   $PYTHON_EXE tests/layout/check_masks.py START.gds CHANGED.gds --lyp KIT.lyp
-#       [--threads N] --result FILE --label LABEL
-"""A metal-only change keeps every mask below Metal1. This check reads both GDS
-files with KLayout and XORs each such layer of the top cell, with the hierarchy
-kept (KLayout's deep regions, which map the second file's cells onto the first's); any
-polygon of an XOR is a difference. Text labels are not mask shapes and are not compared.
-
-The layers below Metal1 are those that the kit's layer properties (sg13g2.lyp) list
-before Metal1, with every datatype that it gives them (drawing, filler, nofill, pin
-and so on): the order of that file is the process order from the substrate up, so
-these are the front-end layers and the contact (Substrate, Activ, GatPoly, PolyRes,
-NWell, nBuLay, PWell, pSD, nSD, SalBlock, ThickGateOx, Cont in the kit at hand).
-Their fill datatypes (Activ.filler, GatPoly.filler) are compared as well. The layers
-that hold shapes in either file and belong neither to these nor to the metal stack
-(the names from Metal1 to Passiv in the same file: metals, vias, MIM and passivation),
-such as cell boundaries and marker layers, are compared too, and so is any layer that
-the kit does not name. Only the metal stack is left out, and the result says so.
-
-Exit 0 no difference, 1 a difference, 5 a file could not be read."""
+"""The layers below Metal1 of two GDS files, compared by XOR."""
 
 import argparse
 import os
@@ -38,6 +20,9 @@ class ReadError(Exception):
 
 def read_lyp(path):
     """[(family, full name, (layer, datatype))] in the file's order."""
+    # The kit's layer properties list the layers in process order from the substrate
+    # up, so the families before Metal1 are the front-end layers and the contact. Each
+    # is taken with every datatype that the file gives it, fill included.
     with open(path, encoding="utf-8") as handle:
         text = handle.read()
     entries = []
@@ -74,6 +59,8 @@ def read_gds(path):
 
 def region(layout, top, key, store):
     """The shapes of one layer below the top cell, as a hierarchical (deep) region."""
+    # Deep regions map the second file's cells onto the first's, so the XOR keeps the
+    # hierarchy. A region holds polygons alone, so text labels are not compared.
     import klayout.db as db
     index = layout.find_layer(key[0], key[1])
     if index is None:
@@ -108,10 +95,13 @@ def main():
                 info = layout.get_info(index)
                 if not top.begin_shapes_rec(index).at_end():
                     present.add((info.layer, info.datatype))
+        # Compared: the kit's layers below Metal1, and every other layer with shapes that
+        # is not metal, such as cell boundaries, markers and layers the kit does not name
         kit_below = sorted(key for key, family in family_of.items() if family in below)
         compared = sorted(set(kit_below) | {key for key in present if family_of.get(key) not in metal})
         left_out = sorted(key for key in present if family_of.get(key) in metal)
     except (OSError, ReadError, ImportError) as error:
+        # A check that cannot run fails, with its own exit status
         line = f"FAIL {arguments.label}: could not run: {error}"
         write(arguments.result, line, detail)
         return 5

@@ -1,15 +1,8 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# tests/layout/check_synth_sha256.py: the first stepping's netlist is release 2.0's
+# tests/layout/check_synth_sha256.py: a synthesized netlist is a release's
 # -----------------------------------------------------------------------------
-#   check_synth_sha256.py EXPECTED NETLIST --result FILE --label LABEL
-"""Compares the sha256 of a synthesized netlist with the sum that EXPECTED records
-(one line 'SHA256  NAME'; '#' comment lines say where it came from). The RTL without the
-define DDM_M1 must synthesize to release 2.0's netlist, byte for byte, so that the
-base, eco and fast layouts, views and figures stay those of release 2.0. Any other
-netlist fails, as does an EXPECTED file without exactly one sum.
-
-Exit 0 equal, 1 different, 5 a file could not be read."""
+"""Compares the sha256 of a synthesized netlist with the sum that EXPECTED records."""
 
 import argparse
 import hashlib
@@ -18,6 +11,7 @@ import re
 import sys
 
 
+# EXPECTED: one line 'SHA256  NAME', and '#' lines that say where it came from
 def expected_sum(path):
     sums = []
     with open(path, encoding="utf-8") as handle:
@@ -40,6 +34,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--result", required=True)
     parser.add_argument("--label", required=True)
+    parser.add_argument("--release", default="2.0")
     arguments = parser.parse_args()
     try:
         want = expected_sum(arguments.expected)
@@ -51,16 +46,17 @@ def main():
                 size += len(block)
         have = digest.hexdigest()
     except (OSError, ValueError) as error:
+        # A check that cannot run fails, with its own exit status
         line = f"FAIL {arguments.label}: could not run: {error}"
         code = 5
     else:
         if have == want:
             line = (f"PASS {arguments.label}: {arguments.netlist} ({size} bytes) has sha256 {have}, "
-                    f"release 2.0's ({arguments.expected})")
+                    f"release {arguments.release}'s ({arguments.expected})")
             code = 0
         else:
             line = (f"FAIL {arguments.label}: {arguments.netlist} ({size} bytes) has sha256 {have}, "
-                    f"which is not release 2.0's {want} ({arguments.expected})")
+                    f"which is not release {arguments.release}'s {want} ({arguments.expected})")
             code = 1
     os.makedirs(os.path.dirname(os.path.abspath(arguments.result)), exist_ok=True)
     with open(arguments.result, "w", encoding="utf-8") as handle:

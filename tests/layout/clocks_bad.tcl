@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # tests/layout/clocks_bad.tcl: routed database with one SRAM clock delayed
 # -----------------------------------------------------------------------------
-#   DDM_DATABASE=IN.odb DDM_BAD=OUT.odb $(PNR) tests/layout/clocks_bad.tcl
+
 source [file join [file dirname [info script]] .. .. flow config.tcl]
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 

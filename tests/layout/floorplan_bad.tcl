@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # tests/layout/floorplan_bad.tcl: floorplan database, square die and extra cells
 # -----------------------------------------------------------------------------
-#   DDM_DATABASE=IN.odb DDM_BAD=OUT.odb $(PNR) tests/layout/floorplan_bad.tcl
+
 source [file join [file dirname [info script]] .. .. flow config.tcl]
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 

@@ -2,13 +2,9 @@
 # -----------------------------------------------------------------------------
 # tests/layout/masks_bad.py: a GDS copy with one standard cell moved
 # -----------------------------------------------------------------------------
-#   $PYTHON_EXE tests/layout/masks_bad.py IN.gds OUT.gds
-"""Writes a copy of a layout's GDS in which one instance of the top cell, the first
-sg13g2_nand2_1 in the file's order, lies one placement site (0.48 um) further east:
-the bad input of make negative-masks, whose layers below Metal1 must then differ."""
-
 import sys
 
+# The first NAND2 of the top cell moves one placement site east
 SITE_UM = 0.48
 MASTER = "sg13g2_nand2_1"
 

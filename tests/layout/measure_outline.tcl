@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # tests/layout/measure_outline.tcl: die, core and cell areas of a database
 # -----------------------------------------------------------------------------
-#   DDM_DATABASE=IN.odb DDM_MEASURE=OUT.txt $(PNR) tests/layout/measure_outline.tcl
+
 source [file join [file dirname [info script]] .. .. flow config.tcl]
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 

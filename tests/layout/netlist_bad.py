@@ -2,19 +2,11 @@
 # -----------------------------------------------------------------------------
 # tests/layout/netlist_bad.py: wrong layout netlists for the equivalence stage
 # -----------------------------------------------------------------------------
-#   netlist_bad.py [--spare-ff | --spare-gate | --extra-register] IN.v OUT.v
-# The first two-input NAND of the stream unit (u_axis) is made wrong in one of three ways,
-# or a register is added:
-#   (none)        it becomes a NOR (same pins A, B, Y);
-#   --spare-ff    its input A reads the output Q of the first spare flip-flop instead of
-#                 its own net: a spare register read in functional mode;
-#   --spare-gate  its input A reads the open output Y of the first spare NAND of the
-#                 same group instead: a spare gate wired into a functional net;
-#   --extra-register  a copy of the first spare flip-flop named extra_<group>_ff, its
-#                 outputs open: a register that nothing reads, not named spare_*.
 import re
 import sys
 
+# The first two-input NAND of the stream unit, which every fault but the extra register
+# changes
 TARGET = re.compile(r"^(\s*)sg13g2_nand2_1(\s+(\\u_axis\.\S+)\s*)\((.*?)\);", re.MULTILINE | re.S)
 SPARE_FF = re.compile(r"^\s*sg13g2_sdfrbp_1\s+(spare_(\d+)_ff)\s*\((.*?)\);", re.MULTILINE | re.S)
 BAD_NET = "spare_bad_net"
@@ -55,10 +47,12 @@ def main():
     if not target:
         return fail(f"no sg13g2_nand2_1 of u_axis in {arguments[0]}")
     name = target.group(3)
+    # The NAND made a NOR on the same pins
     if mode == "swap":
         text = text[:target.start()] + target.group(1) + "sg13g2_nor2_1" + target.group(2) + "(" \
             + target.group(4) + ");" + text[target.end():]
         report = f"instance {name} made sg13g2_nor2_1 from sg13g2_nand2_1"
+    # A spare register read in functional mode
     elif mode == "spare-ff":
         group, spare = first_spare_group(text)
         if spare is None:
@@ -70,6 +64,7 @@ def main():
         if text is None:
             return fail(f"{name} has no pin A")
         report = f"input A of {name} moved from {old} to {q_net.group(1).strip()}, the output Q of {spare.group(1)}"
+    # A register that nothing reads, not named spare_*
     elif mode == "extra-register":
         group, spare = first_spare_group(text)
         if spare is None:
@@ -78,6 +73,7 @@ def main():
         copy = f"\n sg13g2_sdfrbp_1 extra_{group}_ff ({pins});"
         text = text[:spare.end()] + copy + text[spare.end():]
         report = f"register extra_{group}_ff added, a copy of {spare.group(1)} with its outputs open"
+    # A spare gate's open output wired into a functional net
     else:
         group, _spare = first_spare_group(text)
         if group is None:

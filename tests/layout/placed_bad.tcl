@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # tests/layout/placed_bad.tcl: placed database and settings with six faults
 # -----------------------------------------------------------------------------
-#   DDM_DATABASE=IN.odb DDM_BAD=OUT.odb DDM_BAD_SETTINGS=OUT.tcl $(PNR) tests/layout/placed_bad.tcl
+
 source [file join [file dirname [info script]] .. .. flow config.tcl]
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 

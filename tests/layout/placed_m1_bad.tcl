@@ -1,11 +1,7 @@
 # -----------------------------------------------------------------------------
-# tests/layout/placed_m1_bad.tcl: an m1 layout and its list of used spares, each with a fault
+# tests/layout/placed_m1_bad.tcl: faulty copies of an m1 layout and spare list
 # -----------------------------------------------------------------------------
-#   DDM_DATABASE=IN.odb DDM_USED_SPARES=IN.txt DDM_BAD=OUT.odb DDM_BAD_SPARES=OUT.txt
-#   $(PNR) tests/layout/placed_m1_bad.tcl
-# 1. spare_0_nand0, which the list does not name, has its input A moved off its tie cell
-#    onto a functional net (input A of the first sg13g2_nand2_1 of the stream unit);
-# 2. the copy of the list also names spare_1_buf, which stays on its tie cell.
+
 source [file join [file dirname [info script]] .. .. flow config.tcl]
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
@@ -29,7 +25,8 @@ foreach name {spare_0_nand0 spare_1_buf} {
   }
 }
 
-# 1. an unlisted spare off its tie
+# 1. an unlisted spare off its tie: spare_0_nand0/A onto input A's net of the first
+# NAND2 of the stream unit
 set spare [$block findInst spare_0_nand0]
 if {$spare eq "NULL"} {
   error "placed_m1_bad: no spare_0_nand0"

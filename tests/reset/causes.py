@@ -1,12 +1,6 @@
 # -----------------------------------------------------------------------------
 # tests/reset/causes.py: the drivers of unknown outputs in a netlist
 # -----------------------------------------------------------------------------
-# usage: python3 tests/reset/causes.py NETLIST.v CHAINS.txt PORT ... -- LIBERTY ...
-"""For each output port, follows its net back through buffers and inverters to the
-instance that drives it, and prints one line: the instance, its cell, whether the cell
-is a flip-flop and whether it has an asynchronous reset or set pin, and, for a flip-flop
-that ends a scan chain of CHAINS.txt (the stitching record), that chain."""
-
 import os
 import re
 import sys
@@ -75,6 +69,8 @@ def main():
     ports, liberty = sys.argv[3:split], sys.argv[split + 1:]
     design = scan_chains.Design(netlist, liberty)
     ends = chain_ends(record)
+    # One line a port: its driver through buffers and inverters, and for a flip-flop its
+    # reset or set and the scan chain that it ends, if any
     for port in ports:
         instance, what, passed, _inverted = driver_of(design, port)
         if instance is None:

@@ -1,10 +1,6 @@
 # -----------------------------------------------------------------------------
 # tests/reset/cut_output.py: copy of ddm with one output's driver cut
 # -----------------------------------------------------------------------------
-# usage: python3 tests/reset/cut_output.py SOURCE.v PORT OUT.v
-"""Writes a copy of a Verilog file of ddm (the RTL top or a netlist) in which the one
-connection that drives the output PORT is left open, so the port floats (Z)."""
-
 import re
 import sys
 
@@ -25,7 +21,7 @@ def main():
     if not re.search(r"\boutput\b[^;]*?\b" + re.escape(port) + r"\b", body):
         sys.exit(f"cut_output: {port} is no output of ddm in {source}")
 
-    # connections to the port's net
+    # connections to the port's net: the one driver is left open, so the port floats (Z)
     connection = re.compile(r"(\.\w+\s*\()\s*" + re.escape(port) + r"\s*(\))")
     found = connection.findall(body)
     assigned = re.findall(r"\bassign\s+" + re.escape(port) + r"\s*=", body)

@@ -1,11 +1,6 @@
 # -----------------------------------------------------------------------------
-# tests/reset/spare_bad.py: netlist with one spare flip-flop on the other reset tree
+# tests/reset/spare_bad.py: netlist with a spare on the other reset tree
 # -----------------------------------------------------------------------------
-# usage: python3 tests/reset/spare_bad.py NETLIST.v OUT.v -- LIBERTY ...
-"""Writes a copy of a layout netlist in which the first spare flip-flop on clk takes
-its RESET_B from the net of the first spare flip-flop on pclk: a spare on the wrong
-domain's reset tree, which the reset check must find."""
-
 import os
 import re
 import sys
@@ -27,6 +22,7 @@ def main():
             first.setdefault(port, name)
     if "clk" not in first or "pclk" not in first:
         sys.exit(f"spare_bad: no spare flip-flop on clk or on pclk in {netlist}")
+    # The first clk spare takes its RESET_B from the first pclk spare's reset net
     victim, donor = first["clk"], first["pclk"]
     donor_net = design.pin_net(donor, "RESET_B")
     with open(netlist, encoding="utf-8") as handle:

@@ -2,25 +2,6 @@
 # -----------------------------------------------------------------------------
 # tests/reset/spares.py: probes of the spare flip-flops for the reset bench
 # -----------------------------------------------------------------------------
-# usage: python3 tests/reset/spares.py NETLIST.v OUT.vh [--used PAIRING.txt] -- LIBERTY ...
-"""Finds the spare flip-flops of a netlist (flip-flops named spare_*, by the Liberty
-views) and the clock port of each (its clock pin traced back through buffers,
-inverters and clock gates), and writes a Verilog include for tests/reset/tb_reset.v:
-SPARES, the count; spare_q, the true outputs; SPARE_PCLK, a mask of those on pclk;
-spare_name(k); and the tasks spares_force and spares_release, which hold every spare's
-data input at 1 and let it go. The file says that it is generated, and from what.
-
---used names a metal-only change's pairing list (m1_pairing.txt: one line
-SPARE_FF_INSTANCE REGISTER, '#' comment lines): each listed spare flip-flop is a
-functional register of the stepping, whose data input the bench must not force. It
-leaves the spares above and gets probes of its own: the include then defines
-DDM_USED_SPARES, USED, USED_PCLK, used_q and used_name(k), and the bench requires each
-to hold 0 at the end of every pulse of its domain's reset and at the end of every
-window, as a register that resets to 0 and that an idle block does not load.
-
-Exit 1 when the netlist holds no spare flip-flop or one on neither clock, or when a
-listed spare is not a spare flip-flop of the netlist."""
-
 import os
 import sys
 
@@ -39,6 +20,7 @@ def reference(name):
 
 def main():
     arguments = sys.argv[1:]
+    # --used: a metal-only change's pairing list, one 'SPARE_FF_INSTANCE REGISTER' a line
     pairing = None
     if len(arguments) >= 4 and arguments[2] == "--used":
         pairing = arguments[3]
@@ -112,6 +94,7 @@ def main():
     lines.append("    endcase")
     lines.append("  end")
     lines.append("endfunction")
+    # Tasks that hold every spare's data input at 1 and let it go
     for task, statement in (("spares_force", "force {}.D = 1'b1;"), ("spares_release", "release {}.D;")):
         lines.append(f"task {task};")
         lines.append("  begin")
@@ -119,6 +102,8 @@ def main():
             lines.append("    " + statement.format(reference(name)))
         lines.append("  end")
         lines.append("endtask")
+    # Spares that a metal-only change made functional registers: not forced, and probed
+    # apart, since the bench requires each to be 0 after every reset of its domain
     if used:
         lines[2:2] = [f"// Used as functional registers by the list {os.path.abspath(pairing)}: "
                       + ", ".join(f"{name} ({listed[name]})" for name, _pin, _port in used) + "."]

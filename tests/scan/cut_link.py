@@ -1,11 +1,6 @@
 # -----------------------------------------------------------------------------
 # tests/scan/cut_link.py: copy of a netlist with one scan link cut
 # -----------------------------------------------------------------------------
-# usage: python3 tests/scan/cut_link.py NETLIST.v CHAIN OUT.v -- LIBERTY ...
-"""Traces scan chain CHAIN of the netlist, takes the flip-flop in the middle of it and
-writes a copy of the netlist in which that flip-flop's scan data pin is left open, so
-the chain is cut between it and the flip-flop before it."""
-
 import os
 import re
 import sys
@@ -23,6 +18,7 @@ def main():
     members, parity = design.trace(chain)
     if parity is None or len(members) < 3:
         sys.exit(f"cut_link: chain {chain} of {netlist} is not complete: {design.errors}")
+    # The flip-flop in the middle of the chain loses its scan data input
     victim = members[len(members) // 2][0]
     cell = design.cell(victim)
     pin = cell["scan_in"]

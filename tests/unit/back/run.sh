@@ -2,7 +2,7 @@
 # -----------------------------------------------------------------------------
 # tests/unit/back/run.sh: unit test of the back end
 # -----------------------------------------------------------------------------
-# usage: tests/unit/back/run.sh [SCENARIO ...] | --with-fft
+
 set -uo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
@@ -39,6 +39,7 @@ run() {
   grep -h -E '^(PASS|FAIL|FIGURE)' "$out/sim.log"
 }
 
+# --with-fft, or the scenarios to run (all by default)
 if [ "${1:-}" = "--with-fft" ]; then
   fft_files=("$root"/rtl/ddm_fft*.v "$root/rtl/ddm_power.v")
   for f in "${fft_files[@]}"; do

@@ -2,12 +2,7 @@
 # -----------------------------------------------------------------------------
 # tests/unit/front/front_ref.py: reference model of the front-end unit test
 # -----------------------------------------------------------------------------
-"""Reference model and checker of the front-end unit test (tb_front.v).
-
-The model is written from the specification (doc/units.rst sections 2 and 3), not from
-the RTL: it works on whole sample sequences and places each result at the cycle the
-specification gives it.
-"""
+"""Reference model and checker of the front-end unit test (tb_front.v)."""
 
 import argparse
 import random
@@ -77,6 +72,8 @@ def make_case(kind, lags, sublen, nsub, seed):
     return fe_i, fe_q, code, periods, nsamp
 
 
+# Written from doc/units.rst, sections 2 and 3, not from the RTL: whole sample
+# sequences, each result placed at the cycle that the specification gives it
 def build(kind, lags, sublen, nsub, seed):
     fe_i, fe_q, code, periods, nsamp = make_case(kind, lags, sublen, nsub, seed)
     ncycles = nsamp + 2
