@@ -19,6 +19,7 @@ from ddm_model.config import (  # noqa: E402
     ST_ACC_SAT, ST_APPLY_PENDING, ST_BIN_SAT, ST_CMD_PENDING, ST_FFT_SAT, ST_MAP_DONE, ST_OVERRUN, ST_RUNNING, ST_STICKY, Config,
 )
 from ddm_model.model import Action, Scenario, simulate  # noqa: E402
+from ddm_model.timing import CLK_UP_SPAN  # noqa: E402
 
 RST_RELEASE = 16
 BASE = RST_RELEASE + 2          # clk cycle of sample 0 after the first reset
@@ -58,6 +59,7 @@ class Builder:
         self.overruns = []
         self.merged = []
         self.peaks = None
+        self.product = None
 
     def add(self, cycle, op, **kw):
         self.acts.append(Action(cycle=cycle, op=op, **kw))
@@ -307,14 +309,15 @@ def run_dr5(lags):
     return b
 
 
-def run_dr6(lags):
+def run_dr6(lags, first=False):
     """DR-6: rst_n alone during a run (the run and its maps lost, no false event, the
     applied set reloaded rather than the shadows, NCO_FREQ among them), then presetn
     alone during the next run: with a bundle waiting in the clk domain, with a STOP and
     with an APPLY in flight, and with nothing in flight (registers reset, the run goes on
     with its configuration, no false stop, no map lost); last, presetn with a START in
     flight while idle (no false start). Directed cases C and D of doc/verification.rst
-    section 6."""
+    section 6. With first, a last run adds an access in the first cycle after each
+    reset (first_accesses)."""
     b = Builder("dr6_resets", gnss(0x6802, 33, (-2 * BIN_WORD_128) & 0xFFFFFFFF, 0x55555555, amp=5), lags)
     a = Config(seq=0x61, freq=0x55555555, phase=0x20000000, sublen=128, nint=3, pshift=2)
     b.configure(100, a, CTRL_IE_MAP)
@@ -389,8 +392,54 @@ def run_dr6(lags):
     b.status(t3)
     b.tvalid(t3, 0)
     b.frames(t3)
+    if first:
+        t3 = first_accesses(b, a.with_(seq=0x65, nint=1, pshift=3), t3 + 200)
     b.end(t3 + 100)
     return b
+
+
+def first_accesses(b, c, t0):
+    """Appends to dr6_resets (run l64_dr6_resets) a run with each reset alone in
+    mid-run and an access in the first cycle after each.
+
+    rst_n is pulsed while the drain of Q0's integration runs. In the first cycle after
+    its release the bench reads STATUS (RUNNING and CMD_PENDING 0; APPLY_PENDING is
+    open, since the reload of the applied set reads as pending), and a START follows in
+    the first cycle at which the pclk side can see the clk domain out of reset
+    (CLK_UP_SPAN); the run starts at the next epoch. In that run presetn is pulsed while
+    the drain of Q0's integration runs, and the next transfer starts in the first pclk
+    cycle after presetn rises: a STATUS read (every bit at its reset value, RUNNING
+    open while its synchronizer refills), then a CFG_SEQ write, its read, ID and CTRL.
+    Q1 is the last period; both maps are compared. Returns the cycle after the last
+    checks."""
+    b.configure(t0, c, CTRL_IE_MAP)
+    b.start(t0 + 300, CTRL_IE_MAP)
+    e = -(-(t0 + 300 + 60 - BASE) // 4096)
+    q0 = epoch_cycle(e)
+    tr = q0 + 4096 + 1000
+    b.rst_n(tr, 40)
+    b.tvalid(tr + 2, 0)
+    b.status(tr + 41, ST_RUNNING | ST_CMD_PENDING)
+    b.start(tr + 40 + CLK_UP_SPAN, CTRL_IE_MAP)
+    b.status(tr + 40 + CLK_UP_SPAN, ST_CMD_PENDING)
+    b.status(tr + 200, ST_CMD_PENDING | ST_APPLY_PENDING)
+    base2 = tr + 40 + 2
+    e = -(-(tr + 40 + CLK_UP_SPAN + 60 - base2) // 4096)
+    r0 = base2 + 4096 * e
+    b.status(r0 + 500, ST_RUNNING)
+    tp = r0 + 4096 + 1000
+    b.presetn(tp, 3)
+    b.status(tp, ALL_STATUS & ~ST_RUNNING)
+    b.wr(tp, ADDR_CFG_SEQ, 0x0066)
+    b.rd(tp, ADDR_CFG_SEQ)
+    b.rd(tp, ADDR_ID)
+    b.rd(tp, ADDR_CTRL)
+    b.status(tp + 100)
+    b.stop(tp + 300)                                          # Q1 is the last period
+    t = r0 + 8192 + 6200
+    b.status(t)
+    b.frames(t)
+    return t
 
 
 def run_dr7(lags):
@@ -402,6 +451,15 @@ def run_dr7(lags):
     map 3 is marked, map 4 is exact. Directed case A of doc/verification.rst section 6.
     Last, a second run in which a map is never sent (lost_records, case F)."""
     b = Builder("dr7_overrun", gnss(0x7913, 50, 5 * BIN_WORD_128, 0x0CCCCCCD, amp=5), lags)
+    c, t = split_losses(b)
+    t = lost_records(b, c.with_(seq=0x72, nint=2), t + 200)
+    b.end(t + 100)
+    return b
+
+
+def split_losses(b):
+    """The first run of dr7_overrun (NINT 3, sub-block 128, its two stalls). Returns its
+    configuration and the cycle of its last checks."""
     c = Config(seq=0x71, freq=0x0CCCCCCD, phase=0, sublen=128, nint=3, pshift=3)
     b.configure(100, c, CTRL_IE_OVERRUN)
     b.start(400, CTRL_IE_OVERRUN)
@@ -423,12 +481,10 @@ def run_dr7(lags):
     t = p[5] + 6200
     b.status(t)
     b.frames(t)
-    t = lost_records(b, c.with_(seq=0x72, nint=2), t + 200)
-    b.end(t + 100)
-    return b
+    return c, t
 
 
-def lost_records(b, c, t0):
+def lost_records(b, c, t0, release=None, split=None):
     """Appends to dr7_overrun a second run with NINT 2 and a stall of about three
     integrations, which loses a map whose first integration was partly drained.
 
@@ -446,9 +502,9 @@ def lost_records(b, c, t0):
     q = [epoch_cycle(e) + c.period_samples * i for i in range(6)]
     b.tready(q[1] + 4096 + 1400, RX_LOW)
     b.stalled(q[2] + 4096)
-    b.tready(q[3] + TIE_RELEASE, RX_READY)
+    b.tready(q[3] + (TIE_RELEASE if release is None else release), RX_READY)
     b.overruns.append((1, 1, 0, (1,)))
-    b.overruns.append((1, 2, None, (0,)))
+    b.overruns.append((1, 2, split, (0,)))
     b.merged.append((1, 1, 1))
     b.stop(q[4] + 1000, CTRL_IE_OVERRUN)                      # Q4 is the last period
     t = q[5] + 6200
@@ -805,26 +861,137 @@ fft_sat_stall: one at which the drain pipeline stops with the FFT's clamp flag a
 (found on the RTL before that flag was counted only with pipe_en)."""
 
 
+# ------------------------------------------------------------ derivative ddm64
+LAGS_64 = 64
+
+
+def run_l64_overrun(lags):
+    """The overrun runs at 64 lags. First dr7_overrun's two runs: the split losses, then
+    lost_records, with the release found again for 64 lags (TIE_RELEASE_64). There the
+    merged record clears the bins by a pass of 2,048 cycles, so the drain of Q2's second
+    integration is late as well and is abandoned near lag 61: map 2 holds that
+    integration only in the lags before the split. Then DR-22: two runs of one
+    integration a period that lose one integration (one_loss), at a sub-block just below
+    SUBLEN_ONE_MAP, where the next map is lost as well, and at it, where only the one
+    map is lost."""
+    b = Builder("l64_overrun", gnss(0x7913, 50, 5 * BIN_WORD_128, 0x0CCCCCCD, amp=5), lags, stepping="m1")
+    c, t = split_losses(b)
+    t = lost_records(b, c.with_(seq=0x72, nint=2), t + 200, TIE_RELEASE_64, split=1)
+    one = c.with_(nint=1, pshift=2)
+    t = one_loss(b, 2, one.with_(seq=0x73, sublen=SUBLEN_ONE_MAP - 1), t + 200)
+    t = one_loss(b, 3, one.with_(seq=0x74, sublen=SUBLEN_ONE_MAP), t + 200)
+    b.end(t + 100)
+    return b
+
+
+def one_loss(b, run, c, t0):
+    """Appends to l64_overrun a run of one integration a period (NINT 1) that loses one
+    integration, in the way that leaves the drain the longest work after the loss.
+
+    Q0 to Q5 are its periods, Q5 the last. The receiver holds tready low from
+    LOSS_STALL cycles into Q2, just after the drain of Q1's integration has read its
+    bank, to the loss: the first dump write of Q4, which rewrites Q2's bank before its
+    drain could start. Q2's integration is lost in every lag and its record waits
+    (doc/interface.rst section 3, rule 2); once the receiver takes beats again, the
+    drain ends Q1's job (map 0), then the record sends map 1, held whole, by the
+    read-only pass and clears the bins, so map 2 holds zeros only, with bit 32. Then
+    the drain reads Q3's bank while sending map 2. Below SUBLEN_ONE_MAP, Q5's first dump
+    write comes before the last read: that drain is abandoned near lag 63, and map 3
+    lacks its integration there and carries bit 32 too, with a second OVERRUN. From
+    SUBLEN_ONE_MAP on, map 3 is exact and OVERRUN stays clear. Returns the cycle after
+    the run's last checks."""
+    b.configure(t0, c, CTRL_IE_OVERRUN)
+    b.start(t0 + 300, CTRL_IE_OVERRUN)
+    e = -(-(t0 + 300 + 60 - BASE) // 4096)
+    q = [epoch_cycle(e) + c.integration_samples * i for i in range(7)]
+    # First dump write of an integration: lag 0 of sub-block 0, 4 cycles after the
+    # sub-block's last sample at the pins.
+    loss = q[4] + c.sublen + 4
+    again = q[5] + c.sublen + 4
+    b.tready(q[2] + LOSS_STALL, RX_LOW)
+    b.stalled(loss - 100)
+    b.tready(loss, RX_READY)
+    b.overruns.append((run, 2, None, (0,)))
+    if c.sublen < SUBLEN_ONE_MAP:
+        b.overruns.append((run, 3, 0))
+    b.irq(loss + 500)
+    b.status(loss + 500, ST_OVERRUN | ST_RUNNING)
+    b.wr(loss + 600, ADDR_STATUS, ST_OVERRUN)
+    b.irq(loss + 800)
+    b.status(loss + 800, ST_OVERRUN)
+    b.stop(q[5] + 1000, CTRL_IE_OVERRUN)
+    b.irq(again + 500)
+    b.status(again + 500, ST_OVERRUN | ST_RUNNING)
+    t = q[6] + 6200
+    b.status(t)
+    b.frames(t)
+    return t
+
+
+SUBLEN_ONE_MAP = 133
+"""Shortest sub-block at which one lost integration costs exactly one map at 64 lags
+(DR-22). After the loss the drain ends the job before it, sends the held map by the
+read-only pass from the lag where the lost drain stopped (two cycles a word), and only
+then reads the next bank, whose first dump write of the next integration comes 32 x
+SUBLEN cycles after the loss. With the receiver taking every beat from the loss on, the
+last read of the next bank falls at most 4,226 cycles after the loss (one_loss; found
+on this RTL with a probe of the drain): 4,256 cycles at SUBLEN 133 leave 30 to spare,
+and 4,224 at SUBLEN 132 are 2 short, so that drain is abandoned at lag 63."""
+
+LOSS_STALL = 2077
+"""Cycle, from the start of Q2 in one_loss, at which the receiver holds tready low: one
+cycle after the drain of Q1's integration has read its bank's last word, so that the
+whole tail of that drain waits in the pipeline (found on this RTL with a probe of the
+drain: from 2,076 to 2,077 the next bank is read in full 4,226 cycles after the loss; at
+2,075 Q1's own bank is abandoned at lag 63)."""
+
+TIE_RELEASE_64 = -632
+"""TIE_RELEASE of lost_records at 64 lags, where the drain ends the pass of the held map
+from lag 42 later (found on this RTL with the same probe: -633 and -632 make the drain
+free in the cycle of the dump write; at -634 the record of map 1 starts alone, and the
+run fails on a frame of map 1)."""
+
+
+def derivative(fn, **options):
+    """A run of the 64-lag derivative ddm64 (defines DDM_LAGS64 and DDM_M1,
+    design_ddm64.json): run fn at 64 lags with stepping m1, named l64_ and its name."""
+    def run(lags=LAGS_64):
+        b = fn(LAGS_64, **options)
+        if not b.name.startswith("l64_"):
+            b.name = "l64_" + b.name
+        b.stepping = "m1"
+        b.product = "ddm64"
+        return b
+    return run
+
+
 RUNS = [run_workload, run_dr1, run_dr2, run_dr3, run_dr4, run_dr5, run_dr6, run_dr7,
         run_registers, run_fullscale, run_long, run_bin_clamp]
 
 # Runs of stepping m1 (define DDM_M1, design_m1.json).
 RUNS_M1 = [run_m1_registers, run_m1_irq]
 
+# Runs of the derivative ddm64, in the order of design_ddm64.json.
+RUNS_64 = [derivative(run_workload), derivative(run_dr1), derivative(run_dr2), derivative(run_dr3),
+           derivative(run_dr4), derivative(run_dr5), derivative(run_dr6, first=True), derivative(run_l64_overrun),
+           derivative(run_m1_registers), derivative(run_fullscale), derivative(run_long), derivative(run_m1_irq)]
+
 
 def main():
     ap = argparse.ArgumentParser(description="Writes the bench runs into tests/cases.")
-    ap.add_argument("--lags", type=int, default=48)
+    ap.add_argument("--lags", type=int, default=48, help="LAGS of the base and m1 runs (the l64_ runs have 64)")
     ap.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     ap.add_argument("--only", nargs="*")
-    ap.add_argument("--stepping", choices=["base", "m1", "all"], default="all",
-                    help="runs of the base stepping (design.json), of stepping m1 (design_m1.json), or both")
+    ap.add_argument("--stepping", choices=["base", "m1", "ddm64", "all"], default="all",
+                    help="runs of the base stepping (design.json), of stepping m1 (design_m1.json), of the "
+                         "64-lag derivative (design_ddm64.json), or all of them")
     ap.add_argument("--tie-release", type=int, help="release cycle of lost_records (negative test)")
     ap.add_argument("--meet", type=int, help="cycle of m1_irq's STATUS write that meets BIN_SAT; 0: none (probe)")
     args = ap.parse_args()
     if args.tie_release is not None:
-        global TIE_RELEASE
+        global TIE_RELEASE, TIE_RELEASE_64
         TIE_RELEASE = args.tie_release
+        TIE_RELEASE_64 = args.tie_release
     if args.meet is not None:
         global MEET_BIN_SAT
         MEET_BIN_SAT = args.meet
@@ -833,6 +1000,8 @@ def main():
         runs += RUNS
     if args.stepping in ("m1", "all"):
         runs += RUNS_M1
+    if args.stepping in ("ddm64", "all"):
+        runs += RUNS_64
     for fn in runs:
         b = fn(args.lags)
         if args.only and b.name not in args.only:
@@ -840,13 +1009,13 @@ def main():
         t0 = time.time()
         res = simulate(b.scenario())
         n = casefile.write_case(os.path.join(args.out, b.name), b.name, b.scenario(), res, b.tready0, b.peaks,
-                                stepping=b.stepping)
+                                stepping=b.stepping, product=b.product)
         flags = ["map %d/%d seq 0x%X%s%s%s%s" % (f.run, f.map_number, f.seq,
                                                " overrun" if f.overrun else "", " acc" if f.acc_sat else "",
                                                " fft" if f.fft_sat else "", " bin" if f.bin_sat else "")
                  for f in res.frames]
         end = res.actions[-1].cycle
-        print("%-14s %2d frames %6d beats %7d cycles %5.1f s: %s" % (b.name, len(res.frames), n, end,
+        print("%-18s %2d frames %6d beats %7d cycles %5.1f s: %s" % (b.name, len(res.frames), n, end,
                                                                    time.time() - t0, ", ".join(flags)))
 
 

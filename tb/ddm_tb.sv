@@ -704,7 +704,7 @@ module ddm_tb;
       do_action(i);
     end
     check_peaks();
-    if (test == "workload") begin
+    if (test == "workload" || test == "l64_workload") begin
       $display("FIGURE drain_cycles %0d", frame_lastbin_cyc[0] - frame_first_cyc[0] + DRAIN_FRONT + DRAIN_BACK);
     end
     if (errors == 0) begin

@@ -414,6 +414,11 @@ class Model:
         self.active = self.applied
         if self.apply_pending.value(t, t) != 0:
             self.apply_pending.change(t + k, t + k + 2 * T.W_CROSS, 0)
+        else:
+            # The reload of the applied set reads as APPLY_PENDING (doc/crossings.rst
+            # section 3) for a while after the release.
+            self.apply_pending.change(t + k, t + k, None)
+            self.apply_pending.change(t + k + 2 * T.W_CROSS, t + k + 2 * T.W_CROSS, 0)
 
     # ------------------------------------------------------------ APB side
     def _status_value(self, lo, hi, need, force=0, order=None):
@@ -492,6 +497,12 @@ class Model:
             if start or stop:
                 if self._in_reset(lo, hi + T.W_CROSS) is not None:
                     raise AmbiguousTiming("START or STOP in cycles %d..%d while rst_n is low" % (lo, hi))
+                # Until the pclk side sees the clk domain out of reset a command is
+                # accepted and dropped (doc/crossings.rst section 3).
+                for (_, rise) in self.rst_low:
+                    if rise <= lo < rise + T.CLK_UP_SPAN:
+                        raise AmbiguousTiming("START or STOP in cycles %d..%d right after rst_n rose at %d"
+                                              % (lo, hi, rise))
                 self.cmd_pending.change(lo, hi, 1, a.index)
                 if not dropped:
                     self.cmd_pending.change(lo + T.B2B_MIN, hi + T.W_CROSS + T.W_STATUS, 0)
@@ -569,6 +580,13 @@ class Model:
             sig.change(lo, hi, 0, order)
         for sig in (self.apply_pending, self.cmd_pending):
             sig.change(lo, hi, 0, order)
+        # RUNNING's synchronizer restarts from 0 with the pclk domain: it is open for the
+        # first pclk cycles after the release, then reads the clk domain's state again.
+        level = self.running.value(hi, hi)
+        self.running.change(lo, lo, None, order)
+        if level is not None:
+            back = hi + T.pclk_to_clk(6)
+            self.running.change(back, back, level)
 
     # ---------------------------------------------------------------- the run
     def run(self):
@@ -774,12 +792,21 @@ class Model:
             cut = end_cycle
             if run.end_kind == "reset":
                 cut = run.end_cycle
+            # A lost first integration of period q is followed by the read-only pass of
+            # the held map before the next bank's drain, the one that sends map q when
+            # NINT is 1: that frame may end a pass later.
+            after_pass = set()
+            for ov in self.sc.overruns:
+                if ov[0] == run.index and (ov[2] == 0 or 0 in (tuple(ov[3]) if len(ov) > 3 else ())):
+                    after_pass.add(ov[1])
             candidates = []
             for p in periods:
                 if p.index + 1 < len(periods):
                     nxt = periods[p.index + 1]
                     lo = run.cycle(nxt.start + nxt.cfg.integration_samples)
                     hi = self._extend(lo, T.DUMP_SPAN + T.DRAIN_SPAN)
+                    if p.index in after_pass:
+                        hi += T.PASS_SPAN
                     candidates.append((p, lo, hi, "period"))
                 elif run.end_kind == "stop" and run.stop_after == p.index:
                     lo = run.cycle(p.end)

@@ -48,6 +48,12 @@ latency to its first beat (about 50 cycles), with margin."""
 PASS_SPAN = 3000
 """A read-only pass over the bins (1,024 words, a read and a write each), with margin."""
 
+CLK_UP_SPAN = 13
+"""From the release of rst_n to the first cycle at which a command or APPLY written on
+the pclk side is certain to be taken rather than dropped: the clk domain's reset
+synchronizer (2 cycles), then the pclk side's synchronizer of the clk reset (two pclk
+stages) and the phase of pclk, with margin (doc/crossings.rst section 4)."""
+
 MARGIN = 32
 """Distance kept between a command's window and a period boundary or epoch."""
 
