@@ -1,17 +1,7 @@
 # -----------------------------------------------------------------------------
 # flow/reset_trees.tcl: reset distribution of a routed revision at each corner
 # -----------------------------------------------------------------------------
-#   DDM_DATABASE=FILE.odb DDM_SPEF_DIR=DIR DDM_CLK_PERIOD=NS DDM_REPORT=FILE
-#   DDM_LABEL="resets REV" [DDM_SUMMARY=FILE] $(PNR) flow/reset_trees.tcl
-# This session checks the inputs and starts one place-and-route session ($DDM_PNR)
-# for each corner, which loads that corner's views and parasitics alone (with several
-# corners in one session the timer mixes them); it writes the report from their
-# results. The roots are found by query: every asynchronous pin (the pins that
-# Liberty gives recovery and removal checks) is traced back through buffers,
-# inverters and the selected input of each multiplexer to its source, and the
-# registers so found are the roots. Their trees are then followed forward to every
-# asynchronous pin and SRAM pin they reach. The report judges nothing: sign-off
-# checks recovery and removal; the figures here tell how the reset gets there.
+
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
@@ -325,7 +315,8 @@ if {[info exists ::env(DDM_RESET_CORNER)]} {
     return $found
   }
 
-  # Every asynchronous pin, by its source
+  # Every asynchronous pin, by its source: traced back through buffers, inverters and
+  # the selected input of each multiplexer, the registers so found are the roots
   set constant_pins 0
   set raw_pins [dict create]
   set root_pins [dict create]
@@ -734,27 +725,29 @@ if {[info exists ::env(DDM_RESET_CORNER)]} {
       lappend wanted [lindex [dict get $cells $cell] 2] [lindex [dict get $cells $cell] 3]
     }
     lappend wanted $sink_name
+    # Bus bits of the 64-lag netlist carry escaped brackets in the database's names
+    set wanted [lmap pin $wanted {string map {\\ {}} $pin}]
     foreach pin $wanted {
       if {![dict exists $arrival $pin]} {
         reset_fail "the timer's path to $sink_name does not pass $pin of the tree"
       }
     }
-    set start [dict get $arrival $root_output]
+    set start [dict get $arrival [string map {\\ {}} $root_output]]
     set text [format "      %-3s %-34s %-14s %6s %9s %9s %10s\n" "" cell master fanout "wire ns" "cell ns" "arrival ns"]
     set previous $start
     set index 0
     foreach cell $chain {
       incr index
       set info [dict get $cells $cell]
-      set in [dict get $arrival [lindex $info 2]]
-      set out [dict get $arrival [lindex $info 3]]
+      set in [dict get $arrival [string map {\\ {}} [lindex $info 2]]]
+      set out [dict get $arrival [string map {\\ {}} [lindex $info 3]]]
       set net [$block findNet [lindex $info 6]]
       set fanout [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
       append text [format "      %-3d %-34s %-14s %6d %9.3f %9.3f %10.3f\n" $index [reset_name $cell] [lindex $info 5] $fanout \
         [expr {$in - $previous}] [expr {$out - $in}] $out]
       set previous $out
     }
-    set end [dict get $arrival $sink_name]
+    set end [dict get $arrival [string map {\\ {}} $sink_name]]
     append text [format "      %-3s %-49s %6s %9.3f %9s %10.3f\n" "" "[reset_name $sink_name] (sink)" "" [expr {$end - $previous}] "" $end]
     return [list $text [llength $chain] [expr {$end - $start}] $end]
   }
@@ -923,6 +916,8 @@ if {[info exists ::env(DDM_RESET_CORNER)]} {
 # =============================================================================
 # The first session: one session a corner, then the report
 # =============================================================================
+# Each corner gets a session of its own that loads its views and parasitics alone,
+# because with several corners in one session the timer mixes them.
 if {![info exists ::env(DDM_PNR)] || [string trim $::env(DDM_PNR)] eq ""} {
   reset_fail "DDM_PNR is not set (tools/tools.mk exports it under make)"
 }

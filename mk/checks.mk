@@ -14,19 +14,43 @@ CHECK_SCAN_RECORD := $(CURDIR)/runs/scan_chains.txt
 OWN := build/own
 NEGATIVE := $(OWN)/negative
 DB_SYNTH := $(CURDIR)/build/ddm/1_synth.v
-DB_FLOORPLAN := $(CURDIR)/build/ddm/2_floorplan.odb
-DB_SPARES := $(CURDIR)/build/ddm/4_1_spares.odb
-DB_CTS := $(CURDIR)/build/ddm/7_cts.odb
-DB_BASE := $(CURDIR)/build/ddm/base/final.odb
-DB_ECO := $(CURDIR)/build/ddm/eco/final.odb
-DB_FAST := $(CURDIR)/build/ddm/fast/final.odb
 CHECK_THREADS := 4
 RUN_CHECK := bash tests/layout/run_check.sh
 RUN_NEGATIVE := bash tests/layout/negative.sh
 
-.PHONY: equiv equiv-cts check-clocks-base check-clocks-eco check-clocks-fast check-floorplan check-placed \
-	negative-clocks negative-floorplan negative-placed negative-equiv negative-equiv-spare \
-	negative-equiv-spare-gate negative-equiv-unpaired
+# ---------------------------------------------------------------------------------
+# Products: ddm and its 64-lag derivative ddm64, each built in build/PRODUCT
+# ---------------------------------------------------------------------------------
+# The derivative's targets end in -ddm64, its revisions are ddm64_base and ddm64_eco,
+# and its results lie in build/own/ddm64 and build/own/ddm64_REV. The place-and-route
+# sessions get DDM_PRODUCT and DDM_BUILD from the rule, so that each product's checks
+# read its own settings (die, spare grid) whatever PRODUCT make was given.
+OWN_PRODUCTS := ddm ddm64
+
+OWN_BUILD_ddm := $(CURDIR)/build/ddm
+OWN_SUFFIX_ddm :=
+OWN_FOLDER_ddm := all
+OWN_ENV_ddm := DDM_PRODUCT=ddm DDM_BUILD=$(OWN_BUILD_ddm)
+OWN_DESIGN_ddm :=
+OWN_NAME_ddm := own
+OWN_REVISIONS_ddm := base eco fast
+
+OWN_BUILD_ddm64 := $(CURDIR)/build/ddm64
+OWN_SUFFIX_ddm64 := -ddm64
+OWN_FOLDER_ddm64 := ddm64
+OWN_ENV_ddm64 := DDM_PRODUCT=ddm64 DDM_BUILD=$(OWN_BUILD_ddm64)
+OWN_DESIGN_ddm64 := --design design_ddm64.json
+OWN_NAME_ddm64 := own_ddm64
+OWN_REVISIONS_ddm64 := ddm64_base ddm64_eco
+
+# routed database of a revision (ddm64_eco: build/ddm64/eco/final.odb)
+own_product = $(if $(filter ddm64_%,$(1)),ddm64,ddm)
+own_final = $(OWN_BUILD_$(call own_product,$(1)))/$(patsubst ddm64_%,%,$(1))/final.odb
+
+.PHONY: equiv $(foreach product,$(OWN_PRODUCTS),$(foreach target,equiv-cts check-floorplan check-placed \
+	negative-clocks negative-floorplan negative-placed negative-equiv,$(target)$(OWN_SUFFIX_$(product)))) \
+	$(foreach rev,$(OWN_REVISIONS_ddm) $(OWN_REVISIONS_ddm64),check-clocks-$(rev)) \
+	negative-equiv-spare negative-equiv-spare-gate negative-equiv-unpaired
 
 # An old result goes first, so that a missing database leaves none behind.
 own-clear/%:
@@ -35,77 +59,91 @@ own-clear/%:
 equiv: $(CHECK_LAYOUT_FILE) $(CHECK_GOLDEN_FILE)
 	$(EQUIV) $(CHECK_LAYOUT_FILE) --golden $(CHECK_GOLDEN_FILE)
 
-# equivalence of the clock tree stage's netlist (CI)
-equiv-cts: own-clear/all/equiv_cts $(DB_CTS) $(DB_SYNTH)
-	@$(RUN_CHECK) $(OWN)/all/equiv_cts.txt "equiv_cts all" $(EQUIV) $(DB_CTS) --golden $(DB_SYNTH) \
-	  --name own_7_cts --threads $(CHECK_THREADS) --verdict $(OWN)/all/equiv_cts.txt --label "equiv_cts all"
-
 # clock insertion delay and skew, routed revisions, slow corner
-# $(1) revision, $(2) database
+# $(1) revision, $(2) database, $(3) the product's settings (ddm64)
 define clocks_rule
 check-clocks-$(1): own-clear/$(1)/clocks $(2)
-	@$$(RUN_CHECK) $$(OWN)/$(1)/clocks.txt "clocks $(1)" env DDM_DATABASE=$(2) DDM_CORNER=slow \
+	@$$(RUN_CHECK) $$(OWN)/$(1)/clocks.txt "clocks $(1)" env $(3) DDM_DATABASE=$(2) DDM_CORNER=slow \
 	  DDM_REPORT=$$(OWN)/$(1)/clocks_report.txt DDM_RESULT=$$(OWN)/$(1)/clocks.txt DDM_LABEL="clocks $(1)" \
 	  $$(PNR) flow/clock_report.tcl
 endef
-$(eval $(call clocks_rule,base,$(DB_BASE)))
-$(eval $(call clocks_rule,eco,$(DB_ECO)))
-$(eval $(call clocks_rule,fast,$(DB_FAST)))
 
-# starting utilization (the spare cells counted), outline, die of the three revisions
-check-floorplan: own-clear/all/floorplan $(DB_FLOORPLAN) $(DB_SPARES) $(DB_BASE) $(DB_ECO) $(DB_FAST)
-	@$(RUN_CHECK) $(OWN)/all/floorplan.txt "floorplan all" python3 tests/layout/check_floorplan.py \
-	  $(DB_FLOORPLAN) base=$(DB_BASE) eco=$(DB_ECO) fast=$(DB_FAST) --spares $(DB_SPARES) \
-	  --result $(OWN)/all/floorplan.txt --label "floorplan all"
+# ---------------------------------------------------------------------------------
+# Checks of a product, $(1): ddm or ddm64
+# ---------------------------------------------------------------------------------
+define own_product_rules
+# equivalence of the clock tree stage's netlist (CI)
+equiv-cts$(OWN_SUFFIX_$(1)): own-clear/$(OWN_FOLDER_$(1))/equiv_cts $(OWN_BUILD_$(1))/7_cts.odb $(OWN_BUILD_$(1))/1_synth.v
+	@$$(RUN_CHECK) $$(OWN)/$(OWN_FOLDER_$(1))/equiv_cts.txt "equiv_cts $(OWN_FOLDER_$(1))" $$(EQUIV) $(OWN_BUILD_$(1))/7_cts.odb \
+	  --golden $(OWN_BUILD_$(1))/1_synth.v $(OWN_DESIGN_$(1)) --name $(OWN_NAME_$(1))_7_cts --threads $$(CHECK_THREADS) \
+	  --verdict $$(OWN)/$(OWN_FOLDER_$(1))/equiv_cts.txt --label "equiv_cts $(OWN_FOLDER_$(1))"
+
+$(foreach rev,$(OWN_REVISIONS_$(1)),$(call clocks_rule,$(rev),$(call own_final,$(rev)),$(OWN_ENV_$(1)))
+)
+# starting utilization (the spare cells counted), outline, die of the routed revisions
+check-floorplan$(OWN_SUFFIX_$(1)): own-clear/$(OWN_FOLDER_$(1))/floorplan $(OWN_BUILD_$(1))/2_floorplan.odb \
+	  $(OWN_BUILD_$(1))/4_1_spares.odb $(foreach rev,$(OWN_REVISIONS_$(1)),$(call own_final,$(rev)))
+	@$$(RUN_CHECK) $$(OWN)/$(OWN_FOLDER_$(1))/floorplan.txt "floorplan $(OWN_FOLDER_$(1))" \
+	  env $(OWN_ENV_$(1)) python3 tests/layout/check_floorplan.py $(OWN_BUILD_$(1))/2_floorplan.odb \
+	  $(foreach rev,$(OWN_REVISIONS_$(1)),$(rev)=$(call own_final,$(rev))) --spares $(OWN_BUILD_$(1))/4_1_spares.odb \
+	  --result $$(OWN)/$(OWN_FOLDER_$(1))/floorplan.txt --label "floorplan $(OWN_FOLDER_$(1))"
 
 # placed design and flow settings against the plan (CI)
-check-placed: own-clear/all/placed $(DB_CTS)
-	@$(RUN_CHECK) $(OWN)/all/placed.txt "placed all" env DDM_DATABASE=$(DB_CTS) DDM_SETTINGS=flow/config.tcl \
-	  DDM_RESULT=$(OWN)/all/placed.txt DDM_LABEL="placed all" $(PNR) tests/layout/check_placed.tcl
+check-placed$(OWN_SUFFIX_$(1)): own-clear/$(OWN_FOLDER_$(1))/placed $(OWN_BUILD_$(1))/7_cts.odb
+	@$$(RUN_CHECK) $$(OWN)/$(OWN_FOLDER_$(1))/placed.txt "placed $(OWN_FOLDER_$(1))" env $(OWN_ENV_$(1)) \
+	  DDM_DATABASE=$(OWN_BUILD_$(1))/7_cts.odb DDM_SETTINGS=flow/config.tcl DDM_RESULT=$$(OWN)/$(OWN_FOLDER_$(1))/placed.txt \
+	  DDM_LABEL="placed $(OWN_FOLDER_$(1))" $$(PNR) tests/layout/check_placed.tcl
 
-# ---------------------------------------------------------------------------------
-# Negative tests: the same checks on bad inputs made from the real ones
-# ---------------------------------------------------------------------------------
-negative-clocks: own-clear/negative/clocks $(DB_BASE)
-	@$(RUN_NEGATIVE) clocks $(NEGATIVE)/clocks/result.txt \
-	  --bad "DDM_DATABASE=$(DB_BASE) DDM_BAD=$(NEGATIVE)/clocks/bad.odb $(PNR) tests/layout/clocks_bad.tcl" \
-	  --check "$(RUN_CHECK) $(NEGATIVE)/clocks/result.txt 'clocks negative' env DDM_DATABASE=$(CURDIR)/$(NEGATIVE)/clocks/bad.odb \
-	    DDM_REPORT=$(NEGATIVE)/clocks/report.txt DDM_RESULT=$(NEGATIVE)/clocks/result.txt DDM_LABEL='clocks negative' \
-	    $(PNR) flow/clock_report.tcl" \
+# Negative tests: the same checks on bad inputs made from the real ones. The clock
+# check's bad input is made from the product's first routed revision.
+negative-clocks$(OWN_SUFFIX_$(1)): own-clear/negative/clocks$(OWN_SUFFIX_$(1)) $(call own_final,$(firstword $(OWN_REVISIONS_$(1))))
+	@$$(RUN_NEGATIVE) clocks$(OWN_SUFFIX_$(1)) $$(NEGATIVE)/clocks$(OWN_SUFFIX_$(1))/result.txt \
+	  --bad "$(OWN_ENV_$(1)) DDM_DATABASE=$(call own_final,$(firstword $(OWN_REVISIONS_$(1)))) \
+	    DDM_BAD=$$(NEGATIVE)/clocks$(OWN_SUFFIX_$(1))/bad.odb $$(PNR) tests/layout/clocks_bad.tcl" \
+	  --check "$$(RUN_CHECK) $$(NEGATIVE)/clocks$(OWN_SUFFIX_$(1))/result.txt 'clocks$(OWN_SUFFIX_$(1)) negative' env $(OWN_ENV_$(1)) \
+	    DDM_DATABASE=$$(CURDIR)/$$(NEGATIVE)/clocks$(OWN_SUFFIX_$(1))/bad.odb DDM_REPORT=$$(NEGATIVE)/clocks$(OWN_SUFFIX_$(1))/report.txt \
+	    DDM_RESULT=$$(NEGATIVE)/clocks$(OWN_SUFFIX_$(1))/result.txt DDM_LABEL='clocks$(OWN_SUFFIX_$(1)) negative' \
+	    $$(PNR) flow/clock_report.tcl" \
 	  --expect "clk insertion delay" --expect "is over 2.70 ns" --expect "skew"
 
-negative-floorplan: own-clear/negative/floorplan $(DB_FLOORPLAN) $(DB_SPARES) $(DB_BASE) $(DB_ECO) $(DB_FAST)
-	@$(RUN_NEGATIVE) floorplan $(NEGATIVE)/floorplan/result.txt \
-	  --bad "DDM_DATABASE=$(DB_FLOORPLAN) DDM_BAD=$(NEGATIVE)/floorplan/bad.odb $(PNR) tests/layout/floorplan_bad.tcl" \
-	  --check "$(RUN_CHECK) $(NEGATIVE)/floorplan/result.txt 'floorplan negative' python3 tests/layout/check_floorplan.py \
-	    $(NEGATIVE)/floorplan/bad.odb base=$(DB_BASE) eco=$(DB_ECO) fast=$(DB_FAST) --spares $(DB_SPARES) \
-	    --result $(NEGATIVE)/floorplan/result.txt \
-	    --label 'floorplan negative'" \
-	  --expect "% is not 54 +- 0.5 %" --expect "die aspect 1.000 is not 1.4" --expect "base die" \
-	  --expect "eco die" --expect "fast die"
+negative-floorplan$(OWN_SUFFIX_$(1)): own-clear/negative/floorplan$(OWN_SUFFIX_$(1)) $(OWN_BUILD_$(1))/2_floorplan.odb \
+	  $(OWN_BUILD_$(1))/4_1_spares.odb $(foreach rev,$(OWN_REVISIONS_$(1)),$(call own_final,$(rev)))
+	@$$(RUN_NEGATIVE) floorplan$(OWN_SUFFIX_$(1)) $$(NEGATIVE)/floorplan$(OWN_SUFFIX_$(1))/result.txt \
+	  --bad "$(OWN_ENV_$(1)) DDM_DATABASE=$(OWN_BUILD_$(1))/2_floorplan.odb DDM_BAD=$$(NEGATIVE)/floorplan$(OWN_SUFFIX_$(1))/bad.odb \
+	    $$(PNR) tests/layout/floorplan_bad.tcl" \
+	  --check "$$(RUN_CHECK) $$(NEGATIVE)/floorplan$(OWN_SUFFIX_$(1))/result.txt 'floorplan$(OWN_SUFFIX_$(1)) negative' \
+	    env $(OWN_ENV_$(1)) python3 tests/layout/check_floorplan.py $$(NEGATIVE)/floorplan$(OWN_SUFFIX_$(1))/bad.odb \
+	    $(foreach rev,$(OWN_REVISIONS_$(1)),$(rev)=$(call own_final,$(rev))) --spares $(OWN_BUILD_$(1))/4_1_spares.odb \
+	    --result $$(NEGATIVE)/floorplan$(OWN_SUFFIX_$(1))/result.txt \
+	    --label 'floorplan$(OWN_SUFFIX_$(1)) negative'" \
+	  --expect "% is not 54 +- 0.5 %" --expect "die aspect 1.000 is not 1.4" \
+	  $(foreach rev,$(OWN_REVISIONS_$(1)),--expect "$(rev) die")
 
-negative-placed: own-clear/negative/placed $(DB_CTS)
-	@$(RUN_NEGATIVE) placed $(NEGATIVE)/placed/result.txt \
-	  --bad "DDM_DATABASE=$(DB_CTS) DDM_BAD=$(NEGATIVE)/placed/bad.odb DDM_BAD_SETTINGS=$(NEGATIVE)/placed/config.tcl \
-	    $(PNR) tests/layout/placed_bad.tcl" \
-	  --check "$(RUN_CHECK) $(NEGATIVE)/placed/result.txt 'placed negative' env DDM_DATABASE=$(CURDIR)/$(NEGATIVE)/placed/bad.odb \
-	    DDM_SETTINGS=$(NEGATIVE)/placed/config.tcl DDM_RESULT=$(NEGATIVE)/placed/result.txt DDM_LABEL='placed negative' \
-	    $(PNR) tests/layout/check_placed.tcl" \
+negative-placed$(OWN_SUFFIX_$(1)): own-clear/negative/placed$(OWN_SUFFIX_$(1)) $(OWN_BUILD_$(1))/7_cts.odb
+	@$$(RUN_NEGATIVE) placed$(OWN_SUFFIX_$(1)) $$(NEGATIVE)/placed$(OWN_SUFFIX_$(1))/result.txt \
+	  --bad "$(OWN_ENV_$(1)) DDM_DATABASE=$(OWN_BUILD_$(1))/7_cts.odb DDM_BAD=$$(NEGATIVE)/placed$(OWN_SUFFIX_$(1))/bad.odb \
+	    DDM_BAD_SETTINGS=$$(NEGATIVE)/placed$(OWN_SUFFIX_$(1))/config.tcl $$(PNR) tests/layout/placed_bad.tcl" \
+	  --check "$$(RUN_CHECK) $$(NEGATIVE)/placed$(OWN_SUFFIX_$(1))/result.txt 'placed$(OWN_SUFFIX_$(1)) negative' env $(OWN_ENV_$(1)) \
+	    DDM_DATABASE=$$(CURDIR)/$$(NEGATIVE)/placed$(OWN_SUFFIX_$(1))/bad.odb DDM_SETTINGS=$$(NEGATIVE)/placed$(OWN_SUFFIX_$(1))/config.tcl \
+	    DDM_RESULT=$$(NEGATIVE)/placed$(OWN_SUFFIX_$(1))/result.txt DDM_LABEL='placed$(OWN_SUFFIX_$(1)) negative' \
+	    $$(PNR) tests/layout/check_placed.tcl" \
 	  --expect "CT1 is not flush with the south edge" --expect "port irq is on the east edge" \
 	  --expect "chain 6 mixes clocks" --expect "ddm_signal_layers Metal2-TopMetal1 reaches TopMetal1" \
 	  --expect "spare group 7 is off its grid point" --expect "spare group 12 lacks spare_12_nor1"
+endef
+$(foreach product,$(OWN_PRODUCTS),$(eval $(call own_product_rules,$(product))))
 
 # Wrong netlists made from the 7_cts netlist by tests/layout/netlist_bad.py, each run
 # through the whole equivalence stage with a budget of 120 s per check.
 # $(1) target suffix and folder, $(2) netlist_bad.py option, $(3) the run's name,
-# $(4) the --expect arguments
+# $(4) the --expect arguments, $(5) the product (ddm if none)
 define equiv_negative_rule
-negative-$(1): own-clear/negative/$(1) $$(DB_CTS) $$(DB_SYNTH)
+negative-$(1): own-clear/negative/$(1) $(OWN_BUILD_$(or $(5),ddm))/7_cts.odb $(OWN_BUILD_$(or $(5),ddm))/1_synth.v
 	@$$(RUN_NEGATIVE) $(1) $$(NEGATIVE)/$(1)/result.txt \
-	  --bad "DDM_CHECKPOINT=$$(DB_CTS) DDM_NETLIST=$$(CURDIR)/$$(NEGATIVE)/$(1)/layout.v $$(PNR) flow/write_netlist.tcl \
+	  --bad "DDM_CHECKPOINT=$(OWN_BUILD_$(or $(5),ddm))/7_cts.odb DDM_NETLIST=$$(CURDIR)/$$(NEGATIVE)/$(1)/layout.v $$(PNR) flow/write_netlist.tcl \
 	    && python3 tests/layout/netlist_bad.py $(2) $$(NEGATIVE)/$(1)/layout.v $$(NEGATIVE)/$(1)/bad.v" \
 	  --check "$$(RUN_CHECK) $$(NEGATIVE)/$(1)/result.txt '$(1) negative' $$(EQUIV) $$(NEGATIVE)/$(1)/bad.v \
-	    --golden $$(DB_SYNTH) --name $(3) --threads $$(CHECK_THREADS) --budget 120 \
+	    --golden $(OWN_BUILD_$(or $(5),ddm))/1_synth.v $(OWN_DESIGN_$(or $(5),ddm)) --name $(3) --threads $$(CHECK_THREADS) --budget 120 \
 	    --verdict $$(NEGATIVE)/$(1)/result.txt --label '$(1) negative'" \
 	  $(4)
 endef
@@ -113,6 +151,7 @@ endef
 # One gate swapped: the paired check names it at once; the proof against the RTL ends
 # at its budget.
 $(eval $(call equiv_negative_rule,equiv,,own_negative,--expect "of 2 checks not passed" --expect "netlist exit 1"))
+$(eval $(call equiv_negative_rule,equiv-ddm64,,own_ddm64_negative,--expect "of 2 checks not passed" --expect "netlist exit 1",ddm64))
 # A spare flip-flop's output read by a functional gate: the pre-pass finds the read, and
 # the paired check, which then gets every register, refuses the unpaired ones.
 $(eval $(call equiv_negative_rule,equiv-spare,--spare-ff,own_negative_spare,--expect "spare_0_ff is read in functional mode" --expect "of 2 checks not passed"))
@@ -183,7 +222,7 @@ check-equiv-m1-$(1): own-clear/$(1)/equiv-m1 $$(call m1_db,$(1)) $$(call m1_pair
 # Placed design (DR-18): the tie-and-open rule for every spare that m1_spares.txt does
 # not list, the listed ones off their ties with the pins and nets listed
 check-placed-m1-$(1): own-clear/$(1)/placed-m1 $$(call m1_db,$(1)) $$(call m1_spares,$(1))
-	@$$(RUN_CHECK) $$(OWN)/$(1)/placed-m1.txt "placed-m1 $(1)" env DDM_DATABASE=$$(call m1_db,$(1)) \
+	@$$(RUN_CHECK) $$(OWN)/$(1)/placed-m1.txt "placed-m1 $(1)" env $$(OWN_ENV_ddm) DDM_DATABASE=$$(call m1_db,$(1)) \
 	  DDM_SETTINGS=flow/config.tcl DDM_USED_SPARES=$$(call m1_spares,$(1)) DDM_RESULT=$$(OWN)/$(1)/placed-m1.txt \
 	  DDM_LABEL="placed-m1 $(1)" $$(PNR) tests/layout/check_placed.tcl
 
@@ -204,7 +243,7 @@ endef
 $(foreach rev,$(M1_CHECK_REVS),$(eval $(call m1_check_rules,$(rev))))
 
 # clock insertion delay and skew of the m1 revisions
-$(foreach rev,$(M1_CHECK_REVS),$(eval $(call clocks_rule,$(rev)_m1,$(call m1_db,$(rev)))))
+$(foreach rev,$(M1_CHECK_REVS),$(eval $(call clocks_rule,$(rev)_m1,$(call m1_db,$(rev)),$(OWN_ENV_ddm))))
 
 # An unlisted spare read: spare_0_ff's output into a gate of the stream unit in the
 # base_m1 netlist, with base_m1's pairing list
@@ -237,7 +276,7 @@ negative-placed-m1: own-clear/negative/placed-m1 $(call m1_db,base) $(call m1_sp
 	@$(RUN_NEGATIVE) placed-m1 $(NEGATIVE)/placed-m1/result.txt \
 	  --bad "DDM_DATABASE=$(call m1_db,base) DDM_USED_SPARES=$(call m1_spares,base) DDM_BAD=$(NEGATIVE)/placed-m1/bad.odb \
 	    DDM_BAD_SPARES=$(NEGATIVE)/placed-m1/m1_spares.txt $(PNR) tests/layout/placed_m1_bad.tcl" \
-	  --check "$(RUN_CHECK) $(NEGATIVE)/placed-m1/result.txt 'placed-m1 negative' env DDM_DATABASE=$(CURDIR)/$(NEGATIVE)/placed-m1/bad.odb \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/placed-m1/result.txt 'placed-m1 negative' env $(OWN_ENV_ddm) DDM_DATABASE=$(CURDIR)/$(NEGATIVE)/placed-m1/bad.odb \
 	    DDM_SETTINGS=flow/config.tcl DDM_USED_SPARES=$(NEGATIVE)/placed-m1/m1_spares.txt DDM_RESULT=$(NEGATIVE)/placed-m1/result.txt \
 	    DDM_LABEL='placed-m1 negative' $(PNR) tests/layout/check_placed.tcl" \
 	  --expect "spare_0_nand0/A is not on a tie cell of spare group 0 and is not in the list of used spares" \
@@ -254,3 +293,28 @@ negative-masks: own-clear/negative/masks $(call m1_gds,base) $(CURDIR)/build/ddm
 	  --expect "differ" --expect "Activ 1/0"
 
 # all own checks of this file, and all their negative tests
+
+# ---------------------------------------------------------------------------------
+# The m1 reference netlist: the RTL with the define DDM_M1 synthesizes to release
+# 3.0's build/ddm_m1/1_synth.v, byte for byte (sum in
+# tests/layout/synth_m1_release_3.0.sha256), so that the m1 revisions stay release 3.0's.
+# ---------------------------------------------------------------------------------
+SYNTH_M1_SHA256 := tests/layout/synth_m1_release_3.0.sha256
+# the synth-m1 target of mk/m1.mk, which is read after this file
+SYNTH_M1_NETLIST := build/ddm_m1/1_synth.v
+
+.PHONY: check-synth-m1-sha256 negative-synth-m1-sha256
+
+check-synth-m1-sha256: own-clear/all/synth-m1-sha256 $(SYNTH_M1_NETLIST)
+	@$(RUN_CHECK) $(OWN)/all/synth-m1-sha256.txt "synth-m1-sha256 all" python3 tests/layout/check_synth_sha256.py \
+	  $(SYNTH_M1_SHA256) $(SYNTH_M1_NETLIST) --release 3.0 --result $(OWN)/all/synth-m1-sha256.txt --label "synth-m1-sha256 all"
+
+# A copy of the netlist with one cell changed (the first sg13g2_inv_1 made sg13g2_inv_2)
+negative-synth-m1-sha256: own-clear/negative/synth-m1-sha256 $(SYNTH_M1_NETLIST)
+	@$(RUN_NEGATIVE) synth-m1-sha256 $(NEGATIVE)/synth-m1-sha256/result.txt \
+	  --bad "sed '0,/ sg13g2_inv_1 /s// sg13g2_inv_2 /' $(SYNTH_M1_NETLIST) > $(NEGATIVE)/synth-m1-sha256/1_synth.v \
+	    && ! cmp -s $(SYNTH_M1_NETLIST) $(NEGATIVE)/synth-m1-sha256/1_synth.v && echo 'synth_m1_sha256_bad: first sg13g2_inv_1 made sg13g2_inv_2'" \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/synth-m1-sha256/result.txt 'synth-m1-sha256 negative' python3 tests/layout/check_synth_sha256.py \
+	    $(SYNTH_M1_SHA256) $(NEGATIVE)/synth-m1-sha256/1_synth.v --release 3.0 --result $(NEGATIVE)/synth-m1-sha256/result.txt \
+	    --label 'synth-m1-sha256 negative'" \
+	  --expect "which is not release 3.0's 7c12187e"

@@ -3,7 +3,9 @@
 # -----------------------------------------------------------------------------
 .PHONY: test-units test-bench test-bench-verilator test-scan test-scan-base test-scan-eco test-scan-fast \
         test-reset-rtl test-reset-base test-reset-eco test-reset-fast negative-scan negative-reset negative-reset-spare \
-        negative-fft-sat synth-units cases negative-m1-meet
+        negative-fft-sat synth-units cases negative-m1-meet \
+        test-scan-ddm64_base test-scan-ddm64_eco negative-scan-ddm64 test-reset-rtl-ddm64 test-reset-ddm64_base \
+        test-reset-ddm64_eco negative-reset-ddm64 negative-reset-spare-ddm64
 
 # simulator command for the scripts
 export DDM_SIM := $(SIM)
@@ -12,6 +14,8 @@ export DDM_SIM := $(SIM)
 SIM_BASE_DB := $(CURDIR)/build/ddm/base/final.odb
 SIM_ECO_DB := $(CURDIR)/build/ddm/eco/final.odb
 SIM_FAST_DB := $(CURDIR)/build/ddm/fast/final.odb
+SIM_DDM64_BASE_DB := $(CURDIR)/build/ddm64/base/final.odb
+SIM_DDM64_ECO_DB := $(CURDIR)/build/ddm64/eco/final.odb
 OWN := build/own
 
 # unit tests
@@ -45,6 +49,16 @@ test-scan-fast: $(SIM_FAST_DB)
 negative-scan: $(SIM_BASE_DB)
 	bash tests/scan/negative.sh
 
+# the derivative ddm64
+test-scan-ddm64_base: $(SIM_DDM64_BASE_DB)
+	bash tests/scan/run.sh ddm64_base $(OWN)/ddm64_base/scan.txt $(SIM_DDM64_BASE_DB)
+
+test-scan-ddm64_eco: $(SIM_DDM64_ECO_DB)
+	bash tests/scan/run.sh ddm64_eco $(OWN)/ddm64_eco/scan.txt $(SIM_DDM64_ECO_DB)
+
+negative-scan-ddm64: $(SIM_DDM64_BASE_DB)
+	bash tests/scan/negative.sh ddm64_base
+
 # four-state reset check
 test-reset-rtl:
 	bash tests/reset/run.sh rtl $(OWN)/rtl/reset.txt
@@ -65,6 +79,23 @@ negative-reset:
 negative-reset-spare: $(SIM_BASE_DB)
 	bash tests/reset/negative.sh spare
 
+# The derivative ddm64: its RTL with the defines of design_ddm64.json, and its routed
+# revisions. No spare cell is used in them, so no list of used spares is given.
+test-reset-rtl-ddm64:
+	bash tests/reset/run.sh ddm64_rtl $(OWN)/ddm64/reset-rtl.txt
+
+test-reset-ddm64_base: $(SIM_DDM64_BASE_DB)
+	bash tests/reset/run.sh ddm64_base $(OWN)/ddm64_base/reset.txt $(SIM_DDM64_BASE_DB)
+
+test-reset-ddm64_eco: $(SIM_DDM64_ECO_DB)
+	bash tests/reset/run.sh ddm64_eco $(OWN)/ddm64_eco/reset.txt $(SIM_DDM64_ECO_DB)
+
+negative-reset-ddm64:
+	bash tests/reset/negative.sh irq ddm64
+
+negative-reset-spare-ddm64: $(SIM_DDM64_BASE_DB)
+	bash tests/reset/negative.sh spare ddm64
+
 # trial synthesis of the units (outside the tests)
 synth-units:
 	bash tools/unit/synth_array.sh
@@ -83,8 +114,8 @@ negative-fft-sat:
 	  echo "PASS negative-fft-sat: the old ddm_nci fails the stall case: $$(grep -m1 'BENCH FAIL' $(CURDIR)/build/oldrtl/run.log)"; \
 	else echo "FAIL negative-fft-sat: no BENCH FAIL on the status read (build/oldrtl/run.log)"; tail -5 $(CURDIR)/build/oldrtl/run.log; exit 1; fi
 
-# Bench cases: the model writes every run of both steppings into tests/cases/
-# (model/gen_cases.py; base runs for design.json, m1_* runs for design_m1.json).
+# Bench cases: the model writes every run into tests/cases/ (model/gen_cases.py;
+# base runs for design.json, m1_* runs for design_m1.json, l64_* runs for design_ddm64.json).
 cases:
 	python3 model/gen_cases.py --stepping all
 

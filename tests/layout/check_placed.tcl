@@ -157,6 +157,11 @@ set die_x1 [ddm_um [$die xMax]]
 set die_y1 [ddm_um [$die yMax]]
 set die_w [expr {$die_x1 - $die_x0}]
 set die_h [expr {$die_y1 - $die_y0}]
+# The settings' die is the product's (DDM_PRODUCT); a database of the other product
+# fails here.
+if {abs($die_w - [setting ddm_die_w]) > 0.001 || abs($die_h - [setting ddm_die_h]) > 0.001} {
+  fail [format "die %.2f x %.2f um is not the settings' %s x %s um" $die_w $die_h [setting ddm_die_w] [setting ddm_die_h]]
+}
 set core_aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($core_aspect - $target_aspect) > $aspect_tolerance} {
   fail [format "core aspect %.3f is not %.1f +- %.2f" $core_aspect $target_aspect $aspect_tolerance]

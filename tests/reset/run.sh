@@ -2,7 +2,7 @@
 # -----------------------------------------------------------------------------
 # tests/reset/run.sh: four-state reset check of ddm
 # -----------------------------------------------------------------------------
-# usage: tests/reset/run.sh rtl|base|eco|fast|base_m1|eco_m1|fast_m1 RESULT.txt [INPUT]
+# usage: tests/reset/run.sh rtl|base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_rtl|ddm64_base|ddm64_eco RESULT.txt [INPUT]
 # DDM_USED_SPARES=m1_pairing.txt: the spare flip-flops that a metal-only change made
 # functional registers (tests/reset/spares.py --used), checked as such
 set -uo pipefail
@@ -10,7 +10,7 @@ cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
 
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: tests/reset/run.sh rtl|base|eco|fast|base_m1|eco_m1|fast_m1 RESULT.txt [INPUT]" >&2
+  echo "usage: tests/reset/run.sh rtl|base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_rtl|ddm64_base|ddm64_eco RESULT.txt [INPUT]" >&2
   exit 2
 fi
 REV=$1
@@ -18,6 +18,14 @@ RESULT=$(realpath -m "$2")
 INPUT=${3:-}
 WORK=${RESULT%.txt}
 SIM=${DDM_SIM:-bash tools/sim.sh}
+
+# product: its design file, build folder and scan stitching record
+case "$REV" in
+  ddm64_*) PRODUCT=ddm64; DESIGN=design_ddm64.json; RECORD=runs/ddm64/scan_chains.txt ;;
+  *) PRODUCT=ddm; DESIGN=design.json; RECORD=runs/scan_chains.txt ;;
+esac
+export DDM_PRODUCT=$PRODUCT DDM_BUILD=$ROOT/build/$PRODUCT
+VARIANT=${REV#ddm64_}
 OUTPUTS="m_axis_tvalid m_axis_tlast m_axis_tuser pready pslverr irq scan_out[8:0]"
 
 # result file
@@ -39,20 +47,26 @@ mkdir -p "$WORK"
 started=$(date +%s)
 
 # design files
+declare -a DEFINE_OPTIONS=()
 case "$REV" in
-  rtl)
-    mapfile -t FILES < <(tclsh flow/design_files.tcl design.json files)
-    [ "${#FILES[@]}" -gt 0 ] || result FAIL "design.json names no RTL file"
+  rtl|ddm64_rtl)
+    mapfile -t FILES < <(tclsh flow/design_files.tcl $DESIGN files)
+    [ "${#FILES[@]}" -gt 0 ] || result FAIL "$DESIGN names no RTL file"
+    mapfile -t DEFINES < <(tclsh flow/design_files.tcl $DESIGN defines 2> /dev/null)
+    [ "$PRODUCT" = ddm ] || [ "${#DEFINES[@]}" -gt 0 ] || result FAIL "$DESIGN names no define"
+    for define in "${DEFINES[@]}"; do
+      DEFINE_OPTIONS+=(-D "$define")
+    done
     if [ -n "$INPUT" ]; then
       [ -f "$INPUT" ] || result FAIL "no file $INPUT"
       for i in "${!FILES[@]}"; do
         [ "${FILES[$i]}" = rtl/ddm.v ] && FILES[$i]=$INPUT
       done
     fi
-    SOURCE="RTL of design.json${INPUT:+ with $INPUT for rtl/ddm.v}"
+    SOURCE="RTL of $DESIGN${DEFINES[0]:+ (defines ${DEFINES[*]})}${INPUT:+ with $INPUT for rtl/ddm.v}"
     ;;
-  base|eco|fast|base_m1|eco_m1|fast_m1)
-    INPUT=${INPUT:-$ROOT/build/ddm/$REV/final.odb}
+  base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_base|ddm64_eco)
+    INPUT=${INPUT:-$ROOT/build/$PRODUCT/$VARIANT/final.odb}
     [ -f "$INPUT" ] || result FAIL "no layout $INPUT (run the flow first)"
     case "$INPUT" in
       *.odb|*.def)
@@ -74,14 +88,14 @@ case "$REV" in
     SOURCE="netlist of $INPUT"
     ;;
   *)
-    echo "usage: tests/reset/run.sh rtl|base|eco|fast|base_m1|eco_m1|fast_m1 RESULT.txt [INPUT]" >&2
+    echo "usage: tests/reset/run.sh rtl|base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_rtl|ddm64_base|ddm64_eco RESULT.txt [INPUT]" >&2
     exit 2
     ;;
 esac
 
 # spare flip-flops of a layout netlist, found by query (tests/reset/spares.py)
 declare -a SPARE_OPTIONS=()
-if [ "$REV" != rtl ]; then
+if [ "$VARIANT" != rtl ]; then
   mapfile -t LIBERTY < <(echo 'source flow/config.tcl; puts [join $ddm_lib_slow \n]' | tclsh)
   declare -a USED_OPTIONS=()
   if [ -n "${DDM_USED_SPARES:-}" ]; then
@@ -96,7 +110,7 @@ if [ "$REV" != rtl ]; then
 fi
 
 # simulation
-$SIM --top tb_reset --out "$WORK/sim" --netlist --seed 1 --timeout 600 "${SPARE_OPTIONS[@]}" \
+$SIM --top tb_reset --out "$WORK/sim" --netlist --seed 1 --timeout 600 "${SPARE_OPTIONS[@]}" "${DEFINE_OPTIONS[@]}" \
   --expect '^RESET_SUMMARY ' "${FILES[@]}" tests/reset/tb_reset.v > "$WORK/sim.txt" 2>&1
 code=$?
 cat "$WORK/sim.txt"
@@ -119,7 +133,7 @@ ports=$(printf '%s\n' "${UNKNOWN[@]}" | awk 'NF { print $3 }' | awk '!seen[$0]++
 mapfile -t SPARE_WRONG < <(grep '^SPARE_WRONG ' "$LOG")
 spare_cases=$(grep -c '^SPARE_CASE ' "$LOG")
 spare_names=$(printf '%s\n' "${SPARE_WRONG[@]}" | awk 'NF { print $3 }' | awk '!seen[$0]++' | head -5 | tr '\n' ' ')
-if [ "$REV" = rtl ]; then
+if [ "$VARIANT" = rtl ]; then
   spare_text="no spare flip-flops in the RTL"
   [ "$spare_cases" -eq 0 ] || result FAIL "the RTL run reports $spare_cases spare cases"
 else
@@ -143,14 +157,14 @@ fi
   echo "  clk 8.4268 ns, pclk 20 ns; each reset held 101.7 ns; outputs sampled at every falling"
   echo "  edge of clk and pclk from the release until 256 clk cycles after it"
   echo "outputs: $OUTPUTS"
-  if [ "$REV" != rtl ]; then
+  if [ "$VARIANT" != rtl ]; then
     echo "spare flip-flops: $spare_text (spares.vh, from the netlist by tests/reset/spares.py)"
   fi
   grep -E '^(RESET_CASE|UNKNOWN|VALUES|SPARE_CASE|SPARE_WRONG|USED_CASE|USED_WRONG) ' "$LOG"
-  if [ -n "$ports" ] && [ "$REV" != rtl ]; then
+  if [ -n "$ports" ] && [ "$VARIANT" != rtl ]; then
     mapfile -t LIBERTY < <(echo 'source flow/config.tcl; puts [join $ddm_lib_slow \n]' | tclsh)
     # shellcheck disable=SC2086
-    if ! python3 tests/reset/causes.py "$WORK/netlist.v" runs/scan_chains.txt $ports -- \
+    if ! python3 tests/reset/causes.py "$WORK/netlist.v" $RECORD $ports -- \
         "${LIBERTY[@]}" > "$WORK/causes.txt" 2>&1; then
       echo "the drivers of the unknown outputs could not be traced:"
     fi

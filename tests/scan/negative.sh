@@ -5,10 +5,17 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+REV=${1:-base}
+case "$REV" in
+  base) NAME=scan; PRODUCT=ddm ;;
+  ddm64_base) NAME=scan-ddm64; PRODUCT=ddm64 ;;
+  *) echo "usage: tests/scan/negative.sh [base|ddm64_base]" >&2; exit 2 ;;
+esac
+export DDM_PRODUCT=$PRODUCT DDM_BUILD=$(pwd)/build/$PRODUCT
 OUT=build/own/negative
-WORK=$OUT/scan
-RESULT=$OUT/scan.txt
-LAYOUT=$(pwd)/build/ddm/base/final.odb
+WORK=$OUT/$NAME
+RESULT=$OUT/$NAME.txt
+LAYOUT=$(pwd)/build/$PRODUCT/base/final.odb
 CHAIN=3
 rm -rf "$WORK"
 mkdir -p "$WORK"
@@ -26,26 +33,26 @@ verdict() {
 }
 
 # bad input
-[ -f "$LAYOUT" ] || verdict "FAIL negative-scan: no layout $LAYOUT (run the flow first)"
-[ -n "${DDM_PNR:-}" ] || verdict "FAIL negative-scan: DDM_PNR is not set (tools/tools.mk exports it under make)"
+[ -f "$LAYOUT" ] || verdict "FAIL negative-$NAME: no layout $LAYOUT (run the flow first)"
+[ -n "${DDM_PNR:-}" ] || verdict "FAIL negative-$NAME: DDM_PNR is not set (tools/tools.mk exports it under make)"
 if ! DDM_CHECKPOINT=$LAYOUT DDM_NETLIST=$WORK/netlist.v $DDM_PNR flow/write_netlist.tcl \
     > "$WORK/write_netlist.log" 2>&1; then
-  verdict "FAIL negative-scan: the netlist of $LAYOUT could not be written"
+  verdict "FAIL negative-$NAME: the netlist of $LAYOUT could not be written"
 fi
 mapfile -t LIBERTY < <(echo 'source flow/config.tcl; puts [join $ddm_lib_slow \n]' | tclsh)
 if ! python3 tests/scan/cut_link.py "$WORK/netlist.v" "$CHAIN" "$WORK/netlist_cut.v" -- "${LIBERTY[@]}" \
     > "$WORK/cut.log" 2>&1; then
-  verdict "FAIL negative-scan: the bad input could not be made: $(tail -1 "$WORK/cut.log")"
+  verdict "FAIL negative-$NAME: the bad input could not be made: $(tail -1 "$WORK/cut.log")"
 fi
 
 # the check on it
-bash tests/scan/run.sh base "$WORK/check.txt" "$WORK/netlist_cut.v" > "$WORK/run.log" 2>&1
+bash tests/scan/run.sh "$REV" "$WORK/check.txt" "$WORK/netlist_cut.v" > "$WORK/run.log" 2>&1
 code=$?
 line=$(head -1 "$WORK/check.txt" 2>/dev/null)
 if [ "$code" -eq 0 ]; then
-  verdict "FAIL negative-scan: the test passed on a netlist with chain $CHAIN cut: $line"
+  verdict "FAIL negative-$NAME: the test passed on a netlist with chain $CHAIN cut: $line"
 fi
-if ! echo "$line" | grep -q -E "^FAIL scan base: .*chains failing the flush: $CHAIN;"; then
-  verdict "FAIL negative-scan: the test failed without naming chain $CHAIN alone: ${line:-no result line}"
+if ! echo "$line" | grep -q -E "^FAIL scan $REV: .*chains failing the flush: $CHAIN;"; then
+  verdict "FAIL negative-$NAME: the test failed without naming chain $CHAIN alone: ${line:-no result line}"
 fi
-verdict "PASS negative-scan: the check failed as expected: $line"
+verdict "PASS negative-$NAME: the check failed as expected: $line"

@@ -2,25 +2,31 @@
 # -----------------------------------------------------------------------------
 # tests/scan/run.sh: scan flush test of a routed ddm netlist
 # -----------------------------------------------------------------------------
-# usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1 RESULT.txt [LAYOUT_OR_NETLIST]
+# usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_base|ddm64_eco RESULT.txt [LAYOUT_OR_NETLIST]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
 
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1 RESULT.txt [LAYOUT_OR_NETLIST]" >&2
+  echo "usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_base|ddm64_eco RESULT.txt [LAYOUT_OR_NETLIST]" >&2
   exit 2
 fi
 REV=$1
 case "$REV" in
-  base|eco|fast|base_m1|eco_m1|fast_m1) ;;
-  *) echo "usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1 RESULT.txt [LAYOUT_OR_NETLIST]" >&2; exit 2 ;;
+  base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_base|ddm64_eco) ;;
+  *) echo "usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_base|ddm64_eco RESULT.txt [LAYOUT_OR_NETLIST]" >&2; exit 2 ;;
 esac
 RESULT=$(realpath -m "$2")
-INPUT=${3:-$ROOT/build/ddm/$REV/final.odb}
+
+# product and its stitching record
+case "$REV" in
+  ddm64_*) PRODUCT=ddm64; RECORD=$ROOT/runs/ddm64/scan_chains.txt ;;
+  *) PRODUCT=ddm; RECORD=$ROOT/runs/scan_chains.txt ;;
+esac
+export DDM_PRODUCT=$PRODUCT DDM_BUILD=$ROOT/build/$PRODUCT
+INPUT=${3:-$ROOT/build/$PRODUCT/${REV#ddm64_}/final.odb}
 WORK=${RESULT%.txt}
 SIM=${DDM_SIM:-bash tools/sim.sh}
-RECORD=$ROOT/runs/scan_chains.txt
 SEED=${SCAN_SEED:-1}
 
 declare -a STEPS=()
