@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------------
-# Makefile: build, checks and sign-off of ddm
+# Makefile: build, checks and sign-off of ddm and its derivative ddm64
 # ---------------------------------------------------------------------------------
 
 SHELL := /bin/bash
@@ -9,9 +9,11 @@ include tools/tools.mk
 include mk/flow.mk
 
 # tests (make test: the README's test command, run by CI)
-.PHONY: test test-model test-units test-bench test-early test-layout test-function test-function-m1
+.PHONY: test test-model test-units test-bench test-early test-layout test-function test-function-m1 \
+	test-ddm64 test-function-ddm64 test-early-ddm64 test-layout-ddm64 cts-ddm64
 
-test: test-model test-units test-bench test-early test-layout test-function test-function-m1 negative-m1-meet check-synth-sha256 negative-synth-sha256
+test: test-model test-units test-bench test-early test-layout test-function test-function-m1 negative-m1-meet \
+	check-synth-sha256 negative-synth-sha256 check-synth-m1-sha256 negative-synth-m1-sha256 test-ddm64
 
 # the clock-tree layout: equivalence to the RTL and the placed-design check
 test-layout: $(B)/7_cts.odb
@@ -31,6 +33,26 @@ test-function:
 # stepping m1 (design_m1.json: define DDM_M1 and its twelve bench runs)
 test-function-m1:
 	signoff run signoff/ddm_base_m1.toml --only design,bench,coverage,mutants -j 4 --out build/function_m1
+
+# The 64-lag derivative: its function (design_ddm64.json, the l64_* bench runs), its flow
+# through the clock tree with the equivalence proof, the placed-design check and its
+# negative test, and the early checks of both its configurations.
+test-ddm64: test-function-ddm64 test-early-ddm64 test-layout-ddm64
+
+test-function-ddm64:
+	signoff run signoff/ddm64.toml --only design,bench,coverage,mutants -j 4 --out build/function_ddm64
+
+# The derivative's stages run in a make with PRODUCT=ddm64; its checks name its
+# checkpoints by absolute path, so they start no stage.
+cts-ddm64:
+	$(MAKE) PRODUCT=ddm64 cts
+
+test-layout-ddm64: cts-ddm64
+	$(MAKE) equiv-cts-ddm64 check-placed-ddm64 negative-placed-ddm64
+
+test-early-ddm64: cts-ddm64
+	signoff run signoff/ddm64.toml --early build/ddm64/7_cts.def --out build/early_ddm64_base
+	signoff run signoff/ddm64_eco.toml --early build/ddm64/7_cts.def --out build/early_ddm64_eco
 
 # Equivalence and the own layout checks (mk/checks.mk).
 include mk/checks.mk

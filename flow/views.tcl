@@ -10,7 +10,8 @@ set variant $::env(DDM_VARIANT)
 set views $::env(DDM_VIEWS)
 set ddm_threads [expr {[info exists ::env(DDM_VIEWS_THREADS)] ? $::env(DDM_VIEWS_THREADS) : 4}]
 set part $::env(DDM_VIEWS_PART)
-set layout [file join $ddm_build $variant final.odb]
+set origin [views_origin $variant]
+set layout [file join [views_layout_dir $variant] final.odb]
 set period [views_period $variant]
 set work [file join $views work]
 file mkdir $views $work
@@ -76,7 +77,7 @@ switch -- [lindex $part 0] {
     set dropped [views_keep_obstructions $lef.raw $lef $views_obstruction_layers $top]
     file delete $lef.raw
     set dropped [lsearch -all -inline -not -exact $dropped $views_supply_layer]
-    views_prepend $lef "# LEF abstract of ddm, revision $variant, written by flow/views.tcl from\n# build/ddm/$variant/final.odb; obstructions on [join $views_obstruction_layers {, }] and\n# $views_supply_layer ([expr {[llength $top] - 1}] rectangles beside the supply pins); left out: [expr {[llength $dropped] ? [join $dropped {, }] : {none}}].\n[views_generated_note $variant {# }]"
+    views_prepend $lef "# LEF abstract of ddm, revision $variant, written by flow/views.tcl from\n# $origin/final.odb; obstructions on [join $views_obstruction_layers {, }] and\n# $views_supply_layer ([expr {[llength $top] - 1}] rectangles beside the supply pins); left out: [expr {[llength $dropped] ? [join $dropped {, }] : {none}}].\n[views_generated_note $variant {# }]"
     ddm_step "views: wrote $lef"
 
     # Netlist without fill
@@ -95,7 +96,7 @@ switch -- [lindex $part 0] {
     }
     set netlist [file join $views ddm.v]
     write_verilog -remove_cells $fill $netlist
-    views_prepend $netlist "// Routed netlist of ddm, revision $variant, written by flow/views.tcl from\n// build/ddm/$variant/final.odb without its [llength $fill] fill masters ([join [lsort $fill] {, }]).\n[views_generated_note $variant {// }]"
+    views_prepend $netlist "// Routed netlist of ddm, revision $variant, written by flow/views.tcl from\n// $origin/final.odb without its [llength $fill] fill masters ([join [lsort $fill] {, }]).\n[views_generated_note $variant {// }]"
     ddm_step "views: wrote $netlist"
 
     # Nets the SPEF must cover
@@ -158,7 +159,7 @@ switch -- [lindex $part 0] {
     set library [views_library_name $variant $corner]
     ddm_step "views: timing model $library"
     write_timing_model -corner $short -library_name $library -cell_name ddm $lib
-    views_prepend $lib "/* Timing model of ddm, revision $variant, corner $corner, clk period $period ns,\n   written by flow/views.tcl from build/ddm/$variant/final.odb, its extracted SPEF\n   [views_spef_name $corner] and constraints/ddm_func.sdc without set_driving_cell.\n[views_generated_note $variant {   }]   */\n"
+    views_prepend $lib "/* Timing model of ddm, revision $variant, corner $corner, clk period $period ns,\n   written by flow/views.tcl from $origin/final.odb, its extracted SPEF\n   [views_spef_name $corner] and constraints/ddm_func.sdc without set_driving_cell.\n[views_generated_note $variant {   }]   */\n"
     ddm_step "views: wrote $lib"
   }
 
@@ -169,7 +170,7 @@ switch -- [lindex $part 0] {
     views_constrain $corner [file join $ddm_root constraints ddm_$mode.sdc]
     set sdc [file join $views ddm_$mode.sdc]
     write_sdc -digits 6 $sdc
-    views_prepend $sdc "# SDC of mode $mode of ddm, revision $variant: written by\n# flow/views.tcl from constraints/ddm_$mode.sdc with DDM_CLK_PERIOD = $period ns, the tree\n# built and the clocks propagated; the test ports' reference pins are those of the\n# $corner corner with build/ddm/$variant/final.odb and its extracted SPEF.\n[views_generated_note $variant {# }]"
+    views_prepend $sdc "# SDC of mode $mode of ddm, revision $variant: written by\n# flow/views.tcl from constraints/ddm_$mode.sdc with DDM_CLK_PERIOD = $period ns, the tree\n# built and the clocks propagated; the test ports' reference pins are those of the\n# $corner corner with $origin/final.odb and its extracted SPEF.\n[views_generated_note $variant {# }]"
     ddm_step "views: wrote $sdc"
   }
 

@@ -13,7 +13,7 @@ if {[llength $argv] < 3} {
 }
 lassign $argv variant views report layout_dir
 if {$layout_dir eq ""} {
-  set layout_dir [file join $ddm_build $variant]
+  set layout_dir [views_layout_dir $variant]
 }
 set work [file join $views work]
 # Tool commands
@@ -65,19 +65,25 @@ proc views_some {items {count 5}} {
   return "[join [lrange $items 0 [expr {$count - 1}]] {, }] and [expr {[llength $items] - $count}] more"
 }
 
-# RTL ports from Yosys
+# RTL ports from Yosys, with the defines of the revision's design file
 proc views_rtl_ports {} {
-  global ddm_root check_dir
+  global ddm_root check_dir variant
   package require json
-  set design [json::json2dict [views_read [file join $ddm_root design.json]]]
+  set design [json::json2dict [views_read [file join $ddm_root [dict get [views_config $variant] design]]]]
   set top [dict get $design top]
   set files {}
   foreach file [dict get $design files] {
     lappend files [file join $ddm_root $file]
   }
+  set defines {}
+  if {[dict exists $design defines]} {
+    foreach define [dict get $design defines] {
+      lappend defines -D$define
+    }
+  }
   set out [file join $check_dir rtl_ports.json]
   file delete $out
-  if {[catch {exec yosys -q -l [file join $check_dir yosys.log] -p "read_verilog -sv -lib [join $files { }]; write_json $out" 2>@1} message]} {
+  if {[catch {exec yosys -q -l [file join $check_dir yosys.log] -p "read_verilog -sv -lib [join $defines { }] [join $files { }]; write_json $out" 2>@1} message]} {
     if {![file isfile $out]} {
       error "yosys could not read the RTL: [lindex [split $message \n] 0]"
     }
@@ -829,6 +835,48 @@ views_check lef_obstructions {
   }
   format "%s closed over the core, %s over the die apart from %d supply pin shapes (points %.0f um apart), none elsewhere; %s BY %s um" \
     [join $views_obstruction_layers {, }] $views_supply_layer [llength $pins] $step $width $height
+}
+
+# Outline against the layout's die
+# Both products carry the cell name ddm (DR-25), so the abstract's size is held to the
+# DIEAREA of the DEF that sign-off reads for this revision.
+proc views_def_die {path} {
+  set channel [open $path r]
+  set units ""
+  set die ""
+  while {[gets $channel line] >= 0} {
+    regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $line -> units
+    if {[regexp {^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;} $line -> x0 y0 x1 y1]} {
+      set die [list $x0 $y0 $x1 $y1]
+      break
+    }
+    if {[regexp {^\s*(COMPONENTS|ROW)\s} $line]} {
+      break
+    }
+  }
+  close $channel
+  if {$units eq "" || $die eq ""} {
+    error "$path has no UNITS and rectangular DIEAREA in its header"
+  }
+  lassign $die x0 y0 x1 y1
+  return [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+}
+
+views_check outline {
+  set def [file join $layout_dir final.def]
+  if {![file isfile $def]} {
+    error "$def is missing"
+  }
+  lassign [views_def_die $def] die_width die_height
+  lassign [dict get [views_parse_lef [views_file ddm.lef]] size] width height
+  if {$width eq ""} {
+    error "ddm.lef has no SIZE"
+  }
+  if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+    error "ddm.lef is $width by $height um, the die of $def [format %.2f $die_width] by [format %.2f $die_height] um"
+  }
+  format "ddm.lef is %s by %s um, the die of %s's layout %s" $width $height \
+    [dict get [views_config $variant] level] $def
 }
 
 views_check netlist {

@@ -48,24 +48,54 @@ proc views_cap_factor {corner} {
   return [views_corner_field $corner factor]
 }
 
-# Period of clk by revision: the clk_period of the revision's sign-off configuration
+# Sign-off configuration of each revision
+# The configuration names the revision's layout as sign-off reads it,
+# build/LEVEL/VARIANT (its [vars] level and variant), and its clk period and design file.
 set views_root [file dirname [file dirname [file normalize [info script]]]]
-proc views_period {variant} {
-  global views_root
-  set configs {
-    base signoff/ddm.toml eco signoff/ddm_eco.toml fast signoff/ddm_fast.toml
-    base_m1 signoff/ddm_base_m1.toml eco_m1 signoff/ddm_eco_m1.toml fast_m1 signoff/ddm_fast_m1.toml
+set views_configs {
+  base       signoff/ddm.toml
+  eco        signoff/ddm_eco.toml
+  fast       signoff/ddm_fast.toml
+  base_m1    signoff/ddm_base_m1.toml
+  eco_m1     signoff/ddm_eco_m1.toml
+  fast_m1    signoff/ddm_fast_m1.toml
+  ddm64_base signoff/ddm64.toml
+  ddm64_eco  signoff/ddm64_eco.toml
+}
+proc views_config {variant} {
+  global views_root views_configs
+  if {![dict exists $views_configs $variant]} {
+    error "views: unknown revision '$variant' ([join [dict keys $views_configs] {, }])"
   }
-  if {![dict exists $configs $variant]} {
-    error "views: unknown revision '$variant' ([join [dict keys $configs] {, }])"
-  }
-  set channel [open [file join $views_root [dict get $configs $variant]] r]
+  set path [dict get $views_configs $variant]
+  set channel [open [file join $views_root $path] r]
   set text [read $channel]
   close $channel
-  if {![regexp -line {^clk_period *= *"([0-9.]+)"} $text -> period]} {
-    error "views: [dict get $configs $variant] sets no clk_period"
+  set config [dict create file $path]
+  foreach {key pattern} {
+    level      {^level *= *"([A-Za-z0-9_]+)"}
+    variant    {^variant *= *"([A-Za-z0-9_]+)"}
+    clk_period {^clk_period *= *"([0-9.]+)"}
+    design     {^design *= *"([^"]+)"}
+  } {
+    if {![regexp -line $pattern $text -> value]} {
+      error "views: $path sets no $key"
+    }
+    dict set config $key $value
   }
-  return $period
+  return $config
+}
+proc views_period {variant} {
+  return [dict get [views_config $variant] clk_period]
+}
+# Layout folder, as written in the views' headers: build/LEVEL/VARIANT
+proc views_origin {variant} {
+  set config [views_config $variant]
+  return build/[dict get $config level]/[dict get $config variant]
+}
+proc views_layout_dir {variant} {
+  global views_root
+  return [file join $views_root [views_origin $variant]]
 }
 
 # Origin line of the committed views' headers
@@ -91,8 +121,10 @@ proc views_lib_name {corner} {
 proc views_spef_name {corner} {
   return ddm_$corner.spef
 }
+# Library: LEVEL_VARIANT_CORNER, so that the two products' models differ in name
 proc views_library_name {variant corner} {
-  return ddm_${variant}_$corner
+  set config [views_config $variant]
+  return [dict get $config level]_[dict get $config variant]_$corner
 }
 proc views_session_name {corner} {
   return session_$corner.txt

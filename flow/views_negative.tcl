@@ -1,21 +1,46 @@
 # -----------------------------------------------------------------------------
 # flow/views_negative.tcl: the views' checks on broken copies
 # -----------------------------------------------------------------------------
-# Usage: tclsh flow/views_negative.tcl VIEWS OUT
+# Usage: tclsh flow/views_negative.tcl VIEWS OUT [VARIANT]
 set here [file dirname [file normalize [info script]]]
 source [file join $here config.tcl]
 source [file join $here common.tcl]
 source [file join $here views_common.tcl]
 
-if {[llength $argv] != 2} {
-  puts stderr "usage: tclsh flow/views_negative.tcl VIEWS OUT"
+if {[llength $argv] < 2 || [llength $argv] > 3} {
+  puts stderr "usage: tclsh flow/views_negative.tcl VIEWS OUT \[VARIANT\]"
   exit 2
 }
-lassign $argv good out
+lassign $argv good out variant
+if {$variant eq ""} {
+  set variant base
+}
 set good [file normalize $good]
 set out [file normalize $out]
-set variant base
-set layout_dir [file join $ddm_build $variant]
+set layout_dir [views_layout_dir $variant]
+
+# Die of the good views' layout, its north-east corner in um
+foreach line [split [views_read [file join $good work layout.txt]] \n] {
+  regexp {^die_um\s+\S+\s+\S+\s+(\S+)\s+(\S+)$} $line -> die_x1 die_y1
+}
+if {![info exists die_y1]} {
+  error "views_negative: [file join $good work layout.txt] has no line die_um"
+}
+
+# Outline of the other product: flow/config.tcl's die for it
+set level [dict get [views_config $variant] level]
+set other [expr {$level eq "ddm" ? "ddm64" : "ddm"}]
+set other_die [exec env DDM_PRODUCT=$other tclsh << "source [file join $here config.tcl]; puts \"\$ddm_die_w \$ddm_die_h\""]
+# A larger outline leaves TopMetal1 open beyond the obstruction, where both routers
+# then cross the block; a smaller one cuts off the obstructions and the TopMetal2 route.
+set outline_failing {outline lef_read lef_obstructions lef_pin_layers lef_blockage trial_pnr}
+if {[lindex $other_die 0] > $die_x1} {
+  lappend outline_failing trial_openroad
+}
+
+# clk period of the revision, and another revision's for the wrong one
+set period [format %.6f [views_period $variant]]
+set wrong_period [format %.6f [views_period [expr {[views_period $variant] == [views_period eco] ? "base" : "eco"}]]]
 
 # One substitution that must take place
 proc views_edit {text pattern replacement {what ""}} {
@@ -45,7 +70,7 @@ proc views_replace {folder name text} {
   ddm_write_file [file join $folder $name] $text
 }
 
-# Cases: name, checks that must fail, script
+# Cases: name, checks that must fail (variables substituted), script
 # The script breaks the copy in $folder ($good holds the good views) and may set
 # $environment, a dict of variables to set for the check ("" unsets one).
 set cases {
@@ -72,18 +97,23 @@ set cases {
   lef_top_over_pins {lef_obstructions lef_blockage} {
     # TopMetal1 closed over the supply pins too
     set text [views_read [file join $good ddm.lef]]
-    views_replace $folder ddm.lef [views_edit $text {(\n    LAYER TopMetal1 ;\n)(     RECT[^\n]*\n)+} "\\1     RECT  0 0 2033.28 1459.08 ;\n"]
+    views_replace $folder ddm.lef [views_edit $text {(\n    LAYER TopMetal1 ;\n)(     RECT[^\n]*\n)+} "\\1     RECT  0 0 $die_x1 $die_y1 ;\n"]
   }
   lef_chip_layer {lef_obstructions lef_blockage trial_pnr} {
     # TopMetal2 closed over the west half
     set text [views_read [file join $good ddm.lef]]
-    views_replace $folder ddm.lef [views_edit $text {(\n  OBS\n)} "\\1    LAYER TopMetal2 ;\n     RECT  0 0 1000 1459.08 ;\n"]
+    views_replace $folder ddm.lef [views_edit $text {(\n  OBS\n)} "\\1    LAYER TopMetal2 ;\n     RECT  0 0 1000 $die_y1 ;\n"]
   }
   lef_obstruction_hole {lef_obstructions lef_blockage} {
     # Metal3 closed over the west half only
     set text [views_read [file join $good ddm.lef]]
-    set text [views_edit $text {(\n    LAYER Metal3 ;\n)(     RECT[^\n]*\n)+} "\\1     RECT  0 0 1000 1459.08 ;\n"]
+    set text [views_edit $text {(\n    LAYER Metal3 ;\n)(     RECT[^\n]*\n)+} "\\1     RECT  0 0 1000 $die_y1 ;\n"]
     views_replace $folder ddm.lef $text
+  }
+  lef_outline_other {$outline_failing} {
+    # the other product's outline under the same cell name
+    set text [views_read [file join $good ddm.lef]]
+    views_replace $folder ddm.lef [views_edit $text {\n  SIZE \S+ BY \S+ ;} "\n  SIZE [lindex $other_die 0] BY [lindex $other_die 1] ;"]
   }
   lef_supply_layer {lef_supply lef_obstructions lef_blockage} {
     # VDD's pins on Metal5
@@ -93,7 +123,7 @@ set cases {
   lib_fast_gets_slow {clock_to_output insertion} {
     # slow delays under the fast corner's name
     set text [views_read [file join $good [views_lib_name slow_1p08V_125C]]]
-    set text [views_edit $text {library \(ddm_base_slow_1p08V_125C\)} {library (ddm_base_fast_1p32V_m40C)}]
+    set text [views_edit $text "library \\([views_library_name $variant slow_1p08V_125C]\\)" "library ([views_library_name $variant fast_1p32V_m40C])"]
     set text [views_edit $text {nom_temperature : 125.0;} {nom_temperature : -40.0;}]
     set text [views_edit $text {nom_voltage : 1.08;} {nom_voltage : 1.32;}]
     views_replace $folder [views_lib_name fast_1p32V_m40C] $text
@@ -138,9 +168,9 @@ set cases {
     views_replace $folder ddm.v [views_edit $text {\nendmodule} "\n sg13g2_fill_1 FILLER_LEFT ();\nendmodule"]
   }
   sdc_wrong_period {sdc_func} {
-    # eco period in the base SDC
+    # another revision's period in the SDC
     set text [views_read [file join $good ddm_func.sdc]]
-    views_replace $folder ddm_func.sdc [views_edit $text {create_clock -name clk -period 8.426800 } {create_clock -name clk -period 8.145900 }]
+    views_replace $folder ddm_func.sdc [views_edit $text "create_clock -name clk -period $period " "create_clock -name clk -period $wrong_period "]
   }
   gds_other {gds} {
     # another file as the stream
@@ -156,6 +186,7 @@ file mkdir $out
 set lines [list "Negative cases of flow/views_check.tcl, from the views in $good" ""]
 set failed 0
 foreach {name expected script} $cases {
+  set expected [subst -nocommands -nobackslashes $expected]
   set environment {}
   set saved {}
   if {[catch {

@@ -7,9 +7,13 @@ import os
 import subprocess
 import sys
 
-# The revisions signed off by make signoff: the first stepping's three and stepping m1's
-# three. Each has its run folder build/signoff_REV and its log build/logs/signoff_REV.log.
-REVISIONS = ("base", "eco", "fast", "base_m1", "eco_m1", "fast_m1")
+# The revisions signed off by make signoff: the first stepping's three, stepping m1's
+# three and the 64-lag derivative's two. Each has its run folder build/signoff_REV and
+# its log build/logs/signoff_REV.log.
+REVISIONS = ("base", "eco", "fast", "base_m1", "eco_m1", "fast_m1", "ddm64_base", "ddm64_eco")
+# Products other than ddm: their own checks end in -PRODUCT, with results in
+# build/own/PRODUCT/ (the checks of a revision in build/own/PRODUCT_REV/).
+PRODUCTS = ("ddm64",)
 
 
 def revision_files(rev):
@@ -18,20 +22,29 @@ def revision_files(rev):
 
 
 def result_path(build, target):
-    """Result file of an own check's make target (doc/signoff.rst, section 3)."""
+    """Result file of an own check's make target (doc/signoff.rst, section 3). A target
+    given as TARGET=PATH has its result in PATH."""
+    if "=" in target:
+        return target.partition("=")[2]
     if target.startswith("negative-"):
         return os.path.join(build, "own", "negative", target[len("negative-"):] + ".txt")
-    if target == "equiv-cts":
-        return os.path.join(build, "own", "all", "equiv_cts.txt")
-    if target == "report-resets":
-        return os.path.join(build, "own", "all", "resets.txt")
+    for folder, suffix in [("all", "")] + [(product, "-" + product) for product in PRODUCTS]:
+        if target == "equiv-cts" + suffix:
+            return os.path.join(build, "own", folder, "equiv_cts.txt")
+        if target == "report-resets" + suffix:
+            return os.path.join(build, "own", folder, "resets.txt")
     kind, _, rest = target.partition("-")
     if kind not in ("test", "check") or not rest:
         raise ValueError(f"unknown own check target {target}")
     check, _, rev = rest.rpartition("-")
-    if rev in REVISIONS + ("rtl",):
+    if rev in REVISIONS + ("rtl",) or rev in PRODUCTS:
         return os.path.join(build, "own", rev, check + ".txt")
     return os.path.join(build, "own", "all", rest + ".txt")
+
+
+def target_name(target):
+    """The make target of an --own or --negative argument."""
+    return target.partition("=")[0]
 
 
 def first_line(path):
@@ -104,20 +117,28 @@ def views_line(build, rev):
     return False, f"FAIL views {rev}: {verdict}{named} ({path})"
 
 
-def views_negative_line(build):
-    """The negative tests of the views checks (make views-negative): its NEGATIVE line."""
-    path = os.path.join(build, "views", "negative", "result.txt")
+def views_negative_name(folder):
+    """Target of a views negative test by its folder: negative (make views-negative),
+    negative_ddm64 (make views-negative-ddm64)."""
+    return "negative-views" + folder[len("negative"):].replace("_", "-")
+
+
+def views_negative_line(build, folder="negative"):
+    """The negative tests of the views checks (make views-negative): the NEGATIVE line of
+    build/views/FOLDER/result.txt."""
+    name = views_negative_name(folder)
+    path = os.path.join(build, "views", folder, "result.txt")
     verdicts = []
     try:
         with open(path) as handle:
             verdicts = [line.strip() for line in handle if line.startswith("NEGATIVE ")]
     except OSError:
-        return False, f"FAIL negative-views: no result ({path} is missing)"
+        return False, f"FAIL {name}: no result ({path} is missing)"
     if not verdicts:
-        return False, f"FAIL negative-views: no NEGATIVE line in {path}"
+        return False, f"FAIL {name}: no NEGATIVE line in {path}"
     if verdicts[-1].startswith("NEGATIVE PASS"):
-        return True, f"PASS negative-views: every broken copy of the views failed its check, {verdicts[-1]} ({path})"
-    return False, f"FAIL negative-views: {verdicts[-1]} ({path})"
+        return True, f"PASS {name}: every broken copy of the views failed its check, {verdicts[-1]} ({path})"
+    return False, f"FAIL {name}: {verdicts[-1]} ({path})"
 
 
 def read_pending(path):
@@ -155,8 +176,9 @@ def main():
     parser.add_argument("--revisions", nargs="*", default=list(REVISIONS))
     parser.add_argument("--views", nargs="*", default=[],
                         help="revisions whose views checks count as results")
-    parser.add_argument("--views-negative", action="store_true",
-                        help="count the negative tests of the views checks as a result")
+    parser.add_argument("--views-negative", nargs="*", metavar="FOLDER",
+                        help="count the negative tests of the views checks in build/views/FOLDER "
+                             "(negative if none is given) as results")
     parser.add_argument("--own", nargs="*", default=[])
     parser.add_argument("--negative", nargs="*", default=[])
     parser.add_argument("--out", required=True)
@@ -184,21 +206,22 @@ def main():
         lines.append(line)
         if not passed:
             misses.append(("own", "views-" + rev, line))
-    if args.views_negative:
-        passed, line = views_negative_line(args.build)
-        lines.append(line)
-        if not passed:
-            misses.append(("own", "negative-views", line))
+    if args.views_negative is not None:
+        for folder in args.views_negative or ["negative"]:
+            passed, line = views_negative_line(args.build, folder)
+            lines.append(line)
+            if not passed:
+                misses.append(("own", views_negative_name(folder), line))
 
     # own checks
     for target in args.own + args.negative:
         path = result_path(args.build, target)
         line = first_line(path)
         if not line.startswith(("PASS ", "FAIL ")):
-            line = f"FAIL {target}: no result line in {path}"
+            line = f"FAIL {target_name(target)}: no result line in {path}"
         lines.append(line)
         if not line.startswith("PASS "):
-            misses.append(("own", target, line))
+            misses.append(("own", target_name(target), line))
 
     # misses against the pending list
     notes = []

@@ -126,3 +126,93 @@ def test_failing_or_missing_views_fail(tmp_path):
     assert "FAIL views fast: no checks" in text
     assert "FAIL negative-views: NEGATIVE FAIL" in text
     assert text.splitlines()[1] == "9 of 12 results passed"
+
+
+# The derivative: its two revisions, its own checks by product and revision, and the
+# negative test of its views
+DDM64_OWN = ["equiv-cts-ddm64", "check-placed-ddm64", "check-floorplan-ddm64", "test-reset-rtl-ddm64",
+             "test-scan-ddm64_base", "check-clocks-ddm64_eco", "report-resets-ddm64"]
+DDM64_NEGATIVE = ["negative-placed-ddm64", "negative-scan-ddm64"]
+DDM64_GOOD = {"ddm64/equiv_cts.txt": "PASS equiv_cts ddm64: equivalent",
+              "ddm64/placed.txt": "PASS placed ddm64: held",
+              "ddm64/floorplan.txt": "PASS floorplan ddm64: 54.0 %",
+              "ddm64/reset-rtl.txt": "PASS reset ddm64_rtl: no X",
+              "ddm64_base/scan.txt": "PASS scan ddm64_base: 9 chains",
+              "ddm64_eco/clocks.txt": "PASS clocks ddm64_eco: 1.9 / 0.4 ns",
+              "ddm64/resets.txt": "PASS resets ddm64: reports written",
+              "negative/placed-ddm64.txt": "PASS negative-placed-ddm64: the check failed as expected",
+              "negative/scan-ddm64.txt": "PASS negative-scan-ddm64: the check failed as expected"}
+EIGHT = ["base", "eco", "fast", "base_m1", "eco_m1", "fast_m1", "ddm64_base", "ddm64_eco"]
+
+
+def run_eight(root, tmp_path, own, negative, views=(), views_negative=None, pending=""):
+    pending_file = tmp_path / "pending"
+    pending_file.write_text(pending)
+    out = tmp_path / "summary.txt"
+    excerpts = tmp_path / "runs"
+    excerpts.mkdir(exist_ok=True)
+    extra = ["--views", *views] if views else []
+    if views_negative is not None:
+        extra += ["--views-negative", *views_negative]
+    result = subprocess.run([sys.executable, SCRIPT, "--build", str(root), "--pending", str(pending_file),
+                             "--revisions", *EIGHT, *extra, "--own", *own, "--negative", *negative,
+                             "--out", str(out), "--excerpt-dir", str(excerpts)],
+                            capture_output=True, text=True)
+    return result.returncode, out.read_text()
+
+
+def test_result_paths_of_the_derivative(tmp_path):
+    sys.path.insert(0, HERE)
+    import signoff_summary
+    build = "build"
+    own = os.path.join(build, "own")
+    assert signoff_summary.result_path(build, "equiv-cts-ddm64") == os.path.join(own, "ddm64", "equiv_cts.txt")
+    assert signoff_summary.result_path(build, "check-placed-ddm64") == os.path.join(own, "ddm64", "placed.txt")
+    assert signoff_summary.result_path(build, "check-floorplan-ddm64") == os.path.join(own, "ddm64", "floorplan.txt")
+    assert signoff_summary.result_path(build, "test-reset-rtl-ddm64") == os.path.join(own, "ddm64", "reset-rtl.txt")
+    assert signoff_summary.result_path(build, "test-scan-ddm64_eco") == os.path.join(own, "ddm64_eco", "scan.txt")
+    assert signoff_summary.result_path(build, "check-clocks-ddm64_base") == os.path.join(own, "ddm64_base", "clocks.txt")
+    assert signoff_summary.result_path(build, "report-resets-ddm64") == os.path.join(own, "ddm64", "resets.txt")
+    assert signoff_summary.result_path(build, "negative-equiv-ddm64") == os.path.join(own, "negative", "equiv-ddm64.txt")
+    assert signoff_summary.result_path(build, "check-x-ddm64=elsewhere/x.txt") == "elsewhere/x.txt"
+    # ddm's as before
+    assert signoff_summary.result_path(build, "equiv-cts") == os.path.join(own, "all", "equiv_cts.txt")
+    assert signoff_summary.result_path(build, "test-reset-rtl") == os.path.join(own, "rtl", "reset.txt")
+    assert signoff_summary.result_path(build, "check-equiv-m1-base") == os.path.join(own, "base", "equiv-m1.txt")
+
+
+def test_eight_revisions_pass(tmp_path):
+    root = tmp_path / "build"
+    make_build(root, {rev: "PASS" for rev in EIGHT}, {**GOOD, **DDM64_GOOD})
+    make_views(root, {rev: VIEWS_GOOD for rev in EIGHT})
+    folder = root / "views" / "negative_ddm64"
+    folder.mkdir(parents=True)
+    (folder / "result.txt").write_text("PASS lef_outline_other failed as expected\n\nNEGATIVE PASS (20 cases)\n")
+    code, text = run_eight(root, tmp_path, OWN + DDM64_OWN, NEGATIVE + DDM64_NEGATIVE, views=EIGHT,
+                           views_negative=["negative", "negative_ddm64"])
+    assert code == 0, text
+    assert text.splitlines()[1] == "32 of 32 results passed"
+    assert "SIGNOFF PASS ddm-ddm64_eco" in text
+    assert "PASS views ddm64_base: VIEWS PASS (23 checks)" in text
+    assert "PASS negative-views-ddm64: every broken copy" in text
+    assert (tmp_path / "runs" / "signoff_ddm64_base.txt").is_file()
+
+
+def test_derivative_misses_fail(tmp_path):
+    root = tmp_path / "build"
+    lines = {**GOOD, **DDM64_GOOD}
+    lines["ddm64/placed.txt"] = "FAIL placed ddm64: CT1 is not flush with the south edge"
+    del lines["ddm64_base/scan.txt"]
+    make_build(root, {rev: "PASS" for rev in EIGHT if rev != "ddm64_eco"}, lines)
+    make_views(root, {rev: VIEWS_GOOD for rev in EIGHT if rev != "ddm64_eco"})
+    code, text = run_eight(root, tmp_path, OWN + DDM64_OWN, NEGATIVE + DDM64_NEGATIVE, views=EIGHT,
+                           views_negative=["negative", "negative_ddm64"])
+    assert code == 1
+    assert "FAIL signoff ddm64_eco: no verdict" in text
+    assert "FAIL views ddm64_eco: no checks" in text
+    assert "FAIL negative-views-ddm64: no result" in text
+    assert "FAIL placed ddm64: CT1" in text
+    assert "FAIL test-scan-ddm64_base: no result line" in text
+    assert "add 'own:check-placed-ddm64" in text
+    assert "add 'own:test-scan-ddm64_base" in text
+    assert text.splitlines()[1] == "27 of 32 results passed"
