@@ -60,7 +60,8 @@ The databases are named by absolute path, which no rule of the flow matches: mak
 requires that they exist, and no check starts a flow stage, so the caller (``make
 signoff``, CI) sets the order. A missing database stops make with "No rule to make
 target" (exit 2) after the old result file has been removed. ``make own-checks`` runs
-all five checks, ``make own-negatives`` all negative tests.
+all five checks, ``make own-negatives`` all negative tests. The derivative ``ddm64`` has
+the same checks under targets of its own (section 11).
 
 Every check runs through ``tests/layout/run_check.sh``, which times it and keeps its
 log beside the result file (``.log``). A result file without a first line of the form
@@ -771,3 +772,129 @@ and at the end of every window, with its data input left to its multiplexer. The
 
 The negative tests of these checks are those of the first stepping (``negative-scan``,
 ``negative-reset``, ``negative-reset-spare``, ``negative-clocks``); they run on the base.
+
+11. Derivative ddm64
+====================
+
+The 64-lag derivative (:doc:`plan`, section 14) is held by the same checks as ``ddm``,
+run on its own databases with its own settings. Each rule gives the place-and-route
+session ``DDM_PRODUCT=ddm64`` and ``DDM_BUILD=build/ddm64``, so that a check reads the
+derivative's die and spare grid whatever product make was given (``mk/checks.mk``,
+``mk/sim.mk``, ``mk/resets.mk``). The targets end in ``-ddm64`` or name the revisions
+``ddm64_base`` and ``ddm64_eco``; their results stand in ``build/own/ddm64/`` and
+``build/own/ddm64_REV/``. The results below come from runs on the derivative's layouts
+in ``build/ddm64/`` (the clock tree stage's database, the routed base and its eco
+revision) with the checks of commit c8bbc6e.
+
+11.1 Checks and results
+-----------------------
+
+All the checks of the derivative passed, as the table gives; REV is ``base`` or
+``eco``.
+
+============================  ====================================  ===============================================
+target                        result file                           result
+============================  ====================================  ===============================================
+``equiv-cts-ddm64``           ``build/own/ddm64/equiv_cts.txt``     ``7_cts.odb`` equivalent to
+                                                                    ``build/ddm64/1_synth.v`` and the RTL of
+                                                                    ``design_ddm64.json``; 48 spare registers read
+                                                                    by nothing in functional mode (17.3 s)
+``check-placed-ddm64``        ``build/own/ddm64/placed.txt``        core aspect 1.399, 6 macros as planned,
+                                                                    keep-out 10 um clear, 180 ports on their
+                                                                    edges, 9,480 scan flip-flops on 9 chains,
+                                                                    signals up to Metal5; 48 spare groups on the
+                                                                    200 um grid, 3 on ``pclk`` (0.6 s)
+``check-floorplan-ddm64``     ``build/own/ddm64/floorplan.txt``     utilization 53.98 % with 672 spare cells, die
+                                                                    2109.12 x 1512.00 um (aspect 1.395), core
+                                                                    aspect 1.399; the dies of ddm64_base and
+                                                                    ddm64_eco equal the floorplan's (1.4 s)
+``check-clocks-ddm64_REV``    ``build/own/ddm64_REV/clocks.txt``    ``clk`` 9,172 sinks (6 SRAM clock pins),
+                                                                    insertion 2.035 ns, skew 0.400 ns; ``pclk``
+                                                                    314 sinks, 1.109 ns and 0.064 ns; the same in
+                                                                    both revisions (3.3 s and 2.9 s)
+``test-scan-ddm64_REV``       ``build/own/ddm64_REV/scan.txt``      9 of 9 chains flushed, 9,480 flip-flops on
+                                                                    chains (48 of them spare), 1,402 shift
+                                                                    cycles, 0 trace errors (3.9 s and 4.3 s)
+``test-reset-rtl-ddm64``      ``build/own/ddm64/reset-rtl.txt``     the RTL of ``design_ddm64.json`` with its
+                                                                    defines: 3 resets from an all-X state, none
+                                                                    of the 15 control outputs unknown after any
+                                                                    release
+``test-reset-ddm64_REV``      ``build/own/ddm64_REV/reset.txt``     the same on each routed netlist, and the 48
+                                                                    spare flip-flops (45 on ``clk``, 3 on
+                                                                    ``pclk``) 0 at the end of each window
+``report-resets-ddm64``       ``build/own/ddm64/resets.txt``        the reports of ddm64_base and ddm64_eco
+                                                                    written (``runs/ddm64/reset_trees.txt``)
+============================  ====================================  ===============================================
+
+The placed-design check holds the derivative to the targets of section 4 with the
+derivative's settings. Its chains hold 1,145 or 1,146 flip-flops on ``clk`` and 314 on
+``pclk``, and the nearest row lies 10.40 um from a macro. The placed utilization is
+60.7 %. The farthest cell from a spare flip-flop lies 249.2 um from it (the grid's
+reach is 251.7 um), and the spare cells take 0.89 % of the standard-cell area. The
+check now also fails a database whose die is not its settings' die, so a database of
+one product checked with the other's settings fails.
+
+The reset-tree report of the derivative (``make report-resets-ddm64``) gives at the
+slow corner that the ``clk`` reset reaches 862 sinks through 4 cells, the latest
+1.996 ns after the synchronizer, and the ``pclk`` reset 304 sinks through 3 cells, the
+latest 1.279 ns after it. These figures rest on the parasitics of a sign-off probe of
+the base layout, not on those of the whole sign-offs. The report is renewed when ``make
+signoff`` runs it after them (doc/signoff.rst, section 4.1).
+
+11.2 Negative tests
+-------------------
+
+Each negative test of the derivative makes its bad input from the derivative's own
+database, in the way that ``ddm``'s does (sections 2 to 7), and passed: the check
+failed with every expected message. The table gives what each printed
+(``build/own/negative/CHECK-ddm64.txt``, cut).
+
+================================  ==========================================  ==============================================
+target                            bad input                                   the check printed
+================================  ==========================================  ==============================================
+``negative-equiv-ddm64``          the first ``sg13g2_nand2_1`` of ``u_axis``  ``2 of 2 checks not passed (netlist exit 1 in
+                                  in the ``7_cts`` netlist made a NOR         1.4 s, rtl exit 2 in 103.1 s, total 112.7 s)``
+``negative-placed-ddm64``         CT1 moved, ``irq`` on the east edge,        ``CT1 is not flush with the south edge``, ...,
+                                  chain 6 crossing to ``pclk``, signal        ``port irq is on the east edge, not north``,
+                                  layers up to TopMetal1, spare group 7       ``chain 6 mixes clocks: pclk 1, clk 1145``,
+                                  moved, ``spare_12_nor1`` removed            ``spare group 7 is off its grid point``,
+                                                                              ``spare group 12 lacks spare_12_nor1``
+``negative-floorplan-ddm64``      square die, 2 % more cell area              ``utilization 55.98 % is not 54 +- 0.5 %; die
+                                                                              aspect 1.000 is not 1.4 +- 0.03; ddm64_base
+                                                                              die 2109.12 x 1512.00 um differs from the
+                                                                              floorplan's 1785.77 x 1785.77 um``, and the
+                                                                              same for ddm64_eco
+``negative-scan-ddm64``           chain 3 of the routed base cut before its   ``8 of 9 chains flushed, 8907 flip-flops on
+                                  574th flip-flop                             chains (38 of them spare_*) ...; chains
+                                                                              failing the flush: 3``
+``negative-reset-ddm64``          the derivative's RTL with the ``irq``       ``unknown after reset: irq``
+                                  driver cut
+``negative-reset-spare-ddm64``    RESET_B of ``spare_0_ff`` (``clk``) moved   ``spare flip-flops wrong after reset:
+                                  to the reset net of ``spare_45_ff``         spare_0_ff (2 findings)``
+                                  (``pclk``)
+``negative-clocks-ddm64``         BIN1's clock pin of the routed base behind  ``clk insertion delay 3.489 ns is over
+                                  three delay cells                           2.70 ns; clk skew 1.854 ns is over 0.60 ns;
+                                                                              BIN1: a capture register is clocked 1.569 ns
+                                                                              before the macro``
+================================  ==========================================  ==============================================
+
+The views' negative cases of the derivative (``make views-negative-ddm64``) are in
+:doc:`integration`, section 11.4.
+
+11.3 The m1 reference netlist is release 3.0's
+----------------------------------------------
+
+The derivative's RTL change, the define ``DDM_LAGS64``, must leave stepping m1 as
+released. ``check-synth-m1-sha256`` compares the sha256 of the m1 reference netlist,
+``build/ddm_m1/1_synth.v`` (the RTL with ``DDM_M1`` alone), with the one sum of
+``tests/layout/synth_m1_release_3.0.sha256``, release 3.0's netlist built from commit
+377eb2c, as section 10.1 does for the first stepping. It runs in ``make test`` (CI).
+Result: ``PASS synth-m1-sha256 all: ... (7200767 bytes) has sha256
+7c12187ef84839f47cd90a4ca4f7941607ab64fa310463609a8bc2f9cabd3bd5, release 3.0's`` in
+0.2 s.
+
+Negative test, ``make negative-synth-m1-sha256`` (also in ``make test``): a copy of the
+netlist with its first ``sg13g2_inv_1`` made ``sg13g2_inv_2``. It printed ``FAIL
+synth-m1-sha256 negative: ... has sha256
+f4a1cc77e7c8bf32cb68dfccf66fdec1fd7dfa9afde04fee2867a90050ff7886, which is not release
+3.0's 7c12187e...`` (``build/own/negative/synth-m1-sha256.txt``).

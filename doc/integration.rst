@@ -315,6 +315,17 @@ samples them again (:doc:`crossings`, resets). ``presetn`` has no such minimum: 
 ``pclk`` reset it gives stays low for at least one ``pclk`` period, more than two
 ``clk`` periods.
 
+After each reset rises the block needs a few ``pclk`` cycles before it serves every
+request, and software must wait for them (:doc:`interface`, section 6.1). After
+``presetn`` the first transfer served is one whose setup phase ends at the third rising
+edge of ``pclk``. An earlier transfer completes without an error but has no effect, and
+a START or STOP is taken only if its access phase ends at the fifth edge or later. After
+``rst_n`` a START or STOP is taken if its access phase ends at the fourth edge or later,
+and APPLY_PENDING reads 1 for up to 96 ``clk`` cycles while the applied set is
+reloaded. The block completes the early transfers with ``pready`` 1 and ``pslverr`` 0,
+so the chip's bus sees no error, and the wait must be part of the software's reset
+sequence.
+
 Inside the block each synchronized reset is buffered as a tree from the test-mode bypass
 multiplexer of its synchronizer: clusters of at most 8 loads by location,
 ``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_8`` above, cells ``rst_tree_clk_*`` and
@@ -651,18 +662,27 @@ The views are built from the routed layouts; the LEF, netlist, Liberty and SDC f
 and the checksums of the GDS and SPEF files are also committed under ``views/``
 (section 11.5). The targets below make them:
 
-=========================  ===================================================================
-target                     result
-=========================  ===================================================================
-``make views-base``        ``build/views/base/`` from ``build/ddm/base/final.odb`` and ``.gds``
-``make views-eco``         ``build/views/eco/`` from ``build/ddm/eco/final.odb`` and ``.gds``
-``make views-fast``        ``build/views/fast/`` from ``build/ddm/fast/final.odb`` and ``.gds``
-``make views``             all three
-``make views-commit``      all three, then, once their checks pass, copies the committed
-                           files of each revision into ``views/REVISION/`` (section 11.5)
-``make views-negative``    the views' checks on broken copies of the base views
-                           (``build/views/negative/result.txt``)
-=========================  ===================================================================
+===============================  ===================================================================
+target                           result
+===============================  ===================================================================
+``make views-base``              ``build/views/base/`` from ``build/ddm/base/final.odb`` and ``.gds``
+``make views-eco``               ``build/views/eco/`` from ``build/ddm/eco/final.odb`` and ``.gds``
+``make views-fast``              ``build/views/fast/`` from ``build/ddm/fast/final.odb`` and ``.gds``
+``make views-REV_m1``            ``build/views/REV_m1/`` from ``build/ddm/REV_m1/`` (section 12)
+``make views-ddm64_REV``         ``build/views/ddm64_REV/`` from ``build/ddm64/REV/``, REV being
+                                 ``base`` or ``eco`` (section 13)
+``make views``                   all eight
+``make views-commit``            all eight, then, once their checks pass, copies the committed
+                                 files of each revision into ``views/REVISION/`` (section 11.5)
+``make views-negative``          the views' checks on broken copies of the base views
+                                 (``build/views/negative/result.txt``)
+``make views-negative-ddm64``    the same on broken copies of the ddm64_base views
+                                 (``build/views/negative_ddm64/result.txt``)
+===============================  ===================================================================
+
+Each revision's layout folder (``build/LEVEL/VARIANT``), ``clk`` period and design file
+are read from its sign-off configuration, LEVEL and VARIANT being its ``level`` and
+``variant`` there (``ddm`` and ``base_m1``, ``ddm64`` and ``eco``).
 
 ``make views-REVISION`` needs that revision's routed layout and GDS and never starts a
 flow stage itself: make stops with "No rule to make target" while one is missing (run
@@ -684,13 +704,15 @@ The table below gives the files in ``build/views/REVISION/``.
 =============================  ===============================================================
 file                           content and how it is made
 =============================  ===============================================================
-``ddm.gds``                    a copy of the flow's stream ``build/ddm/REVISION/final.gds``
+``ddm.gds``                    a copy of the flow's stream ``build/LEVEL/VARIANT/final.gds``
 ``ddm.lef``                    the abstract of section 3 (``write_abstract_lef`` and the
                                TopMetal1 obstruction of ``flow/views.tcl``)
 ``ddm.v``                      the routed netlist (``write_verilog``) without the fill cells
                                (masters of class ``CORE SPACER``); the antenna diodes stay
 ``ddm_CORNER.lib``             the Liberty model of one corner (``write_timing_model``), one
-                               cell ``ddm``, library ``ddm_REVISION_CORNER``; section 8
+                               cell ``ddm``, library ``LEVEL_VARIANT_CORNER`` (for example
+                               ``ddm_base_slow_1p08V_125C``, ``ddm64_base_slow_1p08V_125C``);
+                               section 8
 ``ddm_CORNER.spef``            parasitics of every net, extracted once from the routed layout
                                with the kit's rules and written for each corner with the
                                capacitance that sign-off takes there: x 1.12 at the slow
@@ -729,7 +751,10 @@ check                 what must hold
 ====================  ==========================================================================
 files                 every view is there and not empty
 gds                   ``ddm.gds`` equals the flow's ``final.gds`` byte for byte
-rtl                   Yosys reads the RTL's top module (from ``design.json``) and gives its ports
+rtl                   Yosys reads the RTL's top module (from the revision's design file, with its
+                      defines) and gives its ports
+outline               the LEF's ``SIZE`` equals the die of the revision's layout (``final.def``),
+                      so that a folder of one product with the other product's abstract fails
 lef_read              the place-and-route tool reads ``ddm.lef`` after the kit's technology
                       LEF: one ``BLOCK ddm`` of the die's size, a pin for each port bit and
                       each supply
@@ -764,11 +789,13 @@ sdc_MODE              the mode's clocks and periods, propagated, with the SDC's 
 11.4 Negative cases
 -------------------
 
-``make views-negative`` (``flow/views_negative.tcl``) runs the same checks on 19 broken
+``make views-negative`` (``flow/views_negative.tcl``) runs the same checks on 20 broken
 copies of the base views, one fault each, and passes only if each copy fails exactly
-the checks that its fault concerns. The table below lists the cases, with the checks
-that failed on the build of commit d500a67, on the first base; no release run ran this
-target.
+the checks that its fault concerns; ``make views-negative-ddm64`` does the same with the
+ddm64_base views. The table below lists the cases, with the checks that failed on the
+build of commit d500a67, on the first base, which had the first 19 (no release run ran
+this target). The case ``lef_outline_other`` came with the ``outline`` check; its checks
+are those of the runs of commit 71250fb below.
 
 ========================  ===================================================  =====================
 case                      fault                                                checks that fail
@@ -802,6 +829,14 @@ lib_truncated             the typical model cut in half                        l
                                                                                clock_to_output
 spef_missing_net          ``clk`` left out of the slow SPEF                    spef_slow_1p08V_125C
 spef_wrong_corner         the slow capacitance unit in the fast SPEF           spef_fast_1p32V_m40C
+lef_outline_other         the LEF's ``SIZE`` that of the other product's die   outline, lef_read,
+                                                                               lef_obstructions,
+                                                                               lef_pin_layers,
+                                                                               lef_blockage,
+                                                                               trial_pnr; with
+                                                                               ``ddm64``'s larger
+                                                                               die also
+                                                                               trial_openroad
 netlist_with_fill         a fill cell in the netlist                           netlist
 sdc_wrong_period          the eco period in the base SDC                       sdc_func
 gds_other                 another file as the GDS                              gds
@@ -813,17 +848,28 @@ In the case ``lef_no_top_obstruction`` (build of commit d500a67) both tools rout
 TopMetal1 trial straight across the block with no violation, and OpenROAD then routes
 the TopMetal2 trial too.
 
+With the views of the eight revisions built for commit 71250fb, each revision's check
+gave VIEWS PASS with 24 checks, and both negative targets passed all 20 cases
+(``NEGATIVE PASS (20 cases)`` in ``build/views/negative/result.txt`` and
+``build/views/negative_ddm64/result.txt``). In ``lef_outline_other`` the base views of
+``ddm`` get ``ddm64``'s die and the ddm64_base views get ``ddm``'s; the ``outline`` check
+names the mismatch (``ddm.lef is 2109.12 by 1512.00 um, the die of
+build/ddm/base/final.def 2033.28 by 1459.08 um``), and the LEF checks that read the die
+fail with it. The larger die leaves TopMetal1 open beyond the obstruction, so there
+OpenROAD's trial also routes across the block.
+
 11.5 Committed views
 --------------------
 
-The hand-off views of each revision are committed in ``views/base/``, ``views/eco/``
-and ``views/fast/`` (``views/README.rst``), under their built names: ``ddm.lef``,
+The hand-off views of each revision are committed in ``views/REVISION/``, for all eight
+revisions from ``views/base/`` to ``views/ddm64_eco/`` (``views/README.rst``), under
+their built names: ``ddm.lef``,
 ``ddm.v``, ``ddm_CORNER.lib`` for the three corners, ``ddm_func.sdc``, ``ddm_shift.sdc``
 and ``sha256.txt``. The GDS and the SPEF files are not committed; ``sha256.txt`` holds
 their checksums, so that the committed files identify the layout they come from. Nor are
 ``checks.txt``, ``logs/`` and ``work/``, which hold run times and folder paths.
 
-``make views-commit`` renews them: it builds and checks the views of the three
+``make views-commit`` renews them: it builds and checks the views of the eight
 revisions and copies the committed files into ``views/``, each revision's folder
 replaced whole. They must be renewed, and committed with the change, whenever a layout
 changes (a new base, an ECO round), and whenever a view script, the constraints or a
@@ -861,6 +907,12 @@ passes only if its flow and rounds write those layouts again byte for byte. On t
 base the release 1.0 and 1.1 runs wrote the same base and eco GDS. The views' sessions
 run with 4 threads (``VIEWS_THREADS`` in mk/views.mk); the builds above used that
 setting.
+
+The derivative's views were committed at commit 71250fb from its layouts in
+``build/ddm64/``: ``views/ddm64_base/sha256.txt`` and ``views/ddm64_eco/sha256.txt`` give
+the same GDS checksum (sha256 2e5e1fa4eeb89ed5), so the derivative's eco layout is its
+base layout. In the same build the six views of ``ddm`` were written again byte
+for byte.
 
 12. Steppings: how software tells them apart
 ============================================
@@ -944,3 +996,32 @@ the other's abstract fails. Sections 1 to 11 give the figures of ``ddm``. ``ddm6
 follows the same rules for its pins, supply grid, feed points, clocks, resets, scan and
 views over its own outline; its figures come from its own views and sign-off, and the
 first routed layout's are in :doc:`plan`, section 14.5.
+
+The table below gives the derivative's figures that the chip's integrator needs beside
+those of the views, from the own checks on its layouts in ``build/ddm64/`` (doc/checks.rst,
+section 11; ``build/own/ddm64_REV/``). The figures of its whole sign-offs are in the
+README, with the run that gave them.
+
+=============================  ==================================================================
+figure                         ``ddm64`` (ddm64_base and ddm64_eco alike)
+=============================  ==================================================================
+clock insertion, skew          at the slow corner: ``clk`` 2.035 ns and 0.400 ns over 9,172 sinks
+                               (6 SRAM clock pins); ``pclk`` 1.109 ns and 0.064 ns over 314 sinks
+reset trees                    at the slow corner: the ``clk`` reset reaches 862 sinks through 4
+                               cells, the latest 1.996 ns after the synchronizer; the ``pclk``
+                               reset reaches 304 sinks through 3 cells, the latest after
+                               1.279 ns (``runs/ddm64/reset_trees.txt``, with the parasitics of
+                               a sign-off probe of the base, to be renewed from the whole
+                               sign-offs)
+scan                           9 chains, 9,480 flip-flops, 48 of them spare (45 on ``clk``, 3 on
+                               ``pclk``); chains 0 to 7 of 1,145 or 1,146 flip-flops on ``clk``,
+                               chain 8 of 314 on ``pclk``; 1,402 shift cycles
+starting utilization, outline  53.98 % with 672 spare cells, die 2109.12 x 1512.00 um (1.395:1)
+=============================  ==================================================================
+
+The derivative's function differs from stepping m1's only where the lag count shows
+(:doc:`interface`, section 8). One case reaches further: at 64 lags one lost integration
+can cost the next map as well when SUBLEN is 132 or less (:doc:`interface`, section
+8.1). Where the stream can stall beyond the allowed slack and a loss may cost no more
+than one map, software sets SUBLEN to 133 or more. The recovery times after each reset
+(section 6) are those of ``ddm``.

@@ -146,6 +146,15 @@ drain started                                            integrations of M were 
                                                          or in part
 =======================================================  ====================================
 
+Caveat of the released RTL, at both lag counts. The split lag is taken from the
+drain's corner-turn read, which runs about two words ahead of the words that enter the
+FFT. If the abandonment falls just after that read has moved into the next lag (on its
+first or second word), the lag before the split lag is still counted among the lags
+with the integration, but its last one or two corner-turn words enter the FFT as zeros.
+That lag then matches neither the map with the integration nor the map without it. The
+rest of the frame is as the table gives, with bit 32. The case needs a stall beyond
+the allowed slack; it stays open, since the RTL is frozen.
+
 4. Registers
 ============
 
@@ -240,8 +249,53 @@ IDLE_DONE is set.
 * ``presetn`` alone (``rst_n`` high): the registers return to their reset values, a bundle
   or command in flight is dropped, and the ``clk`` domain goes on with the run and the
   configuration it has; it takes no command or bundle from the reset. RUNNING reads the
-  true state once the reset is released.
+  true state after the recovery time of section 6.1.
 * Both: everything returns to reset values.
+
+6.1 Recovery after a reset
+--------------------------
+
+Each reset is released through a synchronizer of its own domain, and the other domain
+learns of the release through one more. For a few ``pclk`` cycles after a reset rises
+the block therefore completes transfers that it does not yet act on. Software must keep
+to the recovery times in the table below. Edge n is the n-th rising edge of ``pclk``
+after the reset named rises, and a transfer ends at the edge that ends its access phase
+(a transfer whose setup phase is in the cycle before edge n ends at edge n + 1).
+
+=====================  ============================  ==================  ==========================================
+after the rise of      request                       served if it ends   if it ends earlier
+                                                     at edge
+=====================  ============================  ==================  ==========================================
+``presetn``            any APB transfer              4 or later          completes with ``pready`` 1 and
+                                                                         ``pslverr`` 0 but is not served: a write
+                                                                         has no effect, a read returns 0 (ID
+                                                                         included)
+``presetn``            CTRL write with START or      5 or later          at edge 4 the write is served (enables
+                       STOP                                              and APPLY take effect) but the command
+                                                                         is dropped: no PSLVERR, CMD_PENDING
+                                                                         stays 0, no run starts or stops
+``presetn``            STATUS read, bit RUNNING      6 or later          RUNNING reads 0 at edges 4 and 5, also
+                                                                         while the block runs
+``rst_n``              CTRL write with START or      4 or later          accepted and dropped (no PSLVERR,
+                       STOP                                              CMD_PENDING stays 0): always at edges 1
+                                                                         and 2, and at edge 3 when the ``clk``
+                                                                         domain's reset synchronizer releases
+                                                                         after edge 1
+=====================  ============================  ==================  ==========================================
+
+So the first transfer that is served after ``presetn`` has its setup phase in the cycle
+that ends at edge 3. When both resets rise, each row counts from its own reset's rise,
+and the later bound holds. A reset that rises within the setup and hold window of a
+clock edge can be taken one cycle later by its synchronizer, and every count in the
+table can then grow by one edge: software that waits one ``pclk`` cycle more than the
+table gives covers that case.
+
+After ``rst_n`` alone, the reload of the applied set reads as a pending bundle:
+STATUS.APPLY_PENDING reads 1 for a while although software has written no APPLY, and
+it is 0 again at the latest 96 ``clk`` cycles after ``rst_n`` rises. An APPLY written
+while it reads 1 is refused with PSLVERR (section 4), so software waits for
+APPLY_PENDING to read 0 before it applies a new set. An APPLY written before the reload
+has started is kept and sent by it.
 
 7. Stepping m1
 ==============
@@ -330,7 +384,36 @@ integration hold unchanged. One case, below, reaches further at 64 lags than at 
 8.1 A lost integration that costs the next map (DR-22)
 ------------------------------------------------------
 
-At 64 lags, with one integration per period, a stall that loses the integration that
-opens a period can also cost the next map, because the read-only pass of the held map
-and the next bank's drain together can take longer than one integration at the
-shortest sub-blocks.
+A lost integration that opens a period delays the drain of the next bank, and with
+NINT = 1 every loss opens a period. The loss is the first dump write into the lost
+integration's bank (section 3, rule 2). Once the receiver takes beats again, the drain
+first completes the job it was on. It then sends the held map by the read-only pass,
+one word every two cycles from the lag at which the lost drain stopped, and only then
+reads the next bank. That bank is written again 32 x SUBLEN cycles after the loss.
+
+With ``LAGS`` = 64, and with the receiver taking every beat from the loss on, the last
+read of the next bank falls at most 4,226 cycles after the loss: 114 cycles to complete
+the job before, 2,056 for the pass from lag 0 with its status beat, and 2,056 for the
+1,024 reads of the next bank. One lost integration therefore costs exactly one map for
+SUBLEN of 133 or more (4,256 cycles). For SUBLEN of 132 or less the drain of the next
+bank can be abandoned as well, at lag 63 for SUBLEN 132 and near lag 60 for SUBLEN 128.
+With NINT of 2 or more the next bank holds the same period's second integration, so the
+same map also lacks that integration from a split lag on.
+
+With ``LAGS`` = 48 the same sequence takes at most 3,202 cycles, less than the 4,096
+cycles of the shortest integration, so one loss costs one map at every sub-block
+length.
+
+The table gives the frames that follow one lost integration, that of map M, with
+NINT = 1. Map M - 1 arrives whole in both cases.
+
+==================  ==========================================  ==========================================
+frame or event      SUBLEN 132 or less                          SUBLEN 133 or more
+==================  ==========================================  ==========================================
+map M               sent with bit 32; the lags from the split   the same
+                    on lack the integration (every lag, all
+                    bins 0, if its drain had not started)
+map M + 1           sent with bit 32; the lags from a split     sent, exact
+                    lag near 63 on lack its integration
+OVERRUN events      two                                         one
+==================  ==========================================  ==========================================

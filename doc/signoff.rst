@@ -1,37 +1,46 @@
 .. ---------------------------------------------------------------------------
-.. doc/signoff.rst: sign-off of the six revisions and the own checks
+.. doc/signoff.rst: sign-off of the eight revisions and the own checks
 .. ---------------------------------------------------------------------------
 
 =============================================
-Ledbury-DDM: sign-off of the six revisions
+Ledbury-DDM: sign-off of the eight revisions
 =============================================
 
 1. Scope
 ========
 
-One command, ``make signoff``, rebuilds the six revisions from the committed files and
-judges them: the first stepping's base at 118.668 MHz, eco revision at 122.76 MHz and
-fast revision (the speed grade) at 130.944 MHz, and stepping m1's base_m1, eco_m1 and
-fast_m1 at the same periods, each made from its start by a metal-only change
-(doc/plan.rst, section 13). It runs the machine's ``signoff`` command on each revision,
-then the project's own checks, which hold what ``signoff`` does not judge. Only SIGNOFF
-PASS for all six revisions, with every own check and every views check passing, signs
-the block off; ``make signoff`` exits non-zero otherwise.
+One command, ``make signoff``, rebuilds the eight revisions of the two products from
+the committed files and judges them. Six are revisions of ``ddm`` (48 lags): the first
+stepping's base at 118.668 MHz, eco revision at 122.76 MHz and fast revision (the speed
+grade) at 130.944 MHz, and stepping m1's base_m1, eco_m1 and fast_m1 at the same
+periods, each made from its start by a metal-only change (doc/plan.rst, section 13).
+Two are revisions of the 64-lag derivative ``ddm64`` (doc/plan.rst, section 14):
+ddm64_base at 118.668 MHz and ddm64_eco at 122.76 MHz, made from the routed ddm64_base
+by timing ECO rounds. The command runs the machine's ``signoff`` command on each
+revision, then the project's own checks, which hold what ``signoff`` does not judge.
+Only SIGNOFF PASS for all eight revisions, with every own check and every views check
+passing, signs both products off; ``make signoff`` exits non-zero otherwise.
 
 2. Configurations
 =================
 
 Each revision has a configuration of its own, so that no run needs a setting on the
-command line. All six include the locked limits and the shared settings, as the table
-shows. Each names its own design file (``design``) and reference netlist (``[files]
-synth``), since an included file cannot be overridden (DR-19).
+command line. Each includes its product's locked limits, the shared settings and its
+product's supply feed points, as the table shows. Each names its own design file
+(``design``) and reference netlist (``[files] synth``), since an included file cannot be
+overridden (DR-19); for the same reason the feed points, which follow each product's
+layout, stand in a file per product (DR-24).
 
 ==========================  ==========================================================
 file                        content
 ==========================  ==========================================================
 signoff/ddm.limits.toml     the specification's limits and goals, locked, unchanged
-signoff/common.toml         modes, SRAM views, layout files, scan, crossings, supply
-                            feed points (written by ``make power-sources``)
+signoff/ddm64.limits.toml   the same limits for level ddm64, locked
+signoff/common.toml         modes, SRAM views, layout files, scan, crossings
+signoff/ddm_supply.toml     the supply feed points of the ``ddm`` layout (written by
+                            ``make power-sources``), included by the six ``ddm``
+                            configurations
+signoff/ddm64_supply.toml   those of the ``ddm64`` layout, included by its two
 signoff/ddm.toml            base: design.json, build/ddm/1_synth.v,
                             ``variant = "base"``, clk period 8.4268 ns, the
                             committed views under ``[[rebuilt]]``
@@ -46,44 +55,59 @@ signoff/ddm_fast_m1.toml    start's period, ``[frozen]`` with ``base_layers``,
                             ``pins``, ``outline`` and ``clock_tree`` against the
                             start's layout, the workload at the period, the committed
                             views under ``[[rebuilt]]``
+signoff/ddm64.toml          ddm64_base, name ``ddm64-base``: design_ddm64.json,
+                            build/ddm64/1_synth.v, level ``ddm64``, ``variant =
+                            "base"``, clk period 8.4268 ns, the committed views under
+                            ``[[rebuilt]]``
+signoff/ddm64_eco.toml      ddm64_eco, name ``ddm64-eco``: clk period 8.1459 ns,
+                            ``[frozen]`` against the routed ddm64_base layout, the 4 %
+                            goal, the committed views under ``[[rebuilt]]``
 signoff/pending             the open items, one row each (section 5)
 ==========================  ==========================================================
 
 3. Steps of make signoff
 ========================
 
-The steps run in the order of the table. Every step after the base flow runs to its
+The steps run in the order of the table. Every step after ``ddm``'s flow runs to its
 end even when an earlier one missed, so that one run reports every miss; the summary of
-step 7 decides. A whole sign-off whose layout or views could not be built does not
+step 10 decides. A whole sign-off whose layout or views could not be built does not
 start and leaves no verdict, which the summary counts as a miss; ``make signoff``
-first removes the sign-off logs of an earlier run, so that none of their verdicts is
-read.
+first removes the sign-off logs and views results of an earlier run, so that none of
+their verdicts is read.
 
 ====  ===========================================  =========================================
 step  what                                         output
 ====  ===========================================  =========================================
-1     base flow: synthesis to GDS (``make flow``)  build/ddm/base/final.{odb,def,gds}
+1     ``ddm``'s flow: synthesis to GDS (``make     build/ddm/base/final.{odb,def,gds}
+      flow``)
 2     the ECO rounds of eco and of fast, side by   build/ddm/eco/final.{odb,def,gds},
       side (the layouts of ``make eco`` and        build/ddm/fast/final.{odb,def,gds}
       ``make fast``)
-2a    the metal-only change of stepping m1 on      build/ddm/REV_m1/final.{odb,def,gds}
+3     the metal-only change of stepping m1 on      build/ddm/REV_m1/final.{odb,def,gds}
       each start (``make m1``, doc/eco.rst,
       section 11)
-3     the views of the six revisions with          build/views/REV/
+4     the derivative's flow (``make PRODUCT=ddm64  build/ddm64/base/final.{odb,def,gds}
+      flow``)
+5     the derivative's ECO round on its routed     build/ddm64/eco/final.{odb,def,gds}
+      base (the layout of ``make PRODUCT=ddm64
+      eco``)
+6     the views of the eight revisions with        build/views/REV/
       their checks (``make views``,
       doc/integration.rst, section 11)
-4     the whole sign-offs of base, eco, fast,      build/signoff_REV; logs in
-      base_m1, eco_m1 and fast_m1, one at a        build/logs/
-      time, each after its revision's views;
-      their rebuilt check compares the
-      committed views in views/REV/ with the
-      ones of step 3
-5     own checks of each revision (section 4)      build/own/REV/CHECK.txt
-      and the reset report (section 4.1)
-6     each own check on its bad input, and the     build/own/negative/CHECK.txt,
-      views checks on broken copies (``make        build/views/negative/result.txt
-      views-negative``)
-7     summary: the six verdicts, the views         build/signoff_summary.txt, and the
+7     the whole sign-offs, one at a time: base,    build/signoff_REV; logs in
+      eco, fast, base_m1, eco_m1, fast_m1, then    build/logs/
+      ddm64_base and ddm64_eco, each after its
+      revision's views; their rebuilt check
+      compares the committed views in
+      views/REV/ with the ones of step 6
+8     own checks of both products (section 4)      build/own/REV/CHECK.txt and
+      and the reset reports (section 4.1)          build/own/ddm64_REV/CHECK.txt
+9     each own check on its bad input, and the     build/own/negative/CHECK.txt,
+      views checks on broken copies of the base    build/views/negative/result.txt,
+      views of each product (``make                build/views/negative_ddm64/result.txt
+      views-negative``, ``make
+      views-negative-ddm64``)
+10    summary: the eight verdicts, the views       build/signoff_summary.txt, and the
       checks of each revision, the own checks      excerpt runs/signoff_summary.txt
       and the negative tests, each a result
 ====  ===========================================  =========================================
@@ -94,25 +118,34 @@ section 11.5).
 
 The parts of the run have targets of their own, listed in the table.
 
-==========================  ===========================================================
-target                      what
-==========================  ===========================================================
-``make signoff``            steps 1 to 7
-``make signoff RECORD=1``   the same, with ``--record``: the sign-off runs write their
-                            main figures into runs/signoff.csv; a run without it
-                            compares its figures with that file (sign-off's record
-                            check)
-``make signoff-base``       the whole sign-off of the base alone (build/signoff_base),
-                            after ``make flow`` and ``make views-base``
-``make signoff-eco``        the whole sign-off of the eco revision alone, after
-                            ``make eco`` and ``make views-eco`` (build/signoff_eco)
-``make signoff-fast``       the same for the fast revision, after ``make fast`` and
-                            ``make views-fast`` (build/signoff_fast)
-``make signoff-REV_m1``     the same for an m1 revision, after ``make m1-REV`` and
-                            ``make views-REV_m1`` (build/signoff_REV_m1)
-``make own-checks``         the own checks of section 4
-``make own-negative``       their negative tests
-==========================  ===========================================================
+==============================  =======================================================
+target                          what
+==============================  =======================================================
+``make signoff``                steps 1 to 10
+``make signoff RECORD=1``       the same, with ``--record``: the sign-off runs write
+                                their main figures into runs/signoff.csv; a run without
+                                it compares its figures with that file (sign-off's
+                                record check)
+``make signoff-base``           the whole sign-off of the base alone
+                                (build/signoff_base), after ``make flow`` and ``make
+                                views-base``
+``make signoff-eco``            the whole sign-off of the eco revision alone, after
+                                ``make eco`` and ``make views-eco`` (build/signoff_eco)
+``make signoff-fast``           the same for the fast revision, after ``make fast`` and
+                                ``make views-fast`` (build/signoff_fast)
+``make signoff-REV_m1``         the same for an m1 revision, after ``make m1-REV`` and
+                                ``make views-REV_m1`` (build/signoff_REV_m1)
+``make signoff-ddm64_base``     the same for ddm64_base, after ``make PRODUCT=ddm64
+                                flow`` and ``make views-ddm64_base``
+                                (build/signoff_ddm64_base)
+``make signoff-ddm64_eco``      the same for ddm64_eco, after its ECO round and ``make
+                                views-ddm64_eco`` (build/signoff_ddm64_eco)
+``make own-checks``             the own checks of section 4, of both products
+``make own-negative``           their negative tests
+==============================  =======================================================
+
+The figures of the whole sign-offs of both products, and the time of ``make
+signoff``, are in the README, each with the run that gave it.
 
 4. Own checks
 =============
@@ -176,6 +209,30 @@ target                                 holds                                    
                                        APB budgets, hold at the fast corner
 =====================================  ================================================  ========================================
 
+The derivative's own checks are ``ddm``'s, run on its layouts with its settings
+(doc/checks.rst, section 11), each with a negative test made from the derivative's own
+database; the table lists them, REV being ``base`` or ``eco``. The check of the m1
+reference netlist belongs with them, since the derivative's define must leave stepping
+m1 as released; it runs in ``make test``.
+
+==================================  ================================================  ==================================
+target                              holds                                             negative test
+==================================  ================================================  ==================================
+``equiv-cts-ddm64``                 the derivative's clock-tree netlist equals its    ``negative-equiv-ddm64``
+                                    synthesized netlist and the RTL of
+                                    ``design_ddm64.json``; 48 spare registers unread
+``check-placed-ddm64``              its placed design and settings                    ``negative-placed-ddm64``
+``check-floorplan-ddm64``           54 % +- 0.5 % at about 1.4:1; both revisions      ``negative-floorplan-ddm64``
+                                    keep the die
+``check-clocks-ddm64_REV``          insertion delay and skew at the slow corner       ``negative-clocks-ddm64``
+``test-scan-ddm64_REV``             scan flush through the nine chains                ``negative-scan-ddm64``
+``test-reset-rtl-ddm64``            four-state reset check of the derivative's RTL    ``negative-reset-ddm64``
+``test-reset-ddm64_REV``            the same on each routed netlist, spares included  ``negative-reset-spare-ddm64``
+``report-resets-ddm64``             the reset reports of both revisions written       (section 4.1)
+``check-synth-m1-sha256``           the RTL with ``DDM_M1`` alone synthesizes to      ``negative-synth-m1-sha256``
+                                    release 3.0's m1 reference netlist
+==================================  ================================================  ==================================
+
 4.1 Reset report
 ----------------
 
@@ -183,7 +240,9 @@ target                                 holds                                    
 revision's reset distribution with the parasitics of its whole sign-off: per reset
 tree and corner, the sinks, the depth, the spread of the release's arrival, the
 recovery and removal slack and the deepest and latest chains, in
-build/own/REV/reset_trees.txt and, for all three, runs/reset_trees.txt. It judges no
+build/own/REV/reset_trees.txt and, for the six ``ddm`` revisions, runs/reset_trees.txt;
+``make report-resets-ddm64`` does the same for ddm64_base and ddm64_eco into
+runs/ddm64/reset_trees.txt (result line in build/own/ddm64/resets.txt). It judges no
 slack (sign-off's slack check does); its result line in build/own/all/resets.txt is
 PASS when every report was written and FAIL when one could not be (a missing or other
 layout's parasitics, no tree, a failed corner session). A stale parasitics folder was
@@ -203,13 +262,24 @@ itself and the smaller check that stands in.
 6. Continuous integration
 =========================
 
-CI runs ``make test`` on a clean checkout (.ci/run). It builds the flow through the
-clock tree stage and runs: the check of the first stepping's netlist against release
-2.0's and its negative test, sign-off's design, bench, coverage and mutants checks of
-stepping m1 (``test-function-m1``) and the m1 same-cycle negative test
+CI runs ``make test`` on a clean checkout (.ci/run). It builds ``ddm``'s flow through
+the clock tree stage and runs: the check of the first stepping's netlist against
+release 2.0's and its negative test, sign-off's design, bench, coverage and mutants
+checks of stepping m1 (``test-function-m1``) and the m1 same-cycle negative test
 (``negative-m1-meet``), the model's tests, the unit tests, the block bench (in the
 four-state simulator and in Verilator), sign-off's early checks of the three
 configurations on the clock-tree layout, the equivalence of that layout's netlist to
 the RTL with scan off (``equiv-cts``), the placed-design check and its negative test
 (``check-placed``, ``negative-placed``), and sign-off's design, bench, coverage and
-mutants checks. The whole sign-offs run in ``make signoff`` only.
+mutants checks.
+
+For the derivative (DR-23) it adds ``test-ddm64``: sign-off's design, bench, coverage
+and mutants checks of ``signoff/ddm64.toml`` (``test-function-ddm64``), the
+derivative's flow through the clock tree stage (``make PRODUCT=ddm64 cts``) with the
+equivalence of its netlist (``equiv-cts-ddm64``), the placed-design check and its
+negative test (``check-placed-ddm64``, ``negative-placed-ddm64``), and sign-off's early
+checks of both derivative configurations on that layout. It also runs the check of the
+m1 reference netlist against release 3.0's and its negative test
+(``check-synth-m1-sha256``, ``negative-synth-m1-sha256``). The time of a clean run of CI
+is in the README, with the run that measured it. The whole sign-offs run in ``make
+signoff`` only.

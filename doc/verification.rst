@@ -6,9 +6,10 @@
 Ledbury-DDM: verification plan
 ==================================
 
-How the block ``ddm`` is verified against doc/interface.rst and doc/units.rst: the
-bit-exact reference model, the stimulus generator that the model and the bench share,
-the bench runs and what each shows, the checks, and the figures.
+How the block ``ddm`` and its 64-lag derivative ``ddm64`` are verified against
+doc/interface.rst and doc/units.rst: the bit-exact reference model, the stimulus
+generator that the model and the bench share, the bench runs and what each shows, the
+checks, and the figures.
 
 .. contents::
    :local:
@@ -28,21 +29,26 @@ part                              content
                                   ``timing`` and ``signal`` (time windows), ``casefile``
                                   (the bench's files)
 ``model/gen_cases.py``            defines the bench runs and writes ``tests/cases/<run>/``:
-                                  the base stepping's runs (``design.json``) and stepping
-                                  m1's ``m1_*`` runs (``design_m1.json``, section 12)
-``tests/test_model_*.py``         pytest of the model itself (section 7)
+                                  the base stepping's runs (``design.json``), stepping
+                                  m1's ``m1_*`` runs (``design_m1.json``, section 12) and
+                                  the derivative's ``l64_*`` runs (``design_ddm64.json``,
+                                  section 13)
+``tests/test_model_*.py``         pytest of the model itself (section 8)
 ``tests/cases/<run>/``            ``scenario.hex``, ``beats.hex`` and, for an overrun,
                                   ``alt.hex`` (section 4); generated, never edited
 ``tb/ddm_tb.sv``                  the bench (SystemVerilog, Verilator ``--binary --timing``)
-``design.json``                   sources, bench, runs and clocks for the sign-off's
-                                  function checks
+``design*.json``                  sources, defines, bench, runs and clocks for the
+                                  sign-off's function checks: ``design.json`` (first
+                                  stepping), ``design_m1.json`` (stepping m1),
+                                  ``design_ddm64.json`` (the derivative)
 ================================  ===========================================================
 
 Regenerate the cases after a change of the model or of a run::
 
     make cases                            # python3 model/gen_cases.py --stepping all
-    python3 model/gen_cases.py            # the same: all runs of both steppings, LAGS = 48
-                                          # (--lags N for another, --stepping base or m1)
+    python3 model/gen_cases.py            # the same: every run, LAGS = 48 but 64 for l64_*
+                                          # (--lags N for another; --stepping base, m1
+                                          # or ddm64 for one set)
     python3 -m pytest tests               # the model's own tests
 
 2. Stimulus generator
@@ -142,8 +148,10 @@ sections 3 and 4):
   integration would clamp; its FFT and bin events cannot occur. An APPLY written while
   ``rst_n`` is low stays pending (APPLY_PENDING 1) until the ``clk`` domain, out of
   reset, has taken the set (at most 96 cycles after the release), and the next run uses
-  it. A START or STOP written while ``rst_n`` is low is refused by the model as not
-  fixed by the specification (no run writes one).
+  it. With no APPLY written, the reload after the release leaves APPLY_PENDING open for
+  those 96 cycles. A START or STOP written while ``rst_n`` is low, or within
+  ``CLK_UP_SPAN`` (13 cycles) after it rises, is refused by the model as ambiguous: the
+  block may drop it (doc/interface.rst section 6.1), and no run writes one.
 * ``presetn`` alone: a bundle that has reached the ``clk`` domain and waits for a
   period start is dropped, and the ``clk`` domain keeps the set in use. A write of
   START, STOP or APPLY followed at the same cycle by a ``presetn`` step is dropped: the
@@ -154,6 +162,8 @@ sections 3 and 4):
   while a command or bundle may be in flight is refused as ambiguous. A status event
   whose whole window lies inside the pulse is dropped; one whose window meets the
   pulse's edges is uncertain, and a pulse that meets an event already placed is refused.
+  RUNNING is open from the pulse until six ``pclk`` cycles after it, while its
+  synchronizer refills.
 
 4. Case files
 =============
@@ -855,3 +865,210 @@ build/function_base_check``, SIGNOFF PARTIAL with the four checks PASS: lines 99
 branches 99.513 %, mutants 29 of 30 and 19 of 20 (survivors 4 and 108, as in section 11).
 The model tests: ``python3 -m pytest -q -p no:cacheprovider tests``, 105 pass.
 
+13. Derivative ddm64
+====================
+
+The derivative ``ddm64`` (doc/interface.rst, section 8) is stepping m1 with ``LAGS`` =
+64. ``design_ddm64.json`` names the RTL with the defines ``DDM_LAGS64`` and ``DDM_M1``
+and twelve bench runs named ``l64_*``. The model writes their cases with ``python3
+model/gen_cases.py --stepping ddm64``, which ``--stepping all`` and ``make cases``
+include; each file is headed ``generated by model/gen_cases.py: bench run NAME of ddm64,
+stepping m1, 64 lags``. ``tb/run.sh`` runs ``design.json`` alone, so the ``l64_*`` runs
+are run by the sign-off's function checks on ``signoff/ddm64.toml`` (``make
+test-function-ddm64``, part of ``make test``).
+
+13.1 Cases
+----------
+
+Ten of the runs are the 48-lag runs of sections 5 and 12 built at 64 lags:
+``derivative()`` in ``model/gen_cases.py`` takes the run's scenario, sets 64 lags and
+stepping m1, and names it ``l64_`` and its name (``RUNS_64``, in the order of
+``design_ddm64.json``). Every ID read then expects 0xDD4D4002, every frame has 1,025
+beats with 0x40 in status beat bits 47:40, and every frame reaches lag 63: each drain
+reads word 511 of both corner-turn macros of its bank, and each frame's bins are read
+and written up to word 511 of BIN0 and BIN1. Two runs differ from their 48-lag source:
+``l64_dr6_resets`` adds a last run (section 13.4) and ``l64_overrun`` has runs of its
+own (section 13.3). Writing every case again gives the committed files of all 26 runs
+byte for byte, the 48-lag ones included.
+
+The model tests of the derivative are in ``tests/test_model_ddm64.py``: the runs are
+those of ``design_ddm64.json`` at 64 lags in stepping m1; every ``l64_*`` case fits the
+bench's arrays, with 1,025 beats a frame; the committed ``l64_overrun`` files equal the
+generator's; ID reads 0xDD4D4002; the frames reach lag 63 and its last beat; the DR-22
+runs flag maps 2 and 3 at SUBLEN 132 and map 2 alone at 133, with the OVERRUN events of
+each; a START within ``CLK_UP_SPAN`` of the rise of ``rst_n`` is refused as ambiguous;
+APPLY_PENDING is open after ``rst_n`` and RUNNING after ``presetn``; the 48-lag
+``dr7_overrun`` files are unchanged.
+
+13.2 The twelve runs of design_ddm64.json
+-----------------------------------------
+
+The table lists the runs with what each shows and the frames and beats that it
+compares bit for bit.
+
+======================  ======  ======  =========================================================
+run                     frames  beats   what it shows
+======================  ======  ======  =========================================================
+``l64_workload``        5       5,125   ordinary operation (``workload``); ``FIGURE
+                                        drain_cycles``, which the bench prints in this run as
+                                        well (DR-21); the power check's activity
+``l64_dr1_config``      4       4,100   DR-1 and case B: configuration changes between periods
+``l64_dr2_startstop``   5       5,125   DR-2: start, stop, restart; IDLE_DONE and ``irq``
+``l64_dr3_tready``      8       8,200   DR-3: the receiver's TREADY patterns and stalls
+``l64_dr4_apply``       5       5,125   DR-4: shadows and APPLY across a period boundary
+``l64_dr5_tone``        4       4,100   DR-5: every one of the 64 lags peaks in the predicted bin
+``l64_dr6_resets``      6       6,150   DR-6 and cases C and D; a last run with an access in the
+                                        first cycle after each reset (section 13.4)
+``l64_overrun``         21      21,525  DR-7 and cases A and F at 64 lags; DR-22 on both sides of
+                                        the bound (section 13.3)
+``l64_m1_registers``    3       3,075   every register check and IE_BINSAT's (section 12.1), ID
+                                        0xDD4D4002
+``l64_fullscale``       4       4,100   every clamp, FFT_SAT through a stall (case E), APPLY
+                                        during ``rst_n``
+``l64_sublen4096``      1       1,025   the reset configuration, sub-block 4,096, ACC_SAT from
+                                        one lag
+``l64_m1_irq``          2       2,050   the m1 ``irq`` cases; BIN_SAT set and cleared in one
+                                        ``pclk`` cycle (section 12.3)
+======================  ======  ======  =========================================================
+
+The twelve compare 68 frames and 69,700 beats. The simulated cycles are those of the
+48-lag runs for all but ``l64_dr6_resets`` (105,664) and ``l64_overrun`` (187,502).
+
+13.3 Overrun runs
+-----------------
+
+``l64_overrun`` (sub-block 128 unless named) has four runs:
+
+1. ``dr7_overrun``'s first run (NINT 3, CFG_SEQ 0x71, case A): the first stall
+   abandons the drain of period 1's first integration at lag 42, the second abandons
+   period 3's first integration at lag 42 and loses its second in every lag
+   (``SPLIT_LAG 42`` in maps 1 and 3).
+2. ``dr7_overrun``'s second run (NINT 2, CFG_SEQ 0x72, case F), with the release of
+   the stall found again at 64 lags: ``TIE_RELEASE_64`` = -632 cycles from the start of
+   Q3. The pass of the held map from lag 42 takes longer than at 48 lags, so the release
+   of -120 no longer meets the dump write. With a probe of the drain: at -633 and -632
+   the drain becomes free in the cycle of the dump write; at -634 the record of map 1
+   starts alone, and the run fails on a frame of map 1. The merged record then clears
+   the bins by a pass of 2,048 cycles, so the drain of Q2's second integration is
+   abandoned at lag 61: map 2 holds that integration in lags 0 to 60 only, with bit 32
+   (``SPLIT_LAG 61``).
+3. DR-22 below the bound (``one_loss``, NINT 1, CFG_SEQ 0x73, SUBLEN 132).
+4. DR-22 at the bound (CFG_SEQ 0x74, SUBLEN 133, ``SUBLEN_ONE_MAP``).
+
+In runs 3 and 4 the receiver holds TREADY low from ``LOSS_STALL`` (2,077) cycles into Q2
+to the loss, the first dump write of Q4. ``LOSS_STALL`` is one cycle after the drain of
+Q1's integration has read its bank's last word, so that the whole tail of that drain
+waits in the pipeline and the drain has the most work left after the loss (found with
+the probe: from 2,076 to 2,077 the next bank is read in full 4,226 cycles after the
+loss; at 2,075 Q1's own bank is abandoned at lag 63). Q2's integration is lost in every
+lag. Once the receiver takes beats again, the drain ends Q1's job (map 0), the record
+sends map 1 whole by the read-only pass and clears the bins, so map 2 holds zeros only,
+with bit 32, and the drain then reads Q3's bank while it sends map 2. At SUBLEN 132
+Q5's first dump write comes two cycles before that drain's last read, so it is
+abandoned at lag 63 (``SPLIT_LAG 63``): map 3 carries bit 32 and lacks its integration
+in lag 63, and a second OVERRUN follows. At SUBLEN 133 map 3 is exact and OVERRUN stays
+clear after software has cleared it. Checks: every frame bit for bit with its
+alternative, ``irq`` and STATUS 500 cycles after the loss and after Q5's first dump
+write, the frame count. The model lets the frame that follows such a pass end one pass
+(``PASS_SPAN``) later than other frames.
+
+The bound itself is held by the run: with ``SUBLEN_ONE_MAP`` set to 132 in the model
+(runs at 131 and 132), the run at 132 expects map 3 exact and fails; set to 134 (runs
+at 133 and 134), the run at 133 expects map 3 flagged and fails.
+
+13.4 The first access after each reset
+--------------------------------------
+
+``l64_dr6_resets`` ends with a run of NINT 1 (CFG_SEQ 0x65, ``first_accesses`` in
+``model/gen_cases.py``) that holds each reset alone in mid-run and an access right
+after it, with the recovery times of doc/interface.rst section 6.1:
+
+* ``rst_n`` is pulsed for 40 cycles while the drain of Q0's integration runs: TVALID
+  falls, a STATUS read due in the first cycle after the release reads RUNNING and
+  CMD_PENDING 0 (APPLY_PENDING masked, since the reload reads as pending); a START
+  follows 13 cycles after ``rst_n`` rises (``CLK_UP_SPAN``, a bound with margin on the
+  recovery time after ``rst_n``); 160 cycles after the release CMD_PENDING and
+  APPLY_PENDING read 0, and the run starts at the next epoch (RUNNING 1);
+* ``presetn`` is pulsed for three ``pclk`` cycles while the drain of that run's Q0
+  integration runs, and the next transfers follow back to back: a STATUS read (every
+  bit 0, RUNNING masked), a CFG_SEQ write of 0x0066 and its read-back, ID
+  (0xDD4D4002) and CTRL (0); RUNNING reads 1 again 100 cycles later;
+* a STOP ends the run after Q1, and both maps are compared.
+
+The bench raises ``presetn`` on a falling edge of ``pclk`` and starts the STATUS read at
+the next one, so the read's setup phase ends at the second rising edge after
+``presetn`` rises: it is not served and returns 0, which equals what the model expects,
+and the write that follows is the first transfer served. With the model's reset rules
+of section 3, the run checks that every access placed after the recovery time is
+served, but no check of the bench tells a transfer that is not served, or a command
+that is dropped, from one that is. Those rows of doc/interface.rst section 6.1 come
+from the RTL, read with a scratch bench that is not kept in the repository.
+
+13.5 Checks seen failing
+------------------------
+
+Each run below was seen to fail on a wrong RTL or expectation, and to pass on the
+unchanged RTL and model:
+
+=================  ====================================  ==================================================
+run                wrong input                           failure
+=================  ====================================  ==================================================
+``l64_m1_irq``     the clear wins over the set in        ``APB read 0x008: 0x00002d00, expected
+                   ``ddm_apb`` (the copy of ``make       0x00003d00``
+                   negative-m1-meet``)
+``l64_fullscale``  ``ddm_nci`` of before commit 096c4c1  ``BENCH FAIL cycle 273484: APB read 0x008:
+                   (case E)                              0x00000801, expected 0x00000000``
+``l64_overrun``    ``TIE_RELEASE_64`` at -634            a frame of map 1, which the model does not
+                                                         expect
+``l64_overrun``    ``SUBLEN_ONE_MAP`` at 132 or at 134   the run on the wrong side of the bound
+                                                         (section 13.3)
+=================  ====================================  ==================================================
+
+So the same-cycle case of section 12.3 and the stall phase of case E still meet their
+edges at 64 lags.
+
+13.6 Figures
+------------
+
+``signoff run signoff/ddm64.toml --only design,bench,coverage,mutants -j 4`` on the RTL
+of this revision: the four checks PASS.
+
+=============================  ===============================================================
+figure                         value
+=============================  ===============================================================
+bench                          12 of 12 runs pass; the twelve Verilator runs take 9.9 s
+                               together; ``bench_drain_cycles`` 2,097 (``l64_workload``,
+                               limit 2,150)
+coverage                       lines 99.79 % (951 of 953), branches 99.52 % (412 of 414); not
+                               covered: ``rtl/ddm_ctrl.v`` 269 and 270 (the default arm of
+                               the state case) and ``rtl/ddm_reset_sync.v`` 25 (the test-mode
+                               bypass)
+mutants                        29 of 30 over all modules, 19 of 20 in control logic.
+                               Survivors: 5 (all), ``ddm_cdc_tx.v`` line 27, ``~ack_s`` stuck
+                               at 1, the mutant numbered 4 at 48 lags; and 108 (control),
+                               ``ddm_fft.v`` line 63, the FFT's input tag register. Both are
+                               proved equivalent in sections 11.2 and 11.1, whose arguments
+                               depend neither on ``LAGS`` nor on the stepping
+model tests                    ``python3 -m pytest -q -p no:cacheprovider tests``: 120 pass
+=============================  ===============================================================
+
+The 48-lag function checks still pass on the same RTL: design and bench of
+``signoff/ddm.toml`` and ``signoff/ddm_base_m1.toml``, with ``drain_cycles`` 1,585.
+
+14. Known weakness: the lag before a split
+==========================================
+
+The released RTL, at both lag counts, can corrupt one lag of a map whose drain is
+abandoned. ``ddm_ctm`` takes the split lag (``ab_lag``) from the read position
+``lag_rd``, which runs about two words ahead of the words fed to the FFT. If the
+abandonment falls when the read has just moved into the next lag (``j_rd`` 0 or 1), the
+lag before the split keeps its valid tag, so ``ddm_nci`` counts it among the lags with
+the integration, but the feed gives it zeros for its last one or two words. That lag
+then matches neither the map with the integration nor the map without it, and the
+bench fails it (section 6, case A). The case was reproduced with sub-block 128, NINT 1
+and TREADY held low from 100 cycles before a drain until its overrun: frame 1, lag 1,
+word 0 matches neither alternative. doc/interface.rst (section 3) states it as a caveat.
+
+It is open: the RTL is frozen, and the bench's overrun cases keep their stalls away
+from that phase. No abandonment in ``dr7_overrun`` or ``l64_overrun`` falls in it, as
+their passing shows, since a lag that matches neither alternative fails the run.
