@@ -28,11 +28,11 @@ test-early: $(B)/7_cts.def
 	signoff run signoff/ddm_fast.toml --early $(B)/7_cts.def --out build/early_fast
 
 test-function:
-	signoff run signoff/ddm.toml --only design,bench,coverage,mutants --out build/function
+	signoff run signoff/ddm.toml --only lock,design,bench,coverage,mutants --out build/function
 
 # stepping m1 (design_m1.json: define DDM_M1 and its twelve bench runs)
 test-function-m1:
-	signoff run signoff/ddm_base_m1.toml --only design,bench,coverage,mutants -j 4 --out build/function_m1
+	signoff run signoff/ddm_base_m1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/function_m1
 
 # The 64-lag derivative: its function (design_ddm64.json, the l64_* bench runs), its flow
 # through the clock tree with the equivalence proof, the placed-design check and its
@@ -40,7 +40,7 @@ test-function-m1:
 test-ddm64: test-function-ddm64 test-early-ddm64 test-layout-ddm64
 
 test-function-ddm64:
-	signoff run signoff/ddm64.toml --only design,bench,coverage,mutants -j 4 --out build/function_ddm64
+	signoff run signoff/ddm64.toml --only lock,design,bench,coverage,mutants -j 4 --out build/function_ddm64
 
 # The derivative's stages run in a make with PRODUCT=ddm64; its checks name its
 # checkpoints by absolute path, so they start no stage.

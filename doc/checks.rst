@@ -592,7 +592,7 @@ IE_BINSAT), with the checks of this commit; each result file is named.
 target                          result file                             inputs
 ==============================  ======================================  =============================================
 ``check-synth-sha256``          ``build/own/all/synth-sha256.txt``      ``build/ddm/1_synth.v`` (the flow's synth
-                                                                        target), ``tests/layout/synth_release_2.0.sha256``
+                                                                        target), ``tests/cases/synth_sha256/release_2.0.sha256``
 ``check-equiv-m1-REV``          ``build/own/REV/equiv-m1.txt``          ``build/ddm/REV_m1/final.odb``,
 (alias ``equiv-m1-REV``)                                                ``m1_pairing.txt``, ``build/ddm_m1/1_synth.v``,
                                                                         ``design_m1.json``
@@ -617,12 +617,12 @@ REV is ``base``, ``eco`` or ``fast``. The result file of ``check-CHECK-m1-REV`` 
 Without the define the RTL must synthesize to the frozen netlist, byte for byte, so
 that the base, eco and fast layouts, views and figures stay those of release 2.0.
 ``tests/layout/check_synth_sha256.py`` compares the sha256 of ``build/ddm/1_synth.v``
-with the one sum of ``tests/layout/synth_release_2.0.sha256``, which says that it is
+with the one sum of ``tests/cases/synth_sha256/release_2.0.sha256``, which says that it is
 release 2.0's ``1_synth.v``, built from commit da597a9. The target depends on the flow's
 synth target, so a changed RTL is synthesized again before the comparison. It runs in
 ``make test`` (CI). Result: ``PASS synth-sha256 all: build/ddm/1_synth.v (7199231
 bytes) has sha256 cd5d66e3c52a9ef3fb4dea745debfbf2886479d72610b68ab98244134aac9b26,
-release 2.0's (tests/layout/synth_release_2.0.sha256)`` in 0.2 s.
+release 2.0's (tests/cases/synth_sha256/release_2.0.sha256)`` in 0.2 s.
 
 Negative test, ``make negative-synth-sha256`` (also in ``make test``): a copy of the
 netlist with its first ``sg13g2_inv_1`` made ``sg13g2_inv_2``. It printed ``FAIL
@@ -887,7 +887,7 @@ The views' negative cases of the derivative (``make views-negative-ddm64``) are 
 The derivative's RTL change, the define ``DDM_LAGS64``, must leave stepping m1 as
 released. ``check-synth-m1-sha256`` compares the sha256 of the m1 reference netlist,
 ``build/ddm_m1/1_synth.v`` (the RTL with ``DDM_M1`` alone), with the one sum of
-``tests/layout/synth_m1_release_3.0.sha256``, release 3.0's netlist built from commit
+``tests/cases/synth_sha256/m1_release_3.0.sha256``, release 3.0's netlist built from commit
 377eb2c, as section 10.1 does for the first stepping. It runs in ``make test`` (CI).
 Result: ``PASS synth-m1-sha256 all: ... (7200767 bytes) has sha256
 7c12187ef84839f47cd90a4ca4f7941607ab64fa310463609a8bc2f9cabd3bd5, release 3.0's`` in

@@ -164,10 +164,10 @@ $(eval $(call equiv_negative_rule,equiv-unpaired,--extra-register,own_negative_u
 
 # ---------------------------------------------------------------------------------
 # The first stepping's netlist: the RTL without the define DDM_M1 synthesizes to
-# release 2.0's 1_synth.v, byte for byte (sum in tests/layout/synth_release_2.0.sha256).
+# release 2.0's 1_synth.v, byte for byte (sum in tests/cases/synth_sha256/release_2.0.sha256).
 # The netlist is the flow's synth target, so that a changed RTL is synthesized first.
 # ---------------------------------------------------------------------------------
-SYNTH_SHA256 := tests/layout/synth_release_2.0.sha256
+SYNTH_SHA256 := tests/cases/synth_sha256/release_2.0.sha256
 
 .PHONY: check-synth-sha256 negative-synth-sha256
 
@@ -297,9 +297,9 @@ negative-masks: own-clear/negative/masks $(call m1_gds,base) $(CURDIR)/build/ddm
 # ---------------------------------------------------------------------------------
 # The m1 reference netlist: the RTL with the define DDM_M1 synthesizes to release
 # 3.0's build/ddm_m1/1_synth.v, byte for byte (sum in
-# tests/layout/synth_m1_release_3.0.sha256), so that the m1 revisions stay release 3.0's.
+# tests/cases/synth_sha256/m1_release_3.0.sha256), so that the m1 revisions stay release 3.0's.
 # ---------------------------------------------------------------------------------
-SYNTH_M1_SHA256 := tests/layout/synth_m1_release_3.0.sha256
+SYNTH_M1_SHA256 := tests/cases/synth_sha256/m1_release_3.0.sha256
 # the synth-m1 target of mk/m1.mk, which is read after this file
 SYNTH_M1_NETLIST := build/ddm_m1/1_synth.v
 
