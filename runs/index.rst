@@ -306,6 +306,26 @@ The rows are in the order of the runs.
      - 857,092 (base, eco, base_m1, eco_m1); 857,152 (fast, fast_m1)
      - 377eb2c
      - release 3.0: SIGNOFF PASS for all six; 67 of 67 results
+   * - records/ddm64_base.rst
+     - the 64-lag derivative laid out from its first synthesis (``make PRODUCT=ddm64``), without (A) and with (B) the array halves; ECO round 1 to 122.76 MHz on B
+     - +1.104 (A), +0.435 (B) at 8.4268 (flow); +0.201 at 8.1459 (probe)
+     - 0.000
+     - +0.060 (A), +0.057 (B)
+     - 0
+     - 0
+     - 782,436 synthesized; 50,981 placed cells (B)
+     - 5151644
+     - layout B kept (lags 0 to 31 south, 32 to 63 north); round 1 changes nothing, proved equivalent
+   * - records/ddm64_signoff.rst
+     - whole sign-offs of ddm64_base and ddm64_eco with ``--record``
+     - +0.482 (ddm64_base), +0.201 (ddm64_eco)
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 998,260 (placed cells)
+     - 2a54ff3
+     - SIGNOFF PASS ddm64-base, ddm64-eco; rows of runs/signoff.csv written
 
 4. Records
 ==========
@@ -334,3 +354,5 @@ The records of the rows above, in the same order:
 * runs/records/fast_round2.rst
 * runs/records/stepping_m1.rst
 * runs/records/signoff_release_3_0.rst
+* runs/records/ddm64_base.rst
+* runs/records/ddm64_signoff.rst

@@ -85,3 +85,32 @@ ddm-fast-m1,setup_slack_ns,0.314875
 ddm-fast-m1,synth_cells,36653
 ddm-fast-m1,timed_endpoints,36457
 ddm-fast-m1,wire_length_um,2.34547e+06
+ddm64-base,bench_drain_cycles,2097
+ddm64-base,cell_area_um2,998256
+ddm64-base,core_area_um2,3.13411e+06
+ddm64-base,die_area_um2,3.18899e+06
+ddm64-base,excepted_endpoints,3109
+ddm64-base,exceptions,62
+ddm64-base,hold_slack_ns,0.047846
+ddm64-base,max_delays_ns,22
+ddm64-base,period_ns,8.4268
+ddm64-base,power_mw,60.6615
+ddm64-base,setup_slack_ns,0.482352
+ddm64-base,synth_cells,43133
+ddm64-base,timed_endpoints,41849
+ddm64-base,wire_length_um,2.70782e+06
+ddm64-eco,bench_drain_cycles,2097
+ddm64-eco,cell_area_um2,998256
+ddm64-eco,core_area_um2,3.13411e+06
+ddm64-eco,die_area_um2,3.18899e+06
+ddm64-eco,eco_changed_pct,0
+ddm64-eco,excepted_endpoints,3109
+ddm64-eco,exceptions,62
+ddm64-eco,hold_slack_ns,0.047846
+ddm64-eco,max_delays_ns,22
+ddm64-eco,period_ns,8.1459
+ddm64-eco,power_mw,62.7309
+ddm64-eco,setup_slack_ns,0.201452
+ddm64-eco,synth_cells,43133
+ddm64-eco,timed_endpoints,41849
+ddm64-eco,wire_length_um,2.70782e+06

@@ -34,8 +34,8 @@ same layouts, runs/records/fast_round2.rst and runs/records/stepping_m1.rst): ``
 passed in all six. Their rebuilt checks compared the committed views (views/) with the
 views that the run built: 8 of 8 in each revision.
 
-Sign-off's ``lock`` check compares the project with ``../shared/lock`` beside the
-checkout. The clone had no such folder when the base and eco sign-offs started, so
+Sign-off's ``lock`` check compares the project with the locked limits kept beside the
+checkout. The clone had none beside it when the base and eco sign-offs started, so
 ``lock`` was not applicable in those two; it was there from the fast sign-off on and
 passed in the other four. ``signoff run signoff/ddm.toml --only lock`` and the same for
 ``ddm_eco.toml`` on the clone afterwards passed (3 of 3 and 2 of 2 items).

@@ -13,7 +13,8 @@ revisions are delivered: base at 118.668 MHz, eco at 122.76 MHz and the speed gr
 fast at 130.944 MHz, the last two made from the routed base by timing ECO rounds; and
 stepping m1 of each (base_m1, eco_m1, fast_m1), one functional change (CTRL bit 12
 `IE_BINSAT`, ID version 0x02) made in the metal layers alone with the base's spare
-cells.
+cells. Beside it stands the derivative `ddm64`, the full 64-lag map in its own outline
+(doc/plan.rst, section 14): `ddm64_base` at 118.668 MHz and `ddm64_eco` at 122.76 MHz.
 
 <img src="runs/layout.png" alt="routed base layout" width="480">
 
@@ -90,6 +91,36 @@ its start's in the release 3.0 run.
 The RTL without the define `DDM_M1` synthesizes to release 2.0's netlist (sha256
 cd5d66e3...9b26; own check check-synth-sha256, in `make test`), so the first stepping's
 layouts and views stay release 2.0's.
+
+### Derivative ddm64: ddm64_base, ddm64_eco
+
+The derivative is stepping m1's function with `LAGS` = 64 (define `DDM_LAGS64`, ID
+0xDD4D4002), laid out afresh by the same scripts (`make PRODUCT=ddm64`) in an outline
+fixed from its first synthesis (runs/records/ddm64_base.rst). `ddm64_eco` is round 1 of
+flow/eco/round1.tcl on the routed `ddm64_base`, which changes nothing. The table gives
+the whole sign-offs with `--record` at commit 2a54ff3 (build/signoff_ddm64_base,
+build/signoff_ddm64_eco; runs/records/ddm64_signoff.rst) and the own checks.
+
+| target | limit | ddm64_base (118.668 MHz) | ddm64_eco (122.76 MHz) | source |
+|---|---|---|---|---|
+| sample clock, slow corner with OCV | 8.4268 / 8.1459 ns | setup slack +0.482 ns | +0.201 ns | sign-off slack |
+| hold, slow and fast corners | 50 ps uncertainty | +0.048 ns at the fast corner | +0.048 ns | sign-off slack |
+| APB clock, scan shift | 50 MHz asynchronous; 25 MHz | met | met | sign-off slack |
+| port budgets | 4.1 / 3.3 / 8 ns from the clock pin | held | held | sign-off sdc |
+| clock insertion / skew, every clk and pclk sink incl. SRAM pins | 2.7 ns / 0.6 ns | clk 2.035 / 0.400 ns; pclk 1.109 / 0.064 ns | the same tree | own check check-clocks |
+| reset trees: cells to a pin, latest release (slow) | at most 6 cells, 3.0 ns | clk reset 4 cells, 1.996 ns; pclk reset 3 cells, 1.279 ns; recovery +5.370 ns | the same trees; recovery +5.089 ns | runs/ddm64/reset_trees.txt |
+| starting utilization, outline | 54 % at about 1.4:1 | 53.98 % with the spares, die 2109.12 x 1512.00 um (3.189 mm2, 1.395:1); 60.6 % after routing | same die | own check check-floorplan |
+| static IR drop | 3 % per rail | 0.069 % (VDD), 0.064 % (VSS) | 0.071 % (VDD), 0.066 % (VSS) | sign-off ir |
+| size | about 32,000 cells (estimate at 64 lags); ceiling 64,000 | 43,133 synthesized, 50,981 placed incl. 672 spare cells | 50,981 | sign-off size, placement |
+| spare cells | about 1 % of the cell area | 48 groups (3 on pclk), 0.89 % of the placed cell area | the same | own check check-placed |
+| drain of an integration | at most 2,150 cycles | 2,097 cycles | 2,097 | sign-off goals |
+| ECO changes | at most 4 % of instances; no new flip-flop; logic, pins, macros, tree frozen | | 0 added, resized, moved or removed (0.0000 %) | sign-off frozen, goals |
+| function | the bench against the bit-exact model | 12 runs pass; coverage 99.79 % of lines, 99.52 % of branches; mutants 29 of 30 and 19 of 20 | same | sign-off bench, coverage, mutants |
+| committed views | equal to a fresh build | rebuilt 8 of 8 (views/ddm64_base) | rebuilt 8 of 8 (views/ddm64_eco) | sign-off rebuilt |
+
+Power at the 64-lag workload: 60.7 mW in ddm64_base, 62.7 mW in ddm64_eco, sign-off
+power. Both products carry the cell name `ddm` and the same pinout; a chip library holds
+one of them (doc/integration.rst, section 13).
 
 ## What is closed and what is open
 
