@@ -1222,3 +1222,32 @@ load on ``u_apb._0028_``; the guard took the equal net ``u_apb._0089_`` instead.
   thinnest of the changed paths (section 11.5).
 * The difference of the reference netlists and the script's checks of the start and
   the result are simulations; sign-off's equivalence proves the result.
+
+12. The derivative's eco revision
+=================================
+
+``ddm64_eco`` is made from the routed ``ddm64_base`` by the procedure of section 2 with
+the round script of the eco revision, ``flow/eco/round1.tcl``, run by ``make
+PRODUCT=ddm64 eco``. The probe, round sign-off and equivalence folders carry the
+product's name (``build/ddm64_eco_probe``, ``build/signoff_ddm64_eco_round1``,
+``build/equiv/ddm64_eco_round1``), and the equivalence stage compares the round with
+the derivative's netlist and with the RTL of ``design_ddm64.json``. The table gives the
+round's figures (build/ddm64/eco/round1.txt, runs/records/ddm64_base.rst).
+
+=====================================  ===================================================
+step                                   result
+=====================================  ===================================================
+probe of the base at 8.1459 ns         setup +0.201 ns at ``u_axis.m_axis_tdata[59]`` from
+                                       ``m_axis_tready``, hold +0.048 ns; no failing end
+exposure                               0 ends under 0.281 ns at the base period
+round 1                                no edit: setup and hold above their margins of
+                                       0.05 and 0.02 ns; 0 of 50,981 instances changed
+equivalence                            netlist and RTL pass, 48 spare registers unread
+round sign-off                         frozen 5 of 5, electrical 19 of 19, slack 39 of 39
+whole sign-off                         SIGNOFF PASS ddm64-eco, eco_changed_pct 0
+=====================================  ===================================================
+
+The worst end is the stream's ``m_axis_tready`` branch, whose hold chain of four delay
+cells is the price of the port's hold from 0 ns at the clock pin, as in ``ddm``'s fast
+grade (section 7.6.3). A later round that needs margin there would move that chain to
+the branch that needs it, as ``eco_edit_hold_chains`` does for fast.

@@ -632,8 +632,7 @@ most 4 % of instances added, resized or moved, no new flip-flop, and the logic, 
 macros and clock tree frozen, each round proved equivalent and signed off.
 
 The figures of this section that come from a run name the run's report under
-``runs/ddm64/``. They are those of the first pass of the derivative's flow and are
-renewed with the runs.
+``runs/ddm64/``, from the layout that was signed off (runs/records/ddm64_base.rst).
 
 14.1 Function and memories
 --------------------------
@@ -768,10 +767,11 @@ lags. At 48 lags synthesis kept more of the shared logic at the array's own leve
 cells, 283 in each lag), so the split between the two levels differs while the array per
 lag is nearly the same.
 
-The first routed layout has 51,020 placed cells and 51,026 instances with the macros
-(runs/ddm64/layout.txt, runs/ddm64/10_route_timing.txt), 7,887 cells over the
-synthesized netlist (runs/ddm64/cell_growth.txt: timing buffers +4,546, clock tree
-+1,690, tie cells +1,530, scan +981, spare cells +672, hold cells +585). The
+The routed layout of ddm64_base has 50,981 placed cells and 50,987 instances with the
+macros (runs/ddm64/10_route_timing.txt), 7,848 cells over the synthesized netlist
+(runs/ddm64/cell_growth.txt: timing buffers +4,065, clock tree +1,636, tie cells +1,525,
+scan +1,043, hold cells +716, spare cells +672, less 2,138 cells of the netlist that
+repair replaced). The
 requirements' estimate of 32,000 was made at 64 lags, so the ceiling of 64,000 in the
 limits stays.
 
@@ -831,6 +831,26 @@ the NCO and the array, lags 0 to 31 in the southern half and 32 to 63 in the nor
 half. Each dump chain now ends 32 lags away from its column of corner-turn macros. The
 pins stand on the same edges as in ``ddm``, with ``clk`` at the south-west corner.
 
+Left to itself, the placer arranged the eight lag groups in a ring and pulled lags 32
+to 39 into the south, towards the east corner-turn column. The floorplan therefore
+fences the two halves of the array during global placement (``ddm_array_halves``):
+lags 0 to 31 below the middle of the core and lags 32 to 63 above it, from 40 um off
+the west edge to 250 um east of the corner-turn columns, with a notch of 150 um under
+the APB pins. A region is closed to every other cell, so the strip and the notch keep
+room for the input stage, the reset synchronizers, the test-port buffers and the
+register file, and the regions are removed after global placement, before the clock
+tree and any repair buffer. The table gives the mean places of the groups at placement
+(runs/records/ddm64_base.rst).
+
+=========  ======================  ==========================
+lags       south half (x, y um)    lags       north half
+=========  ======================  ==========================
+0 to 7     603, 564                32 to 39   581, 906
+8 to 15    484, 237                40 to 47   561, 1187
+16 to 23   177, 228                48 to 55   180, 1225
+24 to 31   243, 599                56 to 63   233, 902
+=========  ======================  ==========================
+
 The power grid is that of section 6 over the larger die: 28 TopMetal1 straps of each
 net (27 in ``ddm``), and Metal5 straps of each net over each macro's VDD! band
 (runs/ddm64/pdn.txt). The feed points of the drop analysis are generated for this
@@ -850,27 +870,28 @@ edge at its clock's pin (DR-11). The netlist is synthesized and placed timing re
 with the margin that reaches 8.146 ns, as for ``ddm``, and each base layout reports its
 ECO exposure (DR-8).
 
-The table below gives the figures of the first routed layout of ddm64_base, as the
-flow measures them at the slow corner (runs/ddm64/10_route_timing.txt,
+The table below gives the figures of the routed layout of ddm64_base, as the flow
+measures them at the slow corner (runs/ddm64/10_route_timing.txt,
 runs/ddm64/10_route_clocks.txt, runs/ddm64/10_route.txt, runs/ddm64/9_groute.txt).
-Sign-off's figures replace them once the revision is signed off.
+Sign-off's figures are in the README and runs/records/ddm64_signoff.rst.
 
 =====================================  ======================================================
-figure                                 first routed layout
+figure                                 routed layout of ddm64_base
 =====================================  ======================================================
-setup slack at 8.4268 ns               +1.104 ns (at the FFT's rotator)
-setup slack at the ECO period          +0.823 ns; ECO exposure 0 ends, against an allowance
-                                       of 2,041 instances (4 % of 51,026)
-designed paths at the ECO period       SRAM read +0.878 ns, S2 to S3 broadcast +3.707 ns,
-                                       S3 to S4 broadcast +4.827 ns, accumulate loop
-                                       +1.685 ns
-hold slack                             +0.060 ns (an SRAM data input of CT3)
-``clk`` insertion delay / skew         2.131 ns / 0.392 ns, 9,172 sinks; capture registers
-                                       0.200 to 0.239 ns after their macro
-``pclk`` insertion delay / skew        0.996 ns / 0.058 ns, 314 sinks
+setup slack at 8.4268 ns               +0.435 ns (``m_axis_tready`` into the stream's output
+                                       registers, behind the hold chain of its short branch)
+setup slack at the ECO period          +0.154 ns; ECO exposure 0 ends, against an allowance
+                                       of 2,039 instances (4 % of 50,987)
+designed paths at the ECO period       SRAM read +0.882 ns, S2 to S3 broadcast +3.987 ns,
+                                       S3 to S4 broadcast +4.553 ns, accumulate loop
+                                       +1.638 ns
+hold slack                             +0.057 ns
+``clk`` insertion delay / skew         2.035 ns / 0.400 ns, 9,172 sinks; capture registers
+                                       0.176 to 0.248 ns after their macro
+``pclk`` insertion delay / skew        1.109 ns / 0.064 ns, 314 sinks
 global route                           0 gcell edges over capacity
 detailed route                         0 routing markers, 0 antenna violations
-instances                              51,026
+instances                              50,987
 =====================================  ======================================================
 
 14.6 Build
