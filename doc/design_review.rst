@@ -6,9 +6,6 @@
 Ledbury-DDM: review findings of the plan
 =========================================
 
-.. contents::
-   :local:
-
 1. Scope
 ========
 

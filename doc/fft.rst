@@ -13,9 +13,6 @@ pipeline. model/ddm_model/fft.py follows this text step by step:
 ``fft32(x_re, x_im)`` transforms one frame and ``power(re, im, pshift)`` gives one
 power value.
 
-.. contents::
-   :local:
-
 1. FFT arithmetic
 =================
 

@@ -13,9 +13,6 @@ seen at the block's ports and registers; doc/plan.rst gives the plan (floorplan,
 clocking, budgets). Where this document and doc/interface.rst differ,
 doc/interface.rst stands.
 
-.. contents::
-   :local:
-
 1. Conventions
 ==============
 
