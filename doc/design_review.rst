@@ -348,7 +348,7 @@ notes; the table names the run or test that shows each fix.
        2,100 cycles), while that bank is rewritten 4,096 cycles after the loss, so the
        next map is flagged although the receiver kept up. At 48 lags about 1,000 cycles
        are left over.
-     - medium
+     - high
      - None in the RTL, which ``ddm`` shares and which needs the stream stalled beyond
        its allowed slack for the case; the interface states the case and the shortest
        sub-block at which one loss costs one map.
