@@ -9,6 +9,7 @@ usage() {
   echo "usage: bash tools/sim.sh --top TOP --out DIR [-f LIST] [-D NAME[=VALUE]] [-G NAME=VALUE]" >&2
   echo "       [-I DIR] [+PLUSARG] [--seed N] [--netlist] [--sram] [--threads N]" >&2
   echo "       [--timeout SECONDS] [--expect REGEX] [--end finish|idle] [--x-start-until TIME]" >&2
+  echo "       [--random-start MODULE:SEED]" >&2
   echo "       [FILE ...]" >&2
   exit 2
 }
@@ -28,6 +29,7 @@ end_kind=finish
 x_until=0
 netlist=0
 sram=0
+random_start=""
 declare -a sources=()
 declare -a options=()
 declare -a plusargs=()
@@ -42,6 +44,7 @@ while [ $# -gt 0 ]; do
     --expect) expect=${2:-}; shift 2 ;;
     --end) end_kind=${2:-}; shift 2 ;;
     --x-start-until) x_until=${2:-}; shift 2 ;;
+    --random-start) random_start=${2:-}; shift 2 ;;
     --netlist) netlist=1; shift ;;
     --sram) sram=1; shift ;;
     -f) [ -f "${2:-}" ] || { echo "sim: no file list ${2:-}" >&2; exit 2; }
@@ -65,6 +68,14 @@ case "$end_kind" in
   finish|idle) ;;
   *) echo "sim: --end takes finish or idle" >&2; exit 2 ;;
 esac
+# Random start: every instance of MODULE runs in two states from a start state drawn
+# with SEED, instead of from all X.
+if [ -n "$random_start" ]; then
+  case "${random_start%%:*}:${random_start#*:}" in
+    :*|*:|*:*[!0-9]*) echo "sim: --random-start takes MODULE:SEED" >&2; exit 2 ;;
+  esac
+  options+=("--two-state=random:${random_start#*:}" --two-state-module "${random_start%%:*}" --two-state-fast)
+fi
 if [ "$threads" -lt 1 ] || [ "$threads" -gt 4 ]; then
   echo "sim: --threads takes 1 to 4" >&2
   exit 2
