@@ -13,7 +13,8 @@ include mk/flow.mk
 	test-ddm64 test-function-ddm64 test-early-ddm64 test-layout-ddm64 cts-ddm64
 
 test: test-model test-units test-bench test-early test-layout test-function test-function-m1 negative-m1-meet \
-	check-synth-sha256 negative-synth-sha256 check-synth-m1-sha256 negative-synth-m1-sha256 test-ddm64
+	check-synth-sha256 negative-synth-sha256 check-synth-m1-sha256 negative-synth-m1-sha256 test-ddm64 \
+	test-reset-length
 
 # the clock-tree layout: equivalence to the RTL and the placed-design check
 test-layout: $(B)/7_cts.odb

@@ -898,3 +898,137 @@ netlist with its first ``sg13g2_inv_1`` made ``sg13g2_inv_2``. It printed ``FAIL
 synth-m1-sha256 negative: ... has sha256
 f4a1cc77e7c8bf32cb68dfccf66fdec1fd7dfa9afde04fee2867a90050ff7886, which is not release
 3.0's 7c12187e...`` (``build/own/negative/synth-m1-sha256.txt``).
+
+12. Resets at their minimum length
+==================================
+
+``test-reset-length`` holds the RTL of ``design_m1.json`` to the minimum reset lengths
+and the recovery times of :doc:`interface`, section 6. Each reset, alone and both
+together, is held for exactly its minimum at every offset across a transfer between the
+clocks, from an unknown and from random start states, and the block must then answer and
+run as the interface gives. ``test-reset-length-ddm64`` runs the same check on the RTL of
+``design_ddm64.json``. The first runs in ``make test`` and both in ``make signoff``
+(``OWN_CHECKS``). Both are checks of the RTL and need no layout.
+
+12.1 Method
+-----------
+
+``tests/reset/length.sh`` runs the bench ``tests/reset/tb_reset_length.v`` in four
+simulations side by side (``RESET_LENGTH_JOBS`` in ``mk/sim.mk``, 4), at ``clk`` 8.4268 ns
+and ``pclk`` 20 ns. Part 0 starts from all X in four states. Parts 1 to 3 start from a
+state of ``ddm`` drawn at random with seeds 1 to 3, in the simulator's two-state mode
+(tools/README.rst, section 4). The trials are dealt out to the parts in turn.
+
+Each part holds both resets high for 45 ns and then low for 200 ns, so that every
+asynchronous clear sees a falling edge whatever the start state. A reference run follows:
+the reference configuration (SUBLEN 128, NINT 1) applied, START 48 samples before an
+epoch, and its first map recorded. The sample pins repeat one pattern of 4,096 samples
+from sample 0 after every ``rst_n``, so every map of such a run is equal and any later
+run can be compared with the reference run bin for bin.
+
+A trial leads a transfer in on the running block, lowers the reset at an offset from the
+transfer's reference time, and holds it for exactly its minimum (``rst_n`` 80 ns,
+``presetn`` 20 ns, both 20 ns). Fall and rise are kept 0.25 ns away from every rising
+clock edge, where a synchronizer would decide by metastability. The offsets step by
+7.3 ns, less than either clock period, so each ``clk`` and each ``pclk`` cycle of the
+transfer gets a reset that starts in it. The table gives the three transfers.
+
+============  ===============================  =======================  ================  ===============
+transfer      lead-in                          reference time           sweep             measured span
+============  ===============================  =======================  ================  ===============
+command       START while running (no effect;  end of its access phase  -15.0 to 240.5    0 to 160 ns
+              one that outlived ``rst_n``                               ns, 36 offsets
+              would start a run)
+event         MAP_DONE of the run's first map  the map's last bin beat  0.5 to 277.9 ns,  8.4 to 244.4 ns
+                                                                        39 offsets
+bundle        APPLY 26 samples before a        end of its access phase  -15.0 to 335.4    0 to 280 ns
+              period's end, taken there                                 ns, 49 offsets
+============  ===============================  =======================  ================  ===============
+
+The plan thus holds 124 trials for each reset, 372 in all. The span of a transfer is
+measured inside the crossings (the busy flags of both halves) in the trials in which the
+transfer ended before the reset fell, and the check fails if a span leaves its sweep.
+
+After each reset the bench checks the accesses of :doc:`interface`, section 6.1, and the
+block's state. Edge n is the n-th rising edge of ``pclk`` after the reset rises. The
+first transfer is driven as the reset rises, so that it ends at edge 2, the second ends
+at edge 4 and the third at edge 6.
+
+==================  ==============================================================================
+reset               checks
+==================  ==============================================================================
+``rst_n`` alone     a STOP ending at edge 2 has no PSLVERR (accepted and dropped); a STOP ending at
+                    edge 4 has no PSLVERR and STATUS at edge 6 reads CMD_PENDING 1 (served) and
+                    RUNNING 0; 96 ``clk`` cycles after the rise APPLY_PENDING and RUNNING read 0
+                    and APPLIED_SEQ is unchanged; no sticky bit but MAP_DONE in the event's trials;
+                    then CFG_SEQ and NCO_FREQ are written with other values without APPLY, and the
+                    next run must carry the applied set (its CFG_SEQ, the reference run's bins)
+``presetn`` alone   a CFG_SEQ write (an ID read in every other trial) ending at edge 2 has no
+                    PSLVERR and is not served (the read gives 0, CFG_SEQ reads 0 later); an ID read
+                    ending at edge 4 is served; STATUS at edge 6 reads RUNNING 1 (the run goes on),
+                    CMD_PENDING and APPLY_PENDING 0 and no sticky bit, also 40 ``pclk`` cycles
+                    later; APPLIED_SEQ reads 0; the run is stopped and its last frames compared,
+                    which may carry the configuration from before the reset or, in the bundle's
+                    trials, the new one, whole
+both                as ``presetn`` alone, with RUNNING 0 at edge 6; the reload is taken and the
+                    reference configuration applied again
+every trial         no unknown ``irq``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
+                    ``pready`` or ``pslverr`` from the power-up reset on; ``irq`` 0 (no interrupt
+                    is enabled); no stream beat outside a run; then START 48 samples before an
+                    epoch, and the run's first map must equal the reference run's (bins, map
+                    number, CFG_SEQ, flags 0, LAGS)
+==================  ==============================================================================
+
+A frame that a later ``rst_n`` cuts is compared as far as it came. A trial with a finding
+ends with a power-up reset and a new reference configuration, so that the next trial
+starts clean; a part stops after 12 failed trials. The check fails if a part does not end,
+prints a finding, or does not hold its share of the planned trials, if the parts'
+reference maps differ, or if a transfer's span is unknown or leaves its sweep.
+
+12.2 Results
+------------
+
+Both checks passed on the RTL of this revision. The times are the wall-clock seconds of
+the result files on the shared machine, where runs of the first check took 21 to 32 s
+and of the second 29 to 38 s.
+
+============================  =======================================  ======================================  ======
+target                        result file                              result                                  time
+============================  =======================================  ======================================  ======
+``test-reset-length``         ``build/own/rtl/reset-length.txt``       372 of 372 trials pass; 675 frames      21 s
+                                                                       compared whole, 6 compared as far as
+                                                                       ``rst_n`` cut them; the four reference
+                                                                       maps equal (checksum 4149dfa1)
+``test-reset-length-ddm64``   ``build/own/ddm64/reset-length.txt``     the same at 64 lags (checksum           29 s
+                                                                       093f609e)
+============================  =======================================  ======================================  ======
+
+12.3 Negative test
+------------------
+
+``make negative-reset-length`` runs the check on a copy of the RTL in which the command
+channel's ``pclk`` half is no longer cleared by the ``clk`` reset: in
+``build/own/negative/reset-length/rtl/ddm_cdc.v`` the ``peer_up`` of ``u_cdc.u_cmd_tx``
+is tied to 1 instead of ``clk_up``. It passes only if the check fails with its first
+finding on ``rst_n`` across the command transfer. It passed in 10 s
+(``build/own/negative/reset-length/result.txt``): 48 trials failed, 12 in each part, the
+first of them ``trial 0 rst_n command offset -15.0 ns: STOP ending at edge 2 after rst_n
+refused with PSLVERR, not accepted and dropped``. The START that leads in stays pending
+through the reset, so the STOPs after it are refused, and the START reaches the ``clk``
+domain after the reset and holds APPLY_PENDING and RUNNING at 1.
+
+12.4 Shorter resets
+-------------------
+
+The bench takes other lengths and subsets as plusargs through ``DDM_RESET_LENGTH_ARGS``,
+for example ``+rst_n_ns=40 +kinds=1 +transfers=1 +step_ns=0.9``. ``kinds`` is a mask of
+``rst_n`` alone (1), both (2) and ``presetn`` alone (4), ``transfers`` one of the
+command (1), the event (2) and the bundle (4). Such runs show what each minimum covers.
+With ``rst_n`` alone across the command transfer, at a step of 0.9 ns in six parts
+(``DDM_RESET_LENGTH_PARTS=6``, 289 trials), the check failed at 38 ns (9 trials) and 40 ns (2 trials) and passed at 42, 43
+and 44 ns. At 40 ns the START in flight reached the ``clk`` domain after the reset, and
+the STOP at edge 4 set IDLE_DONE. The bound of :doc:`interface`, section 6, is 43.2 ns
+for the worst phase of the two clocks, which the bench's fixed clock phase need not
+reach. ``presetn`` alone and both at 1, 5 and 10 ns gave no finding on the block; the
+bench reported only that the accesses after a pulse that ends inside the lead-in
+transfer could not start at its rise.

@@ -239,18 +239,53 @@ IDLE_DONE is set.
 6. Resets
 =========
 
-* ``rst_n`` is held low for at least 80 ns (four ``pclk`` periods) so that the ``pclk`` side
-  sees it; ``presetn`` has no such minimum.
+Both resets are asserted asynchronously and released through a two-stage synchronizer
+of their own domain, so a domain leaves reset at the second rising edge of its clock
+after its reset rises. Each half of every crossing is cleared by both resets, the other
+domain's through a synchronized copy (:doc:`crossings`, section 4).
+
 * ``rst_n`` alone (``presetn`` high): the ``clk`` domain returns to idle at once; the run,
   the held map and any frame in progress are lost (a partial frame is not completed);
   ``m_axis_tvalid`` falls. RUNNING reads 0 within 4 ``pclk`` cycles. On leaving reset the
   ``clk`` domain asks for the applied set again and takes it: the next run uses the last
-  applied set, never the shadows. No command and no event is created by the reset.
+  applied set, never the shadows. No command and no event is created by the reset. A
+  START or STOP in flight is dropped, so the block is idle after the reset, and a status
+  event in flight is either set in STATUS or lost.
 * ``presetn`` alone (``rst_n`` high): the registers return to their reset values, a bundle
   or command in flight is dropped, and the ``clk`` domain goes on with the run and the
-  configuration it has; it takes no command or bundle from the reset. RUNNING reads the
-  true state after the recovery time of section 6.1.
+  configuration it has; it takes no command or bundle from the reset. A status event in
+  flight is dropped. RUNNING reads the true state after the recovery time of section 6.1.
 * Both: everything returns to reset values.
+
+Each reset must be held low for the minimum time in the table below, measured at the
+block's pins. The figures hold at every ``clk`` period of the block (7.6368 to
+8.4268 ns) with ``pclk`` at 20 ns.
+
+=================  ============  ==================================================================
+reset              minimum low   why
+=================  ============  ==================================================================
+``rst_n`` alone    80 ns, four   The ``pclk`` half of each crossing sees the ``clk`` reset through
+                   ``pclk``      ``u_cdc.u_clk_up`` and withdraws its requests at most three
+                   periods       ``pclk`` periods (60 ns) after the fall. The ``clk`` half samples
+                                 them again from the third ``clk`` edge after the rise, at least
+                                 two ``clk`` periods later. The logic needs 60 - 2 x 8.4268 =
+                                 43.2 ns (44.7 ns at 7.6368 ns), or a START in flight can
+                                 outlive the reset and start a run. 80 ns keeps more than a
+                                 ``pclk`` period over that.
+``presetn`` alone  20 ns, one    ``u_rst_pclk`` holds the ``pclk`` domain in reset until the
+                   ``pclk``      second ``pclk`` edge after the rise, so for at least one
+                   period        ``pclk`` period. The ``clk`` half of every crossing sees it
+                                 through ``u_cdc.u_pclk_up`` and drops its transfer within four
+                                 ``clk`` edges of the fall (33.7 ns), before the ``pclk`` half
+                                 samples again, 40 ns or more after the fall. The logic needs only
+                                 the clear of ``u_rst_pclk`` (a pulse of at most 4.14 ns in the
+                                 slow library).
+both, falling at   20 ns each    Each half of every crossing is cleared by its own domain's
+the same time                    reset, and each synchronizer lengthens its pulse as above.
+=================  ============  ==================================================================
+
+The recovery times of section 6.1 count from each reset's rise and hold for every pulse
+at or above these lengths.
 
 6.1 Recovery after a reset
 --------------------------
@@ -295,7 +330,11 @@ STATUS.APPLY_PENDING reads 1 for a while although software has written no APPLY,
 it is 0 again at the latest 96 ``clk`` cycles after ``rst_n`` rises. An APPLY written
 while it reads 1 is refused with PSLVERR (section 4), so software waits for
 APPLY_PENDING to read 0 before it applies a new set. An APPLY written before the reload
-has started is kept and sent by it.
+has started is kept and sent by it. The 96 cycles hold when no START reaches the ``clk``
+domain before the reloaded set. A START that ends at edge 4 sends its request at the same
+``pclk`` edge as the reload at the latest, and if its synchronizer resolves one ``clk``
+edge earlier, the run waits for its epoch before it takes the set. APPLY_PENDING then
+reads 1 until the run's first period starts, and that period uses the reloaded set.
 
 7. Stepping m1
 ==============

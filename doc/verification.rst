@@ -1001,8 +1001,8 @@ the next one, so the read's setup phase ends at the second rising edge after
 and the write that follows is the first transfer served. With the model's reset rules
 of section 3, the run checks that every access placed after the recovery time is
 served, but no check of the bench tells a transfer that is not served, or a command
-that is dropped, from one that is. Those rows of doc/interface.rst section 6.1 come
-from the RTL, read with a scratch bench that is not kept in the repository.
+that is dropped, from one that is. The reset length check does, for the first transfer
+after each reset and the first that the recovery times allow (section 15).
 
 13.5 Checks seen failing
 ------------------------
@@ -1072,3 +1072,51 @@ word 0 matches neither alternative. doc/interface.rst (section 3) states it as a
 It is open: the RTL is frozen, and the bench's overrun cases keep their stalls away
 from that phase. No abandonment in ``dr7_overrun`` or ``l64_overrun`` falls in it, as
 their passing shows, since a lag that matches neither alternative fails the run.
+
+15. Resets
+==========
+
+The reset tests below cover doc/interface.rst section 6 together. Each names the
+reset lengths it applies and what it holds the block to.
+
+========================  ==================================  ====================================================
+test                      resets                              what it shows
+========================  ==================================  ====================================================
+``test-reset`` (RTL and   both, ``rst_n`` alone, ``presetn``  no control output unknown in the 256 ``clk`` cycles
+every routed netlist)     alone, 101.7 ns each, on an idle    after each release, from an all-X start; the spare
+                          block                               flip-flops' resets (doc/checks.rst, section 6)
+``dr6_resets`` and        ``rst_n`` and ``presetn`` alone in  the model's maps, events and register answers
+``l64_dr6_resets``        mid-run, at chosen cycles (cases C  across each reset (section 6), and at 64 lags an
+                          and D of section 6, section 13.4)   access right after each reset (section 13.4)
+tests/unit/apb            ``rst_n`` and ``presetn`` alone,    commands and bundles whole or not at all, the
+                          swept against a transfer at 8       reload after ``rst_n``, no false event
+                          phases of the clocks                (doc/crossings.rst, section 9)
+``test-reset-length``,    each alone and both, at exactly     every ``clk`` and ``pclk`` cycle of a command, an
+``-ddm64``                their minimum (80, 20 and 20 ns),   event and a bundle transfer; from an all-X and
+                          in mid-run                          three random start states; the transfers at edges 2,
+                                                              4 and 6 after each reset as section 6.1 gives them,
+                                                              served or not; no unknown control output; no false
+                                                              event or status bit; the reload after ``rst_n``;
+                                                              the next run's map equal to a reference run's
+                                                              (doc/checks.rst, section 12)
+========================  ==================================  ====================================================
+
+The last check was also run with ``rst_n`` shortened: it fails at 38 and 40 ns and
+passes from 42 ns, against the 43.2 ns that doc/interface.rst section 6 derives for the
+worst phase of the clocks (doc/checks.rst, section 12.4).
+
+Not covered:
+
+* Metastability. The simulations decide every reset edge that meets a clock edge; the
+  reset length check keeps its edges 0.25 ns away from them. The extra edge that a
+  synchronizer may take (doc/interface.rst, section 6.1) is covered by the derivation of
+  the minimum lengths alone.
+* Other clock periods. Every reset test runs ``clk`` at 8.4268 ns and ``pclk`` at 20 ns;
+  the minimum lengths are derived down to 7.6368 ns.
+* Netlists. The reset length check runs on the RTL; ``test-reset`` runs on every routed
+  netlist.
+* Transfers during a reset. The APB completes transfers while the ``pclk`` domain is in
+  reset and in its first cycles after it (PREADY 1, PSLVERR 0, not served). The checks
+  hold the block to that statement of doc/interface.rst section 6.1, which conflicts
+  with the requirement that no port accepts a transfer while the logic behind it is in
+  reset; it stays open with the RTL frozen.

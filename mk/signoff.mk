@@ -14,7 +14,7 @@ SIGNOFF_RECORD := $(if $(RECORD),--record)
 SIGNOFF_RELEASE := $(if $(RELEASE),--release)
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 
-OWN_CHECKS := test-reset-rtl check-synth-sha256 equiv-cts check-placed check-floorplan \
+OWN_CHECKS := test-reset-rtl test-reset-length check-synth-sha256 equiv-cts check-placed check-floorplan \
   test-scan-base test-reset-base check-clocks-base \
   test-scan-eco test-reset-eco check-clocks-eco \
   test-scan-fast test-reset-fast check-clocks-fast \
@@ -22,7 +22,7 @@ OWN_CHECKS := test-reset-rtl check-synth-sha256 equiv-cts check-placed check-flo
   check-equiv-m1-eco check-placed-m1-eco check-masks-m1-eco test-scan-eco_m1 test-reset-eco_m1 check-clocks-eco_m1 check-m1-timing-eco_m1 \
   check-equiv-m1-fast check-placed-m1-fast check-masks-m1-fast test-scan-fast_m1 test-reset-fast_m1 check-clocks-fast_m1 check-m1-timing-fast_m1 \
   report-resets \
-  test-reset-rtl-ddm64 equiv-cts-ddm64 check-placed-ddm64 check-floorplan-ddm64 \
+  test-reset-rtl-ddm64 test-reset-length-ddm64 equiv-cts-ddm64 check-placed-ddm64 check-floorplan-ddm64 \
   test-scan-ddm64_base test-reset-ddm64_base check-clocks-ddm64_base \
   test-scan-ddm64_eco test-reset-ddm64_eco check-clocks-ddm64_eco \
   report-resets-ddm64
@@ -30,7 +30,7 @@ OWN_NEGATIVE := negative-scan negative-reset negative-clocks negative-floorplan 
   negative-equiv-spare-gate negative-equiv-unpaired negative-reset-spare negative-metal negative-synth-sha256 \
   negative-equiv-m1-unlisted negative-equiv-m1-golden negative-placed-m1 negative-masks negative-m1-scd negative-m1-timing \
   negative-equiv-ddm64 negative-placed-ddm64 negative-floorplan-ddm64 negative-scan-ddm64 negative-reset-ddm64 \
-  negative-reset-spare-ddm64 negative-clocks-ddm64
+  negative-reset-spare-ddm64 negative-clocks-ddm64 negative-reset-length
 
 # The eight revisions: the first stepping's base, eco and fast; stepping m1's three,
 # each made from its start's routed database by the metal-only change (mk/m1.mk); the

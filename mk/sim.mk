@@ -5,7 +5,8 @@
         test-reset-rtl test-reset-base test-reset-eco test-reset-fast negative-scan negative-reset negative-reset-spare \
         negative-fft-sat synth-units cases negative-m1-meet \
         test-scan-ddm64_base test-scan-ddm64_eco negative-scan-ddm64 test-reset-rtl-ddm64 test-reset-ddm64_base \
-        test-reset-ddm64_eco negative-reset-ddm64 negative-reset-spare-ddm64
+        test-reset-ddm64_eco negative-reset-ddm64 negative-reset-spare-ddm64 \
+        test-reset-length test-reset-length-ddm64 negative-reset-length
 
 # simulator command for the scripts
 export DDM_SIM := $(SIM)
@@ -95,6 +96,20 @@ negative-reset-ddm64:
 
 negative-reset-spare-ddm64: $(SIM_DDM64_BASE_DB)
 	bash tests/reset/negative.sh spare ddm64
+
+# Resets at their minimum length across the crossings (tests/reset/length.sh), on the
+# RTL of design_m1.json and of the derivative: simulations side by side
+RESET_LENGTH_JOBS := 4
+
+test-reset-length:
+	DDM_RESET_LENGTH_JOBS=$(RESET_LENGTH_JOBS) bash tests/reset/length.sh m1 $(OWN)/rtl/reset-length.txt
+
+test-reset-length-ddm64:
+	DDM_RESET_LENGTH_JOBS=$(RESET_LENGTH_JOBS) bash tests/reset/length.sh ddm64 $(OWN)/ddm64/reset-length.txt
+
+# the command channel's pclk half no longer cleared by the clk reset
+negative-reset-length:
+	DDM_RESET_LENGTH_JOBS=$(RESET_LENGTH_JOBS) bash tests/reset/length_negative.sh
 
 # trial synthesis of the units (outside the tests)
 synth-units:

@@ -26,6 +26,11 @@ def result_path(build, target):
     given as TARGET=PATH has its result in PATH."""
     if "=" in target:
         return target.partition("=")[2]
+    # the reset length check and its negative test keep the RTL check's folders
+    if target == "test-reset-length":
+        return os.path.join(build, "own", "rtl", "reset-length.txt")
+    if target == "negative-reset-length":
+        return os.path.join(build, "own", "negative", "reset-length", "result.txt")
     if target.startswith("negative-"):
         return os.path.join(build, "own", "negative", target[len("negative-"):] + ".txt")
     for folder, suffix in [("all", "")] + [(product, "-" + product) for product in PRODUCTS]:

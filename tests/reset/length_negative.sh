@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# tests/reset/length_negative.sh: the reset length check on a bad input
+# -----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+OUT=build/own/negative/reset-length
+RESULT=$OUT/result.txt
+rm -rf "$OUT"
+mkdir -p "$OUT/rtl"
+
+verdict() {
+  echo "$1" > "$RESULT"
+  [ -f "$OUT/check.txt" ] && sed 's/^/  /' "$OUT/check.txt" >> "$RESULT"
+  head -1 "$RESULT"
+  case "$1" in
+    PASS*) exit 0 ;;
+    *) exit 1 ;;
+  esac
+}
+
+# Bad input: in a copy of rtl/ddm_cdc.v, u_cmd_tx takes 1 for its peer_up instead of
+# the clk reset's synchronized copy. A command in flight at rst_n then outlives it, and
+# the check must fail on rst_n across the command transfer.
+python3 - rtl/ddm_cdc.v "$OUT/rtl/ddm_cdc.v" > "$OUT/cut.log" 2>&1 << 'EOF'
+import re
+import sys
+
+source, target = sys.argv[1], sys.argv[2]
+text = open(source).read()
+block = re.search(r"ddm_cdc_tx u_cmd_tx \((.*?)\);", text, re.S)
+if not block or block.group(1).count(".peer_up (clk_up)") != 1:
+    sys.exit("rtl/ddm_cdc.v: u_cmd_tx has no peer_up from clk_up")
+start, end = block.span(1)
+text = text[:start] + block.group(1).replace(".peer_up (clk_up)", ".peer_up (1'b1)") + text[end:]
+open(target, "w").write(text)
+print("u_cmd_tx.peer_up tied to 1")
+EOF
+[ $? -eq 0 ] || verdict "FAIL negative-reset-length: the bad input could not be made: $(tail -1 "$OUT/cut.log")"
+WHAT="RTL of design_m1.json with u_cdc.u_cmd_tx's peer_up tied to 1, so that the clk reset no longer clears the command channel's pclk half"
+
+# the check on it
+bash tests/reset/length.sh m1 "$OUT/check.txt" "$OUT/rtl" > "$OUT/run.log" 2>&1
+code=$?
+line=$(head -1 "$OUT/check.txt" 2> /dev/null)
+if [ "$code" -eq 0 ]; then
+  verdict "FAIL negative-reset-length: the check passed on the bad input ($WHAT): $line"
+fi
+if ! echo "$line" | grep -q -E '^FAIL reset-length m1: .*first: trial [0-9]+ rst_n command '; then
+  verdict "FAIL negative-reset-length: the check failed without a finding on rst_n across the command transfer: ${line:-no result line}"
+fi
+verdict "PASS negative-reset-length: the check failed as expected ($WHAT): $line"
