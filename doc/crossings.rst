@@ -212,9 +212,9 @@ slack stands in section 7.
   The ``clk`` side sees ``pclk_up`` fall within 3 ``clk`` cycles: a command or bundle
   being captured or checked is dropped, a bundle waiting in VALID is dropped,
   pending and held events are dropped. Nothing is sent from the reset: the ``clk``
-  side keeps its run and its configuration and asks for no reload. Any ``presetn``
-  pulse is long enough: ``rst_pclk_n`` stays low for at least one ``pclk`` period,
-  more than two ``clk`` periods.
+  side keeps its run and its configuration and asks for no reload. A ``presetn``
+  pulse of the stated minimum, 20 ns, is long enough: ``rst_pclk_n`` then stays low
+  for at least one ``pclk`` period, more than two ``clk`` periods.
 
 Both: every register returns to its reset value; after the reset the ``clk`` side's
 reload request brings the applied copy's reset values, which equal ``ddm_ctrl``'s

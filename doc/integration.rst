@@ -311,9 +311,9 @@ alone must reach the ``pclk`` half of each crossing: that half sees the ``clk`` 
 reset through a synchronizer within three ``pclk`` cycles and then withdraws any
 request in flight. Four periods cover those three with one to spare, so that the
 ``pclk`` half has withdrawn its requests before the ``clk`` half leaves reset and
-samples them again (:doc:`crossings`, resets). ``presetn`` has no such minimum: the
-``pclk`` reset it gives stays low for at least one ``pclk`` period, more than two
-``clk`` periods.
+samples them again (:doc:`crossings`, resets). ``presetn`` must stay low for at least
+20 ns, one ``pclk`` period; the ``pclk`` reset it gives then stays low for at least one
+``pclk`` period, more than two ``clk`` periods (:doc:`interface`, section 6).
 
 After each reset rises the block needs a few ``pclk`` cycles before it serves every
 request, and software must wait for them (:doc:`interface`, section 6.1). After

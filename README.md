@@ -194,9 +194,11 @@ Open, and weak points:
   (doc/interface.rst, section 6.1). This conflicts with the requirement that no port
   accepts a transfer while the logic behind it is in reset, and is open with the RTL
   frozen.
-- The reset tests do not yet apply each reset at its minimum length from a random start
-  state in each cycle of a transfer between clocks; the derivative's resets run adds the
-  access in the first cycle after each reset, `ddm`'s runs do not.
+- The reset length check (test-reset-length) applies each reset at its minimum, alone
+  and together, from random start states, in each cycle of three transfers between the
+  clocks, on the RTL only; metastability, other clock periods and the netlists are not
+  covered. The access in the first cycle after each reset is in the derivative's resets
+  run and in that check, not in `ddm`'s bench runs.
 - The stepping m1 change and the bench's DR-21 change stand in rtl/ and tb/ under a define
   and a run name, not as patches in an eco/ folder applied to a copy.
 - `ddm64_eco`'s margin: +0.201 ns at 8.1459 ns, at `m_axis_tready` behind the hold chain
@@ -247,7 +249,8 @@ Open, and weak points:
   equivalent in writing (doc/verification.rst, section 11), mutant 4 only with
   `test_mode` at 0. The dr7_overrun run that kills mutants 32, 91 and 96 is tuned to a
   cycle of the drain and fails loudly if the drain's timing changes.
-- `rst_n` needs a low time of at least 80 ns (doc/integration.rst, section 6).
+- `rst_n` needs a low time of at least 80 ns and `presetn` 20 ns (doc/interface.rst,
+  section 6; own check test-reset-length).
 - In the release 3.0 run, sign-off's lock check was not applicable in the base and eco
   sign-offs: the clone had no locked files beside it when they started. It passed in the
   other four, and in `signoff run ... --only lock` of base and eco on the same clone
