@@ -231,6 +231,10 @@ target                              holds                                       
 ``report-resets-ddm64``             the reset reports of both revisions written       (section 4.1)
 ``check-synth-m1-sha256``           the RTL with ``DDM_M1`` alone synthesizes to      ``negative-synth-m1-sha256``
                                     release 3.0's m1 reference netlist
+``test-reset-length``,              each reset at its minimum length, alone and       ``negative-reset-length``
+``test-reset-length-ddm64``         together, from random start states, in each
+                                    cycle of three transfers between the clocks,
+                                    on the m1 and the 64-lag RTL (doc/checks.rst)
 ==================================  ================================================  ==================================
 
 4.1 Reset report
