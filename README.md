@@ -255,9 +255,9 @@ Open, and weak points:
   sign-offs: the clone had no locked files beside it when they started. It passed in the
   other four, and in `signoff run ... --only lock` of base and eco on the same clone
   afterwards (runs/records/signoff_release_3_0.rst, section 1).
-- CI runs `make test`: 955 s in a clean dry run of commit 2a54ff3 with an empty HOME,
-  which shared the machine with a whole sign-off (565 s for commit 377eb2c before the
-  derivative's checks joined). The whole sign-offs run in `make signoff`, not in CI.
+- CI runs `make test`: 979 s in a clean dry run of commit fa34a1e with an empty HOME,
+  which shared the machine with `make signoff` (565 s for commit 377eb2c before the
+  derivative's checks and the reset length check joined). The whole sign-offs run in `make signoff`, not in CI.
 
 ## Layout of the repository
 
