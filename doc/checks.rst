@@ -34,9 +34,6 @@ The result lines of every own check and negative test on the second base and its
 and fast revisions, from the release 2.0 run, are in runs/signoff_summary.txt and
 runs/records/signoff_release_2_0.rst.
 
-.. contents::
-   :local:
-
 1. Checks and targets
 =====================
 

@@ -15,9 +15,6 @@ timing exceptions that the SDC needs. Instance names are those of the top: ``u_a
 (``ddm_apb``), ``u_cdc`` (``ddm_cdc``), ``u_rst_clk`` and ``u_rst_pclk``
 (``ddm_reset_sync``), ``u_ctrl`` (``ddm_ctrl``).
 
-.. contents::
-   :local:
-
 1. Building blocks
 ==================
 

@@ -28,9 +28,6 @@ a routed database with spare cells, and its trial on the routed base. Section 11
 stepping m1, a functional change made by that mode on the routed base, eco and fast
 revisions.
 
-.. contents::
-   :local:
-
 1. Files
 ========
 

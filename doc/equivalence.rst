@@ -14,9 +14,6 @@ and on the database of every ECO round. The scan shift mode, which these proofs 
 off, is tested by the scan flush test (section 5). The stage's script, job files and
 the checker's own commands and options are in ``tools/equiv/`` (``tools/README.rst``).
 
-.. contents::
-   :local:
-
 1. What is compared
 ===================
 

@@ -39,9 +39,6 @@ and marked as release 1.1's. ``make views-negative`` was not run on a release bu
 the figures that come from it (sections 3.3, 11.1 and 11.4) are those of an earlier build
 of commit d500a67, on the first base, and are marked so.
 
-.. contents::
-   :local:
-
 1. Outline and layers
 =====================
 

@@ -11,9 +11,6 @@ from. The block is built with ``LAGS`` = 48 (rtl/ddm.v), and its 64-lag derivati
 ``ddm64`` with ``LAGS`` = 64 (section 8). Every figure that depends on the lag count is
 written in terms of ``LAGS``.
 
-.. contents::
-   :local:
-
 1. Ports
 ========
 

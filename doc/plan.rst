@@ -18,9 +18,6 @@ specified in :doc:`interface`; the unit ports and cycle behaviour in :doc:`units
 the FFT arithmetic in :doc:`fft`; the crossings in :doc:`crossings`; the test plan
 in :doc:`verification`.
 
-.. contents::
-   :local:
-
 1. Targets
 ==========
 

@@ -11,9 +11,6 @@ doc/interface.rst and doc/units.rst: the bit-exact reference model, the stimulus
 generator that the model and the bench share, the bench runs and what each shows, the
 checks, and the figures.
 
-.. contents::
-   :local:
-
 1. Parts
 ========
 
