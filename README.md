@@ -98,8 +98,12 @@ The derivative is stepping m1's function with `LAGS` = 64 (define `DDM_LAGS64`, 
 0xDD4D4002), laid out afresh by the same scripts (`make PRODUCT=ddm64`) in an outline
 fixed from its first synthesis (runs/records/ddm64_base.rst). `ddm64_eco` is round 1 of
 flow/eco/round1.tcl on the routed `ddm64_base`, which changes nothing. The table gives
-the whole sign-offs with `--record` at commit 2a54ff3 (build/signoff_ddm64_base,
-build/signoff_ddm64_eco; runs/records/ddm64_signoff.rst) and the own checks.
+the whole sign-offs with the release bars and the own checks of `make signoff RELEASE=1`
+on a clean checkout of commit 5c414b2: SIGNOFF PASS in all eight revisions, 90 of 90
+results passed in 123 minutes (runs/records/signoff_eight.rst, runs/signoff_summary.txt,
+runs/signoff_ddm64_base.txt, runs/signoff_ddm64_eco.txt). The whole sign-offs with
+`--record` at commit 2a54ff3 gave the same figures (runs/records/ddm64_signoff.rst).
+`ddm`'s six revisions gave release 3.0's figures again in that run.
 
 | target | limit | ddm64_base (118.668 MHz) | ddm64_eco (122.76 MHz) | source |
 |---|---|---|---|---|
@@ -252,9 +256,9 @@ Open, and weak points:
 - `rst_n` needs a low time of at least 80 ns and `presetn` 20 ns (doc/interface.rst,
   section 6; own check test-reset-length).
 - In the release 3.0 run, sign-off's lock check was not applicable in the base and eco
-  sign-offs: the clone had no locked files beside it when they started. It passed in the
-  other four, and in `signoff run ... --only lock` of base and eco on the same clone
-  afterwards (runs/records/signoff_release_3_0.rst, section 1).
+  sign-offs: the clone had no locked files beside it when they started. A later clean
+  `make signoff RELEASE=1` of cd006c4 with the lock in place passed it in all six, and
+  the run of 5c414b2 passed it in all eight (runs/records/signoff_eight.rst).
 - CI runs `make test`: 979 s in a clean dry run of commit fa34a1e with an empty HOME,
   which shared the machine with `make signoff` (565 s for commit 377eb2c before the
   derivative's checks and the reset length check joined). The whole sign-offs run in `make signoff`, not in CI.
@@ -305,7 +309,7 @@ kit under `$PDK_ROOT`. `build/` must be a link to a folder under /var/cache.
   stepping m1 on base, eco and fast (build/ddm/REV_m1; doc/eco.rst, section 11).
 - `make signoff`: the eight revisions built, signed off and checked (doc/signoff.rst);
   `RELEASE=1` runs the whole sign-offs with the release bars, `RECORD=1` renews
-  runs/signoff.csv.
+  runs/signoff.csv; 123 minutes for the eight on a clean checkout of 5c414b2.
 - `make PRODUCT=ddm64 flow`, `make PRODUCT=ddm64 eco`: the derivative's layout
   (build/ddm64, reports in runs/ddm64) and its eco revision (build/ddm64/eco).
 - `make trial`, `make negative-metal`: the metal-only trial (not delivered) and the
