@@ -259,9 +259,9 @@ Open, and weak points:
   sign-offs: the clone had no locked files beside it when they started. A later clean
   `make signoff RELEASE=1` of cd006c4 with the lock in place passed it in all six, and
   the run of 5c414b2 passed it in all eight (runs/records/signoff_eight.rst).
-- CI runs `make test`: 979 s in a clean dry run of commit fa34a1e with an empty HOME,
-  which shared the machine with `make signoff` (565 s for commit 377eb2c before the
-  derivative's checks and the reset length check joined). The whole sign-offs run in `make signoff`, not in CI.
+- CI runs `make test`: 961 s in a clean dry run of commit 771f654 with an empty HOME
+  (565 s for commit 377eb2c before the derivative's checks and the reset length check
+  joined). The whole sign-offs run in `make signoff`, not in CI.
 
 ## Layout of the repository
 
