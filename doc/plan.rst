@@ -798,7 +798,10 @@ die outline                    2109.12 x 1512.00 um, 3,188,989 um2, aspect 1.395
 starting utilization           53.98 % of the core with the spare groups, 53.7 % without
 =============================  ============================================================
 
-The outline is fixed from now on (``flow/config.tcl``) and is not grown later. It is
+The outline is fixed from now on (``flow/config.tcl``) and is not grown later. From
+release 4.0 on it is in the derivative's limits: ``signoff/ddm64.limits.toml`` bounds
+``die_area_um2`` at 3,190,000 um2 as a goal, which sign-off's goals item judges in both
+revisions, as ``signoff/ddm.limits.toml`` bounds ``ddm``'s die (section 9). It is
 75.84 um wider and 52.92 um taller than that of ``ddm``, 7.5 % more area. The spare
 groups stand on the grid of section 12.1, 200 um apart.
 

@@ -79,3 +79,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_drain_cycles"
 max = 2150
+
+# Outline, fixed from the first synthesis: 54 % starting utilization in a rectangle of
+# about 1.4:1 gives 2109.12 x 1512.00 um (3,188,989 um2) at LAGS = 64. No later change grows it.
+[[goal]]
+figure = "die_area_um2"
+max = 3190000
