@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -82,16 +83,29 @@ def signoff_line(rev, folder, log):
     return passed, line
 
 
-def write_log_excerpt(rev, log, path, head):
-    """The check lines, figures and verdict of a sign-off log."""
+def project_relative(line, build):
+    """A log line with the build folder's and the project's absolute paths written
+    relative to the project, so that an excerpt holds no path of one machine."""
+    for folder in (os.path.realpath(build), os.path.abspath(build)):
+        line = re.sub(re.escape(folder) + r"(?![\w.-])", "build", line)
+    for folder in (os.path.realpath(os.getcwd()), os.path.abspath(os.getcwd())):
+        line = line.replace(folder + "/", "")
+        line = re.sub(re.escape(folder) + r"(?![\w.-])", ".", line)
+    return line
+
+
+def write_log_excerpt(rev, log, path, head, build="build"):
+    """The check lines, figures and verdict of a sign-off log, paths relative to the
+    project."""
     keep = ("PASS ", "FAIL ", "N/A ", "ERROR ", "OPEN ", "figures:", "SIGNOFF ", "signoff ")
     try:
         with open(log) as handle:
-            lines = [line.rstrip("\n") for line in handle if line.startswith(keep)]
+            lines = [project_relative(line.rstrip("\n"), build) for line in handle if line.startswith(keep)]
     except OSError:
         lines = [f"no log {log}"]
     with open(path, "w") as handle:
-        handle.write(f"Whole sign-off of the {rev} revision in make signoff, {head}; excerpt of {log}\n"
+        handle.write(f"Whole sign-off of the {rev} revision in make signoff, {head}; excerpt of "
+                     f"{project_relative(log, build)}\n"
                      "(tests/signoff_summary.py writes this file).\n\n")
         handle.write("\n".join(lines) + "\n")
 
@@ -252,7 +266,7 @@ def main():
         for rev in args.revisions:
             log = os.path.join(args.build, os.path.relpath(revision_files(rev)[1], "build"))
             write_log_excerpt(rev, log, os.path.join(args.excerpt_dir, f"signoff_{rev}.txt"),
-                              f"commit {commit()}")
+                              f"commit {commit()}", args.build)
     sys.stdout.write(text)
     return 0 if verdict == "PASS" else 1
 

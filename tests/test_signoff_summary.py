@@ -216,3 +216,33 @@ def test_derivative_misses_fail(tmp_path):
     assert "add 'own:check-placed-ddm64" in text
     assert "add 'own:test-scan-ddm64_base" in text
     assert text.splitlines()[1] == "27 of 32 results passed"
+
+
+def test_excerpt_paths_relative_to_the_project(tmp_path):
+    """A sign-off log names its folder by the build link's target; the excerpt in runs/
+    writes it relative to the project, and keeps every other line as it was."""
+    sys.path.insert(0, HERE)
+    import signoff_summary
+    project = tmp_path / "project"
+    target = tmp_path / "cache" / "run-build"
+    (target / "logs").mkdir(parents=True)
+    project.mkdir()
+    (project / "build").symlink_to(target)
+    log = target / "logs" / "signoff_base.log"
+    log.write_text(f"signoff 1.6d: ddm-base (block, ihp-sg13g2); logs in {target}/signoff_base\n"
+                   f"FAIL  sdc          {project}/constraints/ddm_func.sdc unread\n"
+                   f"PASS  lock         2 of 2 items passed, 0 s\n"
+                   f"note: {target}-other stays\n"
+                   "SIGNOFF PASS ddm-base: 31 passed\n")
+    here = os.getcwd()
+    os.chdir(project)
+    try:
+        signoff_summary.write_log_excerpt("base", str(log), str(tmp_path / "excerpt.txt"), "commit x", "build")
+    finally:
+        os.chdir(here)
+    text = (tmp_path / "excerpt.txt").read_text()
+    assert "logs in build/signoff_base\n" in text
+    assert "FAIL  sdc          constraints/ddm_func.sdc unread" in text
+    assert "PASS  lock         2 of 2 items passed, 0 s" in text
+    assert str(tmp_path) not in text
+    assert "SIGNOFF PASS ddm-base: 31 passed" in text
