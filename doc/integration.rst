@@ -747,6 +747,8 @@ lists the checks.
 check                 what must hold
 ====================  ==========================================================================
 files                 every view is there and not empty
+sums                  ``sha256.txt`` lists ``ddm.gds``, ``ddm.v`` and the three SPEF files in
+                      that order, each with the sha256 of the file beside it
 gds                   ``ddm.gds`` equals the flow's ``final.gds`` byte for byte
 rtl                   Yosys reads the RTL's top module (from the revision's design file, with its
                       defines) and gives its ports
@@ -835,6 +837,8 @@ lef_outline_other         the LEF's ``SIZE`` that of the other product's die   o
                                                                                die also
                                                                                trial_openroad
 netlist_with_fill         a fill cell in the netlist                           netlist
+netlist_changed           one pin of one cell moved to another net             sums
+sums_no_netlist           the netlist's line left out of ``sha256.txt``        sums
 sdc_wrong_period          the eco period in the base SDC                       sdc_func
 gds_other                 another file as the GDS                              gds
 no_pnr_command            ``DDM_PNR`` unset                                    lef_read, trial_pnr,
@@ -860,11 +864,15 @@ OpenROAD's trial also routes across the block.
 
 The hand-off views of each revision are committed in ``views/REVISION/``, for all eight
 revisions from ``views/base/`` to ``views/ddm64_eco/`` (``views/README.rst``), under
-their built names: ``ddm.lef``,
-``ddm.v``, ``ddm_CORNER.lib`` for the three corners, ``ddm_func.sdc``, ``ddm_shift.sdc``
-and ``sha256.txt``. The GDS and the SPEF files are not committed; ``sha256.txt`` holds
-their checksums, so that the committed files identify the layout they come from. Nor are
-``checks.txt``, ``logs/`` and ``work/``, which hold run times and folder paths.
+their built names: ``ddm.lef``, ``ddm_CORNER.lib`` for the three corners,
+``ddm_func.sdc``, ``ddm_shift.sdc`` and ``sha256.txt``. The GDS, the routed netlist
+``ddm.v`` and the SPEF files are not committed: ``make views`` builds them in
+``build/views/REVISION/``, where the chip's integrator takes them, and ``sha256.txt``
+holds their checksums, so that the committed files identify the layout and the netlist
+they come from. The views' check ``sums`` holds ``sha256.txt`` to the built files. Nor
+are ``checks.txt``, ``logs/`` and ``work/`` committed, which hold run times and folder
+paths. Releases up to 3.0 committed the netlist as well; release 4.0 removed it from
+``views/``, and the history keeps the earlier copies.
 
 ``make views-commit`` renews them: it builds and checks the views of the eight
 revisions and copies the committed files into ``views/``, each revision's folder
@@ -996,8 +1004,8 @@ first routed layout's are in :doc:`plan`, section 14.5.
 
 The table below gives the derivative's figures that the chip's integrator needs beside
 those of the views, from the own checks on its layouts in ``build/ddm64/`` (doc/checks.rst,
-section 11; ``build/own/ddm64_REV/``). The figures of its whole sign-offs are in the
-README, with the run that gave them.
+section 11; ``build/own/ddm64_REV/``). The figures of its whole sign-offs are in
+doc/release.rst, section 5, from the release 4.0 run.
 
 =============================  ==================================================================
 figure                         ``ddm64`` (ddm64_base and ddm64_eco alike)
@@ -1022,3 +1030,103 @@ can cost the next map as well when SUBLEN is 132 or less (:doc:`interface`, sect
 8.1). Where the stream can stall beyond the allowed slack and a loss may cost no more
 than one map, software sets SUBLEN to 133 or more. The recovery times after each reset
 (section 6) are those of ``ddm``.
+
+14. Errata
+==========
+
+Two defects of the RTL stand in every released revision: ``ddm``'s base, eco, fast,
+base_m1, eco_m1 and fast_m1, and ``ddm64``'s base and eco. The RTL of these revisions is
+frozen, so release 4.0 does not fix them; a fix changes the RTL and so needs new
+netlists and layouts for every revision, in a later stepping. The table below lists them;
+sections 14.1 and 14.2 give, for each, the condition, what is seen at the ports and in
+the map, how software recognizes it and what software does about it.
+
+======  ==============================================  ===========================================
+number  erratum                                         where the interface states it
+======  ==============================================  ===========================================
+E1      on an abandoned drain, the lag before the       :doc:`interface`, section 3 (the caveat
+        split lag can hold neither map                  after the table of lost integrations)
+E2      the APB completes transfers that the logic      :doc:`interface`, section 6.1
+        behind it does not serve, while ``presetn``
+        is low and just after a reset rises
+======  ==============================================  ===========================================
+
+14.1 E1: the lag before a split lag on an abandoned drain
+----------------------------------------------------------
+
+Condition. The stream's receiver holds ``m_axis_tready`` low beyond the slack, so that
+a drain is abandoned when its bank is written again (:doc:`interface`, section 3, rule
+1; for ``ddm64`` with SUBLEN of 132 or less also the second abandonment of section 8.1).
+The split lag is taken from the drain's corner-turn read, which runs about two words
+ahead of the words that enter the FFT. When the abandonment falls on the first or
+second word of a lag's read, the erratum occurs. No stall within the slack (about
+2,000 ``clk`` cycles at SUBLEN = 128) can cause it.
+
+At the ports. The same as for every abandonment: STATUS.OVERRUN is set (``irq`` if
+IE_OVERRUN is 1), the frame is sent whole (769 or 1,025 beats with ``tlast``) and its
+status beat carries bit 32. Nothing at the ports tells this case from an ordinary
+abandonment, and the frame does not name the split lag.
+
+In the map. The lags from the split lag on lack the integration, as for every
+abandonment. The lag before the split lag is counted with the integration, but the
+last one or two of its 32 sub-block values enter the FFT as zeros, so its 32 bins of
+that integration are the transform of a cut series: its power differs from both the
+map with the integration and the map without it, and spreads over its bins. Every other
+lag is as :doc:`interface`, section 3, gives.
+
+How software recognizes it. It cannot tell it apart from an ordinary abandonment: a map
+whose status beat has bit 32 set may hold it in one lag, at an unknown place.
+
+What software does. It treats every map with bit 32 as one that lacks integrations in
+unknown lags, as it must already for an ordinary abandonment: it leaves the map out of
+products that need every lag, or flags it. It keeps stalls of ``m_axis_tready`` within
+the slack, and for ``ddm64`` it sets SUBLEN to 133 or more where a stall may go beyond
+it (section 13), so that one stall abandons at most one drain.
+
+14.2 E2: transfers completed while the logic behind them is in reset
+--------------------------------------------------------------------
+
+The requirements ask that no port accept a transfer while the logic behind it is in
+reset. The APB port does not keep to this: ``pready`` is tied to 1 (:doc:`interface`,
+section 4), so every transfer completes, also while ``presetn`` is low and in the first
+``pclk`` cycles after either reset rises, while the register block or the ``clk``
+domain behind it is still held by its reset synchronizer.
+
+Condition. Any of these, counted in rising ``pclk`` edges after the reset named rises
+(edge n ends the transfer's access phase; :doc:`interface`, section 6.1):
+
+* an APB transfer while ``presetn`` is low, or one that ends at edge 3 or earlier after
+  ``presetn`` rises;
+* a CTRL write with START or STOP that ends at edge 4 after ``presetn`` rises, or at
+  edge 3 or earlier after ``rst_n`` rises (at edge 3 only when the ``clk`` domain's
+  reset synchronizer releases after edge 1);
+* a STATUS read that ends at edge 4 or 5 after ``presetn`` rises.
+
+A reset that rises within the setup and hold window of a clock edge can be taken one
+cycle later by its synchronizer, and every edge count above can then grow by one.
+
+At the ports. Every such transfer completes with ``pready`` 1 and ``pslverr`` 0. A
+write has no effect; a read returns 0, the ID register included. A START or STOP in
+the second case is dropped without PSLVERR: CMD_PENDING stays 0, and no run starts
+(RUNNING stays 0, no frame follows) or stops (the run goes on). A STATUS read in the
+third case returns RUNNING 0 also while the block runs.
+
+In the map. Nothing: a dropped START makes no map, and a dropped STOP leaves the run
+and its maps unchanged. A dropped write of a shadow register leaves the earlier value
+(the reset value after ``presetn``), which the next APPLY then sends with the bundle.
+
+How software recognizes it. A read of ID that returns 0, not 0xDD4D in bits 31:16, was
+not served. A START was dropped when STATUS reads RUNNING 0 and CMD_PENDING 0 once the
+command's crossing is over: at most 3 ``pclk`` and 6 ``clk`` cycles (:doc:`interface`,
+section 2), then one ``clk`` cycle for the run state and the two-stage synchronizer of
+RUNNING into the ``pclk`` domain. That bound is derived from the design, not measured by
+a bench run.
+
+What software does. After ``presetn`` rises it reads ID until it returns 0xDD4D in bits
+31:16, and makes no other access before. An APB transfer takes at least two ``pclk``
+cycles, so every later transfer ends at edge 6 or later and is served, START, STOP and
+RUNNING included. After ``rst_n`` rises, which software does not see on the APB, the
+system's reset controller holds software off for at least five ``pclk`` cycles (four by
+:doc:`interface`, section 6.1, and one for the synchronizer's window); where it cannot,
+software checks each START by STATUS as above and writes it again. Shadow registers
+written before the ID read is served are written again before APPLY.
