@@ -150,7 +150,8 @@ first or second word), the lag before the split lag is still counted among the l
 with the integration, but its last one or two corner-turn words enter the FFT as zeros.
 That lag then matches neither the map with the integration nor the map without it. The
 rest of the frame is as the table gives, with bit 32. The case needs a stall beyond
-the allowed slack; it stays open, since the RTL is frozen.
+the allowed slack; it stays open, since the RTL is frozen. It is erratum E1 of every
+released revision (doc/integration.rst, section 14.1).
 
 4. Registers
 ============
@@ -316,7 +317,9 @@ after the rise of      request                       served if it ends   if it e
 =====================  ============================  ==================  ==========================================
 
 So the first transfer that is served after ``presetn`` has its setup phase in the cycle
-that ends at edge 3. When both resets rise, each row counts from its own reset's rise,
+that ends at edge 3. The transfers that complete unserved, and the commands dropped, are
+erratum E2 of every released revision (doc/integration.rst, section 14.2), against the
+requirement that no port accepts a transfer while the logic behind it is in reset. When both resets rise, each row counts from its own reset's rise,
 and the later bound holds. A reset that rises within the setup and hold window of a
 clock edge can be taken one cycle later by its synchronizer, and every count in the
 table can then grow by one edge: software that waits one ``pclk`` cycle more than the
