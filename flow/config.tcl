@@ -22,9 +22,14 @@ set ddm_threads [expr {[info exists ::env(DDM_THREADS)] ? $::env(DDM_THREADS) : 
 # Kit views. Sign-off reads the ORFS platform's copies of the technology and cell views,
 # which differ from libs.ref (via rules, TopMetal1 pitch, table formats), so the flow
 # reads the same files. The SRAM's Liberty comes from libs.ref: its A_DOUT load limit
-# is 0.064 pF, where the platform's copy gives 6.4e-14 pF.
-set ddm_kit /opt/pdk/ihp-sg13g2/libs.ref
-set ddm_platform /opt/orfs/flow/platforms/ihp-sg13g2
+# is 0.064 pF, where the platform's copy gives 6.4e-14 pF. The kit's install folder
+# comes from PDK_ROOT and the flow platforms' from FLOW_HOME, with the defaults that
+# the bench and the sign-off configurations use.
+proc ddm_env_or {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set ddm_kit [file join [ddm_env_or PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref]
+set ddm_platform [file join [ddm_env_or FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2]
 set ddm_tech_lef $ddm_platform/lef/sg13g2_tech.lef
 set ddm_cell_lef $ddm_platform/lef/sg13g2_stdcell.lef
 set ddm_sram_master RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -15,13 +15,15 @@ proc reset_fail {text} {
   exit 1
 }
 
-# Names as the report gives them: in the repository, or in its build folder
+# Names as the report gives them: relative to the repository, with the build folder
+# (a link to a folder elsewhere, which file normalize follows) as build/
 proc reset_relative {path} {
   global ddm_root
   set path [file normalize $path]
-  foreach root [list $ddm_root [file normalize [file join $ddm_root build ..]]] {
+  set build [file dirname [file normalize [file join $ddm_root build _]]]
+  foreach {root name} [list $build build $ddm_root {}] {
     if {[string first "$root/" $path] == 0} {
-      return [string range $path [expr {[string length $root] + 1}] end]
+      return [string trimleft "$name/[string range $path [expr {[string length $root] + 1}] end]" /]
     }
   }
   return $path
