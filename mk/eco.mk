@@ -66,7 +66,6 @@ $(STAMPS)/$(1)_round$(2): $(3) $(5)
 $(B)/$(1)/round$(2).odb $(B)/$(1)/round$(2).def &: $(STAMPS)/$(1)_round$(2)
 	@mkdir -p $(B)/$(1)/logs
 	@echo "== $(1): round $(2)"
-	@rm -f $(B)/$(1)/round$(2).equiv $(B)/$(1)/round$(2).signoff
 	@if ! DDM_ECO_REVISION=$(1) DDM_ECO_START=$(CURDIR)/$(3) DDM_ECO_PARASITICS=$(CURDIR)/$(4) $(PNR) $$(ECO_SCRIPT_$(1)_$(2)) > $(B)/$(1)/logs/round$(2).log 2>&1; then \
 	  tail -30 $(B)/$(1)/logs/round$(2).log; echo "$(1): round $(2) failed: see $(B)/$(1)/logs/round$(2).log"; exit 1; fi
 	@grep -E '^  (setup|added|rewired|hold on)' $(B)/$(1)/round$(2).txt

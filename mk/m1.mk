@@ -87,7 +87,7 @@ $(STAMPS)/m1_$(1): $(M1_DIFF)
 $(B)/$(1)_m1/m1_change.odb $(B)/$(1)_m1/final.odb $(B)/$(1)_m1/final.def $(B)/$(1)_m1/m1_spares.txt $(B)/$(1)_m1/m1_pairing.txt &: $(STAMPS)/m1_$(1)
 	@mkdir -p $(B)/$(1)_m1/logs
 	@echo "== m1: change of $(1) ($(B)/$(1)/final.odb) into $(1)_m1 at $$(M1_PERIOD_$(1)) ns"
-	@rm -f $(B)/$(1)_m1/final.gds $(B)/$(1)_m1/m1_spares.txt $(B)/$(1)_m1/m1_pairing.txt
+	@rm -f $(B)/$(1)_m1/m1_spares.txt $(B)/$(1)_m1/m1_pairing.txt
 	@if ! DDM_ECO_START=$(CURDIR)/$(B)/$(1)/final.odb DDM_ECO_PARASITICS=$(CURDIR)/$$(M1_SPEF_$(1)) \
 	  DDM_METAL_VARIANT=$(1)_m1 DDM_METAL_PERIOD=$$(M1_PERIOD_$(1)) \
 	  DDM_M1_BASE_NETLIST=$(B)/1_synth.v DDM_M1_NETLIST=$(M1B)/1_synth.v \

@@ -55,7 +55,6 @@ $(STAMPS)/trial_round1: $(B)/base/final.odb $(TRIAL_PROBE)/report.json
 $(TRIAL)/round1.odb $(TRIAL)/round1.def &: $(STAMPS)/trial_round1
 	@mkdir -p $(TRIAL)/logs
 	@echo "== trial: round 1, a spare repeater"
-	@rm -f $(TRIAL)/trial.equiv $(TRIAL)/trial.signoff $(TRIAL)/after.txt
 	@if ! DDM_ECO_START=$(CURDIR)/$(B)/base/final.odb DDM_ECO_PARASITICS=$(CURDIR)/$(TRIAL_PROBE)/parasitics \
 	  DDM_METAL_VARIANT=trial DDM_METAL_PERIOD=$(TRIAL_PERIOD) $(PNR) flow/eco/metal_trial.tcl > $(TRIAL)/logs/round1.log 2>&1; then \
 	  tail -30 $(TRIAL)/logs/round1.log; echo "trial: round 1 failed: see $(TRIAL)/logs/round1.log"; exit 1; fi
@@ -89,7 +88,6 @@ $(STAMPS)/trial_round2: $(TRIAL)/round1.odb $(TRIAL_ROUND1_SIGNOFF)/report.json
 
 $(TRIAL)/round2.odb $(TRIAL)/round2.def &: $(STAMPS)/trial_round2
 	@echo "== trial: round 2, hold repair by spare chains"
-	@rm -f $(TRIAL)/trial.equiv $(TRIAL)/trial.signoff $(TRIAL)/after.txt
 	@if ! DDM_ECO_START=$(CURDIR)/$(TRIAL)/round1.odb DDM_ECO_PARASITICS=$(CURDIR)/$(TRIAL_ROUND1_SIGNOFF)/parasitics \
 	  DDM_METAL_VARIANT=trial DDM_METAL_PERIOD=$(TRIAL_PERIOD) $(PNR) flow/eco/metal_trial_hold.tcl > $(TRIAL)/logs/round2.log 2>&1; then \
 	  tail -30 $(TRIAL)/logs/round2.log; echo "trial: round 2 failed: see $(TRIAL)/logs/round2.log"; exit 1; fi
