@@ -788,13 +788,16 @@ sdc_MODE              the mode's clocks and periods, propagated, with the SDC's 
 11.4 Negative cases
 -------------------
 
-``make views-negative`` (``flow/views_negative.tcl``) runs the same checks on 20 broken
+``make views-negative`` (``flow/views_negative.tcl``) runs the same checks on 22 broken
 copies of the base views, one fault each, and passes only if each copy fails exactly
 the checks that its fault concerns; ``make views-negative-ddm64`` does the same with the
 ddm64_base views. The table below lists the cases, with the checks that failed on the
 build of commit d500a67, on the first base, which had the first 19 (no release run ran
-this target). The case ``lef_outline_other`` came with the ``outline`` check; its checks
-are those of the runs of commit 71250fb below.
+this target then). The case ``lef_outline_other`` came with the ``outline`` check; its
+checks are those of the runs of commit 71250fb below. The cases ``netlist_changed`` and
+``sums_no_netlist`` came with the ``sums`` check in release 4.0, which also fails in
+every case that changes the GDS, a SPEF or the netlist; their checks are those of the
+release 4.0 run (doc/release.rst, section 6).
 
 ========================  ===================================================  =====================
 case                      fault                                                checks that fail
@@ -826,8 +829,10 @@ lib_no_clock              ``clk`` not marked as a clock                        l
 lib_truncated             the typical model cut in half                        liberty_sta,
                                                                                liberty_pnr,
                                                                                clock_to_output
-spef_missing_net          ``clk`` left out of the slow SPEF                    spef_slow_1p08V_125C
-spef_wrong_corner         the slow capacitance unit in the fast SPEF           spef_fast_1p32V_m40C
+spef_missing_net          ``clk`` left out of the slow SPEF                    spef_slow_1p08V_125C,
+                                                                               sums
+spef_wrong_corner         the slow capacitance unit in the fast SPEF           spef_fast_1p32V_m40C,
+                                                                               sums
 lef_outline_other         the LEF's ``SIZE`` that of the other product's die   outline, lef_read,
                                                                                lef_obstructions,
                                                                                lef_pin_layers,
@@ -836,11 +841,11 @@ lef_outline_other         the LEF's ``SIZE`` that of the other product's die   o
                                                                                ``ddm64``'s larger
                                                                                die also
                                                                                trial_openroad
-netlist_with_fill         a fill cell in the netlist                           netlist
+netlist_with_fill         a fill cell in the netlist                           netlist, sums
 netlist_changed           one pin of one cell moved to another net             sums
 sums_no_netlist           the netlist's line left out of ``sha256.txt``        sums
 sdc_wrong_period          the eco period in the base SDC                       sdc_func
-gds_other                 another file as the GDS                              gds
+gds_other                 another file as the GDS                              gds, sums
 no_pnr_command            ``DDM_PNR`` unset                                    lef_read, trial_pnr,
                                                                                liberty_pnr
 ========================  ===================================================  =====================

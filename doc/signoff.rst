@@ -99,7 +99,9 @@ step  what                                         output
       ddm64_base and ddm64_eco, each after its
       revision's views; their rebuilt check
       compares the committed views in
-      views/REV/ with the ones of step 6
+      views/REV/ with the ones of step 6, and
+      the GDS, netlist and SPEF by the sums in
+      sha256.txt
 8     own checks of both products (section 4)      build/own/REV/CHECK.txt and
       and the reset reports (section 4.1)          build/own/ddm64_REV/CHECK.txt
 9     each own check on its bad input, and the     build/own/negative/CHECK.txt,
@@ -145,7 +147,7 @@ target                          what
 ==============================  =======================================================
 
 The figures of the whole sign-offs of both products, and the time of ``make
-signoff``, are in the README, each with the run that gave it.
+signoff``, are in doc/release.rst and the README, each with the run that gave it.
 
 4. Own checks
 =============
@@ -266,7 +268,10 @@ itself and the smaller check that stands in.
 6. Continuous integration
 =========================
 
-CI runs ``make test`` on a clean checkout (.ci/run). It builds ``ddm``'s flow through
+CI runs ``make test`` on a clean checkout (.ci/run). It installs the packages it uses,
+and a failed install fails the run; it builds in a new, empty folder under /var/cache
+for each run (build/ links to it), removed when the tests pass and kept when they fail,
+so that no run starts from another's results. It builds ``ddm``'s flow through
 the clock tree stage and runs: the check of the first stepping's netlist against
 release 2.0's and its negative test, sign-off's design, bench, coverage and mutants
 checks of stepping m1 (``test-function-m1``) and the m1 same-cycle negative test

@@ -424,6 +424,34 @@ views_check files {
   format "%d views, %.1f MB" [llength $view_files] [expr {$total / 1e6}]
 }
 
+# Sums of the files that are not committed
+# make writes sha256.txt from the files beside it (mk/views.mk); sign-off's rebuilt
+# check compares it with the committed one. This check holds the file to the views it
+# stands for: the names that views_hashed gives, in that order, each with its file's sum.
+views_check sums {
+  set listed {}
+  foreach line [split [string trim [views_read [views_file sha256.txt]]] \n] {
+    if {![regexp {^([0-9a-f]{64})  (\S+)$} $line -> sum name]} {
+      error "sha256.txt: unparsed line '$line'"
+    }
+    lappend listed $name $sum
+  }
+  set names [dict keys $listed]
+  if {$names ne [views_hashed]} {
+    error "sha256.txt lists '[join $names {, }]', not '[join [views_hashed] {, }]'"
+  }
+  set differ {}
+  foreach name $names {
+    if {[lindex [exec sha256sum [views_file $name]] 0] ne [dict get $listed $name]} {
+      lappend differ $name
+    }
+  }
+  if {[llength $differ]} {
+    error "sha256.txt differs from [join $differ {, }]"
+  }
+  format "sha256.txt holds the sums of %s" [join $names {, }]
+}
+
 views_check gds {
   set stream [file join $layout_dir final.gds]
   if {![file isfile $stream]} {

@@ -121,6 +121,15 @@ proc views_lib_name {corner} {
 proc views_spef_name {corner} {
   return ddm_$corner.spef
 }
+# Views that are not committed, by their names in sha256.txt and in this order: the
+# stream, the netlist and the SPEF of each corner (VIEWS_HASHED of mk/views.mk)
+proc views_hashed {} {
+  set names {ddm.gds ddm.v}
+  foreach corner [views_corners] {
+    lappend names [views_spef_name $corner]
+  }
+  return $names
+}
 # Library: LEVEL_VARIANT_CORNER, so that the two products' models differ in name
 proc views_library_name {variant corner} {
   set config [views_config $variant]

@@ -149,7 +149,7 @@ set cases {
     set text [views_read [file join $good [views_lib_name typ_1p20V_25C]]]
     views_replace $folder [views_lib_name typ_1p20V_25C] [string range $text 0 [expr {[string length $text] / 2}]]
   }
-  spef_missing_net {spef_slow_1p08V_125C} {
+  spef_missing_net {spef_slow_1p08V_125C sums} {
     # clk's parasitics left out
     set text [views_read [file join $good [views_spef_name slow_1p08V_125C]]]
     if {![regexp {\n\*(\d+) clk\n} $text -> id]} {
@@ -157,22 +157,32 @@ set cases {
     }
     views_replace $folder [views_spef_name slow_1p08V_125C] [views_edit $text "\n\\*D_NET \\*$id .*?\n\\*END\n" "\n"]
   }
-  spef_wrong_corner {spef_fast_1p32V_m40C} {
+  spef_wrong_corner {spef_fast_1p32V_m40C sums} {
     # slow capacitance in the fast SPEF
     set text [views_read [file join $good [views_spef_name fast_1p32V_m40C]]]
     views_replace $folder [views_spef_name fast_1p32V_m40C] [views_edit $text {\n\*C_UNIT 0.88 PF\n} "\n*C_UNIT 1.12 PF\n"]
   }
-  netlist_with_fill {netlist} {
+  netlist_with_fill {netlist sums} {
     # one fill cell left in
     set text [views_read [file join $good ddm.v]]
     views_replace $folder ddm.v [views_edit $text {\nendmodule} "\n sg13g2_fill_1 FILLER_LEFT ();\nendmodule"]
+  }
+  netlist_changed {sums} {
+    # one pin of one cell moved to another net, the cell count kept
+    set text [views_read [file join $good ddm.v]]
+    views_replace $folder ddm.v [views_edit $text {(\n \S+ \S+ \(\.\S+\()([^()\s]+)(\)\)?)} {\1net_changed_by_the_test\3}]
+  }
+  sums_no_netlist {sums} {
+    # the netlist's line left out of sha256.txt
+    set text [views_read [file join $good sha256.txt]]
+    views_replace $folder sha256.txt [views_edit $text {\n[0-9a-f]{64}  ddm\.v\n} "\n"]
   }
   sdc_wrong_period {sdc_func} {
     # another revision's period in the SDC
     set text [views_read [file join $good ddm_func.sdc]]
     views_replace $folder ddm_func.sdc [views_edit $text "create_clock -name clk -period $period " "create_clock -name clk -period $wrong_period "]
   }
-  gds_other {gds} {
+  gds_other {gds sums} {
     # another file as the stream
     views_replace $folder ddm.gds [views_read [file join $good ddm.lef]]
   }

@@ -27,10 +27,11 @@ views_layout = $(CURDIR)/build/$(call views_product,$(1))/$(patsubst ddm64_%,%,$
 views_design = $(shell sed -n 's/^design *= *"\([^"]*\)".*/\1/p' $(VIEWS_CONFIG_$(1)))
 
 # Views committed under views/REVISION and compared with a fresh build by sign-off's
-# rebuilt check ([[rebuilt]] of signoff/ddm*.toml); GDS and SPEF are too large to
-# commit, and stand there by their sha256 in sha256.txt.
-VIEWS_COMMITTED := ddm.lef ddm.v $(foreach corner,$(VIEWS_CORNERS),ddm_$(corner).lib) $(foreach mode,$(VIEWS_MODES),ddm_$(mode).sdc) sha256.txt
-VIEWS_HASHED := ddm.gds $(foreach corner,$(VIEWS_CORNERS),ddm_$(corner).spef)
+# rebuilt check ([[rebuilt]] of signoff/ddm*.toml). The GDS, the netlist and the SPEF
+# are built, not committed (no netlist is committed), and stand there by their sha256
+# in sha256.txt, in the order of views_hashed (flow/views_common.tcl).
+VIEWS_COMMITTED := ddm.lef $(foreach corner,$(VIEWS_CORNERS),ddm_$(corner).lib) $(foreach mode,$(VIEWS_MODES),ddm_$(mode).sdc) sha256.txt
+VIEWS_HASHED := ddm.gds ddm.v $(foreach corner,$(VIEWS_CORNERS),ddm_$(corner).spef)
 # The built files of a revision's committed views: $(1) revision
 views_committed_files = $(addprefix build/views/$(1)/,$(VIEWS_COMMITTED))
 
@@ -95,7 +96,7 @@ build/views/$(1)/ddm_%.lib build/views/$(1)/work/session_%.txt: build/views/$(1)
 build/views/$(1)/ddm_func.sdc build/views/$(1)/ddm_shift.sdc: build/views/$(1)/ddm_%.sdc: constraints/ddm_%.sdc build/views/$(1)/ddm_slow_1p08V_125C.spef /opt/signoff/sdc.tcl
 	$$(call views_step,$(1),sdc_$$*,$$(call views_session,$(1),sdc $$*))
 
-build/views/$(1)/checks.txt: build/views/$(1)/ddm.gds build/views/$(1)/ddm.lef build/views/$(1)/ddm.v $(foreach corner,$(VIEWS_CORNERS),build/views/$(1)/ddm_$(corner).lib build/views/$(1)/work/session_$(corner).txt build/views/$(1)/ddm_$(corner).spef) $(foreach mode,$(VIEWS_MODES),build/views/$(1)/ddm_$(mode).sdc) $(VIEWS_CHECK_SCRIPTS) $(VIEWS_CONFIG_$(1)) $(call views_design,$(1)) $(RTL_FILES) $(call views_layout,$(1))/final.def
+build/views/$(1)/checks.txt: build/views/$(1)/sha256.txt build/views/$(1)/ddm.gds build/views/$(1)/ddm.lef build/views/$(1)/ddm.v $(foreach corner,$(VIEWS_CORNERS),build/views/$(1)/ddm_$(corner).lib build/views/$(1)/work/session_$(corner).txt build/views/$(1)/ddm_$(corner).spef) $(foreach mode,$(VIEWS_MODES),build/views/$(1)/ddm_$(mode).sdc) $(VIEWS_CHECK_SCRIPTS) $(VIEWS_CONFIG_$(1)) $(call views_design,$(1)) $(RTL_FILES) $(call views_layout,$(1))/final.def
 	@echo "== views $(1): checks"
 	@if $(views_tools) DDM_PRODUCT=$(call views_product,$(1)) tclsh flow/views_check.tcl $(1) build/views/$(1) $$@.tmp > build/views/$(1)/logs/checks.log 2>&1; then \
 	  mv $$@.tmp $$@; grep -E '^(PASS|FAIL|VIEWS)' $$@; \

@@ -17,14 +17,11 @@ clk_period = "8.4268"
 synth = "build/ddm/1_synth.v"
 
 # The committed hand-off views of the revision against the ones that make views has just
-# built from its layout (views/README.rst); GDS and SPEF by their sha256 in sha256.txt.
+# built from its layout (views/README.rst); GDS, netlist and SPEF by their sha256 in
+# sha256.txt.
 [[rebuilt]]
 committed = "views/base/ddm.lef"
 built = "build/views/base/ddm.lef"
-
-[[rebuilt]]
-committed = "views/base/ddm.v"
-built = "build/views/base/ddm.v"
 
 [[rebuilt]]
 committed = "views/base/ddm_slow_1p08V_125C.lib"

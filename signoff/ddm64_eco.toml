@@ -36,15 +36,12 @@ max = 4.0
 workload = "test=l64_workload +period_ns=8.1459"
 
 # The committed hand-off views of the revision against the ones that make views has just
-# built from its layout (views/README.rst); GDS and SPEF by their sha256 in sha256.txt.
+# built from its layout (views/README.rst); GDS, netlist and SPEF by their sha256 in
+# sha256.txt.
 
 [[rebuilt]]
 committed = "views/ddm64_eco/ddm.lef"
 built = "build/views/ddm64_eco/ddm.lef"
-
-[[rebuilt]]
-committed = "views/ddm64_eco/ddm.v"
-built = "build/views/ddm64_eco/ddm.v"
 
 [[rebuilt]]
 committed = "views/ddm64_eco/ddm_slow_1p08V_125C.lib"

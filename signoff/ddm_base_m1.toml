@@ -27,14 +27,11 @@ start = "build/ddm/base/final.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
 
 # The committed hand-off views of the revision against the ones that make views has just
-# built from its layout (views/README.rst); GDS and SPEF by their sha256 in sha256.txt.
+# built from its layout (views/README.rst); GDS, netlist and SPEF by their sha256 in
+# sha256.txt.
 [[rebuilt]]
 committed = "views/base_m1/ddm.lef"
 built = "build/views/base_m1/ddm.lef"
-
-[[rebuilt]]
-committed = "views/base_m1/ddm.v"
-built = "build/views/base_m1/ddm.v"
 
 [[rebuilt]]
 committed = "views/base_m1/ddm_slow_1p08V_125C.lib"

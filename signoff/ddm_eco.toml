@@ -36,14 +36,11 @@ max = 4.0
 workload = "test=workload +period_ns=8.1459"
 
 # The committed hand-off views of the revision against the ones that make views has just
-# built from its layout (views/README.rst); GDS and SPEF by their sha256 in sha256.txt.
+# built from its layout (views/README.rst); GDS, netlist and SPEF by their sha256 in
+# sha256.txt.
 [[rebuilt]]
 committed = "views/eco/ddm.lef"
 built = "build/views/eco/ddm.lef"
-
-[[rebuilt]]
-committed = "views/eco/ddm.v"
-built = "build/views/eco/ddm.v"
 
 [[rebuilt]]
 committed = "views/eco/ddm_slow_1p08V_125C.lib"

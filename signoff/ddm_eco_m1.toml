@@ -32,14 +32,11 @@ keep = ["base_layers", "pins", "outline", "clock_tree"]
 workload = "test=workload +period_ns=8.1459"
 
 # The committed hand-off views of the revision against the ones that make views has just
-# built from its layout (views/README.rst); GDS and SPEF by their sha256 in sha256.txt.
+# built from its layout (views/README.rst); GDS, netlist and SPEF by their sha256 in
+# sha256.txt.
 [[rebuilt]]
 committed = "views/eco_m1/ddm.lef"
 built = "build/views/eco_m1/ddm.lef"
-
-[[rebuilt]]
-committed = "views/eco_m1/ddm.v"
-built = "build/views/eco_m1/ddm.v"
 
 [[rebuilt]]
 committed = "views/eco_m1/ddm_slow_1p08V_125C.lib"

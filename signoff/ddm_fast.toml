@@ -37,14 +37,11 @@ max = 4.0
 workload = "test=workload +period_ns=7.6368"
 
 # The committed hand-off views of the revision against the ones that make views has just
-# built from its layout (views/README.rst); GDS and SPEF by their sha256 in sha256.txt.
+# built from its layout (views/README.rst); GDS, netlist and SPEF by their sha256 in
+# sha256.txt.
 [[rebuilt]]
 committed = "views/fast/ddm.lef"
 built = "build/views/fast/ddm.lef"
-
-[[rebuilt]]
-committed = "views/fast/ddm.v"
-built = "build/views/fast/ddm.v"
 
 [[rebuilt]]
 committed = "views/fast/ddm_slow_1p08V_125C.lib"
