@@ -2,9 +2,9 @@
 .. runs/records/ddm64_signoff.rst: first whole sign-offs of the derivative
 .. ---------------------------------------------------------------------------
 
-===============================================
+================================================
 Run record: whole sign-offs of ddm64 with record
-===============================================
+================================================
 
 1. Runs
 =======

@@ -38,21 +38,21 @@ own checks                  the targets of doc/signoff.rst, section 4, on the sa
 
 The same 13 spare cells in all three revisions (m1_spares.txt of each):
 
-=========  ==========================================  =======================================
-group      cells and pins                               function
-=========  ==========================================  =======================================
-44 (pclk)  ``spare_44_ff`` D; ``spare_44_mux`` A0 = its  IE_BINSAT: held unless an accepted
-           Q, A1 = ``pwdata[12]`` (net7651, after the   CTRL write (``wr_ctrl``,
-           input and hold buffers), S = ``u_apb._0251_`` ``u_apb._0251_``) loads
-                                                        ``pwdata[12]``
-44 (pclk)  ``spare_44_aoi`` (sticky[4], IE_BINSAT,      ``irq_q`` D = D_old | (BIN_SAT and
-           D_old), ``spare_44_inv1``                    IE_BINSAT)
-34 (clk)   ``spare_34_nand1``, ``nor1``, ``aoi``,       ``prdata_q[12]`` D = D_old | (CTRL
-           ``inv1``                                     read and IE_BINSAT)
-43 (pclk)  ``spare_43_nor1``, ``aoi``, ``inv1``         ``prdata_q[1]`` D = D_old | ID read
-33 (clk)   ``spare_33_inv1``, ``aoi``                   ``prdata_q[0]`` D = D_old and not ID
-                                                        read
-=========  ==========================================  =======================================
+=========  =============================================  ====================================
+group      cells and pins                                 function
+=========  =============================================  ====================================
+44 (pclk)  ``spare_44_ff`` D; ``spare_44_mux`` A0 = its   IE_BINSAT: held unless an accepted
+           Q, A1 = ``pwdata[12]`` (net7651, after the     CTRL write (``wr_ctrl``,
+           input and hold buffers), S = ``u_apb._0251_``  ``u_apb._0251_``) loads
+                                                          ``pwdata[12]``
+44 (pclk)  ``spare_44_aoi`` (sticky[4], IE_BINSAT,        ``irq_q`` D = D_old | (BIN_SAT and
+           D_old), ``spare_44_inv1``                      IE_BINSAT)
+34 (clk)   ``spare_34_nand1``, ``nor1``, ``aoi``,         ``prdata_q[12]`` D = D_old | (CTRL
+           ``inv1``                                       read and IE_BINSAT)
+43 (pclk)  ``spare_43_nor1``, ``aoi``, ``inv1``           ``prdata_q[1]`` D = D_old | ID read
+33 (clk)   ``spare_33_inv1``, ``aoi``                     ``prdata_q[0]`` D = D_old and not ID
+                                                          read
+=========  =============================================  ====================================
 
 26 nets routed again by the change (sign-off's frozen check counts 35 nets with other
 wires), 5,650 um of wire added, no routing marker, wiring fault or antenna violation, no
