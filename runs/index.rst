@@ -336,6 +336,16 @@ The rows are in the order of the runs.
      - 857,092 to 857,152 (ddm); 998,260 (ddm64)
      - 5c414b2
      - SIGNOFF PASS for all eight; 90 of 90 results in 123 minutes
+   * - records/signoff_release_4_0.rst
+     - ``make signoff RELEASE=1`` of release 4.0 on a clean clone: eight whole sign-offs with the release bars, views checks, own checks and negative tests
+     - +0.902 (base, base_m1), +0.621 (eco, eco_m1), +0.315 (fast, fast_m1), +0.482 (ddm64_base), +0.201 (ddm64_eco)
+     - 0.000
+     - +0.047 (first stepping), +0.0145 (m1), +0.048 (ddm64)
+     - 0
+     - 0
+     - 857,092 to 857,152 (ddm); 998,260 (ddm64)
+     - b30ba9c
+     - release 4.0: SIGNOFF PASS for all eight; 93 of 93 results in 114 minutes
 
 4. Records
 ==========
@@ -367,3 +377,4 @@ The records of the rows above, in the same order:
 * runs/records/ddm64_base.rst
 * runs/records/ddm64_signoff.rst
 * runs/records/signoff_eight.rst
+* runs/records/signoff_release_4_0.rst
