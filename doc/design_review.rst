@@ -393,3 +393,73 @@ Checked and held on reading: the corner-turn and bin address maps reach lag 63 a
 largest 64-lag case fits the bench's arrays; the drain of about 2,100 cycles against the
 limit of 2,150; an outline near 2,109 x 1,513 um and about 50,800 placed cells against
 the ceiling of 64,000.
+
+8. Findings for release 4.0
+===========================
+
+A reading of commit ce29d0e, the derivative's first signed-off state, looked at what a
+release of both products needs beyond the layouts: the locked limits, the committed
+views, CI, the kit paths, the README and the errata. Its findings are in the lock, the
+views, CI, the flow's configuration and the documents; the last row was found while
+the layouts were rebuilt for it. No layout changes in the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - id
+     - failing case
+     - grade
+     - fix
+     - test or run that covers it
+   * - DR-26
+     - The derivative's die area was fixed in ``flow/config.tcl`` but bounded by no
+       locked limit, so a later outline could grow unseen.
+     - medium
+     - The lock holds ``die_area_um2`` at most 3,190,000 um2 as a goal of ``ddm64``;
+       the copy is taken in.
+     - sign-off's lock and goals items in ddm64-base and ddm64-eco of the release run.
+   * - DR-27
+     - views/ held eight routed netlists (about 69 MB of 84 MB), against the
+       requirements' list of what is not committed.
+     - medium
+     - The netlist is built by ``make views`` and stands in ``sha256.txt`` beside the
+       GDS and SPEF sums; the views' ``sums`` check holds that file to the built files.
+     - sign-off's rebuilt check in all eight revisions; views negative cases
+       ``netlist_changed`` and ``sums_no_netlist``.
+   * - DR-28
+     - CI linked build/ to one fixed folder, so a second run started from the first
+       one's results, and a failed package install was ignored.
+     - medium
+     - Each CI run builds in a new empty folder under /var/cache; an install that fails
+       fails the run.
+     - a clean dry run of ``.ci/run`` with an empty HOME; a run with an install that
+       fails exits with its status.
+   * - DR-29
+     - ``flow/config.tcl`` named the kit's and the flow platforms' folders literally,
+       while the bench and sign-off took ``PDK_ROOT`` and ``FLOW_HOME``; the committed
+       sign-off excerpts and reset reports named folders of one machine.
+     - low
+     - The flow takes both from the environment with the same defaults; the excerpts
+       and the reset reports name files relative to the project.
+     - all eight layouts rebuilt with the same GDS sha256; synthesis and floorplan
+       with the kit behind other paths gave the same netlist and DEF; a model test of
+       the excerpt's paths.
+   * - DR-30
+     - The two defects of the frozen RTL found by the derivative's bench work stood in
+       the interface alone, not as errata for the chip's integrator.
+     - medium
+     - doc/integration.rst, section 14, gives errata E1 and E2 with condition, what the
+       ports and the map show, how software recognizes each and what it does.
+     - none: no RTL change in the release; the bench keeps its stalls away from E1's
+       phase, and the reset length check holds the block to E2's recovery times.
+   * - DR-31
+     - A rerun ECO round, m1 change or trial deleted its downstream results
+       (equivalence, round sign-off, stream) while make had already read their dates,
+       so a round whose output did not change left its sign-off without an
+       equivalence result ("input round1.equiv is missing").
+     - low
+     - The rules leave the downstream results in place; their content stamps decide
+       whether they run again.
+     - ``make PRODUCT=ddm64 build/ddm64/eco/final.gds`` after the flow's configuration
+       changed: the round, its equivalence and sign-off ran and the GDS kept its sum.

@@ -29,6 +29,13 @@ release 2.0, gives the fast revision a second round (:doc:`eco`, section 7.7: se
 +0.315 ns at 7.6368 ns, its views renewed) and adds the three m1 revisions of section
 12; the figures of fast's round 2 and of the m1 revisions come from that run.
 
+Release 4.0 (``make signoff RELEASE=1`` on a clean checkout of commit b30ba9c;
+runs/records/signoff_release_4_0.rst) keeps every layout and view of release 3.0 and the
+derivative's of section 13, and adds the derivative to the release. Its views no longer
+commit the routed netlist (section 11.5), and section 14 gives the errata of every
+released revision. doc/release.rst gives the figures of all eight revisions from the
+release 4.0 run.
+
 The second base replaces the first base of releases 1.0 and 1.1 (commits 7d02e77 and
 e6f63b4, runs/records/signoff_release.rst and runs/records/signoff_release_1_1.rst). It
 keeps the die, the pins, the macros, the supply grid and the SDC, and adds 45 groups of
@@ -862,7 +869,9 @@ gave VIEWS PASS with 24 checks, and both negative targets passed all 20 cases
 names the mismatch (``ddm.lef is 2109.12 by 1512.00 um, the die of
 build/ddm/base/final.def 2033.28 by 1459.08 um``), and the LEF checks that read the die
 fail with it. The larger die leaves TopMetal1 open beyond the obstruction, so there
-OpenROAD's trial also routes across the block.
+OpenROAD's trial also routes across the block. In the release 4.0 run (commit b30ba9c)
+each revision's check gave VIEWS PASS with 25 checks, the ``sums`` check added, and both
+negative targets passed all 22 cases.
 
 11.5 Committed views
 --------------------
