@@ -21,7 +21,8 @@ the corner-turn SRAMs on the south and north edges, the bin SRAMs on the east ed
 Every figure comes from the release 4.0 run: `make signoff RELEASE=1` on a clean clone
 of commit b30ba9c, 93 of 93 results passed in 114 minutes,
 SIGNOFF PASS in all eight revisions with the release bars (runs/signoff_summary.txt,
-runs/signoff_REV.txt, doc/release.rst). Slack is at the slow corner with OCV, hold at
+runs/signoff_REV.txt, doc/release.rst); later commits change only documents and run
+records. Slack is at the slow corner with OCV, hold at
 the worst corner; "own" marks the project's own checks, the rest is sign-off's.
 
 `ddm`, 48 lags: die 2033.28 x 1459.08 um, 54.21 % starting utilization.
