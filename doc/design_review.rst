@@ -463,3 +463,71 @@ the layouts were rebuilt for it. No layout changes in the release.
        whether they run again.
      - ``make PRODUCT=ddm64 build/ddm64/eco/final.gds`` after the flow's configuration
        changed: the round, its equivalence and sign-off ran and the GDS kept its sum.
+
+9. Findings on stepping m2
+==========================
+
+A reading of the stepping's plan against the requirements and the released design (the
+APB, crossing, synchronizer and corner-turn RTL, the interface's sections on
+abandonment, registers and resets, the errata, the spare inventory and the sign-off
+configurations) gave the findings below. Each fix stands in the stepping as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - id
+     - failing case
+     - grade
+     - fix
+     - test or run that covers it
+   * - DR-32
+     - A wait-state window after ``presetn`` needs two ``pclk`` state bits on the
+       ``pclk`` reset tree, and ``ddm``'s m1 databases hold one free ``pclk`` spare
+       flip-flop (``spare_43_ff``).
+     - serious
+     - No wait states: E2's fix is made of gates alone (refusal by ``pslverr``), and
+       RUNNING's two-edge rebuild after ``presetn`` is a stated limit
+       (doc/interface.rst, section 9.2, limit 1).
+     - the m1 to m2 netlist difference counted by class and domain (doc/plan.rst,
+       section 15.2); a STATUS read set up at each edge after ``presetn`` rises in the
+       reset length check of both m2 products.
+   * - DR-33
+     - A START or STOP in flight when ``rst_n`` falls is lost, since ``clk_up`` reads 1
+       for two more ``pclk`` edges; no metal change can close it.
+     - serious
+     - The specification bounds it in ``pclk`` edges with what software checks
+       (doc/interface.rst, section 9.2, limit 2), and the open items list it.
+     - the reset length check with START and STOP ending in every cycle from three
+       before ``rst_n`` falls to the end of its recovery, on both m2 products.
+   * - DR-34
+     - A sign-off ``[[allow]]`` entry that m2 leaves matching nothing fails the
+       structure check of every m2 revision, and an included file cannot be
+       overridden.
+     - serious
+     - ``pready`` stays tied to 1, so its entry still matches; every entry of
+       ``signoff/common.toml`` was checked against the m2 netlists, and one that m2
+       left idle would move into the configurations that need it.
+     - ``signoff validate`` on all thirteen configurations; the structure check in the
+       whole sign-off of every revision of the release run.
+   * - DR-35
+     - Holding ``pready`` low while ``presetn`` is low would hang the system bus where
+       software drives ``presetn`` from a register bit, and other slaves behind the
+       bridge with it.
+     - serious
+     - ``pready`` stays 1; a transfer whose setup phase falls while the register block
+       is in reset completes with ``pslverr`` 1 and no effect.
+     - a reset length case holding ``presetn`` low for more than 1 us with a transfer
+       started inside it, completing with ``pslverr`` 1, on both m2 products.
+   * - DR-36
+     - The corner-turn read runs one word ahead of the feed, so a fix keyed on the read
+       position (split = read lag - 1) gives lag 63 at lag 0 in a 6-bit field, and
+       cases on a lag's second word test nothing new.
+     - serious
+     - The split lag follows the feed (doc/interface.rst, section 9.1): the read lag
+       less one only from the read of a lag's word 15 to the slot that takes it, and
+       never at lag 0.
+     - bench runs of both m2 design files with abandonments during lag 0's prefetch,
+       on the slot cycle of word 15, on the cycle after it, mid-lag and in the last
+       lag, for a period's first and a later integration, each map bit-exact with the
+       model.

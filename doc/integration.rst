@@ -1048,12 +1048,21 @@ than one map, software sets SUBLEN to 133 or more. The recovery times after each
 14. Errata
 ==========
 
-Two defects of the RTL stand in every released revision: ``ddm``'s base, eco, fast,
-base_m1, eco_m1 and fast_m1, and ``ddm64``'s base and eco. The RTL of these revisions is
-frozen, so release 4.0 does not fix them; a fix changes the RTL and so needs new
-netlists and layouts for every revision, in a later stepping. The table below lists them;
-sections 14.1 and 14.2 give, for each, the condition, what is seen at the ports and in
-the map, how software recognizes it and what software does about it.
+Two defects of the RTL stand in the revisions of the first stepping and of stepping m1:
+``ddm``'s base, eco, fast, base_m1, eco_m1 and fast_m1, and ``ddm64``'s base and eco.
+Stepping m2 fixes both in the metal layers (``ddm``'s base_m2, eco_m2 and fast_m2,
+``ddm64``'s base_m2 and eco_m2; :doc:`interface`, section 9), and a new chip takes an m2
+revision. The table below lists the errata; sections 14.1 and 14.2 give, for each, the
+condition, what is seen at the ports and in the map, how software recognizes it and what
+software does about it, and section 14.3 gives the limits that stepping m2 keeps.
+
+Software tells the stepping from ID bits 7:0: 0x01 (first stepping) and 0x02 (m1) carry
+E1 and E2, 0x03 (m2) carries neither. Bits 15:8 give the lag count (0x30 or 0x40), so
+0xDD4D3003 is ``ddm`` in stepping m2 and 0xDD4D4003 is ``ddm64`` in stepping m2. Note that
+E2's workaround (section 14.2) polls ID right after ``presetn``; in stepping m2 those
+early reads complete with PSLVERR, which a bridge may turn into a bus error. Software
+for stepping m2 therefore waits three ``pclk`` cycles after ``presetn`` rises before its
+first access, or takes the error and reads again.
 
 ======  ==============================================  ===========================================
 number  erratum                                         where the interface states it
@@ -1144,3 +1153,22 @@ system's reset controller holds software off for at least five ``pclk`` cycles (
 :doc:`interface`, section 6.1, and one for the synchronizer's window); where it cannot,
 software checks each START by STATUS as above and writes it again. Shadow registers
 written before the ID read is served are written again before APPLY.
+
+14.3 Limits that stepping m2 keeps
+----------------------------------
+
+The ``pclk`` side sees the ``clk`` domain only through two-stage synchronizers, so two
+limits remain in stepping m2 (:doc:`interface`, section 9.2). They concern transfers
+within a few ``pclk`` cycles of a reset, and neither hangs the bus or returns PSLVERR 0
+for a transfer that had no effect, except the lost command of limit 2.
+
+======  ==============================================  ===============================================
+limit   bound, in ``pclk`` edges                        what software does
+======  ==============================================  ===============================================
+1       a STATUS read that ends at edge 4 or 5 after    reads STATUS at edge 6 or later after
+        ``presetn`` rises reads RUNNING 0               ``presetn``, or after one served ID read
+2       a START or STOP that ends at edge 1 or 2 after  reads STATUS after the recovery of the ``clk``
+        ``rst_n`` falls, or is in flight then, is       reset; CMD_PENDING 0 with RUNNING 0 after a
+        cleared by that reset                           START means that it was lost, and the START is
+                                                        written again
+======  ==============================================  ===============================================

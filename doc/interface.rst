@@ -150,8 +150,9 @@ first or second word), the lag before the split lag is still counted among the l
 with the integration, but its last one or two corner-turn words enter the FFT as zeros.
 That lag then matches neither the map with the integration nor the map without it. The
 rest of the frame is as the table gives, with bit 32. The case needs a stall beyond
-the allowed slack; it stays open, since the RTL is frozen. It is erratum E1 of every
-released revision (doc/integration.rst, section 14.1).
+the allowed slack. It is erratum E1 of the revisions of the base and m1 steppings and of
+``ddm64``'s base and eco (doc/integration.rst, section 14.1). Stepping m2 takes the
+split lag from the FFT's feed and has no such lag (section 9).
 
 4. Registers
 ============
@@ -163,13 +164,14 @@ registers at word offsets. Writes take effect at the end of the access phase.
 offset  name           access  reset      fields
 ======  =============  ======  =========  =========================================
 0x000   ID             RO      see text   31:16 0xDD4D; 15:8 LAGS; 7:0 version: 0x01 in
-                                          base, eco and fast, 0x02 in stepping m1
+                                          base, eco and fast, 0x02 in stepping m1,
+                                          0x03 in stepping m2
 0x004   CTRL           RW/W1   0          0 START (write 1; reads 0); 1 STOP (write 1;
                                           reads 0); 2 APPLY (write 1; reads 0);
                                           8 IE_MAP, 9 IE_OVERRUN, 10 IE_SAT, 11 IE_IDLE
                                           (interrupt enables, RW); 12 IE_BINSAT (RW) in
-                                          stepping m1 only, unused (reads 0) in base,
-                                          eco and fast (section 7)
+                                          steppings m1 and m2, unused (reads 0) in
+                                          base, eco and fast (section 7)
 0x008   STATUS         RO/W1C  0          0 RUNNING (RO); 1 APPLY_PENDING (RO); 2 CMD_PENDING
                                           (RO); 8 MAP_DONE, 9 OVERRUN, 10 ACC_SAT, 11 FFT_SAT,
                                           12 BIN_SAT, 13 IDLE_DONE (sticky, write 1 to clear)
@@ -199,7 +201,10 @@ no effect at all):
 * a write to ID or APPLIED_SEQ;
 * a write to SUBLEN outside 128 to 4,096; a write of 0 to NINT;
 * a write to CTRL with START or STOP set while CMD_PENDING is 1, or with APPLY set while
-  APPLY_PENDING is 1, or with START and STOP both set.
+  APPLY_PENDING is 1, or with START and STOP both set;
+* in stepping m2 only: any access whose setup phase falls while the register block is
+  held by its reset, and a write to CTRL with START or STOP set while the ``clk``
+  domain is in reset or recovering from it (section 9).
 
 Configuration bundle. CFG_SEQ, NCO_FREQ, NCO_PHASE, SUBLEN, NINT and PSHIFT are shadows:
 writing them changes nothing in the running block. CTRL.APPLY copies the six shadows
@@ -318,9 +323,11 @@ after the rise of      request                       served if it ends   if it e
 
 So the first transfer that is served after ``presetn`` has its setup phase in the cycle
 that ends at edge 3. The transfers that complete unserved, and the commands dropped, are
-erratum E2 of every released revision (doc/integration.rst, section 14.2), against the
-requirement that no port accepts a transfer while the logic behind it is in reset. When both resets rise, each row counts from its own reset's rise,
-and the later bound holds. A reset that rises within the setup and hold window of a
+erratum E2 of the revisions of the base and m1 steppings and of ``ddm64``'s base and eco
+(doc/integration.rst, section 14.2), against the requirement that no port accepts a
+transfer while the logic behind it is in reset. Stepping m2 refuses them with PSLVERR
+(section 9.2). When both resets rise, each row counts from its own reset's rise, and the
+later bound holds. A reset that rises within the setup and hold window of a
 clock edge can be taken one cycle later by its synchronizer, and every count in the
 table can then grow by one edge: software that waits one ``pclk`` cycle more than the
 table gives covers that case.
@@ -456,3 +463,118 @@ map M + 1           sent with bit 32; the lags from a split     sent, exact
                     lag near 63 on lack its integration
 OVERRUN events      two                                         one
 ==================  ==========================================  ==========================================
+
+9. Stepping m2
+==============
+
+Stepping m2 fixes errata E1 and E2 (doc/integration.rst, section 14) in the metal layers
+of ``ddm``'s m1 revisions and of ``ddm64``'s base and eco. In the RTL the define
+``DDM_M2`` selects it and implies ``DDM_M1`` (``design_m2.json``, and
+``design_ddm64_m2.json`` with ``DDM_LAGS64``). Its function is that of stepping m1
+(section 7) with the differences of sections 9.1 to 9.3. The ports and their timing, the
+clocks, the modes, the budgets, the map's format and the stream are unchanged.
+
+9.1 Split lag of an abandoned drain
+-----------------------------------
+
+The drain feeds the FFT one lag at a time, 32 sub-block values a lag, taken as 16
+corner-turn words of two values each. On an abandoned drain (section 3, rule 1) the
+split lag is the first lag whose 32 values had not all entered the FFT when the
+abandonment fell. Every lag before the split lag holds the integration whole, every lag
+from it on lacks it, and no lag holds a cut series, so the table of section 3 holds
+without its caveat.
+
+The corner-turn read runs one word ahead of the feed. The split lag follows the feed,
+not the read, as the table below gives for an abandonment in each part of the drain.
+
+==========================================================  ==============================
+abandonment falls                                           split lag
+==========================================================  ==============================
+during lag 0's prefetch, before the feed takes lag 0's      0 (no lag holds the
+word 0                                                      integration)
+while lag k is fed, up to and including the cycle in        k
+which the feed takes its word 15 (the read has then
+moved to lag k + 1 already)
+after the feed has taken lag k's word 15 and before it      k + 1
+takes word 0 of lag k + 1
+after the read of the last lag's word 15                    none: the drain has read the
+                                                            whole bank and is not abandoned
+==========================================================  ==============================
+
+9.2 APB transfers around the resets
+-----------------------------------
+
+``pready`` stays 1, so no reset can hold the bus. No transfer completes with ``pslverr``
+0 unless it is served:
+
+* A transfer whose setup phase falls while the register block is held by its reset
+  (``presetn`` low, and until its synchronizer releases at ``pclk`` edge 2 after the
+  rise) completes with ``pslverr`` 1 and has no effect. A read returns 0. This holds
+  however long ``presetn`` stays low.
+* A CTRL write with START or STOP while the ``pclk`` side's copy of the ``clk`` domain's
+  reset (``clk_up``) is 0 completes with ``pslverr`` 1 and has no effect at all, as a
+  write refused for CMD_PENDING (section 4): the enables and APPLY are not written
+  either. ``clk_up`` is 0 from the second ``pclk`` edge after ``rst_n`` falls until the
+  ``clk`` domain's release has crossed, and after ``presetn`` until the copy is rebuilt.
+  Software writes the command again.
+* APPLY keeps the rule of section 6.1: the applied set is sent again after a ``clk``
+  reset.
+
+Edge n is counted as in section 6.1. The table below gives the outcome of each request
+in stepping m2 after each reset rises.
+
+=====================  ============================  ==================  ==========================================
+after the rise of      request                       served if it ends   if it ends earlier
+                                                     at edge
+=====================  ============================  ==================  ==========================================
+``presetn``            any APB transfer              4 or later          ``pslverr`` 1, no effect, a read returns 0
+``presetn``            CTRL write with START or      5 or later          ``pslverr`` 1 and no effect at edge 4
+                       STOP
+``presetn``            STATUS read, bit RUNNING      6 or later          served, but RUNNING reads 0 at edges 4
+                                                                         and 5 (limit 1)
+``rst_n``              CTRL write with START or      4 or later          ``pslverr`` 1 and no effect at edges 1
+                       STOP                                              and 2, and at edge 3 when the ``clk``
+                                                                         domain's synchronizer releases after
+                                                                         edge 1
+=====================  ============================  ==================  ==========================================
+
+While ``rst_n`` is low, a CTRL write with START or STOP that ends at edge 3 after its fall
+or later is refused with ``pslverr`` 1. Every other transfer is served while ``rst_n``
+alone is low. A reset edge within the setup and hold window of a ``pclk`` edge can add
+one edge to each count, as section 6.1 gives.
+
+Two limits remain, because the ``pclk`` side sees the ``clk`` domain only through
+two-stage synchronizers.
+
+======  =========================================================  ==================================================
+limit   case                                                       what software checks
+======  =========================================================  ==================================================
+1       RUNNING's copy is rebuilt in the two ``pclk`` edges after  After ``presetn`` it reads STATUS no earlier than
+        the register block's release: a STATUS read that ends at   edge 6, or reads it twice. A served ID read (edge 4
+        edge 4 or 5 after ``presetn`` rises reads RUNNING 0, also  or later) followed by any other transfer already
+        while the block runs.                                      ends at edge 6 or later.
+2       A START or STOP that ends at edge 1 or 2 after ``rst_n``   After it resets the ``clk`` domain, software reads
+        falls is accepted with ``pslverr`` 0, and a command in     STATUS once the recovery of section 6.1 is over.
+        flight then is lost: the reset clears it. CMD_PENDING      CMD_PENDING 0 with RUNNING 0 after a START means
+        reads 1 and returns to 0 by edge 3, and the run neither    that the START was lost, and software writes it
+        starts nor stops.                                          again.
+======  =========================================================  ==================================================
+
+Both limits stay open in stepping m2 (:doc:`release`, section 8).
+
+9.3 ID and the steppings by revision
+------------------------------------
+
+ID bits 7:0 read 0x03 in stepping m2: 0xDD4D3003 in ``ddm``, 0xDD4D4003 in ``ddm64``.
+CTRL bit 12 (IE_BINSAT) and ``irq`` are as in stepping m1. The table gives the steppings
+of every revision.
+
+===========================================  ==========  ===========  =========================
+revision                                     stepping    ID           errata
+===========================================  ==========  ===========  =========================
+``ddm`` base, eco, fast                      base        0xDD4D3001   E1, E2
+``ddm`` base_m1, eco_m1, fast_m1             m1          0xDD4D3002   E1, E2
+``ddm`` base_m2, eco_m2, fast_m2             m2          0xDD4D3003   none
+``ddm64`` base, eco                          m1          0xDD4D4002   E1, E2
+``ddm64`` base_m2, eco_m2                    m2          0xDD4D4003   none
+===========================================  ==========  ===========  =========================
