@@ -149,6 +149,9 @@ module ddm #(
   wire        apply_pending;
   wire [5:0]  ev_set;
   wire        running_s;
+`ifdef DDM_M2
+  wire        clk_up_s;
+`endif
 
   // macro ports
   wire        ct0_men;
@@ -539,6 +542,9 @@ module ddm #(
     .cmd_pending   (cmd_pending),
     .apply_pending (apply_pending),
     .ev_set        (ev_set),
+`ifdef DDM_M2
+    .clk_up        (clk_up_s),
+`endif
     .running_s     (running_s)
   );
 
@@ -558,6 +564,9 @@ module ddm #(
     .apply_pending (apply_pending),
     .ev_set        (ev_set),
     .running_s     (running_s),
+`ifdef DDM_M2
+    .clk_up_s      (clk_up_s),
+`endif
     .clk           (clk),
     .rst_clk_n     (rst_clk_n),
     .cmd_start     (cmd_start),

@@ -1,6 +1,13 @@
 // ----------------------------------------------------------------------------
 // rtl/ddm_apb.v: APB register file and interrupt
 // ----------------------------------------------------------------------------
+// Stepping m2 (define DDM_M2) implies stepping m1's function (doc/interface.rst,
+// section 7).
+`ifdef DDM_M2
+`ifndef DDM_M1
+`define DDM_M1
+`endif
+`endif
 module ddm_apb #(
   parameter LAGS = 64
 ) (
@@ -31,6 +38,9 @@ module ddm_apb #(
   input  wire        cmd_pending,
   input  wire        apply_pending,
   input  wire [5:0]  ev_set,
+`ifdef DDM_M2
+  input  wire        clk_up,
+`endif
   input  wire        running_s
 );
 
@@ -48,8 +58,11 @@ module ddm_apb #(
 
   localparam [7:0] LAGS_BYTE = LAGS;
   // Version byte of ID: 0x01 for the first stepping, 0x02 for stepping m1
-  // (define DDM_M1; doc/interface.rst, section 7).
-`ifdef DDM_M1
+  // (define DDM_M1), 0x03 for stepping m2 (define DDM_M2; doc/interface.rst,
+  // section 7).
+`ifdef DDM_M2
+  localparam [7:0] VERSION = 8'h03;
+`elsif DDM_M1
   localparam [7:0] VERSION = 8'h02;
 `else
   localparam [7:0] VERSION = 8'h01;
@@ -118,8 +131,17 @@ module ddm_apb #(
   wire wr_nint;
   wire wr_pshift;
 
+`ifdef DDM_M2
+  // Stepping m2 (erratum E2): a START or STOP is refused while the clk domain is
+  // held by its reset or its copy clk_up is not yet rebuilt, and an access phase
+  // whose setup phase fell while this block was held by its reset (acc_q 0)
+  // completes with PSLVERR and no effect (doc/interface.rst, section 6.1).
+  assign err = err_q | (want_cmd_q & (cmd_pending | ~clk_up)) | (want_apply_q & apply_pending);
+  assign pslverr = (acc_q & err) | (psel & penable & ~acc_q);
+`else
   assign err = err_q | (want_cmd_q & cmd_pending) | (want_apply_q & apply_pending);
   assign pslverr = acc_q & err;
+`endif
   assign pready = 1'b1;
   assign wr_ok = acc_q & wr_q & psel & penable & ~err;
   assign wr_ctrl = wr_ok & (idx_q == R_CTRL);

@@ -18,6 +18,9 @@ module ddm_cdc (
   output wire        apply_pending,
   output wire [5:0]  ev_set,
   output wire        running_s,
+`ifdef DDM_M2
+  output wire        clk_up_s,
+`endif
   // clk side
   input  wire        clk,
   input  wire        rst_clk_n,
@@ -59,6 +62,12 @@ module ddm_cdc (
     .d     (rst_clk_n),
     .q     (clk_up)
   );
+`ifdef DDM_M2
+
+  // The pclk side's copy of the clk domain's reset, for the APB's refusal of
+  // START and STOP (stepping m2)
+  assign clk_up_s = clk_up;
+`endif
 
   // commands, pclk to clk
   wire       cmd_send;

@@ -127,6 +127,14 @@ module ddm_ctm #(
   wire [1:0] rd_macro = {job_bank, lag_rd[5]};
   wire       rd_last = (lag_rd == LAST_LAG) & (j_rd == 4'd15);
   wire       slot_hi = new_frame ? lag_fd[5] : fr_hi;
+`ifdef DDM_M2
+
+  // Split lag from the feed (stepping m2, erratum E1). The read runs one word ahead,
+  // so from the read of a lag's word 15 to the slot that takes it (j_rd 0 past lag 0)
+  // the lag still being fed is lag_rd - 1.
+  wire       ab_back = (j_rd == 4'd0) & (lag_rd != 6'd0);
+  wire [5:0] ab_split = lag_rd - {5'd0, ab_back};
+`endif
 
   assign drain_idle = ~job_active & (init_cnt == 3'd0);
 
@@ -171,7 +179,11 @@ module ddm_ctm #(
         end
         if (abandon_now) begin
           ab_valid <= 1'b1;
+`ifdef DDM_M2
+          ab_lag <= ab_split;
+`else
           ab_lag <= lag_rd;
+`endif
           rd_done <= 1'b1;
         end else if (rd_any) begin
           j_rd <= j_rd + 4'd1;
