@@ -915,3 +915,116 @@ The same flow scripts build the derivative when make is given the product:
 into ``runs/ddm64/``, and ``make PRODUCT=ddm64 eco`` runs the ECO rounds of ddm64_eco.
 The flow's settings that depend on the product (the outline above) stand in
 ``flow/config.tcl``.
+
+15. Stepping m2: errata E1 and E2 fixed by metal only
+======================================================
+
+Stepping m2 fixes errata E1 and E2 (doc/integration.rst, section 14) in the metal layers
+alone, on top of stepping m1's function, in both products (doc/interface.rst, section
+9). The eight released revisions stay as released and buildable, and m2 adds five.
+
+==============  ======================================  ==========  ====================================
+revision        start database                          ``clk``     sign-off configuration, name
+==============  ======================================  ==========  ====================================
+base_m2         ``build/ddm/base_m1/final.odb``         8.4268 ns   ``signoff/ddm_base_m2.toml``,
+                                                                    ``ddm-base-m2``
+eco_m2          ``build/ddm/eco_m1/final.odb``          8.1459 ns   ``signoff/ddm_eco_m2.toml``,
+                                                                    ``ddm-eco-m2``
+fast_m2         ``build/ddm/fast_m1/final.odb``         7.6368 ns   ``signoff/ddm_fast_m2.toml``,
+                                                                    ``ddm-fast-m2``
+ddm64_base_m2   ``build/ddm64/base/final.odb``          8.4268 ns   ``signoff/ddm64_base_m2.toml``,
+                                                                    ``ddm64-base-m2``
+ddm64_eco_m2    ``build/ddm64/eco/final.odb``           8.1459 ns   ``signoff/ddm64_eco_m2.toml``,
+                                                                    ``ddm64-eco-m2``
+==============  ======================================  ==========  ====================================
+
+15.1 RTL and reference netlists
+-------------------------------
+
+One define, ``DDM_M2``, selects the stepping and implies ``DDM_M1``. Its lines stand in
+``rtl/ddm_apb.v``, ``rtl/ddm_cdc.v``, ``rtl/ddm_ctm.v`` and ``rtl/ddm.v``, and the
+earlier steppings' lines stand unchanged in their ``else`` branches. Without it the RTL
+gives the three released netlists, each held to its release by its sha256: the first
+stepping's ``build/ddm/1_synth.v`` (release 2.0), the m1 reference
+``build/ddm_m1/1_synth.v`` (release 3.0) and the derivative's ``build/ddm64/1_synth.v``
+(release 4.0). With it, the same synthesis script and settings give the m2 reference
+netlists ``build/ddm_m2/1_synth.v`` (``design_m2.json``) and ``build/ddm64_m2/1_synth.v``
+(``design_ddm64_m2.json``, with ``DDM_LAGS64``). Each m2 design file names its bench
+runs (doc/verification.rst).
+
+15.2 Spare budget
+-----------------
+
+The fix is written for the spare cells that the start databases hold. The difference
+between the m1 and m2 reference netlists was found by simulating both
+(``flow/eco/m2_diff.tcl``, ``make m2-diff-REV``). No register is added or removed, so
+the change needs no flip-flop in either domain. These points change their function:
+
+==============================================  ========  =============================================
+point                                           domain    cause
+==============================================  ========  =============================================
+``pslverr`` (port)                              ``pclk``  E2: the term ``psel & penable & ~acc_q``
+every APB write enable (``wr_ok``, clock gates  ``pclk``  E2: ``err`` gains ``want_cmd_q & ~clk_up``
+of the shadows, CTRL enables, command request)
+``u_apb.prdata_q[0]``                           ``pclk``  ID version 0x03
+``u_ctm.ab_lag[5:0]``                           ``clk``   E1: ``lag_rd - ab_back``
+==============================================  ========  =============================================
+
+Resynthesized, the difference is 46 cells in ``ddm`` (17 on ``clk``, 27 on ``pclk``, 2
+at the port) and 47 in ``ddm64``. Mapped by hand onto the spare classes, with nets of
+equal function that the start already has taken where a query finds them, it needs the
+cells of the table below. The table sets that need against the free spares of the start
+databases, counted by the metal-only mode's rule. ``ddm``'s three m1 databases hold the
+same set, and ``ddm64``'s eco rounds changed no spare, so one column serves each
+product.
+
+==========  ===================  ==========================  ==========================
+class       needed, E1 / E2      free in ``ddm`` (clk,       free in ``ddm64`` (clk,
+                                 pclk)                       pclk)
+==========  ===================  ==========================  ==========================
+sdfrbp_1    0 / 0                40, 1 (``spare_43_ff``)     40, 3
+inv_2       3 / 2 to 4           84, 2                       90, 6
+nand2_1     6 / 1 to 2           85, 4                       90, 6
+nor2_1      9 / 0 to 1           85, 3                       90, 6
+a21oi_1     3 / 1 to 2           41, 0                       45, 3
+o21ai_1     3 / 0                43, 2                       45, 3
+mux2_1      1 / 0                43, 1                       45, 3
+buf_4       0 to 2 / 0           43, 2                       45, 3
+==========  ===================  ==========================  ==========================
+
+E2 is made of gates alone: two cells put ``cmd_pending | ~clk_up`` on the ``err`` gate's
+CMD_PENDING input, and two to four put the new term in front of the ``pslverr`` output.
+In ``ddm`` the ID version returns to the start's own ``prdata_q[0]`` net, which frees
+two of m1's cells; ``ddm64`` takes three cells for it. E1's six-bit conditional
+decrement takes 25 gates from the ``clk`` groups nearest ``u_ctm``'s ``ab_lag``
+registers, about five groups, since each group has one ``a21oi_1``, one ``o21ai_1`` and
+two ``nor2_1``. Spare gates hold no state, so a gate of a ``clk`` group may serve the
+``pclk`` side, as in stepping m1. No class is short in any start, so reach, not count,
+bounds the change.
+
+15.3 The change
+---------------
+
+``flow/eco/m2_change.tcl`` (doc/eco.rst, section 12) runs in the metal-only mode of
+doc/eco.rst section 10 on each start database, with the rules of stepping m1: used
+spares and pairing listed, taps on the APB inputs after their input and hold buffers,
+hold cured by spare buffers or inverter pairs, antennas by metal jumpers, changed nets
+on Metal1 to Metal5. ``pslverr``'s new path from ``psel`` and ``penable`` has 4 ns
+between the APB's input and output delays (8 ns each of 20 ns), and its hold is read at
+the fast corner.
+
+15.4 What shows it
+------------------
+
+* bench runs of both m2 design files with the E1 abandonments, each map bit-exact with
+  the model, and the reset length check with the E2 cases on both m2 RTLs, no erratum
+  excepted; the same cases on the m1 RTL fail as the errata state (``make
+  errata-e1-m1 errata-e2-m1``);
+* coverage and mutants on both m2 RTLs;
+* per revision, as in stepping m1 (section 13.3): the whole sign-off with the release
+  bars, ``[frozen]`` keeping ``base_layers``, ``pins``, ``outline`` and ``clock_tree``
+  against its start, equivalence with the m2 reference netlist, the own equivalence
+  with the pairing list, the placed-design check with the used-spares list, scan flush,
+  four-state reset, clocks, reset trees, views, the mask check (equal below Metal1 to its
+  start, listing the metal and via layers that differ) and the timing check (``clk``
+  within 2 % of its start, the changed ``pclk`` paths within the APB budgets).
