@@ -1168,7 +1168,8 @@ limit   bound, in ``pclk`` edges                        what software does
 1       a STATUS read that ends at edge 4 or 5 after    reads STATUS at edge 6 or later after
         ``presetn`` rises reads RUNNING 0               ``presetn``, or after one served ID read
 2       a START or STOP that ends at edge 1 or 2 after  reads STATUS after the recovery of the ``clk``
-        ``rst_n`` falls, or is in flight then, is       reset; CMD_PENDING 0 with RUNNING 0 after a
-        cleared by that reset                           START means that it was lost, and the START is
-                                                        written again
+        ``rst_n`` falls, or that ended before the fall  reset; CMD_PENDING 0 with RUNNING 0 after a
+        and was not yet taken by the ``clk`` domain     START means that it was lost, and the START is
+        (seven ``clk`` edges after its end), is         written again
+        cleared by that reset
 ======  ==============================================  ===============================================

@@ -554,10 +554,12 @@ limit   case                                                       what software
         edge 4 or 5 after ``presetn`` rises reads RUNNING 0, also  or later) followed by any other transfer already
         while the block runs.                                      ends at edge 6 or later.
 2       A START or STOP that ends at edge 1 or 2 after ``rst_n``   After it resets the ``clk`` domain, software reads
-        falls is accepted with ``pslverr`` 0, and a command in     STATUS once the recovery of section 6.1 is over.
-        flight then is lost: the reset clears it. CMD_PENDING      CMD_PENDING 0 with RUNNING 0 after a START means
-        reads 1 and returns to 0 by edge 3, and the run neither    that the START was lost, and software writes it
-        starts nor stops.                                          again.
+        falls is accepted with ``pslverr`` 0 and cleared by the    STATUS once the recovery of section 6.1 is over.
+        reset. One that ended before the fall is cleared too       CMD_PENDING 0 with RUNNING 0 after a START means
+        unless the ``clk`` domain took it first, at its seventh    that the START was lost, and software writes it
+        ``clk`` edge after the command's end. The run neither      again.
+        starts nor stops. CMD_PENDING can read 1 up to edge 4
+        and reads 0 from edge 5 after the fall.
 ======  =========================================================  ==================================================
 
 Both limits stay open in stepping m2 (:doc:`release`, section 8).

@@ -6,7 +6,9 @@
         negative-fft-sat synth-units cases negative-m1-meet \
         test-scan-ddm64_base test-scan-ddm64_eco negative-scan-ddm64 test-reset-rtl-ddm64 test-reset-ddm64_base \
         test-reset-ddm64_eco negative-reset-ddm64 negative-reset-spare-ddm64 \
-        test-reset-length test-reset-length-ddm64 negative-reset-length
+        test-reset-length test-reset-length-ddm64 negative-reset-length \
+        test-reset-length-m2 test-reset-length-ddm64-m2 negative-reset-length-m2 test-e2-m2 test-e2-ddm64-m2 \
+        negative-e2 errata-e2-m1
 
 # simulator command for the scripts
 export DDM_SIM := $(SIM)
@@ -110,6 +112,38 @@ test-reset-length-ddm64:
 # the command channel's pclk half no longer cleared by the clk reset
 negative-reset-length:
 	DDM_RESET_LENGTH_JOBS=$(RESET_LENGTH_JOBS) bash tests/reset/length_negative.sh
+
+# Stepping m2 (design_m2.json, design_ddm64_m2.json): the same check with no erratum
+# excepted, limits L1 and L2 at their bounds
+test-reset-length-m2:
+	DDM_RESET_LENGTH_JOBS=$(RESET_LENGTH_JOBS) bash tests/reset/length.sh m2 $(OWN)/m2/reset-length.txt
+
+test-reset-length-ddm64-m2:
+	DDM_RESET_LENGTH_JOBS=$(RESET_LENGTH_JOBS) bash tests/reset/length.sh ddm64-m2 $(OWN)/ddm64_m2/reset-length.txt
+
+# stepping m2's PSLVERR term for a transfer set up in reset cut
+negative-reset-length-m2:
+	DDM_RESET_LENGTH_JOBS=$(RESET_LENGTH_JOBS) bash tests/reset/length_negative.sh m2
+
+# APB transfers, START and STOP in every pclk cycle around each reset (tests/reset/e2.sh)
+E2_JOBS := 3
+
+test-e2-m2:
+	DDM_E2_JOBS=$(E2_JOBS) bash tests/reset/e2.sh m2 $(OWN)/m2/e2.txt
+
+test-e2-ddm64-m2:
+	DDM_E2_JOBS=$(E2_JOBS) bash tests/reset/e2.sh ddm64-m2 $(OWN)/ddm64_m2/e2.txt
+
+# the same cases on the m2 RTL with its PSLVERR term or its refusal on clk_up cut
+negative-e2:
+	DDM_E2_JOBS=$(E2_JOBS) bash tests/reset/e2_negative.sh
+
+# Erratum E2 reproduced on the released RTL of both products: passes only when the same
+# cases fail the stepping m2 specification as the erratum states. An expected failure of
+# the released revisions, outside their sign-off runs.
+errata-e2-m1:
+	DDM_E2_JOBS=$(E2_JOBS) bash tests/reset/e2.sh m1 $(OWN)/errata/e2-m1.txt
+	DDM_E2_JOBS=$(E2_JOBS) bash tests/reset/e2.sh ddm64 $(OWN)/errata/e2-ddm64.txt
 
 # trial synthesis of the units (outside the tests)
 synth-units:

@@ -2,24 +2,32 @@
 # -----------------------------------------------------------------------------
 # tests/reset/length.sh: resets at their minimum length, RTL
 # -----------------------------------------------------------------------------
-# usage: tests/reset/length.sh m1|ddm64 RESULT.txt [RTL_DIR]
+# usage: tests/reset/length.sh m1|ddm64|m2|ddm64-m2 RESULT.txt [RTL_DIR]
 # RTL_DIR: files that stand in for the same-named files of rtl/ (a bad input)
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 usage() {
-  echo "usage: tests/reset/length.sh m1|ddm64 RESULT.txt [RTL_DIR]" >&2
+  echo "usage: tests/reset/length.sh m1|ddm64|m2|ddm64-m2 RESULT.txt [RTL_DIR]" >&2
   exit 2
 }
 
 [ $# -ge 2 ] && [ $# -le 3 ] || usage
+# ID version byte of each stepping: 2 carries erratum E2 and 3 does not
 case "$1" in
-  m1) DESIGN=design_m1.json ;;
-  ddm64) DESIGN=design_ddm64.json ;;
+  m1) DESIGN=design_m1.json; VERSION=2 ;;
+  ddm64) DESIGN=design_ddm64.json; VERSION=2 ;;
+  m2) DESIGN=design_m2.json; VERSION=3 ;;
+  ddm64-m2) DESIGN=design_ddm64_m2.json; VERSION=3 ;;
   *) usage ;;
 esac
 NAME=$1
 RESULT=$(realpath -m "$2")
+# the work folder is the result without .txt, and is emptied first
+case "$RESULT" in
+  *.txt) ;;
+  *) usage ;;
+esac
 RTL_DIR=${3:-}
 WORK=${RESULT%.txt}
 SIM=${DDM_SIM:-bash tools/sim.sh}
@@ -79,7 +87,7 @@ run_part() {
   fi
   $SIM --top tb_reset_length --out "$WORK/part$part" --netlist --seed 1 --timeout 600 --x-start-until 45000 \
     "${start[@]}" "${DEFINE_OPTIONS[@]}" "${FILES[@]}" tests/reset/tb_reset_length.v \
-    "+part=$part" "+parts=$PARTS" "+label=$label" "${EXTRA[@]}" > "$WORK/part$part.txt" 2>&1
+    "+part=$part" "+parts=$PARTS" "+label=$label" "+version=$VERSION" "${EXTRA[@]}" > "$WORK/part$part.txt" 2>&1
 }
 
 running=0
@@ -152,6 +160,34 @@ for transfer in command event bundle; do
   fi
 done
 
+# Stepping m2: the limits that remain, each seen in a trial at least once
+limits=""
+if [ "$VERSION" -ge 3 ]; then
+  read -r l1 l2_edge1 l2_before refused < <(cat "$WORK"/part*/sim.log 2> /dev/null | grep '^RLEN_LIMITS ' | \
+    awk '{ a += $4; b += $7; c += $9; d += $11 } END { printf "%d %d %d %d\n", a, b, c, d }')
+  [ "${l1:-0}" -gt 0 ] || failures+=("no STATUS read fell in limit L1")
+  [ "${l2_edge1:-0}" -gt 0 ] && [ "${l2_before:-0}" -gt 0 ] || failures+=("no START fell in limit L2 on both sides of the fall")
+  [ "${refused:-0}" -gt 0 ] || failures+=("no write was cut by presetn")
+  limits=$(cat << EOF
+bounds, in rising pclk edges: edge n after a reset rises or falls is the n-th rising edge of pclk
+  after it, and a transfer ends at the edge that ends its access phase
+  presetn: a transfer in flight when it falls, or ending at edge 3 or earlier after it rises,
+    completes with PSLVERR 1 and no effect, reads 0; from edge 4 every transfer is served
+  presetn: a CTRL write with START or STOP ending at edge 4 completes with PSLVERR 1 and no
+    effect; from edge 5 it is served
+  L1: a STATUS read ending at edge 4 or 5 after presetn rises reads RUNNING 0; from edge 6
+    RUNNING is true ($l1 reads at edge 4 or 5 while running)
+  L2: a START or STOP ending at edge 1 or 2 after rst_n falls completes with PSLVERR 0 and is
+    cleared, as is one that ended before the fall and is still crossing; CMD_PENDING reads 0 from
+    a read ending at edge 5 after the fall, and no run starts or stops ($l2_edge1 STARTs ending
+    at edge 1, $l2_before at one of the three edges before the fall)
+  rst_n: a START or STOP ending from edge 3 after the fall to edge 2 after the rise (edge 3
+    when the clk synchronizer releases after edge 1) completes with PSLVERR 1 and no effect
+  $refused START and APPLY writes cut by presetn or both completed with PSLVERR 1
+EOF
+)
+fi
+
 lengths=$(grep -h -m1 '^RLEN_SUMMARY ' "$WORK"/part0/sim.log 2> /dev/null | sed -E 's/.*lengths (.*), step (.*) ns$/\1, step \2 ns/')
 {
   echo "source: $SOURCE"
@@ -161,10 +197,14 @@ lengths=$(grep -h -m1 '^RLEN_SUMMARY ' "$WORK"/part0/sim.log 2> /dev/null | sed 
   echo "transfers (from each reference time): ${spans[*]:-none measured}"
   echo "reference map checksums:$checksums"
   echo "trials: $trials of ${planned:-?} planned, $failed failed; frames compared whole $frames, cut by rst_n $cut"
+  [ -n "$limits" ] && echo "$limits"
   grep -h '^RLEN_FAIL ' "$WORK"/part*/sim.log 2> /dev/null | head -40
   echo "run time: $(( $(date +%s) - started )) s"
 } > "$WORK/detail.txt"
 
+if [ "${#failures[@]}" -eq 0 ] && [ "$VERSION" -ge 3 ]; then
+  result PASS "$trials resets at their minimum length ($lengths) in every cycle of a command, an event and a bundle transfer, from an all-X and $((PARTS - 1)) random start states; after each, the accesses as stepping m2 specifies them with no erratum excepted, limits L1 and L2 at their bounds, no unknown control output, no false event, the next map equal to the reference run's"
+fi
 if [ "${#failures[@]}" -eq 0 ]; then
   result PASS "$trials resets at their minimum length ($lengths) in every cycle of a command, an event and a bundle transfer, from an all-X and $((PARTS - 1)) random start states; after each, the accesses as the interface gives, no unknown control output, no false event, the next map equal to the reference run's"
 fi

@@ -2,10 +2,16 @@
 # -----------------------------------------------------------------------------
 # tests/reset/length_negative.sh: the reset length check on a bad input
 # -----------------------------------------------------------------------------
+# usage: tests/reset/length_negative.sh [m1|m2]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-OUT=build/own/negative/reset-length
+STEPPING=${1:-m1}
+case "$STEPPING" in
+  m1) OUT=build/own/negative/reset-length ;;
+  m2) OUT=build/own/negative/reset-length-m2 ;;
+  *) echo "usage: tests/reset/length_negative.sh [m1|m2]" >&2; exit 2 ;;
+esac
 RESULT=$OUT/result.txt
 rm -rf "$OUT"
 mkdir -p "$OUT/rtl"
@@ -19,6 +25,36 @@ verdict() {
     *) exit 1 ;;
   esac
 }
+
+# Stepping m2's bad input: in a copy of rtl/ddm_apb.v, PSLVERR loses the term that
+# answers an access phase whose setup phase fell in reset. A transfer cut by presetn,
+# or set up before the register block's release, then completes without PSLVERR, and
+# the check must fail on presetn.
+if [ "$STEPPING" = m2 ]; then
+  python3 - rtl/ddm_apb.v "$OUT/rtl/ddm_apb.v" > "$OUT/cut.log" 2>&1 << 'EOF'
+import sys
+
+source, target = sys.argv[1], sys.argv[2]
+text = open(source).read()
+term = "assign pslverr = (acc_q & err) | (psel & penable & ~acc_q);"
+if text.count(term) != 1:
+    sys.exit("rtl/ddm_apb.v: no stepping m2 PSLVERR term")
+open(target, "w").write(text.replace(term, "assign pslverr = acc_q & err;"))
+print("pslverr = acc_q & err under DDM_M2")
+EOF
+  [ $? -eq 0 ] || verdict "FAIL negative-reset-length-m2: the bad input could not be made: $(tail -1 "$OUT/cut.log")"
+  WHAT="RTL of design_m2.json with the PSLVERR term psel & penable & ~acc_q cut from rtl/ddm_apb.v"
+  bash tests/reset/length.sh m2 "$OUT/check.txt" "$OUT/rtl" > "$OUT/run.log" 2>&1
+  code=$?
+  line=$(head -1 "$OUT/check.txt" 2> /dev/null)
+  if [ "$code" -eq 0 ]; then
+    verdict "FAIL negative-reset-length-m2: the check passed on the bad input ($WHAT): $line"
+  fi
+  if ! echo "$line" | grep -q -E '^FAIL reset-length m2: .*first: trial [0-9]+ (presetn|both) .*PSLVERR'; then
+    verdict "FAIL negative-reset-length-m2: the check failed without a PSLVERR finding after presetn: ${line:-no result line}"
+  fi
+  verdict "PASS negative-reset-length-m2: the check failed as expected ($WHAT): $line"
+fi
 
 # Bad input: in a copy of rtl/ddm_cdc.v, u_cmd_tx takes 1 for its peer_up instead of
 # the clk reset's synchronized copy. A command in flight at rst_n then outlives it, and

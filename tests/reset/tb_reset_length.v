@@ -119,6 +119,8 @@ module tb_reset_length;
   real    both_ns;
   real    step_ns;
   string  label;
+  integer version;
+  reg     m2;
   real    window_start [0:2];
   real    window_end [0:2];
   integer window_count [0:2];
@@ -410,8 +412,10 @@ module tb_reset_length;
       @(posedge pclk);
       #(1.0);
       penable = 1'b1;
+      // Reset edges keep clear of the clock edges by more than this, so the values
+      // are those at the end edge.
       @(negedge pclk);
-      #(PCLK_HALF_NS - 1.0);
+      #(PCLK_HALF_NS - 0.1);
       rdata = prdata;
       err = pslverr;
       if (pready !== 1'b1) begin
@@ -502,13 +506,30 @@ module tb_reset_length;
   real fall_time;
   real rise_time;
 
+  // The simulator rounds the clk half period to its 1 ps step, so the guard takes the
+  // clk edges from the last one seen and the period seen, not from the nominal period.
+  real clk_last;
+  real clk_period;
+
+  initial begin
+    clk_last = CLK_EDGE0_NS;
+    clk_period = CLK_PERIOD_NS;
+  end
+
+  always @(posedge clk) begin
+    if ($realtime > CLK_EDGE0_NS) begin
+      clk_period = $realtime - clk_last;
+    end
+    clk_last = $realtime;
+  end
+
   function near_edge;
     input real t;
     real phase;
     begin
-      phase = t - CLK_EDGE0_NS;
-      phase = phase - CLK_PERIOD_NS * $floor(phase / CLK_PERIOD_NS);
-      near_edge = (phase < EDGE_GUARD_NS) || (phase > CLK_PERIOD_NS - EDGE_GUARD_NS);
+      phase = t - clk_last;
+      phase = phase - clk_period * $floor(phase / clk_period);
+      near_edge = (phase < EDGE_GUARD_NS) || (phase > clk_period - EDGE_GUARD_NS);
       phase = t - PCLK_EDGE0_NS;
       phase = phase - PCLK_PERIOD_NS * $floor(phase / PCLK_PERIOD_NS);
       near_edge = near_edge || (phase < EDGE_GUARD_NS) || (phase > PCLK_PERIOD_NS - EDGE_GUARD_NS);
@@ -688,10 +709,27 @@ module tb_reset_length;
     reg   [31:0] status;
     reg          ok;
     begin
-      // edge 2: a STOP, accepted and dropped
-      apb_go(1'b1, A_CTRL, C_STOP, rdata, err);
-      if (err !== 1'b0) begin
-        fail("STOP ending at edge 2 after rst_n refused with PSLVERR, not accepted and dropped");
+      rstn_trials = rstn_trials + 1;
+      // Edge 2. Released steppings accept a STOP and drop it (erratum E2). Stepping m2
+      // refuses it, and a STATUS read there finds the command of the trial cleared by
+      // the reset (limit L2).
+      if (!m2) begin
+        apb_go(1'b1, A_CTRL, C_STOP, rdata, err);
+        if (err !== 1'b0) begin
+          fail("STOP ending at edge 2 after rst_n refused with PSLVERR, not accepted and dropped");
+        end
+      end else if (rstn_trials % 2 == 0) begin
+        apb_go(1'b1, A_CTRL, C_STOP, rdata, err);
+        if (err !== 1'b1) begin
+          fail("STOP ending at edge 2 after rst_n completed without PSLVERR while the clk domain is in reset");
+        end
+      end else begin
+        apb_go(1'b0, A_STATUS, 32'd0, status, err);
+        if (err !== 1'b0 || status[S_CMD_PENDING] !== 1'b0 || status[S_RUNNING] !== 1'b0) begin
+          fail($sformatf("STATUS read ending at edge 2 after rst_n: %h, PSLVERR %b; CMD_PENDING and RUNNING must be 0",
+                         status, err));
+        end
+        check_sticky(status, allowed, "at edge 2 after rst_n");
       end
       // edge 4: a STOP, served
       #(1.0);
@@ -745,41 +783,71 @@ module tb_reset_length;
     reg          err;
     reg   [31:0] status;
     reg          ok;
+    integer      edge_first;
+    integer      variant;
     begin
-      // edge 2: not served (a write has no effect, a read returns 0)
-      if (trial % 2 == 0) begin
+      // Stepping m2 takes the four variants in turn in each part: a write or a read
+      // first, and every other pair shifted by one pclk cycle, so that the transfers
+      // end at edges 3, 5 and 7.
+      variant = m2 ? presetn_trials % 4 : trial % 2;
+      presetn_trials = presetn_trials + 1;
+      edge_first = 2;
+      if (variant >= 2) begin
+        @(posedge pclk);
+        #(1.0);
+        edge_first = 3;
+      end
+
+      // first transfer: not served, PSLVERR in stepping m2 alone (erratum E2)
+      if (variant % 2 == 0) begin
         apb_go(1'b1, A_CFG_SEQ, 32'h0000_BAD0, rdata, err);
-        if (err !== 1'b0) begin
-          fail("write ending at edge 2 after presetn refused with PSLVERR");
+        if (err !== m2) begin
+          fail($sformatf("write ending at edge %0d after presetn: PSLVERR %b, not %b", edge_first, err, m2));
         end
       end else begin
         apb_go(1'b0, A_ID, 32'd0, rdata, err);
-        if (err !== 1'b0 || rdata !== 32'd0) begin
-          fail($sformatf("read of ID ending at edge 2 after presetn: %h, PSLVERR %b; not served, it must give 0",
-                         rdata, err));
+        if (err !== m2 || rdata !== 32'd0) begin
+          fail($sformatf("read of ID ending at edge %0d after presetn: %h, PSLVERR %b; not served, it must give 0 with PSLVERR %b",
+                         edge_first, rdata, err, m2));
         end
       end
-      // edge 4: served
+
+      // second transfer: served
       #(1.0);
-      apb_go(1'b0, A_ID, 32'd0, rdata, err);
-      if (err !== 1'b0 || rdata !== id_value) begin
-        fail($sformatf("read of ID ending at edge 4 after presetn: %h, PSLVERR %b; served, it must give %h", rdata,
-                       err, id_value));
+      if (!m2 || variant % 2 == 0) begin
+        apb_go(1'b0, A_ID, 32'd0, rdata, err);
+        if (err !== 1'b0 || rdata !== id_value) begin
+          fail($sformatf("read of ID ending at edge %0d after presetn: %h, PSLVERR %b; served, it must give %h",
+                         edge_first + 2, rdata, err, id_value));
+        end
+      end else begin
+        // limit L1: RUNNING's copy is rebuilt in the two edges after the release
+        apb_go(1'b0, A_STATUS, 32'd0, status, err);
+        if (err !== 1'b0 || status[S_RUNNING] !== 1'b0 || status[S_CMD_PENDING] !== 1'b0) begin
+          fail($sformatf("STATUS read ending at edge %0d after %0s: %h, PSLVERR %b; served, RUNNING and CMD_PENDING 0",
+                         edge_first + 2, kind_name(kind), status, err));
+        end
+        if (kind == K_PRESETN) begin
+          l1_count = l1_count + 1;
+        end
       end
-      // edge 6: RUNNING true, nothing pending, no event
+
+      // third transfer: RUNNING true, nothing pending, no event
       #(1.0);
       apb_go(1'b0, A_STATUS, 32'd0, status, err);
       if (status[S_RUNNING] !== (kind == K_PRESETN)) begin
-        fail($sformatf("RUNNING %b at edge 6 after %0s: STATUS %h", status[S_RUNNING], kind_name(kind), status));
+        fail($sformatf("RUNNING %b at edge %0d after %0s: STATUS %h", status[S_RUNNING], edge_first + 4,
+                       kind_name(kind), status));
       end
       if (status[S_CMD_PENDING] !== 1'b0 || (kind == K_PRESETN && status[S_APPLY_PENDING] !== 1'b0)) begin
-        fail($sformatf("a command or bundle pending at edge 6 after %0s: STATUS %h", kind_name(kind), status));
+        fail($sformatf("a command or bundle pending at edge %0d after %0s: STATUS %h", edge_first + 4,
+                       kind_name(kind), status));
       end
-      check_sticky(status, 32'd0, "at edge 6 after presetn");
+      check_sticky(status, 32'd0, "at the third transfer after presetn");
       #(1.0);
       apb_go(1'b0, A_CFG_SEQ, 32'd0, rdata, err);
       if (rdata !== 32'd0) begin
-        fail($sformatf("CFG_SEQ reads %h after presetn: the write at edge 2 was served", rdata));
+        fail($sformatf("CFG_SEQ reads %h after presetn: the write at edge %0d was served", rdata, edge_first));
       end
       read_expect(A_APPLIED_SEQ, 32'd0, "APPLIED_SEQ after presetn");
       applied_seq = 16'd0;
@@ -799,6 +867,34 @@ module tb_reset_length;
         end
         check_sticky(status, 32'd0, "after both resets");
         configure_apply;
+      end
+    end
+  endtask
+
+  // The write that leads in a transfer ends at t_ref. In stepping m2 a presetn that
+  // falls before that edge clears the register block's access flag, so the write
+  // completes with PSLVERR and no effect. Released steppings complete it without
+  // PSLVERR (erratum E2). rst_n falls after the setup edge, so clk_up is still 1
+  // and the write is taken (limit L2).
+  integer presetn_trials;
+  integer rstn_trials;
+  integer lead_refused;
+  integer l1_count;
+  integer l2_edge1;
+  integer l2_before;
+
+  task check_lead_in;
+    input integer kind;
+    input string  what;
+    input real    t_end;
+    input         err;
+    reg           want;
+    begin
+      want = m2 && kind != K_RSTN && fall_time < t_end;
+      lead_refused = lead_refused + want;
+      if (err !== want) begin
+        fail($sformatf("the %0s that leads in the transfer, ending %0.1f ns after %0s fell: PSLVERR %b, not %b", what,
+                       t_end - fall_time, kind_name(kind), err, want));
       end
     end
   endtask
@@ -861,8 +957,13 @@ module tb_reset_length;
             apb_go(1'b1, A_CTRL, C_START, rdata, err);
             pulse(kind, t_ref + offset, len);
           join
-          if (err !== 1'b0) begin
-            fail("the START that leads in the command was refused with PSLVERR");
+          check_lead_in(kind, "START", t_ref, err);
+          if (kind == K_RSTN) begin
+            if (fall_time < t_ref) begin
+              l2_edge1 = l2_edge1 + 1;
+            end else if (fall_time < t_ref + 3.0 * PCLK_PERIOD_NS) begin
+              l2_before = l2_before + 1;
+            end
           end
         end
         default: begin
@@ -886,9 +987,7 @@ module tb_reset_length;
             apb_go(1'b1, A_CTRL, C_APPLY, rdata, err);
             pulse(kind, t_ref + offset, len);
           join
-          if (err !== 1'b0) begin
-            fail("the APPLY that leads in the bundle was refused with PSLVERR");
-          end
+          check_lead_in(kind, "APPLY", t_ref, err);
           if (kind == K_RSTN) begin
             applied_seq = seq_new;
           end
@@ -969,6 +1068,14 @@ module tb_reset_length;
     if (!$value$plusargs("both_ns=%f", both_ns)) both_ns = 20.0;
     if (!$value$plusargs("step_ns=%f", step_ns)) step_ns = 7.3;
     if (!$value$plusargs("label=%s", label)) label = "x";
+    if (!$value$plusargs("version=%d", version)) version = 2;
+    m2 = (version >= 3);
+    presetn_trials = 0;
+    rstn_trials = 0;
+    lead_refused = 0;
+    l1_count = 0;
+    l2_edge1 = 0;
+    l2_before = 0;
     // sweeps, from each transfer's reference time (run_trial)
     window_start[H_CMD] = -15.0;
     window_end[H_CMD] = 245.0;
@@ -1054,7 +1161,7 @@ module tb_reset_length;
     // reference run
     apb_read(A_ID, id_value);
     lags = id_value[15:8];
-    if (id_value[31:16] !== 16'hDD4D || (lags != 48 && lags != 64)) begin
+    if (id_value[31:16] !== 16'hDD4D || (lags != 48 && lags != 64) || id_value[7:0] !== version[7:0]) begin
       fail($sformatf("ID %h", id_value));
       $display("RLEN_SUMMARY FAIL no block to test");
       $finish;
@@ -1099,6 +1206,8 @@ module tb_reset_length;
                  window_start[hs] + (window_count[hs] - 1) * step_ns);
       end
     end
+    $display("RLEN_LIMITS %0s L1 %0d L2 edge1 %0d before %0d refused %0d", label, l1_count, l2_edge1, l2_before,
+             lead_refused);
     $display("RLEN_SUMMARY %0s part %0d of %0d: %0d trials of %0d planned, %0d run, %0d failed, %0d errors, %0d frames compared whole and %0d cut by rst_n, lengths rst_n %0.1f ns, presetn %0.1f ns, both %0.1f ns, step %0.1f ns",
              label, part, parts, run_count, planned, i, failed_trials, errors, frames_compared, frames_cut, rstn_ns,
              presetn_ns, both_ns, step_ns);
