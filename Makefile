@@ -10,11 +10,12 @@ include mk/flow.mk
 
 # tests (make test: the README's test command, run by CI)
 .PHONY: test test-model test-units test-bench test-early test-layout test-function test-function-m1 \
-	test-ddm64 test-function-ddm64 test-early-ddm64 test-layout-ddm64 cts-ddm64
+	test-ddm64 test-function-ddm64 test-early-ddm64 test-layout-ddm64 cts-ddm64 \
+	test-function-m2 test-function-ddm64-m2 errata-e1-m1
 
 test: test-model test-units test-bench test-early test-layout test-function test-function-m1 negative-m1-meet \
 	check-synth-sha256 negative-synth-sha256 check-synth-m1-sha256 negative-synth-m1-sha256 test-ddm64 \
-	test-reset-length
+	test-reset-length test-function-m2 test-function-ddm64-m2 errata-e1-m1
 
 # the clock-tree layout: equivalence to the RTL and the placed-design check
 test-layout: $(B)/7_cts.odb
@@ -34,6 +35,29 @@ test-function:
 # stepping m1 (design_m1.json: define DDM_M1 and its twelve bench runs)
 test-function-m1:
 	signoff run signoff/ddm_base_m1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/function_m1
+
+# Stepping m2 (design_m2.json, design_ddm64_m2.json: define DDM_M2 and their twelve
+# bench runs). The sign-off's bench may not look inside the design, so the drain position
+# of each E1 abandonment is checked by a second build of the bench with
+# tests/e1/drain_probe.sv bound into the corner-turn control, with its negative test.
+E1_BUILD ?= build/e1
+
+test-function-m2:
+	signoff run signoff/ddm_base_m2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/function_m2
+	DESIGN=design_m2.json EXTRA=tests/e1/drain_probe.sv BUILD=$(E1_BUILD)/position bash tb/run.sh --verilator m2_overrun
+	python3 tests/e1/probe.py --negative --out $(E1_BUILD)/probe
+
+test-function-ddm64-m2:
+	signoff run signoff/ddm64_base_m2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/function_ddm64_m2
+	DESIGN=design_ddm64_m2.json EXTRA=tests/e1/drain_probe.sv BUILD=$(E1_BUILD)/position_ddm64 bash tb/run.sh \
+	  --verilator l64_m2_overrun
+
+# Erratum E1 on the released RTL (design_m1.json, design_ddm64.json): the E1 runs must
+# fail in the lag before the split lag where the abandonment falls between the read of
+# a lag's word 15 and its slot, and nowhere else. Expected failures of the released
+# revisions, outside every sign-off.
+errata-e1-m1:
+	python3 tests/e1/errata.py --out $(E1_BUILD)/errata
 
 # The 64-lag derivative: its function (design_ddm64.json, the l64_* bench runs), its flow
 # through the clock tree with the equivalence proof, the placed-design check and its
@@ -73,6 +97,7 @@ include mk/metal.mk
 
 # Stepping m1: reference netlist, change stages, checks (make m1).
 include mk/m1.mk
+include mk/m2.mk
 
 # Both revisions signed off, with the own checks (make signoff).
 include mk/signoff.mk

@@ -58,6 +58,8 @@ class Builder:
         self.acts = []
         self.overruns = []
         self.merged = []
+        self.splits = []
+        self.abandons = []
         self.peaks = None
         self.product = None
 
@@ -113,13 +115,16 @@ class Builder:
     def presetn(self, cycle, low_pclk):
         self.add(cycle, "presetn", count=low_pclk)
 
+    def presetn_hold(self, cycle, low_pclk):
+        self.add(cycle, "presetn_hold", count=low_pclk)
+
     def end(self, cycle):
         self.add(cycle, "end")
 
     def scenario(self):
         return Scenario(self.gen, self.acts, lags=self.lags, rst_release=RST_RELEASE,
                         preset_release=RST_RELEASE, overruns=self.overruns, merged=self.merged,
-                        name=self.name, stepping=self.stepping)
+                        name=self.name, stepping=self.stepping, splits=self.splits)
 
 
 def gnss(seed, delay, residual, nco, amp=5, noise=48, thresh=16, chip_len=3):
@@ -531,12 +536,13 @@ def run_registers(lags, stepping="base"):
     Stepping m1 (run m1_registers) adds CTRL bit 12 IE_BINSAT: 0 after reset and after
     presetn, written and read back alone and with the other bits (bits 31:13 read 0),
     and left as it was, 1 and 0, by each refused CTRL write (START with STOP, START or
-    STOP while CMD_PENDING, APPLY while APPLY_PENDING); ID reads version 0x02."""
+    STOP while CMD_PENDING, APPLY while APPLY_PENDING); ID reads version 0x02. Stepping
+    m2 (run m2_registers) is the same run, with ID version 0x03."""
     gen = S.GenParams(code_seed=0, chip_len=1, code_kind=S.CODE_CONSTANT, code_mag=S.MAG_THREE,
                       delay=0, amp=20, car_freq=0, car_phase=0, noise_seed=0, noise_amp=0, thresh=1)
-    m1 = stepping == "m1"
+    m1 = stepping in ("m1", "m2")
     bs = CTRL_IE_BINSAT if m1 else 0        # IE_BINSAT where m1 sets it
-    b = Builder("m1_registers" if m1 else "registers", gen, lags, stepping=stepping)
+    b = Builder(stepping + "_registers" if m1 else "registers", gen, lags, stepping=stepping)
     t = 100
     # Reset values.
     for addr in (ADDR_ID, ADDR_CTRL, ADDR_CFG_SEQ, ADDR_NCO_FREQ, ADDR_NCO_PHASE, ADDR_SUBLEN,
@@ -742,7 +748,12 @@ def run_m1_registers(lags):
     return run_registers(lags, "m1")
 
 
-def run_m1_irq(lags, meet=None):
+def run_m2_registers(lags):
+    """Stepping m2: the registers run of m1 with ID version 0x03."""
+    return run_registers(lags, "m2")
+
+
+def run_m1_irq(lags, meet=None, stepping="m1"):
     """Stepping m1: irq through IE_BINSAT (CTRL bit 12) and IE_SAT (bit 10).
 
     First bin_clamp's run, with IE_BINSAT alone set: its one bin clamp sets BIN_SAT
@@ -756,7 +767,7 @@ def run_m1_irq(lags, meet=None):
     gen = S.GenParams(code_seed=119, chip_len=1, code_kind=S.CODE_RANDOM,
                       code_mag=S.MAG_THREE, delay=22, amp=20, car_freq=0, car_phase=0, noise_seed=0,
                       noise_amp=0, thresh=1)
-    b = Builder("m1_irq", gen, lags, stepping="m1")
+    b = Builder(stepping + "_irq", gen, lags, stepping=stepping)
     bs = CTRL_IE_BINSAT
     sat = ST_ACC_SAT | ST_FFT_SAT | ST_BIN_SAT
     f = (-int(round(3 * 2.0 ** 32 / (32 * 1000)))) & 0xFFFFFFFF
@@ -811,6 +822,12 @@ def run_m1_irq(lags, meet=None):
     return b
 
 
+def run_m2_irq(lags):
+    """Stepping m2: m1_irq's run, whose bin clamp and STATUS write meet in the same
+    pclk cycle on the m2 RTL as well."""
+    return run_m1_irq(lags, stepping="m2")
+
+
 MEET_BIN_SAT = 132935
 """clk cycle at which run m1_irq writes STATUS to clear BIN_SAT, so that the write's
 access phase ends on the pclk edge at which the bin clamp's event sets BIN_SAT (found on
@@ -859,6 +876,158 @@ STALL_PHASE = 1
 """Cycle, after 600 cycles of the drain that sends map 1, at which tready falls in
 fft_sat_stall: one at which the drain pipeline stops with the FFT's clamp flag at 1
 (found on the RTL before that flag was counted only with pipe_en)."""
+
+
+# ------------------------------------------------------------ stepping m2
+SUBLEN_E1 = 160
+"""Sub-block of the E1 runs: at 64 lags a first integration lost from lag 0 costs its
+map alone from a sub-block of 133 on (SUBLEN_ONE_MAP)."""
+
+# Drain positions of the E1 abandonments, found on the m2 RTL with tests/e1/probe.py:
+# (release, lag_rd, j_rd, fc, slot_go, first_ready). The receiver, held low from just
+# after the reads of the drain before, takes beats again `release` cycles before the dump
+# write that abandons the drain; lag_rd and j_rd are the next corner-turn read, fc and
+# slot_go the feed's frame position and slot, all in the cycle of that write. The six
+# positions: during lag 0's prefetch, on the slot cycle of a lag's word 15, the cycle
+# after it, mid-lag, in the last lag, and between the read of a lag's word 15 and its
+# slot, the cycle before that slot. The first integration's prefetch case falls in the
+# cycle that issues the read of word 0 (lag_rd and j_rd both 0), the later one's a
+# cycle on.
+E1_POSITIONS = {
+    (48, "first"): [
+        (12, 0, 0, 20, 0, 0), (693, 21, 0, 29, 1, 1), (694, 21, 1, 30, 0, 1), (324, 9, 8, 12, 0, 1),
+        (1541, 47, 8, 13, 1, 1), (212, 6, 0, 28, 0, 1)],
+    (48, "later"): [
+        (14, 0, 1, 22, 0, 0), (1109, 34, 0, 29, 1, 1), (1110, 34, 1, 30, 0, 1), (868, 26, 8, 12, 0, 1),
+        (1541, 47, 8, 13, 1, 1), (1332, 41, 0, 28, 0, 1)],
+    (64, "first"): [
+        (12, 0, 0, 20, 0, 0), (1333, 41, 0, 29, 1, 1), (1334, 41, 1, 30, 0, 1), (452, 13, 8, 12, 0, 1),
+        (2053, 63, 8, 13, 1, 1), (276, 8, 0, 28, 0, 1)],
+    (64, "later"): [
+        (14, 0, 1, 22, 0, 0), (1685, 52, 0, 29, 1, 1), (1686, 52, 1, 30, 0, 1), (996, 30, 8, 12, 0, 1),
+        (2053, 63, 8, 13, 1, 1), (1908, 59, 0, 28, 0, 1)],
+}
+
+E1_STALL = {48: 1610, 64: 2122}
+"""Cycle, from the end of the integration before the abandoned one, at which the
+receiver holds tready low: 36 cycles after that integration's drain has made its last
+corner-turn read (1,574 cycles at 48 lags, 2,086 at 64, from tests/e1/probe.py --trace)
+and before its last beats, so that the drain pipeline stops with those reads done."""
+
+
+def feed_split(lag_rd, j_rd):
+    """Split lag of a drain abandoned with the corner-turn read at (lag_rd, j_rd): the
+    read runs one word ahead of the FFT's feed, so lag_rd * 16 + j_rd - 1 words have
+    entered the FFT, and the first lag not entered whole is the split lag."""
+    return max(0, lag_rd * 16 + j_rd - 1) // 16
+
+
+def position_word(lag_rd, j_rd, fc, slot, first_ready):
+    """The drain position as tests/e1/drain_probe.sv packs it."""
+    return (lag_rd << 24) | (j_rd << 16) | (fc << 8) | (slot << 4) | first_ready
+
+
+def e1_abandonments(b, run, kind, t0, positions=None, abandoned=True):
+    """Appends a run whose drains are abandoned at the six E1 positions.
+
+    kind "first": one integration a period, so that each abandoned drain is a period's
+    first and streams the held map (cases in periods 2, 5, 8, 11, 14 and 17). kind
+    "later": two integrations a period, the second abandoned (periods 1, 3, 5, 7, 9 and
+    11). Each abandonment comes from one stall: tready low from just after the reads of
+    the drain before (E1_STALL), which then holds the drain pipeline, to `release`
+    cycles before the first dump write of the integration two after the abandoned one.
+    The case states each split lag, so every map is exact. abandoned may name the cases
+    that are abandoned, the releases of the others letting their drains run whole
+    (tests/e1/probe.py). Returns the cycle after the run's last checks."""
+    lags = b.lags
+    first = kind == "first"
+    table = E1_POSITIONS[(lags, kind)] if positions is None else positions
+    nint = 1 if first else 2
+    c = Config(seq=0xE1 if first else 0xE2, freq=0x0CCCCCCD, phase=0x40000000, sublen=SUBLEN_E1,
+               nint=nint, pshift=3)
+    b.configure(t0, c, CTRL_IE_OVERRUN)
+    b.start(t0 + 300, CTRL_IE_OVERRUN)
+    e = -(-(t0 + 300 + 60 - BASE) // 4096)
+    q = [epoch_cycle(e) + c.integration_samples * i for i in range(32)]
+    last = 0
+    for k, (release, lag_rd, j_rd, fc, slot, ready) in enumerate(table):
+        period = 2 + 3 * k if first else 1 + 2 * k
+        j = period * nint + (0 if first else 1)               # integration since the start
+        dump = q[j + 2] + c.sublen + 4                        # first dump write into its bank
+        b.tready(q[j] + E1_STALL[lags], RX_LOW)
+        b.stalled(dump - release - 20)
+        b.tready(dump - release, RX_READY)
+        if abandoned is True or k in abandoned:
+            b.overruns.append((run, period, 0 if first else 1))
+            b.splits.append((run, period, 0 if first else 1, feed_split(lag_rd, j_rd)))
+            b.abandons.append((dump, position_word(lag_rd, j_rd, fc, slot, ready), run, period))
+        last = period
+    b.stop(q[(last + 2) * nint] + 1000, CTRL_IE_OVERRUN)       # two clean periods to end
+    t = q[(last + 3) * nint] + 6200
+    b.status(t)
+    b.frames(t)
+    return t
+
+
+def run_m2_resets(lags):
+    """Stepping m2: dr6_resets with an access in the first cycle after each reset ends
+    (first_accesses), then the transfers that erratum E2 completed unserved, refused with
+    PSLVERR (e2_refusals)."""
+    b = run_dr6(lags, first=True)
+    end = b.acts.pop()
+    assert end.op == "end"
+    b.name = "m2_resets"
+    b.stepping = "m2"
+    t = e2_refusals(b, end.cycle + 100)
+    b.end(t + 100)
+    return b
+
+
+def e2_refusals(b, t0):
+    """Appends to m2_resets, with the block idle: presetn held low for 60 pclk cycles
+    (1.2 us) while the bench goes on with a STATUS read, a START, an ID read and a
+    CFG_SEQ write, each completing with PSLVERR 1 and no effect; then rst_n alone, low
+    for 200 cycles, with a START inside, refused while clk_up is 0. No run starts and
+    the registers read their reset values. Returns the cycle after the last checks."""
+    b.presetn_hold(t0, 60)
+    b.status(t0 + 20)
+    b.start(t0 + 40, CTRL_IE_MAP)
+    b.rd(t0 + 60, ADDR_ID)
+    b.wr(t0 + 80, ADDR_CFG_SEQ, 0x00E2)
+    t = t0 + 300
+    b.status(t)
+    b.rd(t, ADDR_CFG_SEQ)
+    b.rd(t, ADDR_CTRL)
+    b.rd(t, ADDR_ID)
+    tr = t + 200
+    b.rst_n(tr, 200)
+    b.start(tr + 50, CTRL_IE_MAP)
+    b.status(tr + 100, ST_RUNNING | ST_CMD_PENDING)
+    t = tr + 200 + 4096 + 500                                # past the epoch a START would take
+    b.status(t, ST_RUNNING | ST_CMD_PENDING)
+    b.tvalid(t, 0)
+    b.frames(t)
+    return t
+
+
+def run_m2_overrun(lags):
+    """Stepping m2: the overrun runs of the product (dr7_overrun at 48 lags, l64_overrun
+    at 64), then E1's abandoned drains for a period's first integration and a later one
+    (e1_abandonments). Each split lag is stated, so the maps of the E1 runs are exact."""
+    if lags == LAGS_64:
+        b = run_l64_overrun(lags)
+        runs = 4
+    else:
+        b = run_dr7(lags)
+        runs = 2
+    end = b.acts.pop()
+    assert end.op == "end"
+    b.name = "m2_overrun"
+    b.stepping = "m2"
+    t = e1_abandonments(b, runs, "first", end.cycle + 100)
+    t = e1_abandonments(b, runs + 1, "later", t + 200)
+    b.end(t + 100)
+    return b
 
 
 # ------------------------------------------------------------ derivative ddm64
@@ -952,14 +1121,15 @@ free in the cycle of the dump write; at -634 the record of map 1 starts alone, a
 run fails on a frame of map 1)."""
 
 
-def derivative(fn, **options):
+def derivative(fn, stepping="m1", **options):
     """A run of the 64-lag derivative ddm64 (defines DDM_LAGS64 and DDM_M1,
-    design_ddm64.json): run fn at 64 lags with stepping m1, named l64_ and its name."""
+    design_ddm64.json, or DDM_M2, design_ddm64_m2.json): run fn at 64 lags with the
+    stepping, named l64_ and its name."""
     def run(lags=LAGS_64):
         b = fn(LAGS_64, **options)
         if not b.name.startswith("l64_"):
             b.name = "l64_" + b.name
-        b.stepping = "m1"
+        b.stepping = stepping
         b.product = "ddm64"
         return b
     return run
@@ -977,14 +1147,24 @@ RUNS_64 = [derivative(run_workload), derivative(run_dr1), derivative(run_dr2), d
            derivative(run_m1_registers), derivative(run_fullscale), derivative(run_long), derivative(run_m1_irq)]
 
 
+# Runs of stepping m2 (define DDM_M2), in the order of design_m2.json; the base runs
+# that stepping m2 keeps are not written again.
+RUNS_M2 = [run_m2_resets, run_m2_overrun, run_m2_registers, run_m2_irq]
+
+# Runs of the derivative's stepping m2 (design_ddm64_m2.json), likewise.
+RUNS_64_M2 = [derivative(run_m2_resets, "m2"), derivative(run_m2_overrun, "m2"),
+              derivative(run_m2_registers, "m2"), derivative(run_m2_irq, "m2")]
+
+
 def main():
     ap = argparse.ArgumentParser(description="Writes the bench runs into tests/cases.")
     ap.add_argument("--lags", type=int, default=48, help="LAGS of the base and m1 runs (the l64_ runs have 64)")
     ap.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     ap.add_argument("--only", nargs="*")
-    ap.add_argument("--stepping", choices=["base", "m1", "ddm64", "all"], default="all",
+    ap.add_argument("--stepping", choices=["base", "m1", "ddm64", "m2", "ddm64_m2", "all"], default="all",
                     help="runs of the base stepping (design.json), of stepping m1 (design_m1.json), of the "
-                         "64-lag derivative (design_ddm64.json), or all of them")
+                         "64-lag derivative (design_ddm64.json), of stepping m2 (design_m2.json, "
+                         "design_ddm64_m2.json), or all of them")
     ap.add_argument("--tie-release", type=int, help="release cycle of lost_records (negative test)")
     ap.add_argument("--meet", type=int, help="cycle of m1_irq's STATUS write that meets BIN_SAT; 0: none (probe)")
     args = ap.parse_args()
@@ -1002,6 +1182,10 @@ def main():
         runs += RUNS_M1
     if args.stepping in ("ddm64", "all"):
         runs += RUNS_64
+    if args.stepping in ("m2", "all"):
+        runs += RUNS_M2
+    if args.stepping in ("ddm64_m2", "all"):
+        runs += RUNS_64_M2
     for fn in runs:
         b = fn(args.lags)
         if args.only and b.name not in args.only:
@@ -1009,7 +1193,7 @@ def main():
         t0 = time.time()
         res = simulate(b.scenario())
         n = casefile.write_case(os.path.join(args.out, b.name), b.name, b.scenario(), res, b.tready0, b.peaks,
-                                stepping=b.stepping, product=b.product)
+                                stepping=b.stepping, product=b.product, abandons=b.abandons)
         flags = ["map %d/%d seq 0x%X%s%s%s%s" % (f.run, f.map_number, f.seq,
                                                " overrun" if f.overrun else "", " acc" if f.acc_sat else "",
                                                " fft" if f.fft_sat else "", " bin" if f.bin_sat else "")

@@ -6,8 +6,8 @@
 module ddm_tb;
 
   localparam int MAX_WORDS = 16384;
-  localparam int MAX_BEATS = 40000;
-  localparam int MAX_FRAMES = 40;
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_FRAMES = 64;
   localparam int MAX_ACTIONS = 1024;
   localparam int N_GEN = 11;
   localparam logic [31:0] MAGIC = 32'hDD4D5C01;
@@ -34,6 +34,7 @@ module ddm_tb;
   localparam int OP_FRAMES = 8;
   localparam int OP_TVALID = 9;
   localparam int OP_STALLED = 10;
+  localparam int OP_PRESETN_HOLD = 11;
   localparam int OP_END = 15;
 
   // ports
@@ -117,6 +118,8 @@ module ddm_tb;
   // counters
   int          cyc;
   int          errors;
+  // +diff_lags: bin beats that differ are listed, and the run goes on to its end
+  bit          diff_lags;
 
   task automatic fail(input string msg);
     errors++;
@@ -286,7 +289,11 @@ module ddm_tb;
         fail($sformatf("frame %0d status beat: got %h tuser %b tlast %b, expected %h tuser %b tlast %b",
                        frame_idx, beat[63:0], beat[65], beat[64], e[63:0], e[65], e[64]));
       end
-      if (beat != e[65:0]) begin
+      if (beat != e[65:0] && diff_lags) begin
+        errors++;
+        $display("BENCH DIFF frame %0d lag %0d word %0d: got %h, expected %h", frame_idx, frame_pos / 16,
+                 frame_pos % 16, beat[63:0], e[63:0]);
+      end else if (beat != e[65:0]) begin
         fail($sformatf("frame %0d beat %0d (lag %0d word %0d): got %h tuser %b tlast %b, expected %h tuser %b tlast %b",
                        frame_idx, frame_pos, frame_pos / 16, frame_pos % 16, beat[63:0], beat[65], beat[64],
                        e[63:0], e[65], e[64]));
@@ -585,6 +592,18 @@ module ddm_tb;
         repeat (int'(a0)) @(negedge pclk);
         presetn = 1'b1;
       end
+      OP_PRESETN_HOLD: begin
+        // presetn held low while the next steps go on
+        fork
+          begin
+            automatic int low_cycles = int'(a0);
+            @(negedge pclk);
+            presetn = 1'b0;
+            repeat (low_cycles) @(negedge pclk);
+            presetn = 1'b1;
+          end
+        join_none
+      end
       OP_TREADY: begin
         rx_mode = int'(a0);
         rx_prob = a1;
@@ -672,6 +691,7 @@ module ddm_tb;
     split_lag = -1;
     irq_rise_cyc = 0;
     irq_prev = 1'b0;
+    diff_lags = $test$plusargs("diff_lags");
     if (!$value$plusargs("test=%s", test)) begin
       fail("no +test=NAME");
     end
@@ -710,6 +730,8 @@ module ddm_tb;
     if (errors == 0) begin
       $display("%0d frames, %0d beats compared bit for bit, %0d steps", frames_done, beat_idx, n_actions);
       $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d beats differ", errors);
     end
     $finish;
   end

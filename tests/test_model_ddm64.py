@@ -5,6 +5,7 @@
 import filecmp
 import json
 import os
+import re
 import sys
 
 import pytest
@@ -20,11 +21,18 @@ from ddm_model.timing import CLK_UP_SPAN, DRAIN_SPAN, DUMP_SPAN, PASS_SPAN, Ambi
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 CASES = os.path.join(ROOT, "tests", "cases")
 
-# bench array sizes (tb/ddm_tb.sv)
-MAX_WORDS = 16384
-MAX_BEATS = 40000
-MAX_FRAMES = 40
-MAX_ACTIONS = 1024
+
+
+def _bench_size(name):
+    """An array size of the bench (tb/ddm_tb.sv)."""
+    with open(os.path.join(ROOT, "tb", "ddm_tb.sv")) as fh:
+        return int(re.search(r"localparam int %s = (\d+);" % name, fh.read()).group(1))
+
+
+MAX_WORDS = _bench_size("MAX_WORDS")
+MAX_BEATS = _bench_size("MAX_BEATS")
+MAX_FRAMES = _bench_size("MAX_FRAMES")
+MAX_ACTIONS = _bench_size("MAX_ACTIONS")
 
 
 def _runs():

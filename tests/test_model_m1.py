@@ -26,7 +26,7 @@ def test_id_version_by_stepping():
     assert id_value(48, "m1") & 0xFF == 0x02
     assert id_value(48, "m1") >> 8 == id_value(48, "base") >> 8
     with pytest.raises(ValueError):
-        id_value(48, "m2")
+        id_value(48, "m3")
 
 
 def test_ie_mask_by_stepping():

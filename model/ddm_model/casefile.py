@@ -20,6 +20,7 @@ OPCODES = {
     "frames": 8,
     "tvalid": 9,
     "stalled": 10,
+    "presetn_hold": 11,
     "end": 15,
 }
 
@@ -35,7 +36,7 @@ def _action_words(a):
         args = [a.addr, a.data, a.err, 0]
     elif a.op == "rd":
         args = [a.addr, a.data, a.mask, a.err]
-    elif a.op in ("rst_n", "presetn"):
+    elif a.op in ("rst_n", "presetn", "presetn_hold"):
         args = [a.count, 0, 0, 0]
     elif a.op == "tready":
         args = [a.mode, a.prob, a.seed, 0]
@@ -57,6 +58,8 @@ def _describe(a):
         return "rst_n low for %d clk cycles" % a.count
     if a.op == "presetn":
         return "presetn low for %d pclk cycles" % a.count
+    if a.op == "presetn_hold":
+        return "presetn low for %d pclk cycles, the next steps going on" % a.count
     if a.op == "tready":
         return "receiver mode %d, probability %d/256, seed %d" % (a.mode, a.prob, a.seed)
     if a.op == "irq":
@@ -73,12 +76,14 @@ def _describe(a):
 
 
 def write_case(folder, name, scenario, result, tready, peaks=None, generator="model/gen_cases.py",
-               stepping="base", product=None):
+               stepping="base", product=None, abandons=()):
     """Write scenario.hex, beats.hex and (if needed) alt.hex of one run.
 
     tready: (mode, prob, seed) of the receiver at the start. peaks: for each frame the
     bin that must hold each lag's peak (from doc/interface.rst section 2), or None.
     product: the derivative the run is for (ddm64), or None for ddm.
+    abandons: (cycle, drain position, run, map) of each abandonment that the case places, for
+    abandon.hex (read by tests/e1/drain_probe.sv, not by the bench).
     """
     os.makedirs(folder, exist_ok=True)
     if product is not None:
@@ -129,6 +134,16 @@ def write_case(folder, name, scenario, result, tready, peaks=None, generator="mo
     with open(os.path.join(folder, "beats.hex"), "w") as fh:
         fh.write(head + "\n")
         fh.write("\n".join(beat_lines(beats)) + "\n")
+    abandon_path = os.path.join(folder, "abandon.hex")
+    if abandons:
+        with open(abandon_path, "w") as fh:
+            fh.write(head + "\n")
+            fh.write("%08X  // abandonments\n" % len(abandons))
+            for cycle, position, run, map_number in abandons:
+                fh.write("%08X  // clk cycle of abandon_now\n%08X  // drain position\n"
+                         "%08X  // run %d map %d\n" % (cycle, position, (run << 16) | map_number, run, map_number))
+    elif os.path.exists(abandon_path):
+        os.remove(abandon_path)
     alt_path = os.path.join(folder, "alt.hex")
     if any(f.alt_bins is not None for f in frames):
         with open(alt_path, "w") as fh:

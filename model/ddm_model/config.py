@@ -50,9 +50,11 @@ VERSION = 0x01
 
 # Steppings of the design (doc/interface.rst, section 8). Stepping m1 (define DDM_M1)
 # adds CTRL bit 12 IE_BINSAT, the irq term BIN_SAT and IE_BINSAT, and ID version 0x02.
-STEPPINGS = ("base", "m1")
-VERSIONS = {"base": 0x01, "m1": 0x02}
-IE_MASKS = {"base": CTRL_IE_MASK, "m1": CTRL_IE_MASK | CTRL_IE_BINSAT}
+# Stepping m2 (define DDM_M2) keeps m1's function, fixes errata E1 and E2 and reads
+# version 0x03.
+STEPPINGS = ("base", "m1", "m2")
+VERSIONS = {"base": 0x01, "m1": 0x02, "m2": 0x03}
+IE_MASKS = {"base": CTRL_IE_MASK, "m1": CTRL_IE_MASK | CTRL_IE_BINSAT, "m2": CTRL_IE_MASK | CTRL_IE_BINSAT}
 
 SUBLEN_MIN = 128
 SUBLEN_MAX = 4096

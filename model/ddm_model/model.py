@@ -125,9 +125,10 @@ class Scenario:
     """The model's input for one bench run."""
 
     def __init__(self, gen, actions, lags=64, rst_release=4, preset_release=4,
-                 overruns=(), merged=(), name="", stepping="base"):
+                 overruns=(), merged=(), name="", stepping="base", splits=()):
         self.gen = gen
-        # Stepping of the design: "base" (also eco and fast) or "m1" (define DDM_M1).
+        # Stepping of the design: "base" (also eco and fast), "m1" (define DDM_M1) or
+        # "m2" (define DDM_M2).
         self.stepping = check_stepping(stepping)
         self.actions = sorted(actions, key=lambda a: a.cycle)
         self.lags = lags
@@ -139,6 +140,10 @@ class Scenario:
         # Lost integrations (run, period, integration) whose record is merged with the
         # next lost integration before its drain starts (doc/interface.rst section 3).
         self.merged = list(merged)
+        # Split lags that the case states for integrations lost from a split lag on:
+        # (run, period, integration, lag). The model does not time the drain, so the
+        # case places the abandonment and gives the lag; the map is then exact.
+        self.splits = list(splits)
         self.name = name
 
 
@@ -197,6 +202,13 @@ class Model:
         self.prev_lo = 0
         self.prev_hi = 0
         self.prev_action = None
+        # Stepping m2: transfers set up while the register block is in reset complete
+        # with PSLVERR and no effect. The last presetn step (window start, pclk count)
+        # until the transfer after it, the pulses held while the bench goes on
+        # (lo, hi, count), and the indices of refused reads.
+        self.preset_follow = None
+        self.preset_holds = []
+        self.refused = set()
 
     # ----------------------------------------------------------------- support
     def _stall_windows(self):
@@ -378,6 +390,19 @@ class Model:
                 return "edge"
         return None
 
+    def _clk_down(self, lo, hi):
+        """Stepping m2: the pclk side's copy clk_up of the clk reset is 0 throughout
+        [lo, hi] (a command is refused), or 1 throughout (False); else ambiguous. The copy
+        falls at most three pclk cycles after rst_n falls and rises CLK_UP_SPAN after its
+        release at the latest."""
+        for (fall, rise) in self.rst_low:
+            if fall + T.pclk_to_clk(3) <= lo and hi < rise:
+                return True
+            if lo < rise + T.CLK_UP_SPAN and hi >= fall:
+                raise AmbiguousTiming("START or STOP in cycles %d..%d meets clk_up's change around rst_n "
+                                      "at %d..%d" % (lo, hi, fall, rise))
+        return False
+
     def _bundle(self, cfg, lo, hi):
         self._advance(lo - 1)
         where = self._in_reset(lo, hi - T.W_CROSS)
@@ -441,7 +466,7 @@ class Model:
         """irq level in [lo, hi], or None."""
         pairs = [(CTRL_IE_MAP, [ST_MAP_DONE]), (CTRL_IE_OVERRUN, [ST_OVERRUN]),
                  (CTRL_IE_SAT, [ST_ACC_SAT, ST_FFT_SAT, ST_BIN_SAT]), (CTRL_IE_IDLE, [ST_IDLE_DONE])]
-        if self.stepping == "m1":
+        if self.stepping in ("m1", "m2"):
             # Stepping m1: BIN_SAT alone raises irq with IE_BINSAT; IE_SAT unchanged.
             pairs.append((CTRL_IE_BINSAT, [ST_BIN_SAT]))
         unknown = False
@@ -456,6 +481,33 @@ class Model:
                 elif v == 1:
                     return 1
         return None if unknown else 0
+
+    def _refused(self, a):
+        """Stepping m2: the transfer's setup phase falls while the register block is held
+        by its reset (presetn low, and until its synchronizer releases after the second
+        pclk edge), so it completes with PSLVERR 1 and no effect."""
+        if self.stepping != "m2":
+            return False
+        for (lo, hi, count) in self.preset_holds:
+            low_lo = lo + T.pclk_to_clk(2)
+            low_hi = lo + int(count * T.PCLK_NS / T.CLK_NS)
+            if low_lo <= a.lo and a.hi <= low_hi:
+                return True
+            if a.lo <= hi + T.pclk_to_clk(3) and a.hi >= lo:
+                raise AmbiguousTiming("transfer at %d..%d meets an edge of presetn held low at %d..%d"
+                                      % (a.lo, a.hi, lo, hi))
+        follow = self.preset_follow
+        self.preset_follow = None
+        if follow is None:
+            return False
+        lo, count = follow
+        # The bench's presetn step returns as presetn rises; a transfer already due then
+        # is set up at the second pclk edge after the release, still in reset.
+        if a.cycle <= lo:
+            return True
+        if a.cycle < lo + T.pclk_to_clk(count + 3):
+            raise AmbiguousTiming("transfer due at %d meets the release of presetn (step at %d)" % (a.cycle, lo))
+        return False
 
     def _pending(self, sig, lo, hi, b2b_set):
         if b2b_set:
@@ -480,6 +532,8 @@ class Model:
             if start and stop:
                 err = 1
             if (start or stop) and self._pending(self.cmd_pending, lo, hi, b2b and (prev.data & (CTRL_START | CTRL_STOP))):
+                err = 1
+            if (start or stop) and not err and self.stepping == "m2" and self._clk_down(lo, hi):
                 err = 1
             if apply and self._pending(self.apply_pending, lo, hi, b2b and (prev.data & CTRL_APPLY)):
                 err = 1
@@ -607,11 +661,19 @@ class Model:
             elif a.op == "presetn":
                 a.lo = max(a.cycle, self.prev_lo)
                 a.hi = max(a.cycle, self.prev_hi) + T.pclk_to_clk(a.count + 2)
+            elif a.op == "presetn_hold":
+                a.lo = a.cycle
+                a.hi = a.cycle
             else:
                 a.lo = max(a.cycle, self.prev_lo)
                 a.hi = max(a.cycle, self.prev_hi)
             self._advance(a.lo - 1)
-            if a.op == "wr":
+            if a.op in ("wr", "rd") and self._refused(a):
+                a.err = 1
+                if a.op == "rd":
+                    a.data, a.mask = 0, 0
+                    self.refused.add(a.index)
+            elif a.op == "wr":
                 nxt = self.sc.actions[idx + 1] if idx + 1 < len(self.sc.actions) else None
                 a.err = self._write(a, dropped=(nxt is not None and nxt.op == "presetn" and nxt.cycle == a.cycle))
             elif a.op == "rd":
@@ -628,6 +690,14 @@ class Model:
                 self._rst_clk(a.cycle, a.count)
             elif a.op == "presetn":
                 self._presetn(a.lo, a.hi, a.index, a.count)
+                if self.stepping == "m2":
+                    self.preset_follow = (a.lo, a.count)
+            elif a.op == "presetn_hold":
+                if self.stepping != "m2":
+                    raise AmbiguousTiming("presetn held low with transfers inside: erratum E2 before stepping m2")
+                hi = a.cycle + T.pclk_to_clk(a.count + 2)
+                self._presetn(a.cycle, hi, a.index, a.count)
+                self.preset_holds.append((a.cycle, hi, a.count))
             self.prev_lo, self.prev_hi = a.lo, a.hi
             self.prev_action = a
             acts.append(a)
@@ -639,7 +709,7 @@ class Model:
         self._check_meets()
         # Reads, irq levels and frame counts are evaluated once every event is known.
         for a in acts:
-            if a.op == "rd" and (a.addr & 0xFFC) == ADDR_STATUS:
+            if a.op == "rd" and (a.addr & 0xFFC) == ADDR_STATUS and a.index not in self.refused:
                 a.data, a.mask, a.err = self._read(a)
             elif a.op == "irq":
                 v = self._irq_value(a.lo, a.hi, a.index)
@@ -752,6 +822,16 @@ class Model:
             return [(s1, a + T.FREEZE_SPAN, before), (b, hi, after)]
         return whole
 
+    def _split_lag(self, run, period, j):
+        """Split lag stated for integration j of a period, or None."""
+        stated = [s[3] for s in self.sc.splits if s[:3] == (run.index, period.index, j)]
+        self._splits_used.update(s for s in self.sc.splits if s[:3] == (run.index, period.index, j))
+        if not stated:
+            return None
+        if len(stated) > 1 or not 0 <= stated[0] < self.lags:
+            raise ValueError("run %d period %d integration %d: split lags %r" % (run.index, period.index, j, stated))
+        return stated[0]
+
     def _dropped_maps(self, run):
         """Periods of a run whose map is never sent (doc/interface.rst section 3): the
         map's last integration is lost, and its record is merged with the next lost
@@ -783,6 +863,14 @@ class Model:
 
     def _frames(self, end_cycle):
         self._cache = {}
+        self._splits_used = set()
+        frames = self._run_frames(end_cycle)
+        unused = [s for s in self.sc.splits if s not in self._splits_used]
+        if unused:
+            raise ValueError("split lags %r belong to no integration lost from a split lag" % (unused,))
+        return frames
+
+    def _run_frames(self, end_cycle):
         frames = []
         for run in self.runs:
             periods = run.periods
@@ -830,6 +918,11 @@ class Model:
                 if lost is not None:
                     alt, acc2, fft2, bsat2 = self._map(run, p, whole + (lost,))
                     bsat = bsat or bsat2
+                    split = self._split_lag(run, p, lost)
+                    if split is not None:
+                        lacking = np.arange(self.lags)[:, None] >= split
+                        bins = np.where(lacking, alt, bins)
+                        alt = None
                 f = Frame(run.index, p.index & 0xFFFF, p.cfg.seq, bins, alt, lost is not None or bool(whole),
                           acc, fft, bsat, lo, hi, kind)
                 frames.append(f)
