@@ -1248,3 +1248,92 @@ The worst end is the stream's ``m_axis_tready`` branch, whose hold chain of four
 cells is the price of the port's hold from 0 ns at the clock pin, as in ``ddm``'s fast
 grade (section 7.6.3). A later round that needs margin there would move that chain to
 the branch that needs it, as ``eco_edit_hold_chains`` does for fast.
+
+13. Stepping m2 by metal only
+=============================
+
+Stepping m2 (doc/interface.rst, section 9; doc/plan.rst, section 15) fixes errata E1 and
+E2 in the metal layers of ``ddm``'s three m1 revisions and of ``ddm64``'s base and eco.
+One change script, ``flow/eco/m2_change.tcl``, serves both products. It runs in the
+metal-only mode of section 10 on each start database and writes
+``build/ddm/REV_m2/`` or ``build/ddm64/REV_m2/``. As in stepping m1, no cell is added,
+moved, resized or removed; spare cells are rewired, the changed nets are routed again on
+Metal1 to Metal5, and antennas are cured by metal bridges alone.
+
+13.1 Files and targets
+----------------------
+
+The table lists the stepping's scripts. ``mk/m2.mk`` holds their targets.
+
+===================================  ======================================================
+file                                 content
+===================================  ======================================================
+``flow/eco/m2_query.tcl``            queries shared by the m2 scripts: the pins that carry
+                                     a function, found by simulating the start database
+``flow/eco/m2_diff.tcl``             the compare points whose function ``DDM_M2`` changes,
+                                     and the start's free spares by class and clock
+                                     (``make m2-diff-REV``)
+``flow/eco/m2_change.tcl``           the change (``make m2-base``, ``m2-eco``, ``m2-fast``,
+                                     ``m2-ddm64_base``, ``m2-ddm64_eco``, ``m2``)
+``flow/eco/m2_timing.tcl``           ``clk`` against the start and the changed ``pclk``
+                                     paths, ``pslverr`` included, against the APB budgets
+                                     (``make m2-timing-REV``, ``check-m2-timing-REV`` and
+                                     its negative test ``negative-m2-timing``)
+===================================  ======================================================
+
+Each revision's folder holds ``final.odb``, ``final.def``, ``final.gds``, the report
+``m2_change.txt``, ``m2_spares.txt`` (every spare in use, stepping m1's included) and
+``m2_pairing.txt`` (``ddm``: ``spare_44_ff u_apb.ie_binsat``, from stepping m1;
+``ddm64``: no pairing, since its m1 function is in its RTL). The start's parasitics are
+sign-off's extraction of the start database, made again in ``build/m2probe_start_REV``
+when the start changes. The mode refuses parasitics older than the database it reads,
+so that stamp holds the start database's date beside its content.
+
+13.2 The edits
+--------------
+
+Every pin that the change moves is found by simulating the start database against the
+reference netlists, not by its net's name, and the script checks the result against the
+m2 reference netlist at every compare point before it routes. The edits are the same in
+every start of a product:
+
+* E2, START and STOP refused while ``clk_up`` is 0. The input of the error gate that
+  carries CMD_PENDING (an ``a221oi`` in ``ddm``) takes ``cmd_pending | ~clk_up``, made
+  of one ``inv_2`` and one ``nand2_1``. That gate feeds both ``pslverr`` and ``wr_ok``,
+  so a refused write has no effect.
+* E2, a transfer set up in reset. ``psel & penable & ~acc_q`` is ORed in front of the
+  ``pslverr`` output buffer by a ``nand2_1``, two ``nor2_1`` and an ``inv_2``. The taps on
+  ``psel`` and ``penable`` sit after their input and hold buffers.
+* ID version 0x03. In ``ddm``, ``prdata_q[0]``'s D pin returns to the start's own net,
+  which already carries the m2 function, and stepping m1's ``spare_33_aoi`` and
+  ``spare_33_inv1`` go back to their ties. In ``ddm64`` nine gates OR an ID read into the
+  D pin.
+* E1. ``lag_rd - ab_back`` is built from 24 spare gates of the ``clk`` groups next to
+  ``u_ctm`` in ``ddm`` (groups 37 to 40) and from 27 cells in ``ddm64``, two of them
+  ``buf_4`` copies of ``lag_rd`` bits that would otherwise drive more than eight loads. It
+  drives the ``lag_rd`` input of each ``ab_lag`` bit's D gate. The script checks the six bits against the subtraction on
+  every vector.
+
+The table gives the spares that each product's change takes, by class and by the clock
+of their group's flip-flop (a gate holds no state, so a ``clk`` group's gate may serve
+the ``pclk`` side). The three ``ddm`` revisions take the same 30 cells and the two
+``ddm64`` revisions the same 42.
+
+==========  =======================  =======================
+class       ``ddm`` (clk, pclk)      ``ddm64`` (clk, pclk)
+==========  =======================  =======================
+nor2_1      7, 2                     10, 4
+nand2_1     6, 2                     7, 2
+inv_2       5, 1                     6, 3
+mux2_1      3, 0                     3, 0
+o21ai_1     3, 0                     3, 0
+a21oi_1     1, 0                     1, 1
+buf_4       0, 0                     2, 0
+sdfrbp_1    0, 0                     0, 0
+total       30                       42
+==========  =======================  =======================
+
+The change reports of ``make m2`` (2026-12-25) give the wire that each revision adds:
+7,594 um on 55 nets in base_m2, 7,575 um in eco_m2, 7,577 um in fast_m2, 13,125 um on 68
+nets in ddm64_base_m2 and 13,151 um in ddm64_eco_m2, with 0 routing markers, 0 antenna
+violations and no diode in each.

@@ -1005,7 +1005,7 @@ bounds the change.
 15.3 The change
 ---------------
 
-``flow/eco/m2_change.tcl`` (doc/eco.rst, section 12) runs in the metal-only mode of
+``flow/eco/m2_change.tcl`` (doc/eco.rst, section 13) runs in the metal-only mode of
 doc/eco.rst section 10 on each start database, with the rules of stepping m1: used
 spares and pairing listed, taps on the APB inputs after their input and hold buffers,
 hold cured by spare buffers or inverter pairs, antennas by metal jumpers, changed nets

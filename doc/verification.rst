@@ -1066,9 +1066,10 @@ bench fails it (section 6, case A). The case was reproduced with sub-block 128, 
 and TREADY held low from 100 cycles before a drain until its overrun: frame 1, lag 1,
 word 0 matches neither alternative. doc/interface.rst (section 3) states it as a caveat.
 
-It is open: the RTL is frozen, and the bench's overrun cases keep their stalls away
-from that phase. No abandonment in ``dr7_overrun`` or ``l64_overrun`` falls in it, as
-their passing shows, since a lag that matches neither alternative fails the run.
+It stays open in the released revisions, whose bench keeps its stalls away from that
+phase: no abandonment in ``dr7_overrun`` or ``l64_overrun`` falls in it, as their
+passing shows, since a lag that matches neither alternative fails the run. Stepping m2
+fixes it, and section 16 gives its cases and the reproduction on the m1 RTL.
 
 15. Resets
 ==========
@@ -1112,8 +1113,112 @@ Not covered:
   the minimum lengths are derived down to 7.6368 ns.
 * Netlists. The reset length check runs on the RTL; ``test-reset`` runs on every routed
   netlist.
-* Transfers during a reset. The APB completes transfers while the ``pclk`` domain is in
-  reset and in its first cycles after it (PREADY 1, PSLVERR 0, not served). The checks
-  hold the block to that statement of doc/interface.rst section 6.1, which conflicts
-  with the requirement that no port accepts a transfer while the logic behind it is in
-  reset; it stays open with the RTL frozen.
+* Transfers during a reset in the released revisions. Their APB completes transfers
+  while the ``pclk`` domain is in reset and in its first cycles after it (PREADY 1,
+  PSLVERR 0, not served), erratum E2. The checks hold them to that statement of
+  doc/interface.rst section 6.1. Stepping m2 refuses those transfers with PSLVERR, and
+  section 16.3 gives its checks.
+
+16. Stepping m2
+===============
+
+Stepping m2 (doc/interface.rst, section 9; define ``DDM_M2``) fixes errata E1 and E2. The
+model takes the stepping (``Scenario(stepping="m2")``: ID version 0x03 and the m2
+PSLVERR rules), and a scenario states each abandonment's split lag
+(``Scenario(splits=...)``, entries of run, period, integration and lag), so that a map
+after an abandonment is exact. A stated split that matches no overrun is an error of the
+case. ``model/gen_cases.py`` writes the m2 runs beside the others; every earlier case
+comes out byte-identical.
+
+16.1 E1 cases
+-------------
+
+``m2_overrun`` and ``l64_m2_overrun`` run ``dr7_overrun`` (``l64_overrun``) and then two
+runs of SUBLEN 160 that abandon drains at six positions each, once for a period's first
+integration and once for a later one. Each stall starts 36 cycles after the last read of
+the drain before the abandoned one, and its length places the abandonment. The positions
+were found by ``tests/e1/probe.py --solve`` and stand in ``E1_POSITIONS`` of
+``model/gen_cases.py``. The table gives, at 48 lags for a first integration, the read
+position at the abandonment and the split lag that the case states.
+
+===================================  ============================  ==========
+case                                 ``lag_rd``, ``j_rd``, ``fc``  split lag
+===================================  ============================  ==========
+(a) lag 0's prefetch                 0, 0, 20                      0
+(f) the cycle before word 15's slot  6, 0, 28                      5
+(b) the slot cycle of word 15        21, 0, 29                     20
+(c) the cycle after it               21, 1, 30                     21
+(d) mid-lag                          9, 8, 12                      9
+(e) the last lag                     47, 8, 13                     47
+===================================  ============================  ==========
+
+The later integration and the 64-lag runs use other lags with the same phases (split
+lags 33, 40, 34, 26 and 47 at 48 lags; 40, 7, 41, 13, 63 and 51, 58, 52, 30, 63 at 64
+lags). Every map is bit-exact with the model.
+
+The sign-off's bench may not look inside the design, so the drain position is checked by
+a second build of the bench: ``tests/e1/drain_probe.sv``, bound into ``ddm_ctm`` by
+``tb/run.sh`` (``EXTRA=``), compares the position at each abandonment with the case's
+``abandon.hex`` and fails the run on any other (``make test-function-m2``,
+``test-function-ddm64-m2``). ``tests/e1/probe.py --negative`` feeds it a wrong position
+and passes only when it fails ("abandonment at drain position 15001d11, the case places
+it at 15011d11").
+
+The fix without its lag-0 guard (split = ``lag_rd`` - 1, the fix that DR-36 rejects)
+fails both overrun runs at case (a). ``make errata-e1-m1`` runs the E1 runs on the m1 RTL
+of both products with the bench listing every bin beat that differs, and passes only
+when the differences fall in the lags that erratum E1 names and nowhere else: lags 20,
+5, 33 and 40 at 48 lags, 40, 7, 51 and 58 at 64 lags, the cases (b) and (f). It is the
+erratum's reproduction, an expected failure of the released revisions, outside every
+sign-off.
+
+16.2 The twelve runs of the m2 design files
+-------------------------------------------
+
+``design_m2.json`` runs ``workload``, ``dr1_config``, ``dr2_startstop``, ``dr3_tready``,
+``dr4_apply``, ``dr5_tone``, ``m2_resets``, ``m2_overrun``, ``m2_registers``,
+``fullscale``, ``sublen4096`` and ``m2_irq``; ``design_ddm64_m2.json`` runs the same with
+the ``l64_`` prefix. ``m2_registers`` and ``m2_irq`` are the m1 runs reading ID 0x03.
+``m2_resets`` is ``dr6_resets`` with an access in the first ``pclk`` cycle after each
+reset ends, ``presetn`` held low for 60 ``pclk`` cycles (1.2 us) while a STATUS read, a
+START, an ID read and a CFG_SEQ write each complete with PSLVERR 1, PREADY 1 and no
+effect, and a START refused while ``rst_n`` is low. Nothing of the m1 lists is dropped.
+
+16.3 E2 checks
+--------------
+
+``tests/reset/e2_bench.v`` starts 355 cases on each m2 RTL and ``tests/reset/e2_check.py``
+holds each to the outcome that doc/interface.rst section 9.2 gives: reads and writes of
+ID, CTRL, STATUS and SUBLEN set up at every ``pclk`` edge from the one before
+``presetn`` (or both resets) falls to edge 5 after the rise; START, STOP and writes with
+enables ending at every edge from four before ``rst_n`` falls to edge 7 after its rise,
+once with the ``clk`` synchronizer releasing before the first ``pclk`` edge and once after
+it; ``presetn`` held low 1,200 ns with four transfers inside. The reset length check
+(section 15) runs on both m2 RTLs with no erratum excepted: 372 trials each, and it
+requires that limit 1, limit 2 and a refusal were each met.
+
+=========================================  ========  ==================================================
+target                                     time      what fails it
+=========================================  ========  ==================================================
+``test-e2-m2``, ``test-e2-ddm64-m2``       2 s       any outcome other than section 9.2's
+``negative-e2``                            3 s       passes only when the m2 RTL with the PSLVERR term
+                                                     cut, and with the refusal on ``clk_up`` cut, each
+                                                     fails on its own finding
+``test-reset-length-m2``, ``-ddm64-m2``    35, 48 s  as section 15, with the m2 outcomes
+``negative-reset-length-m2``               23 s      passes only when the PSLVERR term cut fails it
+``errata-e2-m1``                           3 s       passes only when the released RTL of both
+                                                     products fails the m2 rules as erratum E2 states
+                                                     (128 findings each)
+=========================================  ========  ==================================================
+
+16.4 Figures
+------------
+
+Coverage and mutants run on both m2 RTLs in the sign-off's function checks. Lines are
+99.79 % and branches 99.52 % covered in both, with the same three lines uncovered as in
+the released RTL. 29 of 30 mutants are killed in both; the survivor is mutant 5
+(``ddm_cdc_tx.v``, ``~ack_s`` stuck at 1) in ``ddm`` and 108 (the FFT input tag) among
+the control mutants of ``ddm64``, the released survivors. The proofs of sections 11.1 and
+11.2 hold for m2: m2 only adds terms to ``err``, so ``wr_ok`` and ``apply_wr`` are 1 in
+no more cycles than before, and to ``pslverr``, which no register of the channel reads,
+and it leaves the FFT's tag path alone.

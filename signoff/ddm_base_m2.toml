@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------------
 # signoff run signoff/ddm_base_m2.toml
 # Stepping m2 (errata E1 and E2 fixed, ID version 0x03) made in the metal layers alone
-# on the routed base_m1 revision by flow/eco/m2_change.tcl (doc/eco.rst, section 12).
+# on the routed base_m1 revision by flow/eco/m2_change.tcl (doc/eco.rst, section 13).
 
 include = ["signoff/ddm.limits.toml", "signoff/common.toml", "signoff/ddm_supply.toml"]
 name = "ddm-base-m2"
