@@ -9,13 +9,17 @@ include tools/tools.mk
 include mk/flow.mk
 
 # tests (make test: the README's test command, run by CI)
+# Jobs of the function checks (bench, coverage and mutants), which take most of CI's time
+FUNCTION_JOBS := 8
 .PHONY: test test-model test-units test-bench test-early test-layout test-function test-function-m1 \
 	test-ddm64 test-function-ddm64 test-early-ddm64 test-layout-ddm64 cts-ddm64 \
 	test-function-m2 test-function-ddm64-m2 errata-e1-m1
 
 test: test-model test-units test-bench test-early test-layout test-function test-function-m1 negative-m1-meet \
 	check-synth-sha256 negative-synth-sha256 check-synth-m1-sha256 negative-synth-m1-sha256 test-ddm64 \
-	test-reset-length test-function-m2 test-function-ddm64-m2 errata-e1-m1
+	test-reset-length test-function-m2 test-function-ddm64-m2 errata-e1-m1 check-synth-ddm64-sha256 \
+	negative-synth-ddm64-sha256 test-e2-m2 test-e2-ddm64-m2 negative-e2 errata-e2-m1 test-reset-length-m2 \
+	test-reset-length-ddm64-m2
 
 # the clock-tree layout: equivalence to the RTL and the placed-design check
 test-layout: $(B)/7_cts.odb
@@ -30,11 +34,11 @@ test-early: $(B)/7_cts.def
 	signoff run signoff/ddm_fast.toml --early $(B)/7_cts.def --out build/early_fast
 
 test-function:
-	signoff run signoff/ddm.toml --only lock,design,bench,coverage,mutants --out build/function
+	signoff run signoff/ddm.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/function
 
 # stepping m1 (design_m1.json: define DDM_M1 and its twelve bench runs)
 test-function-m1:
-	signoff run signoff/ddm_base_m1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/function_m1
+	signoff run signoff/ddm_base_m1.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/function_m1
 
 # Stepping m2 (design_m2.json, design_ddm64_m2.json: define DDM_M2 and their twelve
 # bench runs). The sign-off's bench may not look inside the design, so the drain position
@@ -43,12 +47,12 @@ test-function-m1:
 E1_BUILD ?= build/e1
 
 test-function-m2:
-	signoff run signoff/ddm_base_m2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/function_m2
+	signoff run signoff/ddm_base_m2.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/function_m2
 	DESIGN=design_m2.json EXTRA=tests/e1/drain_probe.sv BUILD=$(E1_BUILD)/position bash tb/run.sh --verilator m2_overrun
 	python3 tests/e1/probe.py --negative --out $(E1_BUILD)/probe
 
 test-function-ddm64-m2:
-	signoff run signoff/ddm64_base_m2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/function_ddm64_m2
+	signoff run signoff/ddm64_base_m2.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/function_ddm64_m2
 	DESIGN=design_ddm64_m2.json EXTRA=tests/e1/drain_probe.sv BUILD=$(E1_BUILD)/position_ddm64 bash tb/run.sh \
 	  --verilator l64_m2_overrun
 
@@ -65,7 +69,7 @@ errata-e1-m1:
 test-ddm64: test-function-ddm64 test-early-ddm64 test-layout-ddm64
 
 test-function-ddm64:
-	signoff run signoff/ddm64.toml --only lock,design,bench,coverage,mutants -j 4 --out build/function_ddm64
+	signoff run signoff/ddm64.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/function_ddm64
 
 # The derivative's stages run in a make with PRODUCT=ddm64; its checks name its
 # checkpoints by absolute path, so they start no stage.

@@ -1029,3 +1029,64 @@ for the worst phase of the two clocks, which the bench's fixed clock phase need 
 reach. ``presetn`` alone and both at 1, 5 and 10 ns gave no finding on the block; the
 bench reported only that the accesses after a pulse that ends inside the lead-in
 transfer could not start at its rise.
+
+13. Stepping m2: the metal-only revisions of both products
+==========================================================
+
+Stepping m2 (:doc:`plan`, section 15) is made in the metal layers alone by
+``flow/eco/m2_change.tcl`` (``mk/m2.mk``) on ``ddm``'s base_m1, eco_m1 and fast_m1 and on
+``ddm64``'s base and eco, into ``build/ddm/REV_m2`` and ``build/ddm64/REV_m2``. Beside
+each layout the change writes ``m2_spares.txt`` (every spare cell in use, stepping m1's
+included, in the form of section 10) and ``m2_pairing.txt`` (``ddm``: ``spare_44_ff
+u_apb.ie_binsat``; ``ddm64``: comments only, since its m1 function is in its RTL). The
+checks of section 10 run on each m2 revision with the m2 reference netlist and design
+file, under the revision's own name (REV below is base_m2, eco_m2, fast_m2,
+ddm64_base_m2 or ddm64_eco_m2).
+
+==============================  ======================================  =============================================
+target                          result file                             inputs
+==============================  ======================================  =============================================
+``check-equiv-REV``             ``build/own/REV/equiv.txt``             the layout, ``m2_pairing.txt`` when it has an
+                                                                        entry, the m2 reference netlist and design file
+``check-placed-REV``            ``build/own/REV/placed.txt``            the layout, ``m2_spares.txt``
+``check-masks-REV``             ``build/own/REV/masks.txt``             the revision's and its start's GDS
+``test-scan-REV``               ``build/own/REV/scan.txt``              the layout
+``test-reset-REV``              ``build/own/REV/reset.txt``             the layout, ``m2_pairing.txt``
+``check-clocks-REV``            ``build/own/REV/clocks.txt``            the layout
+``check-m2-timing-START``       ``build/own/LEVEL_START_m2/m2-timing``  both layouts and the parasitics of their whole
+                                ``.txt``                                sign-offs (:doc:`eco`, section 13)
+``test-reset-m2_rtl``,          ``build/own/m2_rtl/reset.txt``,         the m2 RTL of each product
+``-ddm64_m2_rtl``               ``build/own/ddm64_m2_rtl/reset.txt``
+``check-synth-ddm64-sha256``    ``build/own/all/synth-ddm64-sha256``    ``build/ddm64/1_synth.v``,
+                                ``.txt``                                ``tests/cases/synth_sha256/ddm64_release_4.0``
+                                                                        ``.sha256``
+==============================  ======================================  =============================================
+
+Two checks changed for the stepping. The mask check still fails on any difference below
+Metal1, and now also lists the metal and via layers that differ from the start, the
+masks that the stepping changes, without judging them. The placed-design check, given a
+list of used spares, accepts a spare tie cell whose every load the change took and names
+it, since the change leaves such a tie cell without a net.
+
+Results of runs of 2026-12-25 on the five m2 layouts as ``make m2`` built them, with the
+checks of this commit:
+
+* equivalence: all five equal to their m2 reference netlist and RTL; in ``ddm`` 44 spare
+  registers unread and ``spare_44_ff`` paired with ``u_apb.ie_binsat``, in ``ddm64`` 48
+  spare registers unread and no pairing list (14 to 19 s);
+* placed design: ``ddm``'s revisions use the 41 spare cells of their list (one
+  flip-flop) and leave ``spare_tie_38_1`` and ``spare_tie_44_0`` without a net;
+  ``ddm64``'s use 42 (no flip-flop) and leave three (0.6 to 1.0 s);
+* masks: every layer below Metal1 equal to the start's, fill included, in all five; the
+  same eight layers differ in each, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4 and
+  Metal5, with Metal1 and TopMetal1 unchanged (45 to 67 s);
+* scan flush 9 of 9 chains, the four-state reset check and the clock checks pass in all
+  five; ``clk`` insertion 1.824 to 1.826 ns and skew 0.415 ns in ``ddm``, 2.035 and
+  0.400 ns in ``ddm64``;
+* the four-state reset check passes on the m2 RTL of both products, and the derivative's
+  reference netlist has release 4.0's sha256 (24a94da6...).
+
+``make negative-equiv-m2-golden`` checks base_m2's netlist against the m1 reference
+netlist and design file and passes only when that fails (2 of 2 checks not passed, 24 s).
+``negative-masks`` still fails on the moved cell of section 10.4, and
+``negative-synth-ddm64-sha256`` on a netlist with one inverter resized.

@@ -53,14 +53,19 @@ proc views_cap_factor {corner} {
 # build/LEVEL/VARIANT (its [vars] level and variant), and its clk period and design file.
 set views_root [file dirname [file dirname [file normalize [info script]]]]
 set views_configs {
-  base       signoff/ddm.toml
-  eco        signoff/ddm_eco.toml
-  fast       signoff/ddm_fast.toml
-  base_m1    signoff/ddm_base_m1.toml
-  eco_m1     signoff/ddm_eco_m1.toml
-  fast_m1    signoff/ddm_fast_m1.toml
-  ddm64_base signoff/ddm64.toml
-  ddm64_eco  signoff/ddm64_eco.toml
+  base          signoff/ddm.toml
+  eco           signoff/ddm_eco.toml
+  fast          signoff/ddm_fast.toml
+  base_m1       signoff/ddm_base_m1.toml
+  eco_m1        signoff/ddm_eco_m1.toml
+  fast_m1       signoff/ddm_fast_m1.toml
+  ddm64_base    signoff/ddm64.toml
+  ddm64_eco     signoff/ddm64_eco.toml
+  base_m2       signoff/ddm_base_m2.toml
+  eco_m2        signoff/ddm_eco_m2.toml
+  fast_m2       signoff/ddm_fast_m2.toml
+  ddm64_base_m2 signoff/ddm64_base_m2.toml
+  ddm64_eco_m2  signoff/ddm64_eco_m2.toml
 }
 proc views_config {variant} {
   global views_root views_configs

@@ -318,3 +318,122 @@ negative-synth-m1-sha256: own-clear/negative/synth-m1-sha256 $(SYNTH_M1_NETLIST)
 	    $(SYNTH_M1_SHA256) $(NEGATIVE)/synth-m1-sha256/1_synth.v --release 3.0 --result $(NEGATIVE)/synth-m1-sha256/result.txt \
 	    --label 'synth-m1-sha256 negative'" \
 	  --expect "which is not release 3.0's 7c12187e"
+
+# ---------------------------------------------------------------------------------
+# The derivative's reference netlist: the RTL with the defines DDM_LAGS64 and DDM_M1
+# synthesizes to release 4.0's build/ddm64/1_synth.v, byte for byte (sum in
+# tests/cases/synth_sha256/ddm64_release_4.0.sha256), so that ddm64_base and ddm64_eco
+# stay release 4.0's. Its synthesis runs in a make with PRODUCT=ddm64, as its flow does.
+# ---------------------------------------------------------------------------------
+SYNTH_DDM64_SHA256 := tests/cases/synth_sha256/ddm64_release_4.0.sha256
+SYNTH_DDM64_NETLIST := build/ddm64/1_synth.v
+
+.PHONY: synth-ddm64 check-synth-ddm64-sha256 negative-synth-ddm64-sha256
+
+synth-ddm64:
+	@$(MAKE) --no-print-directory PRODUCT=ddm64 synth
+
+check-synth-ddm64-sha256: own-clear/all/synth-ddm64-sha256 synth-ddm64
+	@$(RUN_CHECK) $(OWN)/all/synth-ddm64-sha256.txt "synth-ddm64-sha256 all" python3 tests/layout/check_synth_sha256.py \
+	  $(SYNTH_DDM64_SHA256) $(SYNTH_DDM64_NETLIST) --release 4.0 --result $(OWN)/all/synth-ddm64-sha256.txt \
+	  --label "synth-ddm64-sha256 all"
+
+# A copy of the netlist with one cell changed (the first sg13g2_inv_1 made sg13g2_inv_2)
+negative-synth-ddm64-sha256: own-clear/negative/synth-ddm64-sha256 synth-ddm64
+	@$(RUN_NEGATIVE) synth-ddm64-sha256 $(NEGATIVE)/synth-ddm64-sha256/result.txt \
+	  --bad "sed '0,/ sg13g2_inv_1 /s// sg13g2_inv_2 /' $(SYNTH_DDM64_NETLIST) > $(NEGATIVE)/synth-ddm64-sha256/1_synth.v \
+	    && ! cmp -s $(SYNTH_DDM64_NETLIST) $(NEGATIVE)/synth-ddm64-sha256/1_synth.v && echo 'synth_derivative_bad: first sg13g2_inv_1 made sg13g2_inv_2'" \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/synth-ddm64-sha256/result.txt 'synth-ddm64-sha256 negative' python3 tests/layout/check_synth_sha256.py \
+	    $(SYNTH_DDM64_SHA256) $(NEGATIVE)/synth-ddm64-sha256/1_synth.v --release 4.0 --result $(NEGATIVE)/synth-ddm64-sha256/result.txt \
+	    --label 'synth-ddm64-sha256 negative'" \
+	  --expect "which is not release 4.0's 24a94da6"
+
+# ---------------------------------------------------------------------------------
+# Stepping m2: the own checks of each m2 revision, made from its start by the
+# metal-only change (mk/m2.mk): base_m2 from base_m1, eco_m2 from eco_m1, fast_m2 from
+# fast_m1, ddm64_base_m2 from ddm64_base, ddm64_eco_m2 from ddm64_eco. Each reads the
+# change's lists beside the layout, m2_pairing.txt (every used spare flip-flop = the
+# register of the m2 reference netlist that it holds, the m1 one included) and
+# m2_spares.txt (the used spare cells and the pins they connect).
+# Results: build/own/REV/CHECK.txt for check-CHECK-REV and test-CHECK-REV.
+# ---------------------------------------------------------------------------------
+M2_CHECK_REVS := base_m2 eco_m2 fast_m2 ddm64_base_m2 ddm64_eco_m2
+M2_CHECK_START_base_m2 := base_m1
+M2_CHECK_START_eco_m2 := eco_m1
+M2_CHECK_START_fast_m2 := fast_m1
+M2_CHECK_START_ddm64_base_m2 := ddm64_base
+M2_CHECK_START_ddm64_eco_m2 := ddm64_eco
+# reference netlist and design file of each product's stepping m2
+M2_CHECK_GOLDEN_ddm := $(CURDIR)/build/ddm_m2/1_synth.v
+M2_CHECK_GOLDEN_ddm64 := $(CURDIR)/build/ddm64_m2/1_synth.v
+M2_CHECK_DESIGN_ddm := design_m2.json
+M2_CHECK_DESIGN_ddm64 := design_ddm64_m2.json
+# files of a revision's layout folder: $(1) revision, $(2) file
+m2_check_file = $(dir $(call own_final,$(1)))$(2)
+M2_CHECK_PAIRING := m2_pairing.txt
+M2_CHECK_SPARES := m2_spares.txt
+
+M2_OWN_TARGETS = $(foreach rev,$(M2_CHECK_REVS),check-equiv-$(rev) check-placed-$(rev) check-masks-$(rev) \
+	test-scan-$(rev) test-reset-$(rev) check-clocks-$(rev))
+
+.PHONY: $(M2_OWN_TARGETS) negative-equiv-m2-golden test-reset-m2_rtl test-reset-ddm64_m2_rtl
+
+# A list without entries is given to no check: the equivalence refuses an empty
+# pairing list, and a revision whose change takes no spare flip-flop has one.
+# $(1) revision, $(2) product
+define m2_check_rules
+# Equivalence: the layout against the m2 reference netlist and the m2 RTL, the spares
+# of the pairing list paired with their registers, every other spare unread
+check-equiv-$(1): own-clear/$(1)/equiv $$(call own_final,$(1)) $$(call m2_check_file,$(1),$$(M2_CHECK_PAIRING)) $$(M2_CHECK_GOLDEN_$(2))
+	@set --; if grep -q '^[^#]' $$(call m2_check_file,$(1),$$(M2_CHECK_PAIRING)); then set -- --pairing $$(call m2_check_file,$(1),$$(M2_CHECK_PAIRING)); fi; \
+	$$(RUN_CHECK) $$(OWN)/$(1)/equiv.txt "equiv $(1)" $$(EQUIV) $$(call own_final,$(1)) --golden $$(M2_CHECK_GOLDEN_$(2)) \
+	  --design $$(M2_CHECK_DESIGN_$(2)) "$$$$@" --name own_$(1) --threads $$(CHECK_THREADS) \
+	  --verdict $$(OWN)/$(1)/equiv.txt --label "equiv $(1)"
+
+# Placed design: the tie-and-open rule for every spare that m2_spares.txt does not
+# list, the listed ones off their ties with the pins and nets listed
+check-placed-$(1): own-clear/$(1)/placed $$(call own_final,$(1)) $$(call m2_check_file,$(1),$$(M2_CHECK_SPARES))
+	@$$(RUN_CHECK) $$(OWN)/$(1)/placed.txt "placed $(1)" env $$(OWN_ENV_$(2)) DDM_DATABASE=$$(call own_final,$(1)) \
+	  DDM_SETTINGS=flow/config.tcl DDM_USED_SPARES=$$(call m2_check_file,$(1),$$(M2_CHECK_SPARES)) DDM_RESULT=$$(OWN)/$(1)/placed.txt \
+	  DDM_LABEL="placed $(1)" $$(PNR) tests/layout/check_placed.tcl
+
+# Masks: the layers below Metal1 equal those of the start's GDS; the metal and via
+# layers that differ from it are listed
+check-masks-$(1): own-clear/$(1)/masks $$(call m2_check_file,$(1),final.gds) $$(call m2_check_file,$$(M2_CHECK_START_$(1)),final.gds)
+	@$$(RUN_CHECK) $$(OWN)/$(1)/masks.txt "masks $(1)" $$(MASKS) $$(call m2_check_file,$$(M2_CHECK_START_$(1)),final.gds) \
+	  $$(call m2_check_file,$(1),final.gds) --lyp $$(KIT_LYP) --threads $$(CHECK_THREADS) --result $$(OWN)/$(1)/masks.txt \
+	  --label "masks $(1)"
+
+# Scan flush, and the four-state reset check with the used spare flip-flops taken as
+# functional registers
+test-scan-$(1): $$(call own_final,$(1))
+	bash tests/scan/run.sh $(1) $$(OWN)/$(1)/scan.txt $$(call own_final,$(1))
+
+test-reset-$(1): $$(call own_final,$(1)) $$(call m2_check_file,$(1),$$(M2_CHECK_PAIRING))
+	if grep -q '^[^#]' $$(call m2_check_file,$(1),$$(M2_CHECK_PAIRING)); then export DDM_USED_SPARES=$$(call m2_check_file,$(1),$$(M2_CHECK_PAIRING)); fi; \
+	bash tests/reset/run.sh $(1) $$(OWN)/$(1)/reset.txt $$(call own_final,$(1))
+
+$$(eval $$(call clocks_rule,$(1),$$(call own_final,$(1)),$$(OWN_ENV_$(2))))
+endef
+$(foreach rev,$(M2_CHECK_REVS),$(eval $(call m2_check_rules,$(rev),$(call own_product,$(rev)))))
+
+# four-state reset check of the m2 RTL of each product (design_m2.json,
+# design_ddm64_m2.json)
+test-reset-m2_rtl:
+	bash tests/reset/run.sh m2_rtl $(OWN)/m2_rtl/reset.txt
+
+test-reset-ddm64_m2_rtl:
+	bash tests/reset/run.sh ddm64_m2_rtl $(OWN)/ddm64_m2_rtl/reset.txt
+
+# The base_m2 layout against stepping m1's reference netlist and RTL
+# (build/ddm_m1/1_synth.v, design_m1.json), with base_m2's pairing list: the stepping's
+# logic must show in both checks
+negative-equiv-m2-golden: own-clear/negative/equiv-m2-golden $(call own_final,base_m2) $(call m2_check_file,base_m2,$(M2_CHECK_PAIRING)) $(M1_GOLDEN)
+	@$(RUN_NEGATIVE) equiv-m2-golden $(NEGATIVE)/equiv-m2-golden/result.txt \
+	  --bad "DDM_CHECKPOINT=$(call own_final,base_m2) DDM_NETLIST=$(CURDIR)/$(NEGATIVE)/equiv-m2-golden/layout.v $(PNR) flow/write_netlist.tcl \
+	    && echo 'equiv_m2_golden_bad: the base_m2 netlist, to be checked against build/ddm_m1/1_synth.v and design_m1.json'" \
+	  --check "$(RUN_CHECK) $(NEGATIVE)/equiv-m2-golden/result.txt 'equiv-m2-golden negative' $(EQUIV) \
+	    $(NEGATIVE)/equiv-m2-golden/layout.v --golden $(M1_GOLDEN) --design $(M1_DESIGN) --pairing $(call m2_check_file,base_m2,$(M2_CHECK_PAIRING)) \
+	    --name own_negative_m2_golden --threads $(CHECK_THREADS) --budget 120 \
+	    --verdict $(NEGATIVE)/equiv-m2-golden/result.txt --label 'equiv-m2-golden negative'" \
+	  --expect "2 of 2 checks not passed" --expect "netlist exit 1" --expect "rtl exit 1"

@@ -226,19 +226,23 @@ $(foreach rev,$(M2_REVS),$(eval $(call m2_timing_rules,$(rev))))
 
 # Negative test of the m2 timing check: base_m2 timed against fast_m1 as if that were
 # its start (fast_m1's clk setup at 8.4268 ns lies some 0.2 ns above base_m2's, over the
-# bound of 2 % of the period); the check must fail with OVER THE BOUND.
+# bound of 2 % of the period); the check must fail with OVER THE BOUND. base_m2 is read
+# with the parasitics of its whole sign-off, which make signoff runs first.
 NEG_M2_TIMING := $(OWN)/negative/m2-timing
+NEG_M2_TIMING_PARASITICS ?= build/signoff_base_m2/parasitics
 negative-m2-timing: $(M2_DIR_base)/final.odb $(M2_SPEF_fast)/slow_1p08V_125C.spef flow/eco/m2_timing.tcl
 	@rm -rf $(NEG_M2_TIMING) $(NEG_M2_TIMING).txt
 	@mkdir -p $(NEG_M2_TIMING)
 	@run=0; \
-	if ! $(M2_ENV_base) DDM_M2_START=$(M2_START_ODB_fast) DDM_M2_START_PARASITICS=$(M2_SPEF_fast) \
-	  DDM_M2_ODB=$(M2_DIR_base)/final.odb DDM_M2_PARASITICS=build/m2probe_base/parasitics DDM_REPORT=$(CURDIR)/$(NEG_M2_TIMING)/start_clocks.txt DDM_M2_CLOCKS_ONLY=1 \
+	if ! test -s $(NEG_M2_TIMING_PARASITICS)/slow_1p08V_125C.spef -a -s $(NEG_M2_TIMING_PARASITICS)/fast_1p32V_m40C.spef; then \
+	  echo "FAIL negative-m2-timing: no parasitics in $(NEG_M2_TIMING_PARASITICS) (base_m2's whole sign-off runs first)" > $(NEG_M2_TIMING).txt; \
+	elif ! $(M2_ENV_base) DDM_M2_START=$(M2_START_ODB_fast) DDM_M2_START_PARASITICS=$(M2_SPEF_fast) \
+	  DDM_M2_ODB=$(M2_DIR_base)/final.odb DDM_M2_PARASITICS=$(NEG_M2_TIMING_PARASITICS) DDM_REPORT=$(CURDIR)/$(NEG_M2_TIMING)/start_clocks.txt DDM_M2_CLOCKS_ONLY=1 \
 	  $(PNR) flow/eco/m2_timing.tcl > $(NEG_M2_TIMING)/start.log 2>&1; then \
 	  echo "FAIL negative-m2-timing: the start's timing session failed ($(NEG_M2_TIMING)/start.log)" > $(NEG_M2_TIMING).txt; \
 	else \
 	  $(M2_ENV_base) DDM_M2_START=$(M2_START_ODB_fast) DDM_M2_START_PARASITICS=$(M2_SPEF_fast) \
-	  DDM_M2_ODB=$(M2_DIR_base)/final.odb DDM_M2_PARASITICS=build/m2probe_base/parasitics DDM_REPORT=$(CURDIR)/$(NEG_M2_TIMING)/report.txt \
+	  DDM_M2_ODB=$(M2_DIR_base)/final.odb DDM_M2_PARASITICS=$(NEG_M2_TIMING_PARASITICS) DDM_REPORT=$(CURDIR)/$(NEG_M2_TIMING)/report.txt \
 	  DDM_M2_START_CLOCKS=$(CURDIR)/$(NEG_M2_TIMING)/start_clocks.txt \
 	  $(PNR) flow/eco/m2_timing.tcl > $(NEG_M2_TIMING)/run.log 2>&1 || run=$$?; \
 	  if [ $$run -ne 0 ] && grep -q 'OVER THE BOUND' $(NEG_M2_TIMING)/report.txt 2>/dev/null; then \

@@ -1,18 +1,49 @@
 # ---------------------------------------------------------------------------------
-# mk/signoff.mk: the eight revisions built, signed off and checked
+# mk/signoff.mk: the thirteen revisions built, signed off and checked
 # ---------------------------------------------------------------------------------
 
 SIGNOFF_JOBS := 7
 # Jobs of the ECO rounds in make signoff: the rounds of eco and of fast side by side.
 SIGNOFF_ROUND_JOBS := 2
 # make signoff runs the whole sign-offs one at a time, base, eco, fast, base_m1, eco_m1,
-# fast_m1, ddm64_base, ddm64_eco, each by a make of its own. make -j signoff-runs
-# SIGNOFF_SERIAL=1 keeps that order too: each waits for the one before.
+# fast_m1, ddm64_base, ddm64_eco, then base_m2, eco_m2, fast_m2, ddm64_base_m2,
+# ddm64_eco_m2, each by a make of its own. make -j signoff-runs SIGNOFF_SERIAL=1 keeps
+# that order too: each waits for the one before.
 SIGNOFF_SERIAL :=
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 # make signoff RELEASE=1: the whole sign-offs run with the release bars (nothing open)
 SIGNOFF_RELEASE := $(if $(RELEASE),--release)
 SIGNOFF_SUMMARY := build/signoff_summary.txt
+
+# Own checks of stepping m2: those of each m2 revision (mk/checks.mk), its timing against
+# its start (check-m2-timing-START, mk/m2.mk), the four-state reset check of the m2 RTL of
+# both products and the reset-tree reports (below)
+M2_OWN_KINDS := check-equiv check-placed check-masks test-scan test-reset check-clocks
+# mk/m2.mk names a revision without its _m2: check-m2-timing-base for base_m2
+m2_timing_target = check-m2-timing-$(patsubst %_m2,%,$(1))
+OWN_CHECKS_M2 := test-reset-m2_rtl test-reset-ddm64_m2_rtl \
+  $(foreach rev,$(M2_CHECK_REVS),$(addsuffix -$(rev),$(M2_OWN_KINDS)) $(call m2_timing_target,$(rev))) \
+  report-resets-m2 report-resets-ddm64-m2 \
+  test-reset-length-m2 test-reset-length-ddm64-m2 test-e2-m2 test-e2-ddm64-m2 \
+  check-synth-m1-sha256 check-synth-ddm64-sha256
+
+# Result file of each of these checks: build/own/REV/CHECK.txt for check-CHECK-REV and
+# test-CHECK-REV; build/own/LEVEL_REV/m2-timing.txt for the timing. The summary gets them
+# as TARGET=PATH: its own rule for result files knows the revisions up to the derivative
+# alone.
+$(foreach rev,$(M2_CHECK_REVS) m2_rtl ddm64_m2_rtl,$(foreach kind,$(M2_OWN_KINDS), \
+  $(eval OWN_RESULT_$(kind)-$(rev) := build/own/$(rev)/$(patsubst check-%,%,$(patsubst test-%,%,$(kind))).txt)))
+$(foreach rev,$(M2_CHECK_REVS),$(eval OWN_RESULT_$(call m2_timing_target,$(rev)) := \
+  build/own/$(if $(filter ddm64_%,$(rev)),,ddm_)$(rev)/m2-timing.txt))
+OWN_RESULT_report-resets-m2 := build/own/m2/resets.txt
+OWN_RESULT_report-resets-ddm64-m2 := build/own/ddm64_m2/resets.txt
+OWN_RESULT_test-reset-length-m2 := build/own/m2/reset-length.txt
+OWN_RESULT_test-reset-length-ddm64-m2 := build/own/ddm64_m2/reset-length.txt
+OWN_RESULT_test-e2-m2 := build/own/m2/e2.txt
+OWN_RESULT_test-e2-ddm64-m2 := build/own/ddm64_m2/e2.txt
+OWN_RESULT_negative-reset-length-m2 := build/own/negative/reset-length-m2/result.txt
+OWN_RESULT_negative-e2 := build/own/negative/e2/result.txt
+own_summary_targets = $(foreach target,$(1),$(if $(OWN_RESULT_$(target)),$(target)=$(OWN_RESULT_$(target)),$(target)))
 
 OWN_CHECKS := test-reset-rtl test-reset-length check-synth-sha256 equiv-cts check-placed check-floorplan \
   test-scan-base test-reset-base check-clocks-base \
@@ -25,17 +56,22 @@ OWN_CHECKS := test-reset-rtl test-reset-length check-synth-sha256 equiv-cts chec
   test-reset-rtl-ddm64 test-reset-length-ddm64 equiv-cts-ddm64 check-placed-ddm64 check-floorplan-ddm64 \
   test-scan-ddm64_base test-reset-ddm64_base check-clocks-ddm64_base \
   test-scan-ddm64_eco test-reset-ddm64_eco check-clocks-ddm64_eco \
-  report-resets-ddm64
+  report-resets-ddm64 \
+  $(OWN_CHECKS_M2)
 OWN_NEGATIVE := negative-scan negative-reset negative-clocks negative-floorplan negative-placed negative-equiv negative-equiv-spare \
   negative-equiv-spare-gate negative-equiv-unpaired negative-reset-spare negative-metal negative-synth-sha256 \
   negative-equiv-m1-unlisted negative-equiv-m1-golden negative-placed-m1 negative-masks negative-m1-scd negative-m1-timing \
   negative-equiv-ddm64 negative-placed-ddm64 negative-floorplan-ddm64 negative-scan-ddm64 negative-reset-ddm64 \
-  negative-reset-spare-ddm64 negative-clocks-ddm64 negative-reset-length
+  negative-reset-spare-ddm64 negative-clocks-ddm64 negative-reset-length negative-equiv-m2-golden \
+  negative-m2-timing negative-reset-length-m2 negative-e2 negative-synth-m1-sha256 negative-synth-ddm64-sha256
 
-# The eight revisions: the first stepping's base, eco and fast; stepping m1's three,
+# The thirteen revisions: the first stepping's base, eco and fast; stepping m1's three,
 # each made from its start's routed database by the metal-only change (mk/m1.mk); the
-# 64-lag derivative's base and eco (make PRODUCT=ddm64 flow, make PRODUCT=ddm64 eco).
-SIGNOFF_REVISIONS := base eco fast base_m1 eco_m1 fast_m1 ddm64_base ddm64_eco
+# 64-lag derivative's base and eco (make PRODUCT=ddm64 flow, make PRODUCT=ddm64 eco);
+# stepping m2's five, made by the metal-only change of each product (mk/m2.mk) from
+# base_m1, eco_m1, fast_m1, ddm64_base and ddm64_eco.
+SIGNOFF_REVISIONS := base eco fast base_m1 eco_m1 fast_m1 ddm64_base ddm64_eco \
+  base_m2 eco_m2 fast_m2 ddm64_base_m2 ddm64_eco_m2
 SIGNOFF_CONFIG_base := signoff/ddm.toml
 SIGNOFF_CONFIG_eco := signoff/ddm_eco.toml
 SIGNOFF_CONFIG_fast := signoff/ddm_fast.toml
@@ -44,6 +80,11 @@ SIGNOFF_CONFIG_eco_m1 := signoff/ddm_eco_m1.toml
 SIGNOFF_CONFIG_fast_m1 := signoff/ddm_fast_m1.toml
 SIGNOFF_CONFIG_ddm64_base := signoff/ddm64.toml
 SIGNOFF_CONFIG_ddm64_eco := signoff/ddm64_eco.toml
+SIGNOFF_CONFIG_base_m2 := signoff/ddm_base_m2.toml
+SIGNOFF_CONFIG_eco_m2 := signoff/ddm_eco_m2.toml
+SIGNOFF_CONFIG_fast_m2 := signoff/ddm_fast_m2.toml
+SIGNOFF_CONFIG_ddm64_base_m2 := signoff/ddm64_base_m2.toml
+SIGNOFF_CONFIG_ddm64_eco_m2 := signoff/ddm64_eco_m2.toml
 # The revision run before each, for make -j signoff-runs SIGNOFF_SERIAL=1
 SIGNOFF_AFTER_eco := base
 SIGNOFF_AFTER_fast := eco
@@ -52,6 +93,11 @@ SIGNOFF_AFTER_eco_m1 := base_m1
 SIGNOFF_AFTER_fast_m1 := eco_m1
 SIGNOFF_AFTER_ddm64_base := fast_m1
 SIGNOFF_AFTER_ddm64_eco := ddm64_base
+SIGNOFF_AFTER_base_m2 := ddm64_eco
+SIGNOFF_AFTER_eco_m2 := base_m2
+SIGNOFF_AFTER_fast_m2 := eco_m2
+SIGNOFF_AFTER_ddm64_base_m2 := fast_m2
+SIGNOFF_AFTER_ddm64_eco_m2 := ddm64_base_m2
 # Shared files, and the limits and feed points of the revision's product
 SIGNOFF_FILES := signoff/common.toml signoff/pending
 signoff_product_files = signoff/$(call views_product,$(1)).limits.toml signoff/$(call views_product,$(1))_supply.toml
@@ -65,17 +111,18 @@ DDM64_ECO := $(CURDIR)/build/ddm64/eco
 # Order: the base flow; the rounds of eco and fast, side by side; the metal-only changes
 # of stepping m1 on base, eco and fast (after the rounds, since fast_m1 starts from the
 # fast revision); the derivative's flow and its eco round, in makes with PRODUCT=ddm64;
-# the views of the eight revisions (make views, with their own checks); then the whole
-# sign-offs, one at a time, each after its revision's views, which its rebuilt check
-# compares with the committed ones in views/; then the own checks of both products, their
-# negative tests, the views' negative tests of both products and the reset reports. Every
-# step after ddm's flow runs to its end, so that one run reports every miss; the summary
-# decides, and counts the views' checks of each revision as results. A sign-off whose
-# layout or views could not be built leaves no verdict, which the summary counts as a
-# miss: the logs of an earlier run are removed first, so that none of their verdicts is
-# read. make signoff never writes views/. The views' rules name the layouts by absolute
-# path and build no layout, so the rounds, the changes and the views run in makes of
-# their own, after the layouts they read.
+# the metal-only changes of stepping m2 on both products (after the layouts they start
+# from); the views of the thirteen revisions (make views, with their own checks); then
+# the whole sign-offs, one at a time, each after its revision's views, which its rebuilt
+# check compares with the committed ones in views/; then the own checks of both
+# products, their negative tests, the views' negative tests of both products and the
+# reset reports. Every step after ddm's flow runs to its end, so that one run reports
+# every miss; the summary decides, and counts the views' checks of each revision as
+# results. A sign-off whose layout or views could not be built leaves no verdict, which
+# the summary counts as a miss: the logs of an earlier run are removed first, so that
+# none of their verdicts is read. make signoff never writes views/. The views' rules
+# name the layouts by absolute path and build no layout, so the rounds, the changes and
+# the views run in makes of their own, after the layouts they read.
 signoff:
 	rm -f $(foreach rev,$(SIGNOFF_REVISIONS),build/logs/signoff_$(rev).log build/logs/signoff_$(rev).status)
 	rm -f $(foreach rev,$(VIEWS_REVISIONS),build/views/$(rev)/checks.txt) $(foreach folder,$(VIEWS_NEGATIVE),build/views/$(folder)/result.txt)
@@ -84,6 +131,7 @@ signoff:
 	-$(MAKE) -k m1
 	-$(MAKE) -k PRODUCT=ddm64 flow
 	-$(MAKE) -k PRODUCT=ddm64 build/ddm64/eco/final.gds
+	-$(MAKE) -k m2
 	-$(MAKE) -k views
 	-$(foreach rev,$(SIGNOFF_REVISIONS),$(MAKE) signoff-$(rev);)
 	-$(MAKE) -k own-checks
@@ -91,7 +139,8 @@ signoff:
 	-$(MAKE) views-negative
 	-$(MAKE) views-negative-ddm64
 	python3 tests/signoff_summary.py --pending signoff/pending --revisions $(SIGNOFF_REVISIONS) \
-	  --views $(VIEWS_REVISIONS) --views-negative $(VIEWS_NEGATIVE) --own $(OWN_CHECKS) --negative $(OWN_NEGATIVE) \
+	  --views $(VIEWS_REVISIONS) --views-negative $(VIEWS_NEGATIVE) --own $(call own_summary_targets,$(OWN_CHECKS)) \
+	  --negative $(call own_summary_targets,$(OWN_NEGATIVE)) \
 	  --out $(SIGNOFF_SUMMARY) --excerpt runs/signoff_summary.txt --excerpt-dir runs
 
 signoff-runs: $(foreach rev,$(SIGNOFF_REVISIONS),build/signoff_$(rev)/report.json)
@@ -119,7 +168,22 @@ $(eval $(call signoff_rule,eco_m1,$(B)/eco_m1/final.gds))
 $(eval $(call signoff_rule,fast_m1,$(B)/fast_m1/final.gds))
 $(eval $(call signoff_rule,ddm64_base,$(DDM64_BASE)/final.gds $(DDM64_BASE)/final.def))
 $(eval $(call signoff_rule,ddm64_eco,$(DDM64_ECO)/final.gds))
+$(foreach rev,$(M2_CHECK_REVS),$(eval $(call signoff_rule,$(rev),$(call m2_check_file,$(rev),final.gds) $(call m2_check_file,$(rev),final.def))))
 
 own-checks: $(OWN_CHECKS)
 
 own-negative: $(OWN_NEGATIVE)
+
+# ---------------------------------------------------------------------------------
+# Stepping m2 in make signoff
+# ---------------------------------------------------------------------------------
+# Reset-tree reports of the m2 revisions (mk/resets.mk), with records of their own,
+# runs/reset_trees_m2.txt and runs/ddm64/reset_trees_m2.txt
+RESETS_M2 := base_m2 eco_m2 fast_m2
+RESETS_M2_DDM64 := ddm64_base_m2 ddm64_eco_m2
+$(foreach rev,$(RESETS_M2) $(RESETS_M2_DDM64),$(eval RESETS_CONFIG_$(rev) := $(SIGNOFF_CONFIG_$(rev))) \
+  $(eval RESETS_PARASITICS_$(rev) ?= build/signoff_$(rev)/parasitics))
+.PHONY: report-resets-m2 report-resets-ddm64-m2 $(addprefix report-resets-,$(RESETS_M2) $(RESETS_M2_DDM64))
+$(foreach rev,$(RESETS_M2) $(RESETS_M2_DDM64),$(eval $(call resets_rule,$(rev))))
+$(eval $(call resets_record_rule,report-resets-m2,m2,$(RESETS_M2),runs/reset_trees_m2.txt))
+$(eval $(call resets_record_rule,report-resets-ddm64-m2,ddm64_m2,$(RESETS_M2_DDM64),runs/ddm64/reset_trees_m2.txt))

@@ -5,9 +5,10 @@
 VIEWS_THREADS := 4
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES := func shift
-# The first stepping's three revisions, stepping m1's three (doc/plan.rst, section 13)
-# and the 64-lag derivative's two
-VIEWS_REVISIONS := base eco fast base_m1 eco_m1 fast_m1 ddm64_base ddm64_eco
+# The first stepping's three revisions, stepping m1's three (doc/plan.rst, section 13),
+# the 64-lag derivative's two and stepping m2's five, three of ddm and two of ddm64
+VIEWS_REVISIONS := base eco fast base_m1 eco_m1 fast_m1 ddm64_base ddm64_eco \
+  base_m2 eco_m2 fast_m2 ddm64_base_m2 ddm64_eco_m2
 VIEWS_SCRIPTS := flow/views.tcl flow/views_common.tcl flow/config.tcl flow/common.tcl
 VIEWS_CHECK_SCRIPTS := flow/views_check.tcl flow/views_read.tcl flow/views_common.tcl
 
@@ -21,7 +22,13 @@ VIEWS_CONFIG_eco_m1 := signoff/ddm_eco_m1.toml
 VIEWS_CONFIG_fast_m1 := signoff/ddm_fast_m1.toml
 VIEWS_CONFIG_ddm64_base := signoff/ddm64.toml
 VIEWS_CONFIG_ddm64_eco := signoff/ddm64_eco.toml
-# Product and routed layout of a revision: ddm64_REV is build/ddm64/REV
+VIEWS_CONFIG_base_m2 := signoff/ddm_base_m2.toml
+VIEWS_CONFIG_eco_m2 := signoff/ddm_eco_m2.toml
+VIEWS_CONFIG_fast_m2 := signoff/ddm_fast_m2.toml
+VIEWS_CONFIG_ddm64_base_m2 := signoff/ddm64_base_m2.toml
+VIEWS_CONFIG_ddm64_eco_m2 := signoff/ddm64_eco_m2.toml
+# Product and routed layout of a revision: ddm64_REV is build/ddm64/REV (ddm64_eco_m2 is
+# build/ddm64/eco_m2)
 views_product = $(if $(filter ddm64_%,$(1)),ddm64,ddm)
 views_layout = $(CURDIR)/build/$(call views_product,$(1))/$(patsubst ddm64_%,%,$(1))
 views_design = $(shell sed -n 's/^design *= *"\([^"]*\)".*/\1/p' $(VIEWS_CONFIG_$(1)))

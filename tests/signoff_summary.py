@@ -9,9 +9,10 @@ import subprocess
 import sys
 
 # The revisions signed off by make signoff: the first stepping's three, stepping m1's
-# three and the 64-lag derivative's two. Each has its run folder build/signoff_REV and
-# its log build/logs/signoff_REV.log.
-REVISIONS = ("base", "eco", "fast", "base_m1", "eco_m1", "fast_m1", "ddm64_base", "ddm64_eco")
+# three, the 64-lag derivative's two and stepping m2's five. Each has its run folder
+# build/signoff_REV and its log build/logs/signoff_REV.log.
+REVISIONS = ("base", "eco", "fast", "base_m1", "eco_m1", "fast_m1", "ddm64_base", "ddm64_eco",
+             "base_m2", "eco_m2", "fast_m2", "ddm64_base_m2", "ddm64_eco_m2")
 # Products other than ddm: their own checks end in -PRODUCT, with results in
 # build/own/PRODUCT/ (the checks of a revision in build/own/PRODUCT_REV/).
 PRODUCTS = ("ddm64",)

@@ -2,7 +2,7 @@
 # -----------------------------------------------------------------------------
 # tests/layout/check_masks.py: equal layers below Metal1 in two GDS files
 # -----------------------------------------------------------------------------
-"""The layers below Metal1 of two GDS files, compared by XOR."""
+"""The layers below Metal1 of two GDS files, compared by XOR; the metal stack listed."""
 
 import argparse
 import os
@@ -68,6 +68,45 @@ def region(layout, top, key, store):
     return db.Region(top.begin_shapes_rec(index), store)
 
 
+# One XOR a layer, in a pool of processes: each reads both files once
+_pair = {}
+
+
+def open_pair(start, changed, threads):
+    import klayout.db as db
+    _pair["start"] = read_gds(start)
+    _pair["changed"] = read_gds(changed)
+    _pair["store"] = db.DeepShapeStore()
+    _pair["store"].threads = threads
+
+
+def compare_layer(key):
+    """(polygons in the start, in the changed file, polygons of XOR, XOR area in dbu2, XOR box)"""
+    store = _pair["store"]
+    first = region(*_pair["start"], key, store)
+    second = region(*_pair["changed"], key, store)
+    counts = (first.hier_count(), second.hier_count())
+    if counts == (0, 0):
+        return counts + (0, 0, None)
+    xor = first ^ second
+    if xor.is_empty():
+        return counts + (0, 0, None)
+    box = xor.bbox()
+    return counts + (xor.count(), xor.area(), (box.left, box.bottom, box.right, box.top))
+
+
+def compare_all(start, changed, keys, threads):
+    """compare_layer of every key, the layers spread over the processes"""
+    # A layer's XOR runs on one core in the deep mode, so the layers go to separate
+    # processes; the metal stack takes about a minute and a half in one.
+    import multiprocessing
+    from concurrent.futures import ProcessPoolExecutor
+    workers = max(1, min(threads, len(keys)))
+    with ProcessPoolExecutor(max_workers=workers, mp_context=multiprocessing.get_context("spawn"),
+                             initializer=open_pair, initargs=(start, changed, 1)) as pool:
+        return dict(zip(keys, pool.map(compare_layer, keys)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("start")
@@ -96,10 +135,17 @@ def main():
                 if not top.begin_shapes_rec(index).at_end():
                     present.add((info.layer, info.datatype))
         # Compared: the kit's layers below Metal1, and every other layer with shapes that
-        # is not metal, such as cell boundaries, markers and layers the kit does not name
+        # is not metal, such as cell boundaries, markers and layers the kit does not name.
+        # Listed, not judged: the metal stack, whose masks a metal-only change may redraw.
         kit_below = sorted(key for key, family in family_of.items() if family in below)
         compared = sorted(set(kit_below) | {key for key in present if family_of.get(key) not in metal})
-        left_out = sorted(key for key in present if family_of.get(key) in metal)
+        stack = sorted(key for key in present if family_of.get(key) in metal)
+        dbu = start_layout.dbu
+        start_top_name = start_top.name
+        changed_top_name = changed_top.name
+        del start_layout, start_top, changed_layout, changed_top
+        # the routing layers first, since they take longest
+        results = compare_all(arguments.start, arguments.changed, stack + compared, arguments.threads)
     except (OSError, ReadError, ImportError) as error:
         # A check that cannot run fails, with its own exit status
         line = f"FAIL {arguments.label}: could not run: {error}"
@@ -109,45 +155,73 @@ def main():
     def label(key):
         return f"{name_of.get(key, 'unnamed').replace('.drawing', '')} {key[0]}/{key[1]}"
 
+    def where(result):
+        polygons, area, box = result[2:]
+        return (f"{polygons} polygons of XOR, {area * dbu * dbu:.3f} um2, within "
+                f"({box[0] * dbu:.3f}, {box[1] * dbu:.3f}) .. ({box[2] * dbu:.3f}, {box[3] * dbu:.3f}) um")
+
     drawn = []
     empty = []
     others = []
     differences = []
-    detail.append(f"start:   {os.path.abspath(arguments.start)} (top cell {start_top.name})")
-    detail.append(f"changed: {os.path.abspath(arguments.changed)} (top cell {changed_top.name})")
+    detail.append(f"start:   {os.path.abspath(arguments.start)} (top cell {start_top_name})")
+    detail.append(f"changed: {os.path.abspath(arguments.changed)} (top cell {changed_top_name})")
     detail.append(f"layer properties: {arguments.lyp}")
     detail.append(f"layers below {FIRST_METAL} (the kit's order): {', '.join(below)}")
-    detail.append(f"metal stack, not compared: {', '.join(metal)}")
+    detail.append(f"metal stack, listed and not judged: {', '.join(metal)}")
     detail.append("")
     detail.append(f"{'layer':<28} {'start':>10} {'changed':>10} {'xor':>8}   (polygons in the hierarchy; XOR flat)")
-    import klayout.db as db
-    store = db.DeepShapeStore()
-    store.threads = arguments.threads
     for key in compared:
-        first = region(start_layout, start_top, key, store)
-        second = region(changed_layout, changed_top, key, store)
-        counts = (first.hier_count(), second.hier_count())
+        counts = results[key][:2]
         if counts == (0, 0):
             empty.append(key)
             continue
-        xor = first ^ second
-        polygons = 0 if xor.is_empty() else xor.count()
+        polygons = results[key][2]
         detail.append(f"{label(key):<28} {counts[0]:>10} {counts[1]:>10} {polygons:>8}")
         below_metal = family_of.get(key) in below
         (drawn if below_metal else others).append(f"{label(key)} ({counts[0]} polygons in the hierarchy)")
         if polygons:
-            box = xor.bbox()
-            dbu = start_layout.dbu
-            area = xor.area() * dbu * dbu
-            differences.append(f"{label(key)}: {polygons} polygons of XOR, {area:.3f} um2, within "
-                               f"({box.left * dbu:.3f}, {box.bottom * dbu:.3f}) .. ({box.right * dbu:.3f}, {box.top * dbu:.3f}) um")
+            differences.append(f"{label(key)}: {where(results[key])}")
+
+    # metal and via layers against the start; text labels are no mask shapes
+    changed_masks = []
+    same_masks = []
+    labels_only = []
+    detail.append("")
+    detail.append(f"{'metal stack':<28} {'start':>10} {'changed':>10} {'xor':>8}   {'xor area um2':>12}")
+    for key in stack:
+        counts = results[key][:2]
+        if counts == (0, 0):
+            labels_only.append(label(key))
+            continue
+        polygons, area = results[key][2:4]
+        detail.append(f"{label(key):<28} {counts[0]:>10} {counts[1]:>10} {polygons:>8}   {area * dbu * dbu:>12.3f}")
+        if polygons:
+            changed_masks.append(key)
+        else:
+            same_masks.append(key)
+    changed_families = []
+    for key in changed_masks:
+        if family_of[key] not in changed_families:
+            changed_families.append(family_of[key])
+    if changed_masks:
+        masks_text = (f"metal and via layers that differ from the start ({len(changed_masks)}): "
+                      + ", ".join(f"{label(key)} ({results[key][2]} polygons of XOR)" for key in changed_masks)
+                      + f", the masks {', '.join(changed_families)}")
+    else:
+        masks_text = "no metal or via layer differs from the start"
+    masks_text += f"; equal to the start ({len(same_masks)}): {', '.join(label(key) for key in same_masks) or 'none'}"
+
     empty_below = [label(key) for key in empty if family_of.get(key) in below]
     fill = [label(key) for key in kit_below if name_of.get(key, "").endswith(".filler")]
     fill_state = [f"{item} ({'no shapes in either' if key in empty else 'compared'})"
                   for item, key in zip(fill, [key for key in kit_below if name_of.get(key, "").endswith(".filler")])]
     detail.append("")
     detail.append(f"kit layers below {FIRST_METAL} with no shape in either file ({len(empty_below)}): {', '.join(empty_below)}")
-    detail.append(f"left out, the metal stack ({len(left_out)} layers with shapes): {', '.join(label(key) for key in left_out)}")
+    detail.append(f"metal and via layers that differ from the start: "
+                  + ("; ".join(f"{label(key)}: {where(results[key])}" for key in changed_masks) or "none"))
+    detail.append(f"metal stack layers with text labels alone, not compared ({len(labels_only)}): "
+                  f"{', '.join(labels_only) or 'none'}")
     start_name = os.path.relpath(os.path.abspath(arguments.start))
     changed_name = os.path.relpath(os.path.abspath(arguments.changed))
     if differences:
@@ -160,8 +234,7 @@ def main():
             f"(XOR empty): {', '.join(drawn)}; the other {len(empty_below)} datatypes of the kit's layers below "
             f"{FIRST_METAL} ({', '.join(below)}) hold no shape in either, fill included "
             f"({', '.join(fill_state)}); also equal, neither metal nor below it: "
-            f"{', '.join(others) if others else 'none'}; not compared: the metal stack {FIRST_METAL} to "
-            f"{metal[-2] if len(metal) > 1 else metal[-1]} ({len(left_out)} layers with shapes)")
+            f"{', '.join(others) if others else 'none'}; {masks_text}")
     write(arguments.result, line, detail)
     return 0
 

@@ -944,6 +944,7 @@ if {[llength $found_groups] != [llength $grid]} {
 set expected_names [dict create]
 set pclk_groups 0
 set tie_loads_max 0
+set idle_ties {}
 set ff_centres {}
 for {set index 0} {$index < [llength $grid]} {incr index} {
   lassign [lindex $grid $index] gx gy domain orient
@@ -993,8 +994,15 @@ for {set index 0} {$index < [llength $grid]} {incr index} {
   foreach tie $group_ties {
     set out [$tie findITerm L_LO]
     set net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
+    # A metal-only change that takes every input a tie cell held leaves the tie without
+    # a net. That is accepted with the change's list of used spares alone, since every
+    # unlisted spare must still sit on a tie of its group.
     if {$net eq "NULL"} {
-      spare_fail "[$tie getName] drives no net"
+      if {$used_file ne ""} {
+        lappend idle_ties [$tie getName]
+      } else {
+        spare_fail "[$tie getName] drives no net"
+      }
       continue
     }
     dict set tie_nets [$net getName] 1
@@ -1223,6 +1231,9 @@ if {$used_file ne ""} {
   set ff_used [llength [lsearch -all -glob [dict keys $used_spares] *_ff]]
   append spare_summary [format "; the %d spare cells of %s used as listed (%d flip-flop%s), each off its ties with its listed pins on their nets, and every other spare tied and open" \
     [dict size $used_spares] [file tail $used_file] $ff_used [expr {$ff_used == 1 ? "" : "s"}]]
+  if {[llength $idle_ties]} {
+    append spare_summary "; [llength $idle_ties] tie cell[expr {[llength $idle_ties] == 1 ? "" : "s"}] left without a net, all [expr {[llength $idle_ties] == 1 ? "its" : "their"}] loads used ([join $idle_ties {, }])"
+  }
   note "  used spares ($used_file): [join [lsort [dict keys $used_spares]] {, }]"
 }
 set label [expr {[info exists ::env(DDM_LABEL)] ? $::env(DDM_LABEL) : "placed"}]

@@ -2,15 +2,15 @@
 # -----------------------------------------------------------------------------
 # tests/reset/run.sh: four-state reset check of ddm
 # -----------------------------------------------------------------------------
-# usage: tests/reset/run.sh rtl|base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_rtl|ddm64_base|ddm64_eco RESULT.txt [INPUT]
-# DDM_USED_SPARES=m1_pairing.txt: the spare flip-flops that a metal-only change made
-# functional registers (tests/reset/spares.py --used), checked as such
+# usage: tests/reset/run.sh rtl|m2_rtl|base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_rtl|ddm64_m2_rtl|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [INPUT]
+# DDM_USED_SPARES=m1_pairing.txt or m2_pairing.txt: the spare flip-flops that a
+# metal-only change made functional registers (tests/reset/spares.py --used), checked as such
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
 
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: tests/reset/run.sh rtl|base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_rtl|ddm64_base|ddm64_eco RESULT.txt [INPUT]" >&2
+  echo "usage: tests/reset/run.sh rtl|m2_rtl|base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_rtl|ddm64_m2_rtl|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [INPUT]" >&2
   exit 2
 fi
 REV=$1
@@ -26,6 +26,11 @@ case "$REV" in
 esac
 export DDM_PRODUCT=$PRODUCT DDM_BUILD=$ROOT/build/$PRODUCT
 VARIANT=${REV#ddm64_}
+# the RTL of stepping m2: the product's m2 design file
+if [ "$VARIANT" = m2_rtl ]; then
+  DESIGN=${DESIGN%.json}_m2.json
+  VARIANT=rtl
+fi
 OUTPUTS="m_axis_tvalid m_axis_tlast m_axis_tuser pready pslverr irq scan_out[8:0]"
 
 # result file
@@ -49,7 +54,7 @@ started=$(date +%s)
 # design files
 declare -a DEFINE_OPTIONS=()
 case "$REV" in
-  rtl|ddm64_rtl)
+  rtl|m2_rtl|ddm64_rtl|ddm64_m2_rtl)
     mapfile -t FILES < <(tclsh flow/design_files.tcl $DESIGN files)
     [ "${#FILES[@]}" -gt 0 ] || result FAIL "$DESIGN names no RTL file"
     mapfile -t DEFINES < <(tclsh flow/design_files.tcl $DESIGN defines 2> /dev/null)
@@ -65,7 +70,7 @@ case "$REV" in
     fi
     SOURCE="RTL of $DESIGN${DEFINES[0]:+ (defines ${DEFINES[*]})}${INPUT:+ with $INPUT for rtl/ddm.v}"
     ;;
-  base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_base|ddm64_eco)
+  base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2)
     INPUT=${INPUT:-$ROOT/build/$PRODUCT/$VARIANT/final.odb}
     [ -f "$INPUT" ] || result FAIL "no layout $INPUT (run the flow first)"
     case "$INPUT" in
@@ -88,7 +93,7 @@ case "$REV" in
     SOURCE="netlist of $INPUT"
     ;;
   *)
-    echo "usage: tests/reset/run.sh rtl|base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_rtl|ddm64_base|ddm64_eco RESULT.txt [INPUT]" >&2
+    echo "usage: tests/reset/run.sh rtl|m2_rtl|base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_rtl|ddm64_m2_rtl|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [INPUT]" >&2
     exit 2
     ;;
 esac

@@ -2,19 +2,19 @@
 # -----------------------------------------------------------------------------
 # tests/scan/run.sh: scan flush test of a routed ddm netlist
 # -----------------------------------------------------------------------------
-# usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_base|ddm64_eco RESULT.txt [LAYOUT_OR_NETLIST]
+# usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [LAYOUT_OR_NETLIST]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
 
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_base|ddm64_eco RESULT.txt [LAYOUT_OR_NETLIST]" >&2
+  echo "usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [LAYOUT_OR_NETLIST]" >&2
   exit 2
 fi
 REV=$1
 case "$REV" in
-  base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_base|ddm64_eco) ;;
-  *) echo "usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|ddm64_base|ddm64_eco RESULT.txt [LAYOUT_OR_NETLIST]" >&2; exit 2 ;;
+  base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2) ;;
+  *) echo "usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [LAYOUT_OR_NETLIST]" >&2; exit 2 ;;
 esac
 RESULT=$(realpath -m "$2")
 
