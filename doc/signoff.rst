@@ -1,25 +1,28 @@
 .. ---------------------------------------------------------------------------
-.. doc/signoff.rst: sign-off of the eight revisions and the own checks
+.. doc/signoff.rst: sign-off of the thirteen revisions and the own checks
 .. ---------------------------------------------------------------------------
 
-=============================================
-Ledbury-DDM: sign-off of the eight revisions
-=============================================
+================================================
+Ledbury-DDM: sign-off of the thirteen revisions
+================================================
 
 1. Scope
 ========
 
-One command, ``make signoff``, rebuilds the eight revisions of the two products from
-the committed files and judges them. Six are revisions of ``ddm`` (48 lags): the first
+One command, ``make signoff``, rebuilds the thirteen revisions of the two products
+from the committed files and judges them. Six are revisions of ``ddm`` (48 lags): the first
 stepping's base at 118.668 MHz, eco revision at 122.76 MHz and fast revision (the speed
 grade) at 130.944 MHz, and stepping m1's base_m1, eco_m1 and fast_m1 at the same
 periods, each made from its start by a metal-only change (doc/plan.rst, section 13).
 Two are revisions of the 64-lag derivative ``ddm64`` (doc/plan.rst, section 14):
 ddm64_base at 118.668 MHz and ddm64_eco at 122.76 MHz, made from the routed ddm64_base
-by timing ECO rounds. The command runs the machine's ``signoff`` command on each
-revision, then the project's own checks, which hold what ``signoff`` does not judge.
-Only SIGNOFF PASS for all eight revisions, with every own check and every views check
-passing, signs both products off; ``make signoff`` exits non-zero otherwise.
+by timing ECO rounds. Five are stepping m2 (doc/plan.rst, section 15), made by a
+metal-only change from base_m1, eco_m1, fast_m1, ddm64_base and ddm64_eco: base_m2,
+eco_m2, fast_m2, ddm64_base_m2 and ddm64_eco_m2. The command runs the machine's
+``signoff`` command on each revision, then the project's own checks, which hold what
+``signoff`` does not judge. Only SIGNOFF PASS for all thirteen revisions, with every own
+check and every views check passing, signs both products off; ``make signoff`` exits
+non-zero otherwise.
 
 2. Configurations
 =================
@@ -62,6 +65,13 @@ signoff/ddm64.toml          ddm64_base, name ``ddm64-base``: design_ddm64.json,
 signoff/ddm64_eco.toml      ddm64_eco, name ``ddm64-eco``: clk period 8.1459 ns,
                             ``[frozen]`` against the routed ddm64_base layout, the 4 %
                             goal, the committed views under ``[[rebuilt]]``
+signoff/ddm_base_m2.toml,   stepping m2 on base_m1, eco_m1 and fast_m1:
+signoff/ddm_eco_m2.toml,    design_m2.json, build/ddm_m2/1_synth.v, variant REV_m2,
+signoff/ddm_fast_m2.toml    the start's period, ``[frozen]`` as in stepping m1
+                            against the m1 layout, the committed views
+signoff/ddm64_base_m2.toml  stepping m2 on ddm64_base and ddm64_eco:
+and ddm64_eco_m2.toml       design_ddm64_m2.json, build/ddm64_m2/1_synth.v, ``[frozen]``
+                            against the start's layout, the committed views
 signoff/pending             the open items, one row each (section 5)
 ==========================  ==========================================================
 
@@ -91,12 +101,16 @@ step  what                                         output
 5     the derivative's ECO round on its routed     build/ddm64/eco/final.{odb,def,gds}
       base (the layout of ``make PRODUCT=ddm64
       eco``)
-6     the views of the eight revisions with        build/views/REV/
+5a    the metal-only change of stepping m2 on      build/ddm/REV_m2/ and
+      each start, three side by side (``make       build/ddm64/REV_m2/
+      m2``, doc/eco.rst, section 13)
+6     the views of the thirteen revisions with     build/views/REV/
       their checks (``make views``,
       doc/integration.rst, section 11)
 7     the whole sign-offs, one at a time: base,    build/signoff_REV; logs in
       eco, fast, base_m1, eco_m1, fast_m1, then    build/logs/
-      ddm64_base and ddm64_eco, each after its
+      ddm64_base and ddm64_eco, then the five m2
+      revisions, each after its
       revision's views; their rebuilt check
       compares the committed views in
       views/REV/ with the ones of step 6, and
@@ -109,7 +123,7 @@ step  what                                         output
       views of each product (``make                build/views/negative_ddm64/result.txt
       views-negative``, ``make
       views-negative-ddm64``)
-10    summary: the eight verdicts, the views       build/signoff_summary.txt, and the
+10    summary: the thirteen verdicts, the views    build/signoff_summary.txt, and the
       checks of each revision, the own checks      excerpt runs/signoff_summary.txt
       and the negative tests, each a result
 ====  ===========================================  =========================================

@@ -5,6 +5,9 @@
 SIGNOFF_JOBS := 7
 # Jobs of the ECO rounds in make signoff: the rounds of eco and of fast side by side.
 SIGNOFF_ROUND_JOBS := 2
+# Jobs of the m2 changes in make signoff: three of the five revisions side by side, each
+# at the change's own four threads
+SIGNOFF_M2_JOBS := 3
 # make signoff runs the whole sign-offs one at a time, base, eco, fast, base_m1, eco_m1,
 # fast_m1, ddm64_base, ddm64_eco, then base_m2, eco_m2, fast_m2, ddm64_base_m2,
 # ddm64_eco_m2, each by a make of its own. make -j signoff-runs SIGNOFF_SERIAL=1 keeps
@@ -131,7 +134,7 @@ signoff:
 	-$(MAKE) -k m1
 	-$(MAKE) -k PRODUCT=ddm64 flow
 	-$(MAKE) -k PRODUCT=ddm64 build/ddm64/eco/final.gds
-	-$(MAKE) -k m2
+	-$(MAKE) -k -j $(SIGNOFF_M2_JOBS) m2
 	-$(MAKE) -k views
 	-$(foreach rev,$(SIGNOFF_REVISIONS),$(MAKE) signoff-$(rev);)
 	-$(MAKE) -k own-checks

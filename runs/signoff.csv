@@ -27,6 +27,20 @@ ddm-base-m1,setup_slack_ns,0.90236
 ddm-base-m1,synth_cells,36653
 ddm-base-m1,timed_endpoints,36457
 ddm-base-m1,wire_length_um,2.3454e+06
+ddm-base-m2,bench_drain_cycles,1585
+ddm-base-m2,cell_area_um2,857092
+ddm-base-m2,core_area_um2,2.9138e+06
+ddm-base-m2,die_area_um2,2.96672e+06
+ddm-base-m2,excepted_endpoints,3081
+ddm-base-m2,exceptions,62
+ddm-base-m2,hold_slack_ns,0.007549
+ddm-base-m2,max_delays_ns,22
+ddm-base-m2,period_ns,8.4268
+ddm-base-m2,power_mw,47.6997
+ddm-base-m2,setup_slack_ns,0.901378
+ddm-base-m2,synth_cells,37012
+ddm-base-m2,timed_endpoints,36457
+ddm-base-m2,wire_length_um,2.35241e+06
 ddm-eco,bench_drain_cycles,1585
 ddm-eco,cell_area_um2,857092
 ddm-eco,core_area_um2,2.9138e+06
@@ -56,6 +70,20 @@ ddm-eco-m1,setup_slack_ns,0.621461
 ddm-eco-m1,synth_cells,36653
 ddm-eco-m1,timed_endpoints,36457
 ddm-eco-m1,wire_length_um,2.3454e+06
+ddm-eco-m2,bench_drain_cycles,1585
+ddm-eco-m2,cell_area_um2,857092
+ddm-eco-m2,core_area_um2,2.9138e+06
+ddm-eco-m2,die_area_um2,2.96672e+06
+ddm-eco-m2,excepted_endpoints,3081
+ddm-eco-m2,exceptions,62
+ddm-eco-m2,hold_slack_ns,0.007572
+ddm-eco-m2,max_delays_ns,22
+ddm-eco-m2,period_ns,8.1459
+ddm-eco-m2,power_mw,49.3265
+ddm-eco-m2,setup_slack_ns,0.619554
+ddm-eco-m2,synth_cells,37012
+ddm-eco-m2,timed_endpoints,36457
+ddm-eco-m2,wire_length_um,2.35239e+06
 ddm-fast,bench_drain_cycles,1585
 ddm-fast,cell_area_um2,857152
 ddm-fast,core_area_um2,2.9138e+06
@@ -85,6 +113,20 @@ ddm-fast-m1,setup_slack_ns,0.314875
 ddm-fast-m1,synth_cells,36653
 ddm-fast-m1,timed_endpoints,36457
 ddm-fast-m1,wire_length_um,2.34547e+06
+ddm-fast-m2,bench_drain_cycles,1585
+ddm-fast-m2,cell_area_um2,857152
+ddm-fast-m2,core_area_um2,2.9138e+06
+ddm-fast-m2,die_area_um2,2.96672e+06
+ddm-fast-m2,excepted_endpoints,3081
+ddm-fast-m2,exceptions,62
+ddm-fast-m2,hold_slack_ns,0.007583
+ddm-fast-m2,max_delays_ns,22
+ddm-fast-m2,period_ns,7.6368
+ddm-fast-m2,power_mw,52.6044
+ddm-fast-m2,setup_slack_ns,0.32389
+ddm-fast-m2,synth_cells,37012
+ddm-fast-m2,timed_endpoints,36457
+ddm-fast-m2,wire_length_um,2.35246e+06
 ddm64-base,bench_drain_cycles,2097
 ddm64-base,cell_area_um2,998256
 ddm64-base,core_area_um2,3.13411e+06
@@ -99,6 +141,20 @@ ddm64-base,setup_slack_ns,0.482352
 ddm64-base,synth_cells,43133
 ddm64-base,timed_endpoints,41849
 ddm64-base,wire_length_um,2.70782e+06
+ddm64-base-m2,bench_drain_cycles,2097
+ddm64-base-m2,cell_area_um2,998256
+ddm64-base-m2,core_area_um2,3.13411e+06
+ddm64-base-m2,die_area_um2,3.18899e+06
+ddm64-base-m2,excepted_endpoints,3109
+ddm64-base-m2,exceptions,62
+ddm64-base-m2,hold_slack_ns,0.047558
+ddm64-base-m2,max_delays_ns,22
+ddm64-base-m2,period_ns,8.4268
+ddm64-base-m2,power_mw,60.6678
+ddm64-base-m2,setup_slack_ns,0.482352
+ddm64-base-m2,synth_cells,43135
+ddm64-base-m2,timed_endpoints,41849
+ddm64-base-m2,wire_length_um,2.72085e+06
 ddm64-eco,bench_drain_cycles,2097
 ddm64-eco,cell_area_um2,998256
 ddm64-eco,core_area_um2,3.13411e+06
@@ -114,3 +170,17 @@ ddm64-eco,setup_slack_ns,0.201452
 ddm64-eco,synth_cells,43133
 ddm64-eco,timed_endpoints,41849
 ddm64-eco,wire_length_um,2.70782e+06
+ddm64-eco-m2,bench_drain_cycles,2097
+ddm64-eco-m2,cell_area_um2,998256
+ddm64-eco-m2,core_area_um2,3.13411e+06
+ddm64-eco-m2,die_area_um2,3.18899e+06
+ddm64-eco-m2,excepted_endpoints,3109
+ddm64-eco-m2,exceptions,62
+ddm64-eco-m2,hold_slack_ns,0.047558
+ddm64-eco-m2,max_delays_ns,22
+ddm64-eco-m2,period_ns,8.1459
+ddm64-eco-m2,power_mw,62.7375
+ddm64-eco-m2,setup_slack_ns,0.201452
+ddm64-eco-m2,synth_cells,43135
+ddm64-eco-m2,timed_endpoints,41849
+ddm64-eco-m2,wire_length_um,2.72088e+06
