@@ -123,7 +123,8 @@ $$(M2_SPEF_$(1))/slow_1p08V_125C.spef: $$(M2_STAMPS_$(1))/start_$(1)
 # Difference of the reference netlists against the start's free spares
 m2-diff-$(1): $$(M2_DIR_$(1))/m2_diff.txt
 
-$$(M2_STAMPS_$(1))/diff_$(1): FORCE
+# The reference netlists are made before their content is stamped
+$$(M2_STAMPS_$(1))/diff_$(1): $(M2_M1_NETLIST_$(M2_PRODUCT_$(1))) $(M2B_$(M2_PRODUCT_$(1)))/1_synth.v FORCE
 	@$(STAMP) $$@ $$(M2_START_ODB_$(1)) $(M2_M1_NETLIST_$(M2_PRODUCT_$(1))) $(M2B_$(M2_PRODUCT_$(1)))/1_synth.v \
 	  flow/eco/m2_diff.tcl flow/eco/m2_query.tcl flow/eco/m1_logic.tcl $(METAL_SCRIPTS) $(COMMON) flow/common.tcl tools/pnr.tcl -- $(TOOLS)
 
@@ -137,7 +138,7 @@ $$(M2_DIR_$(1))/m2_diff.txt: $$(M2_STAMPS_$(1))/diff_$(1) $(M2B_$(M2_PRODUCT_$(1
 	@grep -E '^(Compare points that differ|Registers of one|Spare groups|PASS|FAIL)' $$@
 
 # The change, in the metal-only mode
-$$(M2_STAMPS_$(1))/change_$(1): $$(M2_SPEF_$(1))/slow_1p08V_125C.spef FORCE
+$$(M2_STAMPS_$(1))/change_$(1): $$(M2_SPEF_$(1))/slow_1p08V_125C.spef $(M2_M1_NETLIST_$(M2_PRODUCT_$(1))) $(M2B_$(M2_PRODUCT_$(1)))/1_synth.v FORCE
 	@$(STAMP) $$@ $$(M2_START_ODB_$(1)) $$(foreach corner,$(ECO_CORNERS),$$(M2_SPEF_$(1))/$$(corner).spef) $$(M2_PAIRING_$(1)) \
 	  $(M2_M1_NETLIST_$(M2_PRODUCT_$(1))) $(M2B_$(M2_PRODUCT_$(1)))/1_synth.v $(M2_CONFIG_$(1)) \
 	  flow/eco/m2_change.tcl flow/eco/m2_query.tcl flow/eco/m1_logic.tcl $(METAL_SCRIPTS) -- $(TOOLS)
