@@ -346,6 +346,16 @@ The rows are in the order of the runs.
      - 857,092 to 857,152 (ddm); 998,260 (ddm64)
      - b30ba9c
      - release 4.0: SIGNOFF PASS for all eight; 93 of 93 results in 114 minutes
+   * - records/signoff_release_5_0.rst
+     - ``make signoff RELEASE=1`` of release 5.0 on a clean clone: thirteen whole sign-offs with the release bars, views checks, own checks and negative tests
+     - +0.902 (base, base_m1), +0.901 (base_m2), +0.621 (eco, eco_m1), +0.620 (eco_m2), +0.315 (fast, fast_m1), +0.324 (fast_m2), +0.482 (ddm64_base, m2), +0.201 (ddm64_eco, m2)
+     - 0.000
+     - +0.047 (first stepping), +0.0145 (m1), +0.0075 (m2), +0.048 (ddm64)
+     - 0
+     - 0
+     - 857,092 to 857,152 (ddm); 998,260 (ddm64)
+     - 7e3aa7c
+     - release 5.0: SIGNOFF PASS for all thirteen; 154 of 154 results in 183 minutes
 
 4. Records
 ==========
@@ -378,3 +388,4 @@ The records of the rows above, in the same order:
 * runs/records/ddm64_signoff.rst
 * runs/records/signoff_eight.rst
 * runs/records/signoff_release_4_0.rst
+* runs/records/signoff_release_5_0.rst
