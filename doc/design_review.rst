@@ -470,7 +470,8 @@ the layouts were rebuilt for it. No layout changes in the release.
 A reading of the stepping's plan against the requirements and the released design (the
 APB, crossing, synchronizer and corner-turn RTL, the interface's sections on
 abandonment, registers and resets, the errata, the spare inventory and the sign-off
-configurations) gave the findings below. Each fix stands in the stepping as built.
+configurations) gave DR-32 to DR-36, and the first clean release run DR-37. Each fix
+stands in the stepping as built.
 
 .. list-table::
    :header-rows: 1
@@ -531,3 +532,13 @@ configurations) gave the findings below. Each fix stands in the stepping as buil
        on the slot cycle of word 15, on the cycle after it, mid-lag and in the last
        lag, for a period's first and a later integration, each map bit-exact with the
        model.
+   * - DR-37
+     - The m2 rules stamped the reference netlists' content before making them, so
+       ``make m2`` stopped in an empty build folder ("input build/ddm_m2/1_synth.v is
+       missing"); the first clean release run met it, since every earlier build had
+       the netlists already.
+     - serious
+     - The difference's and the change's stamps name both reference netlists as
+       prerequisites (commit 7e3aa7c).
+     - the release 5.0 run from an empty build folder, which made all five m2
+       layouts with the GDS sums of the committed views.

@@ -1337,3 +1337,43 @@ The change reports of ``make m2`` (2026-12-25) give the wire that each revision 
 7,594 um on 55 nets in base_m2, 7,575 um in eco_m2, 7,577 um in fast_m2, 13,125 um on 68
 nets in ddm64_base_m2 and 13,151 um in ddm64_eco_m2, with 0 routing markers, 0 antenna
 violations and no diode in each.
+
+13.3 Timing
+-----------
+
+The own check ``check-m2-timing-REV`` times each m2 revision against its start with the
+parasitics of both whole sign-offs of the release 5.0 run, and fails if ``clk``'s worst
+setup (slow corner) or hold (fast corner) moves by more than 2 % of the period, or if a
+changed ``pclk`` path misses the APB budgets: ``pslverr``'s new path from ``psel`` and
+``penable`` has 4 ns between the 8 ns input and output delays of the 20 ns ``pclk``, and
+its hold is read at the fast corner. The table gives its figures.
+
+================  ======================  ======================  ======================  ======================
+revision          ``clk`` setup, start    ``clk`` hold, start     ``pslverr`` setup /     worst ``pclk`` hold,
+                  -> m2                   -> m2                   hold                    start -> m2
+================  ======================  ======================  ======================  ======================
+base_m2           +0.9016 -> +0.9007 ns   +0.0467 -> +0.0467 ns   +1.383 / +0.651 ns      +0.0145 -> +0.0076 ns
+eco_m2            +0.6207 -> +0.6188 ns   +0.0467 -> +0.0467 ns   +1.395 / +0.661 ns      +0.0145 -> +0.0076 ns
+fast_m2           +0.3141 -> +0.3233 ns   +0.0467 -> +0.0467 ns   +1.395 / +0.659 ns      +0.0145 -> +0.0076 ns
+ddm64_base_m2     +0.4824 -> +0.4824 ns   +0.0480 -> +0.0477 ns   +2.257 / +0.311 ns      +0.1424 -> +0.1430 ns
+ddm64_eco_m2      +0.2015 -> +0.2015 ns   +0.0480 -> +0.0477 ns   +2.257 / +0.310 ns      +0.1424 -> +0.1430 ns
+================  ======================  ======================  ======================  ======================
+
+The E1 paths into ``ab_lag`` have at least 2.4 ns of setup and 0.41 ns of hold. The
+thinnest changed path in ``ddm`` is stepping m1's hold from ``paddr[7]`` to
+``u_apb.prdata_q[1]``, whose wire the change routed again near the APB's decode: +0.0076
+ns at the fast corner, against +0.0145 ns in the m1 revisions. It meets its budget; a
+spare buffer in front of ``spare_43_aoi`` would add margin and was not put in. The
+negative test ``negative-m2-timing`` times base_m2 against fast_m1 as if that were its
+start and passes only when the check fails (-2.41 % of the period, over the bound).
+
+13.4 Open points
+----------------
+
+* The thin hold above, on stepping m1's path in ``ddm``'s m2 revisions.
+* Sign-off counts the tie cells whose every load the change took as removed (two in
+  ``ddm``, three in ``ddm64``); they keep their place with their output open.
+* The start's extraction is stamped with the start database's date beside its content,
+  since the mode refuses parasitics older than its database (section 13.1).
+* The difference of the reference netlists and the script's checks of its result are
+  simulations; sign-off's equivalence proves each revision.

@@ -36,6 +36,13 @@ commit the routed netlist (section 11.5), and section 14 gives the errata of eve
 released revision. doc/release.rst gives the figures of all eight revisions from the
 release 4.0 run.
 
+Release 5.0 (``make signoff RELEASE=1`` on a clean checkout of the commit that the README
+names; runs/records/signoff_release_5_0.rst) keeps those eight revisions and adds stepping
+m2, which fixes errata E1 and E2 in the metal layers of base_m1, eco_m1, fast_m1 and of
+the derivative's base and eco (sections 12 and 14). A new chip takes an m2 revision; its
+views are under ``views/REVISION/`` beside the others, and doc/release.rst gives the
+figures of all thirteen revisions from that run.
+
 The second base replaces the first base of releases 1.0 and 1.1 (commits 7d02e77 and
 e6f63b4, runs/records/signoff_release.rst and runs/records/signoff_release_1_1.rst). It
 keeps the die, the pins, the macros, the supply grid and the SDC, and adds 45 groups of
@@ -951,6 +958,8 @@ revision           stepping    ID (LAGS = 48)              CTRL bit 12
 base, eco, fast    first       0xDD4D3001 (version 0x01)   reads 0; a write is ignored
 base_m1, eco_m1,   m1          0xDD4D3002 (version 0x02)   ``IE_BINSAT``, RW, 0 after
 fast_m1                                                    reset
+base_m2, eco_m2,   m2          0xDD4D3003 (version 0x03)   ``IE_BINSAT``, as in m1
+fast_m2
 =================  ==========  ==========================  ===============================
 
 Bits 31:16 (0xDD4D) name the block and bits 15:8 its ``LAGS``; bits 7:0 are the version.
@@ -959,7 +968,10 @@ later, sets IE_BINSAT and clears IE_SAT; on version 0x01 it keeps IE_SAT, which 
 ``irq`` on any of ACC_SAT, FFT_SAT and BIN_SAT, and reads STATUS to tell them apart. A
 driver written for the first stepping runs unchanged on m1: it never sets bit 12, which
 then stays 0 and adds nothing to ``irq``. doc/interface.rst, section 7, states the
-stepping in full.
+stepping in full. Stepping m2 (version 0x03) has m1's registers and fixes errata E1 and
+E2 (section 14); ``ddm64`` reads 0xDD4D4002 in its base and eco and 0xDD4D4003 in
+stepping m2. For the chip, an m2 revision takes the place of its start as an m1 revision
+does, with the same floorplan, supply, clock tree and LEF abstract.
 
 For the chip, an m1 revision takes the place of its start with the same floorplan,
 supply and clock tree: the LEF abstracts of a revision and its m1 revision are equal

@@ -1,58 +1,66 @@
 .. ---------------------------------------------------------------------------
-.. doc/release.rst: release 4.0 of Ledbury-DDM, revision by revision
+.. doc/release.rst: release 5.0 of Ledbury-DDM, revision by revision
 .. ---------------------------------------------------------------------------
 
 =====================================
-Ledbury-DDM: release 4.0
+Ledbury-DDM: release 5.0
 =====================================
 
 1. Content
 ==========
 
-Release 4.0 ships two products of the delay-Doppler map correlator in eight revisions.
-``ddm`` has 48 lags and six revisions: the first stepping's base (``clk`` at
+Release 5.0 ships two products of the delay-Doppler map correlator in thirteen
+revisions. ``ddm`` has 48 lags and nine revisions: the first stepping's base (``clk`` at
 118.668 MHz, 8.4268 ns), eco (122.76 MHz, 8.1459 ns) and the speed grade fast
-(130.944 MHz, 7.6368 ns), and stepping m1 of each (base_m1, eco_m1, fast_m1), made in
-the metal layers alone. ``ddm64`` has 64 lags, the function of stepping m1 and an
-outline of its own, in two revisions, ddm64_base and ddm64_eco. The table below gives
-where each revision comes from.
+(130.944 MHz, 7.6368 ns), stepping m1 of each (base_m1, eco_m1, fast_m1) and stepping m2
+of each (base_m2, eco_m2, fast_m2), both steppings made in the metal layers alone.
+``ddm64`` has 64 lags and an outline of its own, in four revisions: ddm64_base and
+ddm64_eco with stepping m1's function, and stepping m2 of each (ddm64_base_m2,
+ddm64_eco_m2). Stepping m2 fixes errata E1 and E2 (section 9) and is the stepping that a
+new chip takes. The table below gives where each revision comes from.
 
-============  ======================================  ==============================================
-revision      made by                                 document
-============  ======================================  ==============================================
-base          the flow from the RTL (``make``)        doc/plan.rst, sections 5 to 12
-eco           ECO round 1 on the routed base          doc/eco.rst, section 6
-fast          ECO rounds 1 and 2 on the routed base   doc/eco.rst, section 7
-base_m1,      the metal-only change of stepping m1    doc/eco.rst, section 11; doc/plan.rst,
-eco_m1,       on base, eco and fast                   section 13
+===============  ======================================  ==============================================
+revision         made by                                 document
+===============  ======================================  ==============================================
+base             the flow from the RTL (``make``)        doc/plan.rst, sections 5 to 12
+eco              ECO round 1 on the routed base          doc/eco.rst, section 6
+fast             ECO rounds 1 and 2 on the routed base   doc/eco.rst, section 7
+base_m1,         the metal-only change of stepping m1    doc/eco.rst, section 11; doc/plan.rst,
+eco_m1,          on base, eco and fast                   section 13
 fast_m1
-ddm64_base    the flow with ``PRODUCT=ddm64``         doc/plan.rst, section 14
-ddm64_eco     ECO round 1 on the routed ddm64_base    doc/eco.rst, section 12
-============  ======================================  ==============================================
+ddm64_base       the flow with ``PRODUCT=ddm64``         doc/plan.rst, section 14
+ddm64_eco        ECO round 1 on the routed ddm64_base    doc/eco.rst, section 12
+base_m2,         the metal-only change of stepping m2    doc/eco.rst, section 13; doc/plan.rst,
+eco_m2,          on base_m1, eco_m1 and fast_m1          section 15
+fast_m2
+ddm64_base_m2,   the same change on ddm64_base and       doc/eco.rst, section 13; doc/plan.rst,
+ddm64_eco_m2     ddm64_eco                               section 15
+===============  ======================================  ==============================================
 
-Against release 3.0 (commit 377eb2c) the release adds the two ``ddm64`` revisions and
-changes no layout of ``ddm``: every GDS is that of the run of commit 5c414b2, and
-``ddm``'s six are those of release 3.0. It also puts the derivative's die area into its
-locked limits as a goal, takes the routed netlists out of the committed views (section
-6), builds each CI run in a new empty folder, takes the kit's and the flow platforms'
-folders from ``PDK_ROOT`` and ``FLOW_HOME``, and states the two errata of the frozen RTL
-for the chip's integrator (section 7; doc/integration.rst, section 14).
+Against release 4.0 (commit b30ba9c) the release adds the five m2 revisions and changes
+no layout of the other eight: their GDS, netlists and views are release 4.0's, and the
+three released reference netlists keep their sha256 (release 2.0, 3.0 and 4.0). The
+RTL, the model and the bench gain stepping m2 under the define ``DDM_M2``
+(doc/interface.rst, section 9), and the checks gain the E1 and E2 cases, their
+reproduction on the m1 RTL, the derivative's netlist sum and the list of the masks that
+a metal-only change alters.
 
 2. Release run
 ==============
 
-The release commit is b30ba9c. ``make signoff RELEASE=1 SIGNOFF_JOBS=10`` ran on
-a clean clone of it, with build/ a link to a new, empty folder under /var/cache and the
-locked limits beside the clone, 2026-12-25 06:16 to 08:09 UTC (114 minutes). It rebuilt
-both products' flows, the ECO rounds and the m1 changes, the views of the eight
-revisions, then ran the eight whole sign-offs with the release bars one at a time, every
-own check, each own check's negative test and the views' negative tests of both products
-(doc/signoff.rst, section 3). The record is runs/records/signoff_release_4_0.rst. Its
-summary (runs/signoff_summary.txt) begins with these lines::
+The release commit is 7e3aa7c. ``make signoff RELEASE=1 SIGNOFF_JOBS=10`` ran on a
+clean clone of it, with build/ a link to a new, empty folder under /var/cache and the
+locked limits beside the clone, as a new user (an empty HOME, only PATH, PDK_ROOT,
+FLOW_HOME, PYTHON_EXE and TERM set), 2026-12-25 13:03 to 16:05 UTC (183 minutes). It rebuilt
+both products' flows, the ECO rounds, the m1 and m2 changes and the views of the
+thirteen revisions, then ran the thirteen whole sign-offs with the release bars one at a
+time, every own check, each own check's negative test and the views' negative tests of
+both products (doc/signoff.rst, section 3). A CI dry run of the same commit ran beside it from 13:07 to 13:26. The record is runs/records/signoff_release_5_0.rst. Its summary
+(runs/signoff_summary.txt) begins with these lines::
 
-   make signoff at commit b30ba9c: PASS
-   93 of 93 results passed
-
+   make signoff at commit 7e3aa7c: PASS
+   154 of 154 results passed
+   
    SIGNOFF PASS ddm-base: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF PASS ddm-eco: 32 passed; not applicable: levels, faults
    SIGNOFF PASS ddm-fast: 32 passed; not applicable: levels, faults
@@ -61,14 +69,20 @@ summary (runs/signoff_summary.txt) begins with these lines::
    SIGNOFF PASS ddm-fast-m1: 32 passed; not applicable: levels, faults
    SIGNOFF PASS ddm64-base: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF PASS ddm64-eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS ddm-base-m2: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS ddm-eco-m2: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS ddm-fast-m2: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS ddm64-base-m2: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS ddm64-eco-m2: 32 passed; not applicable: levels, faults
 
 Each whole sign-off's excerpt is runs/signoff_REV.txt; the reset trees are in
-runs/reset_trees.txt and runs/ddm64/reset_trees.txt.
+runs/reset_trees.txt, runs/reset_trees_m2.txt, runs/ddm64/reset_trees.txt and
+runs/ddm64/reset_trees_m2.txt.
 
 3. ddm, first stepping
 ======================
 
-The table gives the figures of base, eco and fast from the release run (sign-off's
+The table gives the figures of base, eco and fast from the release run, all equal to release 4.0's (sign-off's
 report of each revision, build/signoff_REV/report.json, and the own checks in
 build/own/REV/).
 
@@ -127,10 +141,45 @@ static IR drop; power                  3 % a rail            0.061 %;          0
 The worst hold of the m1 revisions, +0.015 ns, is the changed ``pclk`` path from
 ``paddr[7]`` to ``u_apb.prdata_q[1]`` at the fast corner (doc/eco.rst, section 11.5).
 
-5. ddm64
+5. ddm, stepping m2
+===================
+
+Each m2 revision is its m1 start's routed layout with 30 spare cells rewired and 55 nets
+routed again by the change (71 or 72 that sign-off counts against the start); no cell is added, moved or resized (doc/eco.rst, section 13). Two tie
+cells whose every load the change took keep their place with their output open, and
+sign-off's netlist, which holds no cell without a signal net, counts them as removed
+(``cells_removed`` 2); the base layers are unchanged. The table gives the figures of the
+release run.
+
+==============================================  =====================  ====================  ====================  ====================
+figure                                          limit                  base_m2               eco_m2                fast_m2
+==============================================  =====================  ====================  ====================  ====================
+``clk`` period                                  by revision            8.4268 ns             8.1459 ns             7.6368 ns
+setup slack, slow corner with OCV               at least 0             +0.901 ns             +0.620 ns             +0.324 ns
+hold slack, 50 ps uncertainty                   at least 0             +0.0075 ns            +0.0076 ns            +0.0076 ns
+``clk`` setup / hold change from start (own)    2 % of the period      -0.001 / +0.000 ns    -0.002 / +0.000 ns    +0.009 / +0.000 ns
+``pslverr`` setup / hold (own)                  4 ns budget, hold 0    +1.383 / +0.651 ns    +1.395 / +0.661 ns    +1.395 / +0.659 ns
+``clk`` insertion / skew (own)                  2.7 / 0.6 ns           1.824 / 0.414 ns      1.826 / 0.415 ns      1.824 / 0.415 ns
+static IR drop                                  3 % a rail             0.061 %               0.063 %               0.068 %
+power at the workload                           none                   47.70 mW              49.33 mW              52.60 mW
+spare cells taken, cells added                  no cell added          30, 0                 30, 0                 30, 0
+nets rerouted (sign-off's count)                a figure only          72                    71                    71
+masks below Metal1 (own)                        equal to the start's   XOR empty             XOR empty             XOR empty
+views: rebuilt; own 25 checks                   equal; pass            pass                  pass                  pass
+==============================================  =====================  ====================  ====================  ====================
+
+In every m2 revision of both products the masks that differ from the start are Metal2,
+Metal3, Metal4 and Metal5 and the vias Via1 to Via4; Metal1, TopMetal1 and every layer
+below Metal1 are equal (own check check-masks-REV). The worst hold of the m2 revisions is
+stepping m1's ``pclk`` path from ``paddr[7]`` to
+``u_apb.prdata_q[1]`` at the fast corner, whose wire the change routed again; it met its
+budget in the release run with the margin above, and a spare buffer in front of it would
+add margin (doc/eco.rst, section 13).
+
+6. ddm64
 ========
 
-The table gives the derivative's figures from the release run.
+The table gives the figures of the derivative's first two revisions from the release run, all equal to release 4.0's.
 
 =====================================  ====================  =========================  =========================
 figure                                 limit                 ddm64_base                 ddm64_eco
@@ -157,7 +206,32 @@ flip-flops. The ``clk`` reset reaches its pins through 4 cells, the latest 1.996
 after its synchronizer; the ``pclk`` reset through 3 cells, 1.279 ns
 (runs/ddm64/reset_trees.txt).
 
-6. Hand-off views
+7. ddm64, stepping m2
+=====================
+
+Each ``ddm64`` m2 revision is its start's routed layout with 42 spare cells rewired and
+68 nets routed again (93 or 94 by sign-off's count); no cell is added, moved or resized, and three tie cells keep their
+place with their output open (``cells_removed`` 3). The table gives the figures of the
+release run.
+
+==============================================  =====================  ====================  ====================
+figure                                          limit                  ddm64_base_m2         ddm64_eco_m2
+==============================================  =====================  ====================  ====================
+``clk`` period                                  by revision            8.4268 ns             8.1459 ns
+setup slack, slow corner with OCV               at least 0             +0.482 ns             +0.201 ns
+hold slack, 50 ps uncertainty                   at least 0             +0.048 ns             +0.048 ns
+``clk`` setup / hold change from start (own)    2 % of the period      +0.000 / +0.000 ns    +0.000 / +0.000 ns
+``pslverr`` setup / hold (own)                  4 ns budget, hold 0    +2.257 / +0.311 ns    +2.257 / +0.310 ns
+``clk`` insertion / skew (own)                  2.7 / 0.6 ns           2.035 / 0.400 ns      2.035 / 0.400 ns
+static IR drop                                  3 % a rail             0.069 %               0.071 %
+power at the workload                           none                   60.67 mW              62.74 mW
+spare cells taken, cells added                  no cell added          42, 0                 42, 0
+nets rerouted (sign-off's count)                a figure only          94                    93
+masks below Metal1 (own)                        equal to the start's   XOR empty             XOR empty
+views: rebuilt; own 25 checks                   equal; pass            pass                  pass
+==============================================  =====================  ====================  ====================
+
+8. Hand-off views
 =================
 
 ``make views`` builds the views of each revision in ``build/views/REV/``, and
@@ -176,7 +250,7 @@ routed netlist ``ddm.v``        no                           by its sha256 in ``
 SPEF ``ddm_CORNER.spef``        no                           by its sha256 in ``sha256.txt``
 ==============================  ===========================  ==========================================
 
-Release 4.0 takes the routed netlists out of ``views/``, since the requirements leave
+Release 4.0 took the routed netlists out of ``views/``, since the requirements leave
 netlists out of what is committed: views/ held 84.4 MB (84,402,563 bytes in 65 files)
 before and 15.0 MB (15,010,398 bytes in 57 files) after. The netlist's sha256 joins
 those of the GDS and the SPEF in each revision's ``sha256.txt``, and the views' own
@@ -184,12 +258,14 @@ check ``sums`` holds that file to the built files; its negative cases fail on a 
 with one pin moved to another net and on a list without the netlist. The history before
 release 4.0 keeps the netlists; it is not rewritten.
 
-7. Errata
+9. Errata
 =========
 
-Two defects of the frozen RTL stand in all eight revisions. doc/integration.rst,
-section 14, gives for each the condition, what is seen at the ports and in the map, how
-software recognizes it and what it does.
+Two defects of the RTL stand in the eight revisions of the first stepping, stepping m1
+and ``ddm64``'s base and eco. Stepping m2 fixes both, and its ID version 0x03 tells
+software that a chip has neither. doc/integration.rst, section 14, gives for each the
+condition, what is seen at the ports and in the map, how software recognizes it and what
+it does.
 
 ======  ==================================================================  =============================
 number  erratum                                                             stated in
@@ -203,32 +279,47 @@ E2      the APB completes transfers (``pready`` 1, ``pslverr`` 0) while     doc/
         then is dropped
 ======  ==================================================================  =============================
 
-8. Open items and weak points
-=============================
+``make errata-e1-m1`` and ``make errata-e2-m1`` reproduce both on the m1 RTL of each
+product: they pass only when the released RTL fails the m2 cases exactly as the errata
+state. They are expected failures of the released revisions and run outside their
+sign-offs.
 
-The list gives what stays open in release 4.0, with its reason.
+10. Open items and weak points
+==============================
 
-* Errata E1 and E2 (section 7). The RTL of the released revisions is frozen; the fix
-  changes it, so it needs new netlists and layouts for every revision and belongs to a
-  later stepping.
-* Stepping m1's change stands in ``rtl/`` under the define ``DDM_M1``, and the bench's
-  64-lag workload run under a run name, not as patches in an ``eco/`` folder that make
-  applies to a copy. The sign-off configurations read the RTL and the bench as they are.
+The list gives what stays open in release 5.0, with its reason.
+
+* Two limits of stepping m2 near a reset, since the ``pclk`` side sees the ``clk``
+  domain only through two-stage synchronizers: a STATUS read that ends at ``pclk`` edge 4
+  or 5 after ``presetn`` rises reads RUNNING 0, and a START or STOP that ends at edge 1 or
+  2 after ``rst_n`` falls, or is in flight then, is cleared by that reset
+  (doc/interface.rst, section 9.2, with what software checks). No metal change can close
+  them.
+* Errata E1 and E2 stay in the eight revisions of release 4.0 (section 9); those
+  revisions are kept as released, and a new chip takes stepping m2.
+* Steppings m1 and m2 stand in ``rtl/`` under the defines ``DDM_M1`` and ``DDM_M2``, and
+  the bench's 64-lag workload run under a run name, not as patches in an ``eco/`` folder
+  that make applies to a copy. The sign-off configurations read the RTL and the bench as
+  they are.
 * Size above the estimate: 43,466 placed cells in ``ddm`` (630 spare) and 50,981 in
   ``ddm64`` (672 spare), against about 32,000, within the ceiling of 64,000. ``LAGS`` is
   at its smallest allowed value, 48, in ``ddm``; the array, FFT and control units are
   larger than planned, and placement adds the trees, ties and buffers (doc/plan.rst,
   sections 10 and 14.2).
-* Setup margins at the stream's handshake: fast +0.315 ns at ``m_axis_tvalid`` and
-  ddm64_eco +0.201 ns at ``m_axis_tready``, each behind the hold chain that the short
-  branch from ``m_axis_tready`` needs; with the macros and the tree frozen no grade of
-  ``ddm``'s base closes below about 7.19 ns (doc/eco.rst, sections 7.7 and 12).
+* Setup margins at the stream's handshake: fast and fast_m1 +0.315 ns and fast_m2
+  +0.324 ns at ``m_axis_tvalid``, ddm64_eco and ddm64_eco_m2 +0.201 ns at
+  ``m_axis_tready``, each behind the hold chain that the short branch from
+  ``m_axis_tready`` needs; with the macros and the tree frozen no grade of ``ddm``'s base
+  closes below about 7.19 ns (doc/eco.rst, sections 7.7 and 12).
 * Hold margins: +0.047 ns of ``clk`` at an SRAM data input of CT0 in ``ddm`` and
-  +0.048 ns in ``ddm64`` at the fast corner; +0.015 ns on the m1 ``pclk`` path.
-* The reset length check runs on the RTL alone: metastability, other clock periods
-  and the netlists are not covered. ``ddm``'s bench runs make no access in the first
-  cycle after a reset (the bench is locked); the derivative's resets run and the reset
-  length check do.
+  +0.048 ns in ``ddm64`` at the fast corner; on stepping m1's ``pclk`` path from
+  ``paddr[7]`` to ``u_apb.prdata_q[1]``, +0.015 ns in the m1 revisions and
+  +0.0075 to +0.0076 ns in ``ddm``'s m2 revisions, whose change routed that path's wire again.
+* The reset length check and the E2 cases run on the RTL alone: metastability (every
+  reset edge is kept 0.25 ns from the clock edges), other clock periods and the netlists
+  are not covered. The first stepping's and stepping m1's ``ddm`` bench runs make no
+  access in the first cycle after a reset; ``m2_resets``, the derivative's resets run and
+  the reset length check do.
 * CI's flow through global placement does not fail on an unconnected supply; the
   placed-design check covers the macros and the layers, and sign-off's grid check judges
   the supplies in ``make signoff``.
@@ -239,17 +330,36 @@ The list gives what stays open in release 4.0, with its reason.
   most TopMetal2 tracks over the block (doc/integration.rst, section 3.3).
 * The paths from the ``clk`` reset through the clears of ``clk`` registers into the
   ``pclk`` synchronizers are not timed (doc/crossings.rst, section 7).
-* Sign-off's mutants check leaves mutants 4 and 108 alive in the first stepping and 5 and
-  108 in stepping m1 and ``ddm64``; both pairs are proved equivalent in writing (doc/verification.rst, section
-  11), mutant 4 only with ``test_mode`` at 0. The dr7_overrun run that kills mutants 32,
+* Sign-off's mutants check leaves mutants 4 and 108 alive in the first stepping, 5 and
+  108 in stepping m1 and ``ddm64``, and 5 in both m2 RTLs (108 among ``ddm64``'s control
+  mutants); each is proved equivalent in writing (doc/verification.rst, sections 11 and
+  16.4), mutant 4 only with ``test_mode`` at 0. The dr7_overrun run that kills mutants 32,
   91 and 96 is tuned to a cycle of the drain and fails loudly if the drain's timing moves.
+* The E1 cases place each abandonment on a drain cycle found by a probe of the bench
+  (``tests/e1/probe.py``); sign-off's bench may not look inside the design, so a second
+  build of the bench with a probe bound into the corner-turn control checks each
+  position (``make test-function-m2``). The m2 change's difference of the reference
+  netlists is a simulation, a lower bound of the change; the proof is the equivalence
+  checks.
 * Stepping m1's same-cycle case (BIN_SAT set and cleared in one ``pclk`` cycle) rests on
   a cycle constant of the case generator, found by a probe of the bench; ``make
   negative-m1-meet`` fails if the RTL's timing moves it (doc/verification.rst, section
   12). The m1 change's own simulation of the two reference netlists finds the
   difference; the proof is the equivalence checks.
-* The mask check of stepping m1 compares every layer below Metal1 and the other layers
-  that are not metal; text labels are left out.
+* The mask check of steppings m1 and m2 compares every layer below Metal1 and the other
+  layers that are not metal; text labels are left out. For m2 it lists the metal and via
+  layers that differ from the start (Metal2 to Metal5 and Via1 to Via4 in all five) and
+  does not judge them.
+* Sign-off counts the tie cells whose every load the m2 change took as removed
+  (``cells_removed`` 2 in ``ddm``, 3 in ``ddm64``): they keep their place in the layout
+  with their output open, and ``base_layers`` is unchanged.
+* The m2 change's start extraction is stamped with the start database's date beside its
+  content, since the metal-only mode refuses parasitics older than the database it reads;
+  a start rewritten unchanged therefore has its extraction made again.
+* ``make -n`` on ``own-checks`` runs the reset-report recipes, which call make, and so
+  writes their result files; a later real run overwrites them.
+* The release run and its CI dry run ran side by side for the CI run's length, so both
+  times include that load.
 * The derivative's lag halves (lags 0 to 31 fenced south, 32 to 63 north during global
   placement) are a setting of ``ddm64`` alone; ``ddm``'s frozen layout has none.
 * The DR-22 bound of ``ddm64`` (one lost integration costs one map from SUBLEN 133 on)
@@ -268,10 +378,13 @@ The list gives what stays open in release 4.0, with its reason.
 * ``rst_n`` needs a low time of at least 80 ns and ``presetn`` 20 ns (doc/interface.rst,
   section 6).
 
-9. Tests and CI
-===============
+11. Tests and CI
+================
 
 ``make test`` is the test command; CI runs ``.ci/run`` on a clean checkout, which
 installs the packages it uses (a failed install fails the run), builds in a new empty
-folder under /var/cache and calls ``make test``. A clean dry run of commit b30ba9c with an
-empty HOME took 925 s (aim 20 minutes).
+folder under /var/cache and calls ``make test``. It runs the function checks (bench,
+coverage and mutants) of the first stepping, stepping m1, ``ddm64`` and both m2 RTLs at
+eight jobs, the E1 and E2 checks with their reproduction on the m1 RTL, the three
+netlist sums and the early layout checks. A clean dry run of commit 7e3aa7c with an
+empty HOME took 1105 s (aim 20 minutes).
