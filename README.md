@@ -30,8 +30,6 @@ rest is sign-off's. The tables give stepping m2; doc/release.rst gives all thirt
 `ddm`, 48 lags, stepping m2 (ID 0xDD4D3003): die 2033.28 x 1459.08 um, 54.21 % starting
 utilization.
 
-timing {'clk_setup': ('0.2015', '0.2015', '+0.0000'), 'clk_hold': ('0.0480', '0.0477', '+0.0003'), 'pclk_hold': ('0.1424', '0.1430'), 'pslverr_setup': '2.257', 'pslverr_hold': '0.310', 'line': ['PASS m2-timing ddm64_eco: clk within 2.0 % of the period of its start, the changed paths and pslverr within their budgets']}
-   clocks ('2.035', '0.400') spares 42 masks ('PASS', 'Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5') views ('PASS', '25')
 | target (limit) | base_m2 | eco_m2 | fast_m2 |
 |---|---|---|---|
 | `clk` period (8.4268 / 8.1459 / 7.6368 ns) | 8.4268 | 8.1459 | 7.6368 |
