@@ -105,4 +105,5 @@ include mk/m2.mk
 
 # Both revisions signed off, with the own checks (make signoff).
 include mk/signoff.mk
+include mk/power.mk
 
