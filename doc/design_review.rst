@@ -16,8 +16,11 @@ overrun, map labels and the resets of the two domains; doc/verification.rst call
 cases A to D. A third review, of the second base with spare cells (doc/plan.rst,
 section 12), gave DR-12 to DR-16, a fourth, of stepping m1 (doc/plan.rst, section
 13), gave DR-17 to DR-20, and a fifth, of the 64-lag derivative ``ddm64`` (doc/plan.rst,
-section 14), gave DR-21 to DR-25. Every fix is in the plan (doc/plan.rst), the design or
-the flow; no requirement was eased.
+section 14), gave DR-21 to DR-25. The reading for release 4.0 gave DR-26 to DR-31, that
+of stepping m2 (doc/plan.rst, section 15) DR-32 to DR-36 with DR-37 from its release
+run, and that of stepping lp (doc/plan.rst, section 16) DR-38 to DR-43 (section 10).
+Every fix is in the plan (doc/plan.rst), the design or the flow; no requirement was
+eased.
 
 2. Severity
 ===========
@@ -542,3 +545,84 @@ stands in the stepping as built.
        prerequisites (commit 7e3aa7c).
      - the release 5.0 run from an empty build folder, which made all five m2
        layouts with the GDS sums of the committed views.
+
+10. Findings on stepping lp
+===========================
+
+A reading of the stepping's plan (doc/plan.rst, section 16) against the requirements and
+the released design (the plan, the lag and array RTL, the FFT, corner-turn and NCI RTL,
+the flow's clock-tree and configuration scripts, the ECO exposure record, the sign-off
+configurations and the cell library) gave DR-38 to DR-43. Each fix stands in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - id
+     - failing case
+     - grade
+     - fix
+     - test or run that covers it
+   * - DR-38
+     - The tree's trunk cell and buffer list (``flow/cts.tcl``) and the hold margin
+       (``flow/config.tcl``) serve every revision of both products. Changed for lp, they
+       would lay out base, eco, fast, the m1 and m2 revisions and ``ddm64`` anew in
+       ``make signoff``, so all thirteen would fail their views' rebuilt checks or,
+       with the views renewed, replace layouts that release 5.0 kept byte for byte.
+     - serious
+     - Every lp setting is chosen by revision in ``flow/config.tcl`` under
+       ``ddm_stepping`` (``make STEPPING=lp``), and the released revisions' settings
+       stay as they are.
+     - the views checks of the release run, with the GDS, netlist and SPEF sums of the
+       thirteen released revisions unchanged.
+   * - DR-39
+     - Downsizing after routing against the base period would push cones below the
+       0.2809 ns that eco's repairs keep at the base period, with ``base_m2``'s hold at
+       +0.0075 ns. Each such cone is a change that ``eco_lp`` must undo with the tree
+       and registers frozen, for little power, since logic draws 3.8 mW and hold cells
+       0.06 mW.
+     - serious
+     - Downsizing only where setup slack stays at least 0 at 8.1459 ns with the flow's
+       margin and hold keeps 0.1 ns at both corners. Hold cells are not a lever.
+     - the ECO exposure report on ``base_lp`` (runs/lp/eco_exposure.txt); ``eco_lp``'s
+       change count and its hold at both corners in its sign-off.
+   * - DR-40
+     - CI's clean dry run takes 1,105 s of its 1,200 s aim, and each product's
+       function set (bench, coverage, mutants) costs more than 100 s. An lp set beside
+       ``ddm``'s m2 set, with lp's early flow and proof, would take CI over its aim.
+     - serious
+     - CI runs the lp function set in place of ``ddm``'s m2 set. Both m2 reference
+       netlists stay held by sha256, and the lp-to-m2 equivalence shows that the lp RTL
+       has m2's function. ``make signoff`` keeps the m2 set.
+     - a clean dry run of ``.ci/run`` with an empty HOME, its time in the README.
+   * - DR-41
+     - A negative test that ties an enable to a constant proves little. Tied to 1 the
+       netlist stays equivalent, and tied to 0 it fails at once.
+     - minor
+     - Each negative copy drops one term of the upper bits' enable, the fault that the
+       proof exists to catch.
+     - ``make negative-equiv-lp-m2`` (drops ``first``) and ``make
+       negative-equiv-lp-m2-borrow`` (drops the sign term), the proof failing on each.
+   * - DR-42
+     - A saturation term in the upper bits' enable adds a cone and a mutant for
+       nothing. With the split at bit 8 and a 7-bit product, an overflow always comes
+       with a carry or borrow out of bits 7:0, and the clamp leaves the upper bits as
+       they were.
+     - minor
+     - The plan states the split (bits 15:8 gated) and the enable, ``first`` or a carry
+       or borrow out of bits 7:0.
+     - ``make check-equiv-lp-m2``, register to register against the m2 reference
+       netlist.
+   * - DR-43
+     - At eco's power ratio to its base (1.034), ``base_lp`` at its bound of 42.93 mW
+       gives ``eco_lp`` 44.39 mW at 8.1459 ns against 44.40 mW, before any repair cell.
+     - minor
+     - ``base_lp`` aims below its bound (about 42 mW) with room for ``eco_lp``'s
+       repairs, and both bounds stay.
+     - the ``power_mw`` goals of both lp sign-offs.
+
+Held on reading: the accumulation loop keeps 1.36 ns of slack at 8.1459 ns in the base's
+exposure record, so the new enables, taken from the registered product and the lower
+bits, do not put it at risk. Holding the upper bits when no carry, borrow or ``first``
+occurs is an arithmetic identity, so register-to-register equivalence with clock gates
+taken as enables can prove the change.

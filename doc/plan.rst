@@ -152,8 +152,27 @@ macro. ``pclk`` has its own small tree in the north-west.
 
 Clock gates (``ddm_clock_gate``, test enable from ``scan_en``): the dump chains (idle
 but for 32 cycles a dump), the FFT, power and bin pipeline (idle about half the time;
-stopped by the stream's almost-full flag), the stream FIFO and the APB registers. The
-accumulators run every cycle and are not gated.
+stopped by the stream's almost-full flag), the stream FIFO and the APB registers. In
+the released steppings the accumulators run every cycle and are not gated.
+
+Stepping lp (section 16) adds 115 gates of the same kind, which exist only when
+``DDM_LP`` is defined. The table lists them by unit, and section 16.2 gives each gate's
+enable and the reason for it.
+
+====================  =========================================================  ==========
+unit                  gates                                                      flip-flops
+====================  =========================================================  ==========
+each lag (``u_lag``)  ``u_upper_gate_i`` and ``u_upper_gate_q``, 96 in the              768
+                      48 lags, on bits 15:8 of ``acc_i`` and ``acc_q``
+``u_ctrl``            ``u_cg_act``, ``u_cg_desc``, ``u_cg_period``,                     348
+                      ``u_cg_job``, ``u_cg_lost``, ``u_cg_sub``
+``u_ctm``             ``u_cg_frame``, ``u_cg_read``, ``u_cg_word``, ``u_cg_fc``          44
+``u_nci``             ``u_cg_held``, ``u_cg_pend``, ``u_cg_pass``,                       69
+                      ``u_cg_ftag``, ``u_cg_fcnt``
+``u_cdc``             ``u_cg_hold`` in ``u_cfg_rx``, ``u_cmd_rx`` and                   128
+                      ``u_ev_tx`` on ``clk``, in ``u_ev_rx`` on ``pclk``
+total                 115 gates                                                       1,357
+====================  =========================================================  ==========
 
 Resets: ``rst_n`` and ``presetn``, active low, asserted asynchronously and released
 through ``ddm_reset_sync`` in their domains. Every half of a crossing is also cleared
@@ -1028,3 +1047,200 @@ the fast corner.
   four-state reset, clocks, reset trees, views, the mask check (equal below Metal1 to its
   start, listing the metal and via layers that differ) and the timing check (``clk``
   within 2 % of its start, the changed ``pclk`` paths within the APB budgets).
+
+16. Stepping lp: a low-power base of stepping m2
+================================================
+
+Stepping lp is a new base of ``ddm`` with stepping m2's function, the same at every
+port in every cycle, and less power at the workload. Clock gates take the place of
+holds, and the layout is made afresh in base_m2's outline and pins. ID reads 0xDD4D3003
+and the errata table is stepping m2's, because software sees no difference. The lp
+revisions are told apart by their views and sums. The thirteen released revisions stay
+as released and buildable, and stepping lp adds the two of the table below.
+
+========  ===============================  =========  =============================  ================
+revision  start                            ``clk``    sign-off configuration, name   power goal
+========  ===============================  =========  =============================  ================
+base_lp   new layout from the lp RTL in    8.4268 ns  ``signoff/ddm_base_lp.toml``,  at most 42.93 mW
+          base_m2's outline and pins                  ``ddm-base-lp``
+eco_lp    timing ECO rounds on the routed  8.1459 ns  ``signoff/ddm_eco_lp.toml``,   at most 44.40 mW
+          database of base_lp                         ``ddm-eco-lp``
+========  ===============================  =========  =============================  ================
+
+Every target of section 1 holds. Power at the workload must also be at least 10 %
+below stepping m2's at the same clock in the release 5.0 run (0.9 x 47.70 mW and
+0.9 x 49.33 mW), held as a ``[[goal]]`` on ``power_mw`` in each configuration. The
+workload, its cases and the testbench stay as released. The savings below are estimates
+made before the RTL, and the measured results are in doc/eco.rst and the README.
+
+16.1 Power report
+-----------------
+
+``flow/power_report.py`` (``make report-power-REV``) writes runs/power/REV.txt from
+sign-off's per-instance power (``power/instances.tsv``) and the layout's DEF. It counts
+every instance in one class (a flip-flop is gated when its clock comes through a clock
+gate) and one unit (the top-level instance in its name), and gives the array's registers
+by lag and bit and the quiet ungated flip-flops. The table gives both m2 revisions by
+class (runs/power/base_m2.txt, runs/power/eco_m2.txt).
+
+================================  =======  ============  ===========
+class                               cells  base_m2 (mW)  eco_m2 (mW)
+================================  =======  ============  ===========
+flip-flops, ungated                 4,063        23.087       23.873
+flip-flops, gated                   4,075         6.982        7.222
+clock tree buffers and inverters    1,382        10.225       10.572
+clock gates                            26         0.050        0.052
+logic                              22,489         3.775        3.905
+other buffers and inverters         9,437         1.741        1.801
+hold cells                            430         0.060        0.062
+SRAMs                                   6         1.766        1.827
+leakage of all cells                              0.013        0.013
+total                             137,745        47.700       49.326
+================================  =======  ============  ===========
+
+Ungated flip-flops draw almost half of the total, nearly all of it internal power at
+the clock pin (21.75 of 23.09 mW in base_m2), and the clock tree a fifth. By unit,
+base_m2's array (``u_array``) draws 20.68 mW, ``u_fft`` 5.45, ``u_ctrl`` 2.04,
+``u_ctm`` 1.95, ``u_nci`` 1.86 and ``u_cdc`` 0.81 mW. A gate stops both its flip-flops'
+clock power and the tree's leaves below it, so every lever gates registers that hold
+their value.
+
+16.2 RTL
+--------
+
+One define, ``DDM_LP``, selects the stepping and implies ``DDM_M2`` (the block at the
+top of ``rtl/ddm_ctm.v``, ``ddm_cdc.v``, ``ddm_apb.v`` and ``ddm.v``). ``design_lp.json``
+names it and the twelve bench runs of ``design_m2.json``. Without it the five released
+reference netlists keep their sha256 (tests/cases/synth_sha256/): the first stepping's
+(release 2.0), m1's (release 3.0), ``ddm64``'s (release 4.0) and both m2 netlists
+(release 5.0). With it, synthesis gives the lp reference ``build/ddm_lp/1_synth.v``.
+
+Every change keeps each register's next state in every cycle. A ``ddm_clock_gate`` with
+the register's enable, and its test enable from ``scan_en``, takes the place of a hold.
+``make check-equiv-lp-m2`` proves the lp reference equal to the m2 reference
+``build/ddm_m2/1_synth.v`` register to register, with clock gates taken as enables. Its
+negative copies must fail (DR-41): ``negative-equiv-lp-m2`` drops ``first`` from the
+upper bits' enable and ``negative-equiv-lp-m2-borrow`` drops the sign term.
+
+Lag accumulators (``rtl/ddm_lag.v``). Section 3 of the base_m2 report gives each
+lag's ``acc_i`` and ``acc_q`` as 16 ungated flip-flops at 5.44 uW each, 87.0 uW a
+register, 8.35 mW for the 1,536 accumulator flip-flops of the 48 lags. Bits 8 to 15
+switch 0.07 to 0.10 uW at their outputs against 0.6 to 0.9 uW for bits 2 to 5, yet take
+every clock edge. Bits 15:8 of each accumulator are therefore clocked through a gate of
+their own (``u_upper_gate_i``, ``u_upper_gate_q``): 96 gates for 768 flip-flops, eight
+a gate, within the fanout limit of 8. The enable is ``first | (c8 ^ p[6])``, where
+``c8`` is the carry out of the 8-bit sum of bits 7:0 and the sign-extended product, and
+``p[6]`` is the product's sign, so that a negative product enables on a borrow. The product
+is 7 bits wide, so an overflow always comes with a carry or borrow out of bits 7:0 and
+needs no term of its own (DR-42). Bits 7:0, the product registers ``p_i`` and ``p_q``
+and the broadcast's latency stay as they are. The enable comes from the registered
+product and the lower bits, so the accumulation stays a one-cycle loop (1.36 ns of slack
+at 8.1459 ns in the base's exposure record, runs/eco_exposure.txt). The saving is estimated at about 3 uW a
+flip-flop net of the gate, 2.3 to 2.8 mW with the tree's leaves.
+
+Control and the other units. The table gives the groups that load under an enable and
+hold for many cycles, from the RTL read against the workload: each gate, its registers
+(``act_seq/freq`` is ``act_seq`` and ``act_freq``), the enable's share of the workload's
+cycles (estimated), the group's power in base_m2 and the estimated saving.
+
+======  ==================  ============================  ===  =========================  =======  ======  ======
+unit    gate                registers                     ffs  enable                      cycles  uW now  saving
+======  ==================  ============================  ===  =========================  =======  ======  ======
+u_ctrl  u_cg_act            act_seq/freq/phase/sublen/    114  take                       0.006 %   597.7    ~567
+                            nint/pshift
+u_ctrl  u_cg_desc           desc_first/last,               78  first_wr                   0.019 %   377.7    ~356
+                            desc_map/seq/pshift[0..1]
+u_ctrl  u_cg_period         intg, map, per_l1, per_n1,     62  epoch_now | end_int        0.021 %   309.8    ~292
+                            run_bank
+u_ctrl  u_cg_job            job_read/bank/first/last/      43  ~run_clear & (start_ld |   0.021 %   208.3    ~195
+                            stop/acc_sat/map/seq/pshift        start_bank | start_stop)
+u_ctrl  u_cg_lost           ld_first/last/acc/map/seq/     40  lost                             0   203.6    ~191
+                            pshift
+u_ctrl  u_cg_sub            sub, wr_sub, wr_bank           11  epoch_now | end_sub         0.61 %    44.0     ~39
+u_ctm   u_cg_frame          fft_in_tag, fr_valid, fr_hi,   21  job_start |                 1.12 %    94.4     ~86
+                            init_cnt, lag_fd, tail_sent        (slot_go & new_frame)
+u_ctm   u_cg_read           lag_rd, ab_lag, ab_valid,      14  job_start | abandon_now |   0.93 %    65.4     ~59
+                            rd_done                            (rd_any & j_rd == 15)
+u_ctm   u_cg_word           j_rd                            4  job_start |                 14.6 %    21.2     ~14
+                                                               (rd_any & ~abandon_now)
+u_ctm   u_cg_fc             fc                              5  pipe_en                       34 %    26.4     ~12
+u_nci   u_cg_held           held_map, held_seq, held_st    36  end_done & job_last &      0.011 %   179.9    ~169
+                                                               ~job_stop
+u_nci   u_cg_pend           pend_addr, pend_pair           11  pend_set                         0    56.9     ~52
+u_nci   u_cg_pass           pass_lag, pass_m               10  (tail_in & ab_valid &        1.6 %    49.9     ~44
+                                                               (job_first | job_stop))
+                                                               | pass_go
+u_nci   u_cg_ftag           ftag_lag, ftag_ok               7  pipe_en & pw_start          1.06 %    31.4     ~27
+u_nci   u_cg_fcnt           fcnt                            5  pipe_en                       34 %    27.0     ~13
+u_cdc   u_cfg_rx.u_cg_hold  u_cfg_rx.hold                 114  capture                    0.006 %   582.3    ~551
+u_cdc   u_ev_tx.u_cg_hold   u_ev_tx.hold                    6  start                      0.013 %    29.7     ~26
+u_cdc   u_ev_rx.u_cg_hold   u_ev_rx.hold (on pclk)          6  capture                     0.03 %    12.3     ~10
+u_cdc   u_cmd_rx.u_cg_hold  u_cmd_rx.hold                   2  capture                    0.004 %     8.2      ~5
+total   19 gates                                          589                                       2,926  ~2,710
+======  ==================  ============================  ===  =========================  =======  ======  ======
+
+Registers loaded in every cycle with no hold stay ungated, since gating them would
+need a new enable register: the corner-turn capture registers ``cap[0..3]`` (256
+flip-flops, 1.11 mW), the NCI's ``cap0`` and ``cap1`` (0.62 mW), the data and address
+registers and the pipelines. So do ``u_ctrl``'s ``cnt`` (changing in 78 % of cycles),
+groups of fewer than four flip-flops or of mixed enables, and every synchronizer. The
+FFT's 1,544 flip-flops (5.45 mW) and the dump registers are already gated.
+
+Flow settings. Every lp setting is chosen by revision in ``flow/config.tcl`` through
+``ddm_stepping`` (``make STEPPING=lp``, which builds in build/ddm_lp), and no setting of
+the released revisions changes (DR-38). The lp settings are:
+
+* each clock gate is placed at the centre of its registers after global placement
+  (``ddm_gates_by_registers``), so that only the ungated tree runs to the gate;
+* the tree builder builds each gated group below its gate, as a net of its own;
+* the partial blockage west of the bin macros is at 10 % density (20 %, section 12.4),
+  because the first lp layouts left one gcell edge one track over at BIN1's corners.
+
+The tree's clustering (8, the fanout limit) and trunk (three ``sg13g2_buf_16`` from the
+``clk`` pin) stay, since about nine tenths of the tree's power is the switching of sink
+pins and wire and the internal power of leaf buffers, which a gate stops and clustering
+barely changes. Timing buffers (1.74 mW in 9,437 cells) and hold cells (0.06 mW) are
+not levers. Downsizing after routing is allowed only where setup slack stays at least 0
+at 8.1459 ns with the flow's margin and hold keeps 0.1 ns at both corners (DR-39), and
+is estimated at a few tenths of a mW at most.
+
+Together the levers are estimated at about 5 to 6 mW off base_m2's 47.70 mW (2.3 to
+2.8 mW from the accumulators, about 2.7 mW from the 19 gates, a few tenths from
+downsizing), so base_lp is expected near 42 mW. An ECO revision draws about 1.034 times
+its base at the faster clock (eco_m2 against base_m2), so eco_lp is expected near
+43.4 mW. base_lp aims below its bound, since at 42.93 mW eco_lp would reach 44.39 mW
+before any repair cell (DR-43).
+
+16.3 Layout
+-----------
+
+base_lp keeps base_m2's outline and pins (``[frozen]`` ``pins`` and ``outline`` against
+``build/ddm/base_m2/final.def``). The macros stand where section 5 places them, the
+spare groups on the grid of section 12.1, and the starting utilization is 54 %, since
+the lp netlist is about the size of m2's. The ``clk`` tree meets 2.7 ns insertion and 0.6 ns
+skew, and every gate's enable meets setup and hold at both corners (sign-off's slack
+check times the enable pins as clock-gating checks). The ECO exposure report runs on
+base_lp (runs/lp/eco_exposure.txt).
+
+16.4 eco_lp
+-----------
+
+eco_lp is made from base_lp's routed database by timing ECO rounds under the late
+change's rules, as eco is made from base (doc/eco.rst): logic, pins, macros and clock
+tree frozen, no new flip-flop, at most 4 % of instances added, resized or moved, and
+each round proved equivalent and signed off.
+
+16.5 What shows it
+------------------
+
+* power reports of base_m2, eco_m2, base_lp and eco_lp with their before-and-after
+  table (``make report-power-compare``, runs/power/compare.txt);
+* the whole sign-off of both lp revisions with the release bars and the power goal;
+* the own checks of a base for base_lp and of an ECO revision for eco_lp;
+* views with their sums, and the thirteen released revisions' sums unchanged;
+* ``make check-equiv-lp-m2`` with its two negative copies;
+* the bench runs of ``design_lp.json``, coverage and mutants on the lp RTL;
+* CI with the lp function set in place of ``ddm``'s m2 set (DR-40), while ``make
+  signoff`` keeps the m2 set.
+
+Release 6.0 signs off all fifteen revisions from one ``make signoff RELEASE=1``.
