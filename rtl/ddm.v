@@ -1,6 +1,12 @@
 // ----------------------------------------------------------------------------
 // rtl/ddm.v: top level of the delay-Doppler map correlator
 // ----------------------------------------------------------------------------
+// Stepping lp (define DDM_LP) has stepping m2's function (doc/plan.rst, section 16).
+`ifdef DDM_LP
+`ifndef DDM_M2
+`define DDM_M2
+`endif
+`endif
 module ddm #(
 `ifdef DDM_LAGS64
   parameter LAGS = 64
@@ -250,6 +256,9 @@ module ddm #(
   ddm_ctrl u_ctrl (
     .clk         (clk),
     .rst_n       (rst_clk_n),
+`ifdef DDM_LP
+    .scan_en     (scan_en),
+`endif
     .cmd_start   (cmd_start),
     .cmd_stop    (cmd_stop),
     .cfg_valid   (cfg_valid),
@@ -298,6 +307,9 @@ module ddm #(
   ) u_ctm (
     .clk          (clk),
     .rst_n        (rst_clk_n),
+`ifdef DDM_LP
+    .scan_en      (scan_en),
+`endif
     .dump_valid   (dump_valid),
     .dump_lag     (dump_lag),
     .dump_a       (dump_a),
@@ -566,6 +578,9 @@ module ddm #(
     .running_s     (running_s),
 `ifdef DDM_M2
     .clk_up_s      (clk_up_s),
+`endif
+`ifdef DDM_LP
+    .scan_en       (scan_en),
 `endif
     .clk           (clk),
     .rst_clk_n     (rst_clk_n),

@@ -1,6 +1,12 @@
 // ----------------------------------------------------------------------------
 // rtl/ddm_apb.v: APB register file and interrupt
 // ----------------------------------------------------------------------------
+// Stepping lp (define DDM_LP) has stepping m2's function (doc/plan.rst, section 16).
+`ifdef DDM_LP
+`ifndef DDM_M2
+`define DDM_M2
+`endif
+`endif
 // Stepping m2 (define DDM_M2) implies stepping m1's function (doc/interface.rst,
 // section 7).
 `ifdef DDM_M2

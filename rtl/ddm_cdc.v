@@ -1,6 +1,12 @@
 // ----------------------------------------------------------------------------
 // rtl/ddm_cdc.v: crossings between the APB and sample clocks
 // ----------------------------------------------------------------------------
+// Stepping lp (define DDM_LP) has stepping m2's function (doc/plan.rst, section 16).
+`ifdef DDM_LP
+`ifndef DDM_M2
+`define DDM_M2
+`endif
+`endif
 module ddm_cdc (
   // pclk side
   input  wire        pclk,
@@ -20,6 +26,9 @@ module ddm_cdc (
   output wire        running_s,
 `ifdef DDM_M2
   output wire        clk_up_s,
+`endif
+`ifdef DDM_LP
+  input  wire        scan_en,
 `endif
   // clk side
   input  wire        clk,
@@ -104,6 +113,9 @@ module ddm_cdc (
   ) u_cmd_rx (
     .clk     (clk),
     .rst_n   (rst_clk_n),
+`ifdef DDM_LP
+    .scan_en (scan_en),
+`endif
     .peer_up (pclk_up),
     .req     (cmd_req),
     .data    (cmd_code),
@@ -177,6 +189,9 @@ module ddm_cdc (
   ) u_cfg_rx (
     .clk     (clk),
     .rst_n   (rst_clk_n),
+`ifdef DDM_LP
+    .scan_en (scan_en),
+`endif
     .peer_up (pclk_up),
     .req     (cfg_req),
     .data    (cfg_data),
@@ -208,6 +223,9 @@ module ddm_cdc (
   ) u_ev_tx (
     .clk     (clk),
     .rst_n   (rst_clk_n),
+`ifdef DDM_LP
+    .scan_en (scan_en),
+`endif
     .peer_up (pclk_up),
     .ev      (ev_in),
     .ack     (ev_ack),
@@ -220,6 +238,9 @@ module ddm_cdc (
   ) u_ev_rx (
     .clk     (pclk),
     .rst_n   (rst_pclk_n),
+`ifdef DDM_LP
+    .scan_en (scan_en),
+`endif
     .peer_up (clk_up),
     .req     (ev_req),
     .data    (ev_data),

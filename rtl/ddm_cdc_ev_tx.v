@@ -6,6 +6,9 @@ module ddm_cdc_ev_tx #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+`ifdef DDM_LP
+  input  wire         scan_en,
+`endif
   input  wire         peer_up,
   input  wire [W-1:0] ev,
   input  wire         ack,
@@ -35,12 +38,28 @@ module ddm_cdc_ev_tx #(
     .busy    ()
   );
 
+`ifdef DDM_LP
+  // held vector, no reset
+  wire hold_gclk;
+
+  ddm_clock_gate u_cg_hold (
+    .clk     (clk),
+    .en      (start),
+    .test_en (scan_en),
+    .gclk    (hold_gclk)
+  );
+
+  always @(posedge hold_gclk) begin
+    hold <= pend_all;
+  end
+`else
   // held vector, no reset
   always @(posedge clk) begin
     if (start) begin
       hold <= pend_all;
     end
   end
+`endif
 
   // pending events, cleared at start
   always @(posedge clk or negedge rst_n) begin

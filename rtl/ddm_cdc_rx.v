@@ -6,6 +6,9 @@ module ddm_cdc_rx #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+`ifdef DDM_LP
+  input  wire         scan_en,
+`endif
   input  wire         peer_up,
   input  wire         req,
   input  wire [W-1:0] data,
@@ -39,12 +42,28 @@ module ddm_cdc_rx #(
   assign q = hold;
   assign ack = ack_q;
 
+`ifdef DDM_LP
+  // held data, no reset
+  wire hold_gclk;
+
+  ddm_clock_gate u_cg_hold (
+    .clk     (clk),
+    .en      (capture),
+    .test_en (scan_en),
+    .gclk    (hold_gclk)
+  );
+
+  always @(posedge hold_gclk) begin
+    hold <= data;
+  end
+`else
   // held data, no reset
   always @(posedge clk) begin
     if (capture) begin
       hold <= data;
     end
   end
+`endif
 
   // Handshake states. CHECK drops a capture that a reset of the other domain
   // may have torn: that reset reaches peer_up within 3 edges.

@@ -119,6 +119,9 @@ module ddm_corr_array #(
         ddm_lag u_lag (
           .clk      (clk),
           .gclk     (dump_gclk),
+`ifdef DDM_LP
+          .scan_en  (scan_en),
+`endif
           .w_i      (w_i_bc),
           .w3_i     (w3_i_bc),
           .w_q      (w_q_bc),

@@ -1,11 +1,20 @@
 // ----------------------------------------------------------------------------
 // rtl/ddm_ctm.v: corner-turn memory control
 // ----------------------------------------------------------------------------
+// Stepping lp (define DDM_LP) has stepping m2's function (doc/plan.rst, section 16).
+`ifdef DDM_LP
+`ifndef DDM_M2
+`define DDM_M2
+`endif
+`endif
 module ddm_ctm #(
   parameter LAGS = 64
 ) (
   input  wire        clk,
   input  wire        rst_n,
+`ifdef DDM_LP
+  input  wire        scan_en,
+`endif
   // dump chains and write target
   input  wire        dump_valid,
   input  wire [4:0]  dump_lag,
@@ -138,6 +147,179 @@ module ddm_ctm #(
 
   assign drain_idle = ~job_active & (init_cnt == 3'd0);
 
+`ifdef DDM_LP
+  // drain job and reads
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_active <= 1'b0;
+      pf_pend <= 1'b0;
+      pf_a <= 1'b0;
+      pf_b <= 1'b0;
+      first_ready <= 1'b0;
+      abandon <= 1'b0;
+      bank_closed <= 1'b0;
+    end else begin
+      abandon <= abandon_now;
+      bank_closed <= dump_valid & (dump_lag == 5'd31) & (wr_sub == 5'd31);
+      pf_a <= pf_go;
+      pf_b <= pf_a;
+      if (pf_b) begin
+        first_ready <= 1'b1;
+      end
+      if (job_start) begin
+        job_active <= 1'b1;
+        pf_pend <= job_read;
+        first_ready <= 1'b0;
+      end else begin
+        if (job_done) begin
+          job_active <= 1'b0;
+        end
+        if (pf_pend) begin
+          pf_pend <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // read word index
+  wire word_en = job_start | (rd_any & ~abandon_now);
+  wire word_gclk;
+
+  ddm_clock_gate u_cg_word (
+    .clk     (clk),
+    .en      (word_en),
+    .test_en (scan_en),
+    .gclk    (word_gclk)
+  );
+
+  always @(posedge word_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      j_rd <= 4'd0;
+    end else if (job_start) begin
+      j_rd <= 4'd0;
+    end else begin
+      j_rd <= j_rd + 4'd1;
+    end
+  end
+
+  // read lag, abandon record
+  wire read_en = job_start | abandon_now | (rd_any & (j_rd == 4'd15));
+  wire read_gclk;
+
+  ddm_clock_gate u_cg_read (
+    .clk     (clk),
+    .en      (read_en),
+    .test_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always @(posedge read_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_rd <= 6'd0;
+      rd_done <= 1'b1;
+      ab_valid <= 1'b0;
+      ab_lag <= 6'd0;
+    end else if (job_start) begin
+      lag_rd <= 6'd0;
+      rd_done <= ~job_read;
+      ab_valid <= ~job_read;
+      ab_lag <= 6'd0;
+    end else if (abandon_now) begin
+      ab_valid <= 1'b1;
+      ab_lag <= ab_split;
+      rd_done <= 1'b1;
+    end else begin
+      // Otherwise the gate opened for the read of word 15.
+      lag_rd <= lag_rd + 6'd1;
+      if (rd_last) begin
+        rd_done <= 1'b1;
+      end
+    end
+  end
+
+  // feed: enable, word source
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_en <= 1'b0;
+      fft_in_start <= 1'b0;
+      msel <= 2'd0;
+      zero_w <= 1'b1;
+    end else begin
+      pipe_en <= pipe_en_d;
+      fft_in_start <= slot_go & new_frame;
+      if (slot_go) begin
+        msel <= {job_bank, slot_hi};
+        zero_w <= ~slot_data;
+      end
+    end
+  end
+
+  // frame position
+  wire fc_gclk;
+
+  ddm_clock_gate u_cg_fc (
+    .clk     (clk),
+    .en      (pipe_en),
+    .test_en (scan_en),
+    .gclk    (fc_gclk)
+  );
+
+  always @(posedge fc_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fc <= 5'd0;
+    end else begin
+      fc <= fc + 5'd1;
+    end
+  end
+
+  // frames and tags
+  wire frame_go = slot_go & new_frame;
+  wire frame_en = job_start | frame_go;
+  wire frame_gclk;
+
+  ddm_clock_gate u_cg_frame (
+    .clk     (clk),
+    .en      (frame_en),
+    .test_en (scan_en),
+    .gclk    (frame_gclk)
+  );
+
+  always @(posedge frame_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_cnt <= INIT_FRAMES;
+      lag_fd <= 7'd0;
+      tail_sent <= 1'b0;
+      fr_valid <= 1'b0;
+      fr_hi <= 1'b0;
+      fft_in_tag <= 8'd0;
+    end else begin
+      if (frame_go) begin
+        if (init_cnt != 3'd0) begin
+          init_cnt <= init_cnt - 3'd1;
+        end
+        fr_valid <= nf_valid;
+        fr_hi <= lag_fd[5];
+        if (nf_valid) begin
+          fft_in_tag <= {(lag_fd[5:0] == LAST_LAG), 1'b1, lag_fd[5:0]};
+        end else begin
+          fft_in_tag <= {nf_tail, 1'b0, 6'd0};
+        end
+      end
+      // Without job_start the gate opened for frame_go.
+      if (job_start) begin
+        lag_fd <= 7'd0;
+        tail_sent <= 1'b0;
+      end else begin
+        if (nf_valid) begin
+          lag_fd <= lag_fd + 7'd1;
+        end
+        if (nf_tail | (nf_valid & (lag_fd[5:0] == LAST_LAG))) begin
+          tail_sent <= 1'b1;
+        end
+      end
+    end
+  end
+`else
   // drain job and reads
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,6 +429,7 @@ module ddm_ctm #(
       end
     end
   end
+`endif
 
   // FFT input, low half first
   wire [63:0] word_fd = cap[msel];

@@ -4,6 +4,9 @@
 module ddm_ctrl (
   input  wire        clk,
   input  wire        rst_n,
+`ifdef DDM_LP
+  input  wire        scan_en,
+`endif
   // commands and bundle
   input  wire        cmd_start,
   input  wire        cmd_stop,
@@ -136,6 +139,48 @@ module ddm_ctrl (
     end
   end
 
+`ifdef DDM_LP
+  // configuration take, NCO load
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_index <= 12'd0;
+      cfg_take <= 1'b0;
+      nco_load <= 1'b0;
+    end else begin
+      s1_index <= s1_index + 12'd1;
+      cfg_take <= take;
+      nco_load <= pre;
+    end
+  end
+
+  // active bundle at a take
+  wire act_gclk;
+
+  ddm_clock_gate u_cg_act (
+    .clk     (clk),
+    .en      (take),
+    .test_en (scan_en),
+    .gclk    (act_gclk)
+  );
+
+  always @(posedge act_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      act_seq <= 16'd0;
+      act_freq <= 32'd0;
+      act_phase <= 32'd0;
+      act_sublen <= 13'd4096;
+      act_nint <= 16'd1;
+      act_pshift <= 5'd0;
+    end else begin
+      act_seq <= cfg_seq;
+      act_freq <= cfg_freq;
+      act_phase <= cfg_phase;
+      act_sublen <= cfg_sublen;
+      act_nint <= cfg_nint;
+      act_pshift <= cfg_pshift;
+    end
+  end
+`else
   // configuration take, NCO load
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,7 +207,157 @@ module ddm_ctrl (
       end
     end
   end
+`endif
 
+`ifdef DDM_LP
+  // run state and counters
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= ST_IDLE;
+      running <= 1'b0;
+      stop_req <= 1'b0;
+      cnt <= 13'd0;
+      sub_first <= 1'b0;
+      run_first <= 1'b0;
+      final_pend <= 1'b0;
+      final_closed <= 1'b0;
+      pass_done <= 1'b0;
+      s2_first <= 1'b0;
+      s2_dump <= 1'b0;
+      run_start <= 1'b0;
+      ev_idle <= 1'b0;
+    end else begin
+      running <= (state != ST_IDLE);
+      s2_first <= (in_run & sub_first) | final_pend;
+      s2_dump <= (in_run & sub_first & ~run_first) | final_pend;
+      run_start <= (state == ST_IDLE) & cmd_start;
+      ev_idle <= ((state == ST_WAIT) & cmd_stop) | ((state == ST_PASS) & pass_done & fifo_empty);
+      final_pend <= 1'b0;
+      case (state)
+        ST_IDLE: begin
+          if (cmd_start) begin
+            state <= ST_WAIT;
+          end
+        end
+        ST_WAIT: begin
+          if (cmd_stop) begin
+            state <= ST_IDLE;
+          end else if (epoch_now) begin
+            state <= ST_RUN;
+            stop_req <= 1'b0;
+            cnt <= new_l1;
+            sub_first <= 1'b1;
+            run_first <= 1'b1;
+            final_closed <= 1'b0;
+          end
+        end
+        ST_RUN: begin
+          run_first <= 1'b0;
+          if (cmd_stop) begin
+            stop_req <= 1'b1;
+          end
+          if (end_sub) begin
+            sub_first <= 1'b1;
+            cnt <= per_l1;
+            if (end_int & last_int) begin
+              cnt <= new_l1;
+              if (stop_req | cmd_stop) begin
+                state <= ST_FLUSH;
+                final_pend <= 1'b1;
+              end
+            end
+          end else begin
+            cnt <= cnt - 13'd1;
+            sub_first <= 1'b0;
+          end
+        end
+        ST_FLUSH: begin
+          if (bank_closed) begin
+            final_closed <= 1'b1;
+          end
+          if (start_stop) begin
+            state <= ST_PASS;
+            pass_done <= 1'b0;
+          end
+        end
+        ST_PASS: begin
+          if (job_done) begin
+            pass_done <= 1'b1;
+          end
+          if (pass_done & fifo_empty) begin
+            state <= ST_IDLE;
+          end
+        end
+        default: begin
+          state <= ST_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // sub-block index, write target
+  wire sub_en = epoch_now | end_sub;
+  wire sub_gclk;
+
+  ddm_clock_gate u_cg_sub (
+    .clk     (clk),
+    .en      (sub_en),
+    .test_en (scan_en),
+    .gclk    (sub_gclk)
+  );
+
+  always @(posedge sub_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sub <= 5'd0;
+      wr_sub <= 5'd0;
+      wr_bank <= 1'b0;
+    end else if (epoch_now) begin
+      sub <= 5'd0;
+    end else begin
+      // Otherwise the gate opened for a sub-block end.
+      wr_sub <= sub;
+      wr_bank <= run_bank;
+      sub <= sub + 5'd1;
+    end
+  end
+
+  // period registers
+  wire period_en = epoch_now | end_int;
+  wire period_gclk;
+
+  ddm_clock_gate u_cg_period (
+    .clk     (clk),
+    .en      (period_en),
+    .test_en (scan_en),
+    .gclk    (period_gclk)
+  );
+
+  always @(posedge period_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      per_l1 <= 13'd4095;
+      per_n1 <= 16'd0;
+      intg <= 16'd0;
+      map <= 16'd0;
+      run_bank <= 1'b0;
+    end else if (epoch_now) begin
+      per_l1 <= new_l1;
+      per_n1 <= new_n1;
+      intg <= 16'd0;
+      map <= 16'd0;
+      run_bank <= 1'b0;
+    end else begin
+      // Otherwise the gate opened for an integration end.
+      run_bank <= ~run_bank;
+      intg <= intg + 16'd1;
+      if (last_int) begin
+        intg <= 16'd0;
+        map <= map + 16'd1;
+        per_l1 <= new_l1;
+        per_n1 <= new_n1;
+      end
+    end
+  end
+`else
   // run state and counters
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,7 +467,167 @@ module ddm_ctrl (
       endcase
     end
   end
+`endif
 
+`ifdef DDM_LP
+  // descriptors, lost jobs, job start
+  wire run_clear = (state == ST_IDLE) & cmd_start;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_acc <= 2'd0;
+      bank_ready <= 2'd0;
+      next_bank <= 1'b0;
+      ld_valid <= 1'b0;
+      fill_sat <= 1'b0;
+      job_start <= 1'b0;
+      ev_overrun <= 1'b0;
+      ev_acc_sat <= 1'b0;
+    end else begin
+      ev_overrun <= lost | ctm_abandon;
+      ev_acc_sat <= acc_sat & sat_window;
+      job_start <= start_ld | start_bank | start_stop;
+      if (run_clear) begin
+        bank_ready <= 2'd0;
+        next_bank <= 1'b0;
+        ld_valid <= 1'b0;
+        fill_sat <= 1'b0;
+      end else begin
+        // Clamps of the integration being written. A clamp before bank_closed
+        // belongs to the integration that ended: a sub-block cannot clamp in its
+        // first 900 samples.
+        if (bank_closed) begin
+          desc_acc[wr_bank] <= fill_sat | (acc_sat & sat_window);
+          fill_sat <= 1'b0;
+          bank_ready[wr_bank] <= 1'b1;
+        end else if (acc_sat & sat_window) begin
+          fill_sat <= 1'b1;
+        end
+        // lost integration
+        if (lost) begin
+          bank_ready[wr_bank] <= 1'b0;
+          next_bank <= ~wr_bank;
+          ld_valid <= 1'b1;
+        end
+        // job start
+        if (start_ld) begin
+          ld_valid <= 1'b0;
+        end else if (start_bank) begin
+          bank_ready[next_bank] <= 1'b0;
+          next_bank <= ~next_bank;
+        end
+      end
+    end
+  end
+
+  // descriptor at first write
+  wire desc_gclk;
+
+  ddm_clock_gate u_cg_desc (
+    .clk     (clk),
+    .en      (first_wr),
+    .test_en (scan_en),
+    .gclk    (desc_gclk)
+  );
+
+  always @(posedge desc_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_first <= 2'd0;
+      desc_last <= 2'd0;
+      desc_map[0] <= 16'd0;
+      desc_map[1] <= 16'd0;
+      desc_seq[0] <= 16'd0;
+      desc_seq[1] <= 16'd0;
+      desc_pshift[0] <= 5'd0;
+      desc_pshift[1] <= 5'd0;
+    end else begin
+      desc_first[wr_bank] <= (intg == 16'd0);
+      desc_last[wr_bank] <= last_int;
+      desc_map[wr_bank] <= map;
+      desc_seq[wr_bank] <= act_seq;
+      desc_pshift[wr_bank] <= act_pshift;
+    end
+  end
+
+  // lost-job record
+  wire lost_gclk;
+
+  ddm_clock_gate u_cg_lost (
+    .clk     (clk),
+    .en      (lost),
+    .test_en (scan_en),
+    .gclk    (lost_gclk)
+  );
+
+  always @(posedge lost_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ld_first <= 1'b0;
+      ld_last <= 1'b0;
+      ld_acc <= 1'b0;
+      ld_map <= 16'd0;
+      ld_seq <= 16'd0;
+      ld_pshift <= 5'd0;
+    end else begin
+      ld_first <= desc_first[wr_bank] | (ld_valid & ld_first);
+      ld_last <= desc_last[wr_bank];
+      ld_map <= desc_map[wr_bank];
+      ld_seq <= desc_seq[wr_bank];
+      ld_pshift <= desc_pshift[wr_bank];
+      ld_acc <= desc_acc[wr_bank] | (ld_valid & ~desc_first[wr_bank] & ld_acc);
+    end
+  end
+
+  // job descriptor
+  wire job_en = ~run_clear & (start_ld | start_bank | start_stop);
+  wire job_gclk;
+
+  ddm_clock_gate u_cg_job (
+    .clk     (clk),
+    .en      (job_en),
+    .test_en (scan_en),
+    .gclk    (job_gclk)
+  );
+
+  always @(posedge job_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_read <= 1'b0;
+      job_bank <= 1'b0;
+      job_first <= 1'b0;
+      job_last <= 1'b0;
+      job_stop <= 1'b0;
+      job_acc_sat <= 1'b0;
+      job_map <= 16'd0;
+      job_seq <= 16'd0;
+      job_pshift <= 5'd0;
+    end else if (start_ld) begin
+      job_read <= 1'b0;
+      job_first <= ld_first;
+      job_last <= ld_last;
+      job_stop <= 1'b0;
+      job_acc_sat <= ld_acc;
+      job_map <= ld_map;
+      job_seq <= ld_seq;
+      job_pshift <= ld_pshift;
+    end else if (start_bank) begin
+      job_read <= 1'b1;
+      job_bank <= next_bank;
+      job_first <= desc_first[next_bank];
+      job_last <= desc_last[next_bank];
+      job_stop <= 1'b0;
+      job_acc_sat <= desc_acc[next_bank];
+      job_map <= desc_map[next_bank];
+      job_seq <= desc_seq[next_bank];
+      job_pshift <= desc_pshift[next_bank];
+    end else begin
+      // Otherwise the gate opened for start_stop.
+      job_read <= 1'b0;
+      job_first <= 1'b0;
+      job_last <= 1'b0;
+      job_stop <= 1'b1;
+      job_acc_sat <= 1'b0;
+    end
+  end
+`else
   // descriptors, lost jobs, job start
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -380,5 +735,6 @@ module ddm_ctrl (
       end
     end
   end
+`endif
 
 endmodule

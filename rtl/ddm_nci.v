@@ -208,6 +208,185 @@ module ddm_nci #(
   wire fft_sat_now = fft_sat & pipe_en;
   wire [3:0] map_st_ev = {clamp, fft_sat_now & (state != ST_IDLE), 1'b0, ov_now};
 
+`ifdef DDM_LP
+  // job sequence, map status
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= ST_IDLE;
+      stream <= 1'b0;
+      stat_done <= 1'b0;
+      last_frame <= 1'b0;
+      slot <= 1'b0;
+      map_st <= 4'd0;
+      held <= 1'b0;
+      job_done <= 1'b0;
+      ev_map <= 1'b0;
+      ev_bin_sat <= 1'b0;
+      ev_fft_sat <= 1'b0;
+    end else begin
+      job_done <= end_done;
+      ev_map <= push & s3_stat;
+      ev_bin_sat <= clamp;
+      ev_fft_sat <= fft_sat_now;
+      if (job_start) begin
+        slot <= 1'b0;
+      end else begin
+        slot <= ~slot;
+      end
+      if (run_start) begin
+        held <= 1'b0;
+      end
+      case (state)
+        ST_IDLE: begin
+          if (job_start) begin
+            state <= ST_RUN;
+            stream <= (job_first | job_stop) & held;
+            stat_done <= 1'b0;
+            last_frame <= 1'b0;
+            if (job_first | job_stop) begin
+              held <= 1'b0;
+            end
+            if (job_first & ~job_stop) begin
+              map_st <= {2'd0, job_acc_sat, 1'b0};
+            end else if (~job_stop) begin
+              map_st <= map_st | {2'd0, job_acc_sat, 1'b0};
+            end
+          end
+        end
+        ST_RUN: begin
+          map_st <= map_st | map_st_ev;
+          if (tail_in & ab_valid) begin
+            if (job_first | job_stop) begin
+              state <= ST_PASS;
+            end else begin
+              state <= ST_END;
+            end
+          end else if (tail_in) begin
+            last_frame <= 1'b1;
+          end else if (take & last_frame & (f == 5'd31)) begin
+            state <= ST_END;
+          end
+        end
+        ST_PASS: begin
+          map_st <= map_st | map_st_ev;
+          if (pass_go & (pass_m == 4'd15) & (pass_lag == LAST_LAG)) begin
+            state <= ST_END;
+          end
+        end
+        default: begin
+          map_st <= map_st | map_st_ev;
+          if (stat_go) begin
+            stat_done <= 1'b1;
+          end
+          if (end_done) begin
+            state <= ST_IDLE;
+            if (job_last & ~job_stop) begin
+              held <= 1'b1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // zeroing pass position
+  wire pass_en = (tail_in & ab_valid & (job_first | job_stop)) | pass_go;
+  wire pass_gclk;
+
+  ddm_clock_gate u_cg_pass (
+    .clk     (clk),
+    .en      (pass_en),
+    .test_en (scan_en),
+    .gclk    (pass_gclk)
+  );
+
+  always @(posedge pass_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_lag <= 6'd0;
+      pass_m <= 4'd0;
+    end else if (pass_go) begin
+      pass_m <= pass_m + 4'd1;
+      if (pass_m == 4'd15) begin
+        pass_lag <= pass_lag + 6'd1;
+      end
+    end else begin
+      // Otherwise the gate opened for the start of a pass.
+      pass_lag <= ab_lag;
+      pass_m <= 4'd0;
+    end
+  end
+
+  // held-map record
+  wire held_en = end_done & job_last & ~job_stop;
+  wire held_gclk;
+
+  ddm_clock_gate u_cg_held (
+    .clk     (clk),
+    .en      (held_en),
+    .test_en (scan_en),
+    .gclk    (held_gclk)
+  );
+
+  always @(posedge held_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_map <= 16'd0;
+      held_seq <= 16'd0;
+      held_st <= 4'd0;
+    end else begin
+      held_map <= job_map;
+      held_seq <= job_seq;
+      held_st <= map_st | map_st_ev;
+    end
+  end
+
+  // frame input registers
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_sel <= 1'b0;
+    end else begin
+      if (job_start) begin
+        pair_sel <= 1'b0;
+      end else if (pair_done) begin
+        pair_sel <= ~pair_sel;
+      end
+    end
+  end
+
+  wire fcnt_gclk;
+  wire ftag_gclk;
+
+  ddm_clock_gate u_cg_fcnt (
+    .clk     (clk),
+    .en      (pipe_en),
+    .test_en (scan_en),
+    .gclk    (fcnt_gclk)
+  );
+
+  ddm_clock_gate u_cg_ftag (
+    .clk     (clk),
+    .en      (pipe_en & pw_start),
+    .test_en (scan_en),
+    .gclk    (ftag_gclk)
+  );
+
+  always @(posedge fcnt_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fcnt <= 5'd0;
+    end else begin
+      fcnt <= f + 5'd1;
+    end
+  end
+
+  always @(posedge ftag_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ftag_lag <= 6'd0;
+      ftag_ok <= 1'b0;
+    end else begin
+      ftag_lag <= pw_tag[5:0];
+      ftag_ok <= ok_new;
+    end
+  end
+`else
   // job sequence, map status
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -326,6 +505,7 @@ module ddm_nci #(
       end
     end
   end
+`endif
 
   // bin pair clock gates
   ddm_clock_gate u_cg_low (
@@ -361,6 +541,78 @@ module ddm_nci #(
     pair1 <= {pw_p, low_bin};
   end
 
+`ifdef DDM_LP
+  // operation stages
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend <= 1'b0;
+      s1_v <= 1'b0;
+      s2_v <= 1'b0;
+      s3_v <= 1'b0;
+      s1_stat <= 1'b0;
+      s2_stat <= 1'b0;
+      s3_stat <= 1'b0;
+      s1_addr <= 10'd0;
+      s2_addr <= 10'd0;
+      s3_addr <= 10'd0;
+      s1_mode <= 2'd0;
+      s2_mode <= 2'd0;
+      s3_mode <= 2'd0;
+      s1_str <= 1'b0;
+      s2_str <= 1'b0;
+      s3_str <= 1'b0;
+      s1_usr <= 1'b0;
+      s2_usr <= 1'b0;
+      s3_usr <= 1'b0;
+      s1_pair <= 1'b0;
+      s2_pair <= 1'b0;
+      s3_pair <= 1'b0;
+    end else begin
+      pend <= pend_set;
+      s1_v <= op_go;
+      s1_stat <= stat_go;
+      s1_addr <= op_addr;
+      s1_mode <= op_mode;
+      s1_str <= stream;
+      s1_usr <= op_usr;
+      s1_pair <= op_pair;
+      s2_v <= s1_v;
+      s2_stat <= s1_stat;
+      s2_addr <= s1_addr;
+      s2_mode <= s1_mode;
+      s2_str <= s1_str;
+      s2_usr <= s1_usr;
+      s2_pair <= s1_pair;
+      s3_v <= s2_v;
+      s3_stat <= s2_stat;
+      s3_addr <= s2_addr;
+      s3_mode <= s2_mode;
+      s3_str <= s2_str;
+      s3_usr <= s2_usr;
+      s3_pair <= s2_pair;
+    end
+  end
+
+  // waiting operation
+  wire pend_gclk;
+
+  ddm_clock_gate u_cg_pend (
+    .clk     (clk),
+    .en      (pend_set),
+    .test_en (scan_en),
+    .gclk    (pend_gclk)
+  );
+
+  always @(posedge pend_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_addr <= 10'd0;
+      pend_pair <= 1'b0;
+    end else begin
+      pend_addr <= front_addr;
+      pend_pair <= pair_sel;
+    end
+  end
+`else
   // operation stages
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -419,6 +671,7 @@ module ddm_nci #(
       s3_pair <= s2_pair;
     end
   end
+`endif
 
   // macro input registers
   always @(posedge clk or negedge rst_n) begin
