@@ -102,6 +102,7 @@ include mk/metal.mk
 # Stepping m1: reference netlist, change stages, checks (make m1).
 include mk/m1.mk
 include mk/m2.mk
+include mk/lp_equiv.mk
 
 # Both revisions signed off, with the own checks (make signoff).
 include mk/signoff.mk
