@@ -8,12 +8,19 @@ if {$ddm_product ni {ddm ddm64}} {
   error "config: unknown product $ddm_product"
 }
 
+# Stepping lp of ddm: a new base whose own settings stand below, chosen by this name
+set ddm_stepping [expr {[info exists ::env(DDM_STEPPING)] ? $::env(DDM_STEPPING) : ""}]
+if {$ddm_stepping ni {"" lp} || ($ddm_stepping eq "lp" && $ddm_product ne "ddm")} {
+  error "config: unknown stepping '$ddm_stepping' of $ddm_product"
+}
+set ddm_level [expr {$ddm_stepping eq "" ? $ddm_product : "${ddm_product}_$ddm_stepping"}]
+
 # Repository and build folder
 set ddm_root [file normalize [file join [file dirname [info script]] ..]]
 if {[info exists ::env(DDM_BUILD)]} {
   set ddm_build [file normalize $::env(DDM_BUILD)]
 } else {
-  set ddm_build [file join $ddm_root build $ddm_product]
+  set ddm_build [file join $ddm_root build $ddm_level]
 }
 
 # Threads, pinned by make
@@ -154,6 +161,14 @@ set ddm_spare_clearance 20.0
 # Scan chains
 set ddm_clk_chains 8
 set ddm_pclk_chains 1
+
+# Stepping lp alone (doc/plan.rst, section 16): each clock gate is placed at the centre
+# of the registers that it clocks once global placement is done, so that its gated
+# branch is short and only the ungated tree runs to the gate.
+set ddm_gates_by_registers [expr {$ddm_stepping eq "lp"}]
+if {$ddm_stepping eq "lp"} {
+  set ddm_bin_strip_density 10
+}
 
 # Log line with the time
 proc ddm_step {text} {

@@ -85,6 +85,19 @@ puts $trunk_report
 ddm_step "cts: clock trees"
 ddm_clock_trees {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $ddm_fanout_limit $ddm_cts_max_skew
 
+# A clock port left driving more loads than the fanout limit gets one buffer beside the
+# port ahead of them all: the builder left nine on pclk's port in a layout of stepping lp.
+foreach port {clk pclk} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [llength [$net getITerms]]
+  if {$loads > $ddm_fanout_limit} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $port \
+      -location [list [ddm_um [$box xMax]] [ddm_um [$box yMin]]] -buffer_name ${port}_root -net_name ${port}_root
+    ddm_step "cts: $port drove $loads loads from its port: one buffer put ahead of them"
+  }
+}
+
 # Constraints again: the test ports' delays follow the mean arrival
 ddm_read_constraints 1
 set_propagated_clock [all_clocks]

@@ -166,6 +166,36 @@ foreach region [$block getRegions] {
 foreach flop [concat $capture_registers $port_registers] {
   $flop setPlacementStatus PLACED
 }
+if {$ddm_gates_by_registers} {
+  set moved 0
+  set distance 0.0
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads [ddm_tree_loads [[$gate findITerm GCLK] getNet]]
+    foreach iterm $loads {
+      lassign [ddm_tree_centre [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    lassign [ddm_tree_centre $gate] x0 y0
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    set distance [expr {$distance + abs($x - $x0) + abs($y - $y0)}]
+    set box [$gate getBBox]
+    $gate setLocation [ddm_to_dbu [expr {$x - [ddm_um [$box getDX]] / 2}]] [ddm_to_dbu [expr {$y - [ddm_um [$box getDY]] / 2}]]
+    $gate setPlacementStatus PLACED
+    incr moved
+  }
+  ddm_step [format "place: %d clock gates moved to the centre of their registers, %.1f um on average" \
+    $moved [expr {$moved ? $distance / $moved : 0}]]
+}
 # Constants again, clustered at the new places
 lassign [ddm_share_ties $ddm_fanout_limit] tied_pins tie_cells tie_buffers
 global_connect

@@ -66,9 +66,62 @@ proc ddm_tree_buffers_below {net} {
   return $found
 }
 
+# Takes out the buffers and inverters below a net: each load moves to the net itself,
+# which needs an even number of inverters on its way. The global placer's timing
+# repair can put inverter pairs on a test control net.
+proc ddm_tree_take_out {net net_name} {
+  set block [ddm_block]
+  set moves {}
+  set removed {}
+  set frontier [list [list $net 0]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry current parity
+      foreach iterm [ddm_tree_loads $current] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+          lappend removed $inst
+          set flip [string match sg13g2_inv_* $master]
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] [expr {$parity ^ $flip}]]
+            }
+          }
+        } elseif {$current ne $net} {
+          if {$parity} {
+            error "trees: $net_name reaches [$inst getName] through an odd number of inverters"
+          }
+          lappend moves $iterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  foreach iterm $moves {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set nets {}
+  foreach inst $removed {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach output $nets {
+    if {[llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  ddm_step "trees: $net_name: [llength $removed] buffers and inverters taken out, [llength $moves] loads moved back"
+}
+
 # Builds the tree on the net named $net_name; returns {levels buffers loads}.
-# Buffers that repairs put on the net before are taken out first; inverters would
-# change the polarity, so a net below an inverter is refused.
+# Buffers and inverters that repairs put on the net before are taken out first.
 proc ddm_build_tree {net_name prefix fanout} {
   set block [ddm_block]
   set net [$block findNet $net_name]
@@ -76,12 +129,9 @@ proc ddm_build_tree {net_name prefix fanout} {
     error "trees: no net $net_name"
   }
   set old [ddm_tree_buffers_below $net]
-  foreach inst $old {
-    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-      error "trees: $net_name reaches its loads through the inverter [$inst getName]"
-    }
-  }
-  if {[llength $old]} {
+  if {[llength [lsearch -all -inline -glob [lmap inst $old {[$inst getMaster] getName}] sg13g2_inv_*]]} {
+    ddm_tree_take_out $net $net_name
+  } elseif {[llength $old]} {
     remove_buffers {*}[lmap inst $old {sta::db_to_sta_inst $inst}]
   }
   set net [$block findNet $net_name]

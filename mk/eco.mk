@@ -8,13 +8,14 @@ ECO_JOBS := 6
 ECO_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 ECO_SCRIPTS := flow/eco/eco.tcl flow/config.tcl flow/common.tcl tools/pnr.tcl constraints/ddm_func.sdc /opt/signoff/sdc.tcl $(VIEWS)
 ECO_SIGNOFF_FILES := signoff/common.toml signoff/$(PRODUCT).limits.toml signoff/$(PRODUCT)_supply.toml constraints/ddm_func.sdc constraints/ddm_func_resets.sdc constraints/ddm_shift.sdc
-# Folders of the derivative's probes and round sign-offs carry its name: build/ddm64_eco_probe,
-# build/signoff_ddm64_eco_round1 (ddm's keep build/eco_probe, build/signoff_eco_round1).
-ECO_TAG := $(if $(filter ddm,$(PRODUCT)),,$(PRODUCT)_)
+# Folders of the derivative's and stepping lp's probes and round sign-offs carry their
+# name: build/ddm64_eco_probe, build/signoff_lp_eco_round1 (ddm's keep build/eco_probe,
+# build/signoff_eco_round1).
+ECO_TAG := $(if $(STEPPING),$(STEPPING)_,$(if $(filter ddm,$(PRODUCT)),,$(PRODUCT)_))
 
 # Each revision: its sign-off configuration, its probe folder, its rounds and their
 # scripts. Round 1 starts from the routed base; round N from round N-1.
-ECO_CONFIG_eco := signoff/$(PRODUCT)_eco.toml
+ECO_CONFIG_eco := $(if $(STEPPING),signoff/$(PRODUCT)_eco_$(STEPPING).toml,signoff/$(PRODUCT)_eco.toml)
 ECO_PROBE_eco := build/$(ECO_TAG)eco_probe
 ECO_ROUNDS_eco := 1
 ECO_SCRIPT_eco_1 := flow/eco/round1.tcl
@@ -75,7 +76,7 @@ $(STAMPS)/$(1)_round$(2)_equiv: $(B)/$(1)/round$(2).odb
 
 $(B)/$(1)/round$(2).equiv: $(STAMPS)/$(1)_round$(2)_equiv
 	@echo "== $(1): equivalence of round $(2)"
-	@if ! $(EQUIV) $(B)/$(1)/round$(2).odb --golden $(B)/1_synth.v --name $(ECO_TAG)$(1)_round$(2) $(if $(filter ddm,$(PRODUCT)),,--design $(DESIGN_JSON)) --threads $(ECO_JOBS) > $(B)/$(1)/logs/round$(2)_equiv.log 2>&1; then \
+	@if ! $(EQUIV) $(B)/$(1)/round$(2).odb --golden $(B)/1_synth.v --name $(ECO_TAG)$(1)_round$(2) $(if $(filter ddm,$(LEVEL)),,--design $(DESIGN_JSON)) --threads $(ECO_JOBS) > $(B)/$(1)/logs/round$(2)_equiv.log 2>&1; then \
 	  tail -25 $(B)/$(1)/logs/round$(2)_equiv.log; echo "$(1): round $(2) is not proved equivalent: see build/equiv/$(ECO_TAG)$(1)_round$(2)/result.txt"; exit 1; fi
 	cp build/equiv/$(ECO_TAG)$(1)_round$(2)/result.txt $$@
 
@@ -122,9 +123,9 @@ $(B)/$(1)/final.gds: $(STAMPS)/$(1)_stream
 	@test $(B)/$(1)/final.gds -nt $(B)/$(1)/final.odb || { echo "$(1): $(B)/$(1)/final.gds is older than final.odb"; exit 1; }
 endef
 
-# The derivative has the eco revision alone.
+# The derivative and stepping lp have the eco revision alone.
 $(eval $(call eco_revision_rules,eco))
-$(if $(filter ddm,$(PRODUCT)),$(eval $(call eco_revision_rules,fast)))
+$(if $(filter ddm,$(LEVEL)),$(eval $(call eco_revision_rules,fast)))
 
 eco: $(ECO)/final.gds $(RUNS)/eco_exposure.txt
 fast: $(FAST)/final.gds $(RUNS)/fast_exposure.txt

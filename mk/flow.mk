@@ -4,8 +4,12 @@
 # Product: ddm, or its 64-lag derivative with PRODUCT=ddm64 (own build folder, reports
 # under runs/ddm64 and design file design_ddm64.json)
 PRODUCT := ddm
-B := build/$(PRODUCT)
-RUNS := $(if $(filter ddm,$(PRODUCT)),runs,runs/$(PRODUCT))
+# Stepping lp of ddm (STEPPING=lp): a new base from design_lp.json, in build/ddm_lp with
+# reports under runs/lp and the settings that flow/config.tcl gives that stepping alone
+STEPPING :=
+LEVEL := $(PRODUCT)$(if $(STEPPING),_$(STEPPING))
+B := build/$(LEVEL)
+RUNS := $(if $(STEPPING),runs/$(STEPPING),$(if $(filter ddm,$(PRODUCT)),runs,runs/$(PRODUCT)))
 STAMPS := $(B)/stamps
 LOGS := $(B)/logs
 THREADS := 4
@@ -13,6 +17,7 @@ VARIANT := base
 FINAL := $(B)/$(VARIANT)
 
 export DDM_PRODUCT := $(PRODUCT)
+export DDM_STEPPING := $(STEPPING)
 export DDM_BUILD := $(CURDIR)/$(B)
 export DDM_REPORTS := $(CURDIR)/$(RUNS)
 export DDM_VARIANT := $(VARIANT)
@@ -21,7 +26,7 @@ export QT_QPA_PLATFORM := offscreen
 
 STAMP := tclsh flow/stamp.tcl
 
-DESIGN_JSON := $(if $(filter ddm,$(PRODUCT)),design.json,design_$(PRODUCT).json)
+DESIGN_JSON := $(if $(STEPPING),design_$(STEPPING).json,$(if $(filter ddm,$(PRODUCT)),design.json,design_$(PRODUCT).json))
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell tclsh flow/design_files.tcl $(DESIGN_JSON) files))
 TOOLS := $(TOOL_VERSIONS) "threads $(THREADS)"
 # Kit views of flow/config.tcl, inputs of every stage
@@ -105,8 +110,9 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start ))" > $(B)/times/$(1)
 endef
 
-# The derivative's design file names its defines (DDM_LAGS64, DDM_M1); ddm's has none.
-SYNTH_DEFINES := $(if $(filter ddm,$(PRODUCT)),,$(B)/defines.txt)
+# The derivative's design file names its defines (DDM_LAGS64, DDM_M1) and lp's DDM_LP;
+# ddm's has none.
+SYNTH_DEFINES := $(if $(and $(filter ddm,$(PRODUCT)),$(if $(STEPPING),,1)),,$(B)/defines.txt)
 
 $(B)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(B)
