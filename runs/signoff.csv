@@ -13,6 +13,20 @@ ddm-base,setup_slack_ns,0.90236
 ddm-base,synth_cells,36663
 ddm-base,timed_endpoints,36455
 ddm-base,wire_length_um,2.33977e+06
+ddm-base-lp,bench_drain_cycles,1585
+ddm-base-lp,cell_area_um2,860327
+ddm-base-lp,core_area_um2,2.9138e+06
+ddm-base-lp,die_area_um2,2.96672e+06
+ddm-base-lp,excepted_endpoints,3083
+ddm-base-lp,exceptions,62
+ddm-base-lp,hold_slack_ns,0.05504
+ddm-base-lp,max_delays_ns,22
+ddm-base-lp,period_ns,8.4268
+ddm-base-lp,power_mw,41.4438
+ddm-base-lp,setup_slack_ns,0.817523
+ddm-base-lp,synth_cells,36269
+ddm-base-lp,timed_endpoints,36691
+ddm-base-lp,wire_length_um,2.38442e+06
 ddm-base-m1,bench_drain_cycles,1585
 ddm-base-m1,cell_area_um2,857092
 ddm-base-m1,core_area_um2,2.9138e+06
@@ -56,6 +70,20 @@ ddm-eco,setup_slack_ns,0.621461
 ddm-eco,synth_cells,36663
 ddm-eco,timed_endpoints,36455
 ddm-eco,wire_length_um,2.33977e+06
+ddm-eco-lp,bench_drain_cycles,1585
+ddm-eco-lp,cell_area_um2,860327
+ddm-eco-lp,core_area_um2,2.9138e+06
+ddm-eco-lp,die_area_um2,2.96672e+06
+ddm-eco-lp,excepted_endpoints,3083
+ddm-eco-lp,exceptions,62
+ddm-eco-lp,hold_slack_ns,0.05504
+ddm-eco-lp,max_delays_ns,22
+ddm-eco-lp,period_ns,8.1459
+ddm-eco-lp,power_mw,42.8551
+ddm-eco-lp,setup_slack_ns,0.536624
+ddm-eco-lp,synth_cells,36269
+ddm-eco-lp,timed_endpoints,36691
+ddm-eco-lp,wire_length_um,2.38442e+06
 ddm-eco-m1,bench_drain_cycles,1585
 ddm-eco-m1,cell_area_um2,857092
 ddm-eco-m1,core_area_um2,2.9138e+06
