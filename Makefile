@@ -13,13 +13,27 @@ include mk/flow.mk
 FUNCTION_JOBS := 8
 .PHONY: test test-model test-units test-bench test-early test-layout test-function test-function-m1 \
 	test-ddm64 test-function-ddm64 test-early-ddm64 test-layout-ddm64 cts-ddm64 \
-	test-function-m2 test-function-ddm64-m2 errata-e1-m1
+	test-function-m2 test-function-ddm64-m2 errata-e1-m1 \
+	test-lp test-function-lp test-early-lp test-layout-lp cts-lp
 
-test: test-model test-units test-bench test-early test-layout test-function test-function-m1 negative-m1-meet \
+TEST_TARGETS := test-model test-units test-bench test-early test-layout test-function test-function-m1 negative-m1-meet \
 	check-synth-sha256 negative-synth-sha256 check-synth-m1-sha256 negative-synth-m1-sha256 test-ddm64 \
-	test-reset-length test-function-m2 test-function-ddm64-m2 errata-e1-m1 check-synth-ddm64-sha256 \
+	test-reset-length test-function-ddm64-m2 errata-e1-m1 check-synth-ddm64-sha256 \
 	negative-synth-ddm64-sha256 test-e2-m2 test-e2-ddm64-m2 negative-e2 errata-e2-m1 test-reset-length-m2 \
-	test-reset-length-ddm64-m2
+	test-reset-length-ddm64-m2 check-synth-ddm64-m2-sha256 negative-synth-ddm64-m2-sha256
+# Stepping lp's group shares no build folder, netlist or result with the others, so it
+# runs in a make of its own beside them, to keep CI within its 20 minutes. Each group
+# keeps its order; the lp group's output follows the others' (build/logs/test_lp.log),
+# and make test fails if either group does.
+TEST_LP_TARGETS := check-synth-m2-sha256 negative-synth-m2-sha256 test-lp check-equiv-lp-m2 negative-equiv-lp-m2
+
+test:
+	@mkdir -p build/logs; $(MAKE) --no-print-directory $(TEST_LP_TARGETS) > build/logs/test_lp.log 2>&1 & lp=$$!; \
+	$(MAKE) --no-print-directory $(TEST_TARGETS); main=$$?; \
+	wait $$lp; lp_status=$$?; \
+	echo "== stepping lp's tests, beside the others (exit $$lp_status; build/logs/test_lp.log)"; \
+	cat build/logs/test_lp.log; \
+	[ $$main -eq 0 ] && [ $$lp_status -eq 0 ]
 
 # the clock-tree layout: equivalence to the RTL and the placed-design check
 test-layout: $(B)/7_cts.odb
@@ -55,6 +69,28 @@ test-function-ddm64-m2:
 	signoff run signoff/ddm64_base_m2.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/function_ddm64_m2
 	DESIGN=design_ddm64_m2.json EXTRA=tests/e1/drain_probe.sv BUILD=$(E1_BUILD)/position_ddm64 bash tb/run.sh \
 	  --verilator l64_m2_overrun
+
+# Stepping lp (design_lp.json: define DDM_LP, the m2 bench runs). CI runs its function
+# set in place of ddm's m2 set, which make signoff keeps in base_m2's whole sign-off;
+# the lp-to-m2 proof (mk/lp_equiv.mk) holds that the two have one function. Its flow
+# through the clock tree runs in a make with STEPPING=lp, and its checks name its
+# checkpoints by absolute path (mk/lp_checks.mk), so they start no stage.
+test-lp: test-function-lp test-early-lp test-layout-lp
+
+test-function-lp:
+	signoff run signoff/ddm_base_lp.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/function_lp
+	DESIGN=design_lp.json EXTRA=tests/e1/drain_probe.sv BUILD=$(E1_BUILD)/position_lp bash tb/run.sh --verilator m2_overrun
+	python3 tests/e1/probe.py --design design_lp.json --negative --out $(E1_BUILD)/probe
+
+cts-lp:
+	$(MAKE) STEPPING=lp cts
+
+test-early-lp: cts-lp
+	signoff run signoff/ddm_base_lp.toml --early build/ddm_lp/7_cts.def --out build/early_base_lp
+	signoff run signoff/ddm_eco_lp.toml --early build/ddm_lp/7_cts.def --out build/early_eco_lp
+
+test-layout-lp: cts-lp
+	$(MAKE) equiv-cts-lp check-placed-lp negative-placed-lp
 
 # Erratum E1 on the released RTL (design_m1.json, design_ddm64.json): the E1 runs must
 # fail in the lag before the split lag where the abandonment falls between the read of
@@ -103,6 +139,7 @@ include mk/metal.mk
 include mk/m1.mk
 include mk/m2.mk
 include mk/lp_equiv.mk
+include mk/lp_checks.mk
 
 # Both revisions signed off, with the own checks (make signoff).
 include mk/signoff.mk

@@ -66,6 +66,8 @@ set views_configs {
   fast_m2       signoff/ddm_fast_m2.toml
   ddm64_base_m2 signoff/ddm64_base_m2.toml
   ddm64_eco_m2  signoff/ddm64_eco_m2.toml
+  base_lp       signoff/ddm_base_lp.toml
+  eco_lp        signoff/ddm_eco_lp.toml
 }
 proc views_config {variant} {
   global views_root views_configs

@@ -1,14 +1,15 @@
 # -----------------------------------------------------------------------------
-# mk/views.mk: hand-off views of the revisions of both products
+# mk/views.mk: hand-off views of every revision
 # -----------------------------------------------------------------------------
 
 VIEWS_THREADS := 4
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES := func shift
 # The first stepping's three revisions, stepping m1's three (doc/plan.rst, section 13),
-# the 64-lag derivative's two and stepping m2's five, three of ddm and two of ddm64
+# the 64-lag derivative's two, stepping m2's five, three of ddm and two of ddm64, and
+# stepping lp's two
 VIEWS_REVISIONS := base eco fast base_m1 eco_m1 fast_m1 ddm64_base ddm64_eco \
-  base_m2 eco_m2 fast_m2 ddm64_base_m2 ddm64_eco_m2
+  base_m2 eco_m2 fast_m2 ddm64_base_m2 ddm64_eco_m2 base_lp eco_lp
 VIEWS_SCRIPTS := flow/views.tcl flow/views_common.tcl flow/config.tcl flow/common.tcl
 VIEWS_CHECK_SCRIPTS := flow/views_check.tcl flow/views_read.tcl flow/views_common.tcl
 
@@ -27,10 +28,14 @@ VIEWS_CONFIG_eco_m2 := signoff/ddm_eco_m2.toml
 VIEWS_CONFIG_fast_m2 := signoff/ddm_fast_m2.toml
 VIEWS_CONFIG_ddm64_base_m2 := signoff/ddm64_base_m2.toml
 VIEWS_CONFIG_ddm64_eco_m2 := signoff/ddm64_eco_m2.toml
-# Product and routed layout of a revision: ddm64_REV is build/ddm64/REV (ddm64_eco_m2 is
-# build/ddm64/eco_m2)
+VIEWS_CONFIG_base_lp := signoff/ddm_base_lp.toml
+VIEWS_CONFIG_eco_lp := signoff/ddm_eco_lp.toml
+# Product, build folder and routed layout of a revision: ddm64_REV is build/ddm64/REV
+# (ddm64_eco_m2 is build/ddm64/eco_m2), REV_lp is build/ddm_lp/REV
 views_product = $(if $(filter ddm64_%,$(1)),ddm64,ddm)
-views_layout = $(CURDIR)/build/$(call views_product,$(1))/$(patsubst ddm64_%,%,$(1))
+views_stepping = $(if $(filter %_lp,$(1)),lp)
+views_level = $(call views_product,$(1))$(if $(call views_stepping,$(1)),_$(call views_stepping,$(1)))
+views_layout = $(CURDIR)/build/$(call views_level,$(1))/$(patsubst %_lp,%,$(patsubst ddm64_%,%,$(1)))
 views_design = $(shell sed -n 's/^design *= *"\([^"]*\)".*/\1/p' $(VIEWS_CONFIG_$(1)))
 
 # Views committed under views/REVISION and compared with a fresh build by sign-off's
@@ -60,8 +65,12 @@ define views_step
 	echo "$$(( $$(date +%s) - start ))" > build/views/$(1)/work/times/$(2)
 endef
 
-# Place-and-route session: $(1) revision, $(2) part
-views_session = DDM_PRODUCT=$(call views_product,$(1)) DDM_BUILD=$(CURDIR)/build/$(call views_product,$(1)) DDM_VARIANT=$(1) DDM_VIEWS=$(CURDIR)/build/views/$(1) DDM_VIEWS_THREADS=$(VIEWS_THREADS) DDM_VIEWS_PART="$(2)" $(PNR) flow/views.tcl
+# Settings of a revision's product and stepping, as its flow had them
+views_env = DDM_PRODUCT=$(call views_product,$(1)) DDM_STEPPING=$(call views_stepping,$(1)) DDM_BUILD=$(CURDIR)/build/$(call views_level,$(1))
+
+# Place-and-route session: $(1) revision, $(2) part. DDM_VARIANT is the revision, which
+# the view scripts look up in their table of configurations (flow/views_common.tcl).
+views_session = $(call views_env,$(1)) DDM_VARIANT=$(1) DDM_VIEWS=$(CURDIR)/build/views/$(1) DDM_VIEWS_THREADS=$(VIEWS_THREADS) DDM_VIEWS_PART="$(2)" $(PNR) flow/views.tcl
 
 # Tool commands of the checks
 views_tools = DDM_PNR="$(PNR)" DDM_OPENROAD="$(OPENROAD)"
@@ -105,7 +114,7 @@ build/views/$(1)/ddm_func.sdc build/views/$(1)/ddm_shift.sdc: build/views/$(1)/d
 
 build/views/$(1)/checks.txt: build/views/$(1)/sha256.txt build/views/$(1)/ddm.gds build/views/$(1)/ddm.lef build/views/$(1)/ddm.v $(foreach corner,$(VIEWS_CORNERS),build/views/$(1)/ddm_$(corner).lib build/views/$(1)/work/session_$(corner).txt build/views/$(1)/ddm_$(corner).spef) $(foreach mode,$(VIEWS_MODES),build/views/$(1)/ddm_$(mode).sdc) $(VIEWS_CHECK_SCRIPTS) $(VIEWS_CONFIG_$(1)) $(call views_design,$(1)) $(RTL_FILES) $(call views_layout,$(1))/final.def
 	@echo "== views $(1): checks"
-	@if $(views_tools) DDM_PRODUCT=$(call views_product,$(1)) tclsh flow/views_check.tcl $(1) build/views/$(1) $$@.tmp > build/views/$(1)/logs/checks.log 2>&1; then \
+	@if $(views_tools) $(call views_env,$(1)) tclsh flow/views_check.tcl $(1) build/views/$(1) $$@.tmp > build/views/$(1)/logs/checks.log 2>&1; then \
 	  mv $$@.tmp $$@; grep -E '^(PASS|FAIL|VIEWS)' $$@; \
 	else cat build/views/$(1)/logs/checks.log; echo "views $(1): the checks failed (build/views/$(1)/checks.txt.tmp)"; exit 1; fi
 endef

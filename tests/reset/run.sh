@@ -2,7 +2,7 @@
 # -----------------------------------------------------------------------------
 # tests/reset/run.sh: four-state reset check of ddm
 # -----------------------------------------------------------------------------
-# usage: tests/reset/run.sh rtl|m2_rtl|base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_rtl|ddm64_m2_rtl|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [INPUT]
+# usage: tests/reset/run.sh rtl|m2_rtl|lp_rtl|base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|base_lp|eco_lp|ddm64_rtl|ddm64_m2_rtl|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [INPUT]
 # DDM_USED_SPARES=m1_pairing.txt or m2_pairing.txt: the spare flip-flops that a
 # metal-only change made functional registers (tests/reset/spares.py --used), checked as such
 set -uo pipefail
@@ -10,7 +10,7 @@ cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
 
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: tests/reset/run.sh rtl|m2_rtl|base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_rtl|ddm64_m2_rtl|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [INPUT]" >&2
+  echo "usage: tests/reset/run.sh rtl|m2_rtl|lp_rtl|base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|base_lp|eco_lp|ddm64_rtl|ddm64_m2_rtl|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [INPUT]" >&2
   exit 2
 fi
 REV=$1
@@ -19,13 +19,19 @@ INPUT=${3:-}
 WORK=${RESULT%.txt}
 SIM=${DDM_SIM:-bash tools/sim.sh}
 
-# product: its design file, build folder and scan stitching record
+# product: its design file, build folder and scan stitching record (stepping lp has its
+# own, and its revisions are base and eco of build/ddm_lp)
+STEPPING=
 case "$REV" in
   ddm64_*) PRODUCT=ddm64; DESIGN=design_ddm64.json; RECORD=runs/ddm64/scan_chains.txt ;;
+  *_lp|lp_rtl) PRODUCT=ddm; STEPPING=lp; DESIGN=design_lp.json; RECORD=runs/lp/scan_chains.txt ;;
   *) PRODUCT=ddm; DESIGN=design.json; RECORD=runs/scan_chains.txt ;;
 esac
-export DDM_PRODUCT=$PRODUCT DDM_BUILD=$ROOT/build/$PRODUCT
+LEVEL=$PRODUCT${STEPPING:+_$STEPPING}
+export DDM_PRODUCT=$PRODUCT DDM_STEPPING=$STEPPING DDM_BUILD=$ROOT/build/$LEVEL
 VARIANT=${REV#ddm64_}
+VARIANT=${VARIANT%_lp}
+[ "$VARIANT" = lp_rtl ] && VARIANT=rtl
 # the RTL of stepping m2: the product's m2 design file
 if [ "$VARIANT" = m2_rtl ]; then
   DESIGN=${DESIGN%.json}_m2.json
@@ -54,7 +60,7 @@ started=$(date +%s)
 # design files
 declare -a DEFINE_OPTIONS=()
 case "$REV" in
-  rtl|m2_rtl|ddm64_rtl|ddm64_m2_rtl)
+  rtl|m2_rtl|lp_rtl|ddm64_rtl|ddm64_m2_rtl)
     mapfile -t FILES < <(tclsh flow/design_files.tcl $DESIGN files)
     [ "${#FILES[@]}" -gt 0 ] || result FAIL "$DESIGN names no RTL file"
     mapfile -t DEFINES < <(tclsh flow/design_files.tcl $DESIGN defines 2> /dev/null)
@@ -70,8 +76,8 @@ case "$REV" in
     fi
     SOURCE="RTL of $DESIGN${DEFINES[0]:+ (defines ${DEFINES[*]})}${INPUT:+ with $INPUT for rtl/ddm.v}"
     ;;
-  base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2)
-    INPUT=${INPUT:-$ROOT/build/$PRODUCT/$VARIANT/final.odb}
+  base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|base_lp|eco_lp|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2)
+    INPUT=${INPUT:-$ROOT/build/$LEVEL/$VARIANT/final.odb}
     [ -f "$INPUT" ] || result FAIL "no layout $INPUT (run the flow first)"
     case "$INPUT" in
       *.odb|*.def)
@@ -93,7 +99,7 @@ case "$REV" in
     SOURCE="netlist of $INPUT"
     ;;
   *)
-    echo "usage: tests/reset/run.sh rtl|m2_rtl|base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_rtl|ddm64_m2_rtl|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [INPUT]" >&2
+    echo "usage: tests/reset/run.sh rtl|m2_rtl|lp_rtl|base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|base_lp|eco_lp|ddm64_rtl|ddm64_m2_rtl|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [INPUT]" >&2
     exit 2
     ;;
 esac

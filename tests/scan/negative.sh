@@ -6,16 +6,19 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 REV=${1:-base}
+STEPPING=
 case "$REV" in
   base) NAME=scan; PRODUCT=ddm ;;
+  base_lp) NAME=scan-lp; PRODUCT=ddm; STEPPING=lp ;;
   ddm64_base) NAME=scan-ddm64; PRODUCT=ddm64 ;;
-  *) echo "usage: tests/scan/negative.sh [base|ddm64_base]" >&2; exit 2 ;;
+  *) echo "usage: tests/scan/negative.sh [base|base_lp|ddm64_base]" >&2; exit 2 ;;
 esac
-export DDM_PRODUCT=$PRODUCT DDM_BUILD=$(pwd)/build/$PRODUCT
+LEVEL=$PRODUCT${STEPPING:+_$STEPPING}
+export DDM_PRODUCT=$PRODUCT DDM_STEPPING=$STEPPING DDM_BUILD=$(pwd)/build/$LEVEL
 OUT=build/own/negative
 WORK=$OUT/$NAME
 RESULT=$OUT/$NAME.txt
-LAYOUT=$(pwd)/build/$PRODUCT/base/final.odb
+LAYOUT=$(pwd)/build/$LEVEL/base/final.odb
 CHAIN=3
 rm -rf "$WORK"
 mkdir -p "$WORK"

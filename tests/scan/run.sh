@@ -2,29 +2,33 @@
 # -----------------------------------------------------------------------------
 # tests/scan/run.sh: scan flush test of a routed ddm netlist
 # -----------------------------------------------------------------------------
-# usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [LAYOUT_OR_NETLIST]
+# usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|base_lp|eco_lp|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [LAYOUT_OR_NETLIST]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
 
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [LAYOUT_OR_NETLIST]" >&2
+  echo "usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|base_lp|eco_lp|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [LAYOUT_OR_NETLIST]" >&2
   exit 2
 fi
 REV=$1
 case "$REV" in
-  base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2) ;;
-  *) echo "usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [LAYOUT_OR_NETLIST]" >&2; exit 2 ;;
+  base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|base_lp|eco_lp|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2) ;;
+  *) echo "usage: tests/scan/run.sh base|eco|fast|base_m1|eco_m1|fast_m1|base_m2|eco_m2|fast_m2|base_lp|eco_lp|ddm64_base|ddm64_eco|ddm64_base_m2|ddm64_eco_m2 RESULT.txt [LAYOUT_OR_NETLIST]" >&2; exit 2 ;;
 esac
 RESULT=$(realpath -m "$2")
 
-# product and its stitching record
+# product, build folder and stitching record (stepping lp has its own)
+STEPPING=
 case "$REV" in
   ddm64_*) PRODUCT=ddm64; RECORD=$ROOT/runs/ddm64/scan_chains.txt ;;
+  *_lp) PRODUCT=ddm; STEPPING=lp; RECORD=$ROOT/runs/lp/scan_chains.txt ;;
   *) PRODUCT=ddm; RECORD=$ROOT/runs/scan_chains.txt ;;
 esac
-export DDM_PRODUCT=$PRODUCT DDM_BUILD=$ROOT/build/$PRODUCT
-INPUT=${3:-$ROOT/build/$PRODUCT/${REV#ddm64_}/final.odb}
+LEVEL=$PRODUCT${STEPPING:+_$STEPPING}
+export DDM_PRODUCT=$PRODUCT DDM_STEPPING=$STEPPING DDM_BUILD=$ROOT/build/$LEVEL
+VARIANT=${REV#ddm64_}
+INPUT=${3:-$ROOT/build/$LEVEL/${VARIANT%_lp}/final.odb}
 WORK=${RESULT%.txt}
 SIM=${DDM_SIM:-bash tools/sim.sh}
 SEED=${SCAN_SEED:-1}
