@@ -1377,3 +1377,75 @@ start and passes only when the check fails (-2.41 % of the period, over the boun
   since the mode refuses parasitics older than its database (section 13.1).
 * The difference of the reference netlists and the script's checks of its result are
   simulations; sign-off's equivalence proves each revision.
+
+14. Stepping lp: the eco_lp round
+=================================
+
+eco_lp is made from base_lp's routed database ``build/ddm_lp/base/final.odb``
+(doc/plan.rst, section 16) by the procedure of section 2 at 8.1459 ns. ``make
+STEPPING=lp eco`` runs it with the lp configuration of ``mk/eco.mk`` and eco's own round
+script, ``flow/eco/round1.tcl``, and writes ``build/ddm_lp/eco/``. The probe and round
+sign-off folders carry the stepping's name (``build/lp_eco_probe``,
+``build/signoff_lp_eco_round1``). The equivalence stage compares the round with the lp
+reference netlist ``build/ddm_lp/1_synth.v`` and with the RTL of ``design_lp.json``.
+
+The rules are those of the eco revision. The logic function, the pins, the macro places
+and the clock tree stay as they are, no flip-flop is added, and at most 4 % of the
+instances may be added, resized or moved. ``signoff/ddm_eco_lp.toml`` holds them as
+``[frozen]`` against ``build/ddm_lp/base/final.def`` with ``logic``, ``pins``,
+``outline``, ``clock_tree`` and ``placement``, and as the goal on ``eco_changed_pct`` of
+section 4. A second goal bounds ``power_mw`` at 44.40 mW.
+
+14.1 Round 1
+------------
+
+The table gives the round's figures (``build/ddm_lp/eco/round1.txt``, ``round1.equiv``
+and ``round1.signoff``).
+
+====================  ==================================================================
+step                  result
+====================  ==================================================================
+probe of base_lp      slack 39 of 39 and electrical 19 of 19 pass, setup +0.537 ns at
+                      ``u_nci.din_r[0]`` from ``u_nci.s3_pair``, hold +0.055 ns
+exposure              0 failing ends and 0 cells on failing paths, 0.0 % of the
+                      allowance of 1,730 instances (``runs/lp/eco_exposure.txt``)
+edits                 port buffers 0, timing repair none (setup and hold above the
+                      round's margins of 0.05 and 0.02 ns)
+changes               0 added, 0 resized, 0 moved and 0 removed of 43,268 instances,
+                      0 % of the allowance, 0 nets routed again
+timing after          setup +0.697 ns, hold +0.068 ns (the round's own extraction)
+equivalence           netlist and RTL checks equivalent (exit 0), 45 spare registers
+                      read by nothing in functional mode (``build/equiv/lp_eco_round1``)
+round sign-off        frozen 5 of 5, electrical 19 of 19 and slack 39 of 39 pass,
+                      setup +0.5366 ns, hold +0.0550 ns
+====================  ==================================================================
+
+The round changed nothing, so the eco_lp database is base_lp's and its GDS has the same
+bytes (``build/ddm_lp/base/final.gds`` and ``build/ddm_lp/eco/final.gds``). The figures
+after the round are higher than the probe's and the round sign-off's only because the
+round extracts the wires with the kit's nominal rules, while sign-off takes 12 % more
+wire capacitance at the slow corner (section 5).
+
+No change was needed because base_lp's flow repairs setup to the ECO margin of
+0.2809 ns (``ddm_eco_margin`` in ``flow/config.tcl``, the base period less the ECO
+period) after placement, after the clock tree and after global routing, as the second
+base's flow does. A path that keeps this margin at 8.4268 ns meets 8.1459 ns. With
+sign-off's parasitics, the exposure report gives base_lp a worst setup slack of
++0.817 ns at the base period, and the accumulation loop keeps +1.450 ns at the ECO
+period.
+
+14.2 Power and the levers not used
+----------------------------------
+
+The whole sign-off of eco_lp (``make signoff-eco_lp``, ``build/signoff_eco_lp``) gives
+42.86 mW at the workload in the release 6.0 run. This is below its goal of 44.40 mW and
+13.1 % below eco_m2's 49.33 mW. It is also 1.034 times base_lp's 41.44 mW, the same
+ratio as eco_m2 to base_m2, since only the clock is faster. ``runs/power/eco_lp.txt``
+gives the power by class and unit.
+
+Downsizing after routing was not used (DR-39). base_lp came out at 41.44 mW without it,
+below its goal of 42.93 mW and with room for eco_lp's repairs (DR-43). A downsized cone
+could have dropped below the ECO margin and forced a change in eco_lp. Hold cells were
+not a lever either. Hold does not depend on the period and the layout is the same, so
+both revisions have the same hold slack at each corner. The round's sign-off gives
++0.0550 ns as the worst of both corners.

@@ -960,6 +960,7 @@ base_m1, eco_m1,   m1          0xDD4D3002 (version 0x02)   ``IE_BINSAT``, RW, 0 
 fast_m1                                                    reset
 base_m2, eco_m2,   m2          0xDD4D3003 (version 0x03)   ``IE_BINSAT``, as in m1
 fast_m2
+base_lp, eco_lp    lp          0xDD4D3003 (version 0x03)   ``IE_BINSAT``, as in m1
 =================  ==========  ==========================  ===============================
 
 Bits 31:16 (0xDD4D) name the block and bits 15:8 its ``LAGS``; bits 7:0 are the version.
@@ -971,7 +972,9 @@ then stays 0 and adds nothing to ``irq``. doc/interface.rst, section 7, states t
 stepping in full. Stepping m2 (version 0x03) has m1's registers and fixes errata E1 and
 E2 (section 14); ``ddm64`` reads 0xDD4D4002 in its base and eco and 0xDD4D4003 in
 stepping m2. For the chip, an m2 revision takes the place of its start as an m1 revision
-does, with the same floorplan, supply, clock tree and LEF abstract.
+does, with the same floorplan, supply, clock tree and LEF abstract. Stepping lp is a new
+layout with stepping m2's function and ID, so software cannot tell it from m2 (section
+15).
 
 For the chip, an m1 revision takes the place of its start with the same floorplan,
 supply and clock tree: the LEF abstracts of a revision and its m1 revision are equal
@@ -1185,3 +1188,77 @@ limit   bound, in ``pclk`` edges                        what software does
         (seven ``clk`` edges after its end), is         written again
         cleared by that reset
 ======  ==============================================  ===============================================
+
+15. Stepping lp
+===============
+
+Stepping lp (doc/plan.rst, section 16) is a new layout of ``ddm`` with stepping m2's
+function, in which clock gates take the place of holds to save power. Its two revisions
+are base_lp (``clk`` at 118.668 MHz, 8.4268 ns) and eco_lp (122.76 MHz, 8.1459 ns). A
+chip that used base_m2 takes base_lp's views in its place, and one that used eco_m2
+takes eco_lp's. eco_lp is base_lp's layout after an ECO round that changed nothing
+(doc/eco.rst, section 14), and there is no fast grade. Release 6.0 adds both revisions.
+
+15.1 What stays and what changes
+--------------------------------
+
+The pins and the outline are base_m2's. Sign-off's ``frozen`` check of base_lp compares
+them with ``build/ddm/base_m2/final.def`` and finds no change, and the LEF outline is
+2033.28 x 1459.08 um. The macro places, the supply pins and feed points, the clock
+ports, the modes and the port budgets are those of sections 1 to 8. ID reads 0xDD4D3003
+and the errata table is stepping m2's (section 14), so software cannot tell lp from m2
+and a driver for m2 runs unchanged. Every mask layer is new, since the cells are placed
+and routed again.
+
+The table gives the figures in which base_lp differs from base_m2, from the whole
+sign-offs (``build/signoff_REVISION/report.json``). base_lp's figures are those of the
+release 6.0 run and base_m2's those of the release 5.0 run (doc/release.rst, sections 3
+and 5).
+
+===============================  ====================  ====================
+figure                           base_m2               base_lp
+===============================  ====================  ====================
+power at the workload            47.70 mW              41.44 mW
+setup slack, slow corner         +0.901 ns             +0.818 ns
+hold slack, worst corner         +0.0075 ns            +0.055 ns (fast)
+static drop                      0.061 %               0.066 %
+placed cells                     43,466                43,268
+===============================  ====================  ====================
+
+At the workload eco_lp draws 42.86 mW against eco_m2's 49.33 mW in the release 6.0 run.
+Both lp revisions are thus 13.1 % below their m2 counterparts. The power reports
+``runs/power/base_lp.txt``, ``runs/power/eco_lp.txt`` and ``runs/power/compare.txt``
+give the figures by class and unit.
+
+15.2 Clock insertion
+--------------------
+
+The ``clk`` tree of lp reaches its sinks about 0.42 ns later than base_m2's, and the
+chip's tree must allow for this when it balances its own registers against the block
+(section 5.2). The table gives the insertion at the slow corner as section 5.2 measures
+it, from the flow's reports (``runs/lp/10_route_clocks.txt``, and
+``runs/10_route_clocks.txt`` for the second base, whose tree base_m2 keeps).
+
+=======  ==================================  ==================================
+clock    base_m2                             base_lp and eco_lp
+=======  ==================================  ==================================
+clk      1.411 to 1.826 ns, skew 0.415 ns    1.840 to 2.245 ns, skew 0.405 ns
+pclk     0.712 to 0.777 ns, skew 0.065 ns    0.809 to 0.874 ns, skew 0.065 ns
+=======  ==================================  ==================================
+
+Both trees stay within the limits of 2.7 ns insertion and 0.6 ns skew. Sign-off's mean
+``clk`` arrival at the registers of base_lp (figure
+``clock_arrival_clk_func_slow_1p08V_125C_ns``) is 2.167 ns in the release 6.0 run. The
+timing models carry the new tree (``build/views/base_lp/checks.txt``, lines
+``insertion``).
+
+15.3 Views
+----------
+
+``make views-base_lp`` and ``make views-eco_lp`` build the views of section 11 in
+``build/views/base_lp/`` and ``build/views/eco_lp/`` from ``build/ddm_lp/base/`` and
+``build/ddm_lp/eco/``. The committed files stand in ``views/base_lp/`` and
+``views/eco_lp/``. These are the LEF, the Liberty models of the three corners, the SDC of
+both modes and ``sha256.txt`` with the sums of the GDS, the netlist and the SPEF files.
+The libraries are named ``ddm_lp_base_CORNER`` and ``ddm_lp_eco_CORNER``. The GDS of
+eco_lp is base_lp's, byte for byte.

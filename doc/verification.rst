@@ -1222,3 +1222,139 @@ the control mutants of ``ddm64``, the released survivors. The proofs of sections
 11.2 hold for m2: m2 only adds terms to ``err``, so ``wr_ok`` and ``apply_wr`` are 1 in
 no more cycles than before, and to ``pslverr``, which no register of the channel reads,
 and it leaves the FFT's tag path alone.
+
+17. Stepping lp
+===============
+
+Stepping lp (doc/plan.rst, section 16; define ``DDM_LP``, which implies ``DDM_M2``) must
+have stepping m2's function at every port in every cycle, with clock gates in place of
+holds. The model, the cases and the bench are m2's, and ``design_lp.json`` names the
+define and the twelve bench runs of ``design_m2.json`` (section 16.2).
+
+17.1 Bench runs and trace comparison
+------------------------------------
+
+All twelve runs pass in the sign-off's bench (Verilator, 16 of 16 items in the release
+6.0 run) and with ``tb/run.sh`` and the four-state simulator, with ``drain_cycles``
+1,585 and ``SPLIT_LAG`` 42 as on the m2 RTL. The E1 drain-position probe of section 16.1
+runs on ``design_lp.json`` in ``make test-function-lp``.
+
+A one-off comparison of the twelve runs on the m2 and the lp RTL traced the output ports
+and every register behind the 19 new gates of control, corner-turn control, NCI and
+crossings at each falling clock edge. From the bench's first reset edge (40 ns) on, the
+traces are identical in all twelve runs. The accumulators were not traced. Their gated
+upper bits are covered by the bit-exact maps and by the proof of section 17.4.
+
+17.2 Coverage and mutants
+-------------------------
+
+The table gives the function checks of base_lp's whole sign-off in the release 6.0 run
+(``build/signoff_base_lp/report.json``, ``mutants/mutants.csv``). The numbers are those
+of the lp draw.
+
+================  ==========================================================================
+figure            value
+================  ==========================================================================
+lines             99.80 % (995 of 997), all but ``ddm_ctrl.v`` lines 291 and 292, the
+                  default branch of the run state's ``case``
+branches          99.53 % (425 of 427), all but that branch and ``ddm_reset_sync.v`` line 25
+mutants, all      29 of 30 caught (bar 85 %), 14 and 16 proved equivalent by the check,
+                  survivor 4
+mutants, control  19 of 20 caught (bar 70 %), 107 (the FFT's input tag, as 108 of section
+                  11.1) set aside by the check's own rule, survivor 109
+================  ==========================================================================
+
+Survivor 4 (``rtl/ddm_cdc_tx.v`` line 27, ``~ack_s`` stuck at 1 in
+``u_cdc.u_cfg_tx.start``) is section 11's mutant 4. ``ddm_cdc_tx.v`` has no lp code, and
+lp only clocks the held data of the crossings through gates enabled by the old load
+conditions, so every register that section 11.2 reasons about is m2's and its proof
+holds. Survivor 109 (``rtl/ddm_ctrl.v`` line 309, ``u_ctrl.wr_bank`` never reset) is new.
+The check's own bounded proof stopped at its conflict limit
+(``mutants/proofs/proof109.log``), and section 17.3 proves it equivalent.
+
+17.3 Mutant 109: proof of equivalence
+-------------------------------------
+
+Line 309 heads the block clocked by ``u_cg_sub``'s ``gclk``, and the mutant drops
+``wr_bank``'s reset (line 313). After a reset of the ``clk`` domain ``wr_bank`` keeps
+whatever it held, where the design has 0. The claim is that every output is the same in
+both in functional mode (``scan_en`` and ``test_mode`` 0), in every cycle from the first
+reset on. Facts of the RTL:
+
+1. Outside reset, ``wr_bank`` is loaded only at an edge of ``u_cg_sub``'s ``gclk``
+   without ``epoch_now``. With ``scan_en`` = 0 the gate opens only for ``epoch_now |
+   end_sub``, and ``epoch_now`` needs ST_WAIT, so this is the edge that ends a cycle with
+   ``end_sub`` (ST_RUN, ``cnt`` = 0). Both designs load ``run_bank`` there.
+2. Every reader of ``wr_bank`` is qualified by ``dump_valid``. In ``rtl/ddm_ctrl.v``,
+   ``lost = first_wr & bank_ready[wr_bank]`` with ``first_wr = in_run & dump_valid &
+   (dump_lag == 0) & (wr_sub == 0)``. ``lost`` also sets ``next_bank`` to ``~wr_bank``
+   and enables ``u_cg_lost``, which loads ``ld_*`` from ``desc_*[wr_bank]``. The
+   descriptors ``desc_*[wr_bank]`` are written through ``u_cg_desc``, enabled by
+   ``first_wr``. ``desc_acc[wr_bank]`` and ``bank_ready[wr_bank]`` are written when
+   ``bank_closed`` is 1, and ``u_ctm`` registers ``bank_closed`` from ``dump_valid &
+   (dump_lag == 31) & (wr_sub == 31)``. In ``rtl/ddm_ctm.v``, ``abandon_now = job_active
+   & job_read & ~rd_done & dump_valid & (wr_bank == job_bank)``, and the write enables
+   ``wr_v[0..3]``, which also select the write address, are ``dump_valid`` and
+   ``wr_bank`` or ``~wr_bank`` (two of them also by ``dump_lag``). ``rtl/ddm.v`` only
+   connects ``wr_bank``, and no APB or status register reads it.
+3. ``rst_clk_n`` resets ``u_ctrl``, ``u_array`` and ``u_ctm`` together. ``dump_valid``
+   is reset to 0 and rises only with ``dump_load`` (group 0's ``dump_s4``), which follows
+   ``s2_dump`` through ``dump_bc`` and ``dump_s4``. ``s2_dump`` is loaded from ``in_run &
+   sub_first & ~run_first`` or from ``final_pend``. ``sub_first`` is set at an
+   ``end_sub`` in ST_RUN or at ``epoch_now`` together with ``run_first``, and
+   ``final_pend`` only at an ``end_sub``. All of these are reset to 0 and the state to
+   ST_IDLE, so ``dump_valid`` is 1 only from the fifth cycle after a cycle with
+   ``end_sub`` since the last reset.
+
+Take a reset of the ``clk`` domain, and let E be the edge that ends the first cycle with
+``end_sub`` after it. From the reset until some cycles after E, ``dump_valid`` is 0
+(fact 3), and so are ``first_wr``, ``lost``, ``bank_closed``, ``abandon_now`` and
+``wr_v`` (fact 2). Nothing is loaded from ``wr_bank`` and no port sees it, so every other
+register and output is the same in both designs whatever ``wr_bank`` holds. At E both
+load the same ``run_bank`` (fact 1), and they stay equal up to the next reset. So
+``wr_bank`` differs only in spans in which nothing reads it, the power-up value
+included, and every output is the same in every cycle. The claim is not made for scan
+mode.
+
+17.4 Equivalence with stepping m2
+---------------------------------
+
+``make check-equiv-lp-m2`` (``mk/lp_equiv.mk``) synthesizes the lp RTL with the flow's
+script (``build/ddm_lp/1_synth.v``) and proves it equal to the m2 reference netlist
+``build/ddm_m2/1_synth.v`` register to register, with ``scan_en`` and ``test_mode`` at 0
+and every clock gate taken as the enable of its flip-flops. The table gives the result
+(``build/own/lp/equiv-m2.txt``).
+
+=======================================  ==========================================
+figure                                   value
+=======================================  ==========================================
+registers paired                         8,094
+clock gates taken as enables             26 in m2, 141 in lp (26 released, 115 new)
+registers from a hold to a clock gate    376
+verdict, run time                        equivalent, about 20 s
+=======================================  ==========================================
+
+Each negative copy drops one term of ``upper_en_i = first | (low_i[8] ^ p_i[6])`` in
+``rtl/ddm_lag.v`` (DR-41): ``negative-equiv-lp-m2`` drops ``first`` and
+``negative-equiv-lp-m2-borrow`` the sign term. Both are found not equivalent at
+``u_array.g_group[5].g_lag[7].u_lag.acc_i[8]``, with 384 failing compare points. The
+enable has no saturation term, and the proof holds without one (DR-42). Glitches on the
+gated clocks are outside the proof. Sign-off times each gate's enable as a clock-gating
+check.
+
+17.5 CI and what was not run
+----------------------------
+
+In CI, ``test-function-lp`` runs the lp function set (the sign-off's bench, coverage and
+mutants checks and the E1 drain probe) in place of ``ddm``'s m2 set, which ``make
+signoff`` keeps in base_m2's whole sign-off (DR-40). CI also runs the sha256 checks of
+the five released reference netlists, ``check-equiv-lp-m2`` with
+``negative-equiv-lp-m2``, and lp's early layout checks up to the clock tree.
+``negative-equiv-lp-m2-borrow`` runs among the own negative checks of ``make signoff``.
+
+The unit benches of ``tests/unit`` compile without the define, so they cover only the
+released code. The E2 checks and the reset length check of section 16.3 were not run on
+the lp RTL. They rest on the proof of section 17.4 and on the four-state reset check,
+which runs on the lp RTL (``test-reset-lp_rtl``). The proofs of sections
+11.2 and 17.3 are readings of the RTL, so the mutation check still lists 4 and 109 as
+survived.
