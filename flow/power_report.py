@@ -124,7 +124,7 @@ def read_instances(path):
 
 def read_figures(path):
     if not os.path.isfile(path):
-        return None
+        raise PowerError(f"{path} is missing: the total and the layout cannot be held to the sign-off's")
     try:
         with open(path, encoding="utf-8") as handle:
             report = json.load(handle)
@@ -444,7 +444,9 @@ def report(arguments):
         if abs(mw(total) - figures["power_mw"]) > TOTAL_TOLERANCE_MW:
             problems.append(f"the instances in {tsv} sum to {mw(total):.3f} mW, but report.json gives "
                             f"power_mw {figures['power_mw']:.3f} mW")
-        if figures["layouts"] and layout_sum not in figures["layouts"].values():
+        if not figures["layouts"]:
+            problems.append("report.json names no layout, so the DEF cannot be held to the sign-off's")
+        elif layout_sum not in figures["layouts"].values():
             problems.append(f"{arguments.layout} is not the layout that the sign-off read "
                             f"({', '.join(figures['layouts'])}: its sha256 differs)")
     if problems:
