@@ -1090,3 +1090,264 @@ checks of this commit:
 netlist and design file and passes only when that fails (2 of 2 checks not passed, 24 s).
 ``negative-masks`` still fails on the moved cell of section 10.4, and
 ``negative-synth-ddm64-sha256`` on a netlist with one inverter resized.
+
+14. Stepping lp
+===============
+
+Stepping lp (:doc:`plan`, section 16) is a new layout of ``ddm`` from the lp RTL, made
+in ``build/ddm_lp``: base_lp, and eco_lp made from it by timing ECO rounds (:doc:`eco`,
+section 14). base_lp takes the checks of a base and eco_lp those of an ECO revision.
+They are the scripts of sections 2 to 6, run by the rules of ``mk/lp_checks.mk`` with
+``DDM_STEPPING=lp`` and the lp build folder, so that a check reads the die, spare grid
+and settings of lp whatever ``STEPPING`` make was given. The simulations take
+``design_lp.json`` and the lp scan record, ``runs/lp/scan_chains.txt``, because the lp
+chains are stitched anew. Three kinds of check are new: the sums of both m2 reference
+netlists, the proof that the lp reference netlist has m2's function
+(``mk/lp_equiv.mk``), and the checks inside the generator of the power reports.
+
+The results below come from the working build, from runs made up to commit f18c5ab on
+the layouts that ``make STEPPING=lp flow`` and ``make STEPPING=lp eco`` built there.
+Each names its result file in that build. The release run of ``make signoff`` repeats
+them all, apart from the power report's, which is not part of it (section 14.4).
+
+14.1 Checks of the lp layouts
+-----------------------------
+
+All the checks of the lp layouts passed, as the table gives. REV is ``base_lp`` or
+``eco_lp``, and a time is the ``run time`` of the result file.
+
+======================  ================================  ============================================================
+target                  result file                       result
+======================  ================================  ============================================================
+``equiv-cts-lp``        ``build/own/lp/equiv_cts.txt``    ``7_cts.odb`` equivalent to ``build/ddm_lp/1_synth.v`` and
+                                                          the RTL of ``design_lp.json``; 45 spare registers read by
+                                                          nothing in functional mode (netlist exit 0 in 0.7 s, RTL
+                                                          exit 0 in 5.0 s, 12.2 s in all)
+``check-placed-lp``     ``build/own/lp/placed.txt``       core aspect 1.397, 6 macros as planned, keep-out 10 um
+                                                          clear, 180 ports on their edges, 8,139 scan flip-flops on 9
+                                                          chains, signals up to Metal5; 45 spare groups on the 200 um
+                                                          grid, 2 on ``pclk``; a spare flip-flop within 230.4 um of
+                                                          every cell (the grid's reach is 239.1 um); spares 0.97 % of
+                                                          the cell area (0.4 s)
+``check-floorplan-lp``  ``build/own/lp/floorplan.txt``    utilization 54.08 % with 630 spare cells (53.80 % without),
+                                                          die 2033.28 x 1459.08 um (aspect 1.394), core aspect 1.397;
+                                                          the dies of base_lp and eco_lp equal the floorplan's (1.1 s)
+``check-clocks-REV``    ``build/own/REV/clocks.txt``      ``clk`` 7,832 sinks (6 SRAM clock pins), insertion 2.245 ns,
+                                                          skew 0.405 ns; ``pclk`` 313 sinks, insertion 0.874 ns, skew
+                                                          0.065 ns; the same in both revisions (2.7 s and 2.2 s)
+``test-scan-REV``       ``build/own/REV/scan.txt``        9 of 9 chains flushed, 8,139 flip-flops on chains (45 of
+                                                          them spare), 1,235 shift cycles, 0 trace errors (3.5 s and
+                                                          3.1 s)
+``test-reset-lp_rtl``   ``build/own/lp_rtl/reset.txt``    the RTL of ``design_lp.json`` (define ``DDM_LP``): 3 resets
+                                                          from an all-X state, none of the 15 control outputs unknown
+                                                          after any release; no spare flip-flop in the RTL
+``test-reset-REV``      ``build/own/REV/reset.txt``       the same on each routed netlist, and the 45 spare flip-flops
+                                                          (43 on ``clk``, 2 on ``pclk``) 0 where their domain is in
+                                                          reset and 1 where it is not at the end of each pulse, 0 at
+                                                          the end of each window (3 s each)
+``report-resets-lp``    ``build/own/lp/resets.txt``       the reports of base_lp and eco_lp written
+======================  ================================  ============================================================
+
+The lp layouts hold one flip-flop more than the second base (8,139 against 8,138, 313
+on ``pclk`` against 312), because the lp RTL has stepping m2's function and holds
+IE_BINSAT in a register of its own (``u_apb.ie_binsat``), where the m2 revisions use
+``spare_44_ff``. The chains hold 978 or 979 flip-flops on ``clk`` and 313 on ``pclk``,
+and the placed utilization is 60.5 %. The clock tree reaches its sinks about 0.42 ns
+later than the second base's, within both limits (:doc:`integration`, section 15.2).
+
+The reset-tree reports give, at the slow corner, the ``clk`` reset reaching 850 sinks
+through 4 cells with a spread of 0.458 ns, recovery +5.599 ns (base_lp) and +5.318 ns
+(eco_lp, at its shorter period) and removal +1.413 ns, and the ``pclk`` reset reaching
+303 sinks through 3 cells, recovery +18.029 ns and removal +1.236 ns. These figures rest
+on the parasitics of partial sign-off runs of the same layout (the parasitics item alone
+for base_lp, the round's sign-off for eco_lp), not on those of the whole sign-offs.
+``make signoff`` writes the reports anew from ``build/signoff_REV/parasitics`` into
+``runs/lp/reset_trees.txt``, which this checkout does not yet hold.
+
+14.2 Negative tests of the lp layouts
+-------------------------------------
+
+Each negative test makes its bad input from an lp database in the same way as for the
+second base (sections 2 to 7), and passed: the check failed with every expected
+message. The table gives what each printed (``build/own/negative/CHECK-lp.txt``, cut).
+
+==========================  ======================================  ====================================================
+target                      bad input                               the check printed
+==========================  ======================================  ====================================================
+``negative-equiv-lp``       the first ``sg13g2_nand2_1`` of         ``2 of 2 checks not passed (netlist exit 1 in 1.1 s,
+                            ``u_axis`` in the ``7_cts`` netlist     rtl exit 2 in 106.2 s, total 113.8 s)``
+                            (``u_axis._0750_``) made a NOR
+``negative-placed-lp``      CT1 moved 40 um north, ``irq`` on the   ``CT1 is not flush with the south edge``, ...,
+                            east edge, a flip-flop of chain 6       ``port irq is on the east edge, not north``, ``chain
+                            clocked from ``pclk``, signal layers    6 mixes clocks: pclk 1, clk 977``, ``spare group 7
+                            up to TopMetal1, spare group 7 moved    is off its grid point``, ``spare group 12 lacks
+                            20 um east, ``spare_12_nor1`` removed   spare_12_nor1`` and the TopMetal1 setting (0.3 s)
+``negative-floorplan-lp``   square die, 2 % more cell area (1,285   ``utilization 56.08 % is not 54 +- 0.5 %; die aspect
+                            ``sg13g2_buf_16``)                      1.000 is not 1.4 +- 0.03; base_lp die 2033.28 x
+                                                                    1459.08 um differs from the floorplan's 1722.42 x
+                                                                    1722.42 um``, and the same for eco_lp (1.0 s)
+``negative-clocks-lp``      BIN1's clock pin of the routed base_lp  ``clk insertion delay 3.699 ns is over 2.70 ns; clk
+                            behind three ``sg13g2_dlygate4sd3_1``   skew 1.859 ns is over 0.60 ns; BIN1: a capture
+                                                                    register is clocked 1.608 ns before the macro`` (2.6
+                                                                    s)
+``negative-scan-lp``        chain 3 of the routed base_lp cut       ``8 of 9 chains flushed, 7650 flip-flops on chains
+                            before its 490th flip-flop (the scan    (36 of them spare_*) ...; chains failing the flush:
+                            data pin of                             3`` (2.6 s)
+                            ``u_axis.m_axis_tdata[58]`` left open)
+==========================  ======================================  ====================================================
+
+The four-state reset check has no negative test on an lp input. ``negative-reset`` and
+``negative-reset-spare`` run on the first stepping's RTL and routed base (section 6),
+and the check's script is the same for every revision.
+
+14.3 Reference netlists
+-----------------------
+
+The lp define must leave the released netlists as they were. Beside the sums of
+sections 10.1, 11.3 and 13 (releases 2.0, 3.0 and 4.0), two checks hold the m2
+reference netlists of both products to release 5.0's, built by ``make synth-m2`` from
+the commit of that release (7e3aa7c). Each compares the sha256 of the netlist with the
+one sum of its file in ``tests/cases/synth_sha256/``, after synthesizing it again when
+the RTL has changed. Both passed in 0.2 s.
+
+================================  ============================================  ==========================================
+target                            result file                                   result
+================================  ============================================  ==========================================
+``check-synth-m2-sha256``         ``build/own/all/synth-m2-sha256.txt``         ``build/ddm_m2/1_synth.v`` (7,256,102
+                                                                                bytes) has sha256 84aaf8a2..., release
+                                                                                5.0's (``m2_release_5.0.sha256``)
+``check-synth-ddm64-m2-sha256``   ``build/own/all/synth-ddm64-m2-sha256.txt``   ``build/ddm64_m2/1_synth.v`` (10,090,988
+                                                                                bytes) has sha256 60f8f3bf..., release
+                                                                                5.0's (``ddm64_m2_release_5.0.sha256``)
+================================  ============================================  ==========================================
+
+Their negative tests, ``negative-synth-m2-sha256`` and
+``negative-synth-ddm64-m2-sha256``, check a copy of the netlist with its first
+``sg13g2_inv_1`` made ``sg13g2_inv_2``. They printed ``... has sha256
+6b9657bf..., which is not release 5.0's 84aaf8a2...`` and ``... has sha256
+c21f4616..., which is not release 5.0's 60f8f3bf...``
+(``build/own/negative/synth-m2-sha256.txt``, ``synth-ddm64-m2-sha256.txt``).
+
+``make check-equiv-lp-m2`` synthesizes the lp RTL with the flow's script (``make
+STEPPING=lp synth``) and proves ``build/ddm_lp/1_synth.v`` equal to the m2 reference
+``build/ddm_m2/1_synth.v`` register to register, with ``scan_en`` and ``test_mode`` at 0
+and every clock gate of either netlist taken as the enable of its flip-flops
+(``tools/equiv/lp.tcl``, :doc:`verification`, section 17.4). Synthesis appends the
+inferred cell to a register's name, and a register moved from a hold to a clock gate
+changes only that suffix, so the check compares copies without the suffixes and every
+register pairs by its RTL name. A pass stands only when the registers left without a
+partner in each netlist are exactly its clock gates and no register pairs with its
+complement. A netlist that cannot be synthesized, a proof that gives no answer within
+its budget (600 s) or a missing report fails the check. It passed in 22.0 s
+(``build/own/lp/equiv-m2.txt``)::
+
+    PASS equiv-lp-m2: build/ddm_lp/1_synth.v is equivalent to build/ddm_m2/1_synth.v
+    register to register (8094 flip-flops paired, 376 from a hold to a clock gate, clock
+    gates 26 and 141 as enables; 20.5 s)
+
+Its negative tests copy ``rtl/ddm_lag.v`` alone into the test's folder, drop one term of
+the upper bits' enable ``upper_en_i = first | (low_i[8] ^ p_i[6])`` (DR-41), synthesize
+the copy with the flow's script and settings, and pass only if the proof ends not
+equivalent at an accumulator bit (``u_lag.acc_i[``) within a budget of 120 s. Both
+passed (``build/own/negative/CHECK.txt``).
+
+================================  ==================================  ====================================================
+target                            bad input                           the check printed
+================================  ==================================  ====================================================
+``negative-equiv-lp-m2``          ``upper_en_i`` without the term     ``not equivalent to build/ddm_m2/1_synth.v (exit 1):
+                                  ``first``                           the designs differ at
+                                                                      u_array.g_group[5].g_lag[7].u_lag.acc_i[8]``,
+                                                                      suspect cell ``u_upper_gate_i.u_icg``, 384 failing
+                                                                      compare points (3.6 s)
+``negative-equiv-lp-m2-borrow``   ``upper_en_i`` without the XOR      the same point, suspect cell ``u_upper_gate_i._02_``
+                                  with the product's sign ``p_i[6]``  (``sg13g2_nand2_1``), 384 failing compare points
+                                                                      (3.5 s)
+================================  ==================================  ====================================================
+
+CI runs both sums with their negative tests, ``check-equiv-lp-m2`` and
+``negative-equiv-lp-m2``. ``make signoff`` runs all seven (doc/signoff.rst, sections 4
+and 6).
+
+14.4 Power report
+-----------------
+
+``flow/power_report.py`` (``make report-power-REV``, ``mk/power.mk``) writes
+``runs/power/REV.txt`` for base, base_m2, eco_m2, base_lp and eco_lp from the
+per-instance power of the revision's sign-off (``power/instances.tsv`` beside its
+``report.json``) and the layout's DEF (:doc:`plan`, section 16.1). It writes no report
+when its inputs do not agree. It stops with ``power_report: ERROR`` and exit 1 on any
+of the faults in the table, and names the file and, for a faulty line, its number.
+
+===================  ==============================================  ==================================================
+fault                condition                                       message
+===================  ==============================================  ==================================================
+missing file         the power file or the DEF does not exist        ``... is missing``
+missing column       the header lacks ``instance``, ``cell`` or      ``no column ... in its header``, ``the header
+                     ``total_w``, or splits the power without all    splits the power but has no column ...``
+                     of ``internal_w``, ``switching_w`` and
+                     ``leakage_w``
+faulty line          a cut line, a value that is not a number or     ``line N: 5 fields, the header has 6``, ``a power
+                     NaN, an instance given twice                    value is not a number``, ``... again``
+line total           a line's ``total_w`` differs from the sum of    ``total_w ... is not internal_w + switching_w +
+                     its parts by more than 1e-6 of it               leakage_w``
+file total           the file's total differs from the sign-off's    ``the instances in ... sum to ... mW, but
+                     ``power_mw`` by more than 0.001 mW              report.json gives power_mw ... mW``
+other DEF            the DEF's sha256 is not among the DEF inputs    ``... is not the layout that the sign-off read``
+                     of the sign-off's ``report.json``
+faulty DEF           a line that cannot be parsed, or fewer          ``unparsed component``, ``... components read, ...
+                     components or nets than the DEF declares        declared``
+other instances      the instances of the power file and the         ``the power file and the layout differ``
+                     components of the DEF differ
+unclocked flip-flop  a flip-flop that no clock port reaches through  ``flip-flops are reached from no clock port``
+                     buffers and clock gates
+sums                 the classes or the units do not add up to the   ``the classes do not add up to the file's total``
+                     file's total
+===================  ==============================================  ==================================================
+
+``make report-power-compare`` reads the four reports back and stops in the same way on a
+missing section or table, an unparsed line, or lines that do not sum to the report's
+total.
+
+Results. On the working build's power runs the generator passed its checks for all
+four revisions of the comparison: base_m2 47.700 mW and eco_m2 49.326 mW
+(``runs/power/base_m2.txt``, ``eco_m2.txt``), base_lp 41.444 mW and eco_lp 42.855 mW,
+each equal to its sign-off's ``power_mw`` and read with the DEF that the sign-off read.
+
+Negative test, ``make negative-power-report``: two copies of base's power run, each
+beside a copy of its ``report.json``, one with line 100000 of ``instances.tsv`` cut to
+five fields and one with that line's ``total_w`` 1 mW higher. The test passes only if
+the generator exits non-zero on each with the expected messages. It passed
+(``build/own/negative/power-report/result.txt``)::
+
+    PASS negative-power-report: the generator stopped on both bad copies as expected
+    short: exit 1
+      power_report: ERROR .../short/power/instances.tsv line 100000: 5 fields, the
+      header has 6
+    total: exit 1
+      power_report: ERROR .../total/power/instances.tsv line 100000: total_w
+      0.00100057 W of rebuffer7372 is not internal_w + switching_w + leakage_w
+      (5.71844e-07 W)
+      power_report: ERROR the instances in .../total/power/instances.tsv sum to
+      48.697 mW, but report.json gives power_mw 47.697 mW
+
+The missing column and the other DEF are not among its cases. Both were seen once by
+hand on base's power run: a copy without the column ``leakage_w`` stopped the generator
+with ``the header splits the power but has no column leakage_w``, and base's run given
+base_m2's DEF with ``build/ddm/base_m2/final.def is not the layout that the sign-off
+read (build/ddm/base/final.def: its sha256 differs)``, each with exit 1.
+
+14.5 What these checks do not cover
+-----------------------------------
+
+* Without a ``report.json`` beside the power file the generator skips the comparisons
+  with ``power_mw`` and with the sign-off's DEF and still writes its report, whose
+  inputs then read ``sign-off figure none``. With a ``report.json`` that names no DEF
+  input it skips the comparison of the DEF without a message.
+* ``negative-power-report`` and the power reports are not part of ``make signoff``, and
+  the missing column and the other DEF have no negative case of their own.
+* The refusal of ``check-equiv-lp-m2`` for a register without a partner, or one paired
+  with its complement, has not been seen to fail on a bad input.
+* Glitches on the gated clocks are outside the lp-to-m2 proof. Sign-off's slack check
+  times each gate's enable as a clock-gating check.
+* The reset-tree figures of section 14.1 rest on partial sign-off runs until ``make
+  signoff`` renews them.

@@ -1,15 +1,15 @@
 .. ---------------------------------------------------------------------------
-.. doc/signoff.rst: sign-off of the thirteen revisions and the own checks
+.. doc/signoff.rst: sign-off of the fifteen revisions and the own checks
 .. ---------------------------------------------------------------------------
 
-================================================
-Ledbury-DDM: sign-off of the thirteen revisions
-================================================
+===============================================
+Ledbury-DDM: sign-off of the fifteen revisions
+===============================================
 
 1. Scope
 ========
 
-One command, ``make signoff``, rebuilds the thirteen revisions of the two products
+One command, ``make signoff``, rebuilds the fifteen revisions of the two products
 from the committed files and judges them. Six are revisions of ``ddm`` (48 lags): the first
 stepping's base at 118.668 MHz, eco revision at 122.76 MHz and fast revision (the speed
 grade) at 130.944 MHz, and stepping m1's base_m1, eco_m1 and fast_m1 at the same
@@ -18,11 +18,14 @@ Two are revisions of the 64-lag derivative ``ddm64`` (doc/plan.rst, section 14):
 ddm64_base at 118.668 MHz and ddm64_eco at 122.76 MHz, made from the routed ddm64_base
 by timing ECO rounds. Five are stepping m2 (doc/plan.rst, section 15), made by a
 metal-only change from base_m1, eco_m1, fast_m1, ddm64_base and ddm64_eco: base_m2,
-eco_m2, fast_m2, ddm64_base_m2 and ddm64_eco_m2. The command runs the machine's
-``signoff`` command on each revision, then the project's own checks, which hold what
-``signoff`` does not judge. Only SIGNOFF PASS for all thirteen revisions, with every own
-check and every views check passing, signs both products off; ``make signoff`` exits
-non-zero otherwise.
+eco_m2, fast_m2, ddm64_base_m2 and ddm64_eco_m2. Two are stepping lp (doc/plan.rst,
+section 16), a new layout of ``ddm`` with stepping m2's function and clock gates in
+place of holds: base_lp at 118.668 MHz, laid out anew in base_m2's outline and pins,
+and eco_lp at 122.76 MHz, made from the routed base_lp by timing ECO rounds. The
+command runs the machine's ``signoff`` command on each revision, then the project's own
+checks, which hold what ``signoff`` does not judge. Only SIGNOFF PASS for all fifteen
+revisions, with every own check and every views check passing, signs both products off;
+``make signoff`` exits non-zero otherwise.
 
 2. Configurations
 =================
@@ -41,9 +44,10 @@ signoff/ddm.limits.toml     the specification's limits and goals, locked, unchan
 signoff/ddm64.limits.toml   the same limits for level ddm64, locked
 signoff/common.toml         modes, SRAM views, layout files, scan, crossings
 signoff/ddm_supply.toml     the supply feed points of the ``ddm`` layout (written by
-                            ``make power-sources``), included by the six ``ddm``
+                            ``make power-sources``), included by every ``ddm``
+                            configuration
+signoff/ddm64_supply.toml   those of the ``ddm64`` layout, included by its
                             configurations
-signoff/ddm64_supply.toml   those of the ``ddm64`` layout, included by its two
 signoff/ddm.toml            base: design.json, build/ddm/1_synth.v,
                             ``variant = "base"``, clk period 8.4268 ns, the
                             committed views under ``[[rebuilt]]``
@@ -72,58 +76,79 @@ signoff/ddm_fast_m2.toml    the start's period, ``[frozen]`` as in stepping m1
 signoff/ddm64_base_m2.toml  stepping m2 on ddm64_base and ddm64_eco:
 and ddm64_eco_m2.toml       design_ddm64_m2.json, build/ddm64_m2/1_synth.v, ``[frozen]``
                             against the start's layout, the committed views
+signoff/ddm_base_lp.toml    base_lp, name ``ddm-base-lp``: design_lp.json,
+                            build/ddm_lp/1_synth.v, level ``ddm_lp``, ``variant =
+                            "base"``, clk period 8.4268 ns, ``[frozen]`` with ``pins``
+                            and ``outline`` against base_m2's layout
+                            (build/ddm/base_m2/final.def), the goal ``power_mw`` at
+                            most 42.93 mW, the committed views under ``[[rebuilt]]``
+signoff/ddm_eco_lp.toml     eco_lp, name ``ddm-eco-lp``: ``variant = "eco"``, clk
+                            period 8.1459 ns, ``[frozen]`` with ``logic``, ``pins``,
+                            ``outline``, ``clock_tree`` and ``placement`` against the
+                            routed base_lp layout (build/ddm_lp/base/final.def), the
+                            4 % goal, the goal ``power_mw`` at most 44.40 mW, the
+                            workload at the eco period, the committed views under
+                            ``[[rebuilt]]``
 signoff/pending             the open items, one row each (section 5)
 ==========================  ==========================================================
+
+The power goals of the two lp configurations lie 10 % below the power of base_m2
+(47.70 mW) and eco_m2 (49.33 mW) at the workload in the release 5.0 run.
 
 3. Steps of make signoff
 ========================
 
-The steps run in the order of the table. Every step after ``ddm``'s flow runs to its
-end even when an earlier one missed, so that one run reports every miss; the summary of
-step 10 decides. A whole sign-off whose layout or views could not be built does not
-start and leaves no verdict, which the summary counts as a miss; ``make signoff``
-first removes the sign-off logs and views results of an earlier run, so that none of
-their verdicts is read.
+The steps run in the order of the table, and steps with the same number run side by
+side (section 3.1). Every step after ``ddm``'s flow runs to its end even when an
+earlier one missed, so that one run reports every miss; the summary of step 7 decides.
+A whole sign-off whose layout or views could not be built does not start and leaves no
+verdict, which the summary counts as a miss; ``make signoff`` first removes the
+sign-off logs and views results of an earlier run, so that none of their verdicts is
+read.
 
 ====  ===========================================  =========================================
 step  what                                         output
 ====  ===========================================  =========================================
 1     ``ddm``'s flow: synthesis to GDS (``make     build/ddm/base/final.{odb,def,gds}
       flow``)
-2     the ECO rounds of eco and of fast, side by   build/ddm/eco/final.{odb,def,gds},
-      side (the layouts of ``make eco`` and        build/ddm/fast/final.{odb,def,gds}
-      ``make fast``)
-3     the metal-only change of stepping m1 on      build/ddm/REV_m1/final.{odb,def,gds}
-      each start (``make m1``, doc/eco.rst,
-      section 11)
-4     the derivative's flow (``make PRODUCT=ddm64  build/ddm64/base/final.{odb,def,gds}
-      flow``)
-5     the derivative's ECO round on its routed     build/ddm64/eco/final.{odb,def,gds}
+2a    the ECO rounds of eco and of fast, side by   build/ddm/eco/final.{odb,def,gds},
+      side (the layouts of ``make eco`` and        build/ddm/fast/final.{odb,def,gds},
+      ``make fast``), then the metal-only change   build/ddm/REV_m1/final.{odb,def,gds}
+      of stepping m1 on each start (``make m1``,
+      doc/eco.rst, section 11)
+2b    the derivative's flow (``make PRODUCT=ddm64  build/ddm64/base/final.{odb,def,gds},
+      flow``), then its ECO round on its routed    build/ddm64/eco/final.{odb,def,gds}
       base (the layout of ``make PRODUCT=ddm64
       eco``)
-5a    the metal-only change of stepping m2 on      build/ddm/REV_m2/ and
-      each start, three side by side (``make       build/ddm64/REV_m2/
-      m2``, doc/eco.rst, section 13)
-6     the views of the thirteen revisions with     build/views/REV/
+2c    stepping lp's flow (``make STEPPING=lp       build/ddm_lp/base/final.{odb,def,gds},
+      flow``), then its ECO round on the routed    build/ddm_lp/eco/final.{odb,def,gds},
+      base_lp (the layout of ``make STEPPING=lp    runs/lp/eco_exposure.txt
+      eco``, doc/eco.rst, section 14) and the
+      ECO exposure report of base_lp
+3     once 2a and 2b are done, the metal-only      build/ddm/REV_m2/ and
+      change of stepping m2 on each start, three   build/ddm64/REV_m2/
+      side by side (``make m2``, doc/eco.rst,
+      section 13)
+4a    the views of the fifteen revisions with      build/views/REV/
       their checks (``make views``,
       doc/integration.rst, section 11)
-7     the whole sign-offs, one at a time: base,    build/signoff_REV; logs in
-      eco, fast, base_m1, eco_m1, fast_m1, then    build/logs/
-      ddm64_base and ddm64_eco, then the five m2
-      revisions, each after its
-      revision's views; their rebuilt check
+4b    the whole sign-offs, in the order of the     build/signoff_REV; logs in
+      summary: base, eco, fast, base_m1, eco_m1,   build/logs/
+      fast_m1, ddm64_base, ddm64_eco, the five m2
+      revisions, base_lp and eco_lp, each after
+      its revision's views; their rebuilt check
       compares the committed views in
-      views/REV/ with the ones of step 6, and
+      views/REV/ with the ones of step 4a, and
       the GDS, netlist and SPEF by the sums in
       sha256.txt
-8     own checks of both products (section 4)      build/own/REV/CHECK.txt and
+5     own checks of both products (section 4)      build/own/REV/CHECK.txt and
       and the reset reports (section 4.1)          build/own/ddm64_REV/CHECK.txt
-9     each own check on its bad input, and the     build/own/negative/CHECK.txt,
+6     each own check on its bad input, and the     build/own/negative/CHECK.txt,
       views checks on broken copies of the base    build/views/negative/result.txt,
       views of each product (``make                build/views/negative_ddm64/result.txt
       views-negative``, ``make
       views-negative-ddm64``)
-10    summary: the thirteen verdicts, the views    build/signoff_summary.txt, and the
+7     summary: the fifteen verdicts, the views     build/signoff_summary.txt, and the
       checks of each revision, the own checks      excerpt runs/signoff_summary.txt
       and the negative tests, each a result
 ====  ===========================================  =========================================
@@ -134,34 +159,78 @@ section 11.5).
 
 The parts of the run have targets of their own, listed in the table.
 
-==============================  =======================================================
-target                          what
-==============================  =======================================================
-``make signoff``                steps 1 to 10
-``make signoff RECORD=1``       the same, with ``--record``: the sign-off runs write
-                                their main figures into runs/signoff.csv; a run without
-                                it compares its figures with that file (sign-off's
-                                record check)
-``make signoff-base``           the whole sign-off of the base alone
-                                (build/signoff_base), after ``make flow`` and ``make
-                                views-base``
-``make signoff-eco``            the whole sign-off of the eco revision alone, after
-                                ``make eco`` and ``make views-eco`` (build/signoff_eco)
-``make signoff-fast``           the same for the fast revision, after ``make fast`` and
-                                ``make views-fast`` (build/signoff_fast)
-``make signoff-REV_m1``         the same for an m1 revision, after ``make m1-REV`` and
-                                ``make views-REV_m1`` (build/signoff_REV_m1)
-``make signoff-ddm64_base``     the same for ddm64_base, after ``make PRODUCT=ddm64
-                                flow`` and ``make views-ddm64_base``
-                                (build/signoff_ddm64_base)
-``make signoff-ddm64_eco``      the same for ddm64_eco, after its ECO round and ``make
-                                views-ddm64_eco`` (build/signoff_ddm64_eco)
-``make own-checks``             the own checks of section 4, of both products
-``make own-negative``           their negative tests
-==============================  =======================================================
+====================================  =======================================================
+target                                what
+====================================  =======================================================
+``make signoff``                      steps 1 to 7
+``make signoff RECORD=1``             the same, with ``--record``: the sign-off runs write
+                                      their main figures into runs/signoff.csv; a run without
+                                      it compares its figures with that file (sign-off's
+                                      record check); the whole sign-offs run one at a time
+``make signoff SIGNOFF_PARALLEL=1``   steps 1 to 7 with the whole sign-offs one at a time,
+                                      each with every core
+``make signoff-base``                 the whole sign-off of the base alone
+                                      (build/signoff_base), after ``make flow`` and
+                                      ``make views-base``
+``make signoff-eco``                  the whole sign-off of the eco revision alone, after
+                                      ``make eco`` and ``make views-eco`` (build/signoff_eco)
+``make signoff-fast``                 the same for the fast revision, after ``make fast`` and
+                                      ``make views-fast`` (build/signoff_fast)
+``make signoff-REV_m1``               the same for an m1 revision, after ``make m1-REV`` and
+                                      ``make views-REV_m1`` (build/signoff_REV_m1)
+``make signoff-ddm64_base``           the same for ddm64_base, after
+                                      ``make PRODUCT=ddm64 flow`` and
+                                      ``make views-ddm64_base`` (build/signoff_ddm64_base)
+``make signoff-ddm64_eco``            the same for ddm64_eco, after its ECO round and
+                                      ``make views-ddm64_eco`` (build/signoff_ddm64_eco)
+``make signoff-base_lp``              the same for base_lp, after ``make STEPPING=lp flow``
+                                      and ``make views-base_lp`` (build/signoff_base_lp)
+``make signoff-eco_lp``               the same for eco_lp, after ``make STEPPING=lp eco`` and
+                                      ``make views-eco_lp`` (build/signoff_eco_lp)
+``make own-checks``                   the own checks of section 4, of both products
+``make own-negative``                 their negative tests
+====================================  =======================================================
 
 The figures of the whole sign-offs of both products, and the time of ``make
 signoff``, are in doc/release.rst and the README, each with the run that gave it.
+
+3.1 Parallel steps
+------------------
+
+In release 5.0 the whole sign-offs ran one at a time, at ``-j 12``, once every layout
+and every view had been built. That run of ``make signoff`` took 183 minutes for
+thirteen revisions on the build machine (15 cores, 47 GB) and 349 minutes on a slower
+machine, and fifteen whole sign-offs in a row would have taken too long. The
+independent steps now run side by side. A whole sign-off of base_m2 at ``-j 5`` in a
+working build peaked at 13.8 GB, the summed resident size of its processes, so three
+side by side stay within 47 GB.
+
+The make variables of ``mk/signoff.mk`` set how many steps run at once. The table gives
+their defaults.
+
+===========================  ==========================  ===================================
+variable                     default                     what runs side by side
+===========================  ==========================  ===================================
+``SIGNOFF_BUILD_PARALLEL``   3                           the layout steps 2a, 2b, 2c and 3
+``SIGNOFF_ROUND_JOBS``       2                           the rounds of eco and fast (2a)
+``SIGNOFF_M1_JOBS``           3                           the three m1 changes (2a)
+``SIGNOFF_M2_JOBS``           3                           the m2 changes, three at a time (3)
+``SIGNOFF_PARALLEL``         3, and 1 with ``RECORD=1``  views and whole sign-offs (4a, 4b)
+``SIGNOFF_JOBS``             the cores (``nproc``)       the ``-j`` of each whole sign-off
+                             over ``SIGNOFF_PARALLEL``,
+                             5 on 15 cores
+``SIGNOFF_OWN_PARALLEL``     3                           own checks (5), and the negative
+                                                         tests with the views' negative
+                                                         tests (6)
+===========================  ==========================  ===================================
+
+Each layout step keeps its own pinned threads (a flow runs one stage at a time at four
+threads, and each metal-only change at four), so that its layout does not change when
+it is built beside others. The m2 changes wait for the m1 changes and the derivative's
+round, and can run beside stepping lp's flow. A run with ``RECORD=1`` rewrites
+runs/signoff.csv, so its whole sign-offs run one at a time. ``SIGNOFF_PARALLEL=1`` does
+the same without ``--record``. No own check shares an output folder with another, so
+their order within steps 5 and 6 does not matter.
 
 4. Own checks
 =============
@@ -253,6 +322,43 @@ target                              holds                                       
                                     on the m1 and the 64-lag RTL (doc/checks.rst)
 ==================================  ================================================  ==================================
 
+The own checks of stepping lp (``mk/lp_checks.mk``, ``mk/lp_equiv.mk``) are those of a
+base for base_lp and those of an ECO revision for eco_lp, run on the lp layouts in
+build/ddm_lp with the lp design file and scan record. The proof that lp has m2's function
+and the sums of both m2 reference netlists, which the lp define must leave as released,
+belong with them. The table lists them, REV being ``base_lp`` or ``eco_lp``, and
+doc/checks.rst, section 14, gives their results.
+
+==================================  ================================================  ==================================
+target                              holds                                             negative test
+==================================  ================================================  ==================================
+``equiv-cts-lp``                    the lp clock-tree netlist equals its synthesized  ``negative-equiv-lp``
+                                    netlist and the RTL of ``design_lp.json``; 45
+                                    spare registers unread
+``check-placed-lp``                 its placed design, spare groups and settings      ``negative-placed-lp``
+``check-floorplan-lp``              54 % +- 0.5 % at about 1.4:1; both revisions      ``negative-floorplan-lp``
+                                    keep the die
+``check-clocks-REV``                insertion delay and skew at the slow corner       ``negative-clocks-lp``
+``test-scan-REV``                   scan flush through the nine chains                ``negative-scan-lp``
+``test-reset-lp_rtl``               four-state reset check of the lp RTL              ``negative-reset`` (first
+                                                                                      stepping)
+``test-reset-REV``                  the same on each routed netlist, spares included  ``negative-reset-spare`` (first
+                                                                                      stepping)
+``report-resets-lp``                the reset reports of both revisions written       (section 4.1)
+``check-equiv-lp-m2``               the lp reference netlist equals the m2 reference  ``negative-equiv-lp-m2``,
+                                    netlist register to register, clock gates taken   ``negative-equiv-lp-m2-borrow``
+                                    as enables
+``check-synth-m2-sha256``           the RTL with ``DDM_M2`` synthesizes to release    ``negative-synth-m2-sha256``
+                                    5.0's m2 reference netlist
+``check-synth-ddm64-m2-sha256``     the RTL with ``DDM_LAGS64`` and ``DDM_M2``        ``negative-synth-ddm64-m2-sha256``
+                                    synthesizes to release 5.0's ``ddm64`` m2
+                                    reference netlist
+==================================  ================================================  ==================================
+
+The power reports of stepping lp (``make report-power-REV``, doc/checks.rst, section
+14.4) read the per-instance power of the whole sign-offs. They are made after ``make
+signoff``, and neither they nor ``negative-power-report`` are part of it.
+
 4.1 Reset report
 ----------------
 
@@ -262,10 +368,12 @@ tree and corner, the sinks, the depth, the spread of the release's arrival, the
 recovery and removal slack and the deepest and latest chains, in
 build/own/REV/reset_trees.txt and, for the six ``ddm`` revisions, runs/reset_trees.txt;
 ``make report-resets-ddm64`` does the same for ddm64_base and ddm64_eco into
-runs/ddm64/reset_trees.txt (result line in build/own/ddm64/resets.txt). It judges no
-slack (sign-off's slack check does); its result line in build/own/all/resets.txt is
-PASS when every report was written and FAIL when one could not be (a missing or other
-layout's parasitics, no tree, a failed corner session). A stale parasitics folder was
+runs/ddm64/reset_trees.txt (result line in build/own/ddm64/resets.txt), and ``make
+report-resets-lp`` for base_lp and eco_lp into runs/lp/reset_trees.txt (result line in
+build/own/lp/resets.txt). It judges no slack (sign-off's slack check does); its result
+line in build/own/all/resets.txt is PASS when every report was written and FAIL when
+one could not be (a missing or other layout's parasitics, no tree, a failed corner
+session). A stale parasitics folder was
 seen to fail it ("holds 44735 nets and leaves 41077 of the 43452 loaded nets ...
 without parasitics").
 
@@ -303,6 +411,58 @@ equivalence of its netlist (``equiv-cts-ddm64``), the placed-design check and it
 negative test (``check-placed-ddm64``, ``negative-placed-ddm64``), and sign-off's early
 checks of both derivative configurations on that layout. It also runs the check of the
 m1 reference netlist against release 3.0's and its negative test
-(``check-synth-m1-sha256``, ``negative-synth-m1-sha256``). The time of a clean run of CI
-is in the README, with the run that measured it. The whole sign-offs run in ``make
-signoff`` only.
+(``check-synth-m1-sha256``, ``negative-synth-m1-sha256``).
+
+For stepping m2 it runs the derivative's m2 function set (``test-function-ddm64-m2``:
+sign-off's design, bench, coverage and mutants checks of ``signoff/ddm64_base_m2.toml``
+and the E1 drain probe), the E2 checks of both m2 RTLs with their negative test, the
+reset length checks of both m2 RTLs beside that of the m1 RTL (``test-reset-length``),
+and the reproductions of E1 and E2 on the released RTL (``errata-e1-m1``,
+``errata-e2-m1``).
+
+``make test`` thus holds all five released reference netlists by their sha256, each
+with its negative test on a copy with one cell changed. The table lists them.
+
+================================  ================================================  =======
+target                            reference netlist                                 release
+================================  ================================================  =======
+``check-synth-sha256``            the first stepping's (``build/ddm/1_synth.v``)    2.0
+``check-synth-m1-sha256``         stepping m1's (``build/ddm_m1/1_synth.v``)        3.0
+``check-synth-ddm64-sha256``      the derivative's (``build/ddm64/1_synth.v``)      4.0
+``check-synth-ddm64-m2-sha256``   the derivative's stepping m2                      5.0
+                                  (``build/ddm64_m2/1_synth.v``)
+``check-synth-m2-sha256``         stepping m2's (``build/ddm_m2/1_synth.v``), in    5.0
+                                  the lp group (section 6.1)
+================================  ================================================  =======
+
+6.1 Stepping lp in CI
+---------------------
+
+CI runs stepping lp's function set in place of ``ddm``'s m2 set (DR-40). ``ddm``'s m2
+set (``test-function-m2``: sign-off's design, bench, coverage and mutants checks of
+``signoff/ddm_base_m2.toml`` and the E1 drain probe) no longer runs in CI, and ``make
+signoff`` keeps its bench, coverage and mutants checks in base_m2's whole sign-off. The
+lp RTL is held to m2's function instead by the lp-to-m2 proof, and the m2 RTL to
+release 5.0 by the sum of its reference netlist. The lp group holds:
+
+* the sum of ``ddm``'s m2 reference netlist and its negative test
+  (``check-synth-m2-sha256``, ``negative-synth-m2-sha256``);
+* the lp function set (``test-function-lp``): sign-off's design, bench, coverage and
+  mutants checks of ``signoff/ddm_base_lp.toml`` and the E1 drain probe on
+  ``design_lp.json``;
+* lp's flow through the clock tree stage (``make STEPPING=lp cts``) with sign-off's early
+  checks of both lp configurations on that layout (``test-early-lp``), the equivalence of
+  its netlist (``equiv-cts-lp``), and the placed-design check and its negative test
+  (``check-placed-lp``, ``negative-placed-lp``);
+* the lp-to-m2 proof and its negative test without ``first`` (``check-equiv-lp-m2``,
+  ``negative-equiv-lp-m2``). The copy without the sign term
+  (``negative-equiv-lp-m2-borrow``) runs in ``make signoff`` only.
+
+The lp group shares no build folder, netlist or result with the others, so ``make test``
+runs it in a make of its own beside them, to keep CI within its aim of 20 minutes. Its
+output goes to build/logs/test_lp.log, which ``make test`` prints after the other
+group's, and ``make test`` fails if either group fails. Each group keeps its own order.
+
+A clean dry run of CI on a working copy, before the release, took 1,109 s of the
+1,200 s aim. The time of the release commit's dry run is in the README, with the run
+that measured it. The whole sign-offs run in ``make signoff`` only.
