@@ -356,6 +356,46 @@ The rows are in the order of the runs.
      - 857,092 to 857,152 (ddm); 998,260 (ddm64)
      - 7e3aa7c
      - release 5.0: SIGNOFF PASS for all thirteen; 154 of 154 results in 183 minutes
+   * - records/stepping_lp.rst (A, A2)
+     - ``make STEPPING=lp flow`` with the lags' upper-bit gates alone
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+     - c1df3f7 (working copy)
+     - stopped in placement (an inverter pair on the scan_en tree), then at the clock report (nine loads on the pclk port); both scripts fixed
+   * - records/stepping_lp.rst (A3)
+     - the same, routed
+     - +1.023
+     - 0.000
+     - +0.075
+     - 0
+     - not kept
+     - not kept
+     - c1df3f7 (working copy)
+     - 44.891 mW at the workload, 2.81 mW under base_m2
+   * - records/stepping_lp.rst (B)
+     - the full lp RTL, bin strip at 20 %
+     - not run
+     - not run
+     - not run
+     - 1
+     - not run
+     - not kept
+     - c1df3f7
+     - stopped at global route: one edge over at BIN1's south-west corner
+   * - records/stepping_lp.rst (C, D, E)
+     - base_lp with the bin strip at 10 % for lp and gates at their registers; eco_lp's round; base_lp's whole sign-off
+     - +0.818 (base_lp), +0.537 (eco_lp)
+     - 0.000
+     - +0.055
+     - 0
+     - 0
+     - 860,327
+     - 7a37bdc
+     - 41.444 and 42.855 mW; eco_lp changed no instance; the whole sign-off passed but for the views and record rows, then missing
 
 4. Records
 ==========
@@ -389,3 +429,4 @@ The records of the rows above, in the same order:
 * runs/records/signoff_eight.rst
 * runs/records/signoff_release_4_0.rst
 * runs/records/signoff_release_5_0.rst
+* runs/records/stepping_lp.rst
