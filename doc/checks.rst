@@ -57,7 +57,7 @@ The databases are named by absolute path, which no rule of the flow matches: mak
 requires that they exist, and no check starts a flow stage, so the caller (``make
 signoff``, CI) sets the order. A missing database stops make with "No rule to make
 target" (exit 2) after the old result file has been removed. ``make own-checks`` runs
-all five checks, ``make own-negatives`` all negative tests. The derivative ``ddm64`` has
+all five checks, ``make own-negative`` all negative tests. The derivative ``ddm64`` has
 the same checks under targets of its own (section 11).
 
 Every check runs through ``tests/layout/run_check.sh``, which times it and keeps its
