@@ -70,7 +70,8 @@ OWN_CHECKS_LP := test-reset-lp_rtl equiv-cts-lp check-placed-lp check-floorplan-
   $(foreach rev,base_lp eco_lp,test-scan-$(rev) test-reset-$(rev) check-clocks-$(rev)) \
   report-resets-lp check-equiv-lp-m2 check-synth-m2-sha256 check-synth-ddm64-m2-sha256
 OWN_NEGATIVE_LP := negative-placed-lp negative-floorplan-lp negative-clocks-lp negative-scan-lp negative-equiv-lp \
-  negative-equiv-lp-m2 negative-equiv-lp-m2-borrow negative-synth-m2-sha256 negative-synth-ddm64-m2-sha256
+  negative-equiv-lp-m2 negative-equiv-lp-m2-borrow negative-synth-m2-sha256 negative-synth-ddm64-m2-sha256 \
+  negative-power-report
 OWN_RESULT_test-reset-lp_rtl := build/own/lp_rtl/reset.txt
 OWN_RESULT_equiv-cts-lp := build/own/lp/equiv_cts.txt
 OWN_RESULT_check-placed-lp := build/own/lp/placed.txt
@@ -79,6 +80,10 @@ $(foreach rev,base_lp eco_lp,$(foreach kind,test-scan test-reset check-clocks, \
   $(eval OWN_RESULT_$(kind)-$(rev) := build/own/$(rev)/$(patsubst check-%,%,$(patsubst test-%,%,$(kind))).txt)))
 OWN_RESULT_report-resets-lp := build/own/lp/resets.txt
 OWN_RESULT_check-equiv-lp-m2 := build/own/lp/equiv-m2.txt
+# Power reports of stepping lp and of the m2 revisions it is held against, from the whole
+# sign-offs (mk/power.mk, runs/power/), and the report's negative test on base's run
+SIGNOFF_POWER_REPORTS := base_m2 eco_m2 base_lp eco_lp
+OWN_RESULT_negative-power-report := build/own/negative/power-report/result.txt
 
 OWN_CHECKS := test-reset-rtl test-reset-length check-synth-sha256 equiv-cts check-placed check-floorplan \
   test-scan-base test-reset-base check-clocks-base \
@@ -156,6 +161,7 @@ signoff:
 	-$(MAKE) -k -j $(SIGNOFF_BUILD_PARALLEL) signoff-layouts
 	-$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-runs views
 	-$(MAKE) -k -j $(SIGNOFF_OWN_PARALLEL) own-checks
+	-$(MAKE) -k $(addprefix report-power-,$(SIGNOFF_POWER_REPORTS)) report-power-compare
 	-$(MAKE) -k -j $(SIGNOFF_OWN_PARALLEL) own-negative views-negative views-negative-ddm64
 	python3 tests/signoff_summary.py --pending signoff/pending --revisions $(SIGNOFF_REVISIONS) \
 	  --views $(VIEWS_REVISIONS) --views-negative $(VIEWS_NEGATIVE) --own $(call own_summary_targets,$(OWN_CHECKS)) \

@@ -74,6 +74,7 @@ ddm-eco-lp,bench_drain_cycles,1585
 ddm-eco-lp,cell_area_um2,860327
 ddm-eco-lp,core_area_um2,2.9138e+06
 ddm-eco-lp,die_area_um2,2.96672e+06
+ddm-eco-lp,eco_changed_pct,0
 ddm-eco-lp,excepted_endpoints,3083
 ddm-eco-lp,exceptions,62
 ddm-eco-lp,hold_slack_ns,0.05504
