@@ -396,6 +396,16 @@ The rows are in the order of the runs.
      - 860,327
      - 7a37bdc
      - 41.444 and 42.855 mW; eco_lp changed no instance; the whole sign-off passed but for the views and record rows, then missing
+   * - records/signoff_release_6_0.rst
+     - ``make signoff RELEASE=1`` of release 6.0 on a clean clone: fifteen whole sign-offs with the release bars, three side by side, views checks, own checks, negative tests and power reports
+     - +0.902 (base, base_m1), +0.901 (base_m2), +0.818 (base_lp), +0.621 (eco, eco_m1), +0.620 (eco_m2), +0.537 (eco_lp), +0.315 (fast, fast_m1), +0.324 (fast_m2), +0.482 (ddm64_base, m2), +0.201 (ddm64_eco, m2)
+     - 0.000
+     - +0.047 (first stepping), +0.0145 (m1), +0.0075 (m2), +0.055 (lp), +0.048 (ddm64)
+     - 0
+     - 0
+     - 857,092 to 860,327 (ddm); 998,260 (ddm64)
+     - 18fa7a2
+     - release 6.0: SIGNOFF PASS for all fifteen; 182 of 182 results in 155 minutes; base_lp 41.44 mW, eco_lp 42.86 mW
 
 4. Records
 ==========
@@ -430,3 +440,4 @@ The records of the rows above, in the same order:
 * runs/records/signoff_release_4_0.rst
 * runs/records/signoff_release_5_0.rst
 * runs/records/stepping_lp.rst
+* runs/records/signoff_release_6_0.rst
