@@ -1,23 +1,27 @@
 .. ---------------------------------------------------------------------------
-.. doc/release.rst: release 5.0 of Ledbury-DDM, revision by revision
+.. doc/release.rst: release 6.0 of Ledbury-DDM, revision by revision
 .. ---------------------------------------------------------------------------
 
 =====================================
-Ledbury-DDM: release 5.0
+Ledbury-DDM: release 6.0
 =====================================
 
 1. Content
 ==========
 
-Release 5.0 ships two products of the delay-Doppler map correlator in thirteen
-revisions. ``ddm`` has 48 lags and nine revisions: the first stepping's base (``clk`` at
-118.668 MHz, 8.4268 ns), eco (122.76 MHz, 8.1459 ns) and the speed grade fast
+Release 6.0 ships two products of the delay-Doppler map correlator in fifteen
+revisions. ``ddm`` has 48 lags and eleven revisions: the first stepping's base (``clk``
+at 118.668 MHz, 8.4268 ns), eco (122.76 MHz, 8.1459 ns) and the speed grade fast
 (130.944 MHz, 7.6368 ns), stepping m1 of each (base_m1, eco_m1, fast_m1) and stepping m2
-of each (base_m2, eco_m2, fast_m2), both steppings made in the metal layers alone.
-``ddm64`` has 64 lags and an outline of its own, in four revisions: ddm64_base and
-ddm64_eco with stepping m1's function, and stepping m2 of each (ddm64_base_m2,
-ddm64_eco_m2). Stepping m2 fixes errata E1 and E2 (section 9) and is the stepping that a
-new chip takes. The table below gives where each revision comes from.
+of each (base_m2, eco_m2, fast_m2), both steppings made in the metal layers alone, and
+stepping lp's base_lp and eco_lp. ``ddm64`` has 64 lags and an outline of its own, in
+four revisions: ddm64_base and ddm64_eco with stepping m1's function, and stepping m2 of
+each (ddm64_base_m2, ddm64_eco_m2). Stepping m2 fixes errata E1 and E2 (section 10) and
+is the stepping that a new chip takes. Stepping lp has stepping m2's function at every
+port in every cycle and a new layout with clock gates in place of holds, and it draws
+13.1 % less power at the workload. base_lp and eco_lp take the slots of base_m2 and
+eco_m2 (doc/integration.rst, section 15). The table below gives where each revision
+comes from.
 
 ===============  ======================================  ==============================================
 revision         made by                                 document
@@ -35,32 +39,41 @@ eco_m2,          on base_m1, eco_m1 and fast_m1          section 15
 fast_m2
 ddm64_base_m2,   the same change on ddm64_base and       doc/eco.rst, section 13; doc/plan.rst,
 ddm64_eco_m2     ddm64_eco                               section 15
+base_lp          the flow with ``STEPPING=lp`` from the  doc/plan.rst, section 16
+                 lp RTL
+eco_lp           ECO round 1 on the routed base_lp       doc/eco.rst, section 14
 ===============  ======================================  ==============================================
 
-Against release 4.0 (commit b30ba9c) the release adds the five m2 revisions and changes
-no layout of the other eight: their GDS, netlists and views are release 4.0's, and the
-three released reference netlists keep their sha256 (release 2.0, 3.0 and 4.0). The
-RTL, the model and the bench gain stepping m2 under the define ``DDM_M2``
-(doc/interface.rst, section 9), and the checks gain the E1 and E2 cases, their
-reproduction on the m1 RTL, the derivative's netlist sum and the list of the masks that
-a metal-only change alters.
+Against release 5.0 (commit 7e3aa7c) the release adds the two lp revisions and changes
+no layout of the other thirteen. Their GDS, netlists and views are release 5.0's, and
+the five released reference netlists keep their sha256 (releases 2.0, 3.0, 4.0 and both
+m2 netlists of 5.0). The RTL gains stepping lp under the define ``DDM_LP``, which
+implies ``DDM_M2`` (doc/plan.rst, section 16.2). The flow gains stepping lp's settings,
+chosen by revision, and the checks gain the lp-to-m2 equivalence with its two negative
+copies, the sha256 checks of both m2 reference netlists and the power report by class
+and unit (runs/power/).
 
 2. Release run
 ==============
 
-The release commit is 7e3aa7c. ``make signoff RELEASE=1 SIGNOFF_JOBS=10`` ran on a
-clean clone of it, with build/ a link to a new, empty folder under /var/cache and the
-locked limits beside the clone, as a new user (an empty HOME, only PATH, PDK_ROOT,
-FLOW_HOME, PYTHON_EXE and TERM set), 2026-12-25 13:03 to 16:05 UTC (183 minutes). It rebuilt
-both products' flows, the ECO rounds, the m1 and m2 changes and the views of the
-thirteen revisions, then ran the thirteen whole sign-offs with the release bars one at a
-time, every own check, each own check's negative test and the views' negative tests of
-both products (doc/signoff.rst, section 3). A CI dry run of the same commit ran beside it from 13:07 to 13:26. The record is runs/records/signoff_release_5_0.rst. Its summary
+The release commit is 18fa7a2. ``make signoff RELEASE=1`` ran on a clean clone of it,
+with build/ a link to a new, empty folder under /var/cache and the locked limits beside
+the clone, as a new user (an empty HOME, only PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE and
+TERM set), 2026-12-26 01:56 to 04:32 UTC (155 minutes). No ``SIGNOFF_JOBS`` was given,
+because the make shares the machine's cores between three whole sign-offs side by side.
+It rebuilt both products' flows, the ECO rounds, the m1 and m2 changes, stepping lp's
+flow and round and the views of the fifteen revisions. It then ran the fifteen whole
+sign-offs with the release bars, every own check, each own check's negative test, the
+views' negative tests of both products and the power reports (doc/signoff.rst, section
+3). A CI dry run of the same commit ran beside it from 01:57 to 02:18. A first attempt at
+commit 1157a41 failed eco_lp's record item, since the row of eco_lp in
+runs/signoff.csv lacked the figure ``eco_changed_pct``, and was stopped; 18fa7a2 adds
+the figure. The record is runs/records/signoff_release_6_0.rst. Its summary
 (runs/signoff_summary.txt) begins with these lines::
 
-   make signoff at commit 7e3aa7c: PASS
-   154 of 154 results passed
-   
+   make signoff at commit 18fa7a2: PASS
+   182 of 182 results passed
+
    SIGNOFF PASS ddm-base: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF PASS ddm-eco: 32 passed; not applicable: levels, faults
    SIGNOFF PASS ddm-fast: 32 passed; not applicable: levels, faults
@@ -74,17 +87,21 @@ both products (doc/signoff.rst, section 3). A CI dry run of the same commit ran 
    SIGNOFF PASS ddm-fast-m2: 32 passed; not applicable: levels, faults
    SIGNOFF PASS ddm64-base-m2: 32 passed; not applicable: levels, faults
    SIGNOFF PASS ddm64-eco-m2: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS ddm-base-lp: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS ddm-eco-lp: 32 passed; not applicable: levels, faults
 
-Each whole sign-off's excerpt is runs/signoff_REV.txt; the reset trees are in
-runs/reset_trees.txt, runs/reset_trees_m2.txt, runs/ddm64/reset_trees.txt and
-runs/ddm64/reset_trees_m2.txt.
+Each whole sign-off's excerpt is runs/signoff_REV.txt. The reset trees are in
+runs/reset_trees.txt, runs/reset_trees_m2.txt, runs/lp/reset_trees.txt,
+runs/ddm64/reset_trees.txt and runs/ddm64/reset_trees_m2.txt. The power reports of
+base_m2, eco_m2, base_lp and eco_lp stand in runs/power/ (``make report-power-REV``),
+with their comparison in runs/power/compare.txt (``make report-power-compare``).
 
 3. ddm, first stepping
 ======================
 
-The table gives the figures of base, eco and fast from the release run, all equal to release 4.0's (sign-off's
-report of each revision, build/signoff_REV/report.json, and the own checks in
-build/own/REV/).
+The table gives the figures of base, eco and fast from the release 6.0 run, all equal to
+release 5.0's (sign-off's report of each revision, build/signoff_REV/report.json, and the
+own checks in build/own/REV/).
 
 =====================================  ==================  ================  ================  ================
 figure                                 limit               base              eco               fast
@@ -138,7 +155,8 @@ static IR drop; power                  3 % a rail            0.061 %;          0
                                                              47.70 mW          49.32 mW          52.60 mW
 =====================================  ====================  ================  ================  ================
 
-The worst hold of the m1 revisions, +0.015 ns, is the changed ``pclk`` path from
+The figures are those of the release 6.0 run and equal release 5.0's. The worst hold of
+the m1 revisions, +0.015 ns, is the changed ``pclk`` path from
 ``paddr[7]`` to ``u_apb.prdata_q[1]`` at the fast corner (doc/eco.rst, section 11.5).
 
 5. ddm, stepping m2
@@ -149,7 +167,7 @@ routed again by the change (71 or 72 that sign-off counts against the start); no
 cells whose every load the change took keep their place with their output open, and
 sign-off's netlist, which holds no cell without a signal net, counts them as removed
 (``cells_removed`` 2); the base layers are unchanged. The table gives the figures of the
-release run.
+release 6.0 run, all equal to release 5.0's.
 
 ==============================================  =====================  ====================  ====================  ====================
 figure                                          limit                  base_m2               eco_m2                fast_m2
@@ -176,10 +194,75 @@ stepping m1's ``pclk`` path from ``paddr[7]`` to
 budget in the release run with the margin above, and a spare buffer in front of it would
 add margin (doc/eco.rst, section 13).
 
-6. ddm64
+6. ddm, stepping lp
+===================
+
+base_lp is a new layout of ``ddm`` from the lp RTL (``make STEPPING=lp flow``,
+build/ddm_lp/base/) in base_m2's outline and pins. The macros and the spare groups stand
+where the floorplan places them, at 54.08 % starting utilization with the spare cells.
+The lp RTL has 115 clock gates in place of holds in front of 1,357 flip-flops: 96 over
+bits 15:8 of the lag accumulators (768 flip-flops) and 19 in control, corner-turn
+control, NCI and the crossings (589 flip-flops), as doc/plan.rst, section 16.2, gives
+them. eco_lp is ECO round 1 on the routed base_lp at 8.1459 ns (``make STEPPING=lp
+eco``). The round found no failing end and changed no instance, so eco_lp's GDS is
+base_lp's, byte for byte (doc/eco.rst, section 14). The table gives the figures of both
+revisions from the release 6.0 run.
+
+==============================================  =====================  ====================  ====================
+figure                                          limit                  base_lp               eco_lp
+==============================================  =====================  ====================  ====================
+``clk`` period                                  by revision            8.4268 ns             8.1459 ns
+setup slack, slow corner with OCV               at least 0             +0.818 ns             +0.537 ns
+hold slack, 50 ps uncertainty                   at least 0             +0.055 ns             +0.055 ns
+``clk`` insertion / skew (own)                  2.7 / 0.6 ns           2.245 / 0.405 ns      2.245 / 0.405 ns
+``pclk`` insertion / skew (own)                 2.7 / 0.6 ns           0.874 / 0.065 ns      0.874 / 0.065 ns
+static IR drop                                  3 % a rail             0.066 %               0.068 %
+power at the workload                           at most 42.93 mW and   41.44 mW              42.86 mW
+                                                44.40 mW (goal)
+power against m2 at the same clock              a figure only          -13.1 % (base_m2      -13.1 % (eco_m2
+                                                                       47.70 mW)             49.33 mW)
+clock gates added, flip-flops behind them       a figure only          115, 1,357            115, 1,357
+placed cells, spare cells                       about 32,000           43,268; 630           43,268; 630
+                                                (estimate)
+drain of an integration                         2,150 cycles           1,585 cycles          1,585 cycles
+ECO changes                                     4 % of instances       none                  0 of 43,268
+views: rebuilt; own 25 checks                   equal; pass            pass                  pass
+==============================================  =====================  ====================  ====================
+
+Hold does not depend on the period and the layout is the same, so both revisions have
+the same hold slack, the worst at the fast corner. The ``clk`` tree reaches its sinks
+about 0.42 ns later than base_m2's, within the limits, and a chip that takes base_lp in
+base_m2's place must balance its own tree against it (doc/integration.rst, section
+15.2). The ``clk`` reset reaches its pins through 4 cells, the latest 1.842 ns after its
+synchronizer, and the ``pclk`` reset through 3 cells, 1.071 ns (runs/lp/reset_trees.txt).
+
+The power reports split each revision's power at the workload by cell class and by unit
+(runs/power/REV.txt), and runs/power/compare.txt sets each lp revision against the m2
+revision of its clock. The table gives the power by class in mW.
+
+================================  ===========  ===========  ===========  ===========
+class                                 base_m2      base_lp       eco_m2       eco_lp
+================================  ===========  ===========  ===========  ===========
+flip-flops, ungated                    23.087       16.892       23.873       17.467
+flip-flops, gated                       6.982        7.662        7.222        7.924
+clock tree buffers and inverters       10.225        9.076       10.572        9.382
+clock gates                             0.050        0.303        0.052        0.313
+logic                                   3.775        4.085        3.905        4.225
+other buffers and inverters             1.741        1.563        1.801        1.617
+hold cells                              0.060        0.085        0.062        0.088
+SRAMs                                   1.766        1.766        1.827        1.827
+leakage of all cells                    0.013        0.013        0.013        0.013
+total                                  47.700       41.444       49.326       42.855
+================================  ===========  ===========  ===========  ===========
+
+eco_lp draws 1.034 times base_lp's power, the ratio of eco_m2 to base_m2, because its
+round changed nothing and only the clock is faster.
+
+7. ddm64
 ========
 
-The table gives the figures of the derivative's first two revisions from the release run, all equal to release 4.0's.
+The table gives the figures of the derivative's first two revisions from the release 6.0
+run, all equal to release 5.0's.
 
 =====================================  ====================  =========================  =========================
 figure                                 limit                 ddm64_base                 ddm64_eco
@@ -206,13 +289,13 @@ flip-flops. The ``clk`` reset reaches its pins through 4 cells, the latest 1.996
 after its synchronizer; the ``pclk`` reset through 3 cells, 1.279 ns
 (runs/ddm64/reset_trees.txt).
 
-7. ddm64, stepping m2
+8. ddm64, stepping m2
 =====================
 
 Each ``ddm64`` m2 revision is its start's routed layout with 42 spare cells rewired and
 68 nets routed again (93 or 94 by sign-off's count); no cell is added, moved or resized, and three tie cells keep their
 place with their output open (``cells_removed`` 3). The table gives the figures of the
-release run.
+release 6.0 run, all equal to release 5.0's.
 
 ==============================================  =====================  ====================  ====================
 figure                                          limit                  ddm64_base_m2         ddm64_eco_m2
@@ -231,7 +314,7 @@ masks below Metal1 (own)                        equal to the start's   XOR empty
 views: rebuilt; own 25 checks                   equal; pass            pass                  pass
 ==============================================  =====================  ====================  ====================
 
-8. Hand-off views
+9. Hand-off views
 =================
 
 ``make views`` builds the views of each revision in ``build/views/REV/``, and
@@ -258,12 +341,19 @@ check ``sums`` holds that file to the built files; its negative cases fail on a 
 with one pin moved to another net and on a list without the netlist. The history before
 release 4.0 keeps the netlists; it is not rewritten.
 
-9. Errata
-=========
+Release 6.0 adds ``views/base_lp/`` and ``views/eco_lp/`` with the same files, their
+libraries named ``ddm_lp_base_CORNER`` and ``ddm_lp_eco_CORNER`` (doc/integration.rst,
+section 15.3). eco_lp's round changed no instance, so its GDS and SPEF sums are
+base_lp's (GDS 66db99c6...). The folders of the thirteen released revisions are
+release 5.0's, file for file. views/ now holds 28.3 MB (28,327,660 bytes in 106 files).
+
+10. Errata
+==========
 
 Two defects of the RTL stand in the eight revisions of the first stepping, stepping m1
 and ``ddm64``'s base and eco. Stepping m2 fixes both, and its ID version 0x03 tells
-software that a chip has neither. doc/integration.rst, section 14, gives for each the
+software that a chip has neither. Stepping lp has stepping m2's function and ID, so it
+has neither erratum either. doc/integration.rst, section 14, gives for each the
 condition, what is seen at the ports and in the map, how software recognizes it and what
 it does.
 
@@ -284,10 +374,10 @@ product: they pass only when the released RTL fails the m2 cases exactly as the 
 state. They are expected failures of the released revisions and run outside their
 sign-offs.
 
-10. Open items and weak points
+11. Open items and weak points
 ==============================
 
-The list gives what stays open in release 5.0, with its reason.
+The list gives what stays open in release 6.0, with its reason.
 
 * Two limits of stepping m2 near a reset, since the ``pclk`` side sees the ``clk``
   domain only through two-stage synchronizers: a STATUS read that ends at ``pclk`` edge 4
@@ -295,17 +385,17 @@ The list gives what stays open in release 5.0, with its reason.
   2 after ``rst_n`` falls, or is in flight then, is cleared by that reset
   (doc/interface.rst, section 9.2, with what software checks). No metal change can close
   them.
-* Errata E1 and E2 stay in the eight revisions of release 4.0 (section 9); those
-  revisions are kept as released, and a new chip takes stepping m2.
-* Steppings m1 and m2 stand in ``rtl/`` under the defines ``DDM_M1`` and ``DDM_M2``, and
-  the bench's 64-lag workload run under a run name, not as patches in an ``eco/`` folder
-  that make applies to a copy. The sign-off configurations read the RTL and the bench as
-  they are.
-* Size above the estimate: 43,466 placed cells in ``ddm`` (630 spare) and 50,981 in
-  ``ddm64`` (672 spare), against about 32,000, within the ceiling of 64,000. ``LAGS`` is
-  at its smallest allowed value, 48, in ``ddm``; the array, FFT and control units are
-  larger than planned, and placement adds the trees, ties and buffers (doc/plan.rst,
-  sections 10 and 14.2).
+* Errata E1 and E2 stay in the eight revisions of release 4.0 (section 10); those
+  revisions are kept as released, and a new chip takes stepping m2 or stepping lp.
+* Steppings m1, m2 and lp stand in ``rtl/`` under the defines ``DDM_M1``, ``DDM_M2`` and
+  ``DDM_LP``, and the bench's 64-lag workload run under a run name, not as patches in an
+  ``eco/`` folder that make applies to a copy. The sign-off configurations read the RTL
+  and the bench as they are.
+* Size above the estimate: 43,466 placed cells in ``ddm`` (630 spare), 43,268 in
+  stepping lp (630 spare) and 50,981 in ``ddm64`` (672 spare), against about 32,000,
+  within the ceiling of 64,000. ``LAGS`` is at its smallest allowed value, 48, in
+  ``ddm``; the array, FFT and control units are larger than planned, and placement adds
+  the trees, ties and buffers (doc/plan.rst, sections 10 and 14.2).
 * Setup margins at the stream's handshake: fast and fast_m1 +0.315 ns and fast_m2
   +0.324 ns at ``m_axis_tvalid``, ddm64_eco and ddm64_eco_m2 +0.201 ns at
   ``m_axis_tready``, each behind the hold chain that the short branch from
@@ -320,6 +410,22 @@ The list gives what stays open in release 5.0, with its reason.
   are not covered. The first stepping's and stepping m1's ``ddm`` bench runs make no
   access in the first cycle after a reset; ``m2_resets``, the derivative's resets run and
   the reset length check do.
+* Neither the reset length check nor the E2 cases run on the lp RTL. They rest on the
+  lp-to-m2 proof, which holds ``scan_en`` and ``test_mode`` at 0 and does not look for
+  glitches on the gated clocks, and on the four-state reset check of the lp RTL.
+  Sign-off times each gate's enable as a clock-gating check. The unit benches of
+  ``tests/unit`` compile without the define, so they cover only the released code
+  (doc/verification.rst, section 17.5).
+* eco_lp's power is counted at an ECO round of zero changes, since base_lp left nothing
+  to repair at 8.1459 ns. A later round that adds or resizes cells raises it, against a
+  goal that leaves 1.54 mW (doc/eco.rst, section 14).
+* The ``clk`` tree of stepping lp reaches its sinks about 0.42 ns later than
+  base_m2's, so a chip that takes base_lp or eco_lp in an m2 slot must balance its own
+  tree again (doc/integration.rst, section 15.2).
+* CI's dry run of the release commit took 1,293 s, beside the release run's layout
+  steps (load 8 to 27 on 15 cores), over the 20-minute aim; a dry run of a working copy
+  under less load took 1,109 s. ``make test`` already runs stepping lp's group in a make
+  of its own beside the others (section 12).
 * CI's flow through global placement does not fail on an unconnected supply; the
   placed-design check covers the macros and the layers, and sign-off's grid check judges
   the supplies in ``make signoff``.
@@ -331,16 +437,17 @@ The list gives what stays open in release 5.0, with its reason.
 * The paths from the ``clk`` reset through the clears of ``clk`` registers into the
   ``pclk`` synchronizers are not timed (doc/crossings.rst, section 7).
 * Sign-off's mutants check leaves mutants 4 and 108 alive in the first stepping, 5 and
-  108 in stepping m1 and ``ddm64``, and 5 in both m2 RTLs (108 among ``ddm64``'s control
-  mutants); each is proved equivalent in writing (doc/verification.rst, sections 11 and
-  16.4), mutant 4 only with ``test_mode`` at 0. The dr7_overrun run that kills mutants 32,
+  108 in stepping m1 and ``ddm64``, 5 in both m2 RTLs (108 among ``ddm64``'s control
+  mutants), and 4 and 109 in the lp RTL (107 set aside by the check's own rule); each is
+  proved equivalent in writing (doc/verification.rst, sections 11, 16.4 and 17.3),
+  mutant 4 only with ``test_mode`` at 0. The dr7_overrun run that kills mutants 32,
   91 and 96 is tuned to a cycle of the drain and fails loudly if the drain's timing moves.
 * The E1 cases place each abandonment on a drain cycle found by a probe of the bench
   (``tests/e1/probe.py``); sign-off's bench may not look inside the design, so a second
   build of the bench with a probe bound into the corner-turn control checks each
-  position (``make test-function-m2``). The m2 change's difference of the reference
-  netlists is a simulation, a lower bound of the change; the proof is the equivalence
-  checks.
+  position (``make test-function-m2``, and ``make test-function-lp`` on the lp RTL). The
+  m2 change's difference of the reference netlists is a simulation, a lower bound of the
+  change; the proof is the equivalence checks.
 * Stepping m1's same-cycle case (BIN_SAT set and cleared in one ``pclk`` cycle) rests on
   a cycle constant of the case generator, found by a probe of the bench; ``make
   negative-m1-meet`` fails if the RTL's timing moves it (doc/verification.rst, section
@@ -371,20 +478,26 @@ The list gives what stays open in release 5.0, with its reason.
   shift mode 0.01 ns lower, wire length +1.1 %.
 * The placement blockage west of ``ddm``'s bin macros is at 20 % density: at 40 % and
   30 % one gcell edge by BIN1's north-west corner stayed one track over; the margin
-  there is small (runs/records/base_2_0.rst, section 2).
+  there is small (runs/records/base_2_0.rst, section 2). Stepping lp's layout sets it
+  to 10 %, because at 20 % one gcell edge stayed one track over at a corner of BIN1
+  (doc/plan.rst, section 16.2).
 * Synthesis reads the crossing exceptions of the functional SDC before the netlist is
   flat, so it times the crossings as ordinary paths (tools/README.rst, section 2.2);
   layout and sign-off read them as written.
 * ``rst_n`` needs a low time of at least 80 ns and ``presetn`` 20 ns (doc/interface.rst,
   section 6).
 
-11. Tests and CI
+12. Tests and CI
 ================
 
 ``make test`` is the test command; CI runs ``.ci/run`` on a clean checkout, which
 installs the packages it uses (a failed install fails the run), builds in a new empty
-folder under /var/cache and calls ``make test``. It runs the function checks (bench,
-coverage and mutants) of the first stepping, stepping m1, ``ddm64`` and both m2 RTLs at
-eight jobs, the E1 and E2 checks with their reproduction on the m1 RTL, the three
-netlist sums and the early layout checks. A clean dry run of commit 7e3aa7c with an
-empty HOME took 1105 s (aim 20 minutes).
+folder under /var/cache and calls ``make test``. It runs two groups side by side, each in
+a make of its own, and fails if either fails. The first runs the function checks (bench,
+coverage and mutants) of the first stepping, stepping m1, ``ddm64`` and ``ddm64``'s m2
+RTL at eight jobs, the E1 and E2 checks with their reproduction on the m1 RTL, four
+netlist sums and the early layout checks of both products. The second runs stepping
+lp's function set in place of ``ddm``'s m2 set, which ``make signoff`` keeps in base_m2's
+whole sign-off, the sum of ``ddm``'s m2 reference netlist, lp's early layout checks up to
+the clock tree and the lp-to-m2 proof with the negative copy that drops ``first``. A
+clean dry run of commit 18fa7a2 with an empty HOME took 1,293 s beside the release run (aim 20 minutes).

@@ -10,8 +10,9 @@ hold the corner turn and the bins. Two products come from one RTL: `ddm` (48 lag
 118.668 MHz (base), 122.76 MHz (eco) and 130.944 MHz (fast), and `ddm64` (64 lags, its
 own outline) at the first two. Stepping m2, made in the metal layers alone, fixes errata
 E1 and E2 of the earlier steppings in both products; it is the stepping that a new chip
-takes. Release 5.0 ships thirteen revisions: the five of stepping m2 and the eight of
-release 4.0, unchanged.
+takes. Stepping lp, a low-power base of stepping m2 in base_m2's slot, draws 13 % less
+power at the workload. Release 6.0 ships fifteen revisions: the two of stepping lp and
+the thirteen of release 5.0, unchanged.
 
 <img src="runs/layout.png" alt="routed layout of ddm base" width="400">
 
@@ -20,30 +21,33 @@ the corner-turn SRAMs on the south and north edges, the bin SRAMs on the east ed
 
 ## Targets and measured results
 
-Every figure comes from the release 5.0 run: `make signoff RELEASE=1` on a clean clone
-of commit 7e3aa7c, 154 of 154 results passed in 183 minutes, SIGNOFF PASS in all
-thirteen revisions with the release bars (runs/signoff_summary.txt, runs/signoff_REV.txt,
+Every figure comes from the release 6.0 run: `make signoff RELEASE=1` on a clean clone
+of commit 18fa7a2, 182 of 182 results passed in 155 minutes, SIGNOFF PASS in all fifteen
+revisions with the release bars (runs/signoff_summary.txt, runs/signoff_REV.txt,
 doc/release.rst); later commits change only documents and run records. Slack is at the
 slow corner with OCV, hold at the worst corner; "own" marks the project's own checks, the
-rest is sign-off's. The tables give stepping m2; doc/release.rst gives all thirteen.
+rest is sign-off's. The tables give steppings m2 and lp, doc/release.rst all fifteen and
+runs/power/ the power reports by class and unit.
 
-`ddm`, 48 lags, stepping m2 (ID 0xDD4D3003): die 2033.28 x 1459.08 um, 54.21 % starting
-utilization.
+`ddm`, 48 lags, steppings m2 and lp (ID 0xDD4D3003): die 2033.28 x 1459.08 um, 54.21 %
+starting utilization (54.08 % in lp).
 
-| target (limit) | base_m2 | eco_m2 | fast_m2 |
-|---|---|---|---|
-| `clk` period (8.4268 / 8.1459 / 7.6368 ns) | 8.4268 | 8.1459 | 7.6368 |
-| setup slack (>= 0) | +0.901 | +0.620 | +0.324 |
-| hold slack, 50 ps uncertainty (>= 0) | +0.0075 | +0.0076 | +0.0076 |
-| `clk` setup / hold change from the start (2 % of the period; own) | -0.001 / +0.000 | -0.002 / +0.000 | +0.009 / +0.000 |
-| `pslverr` from `psel` and `penable`: setup / hold (4 ns budget; own) | +1.383 / +0.651 | +1.395 / +0.661 | +1.395 / +0.659 |
-| `clk` insertion / skew (2.7 / 0.6 ns; own) | 1.824 / 0.414 | 1.826 / 0.415 | 1.824 / 0.415 |
-| IR drop (3 % a rail) | 0.061 % | 0.063 % | 0.068 % |
-| power at the workload | 47.70 mW | 49.33 mW | 52.60 mW |
-| placed cells (about 32,000, estimate) | 43,466 | 43,466 | 43,468 |
-| drain of an integration (2,150 cycles) | 1,585 | 1,585 | 1,585 |
-| spare cells taken by the m2 change (no cell added) | 30 | 30 | 30 |
-| views: rebuilt equal; own 25 checks | pass | pass | pass |
+| target (limit) | base_m2 | eco_m2 | fast_m2 | base_lp | eco_lp |
+|---|---|---|---|---|---|
+| `clk` period (8.4268 / 8.1459 / 7.6368 ns) | 8.4268 | 8.1459 | 7.6368 | 8.4268 | 8.1459 |
+| setup slack (>= 0) | +0.901 | +0.620 | +0.324 | +0.818 | +0.537 |
+| hold slack, 50 ps uncertainty (>= 0) | +0.0075 | +0.0076 | +0.0076 | +0.055 | +0.055 |
+| `clk` setup / hold change from the start (2 % of the period; own) | -0.001 / +0.000 | -0.002 / +0.000 | +0.009 / +0.000 | - | - |
+| `pslverr` from `psel` and `penable`: setup / hold (4 ns budget; own) | +1.383 / +0.651 | +1.395 / +0.661 | +1.395 / +0.659 | - | - |
+| `clk` insertion / skew (2.7 / 0.6 ns; own) | 1.824 / 0.414 | 1.826 / 0.415 | 1.824 / 0.415 | 2.245 / 0.405 | 2.245 / 0.405 |
+| IR drop (3 % a rail) | 0.061 % | 0.063 % | 0.068 % | 0.066 % | 0.068 % |
+| power at the workload (goal: 10 % below m2) | 47.70 mW (-) | 49.33 mW (-) | 52.60 mW (-) | 41.44 mW (<= 42.93) | 42.86 mW (<= 44.40) |
+| clock gates added; flip-flops behind them | - | - | - | 115; 1,357 | 115; 1,357 |
+| instances changed by the ECO rounds (4 % of instances) | - | 0 of 43,466 | 9 of 43,468 | - | 0 of 43,268 |
+| placed cells (about 32,000, estimate) | 43,466 | 43,466 | 43,468 | 43,268 | 43,268 |
+| drain of an integration (2,150 cycles) | 1,585 | 1,585 | 1,585 | 1,585 | 1,585 |
+| spare cells taken by the m2 change (no cell added) | 30 | 30 | 30 | - | - |
+| views: rebuilt equal; own 25 checks | pass | pass | pass | pass | pass |
 
 `ddm64`, 64 lags, stepping m2 (ID 0xDD4D4003): die 2109.12 x 1512.00 um (3,188,989 um2,
 goal at most 3,190,000), 53.98 % starting utilization.
@@ -64,45 +68,48 @@ goal at most 3,190,000), 53.98 % starting utilization.
 | views: rebuilt equal; own 25 checks | pass | pass |
 
 Both m2 RTLs pass their twelve bench runs bit for bit against the model, the 24 E1
-abandonments among them, the E2 cases around every reset (355 each) and the reset length
-check with no erratum excepted; coverage is 99.79 % of lines and mutants 29 of 30 (the
-survivor is proved equivalent). The same E1 and E2 cases fail on the m1 RTL exactly as
-the errata state (doc/verification.rst, section 16).
+abandonments and the E2 cases around every reset (355 each) among them, and the reset
+length check with no erratum excepted; the same cases fail on the m1 RTL exactly as the
+errata state. The lp RTL passes the twelve m2 runs and is proved equal to the m2
+reference netlist register to register, with clock gates as enables. Coverage is 99.79 %
+of lines in m2 and 99.80 % in lp, mutants 29 of 30 in each and 19 of 20 of lp's control,
+every survivor proved equivalent (doc/verification.rst, sections 16 and 17).
 
 ## What is closed and what is open
 
 Closed (details in the document named):
 - RTL, model and bench of both products at full size (doc/units.rst, doc/verification.rst).
-- Thirteen revisions signed off with the release bars from a clean clone (doc/release.rst, section 2).
+- Fifteen revisions signed off with the release bars from a clean clone, their hand-off views compared by checksum, no netlist committed (doc/release.rst, section 2; doc/integration.rst, section 11).
 - Timing ECO rounds and the metal-only steppings m1 and m2 (doc/eco.rst, sections 6, 7, 11 and 13).
 - Errata E1 and E2 fixed in stepping m2 (doc/interface.rst, section 9; doc/integration.rst, section 14).
+- Stepping lp with both power goals met (doc/plan.rst, section 16; doc/eco.rst, section 14).
 - The 64-lag derivative with its outline in the locked limits (doc/plan.rst, section 14).
-- Hand-off views of all thirteen, built and compared by checksum, no netlist committed (doc/integration.rst, section 11).
 
-Open (reasons in doc/release.rst, section 10):
+Open (reasons in doc/release.rst, section 11):
 - Two limits of stepping m2 near a reset: RUNNING reads 0 in a STATUS read ending 4 or 5 `pclk` edges after `presetn` rises, and a START or STOP ending 1 or 2 edges after `rst_n` falls is cleared by it (doc/interface.rst, section 9.2).
 - Errata E1 and E2 stay in the eight revisions of release 4.0 (doc/integration.rst, section 14).
-- Steppings m1 and m2 stand in the RTL under defines, not as patches in eco/ (doc/plan.rst, sections 13 and 15).
-- Size above the estimate: 43,466 and 50,981 placed cells against about 32,000 (doc/plan.rst, sections 10 and 14.2).
-- Thin margins: fast_m2 +0.324 ns, ddm64_eco_m2 +0.201 ns of setup at the stream's handshake (doc/eco.rst, sections 7.7 and 12).
-- Thin hold: +0.0075 ns on `ddm`'s m2 `pclk` path from `paddr[7]`, +0.047 ns at an SRAM input (doc/eco.rst, section 13).
-- The reset length and E2 checks run on the RTL only (doc/verification.rst, section 15).
-- CI's flow to the clock tree does not fail on an unconnected supply; sign-off's grid check in `make signoff` does (doc/release.rst, section 10).
+- Steppings m1, m2 and lp stand in the RTL under defines, not as patches in eco/ (doc/plan.rst, sections 13, 15 and 16).
+- Size above the estimate: 43,466, 43,268 (lp) and 50,981 placed cells against about 32,000 (doc/plan.rst, sections 10 and 14.2).
+- Thin margins: fast_m2 +0.324 ns, ddm64_eco_m2 +0.201 ns of setup at the stream's handshake; hold +0.0075 ns on `ddm`'s m2 `pclk` path from `paddr[7]`, +0.047 ns at an SRAM input (doc/eco.rst, sections 7.7, 12 and 13).
+- The reset length and E2 checks run on the m2 RTL only; the lp RTL rests on the lp-to-m2 proof (`scan_en` and `test_mode` at 0, glitches not looked for), the unit benches cover only the released code, and the m2 E1 drain-position probe runs only in `make test-function-m2` (doc/verification.rst, sections 15 and 17.5).
+- CI took 1,293 s beside the release run, over its 20-minute aim under that load, though `make test` runs stepping lp's group beside the others; and CI's flow to the clock tree does not fail on an unconnected supply (sign-off's grid check in `make signoff` does).
 
 ## Test, build and sign-off
 
 - Test command: `make test` (model, unit tests, bench, function, E1 and E2 checks and
-  their reproduction on the m1 RTL, early layout and equivalence checks of both products;
-  doc/verification.rst). CI runs `.ci/run`, which installs what it uses, builds in a new
-  empty folder under /var/cache and calls `make test`: 1105 s in a clean dry run of
-  commit 7e3aa7c with an empty HOME.
+  their reproduction on the m1 RTL, early layout and equivalence checks of both products
+  and of stepping lp; doc/verification.rst). CI runs `.ci/run`, which installs what it
+  uses, builds in a new empty folder under /var/cache and calls `make test`: 1,293 s in a
+  clean dry run of commit 18fa7a2 with an empty HOME, beside the release run, so over
+  the 20-minute aim under that load (open).
 - Build: `build/` must be a link to a folder under /var/cache. `make` builds `ddm`'s
   base from RTL to GDS; `make eco`, `make fast`, `make m1`, `make m2` the other
-  revisions; `make PRODUCT=ddm64 flow` and `make PRODUCT=ddm64 eco` the derivative;
-  `make views` the hand-off views in build/views/REV.
-- Sign-off: `make signoff RELEASE=1` builds all thirteen revisions and their views,
-  runs the thirteen whole sign-offs one at a time with the release bars, every own check
-  with its negative test, and writes build/signoff_summary.txt (doc/signoff.rst).
+  revisions; `make STEPPING=lp flow` and `make STEPPING=lp eco` stepping lp;
+  `make PRODUCT=ddm64 flow` and `make PRODUCT=ddm64 eco` the derivative; `make views`
+  the hand-off views in build/views/REV.
+- Sign-off: `make signoff RELEASE=1` builds all fifteen revisions and their views,
+  runs the fifteen whole sign-offs with the release bars, three side by side, every own
+  check with its negative test, and writes build/signoff_summary.txt (doc/signoff.rst).
 
 ## Tools
 
@@ -114,9 +121,7 @@ numpy and pytest, and the IHP SG13G2 kit under `$PDK_ROOT` (flow platforms under
 
 ## Repository
 
-rtl/ (Verilog, top `ddm`), tb/ (bench), model/ (bit-exact model, case generator),
-tests/ (model tests, cases, layout, reset and E1 checks), constraints/ (SDC by mode),
-flow/ (layout scripts, ECO rounds and metal-only changes in flow/eco), mk/ (make parts),
-tools/ (design tool commands), signoff/ (configurations, locked limits, feed points,
-open items), doc/ (specification, interface, checks, integration, release), runs/ (run
-records in runs/index.rst, report excerpts, pictures), views/ (committed hand-off views).
+rtl/, tb/, model/, tests/ (checks and cases), constraints/, flow/ (layout scripts, ECO
+rounds in flow/eco), mk/, tools/ (design tool commands), signoff/, doc/ (specification,
+interface, checks, integration, release), runs/ (run records in runs/index.rst, excerpts,
+power reports, pictures), views/ (committed hand-off views).
