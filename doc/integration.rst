@@ -811,7 +811,7 @@ this target then). The case ``lef_outline_other`` came with the ``outline`` chec
 checks are those of the runs of commit 71250fb below. The cases ``netlist_changed`` and
 ``sums_no_netlist`` came with the ``sums`` check in release 4.0, which also fails in
 every case that changes the GDS, a SPEF or the netlist; their checks are those of the
-release 4.0 run (doc/release.rst, section 6).
+release 4.0 run; doc/release.rst, section 9, gives the views of release 6.0.
 
 ========================  ===================================================  =====================
 case                      fault                                                checks that fail
@@ -1034,7 +1034,8 @@ first routed layout's are in :doc:`plan`, section 14.5.
 The table below gives the derivative's figures that the chip's integrator needs beside
 those of the views, from the own checks on its layouts in ``build/ddm64/`` (doc/checks.rst,
 section 11; ``build/own/ddm64_REV/``). The figures of its whole sign-offs are in
-doc/release.rst, section 5, from the release 4.0 run.
+doc/release.rst, section 7, from the release 6.0 run, which repeated the release 4.0
+figures.
 
 =============================  ==================================================================
 figure                         ``ddm64`` (ddm64_base and ddm64_eco alike)
@@ -1212,8 +1213,8 @@ and routed again.
 
 The table gives the figures in which base_lp differs from base_m2, from the whole
 sign-offs (``build/signoff_REVISION/report.json``). base_lp's figures are those of the
-release 6.0 run and base_m2's those of the release 5.0 run (doc/release.rst, sections 3
-and 5).
+release 6.0 run, as are base_m2's, which equal those of the release 5.0 run
+(doc/release.rst, sections 5 and 6).
 
 ===============================  ====================  ====================
 figure                           base_m2               base_lp
