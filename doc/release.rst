@@ -422,9 +422,9 @@ The list gives what stays open in release 6.0, with its reason.
 * The ``clk`` tree of stepping lp reaches its sinks about 0.42 ns later than
   base_m2's, so a chip that takes base_lp or eco_lp in an m2 slot must balance its own
   tree again (doc/integration.rst, section 15.2).
-* CI's dry run of the release commit took 1,293 s, beside the release run's layout
-  steps (load 8 to 27 on 15 cores), over the 20-minute aim; a dry run of a working copy
-  under less load took 1,109 s. ``make test`` already runs stepping lp's group in a make
+* CI's clean dry run of the release commit took 1,281 s alone after the release run,
+  81 s over the 20-minute aim, and 1,293 s beside the release run's layout steps; a dry
+  run of a working copy took 1,109 s under a lighter load. ``make test`` already runs stepping lp's group in a make
   of its own beside the others (section 12).
 * CI's flow through global placement does not fail on an unconnected supply; the
   placed-design check covers the macros and the layers, and sign-off's grid check judges
@@ -500,4 +500,5 @@ netlist sums and the early layout checks of both products. The second runs stepp
 lp's function set in place of ``ddm``'s m2 set, which ``make signoff`` keeps in base_m2's
 whole sign-off, the sum of ``ddm``'s m2 reference netlist, lp's early layout checks up to
 the clock tree and the lp-to-m2 proof with the negative copy that drops ``first``. A
-clean dry run of commit 18fa7a2 with an empty HOME took 1,293 s beside the release run (aim 20 minutes).
+clean dry run of commit 18fa7a2 with an empty HOME took 1,281 s alone (04:32 to 04:54
+UTC) and 1,293 s beside the release run, against an aim of 20 minutes.

@@ -92,16 +92,16 @@ Open (reasons in doc/release.rst, section 11):
 - Size above the estimate: 43,466, 43,268 (lp) and 50,981 placed cells against about 32,000 (doc/plan.rst, sections 10 and 14.2).
 - Thin margins: fast_m2 +0.324 ns, ddm64_eco_m2 +0.201 ns of setup at the stream's handshake; hold +0.0075 ns on `ddm`'s m2 `pclk` path from `paddr[7]`, +0.047 ns at an SRAM input (doc/eco.rst, sections 7.7, 12 and 13).
 - The reset length and E2 checks run on the m2 RTL only; the lp RTL rests on the lp-to-m2 proof (`scan_en` and `test_mode` at 0, glitches not looked for), the unit benches cover only the released code, and the m2 E1 drain-position probe runs only in `make test-function-m2` (doc/verification.rst, sections 15 and 17.5).
-- CI took 1,293 s beside the release run, over its 20-minute aim under that load, though `make test` runs stepping lp's group beside the others; and CI's flow to the clock tree does not fail on an unconnected supply (sign-off's grid check in `make signoff` does).
+- CI took 1,281 s in a clean dry run, 81 s over its 20-minute aim, although `make test` runs stepping lp's group beside the others; and CI's flow to the clock tree does not fail on an unconnected supply (sign-off's grid check in `make signoff` does).
 
 ## Test, build and sign-off
 
 - Test command: `make test` (model, unit tests, bench, function, E1 and E2 checks and
   their reproduction on the m1 RTL, early layout and equivalence checks of both products
   and of stepping lp; doc/verification.rst). CI runs `.ci/run`, which installs what it
-  uses, builds in a new empty folder under /var/cache and calls `make test`: 1,293 s in a
-  clean dry run of commit 18fa7a2 with an empty HOME, beside the release run, so over
-  the 20-minute aim under that load (open).
+  uses, builds in a new empty folder under /var/cache and calls `make test`: 1,281 s in a
+  clean dry run of commit 18fa7a2 with an empty HOME (1,293 s beside the release run),
+  81 s over the 20-minute aim (open).
 - Build: `build/` must be a link to a folder under /var/cache. `make` builds `ddm`'s
   base from RTL to GDS; `make eco`, `make fast`, `make m1`, `make m2` the other
   revisions; `make STEPPING=lp flow` and `make STEPPING=lp eco` stepping lp;
