@@ -137,6 +137,6 @@ if [ "$checked" -ne 0 ]; then
 fi
 cases=$(sed -n 's/^cases: \([0-9]*\) of.*/\1/p' "$WORK/check.txt")
 if [ "$RULE" = m2 ]; then
-  result PASS "$cases cases, every one with the outcome of the stepping m2 specification: transfers set up while the register block is in reset refused with PSLVERR, START and STOP refused while clk_up is 0, limits L1 and L2 at their bounds, presetn held 1200 ns without a hang"
+  result PASS "$cases cases, every one with the outcome of the stepping m2 specification: transfers set up while the register block is in reset refused with PSLVERR, START and STOP refused while clk_up is 0 and from the first pclk edge after rst_n falls, limit L1 at its bound, presetn held 1200 ns without a hang"
 fi
 result PASS "$cases cases fail the stepping m2 specification exactly as erratum E2 states: $(grep -m1 '^cases that fail' "$WORK/check.txt" | sed 's/^cases that fail the m2 specification: //') findings, transfers in and just after reset completed with PSLVERR 0 unserved, START and STOP dropped without PSLVERR"

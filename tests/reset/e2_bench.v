@@ -42,6 +42,8 @@ module e2_bench;
   localparam real PRESETN_NS = 20.0;
   localparam real BOTH_NS = 20.0;
   localparam real LONG_NS = 1200.0;
+  // rst_n in the cases of commands that end at the first or second edge after its fall
+  localparam real FALL_NS = 400.0;
 
   // kinds, transfers
   localparam integer K_PRESETN = 0;
@@ -590,6 +592,18 @@ module e2_bench;
           planned = planned + 1;
         end
       end
+    end
+
+    // START and STOP whose access phase ends at the first or the second pclk edge after
+    // rst_n falls, the fall early (1.5 ns after a pclk edge) and late (1.5 ns before
+    // one) in its pclk cycle, rst_n held 400 ns
+    for (pass_index = 0; pass_index < 8; pass_index = pass_index + 1) begin
+      if (planned % parts == part) begin
+        run_case(K_RSTN, pass_index % 2 == 0 ? T_START : T_STOP, (pass_index / 2) % 2,
+                 pass_index < 4 ? 1.5 : PCLK_PERIOD_NS - 1.5, FALL_NS, "fall");
+        run_count = run_count + 1;
+      end
+      planned = planned + 1;
     end
 
     // START with APPLY in the refusal window after rst_n falls, and in the first cycle

@@ -79,9 +79,18 @@ def outcome(case, rule, id_value):
     # commands: START or STOP with interrupt enables, once with APPLY as well
     if kind == "rst_n":
         last_refused = 3 if late else 2
-        if ef <= 2:
-            name = "cleared (L2)" if ef >= 1 else "accepted before the fall"
+        if ef <= 0:
+            name = "accepted before the fall"
             state = "cleared"
+        elif ef <= 2 and rule == "e2":
+            # the released steppings: clk_up falls only at the second pclk edge after
+            # the fall, so a command ending at edge 1 or 2 is accepted and cleared
+            name = "cleared"
+            state = "cleared"
+        elif ef <= 2:
+            # stepping m2: clk_up falls with rst_n, so the command is refused
+            name = "refused at the fall"
+            state = "refused"
         elif er <= last_refused:
             name = "refused" if rule == "m2" else "dropped"
             state = name

@@ -163,11 +163,11 @@ done
 # Stepping m2: the limits that remain, each seen in a trial at least once
 limits=""
 if [ "$VERSION" -ge 3 ]; then
-  read -r l1 l2_edge1 l2_before refused < <(cat "$WORK"/part*/sim.log 2> /dev/null | grep '^RLEN_LIMITS ' | \
+  read -r l1 fall_edge1 fall_before refused < <(cat "$WORK"/part*/sim.log 2> /dev/null | grep '^RLEN_LIMITS ' | \
     awk '{ a += $4; b += $7; c += $9; d += $11 } END { printf "%d %d %d %d\n", a, b, c, d }')
   [ "${l1:-0}" -gt 0 ] || failures+=("no STATUS read fell in limit L1")
-  [ "${l2_edge1:-0}" -gt 0 ] && [ "${l2_before:-0}" -gt 0 ] || failures+=("no START fell in limit L2 on both sides of the fall")
-  [ "${refused:-0}" -gt 0 ] || failures+=("no write was cut by presetn")
+  [ "${fall_edge1:-0}" -gt 0 ] && [ "${fall_before:-0}" -gt 0 ] || failures+=("no START ended on both sides of rst_n's fall")
+  [ "${refused:-0}" -gt 0 ] || failures+=("no write was cut by a reset")
   limits=$(cat << EOF
 bounds, in rising pclk edges: edge n after a reset rises or falls is the n-th rising edge of pclk
   after it, and a transfer ends at the edge that ends its access phase
@@ -177,13 +177,13 @@ bounds, in rising pclk edges: edge n after a reset rises or falls is the n-th ri
     effect; from edge 5 it is served
   L1: a STATUS read ending at edge 4 or 5 after presetn rises reads RUNNING 0; from edge 6
     RUNNING is true ($l1 reads at edge 4 or 5 while running)
-  L2: a START or STOP ending at edge 1 or 2 after rst_n falls completes with PSLVERR 0 and is
-    cleared, as is one that ended before the fall and is still crossing; CMD_PENDING reads 0 from
-    a read ending at edge 5 after the fall, and no run starts or stops ($l2_edge1 STARTs ending
-    at edge 1, $l2_before at one of the three edges before the fall)
-  rst_n: a START or STOP ending from edge 3 after the fall to edge 2 after the rise (edge 3
+  rst_n: a START or STOP ending from edge 1 after the fall to edge 2 after the rise (edge 3
     when the clk synchronizer releases after edge 1) completes with PSLVERR 1 and no effect
-  $refused START and APPLY writes cut by presetn or both completed with PSLVERR 1
+    ($fall_edge1 STARTs ending at edge 1); one that ended before the fall and is still crossing
+    is cleared: CMD_PENDING reads 0 from a read ending at edge 5 after the fall, and no run
+    starts or stops ($fall_before STARTs ending at one of the three edges before the fall)
+  $refused START and APPLY writes cut by presetn or both, or START writes cut by rst_n,
+    completed with PSLVERR 1
 EOF
 )
 fi
@@ -203,7 +203,7 @@ lengths=$(grep -h -m1 '^RLEN_SUMMARY ' "$WORK"/part0/sim.log 2> /dev/null | sed 
 } > "$WORK/detail.txt"
 
 if [ "${#failures[@]}" -eq 0 ] && [ "$VERSION" -ge 3 ]; then
-  result PASS "$trials resets at their minimum length ($lengths) in every cycle of a command, an event and a bundle transfer, from an all-X and $((PARTS - 1)) random start states; after each, the accesses as stepping m2 specifies them with no erratum excepted, limits L1 and L2 at their bounds, no unknown control output, no false event, the next map equal to the reference run's"
+  result PASS "$trials resets at their minimum length ($lengths) in every cycle of a command, an event and a bundle transfer, from an all-X and $((PARTS - 1)) random start states; after each, the accesses as stepping m2 specifies them with no erratum excepted, limit L1 at its bound, no unknown control output, no false event, the next map equal to the reference run's"
 fi
 if [ "${#failures[@]}" -eq 0 ]; then
   result PASS "$trials resets at their minimum length ($lengths) in every cycle of a command, an event and a bundle transfer, from an all-X and $((PARTS - 1)) random start states; after each, the accesses as the interface gives, no unknown control output, no false event, the next map equal to the reference run's"

@@ -712,7 +712,7 @@ module tb_reset_length;
       rstn_trials = rstn_trials + 1;
       // Edge 2. Released steppings accept a STOP and drop it (erratum E2). Stepping m2
       // refuses it, and a STATUS read there finds the command of the trial cleared by
-      // the reset (limit L2).
+      // the reset.
       if (!m2) begin
         apb_go(1'b1, A_CTRL, C_STOP, rdata, err);
         if (err !== 1'b0) begin
@@ -873,15 +873,15 @@ module tb_reset_length;
 
   // The write that leads in a transfer ends at t_ref. In stepping m2 a presetn that
   // falls before that edge clears the register block's access flag, so the write
-  // completes with PSLVERR and no effect. Released steppings complete it without
-  // PSLVERR (erratum E2). rst_n falls after the setup edge, so clk_up is still 1
-  // and the write is taken (limit L2).
+  // completes with PSLVERR and no effect, and an rst_n that falls before it clears
+  // clk_up, so a START completes with PSLVERR and no effect. Released steppings
+  // complete both without PSLVERR (erratum E2).
   integer presetn_trials;
   integer rstn_trials;
   integer lead_refused;
   integer l1_count;
-  integer l2_edge1;
-  integer l2_before;
+  integer fall_edge1;
+  integer fall_before;
 
   task check_lead_in;
     input integer kind;
@@ -890,7 +890,7 @@ module tb_reset_length;
     input         err;
     reg           want;
     begin
-      want = m2 && kind != K_RSTN && fall_time < t_end;
+      want = m2 && (kind != K_RSTN || what == "START") && fall_time < t_end;
       lead_refused = lead_refused + want;
       if (err !== want) begin
         fail($sformatf("the %0s that leads in the transfer, ending %0.1f ns after %0s fell: PSLVERR %b, not %b", what,
@@ -960,9 +960,9 @@ module tb_reset_length;
           check_lead_in(kind, "START", t_ref, err);
           if (kind == K_RSTN) begin
             if (fall_time < t_ref) begin
-              l2_edge1 = l2_edge1 + 1;
+              fall_edge1 = fall_edge1 + 1;
             end else if (fall_time < t_ref + 3.0 * PCLK_PERIOD_NS) begin
-              l2_before = l2_before + 1;
+              fall_before = fall_before + 1;
             end
           end
         end
@@ -1074,8 +1074,8 @@ module tb_reset_length;
     rstn_trials = 0;
     lead_refused = 0;
     l1_count = 0;
-    l2_edge1 = 0;
-    l2_before = 0;
+    fall_edge1 = 0;
+    fall_before = 0;
     // sweeps, from each transfer's reference time (run_trial)
     window_start[H_CMD] = -15.0;
     window_end[H_CMD] = 245.0;
@@ -1206,7 +1206,7 @@ module tb_reset_length;
                  window_start[hs] + (window_count[hs] - 1) * step_ns);
       end
     end
-    $display("RLEN_LIMITS %0s L1 %0d L2 edge1 %0d before %0d refused %0d", label, l1_count, l2_edge1, l2_before,
+    $display("RLEN_LIMITS %0s L1 %0d fall edge1 %0d before %0d refused %0d", label, l1_count, fall_edge1, fall_before,
              lead_refused);
     $display("RLEN_SUMMARY %0s part %0d of %0d: %0d trials of %0d planned, %0d run, %0d failed, %0d errors, %0d frames compared whole and %0d cut by rst_n, lengths rst_n %0.1f ns, presetn %0.1f ns, both %0.1f ns, step %0.1f ns",
              label, part, parts, run_count, planned, i, failed_trials, errors, frames_compared, frames_cut, rstn_ns,
