@@ -65,9 +65,18 @@ module ddm_cdc (
     .q     (pclk_up)
   );
 
+`ifdef DDM_M2
+  // Stepping m2: the clk domain's reset also clears its copy, so that clk_up falls as
+  // rst_n falls and the APB refuses START and STOP from the first pclk edge after the
+  // fall; pclk edges alone release it (doc/crossings.rst, section 4).
+  wire clk_up_rst_n = rst_pclk_n & rst_clk_n;
+`else
+  wire clk_up_rst_n = rst_pclk_n;
+`endif
+
   ddm_sync u_clk_up (
     .clk   (pclk),
-    .rst_n (rst_pclk_n),
+    .rst_n (clk_up_rst_n),
     .d     (rst_clk_n),
     .q     (clk_up)
   );
