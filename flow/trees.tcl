@@ -68,10 +68,14 @@ proc ddm_tree_buffers_below {net} {
 
 # Takes out the buffers and inverters below a net: each load moves to the net itself,
 # which needs an even number of inverters on its way. The global placer's timing
-# repair can put inverter pairs on a test control net.
+# repair can put inverter pairs on a test control net. A logic gate that takes the net
+# through an odd number of inverters (synthesis's form of rst_pclk_n & rst_clk_n, which
+# clears clk_up's synchronizer in stepping m2's function) moves to one new inverter on
+# the net, placed at the first such gate; the tree is then built over that inverter too.
 proc ddm_tree_take_out {net net_name} {
   set block [ddm_block]
   set moves {}
+  set inverted {}
   set removed {}
   set frontier [list [list $net 0]]
   while {[llength $frontier]} {
@@ -90,10 +94,14 @@ proc ddm_tree_take_out {net net_name} {
             }
           }
         } elseif {$current ne $net} {
-          if {$parity} {
+          if {$parity && ([ddm_is_flop [$inst getMaster]] || [[$inst getMaster] isBlock])} {
             error "trees: $net_name reaches [$inst getName] through an odd number of inverters"
           }
-          lappend moves $iterm
+          if {$parity} {
+            lappend inverted $iterm
+          } else {
+            lappend moves $iterm
+          }
         }
       }
     }
@@ -102,6 +110,22 @@ proc ddm_tree_take_out {net net_name} {
   foreach iterm $moves {
     $iterm disconnect
     $iterm connect $net
+  }
+  if {[llength $inverted]} {
+    set master [[ord::get_db] findMaster sg13g2_inv_2]
+    set inverter [odb::dbInst_create $block $master "${net_name}_logic_inv"]
+    set out_net [odb::dbNet_create $block "${net_name}_logic_inv_net"]
+    set first [[lindex $inverted 0] getInst]
+    lassign [$first getLocation] x y
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $out_net
+    foreach iterm $inverted {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    ddm_step "trees: $net_name: [llength $inverted] logic inputs behind an odd number of inverters moved to ${net_name}_logic_inv"
   }
   set nets {}
   foreach inst $removed {
