@@ -130,7 +130,7 @@ SIGNOFF_CONFIG_ddm64_eco_m2 := signoff/ddm64_eco_m2.toml
 SIGNOFF_CONFIG_base_lp := signoff/ddm_base_lp.toml
 SIGNOFF_CONFIG_eco_lp := signoff/ddm_eco_lp.toml
 # Shared files, and the limits and feed points of the revision's product
-SIGNOFF_FILES := signoff/common.toml signoff/pending
+SIGNOFF_FILES := signoff/common.toml signoff/crossings_m2.toml signoff/pending
 signoff_product_files = signoff/$(call views_product,$(1)).limits.toml signoff/$(call views_product,$(1))_supply.toml
 
 # The derivative's and stepping lp's layouts, by absolute path: no rule of this make

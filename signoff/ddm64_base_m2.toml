@@ -5,7 +5,7 @@
 # Stepping m2 (errata E1 and E2 fixed, ID version 0x03) made in the metal layers alone
 # on the routed ddm64_base revision by flow/eco/m2_change.tcl (doc/eco.rst, section 13).
 
-include = ["signoff/ddm64.limits.toml", "signoff/common.toml", "signoff/ddm64_supply.toml"]
+include = ["signoff/ddm64.limits.toml", "signoff/common.toml", "signoff/crossings_m2.toml", "signoff/ddm64_supply.toml"]
 name = "ddm64-base-m2"
 design = "design_ddm64_m2.json"
 

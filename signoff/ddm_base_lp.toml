@@ -5,7 +5,7 @@
 # Stepping lp: stepping m2's function with clock gates in place of holds, laid out anew
 # in base_m2's outline and pins (doc/plan.rst, section 16).
 
-include = ["signoff/ddm.limits.toml", "signoff/common.toml", "signoff/ddm_supply.toml"]
+include = ["signoff/ddm.limits.toml", "signoff/common.toml", "signoff/crossings_m2.toml", "signoff/ddm_supply.toml"]
 name = "ddm-base-lp"
 design = "design_lp.json"
 

@@ -5,7 +5,7 @@
 # The revision comes from the routed base_lp by timing ECO rounds (doc/eco.rst,
 # section 14).
 
-include = ["signoff/ddm.limits.toml", "signoff/common.toml", "signoff/ddm_supply.toml"]
+include = ["signoff/ddm.limits.toml", "signoff/common.toml", "signoff/crossings_m2.toml", "signoff/ddm_supply.toml"]
 name = "ddm-eco-lp"
 design = "design_lp.json"
 

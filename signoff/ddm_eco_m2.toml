@@ -5,7 +5,7 @@
 # Stepping m2 (errata E1 and E2 fixed, ID version 0x03) made in the metal layers alone
 # on the routed eco_m1 revision by flow/eco/m2_change.tcl (doc/eco.rst, section 13).
 
-include = ["signoff/ddm.limits.toml", "signoff/common.toml", "signoff/ddm_supply.toml"]
+include = ["signoff/ddm.limits.toml", "signoff/common.toml", "signoff/crossings_m2.toml", "signoff/ddm_supply.toml"]
 name = "ddm-eco-m2"
 design = "design_m2.json"
 
