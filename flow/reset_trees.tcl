@@ -653,18 +653,22 @@ if {[info exists ::env(DDM_RESET_CORNER)]} {
       }
     }
     append structure [format "  cells on the tree: %d (%s)\n" [llength $tree_cells] [reset_counts_text $kinds]]
-    append structure [format "    buffers and inverters by master: %s\n" [reset_counts_text $tree_masters]]
-    append structure [format "    by name: %s\n" [reset_counts_text $tree_families]]
-    append structure [format "  fanout of the tree's cells (input pins on each output net): least %d, most %d, mean %.1f\n" \
-      [tcl::mathfunc::min {*}$fanouts] [tcl::mathfunc::max {*}$fanouts] [reset_mean $fanouts]]
-    append structure "    fanout  cells\n"
-    foreach {fanout count} [reset_histogram $fanouts] {
-      append structure [format "    %6d  %5d\n" $fanout $count]
-    }
-    append structure "    master            cells  mean fanout\n"
-    foreach master [lsort [dict keys $fanout_by_master]] {
-      set values [dict get $fanout_by_master $master]
-      append structure [format "    %-16s %6d  %11.1f\n" $master [llength $values] [reset_mean $values]]
+    if {[llength $tree_cells]} {
+      append structure [format "    buffers and inverters by master: %s\n" [reset_counts_text $tree_masters]]
+      append structure [format "    by name: %s\n" [reset_counts_text $tree_families]]
+      append structure [format "  fanout of the tree's cells (input pins on each output net): least %d, most %d, mean %.1f\n" \
+        [tcl::mathfunc::min {*}$fanouts] [tcl::mathfunc::max {*}$fanouts] [reset_mean $fanouts]]
+      append structure "    fanout  cells\n"
+      foreach {fanout count} [reset_histogram $fanouts] {
+        append structure [format "    %6d  %5d\n" $fanout $count]
+      }
+      append structure "    master            cells  mean fanout\n"
+      foreach master [lsort [dict keys $fanout_by_master]] {
+        set values [dict get $fanout_by_master $master]
+        append structure [format "    %-16s %6d  %11.1f\n" $master [llength $values] [reset_mean $values]]
+      }
+    } else {
+      append structure "    the root drives its sinks directly\n"
     }
     if {[llength $idle_cells]} {
       set words {}
@@ -804,7 +808,10 @@ if {[info exists ::env(DDM_RESET_CORNER)]} {
     if {$inversions % 2} {
       set root_edge [reset_flip $root_edge]
     }
-    set clock_arrival [reset_arrival $root_clock_iterm rise]
+    # A logic root (stepping m2's clear of clk_up's synchronizer, rst_pclk_n & rst_clk_n)
+    # has no clock pin: its release comes from the trees that feed it
+    set logic_root [expr {[dict get $tree root_kind] eq "logic"}]
+    set clock_arrival [expr {$logic_root ? 0.0 : [reset_arrival $root_clock_iterm rise]}]
     set root_arrival [reset_arrival $root_output_iterm $root_edge]
     if {$clock_arrival eq "" || $root_arrival eq ""} {
       reset_fail "no arrival at the root's clock pin or output $root_output"
@@ -813,14 +820,24 @@ if {[info exists ::env(DDM_RESET_CORNER)]} {
     set earliest [tcl::mathfunc::min {*}$values]
     set latest_value [tcl::mathfunc::max {*}$values]
     set earliest_sink [lindex [lsort -real -index 1 $late] 0 0]
-    append timing [format "    root: clock pin at %s ns, release (%s) at its output %s at %s ns, from the edge of %s at its port\n" \
-      [reset_ns $clock_arrival] $root_edge [lindex [split $root_output /] end] [reset_ns $root_arrival] $root_clock]
+    if {$logic_root} {
+      append timing [format "    root: logic (%s) fed by the reset trees, release (%s) at its output %s at %s ns, from the clock edge that releases its latest input\n" \
+        [[$root_inst getMaster] getName] $root_edge [lindex [split $root_output /] end] [reset_ns $root_arrival]]
+    } else {
+      append timing [format "    root: clock pin at %s ns, release (%s) at its output %s at %s ns, from the edge of %s at its port\n" \
+        [reset_ns $clock_arrival] $root_edge [lindex [split $root_output /] end] [reset_ns $root_arrival] $root_clock]
+    }
     append timing [format "    release at the %d sinks, late arrival with the 5 %% derates: earliest %s ns (%s), latest %s ns (%s), spread %s ns\n" \
       [llength $late] [reset_ns $earliest] [reset_name $earliest_sink] [reset_ns $latest_value] [reset_name [lindex $latest 0]] \
       [reset_ns [expr {$latest_value - $earliest}]]]
-    append timing [format "    distribution delay from the root's output: least %s ns, most %s ns; from its clock pin: least %s ns, most %s ns\n" \
-      [reset_ns [expr {$earliest - $root_arrival}]] [reset_ns [expr {$latest_value - $root_arrival}]] \
-      [reset_ns [expr {$earliest - $clock_arrival}]] [reset_ns [expr {$latest_value - $clock_arrival}]]]
+    if {$logic_root} {
+      append timing [format "    distribution delay from the root's output: least %s ns, most %s ns\n" \
+        [reset_ns [expr {$earliest - $root_arrival}]] [reset_ns [expr {$latest_value - $root_arrival}]]]
+    } else {
+      append timing [format "    distribution delay from the root's output: least %s ns, most %s ns; from its clock pin: least %s ns, most %s ns\n" \
+        [reset_ns [expr {$earliest - $root_arrival}]] [reset_ns [expr {$latest_value - $root_arrival}]] \
+        [reset_ns [expr {$earliest - $clock_arrival}]] [reset_ns [expr {$latest_value - $clock_arrival}]]]
+    }
 
     # Recovery and removal in functional mode, each sink's worst
     set checks [dict create]
@@ -906,10 +923,58 @@ if {[info exists ::env(DDM_RESET_CORNER)]} {
     append timing [format "  The port %s at its synchronizer's %d asynchronous pins (no tree): %s\n\n" $port [llength $pins] [join $words {; }]]
   }
 
+  # ---------------------------------------------------------------------------
+  # Stepping m2's function (DDM_RESET_FALL = 1): the fall of rst_n to pslverr through
+  # the clears of the clk reset copy u_rst_clk and of clk_up's synchronizer, which
+  # the constraints leave off (doc/crossings.rst, section 7). The clear arcs of those
+  # two units alone are followed; the path is asynchronous, so its delay is reported
+  # from the port's edge, with no clock.
+  # ---------------------------------------------------------------------------
+  set fall ""
+  if {[info exists ::env(DDM_RESET_FALL)] && $::env(DDM_RESET_FALL) eq "1"} {
+    set ::sta_preset_clear_arcs_enabled 1
+    set others {}
+    set followed {}
+    foreach pin [all_registers -async_pins] {
+      set cell [get_cells -of_objects $pin]
+      set cell_name [reset_name [get_full_name $cell]]
+      if {[string match u_rst_clk.* $cell_name] || [string match u_cdc.u_clk_up.* $cell_name]} {
+        lappend followed $cell_name
+      } else {
+        lappend others $cell
+      }
+    }
+    if {[llength [lsort -unique $followed]] != 4} {
+      reset_fail "the fall of rst_n: [llength [lsort -unique $followed]] registers of u_rst_clk and u_cdc.u_clk_up, not 4"
+    }
+    set_disable_timing -from RESET_B -to Q $others
+    set ends [find_timing_paths -from [get_ports rst_n] -to [get_ports pslverr] -path_delay max -unconstrained \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      reset_fail "the fall of rst_n: the timer has no path from rst_n to pslverr through the clears"
+    }
+    set points [get_property [lindex $ends 0] points]
+    set through {}
+    foreach point $points {
+      set name [reset_name [get_full_name [get_property $point pin]]]
+      if {[string match u_rst_clk.stage2*/RESET_B $name] || [string match u_cdc.u_clk_up.stage2*/RESET_B $name]} {
+        lappend through $name [get_property $point arrival]
+      }
+    }
+    if {[llength $through] != 4} {
+      reset_fail "the fall of rst_n: the longest path to pslverr does not pass the clears of u_rst_clk.stage2 and u_cdc.u_clk_up.stage2"
+    }
+    set arrival [get_property [lindex $points end] arrival]
+    set fall [format "%.3f" $arrival]
+    set fall_text [format "  The fall of rst_n to pslverr through the clears of u_rst_clk.stage2 and u_cdc.u_clk_up.stage2 (clear arcs of those two units followed): %s ns, %d pins on the path; at %s %s ns, at %s %s ns\n\n" \
+      [reset_ns $arrival] [llength $points] [lindex $through 0] [reset_ns [lindex $through 1]] [lindex $through 2] [reset_ns [lindex $through 3]]]
+    append timing $fall_text
+  }
+
   set parasitics [format "%s: %d nets; annotates all %d loaded nets" [file tail $spef] $spef_nets [llength $loaded_nets]]
   set channel [open $data_file.tmp w]
   puts $channel [list structure $structure signature $signature timing $timing summaries $summaries \
-    parasitics $parasitics analysis $analysis pclk_period $pclk_period instances [llength [$block getInsts]]]
+    parasitics $parasitics analysis $analysis pclk_period $pclk_period instances [llength [$block getInsts]] fall $fall]
   close $channel
   file rename -force $data_file.tmp $data_file
   exit 0
@@ -995,6 +1060,10 @@ foreach tree_name $tree_names {
       [dict get $entry deep_cells] [reset_ns [dict get $entry deep_delay]] \
       [dict get $entry late_cells] [reset_ns [dict get $entry late_delay]]]
   }
+}
+if {[dict get $first fall] ne ""} {
+  append block_text [format "  fall of rst_n to pslverr through the clears: %s ns\n" \
+    [join [lmap corner $reset_corners {format "%s %s" $corner [dict get $results $corner fall]}] {, }]]
 }
 append text "Summary (chain delays from the root's output to the sink)\n"
 append text $block_text

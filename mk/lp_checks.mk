@@ -79,7 +79,7 @@ report-resets-$(1): own-clear/$(1)/reset_trees $(call lp_final,$(1))
 	@period=$$$$($$(call resets_period,$$(RESETS_CONFIG_$(1))) 2> $$(OWN)/$(1)/reset_trees.log) \
 	  || { cat $$(OWN)/$(1)/reset_trees.log; echo "resets $(1): no clk_period under [vars] in $$(RESETS_CONFIG_$(1))"; exit 1; }; \
 	echo "== resets $(1): $(call lp_final,$(1)), clk $$$$period ns, parasitics $$(RESETS_PARASITICS_$(1))"; \
-	if ! env $(LP_ENV) DDM_THREADS=$$(RESETS_THREADS) DDM_DATABASE=$(call lp_final,$(1)) \
+	if ! env $(LP_ENV) DDM_RESET_FALL=1 DDM_THREADS=$$(RESETS_THREADS) DDM_DATABASE=$(call lp_final,$(1)) \
 	  DDM_SPEF_DIR=$$(abspath $$(RESETS_PARASITICS_$(1))) DDM_CLK_PERIOD=$$$$period \
 	  DDM_REPORT=$$(OWN)/$(1)/reset_trees.txt DDM_SUMMARY=$$(OWN)/$(1)/reset_trees_summary.txt \
 	  DDM_LABEL="resets $(1)" $$(PNR) flow/reset_trees.tcl > $$(OWN)/$(1)/reset_trees.log 2>&1; then \

@@ -38,7 +38,7 @@ RESETS_RECORD_DDM64 := runs/ddm64/reset_trees.txt
 # product's settings for the derivative's sessions
 resets_product = $(if $(filter ddm64_%,$(1)),ddm64,ddm)
 resets_database = build/$(call resets_product,$(1))/$(patsubst ddm64_%,%,$(1))/final.odb
-resets_env = $(if $(filter ddm64_%,$(1)),DDM_PRODUCT=ddm64 DDM_BUILD=$(CURDIR)/build/ddm64)
+resets_env = $(if $(filter ddm64_%,$(1)),DDM_PRODUCT=ddm64 DDM_BUILD=$(CURDIR)/build/ddm64) $(if $(filter %_m2,$(1)),DDM_RESET_FALL=1)
 
 # clk period of a sign-off configuration: [vars] clk_period
 resets_period = python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["vars"]["clk_period"])' $(1)
