@@ -19,6 +19,8 @@ set m1_sim_bits $m2_sim_bits
 
 # Registers that the change reads or edits, by the names that synthesis keeps
 set m2_clk_up u_cdc.u_clk_up.stage2
+set m2_clk_up_first u_cdc.u_clk_up.stage1
+set m2_rst_clk u_rst_clk.stage2
 set m2_acc u_apb.acc_q
 set m2_prdata0 {u_apb.prdata_q[0]}
 set m2_lag_rd u_ctm.lag_rd
@@ -443,6 +445,7 @@ proc m2_move_pin {inst_name pin net_name} {
 
 proc m2_edit_change {} {
   global m2_facts m2_values m2_model m2_driver m2_clk_up m2_acc m2_prdata0 m2_lag_rd m2_j_rd m2_ab_lag
+  global m2_clk_up_first m2_rst_clk
   set block [ddm_block]
   set M [m1_mask]
   set lines {}
@@ -544,6 +547,24 @@ proc m2_edit_change {} {
   set new_net [m2_gate sg13g2_inv_2 [list A $nor_net] $near "pslverr"]
   m2_move_pin [$out_buffer getName] [[[eco_single_input $out_buffer] getMTerm] getName] $new_net
   lappend lines "E2 pslverr: [$out_buffer getName] (the port's output buffer) moved from $old_net to $new_net"
+
+  # E2 at the fall of rst_n: both registers of clk_up's synchronizer are cleared by
+  # rst_pclk_n & rst_clk_n, so that clk_up falls with rst_n. The clears leave the pclk
+  # reset tree's net for a spare and2 (nand2_1 and inv_2) next to the second stage, whose
+  # other input taps the clk reset tree.
+  set up_last [m2_cell $m2_clk_up]
+  set up_first [m2_cell $m2_clk_up_first]
+  set rp_net [[[$up_last findITerm RESET_B] getNet] getName]
+  if {[[[$up_first findITerm RESET_B] getNet] getName] ne $rp_net} {
+    error "m2: the two registers of clk_up's synchronizer are not cleared by one net"
+  }
+  set rc_net [m2_need [m2_reg_word $m2_rst_clk] $up_last "rst_clk_n"]
+  set clear_b [m2_gate sg13g2_nand2_1 [list A $rp_net B $rc_net] $up_last "clk_up clear: !(rst_pclk_n & rst_clk_n)"]
+  set clear [m2_gate sg13g2_inv_2 [list A $clear_b] $up_last "clk_up clear: rst_pclk_n & rst_clk_n"]
+  foreach register [list $up_first $up_last] {
+    m2_move_pin [$register getName] RESET_B $clear
+  }
+  lappend lines "E2 at the fall: [$up_first getName]/RESET_B and [$up_last getName]/RESET_B moved from $rp_net (rst_pclk_n) to $clear (rst_pclk_n & rst_clk_n, with $rc_net)"
 
   # ID version 0x03: prdata_q[0]'s D onto a net that carries the m2 function if one
   # exists, else D | (setup phase of an ID read)

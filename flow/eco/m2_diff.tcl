@@ -16,10 +16,11 @@ foreach name {DDM_M2_M1_NETLIST DDM_M2_NETLIST DDM_M2_START DDM_REPORT} {
 set m1_sim_bits $m2_sim_bits
 
 # Where the define DDM_M2 may change the logic: the APB's registers, clock gates and
-# pslverr (E2, ID version) and the split lag's register (E1). The step fails on a
-# difference elsewhere, or if one of the three sites shows none.
-set m2_allowed {{u_apb.*} {port pslverr} {u_ctm.ab_lag\[*\]/D}}
-set m2_sites {{port pslverr} {u_apb.prdata_q\[0\]/D} {u_ctm.ab_lag\[*\]/D}}
+# pslverr (E2, ID version), the clears of clk_up's synchronizer (E2 at the fall of
+# rst_n) and the split lag's register (E1). The step fails on a difference elsewhere,
+# or if one of the four sites shows none.
+set m2_allowed {{u_apb.*} {port pslverr} {u_cdc.u_clk_up.stage*/RESET_B} {u_ctm.ab_lag\[*\]/D}}
+set m2_sites {{port pslverr} {u_apb.prdata_q\[0\]/D} {u_cdc.u_clk_up.stage*/RESET_B} {u_ctm.ab_lag\[*\]/D}}
 
 ddm_read_views
 read_db [file normalize $::env(DDM_M2_START)]
@@ -146,7 +147,7 @@ append text "time: [expr {[clock seconds] - $started}] s\n"
 if {[llength $failures]} {
   append text "FAIL m2 difference: [join $failures {; }]\n"
 } else {
-  append text "PASS m2 difference: the APB (E2, ID version) and the split lag's register (E1) alone, no new register\n"
+  append text "PASS m2 difference: the APB (E2, ID version), the clears of clk_up's synchronizer (E2 at the fall of rst_n) and the split lag's register (E1) alone, no new register\n"
 }
 ddm_write_file $::env(DDM_REPORT) $text
 puts $text
