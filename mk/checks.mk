@@ -350,21 +350,21 @@ negative-synth-ddm64-sha256: own-clear/negative/synth-ddm64-sha256 synth-ddm64
 
 # ---------------------------------------------------------------------------------
 # The m2 reference netlists: the RTL with the define DDM_M2 synthesizes to release
-# 5.0's build/ddm_m2/1_synth.v, and with DDM_LAGS64 and DDM_M2 to its
+# 6.1's build/ddm_m2/1_synth.v, and with DDM_LAGS64 and DDM_M2 to its
 # build/ddm64_m2/1_synth.v, byte for byte (sums in tests/cases/synth_sha256/), so that
-# the five m2 revisions stay release 5.0's. The netlists are the synth-m2 targets of
+# the five m2 revisions stay release 6.1's. The netlists are the synth-m2 targets of
 # mk/m2.mk.
 # ---------------------------------------------------------------------------------
-SYNTH_M2_SHA256 := tests/cases/synth_sha256/m2_release_5.0.sha256
+SYNTH_M2_SHA256 := tests/cases/synth_sha256/m2_release_6.1.sha256
 SYNTH_M2_NETLIST := build/ddm_m2/1_synth.v
-SYNTH_DDM64_M2_SHA256 := tests/cases/synth_sha256/ddm64_m2_release_5.0.sha256
+SYNTH_DDM64_M2_SHA256 := tests/cases/synth_sha256/ddm64_m2_release_6.1.sha256
 SYNTH_DDM64_M2_NETLIST := build/ddm64_m2/1_synth.v
 
 .PHONY: check-synth-m2-sha256 negative-synth-m2-sha256 check-synth-ddm64-m2-sha256 negative-synth-ddm64-m2-sha256
 
 check-synth-m2-sha256: own-clear/all/synth-m2-sha256 $(SYNTH_M2_NETLIST)
 	@$(RUN_CHECK) $(OWN)/all/synth-m2-sha256.txt "synth-m2-sha256 all" python3 tests/layout/check_synth_sha256.py \
-	  $(SYNTH_M2_SHA256) $(SYNTH_M2_NETLIST) --release 5.0 --result $(OWN)/all/synth-m2-sha256.txt --label "synth-m2-sha256 all"
+	  $(SYNTH_M2_SHA256) $(SYNTH_M2_NETLIST) --release 6.1 --result $(OWN)/all/synth-m2-sha256.txt --label "synth-m2-sha256 all"
 
 # A copy of the netlist with one cell changed (the first sg13g2_inv_1 made sg13g2_inv_2)
 negative-synth-m2-sha256: own-clear/negative/synth-m2-sha256 $(SYNTH_M2_NETLIST)
@@ -372,13 +372,13 @@ negative-synth-m2-sha256: own-clear/negative/synth-m2-sha256 $(SYNTH_M2_NETLIST)
 	  --bad "sed '0,/ sg13g2_inv_1 /s// sg13g2_inv_2 /' $(SYNTH_M2_NETLIST) > $(NEGATIVE)/synth-m2-sha256/1_synth.v \
 	    && ! cmp -s $(SYNTH_M2_NETLIST) $(NEGATIVE)/synth-m2-sha256/1_synth.v && echo 'synth_stepping_bad: first sg13g2_inv_1 made sg13g2_inv_2'" \
 	  --check "$(RUN_CHECK) $(NEGATIVE)/synth-m2-sha256/result.txt 'synth-m2-sha256 negative' python3 tests/layout/check_synth_sha256.py \
-	    $(SYNTH_M2_SHA256) $(NEGATIVE)/synth-m2-sha256/1_synth.v --release 5.0 --result $(NEGATIVE)/synth-m2-sha256/result.txt \
+	    $(SYNTH_M2_SHA256) $(NEGATIVE)/synth-m2-sha256/1_synth.v --release 6.1 --result $(NEGATIVE)/synth-m2-sha256/result.txt \
 	    --label 'synth-m2-sha256 negative'" \
-	  --expect "which is not release 5.0's 84aaf8a2"
+	  --expect "which is not release 6.1's e03ea968"
 
 check-synth-ddm64-m2-sha256: own-clear/all/synth-ddm64-m2-sha256 $(SYNTH_DDM64_M2_NETLIST)
 	@$(RUN_CHECK) $(OWN)/all/synth-ddm64-m2-sha256.txt "synth-ddm64-m2-sha256 all" python3 tests/layout/check_synth_sha256.py \
-	  $(SYNTH_DDM64_M2_SHA256) $(SYNTH_DDM64_M2_NETLIST) --release 5.0 --result $(OWN)/all/synth-ddm64-m2-sha256.txt \
+	  $(SYNTH_DDM64_M2_SHA256) $(SYNTH_DDM64_M2_NETLIST) --release 6.1 --result $(OWN)/all/synth-ddm64-m2-sha256.txt \
 	  --label "synth-ddm64-m2-sha256 all"
 
 # A copy of the netlist with one cell changed (the first sg13g2_inv_1 made sg13g2_inv_2)
@@ -389,8 +389,8 @@ negative-synth-ddm64-m2-sha256: own-clear/negative/synth-ddm64-m2-sha256 $(SYNTH
 	    && echo 'synth_derivative_stepping_bad: first sg13g2_inv_1 made sg13g2_inv_2'" \
 	  --check "$(RUN_CHECK) $(NEGATIVE)/synth-ddm64-m2-sha256/result.txt 'synth-ddm64-m2-sha256 negative' \
 	    python3 tests/layout/check_synth_sha256.py $(SYNTH_DDM64_M2_SHA256) $(NEGATIVE)/synth-ddm64-m2-sha256/1_synth.v \
-	    --release 5.0 --result $(NEGATIVE)/synth-ddm64-m2-sha256/result.txt --label 'synth-ddm64-m2-sha256 negative'" \
-	  --expect "which is not release 5.0's 60f8f3bf"
+	    --release 6.1 --result $(NEGATIVE)/synth-ddm64-m2-sha256/result.txt --label 'synth-ddm64-m2-sha256 negative'" \
+	  --expect "which is not release 6.1's fd81ecea"
 
 # ---------------------------------------------------------------------------------
 # Stepping m2: the own checks of each m2 revision, made from its start by the
