@@ -103,9 +103,11 @@ raises ``u_cdc.u_cmd_tx.req_q`` at the edge that ends its access phase. The ``cl
 side captures the code, checks it for 3 cycles and then gives a one-cycle pulse on
 ``cmd_start`` or ``cmd_stop`` (``valid`` of ``u_cmd_rx`` for one cycle, which is also
 its own take), raises the acknowledge and waits for the request to fall.
-STATUS.CMD_PENDING is ``req_q`` OR the synchronized acknowledge: 1 from the write until
-the four-phase handshake has completed (request and acknowledge back at 0), 160 to
-180 ns measured, up to about 220 ns with metastable first stages. A CTRL write with
+STATUS.CMD_PENDING is ``req_q`` OR the synchronized acknowledge. CMD_PENDING is 1 from
+the write until the crossing's handshake has completed (request and acknowledge back at
+0), at most 10 ``clk`` + 5 ``pclk`` cycles after the access phase ends, and 12 ``clk`` +
+7 ``pclk`` cycles (242 ns at 8.4268 ns) with metastable first stages; 160 to 180 ns
+measured. A CTRL write with
 START or STOP while it is 1 is refused with PSLVERR (doc/interface.rst, section 4), so
 ``cmd_code`` is stable during every transfer.
 A command written while the ``clk`` domain is in reset is accepted by the APB side
@@ -233,6 +235,9 @@ the STATUS bit is set, at most 8 ``pclk`` cycles with a metastable first stage;
 measured 122 to 131 ns for an event on a free channel. An event that arrives during a
 transfer waits for that transfer's handshake to complete: the channel's cycle from one
 transfer's start to the next is 244 ns measured under a continuous stream of events.
+A sticky bit is set at most 8 ``pclk`` cycles after its event on a free channel, and at
+most 20 ``pclk`` + 8 ``clk`` cycles after it when the event waits for a transfer in
+progress, metastable first stages included.
 
 6. Sign-off crossing entries
 ============================

@@ -419,7 +419,10 @@ shift    ``constraints/ddm_shift.sdc``     scan shift; ``scan_en`` and ``test_mo
 =======  ================================  ==================================================
 
 Corners: slow (``slow_1p08V_125C``, maximum RC) for setup, fast (``fast_1p32V_m40C``,
-minimum RC) and slow for hold, typical (``typ_1p20V_25C``) for power and drop. The port
+minimum RC) and slow for hold, typical (``typ_1p20V_25C``) for power and drop. The kit
+has one fast view of the SRAM, at 1.32 V and -55 C; the fast corner pairs it with the
+cells at -40 C, and the hold margins at the SRAM inputs (+0.047 ns in ``ddm``, +0.048 ns
+in ``ddm64``) rest on it. The port
 budgets that the chip must meet are those of the constraints, all counted from the
 clock pin's edge: sample and replica buses valid 4.1 ns after the ``clk`` edge and held
 from it; AXI4-Stream 3.3 ns in and out of the ``clk`` edge; APB and ``irq`` 8 ns on the

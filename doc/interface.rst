@@ -93,14 +93,20 @@ the period's NINT integrations, each bin clamped to 2^32-1.
   31:16 configuration sequence number (CFG_SEQ of the bundle the map was made with);
   32 overrun (the map lacks one or more integrations in some lags); 33 an accumulator
   clamped; 34 the FFT clamped; 35 a bin clamped (each in any of the map's integrations);
-  47:40 LAGS; other bits 0.
-* The first map of a run is sent during the first integration of the second period; the
+  47:40 LAGS; other bits 0. Bits 33 to 35 count every clamp of the map's integrations,
+  also of an integration that some or all lags lack: an accumulator clamp of a lost or
+  abandoned integration, and an FFT clamp of a lag that the drain fed in part.
+* The first map of a run is sent while the second period's first integration is drained,
+  during the integration that follows it; the
   last map of a run is sent after the run's last period, before the block reports idle.
   No beat is sent before the first map of a run exists.
 * Backpressure: the receiver may hold ``m_axis_tready`` low at any time. The block keeps
   sampling; a map being sent waits. If a map's sending is not finished when its
-  integration's corner-turn bank must be written again (about 2,000 cycles of slack at
-  SUBLEN = 128, far more at longer sub-blocks), an overrun occurs: STATUS.OVERRUN is set,
+  integration's corner-turn bank must be written again, an overrun occurs. The slack is
+  about 33 x SUBLEN - 32 x LAGS cycles, because the bank is written again one sub-block
+  into the integration two later: at SUBLEN 128 a stall from a frame's first beat causes
+  no overrun up to 2,650 cycles with 48 lags and 2,143 cycles with 64. At an overrun
+  STATUS.OVERRUN is set,
   the frame being sent is still completed with all its beats and ``tlast``, and the map
   that lost data carries bit 32 in its own status beat. Its lags that missed the
   integration lack exactly that integration.
@@ -174,7 +180,10 @@ offset  name           access  reset      fields
                                           base, eco and fast (section 7)
 0x008   STATUS         RO/W1C  0          0 RUNNING (RO); 1 APPLY_PENDING (RO); 2 CMD_PENDING
                                           (RO); 8 MAP_DONE, 9 OVERRUN, 10 ACC_SAT, 11 FFT_SAT,
-                                          12 BIN_SAT, 13 IDLE_DONE (sticky, write 1 to clear)
+                                          12 BIN_SAT, 13 IDLE_DONE (sticky, write 1 to clear).
+                                          RUNNING is 1 from the arrival of a START in the
+                                          ``clk`` domain, also while the run waits for its
+                                          epoch, until the block is idle.
 0x00C   CFG_SEQ        RW      0          15:0 configuration sequence number (shadow)
 0x010   NCO_FREQ       RW      0          31:0 NCO frequency word (shadow)
 0x014   NCO_PHASE      RW      0          31:0 NCO initial phase (shadow)
@@ -187,8 +196,11 @@ offset  name           access  reset      fields
 Unused bits read 0 and are ignored on writes.
 
 Sticky events (STATUS bits 8 to 13) are set from the ``clk`` domain: MAP_DONE when a
-map's status beat enters the stream, OVERRUN at an overrun, ACC_SAT, FFT_SAT and BIN_SAT
-at a clamp, IDLE_DONE when a stop has completed (last map sent, block idle).
+map's status beat is written into the 8-entry output FIFO, so it can be set before the
+beat is accepted at the port; OVERRUN at an overrun; ACC_SAT, FFT_SAT and BIN_SAT at a
+clamp; IDLE_DONE when a stop has completed (last map sent, block idle), also for a STOP
+while the run waits for its epoch. ACC_SAT, FFT_SAT and BIN_SAT are set only by clamps
+within a run's integrations.
 ``irq`` = OR of (MAP_DONE and IE_MAP), (OVERRUN and IE_OVERRUN), ((ACC_SAT or FFT_SAT or
 BIN_SAT) and IE_SAT), (IDLE_DONE and IE_IDLE); stepping m1 adds the term (BIN_SAT and
 IE_BINSAT) to the OR (section 7). ``irq`` is registered: it follows STATUS and CTRL one
@@ -199,7 +211,8 @@ no effect at all):
 
 * any access to an offset not in the table (0x028 to 0xFFC);
 * a write to ID or APPLIED_SEQ;
-* a write to SUBLEN outside 128 to 4,096; a write of 0 to NINT;
+* a write to SUBLEN whose bits 12:0 are outside 128 to 4,096; a write to NINT whose bits
+  15:0 are 0;
 * a write to CTRL with START or STOP set while CMD_PENDING is 1, or with APPLY set while
   APPLY_PENDING is 1, or with START and STOP both set;
 * in stepping m2 only: any access whose setup phase falls while the register block is
@@ -214,8 +227,10 @@ taken the bundle into use. The ``clk`` domain takes it at once when idle, and ot
 at the next period start; the whole period then uses it. A map's status beat carries
 its CFG_SEQ.
 
-Commands. START and STOP cross to the ``clk`` domain one at a time; CMD_PENDING is 1
-until the command has been received. START while running and STOP while idle have no
+Commands. START and STOP cross to the ``clk`` domain one at a time. CMD_PENDING is 1 from
+the write until the crossing's handshake has completed, at most 10 ``clk`` + 5 ``pclk``
+cycles after the access phase ends, and 12 ``clk`` + 7 ``pclk`` cycles (242 ns at
+8.4268 ns) with metastable first stages. START while running and STOP while idle have no
 effect. STOP while waiting for the epoch returns to idle at once; STOP while running
 ends the run at the end of the current period, after which the last map is sent and
 IDLE_DONE is set.
@@ -234,6 +249,8 @@ IDLE_DONE is set.
 * APPLY at a period boundary: the bundle is used from the first period that starts after
   the ``clk`` domain has checked it; a bundle is never split between periods.
 * Start and stop while another command is in flight: refused with PSLVERR.
+* START and APPLY in one CTRL write: the order is free; the run's first period uses the
+  new bundle or the previous one, and its map's CFG_SEQ shows which.
 * Dump write against drain read on one corner-turn macro: the write wins; the drain
   abandons its bank (overrun, section 3).
 * Stream backpressure against the next map: the map being sent is completed first, in
@@ -422,9 +439,10 @@ lag 63 last, 16 beats each, and then the status beat. Beat 16k + m of a frame (k
 in BIN1 (32 to 63) follow those of BIN0 (0 to 31) with no other beat between them.
 ``tuser`` marks beat 0 and ``tlast`` beat 1,024.
 
-Overrun. The slack between the drain of an integration and its bank's next rewrite is
-the integration time less the drain time, about 2,000 cycles at SUBLEN = 128 (4,096
-cycles less a drain of about 2,100). The rules of section 3 for an abandoned or lost
+Overrun. The slack is about 33 x SUBLEN - 32 x LAGS cycles, because the bank is written
+again one sub-block into the integration two later: at SUBLEN 128 a stall from a frame's
+first beat causes no overrun up to 2,650 cycles with 48 lags and 2,143 cycles with 64.
+The rules of section 3 for an abandoned or lost
 integration hold unchanged. One case, below, reaches further at 64 lags than at 48.
 
 8.1 A lost integration that costs the next map (DR-22)
@@ -510,7 +528,9 @@ after the read of the last lag's word 15                    none: the drain has 
 * A transfer whose setup phase falls while the register block is held by its reset
   (``presetn`` low, and until its synchronizer releases at ``pclk`` edge 2 after the
   rise) completes with ``pslverr`` 1 and has no effect. A read returns 0. This holds
-  however long ``presetn`` stays low.
+  however long ``presetn`` stays low. A transfer whose access phase ends while
+  ``presetn`` is low also completes with ``pslverr`` 1 and no effect, and a read returns
+  0.
 * A CTRL write with START or STOP while the ``pclk`` side's copy of the ``clk`` domain's
   reset (``clk_up``) is 0 completes with ``pslverr`` 1 and has no effect at all, as a
   write refused for CMD_PENDING (section 4): the enables and APPLY are not written

@@ -32,7 +32,11 @@ APB clock ``pclk``                      50 MHz, asynchronous to ``clk``
 scan shift                              25 MHz on both clocks (40 ns)
 sign-off corner                         slow, 1.08 V, 125 C, with OCV (5 % early and late
                                         derates, locked limits); hold also at fast,
-                                        1.32 V, -40 C
+                                        1.32 V, -40 C. The kit has one fast view of the
+                                        SRAM, at 1.32 V and -55 C; the fast corner
+                                        pairs it with the cells at -40 C, and the hold
+                                        margins at the SRAM inputs (+0.047 ns in
+                                        ``ddm``, +0.048 ns in ``ddm64``) rest on it.
 uncertainty                             setup 0.25 ns, hold 0.05 ns
 input delay, sample and replica buses   4.1 ns from the ``clk`` pin
 AXI4-Stream input and output delay      3.3 ns from the ``clk`` pin

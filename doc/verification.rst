@@ -503,18 +503,15 @@ the frame it sends to that frame's last bin beat; the bench adds the pipeline co
   from ``Model._irq_value`` the irq test fails (``assert [(4096, 0), ...] == [(4096, 1),
   ...]``); with the meeting rule removed from ``Model._write`` three tests fail.
 
-9. Open points of the specification
-===================================
+9. Values the bench leaves unchecked
+====================================
 
-Where the specification leaves a value open, the model masks it and the bench does not
-check it:
-
-* RUNNING while a run waits for its epoch (1 from the epoch on).
-* IDLE_DONE after a stop that arrives before the epoch.
-* SUBLEN and NINT writes with bits set above their fields (12:0, 15:0): whether the
-  range check uses the field or the whole word. No run writes such values.
-* ACC_SAT outside a run: the accumulators keep adding while idle; the bench expects
-  ACC_SAT only for a clamp within a run's integrations, as the status beat defines it.
+The model masks four values and the bench does not compare them; doc/interface.rst,
+section 4, gives the rule for each: RUNNING while a run waits for its epoch, IDLE_DONE
+after a STOP that arrives while the run waits for its epoch, SUBLEN and NINT writes with
+bits set above their fields (no run writes such values), and ACC_SAT outside a run (the
+accumulators keep adding while idle; the bench expects ACC_SAT only for a clamp within a
+run's integrations).
 
 10. Figures
 ===========

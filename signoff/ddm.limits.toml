@@ -2,7 +2,8 @@
 # requirements: IHP SG13G2, sample clock 118.668 MHz, APB clock 50 MHz,
 # scan shift at 25 MHz, about 32,000 placed cells, static IR drop at most 3 %,
 # signals on Metal1 to Metal5, supply up to TopMetal1.
-# Corners are the kit's defaults: slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C.
+# Corners are the kit's defaults: slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C;
+# the kit's only fast view of the SRAM is fast_1p32V_m55C.
 
 kind = "block"
 kit = "ihp-sg13g2"

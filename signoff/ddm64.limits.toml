@@ -3,7 +3,8 @@
 # APB clock 50 MHz, scan shift at 25 MHz, about 32,000 placed cells estimated at
 # 64 lags, static IR drop at most 3 %, signals on Metal1 to Metal5, supply up to
 # TopMetal1. The targets are those of level ddm.
-# Corners are the kit's defaults: slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C.
+# Corners are the kit's defaults: slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C;
+# the kit's only fast view of the SRAM is fast_1p32V_m55C.
 
 kind = "block"
 kit = "ihp-sg13g2"
