@@ -14,19 +14,19 @@ ddm-base,synth_cells,36663
 ddm-base,timed_endpoints,36455
 ddm-base,wire_length_um,2.33977e+06
 ddm-base-lp,bench_drain_cycles,1585
-ddm-base-lp,cell_area_um2,860327
+ddm-base-lp,cell_area_um2,864144
 ddm-base-lp,core_area_um2,2.9138e+06
 ddm-base-lp,die_area_um2,2.96672e+06
-ddm-base-lp,excepted_endpoints,3083
+ddm-base-lp,excepted_endpoints,3091
 ddm-base-lp,exceptions,62
-ddm-base-lp,hold_slack_ns,0.05504
+ddm-base-lp,hold_slack_ns,0.036361
 ddm-base-lp,max_delays_ns,22
 ddm-base-lp,period_ns,8.4268
-ddm-base-lp,power_mw,41.4438
-ddm-base-lp,setup_slack_ns,0.817523
-ddm-base-lp,synth_cells,36269
+ddm-base-lp,power_mw,41.5909
+ddm-base-lp,setup_slack_ns,1.03201
+ddm-base-lp,synth_cells,36359
 ddm-base-lp,timed_endpoints,36691
-ddm-base-lp,wire_length_um,2.38442e+06
+ddm-base-lp,wire_length_um,2.42147e+06
 ddm-base-m1,bench_drain_cycles,1585
 ddm-base-m1,cell_area_um2,857092
 ddm-base-m1,core_area_um2,2.9138e+06
@@ -45,16 +45,16 @@ ddm-base-m2,bench_drain_cycles,1585
 ddm-base-m2,cell_area_um2,857092
 ddm-base-m2,core_area_um2,2.9138e+06
 ddm-base-m2,die_area_um2,2.96672e+06
-ddm-base-m2,excepted_endpoints,3081
+ddm-base-m2,excepted_endpoints,3089
 ddm-base-m2,exceptions,62
-ddm-base-m2,hold_slack_ns,0.007549
+ddm-base-m2,hold_slack_ns,0.007515
 ddm-base-m2,max_delays_ns,22
 ddm-base-m2,period_ns,8.4268
-ddm-base-m2,power_mw,47.6997
-ddm-base-m2,setup_slack_ns,0.901378
-ddm-base-m2,synth_cells,37012
+ddm-base-m2,power_mw,47.7002
+ddm-base-m2,setup_slack_ns,0.902458
+ddm-base-m2,synth_cells,36948
 ddm-base-m2,timed_endpoints,36457
-ddm-base-m2,wire_length_um,2.35241e+06
+ddm-base-m2,wire_length_um,2.35283e+06
 ddm-eco,bench_drain_cycles,1585
 ddm-eco,cell_area_um2,857092
 ddm-eco,core_area_um2,2.9138e+06
@@ -71,20 +71,20 @@ ddm-eco,synth_cells,36663
 ddm-eco,timed_endpoints,36455
 ddm-eco,wire_length_um,2.33977e+06
 ddm-eco-lp,bench_drain_cycles,1585
-ddm-eco-lp,cell_area_um2,860327
+ddm-eco-lp,cell_area_um2,864144
 ddm-eco-lp,core_area_um2,2.9138e+06
 ddm-eco-lp,die_area_um2,2.96672e+06
 ddm-eco-lp,eco_changed_pct,0
-ddm-eco-lp,excepted_endpoints,3083
+ddm-eco-lp,excepted_endpoints,3091
 ddm-eco-lp,exceptions,62
-ddm-eco-lp,hold_slack_ns,0.05504
+ddm-eco-lp,hold_slack_ns,0.036361
 ddm-eco-lp,max_delays_ns,22
 ddm-eco-lp,period_ns,8.1459
-ddm-eco-lp,power_mw,42.8551
-ddm-eco-lp,setup_slack_ns,0.536624
-ddm-eco-lp,synth_cells,36269
+ddm-eco-lp,power_mw,43.0076
+ddm-eco-lp,setup_slack_ns,0.75111
+ddm-eco-lp,synth_cells,36359
 ddm-eco-lp,timed_endpoints,36691
-ddm-eco-lp,wire_length_um,2.38442e+06
+ddm-eco-lp,wire_length_um,2.42147e+06
 ddm-eco-m1,bench_drain_cycles,1585
 ddm-eco-m1,cell_area_um2,857092
 ddm-eco-m1,core_area_um2,2.9138e+06
@@ -103,16 +103,16 @@ ddm-eco-m2,bench_drain_cycles,1585
 ddm-eco-m2,cell_area_um2,857092
 ddm-eco-m2,core_area_um2,2.9138e+06
 ddm-eco-m2,die_area_um2,2.96672e+06
-ddm-eco-m2,excepted_endpoints,3081
+ddm-eco-m2,excepted_endpoints,3089
 ddm-eco-m2,exceptions,62
-ddm-eco-m2,hold_slack_ns,0.007572
+ddm-eco-m2,hold_slack_ns,0.007349
 ddm-eco-m2,max_delays_ns,22
 ddm-eco-m2,period_ns,8.1459
-ddm-eco-m2,power_mw,49.3265
-ddm-eco-m2,setup_slack_ns,0.619554
-ddm-eco-m2,synth_cells,37012
+ddm-eco-m2,power_mw,49.327
+ddm-eco-m2,setup_slack_ns,0.620635
+ddm-eco-m2,synth_cells,36948
 ddm-eco-m2,timed_endpoints,36457
-ddm-eco-m2,wire_length_um,2.35239e+06
+ddm-eco-m2,wire_length_um,2.35281e+06
 ddm-fast,bench_drain_cycles,1585
 ddm-fast,cell_area_um2,857152
 ddm-fast,core_area_um2,2.9138e+06
@@ -146,16 +146,16 @@ ddm-fast-m2,bench_drain_cycles,1585
 ddm-fast-m2,cell_area_um2,857152
 ddm-fast-m2,core_area_um2,2.9138e+06
 ddm-fast-m2,die_area_um2,2.96672e+06
-ddm-fast-m2,excepted_endpoints,3081
+ddm-fast-m2,excepted_endpoints,3089
 ddm-fast-m2,exceptions,62
-ddm-fast-m2,hold_slack_ns,0.007583
+ddm-fast-m2,hold_slack_ns,0.007393
 ddm-fast-m2,max_delays_ns,22
 ddm-fast-m2,period_ns,7.6368
-ddm-fast-m2,power_mw,52.6044
+ddm-fast-m2,power_mw,52.6049
 ddm-fast-m2,setup_slack_ns,0.32389
-ddm-fast-m2,synth_cells,37012
+ddm-fast-m2,synth_cells,36948
 ddm-fast-m2,timed_endpoints,36457
-ddm-fast-m2,wire_length_um,2.35246e+06
+ddm-fast-m2,wire_length_um,2.35288e+06
 ddm64-base,bench_drain_cycles,2097
 ddm64-base,cell_area_um2,998256
 ddm64-base,core_area_um2,3.13411e+06
@@ -174,16 +174,16 @@ ddm64-base-m2,bench_drain_cycles,2097
 ddm64-base-m2,cell_area_um2,998256
 ddm64-base-m2,core_area_um2,3.13411e+06
 ddm64-base-m2,die_area_um2,3.18899e+06
-ddm64-base-m2,excepted_endpoints,3109
+ddm64-base-m2,excepted_endpoints,3117
 ddm64-base-m2,exceptions,62
-ddm64-base-m2,hold_slack_ns,0.047558
+ddm64-base-m2,hold_slack_ns,0.047684
 ddm64-base-m2,max_delays_ns,22
 ddm64-base-m2,period_ns,8.4268
-ddm64-base-m2,power_mw,60.6678
+ddm64-base-m2,power_mw,60.6684
 ddm64-base-m2,setup_slack_ns,0.482352
-ddm64-base-m2,synth_cells,43135
+ddm64-base-m2,synth_cells,43146
 ddm64-base-m2,timed_endpoints,41849
-ddm64-base-m2,wire_length_um,2.72085e+06
+ddm64-base-m2,wire_length_um,2.72163e+06
 ddm64-eco,bench_drain_cycles,2097
 ddm64-eco,cell_area_um2,998256
 ddm64-eco,core_area_um2,3.13411e+06
@@ -203,13 +203,13 @@ ddm64-eco-m2,bench_drain_cycles,2097
 ddm64-eco-m2,cell_area_um2,998256
 ddm64-eco-m2,core_area_um2,3.13411e+06
 ddm64-eco-m2,die_area_um2,3.18899e+06
-ddm64-eco-m2,excepted_endpoints,3109
+ddm64-eco-m2,excepted_endpoints,3117
 ddm64-eco-m2,exceptions,62
-ddm64-eco-m2,hold_slack_ns,0.047558
+ddm64-eco-m2,hold_slack_ns,0.047591
 ddm64-eco-m2,max_delays_ns,22
 ddm64-eco-m2,period_ns,8.1459
-ddm64-eco-m2,power_mw,62.7375
+ddm64-eco-m2,power_mw,62.7383
 ddm64-eco-m2,setup_slack_ns,0.201452
-ddm64-eco-m2,synth_cells,43135
+ddm64-eco-m2,synth_cells,43146
 ddm64-eco-m2,timed_endpoints,41849
-ddm64-eco-m2,wire_length_um,2.72088e+06
+ddm64-eco-m2,wire_length_um,2.72164e+06
