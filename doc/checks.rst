@@ -1068,15 +1068,16 @@ masks that the stepping changes, without judging them. The placed-design check, 
 list of used spares, accepts a spare tie cell whose every load the change took and names
 it, since the change leaves such a tie cell without a net.
 
-Results of runs of 2026-12-25 on the five m2 layouts as ``make m2`` built them, with the
-checks of this commit:
+Results of the release 6.1 run (2026-12-26) on the five m2 layouts, with the clear of
+``clk_up`` in each:
 
 * equivalence: all five equal to their m2 reference netlist and RTL; in ``ddm`` 44 spare
   registers unread and ``spare_44_ff`` paired with ``u_apb.ie_binsat``, in ``ddm64`` 48
   spare registers unread and no pairing list (14 to 19 s);
-* placed design: ``ddm``'s revisions use the 41 spare cells of their list (one
+* placed design: ``ddm``'s revisions use the 43 spare cells of their list (one
   flip-flop) and leave ``spare_tie_38_1`` and ``spare_tie_44_0`` without a net;
-  ``ddm64``'s use 42 (no flip-flop) and leave three (0.6 to 1.0 s);
+  ``ddm64``'s use 44 (no flip-flop) and leave three (``spare_tie_34_2``,
+  ``spare_tie_40_1``, ``spare_tie_40_2``);
 * masks: every layer below Metal1 equal to the start's, fill included, in all five; the
   same eight layers differ in each, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4 and
   Metal5, with Metal1 and TopMetal1 unchanged (45 to 67 s);
@@ -1113,31 +1114,30 @@ them all, apart from the power report's, which is not part of it (section 14.4).
 14.1 Checks of the lp layouts
 -----------------------------
 
-All the checks of the lp layouts passed, as the table gives. REV is ``base_lp`` or
-``eco_lp``, and a time is the ``run time`` of the result file.
+All the checks of the lp layouts passed in the release 6.1 run, as the table gives, on
+the lp layout with the clear of ``clk_up``. REV is ``base_lp`` or ``eco_lp``.
 
 ======================  ================================  ============================================================
 target                  result file                       result
 ======================  ================================  ============================================================
 ``equiv-cts-lp``        ``build/own/lp/equiv_cts.txt``    ``7_cts.odb`` equivalent to ``build/ddm_lp/1_synth.v`` and
                                                           the RTL of ``design_lp.json``; 45 spare registers read by
-                                                          nothing in functional mode (netlist exit 0 in 0.7 s, RTL
-                                                          exit 0 in 5.0 s, 12.2 s in all)
+                                                          nothing in functional mode (netlist exit 0 in 0.9 s, RTL
+                                                          exit 0 in 6.0 s, 15.7 s in all)
 ``check-placed-lp``     ``build/own/lp/placed.txt``       core aspect 1.397, 6 macros as planned, keep-out 10 um
                                                           clear, 180 ports on their edges, 8,139 scan flip-flops on 9
                                                           chains, signals up to Metal5; 45 spare groups on the 200 um
-                                                          grid, 2 on ``pclk``; a spare flip-flop within 230.4 um of
+                                                          grid, 2 on ``pclk``; a spare flip-flop within 230.2 um of
                                                           every cell (the grid's reach is 239.1 um); spares 0.97 % of
-                                                          the cell area (0.4 s)
-``check-floorplan-lp``  ``build/own/lp/floorplan.txt``    utilization 54.08 % with 630 spare cells (53.80 % without),
-                                                          die 2033.28 x 1459.08 um (aspect 1.394), core aspect 1.397;
-                                                          the dies of base_lp and eco_lp equal the floorplan's (1.1 s)
-``check-clocks-REV``    ``build/own/REV/clocks.txt``      ``clk`` 7,832 sinks (6 SRAM clock pins), insertion 2.245 ns,
-                                                          skew 0.405 ns; ``pclk`` 313 sinks, insertion 0.874 ns, skew
-                                                          0.065 ns; the same in both revisions (2.7 s and 2.2 s)
+                                                          the cell area
+``check-floorplan-lp``  ``build/own/lp/floorplan.txt``    utilization 54.13 % with 630 spare cells, die 2033.28 x
+                                                          1459.08 um (aspect 1.394), core aspect 1.397; the dies of
+                                                          base_lp and eco_lp equal the floorplan's
+``check-clocks-REV``    ``build/own/REV/clocks.txt``      ``clk`` 7,832 sinks (6 SRAM clock pins), insertion 2.014 ns,
+                                                          skew 0.515 ns; ``pclk`` 313 sinks, insertion 0.823 ns, skew
+                                                          0.031 ns; the same in both revisions
 ``test-scan-REV``       ``build/own/REV/scan.txt``        9 of 9 chains flushed, 8,139 flip-flops on chains (45 of
-                                                          them spare), 1,235 shift cycles, 0 trace errors (3.5 s and
-                                                          3.1 s)
+                                                          them spare), 1,235 shift cycles, 0 trace errors
 ``test-reset-lp_rtl``   ``build/own/lp_rtl/reset.txt``    the RTL of ``design_lp.json`` (define ``DDM_LP``): 3 resets
                                                           from an all-X state, none of the 15 control outputs unknown
                                                           after any release; no spare flip-flop in the RTL
@@ -1151,18 +1151,18 @@ target                  result file                       result
 The lp layouts hold one flip-flop more than the second base (8,139 against 8,138, 313
 on ``pclk`` against 312), because the lp RTL has stepping m2's function and holds
 IE_BINSAT in a register of its own (``u_apb.ie_binsat``), where the m2 revisions use
-``spare_44_ff``. The chains hold 978 or 979 flip-flops on ``clk`` and 313 on ``pclk``,
-and the placed utilization is 60.5 %. The clock tree reaches its sinks about 0.42 ns
-later than the second base's, within both limits (:doc:`integration`, section 15.2).
+``spare_44_ff``. The chains hold 978 or 979 flip-flops on ``clk`` and 313 on ``pclk``.
+The clock tree reaches its sinks about 0.19 ns later than the second base's, within
+both limits (:doc:`integration`, section 15.2).
 
-The reset-tree reports give, at the slow corner, the ``clk`` reset reaching 850 sinks
-through 4 cells with a spread of 0.458 ns, recovery +5.599 ns (base_lp) and +5.318 ns
-(eco_lp, at its shorter period) and removal +1.413 ns, and the ``pclk`` reset reaching
-303 sinks through 3 cells, recovery +18.029 ns and removal +1.236 ns. These figures rest
-on the parasitics of partial sign-off runs of the same layout (the parasitics item alone
-for base_lp, the round's sign-off for eco_lp), not on those of the whole sign-offs.
-``make signoff`` writes the reports anew from ``build/signoff_REV/parasitics`` into
-``runs/lp/reset_trees.txt``, which this checkout does not yet hold.
+The reset-tree reports of the release 6.1 run (runs/lp/reset_trees.txt, from the whole
+sign-offs' parasitics) give, at the slow corner, the ``clk`` reset reaching 850 sinks
+through 4 cells with a spread of 0.510 ns, recovery +5.453 ns (base_lp) and +5.172 ns
+(eco_lp, at its shorter period) and removal +1.554 ns; the ``pclk`` reset reaching 301
+sinks through 3 cells, recovery +17.976 ns and removal +1.208 ns; and the clear of
+``clk_up``, a gate of its own that drives the 2 clears of its synchronizer, recovery
++5.627 ns and removal +1.661 ns. The fall of ``rst_n`` reaches ``pslverr`` through the
+clears in 6.581 ns at the slow corner, 3.943 ns typical and 2.515 ns fast.
 
 14.2 Negative tests of the lp layouts
 -------------------------------------
@@ -1205,27 +1205,28 @@ and the check's script is the same for every revision.
 
 The lp define must leave the released netlists as they were. Beside the sums of
 sections 10.1, 11.3 and 13 (releases 2.0, 3.0 and 4.0), two checks hold the m2
-reference netlists of both products to release 5.0's, built by ``make synth-m2`` from
-the commit of that release (7e3aa7c). Each compares the sha256 of the netlist with the
-one sum of its file in ``tests/cases/synth_sha256/``, after synthesizing it again when
-the RTL has changed. Both passed in 0.2 s.
+reference netlists of both products to release 6.1's, built by ``make synth-m2`` from
+the RTL of commit 63bacfb, in which the ``clk`` reset also clears ``clk_up`` (release
+5.0's sums, 84aaf8a2 and 60f8f3bf, held until that commit). Each compares the sha256 of
+the netlist with the one sum of its file in ``tests/cases/synth_sha256/``, after
+synthesizing it again when the RTL has changed. Both passed in the release 6.1 run.
 
 ================================  ============================================  ==========================================
 target                            result file                                   result
 ================================  ============================================  ==========================================
-``check-synth-m2-sha256``         ``build/own/all/synth-m2-sha256.txt``         ``build/ddm_m2/1_synth.v`` (7,256,102
-                                                                                bytes) has sha256 84aaf8a2..., release
-                                                                                5.0's (``m2_release_5.0.sha256``)
-``check-synth-ddm64-m2-sha256``   ``build/own/all/synth-ddm64-m2-sha256.txt``   ``build/ddm64_m2/1_synth.v`` (10,090,988
-                                                                                bytes) has sha256 60f8f3bf..., release
-                                                                                5.0's (``ddm64_m2_release_5.0.sha256``)
+``check-synth-m2-sha256``         ``build/own/all/synth-m2-sha256.txt``         ``build/ddm_m2/1_synth.v`` (7,277,729
+                                                                                bytes) has sha256 e03ea968..., release
+                                                                                6.1's (``m2_release_6.1.sha256``)
+``check-synth-ddm64-m2-sha256``   ``build/own/all/synth-ddm64-m2-sha256.txt``   ``build/ddm64_m2/1_synth.v`` (10,089,389
+                                                                                bytes) has sha256 fd81ecea..., release
+                                                                                6.1's (``ddm64_m2_release_6.1.sha256``)
 ================================  ============================================  ==========================================
 
 Their negative tests, ``negative-synth-m2-sha256`` and
 ``negative-synth-ddm64-m2-sha256``, check a copy of the netlist with its first
 ``sg13g2_inv_1`` made ``sg13g2_inv_2``. They printed ``... has sha256
-6b9657bf..., which is not release 5.0's 84aaf8a2...`` and ``... has sha256
-c21f4616..., which is not release 5.0's 60f8f3bf...``
+2af8aa00..., which is not release 6.1's e03ea968...`` and ``... has sha256
+5a6bf950..., which is not release 6.1's fd81ecea...``
 (``build/own/negative/synth-m2-sha256.txt``, ``synth-ddm64-m2-sha256.txt``).
 
 ``make check-equiv-lp-m2`` synthesizes the lp RTL with the flow's script (``make

@@ -52,7 +52,10 @@ Synchronized reset copies
    ``u_cdc.u_pclk_up`` is a ``ddm_sync`` on ``clk`` whose input is ``rst_pclk_n``
    (``u_rst_pclk.stage2``); its output ``pclk_up`` is 1 while the ``pclk`` domain is
    out of reset. ``u_cdc.u_clk_up`` is a ``ddm_sync`` on ``pclk`` whose input is
-   ``rst_clk_n`` (``u_rst_clk.stage2``); its output is ``clk_up``.
+   ``rst_clk_n`` (``u_rst_clk.stage2``); its output is ``clk_up``. In stepping m2 (and
+   lp) both its registers are cleared by ``rst_pclk_n & rst_clk_n``, so ``clk_up``
+   falls as ``rst_n`` falls; ``pclk`` edges alone release it. In the first stepping
+   and m1 ``rst_pclk_n`` alone clears them.
 
 2. The crossings
 ================
@@ -110,8 +113,10 @@ the write until the crossing's handshake has completed (request and acknowledge 
 measured. A CTRL write with
 START or STOP while it is 1 is refused with PSLVERR (doc/interface.rst, section 4), so
 ``cmd_code`` is stable during every transfer.
-A command written while the ``clk`` domain is in reset is accepted by the APB side
-and dropped, like a command in flight at a ``clk`` reset.
+In the first stepping and m1, a command written while the ``clk`` domain is in reset is
+accepted by the APB side and dropped, like a command in flight at a ``clk`` reset.
+Stepping m2 refuses it with PSLVERR while ``clk_up`` is 0, from the first ``pclk`` edge
+after ``rst_n`` falls (doc/interface.rst, section 9.2).
 
 Configuration bundle (``pclk`` to ``clk``)
 ------------------------------------------
@@ -197,7 +202,8 @@ slack stands in section 7.
 ``rst_n`` alone (``presetn`` high):
   the ``clk`` half returns to reset: no command, bundle or event vector of the
   ``clk`` side survives, ``reload`` is 1. The ``pclk`` side sees ``clk_up`` fall within
-  3 ``pclk`` cycles and clears its half: a request in flight is withdrawn, so a
+  3 ``pclk`` cycles (in stepping m2 as ``rst_n`` falls, since the ``clk`` reset also
+  clears its synchronizer) and clears its half: a request in flight is withdrawn, so a
   command that had already been delivered is not delivered again; RUNNING reads 0
   within 3 ``pclk`` cycles. When the ``clk`` side is out of reset again the reload
   request brings the applied copy. Events that were in flight are lost or arrive
@@ -273,6 +279,19 @@ For signoff/ddm.toml (functional mode; the names are flat register names)::
    scheme = "reset"
    from = ["rst_n", "presetn"]
    reason = "raw resets reach only the reset synchronizers u_rst_clk and u_rst_pclk"
+
+The revisions with stepping m2's function (the five m2 revisions and both of stepping
+lp) include signoff/crossings_m2.toml after signoff/common.toml, for the crossing from
+the ``clk`` reset copy into the clears of ``clk_up``'s synchronizer::
+
+   [[crossing]]
+   scheme = "reset"
+   from = ["u_rst_clk.stage2"]
+   to = ["u_cdc.u_clk_up.stage1", "u_cdc.u_clk_up.stage2"]
+   modes = ["func"]
+
+The other revisions have no such crossing, and sign-off fails an entry that matches
+none, so they do not include it.
 
 ``u_ctrl.running`` stands for the register of ``ddm_ctrl`` that drives ``running``; the
 entry takes that register's flat name.
@@ -455,7 +474,29 @@ other 7,979 registers end at:
   not on the moment at which a cleared request or acknowledge reaches the other side.
   The only data of the other clock that a clear reaches are the bits of
   ``u_cfg_rx.hold``, through ``u_apb.ap_*``: ``u_cdc.cmd_code`` and
-  ``u_cdc.u_ev_tx.hold`` have no reset.
+  ``u_cdc.u_ev_tx.hold`` have no reset;
+* in stepping m2 (and lp), through the clear of ``clk_up``'s two registers
+  (``rst_pclk_n & rst_clk_n``), the ``pclk`` registers that read ``clk_up`` and the
+  ``pslverr`` port. The release of that clear is timed: recovery and removal from
+  ``u_rst_pclk.stage2``, and recovery from ``u_rst_clk.stage2`` under the 8.0 ns line
+  of that start point, with no hold check. The clear arc carries the fall of ``rst_n``
+  into ``clk_up``, which is asynchronous to ``pclk`` by nature. Its readers take the
+  fall at their next ``pclk`` edge, where it lies in a setup and hold window: the APB's
+  refusal (``err``, into ``pslverr`` and the CTRL write) and the synchronous clears of
+  ``u_cmd_tx``, ``u_cfg_tx`` and ``u_ev_rx``. A fall within that window can be taken by
+  some of them at that edge and by the others one edge later. A write that ends at
+  that edge is then accepted or refused, or its CTRL bits written in part
+  (doc/interface.rst, section 9.2, gives the window); its command goes to a ``clk``
+  domain in reset and is dropped. A request that a half sets at that edge is
+  withdrawn at the next, since ``clk_up`` stays 0 while ``rst_n`` is low (at least
+  80 ns, four ``pclk`` edges), and the ``clk`` half, in reset, takes none. An event that
+  ``u_ev_rx`` completes at that edge had been captured and checked before, so it
+  arrives whole, as section 4 allows. ``pslverr``'s budget (8 ns before the edge)
+  holds for its clocked paths; the fall reaches the port from ``rst_n`` through the
+  clears of ``u_rst_clk.stage2`` and ``clk_up`` in the time that the reset-tree report
+  gives (runs/reset_trees_m2.txt, runs/ddm64/reset_trees_m2.txt,
+  runs/lp/reset_trees.txt, "fall of rst_n to pslverr"), and the window of
+  doc/interface.rst, section 9.2, is that time plus the 8 ns.
 
 Followed, these arcs would time none of this correctly: in the same session on the
 first base, 6,906

@@ -497,13 +497,17 @@ stands in the stepping as built.
        section 15.2); a STATUS read set up at each edge after ``presetn`` rises in the
        reset length check of both m2 products.
    * - DR-33
-     - A START or STOP in flight when ``rst_n`` falls is lost, since ``clk_up`` reads 1
-       for two more ``pclk`` edges; no metal change can close it.
+     - A START or STOP whose access phase ends at the first or second ``pclk`` edge
+       after ``rst_n`` falls is accepted with PSLVERR 0 and lost, since ``clk_up`` reads
+       1 for two more ``pclk`` edges.
      - serious
-     - The specification bounds it in ``pclk`` edges with what software checks
-       (doc/interface.rst, section 9.2, limit 2), and the open items list it.
-     - the reset length check with START and STOP ending in every cycle from three
-       before ``rst_n`` falls to the end of its recovery, on both m2 products.
+     - Closed in release 6.1: the ``clk`` reset also clears ``clk_up``'s synchronizer, in
+       the m2 revisions by a spare ``nand2_1`` and ``inv_2`` in the metal layers
+       (doc/eco.rst, section 13.2), so the command is refused from the first edge after
+       the fall (doc/interface.rst, section 9.2).
+     - the E2 check's eight cases at the fall and its sweep, the reset length check with
+       START and STOP ending in every cycle from three before ``rst_n`` falls to the end
+       of its recovery, on both m2 products; the E2 negative test with the clear cut.
    * - DR-34
      - A sign-off ``[[allow]]`` entry that m2 leaves matching nothing fails the
        structure check of every m2 revision, and an included file cannot be

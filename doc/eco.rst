@@ -1301,6 +1301,12 @@ every start of a product:
   carries CMD_PENDING (an ``a221oi`` in ``ddm``) takes ``cmd_pending | ~clk_up``, made
   of one ``inv_2`` and one ``nand2_1``. That gate feeds both ``pslverr`` and ``wr_ok``,
   so a refused write has no effect.
+* E2 at the fall of ``rst_n``. The clears of ``u_cdc.u_clk_up.stage1`` and ``stage2``
+  leave the ``pclk`` reset tree's net for ``rst_pclk_n & rst_clk_n``, made of one
+  ``nand2_1`` and one ``inv_2`` next to the second stage; the ``nand2_1`` takes that net
+  and the nearest ``clk`` reset tree net with room for a load. ``clk_up`` then falls as
+  ``rst_n`` falls, and the refusal above holds from the first ``pclk`` edge after the
+  fall (doc/interface.rst, section 9.2).
 * E2, a transfer set up in reset. ``psel & penable & ~acc_q`` is ORed in front of the
   ``pslverr`` output buffer by a ``nand2_1``, two ``nor2_1`` and an ``inv_2``. The taps on
   ``psel`` and ``penable`` sit after their input and hold buffers.
@@ -1316,33 +1322,33 @@ every start of a product:
 
 The table gives the spares that each product's change takes, by class and by the clock
 of their group's flip-flop (a gate holds no state, so a ``clk`` group's gate may serve
-the ``pclk`` side). The three ``ddm`` revisions take the same 30 cells and the two
-``ddm64`` revisions the same 42.
+the ``pclk`` side). The three ``ddm`` revisions take the same 32 cells and the two
+``ddm64`` revisions the same 44.
 
 ==========  =======================  =======================
 class       ``ddm`` (clk, pclk)      ``ddm64`` (clk, pclk)
 ==========  =======================  =======================
 nor2_1      7, 2                     10, 4
-nand2_1     6, 2                     7, 2
-inv_2       5, 1                     6, 3
+nand2_1     7, 2                     8, 2
+inv_2       6, 1                     7, 3
 mux2_1      3, 0                     3, 0
 o21ai_1     3, 0                     3, 0
 a21oi_1     1, 0                     1, 1
 buf_4       0, 0                     2, 0
 sdfrbp_1    0, 0                     0, 0
-total       30                       42
+total       32                       44
 ==========  =======================  =======================
 
-The change reports of ``make m2`` (2026-12-25) give the wire that each revision adds:
-7,594 um on 55 nets in base_m2, 7,575 um in eco_m2, 7,577 um in fast_m2, 13,125 um on 68
-nets in ddm64_base_m2 and 13,151 um in ddm64_eco_m2, with 0 routing markers, 0 antenna
+The change reports of ``make m2`` (2026-12-26) give the wire that each revision adds:
+8,013 um on 59 nets in base_m2, 7,993 um in eco_m2, 7,998 um in fast_m2, 13,900 um on 72
+nets in ddm64_base_m2 and 13,911 um in ddm64_eco_m2, with 0 routing markers, 0 antenna
 violations and no diode in each.
 
 13.3 Timing
 -----------
 
 The own check ``check-m2-timing-REV`` times each m2 revision against its start with the
-parasitics of both whole sign-offs of the release 5.0 run, and fails if ``clk``'s worst
+parasitics of both whole sign-offs of the release 6.1 run, and fails if ``clk``'s worst
 setup (slow corner) or hold (fast corner) moves by more than 2 % of the period, or if a
 changed ``pclk`` path misses the APB budgets: ``pslverr``'s new path from ``psel`` and
 ``penable`` has 4 ns between the 8 ns input and output delays of the 20 ns ``pclk``, and
@@ -1352,17 +1358,20 @@ its hold is read at the fast corner. The table gives its figures.
 revision          ``clk`` setup, start    ``clk`` hold, start     ``pslverr`` setup /     worst ``pclk`` hold,
                   -> m2                   -> m2                   hold                    start -> m2
 ================  ======================  ======================  ======================  ======================
-base_m2           +0.9016 -> +0.9007 ns   +0.0467 -> +0.0467 ns   +1.383 / +0.651 ns      +0.0145 -> +0.0076 ns
-eco_m2            +0.6207 -> +0.6188 ns   +0.0467 -> +0.0467 ns   +1.395 / +0.661 ns      +0.0145 -> +0.0076 ns
-fast_m2           +0.3141 -> +0.3233 ns   +0.0467 -> +0.0467 ns   +1.395 / +0.659 ns      +0.0145 -> +0.0076 ns
-ddm64_base_m2     +0.4824 -> +0.4824 ns   +0.0480 -> +0.0477 ns   +2.257 / +0.311 ns      +0.1424 -> +0.1430 ns
-ddm64_eco_m2      +0.2015 -> +0.2015 ns   +0.0480 -> +0.0477 ns   +2.257 / +0.310 ns      +0.1424 -> +0.1430 ns
+base_m2           +0.9016 -> +0.9017 ns   +0.0467 -> +0.0467 ns   +1.384 / +0.651 ns      +0.0145 -> +0.0075 ns
+eco_m2            +0.6207 -> +0.6199 ns   +0.0467 -> +0.0467 ns   +1.390 / +0.661 ns      +0.0145 -> +0.0074 ns
+fast_m2           +0.3141 -> +0.3233 ns   +0.0467 -> +0.0467 ns   +1.368 / +0.660 ns      +0.0145 -> +0.0074 ns
+ddm64_base_m2     +0.4824 -> +0.4824 ns   +0.0480 -> +0.0479 ns   +2.304 / +0.287 ns      +0.1424 -> +0.1419 ns
+ddm64_eco_m2      +0.2015 -> +0.2015 ns   +0.0480 -> +0.0478 ns   +2.250 / +0.303 ns      +0.1424 -> +0.1428 ns
 ================  ======================  ======================  ======================  ======================
 
-The E1 paths into ``ab_lag`` have at least 2.4 ns of setup and 0.41 ns of hold. The
-thinnest changed path in ``ddm`` is stepping m1's hold from ``paddr[7]`` to
-``u_apb.prdata_q[1]``, whose wire the change routed again near the APB's decode: +0.0076
-ns at the fast corner, against +0.0145 ns in the m1 revisions. It meets its budget; a
+The E1 paths into ``ab_lag`` have at least 1.578 ns of setup (fast_m2; 2.395 ns in base_m2) and 0.406 ns of hold. The
+clears of ``clk_up``'s two registers have +5.48 ns (``ddm``) and +5.90 ns (``ddm64``) of
+recovery from ``u_rst_clk.stage2`` under its 8.0 ns bound, and +0.64 ns of removal from
+``u_rst_pclk.stage2`` at the fast corner. The thinnest changed path in ``ddm`` is
+stepping m1's hold from ``paddr[7]`` to ``u_apb.prdata_q[1]``, whose wire the change
+routed again near the APB's decode: +0.0074 to +0.0075 ns at the fast corner, against
++0.0145 ns in the m1 revisions. It meets its budget; a
 spare buffer in front of ``spare_43_aoi`` would add margin and was not put in. The
 negative test ``negative-m2-timing`` times base_m2 against fast_m1 as if that were its
 start and passes only when the check fails (-2.41 % of the period, over the bound).
@@ -1399,25 +1408,26 @@ section 4. A second goal bounds ``power_mw`` at 44.40 mW.
 14.1 Round 1
 ------------
 
-The table gives the round's figures (``build/ddm_lp/eco/round1.txt``, ``round1.equiv``
-and ``round1.signoff``).
+The table gives the round's figures in the release 6.1 run, on the lp layout with the
+clear of ``clk_up`` (``build/ddm_lp/eco/round1.txt``, ``round1.equiv`` and
+``round1.signoff``).
 
 ====================  ==================================================================
 step                  result
 ====================  ==================================================================
-probe of base_lp      slack 39 of 39 and electrical 19 of 19 pass, setup +0.537 ns at
-                      ``u_nci.din_r[0]`` from ``u_nci.s3_pair``, hold +0.055 ns
+probe of base_lp      slack 39 of 39 and electrical 19 of 19 pass, setup +0.751 ns at
+                      ``u_axis.count[3]`` from ``m_axis_tready``, hold +0.036 ns
 exposure              0 failing ends and 0 cells on failing paths, 0.0 % of the
-                      allowance of 1,730 instances (``runs/lp/eco_exposure.txt``)
+                      allowance of 1,754 instances (``runs/lp/eco_exposure.txt``)
 edits                 port buffers 0, timing repair none (setup and hold above the
                       round's margins of 0.05 and 0.02 ns)
-changes               0 added, 0 resized, 0 moved and 0 removed of 43,268 instances,
+changes               0 added, 0 resized, 0 moved and 0 removed of 43,849 instances,
                       0 % of the allowance, 0 nets routed again
-timing after          setup +0.697 ns, hold +0.068 ns (the round's own extraction)
+timing after          setup +0.771 ns, hold +0.090 ns (the round's own extraction)
 equivalence           netlist and RTL checks equivalent (exit 0), 45 spare registers
                       read by nothing in functional mode (``build/equiv/lp_eco_round1``)
 round sign-off        frozen 5 of 5, electrical 19 of 19 and slack 39 of 39 pass,
-                      setup +0.5366 ns, hold +0.0550 ns
+                      setup +0.7511 ns, hold +0.0364 ns
 ====================  ==================================================================
 
 The round changed nothing, so the eco_lp database is base_lp's and its GDS has the same
@@ -1431,21 +1441,21 @@ No change was needed because base_lp's flow repairs setup to the ECO margin of
 period) after placement, after the clock tree and after global routing, as the second
 base's flow does. A path that keeps this margin at 8.4268 ns meets 8.1459 ns. With
 sign-off's parasitics, the exposure report gives base_lp a worst setup slack of
-+0.817 ns at the base period, and the accumulation loop keeps +1.450 ns at the ECO
++1.032 ns at the base period, and the accumulation loop keeps +1.528 ns at the ECO
 period.
 
 14.2 Power and the levers not used
 ----------------------------------
 
 The whole sign-off of eco_lp (``make signoff-eco_lp``, ``build/signoff_eco_lp``) gives
-42.86 mW at the workload in the release 6.0 run. This is below its goal of 44.40 mW and
-13.1 % below eco_m2's 49.33 mW. It is also 1.034 times base_lp's 41.44 mW, the same
+43.01 mW at the workload in the release 6.1 run. This is below its goal of 44.40 mW and
+12.8 % below eco_m2's 49.33 mW. It is also 1.034 times base_lp's 41.59 mW, the same
 ratio as eco_m2 to base_m2, since only the clock is faster. ``runs/power/eco_lp.txt``
 gives the power by class and unit.
 
-Downsizing after routing was not used (DR-39). base_lp came out at 41.44 mW without it,
+Downsizing after routing was not used (DR-39). base_lp came out at 41.59 mW without it,
 below its goal of 42.93 mW and with room for eco_lp's repairs (DR-43). A downsized cone
 could have dropped below the ECO margin and forced a change in eco_lp. Hold cells were
 not a lever either. Hold does not depend on the period and the layout is the same, so
 both revisions have the same hold slack at each corner. The round's sign-off gives
-+0.0550 ns as the worst of both corners.
++0.0364 ns as the worst of both corners.

@@ -814,7 +814,7 @@ this target then). The case ``lef_outline_other`` came with the ``outline`` chec
 checks are those of the runs of commit 71250fb below. The cases ``netlist_changed`` and
 ``sums_no_netlist`` came with the ``sums`` check in release 4.0, which also fails in
 every case that changes the GDS, a SPEF or the netlist; their checks are those of the
-release 4.0 run; doc/release.rst, section 9, gives the views of release 6.0.
+release 4.0 run; doc/release.rst, section 9, gives the views of release 6.1.
 
 ========================  ===================================================  =====================
 case                      fault                                                checks that fail
@@ -1037,7 +1037,7 @@ first routed layout's are in :doc:`plan`, section 14.5.
 The table below gives the derivative's figures that the chip's integrator needs beside
 those of the views, from the own checks on its layouts in ``build/ddm64/`` (doc/checks.rst,
 section 11; ``build/own/ddm64_REV/``). The figures of its whole sign-offs are in
-doc/release.rst, section 7, from the release 6.0 run, which repeated the release 4.0
+doc/release.rst, section 7, from the release 6.1 run, which repeated the release 4.0
 figures.
 
 =============================  ==================================================================
@@ -1176,22 +1176,26 @@ written before the ID read is served are written again before APPLY.
 14.3 Limits that stepping m2 keeps
 ----------------------------------
 
-The ``pclk`` side sees the ``clk`` domain only through two-stage synchronizers, so two
-limits remain in stepping m2 (:doc:`interface`, section 9.2). They concern transfers
-within a few ``pclk`` cycles of a reset, and neither hangs the bus or returns PSLVERR 0
-for a transfer that had no effect, except the lost command of limit 2.
+The ``pclk`` side sees the ``clk`` domain's run only through a two-stage synchronizer,
+so one limit remains in stepping m2 (:doc:`interface`, section 9.2). It concerns a
+STATUS read within a few ``pclk`` cycles of a reset, and neither hangs the bus nor
+returns PSLVERR 0 for a transfer that had no effect.
 
 ======  ==============================================  ===============================================
 limit   bound, in ``pclk`` edges                        what software does
 ======  ==============================================  ===============================================
 1       a STATUS read that ends at edge 4 or 5 after    reads STATUS at edge 6 or later after
         ``presetn`` rises reads RUNNING 0               ``presetn``, or after one served ID read
-2       a START or STOP that ends at edge 1 or 2 after  reads STATUS after the recovery of the ``clk``
-        ``rst_n`` falls, or that ended before the fall  reset; CMD_PENDING 0 with RUNNING 0 after a
-        and was not yet taken by the ``clk`` domain     START means that it was lost, and the START is
-        (seven ``clk`` edges after its end), is         written again
-        cleared by that reset
 ======  ==============================================  ===============================================
+
+A START or STOP that ends at the first ``pclk`` edge after ``rst_n`` falls or later,
+while ``rst_n`` is low, completes with PSLVERR 1 and no effect. A command in flight at
+the fall is dropped with the ``clk`` domain's reset (:doc:`interface`, section 6): one
+that ended before the fall and that the ``clk`` domain had not yet taken (at its
+seventh ``clk`` edge after the command's end), and one whose access phase ends within
+the window of the fall that :doc:`interface`, section 9.2, gives. After it resets the
+``clk`` domain, software reads STATUS once the recovery is over; CMD_PENDING 0 with
+RUNNING 0 after a START means that the START was lost, and software writes it again.
 
 15. Stepping lp
 ===============
@@ -1201,7 +1205,9 @@ function, in which clock gates take the place of holds to save power. Its two re
 are base_lp (``clk`` at 118.668 MHz, 8.4268 ns) and eco_lp (122.76 MHz, 8.1459 ns). A
 chip that used base_m2 takes base_lp's views in its place, and one that used eco_m2
 takes eco_lp's. eco_lp is base_lp's layout after an ECO round that changed nothing
-(doc/eco.rst, section 14), and there is no fast grade. Release 6.0 adds both revisions.
+(doc/eco.rst, section 14), and there is no fast grade. Release 6.0 added both revisions,
+and release 6.1 laid them out again from the RTL with the clear of ``clk_up``
+(doc/interface.rst, section 9.2).
 
 15.1 What stays and what changes
 --------------------------------
@@ -1215,29 +1221,28 @@ and a driver for m2 runs unchanged. Every mask layer is new, since the cells are
 and routed again.
 
 The table gives the figures in which base_lp differs from base_m2, from the whole
-sign-offs (``build/signoff_REVISION/report.json``). base_lp's figures are those of the
-release 6.0 run, as are base_m2's, which equal those of the release 5.0 run
+sign-offs (``build/signoff_REVISION/report.json``). Both are the release 6.1 run's
 (doc/release.rst, sections 5 and 6).
 
 ===============================  ====================  ====================
 figure                           base_m2               base_lp
 ===============================  ====================  ====================
-power at the workload            47.70 mW              41.44 mW
-setup slack, slow corner         +0.901 ns             +0.818 ns
-hold slack, worst corner         +0.0075 ns            +0.055 ns (fast)
-static drop                      0.061 %               0.066 %
-placed cells                     43,466                43,268
+power at the workload            47.70 mW              41.59 mW
+setup slack, slow corner         +0.902 ns             +1.032 ns
+hold slack, worst corner         +0.0075 ns            +0.036 ns (fast)
+static drop                      0.061 %               0.064 %
+placed cells                     43,466                43,849
 ===============================  ====================  ====================
 
-At the workload eco_lp draws 42.86 mW against eco_m2's 49.33 mW in the release 6.0 run.
-Both lp revisions are thus 13.1 % below their m2 counterparts. The power reports
+At the workload eco_lp draws 43.01 mW against eco_m2's 49.33 mW in the release 6.1 run.
+Both lp revisions are thus 12.8 % below their m2 counterparts. The power reports
 ``runs/power/base_lp.txt``, ``runs/power/eco_lp.txt`` and ``runs/power/compare.txt``
 give the figures by class and unit.
 
 15.2 Clock insertion
 --------------------
 
-The ``clk`` tree of lp reaches its sinks about 0.42 ns later than base_m2's, and the
+The ``clk`` tree of lp reaches its sinks about 0.19 ns later than base_m2's, and the
 chip's tree must allow for this when it balances its own registers against the block
 (section 5.2). The table gives the insertion at the slow corner as section 5.2 measures
 it, from the flow's reports (``runs/lp/10_route_clocks.txt``, and
@@ -1246,13 +1251,13 @@ it, from the flow's reports (``runs/lp/10_route_clocks.txt``, and
 =======  ==================================  ==================================
 clock    base_m2                             base_lp and eco_lp
 =======  ==================================  ==================================
-clk      1.411 to 1.826 ns, skew 0.415 ns    1.840 to 2.245 ns, skew 0.405 ns
-pclk     0.712 to 0.777 ns, skew 0.065 ns    0.809 to 0.874 ns, skew 0.065 ns
+clk      1.411 to 1.826 ns, skew 0.415 ns    1.499 to 2.014 ns, skew 0.515 ns
+pclk     0.712 to 0.777 ns, skew 0.065 ns    0.792 to 0.823 ns, skew 0.031 ns
 =======  ==================================  ==================================
 
 Both trees stay within the limits of 2.7 ns insertion and 0.6 ns skew. Sign-off's mean
 ``clk`` arrival at the registers of base_lp (figure
-``clock_arrival_clk_func_slow_1p08V_125C_ns``) is 2.167 ns in the release 6.0 run. The
+``clock_arrival_clk_func_slow_1p08V_125C_ns``) is 1.935 ns in the release 6.1 run. The
 timing models carry the new tree (``build/views/base_lp/checks.txt``, lines
 ``insertion``).
 

@@ -534,9 +534,9 @@ after the read of the last lag's word 15                    none: the drain has 
 * A CTRL write with START or STOP while the ``pclk`` side's copy of the ``clk`` domain's
   reset (``clk_up``) is 0 completes with ``pslverr`` 1 and has no effect at all, as a
   write refused for CMD_PENDING (section 4): the enables and APPLY are not written
-  either. ``clk_up`` is 0 from the second ``pclk`` edge after ``rst_n`` falls until the
-  ``clk`` domain's release has crossed, and after ``presetn`` until the copy is rebuilt.
-  Software writes the command again.
+  either. ``clk_up`` falls as ``rst_n`` falls, since the ``clk`` domain's reset clears
+  it, and stays 0 until the ``clk`` domain's release has crossed; after ``presetn`` it is
+  0 until the copy is rebuilt. Software writes the command again.
 * APPLY keeps the rule of section 6.1: the applied set is sent again after a ``clk``
   reset.
 
@@ -558,13 +558,22 @@ after the rise of      request                       served if it ends   if it e
                                                                          edge 1
 =====================  ============================  ==================  ==========================================
 
-While ``rst_n`` is low, a CTRL write with START or STOP that ends at edge 3 after its fall
-or later is refused with ``pslverr`` 1. Every other transfer is served while ``rst_n``
-alone is low. A reset edge within the setup and hold window of a ``pclk`` edge can add
-one edge to each count, as section 6.1 gives.
+While ``rst_n`` is low, a CTRL write with START or STOP that ends at the first edge
+after its fall or later is refused with ``pslverr`` 1 and has no effect. Every other
+transfer is served while ``rst_n`` alone is low. A reset edge within the setup and hold
+window of a ``pclk`` edge can add one edge to each count, as section 6.1 gives. For the
+fall of ``rst_n`` that window is the ``pslverr`` output budget of 8 ns plus the path from
+``rst_n`` through the clears of the ``clk`` reset copy and of ``clk_up`` to ``pslverr``
+(:doc:`crossings`, section 7), at most 6.87 ns at the slow corner in the revisions of
+release 6.1 (runs/reset_trees_m2.txt, runs/ddm64/reset_trees_m2.txt,
+runs/lp/reset_trees.txt), about 15 ns in all: a START or STOP whose access phase ends
+within it can
+complete with ``pslverr`` 0 or 1, with its enables and APPLY written or not, and its
+command is dropped with the ``clk`` domain's reset, as a command in flight is
+(section 6).
 
-Two limits remain, because the ``pclk`` side sees the ``clk`` domain only through
-two-stage synchronizers.
+One limit remains, because the ``pclk`` side sees the ``clk`` domain's run only through
+a two-stage synchronizer.
 
 ======  =========================================================  ==================================================
 limit   case                                                       what software checks
@@ -573,16 +582,9 @@ limit   case                                                       what software
         the register block's release: a STATUS read that ends at   edge 6, or reads it twice. A served ID read (edge 4
         edge 4 or 5 after ``presetn`` rises reads RUNNING 0, also  or later) followed by any other transfer already
         while the block runs.                                      ends at edge 6 or later.
-2       A START or STOP that ends at edge 1 or 2 after ``rst_n``   After it resets the ``clk`` domain, software reads
-        falls is accepted with ``pslverr`` 0 and cleared by the    STATUS once the recovery of section 6.1 is over.
-        reset. One that ended before the fall is cleared too       CMD_PENDING 0 with RUNNING 0 after a START means
-        unless the ``clk`` domain took it first, at its seventh    that the START was lost, and software writes it
-        ``clk`` edge after the command's end. The run neither      again.
-        starts nor stops. CMD_PENDING can read 1 up to edge 4
-        and reads 0 from edge 5 after the fall.
 ======  =========================================================  ==================================================
 
-Both limits stay open in stepping m2 (:doc:`release`, section 8).
+The limit stays open in stepping m2 (:doc:`release`, section 11).
 
 9.3 ID and the steppings by revision
 ------------------------------------

@@ -990,11 +990,13 @@ point                                           domain    cause
 every APB write enable (``wr_ok``, clock gates  ``pclk``  E2: ``err`` gains ``want_cmd_q & ~clk_up``
 of the shadows, CTRL enables, command request)
 ``u_apb.prdata_q[0]``                           ``pclk``  ID version 0x03
+the clears of ``u_cdc.u_clk_up.stage1`` and     ``pclk``  E2 at the fall of ``rst_n``:
+``stage2``                                                ``rst_pclk_n & rst_clk_n`` (release 6.1)
 ``u_ctm.ab_lag[5:0]``                           ``clk``   E1: ``lag_rd - ab_back``
 ==============================================  ========  =============================================
 
-Resynthesized, the difference is 46 cells in ``ddm`` (17 on ``clk``, 27 on ``pclk``, 2
-at the port) and 47 in ``ddm64``. Mapped by hand onto the spare classes, with nets of
+Resynthesized, the difference is 48 cells in ``ddm`` (17 on ``clk``, 29 on ``pclk``, 2
+at the port) and 47 in ``ddm64`` (release 6.1's reference netlists). Mapped by hand onto the spare classes, with nets of
 equal function that the start already has taken where a query finds them, it needs the
 cells of the table below. The table sets that need against the free spares of the start
 databases, counted by the metal-only mode's rule. ``ddm``'s three m1 databases hold the
@@ -1016,7 +1018,9 @@ buf_4       0 to 2 / 0           43, 2                       45, 3
 ==========  ===================  ==========================  ==========================
 
 E2 is made of gates alone: two cells put ``cmd_pending | ~clk_up`` on the ``err`` gate's
-CMD_PENDING input, and two to four put the new term in front of the ``pslverr`` output.
+CMD_PENDING input, two to four put the new term in front of the ``pslverr`` output, and
+one ``nand2_1`` and one ``inv_2`` clear ``clk_up``'s synchronizer with the ``clk`` reset
+as well (release 6.1).
 In ``ddm`` the ID version returns to the start's own ``prdata_q[0]`` net, which frees
 two of m1's cells; ``ddm64`` takes three cells for it. E1's six-bit conditional
 decrement takes 25 gates from the ``clk`` groups nearest ``u_ctm``'s ``ab_lag``
@@ -1247,4 +1251,4 @@ each round proved equivalent and signed off.
 * CI with the lp function set in place of ``ddm``'s m2 set (DR-40), while ``make
   signoff`` keeps the m2 set.
 
-Release 6.0 signs off all fifteen revisions from one ``make signoff RELEASE=1``.
+Each release signs off all fifteen revisions from one ``make signoff RELEASE=1``.

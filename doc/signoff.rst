@@ -43,6 +43,11 @@ file                        content
 signoff/ddm.limits.toml     the specification's limits and goals, locked, unchanged
 signoff/ddm64.limits.toml   the same limits for level ddm64, locked
 signoff/common.toml         modes, SRAM views, layout files, scan, crossings
+signoff/crossings_m2.toml   the crossing that stepping m2's function adds (the
+                            ``clk`` reset copy into the clears of ``clk_up``'s
+                            synchronizer), included by the five m2 configurations
+                            and both of stepping lp; an entry that matches no
+                            crossing fails, so the others leave it out
 signoff/ddm_supply.toml     the supply feed points of the ``ddm`` layout (written by
                             ``make power-sources``), included by every ``ddm``
                             configuration
@@ -370,7 +375,13 @@ build/own/REV/reset_trees.txt and, for the six ``ddm`` revisions, runs/reset_tre
 ``make report-resets-ddm64`` does the same for ddm64_base and ddm64_eco into
 runs/ddm64/reset_trees.txt (result line in build/own/ddm64/resets.txt), and ``make
 report-resets-lp`` for base_lp and eco_lp into runs/lp/reset_trees.txt (result line in
-build/own/lp/resets.txt). It judges no slack (sign-off's slack check does); its result
+build/own/lp/resets.txt). In the revisions with stepping m2's function (the m2 and lp
+revisions, whose rules set ``DDM_RESET_FALL=1``) each corner's session also follows the
+clear arcs of ``u_rst_clk`` and ``u_cdc.u_clk_up`` alone and gives the longest path from
+``rst_n`` to ``pslverr`` through them, the fall of ``rst_n`` that doc/interface.rst,
+section 9.2, adds to ``pslverr``'s budget; the session fails if there is no such path.
+A tree whose root is a gate (the clear of ``clk_up``) is reported without a clock pin.
+It judges no slack (sign-off's slack check does); its result
 line in build/own/all/resets.txt is PASS when every report was written and FAIL when
 one could not be (a missing or other layout's parasitics, no tree, a failed corner
 session). A stale parasitics folder was

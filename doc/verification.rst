@@ -1184,41 +1184,55 @@ effect, and a START refused while ``rst_n`` is low. Nothing of the m1 lists is d
 16.3 E2 checks
 --------------
 
-``tests/reset/e2_bench.v`` starts 355 cases on each m2 RTL and ``tests/reset/e2_check.py``
+``tests/reset/e2_bench.v`` starts 363 cases on each m2 RTL and ``tests/reset/e2_check.py``
 holds each to the outcome that doc/interface.rst section 9.2 gives: reads and writes of
 ID, CTRL, STATUS and SUBLEN set up at every ``pclk`` edge from the one before
 ``presetn`` (or both resets) falls to edge 5 after the rise; START, STOP and writes with
 enables ending at every edge from four before ``rst_n`` falls to edge 7 after its rise,
 once with the ``clk`` synchronizer releasing before the first ``pclk`` edge and once after
-it; ``presetn`` held low 1,200 ns with four transfers inside. The reset length check
-(section 15) runs on both m2 RTLs with no erratum excepted: 372 trials each, and it
-requires that limit 1, limit 2 and a refusal were each met.
+it; START and STOP ending at the first and the second edge after ``rst_n`` falls, the
+fall 1.5 ns after a ``pclk`` edge and 1.5 ns before one, ``rst_n`` held 400 ns (eight
+cases labelled ``fall``, which the check requires to have run); ``presetn`` held low
+1,200 ns with four transfers inside. A START or STOP ending at edge 1 or 2 after the fall
+must complete with PSLVERR 1 and no effect. The reset length check (section 15) runs on
+both m2 RTLs with no erratum excepted: 372 trials each, in which the START that leads in
+must be refused when ``rst_n`` falls before its end, and it requires that limit 1, a
+START on each side of the fall and a refusal were each met.
 
 =========================================  ========  ==================================================
 target                                     time      what fails it
 =========================================  ========  ==================================================
 ``test-e2-m2``, ``test-e2-ddm64-m2``       2 s       any outcome other than section 9.2's
 ``negative-e2``                            3 s       passes only when the m2 RTL with the PSLVERR term
-                                                     cut, and with the refusal on ``clk_up`` cut, each
-                                                     fails on its own finding
+                                                     cut, with the refusal on ``clk_up`` cut, and with
+                                                     ``clk_up`` cleared by the ``pclk`` reset alone
+                                                     (the RTL before release 6.1), each fails on its
+                                                     own finding
 ``test-reset-length-m2``, ``-ddm64-m2``    35, 48 s  as section 15, with the m2 outcomes
 ``negative-reset-length-m2``               23 s      passes only when the PSLVERR term cut fails it
 ``errata-e2-m1``                           3 s       passes only when the released RTL of both
                                                      products fails the m2 rules as erratum E2 states
-                                                     (128 findings each)
+                                                     (176 findings each)
 =========================================  ========  ==================================================
 
 16.4 Figures
 ------------
 
-Coverage and mutants run on both m2 RTLs in the sign-off's function checks. Lines are
-99.79 % and branches 99.52 % covered in both, with the same three lines uncovered as in
-the released RTL. 29 of 30 mutants are killed in both; the survivor is mutant 5
-(``ddm_cdc_tx.v``, ``~ack_s`` stuck at 1) in ``ddm`` and 108 (the FFT input tag) among
-the control mutants of ``ddm64``, the released survivors. The proofs of sections 11.1 and
-11.2 hold for m2: m2 only adds terms to ``err``, so ``wr_ok`` and ``apply_wr`` are 1 in
-no more cycles than before, and to ``pslverr``, which no register of the channel reads,
-and it leaves the FFT's tag path alone.
+Coverage and mutants run on both m2 RTLs in the sign-off's function checks; the figures
+are the release 6.1 run's. Lines are 99.79 % (951 of 953) and branches 99.52 % (412 of
+414) covered in both, with the same three lines uncovered as in the released RTL. 29 of
+30 mutants are killed in both; the survivor is mutant 5 (``ddm_cdc_tx.v``, ``~ack_s``
+stuck at 1). Among the control mutants ``ddm`` kills 19 of 20, the survivor 108 (the
+FFT input tag), and ``ddm64`` 20 of 20, its draw setting 108 aside by the check's own
+rule; both are the released survivors. The proofs of sections 11.1 and 11.2 hold for
+m2: m2 only adds terms to ``err``, so ``wr_ok`` and ``apply_wr`` are 1 in no more cycles
+than before, and to ``pslverr``, which no register of the channel reads, and it leaves
+the FFT's tag path alone. Step 3 of section 11.2 also meets the clear of ``clk_up`` by
+``rst_clk_n``: when ``clk_up`` falls that way, ``rst_clk_n`` is 0 at that instant and
+clears ``ack_q``, ``u_ack_sync`` takes the 0 within two ``pclk`` edges, and ``clk_up``
+stays 0 until the second ``pclk`` edge after ``rst_clk_n`` rises, at least 80 ns (four
+edges) later, so ``ack_s`` is 0 before ``peer_up`` is 1 again and ``req_q`` is 0 until
+``start``.
 
 17. Stepping lp
 ===============
@@ -1232,7 +1246,7 @@ define and the twelve bench runs of ``design_m2.json`` (section 16.2).
 ------------------------------------
 
 All twelve runs pass in the sign-off's bench (Verilator, 16 of 16 items in the release
-6.0 run) and with ``tb/run.sh`` and the four-state simulator, with ``drain_cycles``
+6.1 run) and with ``tb/run.sh`` and the four-state simulator, with ``drain_cycles``
 1,585 and ``SPLIT_LAG`` 42 as on the m2 RTL. The E1 drain-position probe of section 16.1
 runs on ``design_lp.json`` in ``make test-function-lp``.
 
@@ -1245,9 +1259,9 @@ upper bits are covered by the bit-exact maps and by the proof of section 17.4.
 17.2 Coverage and mutants
 -------------------------
 
-The table gives the function checks of base_lp's whole sign-off in the release 6.0 run
-(``build/signoff_base_lp/report.json``, ``mutants/mutants.csv``). The numbers are those
-of the lp draw.
+The table gives the function checks of base_lp's whole sign-off in the release 6.1 run
+(``build/signoff_base_lp/report.json``, ``mutants/mutants.csv``), the same as release
+6.0's. The numbers are those of the lp draw.
 
 ================  ==========================================================================
 figure            value

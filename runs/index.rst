@@ -406,6 +406,46 @@ The rows are in the order of the runs.
      - 857,092 to 860,327 (ddm); 998,260 (ddm64)
      - 18fa7a2
      - release 6.0: SIGNOFF PASS for all fifteen; 182 of 182 results in 155 minutes; base_lp 41.44 mW, eco_lp 42.86 mW
+   * - records/clk_up_clear.rst (A, A2, B)
+     - the E2 and reset length checks on the m2 RTL before and after the clear of ``clk_up``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2223623, 63bacfb
+     - 48 findings in 16 cases on each m2 RTL before; 363 of 363 cases and 372 resets after; the clk reset clears ``clk_up``
+   * - records/clk_up_clear.rst (C, C2, D, D2, D3, E, E2)
+     - stepping lp's flow on the new RTL, routed; sign-off subsets and the reset-tree report
+     - +1.032
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 864,144
+     - a581e67, 06884e0, 5f8e874
+     - a logic input behind odd inverters gets one inverter; the new crossing listed for the seven revisions with m2's function; the fall of ``rst_n`` to ``pslverr`` 6.581 ns (slow)
+   * - records/clk_up_clear.rst (F)
+     - ``make m2`` with the clear of ``clk_up``
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 857,092 (ddm)
+     - 24d6daf
+     - two spare cells more in each m2 revision; every compare point equal to the new m2 reference netlists
+   * - records/signoff_release_6_1.rst
+     - ``make signoff RELEASE=1`` of release 6.1 on a clean clone: fifteen whole sign-offs with the release bars, three side by side, views checks, own checks, negative tests and power reports
+     - +0.902 (base, base_m1, base_m2), +1.032 (base_lp), +0.621 (eco, eco_m1, eco_m2), +0.751 (eco_lp), +0.315 (fast, fast_m1), +0.324 (fast_m2), +0.482 (ddm64_base, m2), +0.201 (ddm64_eco, m2)
+     - 0.000
+     - +0.047 (first stepping), +0.0145 (m1), +0.0073 (m2), +0.036 (lp), +0.048 (ddm64)
+     - 0
+     - 0
+     - 857,092 to 864,144 (ddm); 998,260 (ddm64)
+     - a4adeae
+     - release 6.1: SIGNOFF PASS for all fifteen; 182 of 182 results in 157 minutes; base_lp 41.59 mW, eco_lp 43.01 mW
 
 4. Records
 ==========
@@ -441,3 +481,5 @@ The records of the rows above, in the same order:
 * runs/records/signoff_release_5_0.rst
 * runs/records/stepping_lp.rst
 * runs/records/signoff_release_6_0.rst
+* runs/records/clk_up_clear.rst (runs A to F)
+* runs/records/signoff_release_6_1.rst
