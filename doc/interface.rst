@@ -566,11 +566,10 @@ fall of ``rst_n`` that window is the ``pslverr`` output budget of 8 ns plus the 
 ``rst_n`` through the clears of the ``clk`` reset copy and of ``clk_up`` to ``pslverr``
 (:doc:`crossings`, section 7), at most 6.87 ns at the slow corner in the revisions of
 release 6.1 (runs/reset_trees_m2.txt, runs/ddm64/reset_trees_m2.txt,
-runs/lp/reset_trees.txt), about 15 ns in all: a START or STOP whose access phase ends
-within it can
-complete with ``pslverr`` 0 or 1, with its enables and APPLY written or not, and its
-command is dropped with the ``clk`` domain's reset, as a command in flight is
-(section 6).
+runs/lp/reset_trees.txt), about 15 ns in all. A START or STOP whose access phase ends
+within that window after the fall can complete with ``pslverr`` 0 or 1, with its enables
+and APPLY written or not, and its command is dropped with the ``clk`` domain's reset, as
+a command in flight is (section 6).
 
 One limit remains, because the ``pclk`` side sees the ``clk`` domain's run only through
 a two-stage synchronizer.

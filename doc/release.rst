@@ -1,15 +1,15 @@
 .. ---------------------------------------------------------------------------
-.. doc/release.rst: release 6.0 of Ledbury-DDM, revision by revision
+.. doc/release.rst: release 6.1 of Ledbury-DDM, revision by revision
 .. ---------------------------------------------------------------------------
 
 =====================================
-Ledbury-DDM: release 6.0
+Ledbury-DDM: release 6.1
 =====================================
 
 1. Content
 ==========
 
-Release 6.0 ships two products of the delay-Doppler map correlator in fifteen
+Release 6.1 ships two products of the delay-Doppler map correlator in fifteen
 revisions. ``ddm`` has 48 lags and eleven revisions: the first stepping's base (``clk``
 at 118.668 MHz, 8.4268 ns), eco (122.76 MHz, 8.1459 ns) and the speed grade fast
 (130.944 MHz, 7.6368 ns), stepping m1 of each (base_m1, eco_m1, fast_m1) and stepping m2
@@ -19,7 +19,7 @@ four revisions: ddm64_base and ddm64_eco with stepping m1's function, and steppi
 each (ddm64_base_m2, ddm64_eco_m2). Stepping m2 fixes errata E1 and E2 (section 10) and
 is the stepping that a new chip takes. Stepping lp has stepping m2's function at every
 port in every cycle and a new layout with clock gates in place of holds, and it draws
-13.1 % less power at the workload. base_lp and eco_lp take the slots of base_m2 and
+12.8 % less power at the workload. base_lp and eco_lp take the slots of base_m2 and
 eco_m2 (doc/integration.rst, section 15). The table below gives where each revision
 comes from.
 
@@ -44,34 +44,42 @@ base_lp          the flow with ``STEPPING=lp`` from the  doc/plan.rst, section 1
 eco_lp           ECO round 1 on the routed base_lp       doc/eco.rst, section 14
 ===============  ======================================  ==============================================
 
-Against release 5.0 (commit 7e3aa7c) the release adds the two lp revisions and changes
-no layout of the other thirteen. Their GDS, netlists and views are release 5.0's, and
-the five released reference netlists keep their sha256 (releases 2.0, 3.0, 4.0 and both
-m2 netlists of 5.0). The RTL gains stepping lp under the define ``DDM_LP``, which
-implies ``DDM_M2`` (doc/plan.rst, section 16.2). The flow gains stepping lp's settings,
-chosen by revision, and the checks gain the lp-to-m2 equivalence with its two negative
-copies, the sha256 checks of both m2 reference netlists and the power report by class
-and unit (runs/power/).
+Against release 6.0 (commit 18fa7a2) the release mends the seven revisions with
+stepping m2's function in both products. The ``clk`` domain's reset now also clears the
+``pclk`` side's copy of it (``u_cdc.u_clk_up``), so that a START or STOP whose access
+phase ends at the first or second ``pclk`` edge after ``rst_n`` falls is refused with
+PSLVERR 1 and no effect, where release 6.0 accepted it and the reset lost it
+(doc/interface.rst, section 9.2). The five m2 revisions take the mend in the metal
+layers, from a spare ``nand2_1`` and ``inv_2`` each (doc/eco.rst, section 13.2), and
+stepping lp is laid out again from its RTL, since its netlist changes with the synthesis.
+The eight revisions of the first stepping, m1 and ``ddm64`` are release 6.0's: their
+GDS, netlists and views are unchanged, and their three reference netlists keep their
+sha256 (releases 2.0, 3.0 and 4.0). Both m2 reference netlists have new sums (release
+6.1's, e03ea968 and fd81ecea). The flow's reset trees take a gate behind an odd number of
+inverters (lp's new netlist has one), sign-off lists the new crossing for the seven
+revisions (signoff/crossings_m2.toml), and the reset-tree report gives the fall of
+``rst_n`` to ``pslverr`` through the clears (doc/crossings.rst, section 7). The E2 and
+reset length checks hold the new rule, with eight new E2 cases and a third negative
+input. runs/records/clk_up_clear.rst records the runs.
 
 2. Release run
 ==============
 
-The release commit is 18fa7a2. ``make signoff RELEASE=1`` ran on a clean clone of it,
+The release commit is a4adeae. ``make signoff RELEASE=1`` ran on a clean clone of it,
 with build/ a link to a new, empty folder under /var/cache and the locked limits beside
 the clone, as a new user (an empty HOME, only PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE and
-TERM set), 2026-12-26 01:56 to 04:32 UTC (155 minutes). No ``SIGNOFF_JOBS`` was given,
+TERM set), 2026-12-26 13:25 to 16:02 UTC (157 minutes). No ``SIGNOFF_JOBS`` was given,
 because the make shares the machine's cores between three whole sign-offs side by side.
 It rebuilt both products' flows, the ECO rounds, the m1 and m2 changes, stepping lp's
 flow and round and the views of the fifteen revisions. It then ran the fifteen whole
 sign-offs with the release bars, every own check, each own check's negative test, the
 views' negative tests of both products and the power reports (doc/signoff.rst, section
-3). A CI dry run of the same commit ran beside it from 01:57 to 02:18. A first attempt at
-commit 1157a41 failed eco_lp's record item, since the row of eco_lp in
-runs/signoff.csv lacked the figure ``eco_changed_pct``, and was stopped; 18fa7a2 adds
-the figure. The record is runs/records/signoff_release_6_0.rst. Its summary
+3). A CI dry run of the same commit ran beside it from 13:25 to 13:49. The record rows of
+the seven mended revisions were written before the release commit, one ``signoff run
+--record`` at a time. The record is runs/records/signoff_release_6_1.rst. Its summary
 (runs/signoff_summary.txt) begins with these lines::
 
-   make signoff at commit 18fa7a2: PASS
+   make signoff at commit a4adeae: PASS
    182 of 182 results passed
 
    SIGNOFF PASS ddm-base: 31 passed; not applicable: frozen, levels, faults
@@ -99,8 +107,8 @@ with their comparison in runs/power/compare.txt (``make report-power-compare``).
 3. ddm, first stepping
 ======================
 
-The table gives the figures of base, eco and fast from the release 6.0 run, all equal to
-release 5.0's (sign-off's report of each revision, build/signoff_REV/report.json, and the
+The table gives the figures of base, eco and fast from the release 6.1 run, all equal to
+release 6.0's (sign-off's report of each revision, build/signoff_REV/report.json, and the
 own checks in build/own/REV/).
 
 =====================================  ==================  ================  ================  ================
@@ -155,33 +163,35 @@ static IR drop; power                  3 % a rail            0.061 %;          0
                                                              47.70 mW          49.32 mW          52.60 mW
 =====================================  ====================  ================  ================  ================
 
-The figures are those of the release 6.0 run and equal release 5.0's. The worst hold of
+The figures are those of the release 6.1 run and equal release 6.0's. The worst hold of
 the m1 revisions, +0.015 ns, is the changed ``pclk`` path from
 ``paddr[7]`` to ``u_apb.prdata_q[1]`` at the fast corner (doc/eco.rst, section 11.5).
 
 5. ddm, stepping m2
 ===================
 
-Each m2 revision is its m1 start's routed layout with 30 spare cells rewired and 55 nets
-routed again by the change (71 or 72 that sign-off counts against the start); no cell is added, moved or resized (doc/eco.rst, section 13). Two tie
+Each m2 revision is its m1 start's routed layout with 32 spare cells rewired and 59 nets
+routed again by the change (76 or 77 that sign-off counts against the start); no cell is added, moved or resized (doc/eco.rst, section 13). Two tie
 cells whose every load the change took keep their place with their output open, and
 sign-off's netlist, which holds no cell without a signal net, counts them as removed
 (``cells_removed`` 2); the base layers are unchanged. The table gives the figures of the
-release 6.0 run, all equal to release 5.0's.
+release 6.1 run, with the clear of ``clk_up`` in every revision.
 
 ==============================================  =====================  ====================  ====================  ====================
 figure                                          limit                  base_m2               eco_m2                fast_m2
 ==============================================  =====================  ====================  ====================  ====================
 ``clk`` period                                  by revision            8.4268 ns             8.1459 ns             7.6368 ns
-setup slack, slow corner with OCV               at least 0             +0.901 ns             +0.620 ns             +0.324 ns
-hold slack, 50 ps uncertainty                   at least 0             +0.0075 ns            +0.0076 ns            +0.0076 ns
-``clk`` setup / hold change from start (own)    2 % of the period      -0.001 / +0.000 ns    -0.002 / +0.000 ns    +0.009 / +0.000 ns
-``pslverr`` setup / hold (own)                  4 ns budget, hold 0    +1.383 / +0.651 ns    +1.395 / +0.661 ns    +1.395 / +0.659 ns
+setup slack, slow corner with OCV               at least 0             +0.902 ns             +0.621 ns             +0.324 ns
+hold slack, 50 ps uncertainty                   at least 0             +0.0075 ns            +0.0073 ns            +0.0074 ns
+``clk`` setup / hold change from start (own)    2 % of the period      +0.000 / +0.000 ns    -0.001 / +0.000 ns    +0.009 / +0.000 ns
+``pslverr`` setup / hold (own)                  4 ns budget, hold 0    +1.384 / +0.651 ns    +1.390 / +0.661 ns    +1.368 / +0.660 ns
+``clk_up`` clears, recovery / removal (own)     8.0 ns; hold 0         +5.485 / +0.641 ns    +5.483 / +0.641 ns    +5.485 / +0.641 ns
+fall of ``rst_n`` to ``pslverr`` (own, slow)    a figure only          6.839 ns              6.867 ns              6.827 ns
 ``clk`` insertion / skew (own)                  2.7 / 0.6 ns           1.824 / 0.414 ns      1.826 / 0.415 ns      1.824 / 0.415 ns
 static IR drop                                  3 % a rail             0.061 %               0.063 %               0.068 %
 power at the workload                           none                   47.70 mW              49.33 mW              52.60 mW
-spare cells taken, cells added                  no cell added          30, 0                 30, 0                 30, 0
-nets rerouted (sign-off's count)                a figure only          72                    71                    71
+spare cells taken, cells added                  no cell added          32, 0                 32, 0                 32, 0
+nets rerouted (sign-off's count)                a figure only          77                    76                    76
 masks below Metal1 (own)                        equal to the start's   XOR empty             XOR empty             XOR empty
 views: rebuilt; own 25 checks                   equal; pass            pass                  pass                  pass
 ==============================================  =====================  ====================  ====================  ====================
@@ -199,42 +209,47 @@ add margin (doc/eco.rst, section 13).
 
 base_lp is a new layout of ``ddm`` from the lp RTL (``make STEPPING=lp flow``,
 build/ddm_lp/base/) in base_m2's outline and pins. The macros and the spare groups stand
-where the floorplan places them, at 54.08 % starting utilization with the spare cells.
+where the floorplan places them, at 54.13 % starting utilization with the spare cells.
 The lp RTL has 115 clock gates in place of holds in front of 1,357 flip-flops: 96 over
 bits 15:8 of the lag accumulators (768 flip-flops) and 19 in control, corner-turn
 control, NCI and the crossings (589 flip-flops), as doc/plan.rst, section 16.2, gives
 them. eco_lp is ECO round 1 on the routed base_lp at 8.1459 ns (``make STEPPING=lp
 eco``). The round found no failing end and changed no instance, so eco_lp's GDS is
 base_lp's, byte for byte (doc/eco.rst, section 14). The table gives the figures of both
-revisions from the release 6.0 run.
+revisions from the release 6.1 run, whose lp RTL holds the clear of ``clk_up``; its new
+synthesis gave 36,359 cells where release 6.0's gave 36,269, and the layout changed
+throughout.
 
 ==============================================  =====================  ====================  ====================
 figure                                          limit                  base_lp               eco_lp
 ==============================================  =====================  ====================  ====================
 ``clk`` period                                  by revision            8.4268 ns             8.1459 ns
-setup slack, slow corner with OCV               at least 0             +0.818 ns             +0.537 ns
-hold slack, 50 ps uncertainty                   at least 0             +0.055 ns             +0.055 ns
-``clk`` insertion / skew (own)                  2.7 / 0.6 ns           2.245 / 0.405 ns      2.245 / 0.405 ns
-``pclk`` insertion / skew (own)                 2.7 / 0.6 ns           0.874 / 0.065 ns      0.874 / 0.065 ns
-static IR drop                                  3 % a rail             0.066 %               0.068 %
-power at the workload                           at most 42.93 mW and   41.44 mW              42.86 mW
+setup slack, slow corner with OCV               at least 0             +1.032 ns             +0.751 ns
+hold slack, 50 ps uncertainty                   at least 0             +0.036 ns             +0.036 ns
+``clk`` insertion / skew (own)                  2.7 / 0.6 ns           2.014 / 0.515 ns      2.014 / 0.515 ns
+``pclk`` insertion / skew (own)                 2.7 / 0.6 ns           0.823 / 0.031 ns      0.823 / 0.031 ns
+fall of ``rst_n`` to ``pslverr`` (own, slow)    a figure only          6.581 ns              6.581 ns
+static IR drop                                  3 % a rail             0.064 %               0.066 %
+power at the workload                           at most 42.93 mW and   41.59 mW              43.01 mW
                                                 44.40 mW (goal)
-power against m2 at the same clock              a figure only          -13.1 % (base_m2      -13.1 % (eco_m2
+power against m2 at the same clock              a figure only          -12.8 % (base_m2      -12.8 % (eco_m2
                                                                        47.70 mW)             49.33 mW)
 clock gates added, flip-flops behind them       a figure only          115, 1,357            115, 1,357
-placed cells, spare cells                       about 32,000           43,268; 630           43,268; 630
+placed cells, spare cells                       about 32,000           43,849; 630           43,849; 630
                                                 (estimate)
 drain of an integration                         2,150 cycles           1,585 cycles          1,585 cycles
-ECO changes                                     4 % of instances       none                  0 of 43,268
+ECO changes                                     4 % of instances       none                  0 of 43,849
 views: rebuilt; own 25 checks                   equal; pass            pass                  pass
 ==============================================  =====================  ====================  ====================
 
 Hold does not depend on the period and the layout is the same, so both revisions have
-the same hold slack, the worst at the fast corner. The ``clk`` tree reaches its sinks
-about 0.42 ns later than base_m2's, within the limits, and a chip that takes base_lp in
+the same hold slack, the worst at the fast corner on a scan path from ``spare_9_ff`` into
+``u_fft.u_s5.line[31]``. The ``clk`` tree reaches its sinks about 0.19 ns later than
+base_m2's, with 0.515 ns of skew, within the limits, and a chip that takes base_lp in
 base_m2's place must balance its own tree against it (doc/integration.rst, section
-15.2). The ``clk`` reset reaches its pins through 4 cells, the latest 1.842 ns after its
-synchronizer, and the ``pclk`` reset through 3 cells, 1.071 ns (runs/lp/reset_trees.txt).
+15.2). The ``clk`` reset reaches its pins through 4 cells, the latest 1.993 ns after its
+synchronizer, and the ``pclk`` reset through 3 cells, 1.094 ns; the clear of ``clk_up``
+is a tree of its own, a gate that drives both pins (runs/lp/reset_trees.txt).
 
 The power reports split each revision's power at the workload by cell class and by unit
 (runs/power/REV.txt), and runs/power/compare.txt sets each lp revision against the m2
@@ -243,16 +258,16 @@ revision of its clock. The table gives the power by class in mW.
 ================================  ===========  ===========  ===========  ===========
 class                                 base_m2      base_lp       eco_m2       eco_lp
 ================================  ===========  ===========  ===========  ===========
-flip-flops, ungated                    23.087       16.892       23.873       17.467
-flip-flops, gated                       6.982        7.662        7.222        7.924
-clock tree buffers and inverters       10.225        9.076       10.572        9.382
-clock gates                             0.050        0.303        0.052        0.313
-logic                                   3.775        4.085        3.905        4.225
-other buffers and inverters             1.741        1.563        1.801        1.617
-hold cells                              0.060        0.085        0.062        0.088
+flip-flops, ungated                    23.087       16.848       23.873       17.421
+flip-flops, gated                       6.982        7.703        7.222        7.966
+clock tree buffers and inverters       10.226        9.159       10.572        9.468
+clock gates                             0.050        0.304        0.052        0.314
+logic                                   3.775        4.127        3.905        4.269
+other buffers and inverters             1.741        1.595        1.801        1.649
+hold cells                              0.060        0.076        0.062        0.079
 SRAMs                                   1.766        1.766        1.827        1.827
 leakage of all cells                    0.013        0.013        0.013        0.013
-total                                  47.700       41.444       49.326       42.855
+total                                  47.700       41.591       49.327       43.008
 ================================  ===========  ===========  ===========  ===========
 
 eco_lp draws 1.034 times base_lp's power, the ratio of eco_m2 to base_m2, because its
@@ -261,8 +276,8 @@ round changed nothing and only the clock is faster.
 7. ddm64
 ========
 
-The table gives the figures of the derivative's first two revisions from the release 6.0
-run, all equal to release 5.0's.
+The table gives the figures of the derivative's first two revisions from the release 6.1
+run, all equal to release 6.0's.
 
 =====================================  ====================  =========================  =========================
 figure                                 limit                 ddm64_base                 ddm64_eco
@@ -292,10 +307,10 @@ after its synchronizer; the ``pclk`` reset through 3 cells, 1.279 ns
 8. ddm64, stepping m2
 =====================
 
-Each ``ddm64`` m2 revision is its start's routed layout with 42 spare cells rewired and
-68 nets routed again (93 or 94 by sign-off's count); no cell is added, moved or resized, and three tie cells keep their
+Each ``ddm64`` m2 revision is its start's routed layout with 44 spare cells rewired and
+72 nets routed again (98 or 99 by sign-off's count); no cell is added, moved or resized, and three tie cells keep their
 place with their output open (``cells_removed`` 3). The table gives the figures of the
-release 6.0 run, all equal to release 5.0's.
+release 6.1 run, with the clear of ``clk_up`` in both revisions.
 
 ==============================================  =====================  ====================  ====================
 figure                                          limit                  ddm64_base_m2         ddm64_eco_m2
@@ -303,13 +318,15 @@ figure                                          limit                  ddm64_bas
 ``clk`` period                                  by revision            8.4268 ns             8.1459 ns
 setup slack, slow corner with OCV               at least 0             +0.482 ns             +0.201 ns
 hold slack, 50 ps uncertainty                   at least 0             +0.048 ns             +0.048 ns
-``clk`` setup / hold change from start (own)    2 % of the period      +0.000 / +0.000 ns    +0.000 / +0.000 ns
-``pslverr`` setup / hold (own)                  4 ns budget, hold 0    +2.257 / +0.311 ns    +2.257 / +0.310 ns
+``clk`` setup / hold change from start (own)    2 % of the period      +0.000 / -0.000 ns    +0.000 / -0.000 ns
+``pslverr`` setup / hold (own)                  4 ns budget, hold 0    +2.304 / +0.287 ns    +2.250 / +0.303 ns
+``clk_up`` clears, recovery / removal (own)     8.0 ns; hold 0         +5.900 / +0.641 ns    +5.901 / +0.640 ns
+fall of ``rst_n`` to ``pslverr`` (own, slow)    a figure only          6.318 ns              6.516 ns
 ``clk`` insertion / skew (own)                  2.7 / 0.6 ns           2.035 / 0.400 ns      2.035 / 0.400 ns
 static IR drop                                  3 % a rail             0.069 %               0.071 %
 power at the workload                           none                   60.67 mW              62.74 mW
-spare cells taken, cells added                  no cell added          42, 0                 42, 0
-nets rerouted (sign-off's count)                a figure only          94                    93
+spare cells taken, cells added                  no cell added          44, 0                 44, 0
+nets rerouted (sign-off's count)                a figure only          98                    99
 masks below Metal1 (own)                        equal to the start's   XOR empty             XOR empty
 views: rebuilt; own 25 checks                   equal; pass            pass                  pass
 ==============================================  =====================  ====================  ====================
@@ -341,11 +358,13 @@ check ``sums`` holds that file to the built files; its negative cases fail on a 
 with one pin moved to another net and on a list without the netlist. The history before
 release 4.0 keeps the netlists; it is not rewritten.
 
-Release 6.0 adds ``views/base_lp/`` and ``views/eco_lp/`` with the same files, their
+Release 6.0 added ``views/base_lp/`` and ``views/eco_lp/`` with the same files, their
 libraries named ``ddm_lp_base_CORNER`` and ``ddm_lp_eco_CORNER`` (doc/integration.rst,
-section 15.3). eco_lp's round changed no instance, so its GDS and SPEF sums are
-base_lp's (GDS 66db99c6...). The folders of the thirteen released revisions are
-release 5.0's, file for file. views/ now holds 28.3 MB (28,327,660 bytes in 106 files).
+section 15.3). Release 6.1 renews the views of the seven mended revisions: the five m2
+revisions keep their LEF and change their timing models, SDC and sums; the lp revisions
+change every file. eco_lp's round changed no instance, so its GDS and SPEF sums are
+base_lp's (GDS 83d978ab...). The folders of the eight other revisions are release 6.0's,
+file for file. views/ now holds 28.3 MB (28,273,231 bytes in 106 files).
 
 10. Errata
 ==========
@@ -377,21 +396,27 @@ sign-offs.
 11. Open items and weak points
 ==============================
 
-The list gives what stays open in release 6.0, with its reason.
+The list gives what stays open in release 6.1, with its reason.
 
-* Two limits of stepping m2 near a reset, since the ``pclk`` side sees the ``clk``
-  domain only through two-stage synchronizers: a STATUS read that ends at ``pclk`` edge 4
-  or 5 after ``presetn`` rises reads RUNNING 0, and a START or STOP that ends at edge 1 or
-  2 after ``rst_n`` falls, or is in flight then, is cleared by that reset
-  (doc/interface.rst, section 9.2, with what software checks). No metal change can close
-  them.
+* One limit of stepping m2 near a reset, since the ``pclk`` side sees the ``clk``
+  domain's run only through a two-stage synchronizer: a STATUS read that ends at ``pclk``
+  edge 4 or 5 after ``presetn`` rises reads RUNNING 0 (doc/interface.rst, section 9.2,
+  with what software checks).
+* The window of ``rst_n``'s fall: a START or STOP whose access phase ends within about
+  15 ns after the fall (``pslverr``'s 8 ns budget and up to 6.87 ns from ``rst_n``
+  through the clears to ``pslverr`` at the slow corner) can complete with PSLVERR 0, its
+  enables written or not, and its command is dropped by the reset, as a command in
+  flight at the fall is. The readers of ``clk_up`` take its fall at their next ``pclk``
+  edge and may disagree for that edge (doc/crossings.rst, section 7). The E2 and reset
+  length checks keep every reset edge 0.25 ns from the clock edges and run on the RTL,
+  so they do not see this window.
 * Errata E1 and E2 stay in the eight revisions of release 4.0 (section 10); those
   revisions are kept as released, and a new chip takes stepping m2 or stepping lp.
 * Steppings m1, m2 and lp stand in ``rtl/`` under the defines ``DDM_M1``, ``DDM_M2`` and
   ``DDM_LP``, and the bench's 64-lag workload run under a run name, not as patches in an
   ``eco/`` folder that make applies to a copy. The sign-off configurations read the RTL
   and the bench as they are.
-* Size above the estimate: 43,466 placed cells in ``ddm`` (630 spare), 43,268 in
+* Size above the estimate: 43,466 placed cells in ``ddm`` (630 spare), 43,849 in
   stepping lp (630 spare) and 50,981 in ``ddm64`` (672 spare), against about 32,000,
   within the ceiling of 64,000. ``LAGS`` is at its smallest allowed value, 48, in
   ``ddm``; the array, FFT and control units are larger than planned, and placement adds
@@ -402,9 +427,10 @@ The list gives what stays open in release 6.0, with its reason.
   ``m_axis_tready`` needs; with the macros and the tree frozen no grade of ``ddm``'s base
   closes below about 7.19 ns (doc/eco.rst, sections 7.7 and 12).
 * Hold margins: +0.047 ns of ``clk`` at an SRAM data input of CT0 in ``ddm`` and
-  +0.048 ns in ``ddm64`` at the fast corner; on stepping m1's ``pclk`` path from
+  +0.048 ns in ``ddm64`` at the fast corner; +0.036 ns in stepping lp on a scan path
+  from ``spare_9_ff`` at the fast corner; on stepping m1's ``pclk`` path from
   ``paddr[7]`` to ``u_apb.prdata_q[1]``, +0.015 ns in the m1 revisions and
-  +0.0075 to +0.0076 ns in ``ddm``'s m2 revisions, whose change routed that path's wire again.
+  +0.0073 to +0.0075 ns in ``ddm``'s m2 revisions, whose change routed that path's wire again.
 * The reset length check and the E2 cases run on the RTL alone: metastability (every
   reset edge is kept 0.25 ns from the clock edges), other clock periods and the netlists
   are not covered. The first stepping's and stepping m1's ``ddm`` bench runs make no
@@ -418,14 +444,16 @@ The list gives what stays open in release 6.0, with its reason.
   (doc/verification.rst, section 17.5).
 * eco_lp's power is counted at an ECO round of zero changes, since base_lp left nothing
   to repair at 8.1459 ns. A later round that adds or resizes cells raises it, against a
-  goal that leaves 1.54 mW (doc/eco.rst, section 14).
-* The ``clk`` tree of stepping lp reaches its sinks about 0.42 ns later than
-  base_m2's, so a chip that takes base_lp or eco_lp in an m2 slot must balance its own
-  tree again (doc/integration.rst, section 15.2).
-* CI's clean dry run of the release commit took 1,281 s alone after the release run,
-  81 s over the 20-minute aim, and 1,293 s beside the release run's layout steps; a dry
-  run of a working copy took 1,109 s under a lighter load. ``make test`` already runs stepping lp's group in a make
-  of its own beside the others (section 12).
+  goal that leaves 1.39 mW (doc/eco.rst, section 14).
+* The ``clk`` tree of stepping lp reaches its sinks about 0.19 ns later than
+  base_m2's, with 0.515 ns of skew against base_m2's 0.414 ns, so a chip that takes
+  base_lp or eco_lp in an m2 slot must balance its own tree again (doc/integration.rst,
+  section 15.2).
+* CI's margin to its 20-minute aim is thin and depends on the machine's load: a clean
+  dry run of commit c93a2d9 (the release commit and its run outputs) took 1,171 s alone
+  after the release run, one of the release commit beside the release run 1,441 s, and
+  CI's own run of release 6.0 took 1,390 s. ``make test`` already runs stepping lp's
+  group in a make of its own beside the others (section 12).
 * CI's flow through global placement does not fail on an unconnected supply; the
   placed-design check covers the macros and the layers, and sign-off's grid check judges
   the supplies in ``make signoff``.
@@ -437,8 +465,9 @@ The list gives what stays open in release 6.0, with its reason.
 * The paths from the ``clk`` reset through the clears of ``clk`` registers into the
   ``pclk`` synchronizers are not timed (doc/crossings.rst, section 7).
 * Sign-off's mutants check leaves mutants 4 and 108 alive in the first stepping, 5 and
-  108 in stepping m1 and ``ddm64``, 5 in both m2 RTLs (108 among ``ddm64``'s control
-  mutants), and 4 and 109 in the lp RTL (107 set aside by the check's own rule); each is
+  108 in stepping m1 and ``ddm64``, 5 in both m2 RTLs (and 108 among ``ddm``'s m2
+  control mutants; ``ddm64``'s m2 check sets 108 aside by its own rule), and 4 and 109
+  in the lp RTL (107 set aside by the check's own rule); each is
   proved equivalent in writing (doc/verification.rst, sections 11, 16.4 and 17.3),
   mutant 4 only with ``test_mode`` at 0. The dr7_overrun run that kills mutants 32,
   91 and 96 is tuned to a cycle of the drain and fails loudly if the drain's timing moves.
@@ -465,8 +494,9 @@ The list gives what stays open in release 6.0, with its reason.
   a start rewritten unchanged therefore has its extraction made again.
 * ``make -n`` on ``own-checks`` runs the reset-report recipes, which call make, and so
   writes their result files; a later real run overwrites them.
-* The release run and its CI dry run ran side by side for the CI run's length, so both
-  times include that load.
+* The release run and a CI dry run of the release commit ran side by side for the CI
+  run's length, so both times include that load; a second CI dry run ran alone after
+  the release run (section 12).
 * The derivative's lag halves (lags 0 to 31 fenced south, 32 to 63 north during global
   placement) are a setting of ``ddm64`` alone; ``ddm``'s frozen layout has none.
 * The DR-22 bound of ``ddm64`` (one lost integration costs one map from SUBLEN 133 on)
@@ -500,5 +530,6 @@ netlist sums and the early layout checks of both products. The second runs stepp
 lp's function set in place of ``ddm``'s m2 set, which ``make signoff`` keeps in base_m2's
 whole sign-off, the sum of ``ddm``'s m2 reference netlist, lp's early layout checks up to
 the clock tree and the lp-to-m2 proof with the negative copy that drops ``first``. A
-clean dry run of commit 18fa7a2 with an empty HOME took 1,281 s alone (04:32 to 04:54
-UTC) and 1,293 s beside the release run, against an aim of 20 minutes.
+clean dry run of commit c93a2d9 with an empty HOME took 1,171 s alone (16:04 to 16:23
+UTC), and one of the release commit a4adeae 1,441 s beside the release run, against an
+aim of 20 minutes.
